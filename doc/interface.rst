@@ -1,0 +1,1077 @@
+=========================
+pepino-qpv interface
+=========================
+
+pepino-qpv sits in the packet path of one 400G port. Every beat that enters on the
+west edge leaves on the east edge exactly 34 clock cycles later with the same contents.
+For each packet the block decides whether to forward it or to drop it, and it drops a
+packet by holding ``pkt_out_valid`` low on all of its beats. The decision comes from
+the packet's headers, a SipHash-2-4 tag check where the packet carries a tag, and a
+byte budget kept per source address. You configure the block and read its counters
+over a 16-bit register ring on its own clock.
+
+
+Top-level ports
+===============
+
+All packet ports are timed on ``clk`` and all ring ports on ``ring_clk``. The two clocks
+are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 12 10 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - west
+     - Core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - Ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - north
+     - Ring reset, active low, asserted asynchronously
+   * - ``pkt_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Beat present
+   * - ``pkt_in_sop``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Start beat of a packet
+   * - ``pkt_in_eop``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - End beat of a packet
+   * - ``pkt_in_empty``
+     - in
+     - 6
+     - ``clk``
+     - west
+     - Unused bytes at the end of the end beat
+   * - ``pkt_in_meta``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - Metadata, passed through unchanged
+   * - ``pkt_in_data``
+     - in
+     - 512
+     - ``clk``
+     - west
+     - Beat data
+   * - ``pkt_out_valid``, ``pkt_out_sop``, ``pkt_out_eop``
+     - out
+     - 1 each
+     - ``clk``
+     - east
+     - As the inputs, 34 cycles later, with valid held low for dropped packets
+   * - ``pkt_out_empty``, ``pkt_out_meta``, ``pkt_out_data``
+     - out
+     - 6, 8, 512
+     - ``clk``
+     - east
+     - As the inputs, 34 cycles later
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - Ring word present
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     - north
+     - Ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - north
+     - Ring word present, to the next node
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - north
+     - Ring word, to the next node
+   * - ``sensor_alarm``
+     - out
+     - 1
+     - none
+     - north
+     - Sensor alarm, active high, from the sensor through a buffer only
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - Scan shift enable, 0 in function mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - west
+     - Test mode, 0 in function mode
+   * - ``scan_in``
+     - in
+     - 36
+     -
+     - west
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 36
+     -
+     - west
+     - Scan chain outputs, tied low in RTL and connected when the chains are stitched
+
+The supplies are ``VDD`` and ``VSS`` for the core and ``VDD_SNS`` and ``VSS_SNS`` for the
+sensor. The scan chains are assigned to the levels as follows. This assignment holds
+until the first synthesis fixes the final counts.
+
+====================  ===========================
+``scan_in/out`` bits  Chains of
+====================  ===========================
+5:0                   ``u_lane0``
+11:6                  ``u_lane1``
+17:12                 ``u_lane2``
+23:18                 ``u_lane3``
+27:24                 ``u_budget``
+34:28                 top, ``clk`` domain
+35                    top, ``ring_clk`` domain
+====================  ===========================
+
+
+Packet stream
+=============
+
+The bus carries one beat per cycle with no backpressure. Byte 0 of a beat is
+``data[511:504]`` and is the first byte on the wire. Byte 63 is ``data[7:0]``. On the end
+beat, ``empty`` gives the number of unused bytes at the end, so bytes ``64 - empty`` to 63
+are unused. A packet runs from a valid beat with ``sop`` set to the next valid beat with
+``eop`` set. A one-beat packet has both set on the same beat.
+
+You must present at most one start beat per cycle, which the bus width already
+guarantees. Cycles with ``valid`` low may fall between the beats of a packet, and they
+leave as they came. A valid beat with ``sop`` low outside any packet passes through
+unchanged and has no verdict. A start beat inside a packet starts a new packet, and the
+earlier packet is taken to end on the beat before it.
+
+Egress
+------
+
+A beat that sits in the ingress port register in cycle *t* sits in the egress port
+register in cycle *t* + 34, with the same ``sop``, ``eop``, ``empty``, ``meta`` and
+``data``. This holds for every beat, whatever its packet's class or verdict.
+``pkt_out_valid`` equals the entering ``valid`` with two exceptions:
+
+* It is low on every beat of a dropped packet, from its start beat to its end beat.
+* It is low on every beat of a packet discarded at a core reset (see `Resets`_).
+
+The other outputs of a beat with valid forced low still carry the delayed values.
+
+Packet timing
+-------------
+
+Cycle 0 is the cycle in which a packet's start beat sits in the ingress port register.
+Every packet takes the same path, so the table below holds for every packet.
+
+=====  =========  ==========================================================
+Cycle  Level      Stage
+=====  =========  ==========================================================
+0      top        Ingress port register
+1      top        Dispatch register (lane number, take strobe, ready gate)
+2      top        Trunk register, drives ``lane_in_*`` of all four lanes
+3-5    lane       Lane input register holds beats 0, 1 and 2
+6-7    lane       Field extraction
+8-19   lane       SipHash, one SipRound a cycle
+20     lane       Finalization, tag compare and token age
+21     lane       Lane result register, drives ``lane_res_*``
+22     top        Result capture register of each lane
+23     top        Budget request register, drives ``bud_req_*``
+24     budget     Request input register, address hash
+25     budget     Table read
+26     budget     Fingerprint compare and row patch
+27     budget     Refill
+28     budget     Charge and write-back decision
+29     budget     Reply register, drives ``bud_rsp_*``
+30     top        Verdict register
+31     top        Alignment register
+34     top        Egress port register
+=====  =========  ==========================================================
+
+The lane's own latency, from its input register to its result register, is 18 cycles.
+The budget partition's own latency, from its request input register to its reply
+register, is 5 cycles.
+
+Time base
+---------
+
+The block keeps a 32-bit time base ``now`` in ticks. A tick occurs every ``TICK_CYCLES``
+cycles of ``clk``. A core reset sets ``now`` to 0. With cycle *z* as the first core cycle
+after a core reset (see `Reset timing`_), ``now`` equals floor(*n* / ``TICK_CYCLES``) in
+cycle *z* + *n*, as long as ``TICK_CYCLES`` has not changed since the reset. The divider
+counts from 0 to ``TICK_CYCLES`` - 1 and ``now`` advances when it wraps. A new value
+of ``TICK_CYCLES`` from a commit applies from the next count after a wrap. ``now``
+wraps modulo 2\ :sup:`32`.
+
+For a packet whose start beat is in the ingress port register in cycle *t*:
+
+* The token age is computed with ``now`` as held in cycle *t* + 20.
+* The budget refill and the stored timestamp use ``now`` as held in cycle *t* + 26.
+
+
+Classification
+==============
+
+A lane reads only the first three beats of a packet (bytes 0 to 191), called the
+window. A packet shorter than three beats fills the window with the bytes it has. Each
+header that the classification reads must end inside the window and inside the packet.
+When one does not, the packet is class Malformed and the classification stops there.
+
+Headers
+-------
+
+Ethernet
+   Destination (6 bytes), source (6 bytes) and the EtherType at byte 12. One 802.1Q
+   tag (EtherType 0x8100) is skipped, with 4 bytes. EtherType 0x0800 is IPv4 and 0x86DD
+   is IPv6. Any other EtherType, including a second tag, gives class Other.
+
+IPv4
+   The version must be 4, IHL at least 5 and the protocol 17 (UDP). A packet that
+   fails any of these is class Other. Options are skipped using IHL. A nonzero fragment
+   offset makes the packet a later fragment, and its UDP header is not read. A first
+   fragment (offset 0 with MF set) is classified by its UDP header. The charged
+   length is the total length, and the source address is mapped to IPv6 as
+   ``::ffff:a.b.c.d``.
+
+IPv6
+   The version must be 6, otherwise the packet is class Other. The next-header chain
+   skips hop-by-hop (0), routing (43) and destination options (60) headers, each
+   (``hdr_ext_len`` + 1) * 8 bytes long, and fragment headers (44, 8 bytes). A fragment
+   header with a nonzero offset makes the packet a later fragment. At most four
+   extension headers are skipped, and a fifth makes the packet Malformed. A final
+   next header of 17 is UDP, and any other value gives class Other. The charged length
+   is the payload length plus 40, saturated at 65,535.
+
+UDP
+   Source port, destination port, length and checksum (8 bytes). Only the ports are
+   used. The QUIC header follows.
+
+QUIC long header
+   Byte 0, version (4 bytes), DCID length (1 byte), DCID, SCID length (1 byte), SCID,
+   and for an Initial packet the token length (a QUIC variable-length integer of 1, 2,
+   4 or 8 bytes) and the token. A DCID or SCID length above 20 makes the packet
+   Malformed. Every long header needs byte 0 to the end of the SCID. An Initial packet
+   also needs the token length, and with a token length of 14 the token.
+
+QUIC short header
+   Byte 0 (bit 7 clear) and a DCID of ``NONCE_LEN`` + 9 bytes. The packet needs byte 0
+   and the whole DCID.
+
+Classes
+-------
+
+The first rule that matches gives the class, so the order below is the priority.
+
+#. A later fragment (IPv4 or IPv6 with a nonzero offset) is class Later fragment.
+#. A UDP destination port equal to a nonzero entry of the server port list selects
+   QUIC. Byte 0 bit 7 set with type bits 5:4 equal to 00 is an Initial packet, which is
+   class Initial without token when its token length is 0 and class Initial with token
+   otherwise. Byte 0 bit 7 set with any other type is class Other long header. Byte 0
+   bit 7 clear is class Short header.
+#. A UDP source port equal to a nonzero entry of the reflection port list is class
+   Reflection.
+#. Anything else is class Other, including non-UDP and non-IP packets.
+
+A packet whose destination port is a server port and whose source port is a reflection
+port therefore takes its QUIC class.
+
+====  =====================  ================
+Code  Class                  Name in RTL
+====  =====================  ================
+0     Other                  OTHER
+1     Initial with token     INITIAL_TOKEN
+2     Initial without token  INITIAL_NO_TOKEN
+3     Short header           SHORT
+4     Other long header      OTHER_LONG
+5     Reflection             REFLECTION
+6     Later fragment         LATER_FRAG
+7     Malformed              MALFORMED
+====  =====================  ================
+
+
+Tag checks
+==========
+
+Both checks compute SipHash-2-4 as defined in "SipHash: a fast short-input PRF" by
+Aumasson and Bernstein, over a 24-byte message. Message word *i* is bytes 8\ *i* to
+8\ *i* + 7 read little-endian, and the final word is 0x18 shifted left by 56. The 128-bit
+key of slot *s* is ``KEYs`` (see `Register map`_). Key byte *i* is ``key[8i+7:8i]``, so
+k0 is ``key[63:0]`` and k1 is ``key[127:64]``. A key phase bit in the packet selects
+slot 0 when clear and slot 1 when set. The 64-bit output is carried in the packet
+little-endian, with its first byte equal to ``out[7:0]``.
+
+Retry token
+-----------
+
+A token is exactly 14 bytes long. Any other nonzero token length fails the tag check.
+
+=====  =============================================================
+Byte   Content
+=====  =============================================================
+0      Format. Bit 7 is the key phase, bits 6:0 are free.
+1      Version, free
+2-5    Issue time in ticks, 32 bits, big-endian
+6-13   Tag, little-endian
+=====  =============================================================
+
+The token message is, in order: the client source address (16 bytes, the address as
+charged, most significant byte first), the client UDP source port (2 bytes,
+big-endian), the token bytes 2 to 5, and the token bytes 0 and 1.
+
+The token passes when the tag is equal and the age, (``now`` - issue time) modulo
+2\ :sup:`32`, is at most ``LIFETIME``. The tag is checked first. A token whose tag fails
+has check result 1 (tag failed), and a token whose tag passes but whose age fails has
+check result 2 (too old).
+
+Short-header connection ID
+--------------------------
+
+========================================  ===================================
+DCID byte                                 Content
+========================================  ===================================
+0                                         Bit 7 is the key phase, bits 6:0 free
+1 to ``NONCE_LEN``                        Nonce
+``NONCE_LEN`` + 1 to ``NONCE_LEN`` + 8    Tag, little-endian
+========================================  ===================================
+
+The CID message is the nonce followed by zero bytes up to 24 bytes. A tag mismatch has
+check result 1.
+
+
+Verdicts
+========
+
+The top combines the lane's check result with the budget partition's reply. A packet
+that fails its lane check makes no budget request and leaves the table untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 30 36
+
+   * - Class
+     - Lane check
+     - Budget request, made only if the check passed
+     - Dropped when
+   * - Initial with token
+     - tag, then age
+     - insert, set validated
+     - check fails, over budget, no room
+   * - Initial without token
+     - none
+     - insert
+     - over budget, no room
+   * - Short header
+     - tag
+     - need validated
+     - check fails, absent or not validated, over budget
+   * - Other long header
+     - none
+     - need validated
+     - absent or not validated, over budget
+   * - Reflection
+     - none
+     - insert
+     - over budget, no room
+   * - Later fragment
+     - none
+     - no flags (charge if present)
+     - over budget
+   * - Other, Malformed
+     - none
+     - no request
+     - never
+
+Only an Initial with token whose check passed sets an entry's validated flag. The flag
+is set whether or not that packet is over budget.
+
+Counters
+--------
+
+The top keeps eight 32-bit counters. They saturate at all ones and only a core reset
+clears them. Every accepted packet adds one to exactly one of counters 1 to 6, and a
+Malformed packet also adds one to counter 7.
+
+===  ===============  ==========================================================
+No.  Name             Counts
+===  ===============  ==========================================================
+0    packets          Start beats accepted while ready was high
+1    passed           Accepted packets that leave with valid kept
+2    tag failed       Packets dropped because the tag check failed
+3    too old          Packets dropped because the token age check failed
+4    over budget      Packets dropped with budget reason 1
+5    no room          Packets dropped with budget reason 2
+6    not validated    Packets dropped with budget reason 3
+7    malformed        Packets of class Malformed
+===  ===============  ==========================================================
+
+
+Budget table
+============
+
+The budget partition keeps one entry per source address in a two-way cuckoo table of
+2,048 slots and an eight-entry stash. An entry holds a budget *B* in bytes, a 12-bit
+timestamp *ts* in ticks, a validated flag, a 2-bit idle count and a fingerprint of the
+address. The address itself is not stored.
+
+Request rules
+-------------
+
+Each request first refills the entry it finds. With ``age`` = (``now`` - *ts*) modulo
+4096, the refilled budget is *B'* = min(*B* + ``RATE`` * ``age``, ``CAP``). The request
+then acts as follows, where *L* is the charged length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Case
+     - Reply
+     - Entry afterwards
+   * - Present, needs validated, not validated
+     - not validated (3)
+     - *B'*, *ts* = ``now``, rest unchanged
+   * - Present, otherwise, *B'* >= *L*
+     - pass (0)
+     - *B'* - *L*, *ts* = ``now``, validated set if requested, idle count 0
+   * - Present, otherwise, *B'* < *L*
+     - over budget (1)
+     - *B'*, *ts* = ``now``, validated set if requested, idle count 0
+   * - Absent, needs validated
+     - not validated (3)
+     - nothing stored
+   * - Absent, insert, place found
+     - as for a present entry
+     - new entry with *B* = ``CAP``, *ts* = ``now``, validated as requested, idle count
+       0, then charged as a present entry
+   * - Absent, insert, no place
+     - no room (2)
+     - nothing stored
+   * - Absent, no flags
+     - pass (0)
+     - nothing stored
+
+An inserted packet longer than ``CAP`` is over budget, and its new entry stays with
+*B* = ``CAP``.
+
+An insert looks for a place in this order:
+
+#. The first free slot of bucket *a* (slots 0 to 3), then of bucket *b*.
+#. The first entry in bucket *a*, then in bucket *b*, that is not validated and whose
+   refilled budget equals ``CAP``. That entry is removed from the table.
+#. A victim slot in bucket *a*, chosen by a 2-bit counter that starts at 0 after a core
+   reset and advances on each use. The victim moves to a free stash entry in the same
+   cycle. If the stash is full there is no place.
+
+Address hash
+------------
+
+The address maps to bucket *a* in way A (8 bits), a fingerprint *f* (24 bits, never 0)
+and an offset *g*\ (*f*) (8 bits, never 0). Bucket *b* in way B is *a* xor *g*\ (*f*),
+so an entry's other bucket follows from its fingerprint and either bucket. An address
+is present when an occupied slot of bucket *a* in way A or of bucket *b* in way B holds
+*f*, or when an occupied stash entry holds *f* with a home bucket of *a* in way A or
+*b* in way B. An address is stored at most once.
+
+The hash is keyed by ``SEED``. The budget partition takes the seed only while it clears
+the table after a core reset, so a seed that you commit later takes effect at the next
+core reset.
+
+Background work
+---------------
+
+The budget partition runs two background jobs on the table banks that no request reads
+in a cycle. Neither changes the outcome of a request except as stated in `Requests that
+meet`_.
+
+Kick-out
+   An occupied stash entry with a move count below 16 is moved to its other bucket (the
+   other way, at index home bucket xor *g*\ (*f*)). If that bucket has no free slot, the
+   entry swaps with a victim slot, and the victim enters the stash with the moved
+   entry's count plus one. An entry at 16 moves stays in the stash until the refresh
+   sweep resets its count.
+
+Refresh sweep
+   A step visits one bucket of way A or way B, or the stash. A pass visits all 512
+   buckets and the stash. A step falls due every tick, at most 16 due steps wait for
+   free banks, and a pass completes within 2,048 ticks. Each visited entry is refilled
+   (*B* = *B'*, *ts* = ``now``) and its move count restarts at 0. On an aging pass its
+   idle count advances, saturating at 3. A pass is an aging pass when its number since
+   the core reset is a multiple of 2\ :sup:`AGE_SHIFT`. An entry whose idle count
+   reaches the age limit of its kind (``AGE_UNVAL`` or ``AGE_VAL``) is freed. An age
+   limit of 0 never frees.
+
+Because the sweep refills with the same formula as a request, the budget that a
+later request finds is the same whether or not the sweep visited the entry in between.
+The sweep keeps every timestamp within 2,048 ticks of ``now``, so the 12-bit age never
+wraps for a stored entry.
+
+Table clear
+-----------
+
+After a core reset the budget partition clears the table in 128 cycles, clears the
+stash and latches the seed. It accepts no request until the clear has finished.
+
+
+Requests that meet
+==================
+
+This section gives the outcome wherever two operations can meet on one address or
+resource. Where it says that the order is free, the testbench must accept either order.
+
+Budget table
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two packets from one source address whose start beats are 1, 2, 3 or 4 cycles
+       apart
+     - The second packet sees the entry exactly as the first left it (budget,
+       timestamp, validated flag, idle count, presence), as if the two were served one
+       after the other. Its refill runs from the first packet's ``now`` to its own. This
+       holds across a tick between the two and when the first packet inserted the
+       entry.
+   * - Two new addresses, 1 to 4 cycles apart, whose insert would take the same slot
+     - The first takes the slot and the second takes the next place in the allocation
+       order, as if they were served one after the other.
+   * - A packet and a refresh step on the same bucket or stash entry
+     - The order is free. The budget found is the same in either order. Whether an
+       entry that the step would free is still present is free.
+   * - A packet and a kick-out move of its own entry
+     - The order is free. The packet finds the entry in exactly one place, with the
+       same contents in either order.
+   * - An insert that finds the stash full while a kick-out move is in progress
+     - The order is free, so the reply may be no room or pass.
+
+A request never waits for background work, and background work never writes a bucket or
+stash entry that a request has read before the request's own write. When a request for
+a bucket arrives between a background step's read and write of that bucket, the step is
+dropped and repeated later.
+
+Configuration and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Commit while packets flow
+     - Each field changes for all stages in one ``clk`` cycle, no later than 100 cycles
+       after the frame that wrote ``COMMIT`` has left ``ring_out``. A packet whose
+       start beat is in the ingress register from 34 cycles before that frame's data
+       word enters ``ring_in`` until 100 cycles after the frame has left may be judged
+       with the old or the new value of each changed field. Each field is taken whole.
+       Packets outside that window see only the old or only the new values.
+   * - Write while a commit is in flight
+     - The write is not performed and returns error set.
+   * - ``COMMIT`` while a commit is in flight
+     - Not performed, error set.
+   * - ``COMMIT`` while core ready is low
+     - Not performed, error set, the uncommitted flag unchanged.
+   * - New ``SEED`` committed
+     - The core copy changes, but the table keeps the old seed until the next core
+       reset. Lookups of stored addresses still hit. A read of ``SEED`` returns the new
+       value.
+   * - New ``TICK_CYCLES`` committed
+     - Applies from the next count after the divider wraps.
+   * - Core reset between two writes of one key
+     - The uncommitted flag is set, so the core keeps its default key after the reset.
+       The next commit copies every shadow register, including the key as written.
+   * - Core reset while a commit is in flight
+     - The commit completes after the core leaves reset. Once ``STATUS`` shows ready
+       and no commit busy, the core copies equal the shadow registers.
+   * - Ring write during a core reset
+     - Performed, and it sets the uncommitted flag. Whether the reload after the core
+       reset still runs depends on whether the write came before the reload, so the
+       order is free.
+   * - Ring read of a core register (counters, ``TABLE_ENTRIES``, ``STASH_ENTRIES``)
+       while core ready is low
+     - Data 0 with error set.
+   * - Ring read of a shadow register during a core reset
+     - Served normally.
+   * - Ring access during a ring reset
+     - Ignored, and ``ring_out_valid`` is low. Words inside the node are lost.
+   * - Ring reset while a commit is in flight
+     - The core copies afterwards are free (unchanged, committed or default, field by
+       field). Write and commit the configuration again after such a reset.
+   * - Counter read while packets flow
+     - The value counts the packets whose verdict was registered before the core took
+       the read. Packets within 40 cycles of the read may or may not be counted.
+
+
+Configuration ring
+==================
+
+The ring is a daisy chain of nodes on ``ring_clk``, and pepino-qpv is one node. A word
+present on ``ring_in`` in ring cycle *c* is present on ``ring_out`` in ring cycle
+*c* + 8, changed only as described below. ``ring_out_valid`` is ``ring_in_valid``
+delayed by the same 8 cycles.
+
+A frame is two words in consecutive valid cycles, a header followed by data. The words
+of a run of valid cycles alternate between header and data, and a cycle with valid low
+restarts the alternation. A header that is not followed by a data word in the next cycle
+is forwarded unchanged and nothing is served.
+
+Header word
+-----------
+
+=====  =====  ==============================================================
+Bits   Field  Meaning
+=====  =====  ==============================================================
+15:14  op     00 read, 01 write, 10 and 11 reserved
+13     done   Set by the node that served the frame
+12     error  Set by the serving node when the access failed
+11:8   hop    Nodes still to pass before the target
+7:0    addr   Register address
+=====  =====  ==============================================================
+
+The node handles a frame as follows:
+
+* With done clear and hop not 0, it decrements hop and forwards the frame.
+* With done clear and hop equal to 0, it serves the frame. It sets done, sets error when
+  the access fails, and for a read replaces the data word with the register value.
+  For a write the data word is forwarded unchanged.
+* With done set, or with a reserved op, it forwards the frame unchanged.
+
+A read of an undefined address returns 0 without error. A write to a read-only or
+undefined address is ignored, with done set and error clear, unless a commit is in
+flight.
+
+Register map
+------------
+
+Registers are 16 bits wide. Bits that the table does not list read as 0 and ignore
+writes. Configuration registers are shadow registers in the ring domain, and a read
+returns the shadow. The core uses its own copies, which change only at a commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 22 30
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5156
+     -
+   * - 0x01
+     - ``STATUS``
+     - RO
+     -
+     - [0] core ready, [1] sensor alarm, [2] uncommitted writes, [3] commit busy
+   * - 0x02
+     - ``COMMIT``
+     - WO
+     -
+     - Any write starts a commit. Reads return 0.
+   * - 0x03
+     - ``SENSOR``
+     - RO
+     -
+     - [9:0] last sensor code
+   * - 0x10-0x17
+     - ``KEY0``
+     - RW
+     - 0x0f0e...0100
+     - Key slot 0. 0x10 holds bits 15:0 and 0x17 bits 127:112.
+   * - 0x18-0x1f
+     - ``KEY1``
+     - RW
+     - 0
+     - Key slot 1, same layout
+   * - 0x20-0x23
+     - ``SERVER_PORT0`` to ``3``
+     - RW
+     - 443, 0, 0, 0
+     - Server UDP ports, 0 is unused
+   * - 0x28-0x2f
+     - ``REFLECT_PORT0`` to ``7``
+     - RW
+     - 53, 123, 161, 389, 1900, 11211, 19, 17
+     - Reflection UDP ports, 0 is unused
+   * - 0x30
+     - ``NONCE_LEN``
+     - RW
+     - 8
+     - [3:0] CID nonce length in bytes, 1 to 11
+   * - 0x31
+     - ``TICK_CYCLES``
+     - RW
+     - 1000
+     - Cycles per tick. Values below 4 act as 4.
+   * - 0x32, 0x33
+     - ``LIFETIME`` low, high
+     - RW
+     - 30,000,000
+     - Token lifetime in ticks
+   * - 0x34
+     - ``RATE``
+     - RW
+     - 125
+     - Refill in bytes per tick
+   * - 0x35, 0x36
+     - ``CAP`` low, high
+     - RW
+     - 65,536
+     - Budget cap in bytes, 24 bits (0x36 holds [7:0])
+   * - 0x37
+     - ``AGE``
+     - RW
+     - 0x000d
+     - [1:0] ``AGE_UNVAL``, [3:2] ``AGE_VAL``, [7:4] ``AGE_SHIFT``
+   * - 0x38, 0x39
+     - ``SEED`` low, high
+     - RW
+     - 0x9e3779b9
+     - Hash seed, taken at table clear
+   * - 0x40 + 2\ *n*
+     - ``COUNTERn`` low
+     - RO
+     - 0
+     - Counter *n* (0 to 7), bits 15:0
+   * - 0x41 + 2\ *n*
+     - ``COUNTERn`` high
+     - RO
+     - 0
+     - Bits 31:16 held from the last counter low read
+   * - 0x50
+     - ``TABLE_ENTRIES``
+     - RO
+     - 0
+     - [11:0] occupied table slots, 0 to 2,048, stash not included
+   * - 0x51
+     - ``STASH_ENTRIES``
+     - RO
+     - 0
+     - [3:0] occupied stash entries, 0 to 8
+
+Key byte *i* of the ``KEY0`` reset value is *i*, so the default key is the one of the
+SipHash paper's test vector. ``NONCE_LEN`` values outside 1 to 11 give undefined
+short-header checks.
+
+Core reads
+----------
+
+Counters, ``TABLE_ENTRIES`` and ``STASH_ENTRIES`` live in the core. A read of one of them
+crosses to the core through a request and acknowledge handshake. A counter low read
+takes all 32 bits into one holding register, which is shared by the eight counters, and
+returns bits 15:0. A counter high read returns bits 31:16 of the holding register,
+whichever counter the last low read fetched, so read low and then high of one counter to
+get one consistent value. Reads of ``TABLE_ENTRIES`` and ``STASH_ENTRIES`` do not change
+the holding register. A ring reset clears it.
+
+A core read fails with error set and data 0 in two cases:
+
+* Core ready, as synchronized into the ring domain, is low.
+* The acknowledge has not arrived when the data word leaves the node.
+
+After a failed counter low read, the holding register is undefined until the next
+counter low read that succeeds.
+
+Commit
+------
+
+A write to ``COMMIT`` copies all shadow registers into the core copies in one ``clk``
+cycle, so a key or a pair of low and high words changes at once. The ring side raises a
+request, the core copies on the rising edge of its synchronized request and raises an
+acknowledge, and the ring side then lowers the request and waits for the acknowledge to
+fall. The commit is in flight, and ``STATUS[3]`` is set, from the ``COMMIT`` write until
+the acknowledge has fallen. A write to any shadow register sets ``STATUS[2]``, and the
+end of a commit clears it. The core acts only on a rising request, so a reset of either
+domain alone never starts a copy.
+
+
+Resets
+======
+
+Core reset
+----------
+
+``rst_n`` low, for any length, resets the core domain:
+
+* Every pipeline is flushed. Packets in flight leave with valid low.
+* The counters, the time base and the round-robin lane number are cleared.
+* The core configuration copies return to their reset values.
+* The budget partition clears the table and the stash and latches the seed.
+
+After the clear, the core reloads its configuration. If the ring domain is out of reset
+and ``STATUS[2]`` is clear, the ring side runs a commit that copies the shadow registers.
+Otherwise the core keeps its reset values until the next commit. Ready then rises.
+
+While ready is low the packet input accepts nothing. A packet whose start beat sits in
+the ingress register while ready is low is discarded with all its beats, including those
+after ready rises. The egress holds valid low until every delay-line entry that it reads
+was written after the reset.
+
+A core reset alone leaves the ring node, the shadow registers and ``STATUS[2]``
+untouched. Ring frames keep flowing, with the outcomes given in `Requests that meet`_.
+
+Ring reset
+----------
+
+``ring_rst_n`` low resets the ring domain: the node, the shadow registers (to the reset
+values of the register map), the holding register, and the uncommitted flag. While the
+ring domain is in reset, ``ring_out_valid`` is low and the ring input is ignored.
+
+A ring reset alone leaves the core copies, the counters, the table and the packet
+traffic untouched.
+
+Reset timing
+------------
+
+Each reset is released through a two-flop synchronizer in its own domain. Let edge *E*
+be the first rising clock edge at which the reset is sampled high after being low. Edges
+*E* and *E* + 1 belong to the synchronizer, and the first cycle out of reset (cycle *z*)
+starts at edge *E* + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Cycle
+   * - ``pkt_out_valid`` held low
+     - From the first rising ``clk`` edge after ``rst_n`` falls until the egress rule
+       above allows it
+   * - ``now`` = 0
+     - Cycle *z*
+   * - Ready rises
+     - At least 128 and at most 600 ``clk`` cycles after *z*, with ``ring_clk`` at
+       100 MHz
+   * - First ring word accepted after a ring reset
+     - The word sampled at ring edge *E* + 2
+
+You can send a ring frame in the first ring cycle after a ring reset, and a packet in
+the first core cycle after a core reset, which is discarded because ready is still low.
+
+
+Sensor
+======
+
+The sensor ``u_sensor`` is clocked by ``ring_clk``. Its 10-bit code is valid 2 ns after
+each rising edge and is sampled into ``SENSOR`` on every ``ring_clk`` edge. Its alarm
+drives ``sensor_alarm`` through a buffer, with no register and no reset, and a
+two-flop synchronized copy in the ring domain is ``STATUS[1]``.
+
+
+Partition ports
+===============
+
+Every partition port is registered inside the partition at its edge, and every
+top-side end is a top register. Each partition also has ``clk``, ``rst`` (synchronous,
+active high), ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (6 bits for a lane,
+4 for the budget partition, ``scan_out`` tied low in RTL).
+
+qpv_lane
+--------
+
+The lane has one parameter, ``SIPHASH_UNITS`` (3, or 4 if timing needs it). The top deals
+packets to the four lanes in turn, starting with lane 0 after a core reset, so a lane
+receives at most one packet every four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``lane_in_valid``, ``lane_in_sop``, ``lane_in_eop``
+     - in
+     - 1 each
+     - The trunk stream, driven from the trunk register (cycle 2)
+   * - ``lane_in_empty``
+     - in
+     - 6
+     - Trunk stream
+   * - ``lane_in_data``
+     - in
+     - 512
+     - Trunk stream
+   * - ``lane_in_take``
+     - in
+     - 1
+     - High with the start beat of a packet that this lane checks
+   * - ``lane_cfg_key0``, ``lane_cfg_key1``
+     - in
+     - 128 each
+     - Key slots 0 and 1
+   * - ``lane_cfg_server_ports``
+     - in
+     - 64
+     - Four ports, entry *j* in bits [16\ *j* + 15:16\ *j*]
+   * - ``lane_cfg_reflect_ports``
+     - in
+     - 128
+     - Eight ports, same layout
+   * - ``lane_cfg_nonce_len``
+     - in
+     - 4
+     - ``NONCE_LEN``
+   * - ``lane_cfg_now``
+     - in
+     - 32
+     - Time base
+   * - ``lane_cfg_lifetime``
+     - in
+     - 32
+     - ``LIFETIME``
+   * - ``lane_res_valid``
+     - out
+     - 1
+     - One cycle per taken packet, in cycle 21, 18 cycles after its start beat was in
+       the lane input register
+   * - ``lane_res_class``
+     - out
+     - 3
+     - Class code
+   * - ``lane_res_check``
+     - out
+     - 2
+     - 0 passed or no check, 1 tag failed, 2 too old
+   * - ``lane_res_addr``
+     - out
+     - 128
+     - Source address, IPv6 as on the wire or IPv4 mapped
+   * - ``lane_res_length``
+     - out
+     - 16
+     - Charged length in bytes
+
+qpv_budget
+----------
+
+Requests arrive at most one per cycle and may arrive in every cycle. ``bud_req_valid`` is
+never high while ``bud_stat_ready`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``bud_req_valid``
+     - in
+     - 1
+     - Request, in the top register in cycle 23
+   * - ``bud_req_addr``
+     - in
+     - 128
+     - Source address
+   * - ``bud_req_length``
+     - in
+     - 16
+     - Charged length
+   * - ``bud_req_insert``
+     - in
+     - 1
+     - Insert when absent
+   * - ``bud_req_need_valid``
+     - in
+     - 1
+     - Drop when absent or not validated
+   * - ``bud_req_set_valid``
+     - in
+     - 1
+     - Set the validated flag
+   * - ``bud_cfg_rate``
+     - in
+     - 16
+     - ``RATE``
+   * - ``bud_cfg_cap``
+     - in
+     - 24
+     - ``CAP``
+   * - ``bud_cfg_now``
+     - in
+     - 12
+     - Time base modulo 4096
+   * - ``bud_cfg_age_unval``, ``bud_cfg_age_val``
+     - in
+     - 2 each
+     - Age limits
+   * - ``bud_cfg_age_shift``
+     - in
+     - 4
+     - Aging pass spacing
+   * - ``bud_cfg_seed``
+     - in
+     - 32
+     - Hash seed, taken only during a table clear
+   * - ``bud_rsp_valid``
+     - out
+     - 1
+     - Reply to the request 5 cycles earlier, in cycle 29
+   * - ``bud_rsp_pass``
+     - out
+     - 1
+     - 1 forwards the packet
+   * - ``bud_rsp_reason``
+     - out
+     - 2
+     - 0 none, 1 over budget, 2 no room, 3 not validated
+   * - ``bud_stat_ready``
+     - out
+     - 1
+     - Table clear finished, low for 128 cycles after ``rst``
+   * - ``bud_stat_entries``
+     - out
+     - 12
+     - Occupied table slots
+   * - ``bud_stat_stash``
+     - out
+     - 4
+     - Occupied stash entries
