@@ -1,0 +1,163 @@
+=========================
+pepino-qpv design review
+=========================
+
+The plan of pepino-qpv was reviewed twice before design work. Each review worked
+concrete cases through the plan by hand and reported only faults that it could show
+with a failing case. The first review read the requirements and the first plan and
+found the faults 1 to 10. The second review read the fixed plan and found the faults
+11 to 16. Every fault was fixed in the plan before the RTL was written, except for the
+residual risk noted under fault 13.
+
+The runs named in the last column are runs of the top-level testbench. The floorplan
+check holds the placed design to the floorplan and scan targets of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - New addresses X and Y one cycle apart in a bucket with one free slot both take
+       that slot, and Y overwrites X. In the order X, Y, X the second X forwards only
+       from Y and writes *B* + refill - 64 over the first X's *B* - 64, so a source
+       interleaved with another loses every other charge.
+     - high
+     - At cycle 26 the row image is patched with the slot writes and stash changes
+       decided by the requests ahead. Slot and victim choice skip claimed slots, and
+       budgets, timestamps and flags are forwarded.
+     - ``charges``, ``table_fill``, the assertion that an address is stored at most
+       once, and the model check of the budget pipeline
+   * - 2
+     - P1 leaves 936 bytes, the tick advances, and P2 follows one cycle later. P2 writes
+       872 instead of min(936 + 64, 2,048) - 64 = 936, so a source that sends every
+       cycle never refills.
+     - high
+     - The refill increment from the predecessor's timestamp is computed at cycle 27.
+       The one-cycle loop at cycle 28 adds it, less the length, to the forwarded budget
+       and clamps to the cap less the length.
+     - ``charges``
+   * - 3
+     - 2,056 new sources fill the table and the stash, and every later new client is
+       dropped as no room until a reset. An entry idle for 4,100 ticks reads an age of
+       4 and is underfilled. At one request a cycle, kick-out and sweep never run.
+     - high
+     - Each way has two banks and a lookup reads one bank per way, so background work
+       always has free banks. Inserts replace idle unvalidated entries. A refresh
+       sweep visits every bucket within 2,048 ticks, restamps it, and frees entries
+       idle past a configured age.
+     - ``table_fill``, ``idle_wrap``
+   * - 4
+     - A 4,000-byte DNS reflection answer in three fragments is never charged. 64-byte
+       Handshake packets to port 443 and packets with an IPv6 destination options
+       header pass at line rate unchecked.
+     - high
+     - First fragments are classified by their UDP header and later fragments are
+       charged to a stored source. IPv6 extension headers are skipped inside the
+       window. Other long headers follow the short-header budget rule.
+     - ``protocols``, ``malformed``
+   * - 5
+     - A commit with a new seed makes every stored address miss. Validated clients are
+       dropped, and the stash fills with inserts of unreachable buckets.
+     - high
+     - The seed is taken only when the table is cleared after a core reset, never at a
+       commit.
+     - ``idle_wrap`` (seed committed in traffic, lookups still hit)
+   * - 6
+     - A ring reset clears the commit toggle, and the core sees a toggle and loads
+       default keys. A counter read during a core reset gets no acknowledge. A core
+       reset after half of a key's words were written reloads an uncommitted key.
+     - high
+     - The commit is a four-phase handshake that acts only on a rising request. Core
+       ready is synchronized into the ring domain, and core reads answer with an error
+       while it is low. A ring-side uncommitted flag gates the reload after a core
+       reset.
+     - ``reset_core``, ``reset_ring``, ``ring_config``
+   * - 7
+     - The budget partition cannot start at 52% in 124 x 82 um. 10,168 um\ :sup:`2` less
+       4,494 um\ :sup:`2` of macros and 2,546 um\ :sup:`2` of halos leaves
+       3,128 um\ :sup:`2` for about 2,590 um\ :sup:`2` of cells, which is 83%. Growing
+       it downwards closes the trunk opening to 11 um, about 400 tracks for 529 bits
+       and more.
+     - high
+     - The outline grows to about 356 x 178 um, the budget partition to 140 x 90 um and
+       the spine to 54 um, which keeps a 26 um opening. The gaps in front of macro pin
+       edges are sized from the pin escape.
+     - Floorplan check (utilization) at the first placement, and global-route overflow
+       at the opening
+   * - 8
+     - New 16 um sensor bump pads would sit 5 um from the array pads of a 30 um array,
+       and only one fits above the 18 um window. The other lands on core M9 and shorts.
+     - medium
+     - The sensor pair takes the two nearest array sites, one of each rail. Core M8 and
+       M9 are cut under them and along the pair's path, and IR drop is run with those
+       sites missing.
+     - Power grid and IR checks of the core and of the sensor supply
+   * - 9
+     - A lane needs about 4,500 flops at three round units and 5,150 at four, so four
+       chains of at most 1,000 flops fail the chain-length check at the first
+       synthesis.
+     - medium
+     - Chain counts follow each level's flop count, 6 per lane, and the top's count K
+       is fixed at the first synthesis, about 36.
+     - Floorplan check (chains), scan shift simulation
+   * - 10
+     - A SipHash round at SS takes about 0.83 ns in SLVT and about 1.2 ns in RVT by
+       estimate, and the round units are about a third of all cells, against an SLVT
+       limit of 35%.
+     - medium
+     - SLVT goes only on the round units' adder paths, and the share is tracked from
+       the first placement.
+     - Vt mix check at each placement
+   * - 11
+     - The refresh sweep restamps every entry it visits. A source that left long ago
+       then looks as fresh as an active one, so idle entries are never freed and the
+       table fills again.
+     - high
+     - Each entry carries a two-bit idle count. An aging pass advances it, a charge
+       clears it, and the entry is freed when it reaches the age limit of its kind.
+     - ``table_fill``, ``idle_wrap``
+   * - 12
+     - A charge four cycles after another charge to one address reads the row on the
+       edge at which the first charge writes it. The macro gives undefined data, and the
+       second charge starts from it.
+     - high
+     - The row patch at cycle 26 also covers the two write stages W1 and W2. The SRAM
+       simulation model returns unknown data for a read of the row written on the same
+       edge, so a missing patch shows in simulation.
+     - ``charges`` (distances 1 to 4), the model check of the budget pipeline
+   * - 13
+     - A flood from one source reads the same bank in both ways every cycle, so kick-out
+       and sweep steps on that bank never run.
+     - medium
+     - A lookup whose buckets equal those of the lookup one cycle ahead takes that
+       lookup's patched row instead of reading the macros. A flood from many sources
+       whose buckets all fall in one bank can still starve that bank. This risk is
+       accepted because the bucket hash is keyed by a secret seed, so a sender cannot
+       aim at one bank.
+     - ``charges``, ``minsize``. The many-source case is not tested.
+   * - 14
+     - The plan left open what a packet whose tag check failed does to the table. A
+       forged token could insert an entry or set the validated flag.
+     - high
+     - A failed check makes no budget request. The validated flag is set only by an
+       Initial packet whose tag and age checks both passed.
+     - ``protocols``, ``key_rotation``
+   * - 15
+     - Stash entries are never refreshed. Their timestamps wrap, and an entry that
+       reached 16 moves stays in the stash for good.
+     - medium
+     - Each sweep pass also visits the stash, refills, restamps and ages its entries,
+       and restarts their move counts.
+     - ``table_fill``, ``idle_wrap``
+   * - 16
+     - A packet to server port 443 from source port 53 matches both a QUIC class and
+       Reflection, and the plan gave no order.
+     - medium
+     - The classes have a fixed priority: later fragment, then the QUIC classes of the
+       server ports, then Reflection, then Other.
+     - ``protocols``
