@@ -335,9 +335,9 @@ Tag checks
 
 Both checks compute SipHash-2-4 as defined in "SipHash: a fast short-input PRF" by
 Aumasson and Bernstein, over a 24-byte message. Message word *i* is bytes 8\ *i* to
-8\ *i* + 7 read little-endian, and the final word is 0x18 shifted left by 56. The 128-bit
-key of slot *s* is ``KEYs`` (see `Register map`_). Key byte *i* is ``key[8i+7:8i]``, so
-k0 is ``key[63:0]`` and k1 is ``key[127:64]``. A key phase bit in the packet selects
+8\ *i* + 7 read little-endian, and the final word is 0x18 shifted left by 56. Key slot
+0 is ``KEY0`` and key slot 1 is ``KEY1`` (see `Register map`_). Key byte *i* is
+``key[8i+7:8i]``, so k0 is ``key[63:0]`` and k1 is ``key[127:64]``. A key phase bit in the packet selects
 slot 0 when clear and slot 1 when set. The 64-bit output is carried in the packet
 little-endian, with its first byte equal to ``out[7:0]``.
 
@@ -355,8 +355,8 @@ Byte   Content
 6-13   Tag, little-endian
 =====  =============================================================
 
-The token message is, in order: the client source address (16 bytes, the address as
-charged, most significant byte first), the client UDP source port (2 bytes,
+The token message is, in order: the client source address (16 bytes, IPv6 or IPv4
+mapped, most significant byte first), the client UDP source port (2 bytes,
 big-endian), the token bytes 2 to 5, and the token bytes 0 and 1.
 
 The token passes when the tag is equal and the age, (``now`` - issue time) modulo
@@ -535,9 +535,10 @@ Refresh sweep
    A step visits one bucket of way A or way B, or the stash. A pass visits all 512
    buckets and the stash. A step falls due every tick, at most 16 due steps wait for
    free banks, and a pass completes within 2,048 ticks. Each visited entry is refilled
-   (*B* = *B'*, *ts* = ``now``) and its move count restarts at 0. On an aging pass its
-   idle count advances, saturating at 3. A pass is an aging pass when its number since
-   the core reset is a multiple of 2\ :sup:`AGE_SHIFT`. An entry whose idle count
+   (*B* = *B'*, *ts* = ``now``), and each stash entry's move count restarts at 0. On an
+   aging pass the idle count advances, saturating at 3. Passes are numbered from 0 after
+   a core reset, and a pass is an aging pass when its number is a multiple of
+   2\ :sup:`AGE_SHIFT`. An entry whose idle count
    reaches the age limit of its kind (``AGE_UNVAL`` or ``AGE_VAL``) is freed. An age
    limit of 0 never frees.
 
@@ -708,7 +709,8 @@ returns the shadow. The core uses its own copies, which change only at a commit.
      - ``STATUS``
      - RO
      -
-     - [0] core ready, [1] sensor alarm, [2] uncommitted writes, [3] commit busy
+     - [0] core ready, [1] sensor alarm, both synchronized, [2] uncommitted writes,
+       [3] commit busy
    * - 0x02
      - ``COMMIT``
      - WO
