@@ -1,0 +1,156 @@
+# Scan stitching by location
+
+set block [ord::get_db_block]
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Find the net on a port, making one if the port is bare
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Group the scan flops by clock
+array set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $scan_chains $root]} {
+    error "scan stitch: [$inst getName] is clocked by '$root', which has no chains"
+  }
+  lappend flops($root) $inst
+}
+
+# Order each clock's flops along serpentine stripes and cut them into chains
+# Stripes of ten rows keep neighbours close in both directions.
+set stripe [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set scan_en_net [port_net scan_en]
+dict for {root allocation} $scan_chains {
+  lassign $allocation first_port chain_count
+  if {![info exists flops($root)]} {
+    error "scan stitch: no scan flops on $root"
+  }
+  set keyed {}
+  foreach inst $flops($root) {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $stripe}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  set total [llength $ordered]
+  set per_chain [expr {($total + $chain_count - 1) / $chain_count}]
+  if {$per_chain > 1000} {
+    error "scan stitch: $total flops on $root need chains of $per_chain, over 1000"
+  }
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set index [expr {$first_port + $chain}]
+    set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    if {![llength $members]} {
+      error "scan stitch: chain $index on $root is empty"
+    }
+
+    # Thread scan_in through the chain
+    set previous [port_net "scan_in\[$index\]"]
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set se [$inst findITerm SE]
+      $se disconnect
+      $se connect $scan_en_net
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # Drive scan_out from the last flop through the cell that held it low
+    set out_net [port_net "scan_out\[$index\]"]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      $input disconnect
+      $input connect $previous
+    } else {
+      if {$driver ne ""} {
+        $driver disconnect
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+      $buffer setLocation {*}[[lindex $members end] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $out_net
+    }
+    puts [format "scan chain %2d on %-8s %4d flops" $index $root [llength $members]]
+  }
+}
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        break
+      }
+    }
+  }
+}
