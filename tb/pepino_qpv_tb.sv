@@ -167,6 +167,7 @@ module pepino_qpv_tb;
   int ring_frames_sent;
   int ring_frames_checked;
   int ring_delay_seen;
+  int ring_edges_out_of_reset;
 
   // Record fields
   function automatic logic [7:0] kind_of(int index);
@@ -718,6 +719,14 @@ module pepino_qpv_tb;
     end
   end
 
+  // Count ring edges since the ring reset was last seen high
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      ring_edges_out_of_reset <= 0;
+    else if (ring_edges_out_of_reset < 2)
+      ring_edges_out_of_reset <= ring_edges_out_of_reset + 1;
+  end
+
   // Ring frames, driven and read at the falling edge
   always @(negedge ring_clk) begin
     int index;
@@ -757,22 +766,19 @@ module pepino_qpv_tb;
                                                record[index][1991:1976]));
     end
 
-    // Send the header, then the data word
+    // Send the header, then the data word. A new frame waits until its header would be sampled at ring edge E + 2,
+    // the first edge at which the node takes words again after a ring reset.
     if (ring_sending >= 0) begin
       ring_in_valid = 1'b1;
       ring_in_data = record[ring_sending][1991:1976];
       ring_sending = -1;
-    end else if (ring_waiting.size() > 0) begin
+    end else if (ring_waiting.size() > 0 && ring_rst_n && ring_edges_out_of_reset >= 2) begin
       ring_sending = ring_waiting.pop_front();
       ring_in_valid = 1'b1;
       ring_in_data = record[ring_sending][2007:1992];
       ring_frames_sent++;
-      if (ring_rst_n) begin
-        ring_expected.push_back(ring_sending);
-        ring_sent_cycle.push_back(ring_cycle);
-      end else begin
-        note($sformatf("ring frame %h sent during ring reset, not expected back", ring_in_data));
-      end
+      ring_expected.push_back(ring_sending);
+      ring_sent_cycle.push_back(ring_cycle);
     end else begin
       ring_in_valid = 1'b0;
       ring_in_data = '0;
