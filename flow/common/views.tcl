@@ -41,7 +41,7 @@ foreach corner $corners {
     read_liberty {*}$corner_option $lib_dir/$macro.lib
   }
   foreach block $block_libs {
-    read_liberty {*}$corner_option [string map [list CORNER $corner] $block]
+    read_liberty {*}$corner_option [string map [list CORNER $corner corner [string tolower $corner]] $block]
   }
 }
 

@@ -1,0 +1,32 @@
+# Top placement
+
+set start_db build/pepino_qpv/floorplan.odb
+source flow/pepino_qpv/setup.tcl
+set_routing_layers {*}$routing_layers
+
+# Spread the cells once without timing
+global_placement -density 0.70 -pad_left 1 -pad_right 1
+
+# Stitch the top's own chains along the first placement
+# Slices 0 to 27 pass through the partitions, as the netlist already connects them.
+set scan_chains {clk {28 7} ring_clk {35 1}}
+source flow/common/scan_stitch.tcl
+
+# Place again with timing, now that the chains are wired
+global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven -incremental
+
+# Repair slew and load, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Report setup at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/place_timing.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def

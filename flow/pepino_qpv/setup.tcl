@@ -1,0 +1,42 @@
+# Top setup
+
+set level pepino_qpv
+set build_dir build/$level
+set netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/$level/synth/$level.v"}]
+set sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "constraints/${level}_func.sdc"}]
+set macro_views {fakeregfile_64x64}
+set block_lefs {
+  build/qpv_lane/abstract/qpv_lane.lef
+  build/qpv_budget/abstract/qpv_budget.lef
+  views/droop_temp_sensor.lef
+}
+set block_libs {
+  build/qpv_lane/abstract/qpv_lane_CORNER.lib
+  build/qpv_budget/abstract/qpv_budget_CORNER.lib
+  views/droop_temp_sensor_corner.lib
+}
+source flow/common/views.tcl
+
+# Read the saved stage or the synthesized netlist
+if {[info exists start_db]} {
+  read_db $start_db
+} else {
+  read_verilog $netlist
+  link_design $level
+}
+read_sdc $sdc
+
+# Free scan_en from its case analysis
+# Repair then gives its net a buffer tree and holds the shift paths, which a constant enable hides.
+unset_case_analysis [get_ports scan_en]
+
+# Time with the sign-off derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Set wire values and layer limits
+# The top routes signals to M7 and keeps M8 and M9 for the mesh, which the platform leaves without resistance.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+set routing_layers {-signal M2-M7 -clock M4-M7}
