@@ -48,8 +48,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_abstract,$(level))))
 # Check the floorplan and the chains, and draw the placed level
 define level_checks
 check-floorplan-$1: build/$1/place.odb
-	LEVEL=$1 LEVEL_SDC=$$(call level_sdc,$1) CHECK_DEF=build/$1/floorplan.def $$(PNR) -exit scripts/check_floorplan.tcl
-	LEVEL=$1 LEVEL_SDC=$$(call level_sdc,$1) CHECK_DEF=build/$1/place.def $$(PNR) -exit scripts/check_floorplan.tcl
+	LEVEL=$1 CHECK_DEF=build/$1/floorplan.def $$(PNR) -exit scripts/check_floorplan.tcl
+	LEVEL=$1 CHECK_DEF=build/$1/place.def $$(PNR) -exit scripts/check_floorplan.tcl
 
 picture-$1: build/$1/place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$1 openroad -no_splash -gui -exit flow/common/picture.tcl

@@ -32,8 +32,9 @@ lassign [size_um $sensor] sensor_width sensor_height
 
 # Derive the die from the partitions' outlines
 # Lanes stand in two pairs around the spine, with plain channels between them and beside the budget partition.
+# Channels are drawn 0.1 um inside their 12 um limit, because placement moves partitions onto the site grid.
 set spine 54.0
-set channel 12.0
+set channel 11.9
 set margin 2.16
 set core_width [expr {2 * $lane_width + 2 * $channel + $budget_width}]
 set core_height [expr {2 * $lane_height + $spine}]
@@ -64,7 +65,7 @@ set x0 [ord::dbu_to_microns [$core xMin]]
 set y0 [ord::dbu_to_microns [$core yMin]]
 set x1 [ord::dbu_to_microns [$core xMax]]
 set y1 [ord::dbu_to_microns [$core yMax]]
-set lane_x [list [snap_up $x0] [snap_up [expr {$x0 + $lane_width + $channel}]]]
+set lane_x [list [snap_up $x0] [snap_down [expr {[snap_up $x0] + $lane_width + $channel}]]]
 set north_y [snap_down [expr {$y1 - $lane_height}]]
 foreach lane $lanes index {0 1 2 3} {
   set x [lindex $lane_x [expr {$index % 2}]]
@@ -120,9 +121,10 @@ foreach box $channels {
 
 # Keep the sensor's halo free of cells and of M1 to M5
 # Obstructions on M6 to M9 open a window in the core grid for the sensor's own pair and are removed after the grid.
-set halo 3.0
-set halo_box [list [expr {int(($sensor_x - $halo) * $dbu)}] [expr {int(($sensor_y - $halo) * $dbu)}] \
-  [expr {int(($sensor_x + $sensor_width + $halo) * $dbu)}] [expr {int(($sensor_y + $sensor_height + $halo) * $dbu)}]]
+set halo [ord::microns_to_dbu 3.0]
+set sensor_box [$sensor getBBox]
+set halo_box [list [expr {[$sensor_box xMin] - $halo}] [expr {[$sensor_box yMin] - $halo}] \
+  [expr {[$sensor_box xMax] + $halo}] [expr {[$sensor_box yMax] + $halo}]]
 odb::dbBlockage_create $block {*}$halo_box
 set grid_window {}
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
