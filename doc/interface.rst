@@ -506,16 +506,45 @@ An insert looks for a place in this order:
 Address hash
 ------------
 
-The address maps to bucket *a* in way A (8 bits), a fingerprint *f* (24 bits, never 0)
-and an offset *g*\ (*f*) (8 bits, never 0). Bucket *b* in way B is *a* xor *g*\ (*f*),
-so an entry's other bucket follows from its fingerprint and either bucket. An address
-is present when an occupied slot of bucket *a* in way A or of bucket *b* in way B holds
-*f*, or when an occupied stash entry holds *f* with a home bucket of *a* in way A or
-*b* in way B. An address is stored at most once.
+The address maps to bucket *a* in way A, a fingerprint *f* that is never 0, and
+bucket *b* in way B. The hash is keyed by the seed that the budget partition latched at
+its last table clear. All arithmetic is on 32-bit words modulo 2\ :sup:`32`, ``rotl``
+rotates left, and ``<<`` and ``>>`` are logical shifts.
 
-The hash is keyed by ``SEED``. The budget partition takes the seed only while it clears
-the table after a core reset, so a seed that you commit later takes effect at the next
-core reset.
+::
+
+   w0 = addr[127:96]    w1 = addr[95:64]    w2 = addr[63:32]    w3 = addr[31:0]
+
+   x = (w0 ^ seed) + rotl(w1, 13)
+   y = (w2 ^ rotl(seed, 16)) + rotl(w3, 11)
+   m = x ^ rotl(y, 12)
+   p = m + (m << 9)
+   h = p ^ (p >> 12)
+
+   a = h[31:24] ^ h[7:0]
+   f = h[23:0], or 1 if h[23:0] is 0
+   g = f[23:16], or 1 if f[23:16] is 0
+   b = a ^ g
+
+Because *g* is never 0, *b* never equals *a*, and an entry's other bucket is its home
+bucket xor *g*. Bucket index bit 7 selects the bank and bits 6:0 the row. With the
+default seed 0x9e3779b9:
+
+=====================  ======  ========  ====  ====
+Address                *a*     *f*       *g*   *b*
+=====================  ======  ========  ====  ====
+``::``                 0x88    0xfaad27  0xfa  0x72
+``::ffff:192.0.2.1``   0x01    0xc244a1  0xc2  0xc3
+``2001:db8::1``        0x97    0x50d259  0x50  0xc7
+=====================  ======  ========  ====  ====
+
+An address is present when an occupied slot of bucket *a* in way A or of bucket *b* in
+way B holds *f*, or when an occupied stash entry holds *f* with a home bucket of *a* in
+way A or *b* in way B. An address is stored at most once. Two addresses with the same
+*a* and *f* are one source for the table.
+
+The budget partition takes the seed only while it clears the table after a core reset,
+so a seed that you commit later takes effect at the next core reset.
 
 Background work
 ---------------
