@@ -673,6 +673,10 @@ Configuration and resets
    * - Counter read while packets flow
      - The value counts the packets whose verdict was registered before the core took
        the read. Packets within 40 cycles of the read may or may not be counted.
+   * - Core read served while an earlier core read is still in progress
+     - Not performed, data 0 with error set. A core read whose header enters 10 or
+       more ring cycles after the previous core read's header is never refused for
+       this reason.
 
 
 Configuration ring
@@ -882,7 +886,8 @@ Otherwise the core keeps its reset values until the next commit. Ready then rise
 While ready is low the packet input accepts nothing. A packet whose start beat sits in
 the ingress register while ready is low is discarded with all its beats, including those
 after ready rises. The egress holds valid low until every delay-line entry that it reads
-was written after the reset.
+was written after the reset. Until then it also holds ``sop``, ``eop`` and ``empty`` low,
+and ``data`` and ``meta`` are not specified.
 
 A core reset alone leaves the ring node, the shadow registers and ``STATUS[2]``
 untouched. Ring frames keep flowing, with the outcomes given in `Requests that meet`_.
