@@ -290,9 +290,9 @@ UDP
 QUIC long header
    Byte 0, version (4 bytes), DCID length (1 byte), DCID, SCID length (1 byte), SCID,
    and for an Initial packet the token length (a QUIC variable-length integer of 1, 2,
-   4 or 8 bytes) and the token. A DCID or SCID length above 20 makes the packet
-   Malformed. Every long header needs byte 0 to the end of the SCID. An Initial packet
-   also needs the token length, and with a token length of 14 the token.
+   4 or 8 bytes) and the token. An Initial packet needs byte 0 to the end of the token
+   length, and with a token length of 14 also the token. A DCID or SCID length above 20
+   makes an Initial packet Malformed. Any other long header needs only byte 0.
 
 QUIC short header
    Byte 0 (bit 7 clear) and a DCID of ``NONCE_LEN`` + 9 bytes. The packet needs byte 0
