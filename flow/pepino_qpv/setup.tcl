@@ -30,10 +30,6 @@ read_sdc $sdc
 # Repair then gives its net a buffer tree and holds the shift paths, which a constant enable hides.
 unset_case_analysis [get_ports scan_en]
 
-# Time with the sign-off derates
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
 # Set wire values and layer limits
 # The top routes signals to M7 and keeps M8 and M9 for the mesh, which the platform leaves without resistance.
 source $platform_dir/setRC.tcl
