@@ -1,0 +1,15 @@
+# pepino_qpv functional mode
+
+set clk_period 1000
+
+# Mission mode
+# test_mode 0 lets every clock gate follow its enable and lets the reset synchronizers drive the resets,
+# and scan_en 0 makes every scan flop take its functional input. The chip runs this way in the field.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Scan ports carry nothing in this mode and are timed like the packet bus on the same west edge.
+set scan_input_delay 400
+set scan_output_delay 450
+
+source [file join [file dirname [info script]] pepino_qpv.sdc]
