@@ -43,8 +43,8 @@ module qpv_core_config
   end
 
   // Load the copies through a gated clock
-  // The shadow bus is stable while the request is high, since the ring side refuses
-  // writes during a commit, so it crosses here without its own synchronizers.
+  // The shadow bus crosses without synchronizers of its own. It is held still while the
+  // request is high, because the ring side refuses writes during a commit.
   assign load = rst || copy;
 
   qpv_clock_gate u_gate (

@@ -18,8 +18,8 @@ module qpv_delay_line
   localparam int WORD_BITS = 64 * DELAY_MACROS;
   localparam int USED_BITS = BEAT_BITS + 2;
 
-  // A row is read back 30 edges after its write, so the read data lands in the cycle
-  // before the egress port register, 34 cycles after the ingress register.
+  // Rows are read back 30 edges after their write. The read data then lands in cycle 33,
+  // one cycle before the egress port register.
   localparam int READ_LAG = CYCLE_EGRESS - 4;
   localparam logic [5:0] READ_START = 6'(DELAY_ROWS - READ_LAG);
 
