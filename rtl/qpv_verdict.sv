@@ -79,6 +79,7 @@ module qpv_verdict
   assign verdict_drop = align_drop[2];
 
   // Check that a reply comes exactly for each request
-  assert property (@(posedge clk) disable iff (rst) verdict_reply_valid == (verdict_valid && verdict_requested));
+  assert property (@(posedge clk) disable iff (rst)
+    verdict_reply_valid == (verdict_valid && verdict_requested));
 
 endmodule
