@@ -122,7 +122,6 @@ module pepino_qpv
   qpv_reset_sync u_core_reset_sync (
     .clk       (clk),
     .arst_n    (rst_n),
-    .test_mode (test_mode),
     .rst_n     (core_rst_n)
   );
 
@@ -131,7 +130,6 @@ module pepino_qpv
   qpv_reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .arst_n    (ring_rst_n),
-    .test_mode (test_mode),
     .rst_n     (ring_sync_rst_n)
   );
 
