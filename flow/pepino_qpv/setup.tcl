@@ -28,7 +28,10 @@ read_sdc $sdc
 
 # Free scan_en from its case analysis
 # Repair then gives its net a buffer tree and holds the shift paths, which a constant enable hides.
+# The enable only moves in shift mode, whose clock is ten times slower, so its paths get ten cycles.
 unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
 
 # Set wire values and layer limits
 # The top routes signals to M7 and keeps M8 and M9 for the mesh, which the platform leaves without resistance.

@@ -14,9 +14,10 @@ source flow/common/scan_stitch.tcl
 # Place again with timing, now that the chains are wired
 global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven -incremental
 
-# Repair slew and load, then legalize
+# Repair slew, load and setup, then legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

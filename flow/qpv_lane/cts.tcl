@@ -16,6 +16,8 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
 
 # Repair setup at SS and hold at FF, then legalize
 estimate_parasitics -placement
