@@ -1,0 +1,254 @@
+// Token and CID message builder
+
+module qpv_lane_message
+  import qpv_pkg::*;
+#(
+  parameter int UNITS = 3
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              test_mode,
+  input  logic [1535:0]     window,
+  input  logic [7:0]        length,
+  input  logic              fields_valid,
+  input  logic [2:0]        fields_class,
+  input  logic              initial_pending,
+  input  logic              cid_bad,
+  input  logic [9:0]        token_field,
+  input  logic [15:0]       source_port,
+  input  logic              short_phase,
+  input  logic [119:0]      short_nonce,
+  input  logic [63:0]       short_tag,
+  input  logic              vlan,
+  input  logic              ipv4,
+  input  logic              ipv6,
+  input  logic [127:0]      key0,
+  input  logic [127:0]      key1,
+
+  output logic [UNITS-1:0]  message_load,
+  output logic [63:0]       message0,
+  output logic [63:0]       message1,
+  output logic [63:0]       message2,
+
+  output logic [UNITS-1:0]  launch,
+  output logic              launch_run,
+  output logic [255:0]      launch_state,
+  output logic [2:0]        launch_class,
+  output logic [1:0]        launch_kind,
+  output logic              launch_forced_fail,
+  output logic [63:0]       launch_tag,
+  output logic [31:0]       launch_issue,
+  output logic [127:0]      launch_addr,
+  output logic [15:0]       launch_length
+);
+
+  localparam logic [1:0] KIND_NONE = 2'd0;
+  localparam logic [1:0] KIND_TOKEN = 2'd1;
+  localparam logic [1:0] KIND_SHORT = 2'd2;
+
+  localparam logic [63:0] INIT0 = 64'h736f6d6570736575;
+  localparam logic [63:0] INIT1 = 64'h646f72616e646f6d;
+  localparam logic [63:0] INIT2 = 64'h6c7967656e657261;
+  localparam logic [63:0] INIT3 = 64'h7465646279746573;
+
+  localparam int FIELD = 22;
+
+  // Varint and token bytes
+  logic [1535:0] field_shifted;
+  logic [7:0]    field [FIELD];
+
+  assign field_shifted = window << {token_field[7:0], 3'd0};
+
+  always_comb begin
+    for (int k = 0; k < FIELD; k++) begin
+      field[k] = field_shifted[1535 - 8 * k -: 8];
+    end
+  end
+
+  logic [1:0] varint_code;
+  logic [3:0] varint_bytes;
+  logic       upper_zero;
+  logic [7:0] last_byte;
+  logic       token_empty;
+  logic       token_full;
+  logic [7:0] token [14];
+
+  // Decode the token length, which is either zero, fourteen or refused
+  always_comb begin
+    varint_code = field[0][7:6];
+    varint_bytes = 4'd1 << varint_code;
+    upper_zero = field[0][5:0] == 6'd0;
+    case (varint_code)
+      2'd0: begin
+        upper_zero = 1'b1;
+        last_byte = {2'd0, field[0][5:0]};
+      end
+      2'd1: begin
+        last_byte = field[1];
+      end
+      2'd2: begin
+        upper_zero = upper_zero && field[1] == 8'd0 && field[2] == 8'd0;
+        last_byte = field[3];
+      end
+      default: begin
+        for (int k = 1; k < 7; k++) begin
+          upper_zero = upper_zero && field[k] == 8'd0;
+        end
+        last_byte = field[7];
+      end
+    endcase
+    token_empty = upper_zero && last_byte == 8'd0;
+    token_full = upper_zero && last_byte == 8'd14;
+    for (int k = 0; k < 14; k++) begin
+      case (varint_code)
+        2'd0: token[k] = field[1 + k];
+        2'd1: token[k] = field[2 + k];
+        2'd2: token[k] = field[4 + k];
+        default: token[k] = field[8 + k];
+      endcase
+    end
+  end
+
+  // Finish the Initial class
+  logic [9:0] token_end;
+  logic [2:0] packet_class;
+  logic [1:0] kind;
+
+  always_comb begin
+    token_end = token_field + {6'd0, varint_bytes} + (token_full ? 10'd14 : 10'd0);
+    packet_class = fields_class;
+    if (initial_pending) begin
+      if (cid_bad || token_end > {2'd0, length}) begin
+        packet_class = CLASS_MALFORMED;
+      end else if (token_empty) begin
+        packet_class = CLASS_INITIAL_NO_TOKEN;
+      end else begin
+        packet_class = CLASS_INITIAL_TOKEN;
+      end
+    end
+    if (packet_class == CLASS_INITIAL_TOKEN) begin
+      kind = KIND_TOKEN;
+    end else if (packet_class == CLASS_SHORT) begin
+      kind = KIND_SHORT;
+    end else begin
+      kind = KIND_NONE;
+    end
+  end
+
+  // Source address and charged length from the start beat
+  logic [7:0]   net [24];
+  logic [127:0] addr;
+  logic [15:0]  charged;
+
+  always_comb begin
+    for (int k = 0; k < 24; k++) begin
+      net[k] = vlan ? window[1535 - 8 * (18 + k) -: 8] : window[1535 - 8 * (14 + k) -: 8];
+    end
+    addr = '0;
+    charged = '0;
+    if (ipv4) begin
+      addr = {80'd0, 16'hffff, net[12], net[13], net[14], net[15]};
+      charged = {net[2], net[3]};
+    end else if (ipv6) begin
+      for (int k = 0; k < 16; k++) begin
+        addr[127 - 8 * k -: 8] = net[8 + k];
+      end
+      charged = {net[4], net[5]} + 16'd40;
+    end
+  end
+
+  // Messages, eight bytes to a word in little-endian order
+  logic [7:0]  message [24];
+  logic [63:0] word [3];
+  logic [63:0] token_tag;
+
+  always_comb begin
+    for (int k = 0; k < 24; k++) begin
+      message[k] = 8'd0;
+    end
+    if (kind == KIND_TOKEN) begin
+      for (int k = 0; k < 16; k++) begin
+        message[k] = addr[127 - 8 * k -: 8];
+      end
+      message[16] = source_port[15:8];
+      message[17] = source_port[7:0];
+      for (int k = 0; k < 4; k++) begin
+        message[18 + k] = token[2 + k];
+      end
+      message[22] = token[0];
+      message[23] = token[1];
+    end else begin
+      for (int k = 0; k < 15; k++) begin
+        message[k] = short_nonce[119 - 8 * k -: 8];
+      end
+    end
+    for (int w = 0; w < 3; w++) begin
+      for (int k = 0; k < 8; k++) begin
+        word[w][8 * k +: 8] = message[8 * w + k];
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      token_tag[8 * k +: 8] = token[6 + k];
+    end
+  end
+
+  assign message0 = word[0];
+  assign message1 = word[1];
+  assign message2 = word[2];
+
+  // Key slot from the key phase bit
+  logic         phase;
+  logic [127:0] key;
+  logic [255:0] state;
+
+  assign phase = (kind == KIND_TOKEN) ? token[0][7] : short_phase;
+  assign key = phase ? key1 : key0;
+  assign state = {key[63:0] ^ INIT0, key[127:64] ^ INIT1, key[63:0] ^ INIT2, key[127:64] ^ INIT3 ^ word[0]};
+
+  // Deal packets to the round units in turn
+  localparam int UNIT_BITS = $clog2(UNITS);
+  localparam logic [UNIT_BITS-1:0] LAST_UNIT = UNIT_BITS'(UNITS - 1);
+
+  logic [UNIT_BITS-1:0] unit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit <= '0;
+      launch <= '0;
+    end else begin
+      launch <= message_load;
+      if (fields_valid) begin
+        unit <= (unit == LAST_UNIT) ? '0 : unit + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < UNITS; k++) begin
+      message_load[k] = fields_valid && unit == UNIT_BITS'(k);
+    end
+  end
+
+  // Launch register
+  logic launch_clk;
+
+  qpv_clock_gate u_launch_gate (
+    .clk       (clk),
+    .enable    (fields_valid),
+    .test_mode (test_mode),
+    .gated_clk (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    launch_run <= (kind == KIND_TOKEN && token_full) || kind == KIND_SHORT;
+    launch_state <= state;
+    launch_class <= packet_class;
+    launch_kind <= kind;
+    launch_forced_fail <= kind == KIND_TOKEN && !token_full;
+    launch_tag <= (kind == KIND_TOKEN) ? token_tag : short_tag;
+    launch_issue <= {token[2], token[3], token[4], token[5]};
+    launch_addr <= addr;
+    launch_length <= charged;
+  end
+
+endmodule
