@@ -3,8 +3,8 @@
 set clk_period 1000
 
 # Mission mode
-# test_mode 0 lets every clock gate follow its enable and lets the reset synchronizers drive the resets,
-# and scan_en 0 makes every scan flop take its functional input. The chip runs this way in the field.
+# test_mode 0 lets every clock gate follow its enable, and scan_en 0 makes every scan flop take its
+# functional input. The chip runs this way in the field.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

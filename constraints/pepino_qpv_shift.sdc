@@ -3,8 +3,8 @@
 set clk_period 10000
 
 # Shift mode
-# test_mode 1 holds every clock gate open and passes rst_n around the reset synchronizers, and scan_en 1
-# makes every scan flop take its scan input. The tester holds both for the whole shift.
+# test_mode 1 holds every clock gate open so that gated registers shift, and scan_en 1 makes every scan
+# flop take its scan input. The tester holds both for the whole shift.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
