@@ -117,6 +117,7 @@ module pepino_qpv_tb;
   longint packet_start_cycle [MAX_RECORDS];
   int packet_seen_valid [MAX_RECORDS];
   bit packet_failed [MAX_RECORDS];
+  bit packet_cut [MAX_RECORDS];
   int pending_starts [$];
 
   // Cycle counts
@@ -392,10 +393,12 @@ module pepino_qpv_tb;
       end
     end
 
-    // Work out the expected valid
+    // Work out the expected valid. The tail of a packet cut by a core reset is discarded.
     expected_valid = entry.valid;
     either = 0;
-    if (entry.valid && packet >= 0) begin
+    if (entry.valid && packet >= 0 && packet_cut[packet]) begin
+      expected_valid = 1'b0;
+    end else if (entry.valid && packet >= 0) begin
       case (packet_outcome(packet))
         OUTCOME_FORWARD: expected_valid = 1'b1;
         OUTCOME_DROP: expected_valid = 1'b0;
@@ -444,13 +447,20 @@ module pepino_qpv_tb;
     packets_measured++;
   endtask
 
-  // Act on the records due in this cycle
+  // Act on the records due in this cycle. A reset closes its segment in the file, so records of the same segment
+  // that fall during the reset come before it and must not hold it back.
   task automatic run_events();
     int index;
     longint length;
-    while (event_list.size() > 0 && record_segment[event_list[0]] == segment
-           && cycle_of(event_list[0]) <= run_cycle) begin
-      index = event_list.pop_front();
+    for (int n = 0; n < event_list.size(); ) begin
+      index = event_list[n];
+      if (record_segment[index] > segment)
+        break;
+      if (record_segment[index] == segment && cycle_of(index) > run_cycle) begin
+        n++;
+        continue;
+      end
+      event_list.delete(n);
       case (kind_of(index))
         KIND_RING: begin
           ring_waiting.push_back(index);
@@ -465,6 +475,8 @@ module pepino_qpv_tb;
             epoch++;
             packets_cut += pending_starts.size();
             pending_starts.delete();
+            if (active_packet >= 0)
+              packet_cut[active_packet] = 1;
           end else begin
             note($sformatf("cycle %0d ring reset for %0d cycles", run_cycle, length));
             ring_rst_n = 1'b0;
@@ -516,6 +528,10 @@ module pepino_qpv_tb;
       index = packet_list.pop_front();
       if (cycle_of(index) < run_cycle + 1)
         finish_fail($sformatf("packet %0d due at cycle %0d, already past", packet_id(index), cycle_of(index)));
+      if (active_packet >= 0 && packet_cut[active_packet]) begin
+        note($sformatf("tail of packet %0d given up for packet %0d", packet_id(active_packet), packet_id(index)));
+        active_packet = -1;
+      end
       if (active_packet >= 0)
         finish_fail($sformatf("packet %0d starts at cycle %0d while packet %0d is still being sent",
                               packet_id(index), cycle_of(index), packet_id(active_packet)));
@@ -527,6 +543,7 @@ module pepino_qpv_tb;
       packet_start_cycle[index] = next_cycle;
       packet_seen_valid[index] = -1;
       packet_failed[index] = 0;
+      packet_cut[index] = 0;
       packets_sent++;
       if (beat.live)
         pending_starts.push_back(index);
