@@ -37,7 +37,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,floorplan place cts route eco,$
 
 # Write a partition's abstract for the top
 define partition_abstract
-build/$1/abstract/$1.lef build/$1/abstract/$1_SS.lib: build/$1/place.odb flow/common/abstract.tcl
+build/$1/abstract/$1.lef build/$1/abstract/$1_SS.lib &: build/$1/place.odb flow/common/abstract.tcl
 	@mkdir -p build/$1/abstract
 	LEVEL=$1 LEVEL_SDC=$$(call level_sdc,$1) $$(PNR) -threads $$(PNR_THREADS) -exit -log build/$1/abstract/abstract.log flow/common/abstract.tcl
 
@@ -56,5 +56,6 @@ picture-$1: build/$1/place.odb
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_checks,$(level))))
 
-.PHONY: FORCE $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) check-floorplan-$(level) picture-$(level))
+.PHONY: FORCE $(foreach level,$(PARTITIONS),abstract-$(level)) \
+  $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) check-floorplan-$(level) picture-$(level))
 FORCE:
