@@ -2,6 +2,9 @@
 
 set level $::env(LEVEL)
 set start_db build/$level/place.odb
+
+# Read the constraints without input drivers, which a timing view would count into every arc
+set timing_view 1
 source flow/$level/setup.tcl
 
 # Write the outline, pins and blockages, and the slow-corner timing
