@@ -11,6 +11,10 @@ SIM_THREADS ?= 2
 # The behavioural sensor model replaces the ports-only stub in simulation
 SIM_FILES = $(filter-out %/droop_temp_sensor.sv,$(RTL_FILES)) $(BENCH_FILES)
 
+# Kit cells that the RTL instantiates (the clock gate) come from the platform's models
+FLOW_HOME ?= /opt/orfs/flow
+SIM_CELL_LIBRARY ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 # Judge a run by its last BENCH line, and fail it on any BENCH FAIL
 define bench_verdict
 last=$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -n 1); \
@@ -27,7 +31,7 @@ bench-check-files:
 # Run every case in Poppy
 $(BENCH_DIR)/poppy/files.f: $(SIM_FILES) | bench-check-files
 	@mkdir -p $(@D)
-	printf '%s\n' $(SIM_FILES) > $@
+	{ printf '%s\n' $(SIM_FILES); echo "-v $(SIM_CELL_LIBRARY)"; } > $@
 
 sim-rtl: $(BENCH_DIR)/poppy/files.f | bench-check-files
 	@status=0; for test in $(BENCH_TESTS); do \
@@ -40,8 +44,9 @@ sim-rtl: $(BENCH_DIR)/poppy/files.f | bench-check-files
 
 # Build once in Verilator, then run every case
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(SIM_FILES) | bench-check-files
+	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) \
-	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator $(SIM_FILES)
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator $(SIM_FILES) -v $(SIM_CELL_LIBRARY)
 
 sim-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	@status=0; for test in $(BENCH_TESTS); do \
