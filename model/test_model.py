@@ -1,0 +1,187 @@
+"""Reference model self-tests"""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases as cases  # noqa: E402
+import qpv_model as model  # noqa: E402
+
+
+def hand_ipv4_udp(source, source_port, destination_port, quic, frame_length=64):
+    """An Ethernet, IPv4 and UDP frame assembled byte by byte, without the generator's builders."""
+    frame = bytearray(frame_length)
+    frame[0:6] = b"\x02\x00\x00\x00\x00\x01"
+    frame[6:12] = b"\x02\x00\x00\x00\x00\x02"
+    frame[12:14] = b"\x08\x00"
+    frame[14] = 0x45
+    frame[16:18] = (frame_length - 14).to_bytes(2, "big")
+    frame[22] = 64
+    frame[23] = 17
+    frame[26:30] = bytes(source)
+    frame[30:34] = bytes([198, 51, 100, 1])
+    frame[34:36] = source_port.to_bytes(2, "big")
+    frame[36:38] = destination_port.to_bytes(2, "big")
+    frame[42:42 + len(quic)] = quic
+    return bytes(frame)
+
+
+class SipHashTest(unittest.TestCase):
+
+    def test_paper_vector(self):
+        # Key 00..0f, message 00..0e, from the SipHash paper
+        k0 = 0x0706050403020100
+        k1 = 0x0F0E0D0C0B0A0908
+        self.assertEqual(model.siphash24(k0, k1, bytes(range(15))), 0xA129CA6149BE45E5)
+
+    def test_default_key_is_paper_key(self):
+        self.assertEqual(model.siphash_key(model.DEFAULT_KEY0, bytes(range(15))), 0xA129CA6149BE45E5)
+
+    def test_empty_message(self):
+        # First entry of the reference implementation's vector table
+        self.assertEqual(model.siphash_key(model.DEFAULT_KEY0, b""), 0x726FDB47DD0E0E31)
+
+
+class HashTest(unittest.TestCase):
+
+    def test_vectors(self):
+        expected = {
+            0: (0x88, 0xFAAD27, 0xFA, 0x72),
+            cases.ipv4_address(192, 0, 2, 1): (0x01, 0xC244A1, 0xC2, 0xC3),
+            (0x20010DB8 << 96) | 1: (0x97, 0x50D259, 0x50, 0xC7),
+        }
+        for address, result in expected.items():
+            self.assertEqual(model.budget_hash(address, model.DEFAULT_SEED), result)
+
+    def test_other_bucket(self):
+        for address in range(1, 2000, 37):
+            a, f, g, b = model.budget_hash(address << 40, 0x1234)
+            self.assertNotEqual(a, b)
+            self.assertNotEqual(f, 0)
+            self.assertEqual(model.other_bucket(a, f), b)
+            self.assertEqual(model.other_bucket(b, f), a)
+
+
+class ClassifyTest(unittest.TestCase):
+
+    def setUp(self):
+        self.config = model.Config()
+
+    def classify(self, frame):
+        return model.classify(frame, self.config)
+
+    def test_short_header_by_hand(self):
+        nonce = bytes(range(1, 9))
+        tag = model.siphash_key(model.DEFAULT_KEY0, nonce + bytes(16)).to_bytes(8, "little")
+        frame = hand_ipv4_udp([192, 0, 2, 9], 50000, 443, b"\x40\x00" + nonce + tag)
+        parsed = self.classify(frame)
+        self.assertEqual(parsed.klass, model.SHORT)
+        self.assertEqual(parsed.address, 0xFFFFC0000209)
+        self.assertEqual(parsed.length, 50)
+        self.assertEqual(model.lane_check(parsed, self.config, 0), model.CHECK_PASS)
+
+        # Flip one tag bit
+        broken = bytearray(frame)
+        broken[59] ^= 0x01
+        self.assertEqual(model.lane_check(self.classify(bytes(broken)), self.config, 0), model.CHECK_TAG_FAIL)
+
+    def test_short_header_cut_by_frame_end(self):
+        frame = hand_ipv4_udp([192, 0, 2, 9], 50000, 443, b"\x40\x00" + bytes(16))[:59]
+        self.assertEqual(self.classify(frame).klass, model.MALFORMED)
+
+    def test_reflection_by_hand(self):
+        frame = hand_ipv4_udp([203, 0, 113, 5], 53, 33333, b"")
+        self.assertEqual(self.classify(frame).klass, model.REFLECTION)
+
+    def test_server_port_wins_over_reflection(self):
+        frame = hand_ipv4_udp([203, 0, 113, 5], 53, 443, b"\xc0\x00\x00\x00\x01\x00\x00\x00")
+        self.assertEqual(self.classify(frame).klass, model.INITIAL_NO_TOKEN)
+
+    def test_initial_token_checks(self):
+        address = cases.ipv4_address(192, 0, 2, 10)
+        token = cases.make_token(model.DEFAULT_KEY0, address, 40000, 100)
+        frame = cases.udp_frame(address, 40000, 443, cases.initial(token, dcid=b""), 64)
+        parsed = self.classify(frame)
+        self.assertEqual(parsed.klass, model.INITIAL_TOKEN)
+        self.assertEqual(model.lane_check(parsed, self.config, 150), model.CHECK_PASS)
+        self.assertEqual(model.lane_check(parsed, self.config, 99), model.CHECK_TOO_OLD)
+        self.assertEqual(model.lane_check(parsed, self.config, 100 + 30000001), model.CHECK_TOO_OLD)
+
+        # Same token from another port
+        other = cases.udp_frame(address, 40001, 443, cases.initial(token, dcid=b""), 64)
+        self.assertEqual(model.lane_check(self.classify(other), self.config, 150), model.CHECK_TAG_FAIL)
+
+    def test_token_of_other_length_fails(self):
+        frame = cases.udp_frame(cases.ipv4_address(192, 0, 2, 11), 1, 443, cases.initial(bytes(10)), 128)
+        parsed = self.classify(frame)
+        self.assertEqual(parsed.klass, model.INITIAL_TOKEN)
+        self.assertEqual(model.lane_check(parsed, self.config, 0), model.CHECK_TAG_FAIL)
+
+    def test_long_header_types(self):
+        address = (0x20010DB8 << 96) | 5
+        handshake = cases.udp_frame(address, 1000, 443, cases.long_header(2), 128)
+        self.assertEqual(self.classify(handshake).klass, model.OTHER_LONG)
+        too_long = cases.udp_frame(address, 1000, 443, cases.long_header(2, bytes(21)), 128)
+        self.assertEqual(self.classify(too_long).klass, model.MALFORMED)
+
+    def test_fragments(self):
+        address = cases.ipv4_address(198, 51, 100, 20)
+        first = cases.udp_frame(address, 53, 999, b"", 600, more_fragments=True)
+        self.assertEqual(self.classify(first).klass, model.REFLECTION)
+        later = cases.ethernet(0x0800) + cases.ipv4_header(address, 586, fragment=74)
+        self.assertEqual(self.classify(later + bytes(600 - len(later))).klass, model.LATER_FRAG)
+
+    def test_ipv6_extension_headers(self):
+        address = (0x20010DB8 << 96) | 6
+        chain = cases.extension(43) + cases.extension(60, 16) + cases.fragment_header(17, 0)
+        frame = cases.udp_frame(address, 123, 999, b"", 300, ipv6_extensions=chain, ipv6_first_next=0)
+        parsed = self.classify(frame)
+        self.assertEqual(parsed.klass, model.REFLECTION)
+        self.assertEqual(parsed.length, 300 - 14)
+
+        five = cases.extension(0) + cases.extension(60) + cases.extension(43) + cases.extension(60) + \
+            cases.extension(17)
+        frame = cases.udp_frame(address, 123, 999, b"", 300, ipv6_extensions=five, ipv6_first_next=0)
+        self.assertEqual(self.classify(frame).klass, model.MALFORMED)
+
+    def test_vlan_and_other(self):
+        address = cases.ipv4_address(198, 51, 100, 21)
+        tagged = cases.udp_frame(address, 161, 999, b"", 100, vlan=12)
+        self.assertEqual(self.classify(tagged).klass, model.REFLECTION)
+        arp = cases.ethernet(0x0806) + bytes(50)
+        self.assertEqual(self.classify(arp).klass, model.OTHER)
+
+
+class BudgetTest(unittest.TestCase):
+
+    def test_charge_and_refill(self):
+        request = model.Request(insert=True)
+        reason, entry = model.charge(None, request, 200, 10, 20, 300)
+        self.assertEqual((reason, entry.budget), (model.REASON_NONE, 100))
+        reason, entry = model.charge(entry, request, 200, 12, 20, 300)
+        self.assertEqual((reason, entry.budget), (model.REASON_OVER_BUDGET, 140))
+        reason, entry = model.charge(entry, request, 200, 20, 20, 300)
+        self.assertEqual((reason, entry.budget), (model.REASON_NONE, 100))
+
+    def test_need_valid(self):
+        need = model.Request(need_valid=True)
+        self.assertEqual(model.charge(None, need, 64, 0, 1, 100)[0], model.REASON_NOT_VALIDATED)
+        reason, entry = model.charge(None, model.Request(insert=True), 64, 0, 1, 100)
+        self.assertEqual(model.charge(entry, need, 10, 5, 1, 100)[0], model.REASON_NOT_VALIDATED)
+
+    def test_victim_goes_to_stash(self):
+        table = model.BudgetTable(model.DEFAULT_SEED)
+        rng = cases.random.Random(5)
+        addresses = cases.same_bucket_addresses(rng, model.DEFAULT_SEED, 9)
+        for address in addresses[:4]:
+            self.assertTrue(table.allocate(table.source(address), 0, 0, 100))
+        source = table.source(addresses[4])
+        self.assertTrue(table.allocate(source, 0, 0, 100))
+        self.assertEqual(source.place[0], 1)
+        self.assertEqual(table.stash_count(), 0)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
