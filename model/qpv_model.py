@@ -553,13 +553,10 @@ class Source:
         return self.states != UNKNOWN and all(state is not None for state in self.states)
 
 
+# Placement follows the allocation order without background moves. Until the stash is first used it is the real
+# placement. After that it only bounds it: every slot occupied here is occupied in the design, so the design's stash
+# holds no more entries than this one while no insert has been left open.
 class BudgetTable:
-    """Transaction-level table. Placement follows the allocation order without background moves.
-
-    While the stash has never been used, no kick-out can run and the placement here is the real one. After that
-    the placement only bounds the real one: every slot occupied here is occupied in the design, so the design's
-    stash holds at most as many entries as this one, as long as no insert failed or was left open.
-    """
 
     def __init__(self, seed):
         self.seed = seed
@@ -737,6 +734,7 @@ class Block:
         self.shadows = default_shadows()
         self.uncommitted = False
         self.commit_busy_until = -1
+        self.commit_sure_until = -1
         self.ring_free = 0
         self.holding = None
         self.start_segment(Config(), ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
@@ -765,17 +763,19 @@ class Block:
                 return [self.config, new]
         return [self.config]
 
-    def freeing_possible(self, since, until, validated):
-        """True when an age limit of the kind was nonzero at some time in the interval."""
+    def shortest_age_limit(self, since, until, validated):
+        """The smallest nonzero age limit of the kind in force at some time in the interval, or 0."""
+        shortest = 0
         for index, (start, unval, val) in enumerate(self.age_history):
             end = self.age_history[index + 1][0] if index + 1 < len(self.age_history) else None
             if end is not None and end <= since:
                 continue
             if start > until:
                 break
-            if (val if validated else unval) != 0:
-                return True
-        return False
+            limit = val if validated else unval
+            if limit and (shortest == 0 or limit < shortest):
+                shortest = limit
+        return shortest
 
     # Packets
 
@@ -864,7 +864,7 @@ class Block:
         outcome = 2 if len(drops) != 1 or None in drops else (1 if drops.pop() else 0)
         verdict = results[0][1]
         self.count(t, [result[1] for result in results], [world[1].klass for world in worlds],
-                   outcome == 2)
+                   any(result[0] is None for result in results))
         return Outcome(outcome, worlds[0][1].klass, verdict)
 
     def possible_states(self, source, t, now):
@@ -873,9 +873,10 @@ class Block:
             return UNKNOWN
         states = list(source.states)
         for state in source.states:
-            if state is None or not self.freeing_possible(state.charged_cycle, t, state.validated):
+            if state is None:
                 continue
-            if state.validated and now - state.charged < (self.config.age_val - 1) * PASS_TICKS_LEAST:
+            limit = self.shortest_age_limit(state.charged_cycle, t, state.validated)
+            if limit == 0 or now - state.charged < (limit - 1) * PASS_TICKS_LEAST:
                 continue
             if None not in states:
                 states.append(None)
@@ -943,6 +944,7 @@ class Block:
 
     def ring(self, cycle, header, data):
         header_in, data_in, data_out = self.ring_timing(cycle)
+        self.last_header_in = header_in
         op = header >> 14
         done = (header >> 13) & 1
         hop = (header >> 8) & 0xF
@@ -1025,6 +1027,8 @@ class Block:
         return RingReply(served, value, mask)
 
     def ring_write(self, cycle, address, data, served, failed, data_in, data_out):
+        if self.last_header_in <= self.commit_sure_until:
+            return RingReply(failed, data, MASK16)
         if cycle <= self.commit_busy_until:
             raise ValueError("ring write at cycle %d while a commit may be in flight" % cycle)
 
@@ -1034,8 +1038,9 @@ class Block:
                 raise ValueError("commit at cycle %d while ready is open" % cycle)
             if not ready:
                 return RingReply(failed, data, MASK16)
-            self.commit(Config(self.shadows), data_in - COMMIT_BEFORE_DATA, data_out + COMMIT_LANDS)
+            self.commit(Config(self.shadows), cycle - COMMIT_BEFORE_DATA, data_out + COMMIT_LANDS)
             self.commit_busy_until = data_out + COMMIT_BUSY
+            self.commit_sure_until = data_in + 3 * RING_CYCLE
             self.uncommitted = False
             return RingReply(served, data, MASK16)
 
@@ -1045,6 +1050,9 @@ class Block:
         return RingReply(served, data, MASK16)
 
     def commit(self, new, earliest, latest):
+        if earliest <= self.last_cycle:
+            raise ValueError("commit window from %d meets packets already judged up to %d" % (earliest,
+                                                                                          self.last_cycle))
         self.configs_at(earliest)
         if self.pending is not None:
             raise ValueError("commit while the last one may still land")
@@ -1072,6 +1080,7 @@ class Block:
         if config.tick_cycles != 1000:
             raise ValueError("a reload with another TICK_CYCLES leaves the time base open")
         self.commit_busy_until = -1
+        self.commit_sure_until = -1
         self.ring_free = 0
         self.start_segment(config, ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
         if not self.uncommitted:
