@@ -83,6 +83,7 @@ module qpv_lane
 
   // Header window
   logic          start;
+  logic          beat1_cycle;
   logic          beat2_cycle;
   logic [1535:0] window;
   logic [7:0]    length;
@@ -98,6 +99,7 @@ module qpv_lane
     .in_data     (in_data),
     .in_take     (in_take),
     .start       (start),
+    .beat1_cycle (beat1_cycle),
     .beat2_cycle (beat2_cycle),
     .window      (window),
     .length      (length)
@@ -109,6 +111,9 @@ module qpv_lane
   logic         initial_pending;
   logic         cid_bad;
   logic [9:0]   token_field;
+  logic [3:0][23:6] token_high;
+  logic [1:0][7:0]  token_low;
+  logic         quic_long;
   logic [15:0]  source_port;
   logic         short_phase;
   logic [119:0] short_nonce;
@@ -122,6 +127,7 @@ module qpv_lane
     .rst             (rst),
     .test_mode       (test_mode),
     .start           (start),
+    .beat1_cycle     (beat1_cycle),
     .beat2_cycle     (beat2_cycle),
     .in_data         (in_data),
     .window          (window),
@@ -134,7 +140,10 @@ module qpv_lane
     .initial_pending (initial_pending),
     .cid_bad         (cid_bad),
     .token_field     (token_field),
+    .token_high      (token_high),
+    .token_low       (token_low),
     .source_port     (source_port),
+    .quic_long       (quic_long),
     .short_phase     (short_phase),
     .short_nonce     (short_nonce),
     .short_tag       (short_tag),
@@ -143,99 +152,98 @@ module qpv_lane
     .ipv6            (ipv6)
   );
 
-  // Message builder and launch register
-  logic [SIPHASH_UNITS-1:0] message_load;
-  logic [63:0]              message0;
-  logic [63:0]              message1;
-  logic [63:0]              message2;
-  logic [SIPHASH_UNITS-1:0] launch;
-  logic                     launch_run;
-  logic [255:0]             launch_state;
-  logic [2:0]               launch_class;
-  logic [1:0]               launch_kind;
-  logic                     launch_forced_fail;
-  logic [63:0]              launch_tag;
-  logic [31:0]              launch_issue;
-  logic [127:0]             launch_addr;
-  logic [15:0]              launch_length;
+  // Message builder
+  logic [SIPHASH_UNITS-1:0] load;
+  logic                     load_run;
+  logic [255:0]             load_state;
+  logic [63:0]              load_message0;
+  logic [63:0]              load_message1;
+  logic [63:0]              load_message2;
+  logic [2:0]               load_class;
+  logic [1:0]               load_kind;
+  logic                     load_forced_fail;
+  logic [63:0]              load_tag;
+  logic [31:0]              load_issue;
+  logic [127:0]             load_addr;
+  logic [15:0]              load_length;
 
   qpv_lane_message #(
     .UNITS (SIPHASH_UNITS)
   ) u_message (
-    .clk                (clk),
-    .rst                (rst),
-    .test_mode          (test_mode),
-    .window             (window),
-    .length             (length),
-    .fields_valid       (fields_valid),
-    .fields_class       (fields_class),
-    .initial_pending    (initial_pending),
-    .cid_bad            (cid_bad),
-    .token_field        (token_field),
-    .source_port        (source_port),
-    .short_phase        (short_phase),
-    .short_nonce        (short_nonce),
-    .short_tag          (short_tag),
-    .vlan               (vlan),
-    .ipv4               (ipv4),
-    .ipv6               (ipv6),
-    .key0               (key0),
-    .key1               (key1),
-    .message_load       (message_load),
-    .message0           (message0),
-    .message1           (message1),
-    .message2           (message2),
-    .launch             (launch),
-    .launch_run         (launch_run),
-    .launch_state       (launch_state),
-    .launch_class       (launch_class),
-    .launch_kind        (launch_kind),
-    .launch_forced_fail (launch_forced_fail),
-    .launch_tag         (launch_tag),
-    .launch_issue       (launch_issue),
-    .launch_addr        (launch_addr),
-    .launch_length      (launch_length)
+    .clk              (clk),
+    .rst              (rst),
+    .window           (window),
+    .length           (length),
+    .fields_valid     (fields_valid),
+    .fields_class     (fields_class),
+    .initial_pending  (initial_pending),
+    .cid_bad          (cid_bad),
+    .token_field      (token_field),
+    .token_high       (token_high),
+    .token_low        (token_low),
+    .source_port      (source_port),
+    .quic_long        (quic_long),
+    .short_phase      (short_phase),
+    .short_nonce      (short_nonce),
+    .short_tag        (short_tag),
+    .vlan             (vlan),
+    .ipv4             (ipv4),
+    .ipv6             (ipv6),
+    .key0             (key0),
+    .key1             (key1),
+    .load             (load),
+    .load_run         (load_run),
+    .load_state       (load_state),
+    .load_message0    (load_message0),
+    .load_message1    (load_message1),
+    .load_message2    (load_message2),
+    .load_class       (load_class),
+    .load_kind        (load_kind),
+    .load_forced_fail (load_forced_fail),
+    .load_tag         (load_tag),
+    .load_issue       (load_issue),
+    .load_addr        (load_addr),
+    .load_length      (load_length)
   );
 
   // Round units
-  logic [SIPHASH_UNITS-1:0]        finish;
-  logic [SIPHASH_UNITS-1:0][63:0]  hash;
-  logic [SIPHASH_UNITS-1:0][2:0]   finish_class;
-  logic [SIPHASH_UNITS-1:0][1:0]   finish_kind;
-  logic [SIPHASH_UNITS-1:0]        finish_forced_fail;
-  logic [SIPHASH_UNITS-1:0][63:0]  finish_tag;
-  logic [SIPHASH_UNITS-1:0][31:0]  finish_issue;
-  logic [SIPHASH_UNITS-1:0][127:0] finish_addr;
-  logic [SIPHASH_UNITS-1:0][15:0]  finish_length;
+  logic [SIPHASH_UNITS-1:0]        last_round;
+  logic [SIPHASH_UNITS-1:0][63:0]  fold;
+  logic [SIPHASH_UNITS-1:0][2:0]   packet_class;
+  logic [SIPHASH_UNITS-1:0][1:0]   packet_kind;
+  logic [SIPHASH_UNITS-1:0]        packet_forced_fail;
+  logic [SIPHASH_UNITS-1:0][63:0]  packet_tag;
+  logic [SIPHASH_UNITS-1:0][31:0]  packet_issue;
+  logic [SIPHASH_UNITS-1:0][127:0] packet_addr;
+  logic [SIPHASH_UNITS-1:0][15:0]  packet_length;
 
   for (genvar k = 0; k < SIPHASH_UNITS; k++) begin : g_unit
     qpv_siphash_unit u_unit (
       .clk                (clk),
       .rst                (rst),
       .test_mode          (test_mode),
-      .message_load       (message_load[k]),
-      .message0           (message0),
-      .message1           (message1),
-      .message2           (message2),
-      .launch             (launch[k]),
-      .launch_run         (launch_run),
-      .launch_state       (launch_state),
-      .launch_class       (launch_class),
-      .launch_kind        (launch_kind),
-      .launch_forced_fail (launch_forced_fail),
-      .launch_tag         (launch_tag),
-      .launch_issue       (launch_issue),
-      .launch_addr        (launch_addr),
-      .launch_length      (launch_length),
-      .finish             (finish[k]),
-      .hash               (hash[k]),
-      .finish_class       (finish_class[k]),
-      .finish_kind        (finish_kind[k]),
-      .finish_forced_fail (finish_forced_fail[k]),
-      .finish_tag         (finish_tag[k]),
-      .finish_issue       (finish_issue[k]),
-      .finish_addr        (finish_addr[k]),
-      .finish_length      (finish_length[k])
+      .load               (load[k]),
+      .load_run           (load_run),
+      .load_state         (load_state),
+      .load_message0      (load_message0),
+      .load_message1      (load_message1),
+      .load_message2      (load_message2),
+      .load_class         (load_class),
+      .load_kind          (load_kind),
+      .load_forced_fail   (load_forced_fail),
+      .load_tag           (load_tag),
+      .load_issue         (load_issue),
+      .load_addr          (load_addr),
+      .load_length        (load_length),
+      .last_round         (last_round[k]),
+      .fold               (fold[k]),
+      .packet_class       (packet_class[k]),
+      .packet_kind        (packet_kind[k]),
+      .packet_forced_fail (packet_forced_fail[k]),
+      .packet_tag         (packet_tag[k]),
+      .packet_issue       (packet_issue[k]),
+      .packet_addr        (packet_addr[k]),
+      .packet_length      (packet_length[k])
     );
   end
 
@@ -245,17 +253,18 @@ module qpv_lane
   ) u_result (
     .clk                (clk),
     .rst                (rst),
+    .test_mode          (test_mode),
     .now                (now),
     .lifetime           (lifetime),
-    .finish             (finish),
-    .hash               (hash),
-    .finish_class       (finish_class),
-    .finish_kind        (finish_kind),
-    .finish_forced_fail (finish_forced_fail),
-    .finish_tag         (finish_tag),
-    .finish_issue       (finish_issue),
-    .finish_addr        (finish_addr),
-    .finish_length      (finish_length),
+    .last_round         (last_round),
+    .fold               (fold),
+    .packet_class       (packet_class),
+    .packet_kind        (packet_kind),
+    .packet_forced_fail (packet_forced_fail),
+    .packet_tag         (packet_tag),
+    .packet_issue       (packet_issue),
+    .packet_addr        (packet_addr),
+    .packet_length      (packet_length),
     .res_valid          (lane_res_valid),
     .res_class          (lane_res_class),
     .res_check          (lane_res_check),

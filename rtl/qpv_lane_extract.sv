@@ -7,6 +7,7 @@ module qpv_lane_extract
   input  logic          rst,
   input  logic          test_mode,
   input  logic          start,
+  input  logic          beat1_cycle,
   input  logic          beat2_cycle,
   input  logic [511:0]  in_data,
   input  logic [1535:0] window,
@@ -20,7 +21,10 @@ module qpv_lane_extract
   output logic          initial_pending,
   output logic          cid_bad,
   output logic [9:0]    token_field,
+  output logic [3:0][23:6] token_high,
+  output logic [1:0][7:0]  token_low,
   output logic [15:0]   source_port,
+  output logic          quic_long,
   output logic          short_phase,
   output logic [119:0]  short_nonce,
   output logic [63:0]   short_tag,
@@ -41,7 +45,9 @@ module qpv_lane_extract
   localparam logic [1:0] NET_LATER = 2'd2;
   localparam logic [1:0] NET_MALFORMED = 2'd3;
 
-  // IPv6 header slots are 8 bytes apart from the end of the fixed header
+  // IPv6 extension headers start on 8-byte slots after the fixed header
+  // Slots 1 to 8 lie in beats 0 and 1 for either Ethernet header, and slot 16 is the last that can hold a header.
+  localparam int FIRST_LATE_SLOT = 9;
   localparam int SLOTS = 17;
   localparam logic [4:0] SLOT_PAST = 5'd31;
 
@@ -60,6 +66,10 @@ module qpv_lane_extract
     slot_after = (sum > 10'd31) ? SLOT_PAST : sum[4:0];
   endfunction
 
+  function automatic logic is_ext(input logic [1:0] kind);
+    is_ext = kind == NEXT_EXT || kind == NEXT_FRAG;
+  endfunction
+
   logic at6;
   logic at7;
 
@@ -76,9 +86,8 @@ module qpv_lane_extract
   assign fields_valid = at7;
 
   // Ethernet and IP headers from the start beat
-
-  logic [7:0] beat [64];
-  logic [7:0] net [44];
+  logic [7:0]  beat [64];
+  logic [7:0]  net [44];
   logic        vlan_tag;
   logic [15:0] ether_type;
 
@@ -98,14 +107,42 @@ module qpv_lane_extract
   logic       v4_later;
   logic       v4_udp;
   logic       v6_ok;
-  logic [1:0] v6_kind;
-  logic [1:0] slot0_kind;
-  logic [4:0] slot0_after;
-  logic       slot0_later;
+  logic [4:0] first_slot;
+  logic [1:0] first_kind;
+  logic       first_later;
+  logic [2:0] first_steps;
+  logic [1:0] vlan_copy;
 
+  // Take the first extension header, which lies in the start beat
+  logic [1:0] fixed_kind;
+  logic [4:0] step_slot;
+  logic [1:0] step_kind;
+  logic       step_later;
+  logic [2:0] step_count;
+
+  always_comb begin
+    fixed_kind = next_kind(net[6]);
+    step_slot = 5'd0;
+    step_kind = fixed_kind;
+    step_later = 1'b0;
+    step_count = 3'd0;
+    if (is_ext(fixed_kind)) begin
+      step_kind = next_kind(net[40]);
+      step_count = 3'd1;
+      if (fixed_kind == NEXT_FRAG) begin
+        step_slot = 5'd1;
+        step_later = {net[42], net[43][7:3]} != 13'd0;
+      end else begin
+        step_slot = slot_after(5'd0, net[41]);
+      end
+    end
+  end
+
+  // Copies of the tag bit split its fan-out between the two chain cycles
   always_ff @(posedge clk) begin
     if (start) begin
       vlan <= vlan_tag;
+      vlan_copy <= {2{vlan_tag}};
       ipv4 <= ether_type == 16'h0800;
       ipv6 <= ether_type == 16'h86dd;
       v4_ok <= (net[0][7:4] == 4'd4) && (net[0][3:0] >= 4'd5);
@@ -113,92 +150,161 @@ module qpv_lane_extract
       v4_later <= {net[6][4:0], net[7]} != 13'd0;
       v4_udp <= net[9] == 8'd17;
       v6_ok <= net[0][7:4] == 4'd6;
-      v6_kind <= next_kind(net[6]);
-      slot0_kind <= next_kind(net[40]);
-      slot0_after <= slot_after(5'd0, net[41]);
-      slot0_later <= {net[42], net[43][7:3]} != 13'd0;
+      first_slot <= step_slot;
+      first_kind <= step_kind;
+      first_later <= step_later;
+      first_steps <= step_count;
     end
   end
 
-  // Read the extension chain while beat 2 is still in the input register
-
-  logic [7:0] current [192];
-  logic [1:0] slot_kind [32];
-  logic [4:0] slot_next [32];
-  logic       slot_later [32];
+  // Read slots 1 to 8 from beats 0 and 1
+  // Both Ethernet header lengths are read, so the tag bit only picks finished slot records.
+  logic [7:0] early [128];
+  logic [1:0] early_kind [FIRST_LATE_SLOT];
+  logic [4:0] early_next [FIRST_LATE_SLOT];
+  logic       early_later [FIRST_LATE_SLOT];
 
   always_comb begin
-    for (int k = 0; k < 128; k++) begin
-      current[k] = window[1535 - 8 * k -: 8];
-    end
     for (int k = 0; k < 64; k++) begin
-      current[128 + k] = in_data[511 - 8 * k -: 8];
+      early[k] = window[1535 - 8 * k -: 8];
+      early[64 + k] = in_data[511 - 8 * k -: 8];
     end
-
-    // Read every slot's next header, length and fragment offset
-    for (int j = 0; j < 32; j++) begin
-      slot_kind[j] = NEXT_OTHER;
-      slot_next[j] = SLOT_PAST;
-      slot_later[j] = 1'b0;
-    end
-    slot_kind[0] = slot0_kind;
-    slot_next[0] = slot0_after;
-    slot_later[0] = slot0_later;
-    for (int j = 1; j < SLOTS; j++) begin
-      logic [7:0] header [4];
+    early_kind[0] = NEXT_OTHER;
+    early_next[0] = SLOT_PAST;
+    early_later[0] = 1'b0;
+    for (int j = 1; j < FIRST_LATE_SLOT; j++) begin
+      logic [7:0] plain [4];
+      logic [7:0] tagged_header [4];
       for (int b = 0; b < 4; b++) begin
-        header[b] = vlan ? current[58 + 8 * j + b] : current[54 + 8 * j + b];
+        plain[b] = early[54 + 8 * j + b];
+        tagged_header[b] = early[58 + 8 * j + b];
       end
-      slot_kind[j] = next_kind(header[0]);
-      slot_next[j] = slot_after(5'(j), header[1]);
-      slot_later[j] = {header[2], header[3][7:3]} != 13'd0;
+      early_kind[j] = vlan_copy[0] ? next_kind(tagged_header[0]) : next_kind(plain[0]);
+      early_next[j] = vlan_copy[0] ? slot_after(5'(j), tagged_header[1]) : slot_after(5'(j), plain[1]);
+      early_later[j] = vlan_copy[0] ? {tagged_header[2], tagged_header[3][7:3]} != 13'd0
+                                    : {plain[2], plain[3][7:3]} != 13'd0;
     end
   end
 
+  // Walk on while the chain stays in beats 0 and 1
+  logic [4:0] walk_slot;
+  logic [1:0] walk_kind;
+  logic       walk_later;
+  logic [2:0] walk_steps;
+
+  always_comb begin
+    logic [3:0] here;
+    walk_slot = first_slot;
+    walk_kind = first_kind;
+    walk_later = first_later;
+    walk_steps = first_steps;
+    for (int step = 0; step < 3; step++) begin
+      here = walk_slot[3:0];
+      if (!walk_later && is_ext(walk_kind) && walk_slot < 5'(FIRST_LATE_SLOT)) begin
+        if (walk_kind == NEXT_FRAG) begin
+          walk_later = early_later[here];
+          walk_slot = walk_slot + 5'd1;
+        end else begin
+          walk_slot = early_next[here];
+        end
+        walk_kind = early_kind[here];
+        walk_steps = walk_steps + 3'd1;
+      end
+    end
+  end
+
+  logic [4:0] early_slot;
+  logic [1:0] early_chain_kind;
+  logic       early_chain_later;
+  logic [2:0] early_steps;
+
+  always_ff @(posedge clk) begin
+    if (beat1_cycle) begin
+      early_slot <= walk_slot;
+      early_chain_kind <= walk_kind;
+      early_chain_later <= walk_later;
+      early_steps <= walk_steps;
+    end
+  end
+
+  // Read slots 9 to 16 while beat 2 is still in the input register
+  logic [7:0] late [128];
+  logic [1:0] late_kind [32];
+  logic [4:0] late_next [32];
+  logic       late_later [32];
+
+  always_comb begin
+    for (int k = 0; k < 64; k++) begin
+      late[k] = window[1535 - 8 * (64 + k) -: 8];
+      late[64 + k] = in_data[511 - 8 * k -: 8];
+    end
+    for (int j = 0; j < 32; j++) begin
+      late_kind[j] = NEXT_OTHER;
+      late_next[j] = SLOT_PAST;
+      late_later[j] = 1'b0;
+    end
+    for (int j = FIRST_LATE_SLOT; j < SLOTS; j++) begin
+      logic [7:0] plain [4];
+      logic [7:0] tagged_header [4];
+      for (int b = 0; b < 4; b++) begin
+        plain[b] = late[54 + 8 * j + b - 64];
+        tagged_header[b] = late[58 + 8 * j + b - 64];
+      end
+      late_kind[j] = vlan_copy[1] ? next_kind(tagged_header[0]) : next_kind(plain[0]);
+      late_next[j] = vlan_copy[1] ? slot_after(5'(j), tagged_header[1]) : slot_after(5'(j), plain[1]);
+      late_later[j] = vlan_copy[1] ? {tagged_header[2], tagged_header[3][7:3]} != 13'd0
+                                   : {plain[2], plain[3][7:3]} != 13'd0;
+    end
+  end
+
+  // Finish the walk, at most four extension headers in all
   logic [4:0] chain_slot;
   logic [1:0] chain_kind;
   logic       chain_later;
   logic       chain_long;
 
-  // Walk at most four extension headers
   always_comb begin
-    chain_slot = 5'd0;
-    chain_kind = v6_kind;
-    chain_later = 1'b0;
-    for (int step = 0; step < 4; step++) begin
-      if (!chain_later && (chain_kind == NEXT_EXT || chain_kind == NEXT_FRAG)) begin
+    logic [2:0] steps;
+    logic [4:0] here;
+    chain_slot = early_slot;
+    chain_kind = early_chain_kind;
+    chain_later = early_chain_later;
+    steps = early_steps;
+    for (int step = 0; step < 3; step++) begin
+      here = chain_slot;
+      if (!chain_later && is_ext(chain_kind) && steps < 3'd4) begin
         if (chain_kind == NEXT_FRAG) begin
-          chain_later = slot_later[chain_slot];
-          chain_kind = slot_kind[chain_slot];
-          chain_slot = (chain_slot == SLOT_PAST) ? SLOT_PAST : chain_slot + 5'd1;
+          chain_later = late_later[here];
+          chain_slot = (here == SLOT_PAST) ? SLOT_PAST : here + 5'd1;
         end else begin
-          chain_kind = slot_kind[chain_slot];
-          chain_slot = slot_next[chain_slot];
+          chain_slot = late_next[here];
         end
+        chain_kind = late_kind[here];
+        steps = steps + 3'd1;
       end
     end
-    chain_long = !chain_later && (chain_kind == NEXT_EXT || chain_kind == NEXT_FRAG);
+    chain_long = !chain_later && is_ext(chain_kind);
   end
 
-  logic [8:0] net_start;
-  logic [8:0] chain_end;
+  // Outcome of the network layer and the UDP header position
+  // An IPv6 header at slot j starts at byte 54 + 8j, or 58 + 8j behind a tag, so the low three bits are fixed
+  // and the position in 4-byte units from byte 34 is 2j + 5, or 2j + 6.
   logic [1:0] net_outcome;
   logic [8:0] net_end;
   logic [5:0] udp_unit;
+  logic [5:0] slot_end;
 
-  // Position of the UDP header in 4-byte units from byte 34
   always_comb begin
-    net_start = vlan ? 9'd18 : 9'd14;
-    chain_end = net_start + 9'd40 + {1'b0, chain_slot, 3'd0};
+    slot_end = {1'b0, chain_slot} + (vlan ? 6'd7 : 6'd6);
     net_outcome = NET_OTHER;
-    net_end = net_start;
+    net_end = vlan ? 9'd18 : 9'd14;
     udp_unit = '0;
     if (ipv4) begin
       if (!v4_ok) begin
-        net_end = net_start + 9'd20;
+        net_end = vlan ? 9'd38 : 9'd34;
       end else begin
-        net_end = net_start + {3'd0, v4_words, 2'd0};
-        udp_unit = {2'd0, v4_words} - 6'd5 + {5'd0, vlan};
+        net_end = (vlan ? 9'd18 : 9'd14) + {3'd0, v4_words, 2'd0};
+        udp_unit = {2'd0, v4_words} - (vlan ? 6'd4 : 6'd5);
         if (v4_later) begin
           net_outcome = NET_LATER;
         end else if (v4_udp) begin
@@ -207,10 +313,10 @@ module qpv_lane_extract
       end
     end else if (ipv6) begin
       if (!v6_ok) begin
-        net_end = net_start + 9'd40;
+        net_end = vlan ? 9'd58 : 9'd54;
       end else begin
-        net_end = chain_end;
-        udp_unit = 6'd5 + {5'd0, vlan} + {chain_slot, 1'b0};
+        net_end = {slot_end, vlan ? 3'd2 : 3'd6};
+        udp_unit = {chain_slot, 1'b1} + (vlan ? 6'd5 : 6'd4);
         if (chain_long) begin
           net_outcome = NET_MALFORMED;
         end else if (chain_later) begin
@@ -222,40 +328,60 @@ module qpv_lane_extract
     end
   end
 
-  logic [1:0] outcome;
-  logic [8:0] outcome_end;
-  logic [5:0] udp_offset;
+  // The UDP header sits at byte 34 + 32 * high + 4 * low
+  // Register copies split the fan-out of the one-hot selects.
+  logic [1:0]      outcome;
+  logic [8:0]      outcome_end;
+  logic [7:0]      udp_start;
+  logic [3:0][4:0] udp_high;
+  logic [1:0][7:0] udp_low;
 
   always_ff @(posedge clk) begin
     if (beat2_cycle) begin
       outcome <= net_outcome;
       outcome_end <= net_end;
-      udp_offset <= udp_unit;
+      udp_start <= 8'd34 + {udp_unit, 2'd0};
+      for (int c = 0; c < 4; c++) begin
+        for (int h = 0; h < 5; h++) begin
+          udp_high[c][h] <= udp_unit[5:3] == 3'(h);
+        end
+      end
+      for (int c = 0; c < 2; c++) begin
+        for (int l = 0; l < 8; l++) begin
+          udp_low[c][l] <= udp_unit[2:0] == 3'(l);
+        end
+      end
     end
   end
 
-  // Align the UDP header
-
-  localparam int TAIL = 158;
+  // Align the UDP header in two steps of 32 and 4 bytes
+  localparam int COARSE = 63;
   localparam int REGION = 35;
 
-  logic [8*TAIL-1:0] tail_shifted;
-  logic [7:0]        region [REGION];
-
-  assign tail_shifted = window[8*TAIL-1:0] << {udp_offset, 5'd0};
+  logic [7:0] coarse [COARSE];
+  logic [7:0] region [REGION];
 
   always_comb begin
+    for (int m = 0; m < COARSE; m++) begin
+      coarse[m] = 8'd0;
+      for (int h = 0; h < 5; h++) begin
+        if (34 + 32 * h + m < 192) begin
+          coarse[m] = coarse[m] | ({8{udp_high[m / 16][h]}} & window[1535 - 8 * (34 + 32 * h + m) -: 8]);
+        end
+      end
+    end
     for (int k = 0; k < REGION; k++) begin
-      region[k] = tail_shifted[8*TAIL - 1 - 8 * k -: 8];
+      region[k] = 8'd0;
+      for (int l = 0; l < 8; l++) begin
+        region[k] = region[k] | ({8{udp_low[k / 18][l]}} & coarse[4 * l + k]);
+      end
     end
   end
 
-  logic [7:0]  udp_start;
   logic [15:0] destination_port;
   logic        server_hit;
   logic        reflect_hit;
 
-  assign udp_start = 8'd34 + {udp_offset, 2'd0};
   assign destination_port = {region[2], region[3]};
 
   // Match the port lists, skipping unused entries
@@ -274,10 +400,10 @@ module qpv_lane_extract
     end
   end
 
-  // Long header connection ID lengths
-  logic [7:0]   dcid_length;
-  logic [7:0]   scid_length;
-  logic [9:0]   varint_start;
+  // Token length field after both connection IDs
+  logic [7:0] dcid_length;
+  logic [7:0] scid_length;
+  logic [9:0] varint_start;
 
   always_comb begin
     dcid_length = region[13];
@@ -310,18 +436,18 @@ module qpv_lane_extract
   end
 
   // Classify up to the token length
-  logic       quic_long;
+  logic       long_header;
   logic       quic_initial;
   logic [9:0] needed_end;
   logic [2:0] class_now;
   logic       pending_now;
 
   always_comb begin
-    quic_long = region[8][7];
-    quic_initial = quic_long && region[8][5:4] == 2'd0;
+    long_header = region[8][7];
+    quic_initial = long_header && region[8][5:4] == 2'd0;
     if (outcome != NET_UDP) begin
       needed_end = {1'b0, outcome_end};
-    end else if (server_hit && !quic_long) begin
+    end else if (server_hit && !long_header) begin
       needed_end = {2'd0, udp_start} + 10'd18 + {6'd0, nonce_len};
     end else if (server_hit) begin
       needed_end = {2'd0, udp_start} + 10'd9;
@@ -330,13 +456,13 @@ module qpv_lane_extract
     end
 
     pending_now = 1'b0;
-    if (outcome == NET_MALFORMED || needed_end > {2'd0, length}) begin
+    if (outcome == NET_MALFORMED || outcome_end > {1'b0, length} || needed_end > {2'd0, length}) begin
       class_now = CLASS_MALFORMED;
     end else if (outcome == NET_LATER) begin
       class_now = CLASS_LATER_FRAG;
     end else if (outcome == NET_OTHER) begin
       class_now = CLASS_OTHER;
-    end else if (server_hit && !quic_long) begin
+    end else if (server_hit && !long_header) begin
       class_now = CLASS_SHORT;
     end else if (server_hit && !quic_initial) begin
       class_now = CLASS_OTHER_LONG;
@@ -364,7 +490,18 @@ module qpv_lane_extract
     initial_pending <= pending_now;
     cid_bad <= dcid_length > 8'd20 || scid_length > 8'd20;
     token_field <= varint_start;
+    for (int c = 0; c < 4; c++) begin
+      for (int h = 6; h < 24; h++) begin
+        token_high[c][h] <= varint_start[9:3] == 7'(h);
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      for (int l = 0; l < 8; l++) begin
+        token_low[c][l] <= varint_start[2:0] == 3'(l);
+      end
+    end
     source_port <= {region[0], region[1]};
+    quic_long <= long_header;
     short_phase <= region[9][7];
     short_nonce <= nonce;
     short_tag <= cid_tag;

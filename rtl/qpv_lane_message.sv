@@ -7,7 +7,6 @@ module qpv_lane_message
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              test_mode,
   input  logic [1535:0]     window,
   input  logic [7:0]        length,
   input  logic              fields_valid,
@@ -15,7 +14,10 @@ module qpv_lane_message
   input  logic              initial_pending,
   input  logic              cid_bad,
   input  logic [9:0]        token_field,
+  input  logic [3:0][23:6] token_high,
+  input  logic [1:0][7:0]  token_low,
   input  logic [15:0]       source_port,
+  input  logic              quic_long,
   input  logic              short_phase,
   input  logic [119:0]      short_nonce,
   input  logic [63:0]       short_tag,
@@ -25,21 +27,19 @@ module qpv_lane_message
   input  logic [127:0]      key0,
   input  logic [127:0]      key1,
 
-  output logic [UNITS-1:0]  message_load,
-  output logic [63:0]       message0,
-  output logic [63:0]       message1,
-  output logic [63:0]       message2,
-
-  output logic [UNITS-1:0]  launch,
-  output logic              launch_run,
-  output logic [255:0]      launch_state,
-  output logic [2:0]        launch_class,
-  output logic [1:0]        launch_kind,
-  output logic              launch_forced_fail,
-  output logic [63:0]       launch_tag,
-  output logic [31:0]       launch_issue,
-  output logic [127:0]      launch_addr,
-  output logic [15:0]       launch_length
+  output logic [UNITS-1:0]  load,
+  output logic              load_run,
+  output logic [255:0]      load_state,
+  output logic [63:0]       load_message0,
+  output logic [63:0]       load_message1,
+  output logic [63:0]       load_message2,
+  output logic [2:0]        load_class,
+  output logic [1:0]        load_kind,
+  output logic              load_forced_fail,
+  output logic [63:0]       load_tag,
+  output logic [31:0]       load_issue,
+  output logic [127:0]      load_addr,
+  output logic [15:0]       load_length
 );
 
   localparam logic [1:0] KIND_NONE = 2'd0;
@@ -52,16 +52,26 @@ module qpv_lane_message
   localparam logic [63:0] INIT3 = 64'h7465646279746573;
 
   localparam int FIELD = 22;
+  localparam int COARSE = FIELD + 7;
 
-  // Varint and token bytes
-  logic [1535:0] field_shifted;
-  logic [7:0]    field [FIELD];
-
-  assign field_shifted = window << {token_field[7:0], 3'd0};
+  // Varint and token bytes, picked in steps of 8 bytes and 1 byte
+  logic [7:0] coarse [COARSE];
+  logic [7:0] field [FIELD];
 
   always_comb begin
+    for (int m = 0; m < COARSE; m++) begin
+      coarse[m] = 8'd0;
+      for (int h = 6; h < 24; h++) begin
+        if (8 * h + m < 192) begin
+          coarse[m] = coarse[m] | ({8{token_high[m / 8][h]}} & window[1535 - 8 * (8 * h + m) -: 8]);
+        end
+      end
+    end
     for (int k = 0; k < FIELD; k++) begin
-      field[k] = field_shifted[1535 - 8 * k -: 8];
+      field[k] = 8'd0;
+      for (int l = 0; l < 8; l++) begin
+        field[k] = field[k] | ({8{token_low[k / 11][l]}} & coarse[l + k]);
+      end
     end
   end
 
@@ -166,7 +176,7 @@ module qpv_lane_message
     for (int k = 0; k < 24; k++) begin
       message[k] = 8'd0;
     end
-    if (kind == KIND_TOKEN) begin
+    if (quic_long) begin
       for (int k = 0; k < 16; k++) begin
         message[k] = addr[127 - 8 * k -: 8];
       end
@@ -192,18 +202,30 @@ module qpv_lane_message
     end
   end
 
-  assign message0 = word[0];
-  assign message1 = word[1];
-  assign message2 = word[2];
+  assign load_message0 = word[0];
+  assign load_message1 = word[1];
+  assign load_message2 = word[2];
 
   // Key slot from the key phase bit
+  // Both initial states are formed ahead, so the late phase bit only picks one.
   logic         phase;
-  logic [127:0] key;
-  logic [255:0] state;
+  logic [255:0] state0;
+  logic [255:0] state1;
 
-  assign phase = (kind == KIND_TOKEN) ? token[0][7] : short_phase;
-  assign key = phase ? key1 : key0;
-  assign state = {key[63:0] ^ INIT0, key[127:64] ^ INIT1, key[63:0] ^ INIT2, key[127:64] ^ INIT3 ^ word[0]};
+  assign phase = quic_long ? token[0][7] : short_phase;
+  assign state0 = {key0[63:0] ^ INIT0, key0[127:64] ^ INIT1, key0[63:0] ^ INIT2, key0[127:64] ^ INIT3 ^ word[0]};
+  assign state1 = {key1[63:0] ^ INIT0, key1[127:64] ^ INIT1, key1[63:0] ^ INIT2, key1[127:64] ^ INIT3 ^ word[0]};
+
+  // Packet for the round unit
+  assign load_run = (kind == KIND_TOKEN && token_full) || kind == KIND_SHORT;
+  assign load_state = phase ? state1 : state0;
+  assign load_class = packet_class;
+  assign load_kind = kind;
+  assign load_forced_fail = kind == KIND_TOKEN && !token_full;
+  assign load_tag = quic_long ? token_tag : short_tag;
+  assign load_issue = {token[2], token[3], token[4], token[5]};
+  assign load_addr = addr;
+  assign load_length = charged;
 
   // Deal packets to the round units in turn
   localparam int UNIT_BITS = $clog2(UNITS);
@@ -214,41 +236,15 @@ module qpv_lane_message
   always_ff @(posedge clk) begin
     if (rst) begin
       unit <= '0;
-      launch <= '0;
-    end else begin
-      launch <= message_load;
-      if (fields_valid) begin
-        unit <= (unit == LAST_UNIT) ? '0 : unit + 1'b1;
-      end
+    end else if (fields_valid) begin
+      unit <= (unit == LAST_UNIT) ? '0 : unit + 1'b1;
     end
   end
 
   always_comb begin
     for (int k = 0; k < UNITS; k++) begin
-      message_load[k] = fields_valid && unit == UNIT_BITS'(k);
+      load[k] = fields_valid && unit == UNIT_BITS'(k);
     end
-  end
-
-  // Launch register
-  logic launch_clk;
-
-  qpv_clock_gate u_launch_gate (
-    .clk       (clk),
-    .enable    (fields_valid),
-    .test_mode (test_mode),
-    .gated_clk (launch_clk)
-  );
-
-  always_ff @(posedge launch_clk) begin
-    launch_run <= (kind == KIND_TOKEN && token_full) || kind == KIND_SHORT;
-    launch_state <= state;
-    launch_class <= packet_class;
-    launch_kind <= kind;
-    launch_forced_fail <= kind == KIND_TOKEN && !token_full;
-    launch_tag <= (kind == KIND_TOKEN) ? token_tag : short_tag;
-    launch_issue <= {token[2], token[3], token[4], token[5]};
-    launch_addr <= addr;
-    launch_length <= charged;
   end
 
 endmodule

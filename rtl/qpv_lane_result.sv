@@ -5,31 +5,32 @@ module qpv_lane_result
 #(
   parameter int UNITS = 3
 ) (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  logic [31:0]            now,
-  input  logic [31:0]            lifetime,
-  input  logic [UNITS-1:0]       finish,
-  input  logic [UNITS-1:0][63:0] hash,
-  input  logic [UNITS-1:0][2:0]  finish_class,
-  input  logic [UNITS-1:0][1:0]  finish_kind,
-  input  logic [UNITS-1:0]       finish_forced_fail,
-  input  logic [UNITS-1:0][63:0] finish_tag,
-  input  logic [UNITS-1:0][31:0] finish_issue,
-  input  logic [UNITS-1:0][127:0] finish_addr,
-  input  logic [UNITS-1:0][15:0] finish_length,
-  output logic                   res_valid,
-  output logic [2:0]             res_class,
-  output logic [1:0]             res_check,
-  output logic [127:0]           res_addr,
-  output logic [15:0]            res_length
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_mode,
+  input  logic [31:0]             now,
+  input  logic [31:0]             lifetime,
+  input  logic [UNITS-1:0]        last_round,
+  input  logic [UNITS-1:0][63:0]  fold,
+  input  logic [UNITS-1:0][2:0]   packet_class,
+  input  logic [UNITS-1:0][1:0]   packet_kind,
+  input  logic [UNITS-1:0]        packet_forced_fail,
+  input  logic [UNITS-1:0][63:0]  packet_tag,
+  input  logic [UNITS-1:0][31:0]  packet_issue,
+  input  logic [UNITS-1:0][127:0] packet_addr,
+  input  logic [UNITS-1:0][15:0]  packet_length,
+  output logic                    res_valid,
+  output logic [2:0]              res_class,
+  output logic [1:0]              res_check,
+  output logic [127:0]            res_addr,
+  output logic [15:0]             res_length
 );
 
   localparam logic [1:0] KIND_TOKEN = 2'd1;
   localparam logic [1:0] KIND_SHORT = 2'd2;
 
-  // Pick the finishing unit
-  logic [63:0]  hash_any;
+  // Take the unit in its last round
+  logic [63:0]  fold_any;
   logic [2:0]   class_any;
   logic [1:0]   kind_any;
   logic         forced_fail_any;
@@ -39,7 +40,7 @@ module qpv_lane_result
   logic [15:0]  length_any;
 
   always_comb begin
-    hash_any = '0;
+    fold_any = '0;
     class_any = '0;
     kind_any = '0;
     forced_fail_any = 1'b0;
@@ -48,15 +49,53 @@ module qpv_lane_result
     addr_any = '0;
     length_any = '0;
     for (int k = 0; k < UNITS; k++) begin
-      hash_any = hash_any | ({64{finish[k]}} & hash[k]);
-      class_any = class_any | ({3{finish[k]}} & finish_class[k]);
-      kind_any = kind_any | ({2{finish[k]}} & finish_kind[k]);
-      forced_fail_any = forced_fail_any | (finish[k] & finish_forced_fail[k]);
-      tag_any = tag_any | ({64{finish[k]}} & finish_tag[k]);
-      issue_any = issue_any | ({32{finish[k]}} & finish_issue[k]);
-      addr_any = addr_any | ({128{finish[k]}} & finish_addr[k]);
-      length_any = length_any | ({16{finish[k]}} & finish_length[k]);
+      fold_any = fold_any | ({64{last_round[k]}} & fold[k]);
+      class_any = class_any | ({3{last_round[k]}} & packet_class[k]);
+      kind_any = kind_any | ({2{last_round[k]}} & packet_kind[k]);
+      forced_fail_any = forced_fail_any | (last_round[k] & packet_forced_fail[k]);
+      tag_any = tag_any | ({64{last_round[k]}} & packet_tag[k]);
+      issue_any = issue_any | ({32{last_round[k]}} & packet_issue[k]);
+      addr_any = addr_any | ({128{last_round[k]}} & packet_addr[k]);
+      length_any = length_any | ({16{last_round[k]}} & packet_length[k]);
     end
+  end
+
+  // Finalization register
+  logic         final_valid;
+  logic [63:0]  hash;
+  logic [2:0]   final_class;
+  logic [1:0]   final_kind;
+  logic         final_forced_fail;
+  logic [63:0]  final_tag;
+  logic [31:0]  final_issue;
+  logic [127:0] final_addr;
+  logic [15:0]  final_length;
+  logic         final_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= |last_round;
+    end
+  end
+
+  qpv_clock_gate u_final_gate (
+    .clk       (clk),
+    .enable    (|last_round),
+    .test_mode (test_mode),
+    .gated_clk (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    hash <= fold_any;
+    final_class <= class_any;
+    final_kind <= kind_any;
+    final_forced_fail <= forced_fail_any;
+    final_tag <= tag_any;
+    final_issue <= issue_any;
+    final_addr <= addr_any;
+    final_length <= length_any;
   end
 
   // Check the tag first, then the token age
@@ -66,30 +105,31 @@ module qpv_lane_result
   logic [1:0]  check;
 
   always_comb begin
-    tag_ok = hash_any == tag_any && !forced_fail_any;
-    age = now - issue_any;
+    tag_ok = hash == final_tag && !final_forced_fail;
+    age = now - final_issue;
     age_ok = age <= lifetime;
     check = CHECK_PASS;
-    if ((kind_any == KIND_TOKEN || kind_any == KIND_SHORT) && !tag_ok) begin
+    if ((final_kind == KIND_TOKEN || final_kind == KIND_SHORT) && !tag_ok) begin
       check = CHECK_TAG_FAIL;
-    end else if (kind_any == KIND_TOKEN && !age_ok) begin
+    end else if (final_kind == KIND_TOKEN && !age_ok) begin
       check = CHECK_TOO_OLD;
     end
   end
 
+  // Result register
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= |finish;
+      res_valid <= final_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    res_class <= class_any;
+    res_class <= final_class;
     res_check <= check;
-    res_addr <= addr_any;
-    res_length <= length_any;
+    res_addr <= final_addr;
+    res_length <= final_length;
   end
 
 endmodule

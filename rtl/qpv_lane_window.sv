@@ -11,12 +11,12 @@ module qpv_lane_window (
   input  logic [511:0]  in_data,
   input  logic          in_take,
   output logic          start,
+  output logic          beat1_cycle,
   output logic          beat2_cycle,
   output logic [1535:0] window,
   output logic [7:0]    length
 );
 
-  logic         beat1_cycle;
   logic [6:0]   beat_bytes;
   logic         more;
   logic         accept;

@@ -5,39 +5,36 @@ module qpv_siphash_unit (
   input  logic         rst,
   input  logic         test_mode,
 
-  // Message words, written in the cycle before the launch
-  input  logic         message_load,
-  input  logic [63:0]  message0,
-  input  logic [63:0]  message1,
-  input  logic [63:0]  message2,
+  // Packet from the message builder
+  input  logic         load,
+  input  logic         load_run,
+  input  logic [255:0] load_state,
+  input  logic [63:0]  load_message0,
+  input  logic [63:0]  load_message1,
+  input  logic [63:0]  load_message2,
+  input  logic [2:0]   load_class,
+  input  logic [1:0]   load_kind,
+  input  logic         load_forced_fail,
+  input  logic [63:0]  load_tag,
+  input  logic [31:0]  load_issue,
+  input  logic [127:0] load_addr,
+  input  logic [15:0]  load_length,
 
-  // Launch register
-  input  logic         launch,
-  input  logic         launch_run,
-  input  logic [255:0] launch_state,
-  input  logic [2:0]   launch_class,
-  input  logic [1:0]   launch_kind,
-  input  logic         launch_forced_fail,
-  input  logic [63:0]  launch_tag,
-  input  logic [31:0]  launch_issue,
-  input  logic [127:0] launch_addr,
-  input  logic [15:0]  launch_length,
-
-  // Packet after the twelfth round
-  output logic         finish,
-  output logic [63:0]  hash,
-  output logic [2:0]   finish_class,
-  output logic [1:0]   finish_kind,
-  output logic         finish_forced_fail,
-  output logic [63:0]  finish_tag,
-  output logic [31:0]  finish_issue,
-  output logic [127:0] finish_addr,
-  output logic [15:0]  finish_length
+  // Packet in its last round
+  output logic         last_round,
+  output logic [63:0]  fold,
+  output logic [2:0]   packet_class,
+  output logic [1:0]   packet_kind,
+  output logic         packet_forced_fail,
+  output logic [63:0]  packet_tag,
+  output logic [31:0]  packet_issue,
+  output logic [127:0] packet_addr,
+  output logic [15:0]  packet_length
 );
 
   localparam logic [63:0] LENGTH_WORD = 64'h1800_0000_0000_0000;
 
-  logic [11:1] round;
+  logic [11:0] round;
   logic        busy;
   logic        run;
   logic [63:0] v0;
@@ -52,50 +49,36 @@ module qpv_siphash_unit (
   always_ff @(posedge clk) begin
     if (rst) begin
       round <= '0;
-      finish <= 1'b0;
     end else begin
-      round <= {round[10:1], launch};
-      finish <= round[11];
+      round <= {round[10:0], load};
     end
   end
 
   assign busy = |round;
+  assign last_round = round[11];
 
-  // Message words
-  logic message_clk;
+  // Packet fields and message words
+  logic packet_clk;
 
-  qpv_clock_gate u_message_gate (
+  qpv_clock_gate u_packet_gate (
     .clk       (clk),
-    .enable    (message_load),
+    .enable    (load),
     .test_mode (test_mode),
-    .gated_clk (message_clk)
+    .gated_clk (packet_clk)
   );
 
-  always_ff @(posedge message_clk) begin
-    word0 <= message0;
-    word1 <= message1;
-    word2 <= message2;
-  end
-
-  // Packet fields kept for the result
-  logic side_clk;
-
-  qpv_clock_gate u_side_gate (
-    .clk       (clk),
-    .enable    (launch),
-    .test_mode (test_mode),
-    .gated_clk (side_clk)
-  );
-
-  always_ff @(posedge side_clk) begin
-    run <= launch_run;
-    finish_class <= launch_class;
-    finish_kind <= launch_kind;
-    finish_forced_fail <= launch_forced_fail;
-    finish_tag <= launch_tag;
-    finish_issue <= launch_issue;
-    finish_addr <= launch_addr;
-    finish_length <= launch_length;
+  always_ff @(posedge packet_clk) begin
+    run <= load_run;
+    word0 <= load_message0;
+    word1 <= load_message1;
+    word2 <= load_message2;
+    packet_class <= load_class;
+    packet_kind <= load_kind;
+    packet_forced_fail <= load_forced_fail;
+    packet_tag <= load_tag;
+    packet_issue <= load_issue;
+    packet_addr <= load_addr;
+    packet_length <= load_length;
   end
 
   // Word masks after rounds 2, 4, 6 and 8
@@ -114,59 +97,55 @@ module qpv_siphash_unit (
     mask2 = {8{round[7]}};
   end
 
-  // Round datapath, first round from the launch register
-  logic [63:0] round_v0;
-  logic [63:0] round_v1;
-  logic [63:0] round_v2;
-  logic [63:0] round_v3;
+  // Round datapath
   logic [63:0] next_v0;
   logic [63:0] next_v1;
   logic [63:0] next_v2;
   logic [63:0] next_v3;
 
-  assign round_v0 = launch ? launch_state[255:192] : v0;
-  assign round_v1 = launch ? launch_state[191:128] : v1;
-  assign round_v2 = launch ? launch_state[127:64] : v2;
-  assign round_v3 = launch ? launch_state[63:0] : v3;
-
   qpv_siphash_round u_round (
-    .v0_in  (round_v0),
-    .v1_in  (round_v1),
-    .v2_in  (round_v2),
-    .v3_in  (round_v3),
+    .v0_in  (v0),
+    .v1_in  (v1),
+    .v2_in  (v2),
+    .v3_in  (v3),
     .mask0  (mask0),
     .mask2  (mask2),
     .mask3  (mask3),
     .v0_out (next_v0),
     .v1_out (next_v1),
     .v2_out (next_v2),
-    .v3_out (next_v3)
+    .v3_out (next_v3),
+    .fold   (fold)
   );
 
   // State, clocked only while a tag is computed
+  // A new packet can load in the cycle of the last round of the one before, whose fold leaves through
+  // the fold output in that cycle, so the load wins.
   logic state_clk;
 
   qpv_clock_gate u_state_gate (
     .clk       (clk),
-    .enable    ((launch & launch_run) | (busy & run)),
+    .enable    ((load & load_run) | (busy & run)),
     .test_mode (test_mode),
     .gated_clk (state_clk)
   );
 
   always_ff @(posedge state_clk) begin
-    v0 <= next_v0;
-    v1 <= next_v1;
-    v2 <= next_v2;
-    v3 <= next_v3;
+    if (load) begin
+      {v0, v1, v2, v3} <= load_state;
+    end else begin
+      v0 <= next_v0;
+      v1 <= next_v1;
+      v2 <= next_v2;
+      v3 <= next_v3;
+    end
   end
 
-  assign hash = v0 ^ v1 ^ v2 ^ v3;
-
-  // A unit must be idle when it is launched, which the four-cycle packet spacing guarantees
+  // Loads come at least twelve cycles apart, so a unit is idle or in its last round when it loads
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(launch && busy))
-        else $error("round unit launched while busy");
+      assert (!(load && (|round[10:0])))
+        else $error("round unit loaded while busy");
     end
   end
 
