@@ -46,10 +46,11 @@ module qpv_lane_extract
   localparam logic [1:0] NET_MALFORMED = 2'd3;
 
   // IPv6 extension headers start on 8-byte slots after the fixed header
-  // Slots 1 to 8 lie in beats 0 and 1 for either Ethernet header, and slot 16 is the last that can hold a header.
+  // Slots 1 to 8 lie in beats 0 and 1 for either Ethernet header, and slot 16 is the last that can hold a
+  // header. Slot 17 still ends the chain inside the window without a tag, so positions stop at slot 18.
   localparam int FIRST_LATE_SLOT = 9;
   localparam int SLOTS = 17;
-  localparam logic [4:0] SLOT_PAST = 5'd31;
+  localparam int SLOT_PAST = 18;
 
   function automatic logic [1:0] next_kind(input logic [7:0] next_header);
     case (next_header)
@@ -60,10 +61,18 @@ module qpv_lane_extract
     endcase
   endfunction
 
-  function automatic logic [4:0] slot_after(input logic [4:0] slot, input logic [7:0] ext_length);
-    logic [9:0] sum;
-    sum = {5'd0, slot} + {2'd0, ext_length} + 10'd1;
-    slot_after = (sum > 10'd31) ? SLOT_PAST : sum[4:0];
+  // Slot after a header of (length + 1) * 8 bytes at slot j, one-hot, the last bit standing for every slot
+  // past the window
+  function automatic logic [SLOT_PAST:0] slot_after(input int j, input logic [7:0] ext_length);
+    for (int k = 0; k <= SLOT_PAST; k++) begin
+      if (k <= j) begin
+        slot_after[k] = 1'b0;
+      end else if (k < SLOT_PAST) begin
+        slot_after[k] = ext_length == 8'(k - j - 1);
+      end else begin
+        slot_after[k] = ext_length >= 8'(SLOT_PAST - j - 1);
+      end
+    end
   endfunction
 
   function automatic logic is_ext(input logic [1:0] kind);
@@ -107,22 +116,22 @@ module qpv_lane_extract
   logic       v4_later;
   logic       v4_udp;
   logic       v6_ok;
-  logic [4:0] first_slot;
+  logic [SLOT_PAST:0] first_slot;
   logic [1:0] first_kind;
   logic       first_later;
   logic [2:0] first_steps;
-  logic [1:0] vlan_copy;
+  logic [3:0] vlan_copy;
 
   // Take the first extension header, which lies in the start beat
   logic [1:0] fixed_kind;
-  logic [4:0] step_slot;
+  logic [SLOT_PAST:0] step_slot;
   logic [1:0] step_kind;
   logic       step_later;
   logic [2:0] step_count;
 
   always_comb begin
     fixed_kind = next_kind(net[6]);
-    step_slot = 5'd0;
+    step_slot = 19'd1;
     step_kind = fixed_kind;
     step_later = 1'b0;
     step_count = 3'd0;
@@ -130,10 +139,10 @@ module qpv_lane_extract
       step_kind = next_kind(net[40]);
       step_count = 3'd1;
       if (fixed_kind == NEXT_FRAG) begin
-        step_slot = 5'd1;
+        step_slot = 19'd2;
         step_later = {net[42], net[43][7:3]} != 13'd0;
       end else begin
-        step_slot = slot_after(5'd0, net[41]);
+        step_slot = slot_after(0, net[41]);
       end
     end
   end
@@ -142,7 +151,7 @@ module qpv_lane_extract
   always_ff @(posedge clk) begin
     if (start) begin
       vlan <= vlan_tag;
-      vlan_copy <= {2{vlan_tag}};
+      vlan_copy <= {4{vlan_tag}};
       ipv4 <= ether_type == 16'h0800;
       ipv6 <= ether_type == 16'h86dd;
       v4_ok <= (net[0][7:4] == 4'd4) && (net[0][3:0] >= 4'd5);
@@ -159,64 +168,67 @@ module qpv_lane_extract
 
   // Read slots 1 to 8 from beats 0 and 1
   // Both Ethernet header lengths are read, so the tag bit only picks finished slot records.
-  logic [7:0] early [128];
-  logic [1:0] early_kind [FIRST_LATE_SLOT];
-  logic [4:0] early_next [FIRST_LATE_SLOT];
-  logic       early_later [FIRST_LATE_SLOT];
+  logic [7:0]         early [128];
+  logic [1:0]         early_kind [1:FIRST_LATE_SLOT-1];
+  logic [SLOT_PAST:0] early_next [1:FIRST_LATE_SLOT-1];
+  logic               early_later [1:FIRST_LATE_SLOT-1];
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
       early[k] = window[1535 - 8 * k -: 8];
       early[64 + k] = in_data[511 - 8 * k -: 8];
     end
-    early_kind[0] = NEXT_OTHER;
-    early_next[0] = SLOT_PAST;
-    early_later[0] = 1'b0;
     for (int j = 1; j < FIRST_LATE_SLOT; j++) begin
-      logic [7:0] plain [4];
-      logic [7:0] tagged_header [4];
+      logic [7:0] header [4];
       for (int b = 0; b < 4; b++) begin
-        plain[b] = early[54 + 8 * j + b];
-        tagged_header[b] = early[58 + 8 * j + b];
+        header[b] = vlan_copy[j / 5] ? early[58 + 8 * j + b] : early[54 + 8 * j + b];
       end
-      early_kind[j] = vlan_copy[0] ? next_kind(tagged_header[0]) : next_kind(plain[0]);
-      early_next[j] = vlan_copy[0] ? slot_after(5'(j), tagged_header[1]) : slot_after(5'(j), plain[1]);
-      early_later[j] = vlan_copy[0] ? {tagged_header[2], tagged_header[3][7:3]} != 13'd0
-                                    : {plain[2], plain[3][7:3]} != 13'd0;
+      early_kind[j] = next_kind(header[0]);
+      early_next[j] = slot_after(j, header[1]);
+      early_later[j] = {header[2], header[3][7:3]} != 13'd0;
     end
   end
 
   // Walk on while the chain stays in beats 0 and 1
-  logic [4:0] walk_slot;
-  logic [1:0] walk_kind;
-  logic       walk_later;
-  logic [2:0] walk_steps;
+  logic [SLOT_PAST:0] walk_slot;
+  logic [1:0]         walk_kind;
+  logic               walk_later;
+  logic [2:0]         walk_steps;
 
   always_comb begin
-    logic [3:0] here;
     walk_slot = first_slot;
     walk_kind = first_kind;
     walk_later = first_later;
     walk_steps = first_steps;
     for (int step = 0; step < 3; step++) begin
-      here = walk_slot[3:0];
-      if (!walk_later && is_ext(walk_kind) && walk_slot < 5'(FIRST_LATE_SLOT)) begin
+      logic [1:0]         kind_here;
+      logic [SLOT_PAST:0] next_here;
+      logic               later_here;
+      kind_here = '0;
+      next_here = '0;
+      later_here = 1'b0;
+      for (int j = 1; j < FIRST_LATE_SLOT; j++) begin
+        kind_here = kind_here | ({2{walk_slot[j]}} & early_kind[j]);
+        next_here = next_here | ({(SLOT_PAST + 1){walk_slot[j]}} & early_next[j]);
+        later_here = later_here | (walk_slot[j] & early_later[j]);
+      end
+      if (!walk_later && is_ext(walk_kind) && |walk_slot[FIRST_LATE_SLOT-1:1]) begin
         if (walk_kind == NEXT_FRAG) begin
-          walk_later = early_later[here];
-          walk_slot = walk_slot + 5'd1;
+          walk_later = later_here;
+          walk_slot = walk_slot << 1;
         end else begin
-          walk_slot = early_next[here];
+          walk_slot = next_here;
         end
-        walk_kind = early_kind[here];
+        walk_kind = kind_here;
         walk_steps = walk_steps + 3'd1;
       end
     end
   end
 
-  logic [4:0] early_slot;
-  logic [1:0] early_chain_kind;
-  logic       early_chain_later;
-  logic [2:0] early_steps;
+  logic [SLOT_PAST:0] early_slot;
+  logic [1:0]         early_chain_kind;
+  logic               early_chain_later;
+  logic [2:0]         early_steps;
 
   always_ff @(posedge clk) begin
     if (beat1_cycle) begin
@@ -228,58 +240,65 @@ module qpv_lane_extract
   end
 
   // Read slots 9 to 16 while beat 2 is still in the input register
-  logic [7:0] late [128];
-  logic [1:0] late_kind [32];
-  logic [4:0] late_next [32];
-  logic       late_later [32];
+  // Slots 17 and 18 hold no header that ends inside the window.
+  logic [7:0]         late [128];
+  logic [1:0]         late_kind [FIRST_LATE_SLOT:SLOT_PAST];
+  logic [SLOT_PAST:0] late_next [FIRST_LATE_SLOT:SLOT_PAST];
+  logic               late_later [FIRST_LATE_SLOT:SLOT_PAST];
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
       late[k] = window[1535 - 8 * (64 + k) -: 8];
       late[64 + k] = in_data[511 - 8 * k -: 8];
     end
-    for (int j = 0; j < 32; j++) begin
+    for (int j = SLOTS; j <= SLOT_PAST; j++) begin
       late_kind[j] = NEXT_OTHER;
-      late_next[j] = SLOT_PAST;
+      late_next[j] = 19'(1) << SLOT_PAST;
       late_later[j] = 1'b0;
     end
     for (int j = FIRST_LATE_SLOT; j < SLOTS; j++) begin
-      logic [7:0] plain [4];
-      logic [7:0] tagged_header [4];
+      logic [7:0] header [4];
       for (int b = 0; b < 4; b++) begin
-        plain[b] = late[54 + 8 * j + b - 64];
-        tagged_header[b] = late[58 + 8 * j + b - 64];
+        header[b] = vlan_copy[2 + j / 13] ? late[58 + 8 * j + b - 64] : late[54 + 8 * j + b - 64];
       end
-      late_kind[j] = vlan_copy[1] ? next_kind(tagged_header[0]) : next_kind(plain[0]);
-      late_next[j] = vlan_copy[1] ? slot_after(5'(j), tagged_header[1]) : slot_after(5'(j), plain[1]);
-      late_later[j] = vlan_copy[1] ? {tagged_header[2], tagged_header[3][7:3]} != 13'd0
-                                   : {plain[2], plain[3][7:3]} != 13'd0;
+      late_kind[j] = next_kind(header[0]);
+      late_next[j] = slot_after(j, header[1]);
+      late_later[j] = {header[2], header[3][7:3]} != 13'd0;
     end
   end
 
   // Finish the walk, at most four extension headers in all
-  logic [4:0] chain_slot;
-  logic [1:0] chain_kind;
-  logic       chain_later;
-  logic       chain_long;
+  logic [SLOT_PAST:0] chain_slot;
+  logic [1:0]         chain_kind;
+  logic               chain_later;
+  logic               chain_long;
 
   always_comb begin
     logic [2:0] steps;
-    logic [4:0] here;
     chain_slot = early_slot;
     chain_kind = early_chain_kind;
     chain_later = early_chain_later;
     steps = early_steps;
     for (int step = 0; step < 3; step++) begin
-      here = chain_slot;
+      logic [1:0]         kind_here;
+      logic [SLOT_PAST:0] next_here;
+      logic               later_here;
+      kind_here = '0;
+      next_here = '0;
+      later_here = 1'b0;
+      for (int j = FIRST_LATE_SLOT; j <= SLOT_PAST; j++) begin
+        kind_here = kind_here | ({2{chain_slot[j]}} & late_kind[j]);
+        next_here = next_here | ({(SLOT_PAST + 1){chain_slot[j]}} & late_next[j]);
+        later_here = later_here | (chain_slot[j] & late_later[j]);
+      end
       if (!chain_later && is_ext(chain_kind) && steps < 3'd4) begin
         if (chain_kind == NEXT_FRAG) begin
-          chain_later = late_later[here];
-          chain_slot = (here == SLOT_PAST) ? SLOT_PAST : here + 5'd1;
+          chain_later = later_here;
+          chain_slot = chain_slot[SLOT_PAST] ? chain_slot : chain_slot << 1;
         end else begin
-          chain_slot = late_next[here];
+          chain_slot = next_here;
         end
-        chain_kind = late_kind[here];
+        chain_kind = kind_here;
         steps = steps + 3'd1;
       end
     end
@@ -287,24 +306,31 @@ module qpv_lane_extract
   end
 
   // Outcome of the network layer and the UDP header position
-  // An IPv6 header at slot j starts at byte 54 + 8j, or 58 + 8j behind a tag, so the low three bits are fixed
-  // and the position in 4-byte units from byte 34 is 2j + 5, or 2j + 6.
+  // An IPv6 header at slot j starts at byte 54 + 8j, or 58 + 8j behind a tag, which is 2j + 5 or 2j + 6
+  // in 4-byte units from byte 34.
   logic [1:0] net_outcome;
   logic [8:0] net_end;
-  logic [5:0] udp_unit;
-  logic [5:0] slot_end;
+  logic [4:0] high_now;
+  logic [7:0] low_now;
+  logic [5:0] v4_unit;
 
   always_comb begin
-    slot_end = {1'b0, chain_slot} + (vlan ? 6'd7 : 6'd6);
+    v4_unit = {2'd0, v4_words} - (vlan ? 6'd4 : 6'd5);
     net_outcome = NET_OTHER;
     net_end = vlan ? 9'd18 : 9'd14;
-    udp_unit = '0;
+    high_now = '0;
+    low_now = '0;
     if (ipv4) begin
       if (!v4_ok) begin
         net_end = vlan ? 9'd38 : 9'd34;
       end else begin
         net_end = (vlan ? 9'd18 : 9'd14) + {3'd0, v4_words, 2'd0};
-        udp_unit = {2'd0, v4_words} - (vlan ? 6'd4 : 6'd5);
+        for (int h = 0; h < 5; h++) begin
+          high_now[h] = v4_unit[5:3] == 3'(h);
+        end
+        for (int l = 0; l < 8; l++) begin
+          low_now[l] = v4_unit[2:0] == 3'(l);
+        end
         if (v4_later) begin
           net_outcome = NET_LATER;
         end else if (v4_udp) begin
@@ -315,8 +341,16 @@ module qpv_lane_extract
       if (!v6_ok) begin
         net_end = vlan ? 9'd58 : 9'd54;
       end else begin
-        net_end = {slot_end, vlan ? 3'd2 : 3'd6};
-        udp_unit = {chain_slot, 1'b1} + (vlan ? 6'd5 : 6'd4);
+        net_end = '0;
+        for (int j = 0; j <= SLOT_PAST; j++) begin
+          net_end = net_end | ({9{chain_slot[j]}} & (vlan ? 9'(58 + 8 * j) : 9'(54 + 8 * j)));
+          if (2 * j + 6 < 40) begin
+            high_now[(2 * j + 5) / 8] = high_now[(2 * j + 5) / 8] | (chain_slot[j] & !vlan);
+            high_now[(2 * j + 6) / 8] = high_now[(2 * j + 6) / 8] | (chain_slot[j] & vlan);
+            low_now[(2 * j + 5) % 8] = low_now[(2 * j + 5) % 8] | (chain_slot[j] & !vlan);
+            low_now[(2 * j + 6) % 8] = low_now[(2 * j + 6) % 8] | (chain_slot[j] & vlan);
+          end
+        end
         if (chain_long) begin
           net_outcome = NET_MALFORMED;
         end else if (chain_later) begin
@@ -340,17 +374,9 @@ module qpv_lane_extract
     if (beat2_cycle) begin
       outcome <= net_outcome;
       outcome_end <= net_end;
-      udp_start <= 8'd34 + {udp_unit, 2'd0};
-      for (int c = 0; c < 4; c++) begin
-        for (int h = 0; h < 5; h++) begin
-          udp_high[c][h] <= udp_unit[5:3] == 3'(h);
-        end
-      end
-      for (int c = 0; c < 2; c++) begin
-        for (int l = 0; l < 8; l++) begin
-          udp_low[c][l] <= udp_unit[2:0] == 3'(l);
-        end
-      end
+      udp_start <= net_end[7:0];
+      udp_high <= {4{high_now}};
+      udp_low <= {2{low_now}};
     end
   end
 

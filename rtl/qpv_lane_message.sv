@@ -206,13 +206,43 @@ module qpv_lane_message
   assign load_message1 = word[1];
   assign load_message2 = word[2];
 
+  // Key phase bit for every place the token length field could start
+  // The bit is picked with the same one-hot selects as the field, but alone, so the key choice is not
+  // held up by the varint decode.
+  logic [191:0] phase_at;
+  logic [7:0]   phase_coarse;
+  logic         token_phase;
+
+  always_comb begin
+    phase_at = '0;
+    for (int a = 48; a < 192; a++) begin
+      logic [1:0] code;
+      logic [3:0] candidates;
+      code = window[1535 - 8 * a -: 2];
+      for (int c = 0; c < 4; c++) begin
+        candidates[c] = (a + (1 << c) < 192) ? window[1535 - 8 * (a + (1 << c))] : 1'b0;
+      end
+      phase_at[a] = candidates[code];
+    end
+    for (int m = 0; m < 8; m++) begin
+      phase_coarse[m] = 1'b0;
+      for (int h = 6; h < 24; h++) begin
+        phase_coarse[m] = phase_coarse[m] | (token_high[0][h] & phase_at[8 * h + m]);
+      end
+    end
+    token_phase = 1'b0;
+    for (int l = 0; l < 8; l++) begin
+      token_phase = token_phase | (token_low[0][l] & phase_coarse[l]);
+    end
+  end
+
   // Key slot from the key phase bit
   // Both initial states are formed ahead, so the late phase bit only picks one.
   logic         phase;
   logic [255:0] state0;
   logic [255:0] state1;
 
-  assign phase = quic_long ? token[0][7] : short_phase;
+  assign phase = quic_long ? token_phase : short_phase;
   assign state0 = {key0[63:0] ^ INIT0, key0[127:64] ^ INIT1, key0[63:0] ^ INIT2, key0[127:64] ^ INIT3 ^ word[0]};
   assign state1 = {key1[63:0] ^ INIT0, key1[127:64] ^ INIT1, key1[63:0] ^ INIT2, key1[127:64] ^ INIT3 ^ word[0]};
 
