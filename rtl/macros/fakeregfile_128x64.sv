@@ -1,0 +1,36 @@
+// Register file macro model
+
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic        wclk,
+  input  logic        rclk
+);
+
+  logic [63:0] memory [128];
+
+  // Write masked bits
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // The read of a row that is written on the same edge is undefined. Both clock pins are
+  // tied to one clock, so the write pins are sampled here as well.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,379 @@
+// Budget background engine
+
+module qpv_budget_engine (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              enable,
+
+  input  logic [15:0]       cfg_rate,
+  input  logic [23:0]       cfg_cap,
+  input  logic [11:0]       cfg_now,
+  input  logic [1:0]        cfg_age_unval,
+  input  logic [1:0]        cfg_age_val,
+  input  logic [3:0]        cfg_age_shift,
+
+  input  logic [7:0][77:0]  stash,
+  input  logic [5:0]        stage_valid,
+  input  logic [5:0][7:0]   stage_bucket_a,
+  input  logic [5:0][7:0]   stage_bucket_b,
+  input  logic [3:0]        bank_busy,
+  input  logic              table_write_valid,
+  input  logic [2:0]        table_write_index,
+  input  logic              table_write_bank,
+  input  logic [15:0][63:0] sram_read_data,
+
+  output logic              read_valid,
+  output logic              read_way,
+  output logic              read_bank,
+  output logic [6:0]        read_row,
+
+  output logic              write_valid,
+  output logic              write_way,
+  output logic              write_bank,
+  output logic [6:0]        write_row,
+  output logic [3:0]        write_mask,
+  output logic [3:0][63:0]  write_word,
+
+  output logic              stash_write_valid,
+  output logic [2:0]        stash_write_entry,
+  output logic [77:0]       stash_write_value,
+
+  output logic              entry_added,
+  output logic [2:0]        entries_freed
+);
+
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_READ = 3'd1;
+  localparam logic [2:0] STATE_DATA = 3'd2;
+  localparam logic [2:0] STATE_REFILL = 3'd3;
+  localparam logic [2:0] STATE_WRITE = 3'd4;
+  localparam logic [2:0] STATE_STASH_LOAD = 3'd5;
+  localparam logic [2:0] STATE_STASH_WRITE = 3'd6;
+
+  localparam logic [9:0] STASH_STEP = 10'd512;
+  localparam logic [4:0] BACKLOG_LIMIT = 5'd16;
+  localparam logic [4:0] MOVE_LIMIT = 5'd16;
+
+  logic [2:0]       state;
+  logic             kick;
+  logic             target_way;
+  logic [7:0]       target_bucket;
+  logic [2:0]       kick_entry;
+  logic [77:0]      kick_value;
+  logic             adds_entry;
+  logic             uses_victim;
+  logic [3:0][63:0] buffer;
+  logic [3:0]       mask;
+  logic [3:0][11:0] age;
+  logic [2:0]       step;
+  logic [1:0]       slot;
+  logic             single;
+  logic [27:0]      product;
+  logic [11:0]      step_now;
+  logic             spoiled;
+  logic [2:0]       freed;
+  logic [9:0]       sweep_position;
+  logic [2:0]       stash_position;
+  logic [15:0]      pass_count;
+  logic [4:0]       backlog;
+  logic [2:0]       kick_pointer;
+  logic [1:0]       victim_counter;
+  logic [11:0]      last_now;
+
+  // Any request between cycle 25 and the second write stage on the target bucket
+  logic conflict;
+
+  always_comb begin
+    conflict = 1'b0;
+    for (int s = 0; s < 6; s++) begin
+      if (stage_valid[s] && (target_way ? stage_bucket_b[s] : stage_bucket_a[s]) == target_bucket) begin
+        conflict = 1'b1;
+      end
+    end
+  end
+
+  // Pick the next stash entry to kick out, round robin
+  logic        kick_found;
+  logic [2:0]  kick_choice;
+  logic [77:0] kick_candidate;
+  logic [7:0]  kick_partner;
+
+  always_comb begin
+    kick_found = 1'b0;
+    kick_choice = kick_pointer;
+    for (int k = 7; k >= 0; k--) begin
+      logic [2:0] entry;
+      entry = kick_pointer + 3'(k);
+      if (stash[entry][77] && stash[entry][4:0] < MOVE_LIMIT) begin
+        kick_found = 1'b1;
+        kick_choice = entry;
+      end
+    end
+    kick_candidate = stash[kick_choice];
+  end
+
+  qpv_budget_partner u_partner (
+    .bucket      (kick_candidate[12:5]),
+    .fingerprint (kick_candidate[37:14]),
+    .partner     (kick_partner)
+  );
+
+  // Bank data of the target bucket
+  logic [3:0][63:0] bank_data;
+  logic [3:0]       bank_free;
+  logic [1:0]       free_slot;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      bank_data[k] = sram_read_data[{target_way, target_bucket[7], 2'(k)}];
+      bank_free[k] = ~bank_data[k][63];
+    end
+    free_slot = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (bank_free[k]) begin
+        free_slot = 2'(k);
+      end
+    end
+  end
+
+  // Refresh one word: refill, restamp, age and free. The product of the next word is
+  // formed while the previous one is written back.
+  logic [63:0] current;
+  logic [27:0] product_next;
+  logic [28:0] total;
+  logic [23:0] filled;
+  logic        aging;
+  logic [1:0]  idle_next;
+  logic [1:0]  limit;
+  logic        expire;
+  logic [63:0] refreshed;
+  logic        freed_now;
+
+  assign slot = 2'(step - 3'd1);
+  assign current = buffer[slot];
+  assign product_next = {12'd0, cfg_rate} * {16'd0, age[step[1:0]]};
+  assign total = {5'd0, current[47:24]} + {1'b0, product};
+  assign filled = (total > {5'd0, cfg_cap}) ? cfg_cap : total[23:0];
+  assign aging = (pass_count & ((16'd1 << cfg_age_shift) - 16'd1)) == 16'd0;
+  assign idle_next = (aging && current[61:60] != 2'd3) ? current[61:60] + 2'd1 : current[61:60];
+  assign limit = current[62] ? cfg_age_val : cfg_age_unval;
+  assign expire = (limit != 2'd0) && (idle_next >= limit);
+  assign freed_now = current[63] & expire;
+
+  always_comb begin
+    if (!current[63]) begin
+      refreshed = current;
+    end else if (expire) begin
+      refreshed = 64'd0;
+    end else begin
+      refreshed = {1'b1, current[62], idle_next, step_now, filled, current[23:0]};
+    end
+  end
+
+  // A write waits while a request reads the bank or the lookup writes one of its macros
+  logic write_blocked;
+  logic abort;
+  logic commit;
+  logic stash_commit;
+  logic stash_last;
+  logic step_done;
+
+  assign write_blocked = bank_busy[{target_way, target_bucket[7]}]
+                         | (table_write_valid & (table_write_index[2] == target_way)
+                            & (table_write_bank == target_bucket[7]) & mask[table_write_index[1:0]]);
+  assign abort = spoiled | conflict;
+  assign commit = (state == STATE_WRITE) & ~abort & ~write_blocked;
+  assign stash_commit = (state == STATE_STASH_WRITE) & ~abort;
+  assign stash_last = stash_position == 3'd7;
+  assign step_done = (commit & ~kick)
+                     | (stash_last & (stash_commit | ((state == STATE_STASH_LOAD) & ~stash[stash_position][77])));
+
+  assign read_valid = (state == STATE_READ) & ~bank_busy[{target_way, target_bucket[7]}];
+  assign read_way = target_way;
+  assign read_bank = target_bucket[7];
+  assign read_row = target_bucket[6:0];
+
+  assign write_valid = commit;
+  assign write_way = target_way;
+  assign write_bank = target_bucket[7];
+  assign write_row = target_bucket[6:0];
+  assign write_mask = mask;
+  assign write_word = buffer;
+
+  always_comb begin
+    if (kick) begin
+      stash_write_valid = commit;
+      stash_write_entry = kick_entry;
+      stash_write_value = kick_value;
+    end else begin
+      stash_write_valid = stash_commit;
+      stash_write_entry = stash_position;
+      stash_write_value = buffer[0][63] ? {buffer[0], target_way, target_bucket, 5'd0} : 78'd0;
+    end
+  end
+
+  assign entry_added = commit & kick & adds_entry;
+  assign entries_freed = (commit & ~kick) ? freed : 3'd0;
+
+  // Sweep schedule: a step is due every tick
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_now <= 12'd0;
+      backlog <= 5'd0;
+    end else begin
+      last_now <= cfg_now;
+      if (enable && cfg_now != last_now && !step_done) begin
+        if (backlog != BACKLOG_LIMIT) begin
+          backlog <= backlog + 5'd1;
+        end
+      end else if (step_done && !(enable && cfg_now != last_now)) begin
+        backlog <= backlog - 5'd1;
+      end
+    end
+  end
+
+  // Step sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      kick <= 1'b0;
+      spoiled <= 1'b0;
+      sweep_position <= 10'd0;
+      stash_position <= 3'd0;
+      pass_count <= 16'd0;
+      kick_pointer <= 3'd0;
+      victim_counter <= 2'd0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (enable && backlog != 5'd0) begin
+            kick <= 1'b0;
+            if (sweep_position == STASH_STEP) begin
+              state <= STATE_STASH_LOAD;
+            end else begin
+              target_way <= sweep_position[8];
+              target_bucket <= sweep_position[7:0];
+              state <= STATE_READ;
+            end
+          end else if (enable && kick_found) begin
+            kick <= 1'b1;
+            kick_entry <= kick_choice;
+            target_way <= ~kick_candidate[13];
+            target_bucket <= kick_partner;
+            state <= STATE_READ;
+          end
+        end
+
+        STATE_READ: begin
+          if (read_valid) begin
+            spoiled <= conflict;
+            state <= STATE_DATA;
+          end
+        end
+
+        STATE_DATA: begin
+          spoiled <= spoiled | conflict;
+          step_now <= cfg_now;
+          buffer <= bank_data;
+          for (int k = 0; k < 4; k++) begin
+            age[k] <= cfg_now - bank_data[k][59:48];
+          end
+          if (kick) begin
+            buffer[bank_free != 4'd0 ? free_slot : victim_counter] <= stash[kick_entry][77:14];
+            mask <= 4'd1 << (bank_free != 4'd0 ? free_slot : victim_counter);
+            adds_entry <= bank_free != 4'd0;
+            uses_victim <= bank_free == 4'd0;
+            if (bank_free != 4'd0) begin
+              kick_value <= 78'd0;
+            end else begin
+              kick_value <= {bank_data[victim_counter], target_way, target_bucket, stash[kick_entry][4:0] + 5'd1};
+            end
+            state <= STATE_WRITE;
+          end else begin
+            mask <= 4'hf;
+            step <= 3'd0;
+            single <= 1'b0;
+            freed <= 3'd0;
+            state <= STATE_REFILL;
+          end
+        end
+
+        STATE_REFILL: begin
+          spoiled <= spoiled | conflict;
+          step <= step + 3'd1;
+          product <= product_next;
+          if (step != 3'd0) begin
+            buffer[slot] <= refreshed;
+            freed <= freed + {2'd0, freed_now};
+          end
+          if (single && step == 3'd1) begin
+            state <= STATE_STASH_WRITE;
+          end else if (step == 3'd4) begin
+            state <= STATE_WRITE;
+          end
+        end
+
+        STATE_WRITE: begin
+          spoiled <= spoiled | conflict;
+          if (abort) begin
+            state <= STATE_IDLE;
+            if (kick) begin
+              kick_pointer <= kick_entry + 3'd1;
+            end
+          end else if (!write_blocked) begin
+            state <= STATE_IDLE;
+            if (kick) begin
+              kick_pointer <= kick_entry + 3'd1;
+              victim_counter <= victim_counter + {1'b0, uses_victim};
+            end else begin
+              sweep_position <= sweep_position + 10'd1;
+            end
+          end
+        end
+
+        // Stash entries are refreshed one at a time, and a free entry is passed over
+        STATE_STASH_LOAD: begin
+          if (!stash[stash_position][77]) begin
+            if (stash_last) begin
+              stash_position <= 3'd0;
+              sweep_position <= 10'd0;
+              pass_count <= pass_count + 16'd1;
+              state <= STATE_IDLE;
+            end else begin
+              stash_position <= stash_position + 3'd1;
+            end
+          end else begin
+            buffer[0] <= stash[stash_position][77:14];
+            age[0] <= cfg_now - stash[stash_position][73:62];
+            target_way <= stash[stash_position][13];
+            target_bucket <= stash[stash_position][12:5];
+            step_now <= cfg_now;
+            spoiled <= 1'b0;
+            step <= 3'd0;
+            single <= 1'b1;
+            state <= STATE_REFILL;
+          end
+        end
+
+        STATE_STASH_WRITE: begin
+          if (abort) begin
+            state <= STATE_STASH_LOAD;
+          end else if (stash_last) begin
+            stash_position <= 3'd0;
+            sweep_position <= 10'd0;
+            pass_count <= pass_count + 16'd1;
+            state <= STATE_IDLE;
+          end else begin
+            stash_position <= stash_position + 3'd1;
+            state <= STATE_STASH_LOAD;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
