@@ -119,25 +119,26 @@ module qpv_lane_extract
   logic [SLOT_PAST:0] first_slot;
   logic [1:0] first_kind;
   logic       first_later;
-  logic [2:0] first_steps;
+  logic [3:0] first_steps;
   logic [3:0] vlan_copy;
 
   // Take the first extension header, which lies in the start beat
+  // Headers taken are counted as a thermometer code, one more bit a header.
   logic [1:0] fixed_kind;
   logic [SLOT_PAST:0] step_slot;
   logic [1:0] step_kind;
   logic       step_later;
-  logic [2:0] step_count;
+  logic [3:0] step_count;
 
   always_comb begin
     fixed_kind = next_kind(net[6]);
     step_slot = 19'd1;
     step_kind = fixed_kind;
     step_later = 1'b0;
-    step_count = 3'd0;
+    step_count = 4'b0000;
     if (is_ext(fixed_kind)) begin
       step_kind = next_kind(net[40]);
-      step_count = 3'd1;
+      step_count = 4'b0001;
       if (fixed_kind == NEXT_FRAG) begin
         step_slot = 19'd2;
         step_later = {net[42], net[43][7:3]} != 13'd0;
@@ -193,7 +194,7 @@ module qpv_lane_extract
   logic [SLOT_PAST:0] walk_slot;
   logic [1:0]         walk_kind;
   logic               walk_later;
-  logic [2:0]         walk_steps;
+  logic [3:0]         walk_steps;
 
   always_comb begin
     walk_slot = first_slot;
@@ -220,7 +221,7 @@ module qpv_lane_extract
           walk_slot = next_here;
         end
         walk_kind = kind_here;
-        walk_steps = walk_steps + 3'd1;
+        walk_steps = {walk_steps[2:0], 1'b1};
       end
     end
   end
@@ -228,7 +229,7 @@ module qpv_lane_extract
   logic [SLOT_PAST:0] early_slot;
   logic [1:0]         early_chain_kind;
   logic               early_chain_later;
-  logic [2:0]         early_steps;
+  logic [3:0]         early_steps;
 
   always_ff @(posedge clk) begin
     if (beat1_cycle) begin
@@ -274,7 +275,7 @@ module qpv_lane_extract
   logic               chain_long;
 
   always_comb begin
-    logic [2:0] steps;
+    logic [3:0] steps;
     chain_slot = early_slot;
     chain_kind = early_chain_kind;
     chain_later = early_chain_later;
@@ -291,7 +292,7 @@ module qpv_lane_extract
         next_here = next_here | ({(SLOT_PAST + 1){chain_slot[j]}} & late_next[j]);
         later_here = later_here | (chain_slot[j] & late_later[j]);
       end
-      if (!chain_later && is_ext(chain_kind) && steps < 3'd4) begin
+      if (!chain_later && is_ext(chain_kind) && !steps[3]) begin
         if (chain_kind == NEXT_FRAG) begin
           chain_later = later_here;
           chain_slot = chain_slot[SLOT_PAST] ? chain_slot : chain_slot << 1;
@@ -299,7 +300,7 @@ module qpv_lane_extract
           chain_slot = next_here;
         end
         chain_kind = kind_here;
-        steps = steps + 3'd1;
+        steps = {steps[2:0], 1'b1};
       end
     end
     chain_long = !chain_later && is_ext(chain_kind);

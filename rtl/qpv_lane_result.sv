@@ -68,6 +68,7 @@ module qpv_lane_result
   logic         final_forced_fail;
   logic [63:0]  final_tag;
   logic [31:0]  final_issue;
+  logic [32:0]  final_expiry;
   logic [127:0] final_addr;
   logic [15:0]  final_length;
   logic         final_clk;
@@ -94,20 +95,21 @@ module qpv_lane_result
     final_forced_fail <= forced_fail_any;
     final_tag <= tag_any;
     final_issue <= issue_any;
+    final_expiry <= {1'b0, issue_any} + {1'b0, lifetime};
     final_addr <= addr_any;
     final_length <= length_any;
   end
 
   // Check the tag first, then the token age
-  logic        tag_ok;
-  logic [31:0] age;
-  logic        age_ok;
-  logic [1:0]  check;
+  // The age (now - issue) mod 2^32 is within the lifetime when now, lifted by 2^32 once it has wrapped
+  // past the issue time, is at most issue + lifetime, which is summed a cycle ahead.
+  logic       tag_ok;
+  logic       age_ok;
+  logic [1:0] check;
 
   always_comb begin
     tag_ok = hash == final_tag && !final_forced_fail;
-    age = now - final_issue;
-    age_ok = age <= lifetime;
+    age_ok = {now < final_issue, now} <= final_expiry;
     check = CHECK_PASS;
     if ((final_kind == KIND_TOKEN || final_kind == KIND_SHORT) && !tag_ok) begin
       check = CHECK_TAG_FAIL;
