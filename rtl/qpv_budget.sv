@@ -212,8 +212,7 @@ module qpv_budget (
     .stage_bucket_b    (stage_bucket_b),
     .bank_busy         (bank_busy),
     .table_write_valid (table_write_valid),
-    .table_write_index (table_write_index),
-    .table_write_bank  (table_write_bucket[7]),
+    .table_write_slot  (table_write_index[1:0]),
     .sram_read_data    (sram_read_data),
     .read_valid        (engine_read_valid),
     .read_way          (engine_read_way),
@@ -232,6 +231,15 @@ module qpv_budget (
     .entries_freed     (engine_entries_freed)
   );
 
+  // Write data by slot position. The engine holds zeros while the table is cleared, and it
+  // never writes a position that the lookup writes in the same cycle.
+  logic [3:0][63:0] slot_write_data;
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    assign slot_write_data[k] = (table_write_valid && table_write_index[1:0] == 2'(k))
+                                ? table_write_word : engine_write_word[k];
+  end
+
   // Table macros: way A is 0 to 7, way B is 8 to 15, four slots per bank
   for (genvar m = 0; m < 16; m++) begin : g_macro
     localparam logic WAY = (m / 8) == 1;
@@ -246,7 +254,6 @@ module qpv_budget (
     logic [6:0]  read_address;
     logic        write_enable;
     logic [6:0]  write_address;
-    logic [63:0] write_data;
 
     assign request_here = bank_busy[{WAY, BANK}];
     assign engine_read_here = engine_read_valid & (engine_read_way == WAY) & (engine_read_bank == BANK);
@@ -262,13 +269,10 @@ module qpv_budget (
     always_comb begin
       if (clearing) begin
         write_address = clear_row;
-        write_data = 64'd0;
       end else if (lookup_write_here) begin
         write_address = table_write_bucket[6:0];
-        write_data = table_write_word;
       end else begin
         write_address = engine_write_row;
-        write_data = engine_write_word[SLOT];
       end
     end
 
@@ -279,7 +283,7 @@ module qpv_budget (
       .read_data     (sram_read_data[m]),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_data    (write_data),
+      .write_data    (slot_write_data[SLOT]),
       .write_mask    ({64{1'b1}})
     );
   end

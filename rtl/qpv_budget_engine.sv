@@ -18,8 +18,7 @@ module qpv_budget_engine (
   input  logic [5:0][7:0]   stage_bucket_b,
   input  logic [3:0]        bank_busy,
   input  logic              table_write_valid,
-  input  logic [2:0]        table_write_index,
-  input  logic              table_write_bank,
+  input  logic [1:0]        table_write_slot,
   input  logic [15:0][63:0] sram_read_data,
 
   output logic              read_valid,
@@ -62,6 +61,7 @@ module qpv_budget_engine (
   logic [77:0]      kick_value;
   logic             adds_entry;
   logic             uses_victim;
+  // The buffer is zero from reset until the first step, and the table clear writes it
   logic [3:0][63:0] buffer;
   logic [3:0]       mask;
   logic [3:0][11:0] age;
@@ -95,7 +95,8 @@ module qpv_budget_engine (
   // Pick the next stash entry to kick out, round robin
   logic        kick_found;
   logic [2:0]  kick_choice;
-  logic [77:0] kick_candidate;
+  logic [2:0]  stash_index;
+  logic [77:0] stash_read;
   logic [7:0]  kick_partner;
 
   always_comb begin
@@ -109,12 +110,22 @@ module qpv_budget_engine (
         kick_choice = entry;
       end
     end
-    kick_candidate = stash[kick_choice];
   end
 
+  // One read port on the stash serves every state
+  always_comb begin
+    case (state)
+      STATE_IDLE: stash_index = kick_choice;
+      STATE_STASH_LOAD: stash_index = stash_position;
+      default: stash_index = kick_entry;
+    endcase
+  end
+
+  assign stash_read = stash[stash_index];
+
   qpv_budget_partner u_partner (
-    .bucket      (kick_candidate[12:5]),
-    .fingerprint (kick_candidate[37:14]),
+    .bucket      (stash_read[12:5]),
+    .fingerprint (stash_read[37:14]),
     .partner     (kick_partner)
   );
 
@@ -170,7 +181,8 @@ module qpv_budget_engine (
     end
   end
 
-  // A write waits while a request reads the bank or the lookup writes one of its macros
+  // A write waits while a request reads the bank, or while the lookup writes the same slot
+  // position in any bank, because the macros of one position share their write data
   logic write_blocked;
   logic abort;
   logic commit;
@@ -178,15 +190,13 @@ module qpv_budget_engine (
   logic stash_last;
   logic step_done;
 
-  assign write_blocked = bank_busy[{target_way, target_bucket[7]}]
-                         | (table_write_valid & (table_write_index[2] == target_way)
-                            & (table_write_bank == target_bucket[7]) & mask[table_write_index[1:0]]);
+  assign write_blocked = bank_busy[{target_way, target_bucket[7]}] | (table_write_valid & mask[table_write_slot]);
   assign abort = spoiled | conflict;
   assign commit = (state == STATE_WRITE) & ~abort & ~write_blocked;
   assign stash_commit = (state == STATE_STASH_WRITE) & ~abort;
   assign stash_last = stash_position == 3'd7;
   assign step_done = (commit & ~kick)
-                     | (stash_last & (stash_commit | ((state == STATE_STASH_LOAD) & ~stash[stash_position][77])));
+                     | (stash_last & (stash_commit | ((state == STATE_STASH_LOAD) & ~stash_read[77])));
 
   assign read_valid = (state == STATE_READ) & ~bank_busy[{target_way, target_bucket[7]}];
   assign read_way = target_way;
@@ -243,6 +253,7 @@ module qpv_budget_engine (
       pass_count <= 16'd0;
       kick_pointer <= 3'd0;
       victim_counter <= 2'd0;
+      buffer <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -258,7 +269,7 @@ module qpv_budget_engine (
           end else if (enable && kick_found) begin
             kick <= 1'b1;
             kick_entry <= kick_choice;
-            target_way <= ~kick_candidate[13];
+            target_way <= ~stash_read[13];
             target_bucket <= kick_partner;
             state <= STATE_READ;
           end
@@ -279,14 +290,14 @@ module qpv_budget_engine (
             age[k] <= cfg_now - bank_data[k][59:48];
           end
           if (kick) begin
-            buffer[bank_free != 4'd0 ? free_slot : victim_counter] <= stash[kick_entry][77:14];
+            buffer[bank_free != 4'd0 ? free_slot : victim_counter] <= stash_read[77:14];
             mask <= 4'd1 << (bank_free != 4'd0 ? free_slot : victim_counter);
             adds_entry <= bank_free != 4'd0;
             uses_victim <= bank_free == 4'd0;
             if (bank_free != 4'd0) begin
               kick_value <= 78'd0;
             end else begin
-              kick_value <= {bank_data[victim_counter], target_way, target_bucket, stash[kick_entry][4:0] + 5'd1};
+              kick_value <= {bank_data[victim_counter], target_way, target_bucket, stash_read[4:0] + 5'd1};
             end
             state <= STATE_WRITE;
           end else begin
@@ -333,7 +344,7 @@ module qpv_budget_engine (
 
         // Stash entries are refreshed one at a time, and a free entry is passed over
         STATE_STASH_LOAD: begin
-          if (!stash[stash_position][77]) begin
+          if (!stash_read[77]) begin
             if (stash_last) begin
               stash_position <= 3'd0;
               sweep_position <= 10'd0;
@@ -343,10 +354,10 @@ module qpv_budget_engine (
               stash_position <= stash_position + 3'd1;
             end
           end else begin
-            buffer[0] <= stash[stash_position][77:14];
-            age[0] <= cfg_now - stash[stash_position][73:62];
-            target_way <= stash[stash_position][13];
-            target_bucket <= stash[stash_position][12:5];
+            buffer[0] <= stash_read[77:14];
+            age[0] <= cfg_now - stash_read[73:62];
+            target_way <= stash_read[13];
+            target_bucket <= stash_read[12:5];
             step_now <= cfg_now;
             spoiled <= 1'b0;
             step <= 3'd0;

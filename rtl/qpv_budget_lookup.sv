@@ -83,6 +83,8 @@ module qpv_budget_lookup
   logic              s25_skip;
   logic [11:0]       s25_now;
   logic [29:0]       s25_check_base;
+  logic [7:0]        s25_from_w1;
+  logic [7:0]        s25_from_w2;
 
   logic              s26_valid;
   logic [7:0]        s26_bucket_a;
@@ -150,8 +152,6 @@ module qpv_budget_lookup
   logic [63:0]       w1_word;
 
   logic              w2_request;
-  logic              w2_valid;
-  logic [11:0]       w2_location;
   logic [7:0]        w2_bucket_a;
   logic [7:0]        w2_bucket_b;
   logic [63:0]       w2_word;
@@ -168,6 +168,19 @@ module qpv_budget_lookup
 
   assign skip = req_valid & s25_valid & (req_bucket_a == s25_bucket_a) & (req_bucket_b == s25_bucket_b);
   assign req_read = req_valid & ~skip;
+
+  // Find the slots that the two write stages will hold in the next cycle
+  logic [7:0] from_w1;
+  logic [7:0] from_w2;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [11:0] location;
+      location = {1'b0, 3'(j), (j >= 4) ? req_bucket_b : req_bucket_a};
+      from_w1[j] = s28_valid & s28_write & (s28_location == location);
+      from_w2[j] = w1_valid & (w1_location == location);
+    end
+  end
 
   assign rate_wide = {14'd0, cfg_rate};
   assign now_wide = {18'd0, cfg_now};
@@ -192,6 +205,8 @@ module qpv_budget_lookup
     s25_skip <= skip;
     s25_now <= cfg_now;
     s25_check_base <= check_base;
+    s25_from_w1 <= from_w1;
+    s25_from_w2 <= from_w2;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -204,22 +219,18 @@ module qpv_budget_lookup
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic        way;
-      logic [7:0]  bucket;
-      logic [11:0] location;
+      logic way;
+      logic bank;
       way = (j >= 4);
-      bucket = way ? s25_bucket_b : s25_bucket_a;
-      location = {1'b0, 3'(j), bucket};
-      if (s25_skip) begin
+      bank = way ? s25_bucket_b[7] : s25_bucket_a[7];
+      if (s25_from_w1[j]) begin
+        image25[j] = w1_word;
+      end else if (s25_from_w2[j]) begin
+        image25[j] = w2_word;
+      end else if (s25_skip) begin
         image25[j] = s26_word[j];
       end else begin
-        image25[j] = sram_read_data[{way, bucket[7], 2'(j)}];
-      end
-      if (w2_valid && w2_location == location) begin
-        image25[j] = w2_word;
-      end
-      if (w1_valid && w1_location == location) begin
-        image25[j] = w1_word;
+        image25[j] = sram_read_data[{way, bank, 2'(j)}];
       end
       match25[j] = image25[j][63] & (image25[j][23:0] == s25_fingerprint);
     end
@@ -646,7 +657,6 @@ module qpv_budget_lookup
       w1_request <= 1'b0;
       w1_valid <= 1'b0;
       w2_request <= 1'b0;
-      w2_valid <= 1'b0;
       rsp_valid <= 1'b0;
       rsp_pass <= 1'b0;
       rsp_reason <= REASON_NONE;
@@ -654,7 +664,6 @@ module qpv_budget_lookup
       w1_request <= s28_valid;
       w1_valid <= s28_valid & s28_write;
       w2_request <= w1_request;
-      w2_valid <= w1_valid;
       rsp_valid <= s28_valid;
       rsp_pass <= s28_valid & pass28;
       rsp_reason <= s28_valid ? reason28 : REASON_NONE;
@@ -666,7 +675,6 @@ module qpv_budget_lookup
     w1_bucket_a <= s28_bucket_a;
     w1_bucket_b <= s28_bucket_b;
     w1_word <= {1'b1, s28_validated, s28_idle, s28_timestamp, budget28, s28_fingerprint};
-    w2_location <= w1_location;
     w2_bucket_a <= w1_bucket_a;
     w2_bucket_b <= w1_bucket_b;
     w2_word <= w1_word;
