@@ -8,7 +8,6 @@ module pepino_qpv_tb;
   localparam longint HISTORY = 128;
   localparam longint SEARCH_CYCLES = 64;
   localparam longint MAX_LATENCY = 38;
-  localparam int MAX_MISMATCHES = 5;
   localparam longint INITIAL_RESET_CYCLES = 32;
   localparam longint DRAIN_CYCLES = 600;
   localparam longint PROGRESS_CYCLES = 5000;
@@ -88,6 +87,7 @@ module pepino_qpv_tb;
   string test_name;
   string case_dir;
   real period_ns;
+  int max_mismatches;
   bit workload;
 
   // Case records
@@ -130,6 +130,7 @@ module pepino_qpv_tb;
   bit ring_in_reset;
   longint ring_release_cycle;
   bit finished;
+  bit figures_printed;
   bit draining;
   longint drain_cycles;
   bit assertions_on;
@@ -233,6 +234,7 @@ module pepino_qpv_tb;
   // End the run
   task automatic finish_fail(string reason);
     if (!finished) begin
+      print_figures();
       finished = 1;
       $display("BENCH FAIL %s", reason);
       $finish;
@@ -248,7 +250,7 @@ module pepino_qpv_tb;
     if (packet >= 0)
       packet_failed[packet] = 1;
     $display("MISMATCH packet %0d cycle %0d (segment %0d): %s", id, cycle - (sim_cycle - run_cycle), segment, what);
-    if (mismatches >= MAX_MISMATCHES)
+    if (mismatches >= max_mismatches)
       finish_fail($sformatf("%0d mismatches, stopped at packet %0d", mismatches, id));
   endtask
 
@@ -276,6 +278,7 @@ module pepino_qpv_tb;
     string path;
     int handle;
     int current;
+    int ends;
     path = {case_dir, "/", test_name, ".hex"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
@@ -290,6 +293,7 @@ module pepino_qpv_tb;
 
     record_count = 0;
     current = 0;
+    ends = 0;
     while (record_count < MAX_RECORDS && kind_of(record_count) != 8'h00) begin
       record_segment[record_count] = current;
       if (kind_of(record_count) == KIND_PACKET)
@@ -298,11 +302,13 @@ module pepino_qpv_tb;
         event_list.push_back(record_count);
       if (kind_of(record_count) == KIND_RESET && record[record_count][2007:2000] == 8'd0)
         current++;
+      if (kind_of(record_count) == KIND_END)
+        ends++;
       record_count++;
     end
 
-    if (record_count == 0 || event_list.size() == 0 || kind_of(event_list[$]) != KIND_END) begin
-      finish_fail({"case file ", path, " holds no records closed by an END record"});
+    if (ends != 1) begin
+      finish_fail($sformatf("case file %s holds %0d END records, not one", path, ends));
       return;
     end
     note($sformatf("run %s, %0d records (%0d packets, %0d other), %0d core resets", test_name, record_count,
@@ -588,25 +594,18 @@ module pepino_qpv_tb;
   endtask
 
   // Print figures and the verdict
-  task automatic finish_run();
-    longint spread;
+  // Print the figures, also when a run stops early
+  task automatic print_figures();
     longint window;
     real rate;
-    if (finished)
+    if (figures_printed)
       return;
-    note($sformatf("run %s done after %0d cycles: packets sent %0d, checked %0d, cut by reset %0d, ring frames %0d/%0d",
-                   test_name, sim_cycle, packets_sent, packets_checked, packets_cut, ring_frames_checked,
-                   ring_frames_sent));
+    figures_printed = 1;
     $display("FIGURE cycles %0d", sim_cycle);
-    if (packets_measured == 0) begin
-      finish_fail("no packet reached egress, latency not measured");
+    if (packets_measured == 0)
       return;
-    end
-
-    // Print the figures
-    spread = latency_max - latency_min;
     $display("FIGURE latency_cycles %0d", latency_max);
-    $display("FIGURE latency_spread_cycles %0d", spread);
+    $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     if (ring_frames_checked > 0)
       $display("FIGURE ring_delay_cycles %0d", ring_delay_seen);
     if (workload) begin
@@ -615,14 +614,25 @@ module pepino_qpv_tb;
       note($sformatf("%0d beats carried in a window of %0d cycles", beats_verified, window));
       $display("FIGURE line_rate_pct %0.2f", $floor(rate * 100.0) / 100.0);
     end
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    note($sformatf("run %s done after %0d cycles: packets sent %0d, checked %0d, cut by reset %0d, ring frames %0d/%0d",
+                   test_name, sim_cycle, packets_sent, packets_checked, packets_cut, ring_frames_checked,
+                   ring_frames_sent));
+    print_figures();
 
     // Give the verdict
-    if (mismatches > 0)
+    if (packets_measured == 0)
+      finish_fail("no packet reached egress, latency not measured");
+    else if (mismatches > 0)
       finish_fail($sformatf("%0d mismatches", mismatches));
     else if (latency_max > MAX_LATENCY)
       finish_fail($sformatf("latency %0d cycles over %0d", latency_max, MAX_LATENCY));
-    else if (spread != 0)
-      finish_fail($sformatf("latency spread %0d cycles", spread));
+    else if (latency_max != latency_min)
+      finish_fail($sformatf("latency spread %0d cycles", latency_max - latency_min));
     else begin
       finished = 1;
       $display("BENCH PASS");
@@ -679,6 +689,8 @@ module pepino_qpv_tb;
       test_name = "";
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
+    if (!$value$plusargs("max_mismatches=%d", max_mismatches))
+      max_mismatches = 5;
     workload = (test_name == "workload");
 
     rst_n = 1'b0;
