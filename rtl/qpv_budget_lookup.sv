@@ -158,7 +158,6 @@ module qpv_budget_lookup
 
   logic [1:0]        victim_counter;
 
-  // ---------------------------------------------------------------------------------------
   // Cycle 24: skip the read when both buckets equal those of the lookup ahead
 
   logic        skip;
@@ -209,7 +208,6 @@ module qpv_budget_lookup
     s25_from_w2 <= from_w2;
   end
 
-  // ---------------------------------------------------------------------------------------
   // Cycle 25: row image from the macros, patched with both write stages
 
   logic [7:0][63:0] image25;
@@ -271,7 +269,6 @@ module qpv_budget_lookup
     s26_check_carry <= check_carry25;
   end
 
-  // ---------------------------------------------------------------------------------------
   // Cycle 27 decisions, needed by cycle 26 below
 
   logic        tick27;
@@ -425,7 +422,6 @@ module qpv_budget_lookup
   assign stash_insert_entry = s27_stash_free_entry;
   assign stash_insert_value = victim_value27;
 
-  // ---------------------------------------------------------------------------------------
   // Cycle 26: patch the image with the writes in flight, compare and allocate
 
   logic [7:0]       occupied26;
@@ -616,7 +612,6 @@ module qpv_budget_lookup
   assert property (@(posedge clk) disable iff (rst) s26_valid |-> $onehot0(hit26))
     else $error("budget: address stored more than once, hits %b", hit26);
 
-  // ---------------------------------------------------------------------------------------
   // Cycle 28: charge, forwarding only from the request one cycle ahead
 
   logic [23:0] base28;
