@@ -508,34 +508,37 @@ Address hash
 
 The address maps to bucket *a* in way A, a fingerprint *f* that is never 0, and
 bucket *b* in way B. The hash is keyed by the seed that the budget partition latched at
-its last table clear. All arithmetic is on 32-bit words modulo 2\ :sup:`32`, ``rotl``
-rotates left, and ``<<`` and ``>>`` are logical shifts.
+its last table clear. The seed is spread over 128 bits and XORed onto the address, and
+two rounds of a nonlinear mix, each followed by a fold, reduce it to a 39-bit digest.
+``rotl(v, n)`` rotates a word of the stated width left by *n* bits.
 
 ::
 
-   w0 = addr[127:96]    w1 = addr[95:64]    w2 = addr[63:32]    w3 = addr[31:0]
+   key    = {seed, seed ^ 0x85ebca6b, seed[15:0], seed[31:16], ~seed}     (128 bits)
+   x      = addr ^ key
+   mix(v) = v ^ (rotl(v, 1) & rotl(v, 8)) ^ rotl(v, 2)
 
-   x = (w0 ^ seed) + rotl(w1, 13)
-   y = (w2 ^ rotl(seed, 16)) + rotl(w3, 11)
-   m = x ^ rotl(y, 12)
-   p = m + (m << 9)
-   h = p ^ (p >> 12)
+   r1     = mix(x)                                   (128 bits)
+   d64    = r1[127:64] ^ rotl(r1[63:0], 23)          (64 bits)
+   r2     = mix(d64)                                 (64 bits)
+   d      = r2[63:25] ^ {r2[24:0], r2[63:50]}        (39 bits)
 
-   a = h[31:24] ^ h[7:0]
-   f = h[23:0], or 1 if h[23:0] is 0
-   g = f[23:16], or 1 if f[23:16] is 0
+   a = d[7:0] ^ d[38:31]
+   f = {d[30:8], 1}
+   g = {f[23:17] ^ f[15:9] ^ f[7:1], f[0]}
    b = a ^ g
 
-Because *g* is never 0, *b* never equals *a*, and an entry's other bucket is its home
-bucket xor *g*. Bucket index bit 7 selects the bank and bits 6:0 the row. With the
-default seed 0x9e3779b9:
+Bit 0 of *f* is always 1, so *g* is odd, *b* never equals *a*, and an entry's other
+bucket is its home bucket xor *g*. The hash uses no adder, so it fits in the request
+input cycle together with the SRAM address setup. Bucket index bit 7 selects the bank
+and bits 6:0 the row. With the default seed 0x9e3779b9:
 
 =====================  ======  ========  ====  ====
 Address                *a*     *f*       *g*   *b*
 =====================  ======  ========  ====  ====
-``::``                 0x88    0xfaad27  0xfa  0x72
-``::ffff:192.0.2.1``   0x01    0xc244a1  0xc2  0xc3
-``2001:db8::1``        0x97    0x50d259  0x50  0xc7
+``::``                 0xb5    0xe3bbed  0xb5  0x00
+``::ffff:192.0.2.1``   0x00    0xa65625  0xd5  0xd5
+``2001:db8::1``        0x95    0xdf4991  0x07  0x92
 =====================  ======  ========  ====  ====
 
 An address is present when an occupied slot of bucket *a* in way A or of bucket *b* in

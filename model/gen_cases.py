@@ -182,7 +182,8 @@ class Run:
         packet_id = self.next_id & model.MASK16
         self.next_id += 1
         frame = frame_bytes(header, length, packet_id)
-        result = self.block.packet(t, frame)
+        window = 64 * min(gap, 3) if gap else model.WINDOW
+        result = self.block.packet(t, frame, window)
 
         kept = min(len(header), length, model.WINDOW) if header_bytes is None else header_bytes
         beats = (length + 63) // 64

@@ -143,38 +143,46 @@ def tag_bytes(key, message):
 
 # Budget table hash
 
-def rotl32(value, count):
-    return ((value << count) | (value >> (32 - count))) & MASK32
+MASK128 = (1 << 128) - 1
+MASK64 = (1 << 64) - 1
+
+
+def rotl(value, count, width):
+    mask = (1 << width) - 1
+    return ((value << count) | (value >> (width - count))) & mask
+
+
+def mix(value, width):
+    return value ^ (rotl(value, 1, width) & rotl(value, 8, width)) ^ rotl(value, 2, width)
+
+
+def partner_offset(fingerprint):
+    high = (fingerprint >> 17) & 0x7F
+    middle = (fingerprint >> 9) & 0x7F
+    low = (fingerprint >> 1) & 0x7F
+    return ((high ^ middle ^ low) << 1) | (fingerprint & 1)
 
 
 def budget_hash(address, seed):
     """Return (a, f, g, b) for a 128-bit address under a 32-bit seed."""
-    w0 = (address >> 96) & MASK32
-    w1 = (address >> 64) & MASK32
-    w2 = (address >> 32) & MASK32
-    w3 = address & MASK32
+    seed_low = seed & 0xFFFF
+    seed_high = seed >> 16
+    key = (seed << 96) | ((seed ^ 0x85EBCA6B) << 64) | (seed_low << 48) | (seed_high << 32) | (~seed & MASK32)
+    mixed = address ^ key
 
-    x = ((w0 ^ seed) + rotl32(w1, 13)) & MASK32
-    y = ((w2 ^ rotl32(seed, 16)) + rotl32(w3, 11)) & MASK32
-    m = x ^ rotl32(y, 12)
-    p = (m + (m << 9)) & MASK32
-    h = p ^ (p >> 12)
+    round1 = mix(mixed, 128)
+    folded = (round1 >> 64) ^ rotl(round1 & MASK64, 23, 64)
+    round2 = mix(folded, 64)
+    digest = (round2 >> 25) ^ (((round2 & ((1 << 25) - 1)) << 14) | (round2 >> 50))
 
-    a = ((h >> 24) ^ h) & 0xFF
-    f = h & 0xFFFFFF
-    if f == 0:
-        f = 1
-    g = f >> 16
-    if g == 0:
-        g = 1
+    a = (digest & 0xFF) ^ (digest >> 31)
+    f = (((digest >> 8) & 0x7FFFFF) << 1) | 1
+    g = partner_offset(f)
     return a, f, g, a ^ g
 
 
 def other_bucket(bucket, fingerprint):
-    g = fingerprint >> 16
-    if g == 0:
-        g = 1
-    return bucket ^ g
+    return bucket ^ partner_offset(fingerprint)
 
 
 # Configuration
@@ -277,10 +285,14 @@ class Malformed(Exception):
     pass
 
 
-def classify(frame, config):
-    """Classify a whole frame (bytes on the wire) as a lane does from its window."""
+def classify(frame, config, window=WINDOW):
+    """Classify a whole frame (bytes on the wire) as a lane does from its window.
+
+    The window holds the start beat and the beats of the next two cycles, and a cycle with valid
+    low ends it, so a packet sent with gaps may leave the lane fewer than three beats.
+    """
     parsed = Parsed()
-    limit = min(len(frame), WINDOW)
+    limit = min(len(frame), WINDOW, window)
 
     def need(end):
         if end > limit:
@@ -779,11 +791,11 @@ class Block:
 
     # Packets
 
-    def packet(self, t, frame):
+    def packet(self, t, frame, window=WINDOW):
         if t < self.last_cycle:
             raise ValueError("packets out of order")
         self.last_cycle = t
-        parsed_default = classify(frame, self.config)
+        parsed_default = classify(frame, self.config, window)
 
         # Discarded before ready
         if t < self.ready_earliest:
@@ -796,7 +808,7 @@ class Block:
         now_budget = self.time.now(t + CYCLE_BUDGET_NOW)
         worlds = []
         for config in configs:
-            parsed = classify(frame, config)
+            parsed = classify(frame, config, window)
             check = lane_check(parsed, config, now_token)
             request = budget_request_flags(parsed.klass) if check == CHECK_PASS else None
             worlds.append((config, parsed, check, request))

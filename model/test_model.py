@@ -48,9 +48,9 @@ class HashTest(unittest.TestCase):
 
     def test_vectors(self):
         expected = {
-            0: (0x88, 0xFAAD27, 0xFA, 0x72),
-            cases.ipv4_address(192, 0, 2, 1): (0x01, 0xC244A1, 0xC2, 0xC3),
-            (0x20010DB8 << 96) | 1: (0x97, 0x50D259, 0x50, 0xC7),
+            0: (0xB5, 0xE3BBED, 0xB5, 0x00),
+            cases.ipv4_address(192, 0, 2, 1): (0x00, 0xA65625, 0xD5, 0xD5),
+            (0x20010DB8 << 96) | 1: (0x95, 0xDF4991, 0x07, 0x92),
         }
         for address, result in expected.items():
             self.assertEqual(model.budget_hash(address, model.DEFAULT_SEED), result)

@@ -149,6 +149,7 @@ module qpv_lane_message
   logic [7:0]   net [24];
   logic [127:0] addr;
   logic [15:0]  charged;
+  logic [16:0]  charged_sum;
 
   always_comb begin
     for (int k = 0; k < 24; k++) begin
@@ -156,6 +157,7 @@ module qpv_lane_message
     end
     addr = '0;
     charged = '0;
+    charged_sum = '0;
     if (ipv4) begin
       addr = {80'd0, 16'hffff, net[12], net[13], net[14], net[15]};
       charged = {net[2], net[3]};
@@ -163,7 +165,8 @@ module qpv_lane_message
       for (int k = 0; k < 16; k++) begin
         addr[127 - 8 * k -: 8] = net[8 + k];
       end
-      charged = {net[4], net[5]} + 16'd40;
+      charged_sum = {1'b0, net[4], net[5]} + 17'd40;
+      charged = charged_sum[16] ? 16'hffff : charged_sum[15:0];
     end
   end
 
