@@ -311,7 +311,7 @@ module pepino_qpv
     .bud_req_set_valid  (bud_req_set_valid),
     .bud_cfg_rate       (core_config.rate),
     .bud_cfg_cap        (core_config.cap),
-    .bud_cfg_now        (now_next[11:0]),
+    .bud_cfg_now        (budget_now),
     .bud_cfg_age_unval  (core_config.age[1:0]),
     .bud_cfg_age_val    (core_config.age[3:2]),
     .bud_cfg_age_shift  (core_config.age[7:4]),
@@ -374,6 +374,15 @@ module pepino_qpv
     .pkt_out_meta  (pkt_out_meta),
     .pkt_out_data  (pkt_out_data)
   );
+
+  // Budget time one cycle behind the lanes' copy
+  // The budget partition reads its registered copy of the port in cycle 27 of a packet, which must hold
+  // the time of cycle 26, while the lanes read theirs in cycle 20 for the time of cycle 20.
+  logic [11:0] budget_now;
+
+  always_ff @(posedge clk) begin
+    budget_now <= now_next[11:0];
+  end
 
   // Time base, configuration and ready
   qpv_time_base u_time_base (
