@@ -22,7 +22,7 @@ if grep -q '^BENCH FAIL' $(1) || [ "$$last" != "BENCH PASS" ]; then status=1; fi
 echo "$$test: $${last:-no verdict} ($(1))"
 endef
 
-.PHONY: sim-rtl sim-verilator bench-check-files
+.PHONY: sim-rtl sim-verilator bench-check-files FORCE
 
 bench-check-files:
 	@test -n "$(strip $(RTL_FILES))" || { echo "RTL_FILES is empty"; exit 1; }
@@ -42,8 +42,9 @@ sim-rtl: $(BENCH_DIR)/poppy/files.f | bench-check-files
 	  $(call bench_verdict,$(BENCH_DIR)/poppy/$$test.log); \
 	done; exit $$status
 
-# Build once in Verilator, then run every case
-$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(SIM_FILES) | bench-check-files
+# Build in Verilator, then run every case. Verilator is called every time and rebuilds only what changed, because
+# sources that arrive from a merge can be older than the last build.
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(SIM_FILES) bench-check-files FORCE
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator $(SIM_FILES) -v $(SIM_CELL_LIBRARY)
@@ -54,3 +55,5 @@ sim-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	  $< +test=$$test $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$$test.log 2>&1 || status=1; \
 	  $(call bench_verdict,$(BENCH_DIR)/verilator/$$test.log); \
 	done; exit $$status
+
+FORCE:
