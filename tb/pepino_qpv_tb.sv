@@ -8,7 +8,7 @@ module pepino_qpv_tb;
   localparam longint HISTORY = 128;
   localparam longint SEARCH_CYCLES = 64;
   localparam longint MAX_LATENCY = 38;
-  localparam longint INITIAL_RESET_CYCLES = 32;
+  localparam longint INITIAL_RESET_CYCLES = 64;
   localparam longint DRAIN_CYCLES = 600;
   localparam longint PROGRESS_CYCLES = 5000;
   localparam int NODE_DELAY = 8;
@@ -133,7 +133,8 @@ module pepino_qpv_tb;
   bit figures_printed;
   bit draining;
   longint drain_cycles;
-  bit assertions_on;
+  bit core_checks_on;
+  bit ring_checks_on;
 
   // Packet driver
   int active_packet;
@@ -162,7 +163,7 @@ module pepino_qpv_tb;
   int ring_expected [$];
   longint ring_sent_cycle [$];
   longint ring_cycle;
-  int ring_sending = -1;
+  int ring_sending;
   bit ring_out_is_data;
   logic [15:0] ring_out_header;
   longint ring_out_header_cycle;
@@ -254,23 +255,11 @@ module pepino_qpv_tb;
       finish_fail($sformatf("%0d mismatches, stopped at packet %0d", mismatches, id));
   endtask
 
-  // Clocks
-  initial begin
-    clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    ring_clk = 1'b0;
-    #(RING_PHASE_NS);
-    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
-  end
-
-  // Port rules
-  core_reset_quiet : assert property (@(posedge clk) disable iff (!assertions_on) !rst_n |=> !pkt_out_valid)
+  // Port rules, checked once the initial reset has had a few edges to act on a random start
+  core_reset_quiet : assert property (@(posedge clk) disable iff (!core_checks_on) !rst_n |=> !pkt_out_valid)
     else finish_fail("pkt_out_valid high during core reset");
 
-  ring_reset_quiet : assert property (@(posedge ring_clk) disable iff (!assertions_on) !ring_rst_n |=> !ring_out_valid)
+  ring_reset_quiet : assert property (@(posedge ring_clk) disable iff (!ring_checks_on) !ring_rst_n |=> !ring_out_valid)
     else finish_fail("ring_out_valid high during ring reset");
 
   // Load the case file
@@ -707,6 +696,7 @@ module pepino_qpv_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
+    // Clear every bench variable, since gate-level runs may start them at random values
     sim_cycle = 0;
     run_cycle = -1000000;
     segment = 0;
@@ -715,13 +705,55 @@ module pepino_qpv_tb;
     core_release_cycle = INITIAL_RESET_CYCLES;
     ring_in_reset = 1;
     ring_release_cycle = INITIAL_RESET_CYCLES;
+    finished = 0;
+    figures_printed = 0;
+    draining = 0;
+    drain_cycles = 0;
+    core_checks_on = 0;
+    ring_checks_on = 0;
     active_packet = -1;
+    beat_index = 0;
+    beat_total = 0;
+    gap_every = 0;
+    gap_next = 0;
+    mismatches = 0;
+    packets_sent = 0;
+    packets_checked = 0;
+    packets_cut = 0;
+    packets_measured = 0;
+    latency_min = 0;
+    latency_max = 0;
+    latency = 0;
+    latency_locked = 0;
+    first_beat_cycle = 0;
+    last_beat_cycle = 0;
+    beats_presented = 0;
+    beats_verified = 0;
+    ring_cycle = 0;
     ring_sending = -1;
+    ring_out_is_data = 0;
+    ring_out_header = '0;
+    ring_out_header_cycle = 0;
+    ring_frames_sent = 0;
+    ring_frames_checked = 0;
+    ring_delay_seen = 0;
+    ring_edges_out_of_reset = 0;
     for (int i = 0; i < int'(HISTORY); i++) begin
       history[i].cycle = -1;
       history[i].live = 0;
       history[i].packet = -1;
     end
+
+    // Start the clocks
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(RING_PHASE_NS);
+        forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+      end
+    join_none
 
     if (test_name == "") begin
       finish_fail("no +test=NAME given");
@@ -738,8 +770,8 @@ module pepino_qpv_tb;
     forever begin
       @(negedge clk);
       core_cycle_step();
-      if (sim_cycle == 4)
-        assertions_on = 1;
+      if (sim_cycle == 8)
+        core_checks_on = 1;
       if (segment >= 0)
         run_events();
       drive_ingress();
@@ -761,6 +793,8 @@ module pepino_qpv_tb;
     int index;
     longint sent_cycle;
     ring_cycle++;
+    if (ring_cycle == 3)
+      ring_checks_on = 1;
 
     // Read a returned word
     if (ring_rst_n && ring_out_valid === 1'b1) begin
