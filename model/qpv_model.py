@@ -417,7 +417,12 @@ def parse_quic(frame, quic, config, parsed, need):
         parsed.klass = SHORT
         return
 
-    # Long header up to the end of the SCID
+    # Other long headers need only their first byte
+    if (first >> 4) & 3 != 0:
+        parsed.klass = OTHER_LONG
+        return
+
+    # Initial up to the end of the SCID
     need(quic + 6)
     dcid_length = frame[quic + 5]
     if dcid_length > 20:
@@ -429,9 +434,6 @@ def parse_quic(frame, quic, config, parsed, need):
         raise Malformed()
     position += 1 + scid_length
     need(position)
-    if (first >> 4) & 3 != 0:
-        parsed.klass = OTHER_LONG
-        return
 
     # Initial token length and token
     need(position + 1)

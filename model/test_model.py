@@ -123,8 +123,11 @@ class ClassifyTest(unittest.TestCase):
         address = (0x20010DB8 << 96) | 5
         handshake = cases.udp_frame(address, 1000, 443, cases.long_header(2), 128)
         self.assertEqual(self.classify(handshake).klass, model.OTHER_LONG)
-        too_long = cases.udp_frame(address, 1000, 443, cases.long_header(2, bytes(21)), 128)
-        self.assertEqual(self.classify(too_long).klass, model.MALFORMED)
+        # Only an Initial is held to the connection ID lengths
+        long_cid = cases.udp_frame(address, 1000, 443, cases.long_header(2, bytes(21)), 128)
+        self.assertEqual(self.classify(long_cid).klass, model.OTHER_LONG)
+        long_initial = cases.udp_frame(address, 1000, 443, cases.long_header(0, bytes(21)), 128)
+        self.assertEqual(self.classify(long_initial).klass, model.MALFORMED)
 
     def test_fragments(self):
         address = cases.ipv4_address(198, 51, 100, 20)
