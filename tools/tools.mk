@@ -28,7 +28,7 @@ build/$1/synth/$1.v: build/$1/synth/inputs.sum
 	SYNTH_RTL="$$(SYNTH_RTL_FILES)" \
 	SYNTH_SDC=constraints/$1_func.sdc \
 	SYNTH_SDC_DIR=$$(SIGNOFF_HOME) \
-	  $$(SYNTH) --run-record build/$1/synth/run.json tools/synth.tcl $1 build/$1/synth 2>&1 | tee build/$1/synth/synth.log
+	  $$(SYNTH) tools/synth.tcl $1 build/$1/synth 2>&1 | tee build/$1/synth/synth.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
