@@ -43,26 +43,27 @@ EQUIV_LIBS = $(call cell_libs,RVT LVT SLVT)
 $(EQUIV_DIR)/in/placed.v: build/$(EQUIV_LEVEL)/place.odb tools/eqcheck/placed_netlist.tcl
 	@mkdir -p $(@D)
 	@echo "equiv: write the placed netlist"
-	EQUIV_DB=$< EQUIV_NETLIST=$@.full $(PNR) -exit -log $(EQUIV_DIR)/placed_netlist.log tools/eqcheck/placed_netlist.tcl
-	python3 tools/eqcheck/drop_outputs.py $@.full $@ scan_out
+	@EQUIV_DB=$< EQUIV_NETLIST=$@.full $(PNR) -exit -log $(EQUIV_DIR)/placed_netlist.log tools/eqcheck/placed_netlist.tcl
+	@python3 tools/eqcheck/drop_outputs.py $@.full $@ scan_out
 
 $(EQUIV_DIR)/in/ref.v: build/$(EQUIV_LEVEL)/synth/$(EQUIV_LEVEL).v
 	@mkdir -p $(@D)
 	@echo "equiv: write the reference"
-	$(SYNTH) ref --top $(EQUIV_LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	@$(SYNTH) ref --top $(EQUIV_LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $@.found -o $@ $(SYNTH_RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/ref.log
-	rm -rf $(EQUIV_DIR)/in/stages
-	cp -r build/$(EQUIV_LEVEL)/synth/stages $(EQUIV_DIR)/in/stages
+	@rm -rf $(EQUIV_DIR)/in/stages
+	@cp -r build/$(EQUIV_LEVEL)/synth/stages $(EQUIV_DIR)/in/stages
 
 $(EQUIV_DIR)/job.yaml: tools/eqcheck/job.yaml.in $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/placed.v
-	sed -e 's|@TOP@|$(EQUIV_LEVEL)|g' \
+	@echo "equiv: write the job"
+	@sed -e 's|@TOP@|$(EQUIV_LEVEL)|g' \
 	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(EQUIV_LIBS))))|" \
 	    -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	    -e 's|@WALL@|$(EQUIV_WALL_S)|' $< > $@
 
 equiv: $(EQUIV_DIR)/job.yaml
 	@echo "equiv: prove $(EQUIV_LEVEL) placed against the RTL"
-	cd $(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
+	@cd $(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
 	@echo "equiv: $(EQUIV_LEVEL) equivalent"
 
 .PHONY: equiv
