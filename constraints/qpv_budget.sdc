@@ -20,6 +20,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 if {![info exists timing_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst scan_en test_mode scan_in* bud_req_* bud_cfg_*}]
 }
+# An output sees only the top's first buffer next to the pin, about 5 fF with its wire.
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
