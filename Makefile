@@ -81,20 +81,18 @@ include tools/tools.mk
 sim: sim-rtl
 
 # Continuous integration
-# Each level's constraints are held to its limits on the placed lane and on the other levels'
-# netlists, the lane is placed and checked against the floorplan, and its placed netlist is proved
-# equal to the RTL.
-SIGNOFF := signoff
-ci: synth place-qpv_lane check-floorplan-qpv_lane equiv
-	$(SIGNOFF) run signoff/pepino_qpv.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/qpv_lane.toml --early build/qpv_lane/place.def
-	$(SIGNOFF) run signoff/qpv_budget.toml --early build/qpv_budget/synth/qpv_budget.v
-	$(SIGNOFF) run signoff/pepino_qpv.toml --early build/pepino_qpv/synth/pepino_qpv.v
+# scripts/ci.sh runs each step, keeps going after a failure and ends with a count of passed and failed steps.
+ci:
+	bash scripts/ci.sh
+
+# The floorplan check must reject its bad input
+check-floorplan-bad:
+	LEVEL=qpv_lane CHECK_DEF=tests/cases/check_floorplan_bad_lane.def $(PNR) -exit scripts/check_floorplan.tcl
 
 # Protocol models
 model:
 	@test -f model/murphi/Makefile || { echo "model: model/murphi/Makefile is missing, so the protocol models cannot run"; exit 1; }
 	$(MAKE) -C model/murphi
 
-.PHONY: FORCE synth sim model ci $(foreach level,$(LEVELS),synth-$(level))
+.PHONY: FORCE synth sim model ci check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level))
 FORCE:

@@ -1,6 +1,7 @@
 """Testbench case generator"""
 
 import os
+import tempfile
 import random
 import sys
 
@@ -1105,6 +1106,25 @@ RUNS = {
 }
 
 
+def check(names):
+    """Generate the cases into a scratch folder and compare them with the committed ones."""
+    global CASE_DIR
+    committed = CASE_DIR
+    with tempfile.TemporaryDirectory() as scratch:
+        CASE_DIR = scratch
+        main(names)
+        stale = []
+        for name in names or list(RUNS):
+            with open(os.path.join(scratch, name + ".hex"), "rb") as fresh, \
+                 open(os.path.join(committed, name + ".hex"), "rb") as kept:
+                if fresh.read() != kept.read():
+                    stale.append(name)
+    for name in stale:
+        print("gen_cases: tests/cases/%s.hex differs from what the model generates" % name)
+    print("gen_cases: %d of %d case files current" % (len(names or RUNS) - len(stale), len(names or RUNS)))
+    return not stale
+
+
 def main(names):
     os.makedirs(CASE_DIR, exist_ok=True)
     total_cycles = 0
@@ -1124,4 +1144,6 @@ def main(names):
 
 
 if __name__ == "__main__":
+    if sys.argv[1:2] == ["--check"]:
+        sys.exit(0 if check(sys.argv[2:]) else 1)
     main(sys.argv[1:])
