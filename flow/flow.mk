@@ -36,14 +36,41 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,floorplan place cts route eco,$(eval $(call layout_stage,$(level),$(stage)))))
 
 # Write a partition's abstract for the top
+# ABSTRACT_STAGE=place gives a first top its views early. Each corner gets a session of its own, because one
+# with several corners gives every view the slow clock-to-output.
+ABSTRACT_STAGE ?= eco
+ABSTRACT_CORNERS := SS TT FF
 define partition_abstract
-build/$1/abstract/$1.lef build/$1/abstract/$1_SS.lib &: build/$1/place.odb flow/common/abstract.tcl
+build/$1/abstract/$1.lef $(foreach corner,$(ABSTRACT_CORNERS),build/$1/abstract/$1_$(corner).lib) &: \
+    build/$1/$$(ABSTRACT_STAGE).odb flow/common/abstract.tcl $$(call level_setup,$1)
 	@mkdir -p build/$1/abstract
-	LEVEL=$1 LEVEL_SDC=$$(call level_sdc,$1) $$(PNR) -threads $$(PNR_THREADS) -exit -log build/$1/abstract/abstract.log flow/common/abstract.tcl
+	for corner in $(ABSTRACT_CORNERS); do \
+	  LEVEL=$1 ABSTRACT_STAGE=$$(ABSTRACT_STAGE) ABSTRACT_CORNER=$$$$corner LEVEL_SDC=$$(call level_sdc,$1) \
+	    $$(PNR) -threads $$(PNR_THREADS) -exit -log build/$1/abstract/abstract_$$$$corner.log flow/common/abstract.tcl || exit 1; \
+	done
 
 abstract-$1: build/$1/abstract/$1.lef
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_abstract,$(level))))
+
+# Stream the final layout to GDS with the platform's layer map
+# The technology file names its LEFs relative to the DEF's folder, so it is written beside the DEF. A level
+# adds its macros in GDS_LEFS_LEVEL and GDS_FILES_LEVEL, and those without layout in GDS_ALLOW_EMPTY_LEVEL.
+GDS_CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELL_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define level_gds
+build/$1/final.gds: build/$1/eco.odb $$(GDS_LEFS_$1) $$(GDS_FILES_$1)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output build/$1/final.lyt --lef-files $(GDS_CELL_LEFS) $$(GDS_LEFS_$1) --reference-dir build/$1
+	GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY_$1)' klayout -zz -rd design_name=$1 -rd in_def=build/$1/final.def \
+	  -rd in_files="$(GDS_CELL_FILES) $$(GDS_FILES_$1)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=build/$1/final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$1/gds.log
+	@! grep -q '^\[ERROR\]' build/$1/gds.log
+
+gds-$1: build/$1/final.gds
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_gds,$(level))))
 
 # Check the floorplan and the chains, and draw the placed level
 define level_checks
@@ -56,6 +83,6 @@ picture-$1: build/$1/place.odb
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_checks,$(level))))
 
-.PHONY: FORCE $(foreach level,$(PARTITIONS),abstract-$(level)) \
+.PHONY: FORCE $(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LAYOUT_LEVELS),gds-$(level)) \
   $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) check-floorplan-$(level) picture-$(level))
 FORCE:

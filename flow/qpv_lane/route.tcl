@@ -21,12 +21,16 @@ global_connect
 detailed_route -output_drc $build_dir/route_drc.rpt
 check_placement
 
-# Report both corners
-estimate_parasitics -global_routing
+# Save before extraction, which drops the router's patches
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+
+# Report both corners on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
 report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $build_dir/route_timing.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $build_dir/route_timing.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-write_db $build_dir/route.odb
-write_def $build_dir/route.def
+report_tns -digits 1
