@@ -111,12 +111,12 @@ def ipv4_address(a, b, c, d):
 
 
 def udp_frame(address, source_port, destination_port, quic=b"", frame_length=64, vlan=None, fragment=0,
-              more_fragments=False, ipv6_extensions=b"", ipv6_first_next=None):
+              more_fragments=False, ipv6_extensions=b"", ipv6_first_next=None, options=b""):
     """Headers of an IPv4 or IPv6 UDP frame of a given length on the wire."""
     if (address >> 32) == 0xFFFF:
         header = ethernet(0x0800, vlan)
         total = frame_length - len(header)
-        header += ipv4_header(address, total, fragment=fragment, more_fragments=more_fragments)
+        header += ipv4_header(address, total, fragment=fragment, more_fragments=more_fragments, options=options)
     else:
         header = ethernet(0x86DD, vlan)
         payload = frame_length - len(header) - 40
@@ -817,6 +817,336 @@ def run_idle_wrap():
     return run
 
 
+# Header layouts
+
+VLAN_ID = 0x0123
+HANDSHAKE = 2
+SIP_INIT = (0x736F6D6570736575, 0x646F72616E646F6D, 0x6C7967656E657261, 0x7465646279746573)
+NEXT_KNOWN = (0, 17, 43, 44, 60)
+
+
+class Layout:
+    """Ethernet and IP headers in front of the UDP header.
+
+    An IPv6 chain is a list of (next header, size in bytes) pairs, with (44, (offset, more)) for a fragment header.
+    """
+
+    def __init__(self, ipv6, vlan=False, options=b"", chain=()):
+        self.ipv6 = ipv6
+        self.vlan = VLAN_ID if vlan else None
+        self.options = options
+        self.chain = list(chain)
+
+    def extensions(self, last_next=17):
+        data = b""
+        for index, (kind, value) in enumerate(self.chain):
+            next_header = self.chain[index + 1][0] if index + 1 < len(self.chain) else last_next
+            if kind == 44:
+                data += fragment_header(next_header, value[0], value[1])
+            else:
+                data += extension(next_header, value)
+        return (self.chain[0][0] if self.chain else last_next), data
+
+    def udp_start(self):
+        start = 14 if self.vlan is None else 18
+        if self.ipv6:
+            return start + 40 + sum(8 if kind == 44 else value for kind, value in self.chain)
+        return start + 20 + len(self.options)
+
+    def header(self, address, source_port, destination_port, quic, last_next=17):
+        # Charged lengths stay small whatever the header size, so that budgets never decide these verdicts
+        first, data = self.extensions(last_next)
+        return udp_frame(address, source_port, destination_port, quic, 64, vlan=self.vlan, options=self.options,
+                         ipv6_extensions=data, ipv6_first_next=first)
+
+
+def random_chain(rng, size, most=4):
+    """One to four extension headers that add up to size bytes."""
+    count = rng.randint(1, max(1, min(most, size // 8)))
+    sizes = [8] * count
+    for _ in range((size - 8 * count) // 8):
+        sizes[rng.randrange(count)] += 8
+    chain = []
+    for part in sizes:
+        if part == 8 and rng.random() < 0.3:
+            chain.append((44, (0, rng.random() < 0.5)))
+        else:
+            chain.append((rng.choice((0, 43, 60)), part))
+    return chain
+
+
+def layout_at(rng, udp, ipv6=None):
+    """A random layout whose UDP header starts at byte udp (34 + 4n)."""
+    v4_fits = udp <= 78
+    v6_fits = udp >= 54
+    if ipv6 is None:
+        ipv6 = v6_fits and (not v4_fits or rng.random() < 0.5)
+    if ipv6:
+        vlan = (udp - 54) % 8 == 4
+        size = udp - 54 - (4 if vlan else 0)
+        return Layout(True, vlan, chain=random_chain(rng, size) if size else [])
+    vlan = udp >= 38 and (udp > 74 or rng.random() < 0.5)
+    options = udp - 34 - (4 if vlan else 0)
+    return Layout(False, vlan, options=bytes(rng.randrange(256) for _ in range(options)))
+
+
+def fresh_address(rng, ipv6):
+    if ipv6:
+        return (0x20010DB8 << 96) | (0x5EEB << 80) | rng.getrandbits(64)
+    return ipv4_address(rng.choice([10, 100, 172]), rng.randrange(256), rng.randrange(256), rng.randrange(1, 255))
+
+
+def flip_bit(data, rng, first, last):
+    data = bytearray(data)
+    data[rng.randrange(first, last)] ^= 1 << rng.randrange(8)
+    return bytes(data)
+
+
+def stale_fold(key, word0=0):
+    """Fold of one SipRound on a unit's initial state, what a unit that never started would compare."""
+    k0, k1 = key & model.MASK64, key >> 64
+    state = model.sip_round(k0 ^ SIP_INIT[0], k1 ^ SIP_INIT[1], k0 ^ SIP_INIT[2], k1 ^ SIP_INIT[3] ^ word0)
+    return state[0] ^ state[1] ^ state[2] ^ state[3]
+
+
+def sweep_layouts(run, traffic):
+    rng = run.random
+    server = traffic.server_port
+
+    def send(header, frame_length=None):
+        return run.send(header, max(64, len(header)) if frame_length is None else frame_length)
+
+    def token(address, port, phase=0, issue=None, tag_ok=True):
+        issue = traffic.now(run.free + model.CYCLE_TOKEN_NOW) if issue is None else issue
+        data = make_token(traffic.keys[phase], address, port, issue & model.MASK32, phase)
+        return data if tag_ok else flip_bit(data, rng, 0, 14)
+
+    def short_quic(nonce, phase=0, tag_ok=True):
+        quic = short_header(traffic.keys[phase], nonce, phase)
+        return quic if tag_ok else flip_bit(quic, rng, 1, len(quic))
+
+    def initial_quic(data, dcid_length, scid_length, size):
+        dcid = bytes(rng.randrange(256) for _ in range(dcid_length))
+        scid = bytes(rng.randrange(256) for _ in range(scid_length))
+        return initial(data, dcid=dcid, scid=scid, length_size=size)
+
+    def validated_client(ipv6):
+        address, port = fresh_address(rng, ipv6), rng.choice(CLIENT_PORTS)
+        layout = layout_at(rng, 54 if ipv6 else 34, ipv6)
+        send(layout.header(address, port, server, initial_quic(token(address, port), 8, 0, 1)))
+        return address, port
+
+    def sensor(address=None, ipv6=False):
+        """A Handshake packet from an unknown source, dropped when its UDP header is found."""
+        return (fresh_address(rng, ipv6) if address is None else address), rng.choice(CLIENT_PORTS), \
+            long_header(HANDSHAKE)
+
+    # Tokens at every varint position and encoding, each followed by a short header from the same client
+    for varint_start in range(49, 178):
+        for size in (1, 2, 4, 8):
+            if varint_start + size + 14 > model.WINDOW:
+                continue
+            udp = rng.choice([u for u in range(34, 170, 4) if varint_start - 55 <= u <= varint_start - 15])
+            layout = layout_at(rng, udp)
+            cids = varint_start - 15 - udp
+            dcid_length = rng.randint(max(0, cids - 20), min(20, cids))
+            address, port = fresh_address(rng, layout.ipv6), rng.choice(CLIENT_PORTS)
+            phase = rng.randrange(2)
+            if rng.random() < 0.3:
+                send(layout.header(address, port, server, initial_quic(token(address, port, phase, tag_ok=False),
+                                                                       dcid_length, cids - dcid_length, size)))
+            send(layout.header(address, port, server, initial_quic(token(address, port, phase), dcid_length,
+                                                                   cids - dcid_length, size)))
+            if udp + 8 + 10 + traffic.nonce_len + 8 <= model.WINDOW:
+                nonce = bytes(rng.randrange(256) for _ in range(traffic.nonce_len))
+                send(layout.header(address, port, server, short_quic(nonce, rng.randrange(2), rng.random() < 0.7)))
+
+    # Token lengths other than 14 fail even when the tag would pass
+    address, port = validated_client(False)
+    layout = layout_at(rng, 34, False)
+    good = token(address, port)
+    for size, bits in ((1, 6), (2, 14), (4, 30), (8, 62)):
+        prefix = {1: 0, 2: 1, 4: 2, 8: 3}[size] << (8 * size - 2)
+        for bit in range(bits):
+            for value in (14 ^ (1 << bit), 1 << bit):
+                quic = long_header(0, b"", b"") + (prefix | value).to_bytes(size, "big") + good
+                send(layout.header(address, port, server, quic))
+        quic = long_header(0, b"", b"") + prefix.to_bytes(size, "big") + good
+        send(layout.header(address, port, server, quic))
+
+    # Wrong-length tokens right behind back-to-back short headers, carrying the tag that a round unit would
+    # fold from its initial state if the forced fail were lost
+    clients = [validated_client(False) for _ in range(4)]
+    while traffic.now(run.free) != traffic.now(run.free + 60):
+        traffic.other(64)
+    for k in range(16):
+        address, port = clients[k % 4]
+        send(udp_frame(address, port, server, short_quic(bytes(rng.randrange(256) for _ in range(8)))))
+    stale = bytes(2) + bytes(4) + stale_fold(traffic.keys[0]).to_bytes(8, "little")
+    for k in range(12):
+        address = fresh_address(rng, False)
+        quic = long_header(0, b"", b"") + bytes([(1, 13, 15, 7)[k % 4]]) + stale
+        send(udp_frame(address, rng.choice(CLIENT_PORTS), server, quic))
+
+    # Issue times one bit in the future, twelve in a row so that every round unit of every lane takes one
+    for bit in range(32):
+        for _ in range(12):
+            address, port = fresh_address(rng, False), rng.choice(CLIENT_PORTS)
+            now = traffic.now(run.free + model.CYCLE_TOKEN_NOW)
+            base = (now - rng.randrange(4)) & model.MASK32
+            if base >> bit & 1:
+                base -= 1 << bit
+            quic = long_header(0, b"", b"") + b"\x0e" + token(address, port, issue=base | (1 << bit))
+            send(udp_frame(address, port, server, quic))
+
+    # Token ages at the lifetime and one past it
+    for _ in range(8):
+        address, port = fresh_address(rng, False), rng.choice(CLIENT_PORTS)
+        now = traffic.now(run.free + model.CYCLE_TOKEN_NOW)
+        lifetime = run.block.config.lifetime
+        quic = long_header(0, b"", b"") + b"\x0e" + token(address, port, issue=now - lifetime - rng.randrange(2))
+        send(udp_frame(address, port, server, quic))
+
+    # Fragment headers at every slot with each offset bit, and first fragments
+    for slot in range(17):
+        for offset in [0] + [1 << bit for bit in range(13)]:
+            vlan = rng.random() < 0.5
+            before = random_chain(rng, 8 * slot, 3) if slot else []
+            layout = Layout(True, vlan, chain=before + [(44, (offset, rng.random() < 0.5))])
+            if layout.udp_start() + 9 > model.WINDOW:
+                continue
+            address, port, quic = sensor(ipv6=True)
+            send(layout.header(address, port, server, quic))
+
+    # Extension header lengths at every slot, lengths that end past the window, and other next headers
+    for slot in range(17):
+        for length in range(0, 17):
+            vlan = rng.random() < 0.5
+            before = random_chain(rng, 8 * slot, 3) if slot else []
+            layout = Layout(True, vlan, chain=before + [(rng.choice((0, 43, 60)), 8 * (length + 1))])
+            if layout.udp_start() + 9 > model.WINDOW:
+                continue
+            address, port, quic = sensor(ipv6=True)
+            send(layout.header(address, port, server, quic))
+        for high in (0x40, 0x80, 0xC0):
+            gap = rng.randrange(0, max(1, 16 - slot))
+            vlan = rng.random() < 0.5
+            before = random_chain(rng, 8 * slot, 3) if slot else []
+            layout = Layout(True, vlan, chain=before + [(rng.choice((0, 43, 60)), 8 * (gap + 1))])
+            address, port, quic = sensor(ipv6=True)
+            header = bytearray(layout.header(address, port, server, quic))
+            header[layout.udp_start() - 8 * (gap + 1) + 1] |= high
+            send(bytes(header[:model.WINDOW]))
+        for last_next in sorted({x ^ (1 << bit) for x in NEXT_KNOWN for bit in range(8)} - set(NEXT_KNOWN)):
+            if rng.random() > 0.25:
+                continue
+            before = random_chain(rng, 8 * slot, 4) if slot else []
+            layout = Layout(True, rng.random() < 0.5, chain=before)
+            address, port, quic = sensor(ipv6=True)
+            send(layout.header(address, port, server, quic, last_next))
+
+    # Five extension headers, the fifth at every slot it can reach
+    for size in range(32, 136, 8):
+        chain = random_chain(rng, size, 4)
+        while len(chain) < 4:
+            chain = random_chain(rng, size, 4)
+        fifth = rng.choice([(0, 8), (43, 8), (60, 8), (44, (0, True))])
+        layout = Layout(True, rng.random() < 0.5, chain=chain + [fifth])
+        address, port, quic = sensor(ipv6=True)
+        send(layout.header(address, port, server, quic))
+
+    # IPv4 fragments with each offset bit, first fragments, and headers that are not IPv4 UDP
+    for vlan in (None, VLAN_ID):
+        for offset in [0] + [1 << bit for bit in range(13)]:
+            for more in (False, True):
+                address, port, quic = sensor()
+                send(udp_frame(address, port, server, quic, 64, vlan=vlan, fragment=offset, more_fragments=more))
+        for protocol in sorted({17 ^ (1 << bit) for bit in range(8)}):
+            address, port, quic = sensor()
+            header = bytearray(udp_frame(address, port, server, quic, 64, vlan=vlan))
+            header[(18 if vlan else 14) + 9] = protocol
+            send(bytes(header))
+        for first in [0x45 ^ (1 << bit) for bit in range(4, 8)] + [0x40 | ihl for ihl in range(5)]:
+            address, port, quic = sensor()
+            header = bytearray(udp_frame(address, port, server, quic, 64, vlan=vlan))
+            header[18 if vlan else 14] = first
+            send(bytes(header))
+        for first in [0x60 ^ (1 << bit) for bit in range(4, 8)]:
+            address, port, quic = sensor(ipv6=True)
+            header = bytearray(udp_frame(address, port, server, quic, 64, vlan=vlan))
+            header[18 if vlan else 14] = first
+            send(bytes(header))
+    for ether_type in (0x0800, 0x86DD, 0x8100):
+        for bit in range(16):
+            address, port, quic = sensor(ipv6=ether_type == 0x86DD)
+            header = bytearray(udp_frame(address, port, server, quic, 64))
+            header[12:14] = (ether_type ^ (1 << bit)).to_bytes(2, "big")
+            send(bytes(header))
+
+    # Server and reflection ports, their neighbours one bit away, and port 0 against unused entries
+    config = run.block.config
+    servers = [port for port in config.server_ports if port]
+    for destination in servers + [0] + [port ^ (1 << bit) for port in servers for bit in range(16)]:
+        address, port, quic = sensor(ipv6=rng.random() < 0.5)
+        layout = layout_at(rng, rng.choice(range(54, 130, 4)), (address >> 32) != 0xFFFF)
+        send(layout.header(address, port, destination, quic))
+    reflectors = [port for port in config.reflect_ports if port]
+    for source in reflectors + [0] + [port ^ (1 << bit) for port in reflectors for bit in range(16)]:
+        if source in servers:
+            continue
+        address = fresh_address(rng, False)
+        header = bytearray(udp_frame(address, source, 40000 + rng.randrange(20000), b"", 64))
+        header[16:18] = (0xFFFF).to_bytes(2, "big")
+        send(bytes(header))
+
+    # Charged lengths one bit at a time: insert, take the rest, then one byte more
+    for ipv6 in (False, True):
+        for vlan in (None, VLAN_ID):
+            offset = (18 if vlan else 14) + (4 if ipv6 else 2)
+            extra = 40 if ipv6 else 0
+            for bit in range(16):
+                length = max(1 << bit, extra + 8)
+                while traffic.now(run.free + model.CYCLE_BUDGET_NOW) != \
+                        traffic.now(run.free + model.CYCLE_BUDGET_NOW + 4):
+                    traffic.other(64)
+                address = fresh_address(rng, ipv6)
+                rest = max(extra - 1, 0)
+                charges = [length] if length > config.cap else [length, config.cap - length - rest, rest + 1]
+                for charge in charges:
+                    header = bytearray(udp_frame(address, 53, 40000 + rng.randrange(20000), b"", 64, vlan=vlan))
+                    header[offset:offset + 2] = (min(charge - extra, model.MASK16)).to_bytes(2, "big")
+                    send(bytes(header))
+            for payload in (0xFFD6, 0xFFD7, 0xFFE0, 0xFFFF):
+                if not ipv6:
+                    continue
+                address = fresh_address(rng, True)
+                header = bytearray(udp_frame(address, 53, 40000, b"", 64, vlan=vlan))
+                header[offset:offset + 2] = payload.to_bytes(2, "big")
+                send(bytes(header))
+
+    # Short headers at every UDP position for each nonce length
+    clients = {False: [validated_client(False) for _ in range(6)], True: [validated_client(True) for _ in range(6)]}
+    for nonce_len in list(range(1, 12)) + [8]:
+        if nonce_len != traffic.nonce_len:
+            run.ring_next = max(run.ring_next, run.free, run.block.commit_busy_until + 1)
+            landed = run.configure([(model.REG_NONCE_LEN, nonce_len)])
+            while run.free < landed:
+                traffic.other(64)
+            traffic.nonce_len = nonce_len
+        for udp in range(34, model.WINDOW - 8 - 10 - nonce_len - 8 + 1, 4):
+            layout = layout_at(rng, udp)
+            for tag_ok in (True, False):
+                address, port = rng.choice(clients[layout.ipv6])
+                nonce = bytes(rng.randrange(256) for _ in range(nonce_len))
+                send(layout.header(address, port, server, short_quic(nonce, rng.randrange(2), tag_ok)))
+
+    # Every counter, low and high half
+    run.idle(60)
+    for counter in range(model.COUNTERS):
+        run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
+        run.read(model.REG_COUNTER + 2 * counter + 1)
+
+
 def run_protocols():
     run = Run("protocols", 909)
     traffic = Traffic(run)
@@ -916,6 +1246,8 @@ def run_protocols():
     run.read(model.REG_COUNTER + 2 * model.COUNT_TAG_FAIL, run.free + 100)
     run.read(model.REG_COUNTER + 2 * model.COUNT_TOO_OLD, run.ring_next + 150)
     run.read(model.REG_COUNTER + 2 * model.COUNT_MALFORMED, run.ring_next + 150)
+    run.free = max(run.free, run.ring_next)
+    sweep_layouts(run, traffic)
     return run
 
 
