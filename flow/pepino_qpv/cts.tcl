@@ -4,20 +4,90 @@ set start_db build/pepino_qpv/place.odb
 set corners {SS FF}
 source flow/pepino_qpv/setup.tcl
 set_routing_layers {*}$routing_layers
+set block [ord::get_db_block]
+
+# Take the delay line's clock pins off the clock net
+# The tree builder would give the macros a tree of their own, clocked well ahead of the top's registers, so they
+# wait off the net and are hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  foreach pin_name {wclk rclk} {
+    set pin [$inst findITerm $pin_name]
+    lappend macro_clocks [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] delay-line clock pins held off the tree"
 
 # Build the tree on M5 wire values
-# The platform's clock wire estimate is for M1 to M3, while the tree is routed on M4 to M6.
+# The platform's clock wire estimate is for M1 to M3, while the tree is routed on M4 to M6. The partitions' views
+# carry their own insertion delay, so the builder clocks their pins early by that much.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable
+
+# Find the leaf net of a register on the free-running tree
+# The walk stops at a clock gate, since a gated leaf would stop the macros with its registers.
+proc free_leaf {flop root} {
+  set net [[$flop findITerm CLK] getNet]
+  set leaf $net
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $root} {
+        return $leaf
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Hang each macro clock pin on the leaf of the nearest free-running register
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+foreach item $macro_clocks {
+  lassign $item pin root
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance && [free_leaf $flop $root] ne ""} {
+      set best_distance $distance
+      set best $flop
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no free-running register on $root for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  set leaf [free_leaf $best $root]
+  $pin connect $leaf
+  puts [format "cts: %s/%s on %s, %.1f um from %s" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [$leaf getName] [ord::dbu_to_microns $best_distance] [$best getName]]
+}
 set_propagated_clock [all_clocks]
 
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+free_scan_enable
 
 # Repair setup at SS and hold at FF, then legalize
 estimate_parasitics -placement

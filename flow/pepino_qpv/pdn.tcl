@@ -1,11 +1,82 @@
 # Top power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD_SNS -pin_pattern {^VDD_SNS$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS_SNS -pin_pattern {^VSS_SNS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "droop_temp_sensor"} {
+    set sensor $inst
+  }
+}
+
+# Lay out the bump array
+# Bumps stand on a 30 um grid centred on the die, VDD and VSS alternating as on a checkerboard, each a 16 um
+# pad whose whole footprint lies inside the die.
+set bump_pitch 30.0
+set bump_size 16.0
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die getDX]]
+set die_height [ord::dbu_to_microns [$die getDY]]
+set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
+set first_x [expr {round(($die_width - $bump_pitch * ($columns - 1)) / 2 / 0.08) * 0.08}]
+set first_y [expr {round(($die_height - $bump_pitch * ($rows - 1)) / 2 / 0.08) * 0.08}]
+set bumps {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    lappend bumps [list $net [expr {$first_x + $column * $bump_pitch}] [expr {$first_y + $row * $bump_pitch}]]
+  }
+}
+
+# Give the sensor the VDD and VSS sites nearest its centre
+# Taking one site of each kind keeps the checkerboard of the core bumps intact around them.
+set sensor_box [$sensor getBBox]
+set sensor_x [ord::dbu_to_microns [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2}]]
+set sensor_y [ord::dbu_to_microns [expr {([$sensor_box yMin] + [$sensor_box yMax]) / 2}]]
+foreach kind {VDD VSS} {
+  set nearest -1
+  set best 1e9
+  set index 0
+  foreach bump $bumps {
+    lassign $bump net x y
+    set distance [expr {hypot($x - $sensor_x, $y - $sensor_y)}]
+    if {$net eq $kind && $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  lset bumps $nearest 0 ${kind}_SNS
+  set sensor_bump($kind) [lrange [lindex $bumps $nearest] 1 2]
+  puts [format "pdn: %s_SNS bump at (%.2f, %.2f), %.1f um from the sensor" $kind {*}$sensor_bump($kind) $best]
+}
+puts "pdn: [llength $bumps] bump sites, $columns x $rows at $bump_pitch um"
+
+# Keep the core's M8 and M9 out from under the sensor bumps and the pair's path
+# The pair runs on M8 from its bumps to the sensor's M7 pins, so one box over both pads covers it, with 1 um
+# of space to the cut core straps.
+proc um_to_dbu {value} {
+  expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}
+}
+set half_pad [expr {$bump_size / 2}]
+set corridor [list \
+  [expr {min([lindex $sensor_bump(VDD) 0], [lindex $sensor_bump(VSS) 0]) - $half_pad - 1.0}] \
+  [expr {min([lindex $sensor_bump(VDD) 1], [lindex $sensor_bump(VSS) 1]) - $half_pad - 1.0}] \
+  [expr {max([lindex $sensor_bump(VDD) 0], [lindex $sensor_bump(VSS) 0]) + $half_pad + 1.0}] \
+  [expr {max([lindex $sensor_bump(VDD) 1], [lindex $sensor_bump(VSS) 1]) + $half_pad + 1.0}]]
+set corridor_obstructions {}
+foreach layer_name {M8 M9} {
+  lappend corridor_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    {*}[lmap value $corridor {um_to_dbu $value}]]
+}
 
 # Rails and M5 and M6 straps in the top's own regions, and M7 to M9 over the whole die
 # M6 and M8 both run east to west, so M7 straps carry the partitions' M6 pins and the top's own M6 up to the mesh.
@@ -36,3 +107,113 @@ add_pdn_connect -grid delay_line -layers {M4 M5}
 add_pdn_connect -grid delay_line -layers {M5 M6}
 
 pdngen
+foreach obstruction $corridor_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Draw one supply shape or a field of single-cut vias on a net
+proc supply_box {net layer_name box} {
+  set swire [lindex [$net getSWires] 0]
+  if {$swire eq ""} {
+    set swire [odb::dbSWire_create $net ROUTED]
+  }
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] {*}[lmap value $box {um_to_dbu $value}] STRIPE
+}
+proc via_field {net via_name box pitch} {
+  set swire [lindex [$net getSWires] 0]
+  set via [[ord::get_db_tech] findVia $via_name]
+  lassign $box x0 y0 x1 y1
+  set count 0
+  for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1 - $pitch / 2 + 1e-6} {set x [expr {$x + $pitch}]} {
+    for {set y [expr {$y0 + $pitch / 2}]} {$y < $y1 - $pitch / 2 + 1e-6} {set y [expr {$y + $pitch}]} {
+      odb::dbSBox_create $swire $via [um_to_dbu $x] [um_to_dbu $y] STRIPE
+      incr count
+    }
+  }
+  return $count
+}
+proc overlap {first second} {
+  lassign $first a0 b0 a1 b1
+  lassign $second c0 d0 c1 d1
+  list [expr {max($a0, $c0)}] [expr {max($b0, $d0)}] [expr {min($a1, $c1)}] [expr {min($b1, $d1)}]
+}
+
+# Bring the sensor pair down from its bumps
+# Three M9 straps under each pad, two M8 straps from there across the sensor's M7 pin, and via fields where
+# they cross. The M8 straps sit inside the pin's height, and VDD_SNS ends before the VSS_SNS pin.
+set strap_width 1.6
+foreach kind {VDD VSS} {
+  set net [$block findNet ${kind}_SNS]
+  set pin_box [[$sensor findITerm ${kind}_SNS] getBBox]
+  set pin [lmap value [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] {ord::dbu_to_microns $value}]
+  lassign $sensor_bump($kind) bump_x bump_y
+  set pad [list [expr {$bump_x - $half_pad}] [expr {$bump_y - $half_pad}] [expr {$bump_x + $half_pad}] [expr {$bump_y + $half_pad}]]
+
+  set verticals {}
+  foreach offset {-5.4 0.0 5.4} {
+    set x [expr {$bump_x + $offset}]
+    set box [list [expr {$x - $strap_width / 2}] [lindex $pad 1] [expr {$x + $strap_width / 2}] [lindex $pad 3]]
+    supply_box $net M9 $box
+    lappend verticals $box
+  }
+
+  set left [expr {min([lindex $pad 0], [lindex $pin 0])}]
+  set right [expr {max([lindex $pad 2], [lindex $pin 2])}]
+  if {$kind eq "VDD"} {
+    set right [expr {max([lindex [lindex $verticals end] 2], [lindex $pin 2])}]
+  } else {
+    set left [expr {min([lindex [lindex $verticals 0] 0], [lindex $pin 0])}]
+  }
+  set pin_height [expr {[lindex $pin 3] - [lindex $pin 1]}]
+  set vias 0
+  foreach share {0.3 0.7} {
+    set y [expr {round(([lindex $pin 1] + $share * $pin_height) / 0.08) * 0.08}]
+    set horizontal [list $left [expr {$y - $strap_width / 2}] $right [expr {$y + $strap_width / 2}]]
+    supply_box $net M8 $horizontal
+    foreach vertical $verticals {
+      incr vias [via_field $net VIA89 [overlap $horizontal $vertical] 0.114]
+    }
+    incr vias [via_field $net VIA78 [overlap $horizontal $pin] 0.1]
+  }
+  puts "pdn: ${kind}_SNS drawn with $vias vias"
+}
+
+# Make each bump a pin on the M9 straps of its net under the pad
+# The pins mark the feed points for the drop analysis and show which sites the sensor pair took.
+foreach name {VDD VSS VDD_SNS VSS_SNS} {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  $bterm setSpecial
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+        lappend straps [lmap value [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] {ord::dbu_to_microns $value}]
+      }
+    }
+  }
+  set pins 0
+  foreach bump $bumps {
+    lassign $bump net_name x y
+    if {$net_name ne $name} {
+      continue
+    }
+    set pad [list [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]]
+    foreach strap $straps {
+      lassign [overlap $pad $strap] x0 y0 x1 y1
+      if {$x1 - $x0 < 1.0 || $y1 - $y0 < 1.0} {
+        continue
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer M9] {*}[lmap value [list $x0 $y0 $x1 $y1] {um_to_dbu $value}]
+      $bpin setPlacementStatus FIRM
+      incr pins
+    }
+  }
+  puts "pdn: $name has $pins bump pins"
+}

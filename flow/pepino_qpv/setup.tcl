@@ -28,10 +28,15 @@ read_sdc $sdc
 
 # Free scan_en from its case analysis
 # Repair then gives its net a buffer tree and holds the shift paths, which a constant enable hides.
-# The enable only moves in shift mode, whose clock is ten times slower, so its paths get ten cycles.
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# The enable only moves in shift mode, whose clock is ten times slower, so its paths get ten cycles. Its paths
+# into the ring domain would otherwise take the 1 ns bound of the clock crossing, which outranks a multicycle.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+free_scan_enable
 
 # Set wire values and layer limits
 # The top routes signals to M7 and keeps M8 and M9 for the mesh, which the platform leaves without resistance.
