@@ -71,6 +71,12 @@ model = ["tb/qpv_sensor_pkg.sv", "tb/droop_temp_sensor_model.sv"]
 
 [[macro]]
 name = "qpv_lane"
+lef = "build/qpv_lane/abstract/qpv_lane.lef"
+gds = "build/qpv_lane/final.gds"
+lib = { slow = "build/qpv_lane/abstract/qpv_lane_SS.lib", typical = "build/qpv_lane/abstract/qpv_lane_TT.lib", fast = "build/qpv_lane/abstract/qpv_lane_FF.lib" }
 
 [[macro]]
 name = "qpv_budget"
+lef = "build/qpv_budget/abstract/qpv_budget.lef"
+gds = "build/qpv_budget/final.gds"
+lib = { slow = "build/qpv_budget/abstract/qpv_budget_SS.lib", typical = "build/qpv_budget/abstract/qpv_budget_TT.lib", fast = "build/qpv_budget/abstract/qpv_budget_FF.lib" }
