@@ -59,6 +59,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_abstract,$(level))))
 GDS_CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 GDS_CELL_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_qpv_budget := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+GDS_ALLOW_EMPTY_qpv_budget := fakeregfile_.*
 define level_gds
 build/$1/final.gds: build/$1/eco.odb $$(GDS_LEFS_$1) $$(GDS_FILES_$1)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
