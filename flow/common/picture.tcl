@@ -11,7 +11,8 @@ foreach vt {R L SL} {
 foreach lef [concat [glob -nocomplain $platform_dir/lef/fakeregfile_*.lef] [glob -nocomplain views/*.lef build/*/abstract/*.lef]] {
   read_lef $lef
 }
-read_def build/$level/place.def
+set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "build/$level/place.def"}]
+read_def $def_file
 
 # Save the picture of the whole die
 # An offscreen session has no window to frame the view, so the area is given.
