@@ -61,6 +61,10 @@ GDS_CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 GDS_CELL_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_qpv_budget := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 GDS_ALLOW_EMPTY_qpv_budget := fakeregfile_.*
+GDS_LEFS_pepino_qpv := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef views/droop_temp_sensor.lef \
+  $(foreach part,$(PARTITIONS),build/$(part)/abstract/$(part).lef)
+GDS_FILES_pepino_qpv := $(foreach part,$(PARTITIONS),build/$(part)/final.gds)
+GDS_ALLOW_EMPTY_pepino_qpv := fakeregfile_.*|droop_temp_sensor
 define level_gds
 build/$1/final.gds: build/$1/eco.odb $$(GDS_LEFS_$1) $$(GDS_FILES_$1)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -85,6 +89,45 @@ picture-$1: build/$1/place.odb
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_checks,$(level))))
 
+# Check the routed levels
+# Flat timing and the clock levels read every level's netlist and parasitics from its whole sign-off run. Each
+# check also runs on a bad input of its own in tests/cases, and must fail there.
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+
+check-top:
+	@status=0; for level in $(LAYOUT_LEVELS); do \
+	  LEVEL=$$level $(PNR) -exit scripts/check_layout.tcl || status=1; \
+	done; exit $$status
+
+check-top-bad:
+	$(PNR) -exit tests/cases/check_layout_bad_top.tcl
+	! LEVEL=pepino_qpv CHECK_DEF=build/pepino_qpv/check_layout_bad.def $(PNR) -exit scripts/check_layout.tcl
+
+flat-timing:
+	@mkdir -p build/pepino_qpv/flat
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR) -threads $(PNR_THREADS) -exit \
+	    -log build/pepino_qpv/flat/$${mode}_$$corner.log scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status
+
+flat-timing-bad:
+	@mkdir -p build/pepino_qpv/flat_bad
+	! FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_bad.sdc FLAT_REPORTS=build/pepino_qpv/flat_bad \
+	  $(PNR) -threads $(PNR_THREADS) -exit -log build/pepino_qpv/flat_bad/func_SS.log scripts/flat_timing.tcl
+
+clock-levels:
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner $(PNR) -threads $(PNR_THREADS) -exit scripts/clock_levels.tcl || status=1; \
+	done; exit $$status
+
+clock-levels-bad:
+	! FLAT_CORNER=SS FLAT_SDC=tests/cases/clock_levels_bad.sdc $(PNR) -threads $(PNR_THREADS) -exit scripts/clock_levels.tcl
+
+bump-sources: build/pepino_qpv/eco.odb
+	$(PNR) -exit scripts/bump_sources.tcl
+
+.PHONY: check-top check-top-bad flat-timing flat-timing-bad clock-levels clock-levels-bad bump-sources
 .PHONY: FORCE $(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LAYOUT_LEVELS),gds-$(level)) \
   $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) check-floorplan-$(level) picture-$(level))
 FORCE:

@@ -1,0 +1,59 @@
+# Flat timing across both levels
+
+source scripts/flat_design.tcl
+set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/pepino_qpv/flat"}]
+file mkdir $report_dir
+set report $report_dir/${flat_mode}_$flat_corner.rpt
+
+# Count nets that no SPEF covers
+# Every partition and the top carry their own routed wires, so an unannotated net means a file was wrong.
+report_parasitic_annotation > $report_dir/${flat_mode}_${flat_corner}_annotation.rpt
+set annotation [read [open $report_dir/${flat_mode}_${flat_corner}_annotation.rpt]]
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+  error "flat: the annotation report has no count"
+}
+puts "flat: $unannotated drivers without parasitics"
+
+# Report the worst paths of both kinds
+report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+set setup_ps [sta::worst_slack -max]
+set hold_ps [sta::worst_slack -min]
+
+# Name the level at each end of the worst paths
+proc level_of {pin_name} {
+  foreach instance {u_lane0 u_lane1 u_lane2 u_lane3 u_budget} {
+    if {[string match $instance/* $pin_name]} {
+      return $instance
+    }
+  }
+  return top
+}
+foreach kind {max min} {
+  set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "flat: no $kind path found"
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "flat: worst %s path %s (%s) to %s (%s), slack %.1f ps" [expr {$kind eq "max" ? "setup" : "hold"}] \
+    $start [level_of $start] $end [level_of $end] [get_property $path slack]]
+}
+
+# Judge the corner
+set failed 0
+if {$unannotated > 0} {
+  puts "flat: FAIL, $unannotated drivers have no parasitics"
+  set failed 1
+}
+foreach {kind slack} [list setup $setup_ps hold $hold_ps] {
+  if {$slack < 0} {
+    puts [format "flat: FAIL, %s slack %.1f ps in %s at %s" $kind $slack $flat_mode $flat_corner]
+    set failed 1
+  } else {
+    puts [format "flat: %s slack %.1f ps in %s at %s" $kind $slack $flat_mode $flat_corner]
+  }
+}
+puts "flat: report in $report"
+exit $failed
