@@ -5,14 +5,29 @@ set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) :
 file mkdir $report_dir
 set report $report_dir/${flat_mode}_$flat_corner.rpt
 
-# Count nets that no SPEF covers
-# Every partition and the top carry their own routed wires, so an unannotated net means a file was wrong.
-report_parasitic_annotation > $report_dir/${flat_mode}_${flat_corner}_annotation.rpt
-set annotation [read [open $report_dir/${flat_mode}_${flat_corner}_annotation.rpt]]
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+# Count driven nets that no SPEF covers
+# Every partition and the top carry their own routed wires, so an unannotated net with loads means a file was
+# wrong. Outputs left open, such as unused adder carries and spare macro bits, have no wire to annotate.
+report_parasitic_annotation -report_unannotated > $report_dir/${flat_mode}_${flat_corner}_annotation.rpt
+set annotation [split [read [open $report_dir/${flat_mode}_${flat_corner}_annotation.rpt]] \n]
+if {![regexp {Found ([0-9]+) unannotated drivers} [lindex $annotation 0] -> listed]} {
   error "flat: the annotation report has no count"
 }
-puts "flat: $unannotated drivers without parasitics"
+set unannotated 0
+foreach line [lrange $annotation 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    incr unannotated
+    if {$unannotated <= 5} {
+      puts "flat: no parasitics on $name"
+    }
+  }
+}
+puts "flat: $unannotated of $listed unannotated drivers have loads"
 
 # Report the worst paths of both kinds
 report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $report
