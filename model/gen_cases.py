@@ -304,6 +304,9 @@ CLIENT_PORTS = range(1024, 65535)
 REFLECT_PORTS = [53, 123, 161, 389, 1900, 11211, 19, 17]
 AGE_NEVER = [(model.REG_AGE, 0)]
 
+# Code that the testbench's sensor model drives on every ring clock edge
+SENSOR_CODE = 0x155
+
 
 class Traffic:
     """Packet makers bound to a run and to the keys that the generator knows the core holds."""
@@ -814,6 +817,8 @@ def run_idle_wrap():
     for _ in range(4):
         traffic.short(client, port, 100)
     run.read(model.REG_SEED_LO)
+    run.free = max(run.free, run.ring_next)
+    sweep_aging(run, traffic)
     return run
 
 
@@ -823,6 +828,7 @@ VLAN_ID = 0x0123
 HANDSHAKE = 2
 SIP_INIT = (0x736F6D6570736575, 0x646F72616E646F6D, 0x6C7967656E657261, 0x7465646279746573)
 NEXT_KNOWN = (0, 17, 43, 44, 60)
+MASK128 = (1 << 128) - 1
 
 
 class Layout:
@@ -941,25 +947,45 @@ def sweep_layouts(run, traffic):
         return (fresh_address(rng, ipv6) if address is None else address), rng.choice(CLIENT_PORTS), \
             long_header(HANDSHAKE)
 
-    # Tokens at every varint position and encoding, each followed by a short header from the same client
-    for varint_start in range(49, 178):
-        for size in (1, 2, 4, 8):
-            if varint_start + size + 14 > model.WINDOW:
-                continue
-            udp = rng.choice([u for u in range(34, 170, 4) if varint_start - 55 <= u <= varint_start - 15])
-            layout = layout_at(rng, udp)
-            cids = varint_start - 15 - udp
-            dcid_length = rng.randint(max(0, cids - 20), min(20, cids))
-            address, port = fresh_address(rng, layout.ipv6), rng.choice(CLIENT_PORTS)
-            phase = rng.randrange(2)
-            if rng.random() < 0.3:
-                send(layout.header(address, port, server, initial_quic(token(address, port, phase, tag_ok=False),
-                                                                       dcid_length, cids - dcid_length, size)))
-            send(layout.header(address, port, server, initial_quic(token(address, port, phase), dcid_length,
-                                                                   cids - dcid_length, size)))
-            if udp + 8 + 10 + traffic.nonce_len + 8 <= model.WINDOW:
-                nonce = bytes(rng.randrange(256) for _ in range(traffic.nonce_len))
-                send(layout.header(address, port, server, short_quic(nonce, rng.randrange(2), rng.random() < 0.7)))
+    # Keys with every bit at each value in one of the two halves of the token sweep
+    pattern = rng.getrandbits(128)
+
+    def use_keys(key0, key1):
+        commit([(address, value) for address, value in key_words(key0, model.REG_KEY0) + key_words(key1, model.REG_KEY1)])
+        traffic.keys = {0: key0, 1: key1}
+
+    def commit(writes):
+        run.ring_next = max(run.ring_next, run.free, run.block.commit_busy_until + 1)
+        landed = run.configure(writes)
+        while run.free < landed:
+            traffic.other(64)
+
+    # Tokens at every varint position and encoding, eight in a row so that each lane takes both key phases, then
+    # short headers from the same clients
+    pools = {ipv6: [(fresh_address(rng, ipv6), rng.choice(CLIENT_PORTS)) for _ in range(96)] for ipv6 in (False, True)}
+    for half, keys in enumerate([(pattern, ~pattern & MASK128), (~pattern & MASK128, pattern)]):
+        use_keys(*keys)
+        for varint_start in range(49 + half, 178, 2):
+            for size in (1, 2, 4, 8):
+                if varint_start + size + 14 > model.WINDOW:
+                    continue
+                udp = rng.choice([u for u in range(34, 170, 4) if varint_start - 55 <= u <= varint_start - 15])
+                layout = layout_at(rng, udp)
+                cids = varint_start - 15 - udp
+                dcid_length = rng.randint(max(0, cids - 20), min(20, cids))
+                clients = rng.sample(pools[layout.ipv6], 8)
+                for phase, (address, port) in zip([0, 0, 0, 0, 1, 1, 1, 1], clients):
+                    send(layout.header(address, port, server, initial_quic(token(address, port, phase), dcid_length,
+                                                                           cids - dcid_length, size)))
+                for phase in (0, 1):
+                    address, port = rng.choice(clients)
+                    send(layout.header(address, port, server, initial_quic(token(address, port, phase, tag_ok=False),
+                                                                           dcid_length, cids - dcid_length, size)))
+                if udp + 8 + 10 + traffic.nonce_len + 8 <= model.WINDOW:
+                    for address, port in clients[:4]:
+                        nonce = bytes(rng.randrange(256) for _ in range(traffic.nonce_len))
+                        send(layout.header(address, port, server, short_quic(nonce, rng.randrange(2),
+                                                                             rng.random() < 0.75)))
 
     # Token lengths other than 14 fail even when the tag would pass
     address, port = validated_client(False)
@@ -1331,6 +1357,7 @@ def run_ring_config():
     run.read(model.REG_COMMIT)
     for address in (0x04, 0x0F, 0x24, 0x3A, 0x52, 0x7F, 0xFF):
         run.read(address)
+    run.ring(model.REG_SENSOR, 0, reply=model.RingReply(0x2000 | model.REG_SENSOR, SENSOR_CODE, 0x3FF))
     run.write(model.REG_ID, 0x1234)
     run.read(model.REG_ID)
     run.read(model.REG_TABLE_ENTRIES, run.ring_next + 150)
@@ -1423,6 +1450,350 @@ def run_ring_config():
     return run
 
 
+# Sweep ageing and floods
+
+# A sweep pass completes within 2,048 ticks, so an entry idle for its age limit plus one passes is freed for sure
+SWEEP_PASS_MOST = 2048
+
+
+def bucket_groups(seed, wanted):
+    """Addresses of ::ffff:10.0.0.0/8 grouped by their (a, b) buckets.
+
+    wanted is a list of (size, a bank or None, b bank or None); the result holds one group of each, in order.
+    """
+    groups = {}
+    found = [None] * len(wanted)
+    index = 0
+    while None in found:
+        address = ipv4_address(10, (index >> 16) & 0xFF, (index >> 8) & 0xFF, index & 0xFF)
+        index += 1
+        a, f, g, b = model.budget_hash(address, seed)
+        members = groups.setdefault((a, b), [])
+        if any(model.budget_hash(other, seed)[1] == f for other in members):
+            continue
+        members.append(address)
+        for slot, (size, a_bank, b_bank) in enumerate(wanted):
+            taken = [pair for pair in found if pair is not None and (pair[0] == a or pair[1] == b)]
+            if found[slot] is None and len(members) >= size and not taken and \
+                    a_bank in (None, a >> 7) and b_bank in (None, b >> 7):
+                found[slot] = (a, b)
+                break
+    return [groups[pair][:size] for pair, (size, _, _) in zip(found, wanted)], groups
+
+
+def sweep_freed(run, traffic, limits_from, validated):
+    """Drop from the model's table every entry that the sweep has freed for sure.
+
+    The age limits in force since the tick limits_from are 1, for unvalidated entries only or for all. With
+    validated set, no request may have come since limits_from.
+    """
+    table = run.block.table
+    now = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+    if validated and now - limits_from < 2 * SWEEP_PASS_MOST + 64:
+        raise ValueError("entries freed before two passes under the new limits")
+    for source in list(table.sources.values()):
+        if source.place is None:
+            continue
+        if not validated:
+            if source.states == model.UNKNOWN or None in source.states:
+                continue
+            entry = source.states[0]
+            if entry.validated or now - max(entry.charged, limits_from) < 2 * SWEEP_PASS_MOST + 64:
+                continue
+        table.forget(source)
+        source.states = [None]
+    if not any(entry is not None for entry in table.stash) and table.occupied_slots() == 0:
+        table.stash_used = False
+        table.open_insert = False
+
+
+class Budgets:
+    """Packets from IPv4 sources whose charged length is set in the header, with the model's budget at hand."""
+
+    def __init__(self, run, traffic):
+        self.run = run
+        self.traffic = traffic
+
+    def send(self, address, source_port, destination_port, quic, length):
+        header = bytearray(udp_frame(address, source_port, destination_port, quic, 64))
+        header[16:18] = length.to_bytes(2, "big")
+        return self.run.send(bytes(header), max(64, len(header)))
+
+    def token(self, address, port, length=200):
+        issue = self.traffic.now(self.run.free + model.CYCLE_TOKEN_NOW)
+        token = make_token(self.traffic.keys[0], address, port, issue)
+        return self.send(address, port, SERVER_PORT, initial(token, dcid=b""), length)
+
+    def short(self, address, port, length, tag_ok=True):
+        nonce = bytes(self.run.random.randrange(256) for _ in range(self.traffic.nonce_len))
+        quic = short_header(self.traffic.keys[0], nonce, 0, tag_ok)
+        return self.send(address, port, SERVER_PORT, quic, length)
+
+    def reflection(self, address, length):
+        return self.send(address, 53, 40000 + address % 20000, b"", length)
+
+    def budget(self, address, t=None):
+        t = self.run.free if t is None else t
+        states = self.run.block.table.source(address).states
+        if states == model.UNKNOWN or len(states) != 1 or states[0] is None:
+            return None
+        config = self.run.block.config
+        return states[0].refilled(self.traffic.now(t + model.CYCLE_BUDGET_NOW), config.rate, config.cap)
+
+
+def read_table(run, quiet=200):
+    run.idle(quiet)
+    run.read(model.REG_TABLE_ENTRIES, max(run.ring_next, run.free))
+    run.read(model.REG_STASH_ENTRIES, max(run.ring_next, run.free + 150))
+
+
+def sweep_aging(run, traffic):
+    rng = run.random
+    budgets = Budgets(run, traffic)
+    cap = 6000
+
+    def commit(writes):
+        run.ring_next = max(run.ring_next, run.free, run.block.commit_busy_until + 1)
+        landed = run.configure(writes)
+        while run.free < landed:
+            traffic.other(64)
+        return traffic.now(run.free)
+
+    commit([(model.REG_CAP_LO, cap), (model.REG_CAP_HI, 0), (model.REG_AGE, 0)])
+
+    wanted = [(9, k >> 1 & 1, k & 1) for k in range(8)] + [(9, None, None), (10, 0, 1)] + \
+        [(9, k & 1, k >> 1 & 1) for k in range(8)] + [(9, k >> 2 & 1, k & 1) for k in range(8)] + [(8, None, None)] * 8
+    found, groups = bucket_groups(model.DEFAULT_SEED, wanted)
+    replace = found[0:8]
+    unvalidated, spare = found[8:10]
+    closed = found[10:18]
+    boundary = found[18:26]
+    probed = found[26:34]
+    ports = {address: rng.choice(CLIENT_PORTS) for group in found for address in group}
+    homes = {model.budget_hash(group[0], model.DEFAULT_SEED)[0::3] for group in closed}
+    strangers = [members[0] for (a, b), members in sorted(groups.items())
+                 if any((a == home_a) != (b == home_b) for home_a, home_b in homes)][:24]
+    for address in strangers:
+        ports[address] = rng.choice(CLIENT_PORTS)
+    used = {model.budget_hash(group[0], model.DEFAULT_SEED)[0::3] for group in found}
+    active = []
+    while len(active) < 8:
+        address = ipv4_address(10, 200, rng.randrange(256), rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if all(a != home_a and b != home_b for home_a, home_b in used):
+            active.append((address, rng.choice(CLIENT_PORTS)))
+            used.add((a, b))
+
+    def unit(address):
+        return address, ports[address]
+
+    def busy(until, spacing=(4, 12), probes=()):
+        while run.free < until - 150:
+            address, port = rng.choice(active)
+            budget = budgets.budget(address)
+            budgets.short(address, port, max(1, budget + rng.choice([-3, -1, 0, 1, 3])))
+            if probes and rng.random() < 0.1:
+                stranger = rng.choice(probes)
+                budgets.short(stranger, ports[stranger], 100)
+            run.idle(rng.randrange(*spacing))
+        run.free = max(run.free, until)
+
+    def wait_ticks(address, ticks):
+        while budgets.budget(address) is not None and \
+                traffic.now(run.free + model.CYCLE_BUDGET_NOW) < run.block.table.source(address).states[0].ts + ticks:
+            traffic.other(64)
+
+    # Validated clients that keep their budgets near zero
+    for address, port in active:
+        budgets.token(address, port)
+        budgets.short(address, port, budgets.budget(address) - 20)
+
+    # An unvalidated entry whose refill has just reached the cap gives its slot to a new source, in each of the
+    # eight slots. Every other insert has a tick between its cycles 26 and 27, where the budget partition takes
+    # its at-cap flags from the variant built for the next tick.
+    def bucket_pair(group, holder_index, ticks, aligned, charge=10):
+        for index, address in enumerate(group[:8]):
+            if index == holder_index:
+                while not traffic.now(run.free + model.CYCLE_BUDGET_NOW) & 0x40:
+                    traffic.other(64)
+                budgets.reflection(address, charge)
+            else:
+                budgets.token(*unit(address))
+        holder = group[holder_index]
+        wait_ticks(holder, ticks)
+        if aligned:
+            while traffic.now(run.free + model.CYCLE_BUDGET_NOW) == traffic.now(run.free + model.CYCLE_BUDGET_NOW + 1):
+                traffic.other(64)
+        budgets.token(*unit(group[8]))
+        return holder
+
+    for holder_index, group in enumerate(replace):
+        bucket_pair(group, holder_index, 10, holder_index & 1)
+        for address in group[:8]:
+            if address != group[holder_index]:
+                budgets.short(*unit(address), 100)
+    read_table(run)
+
+    # Unvalidated sources fill one bucket pair and go idle; AGE_UNVAL = 1 frees them within two passes, while
+    # requests to other buckets keep coming
+    limits_from = commit([(model.REG_AGE, 0x01)])
+    for address in unvalidated[:8]:
+        budgets.reflection(address, 5990)
+    busy(run.free + 4 * (2 * SWEEP_PASS_MOST + 64))
+    sweep_freed(run, traffic, limits_from, False)
+    read_table(run)
+
+    # A new validated source of the same pair takes the first freed slot, and nothing goes to the stash
+    budgets.token(*unit(unvalidated[8]))
+    read_table(run)
+
+    # Eight closed bucket pairs of nine validated sources each fill the stash
+    for group in closed:
+        for address in group:
+            budgets.token(*unit(address))
+
+    # Two sources of one pair a few cycles apart, each charged exactly to its budget, with other buckets between
+    for group in closed:
+        for distance in range(1, 7):
+            first, second = rng.sample(group, 2)
+            start = run.free
+            budgets.short(*unit(first), max(1, budgets.budget(first, start) - rng.randrange(2)))
+            for k in range(1, distance):
+                traffic.other(64, t=start + k)
+            budgets.short(*unit(second), max(1, budgets.budget(second, start + distance) - rng.randrange(2)))
+            budgets.short(*unit(first), budgets.budget(first) + 1)
+            budgets.short(*unit(second), budgets.budget(second) + 1)
+    for group in closed:
+        for address in group:
+            for distance in (1, 2, 3):
+                start = run.free
+                budgets.short(*unit(address), max(1, budgets.budget(address, start) // 2))
+                run.free = start + distance
+                budgets.short(*unit(address), max(1, budgets.budget(address) - rng.randrange(2)))
+                budgets.short(*unit(address), budgets.budget(address) + 1)
+    drained_at = run.free
+
+    # Sources that share only one bucket with a closed pair never match its stash entry
+    busy(run.free + 4 * 600, (10, 40), strangers)
+
+    # After more than 4,096 idle ticks every entry, the stashed ones included, has kept its refill
+    busy(drained_at + 4 * 4200, (20, 80), strangers)
+    everyone = [address for group in closed for address in group]
+    for address in everyone:
+        budgets.short(*unit(address), 3000)
+    for address in everyone:
+        budgets.short(*unit(address), budgets.budget(address) + 1)
+
+    # A request that finds an unvalidated entry not validated leaves its idle count alone, so with AGE_UNVAL = 2
+    # the entry outlives the next sweep visit
+    commit([(model.REG_AGE, 0x02)])
+    for holder_index, group in enumerate(probed):
+        for address in group[:holder_index]:
+            budgets.token(*unit(address))
+    checks = []
+    for holder_index, group in enumerate(probed):
+        holder = group[holder_index]
+        budgets.reflection(holder, cap - 10)
+        budgets.short(*unit(holder), 100)
+        budgets.send(holder, ports[holder], SERVER_PORT, long_header(HANDSHAKE), 100)
+        checks.append((run.free + 4 * 440, holder))
+        busy(run.free + 4 * 150)
+        while checks and checks[0][0] <= run.free + 4 * 150:
+            at, address = checks.pop(0)
+            busy(at)
+            budgets.reflection(address, 1000)
+    for at, address in checks:
+        busy(at)
+        budgets.reflection(address, 1000)
+
+    # Validated entries age too once AGE_VAL is 1; the table and the stash then empty. The new rate, with high
+    # bits set, serves the at-cap checks below.
+    rate = 0x0AB5
+    cap = 60000
+    limits_from = commit([(model.REG_AGE, 0x05), (model.REG_RATE, rate), (model.REG_CAP_LO, cap & 0xFFFF),
+                          (model.REG_CAP_HI, cap >> 16)])
+    run.idle(4 * (2 * SWEEP_PASS_MOST + 64))
+    sweep_freed(run, traffic, limits_from, True)
+    read_table(run)
+    budgets.token(*unit(spare[0]))
+    read_table(run)
+
+    # An unvalidated entry one tick short of the cap stays, and the new source's victim goes to the stash
+    commit([(model.REG_AGE, 0)])
+    for holder_index, group in enumerate(boundary):
+        holder = bucket_pair(group, holder_index, 9, True, 10 * rate)
+        budgets.reflection(holder, cap)
+        budgets.reflection(holder, budgets.budget(holder))
+
+
+def run_flood():
+    run = Run("flood", 1414)
+    traffic = Traffic(run)
+    rng = run.random
+    budgets = Budgets(run, traffic)
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 6000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, 0x41)]
+    ready = run.configure(writes)
+    while run.free < ready:
+        traffic.other(64)
+
+    # Validated sources that share a bucket with the flooding source, in either way, and others that share none
+    flooder, flooder_port = ipv4_address(198, 51, 100, 66), 40666
+    a, _, _, b = model.budget_hash(flooder, model.DEFAULT_SEED)
+    mates = []
+    bystanders = []
+    index = 0
+    while len(mates) < 6 or len(bystanders) < 4:
+        address = ipv4_address(10, 77, (index >> 8) & 0xFF, index & 0xFF)
+        index += 1
+        a_mate, _, _, b_mate = model.budget_hash(address, model.DEFAULT_SEED)
+        if (a_mate == a and len([m for m in mates if m[2] == "a"]) < 3) or \
+                (b_mate == b and len([m for m in mates if m[2] == "b"]) < 3):
+            mates.append((address, rng.choice(CLIENT_PORTS), "a" if a_mate == a else "b"))
+        elif a_mate != a and b_mate != b and len(bystanders) < 4 and index % 97 == 0:
+            bystanders.append((address, rng.choice(CLIENT_PORTS), "none"))
+    budgets.token(flooder, flooder_port)
+    for address, port, _ in mates + bystanders:
+        budgets.token(address, port)
+
+    # With AGE_SHIFT = 4 only passes 0, 16, 32 and so on age entries. Pass 0 is over after 2,048 ticks and pass
+    # 16 starts no earlier than 16 shortest passes, so an unvalidated entry charged in between stays that long.
+    idler = ipv4_address(198, 51, 100, 67)
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < SWEEP_PASS_MOST + 60:
+        run.idle(200)
+    budgets.reflection(idler, 5990)
+    idle_from = traffic.now(run.free - 1 + model.CYCLE_BUDGET_NOW)
+    kept_until = run.free + 4 * (16 * model.PASS_TICKS_LEAST - idle_from)
+    original = run.block.possible_states
+
+    def possible_states(source, t, now):
+        states = original(source, t, now)
+        if source is run.block.table.source(idler) and t < kept_until and states != model.UNKNOWN:
+            states = [state for state in states if state is not None]
+        return states
+
+    run.block.possible_states = possible_states
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < idle_from + 2 * SWEEP_PASS_MOST + 40:
+        run.idle(200)
+    budgets.reflection(idler, 5000)
+
+    # One request a cycle from one source for more than 4,096 ticks
+    for address, port, _ in mates + bystanders:
+        budgets.short(address, port, budgets.budget(address) - 10)
+    for k in range(4 * 4200):
+        budgets.reflection(flooder, 50 + (k & 15))
+    run.idle(40)
+
+    # The refresh sweep keeps every timestamp within 2,048 ticks, so the idle sources have refilled. A small
+    # charge first tells a wrapped timestamp (pass, then the large one fails) from a lost entry (both fail).
+    for address, port, _ in mates + bystanders:
+        budgets.short(address, port, 50)
+    for address, port, _ in mates + bystanders:
+        budgets.short(address, port, 3000)
+    for address, port, _ in mates + bystanders:
+        budgets.short(address, port, budgets.budget(address) + 1)
+    return run
+
 RUNS = {
     "workload": run_workload,
     "minsize": run_minsize,
@@ -1435,6 +1806,7 @@ RUNS = {
     "protocols": run_protocols,
     "malformed": run_malformed,
     "ring_config": run_ring_config,
+    "flood": run_flood,
 }
 
 

@@ -186,5 +186,34 @@ class BudgetTest(unittest.TestCase):
         self.assertEqual(table.stash_count(), 0)
 
 
+
+class CaseBuilderTest(unittest.TestCase):
+
+    def test_layout_places_udp_header(self):
+        rng = cases.random.Random(7)
+        config = model.Config()
+        nonce = bytes(range(8))
+        quic = cases.short_header(model.DEFAULT_KEY0, nonce)
+        for udp in range(34, 166, 4):
+            layout = cases.layout_at(rng, udp)
+            address = cases.fresh_address(rng, layout.ipv6)
+            frame = layout.header(address, 50000, cases.SERVER_PORT, quic)
+            self.assertEqual(layout.udp_start(), udp)
+            self.assertEqual(frame[udp:udp + 4], (50000).to_bytes(2, "big") + (443).to_bytes(2, "big"))
+            parsed = model.classify(frame, config)
+            self.assertEqual(parsed.klass, model.SHORT)
+            self.assertEqual(model.lane_check(parsed, config, 0), model.CHECK_PASS)
+
+    def test_bucket_groups_share_both_buckets(self):
+        (first, second), _ = cases.bucket_groups(model.DEFAULT_SEED, [(9, 0, 1), (5, None, None)])
+        for group, size in ((first, 9), (second, 5)):
+            hashes = [model.budget_hash(address, model.DEFAULT_SEED) for address in group]
+            self.assertEqual(len(group), size)
+            self.assertEqual(len({(a, b) for a, _, _, b in hashes}), 1)
+            self.assertEqual(len({f for _, f, _, _ in hashes}), size)
+        a, _, _, b = model.budget_hash(first[0], model.DEFAULT_SEED)
+        self.assertEqual((a >> 7, b >> 7), (0, 1))
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
