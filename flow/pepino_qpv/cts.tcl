@@ -54,15 +54,23 @@ proc free_leaf {flop root} {
   return ""
 }
 
-# Hang each macro clock pin on the leaf of the nearest free-running register
+# Give each macro a leaf buffer of its own beside the nearest free-running register's leaf
+# The new buffer copies that leaf's buffer and hangs on the same net, so the macro is clocked with the registers
+# around it. Loading the register leaf itself with both macro clock pins slowed its edge past the slew limit.
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
     lappend flops $inst
   }
 }
+set macro_leaves {}
 foreach item $macro_clocks {
   lassign $item pin root
+  set macro [$pin getInst]
+  if {[dict exists $macro_leaves [$macro getName]]} {
+    $pin connect [dict get $macro_leaves [$macro getName]]
+    continue
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
@@ -75,12 +83,30 @@ foreach item $macro_clocks {
     }
   }
   if {$best eq ""} {
-    error "cts: no free-running register on $root for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    error "cts: no free-running register on $root for [$macro getName]"
   }
   set leaf [free_leaf $best $root]
-  $pin connect $leaf
-  puts [format "cts: %s/%s on %s, %.1f um from %s" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [$leaf getName] [ord::dbu_to_microns $best_distance] [$best getName]]
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq ""} {
+    error "cts: [$leaf getName] has no buffer to copy"
+  }
+  set name "macro_clock_buffer_[dict size $macro_leaves]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  $pin connect $net
+  dict set macro_leaves [$macro getName] $net
+  puts [format "cts: %s on %s (%s), beside %s %.1f um away" [$macro getName] $name \
+    [[$leaf_buffer getMaster] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 set_propagated_clock [all_clocks]
 

@@ -26,15 +26,17 @@ if {[info exists start_db]} {
 }
 read_sdc $sdc
 
-# Free scan_en from its case analysis
-# Repair then gives its net a buffer tree and holds the shift paths, which a constant enable hides.
+# Free scan_en and test_mode from their case analysis
+# Repair then gives their nets a buffer tree, which a constant hides, and holds the shift paths of scan_en.
 # The enable only moves in shift mode, whose clock is ten times slower, so its paths get ten cycles. Its paths
 # into the ring domain would otherwise take the 1 ns bound of the clock crossing, which outranks a multicycle.
+# test_mode holds still in every mode, so only its slew is repaired.
 proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
   set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_ports test_mode]
 }
 free_scan_enable
 
