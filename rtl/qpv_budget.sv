@@ -212,7 +212,8 @@ module qpv_budget (
     .stage_bucket_b    (stage_bucket_b),
     .bank_busy         (bank_busy),
     .table_write_valid (table_write_valid),
-    .table_write_slot  (table_write_index[1:0]),
+    .table_write_index (table_write_index),
+    .table_write_bank  (table_write_bucket[7]),
     .sram_read_data    (sram_read_data),
     .read_valid        (engine_read_valid),
     .read_way          (engine_read_way),
@@ -231,14 +232,9 @@ module qpv_budget (
     .entries_freed     (engine_entries_freed)
   );
 
-  // Write data by slot position. The engine holds zeros while the table is cleared, and it
-  // never writes a position that the lookup writes in the same cycle.
-  logic [3:0][63:0] slot_write_data;
-
-  for (genvar k = 0; k < 4; k++) begin : g_slot
-    assign slot_write_data[k] = (table_write_valid && table_write_index[1:0] == 2'(k))
-                                ? table_write_word : engine_write_word[k];
-  end
+  // Write data of each macro. The engine holds zeros while the table is cleared, and it never writes a
+  // macro that the lookup writes in the same cycle.
+  logic [15:0][63:0] macro_write_data;
 
   // Table macros: way A is 0 to 7, way B is 8 to 15, four slots per bank
   for (genvar m = 0; m < 16; m++) begin : g_macro
@@ -265,6 +261,7 @@ module qpv_budget (
     assign engine_write_here = engine_write_valid & (engine_write_way == WAY) & (engine_write_bank == BANK)
                                & engine_write_mask[SLOT];
     assign write_enable = clearing | lookup_write_here | engine_write_here;
+    assign macro_write_data[m] = lookup_write_here ? table_write_word : engine_write_word[SLOT];
 
     always_comb begin
       if (clearing) begin
@@ -283,7 +280,7 @@ module qpv_budget (
       .read_data     (sram_read_data[m]),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_data    (slot_write_data[SLOT]),
+      .write_data    (macro_write_data[m]),
       .write_mask    ({64{1'b1}})
     );
   end

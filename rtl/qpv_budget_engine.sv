@@ -18,7 +18,8 @@ module qpv_budget_engine (
   input  logic [5:0][7:0]   stage_bucket_b,
   input  logic [3:0]        bank_busy,
   input  logic              table_write_valid,
-  input  logic [1:0]        table_write_slot,
+  input  logic [2:0]        table_write_index,
+  input  logic              table_write_bank,
   input  logic [15:0][63:0] sram_read_data,
 
   output logic              read_valid,
@@ -71,7 +72,8 @@ module qpv_budget_engine (
   logic [27:0]      product;
   logic [11:0]      step_now;
   logic             spoiled;
-  logic [2:0]       freed;
+  logic [3:0]       freed;
+  logic [3:0]       wait_count;
   logic [9:0]       sweep_position;
   logic [2:0]       stash_position;
   logic [15:0]      pass_count;
@@ -79,6 +81,7 @@ module qpv_budget_engine (
   logic [2:0]       kick_pointer;
   logic [1:0]       victim_counter;
   logic [11:0]      last_now;
+  logic             retried;
 
   // Any request between cycle 25 and the second write stage on the target bucket
   logic conflict;
@@ -181,38 +184,64 @@ module qpv_budget_engine (
     end
   end
 
-  // A write waits while a request reads the bank, or while the lookup writes the same slot
-  // position in any bank, because the macros of one position share their write data
-  logic write_blocked;
+  // A slot's write waits while a request reads the bank, or while the lookup writes the same macro.
+  // The other slots of the step are written meanwhile, one macro each.
+  logic [3:0] slot_blocked;
+  logic [3:0] slot_commit;
+  logic [3:0] mask_left;
+  logic       write_blocked;
+  logic       wait_over;
   logic abort;
   logic commit;
   logic stash_commit;
   logic stash_last;
   logic step_done;
 
-  assign write_blocked = bank_busy[{target_way, target_bucket[7]}] | (table_write_valid & mask[table_write_slot]);
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      slot_blocked[k] = bank_busy[{target_way, target_bucket[7]}]
+                        | (table_write_valid & (table_write_index == {target_way, 2'(k)})
+                           & (table_write_bank == target_bucket[7]));
+    end
+  end
+
+  assign slot_commit = ((state == STATE_WRITE) & ~abort) ? (mask & ~slot_blocked) : 4'd0;
+  assign mask_left = mask & ~slot_commit;
+  assign write_blocked = mask_left != 4'd0;
+
+  // A slot blocked for sixteen cycles (one source writing its macro every cycle) is left for the next pass
+  assign wait_over = wait_count == 4'd15;
+
   assign abort = spoiled | conflict;
-  assign commit = (state == STATE_WRITE) & ~abort & ~write_blocked;
+  assign commit = (state == STATE_WRITE) & ~abort & (~write_blocked | wait_over);
   assign stash_commit = (state == STATE_STASH_WRITE) & ~abort;
   assign stash_last = stash_position == 3'd7;
-  assign step_done = (commit & ~kick)
-                     | (stash_last & (stash_commit | ((state == STATE_STASH_LOAD) & ~stash_read[77])));
+  // A sweep step that meets a request on its bucket twice in a row, or after it wrote part of the bucket, is
+  // passed over for this pass. Repeating it without end would stall the whole sweep while one source sends a
+  // request every cycle.
+  logic sweep_skip;
+  logic stash_skip;
+
+  assign sweep_skip = (state == STATE_WRITE) & ~kick & abort & (retried | (mask != 4'hf));
+  assign stash_skip = (state == STATE_STASH_WRITE) & abort & retried;
+  assign step_done = ((commit | sweep_skip) & ~kick)
+                     | (stash_last & (stash_commit | stash_skip | ((state == STATE_STASH_LOAD) & ~stash_read[77])));
 
   assign read_valid = (state == STATE_READ) & ~bank_busy[{target_way, target_bucket[7]}];
   assign read_way = target_way;
   assign read_bank = target_bucket[7];
   assign read_row = target_bucket[6:0];
 
-  assign write_valid = commit;
+  assign write_valid = slot_commit != 4'd0;
   assign write_way = target_way;
   assign write_bank = target_bucket[7];
   assign write_row = target_bucket[6:0];
-  assign write_mask = mask;
+  assign write_mask = slot_commit;
   assign write_word = buffer;
 
   always_comb begin
     if (kick) begin
-      stash_write_valid = commit;
+      stash_write_valid = commit & ~write_blocked;
       stash_write_entry = kick_entry;
       stash_write_value = kick_value;
     end else begin
@@ -222,8 +251,13 @@ module qpv_budget_engine (
     end
   end
 
-  assign entry_added = commit & kick & adds_entry;
-  assign entries_freed = (commit & ~kick) ? freed : 3'd0;
+  assign entry_added = commit & ~write_blocked & kick & adds_entry;
+  always_comb begin
+    entries_freed = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      entries_freed = entries_freed + {2'd0, ~kick & slot_commit[k] & freed[k]};
+    end
+  end
 
   // Sweep schedule: a step is due every tick
   always_ff @(posedge clk) begin
@@ -253,10 +287,13 @@ module qpv_budget_engine (
       pass_count <= 16'd0;
       kick_pointer <= 3'd0;
       victim_counter <= 2'd0;
+      retried <= 1'b0;
+      wait_count <= 4'd0;
       buffer <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
+          wait_count <= 4'd0;
           if (enable && backlog != 5'd0) begin
             kick <= 1'b0;
             if (sweep_position == STASH_STEP) begin
@@ -304,7 +341,7 @@ module qpv_budget_engine (
             mask <= 4'hf;
             step <= 3'd0;
             single <= 1'b0;
-            freed <= 3'd0;
+            freed <= 4'd0;
             state <= STATE_REFILL;
           end
         end
@@ -315,7 +352,7 @@ module qpv_budget_engine (
           product <= product_next;
           if (step != 3'd0) begin
             buffer[slot] <= refreshed;
-            freed <= freed + {2'd0, freed_now};
+            freed[slot] <= freed_now;
           end
           if (single && step == 3'd1) begin
             state <= STATE_STASH_WRITE;
@@ -330,14 +367,24 @@ module qpv_budget_engine (
             state <= STATE_IDLE;
             if (kick) begin
               kick_pointer <= kick_entry + 3'd1;
-            end
-          end else if (!write_blocked) begin
-            state <= STATE_IDLE;
-            if (kick) begin
-              kick_pointer <= kick_entry + 3'd1;
-              victim_counter <= victim_counter + {1'b0, uses_victim};
-            end else begin
+            end else if (retried || mask != 4'hf) begin
               sweep_position <= sweep_position + 10'd1;
+              retried <= 1'b0;
+            end else begin
+              retried <= 1'b1;
+            end
+          end else begin
+            mask <= mask_left;
+            wait_count <= wait_count + 4'd1;
+            if (!write_blocked || wait_over) begin
+              state <= STATE_IDLE;
+              if (kick) begin
+                kick_pointer <= kick_entry + 3'd1;
+                victim_counter <= victim_counter + {1'b0, uses_victim & ~write_blocked};
+              end else begin
+                sweep_position <= sweep_position + 10'd1;
+                retried <= 1'b0;
+              end
             end
           end
         end
@@ -367,14 +414,17 @@ module qpv_budget_engine (
         end
 
         STATE_STASH_WRITE: begin
-          if (abort) begin
+          if (abort && !retried) begin
+            retried <= 1'b1;
             state <= STATE_STASH_LOAD;
           end else if (stash_last) begin
+            retried <= 1'b0;
             stash_position <= 3'd0;
             sweep_position <= 10'd0;
             pass_count <= pass_count + 16'd1;
             state <= STATE_IDLE;
           end else begin
+            retried <= 1'b0;
             stash_position <= stash_position + 3'd1;
             state <= STATE_STASH_LOAD;
           end
