@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+buffer_bare_inputs
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -19,6 +19,7 @@ global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven -incremen
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+buffer_bare_inputs
 detailed_placement
 check_placement
 

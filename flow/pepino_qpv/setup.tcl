@@ -46,3 +46,19 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 set routing_layers {-signal M2-M7 -clock M4-M7}
+
+# Buffer every input that still meets logic directly
+# Repair drops the buffer of an input with slack to spare, such as ring_rst_n, while sign-off wants one at each
+# switching port, so the buffers put in here are kept from later repair.
+proc buffer_bare_inputs {} {
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} {
+      continue
+    }
+    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net]
+    set_dont_touch $buffer
+    puts "buffered input [get_name $port]"
+  }
+}
