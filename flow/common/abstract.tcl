@@ -16,8 +16,8 @@ set view_dir build/$level/abstract
 # With several corners loaded, every view would take the slow clock-to-output and hide hold at the top.
 if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $view_dir/${level}_$corner.spef
-  read_spef $view_dir/${level}_$corner.spef
+  write_spef build/$level/abstract_$corner.spef
+  read_spef build/$level/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -14,16 +14,13 @@ set_propagated_clock [all_clocks]
 
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+read_flow_constraints $sdc
 
 # Repair setup at SS and hold at FF, then legalize
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 

@@ -14,7 +14,9 @@ source flow/common/scan_stitch.tcl
 # Place again with timing, now that the chains are wired
 global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven -incremental
 
-# Repair slew, load and setup, then legalize
+# Buffer the inputs, then repair slew, load and setup and legalize
+# Every switching port needs a buffer before its logic, and the buffer also starts the hold delay of inputs.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -16,14 +16,20 @@ if {[info exists start_db]} {
   read_verilog $netlist
   link_design $level
 }
-read_sdc $sdc
 
-# Free scan_en from its case analysis
-# Repair then gives its net a buffer tree and holds the shift paths, which a constant enable hides.
-# The enable only moves in shift mode, whose clock is ten times slower, so its paths get ten cycles.
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# Read the constraints as the flow times them
+# scan_en is left free so that repair buffers its net and holds the shift paths. It only moves under the
+# ten times slower shift clock, so its paths get ten cycles. The scan ports take the shift mode's zero
+# minimum delays, which are stricter than the functional ones.
+proc read_flow_constraints {sdc} {
+  read_sdc $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+  set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
+}
+read_flow_constraints $sdc
 
 # Set wire values and layer limits
 # Partitions route to M6 and leave M7 to the top.
