@@ -1455,6 +1455,11 @@ def run_ring_config():
 # A sweep pass completes within 2,048 ticks, so an entry idle for its age limit plus one passes is freed for sure
 SWEEP_PASS_MOST = 2048
 
+# Slots and timestamps (modulo 4,096 ticks) at which, with RATE 1703 and CAP 10801025, an entry 3,407 bytes below
+# the cap and two ticks old gives the at-cap adder a zero carry into bit 13 of its third level (slot 0), and a
+# zero bit 0 in its fifth level (slot 2)
+CARRY_TIMESTAMPS = ((0, 124), (2, 400))
+
 
 def bucket_groups(seed, wanted):
     """Addresses of ::ffff:10.0.0.0/8 grouped by their (a, b) buckets.
@@ -1541,6 +1546,15 @@ class Budgets:
         return states[0].refilled(self.traffic.now(t + model.CYCLE_BUDGET_NOW), config.rate, config.cap)
 
 
+def read_stash(run, quiet=200):
+    """Read STASH_ENTRIES where every stashed entry belongs to a closed bucket pair, which always keeps one there."""
+    run.idle(quiet)
+    cycle = max(run.ring_next, run.free + 150)
+    run.ring(model.REG_STASH_ENTRIES, 0, cycle,
+             model.RingReply(0x2000 | model.REG_STASH_ENTRIES, run.block.table.stash_count(), model.MASK16))
+    run.free = max(run.free, cycle + model.COUNTER_READ_AFTER + 1)
+
+
 def read_table(run, quiet=200):
     run.idle(quiet)
     run.read(model.REG_TABLE_ENTRIES, max(run.ring_next, run.free))
@@ -1562,13 +1576,15 @@ def sweep_aging(run, traffic):
     commit([(model.REG_CAP_LO, cap), (model.REG_CAP_HI, 0), (model.REG_AGE, 0)])
 
     wanted = [(9, k >> 1 & 1, k & 1) for k in range(8)] + [(9, None, None), (10, 0, 1)] + \
-        [(9, k & 1, k >> 1 & 1) for k in range(8)] + [(9, k >> 2 & 1, k & 1) for k in range(8)] + [(8, None, None)] * 8
+        [(9, k & 1, k >> 1 & 1) for k in range(8)] + [(9, k >> 2 & 1, k & 1) for k in range(8)] + \
+        [(8, None, None)] * 8 + [(9, None, None)] * len(CARRY_TIMESTAMPS)
     found, groups = bucket_groups(model.DEFAULT_SEED, wanted)
     replace = found[0:8]
     unvalidated, spare = found[8:10]
     closed = found[10:18]
     boundary = found[18:26]
     probed = found[26:34]
+    carried = found[34:]
     ports = {address: rng.choice(CLIENT_PORTS) for group in found for address in group}
     homes = {model.budget_hash(group[0], model.DEFAULT_SEED)[0::3] for group in closed}
     strangers = [members[0] for (a, b), members in sorted(groups.items())
@@ -1611,7 +1627,7 @@ def sweep_aging(run, traffic):
     # An unvalidated entry whose refill has just reached the cap gives its slot to a new source, in each of the
     # eight slots. Every other insert has a tick between its cycles 26 and 27, where the budget partition takes
     # its at-cap flags from the variant built for the next tick.
-    def bucket_pair(group, holder_index, ticks, aligned, charge=10):
+    def bucket_pair(group, holder_index, ticks, aligned, charge=10, before_insert=None):
         for index, address in enumerate(group[:8]):
             if index == holder_index:
                 while not traffic.now(run.free + model.CYCLE_BUDGET_NOW) & 0x40:
@@ -1620,10 +1636,18 @@ def sweep_aging(run, traffic):
             else:
                 budgets.token(*unit(address))
         holder = group[holder_index]
-        wait_ticks(holder, ticks)
-        if aligned:
-            while traffic.now(run.free + model.CYCLE_BUDGET_NOW) == traffic.now(run.free + model.CYCLE_BUDGET_NOW + 1):
-                traffic.other(64)
+        if before_insert:
+            before_insert()
+        wait_ticks(holder, ticks - 1)
+        target = run.block.table.source(holder).states[0].ts + ticks
+        while True:
+            late = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+            early = traffic.now(run.free + model.CYCLE_BUDGET_NOW - 3)
+            if late == target and (early != late) == bool(aligned):
+                break
+            if late > target:
+                raise ValueError("new source of bucket pair %d later than %d ticks" % (holder_index, ticks))
+            run.idle(1)
         budgets.token(*unit(group[8]))
         return holder
 
@@ -1706,10 +1730,10 @@ def sweep_aging(run, traffic):
         busy(at)
         budgets.reflection(address, 1000)
 
-    # Validated entries age too once AGE_VAL is 1; the table and the stash then empty. The new rate, with high
-    # bits set, serves the at-cap checks below.
-    rate = 0x0AB5
-    cap = 60000
+    # Validated entries age too once AGE_VAL is 1; the table and the stash then empty. The new rate and cap serve
+    # the at-cap checks below.
+    rate = 1703
+    cap = 10801025
     limits_from = commit([(model.REG_AGE, 0x05), (model.REG_RATE, rate), (model.REG_CAP_LO, cap & 0xFFFF),
                           (model.REG_CAP_HI, cap >> 16)])
     run.idle(4 * (2 * SWEEP_PASS_MOST + 64))
@@ -1718,12 +1742,43 @@ def sweep_aging(run, traffic):
     budgets.token(*unit(spare[0]))
     read_table(run)
 
-    # An unvalidated entry one tick short of the cap stays, and the new source's victim goes to the stash
+    # Unvalidated entries one byte short of the cap at timestamps where a carry or sum bit of the at-cap adder is
+    # zero, so that a stuck or inverted bit would take them for full. Each pair is closed, so its new source
+    # leaves exactly one entry in the stash. The earlier holders are charged again first, so that no entry
+    # elsewhere is at the cap.
     commit([(model.REG_AGE, 0)])
+    holders = []
+    for group, (holder_index, stamp) in zip(carried, CARRY_TIMESTAMPS):
+        while traffic.now(run.free + model.CYCLE_BUDGET_NOW) % 4096 != stamp or \
+                traffic.now(run.free + model.CYCLE_BUDGET_NOW + len(holders)) % 4096 != stamp:
+            run.idle(1)
+        for address in holders:
+            budgets.reflection(address, model.MASK16)
+        for index, address in enumerate(group[:8]):
+            if index == holder_index:
+                budgets.reflection(address, 2 * rate + 1)
+            else:
+                budgets.token(*unit(address))
+        holder = group[holder_index]
+        holder_ts = run.block.table.source(holder).states[0].ts
+        while traffic.now(run.free + model.CYCLE_BUDGET_NOW - 3) != holder_ts + 2 or \
+                traffic.now(run.free + model.CYCLE_BUDGET_NOW) != holder_ts + 2:
+            run.idle(1)
+        budgets.token(*unit(group[8]))
+        holders.append(holder)
+        read_stash(run)
+
+    # An unvalidated entry one tick short of the cap stays, and the new source's victim goes to the stash, in the
+    # other slots
+    def charge_holders():
+        for address in holders:
+            budgets.reflection(address, model.MASK16)
+
     for holder_index, group in enumerate(boundary):
-        holder = bucket_pair(group, holder_index, 9, True, 10 * rate)
-        budgets.reflection(holder, cap)
-        budgets.reflection(holder, budgets.budget(holder))
+        if holder_index < 2:
+            continue
+        holders.append(bucket_pair(group, holder_index, 9, True, 10 * rate, charge_holders))
+    read_stash(run)
 
 
 def run_flood():
