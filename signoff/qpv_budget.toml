@@ -45,4 +45,6 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "droop_temp_sensor"
+lef = "views/droop_temp_sensor.lef"
+lib = { slow = "views/droop_temp_sensor_ss.lib", typical = "views/droop_temp_sensor_tt.lib", fast = "views/droop_temp_sensor_ff.lib" }
 model = ["tb/qpv_sensor_pkg.sv", "tb/droop_temp_sensor_model.sv"]

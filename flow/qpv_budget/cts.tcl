@@ -4,20 +4,78 @@ set start_db build/qpv_budget/place.odb
 set corners {SS FF}
 source flow/qpv_budget/setup.tcl
 set_routing_layers {*}$routing_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the table macros off the clock
+# The tree builder would give the macros a tree of their own, clocked well ahead of the registers,
+# so their clock pins join the register tree once that stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set clock_net_name [[$iterm getNet] getName]
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "budget cts: [llength $macro_clock_pins] macro clock pins taken off $clock_net_name"
 
 # Build the tree on M5 wire values
 # The platform's clock wire estimate is for M1 to M3, while the tree is routed on M4 to M6.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable
+  -sink_clustering_enable -max_slew 45
+
+# Hang the macros on the root of the register tree
+# A trunk buffer beside the root feeds each quarter of four macros, and each macro gets a buffer of its
+# own, since its two clock pins load 50 fF. No row lies near a macro's clock pins, so that buffer
+# drives 30 to 40 um of wire. Fed straight from the root net, the macros spread that net over the
+# whole die, and its first-level buffers then differed by 20 ps at FF.
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set root_net [$block findNet clknet_0_$clock_net_name]
+set root_buffer ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+lassign [$root_buffer getLocation] root_x root_y
+set quarter_nets {}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+  set trunk [odb::dbInst_create $block $buffer_master "macro_clock_trunk_$quarter"]
+  set net [odb::dbNet_create $block "macro_clock_feed_$quarter"]
+  $net setSigType CLOCK
+  $trunk setLocation $root_x $root_y
+  $trunk setPlacementStatus PLACED
+  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm Y] connect $net
+  lappend quarter_nets $net
+}
+foreach {wclk rclk} $macro_clock_pins {
+  set macro [$wclk getInst]
+  regexp {g_macro\\?\[([0-9]+)\\?\]} [$macro getName] -> index
+  lassign [$wclk getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "macro_clock_$index"]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $quarter_nets [expr {$index / 4}]]
+  [$buffer findITerm Y] connect $net
+  $wclk connect $net
+  $rclk connect $net
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+flow_constraints
 
 # Repair setup at SS and hold at FF, then legalize
 estimate_parasitics -placement
@@ -32,6 +90,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/cts_timing.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded -digits 1 >> $build_dir/cts_timing.rpt
+report_checks -path_delay min -corner FF -through [get_pins -hierarchical */wclk] -digits 1 >> $build_dir/cts_timing.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -64,7 +64,10 @@ set_routing_layers {*}$routing_layers
 
 # Place way A along the north edge and way B along the south edge
 # Each pair stands back to back (N and FN in the north row, FS and S in the south row), so pins face the gaps.
-# Each macro starts on the M4 pitch so that its pins land on tracks, which opens a sliver inside a pair.
+# Every pin edge lies 0.032 um past an M5 pitch, so that no M5 track runs through the pins. With a track
+# through them, detailed routing left about 650 spacing and short markers on M4 along each such edge.
+# The two macros of a pair stand at least 0.036 um apart, because their M1 to M3 obstructions break
+# the 0.018 um spacing rule when closer.
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
@@ -72,6 +75,8 @@ set core_y1 [expr {$margin + $core_height}]
 set row_y [list [expr {$core_y1 - $macro_height}] $core_y0]
 set row_orients {{R0 MY} {MX R180}}
 set pitch 0.048
+set pin_offset 0.032
+set pair_sliver 0.036
 for {set index 0} {$index < 16} {incr index} {
   set row [expr {$index / 8}]
   set slot [expr {$index % 8}]
@@ -83,8 +88,12 @@ for {set index 0} {$index < 16} {incr index} {
   } elseif {$side == 0} {
     set cursor [expr {$cursor + 2 * $pin_gap}]
   }
-  set x [expr {ceil($cursor / $pitch) * $pitch}]
-  set cursor [expr {$x + $macro_width}]
+  if {$side == 0} {
+    set x [expr {ceil(($cursor - $pin_offset) / $pitch) * $pitch + $pin_offset}]
+  } else {
+    set x [expr {ceil($cursor / $pitch) * $pitch}]
+  }
+  set cursor [expr {$x + $macro_width + $pair_sliver}]
   place_macro -macro_name [[lindex $macros $index] getName] -location [list $x [lindex $row_y $row]] \
     -orientation [lindex $row_orients $row $side]
 }

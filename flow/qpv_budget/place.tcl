@@ -11,6 +11,10 @@ global_placement -density 0.70 -pad_left 1 -pad_right 1
 set scan_chains {clk {0 4}}
 source flow/common/scan_stitch.tcl
 
+# Buffer the inputs
+# rst and bud_req_valid reach gates straight from their ports otherwise, and every port needs a buffer.
+buffer_ports -inputs
+
 # Place again with timing, now that the chains are wired
 global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven -incremental
 

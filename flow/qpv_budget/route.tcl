@@ -7,8 +7,10 @@ source flow/qpv_budget/setup.tcl
 set_routing_layers {*}$routing_layers
 
 # Route globally and repair on the routed estimate
+# Hold buffers placed at the tree stage can end on long routes, so slew is repaired again here.
 global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -19,6 +21,20 @@ global_route -end_incremental
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*}
 global_connect
 detailed_route -output_drc $build_dir/route_drc.rpt
+
+# Route again while markers are left
+# The router stops once its count of markers no longer falls (57 beside the macros' pin edges in one
+# run), and a further call goes on from those wires.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set report [open $build_dir/route_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  if {$markers == 0} {
+    break
+  }
+  puts "budget route: $markers markers left, routing again"
+  detailed_route -output_drc $build_dir/route_drc.rpt
+}
 check_placement
 
 # Report both corners

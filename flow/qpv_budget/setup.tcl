@@ -16,14 +16,20 @@ if {[info exists start_db]} {
   read_verilog $netlist
   link_design $level
 }
-read_sdc $sdc
 
-# Free scan_en from its case analysis
-# Repair then gives its net a buffer tree and holds the shift paths, which a constant enable hides.
-# The enable only moves in shift mode, whose clock is ten times slower, so its paths get ten cycles.
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# Add the flow's own changes to the functional constraints
+# Freed from its case analysis, scan_en gets a buffer tree and repair holds the shift paths, which a
+# constant enable hides. The enable only moves in shift mode, whose clock is ten times slower, so its
+# paths get ten cycles. The shift mode gives scan_in no hold budget, against 15 ps in the functional
+# mode, so scan_in is held to 0 here. The SDC is read again once the tree stands, hence the proc.
+proc flow_constraints {} {
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+}
+read_sdc $sdc
+flow_constraints
 
 # Set wire values and layer limits
 # Partitions route to M6 and leave M7 to the top.
