@@ -683,6 +683,17 @@ def run_reset_core():
     for _ in range(60):
         address, port = rng.choice(clients[:4])
         traffic.short(address, port, 64, key=rng.choice([model.DEFAULT_KEY0, new0]))
+
+    # A core reset two cycles long while every lane holds a packet that fails its tag: none of them is counted
+    run.idle(20)
+    for address, port in clients[:4] * 2:
+        traffic.short(address, port, 64, tag_ok=False)
+    run.reset(RESET_CORE, run.free, 2)
+    run.free = FIRST_PACKET
+    for _ in range(20):
+        traffic.other(64)
+    for counter in (model.COUNT_PACKETS, model.COUNT_TAG_FAIL, model.COUNT_PASSED):
+        run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
     return run
 
 
