@@ -57,3 +57,61 @@ sim-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	done; exit $$status
 
 FORCE:
+
+# Four-state reset check in Poppy, with the design's assertions off until both resets have acted
+XCHECK_DIR ?= build/xcheck
+XCHECK_FILES = $(filter-out %/droop_temp_sensor.sv,$(RTL_FILES)) tb/qpv_sensor_pkg.sv tb/droop_temp_sensor_model.sv \
+  scripts/reset_xcheck.sv
+
+$(XCHECK_DIR)/files.f: $(XCHECK_FILES) | bench-check-files
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(XCHECK_FILES); echo "-v $(SIM_CELL_LIBRARY)"; } > $@
+
+# Judge by the exit code and the verdict line together
+define xcheck_run
+$(SIM) sim -f $(XCHECK_DIR)/files.f --top reset_xcheck_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) --cache $(XCHECK_DIR)/cache $(1) > $(2) 2>&1 && grep -q '^RESET XCHECK PASS' $(2)
+endef
+
+reset-xcheck: $(XCHECK_DIR)/files.f
+	@echo "reset-xcheck: top RTL from all-X, both resets"
+	@status=0; $(call xcheck_run,,$(XCHECK_DIR)/reset_xcheck.log) || status=1; \
+	grep -E '^reset_xcheck:|XCHECK|ERROR' $(XCHECK_DIR)/reset_xcheck.log; exit $$status
+
+# The check must fail when the core reset is left out
+reset-xcheck-bad: $(XCHECK_DIR)/files.f
+	@echo "reset-xcheck-bad: top RTL from all-X, core reset left out"
+	@if $(call xcheck_run,+omit_reset=core,$(XCHECK_DIR)/reset_xcheck_bad.log); then \
+	  echo "reset-xcheck-bad: the check passed without the core reset"; exit 1; \
+	else grep -E '^reset_xcheck:|XCHECK' $(XCHECK_DIR)/reset_xcheck_bad.log | head -n 8; \
+	  echo "reset-xcheck-bad: failed as it must"; fi
+
+# Scan shift simulation of a placed level in Verilator, its partitions included
+SCAN_SHIFT_DIR ?= build/scan_shift
+SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_LIBERTY = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+SCAN_PARTS_pepino_qpv := qpv_lane qpv_budget
+SCAN_MODELS_qpv_budget := rtl/macros/fakeregfile_128x64.sv
+SCAN_MODELS_pepino_qpv := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv rtl/droop_temp_sensor.sv
+scan_shift = python3 scripts/scan_shift.py --top $1 --netlist $2 --models $(SCAN_MODELS_$1) --cells $(SCAN_CELL_MODELS) \
+  --liberty $(SCAN_LIBERTY) --threads $(SIM_THREADS)
+
+# The netlist is written from the placed database as it stands, without running the layout again
+define scan_shift_level
+$(SCAN_SHIFT_DIR)/$1/netlist.v: scripts/scan_shift.tcl FORCE
+	@test -s build/$1/place.odb || { echo "scan-shift: build/$1/place.odb is missing, place $1 first"; exit 1; }
+	@mkdir -p $$(@D)
+	SCAN_DB=build/$1/place.odb SCAN_NETLIST=$$@ $$(PNR) -exit -log $$(@D)/netlist.log scripts/scan_shift.tcl
+
+scan-shift-$1: $(SCAN_SHIFT_DIR)/$1/netlist.v $(foreach part,$(SCAN_PARTS_$1),$(SCAN_SHIFT_DIR)/$(part)/netlist.v)
+	$$(call scan_shift,$1,$$(filter %.v,$$^)) --out $(SCAN_SHIFT_DIR)/$1/run
+
+# The check must fail on a chain with one link cut
+scan-shift-cut-$1: $(SCAN_SHIFT_DIR)/$1/netlist.v $(foreach part,$(SCAN_PARTS_$1),$(SCAN_SHIFT_DIR)/$(part)/netlist.v)
+	@if $$(call scan_shift,$1,$$(filter %.v,$$^)) --out $(SCAN_SHIFT_DIR)/$1/cut --cut; then \
+	  echo "scan-shift-cut-$1: the check passed with a link cut"; exit 1; \
+	else echo "scan-shift-cut-$1: failed as it must"; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level))))
+
+.PHONY: reset-xcheck reset-xcheck-bad $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-cut-$(level))
