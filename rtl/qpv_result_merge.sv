@@ -163,7 +163,16 @@ module qpv_result_merge
   assign side_reason = side[SIDE_STAGES-1].reason;
   assign side_malformed = side[SIDE_STAGES-1].malformed;
 
+  // Judge assertions only after the first reset, since a random start is not meaningful before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that the lanes never answer together
-  assert property (@(posedge clk) disable iff (rst) $onehot0(capture_valid));
+  assert property (@(posedge clk) disable iff (rst || !checking) $onehot0(capture_valid));
 
 endmodule

@@ -78,8 +78,17 @@ module qpv_verdict
 
   assign verdict_drop = align_drop[2];
 
+  // Judge assertions only after the first reset, since a random start is not meaningful before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that a reply comes exactly for each request
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checking)
     verdict_reply_valid == (verdict_valid && verdict_requested));
 
 endmodule
