@@ -133,6 +133,11 @@ module qpv_budget (
   logic [5:0]        stage_valid;
   logic [5:0][7:0]   stage_bucket_a;
   logic [5:0][7:0]   stage_bucket_b;
+  logic [5:0][23:0]  stage_fingerprint;
+  logic              w2_write_valid;
+  logic [2:0]        w2_write_index;
+  logic [7:0]        w2_write_bucket;
+  logic [63:0]       w2_write_word;
   logic              lookup_entry_added;
 
   qpv_budget_lookup u_lookup (
@@ -165,6 +170,11 @@ module qpv_budget (
     .stage_valid        (stage_valid),
     .stage_bucket_a     (stage_bucket_a),
     .stage_bucket_b     (stage_bucket_b),
+    .stage_fingerprint  (stage_fingerprint),
+    .w2_write_valid     (w2_write_valid),
+    .w2_write_index     (w2_write_index),
+    .w2_write_bucket    (w2_write_bucket),
+    .w2_write_word      (w2_write_word),
     .entry_added        (lookup_entry_added),
     .rsp_valid          (bud_rsp_valid),
     .rsp_pass           (bud_rsp_pass),
@@ -210,6 +220,11 @@ module qpv_budget (
     .stage_valid       (stage_valid),
     .stage_bucket_a    (stage_bucket_a),
     .stage_bucket_b    (stage_bucket_b),
+    .stage_fingerprint (stage_fingerprint),
+    .w2_write_valid    (w2_write_valid),
+    .w2_write_index    (w2_write_index),
+    .w2_write_bucket   (w2_write_bucket),
+    .w2_write_word     (w2_write_word),
     .bank_busy         (bank_busy),
     .table_write_valid (table_write_valid),
     .table_write_index (table_write_index),

@@ -16,6 +16,11 @@ module qpv_budget_engine (
   input  logic [5:0]        stage_valid,
   input  logic [5:0][7:0]   stage_bucket_a,
   input  logic [5:0][7:0]   stage_bucket_b,
+  input  logic [5:0][23:0]  stage_fingerprint,
+  input  logic              w2_write_valid,
+  input  logic [2:0]        w2_write_index,
+  input  logic [7:0]        w2_write_bucket,
+  input  logic [63:0]       w2_write_word,
   input  logic [3:0]        bank_busy,
   input  logic              table_write_valid,
   input  logic [2:0]        table_write_index,
@@ -82,18 +87,39 @@ module qpv_budget_engine (
   logic [1:0]       victim_counter;
   logic [11:0]      last_now;
   logic             retried;
+  logic [3:0][23:0] held_fingerprint;
+  logic [3:0]       held_occupied;
+  logic [3:0]       claimed;
 
-  // Any request between cycle 25 and the second write stage on the target bucket
-  logic conflict;
+  // Requests between cycle 25 and the second write stage on the target bucket
+  logic [5:0] on_target;
+  logic       conflict;
+  logic [3:0] slot_claim;
+  logic       unmatched;
 
+  // Match each request against the fingerprints of the row. A request that matches a slot can write only that
+  // slot, because an address is stored at most once. Any other request may insert into every slot.
   always_comb begin
-    conflict = 1'b0;
+    slot_claim = 4'd0;
+    unmatched = 1'b0;
     for (int s = 0; s < 6; s++) begin
-      if (stage_valid[s] && (target_way ? stage_bucket_b[s] : stage_bucket_a[s]) == target_bucket) begin
-        conflict = 1'b1;
+      logic [3:0] match;
+      on_target[s] = stage_valid[s] & ((target_way ? stage_bucket_b[s] : stage_bucket_a[s]) == target_bucket);
+      for (int k = 0; k < 4; k++) begin
+        match[k] = held_occupied[k] & (stage_fingerprint[s] == held_fingerprint[k]);
+      end
+      if (on_target[s]) begin
+        slot_claim = slot_claim | match;
+        unmatched = unmatched | (match == 4'd0);
       end
     end
+    conflict = on_target != 6'd0;
   end
+
+  // Kick-out moves keep the whole bucket. A stash entry meets only requests of its own source.
+  logic hazard;
+
+  assign hazard = kick ? conflict : (single ? slot_claim[0] : unmatched);
 
   // Pick the next stash entry to kick out, round robin
   logic        kick_found;
@@ -137,9 +163,15 @@ module qpv_budget_engine (
   logic [3:0]       bank_free;
   logic [1:0]       free_slot;
 
+  // Take the slot that a request wrote on the edge of the bank read from that request. The macro returns
+  // undefined data for it, or old data where the write was dropped for a newer one of the same source.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bank_data[k] = sram_read_data[{target_way, target_bucket[7], 2'(k)}];
+      if (w2_write_valid && w2_write_index == {target_way, 2'(k)} && w2_write_bucket == target_bucket) begin
+        bank_data[k] = w2_write_word;
+      end else begin
+        bank_data[k] = sram_read_data[{target_way, target_bucket[7], 2'(k)}];
+      end
       bank_free[k] = ~bank_data[k][63];
     end
     free_slot = 2'd0;
@@ -185,8 +217,10 @@ module qpv_budget_engine (
   end
 
   // A slot's write waits while a request reads the bank, or while the lookup writes the same macro.
-  // The other slots of the step are written meanwhile, one macro each.
+  // The other slots of the step are written meanwhile, one macro each. A slot claimed by a request is left
+  // to that request's own charge.
   logic [3:0] slot_blocked;
+  logic [3:0] slot_hold;
   logic [3:0] slot_commit;
   logic [3:0] mask_left;
   logic       write_blocked;
@@ -205,14 +239,15 @@ module qpv_budget_engine (
     end
   end
 
-  assign slot_commit = ((state == STATE_WRITE) & ~abort) ? (mask & ~slot_blocked) : 4'd0;
-  assign mask_left = mask & ~slot_commit;
+  assign slot_hold = claimed | (kick ? 4'd0 : slot_claim);
+  assign slot_commit = ((state == STATE_WRITE) & ~abort) ? (mask & ~slot_hold & ~slot_blocked) : 4'd0;
+  assign mask_left = mask & ~slot_hold & ~slot_commit;
   assign write_blocked = mask_left != 4'd0;
 
   // A slot blocked for sixteen cycles (one source writing its macro every cycle) is left for the next pass
   assign wait_over = wait_count == 4'd15;
 
-  assign abort = spoiled | conflict;
+  assign abort = spoiled | hazard;
   assign commit = (state == STATE_WRITE) & ~abort & (~write_blocked | wait_over);
   assign stash_commit = (state == STATE_STASH_WRITE) & ~abort;
   assign stash_last = stash_position == 3'd7;
@@ -289,6 +324,8 @@ module qpv_budget_engine (
       victim_counter <= 2'd0;
       retried <= 1'b0;
       wait_count <= 4'd0;
+      claimed <= 4'd0;
+      held_occupied <= 4'd0;
       buffer <= '0;
     end else begin
       case (state)
@@ -312,19 +349,24 @@ module qpv_budget_engine (
           end
         end
 
+        // A sweep step checks requests from its first refill cycle on. Each request that writes the bucket
+        // after the read is still in flight then.
         STATE_READ: begin
           if (read_valid) begin
-            spoiled <= conflict;
+            spoiled <= kick & conflict;
+            claimed <= 4'd0;
             state <= STATE_DATA;
           end
         end
 
         STATE_DATA: begin
-          spoiled <= spoiled | conflict;
+          spoiled <= spoiled | (kick & conflict);
           step_now <= cfg_now;
           buffer <= bank_data;
           for (int k = 0; k < 4; k++) begin
             age[k] <= cfg_now - bank_data[k][59:48];
+            held_fingerprint[k] <= bank_data[k][23:0];
+            held_occupied[k] <= bank_data[k][63];
           end
           if (kick) begin
             buffer[bank_free != 4'd0 ? free_slot : victim_counter] <= stash_read[77:14];
@@ -347,7 +389,8 @@ module qpv_budget_engine (
         end
 
         STATE_REFILL: begin
-          spoiled <= spoiled | conflict;
+          spoiled <= spoiled | hazard;
+          claimed <= slot_hold;
           step <= step + 3'd1;
           product <= product_next;
           if (step != 3'd0) begin
@@ -362,7 +405,8 @@ module qpv_budget_engine (
         end
 
         STATE_WRITE: begin
-          spoiled <= spoiled | conflict;
+          spoiled <= spoiled | hazard;
+          claimed <= slot_hold;
           if (abort) begin
             state <= STATE_IDLE;
             if (kick) begin
@@ -374,7 +418,7 @@ module qpv_budget_engine (
               retried <= 1'b1;
             end
           end else begin
-            mask <= mask_left;
+            mask <= mask & ~slot_commit;
             wait_count <= wait_count + 4'd1;
             if (!write_blocked || wait_over) begin
               state <= STATE_IDLE;
@@ -402,6 +446,8 @@ module qpv_budget_engine (
             end
           end else begin
             buffer[0] <= stash_read[77:14];
+            held_fingerprint[0] <= stash_read[37:14];
+            held_occupied <= 4'b0001;
             age[0] <= cfg_now - stash_read[73:62];
             target_way <= stash_read[13];
             target_bucket <= stash_read[12:5];

@@ -39,6 +39,12 @@ module qpv_budget_lookup
   output logic [5:0]        stage_valid,
   output logic [5:0][7:0]   stage_bucket_a,
   output logic [5:0][7:0]   stage_bucket_b,
+  output logic [5:0][23:0]  stage_fingerprint,
+
+  output logic              w2_write_valid,
+  output logic [2:0]        w2_write_index,
+  output logic [7:0]        w2_write_bucket,
+  output logic [63:0]       w2_write_word,
 
   output logic              entry_added,
 
@@ -152,20 +158,24 @@ module qpv_budget_lookup
   logic [63:0]       w1_word;
 
   logic              w2_request;
+  logic              w2_valid;
+  logic [11:0]       w2_location;
   logic [7:0]        w2_bucket_a;
   logic [7:0]        w2_bucket_b;
   logic [63:0]       w2_word;
 
   logic [1:0]        victim_counter;
 
-  // Cycle 24: skip the read when both buckets equal those of the lookup ahead
+  // Cycle 24: skip the read when the lookup ahead is for the same source
 
   logic        skip;
   logic [29:0] check_base;
   logic [29:0] rate_wide;
   logic [29:0] now_wide;
 
-  assign skip = req_valid & s25_valid & (req_bucket_a == s25_bucket_a) & (req_bucket_b == s25_bucket_b);
+  // Bucket b follows from bucket a and the fingerprint. The background engine relies on a skipping lookup
+  // being the same source as the one ahead, because it writes the bank in that cycle.
+  assign skip = req_valid & s25_valid & (req_bucket_a == s25_bucket_a) & (req_fingerprint == s25_fingerprint);
   assign req_read = req_valid & ~skip;
 
   // Find the slots that the two write stages will hold in the next cycle
@@ -652,6 +662,7 @@ module qpv_budget_lookup
       w1_request <= 1'b0;
       w1_valid <= 1'b0;
       w2_request <= 1'b0;
+      w2_valid <= 1'b0;
       rsp_valid <= 1'b0;
       rsp_pass <= 1'b0;
       rsp_reason <= REASON_NONE;
@@ -659,6 +670,7 @@ module qpv_budget_lookup
       w1_request <= s28_valid;
       w1_valid <= s28_valid & s28_write;
       w2_request <= w1_request;
+      w2_valid <= w1_valid;
       rsp_valid <= s28_valid;
       rsp_pass <= s28_valid & pass28;
       rsp_reason <= s28_valid ? reason28 : REASON_NONE;
@@ -670,6 +682,7 @@ module qpv_budget_lookup
     w1_bucket_a <= s28_bucket_a;
     w1_bucket_b <= s28_bucket_b;
     w1_word <= {1'b1, s28_validated, s28_idle, s28_timestamp, budget28, s28_fingerprint};
+    w2_location <= w1_location;
     w2_bucket_a <= w1_bucket_a;
     w2_bucket_b <= w1_bucket_b;
     w2_word <= w1_word;
@@ -681,8 +694,13 @@ module qpv_budget_lookup
   assign stash_update_word = {1'b1, s28_validated, s28_idle, s28_timestamp, budget28, s28_fingerprint};
   assign entry_added = s28_valid & s28_write & s28_added;
 
-  // Table writes leave from the first write stage
-  assign table_write_valid = w1_valid & ~w1_location[11];
+  // Table writes leave from the first write stage. A write is dropped when the request one behind writes the
+  // same macro row in the next cycle, so that one source sending every cycle leaves the macro's write port free.
+  // Every later read of the row is patched from the newer write until it lands.
+  logic w1_superseded;
+
+  assign w1_superseded = s28_valid & s28_write & (s28_location == w1_location);
+  assign table_write_valid = w1_valid & ~w1_location[11] & ~w1_superseded;
   assign table_write_index = w1_location[10:8];
   assign table_write_bucket = w1_location[7:0];
   assign table_write_word = w1_word;
@@ -691,5 +709,13 @@ module qpv_budget_lookup
   assign stage_valid = {w2_request, w1_request, s28_valid, s27_valid, s26_valid, s25_valid};
   assign stage_bucket_a = {w2_bucket_a, w1_bucket_a, s28_bucket_a, s27_bucket_a, s26_bucket_a, s25_bucket_a};
   assign stage_bucket_b = {w2_bucket_b, w1_bucket_b, s28_bucket_b, s27_bucket_b, s26_bucket_b, s25_bucket_b};
+  assign stage_fingerprint = {w2_word[23:0], w1_word[23:0], s28_fingerprint, s27_fingerprint, s26_fingerprint,
+                              s25_fingerprint};
+
+  // Table write issued one cycle earlier, dropped or not, which the engine's bank read in that cycle misses
+  assign w2_write_valid = w2_valid & ~w2_location[11];
+  assign w2_write_index = w2_location[10:8];
+  assign w2_write_bucket = w2_location[7:0];
+  assign w2_write_word = w2_word;
 
 endmodule
