@@ -604,6 +604,18 @@ def run_key_rotation():
         traffic.initial_token(address, port, 1200, phase=0, key=old0)
     run.read(model.REG_KEY0 + 7)
     run.read(model.REG_KEY1)
+
+    # Budgets with many bits set, read back from the table after the write stages: each new source takes all
+    # of its budget, and then one byte more
+    budgets = Budgets(run, traffic)
+    run.free = max(run.free, run.ring_next)
+    for _ in range(32):
+        address = fresh_address(rng, False)
+        budgets.reflection(address, rng.randrange(40, 32768))
+        run.idle(12)
+        budgets.reflection(address, max(40, budgets.budget(address) - rng.randrange(2)))
+        run.idle(12)
+        budgets.reflection(address, budgets.budget(address) + 1)
     return run
 
 
@@ -764,7 +776,8 @@ def run_table_fill():
     run = Run("table_fill", 707)
     traffic = Traffic(run)
     rng = run.random
-    ready = run.configure([(model.REG_RATE, 0), (model.REG_CAP_LO, 600), (model.REG_CAP_HI, 0), (model.REG_AGE, 0)])
+    ready = run.configure([(model.REG_TICK_CYCLES, 16), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x40)])
     while run.free < ready:
         traffic.other(64)
 
@@ -789,6 +802,35 @@ def run_table_fill():
     run.read(model.REG_COUNTER + 2 * model.COUNT_NO_ROOM + 1)
     run.read(model.REG_COUNTER + 2 * model.COUNT_PASSED, run.ring_next + 150)
     run.read(model.REG_COUNTER + 2 * model.COUNT_PASSED + 1)
+
+    # With AGE_SHIFT = 4 only passes 0, 16, 32 and so on age entries. Pass 0 is over after 2,048 ticks and
+    # pass 16 starts no earlier than 16 shortest passes, so an entry charged in between is kept that long even
+    # with AGE_UNVAL = 1. Ticks of 16 cycles leave the sweep one step a tick.
+    idler = hot[0]
+    while traffic.now(run.free) < SWEEP_PASS_MOST + 8:
+        run.idle(64)
+    run.free = max(run.free, run.ring_next)
+    run.ring_next = max(run.ring_next, run.block.commit_busy_until + 1)
+    landed = run.configure([(model.REG_AGE, 0x41)])
+    while run.free < landed:
+        traffic.other(64)
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < SWEEP_PASS_MOST + 40:
+        run.idle(16)
+    kept_until = run.free
+    while traffic.now(kept_until + model.CYCLE_BUDGET_NOW) < 16 * model.PASS_TICKS_LEAST:
+        kept_until += 16
+    original = run.block.possible_states
+
+    def possible_states(source, t, now):
+        states = original(source, t, now)
+        if source is run.block.table.source(idler) and t < kept_until and states != model.UNKNOWN:
+            states = [state for state in states if state is not None]
+        return states
+
+    run.block.possible_states = possible_states
+    traffic.reflection(idler, 53, 64)
+    run.free = kept_until - 4 * 16
+    traffic.reflection(idler, 53, 600)
     return run
 
 
@@ -1468,8 +1510,8 @@ SWEEP_PASS_MOST = 2048
 
 # Slots and timestamps (modulo 4,096 ticks) at which, with RATE 1703 and CAP 10801025, an entry 3,407 bytes below
 # the cap and two ticks old gives the at-cap adder a zero carry into bit 13 of its third level (slot 0), and a
-# zero bit 0 in its fifth level (slot 2)
-CARRY_TIMESTAMPS = ((0, 124), (2, 400))
+# zero bit 0 in its fourth or fifth level (slot 2, at an odd and an even time)
+CARRY_TIMESTAMPS = ((0, 124), (2, 400), (2, 601))
 
 
 def bucket_groups(seed, wanted):
@@ -1779,14 +1821,14 @@ def sweep_aging(run, traffic):
         holders.append(holder)
         read_stash(run)
 
-    # An unvalidated entry one tick short of the cap stays, and the new source's victim goes to the stash, in the
-    # other slots
+    # An unvalidated entry one tick short of the cap stays, and the new source's victim goes to the stash, in
+    # slots 3 to 7
     def charge_holders():
         for address in holders:
             budgets.reflection(address, model.MASK16)
 
     for holder_index, group in enumerate(boundary):
-        if holder_index < 2:
+        if holder_index < 3:
             continue
         holders.append(bucket_pair(group, holder_index, 9, True, 10 * rate, charge_holders))
     read_stash(run)
@@ -1798,7 +1840,7 @@ def run_flood():
     rng = run.random
     budgets = Budgets(run, traffic)
     writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 6000), (model.REG_CAP_HI, 0),
-              (model.REG_AGE, 0x41)]
+              (model.REG_AGE, 0)]
     ready = run.configure(writes)
     while run.free < ready:
         traffic.other(64)
@@ -1821,27 +1863,6 @@ def run_flood():
     budgets.token(flooder, flooder_port)
     for address, port, _ in mates + bystanders:
         budgets.token(address, port)
-
-    # With AGE_SHIFT = 4 only passes 0, 16, 32 and so on age entries. Pass 0 is over after 2,048 ticks and pass
-    # 16 starts no earlier than 16 shortest passes, so an unvalidated entry charged in between stays that long.
-    idler = ipv4_address(198, 51, 100, 67)
-    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < SWEEP_PASS_MOST + 60:
-        run.idle(200)
-    budgets.reflection(idler, 5990)
-    idle_from = traffic.now(run.free - 1 + model.CYCLE_BUDGET_NOW)
-    kept_until = run.free + 4 * (16 * model.PASS_TICKS_LEAST - idle_from)
-    original = run.block.possible_states
-
-    def possible_states(source, t, now):
-        states = original(source, t, now)
-        if source is run.block.table.source(idler) and t < kept_until and states != model.UNKNOWN:
-            states = [state for state in states if state is not None]
-        return states
-
-    run.block.possible_states = possible_states
-    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < idle_from + 2 * SWEEP_PASS_MOST + 40:
-        run.idle(200)
-    budgets.reflection(idler, 5000)
 
     # One request a cycle from one source for more than 4,096 ticks
     for address, port, _ in mates + bystanders:
