@@ -74,7 +74,8 @@
       "+test=idle_wrap",
       "+test=protocols",
       "+test=malformed",
-      "+test=ring_config"
+      "+test=ring_config",
+      "+test=flood"
     ],
     "timescale": "1ns/1ps"
   },
