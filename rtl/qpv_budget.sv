@@ -134,6 +134,9 @@ module qpv_budget (
   logic [5:0][7:0]   stage_bucket_a;
   logic [5:0][7:0]   stage_bucket_b;
   logic [5:0][23:0]  stage_fingerprint;
+  logic [1:0]        stage_same_source;
+  logic [2:0]        stage_hit_place;
+  logic [2:0][1:0]   stage_write_way;
   logic              w2_write_valid;
   logic [2:0]        w2_write_index;
   logic [7:0]        w2_write_bucket;
@@ -171,6 +174,9 @@ module qpv_budget (
     .stage_bucket_a     (stage_bucket_a),
     .stage_bucket_b     (stage_bucket_b),
     .stage_fingerprint  (stage_fingerprint),
+    .stage_same_source  (stage_same_source),
+    .stage_hit_place    (stage_hit_place),
+    .stage_write_way    (stage_write_way),
     .w2_write_valid     (w2_write_valid),
     .w2_write_index     (w2_write_index),
     .w2_write_bucket    (w2_write_bucket),
@@ -221,6 +227,9 @@ module qpv_budget (
     .stage_bucket_a    (stage_bucket_a),
     .stage_bucket_b    (stage_bucket_b),
     .stage_fingerprint (stage_fingerprint),
+    .stage_same_source (stage_same_source),
+    .stage_hit_place   (stage_hit_place),
+    .stage_write_way   (stage_write_way),
     .w2_write_valid    (w2_write_valid),
     .w2_write_index    (w2_write_index),
     .w2_write_bucket   (w2_write_bucket),

@@ -17,6 +17,9 @@ module qpv_budget_engine (
   input  logic [5:0][7:0]   stage_bucket_a,
   input  logic [5:0][7:0]   stage_bucket_b,
   input  logic [5:0][23:0]  stage_fingerprint,
+  input  logic [1:0]        stage_same_source,
+  input  logic [2:0]        stage_hit_place,
+  input  logic [2:0][1:0]   stage_write_way,
   input  logic              w2_write_valid,
   input  logic [2:0]        w2_write_index,
   input  logic [7:0]        w2_write_bucket,
@@ -97,8 +100,22 @@ module qpv_budget_engine (
   logic [3:0] slot_claim;
   logic       unmatched;
 
+  // Requests that write elsewhere: from cycle 28 on by their location, at cycle 27 by a hit in the other way
+  // or the stash, and before that when the lookup ahead is for the same source and writes elsewhere
+  logic [5:0] away;
+
+  always_comb begin
+    for (int s = 3; s < 6; s++) begin
+      away[s] = ~stage_write_way[s - 3][target_way];
+    end
+    away[2] = stage_hit_place[2] | stage_hit_place[{1'b0, ~target_way}];
+    away[1] = stage_same_source[1] & away[2];
+    away[0] = stage_same_source[0] & away[1];
+  end
+
   // Match each request against the fingerprints of the row. A request that matches a slot can write only that
-  // slot, because an address is stored at most once. Any other request may insert into every slot.
+  // slot, because an address is stored at most once. Any other request that may write the bucket may insert
+  // into every slot.
   always_comb begin
     slot_claim = 4'd0;
     unmatched = 1'b0;
@@ -110,7 +127,7 @@ module qpv_budget_engine (
       end
       if (on_target[s]) begin
         slot_claim = slot_claim | match;
-        unmatched = unmatched | (match == 4'd0);
+        unmatched = unmatched | ((match == 4'd0) & ~away[s]);
       end
     end
     conflict = on_target != 6'd0;
