@@ -577,7 +577,8 @@ Refresh sweep
 Because the sweep refills with the same formula as a request, the budget that a
 later request finds is the same whether or not the sweep visited the entry in between.
 The sweep keeps every timestamp within 2,048 ticks of ``now``, so the 12-bit age never
-wraps for a stored entry.
+wraps for a stored entry. A step leaves an entry alone while a request in flight can
+still write it, and that request's charge restamps the entry instead.
 
 Table clear
 -----------
@@ -620,10 +621,35 @@ Budget table
    * - An insert that finds the stash full while a kick-out move is in progress
      - The order is free, so the reply may be no room or pass.
 
-A request never waits for background work, and background work never writes a bucket or
-stash entry that a request has read before the request's own write. When a request for
-a bucket arrives between a background step's read and write of that bucket, the step is
-dropped and repeated later.
+A request never waits for background work, and background work never writes a slot or
+stash entry that a request in flight can still write. A refresh step reads its bucket,
+and from the next cycle until its last write it checks every request for that bucket
+from cycle 25 to cycle 30, one cycle past the request's write to the macros. Each
+request is treated as follows:
+
+* A request whose fingerprint is held by an occupied slot of the row can write only that
+  slot, because an address is stored at most once. The step leaves that slot to the
+  request and writes the others.
+* A request that is known to write elsewhere does not affect the step. From cycle 28 on
+  this follows from its location, at cycle 27 from a hit in the other way or in the
+  stash, and at cycles 25 and 26 from the lookup one ahead when both are for the same
+  source (equal bucket *a* and fingerprint).
+* Any other request may insert into any slot of the bucket, and it drops the step.
+
+A stash step is dropped only by a request of the entry's own source, because no other
+request writes an occupied stash entry. A kick-out move is dropped by any request for
+its bucket. A dropped step is repeated once. A refresh step that is dropped twice in a
+row, or after it wrote part of its bucket, is passed over until the next pass. The same
+holds for a slot whose macro the lookup writes in 16 cycles in a row. Only requests of
+the last kind above can make the sweep pass over a bucket.
+
+The lookup does not send a table write of cycle 29 to the macros when the request one
+behind writes the same slot in the next cycle. The newer write supersedes it, and the
+row patches at cycles 25 and 26 forward it to every later request until it lands. A
+source that sends every cycle thus leaves its macro's write port to the sweep until its
+last request. A lookup takes the row of the lookup one cycle ahead in place of reading
+the bank only when both are for the same source. The sweep can write that bank in the
+same cycle, and a lookup for another source must read the row after that write.
 
 Configuration and resets
 ------------------------
