@@ -1004,7 +1004,7 @@ def sweep_layouts(run, traffic):
     pattern = rng.getrandbits(128)
 
     def use_keys(key0, key1):
-        commit([(address, value) for address, value in key_words(key0, model.REG_KEY0) + key_words(key1, model.REG_KEY1)])
+        commit(key_words(key0, model.REG_KEY0) + key_words(key1, model.REG_KEY1))
         traffic.keys = {0: key0, 1: key1}
 
     def commit(writes):
