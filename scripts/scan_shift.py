@@ -275,7 +275,8 @@ def sequential_models(liberty_files, path):
                     if condition:
                         low = condition.group(1) == "!"
                         events.append("%s %s" % ("negedge" if low else "posedge", condition.group(2)))
-                        body_lines.append("if (%s%s) %s <= %s;" % ("~" if low else "", condition.group(2), state, value))
+                        body_lines.append("if (%s%s) %s <= %s;" % ("~" if low else "", condition.group(2), state,
+                                                                  value))
                 body_lines.append("%s <= %s;" % (state, following))
                 lines += ["  logic %s;" % state, "  wire %s = ~%s;" % (inverse, state),
                           "  always @(%s)" % " or ".join(events), "    " + "\n    else ".join(body_lines)]
