@@ -347,12 +347,21 @@ module qpv_budget (
     end
   end
 
+  // Judge assertions only after the first reset, since a random start is not meaningful before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Requests only arrive once the table is cleared
-  assert property (@(posedge clk) disable iff (rst) bud_req_valid |-> bud_stat_ready)
+  assert property (@(posedge clk) disable iff (rst || !checking) bud_req_valid |-> bud_stat_ready)
     else $error("budget: request while the table is being cleared");
 
   // Stash writers never meet on one entry
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checking)
                    !(stash_insert_valid && stash_update_valid && stash_insert_entry == stash_update_entry)
                    && !(stash_insert_valid && engine_stash_valid && stash_insert_entry == engine_stash_entry)
                    && !(stash_update_valid && engine_stash_valid && stash_update_entry == engine_stash_entry))

@@ -623,8 +623,17 @@ module qpv_budget_lookup
     s27_victim_word <= word26[{1'b0, victim_slot26}];
   end
 
+  // Judge assertions only after the first reset, since a random start is not meaningful before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // An address is stored at most once
-  assert property (@(posedge clk) disable iff (rst) s26_valid |-> $onehot0(hit26))
+  assert property (@(posedge clk) disable iff (rst || !checking) s26_valid |-> $onehot0(hit26))
     else $error("budget: address stored more than once, hits %b", hit26);
 
   // Cycle 28: charge, forwarding only from the request one cycle ahead

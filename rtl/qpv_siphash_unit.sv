@@ -141,9 +141,18 @@ module qpv_siphash_unit (
     end
   end
 
+  // Judge assertions only after the first reset, since a random start is not meaningful before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Loads come at least twelve cycles apart, so a unit is idle or in its last round when it loads
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checking) begin
       assert (!(load && (|round[10:0])))
         else $error("round unit loaded while busy");
     end
