@@ -31,25 +31,56 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R 
   -sink_clustering_enable -max_slew 45
 
 # Hang the macros on the root of the register tree
-# A trunk buffer beside the root feeds each quarter of four macros, and each macro gets a buffer of its
-# own, since its two clock pins load 50 fF. No row lies near a macro's clock pins, so that buffer
-# drives 30 to 40 um of wire. Fed straight from the root net, the macros spread that net over the
-# whole die, and its first-level buffers then differed by 20 ps at FF.
+# A trunk buffer near the root feeds each quarter of four macros, and each macro gets a buffer of its
+# own, since its two clock pins load 50 fF. Fed straight from the root net, the macros spread that net
+# over the whole die, and its first-level buffers then differed by 20 ps at FF.
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set root_net [$block findNet clknet_0_$clock_net_name]
-set root_buffer ""
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
-    set root_buffer [$iterm getInst]
+    lassign [[$iterm getInst] getLocation] root_x root_y
   }
 }
-lassign [$root_buffer getLocation] root_x root_y
+
+# Find the logic band between the macro rows and the opening between the groups
+set core [$block getCoreArea]
+set band_top [$core yMax]
+set band_bottom [$core yMin]
+set opening_left [$core xMin]
+set opening_right [$core xMax]
+foreach {wclk rclk} $macro_clock_pins {
+  set box [[$wclk getInst] getBBox]
+  regexp {g_macro\\?\[([0-9]+)\\?\]} [[$wclk getInst] getName] -> index
+  if {$index < 8} {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  } else {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  }
+  if {$index % 8 == 3} {
+    set opening_left [$box xMax]
+  } elseif {$index % 8 == 4} {
+    set opening_right [$box xMin]
+  }
+}
+
+# Spread the clock buffers over the rows
+# Two macro buffers legalized side by side at a row end, far from the last M5 strap, dropped 10 mV
+# (1.4%), and the trunks stacked on the root 4 mV. A macro whose pin edge faces the opening gets its
+# buffer inside the opening, and every other one in the band, in line with its pin edge. Every buffer
+# keeps 6 um from a row end.
+set edge_keep [ord::microns_to_dbu 6.0]
+set halo [ord::microns_to_dbu 4.5]
+set row_step [ord::microns_to_dbu 0.54]
+set trunk_step_x [ord::microns_to_dbu 10.0]
+set trunk_step_y [ord::microns_to_dbu 5.0]
 set quarter_nets {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set trunk [odb::dbInst_create $block $buffer_master "macro_clock_trunk_$quarter"]
   set net [odb::dbNet_create $block "macro_clock_feed_$quarter"]
   $net setSigType CLOCK
-  $trunk setLocation $root_x $root_y
+  set x [expr {$root_x + ($quarter % 2 ? $trunk_step_x : -$trunk_step_x)}]
+  set y [expr {$root_y + ($quarter < 2 ? $trunk_step_y : -$trunk_step_y)}]
+  $trunk setLocation $x $y
   $trunk setPlacementStatus PLACED
   [$trunk findITerm A] connect $root_net
   [$trunk findITerm Y] connect $net
@@ -59,15 +90,26 @@ foreach {wclk rclk} $macro_clock_pins {
   set macro [$wclk getInst]
   regexp {g_macro\\?\[([0-9]+)\\?\]} [$macro getName] -> index
   lassign [$wclk getAvgXY] found pin_x pin_y
+  if {abs($pin_x - $opening_left) < $halo} {
+    set x [expr {$opening_left + $halo + $edge_keep}]
+    set y $pin_y
+  } elseif {abs($pin_x - $opening_right) < $halo} {
+    set x [expr {$opening_right - $halo - $edge_keep}]
+    set y $pin_y
+  } else {
+    set x [expr {min(max($pin_x, [$core xMin] + $edge_keep), [$core xMax] - $edge_keep)}]
+    set y [expr {$index < 8 ? $band_top - $row_step : $band_bottom + $row_step}]
+  }
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
   set net [odb::dbNet_create $block "macro_clock_$index"]
   $net setSigType CLOCK
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $quarter_nets [expr {$index / 4}]]
   [$buffer findITerm Y] connect $net
   $wclk connect $net
   $rclk connect $net
+  puts [format "budget cts: macro %2d clocked from %.1f %.1f" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -35,6 +35,18 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Take the wires off the nets that the route left with markers, so that they are routed afresh
+set report [open $build_dir/route_drc.rpt]
+set marked [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+close $report
+foreach item $marked {
+  set net [$block findNet [string range $item 4 end]]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "budget eco: [$net getName] routed afresh"
+  }
+}
+
 # Fill again and route what changed
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*}
 global_connect
@@ -42,13 +54,15 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt
 for {set pass 0} {$pass < 3} {incr pass} {
   set report [open $build_dir/eco_drc.rpt]
-  set markers [regexp -all {violation type} [read $report]]
+  set text [read $report]
   close $report
+  set markers [regexp -all {violation type} $text]
   if {$markers == 0} {
     break
   }
   puts "budget eco: $markers markers left, routing again"
-  detailed_route -output_drc $build_dir/eco_drc.rpt
+  set first_nets [lsort -unique [lmap item [regexp -all -inline {net:[^ \n]+} $text] {string range $item 4 end}]]
+  detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed [expr {$pass + 1}] -first_nets $first_nets
 }
 check_placement
 

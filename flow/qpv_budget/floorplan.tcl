@@ -64,8 +64,10 @@ set_routing_layers {*}$routing_layers
 
 # Place way A along the north edge and way B along the south edge
 # Each pair stands back to back (N and FN in the north row, FS and S in the south row), so pins face the gaps.
-# Every pin edge lies 0.032 um past an M5 pitch, so that no M5 track runs through the pins. With a track
-# through them, detailed routing left about 650 spacing and short markers on M4 along each such edge.
+# Every macro starts 0.032 um past an M5 pitch, so that the M5 track beyond a pin edge clears the pins
+# by 0.008 um on either orientation. With a track through the pins, detailed routing left about 650
+# spacing and short markers on M4 along each such edge, and with a track over their outer ends, as
+# the mirrored macros had on the pitch, up to 57 markers.
 # The two macros of a pair stand at least 0.036 um apart, because their M1 to M3 obstructions break
 # the 0.018 um spacing rule when closer.
 set core_x0 $margin
@@ -88,11 +90,7 @@ for {set index 0} {$index < 16} {incr index} {
   } elseif {$side == 0} {
     set cursor [expr {$cursor + 2 * $pin_gap}]
   }
-  if {$side == 0} {
-    set x [expr {ceil(($cursor - $pin_offset) / $pitch) * $pitch + $pin_offset}]
-  } else {
-    set x [expr {ceil($cursor / $pitch) * $pitch}]
-  }
+  set x [expr {ceil(($cursor - $pin_offset) / $pitch) * $pitch + $pin_offset}]
   set cursor [expr {$x + $macro_width + $pair_sliver}]
   place_macro -macro_name [[lindex $macros $index] getName] -location [list $x [lindex $row_y $row]] \
     -orientation [lindex $row_orients $row $side]

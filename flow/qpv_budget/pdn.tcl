@@ -17,7 +17,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Strap the table macros' M4 supply bars with M5, joined to the core M6
-define_pdn_grid -name table -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+# The core straps stop at this halo. Above and below a macro it is 0.5 um, so that they still cross the
+# rails of the rows next to the macro rows, which dropped 8 mV (1.2%) when fed only along the rails.
+define_pdn_grid -name table -macro -cells fakeregfile_128x64 -halo {1.0 0.5 1.0 0.5}
 add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid table -layers {M4 M5}
 add_pdn_connect -grid table -layers {M5 M6}

@@ -24,7 +24,8 @@ detailed_route -output_drc $build_dir/route_drc.rpt
 
 # Route again while markers are left
 # The router stops once its count of markers no longer falls (57 beside the macros' pin edges in one
-# run), and a further call goes on from those wires.
+# run), and a further call goes on from those wires. Each call draws another seed, because three calls
+# with one seed left the same three markers at one pin edge.
 for {set pass 0} {$pass < 3} {incr pass} {
   set report [open $build_dir/route_drc.rpt]
   set markers [regexp -all {violation type} [read $report]]
@@ -33,7 +34,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
   puts "budget route: $markers markers left, routing again"
-  detailed_route -output_drc $build_dir/route_drc.rpt
+  detailed_route -output_drc $build_dir/route_drc.rpt -or_seed [expr {$pass + 1}]
 }
 check_placement
 
