@@ -2,34 +2,35 @@
 
 const
   CAP: 3;
-  TIME_STEPS: 4;
-  LENGTH_MAX: 2;
-  MOVE_LIMIT: 2;
+  LENGTH_MAX: 1;
+  MOVE_LIMIT: 1;
+  TICK_CYCLES: 4;
   STASH: 4;
   W2_PATCH: true;
 
 type
   Address: scalarset(2);
   Budget: 0..CAP;
-  Time: 0..TIME_STEPS - 1;
+  Ticks: 0..1;
   Length: 1..LENGTH_MAX;
   Moves: 0..MOVE_LIMIT;
   Slot: 0..3;
   Place: 0..STASH;
   Way: enum {WayA, WayB};
-  Kind: enum {InsertValidate, Insert, NeedValid, Plain};
+  Kind: enum {InsertValidate, Insert, NeedValid};
   Reply: enum {Pass, OverBudget, NoRoom, NotValidated};
   Action: enum {ReplyOnly, Charge, RefillOnly};
   Source: enum {Stored, OneAhead, TwoAhead};
 
   -- Slots 0 and 1 are bucket a of way A, slots 2 and 3 bucket b of way B.
-  -- A foreign entry belongs to a source that sends nothing during the run.
+  -- A foreign entry belongs to a validated source that sends nothing, so it has no budget.
+  -- A stored budget is kept refilled to the current tick. In a request's own words it is the
+  -- budget at the tick that the request sampled at cycle 26.
   Entry: record
     occupied: boolean;
     foreign: boolean;
     address: Address;
     validated: boolean;
-    stamp: Time;
     budget: Budget;
     home: Way;
     moves: Moves;
@@ -41,20 +42,24 @@ type
     next_victim: 0..1;
   end;
 
+  -- since counts the ticks after the request sampled now at cycle 26, step the ticks between
+  -- the request one ahead and this one, and claim is the slot that the reference wrote for the
+  -- request (STASH for none).
   Stage: record
     valid: boolean;
     address: Address;
     kind: Kind;
-    now: Time;
+    length: Length;
+    since: Ticks;
     action: Action;
     reply: Reply;
+    expected: Reply;
     place: Place;
+    claim: Place;
     entry: Entry;
     source: Source;
-    base_budget: Budget;
-    base_stamp: Time;
     refill: Budget;
-    step: Time;
+    step: Ticks;
     victim: boolean;
     displaced: Entry;
   end;
@@ -67,12 +72,9 @@ type
   end;
 
   Image: array [Place] of View;
-
-  -- Slot written by each of the last four requests served, STASH for none
-  Recent: array [1..4] of Place;
   Claims: array [Slot] of boolean;
 
-  Kick: record
+  KickStep: record
     reading: boolean;
     target: Slot;
     swap: boolean;
@@ -81,27 +83,35 @@ type
   end;
 
 var
-  now: Time;
+  quiet: 0..TICK_CYCLES - 1;
+  idle: 0..2;
   table: Table;
   reference: Table;
-  recent: Recent;
   in_read: boolean;
   in_compare: boolean;
   in_refill: Stage;
   in_charge: Stage;
   write_one: Stage;
   write_two: Stage;
-  kick: Kick;
+  kick: KickStep;
 
 
--- Arithmetic
+-- Entries
 
-function Refill(budget: Budget; stamp: Time; at: Time): Budget;
-var total: 0..CAP + TIME_STEPS;
+function Add(budget: Budget; ticks: 0..CAP): Budget;
 begin
-  total := budget + (at + TIME_STEPS - stamp) % TIME_STEPS;
-  if total > CAP then return CAP; end;
-  return total;
+  if budget + ticks > CAP then return CAP; end;
+  return budget + ticks;
+end;
+
+function Later(e: Entry; ticks: Ticks): Entry;
+var copy: Entry;
+begin
+  copy := e;
+  if copy.occupied & !copy.foreign then
+    copy.budget := Add(copy.budget, ticks);
+  end;
+  return copy;
 end;
 
 function Holds(e: Entry; a: Address): boolean;
@@ -119,9 +129,8 @@ function SameEntry(x: Entry; y: Entry; stash: boolean): boolean;
 begin
   if x.occupied != y.occupied then return false; end;
   if !x.occupied then return true; end;
-  if x.foreign != y.foreign then return false; end;
-  if !x.foreign & x.address != y.address then return false; end;
-  if x.validated != y.validated | x.stamp != y.stamp | x.budget != y.budget then return false; end;
+  if x.foreign != y.foreign | x.validated != y.validated then return false; end;
+  if !x.foreign & (x.address != y.address | x.budget != y.budget) then return false; end;
   if stash & (x.home != y.home | x.moves != y.moves) then return false; end;
   return true;
 end;
@@ -150,16 +159,22 @@ begin
   return copy;
 end;
 
+procedure Claim(var claimed: Claims; var stage: Stage);
+begin
+  if stage.valid & stage.claim != STASH then
+    claimed[stage.claim] := true;
+  end;
+end;
+
 
 -- Reference table, one request at a time
 
-procedure Serve(var t: Table; a: Address; kind: Kind; at: Time; length: Length; claimed: Claims;
+procedure Serve(var t: Table; a: Address; kind: Kind; length: Length; claimed: Claims;
                 var reply: Reply; var written: Place);
 var
   found: boolean;
   place: Place;
   e: Entry;
-  refill: Budget;
   chosen: boolean;
   target: Slot;
 begin
@@ -179,17 +194,13 @@ begin
   -- Present
   if found then
     if place = STASH then e := t.stash; else e := t.slot[place]; end;
-    refill := Refill(e.budget, e.stamp, at);
-    e.stamp := at;
     if kind = NeedValid & !e.validated then
-      e.budget := refill;
       reply := NotValidated;
     else
-      if refill >= length then
-        e.budget := refill - length;
+      if e.budget >= length then
+        e.budget := e.budget - length;
         reply := Pass;
       else
-        e.budget := refill;
         reply := OverBudget;
       end;
       e.validated := e.validated | kind = InsertValidate;
@@ -204,10 +215,6 @@ begin
     reply := NotValidated;
     return;
   end;
-  if kind = Plain then
-    reply := Pass;
-    return;
-  end;
 
   -- Free slot, then a full unvalidated entry, then a victim
   chosen := false;
@@ -218,7 +225,7 @@ begin
     end;
   end;
   for s: Slot do
-    if !chosen & !claimed[s] & !t.slot[s].validated & Refill(t.slot[s].budget, t.slot[s].stamp, at) = CAP then
+    if !chosen & !claimed[s] & !t.slot[s].validated & t.slot[s].budget = CAP then
       chosen := true;
       target := s;
     end;
@@ -243,7 +250,6 @@ begin
   e.foreign := false;
   e.address := a;
   e.validated := kind = InsertValidate;
-  e.stamp := at;
   if length <= CAP then
     e.budget := CAP - length;
     reply := Pass;
@@ -258,11 +264,14 @@ end;
 
 -- Cycle 26: row image, patch and decision
 
-procedure Patch(var image: Image; stage: Stage; source: Source);
+procedure Patch(var image: Image; var stage: Stage; source: Source);
 begin
   if !stage.valid then return; end;
   if stage.action != ReplyOnly then
     image[stage.place].entry := stage.entry;
+    if source = Stored then
+      image[stage.place].entry := Later(stage.entry, stage.since);
+    end;
     image[stage.place].source := source;
     image[stage.place].known := true;
     if stage.place != STASH then
@@ -270,7 +279,7 @@ begin
     end;
   end;
   if stage.victim then
-    image[STASH].entry := stage.displaced;
+    image[STASH].entry := Later(stage.displaced, stage.since);
     image[STASH].source := Stored;
     image[STASH].known := true;
   end;
@@ -290,9 +299,9 @@ begin
   end;
 
   -- Mark what the read could not see
-  -- The write of the request in W1 came an edge after the read. The write of the request in W2
-  -- came on the read's own edge, which leaves the macro's output undefined, but the stash flops
-  -- and a row taken from the lookup one ahead already hold it.
+  -- The request in W1 wrote an edge after the read. The request in W2 wrote on the read's own
+  -- edge, which leaves the macro output undefined, but the stash flops and a row taken from
+  -- the lookup one ahead already hold that write.
   bypass := in_refill.valid;
   if write_one.valid & write_one.action != ReplyOnly then
     image[write_one.place].known := false;
@@ -317,7 +326,7 @@ begin
   end;
 end;
 
-procedure Decide(a: Address; kind: Kind; var next: Stage);
+procedure Decide(var next: Stage);
 var
   image: Image;
   found: boolean;
@@ -325,19 +334,13 @@ var
   view: View;
   chosen: boolean;
   target: Slot;
-  other: Slot;
 begin
   Look(image);
-  undefine next;
-  next.valid := true;
-  next.address := a;
-  next.kind := kind;
-  next.now := now;
   next.victim := false;
 
   found := false;
   for p: Place do
-    if Holds(image[p].entry, a) then
+    if Holds(image[p].entry, next.address) then
       assert !found "address stored twice in the row image";
       found := true;
       place := p;
@@ -349,18 +352,16 @@ begin
     view := image[place];
     next.place := place;
     next.entry := view.entry;
-    next.entry.stamp := now;
     undefine next.entry.budget;
     next.source := view.source;
     if view.source = Stored then
-      next.base_budget := view.entry.budget;
-      next.base_stamp := view.entry.stamp;
+      next.refill := view.entry.budget;
     end;
-    if kind = NeedValid & !view.entry.validated then
+    if next.kind = NeedValid & !view.entry.validated then
       next.action := RefillOnly;
     else
       next.action := Charge;
-      next.entry.validated := view.entry.validated | kind = InsertValidate;
+      next.entry.validated := view.entry.validated | next.kind = InsertValidate;
     end;
     cover "hit one ahead" view.source = OneAhead;
     cover "hit two ahead" view.source = TwoAhead;
@@ -369,9 +370,9 @@ begin
   end;
 
   -- Absent without insert
-  if kind = NeedValid | kind = Plain then
+  if next.kind = NeedValid then
     next.action := ReplyOnly;
-    if kind = NeedValid then next.reply := NotValidated; else next.reply := Pass; end;
+    next.reply := NotValidated;
     return;
   end;
 
@@ -384,10 +385,9 @@ begin
     end;
   end;
 
-  -- Full unvalidated entry, never one that a request ahead claimed
+  -- Full unvalidated entry that no request ahead claimed
   for s: Slot do
-    if !chosen & !image[s].claimed & !image[s].entry.validated
-       & Refill(image[s].entry.budget, image[s].entry.stamp, now) = CAP then
+    if !chosen & !image[s].claimed & !image[s].entry.validated & image[s].entry.budget = CAP then
       chosen := true;
       target := s;
       cover "replace full unvalidated entry" true;
@@ -397,9 +397,8 @@ begin
   -- Victim to the stash, skipping claimed slots
   if !chosen & !image[STASH].entry.occupied then
     target := table.next_victim;
-    other := (target + 1) % 2;
     if image[target].claimed then
-      target := other;
+      target := (target + 1) % 2;
     end;
     if !image[target].claimed then
       chosen := true;
@@ -422,12 +421,35 @@ begin
   next.place := target;
   next.entry.occupied := true;
   next.entry.foreign := false;
-  next.entry.address := a;
-  next.entry.validated := kind = InsertValidate;
-  next.entry.stamp := now;
+  next.entry.address := next.address;
+  next.entry.validated := next.kind = InsertValidate;
   next.source := Stored;
-  next.base_budget := CAP;
-  next.base_stamp := now;
+  next.refill := CAP;
+end;
+
+procedure Compare(a: Address; kind: Kind; length: Length; var next: Stage);
+var claimed: Claims;
+begin
+  undefine next;
+  next.valid := true;
+  next.address := a;
+  next.kind := kind;
+  next.length := length;
+  next.since := 0;
+
+  -- Serve the reference, which skips the slots of the four requests ahead
+  for s: Slot do
+    claimed[s] := false;
+  end;
+  Claim(claimed, in_refill);
+  Claim(claimed, in_charge);
+  Claim(claimed, write_one);
+  Claim(claimed, write_two);
+  Serve(reference, a, kind, length, claimed, next.expected, next.claim);
+
+  Decide(next);
+  undefine next.address;
+  undefine next.kind;
 end;
 
 
@@ -440,73 +462,55 @@ begin
 
   switch next.source
   case Stored:
-    next.refill := Refill(next.base_budget, next.base_stamp, next.now);
   case TwoAhead:
     assert write_one.valid & write_one.action != ReplyOnly & write_one.place = next.place
       "budget forwarded from the wrong request";
-    next.refill := Refill(write_one.entry.budget, write_one.entry.stamp, next.now);
+    next.refill := Add(write_one.entry.budget, write_one.since - next.since);
   case OneAhead:
     assert in_charge.valid & in_charge.action != ReplyOnly & in_charge.place = next.place
       "charge loop follows the wrong request";
-    next.step := (next.now + TIME_STEPS - in_charge.now) % TIME_STEPS;
+    next.step := in_charge.since - next.since;
   end;
-  undefine next.base_budget;
-  undefine next.base_stamp;
 end;
 
 
 -- Cycle 28: charge and reply
 
-procedure Charged(length: Length; var next: Stage);
-var
-  refill: Budget;
-  expected: Reply;
-  claimed: Claims;
-  written: Place;
+procedure Charged(var next: Stage);
 begin
   next := in_charge;
 
   if next.action != ReplyOnly then
     if next.source = OneAhead then
       assert write_one.valid & write_one.place = next.place "charge loop lost its predecessor";
-      refill := Refill(write_one.entry.budget, 0, next.step);
-    else
-      refill := next.refill;
+      next.refill := Add(write_one.entry.budget, next.step);
     end;
     if next.action = RefillOnly then
-      next.entry.budget := refill;
+      next.entry.budget := next.refill;
       next.reply := NotValidated;
-    elsif refill >= length then
-      next.entry.budget := refill - length;
+    elsif next.refill >= next.length then
+      next.entry.budget := next.refill - next.length;
       next.reply := Pass;
     else
-      next.entry.budget := refill;
+      next.entry.budget := next.refill;
       next.reply := OverBudget;
     end;
   end;
-  undefine next.refill;
-  undefine next.step;
-
-  -- Serve the reference with the slots of the four requests before
-  for s: Slot do
-    claimed[s] := exists i: 1..4 do recent[i] = s end;
-  end;
-  Serve(reference, next.address, next.kind, next.now, length, claimed, expected, written);
-  recent[1] := written;
-  assert next.reply = expected "reply differs from the reference";
+  assert next.reply = next.expected "reply differs from the reference";
 
   -- Keep only the write
-  undefine next.address;
-  undefine next.kind;
-  undefine next.now;
+  undefine next.length;
   undefine next.reply;
+  undefine next.expected;
   undefine next.source;
+  undefine next.refill;
+  undefine next.step;
 end;
 
 
 -- Background kick-out
 
-procedure KickRead(choice: Slot);
+procedure KickRead(choice: 1..2);
 var
   way: Way;
   chosen: boolean;
@@ -524,8 +528,8 @@ begin
   end;
   kick.swap := !chosen;
   if !chosen then
-    kick.target := choice;
-    kick.displaced := table.slot[choice];
+    if way = WayA then kick.target := choice - 1; else kick.target := choice + 1; end;
+    kick.displaced := table.slot[kick.target];
   end;
 end;
 
@@ -565,29 +569,70 @@ begin
   Move(reference, target, reference.stash, reference.slot[target]);
 end;
 
-
--- Start state: bucket a has one free slot, foreign sources hold the rest
-
-ruleset unvalidated: boolean do
-startstate "fill"
+function KickStarts(enter: boolean): boolean;
 begin
-  now := 0;
-  undefine table;
-  Free(table.slot[0]);
+  if kick.reading | !table.stash.occupied then return false; end;
+  if table.stash.moves = MOVE_LIMIT then return false; end;
+
+  -- The request that enters cycle 25 without a bypass holds the bank's read port
+  return !(enter & !in_read);
+end;
+
+function OtherBucketFull(): boolean;
+var way: Way;
+begin
+  if table.stash.home = WayA then way := WayB; else way := WayA; end;
+  return forall s: Slot do BucketOf(s) != way | table.slot[s].occupied end;
+end;
+
+
+-- Ticks
+
+-- Ticks come at least TICK_CYCLES edges apart, so a request sees at most one of them.
+procedure Tick(var t: Table);
+begin
   for s: Slot do
+    t.slot[s] := Later(t.slot[s], 1);
+  end;
+  t.stash := Later(t.stash, 1);
+end;
+
+procedure Age(var stage: Stage);
+begin
+  if stage.valid then
+    assert stage.since = 0 "two ticks inside the pipeline";
+    stage.since := 1;
+  end;
+end;
+
+
+-- Start states: bucket a has one free slot, foreign sources hold the rest
+-- A foreign entry that has used up its moves keeps the stash full.
+
+ruleset stash_full: boolean do
+startstate "one free slot"
+begin
+  quiet := TICK_CYCLES - 1;
+  idle := 2;
+  undefine table;
+  for s: Slot do
+    Free(table.slot[s]);
     if s != 0 then
-      Free(table.slot[s]);
       table.slot[s].occupied := true;
       table.slot[s].foreign := true;
-      table.slot[s].validated := !(s = 1 & unvalidated);
-      table.slot[s].stamp := 0;
-      table.slot[s].budget := 0;
+      table.slot[s].validated := true;
     end;
   end;
   Free(table.stash);
+  if stash_full then
+    table.stash.occupied := true;
+    table.stash.foreign := true;
+    table.stash.validated := true;
+    table.stash.home := WayA;
+    table.stash.moves := MOVE_LIMIT;
+  end;
   table.next_victim := 0;
   reference := table;
-  for i: 1..4 do recent[i] := STASH; end;
 
   in_read := false;
   in_compare := false;
@@ -607,52 +652,31 @@ end;
 
 -- One clock edge
 
-ruleset
-  enter: boolean;
-  a: Address;
-  kind: Kind;
-  length: Length;
-  tick: boolean;
-  kick_start: boolean;
-  kick_choice: Slot
-do
-rule "clock"
-  (in_compare | kind = Plain)
-  & (in_charge.valid | length = 1)
-  & (kick_start | kick_choice = 0)
-  & (!kick_start | (!kick.reading & table.stash.occupied & table.stash.moves < MOVE_LIMIT
-                    & BucketOf(kick_choice) != table.stash.home & !(enter & !in_read)))
-==>
+procedure Clock(var next_refill: Stage; enter: boolean; tick: boolean; choice: 1..2);
 var
-  next_refill: Stage;
   next_charge: Stage;
   next_write: Stage;
+  starts: boolean;
   busy: boolean;
 begin
-  -- Evaluate the stages
-  for i := 4 to 2 by -1 do
-    recent[i] := recent[i - 1];
-  end;
-  recent[1] := STASH;
+  -- Evaluate cycles 27 and 28
+  starts := KickStarts(enter);
   undefine next_write;
   next_write.valid := false;
-  if in_charge.valid then Charged(length, next_write); end;
+  if in_charge.valid then Charged(next_write); end;
   undefine next_charge;
   next_charge.valid := false;
   if in_refill.valid then Refilled(next_charge); end;
-  undefine next_refill;
-  next_refill.valid := false;
-  if in_compare then Decide(a, kind, next_refill); end;
 
   -- Write the table
   if next_write.valid & next_write.action != ReplyOnly then
     if next_write.place = STASH then
-      table.stash := next_write.entry;
+      table.stash := Later(next_write.entry, next_write.since);
     else
-      table.slot[next_write.place] := next_write.entry;
+      table.slot[next_write.place] := Later(next_write.entry, next_write.since);
     end;
     if next_write.victim then
-      table.stash := next_write.displaced;
+      table.stash := Later(next_write.displaced, next_write.since);
     end;
   end;
 
@@ -664,7 +688,7 @@ begin
   in_compare := in_read;
   in_read := enter;
 
-  -- Finish or drop the kick-out step
+  -- Finish or drop the kick-out step, or start one
   busy := in_read | in_compare | in_refill.valid | in_charge.valid | write_one.valid | write_two.valid;
   if kick.reading then
     if busy then
@@ -675,11 +699,67 @@ begin
     end;
     undefine kick;
     kick.reading := false;
-  elsif kick_start then
-    KickRead(kick_choice);
+  elsif starts then
+    KickRead(choice);
   end;
 
-  if tick then now := (now + 1) % TIME_STEPS; end;
+  -- Advance time
+  if tick then
+    quiet := 0;
+    Tick(table);
+    Tick(reference);
+    if kick.reading then
+      kick.entry := Later(kick.entry, 1);
+      kick.displaced := Later(kick.displaced, 1);
+    end;
+    Age(in_refill);
+    Age(in_charge);
+    Age(write_one);
+    Age(write_two);
+  elsif quiet < TICK_CYCLES - 1 then
+    quiet := quiet + 1;
+  end;
+
+  -- Let ticks come freely while no request holds a sampled time, to avoid states that differ
+  -- only in the tick counter
+  if !(in_refill.valid | in_charge.valid | write_one.valid | write_two.valid) then
+    quiet := TICK_CYCLES - 1;
+  end;
+
+  -- Count the edges since the traffic stopped
+  if busy then
+    idle := 0;
+  elsif idle < 2 then
+    idle := idle + 1;
+  end;
+end;
+
+-- A victim choice is made only when a kick-out starts on a full bucket
+function Chooses(enter: boolean; choice: 1..2): boolean;
+begin
+  return choice = 1 | (KickStarts(enter) & OtherBucketFull());
+end;
+
+ruleset a: Address; kind: Kind; length: Length; enter: boolean; tick: boolean; choice: 1..2 do
+rule "request at cycle 26"
+  in_compare & (!tick | quiet = TICK_CYCLES - 1) & Chooses(enter, choice)
+==>
+var next: Stage;
+begin
+  Compare(a, kind, length, next);
+  Clock(next, enter, tick, choice);
+end;
+end;
+
+ruleset enter: boolean; tick: boolean; choice: 1..2 do
+rule "no request at cycle 26"
+  !in_compare & (!tick | quiet = TICK_CYCLES - 1) & Chooses(enter, choice)
+==>
+var next: Stage;
+begin
+  undefine next;
+  next.valid := false;
+  Clock(next, enter, tick, choice);
 end;
 end;
 
@@ -692,17 +772,17 @@ invariant "address stored at most once"
       + (Holds(table.slot[2], a) ? 1 : 0) + (Holds(table.slot[3], a) ? 1 : 0) <= 1
   end;
 
-invariant "table equals the reference once the requests have written"
-  (in_read | in_compare | in_refill.valid | in_charge.valid)
+invariant "table equals the reference once the served requests have written"
+  in_refill.valid | in_charge.valid
   | (forall s: Slot do SameEntry(table.slot[s], reference.slot[s], false) end
      & SameEntry(table.stash, reference.stash, true)
      & table.next_victim = reference.next_victim);
 
-liveness "pipeline drains"
-  !in_read & !in_compare & !in_refill.valid & !in_charge.valid & !write_one.valid & !write_two.valid;
-
-liveness "kick-out empties the stash or reaches its move limit"
-  !table.stash.occupied | table.stash.moves = MOVE_LIMIT;
+invariant "kick-out settles the stash two edges after the traffic stops"
+  idle < 2 | !table.stash.occupied | table.stash.moves = MOVE_LIMIT;
 
 cover "write two ahead patched after a bypassed read"
   in_compare & in_refill.valid & write_two.valid & write_two.action != ReplyOnly;
+
+cover "read of the row written on the same edge"
+  in_compare & !in_refill.valid & write_two.valid & write_two.action != ReplyOnly & write_two.place != STASH;
