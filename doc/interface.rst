@@ -612,6 +612,13 @@ Budget table
    * - Two new addresses, 1 to 4 cycles apart, whose insert would take the same slot
      - The first takes the slot and the second takes the next place in the allocation
        order, as if they were served one after the other.
+   * - A new address whose allocation meets a slot written by a request 1 or 2 cycles
+       ahead (an insert, a charge or a victim move into that slot)
+     - The slot is claimed. Free-slot choice, replacement of an entry at its cap and victim
+       choice all pass over it, even where serving the two one after the other would
+       replace or evict the entry just written. So the second request can get no room
+       where serial service would replace the first one's entry, and it can move another
+       victim to the stash. From 3 cycles ahead on, the slot is judged by its new word.
    * - A packet and a refresh step on the same bucket or stash entry
      - The order is free. The budget found is the same in either order. Whether an
        entry that the step would free is still present is free.
