@@ -1,0 +1,18 @@
+name,figure,value
+qpv_lane,bench_cycles,16264
+qpv_lane,bench_latency_cycles,34
+qpv_lane,bench_latency_spread_cycles,0
+qpv_lane,bench_line_rate_pct,100
+qpv_lane,bench_ring_delay_cycles,8
+qpv_lane,cell_area_um2,4922.56
+qpv_lane,core_area_um2,7559.99
+qpv_lane,die_area_um2,7949.22
+qpv_lane,excepted_endpoints,0
+qpv_lane,exceptions,4
+qpv_lane,hold_slack_ns,0.009718
+qpv_lane,period_ns,1
+qpv_lane,power_mw,3.9313
+qpv_lane,setup_slack_ns,0.03774
+qpv_lane,synth_cells,26370
+qpv_lane,timed_endpoints,22310
+qpv_lane,wire_length_um,246518
