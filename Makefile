@@ -29,6 +29,13 @@ RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.
 # Synthesis reads the Liberty of the macros and the sensor in place of their models.
 SYNTH_RTL_FILES := $(filter-out $(MACRO_MODELS) $(SENSOR_STUB),$(RTL_FILES))
 
+# A partition is synthesized from the files of its own design description, so a change elsewhere
+# leaves it alone. The top reads every file, the partitions' ports included.
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1)
+SYNTH_RTL_qpv_lane := $(call design_files,designs/qpv_lane.json)
+SYNTH_RTL_qpv_budget := $(call design_files,designs/qpv_budget.json)
+SYNTH_RTL_pepino_qpv := $(SYNTH_RTL_FILES)
+
 # Slow-corner cells by threshold voltage
 cell_libs = $(foreach vt,$1,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -57,7 +64,7 @@ synth_libs = $(call cell_libs,$(SYNTH_VT_$1)) $(MACRO_LIBS_$1)
 
 # Synthesis inputs
 # A level is synthesized again when the content of its inputs or its settings change, not their dates.
-synth_inputs = $(SYNTH_RTL_FILES) constraints/$1.sdc constraints/$1_func.sdc tools/synth.tcl tools/tools.mk \
+synth_inputs = $(SYNTH_RTL_$1) constraints/$1.sdc constraints/$1_func.sdc tools/synth.tcl tools/tools.mk \
   $(filter-out $(LIB_DIR)/%,$(MACRO_LIBS_$1))
 synth_settings = $(call synth_libs,$1) $(SYNTH_BLACKBOXES_$1)
 
