@@ -25,7 +25,7 @@ build/$1/synth/$1.v: build/$1/synth/inputs.sum
 	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
 	SYNTH_THREADS=$$(SYNTH_THREADS) \
 	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$1)" \
-	SYNTH_RTL="$$(SYNTH_RTL_FILES)" \
+	SYNTH_RTL="$$(SYNTH_RTL_$1)" \
 	SYNTH_SDC=constraints/$1_func.sdc \
 	SYNTH_SDC_DIR=$$(SIGNOFF_HOME) \
 	  $$(SYNTH) tools/synth.tcl $1 build/$1/synth 2>&1 | tee build/$1/synth/synth.log
@@ -50,7 +50,7 @@ $(EQUIV_DIR)/in/ref.v: build/$(EQUIV_LEVEL)/synth/$(EQUIV_LEVEL).v
 	@mkdir -p $(@D)
 	@echo "equiv: write the reference"
 	@$(SYNTH) ref --top $(EQUIV_LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $@.found -o $@ $(SYNTH_RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/ref.log
+	  --findings $@.found -o $@ $(SYNTH_RTL_$(EQUIV_LEVEL)) 2>&1 | tee $(EQUIV_DIR)/ref.log
 	@rm -rf $(EQUIV_DIR)/in/stages
 	@cp -r build/$(EQUIV_LEVEL)/synth/stages $(EQUIV_DIR)/in/stages
 
