@@ -28,7 +28,7 @@ puts "budget cts: [llength $macro_clock_pins] macro clock pins taken off $clock_
 # The platform's clock wire estimate is for M1 to M3, while the tree is routed on M4 to M6.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable -max_slew 45
+  -sink_clustering_enable
 
 # Hang the macros on the root of the register tree
 # A trunk buffer near the root feeds each quarter of four macros, and each macro gets a buffer of its

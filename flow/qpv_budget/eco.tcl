@@ -54,15 +54,13 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt
 for {set pass 0} {$pass < 3} {incr pass} {
   set report [open $build_dir/eco_drc.rpt]
-  set text [read $report]
+  set markers [regexp -all {violation type} [read $report]]
   close $report
-  set markers [regexp -all {violation type} $text]
   if {$markers == 0} {
     break
   }
   puts "budget eco: $markers markers left, routing again"
-  set first_nets [lsort -unique [lmap item [regexp -all -inline {net:[^ \n]+} $text] {string range $item 4 end}]]
-  detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed [expr {$pass + 1}] -first_nets $first_nets
+  detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed [expr {$pass + 1}]
 }
 check_placement
 

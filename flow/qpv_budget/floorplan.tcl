@@ -69,7 +69,9 @@ set_routing_layers {*}$routing_layers
 # spacing and short markers on M4 along each such edge, and with a track over their outer ends, as
 # the mirrored macros had on the pitch, up to 57 markers.
 # The two macros of a pair stand at least 0.036 um apart, because their M1 to M3 obstructions break
-# the 0.018 um spacing rule when closer.
+# the 0.018 um spacing rule when closer. A mirrored macro whose pin edge lies 0.088 um past the
+# 0.144 um period of the M3 and M5 tracks left about 370 markers along that edge in some routes, and
+# none at 0.040 or 0.136, so such a macro moves one M5 pitch further.
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
@@ -79,6 +81,8 @@ set row_orients {{R0 MY} {MX R180}}
 set pitch 0.048
 set pin_offset 0.032
 set pair_sliver 0.036
+set track_period 0.144
+set bad_phase 0.088
 for {set index 0} {$index < 16} {incr index} {
   set row [expr {$index / 8}]
   set slot [expr {$index % 8}]
@@ -91,6 +95,9 @@ for {set index 0} {$index < 16} {incr index} {
     set cursor [expr {$cursor + 2 * $pin_gap}]
   }
   set x [expr {ceil(($cursor - $pin_offset) / $pitch) * $pitch + $pin_offset}]
+  if {$side == 1 && abs(fmod($x + $macro_width, $track_period) - $bad_phase) < 0.001} {
+    set x [expr {$x + $pitch}]
+  }
   set cursor [expr {$x + $macro_width + $pair_sliver}]
   place_macro -macro_name [[lindex $macros $index] getName] -location [list $x [lindex $row_y $row]] \
     -orientation [lindex $row_orients $row $side]
