@@ -17,16 +17,31 @@ foreach inst [$block getInsts] {
 }
 
 # Lay out the bump array
-# Bumps stand on a 30 um grid centred on the die, VDD and VSS alternating as on a checkerboard, each a 16 um
-# pad whose whole footprint lies inside the die.
+# Bumps stand on a 30 um grid about the die's centre, VDD and VSS alternating as on a checkerboard, each a 16 um
+# pad whose whole footprint lies inside the die. The M9 mesh repeats every 6 um, a fifth of the bump pitch, so
+# every pad sits on it alike. Its west edge falls 0.5 um into a VDD strap, which gives each net 5.5 um of
+# strap under its pads. Pads whose edges met the mesh otherwise fed VDD on three straps and VSS on two.
+# The grid centres its first strap, a VSS one, on the offset, and the VDD strap follows one pitch step later.
 set bump_pitch 30.0
 set bump_size 16.0
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch 6.0
+set mesh_offset 2.0
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set die_width [ord::dbu_to_microns [$die getDX]]
 set die_height [ord::dbu_to_microns [$die getDY]]
+set core_x [ord::dbu_to_microns [$core xMin]]
 set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
-set first_x [expr {round(($die_width - $bump_pitch * ($columns - 1)) / 2 / 0.08) * 0.08}]
+set centred_x [expr {($die_width - $bump_pitch * ($columns - 1)) / 2}]
+set vdd_strap_x [expr {$core_x + $mesh_offset + $mesh_spacing + $mesh_width / 2}]
+set aligned_x [expr {$vdd_strap_x + 0.5 + $bump_size / 2}]
+set first_x [expr {$aligned_x + $mesh_pitch * round(($centred_x - $aligned_x) / $mesh_pitch)}]
+if {$first_x - $bump_size / 2 < 0 || $first_x + $bump_pitch * ($columns - 1) + $bump_size / 2 > $die_width} {
+  set first_x [expr {$first_x - $mesh_pitch}]
+}
 set first_y [expr {round(($die_height - $bump_pitch * ($rows - 1)) / 2 / 0.08) * 0.08}]
 set bumps {}
 for {set column 0} {$column < $columns} {incr column} {
@@ -80,15 +95,17 @@ foreach layer_name {M8 M9} {
 
 # Rails and M5 and M6 straps in the top's own regions, and M7 to M9 over the whole die
 # M6 and M8 both run east to west, so M7 straps carry the partitions' M6 pins and the top's own M6 up to the mesh.
-# Cut pitches keep the vias at the deck's spacing on V6 and V8.
+# Cut pitches keep the vias at the deck's spacing on V6 and V8. M8 and M9 take their widest straps at a 6 um
+# pitch, so that every pad covers two or three straps of its net: at 1.6 um and 10.8 um one M9 strap under a pad
+# carried 13 mA, and the delay line dropped 33 mV.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -100,11 +117,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -macro -cells {qpv_lane qpv_budget}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Strap the delay-line macros' M4 supply bars with M5
+# Strap the delay-line macros' M4 supply bars up to the mesh
+# Each macro draws 2 mW besides its Liberty power, and the nine stand together on the south edge, so they get
+# their own M5 to M7 straps at twice the core's density. With the core's M6 and M7 alone the macros dropped 7 mV
+# more than the cells beside them.
 define_pdn_grid -name delay_line -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid delay_line -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid delay_line -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
+add_pdn_stripe -grid delay_line -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid delay_line -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid delay_line -layers {M4 M5}
 add_pdn_connect -grid delay_line -layers {M5 M6}
+add_pdn_connect -grid delay_line -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid delay_line -layers {M7 M8}
 
 pdngen
 foreach obstruction $corridor_obstructions {
@@ -139,9 +163,10 @@ proc overlap {first second} {
 }
 
 # Bring the sensor pair down from its bumps
-# Three M9 straps under each pad, two M8 straps from there across the sensor's M7 pin, and via fields where
-# they cross. The M8 straps sit inside the pin's height, and VDD_SNS ends before the VSS_SNS pin.
-set strap_width 1.6
+# Four M9 straps under each pad, three M8 straps from there across the sensor's M7 pin, and via fields where
+# they cross. The M8 straps sit inside the pin's height, and VDD_SNS ends before the VSS_SNS pin. They are as
+# wide as M8 allows, since two straps of 1.6 um dropped VSS_SNS by 10.8 mV over the 22 um to its bump.
+set strap_width 2.0
 foreach kind {VDD VSS} {
   set net [$block findNet ${kind}_SNS]
   set pin_box [[$sensor findITerm ${kind}_SNS] getBBox]
@@ -150,7 +175,7 @@ foreach kind {VDD VSS} {
   set pad [list [expr {$bump_x - $half_pad}] [expr {$bump_y - $half_pad}] [expr {$bump_x + $half_pad}] [expr {$bump_y + $half_pad}]]
 
   set verticals {}
-  foreach offset {-5.4 0.0 5.4} {
+  foreach offset {-6.0 -2.0 2.0 6.0} {
     set x [expr {$bump_x + $offset}]
     set box [list [expr {$x - $strap_width / 2}] [lindex $pad 1] [expr {$x + $strap_width / 2}] [lindex $pad 3]]
     supply_box $net M9 $box
@@ -166,7 +191,7 @@ foreach kind {VDD VSS} {
   }
   set pin_height [expr {[lindex $pin 3] - [lindex $pin 1]}]
   set vias 0
-  foreach share {0.3 0.7} {
+  foreach share {0.15 0.5 0.85} {
     set y [expr {round(([lindex $pin 1] + $share * $pin_height) / 0.08) * 0.08}]
     set horizontal [list $left [expr {$y - $strap_width / 2}] $right [expr {$y + $strap_width / 2}]]
     supply_box $net M8 $horizontal
