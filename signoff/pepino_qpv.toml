@@ -58,10 +58,10 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 # The core is fed at its bumps, and the sensor pair at its own two, on the M9 straps under each 16 um pad. The
 # source lines are written by scripts/bump_sources.tcl from the routed top.
 [power]
-sources.VDD = [["M9", 18.160, 12.920], ["M9", 18.160, 71.280], ["M9", 18.160, 131.280], ["M9", 18.160, 187.520], ["M9", 50.560, 41.280], ["M9", 50.560, 101.280], ["M9", 50.560, 161.280], ["M9", 82.960, 12.920], ["M9", 72.160, 12.920], ["M9", 82.960, 71.280], ["M9", 72.160, 71.280], ["M9", 82.960, 131.280], ["M9", 72.160, 131.280], ["M9", 82.960, 187.520], ["M9", 72.160, 187.520], ["M9", 115.360, 41.280], ["M9", 104.560, 41.280], ["M9", 115.360, 161.280], ["M9", 104.560, 161.280], ["M9", 136.960, 12.920], ["M9", 136.960, 71.280], ["M9", 136.960, 131.280], ["M9", 136.960, 187.520], ["M9", 169.360, 41.280], ["M9", 169.360, 101.280], ["M9", 169.360, 161.280], ["M9", 201.760, 12.920], ["M9", 201.760, 71.280], ["M9", 201.760, 131.280], ["M9", 201.760, 187.520], ["M9", 234.160, 41.280], ["M9", 223.360, 41.280], ["M9", 234.160, 101.280], ["M9", 223.360, 101.280], ["M9", 234.160, 161.280], ["M9", 223.360, 161.280], ["M9", 266.520, 12.920], ["M9", 255.760, 12.920], ["M9", 266.520, 71.280], ["M9", 255.760, 71.280], ["M9", 266.520, 131.280], ["M9", 255.760, 131.280], ["M9", 266.520, 187.520], ["M9", 255.760, 187.520], ["M9", 288.160, 41.280], ["M9", 288.160, 101.280], ["M9", 288.160, 161.280], ["M9", 320.560, 12.920], ["M9", 320.560, 71.280], ["M9", 320.560, 131.280], ["M9", 320.560, 187.520], ["M9", 352.960, 41.280], ["M9", 342.160, 41.280], ["M9", 352.960, 101.280], ["M9", 342.160, 101.280], ["M9", 352.960, 161.280], ["M9", 342.160, 161.280], ["M9", 385.360, 12.920], ["M9", 374.560, 12.920], ["M9", 385.360, 71.280], ["M9", 374.560, 71.280], ["M9", 385.360, 131.280], ["M9", 374.560, 131.280], ["M9", 385.360, 187.520], ["M9", 374.560, 187.520]]
-sources.VSS = [["M9", 25.760, 41.280], ["M9", 14.960, 41.280], ["M9", 25.760, 101.280], ["M9", 14.960, 101.280], ["M9", 25.760, 161.280], ["M9", 14.960, 161.280], ["M9", 47.360, 11.320], ["M9", 47.360, 71.280], ["M9", 47.360, 131.280], ["M9", 47.360, 191.280], ["M9", 79.760, 41.280], ["M9", 79.760, 101.280], ["M9", 79.760, 161.280], ["M9", 112.160, 11.320], ["M9", 112.160, 71.280], ["M9", 112.160, 131.280], ["M9", 112.160, 191.280], ["M9", 144.560, 41.280], ["M9", 133.760, 41.280], ["M9", 144.560, 161.280], ["M9", 133.760, 161.280], ["M9", 176.720, 11.320], ["M9", 166.160, 11.320], ["M9", 176.720, 71.280], ["M9", 166.160, 71.280], ["M9", 176.720, 131.280], ["M9", 166.160, 131.280], ["M9", 176.720, 191.280], ["M9", 166.160, 191.280], ["M9", 198.560, 41.280], ["M9", 198.560, 101.280], ["M9", 198.560, 161.280], ["M9", 230.960, 11.320], ["M9", 230.960, 71.280], ["M9", 230.960, 131.280], ["M9", 230.960, 191.280], ["M9", 263.360, 41.280], ["M9", 252.560, 41.280], ["M9", 263.360, 101.280], ["M9", 252.560, 101.280], ["M9", 263.360, 161.280], ["M9", 252.560, 161.280], ["M9", 295.760, 11.320], ["M9", 284.960, 11.320], ["M9", 295.760, 71.280], ["M9", 284.960, 71.280], ["M9", 295.760, 131.280], ["M9", 284.960, 131.280], ["M9", 295.760, 191.280], ["M9", 284.960, 191.280], ["M9", 317.360, 41.280], ["M9", 317.360, 101.280], ["M9", 317.360, 161.280], ["M9", 349.760, 11.320], ["M9", 349.760, 71.280], ["M9", 349.760, 131.280], ["M9", 349.760, 191.280], ["M9", 382.160, 41.280], ["M9", 382.160, 101.280], ["M9", 382.160, 161.280]]
-sources.VDD_SNS = [["M9", 103.880, 101.280], ["M9", 109.280, 101.280], ["M9", 114.680, 101.280]]
-sources.VSS_SNS = [["M9", 133.880, 101.280], ["M9", 139.280, 101.280], ["M9", 144.680, 101.280]]
+sources.VDD = [["M9", 25.160, 12.720], ["M9", 19.160, 12.720], ["M9", 13.410, 12.720], ["M9", 25.160, 71.280], ["M9", 19.160, 71.280], ["M9", 13.410, 71.280], ["M9", 25.160, 131.280], ["M9", 19.160, 131.280], ["M9", 13.410, 131.280], ["M9", 25.160, 191.280], ["M9", 19.160, 191.280], ["M9", 13.410, 191.280], ["M9", 55.160, 41.280], ["M9", 49.160, 41.280], ["M9", 43.410, 41.280], ["M9", 55.160, 101.280], ["M9", 49.160, 101.280], ["M9", 43.410, 101.280], ["M9", 55.160, 161.280], ["M9", 49.160, 161.280], ["M9", 43.410, 161.280], ["M9", 85.160, 12.720], ["M9", 79.160, 12.720], ["M9", 73.410, 12.720], ["M9", 85.160, 71.280], ["M9", 79.160, 71.280], ["M9", 73.410, 71.280], ["M9", 85.160, 131.280], ["M9", 79.160, 131.280], ["M9", 73.410, 131.280], ["M9", 85.160, 191.280], ["M9", 79.160, 191.280], ["M9", 73.410, 191.280], ["M9", 115.160, 41.280], ["M9", 109.160, 41.280], ["M9", 103.410, 41.280], ["M9", 115.160, 161.280], ["M9", 109.160, 161.280], ["M9", 103.410, 161.280], ["M9", 145.160, 12.720], ["M9", 139.160, 12.720], ["M9", 133.410, 12.720], ["M9", 145.160, 71.280], ["M9", 139.160, 71.280], ["M9", 133.410, 71.280], ["M9", 145.160, 131.280], ["M9", 139.160, 131.280], ["M9", 133.410, 131.280], ["M9", 145.160, 191.280], ["M9", 139.160, 191.280], ["M9", 133.410, 191.280], ["M9", 175.160, 41.280], ["M9", 169.160, 41.280], ["M9", 163.410, 41.280], ["M9", 175.160, 101.280], ["M9", 169.160, 101.280], ["M9", 163.410, 101.280], ["M9", 175.160, 161.280], ["M9", 169.160, 161.280], ["M9", 163.410, 161.280], ["M9", 205.160, 12.720], ["M9", 199.160, 12.720], ["M9", 193.410, 12.720], ["M9", 205.160, 71.280], ["M9", 199.160, 71.280], ["M9", 193.410, 71.280], ["M9", 205.160, 131.280], ["M9", 199.160, 131.280], ["M9", 193.410, 131.280], ["M9", 205.160, 191.280], ["M9", 199.160, 191.280], ["M9", 193.410, 191.280], ["M9", 235.160, 41.280], ["M9", 229.160, 41.280], ["M9", 223.410, 41.280], ["M9", 235.160, 101.280], ["M9", 229.160, 101.280], ["M9", 223.410, 101.280], ["M9", 235.160, 161.280], ["M9", 229.160, 161.280], ["M9", 223.410, 161.280], ["M9", 265.160, 12.720], ["M9", 259.160, 12.720], ["M9", 253.410, 12.720], ["M9", 265.160, 71.280], ["M9", 259.160, 71.280], ["M9", 253.410, 71.280], ["M9", 265.160, 131.280], ["M9", 259.160, 131.280], ["M9", 253.410, 131.280], ["M9", 265.160, 191.280], ["M9", 259.160, 191.280], ["M9", 253.410, 191.280], ["M9", 295.160, 41.280], ["M9", 289.160, 41.280], ["M9", 283.410, 41.280], ["M9", 295.160, 101.280], ["M9", 289.160, 101.280], ["M9", 283.410, 101.280], ["M9", 295.160, 161.280], ["M9", 289.160, 161.280], ["M9", 283.410, 161.280], ["M9", 325.160, 12.720], ["M9", 319.160, 12.720], ["M9", 313.410, 12.720], ["M9", 325.160, 71.280], ["M9", 319.160, 71.280], ["M9", 313.410, 71.280], ["M9", 325.160, 131.280], ["M9", 319.160, 131.280], ["M9", 313.410, 131.280], ["M9", 325.160, 191.280], ["M9", 319.160, 191.280], ["M9", 313.410, 191.280], ["M9", 355.160, 41.280], ["M9", 349.160, 41.280], ["M9", 343.410, 41.280], ["M9", 355.160, 101.280], ["M9", 349.160, 101.280], ["M9", 343.410, 101.280], ["M9", 355.160, 161.280], ["M9", 349.160, 161.280], ["M9", 343.410, 161.280], ["M9", 385.160, 12.720], ["M9", 379.160, 12.720], ["M9", 373.410, 12.720], ["M9", 385.160, 71.280], ["M9", 379.160, 71.280], ["M9", 373.410, 71.280], ["M9", 385.160, 131.280], ["M9", 379.160, 131.280], ["M9", 373.410, 131.280], ["M9", 385.160, 191.280], ["M9", 379.160, 191.280], ["M9", 373.410, 191.280]]
+sources.VSS = [["M9", 27.910, 41.280], ["M9", 22.160, 41.280], ["M9", 16.160, 41.280], ["M9", 27.910, 101.280], ["M9", 22.160, 101.280], ["M9", 16.160, 101.280], ["M9", 27.910, 161.280], ["M9", 22.160, 161.280], ["M9", 16.160, 161.280], ["M9", 57.910, 11.280], ["M9", 52.160, 11.280], ["M9", 46.160, 11.280], ["M9", 57.910, 71.280], ["M9", 52.160, 71.280], ["M9", 46.160, 71.280], ["M9", 57.910, 131.280], ["M9", 52.160, 131.280], ["M9", 46.160, 131.280], ["M9", 57.910, 190.220], ["M9", 52.160, 190.220], ["M9", 46.160, 190.220], ["M9", 87.910, 41.280], ["M9", 82.160, 41.280], ["M9", 76.160, 41.280], ["M9", 87.910, 101.280], ["M9", 82.160, 101.280], ["M9", 76.160, 101.280], ["M9", 87.910, 161.280], ["M9", 82.160, 161.280], ["M9", 76.160, 161.280], ["M9", 117.910, 11.280], ["M9", 112.160, 11.280], ["M9", 106.160, 11.280], ["M9", 117.910, 71.280], ["M9", 112.160, 71.280], ["M9", 106.160, 71.280], ["M9", 117.910, 131.280], ["M9", 112.160, 131.280], ["M9", 106.160, 131.280], ["M9", 117.910, 190.220], ["M9", 112.160, 190.220], ["M9", 106.160, 190.220], ["M9", 147.910, 41.280], ["M9", 142.160, 41.280], ["M9", 136.160, 41.280], ["M9", 147.910, 161.280], ["M9", 142.160, 161.280], ["M9", 136.160, 161.280], ["M9", 177.910, 11.280], ["M9", 172.160, 11.280], ["M9", 166.160, 11.280], ["M9", 177.910, 71.280], ["M9", 172.160, 71.280], ["M9", 166.160, 71.280], ["M9", 177.910, 131.280], ["M9", 172.160, 131.280], ["M9", 166.160, 131.280], ["M9", 177.910, 190.220], ["M9", 172.160, 190.220], ["M9", 166.160, 190.220], ["M9", 207.910, 41.280], ["M9", 202.160, 41.280], ["M9", 196.160, 41.280], ["M9", 207.910, 101.280], ["M9", 202.160, 101.280], ["M9", 196.160, 101.280], ["M9", 207.910, 161.280], ["M9", 202.160, 161.280], ["M9", 196.160, 161.280], ["M9", 237.910, 11.280], ["M9", 232.160, 11.280], ["M9", 226.160, 11.280], ["M9", 237.910, 71.280], ["M9", 232.160, 71.280], ["M9", 226.160, 71.280], ["M9", 237.910, 131.280], ["M9", 232.160, 131.280], ["M9", 226.160, 131.280], ["M9", 237.910, 190.220], ["M9", 232.160, 190.220], ["M9", 226.160, 190.220], ["M9", 267.910, 41.280], ["M9", 262.160, 41.280], ["M9", 256.160, 41.280], ["M9", 267.910, 101.280], ["M9", 262.160, 101.280], ["M9", 256.160, 101.280], ["M9", 267.910, 161.280], ["M9", 262.160, 161.280], ["M9", 256.160, 161.280], ["M9", 297.910, 11.280], ["M9", 292.160, 11.280], ["M9", 286.160, 11.280], ["M9", 297.910, 71.280], ["M9", 292.160, 71.280], ["M9", 286.160, 71.280], ["M9", 297.910, 131.280], ["M9", 292.160, 131.280], ["M9", 286.160, 131.280], ["M9", 297.910, 190.220], ["M9", 292.160, 190.220], ["M9", 286.160, 190.220], ["M9", 327.910, 41.280], ["M9", 322.160, 41.280], ["M9", 316.160, 41.280], ["M9", 327.910, 101.280], ["M9", 322.160, 101.280], ["M9", 316.160, 101.280], ["M9", 327.910, 161.280], ["M9", 322.160, 161.280], ["M9", 316.160, 161.280], ["M9", 357.910, 11.280], ["M9", 352.160, 11.280], ["M9", 346.160, 11.280], ["M9", 357.910, 71.280], ["M9", 352.160, 71.280], ["M9", 346.160, 71.280], ["M9", 357.910, 131.280], ["M9", 352.160, 131.280], ["M9", 346.160, 131.280], ["M9", 357.910, 190.220], ["M9", 352.160, 190.220], ["M9", 346.160, 190.220], ["M9", 387.910, 41.280], ["M9", 382.160, 41.280], ["M9", 376.160, 41.280], ["M9", 387.910, 101.280], ["M9", 382.160, 101.280], ["M9", 376.160, 101.280], ["M9", 387.910, 161.280], ["M9", 382.160, 161.280], ["M9", 376.160, 161.280]]
+sources.VDD_SNS = [["M9", 104.660, 101.280], ["M9", 108.660, 101.280], ["M9", 112.660, 101.280], ["M9", 116.660, 101.280]]
+sources.VSS_SNS = [["M9", 134.660, 101.280], ["M9", 138.660, 101.280], ["M9", 142.660, 101.280], ["M9", 146.660, 101.280]]
 
 # Clock domain crossings and asynchronous inputs
 [[crossing]]
