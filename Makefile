@@ -92,6 +92,10 @@ sim: sim-rtl
 ci:
 	bash scripts/ci.sh
 
+# Rebuild every level from the RTL to GDS and sign each off, then run the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
 # The floorplan check must reject its bad input
 check-floorplan-bad:
 	LEVEL=qpv_lane CHECK_DEF=tests/cases/check_floorplan_bad_lane.def $(PNR) -exit scripts/check_floorplan.tcl
@@ -101,5 +105,5 @@ model:
 	@test -f model/murphi/Makefile || { echo "model: model/murphi/Makefile is missing, so the protocol models cannot run"; exit 1; }
 	$(MAKE) -C model/murphi
 
-.PHONY: FORCE synth sim model ci check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level))
+.PHONY: FORCE synth sim model ci signoff check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level))
 FORCE:
