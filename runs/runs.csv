@@ -10,3 +10,17 @@ pepino_qpv_checks3,5c6b3ae,pepino_qpv,signoff slack clocks electrical,0.1066,0,0
 lane-r2,b9185c9-dirty,qpv_lane,eco,0.0101,0,-0.0016,0,0,,,runs/qpv_lane_ports.rst
 lane-r3,5ff35b3,qpv_lane,signoff slack electrical,0.0200,0,0.0081,0,0,,33866,runs/qpv_lane_hold.rst
 lane-r5,bba3df2,qpv_lane,signoff,0.0377,0,0.0097,0,0,4922.6,32760,runs/qpv_lane_hold.rst
+budget-cts1,bd57c19,qpv_budget,cts,0.0146,0,0.0100,,,,,runs/qpv_budget_clock.rst
+budget-cts3,d24bdc5,qpv_budget,cts,0.0268,0,0.0100,,,,,runs/qpv_budget_clock.rst
+budget-route1,d24bdc5,qpv_budget,route,0.0276,0,0.0107,0,2746,,,runs/qpv_budget_routing.rst
+budget-route2,b32611f,qpv_budget,route,0.0161,0,0.0121,0,24,,,runs/qpv_budget_routing.rst
+budget-eco1,b42ae49,qpv_budget,eco,0.0259,0,0.0124,0,0,,,runs/qpv_budget_routing.rst
+budget-signoff1,b42ae49,qpv_budget,signoff,0.032253,0,0.002319,0,0,4083.62,29878,runs/qpv_budget_signoff.rst
+budget-route5,ff4656c,qpv_budget,route,0.0196,0,0.0101,0,38,,,runs/qpv_budget_routing.rst
+budget-check2,42fd177,qpv_budget,signoff,,,,,,,,runs/qpv_budget_signoff.rst
+budget-check3,4a5a896,qpv_budget,signoff,,,,,,,,runs/qpv_budget_signoff.rst
+budget-route9,4a5a896,qpv_budget,route,0.0221,0,0.0104,0,0,,,runs/qpv_budget_routing.rst
+budget-signoff3,f325f98,qpv_budget,signoff,0.032347,0,0.01331,0,0,4447.69,33522,runs/qpv_budget_signoff.rst
+budget-route12,f325f98,qpv_budget,route,0.0133,0,0.0110,0,369,,,runs/qpv_budget_routing.rst
+budget-route14,6db5c5a,qpv_budget,route,0.0260,0,0.0100,0,0,,,runs/qpv_budget_routing.rst
+budget-signoff4,6db5c5a,qpv_budget,signoff,0.039678,0,0.008454,0,0,4333.69,32336,runs/qpv_budget_signoff.rst

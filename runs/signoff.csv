@@ -1,4 +1,21 @@
 name,figure,value
+qpv_budget,bench_cycles,16264
+qpv_budget,bench_latency_cycles,34
+qpv_budget,bench_latency_spread_cycles,0
+qpv_budget,bench_line_rate_pct,100
+qpv_budget,bench_ring_delay_cycles,8
+qpv_budget,cell_area_um2,4333.69
+qpv_budget,core_area_um2,14444
+qpv_budget,die_area_um2,14980.6
+qpv_budget,excepted_endpoints,0
+qpv_budget,exceptions,4
+qpv_budget,hold_slack_ns,0.008454
+qpv_budget,period_ns,1
+qpv_budget,power_mw,127.184
+qpv_budget,setup_slack_ns,0.039678
+qpv_budget,synth_cells,25814
+qpv_budget,timed_endpoints,15858
+qpv_budget,wire_length_um,374111
 qpv_lane,bench_cycles,16264
 qpv_lane,bench_latency_cycles,34
 qpv_lane,bench_latency_spread_cycles,0
