@@ -113,9 +113,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the partitions' M6 supply pins to the M7 straps above them
+# Join the partitions' M6 supply pins to M7 straps of their own
+# The budget partition draws 127 mW through its thin M6 pins. With the core's M7 every 10.8 um it dropped 48 mV
+# while the top's cells beside it saw 5 mV, so M7 runs four times as dense over every partition.
 define_pdn_grid -name partitions -macro -cells {qpv_lane qpv_budget}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Strap the delay-line macros' M4 supply bars up to the mesh
 # Each macro draws 2 mW besides its Liberty power, and the nine stand together on the south edge, so they get
