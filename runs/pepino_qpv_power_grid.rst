@@ -49,15 +49,35 @@ pepino_qpv_ir2         13.3      14.1      4.39          10.3
 pepino_qpv_ir3         9.31      10.6      4.39          10.3
 pepino_qpv_ir4         9.33      9.27      4.43          10.8
 pepino_qpv_ir5         9.33      9.27      0.68          4.29
+pepino_qpv (07:24)     48.5      48.1      pass          pass
+pepino_qpv_ir6         20.3      19.8      pass          pass
 =====================  ========  ========  ============  ============
 
 VSS_SNS was already close to the limit in the first run, at 10.1 mV, and went over it when the
 bump array shifted.
 
+The budget partition's own power
+--------------------------------
+
+These runs counted the budget partition with no power, since its own run had not yet recorded
+any. Its next run recorded 127.2 mW, and the whole run of the top at e077021 (``pepino_qpv``,
+07:24) failed on it alone, with every other check passing::
+
+   fail drop/VDD: 6.9236 % (at most 1.5), 48.5 mV at u_budget (322.389, 149.637)
+   fail drop/VSS: 6.8649 % (at most 1.5), 48.1 mV at u_budget (322.389, 149.253)
+
+The top's cells just south of the partition saw about 5 mV, so the drop lay between the mesh and
+the partition's M6 pins, which are 0.288 um wide at a 5.4 um pitch. The core's M7 straps of
+0.544 um met them only every 10.8 um. M7 now runs four times as dense over every partition
+(pitch 2.7 um), which gave 20.3 mV on VDD and 19.8 mV on VSS on the routed top
+(``pepino_qpv_ir6``, b0355a3). That is still 2.9% against the top's share of 1.5%, and it stands
+as an open item. The largest currents left near the worst node run along the partition's own M6
+pin straps, which the top cannot widen.
+
 Caveats
 -------
 
-The drop is static and an estimate. The partitions count with their own runs' power where the
-analysis found it (3.9 mW a lane) and the budget partition with none, and the macros' power is
-their Liberty's plus 2 mW. Each bump is modelled by its feed points on M9 alone, with no pad or
+The drop is static and an estimate. The partitions count with their own runs' power (3.9 mW a
+lane, and the budget partition with none until its run of 07:09 and 127.2 mW after it), and the
+macros' power is their Liberty's plus 2 mW. Each bump is modelled by its feed points on M9 alone, with no pad or
 package resistance.

@@ -1,4 +1,23 @@
 name,figure,value
+pepino_qpv,bench_cycles,16264
+pepino_qpv,bench_latency_cycles,34
+pepino_qpv,bench_latency_spread_cycles,0
+pepino_qpv,bench_line_rate_pct,100
+pepino_qpv,bench_ring_delay_cycles,8
+pepino_qpv,cell_area_um2,3989.76
+pepino_qpv,core_area_um2,78539.9
+pepino_qpv,die_area_um2,81134.9
+pepino_qpv,excepted_endpoints,2668
+pepino_qpv,exceptions,13
+pepino_qpv,hold_slack_ns,0.00093
+pepino_qpv,latency_runs_differ,0
+pepino_qpv,max_delays_ns,1
+pepino_qpv,period_ns,1
+pepino_qpv,power_mw,226.851
+pepino_qpv,setup_slack_ns,0.0779
+pepino_qpv,synth_cells,13193
+pepino_qpv,timed_endpoints,32346
+pepino_qpv,wire_length_um,741843
 qpv_budget,bench_cycles,16264
 qpv_budget,bench_latency_cycles,34
 qpv_budget,bench_latency_spread_cycles,0
