@@ -86,3 +86,8 @@ max = 0
 figure = "latency_runs_differ"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: 400.666 x 202.5 um from the partitions at their starting utilization, 1% allowed
+[[goal]]
+figure = "die_area_um2"
+max = 81950

@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at RTL freeze: the budget partition at 52% starting utilization, 1% allowed
+[[goal]]
+figure = "die_area_um2"
+max = 15130

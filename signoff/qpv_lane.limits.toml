@@ -32,3 +32,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the lane at 58% starting utilization, 1% allowed
+[[goal]]
+figure = "die_area_um2"
+max = 8030
