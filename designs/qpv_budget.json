@@ -7,6 +7,7 @@
     "rtl/qpv_budget_capcheck.sv",
     "rtl/qpv_budget_lookup.sv",
     "rtl/qpv_budget_engine.sv",
+    "rtl/qpv_clock_gate.sv",
     "rtl/qpv_sram_128x64.sv",
     "rtl/qpv_budget.sv"
   ],
@@ -28,7 +29,6 @@
     "files": [
       "rtl/droop_temp_sensor.sv",
       "rtl/pepino_qpv.sv",
-      "rtl/qpv_clock_gate.sv",
       "rtl/qpv_commit_ring.sv",
       "rtl/qpv_core_config.sv",
       "rtl/qpv_core_read.sv",

@@ -299,6 +299,7 @@ module qpv_budget (
 
     qpv_sram_128x64 u_sram (
       .clk           (clk),
+      .test_mode     (test_mode),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (sram_read_data[m]),

@@ -34,12 +34,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after the first global placement"
 
-# Test port without a clock gate
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "every partition has the same test ports, and the budget partition has no clock gate to take test_mode"
-
 # Models of the bench's other macros
 [[macro]]
 name = "fakeregfile_64x64"
