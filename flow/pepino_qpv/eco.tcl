@@ -9,9 +9,12 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 # Time the routed top on extracted wires
+# Each corner reads the parasitics on its own, as sign-off does.
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/eco_start.spef
-read_spef $build_dir/eco_start.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_start.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -28,7 +31,7 @@ foreach inst [$block getInsts] {
 # Repair setup and hold, then legalize what changed
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 buffer_bare_inputs
 detailed_placement
 foreach inst $locked {
@@ -51,7 +54,9 @@ write_verilog $build_dir/final.v
 # Report both corners on the extracted wires
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
 report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $build_dir/eco_timing.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $build_dir/eco_timing.rpt
 report_clock_skew

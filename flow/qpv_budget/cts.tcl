@@ -7,22 +7,29 @@ set_routing_layers {*}$routing_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Take the table macros off the clock
+# Take the table macros' clock gates off the clock
 # The tree builder would give the macros a tree of their own, clocked well ahead of the registers,
-# so their clock pins join the register tree once that stands.
-set macro_clock_pins {}
+# so the gates in front of their clock pins join the register tree once that stands.
+set macro_gate_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set gate_pins {}
   foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    set clock_net_name [[$iterm getNet] getName]
-    lappend macro_clock_pins $iterm
-    $iterm disconnect
+    set gated_net [[$inst findITerm $pin] getNet]
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate_pin [[$iterm getInst] findITerm CLK]
+      }
+    }
+    set clock_net_name [[$gate_pin getNet] getName]
+    lappend gate_pins $gate_pin
+    $gate_pin disconnect
   }
+  lappend macro_gate_pins $inst $gate_pins
 }
-puts "budget cts: [llength $macro_clock_pins] macro clock pins taken off $clock_net_name"
+puts "budget cts: [expr {[llength $macro_gate_pins] / 2}] macros' clock gates taken off $clock_net_name"
 
 # Build the tree on M5 wire values
 # The platform's clock wire estimate is for M1 to M3, while the tree is routed on M4 to M6.
@@ -32,7 +39,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R 
 
 # Hang the macros on the root of the register tree
 # A trunk buffer near the root feeds each quarter of four macros, and each macro gets a buffer of its
-# own, since its two clock pins load 50 fF. Fed straight from the root net, the macros spread that net
+# own, which drives the macro's two clock gates. Fed straight from the root net, the macros spread that net
 # over the whole die, and its first-level buffers then differed by 20 ps at FF.
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set root_net [$block findNet clknet_0_$clock_net_name]
@@ -48,9 +55,9 @@ set band_top [$core yMax]
 set band_bottom [$core yMin]
 set opening_left [$core xMin]
 set opening_right [$core xMax]
-foreach {wclk rclk} $macro_clock_pins {
-  set box [[$wclk getInst] getBBox]
-  regexp {g_macro\\?\[([0-9]+)\\?\]} [[$wclk getInst] getName] -> index
+foreach {macro gate_pins} $macro_gate_pins {
+  set box [$macro getBBox]
+  regexp {g_macro\\?\[([0-9]+)\\?\]} [$macro getName] -> index
   if {$index < 8} {
     set band_top [expr {min($band_top, [$box yMin])}]
   } else {
@@ -86,10 +93,9 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   [$trunk findITerm Y] connect $net
   lappend quarter_nets $net
 }
-foreach {wclk rclk} $macro_clock_pins {
-  set macro [$wclk getInst]
+foreach {macro gate_pins} $macro_gate_pins {
   regexp {g_macro\\?\[([0-9]+)\\?\]} [$macro getName] -> index
-  lassign [$wclk getAvgXY] found pin_x pin_y
+  lassign [[$macro findITerm rclk] getAvgXY] found pin_x pin_y
   if {abs($pin_x - $opening_left) < $halo} {
     set x [expr {$opening_left + $halo + $edge_keep}]
     set y $pin_y
@@ -107,8 +113,16 @@ foreach {wclk rclk} $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $quarter_nets [expr {$index / 4}]]
   [$buffer findITerm Y] connect $net
-  $wclk connect $net
-  $rclk connect $net
+
+  # Put the two gates beside their buffer
+  set gate_x [expr {int($x) + [ord::microns_to_dbu 1.0]}]
+  foreach gate_pin $gate_pins {
+    set gate [$gate_pin getInst]
+    $gate setLocation $gate_x [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    $gate_pin connect $net
+    set gate_x [expr {$gate_x + [ord::microns_to_dbu 1.0]}]
+  }
   puts [format "budget cts: macro %2d clocked from %.1f %.1f" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 detailed_placement

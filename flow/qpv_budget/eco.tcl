@@ -9,9 +9,12 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 # Time the routed partition on extracted wires
+# Each corner reads the parasitics on its own, as sign-off does.
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/eco_start.spef
-read_spef $build_dir/eco_start.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_start.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -73,7 +76,9 @@ write_verilog $build_dir/final.v
 # Report both corners on the extracted wires
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
 report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $build_dir/eco_timing.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $build_dir/eco_timing.rpt
 report_worst_slack -max -digits 1
