@@ -83,6 +83,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # Tools, layout and testbench runs
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tools/sim.mk
 
 sim: sim-rtl
@@ -105,5 +106,5 @@ model:
 	@test -f model/murphi/Makefile || { echo "model: model/murphi/Makefile is missing, so the protocol models cannot run"; exit 1; }
 	$(MAKE) -C model/murphi
 
-.PHONY: FORCE synth sim model ci signoff check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level))
+.PHONY: FORCE synth sim model ci signoff handoff check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level))
 FORCE:
