@@ -35,6 +35,9 @@ done
 step synth-top-views make synth-pepino_qpv
 step layout-pepino_qpv make gds-pepino_qpv bump-sources picture-pepino_qpv
 
+# Write the pin order tables, which each sign-off holds equal to the committed ones in doc/pins
+step pin-order make pin-order
+
 # Whole sign-off runs, one at a time, partitions before the top
 for level in qpv_lane qpv_budget pepino_qpv; do
   step "signoff-$level" flock "$lock" signoff run "signoff/$level.toml" -j 8 --out "build/signoff/$level"

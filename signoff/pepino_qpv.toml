@@ -130,3 +130,8 @@ name = "qpv_budget"
 lef = "build/qpv_budget/abstract/qpv_budget.lef"
 gds = "build/qpv_budget/final.gds"
 lib = { slow = "build/qpv_budget/abstract/qpv_budget_SS.lib", typical = "build/qpv_budget/abstract/qpv_budget_TT.lib", fast = "build/qpv_budget/abstract/qpv_budget_FF.lib" }
+
+# Sensor pin order for the hand-off, written by make pin-order
+[[rebuilt]]
+committed = "doc/pins/droop_temp_sensor.csv"
+built = "build/handoff/droop_temp_sensor/droop_temp_sensor_pins.csv"

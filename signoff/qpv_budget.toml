@@ -48,3 +48,8 @@ name = "droop_temp_sensor"
 lef = "views/droop_temp_sensor.lef"
 lib = { slow = "views/droop_temp_sensor_ss.lib", typical = "views/droop_temp_sensor_tt.lib", fast = "views/droop_temp_sensor_ff.lib" }
 model = ["tb/qpv_sensor_pkg.sv", "tb/droop_temp_sensor_model.sv"]
+
+# Pin order for the hand-off, written by make pin-order
+[[rebuilt]]
+committed = "doc/pins/qpv_budget.csv"
+built = "build/handoff/qpv_budget/qpv_budget_pins.csv"
