@@ -18,12 +18,18 @@ sensor_files = $(addprefix $(HANDOFF_DIR)/$(SENSOR)/,$(notdir $(SENSOR_VIEWS)) $
 pin_tables = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_pins.csv) $(HANDOFF_DIR)/$(SENSOR)/$(SENSOR)_pins.csv
 
 # Every level and the sensor, with a checksum list
-handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) handoff-$(SENSOR)
+# The partitions are built by a make of their own before the top, because the top's synthesis takes their
+# timing views only when they exist as the Makefile is read.
+handoff:
+	$(MAKE) $(foreach level,$(HANDOFF_PARTITIONS),handoff-$(level)) handoff-$(SENSOR)
+	$(MAKE) handoff-pepino_qpv
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $(HANDOFF_DIR)/SHA256SUMS lists $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files"
 
 # Pin order tables alone, for sign-off to compare with doc/pins
-pin-order: $(pin_tables)
+pin-order:
+	$(MAKE) $(filter-out $(HANDOFF_DIR)/pepino_qpv/%,$(pin_tables))
+	$(MAKE) $(HANDOFF_DIR)/pepino_qpv/pepino_qpv_pins.csv
 
 # Files of every level
 define handoff_level
