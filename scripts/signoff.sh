@@ -39,8 +39,9 @@ step layout-pepino_qpv make gds-pepino_qpv bump-sources picture-pepino_qpv
 step pin-order make pin-order
 
 # Whole sign-off runs, one at a time, partitions before the top
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs, after a change that moves the figures.
 for level in qpv_lane qpv_budget pepino_qpv; do
-  step "signoff-$level" flock "$lock" signoff run "signoff/$level.toml" -j 8 --out "build/signoff/$level"
+  step "signoff-$level" flock "$lock" signoff run "signoff/$level.toml" -j 8 --out "build/signoff/$level" ${SIGNOFF_ARGS:-}
 done
 
 # Own checks of what the sign-off command does not measure
