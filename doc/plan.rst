@@ -12,8 +12,10 @@ carries the configuration and the counters. The chip carries eight instances, on
 port.
 
 The block is built in ASAP7 at 1.0 GHz and hardened in two levels. The exact behaviour
-at the ports and registers is given in "pepino-qpv interface". Every size, count and
-area below is an estimate, and you must reset them from the first synthesis.
+at the ports and registers is given in "pepino-qpv interface". Sizes, counts and areas
+below are those of the design as built: the RTL at commit 6f304c9 and the layout
+scripts at commit e63ef02, rebuilt from a clean checkout. Each figure names the report
+that gave it.
 
 
 Levels and units
@@ -26,40 +28,138 @@ Levels and units
    * - Level
      - Instances
      - Units
-     - Cells
+     - Cells, synthesized
      - Macros
    * - ``pepino_qpv``
      - 1
      - Ingress, dispatch, trunk, delay line, egress, result merge, budget request,
        verdict, ring node, shadow and core configuration registers, counters, time
        base, sensor interface, reset synchronizers
-     - 12,000
+     - 13,186
      - 9 ``fakeregfile_64x64``, 1 ``droop_temp_sensor``
    * - ``qpv_lane``
      - 4 (``u_lane0`` to ``u_lane3``)
      - Header window, field extractor, message builder, SipHash round units, tag
        compare, token age, result register
-     - 24,000 each
+     - 26,370 each
      - none
    * - ``qpv_budget``
      - 1 (``u_budget``)
      - Address hash, lookup, row patch, stash, refill, charge, insert, kick-out,
        refresh sweep, table clear
-     - 18,000
+     - 26,105
      - 16 ``fakeregfile_128x64``
 
-The block holds 54,000 unique and about 126,000 placed cells, and 25 SRAM macros.
-SRAMs, clock gates and synchronizers are instantiated only through the wrappers
-``qpv_sram_64x64``, ``qpv_sram_128x64``, ``qpv_clock_gate``, ``qpv_sync`` and
-``qpv_reset_sync``. The kit's fakeregfile simulation models do not match the LEF pins,
-so the project writes its own models from the LEF pin list. These models return unknown
-data for a read of a row that is written on the same edge.
+The cell counts are standard cells from each level's synthesis report, without macros
+and partition instances. The block holds 65,661 unique cells and 144,771 in all after
+synthesis, 194,386 logic cells after layout, and 25 SRAM macros. SRAMs, clock gates and
+synchronizers are instantiated only through the wrappers ``qpv_sram_64x64``,
+``qpv_sram_128x64``, ``qpv_clock_gate``, ``qpv_sync`` and ``qpv_reset_sync``. The kit's
+fakeregfile simulation models do not match the LEF pins, so the project writes its own
+models from the LEF pin list. These models return unknown data for a read of a row that
+is written on the same edge.
 
-The lane's parameter ``SIPHASH_UNITS`` (*N*) is planned at 3 and may be 4. Round unit *k*
-takes the lane's packets in turn and is busy for 12 cycles with each, so a lane checks
-one packet every 12 / *N* cycles. The round-robin dispatch gives a lane at most one
-packet every 4 cycles, which three units cover without a wait. A fourth unit would be
-added only for timing.
+The lane's parameter ``SIPHASH_UNITS`` (*N*) is 3, the smallest value allowed. Round
+unit *k* takes the lane's packets in turn and is busy for 12 cycles with each, so a lane
+checks one packet every 12 / *N* cycles. The round-robin dispatch gives a lane at most
+one packet every 4 cycles, which three units cover without a wait. A fourth unit would be
+added only for timing, and timing did not need it.
+
+
+Sizes as built
+==============
+
+The synthesized counts below come from each level's synthesis report (``cells.rpt``
+and the log in ``build/LEVEL/synth``). The placed counts come from the DEF written after
+placement and from the final DEF, and count logic cells alone, without taps, fill and
+decaps.
+
+===============  ===========  ===============  ======  =========
+Level            Synthesized  After placement  Final   Registers
+===============  ===========  ===============  ======  =========
+``qpv_lane``     26,370       29,719           32,760  5,494
+``qpv_budget``   26,105       30,977           33,594  3,321
+``pepino_qpv``   13,186       31,092           29,752  5,277
+===============  ===========  ===============  ======  =========
+
+Layout adds input buffers, repair buffers and rebuilt logic on long or late paths, the
+clock trees and hold buffers. The final lane holds 1,046 input buffers, 265 clock
+buffers and 2,620 hold buffers. The budget partition holds 246, 146 and 1,417. The top
+holds 296 clock buffers, 2,362 hold buffers and about 12,000 repair buffers, three
+quarters of them in the spine, where the trunk fans the 529-bit stream out to all four
+lanes.
+
+The tables below give each level's synthesized cells by unit, counted in its
+synthesized netlist by following every cell's fanout to the registers and macro pins
+that it feeds. A unit owns its registers and the logic that feeds only them. Logic that
+feeds registers of several units is shared out evenly between them.
+
+``qpv_lane``
+------------
+
+==============================================================  ======  =========
+Unit                                                            Cells   Registers
+==============================================================  ======  =========
+Round units, three, with the message builder that loads them    12,695  2,123
+Field extractor                                                 6,378   420
+Finalization, tag compare, token age, result register           4,204   494
+Header window                                                   1,896   1,419
+Input and configuration registers                               1,040   1,038
+Drivers of the result ports                                     157     0
+Total                                                           26,370  5,494
+==============================================================  ======  =========
+
+``qpv_budget``
+--------------
+
+==============================================================  ======  =========
+Unit                                                            Cells   Registers
+==============================================================  ======  =========
+Lookup, at-cap test of the eight slots (cycles 25 to 27)        7,800   518
+Lookup, row image, compare, row patch and slot choice           4,730   667
+Lookup, hash, refill, charge, write stages and reply            1,980   603
+Background engine (kick-out and refresh sweep)                  5,270   612
+Stash, eight entries of 78 bits with three writers              3,360   624
+Write data, addresses, enables and clock gates of the macros    1,960   0
+Request, configuration, seed, clear and status registers        1,000   297
+Total                                                           26,105  3,321
+==============================================================  ======  =========
+
+The counts of the budget partition's units are rounded to tens. The partition holds
+about 26,100 cells against the first estimate of 18,000.
+The breakdown shows where the difference lies. The replacement rule needs the refilled
+budget of every slot of both buckets in the cycle that chooses a place for an insert, so
+the lookup computes *B* + ``RATE`` * ``age`` - ``CAP`` for eight slots at once, as eight
+12 by 16 bit products in carry-save form. That test alone takes about 7,800 cells. The
+stash keeps eight full entries in flops, each written by the lookup's insert, by its
+update and by the engine. Each of the sixteen macros has its own write data, address
+and enable, because the lookup and the engine write different macros in one cycle. The
+engine holds a whole bucket row while it moves an entry or sweeps a bucket. None of this
+logic was padded to reach a size or cut to meet the estimate. The 291 cells more than
+the 25,814 of run budget-signoff4 came with commit 6f304c9, which put a clock gate in
+front of each of the 32 clock pins of the table macros (see `Power`_).
+
+``pepino_qpv``
+--------------
+
+==============================================================  ======  =========
+Unit                                                            Cells   Registers
+==============================================================  ======  =========
+Ingress port register and dispatch                              1,616   1,068
+Trunk register                                                  790     525
+Result capture, merge and budget request                        1,300   790
+Verdict                                                         50      20
+Delay line, with its nine macros                                1,408   548
+Egress                                                          551     530
+Drop counters                                                   1,211   272
+Ring node, configuration registers, commit, core reads, ready   4,149   1,447
+Time base                                                       256     61
+Sensor interface and sensor                                     26      12
+Reset synchronizers                                             7       4
+Partition instances and the drivers of their inputs             1,283   0
+Drivers of the output ports                                     554     0
+Total, with 15 macros and partitions                            13,201  5,277
+==============================================================  ======  =========
 
 
 Clocks, resets and modes
@@ -195,55 +295,90 @@ most once.
 Floorplan
 =========
 
-The die is a rectangle of 356 x 178 um, 2:1 with the long side west to east. The
-partitions sit around a central spine that carries the stream from the west pins to
-the lanes and on to the egress region.
+The die is 401.044 x 202.5 um (1.98:1), with the long side west to east. The partitions
+sit around a central spine that carries the stream from the west pins to the lanes and
+on to the egress region. All coordinates below are in um from the die's south-west
+corner, as placed in the top's final DEF.
 
 ::
 
-   y=178 +------------+--+------------+--+---------------------+
-         |  u_lane0   |ch|  u_lane1   |ch|      u_budget       |
-         |  96 x 62   |  |  96 x 62   |  |      140 x 90       |
-   y=116 +------------+  +------------+  |                     |
-    west |  spine: ingress, dispatch,  S  +---------------------+ y=88
-    pins |  trunk, keys, merge, ring      egress region: delay  | east
-   y=62  +------------+  +------------+  line, egress, counters|  pins
-         |  u_lane2   |ch|  u_lane3   |ch                      |
-         |  96 x 62   |  |  96 x 62   |                        |
-   y=0   +------------+--+------------+--+---------------------+
-         x=0          96 108         204 216                  356
+   y=202.5 +-----------+--+-----------+--+-------------------------+
+           |  u_lane0  |ch|  u_lane1  |ch|       u_budget          |
+           | 110 x 72  |  | 110 x 72  |  |       152 x 99          |
+   y=128.2 +-----------+  +-----------+  |                         |
+      west |  spine: ingress, trunk,     |                         |
+      pins |            S  keys, merge,  +-------------------------+ y=101.5
+           |  ring, counters               egress region: delay    | east
+    y=74.3 +-----------+  +-----------+    line, verdict, egress   | pins
+           |  u_lane2  |ch|  u_lane3  |                            |
+           | 110 x 72  |  | 110 x 72  |                            |
+       y=0 +-----------+--+-----------+--+-------------------------+
+           x=0       112.4 124.3    234.5 246.4                   401.0
 
 Areas
 -----
 
-The areas take an average cell of 0.144 um\ :sup:`2`. Utilization is standard-cell area
-over the core less its macros and their keep-outs.
+Each floorplan script sizes its core from the synthesized cell area at the required
+starting utilization, so the outlines follow the RTL and are not set by hand.
+Utilization is standard-cell area over the core less its macros and the gaps kept
+around them. The cell area counts every flop as the scan flop that replaces it after
+the floorplan (``SDFH`` in place of ``DFFHQN``), which is 0.27 um wider, so each flop
+adds 0.27 x 0.27 = 0.0729 um\ :sup:`2` to the synthesized area. Every level keeps four
+rows (1.08 um) around its core for the pins and the edge of the grid.
 
-==============  ======  =========  ===========  ===========  ======  ========  ===========
-Level           Cells   Cell area  Utilization  Macros with  Needed  Outline   Utilization
-                                                keep-outs                      at outline
-==============  ======  =========  ===========  ===========  ======  ========  ===========
-``qpv_lane``    24,000  3,456      58%          0            5,959   96 x 62   58.1%
-``qpv_budget``  18,000  2,592      52%          7,673        12,658  140 x 90  52.6%
-==============  ======  =========  ===========  ===========  ======  ========  ===========
+The lane keeps the aspect 62 / 96 of its first plan:
 
-Areas are in um\ :sup:`2` and outlines in um.
+#. Cells: 3,976.96 um\ :sup:`2` synthesized, plus 5,494 x 0.0729 = 400.51 for the scan
+   flops, gives 4,377.47 um\ :sup:`2`.
+#. Core area at 58%: 4,377.47 / 0.58 = 7,547.4 um\ :sup:`2`.
+#. Width: sqrt(7,547.4 x 96 / 62) = 108.10 um, rounded up to 2,002 sites of 0.054 um,
+   108.108 um. Height: 7,547.4 / 108.108 = 69.81 um, rounded up to 259 rows of 0.27 um,
+   69.93 um.
+#. Core 108.108 x 69.93 = 7,559.99 um\ :sup:`2`, which starts at 57.9%. Die 110.268 x
+   72.09 = 7,949.2 um\ :sup:`2`.
 
-The budget partition's macros take 16 x 8.36 x 33.6 = 4,494 um\ :sup:`2`. They stand in
-mirrored pairs whose pin edges face each other across a 9 um escape channel. Each pin
-edge has 212 pins on M4 at a 0.144 um pitch, which turn onto M3 (0.036 um pitch) and M5
-(0.048 um pitch). Those give 48.6 vertical tracks per um, so the pins need 4.4 um and
-each pin edge gets 4.5 um. The other sides of a pair keep 1 um free, and the side at the
-partition edge none. A pair then blocks (1 + 8.36 + 9 + 8.36 + 1) x (33.6 + 1) =
-27.72 x 34.6 = 959 um\ :sup:`2`, and the eight pairs block 7,673 um\ :sup:`2`. With the
-cells at 52% the partition needs 4,985 + 7,673 = 12,658 um\ :sup:`2`, and 140 x 90 =
-12,600 um\ :sup:`2` gives 52.6%. The rows run east to west for 4 x 27.72 = 111 um of
-the 140 um width.
+The budget partition keeps the aspect 140 / 90 and adds the area that its macros block:
 
-The top's 12,000 cells take about 1,730 um\ :sup:`2` in the spine and the egress
-region, which hold about 19,000 um\ :sup:`2` of placeable area. The top is sized by its
-partitions and the trunk's wiring, not by its cells, so it runs at low utilization and
-has room for the trunk's repeaters.
+#. Cells: 7,998.41 um\ :sup:`2` synthesized, less 16 x 275.19 = 4,403.01 for the
+   macros, plus 3,321 x 0.0729 = 242.10 for the scan flops, gives 3,837.50
+   um\ :sup:`2`.
+#. Blocked area: a group is two back-to-back pairs of 8.36 x 33.6 um macros with a
+   4.5 um pin gap in front of each pin edge, 4 x 8.36 + 4 x 4.5 = 51.44 um wide and
+   33.6 + 1.0 = 34.6 um tall with its row gap. Each row holds two groups, so the four
+   groups block 4 x 51.44 x 34.6 = 7,119.30 um\ :sup:`2`.
+#. Core area at 52%: 3,837.50 / 0.52 + 7,119.30 = 14,499.1 um\ :sup:`2`.
+#. Width: sqrt(14,499.1 x 140 / 90) = 150.18 um, rounded up to 2,782 sites, 150.228 um.
+   It must be at least 2 x 51.44 + 30 = 132.88 um for two groups and the 30 um pin
+   opening between them. Height: 14,499.1 / 150.228 = 96.51 um, rounded up to 358
+   rows, 96.66 um, and at least 2 x 34.6 + 10 = 79.2 um for two rows and 10 um of
+   logic between them.
+#. Core 150.228 x 96.66 = 14,521.04 um\ :sup:`2`, which starts at 3,837.50 /
+   (14,521.04 - 7,119.30) = 51.8%. Die 152.388 x 98.82 = 15,059.0 um\ :sup:`2`.
+
+The top adds the spine and the plain channels to the partitions:
+
+#. Width: two lanes, two channels and the budget partition, 2 x 110.268 + 2 x 11.9 +
+   152.388 = 396.724 um of core. The channels are drawn at 11.9 um, 0.1 um inside their
+   12 um limit, since the partitions are snapped to the M6 pitch when placed. The die
+   adds 2 x 2.16 um, 401.044 um.
+#. Height: two lanes and the 54 um spine, 2 x 72.09 + 54 = 198.18 um of core and 202.5
+   um of die.
+#. Die 401.044 x 202.5 = 81,211.4 um\ :sup:`2`, core 78,614.8 um\ :sup:`2`.
+#. Trunk opening below the budget partition: 198.18 - 98.82 - 72.09 = 27.27 um, against
+   the 26 um that the trunk needs.
+
+The outline joined the specification's limits at RTL freeze as 400.666 x 202.5 um
+(81,134.9 um\ :sup:`2`), with the lane at 7,949.2 and the budget partition at 14,980.6
+um\ :sup:`2`, and the goals allow 1% over each. Commit 6f304c9 then added the clock gates
+of the table macros, which grew the budget partition's cells by 291 and its outline by
+0.5%, and the die by 0.09%. Both stay within their goals (15,130 and 81,950
+um\ :sup:`2`).
+
+The top's own 29,752 cells take 3,913 um\ :sup:`2` after layout, 18% of the 21,698
+um\ :sup:`2` of rows that the top keeps outside the partitions, the macros' pin gaps and
+the sensor's halo (the project's layout check). The top is sized by its partitions and
+the trunk's wiring, not by its cells, so it runs at low utilization and has room for the
+trunk's repeaters.
 
 Partitions and channels
 -----------------------
@@ -256,59 +391,58 @@ Partitions and channels
      - Extent (um)
      - Content
    * - ``u_lane0``, ``u_lane1``
-     - x 0-96 and 108-204, y 116-178
-     - Lanes, pins on the south edge
+     - x 2.16-112.43 and 124.27-234.54, y 128.19-200.28
+     - Lanes, placed N, pins on their south edge
    * - ``u_lane2``, ``u_lane3``
-     - x 0-96 and 108-204, y 0-62
-     - Lanes, pins on the north edge
+     - x 2.16-112.43 and 124.27-234.54, y 2.18-74.27
+     - Lanes, placed FS, pins on their north edge
    * - Spine
-     - x 0-204, y 62-116
+     - x 2.16-234.54, y 74.27-128.19
      - Ingress, dispatch and trunk registers, configuration, merge and request, ring
-       node, sensor
+       node, counters, time base, sensor
    * - ``u_budget``
-     - x 216-356, y 88-178
-     - Budget partition, pins on the south edge
+     - x 246.38-398.77, y 101.50-200.32
+     - Budget partition, placed N, pins on its south edge
    * - Egress region
-     - x 216-356, y 0-88
-     - Delay line, verdict, egress registers, counters
+     - x 246.38-398.84, y 2.16-101.50
+     - Delay line, verdict, egress registers
    * - Channels
-     - x 96-108 and 204-216
-     - Plain channels of 12 um
+     - x 112.43-124.27 and 234.54-246.38
+     - Plain channels of 11.84 um
 
-The spine is 54 um tall and is a placement region of the top, not a plain channel.
-The channels are 12 um wide, the limit for plain top channels.
+The spine is 53.9 um tall and is a placement region of the top, not a plain channel. The
+project's layout check measures all three facing pairs of partitions at 11.84 um,
+within the 12 um limit.
 
 The trunk leaves the spine eastward through the opening between ``u_lane3`` and
-``u_budget`` (x 204-216, y 62-88), which is 26 um tall. On M4 (0.048 um pitch) and M6
-(0.064 um pitch) it offers 541 + 406 = 947 horizontal tracks. The stream (529), the
-budget request (148) and the budget configuration (92) need about 770 of them, or 81%.
-M2 adds 722 tracks where the opening holds no cells. Global-route overflow at the
-opening is checked at the first top placement.
+``u_budget`` (x 234.54-246.38, y 74.27-101.50), 27.2 um tall. On M4 (0.048 um pitch) and
+M6 (0.064 um pitch) it offers 567 + 425 = 992 horizontal tracks for the stream (529),
+the budget request (148) and the budget configuration (92), about 770 wires or 78%.
+Global routing of the top first left an overflow of 133, which its rerouting passes
+cleared. Its most crowded spot, at (124.3, 102.6), lies just east of the sensor, where
+the trunk passes the lanes' common corner. Detailed routing ended with no violation.
 
 Pins
 ----
 
-===========================  ============  ======================================
-Pins                         Edge          Place
-===========================  ============  ======================================
-``pkt_in_*``, ``clk``,       west          Spine, y 62-116
-``rst_n``, scan
-``pkt_out_*``                east          Egress region, y 0-88
-Ring, ``ring_clk``,          north         Channel between ``u_lane0`` and
-``ring_rst_n``,                            ``u_lane1``
+====================================  =====  ================  =========  ======
+Pins                                  Edge   Extent (um)       Layers     Count
+====================================  =====  ================  =========  ======
+``pkt_in_*``, ``clk``, ``rst_n``,     west   y 74.32-128.21    M4, M6     605
+``scan_en``, ``test_mode``, scan
+``pkt_out_*``                         east   y 2.17-37.97      M4, M6     529
+Ring, ``ring_clk``, ``ring_rst_n``,   north  x 118.96-124.28   M5, M7     37
 ``sensor_alarm``
-===========================  ============  ======================================
+====================================  =====  ================  =========  ======
 
-Pins on a vertical edge use M4 and M6, which give 36.5 tracks per um, so the 529
-``pkt_out`` pins need 14.5 um and the 605 west pins need 16.6 um. The 37 north pins fit
-the 12 um channel on M5 and M7.
-
-A lane has about 1,210 pins (the 530-bit stream and take strobe, 516 configuration bits,
-150 result bits, clock, reset and scan). They sit on the edge facing the spine, on M3
-and M5, which give 48.6 tracks per um, so they need 25 um of the 96 um edge. The budget
-partition's request, configuration, reply and status pins, about 270, face the egress
-region on the south edge, in the 29 um west of the south macro row, where the request
-arrives from the opening.
+The west pins sit along the spine and the north pins at the north end of the channel
+between ``u_lane0`` and ``u_lane1``. The east pins start at the south-east corner, next
+to the egress registers. A lane's 1,204 signal pins fill its whole spine-facing edge
+(0.55 to 109.70 um along it) on M3 and M5, at a 0.144 um pitch on each layer. The budget
+partition's 273 signal pins sit in the 47 um of its south edge between the two macro
+groups (52.53 to 99.80 um), where the request arrives from the opening. Each level's
+pin order table, handed off with its views, gives every pin's edge, layer, offset and
+width.
 
 Layers
 ------
@@ -319,62 +453,101 @@ only on M7. M8 and M9 carry power. The trunk runs in the spine on M4 and M6.
 Macros
 ------
 
-Macros are placed in orientation N or FN (north rows) and S or FS (south rows), never
-rotated.
+Macros are mirrored but never rotated.
 
-* The sixteen budget macros stand in two rows of eight along the partition's north and
-  south edges, flush with its east edge, with the logic in the 20.8 um band between
-  the rows and in the strip west of them. The north row holds way A and the south row
-  way B, two pairs to a bank, so a lookup reads one bank in each row.
-* The nine delay-line macros stand in a row along the south edge of the egress region,
-  four mirrored pairs and one single macro, 126 um long. Their pin edges face the escape
-  channels into which the trunk drops from the band at y 62-88.
+* The sixteen budget macros stand in two rows of eight along the partition's north (N
+  and FN) and south (FS and S) edges, in four groups of two back-to-back pairs, two
+  groups to a row with the pin opening between them. The north row holds way A and the
+  south row way B, two pairs to a bank, so a lookup reads one bank in each row. Every
+  macro starts 0.032 um past an M5 pitch, so that no M5 track lies over its pins.
+* The nine delay-line macros stand in a row along the south edge of the egress region
+  (x 250.94-375.53, y 2.21-30.21), in N and FN, four pairs whose pin edges face each
+  other across a 9 um gap and one single macro with a gap of its own. The trunk drops
+  into those gaps from the opening.
 
 Sensor
 ------
 
-The sensor (12 x 12 um with a 3 um halo) sits in the spine with its center on the lanes'
-common corner at x = 102 um, y = 89 um, where the package thermal model puts the
-hotspot. The requirement allows 30 um. With its halo it takes x 93-111, y 80-98, which
-leaves 18 um bands above and below it for the trunk on M2 to M6. No wire of M1 to M5
-crosses it, and the trunk may pass over it on M6. The sensor's signal pins are on M6 at
-its north edge and its supply pins on M7. Its code and clock stay in the spine, and its
-alarm runs north through the channel between ``u_lane0`` and ``u_lane1``.
+The sensor (12 x 12 um with a 3 um halo) sits at x 112.38-124.38, y 95.33-107.33. Its
+center (118.38, 101.33) lies 0.1 um from the lanes' common corner (118.35, 101.23), the
+mean of the four lanes' outline corners, where the package thermal model puts the
+hotspot. The requirement allows 30 um. With its halo it takes x 109.38-127.38,
+y 92.33-110.33, in the spine between the two columns of lanes. No cell sits in the halo
+and no wire of M1 to M5 crosses the sensor, and the trunk may pass over it on M6 and M7.
+The sensor's signal pins are on M6 at its north edge and its supply pins on M7. Its code
+and clock stay in the spine, and its alarm runs north through the channel between
+``u_lane0`` and ``u_lane1``. The run record "Sensor requirements against the built top"
+gives each check with the run that made it.
 
 
 Power
 =====
 
-Partitions have M1 and M2 rails and M5 and M6 straps, with their M6 straps as block
-pins. The top has the same rails and straps in its own regions and an M8 and M9 mesh
-over the whole die, joined to the partitions' M6 pins. The core is fed from a bump array
-on M9 at a 30 um pitch with 16 um pads, alternating ``VDD`` and ``VSS``. On the die that
-gives 12 columns (x = 15 to 345 um) and 6 rows (y = 15 to 165 um), 72 sites. Set the
-final pitch from the first IR run.
+Partitions have M1 and M2 rails and M5 and M6 straps, with their M6 straps as block pins.
+The lane's straps run at a 5.4 um pitch (13 pins on each net). The budget partition's run
+at 2.7 um (36 pins on each net), since its sixteen macros draw most of its current, and
+the macros' M4 supply bars are strapped up on M5 over the macros. The top has the same
+rails and straps in its own regions, M7 straps at a 10.8 um pitch (2.7 um over the
+partitions and the delay line), and an M8 and M9 mesh of 2 um straps at a 6 um pitch over
+the whole die, joined to the partitions' M6 pins.
 
-Static IR drop is limited to 2% per rail. A partition's drop adds to the top's, so
-the limit is shared as 0.5% to each partition and 1.5% to the top. At the nominal
-0.7 V these are 3.5 mV and 10.5 mV. The IR analysis counts 2 mW for each SRAM macro,
-50 mW for all 25.
+The core is fed from a bump array of 13 columns and 7 rows at a 30 um pitch, 91 sites,
+with pad centres at x = 20.66 + 30 *i* and y = 11.28 + 30 *j* um. Each bump is a 16 um
+pad on the M9 straps of its net, and the rails alternate as on a checkerboard
+(``VDD`` where *i* + *j* is even). The mesh repeats every 6 um, a fifth of the bump
+pitch, and each pad's west edge falls 0.5 um into a ``VDD`` strap, so every pad covers
+5.5 um of its own net's straps. After the sensor's two sites, 45 sites feed ``VDD`` and
+44 feed ``VSS``.
 
-The sensor has its own 0.7 V pair, ``VDD_SNS`` and ``VSS_SNS``, from two dedicated
-bumps. They take the two array sites nearest the sensor, at x = 105 um and y = 75 and
-105 um, which hold one ``VSS`` and one ``VDD`` site, so the alternation of the core
-array holds and 70 sites remain for the core. Core M8 and M9 are cut under those two
-bumps and along the pair's path, and the core grid leaves a window on M1 to M9 over the
-sensor and its halo, where the pair comes down to the M7 pins. At 3 mA and 2% the pair
-may have at most 4.7 ohm on each rail from bump to pin. The first core IR run is made
-with the two sites missing, since they sit at the hotspot.
+Static IR drop is limited to 2% per rail. A partition's drop adds to the top's, so the
+limit is shared as 0.5% to each partition and 1.5% to the top, 3.5 mV and 10.5 mV at the
+nominal 0.7 V.
+
+The drop is analysed at the power of the testbench's workload run on the final netlist
+with extracted parasitics. Each SRAM macro counts its Liberty power plus the
+specification's 2 mW, because sign-off adds the configured 2 mW to whatever the macro's
+Liberty states. That is harsher than the specification's 2 mW alone. The sensor counts
+2.1 mW (3 mA at 0.7 V), and each partition enters the top with the power of its own whole
+run. The fakeregfile Liberty views are typical-only models, so every power and drop
+figure that includes the macros is an estimate.
+
+The top's whole run at b0355a3 failed the drop at ``u_budget`` (2.90% on ``VDD`` and
+2.83% on ``VSS`` against 1.5%). Its power report put the partition at 127.2 mW, 118 mW
+of it in the sixteen table macros, whose Liberty charges 1.345 pJ on every edge of
+``rclk`` and ``wclk`` whether the port is enabled or not. Since commit 6f304c9 each table
+macro's read and write clocks pass a clock gate opened by the port's enable (and by
+``test_mode`` in scan), so an idle port sees no edge. The clock tree hangs each macro's
+pair of gates on a buffer of its own at the root of the register tree.
+
+==============================  =================  ==================
+Whole run of ``qpv_budget``     budget-signoff4    rebuild at e63ef02
+==============================  =================  ==================
+Power at the workload           127.2 mW           42.5 mW
+Of it, the sixteen macros       118 mW             35.7 mW
+Static drop, worst rail         0.489%             0.141%
+==============================  =================  ==================
+
+Of the 35.7 mW of the macros, 32 mW is the specification's 2 mW each, which does not
+depend on the clock.
+
+The sensor has its own 0.7 V pair, ``VDD_SNS`` and ``VSS_SNS``, from two dedicated bumps.
+They take the ``VDD`` and the ``VSS`` site nearest the sensor, at (110.66, 101.28) and
+(140.66, 101.28), 7.7 um and 22.3 um from its centre, so the checkerboard of the core
+array holds around them. Core M8 and M9 are cut under those two pads and along the pair's
+path, and the core grid leaves a window over the sensor and its halo on every layer. Each
+net of the pair comes down on four M9 straps under its pad and three 2 um M8 straps to
+the sensor's M7 pin. At 3 mA and 2% the pair may have at most 4.7 ohm on each rail from
+bump to pin, but the top's configuration holds it to the top's 1.5%.
 
 
 Clock tree
 ==========
 
-``clk`` enters on the west edge and runs along the spine to a point beside the sensor
-near the lanes' common corner. From there the top's tree feeds the four lanes' clock
-pins at equal distance, the budget partition, the top's registers and the delay-line
-macros. The macros' clock pins hang on the register tree. Each partition builds its own
-tree, and the top balances its registers against the partitions' insertion delay.
+``clk`` enters on the west edge and runs along the spine to a point near the lanes'
+common corner. From there the top's tree feeds the four lanes' clock pins, the budget
+partition, the top's registers and the delay-line macros. The delay-line macros' clock
+pins hang on the register tree, each with a leaf buffer of its own. Each partition builds
+its own tree, and the top balances its registers against the partitions' insertion delay.
 Flat timing across both levels decides. ``ring_clk`` has a small tree of its own in the
 north of the spine, with the ring node and the sensor.
 
@@ -383,25 +556,25 @@ Scan
 ====
 
 Scan flops replace all flops except the first stages of the synchronizers and the reset
-synchronizers. A chain holds at most 1,000 flops and never mixes clocks. The chain
-counts follow each level's flop count by estimate:
+synchronizers. A chain holds at most 1,000 flops and never mixes clocks. Chains are
+stitched by location after the first global placement, and a scan shift simulation
+flushes every chain. The placement logs of the rebuild give these chains:
 
-====================  ========================  ======  ===================
-Level or domain       Flops (estimate)          Chains  ``scan_in`` bits
-====================  ========================  ======  ===================
-``qpv_lane``, each    4,500 at N = 3, 5,150     6       5:0, 11:6, 17:12,
-                      at N = 4                          23:18
-``qpv_budget``        about 3,300               4       27:24
-Top, ``clk``          about 5,500               7       34:28
-Top, ``ring_clk``     about 760                 1       35
-Total                                           36
-====================  ========================  ======  ===================
+====================  ==========  ======  ==================  ===================
+Level or domain       Scan flops  Chains  Flops a chain       ``scan_in`` bits
+====================  ==========  ======  ==================  ===================
+``qpv_lane``, each    5,494       6       916 (five), 914     5:0, 11:6, 17:12,
+                                                              23:18
+``qpv_budget``        3,321       4       831 (three), 828    27:24
+Top, ``clk``          4,460       7       638 (six), 632      34:28
+Top, ``ring_clk``     804         1       804                 35
+Total                 30,561      36
+====================  ==========  ======  ==================  ===================
 
 The top's ``clk`` domain is mostly the stream's register stages and the core
-configuration copies. Its ring domain is the 580 shadow bits, the node's 8 word stages
-and the sensor and status registers. K, the top's chain count, is fixed at the first
-synthesis. Chains are stitched by location after the first global placement, and a
-scan shift simulation flushes every chain.
+configuration copies. Its ring domain is mostly the 580 shadow bits, with the ring node
+and the sensor and status registers. The top keeps nine synchronizer first stages and
+the four flops of its two reset synchronizers out of the chains.
 
 
 Verification
@@ -425,6 +598,7 @@ Run                 Content
 ``protocols``       Fragments, extension headers, VLAN, QUIC classes
 ``malformed``       Truncated headers and headers past the window
 ``ring_config``     Every register, counters, commit in traffic
+``flood``           One source sending every cycle past a timestamp wrap
 ==================  ============================================================
 
 Each run prints the port-to-port latency and its spread, and the workload run the line
