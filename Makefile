@@ -84,6 +84,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/docs.mk
 -include tools/sim.mk
 
 sim: sim-rtl
