@@ -131,7 +131,11 @@ lef = "build/qpv_budget/abstract/qpv_budget.lef"
 gds = "build/qpv_budget/final.gds"
 lib = { slow = "build/qpv_budget/abstract/qpv_budget_SS.lib", typical = "build/qpv_budget/abstract/qpv_budget_TT.lib", fast = "build/qpv_budget/abstract/qpv_budget_FF.lib" }
 
-# Sensor pin order for the hand-off, written by make pin-order
+# Pin order for the hand-off, written by make pin-order
+[[rebuilt]]
+committed = "doc/pins/pepino_qpv.csv"
+built = "build/handoff/pepino_qpv/pepino_qpv_pins.csv"
+
 [[rebuilt]]
 committed = "doc/pins/droop_temp_sensor.csv"
 built = "build/handoff/droop_temp_sensor/droop_temp_sensor_pins.csv"
