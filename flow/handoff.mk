@@ -76,8 +76,9 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # Partition views as the layout flow writes them
-# Every corner's SPEF comes from the abstract run of that corner, extracted from the final database. A view
-# written from an earlier stage (ABSTRACT_STAGE) is refused.
+# Every corner's SPEF comes from the abstract run of that corner, extracted from the final database. ASAP7 has
+# one set of extraction rules, so the three differ only in the order of their entries. A view written from an
+# earlier stage (ABSTRACT_STAGE) is refused.
 define handoff_partition
 $(call handoff_views,$1) $(call handoff_spefs,$1) &: build/$1/abstract/$1.lef
 	@mkdir -p $(HANDOFF_DIR)/$1
@@ -94,7 +95,7 @@ endef
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition,$(level))))
 
 # Top views
-# The top's SDC names driving cells for its ports, which a timing view would count into every arc, so the views
+# The top's SDC names driving cells for its ports, which a timing view can count into every arc, so the views
 # are written from a copy without them. Each corner gets a session of its own.
 TOP_VIEW_SDC := $(HANDOFF_WORK)/pepino_qpv/sdc/pepino_qpv_func.sdc
 
