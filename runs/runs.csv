@@ -27,3 +27,7 @@ budget-signoff4,6db5c5a,qpv_budget,signoff,0.039678,0,0.008454,0,0,4333.69,32336
 pepino_qpv_full2,e077021,pepino_qpv,signoff,0.1412,0,0.0126,0,0,3960,,runs/pepino_qpv_power_grid.rst
 pepino_qpv_ir6,b0355a3,pepino_qpv,signoff ir,,,,,,,,runs/pepino_qpv_power_grid.rst
 pepino_qpv_full3,b0355a3,pepino_qpv,signoff,0.0779,0,0.0009,0,0,3990,,runs/pepino_qpv_power_grid.rst
+lane-r6,e63ef02,qpv_lane,signoff,0.03774,0,0.009718,0,0,4922.6,32760,runs/pepino_qpv_closure.rst
+budget-signoff5,e63ef02,qpv_budget,signoff,0.028204,0,0.01156,0,0,4478.4,33610,runs/pepino_qpv_closure.rst
+top_ir1,e63ef02,pepino_qpv,signoff power ir,,,,,,,,runs/pepino_qpv_closure.rst
+pepino_qpv_full4,5a42639,pepino_qpv,signoff,0.115851,0,0.012109,0,0,3912.7,29767,runs/pepino_qpv_closure.rst

@@ -4,37 +4,37 @@ pepino_qpv,bench_latency_cycles,34
 pepino_qpv,bench_latency_spread_cycles,0
 pepino_qpv,bench_line_rate_pct,100
 pepino_qpv,bench_ring_delay_cycles,8
-pepino_qpv,cell_area_um2,3989.76
-pepino_qpv,core_area_um2,78539.9
-pepino_qpv,die_area_um2,81134.9
+pepino_qpv,cell_area_um2,3912.73
+pepino_qpv,core_area_um2,78614.8
+pepino_qpv,die_area_um2,81211.4
 pepino_qpv,excepted_endpoints,2668
 pepino_qpv,exceptions,13
-pepino_qpv,hold_slack_ns,0.00093
+pepino_qpv,hold_slack_ns,0.012109
 pepino_qpv,latency_runs_differ,0
 pepino_qpv,max_delays_ns,1
 pepino_qpv,period_ns,1
-pepino_qpv,power_mw,226.851
-pepino_qpv,setup_slack_ns,0.0779
-pepino_qpv,synth_cells,13193
+pepino_qpv,power_mw,142.071
+pepino_qpv,setup_slack_ns,0.115851
+pepino_qpv,synth_cells,13186
 pepino_qpv,timed_endpoints,32346
-pepino_qpv,wire_length_um,741843
+pepino_qpv,wire_length_um,737941
 qpv_budget,bench_cycles,16264
 qpv_budget,bench_latency_cycles,34
 qpv_budget,bench_latency_spread_cycles,0
 qpv_budget,bench_line_rate_pct,100
 qpv_budget,bench_ring_delay_cycles,8
-qpv_budget,cell_area_um2,4333.69
-qpv_budget,core_area_um2,14444
-qpv_budget,die_area_um2,14980.6
+qpv_budget,cell_area_um2,4478.41
+qpv_budget,core_area_um2,14521
+qpv_budget,die_area_um2,15059
 qpv_budget,excepted_endpoints,0
 qpv_budget,exceptions,4
-qpv_budget,hold_slack_ns,0.008454
+qpv_budget,hold_slack_ns,0.01156
 qpv_budget,period_ns,1
-qpv_budget,power_mw,127.184
-qpv_budget,setup_slack_ns,0.039678
-qpv_budget,synth_cells,25814
-qpv_budget,timed_endpoints,15858
-qpv_budget,wire_length_um,374111
+qpv_budget,power_mw,42.4841
+qpv_budget,setup_slack_ns,0.028204
+qpv_budget,synth_cells,26105
+qpv_budget,timed_endpoints,15922
+qpv_budget,wire_length_um,373658
 qpv_lane,bench_cycles,16264
 qpv_lane,bench_latency_cycles,34
 qpv_lane,bench_latency_spread_cycles,0
