@@ -2,11 +2,13 @@
 pepino-qpv integration
 =========================
 
-pepino-qpv is a hard block of 356 x 178 um that checks the traffic of one 400G port.
-The chip carries eight instances, one per port. Each instance sits between its port's
-MAC, which abuts its west edge, and the forwarding block, which lies across a channel
-east of it. A packet leaves an instance 34 ``clk`` cycles after it entered, for every
-packet. The ports, registers and timing rules are specified in "pepino-qpv interface".
+pepino-qpv is a hard block of 401.044 x 202.5 um that checks the traffic of one 400G
+port. The chip carries eight instances, one per port. Each instance sits between its
+port's MAC, which abuts its west edge, and the forwarding block, which lies across a
+channel east of it. A packet leaves an instance 34 ``clk`` cycles after it entered, for
+every packet. The ports, registers and timing rules are specified in "pepino-qpv
+interface". Figures below come from the block as rebuilt at commit e63ef02, and each
+names the run that gave it.
 
 
 Placing the instances
@@ -17,11 +19,34 @@ edge. You can place an instance in orientation N or FS. FS mirrors it about the 
 and moves its ring ports and ``sensor_alarm`` to the south edge. Rotated placements are
 not characterized.
 
-Each instance contains its own sensor at the lanes' common corner, 102 um from its west
-edge and 89 um from its south edge, where the package thermal model puts the block's
-hotspot. The sensor's halo keeps cells out of the area 93 to 111 um by 80 to 98 um, and
-no wire of M1 to M5 may cross it. The block uses M1 to M7 for signals and M8 and M9
-for its power mesh, so chip signals must route around it.
+The pins of an instance in orientation N are these. Offsets are from the die's
+south-west corner.
+
+=====================================  =====  ===================  ========  =====
+Pins                                   Edge   Extent (um)          Layers    Count
+=====================================  =====  ===================  ========  =====
+``pkt_in_*``, ``clk``, ``rst_n``,      west   y 74.32 to 128.21    M4, M6    605
+``scan_en``, ``test_mode``,
+``scan_in``, ``scan_out``
+``pkt_out_*``                          east   y 2.17 to 37.97      M4, M6    529
+``ring_*``, ``sensor_alarm``           north  x 118.96 to 124.28   M5, M7    37
+``VDD``, ``VSS``, ``VDD_SNS``,         area   91 bump sites        M9        4
+``VSS_SNS``
+=====================================  =====  ===================  ========  =====
+
+The supply pins are the 275 pieces of M9 strap under the 91 bump pads (see `Core
+supply`_). The pin order tables, handed off with each level's views, give every pin's
+edge, layer, offset along the edge and width. On the west and east edges the M4 pins sit 0.144 um
+apart and the M6 pins 0.128 um apart, interleaved, and on the north edge M5 and M7 are
+interleaved alike. ``pkt_out_*`` starts at the south-east corner, next to the egress
+registers, and the north pins leave through the channel between the two northern
+lanes.
+
+Each instance contains its own sensor at the lanes' common corner, with its centre at
+(118.38, 101.33) um from the instance's origin, where the package thermal model puts the
+block's hotspot. The sensor's halo keeps cells out of x 109.38 to 127.38 um, y 92.33 to
+110.33 um, and no wire of M1 to M5 may cross the sensor. The block uses M1 to M7 for
+signals and M8 and M9 for its power mesh, so chip signals must route around it.
 
 
 Clocks
@@ -29,7 +54,7 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 16 58
+   :widths: 14 8 10 68
 
    * - Clock
      - Edge
@@ -48,10 +73,29 @@ Clocks
      - 10 ns
      - In scan shift, with ``scan_en`` and ``test_mode`` at 1
 
-The block builds its own clock trees. Its Liberty view gives the insertion delay at
-``clk`` and ``ring_clk``, which you must balance against the MAC and the forwarding block
-on ``clk``, and against the neighbouring ring nodes on ``ring_clk``. Every crossing
-between the two clocks is inside the block.
+The block builds its own clock trees, and every crossing between the two clocks is
+inside the block. You must balance the insertion delay below against the MAC and the
+forwarding block on ``clk``, and against the neighbouring ring nodes on ``ring_clk``.
+
+The whole sign-off run of ``pepino_qpv`` on the rebuild gives these insertion delays,
+from the clock port to the mean arrival at the top's own registers. The clock level
+check on the flat timing of all three levels gives the spread over every register on
+``clk``, partitions included, as late arrivals with the 5% derate.
+
+============  ======  ==========================  =====================================
+Clock         Corner  Mean insertion (whole run)  All registers, both levels (flat)
+============  ======  ==========================  =====================================
+``clk``       SS      452.6 ps                    442.6 to 600.4 ps
+``clk``       TT      326.2 ps                    not run
+``clk``       FF      254.2 ps                    253.7 to 333.6 ps
+``ring_clk``  SS      250.4 ps
+``ring_clk``  TT      181.1 ps
+``ring_clk``  FF      141.1 ps
+============  ======  ==========================  =====================================
+
+The registers at the packet ports sit within 26.7 ps of the mean at SS, against the 50 ps
+that sign-off allows, and the ring port registers within 2.8 ps. Each partition's mean
+lies within 37 ps of the top's (the budget partition's, 36.3 ps early at SS).
 
 
 Resets
@@ -62,18 +106,26 @@ may be asserted asynchronously for any length, and are released through synchron
 inside the block, so you need not synchronize them yourself. Each reset works alone:
 
 * After a core reset the block accepts packets again within 600 ``clk`` cycles, with
-  ``ring_clk`` running. Packets
-  that start earlier leave with valid low. The configuration is reloaded from the ring
-  node if it holds no uncommitted write, and the counters start from 0.
+  ``ring_clk`` running. Packets that start earlier leave with valid low. The
+  configuration is reloaded from the ring node if it holds no uncommitted write, and the
+  counters start from 0.
 * A ring reset returns the ring node's registers to their reset values and leaves the
   traffic, the core configuration and the counters untouched.
 
 To change the configuration of a running port you therefore need no core reset, and to
-recover the ring you need no break in traffic.
+recover the ring you need no break in traffic. Keep ring resets apart from commits,
+because a ring reset during a commit leaves each field of the core's configuration
+unchanged, committed or at its default.
 
 
 Ports and timing budgets
 ========================
+
+Every budget below is met at SS, TT and FF in both modes by the top's whole sign-off
+run, whose worst slacks are +115.9 ps for setup (SS) and +12.1 ps for hold (FF), and by
+the flat timing of all three levels, +30.7 ps and +10.6 ps. The packet bus has no
+backpressure, and the MAC must present at most one start beat per cycle. Hold
+``scan_en`` and ``test_mode`` at 0 in function mode.
 
 .. list-table::
    :header-rows: 1
@@ -102,31 +154,22 @@ Ports and timing budgets
    * - ``sensor_alarm``
      - north
      - none
-     - Asynchronous
+     - Asynchronous, at most 1 ns from the sensor to the pin
    * - ``clk``, ``rst_n``
      - west
      -
-     -
+     - ``rst_n`` at most 1 ns to its synchronizer, no hold check
    * - ``ring_clk``, ``ring_rst_n``
      - north
      -
-     -
+     - ``ring_rst_n`` as ``rst_n``
    * - ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - west
-     -
-     - Timed in shift mode at 10 ns
-   * - ``VDD``, ``VSS``
-     - bumps
-     -
-     - Core supply, 0.7 V
-   * - ``VDD_SNS``, ``VSS_SNS``
-     - bumps
-     -
-     - Sensor supply, 0.7 V
+     - both
+     - In shift mode, 3 ns each way at 10 ns. ``scan_in[35]`` and ``scan_out[35]``
+       belong to ``ring_clk``, the others to ``clk``.
 
-The packet bus has no backpressure, and the MAC must present at most one start beat per
-cycle. Hold ``scan_en`` and ``test_mode`` at 0 in function mode. The LEF view gives
-every pin's position and layer.
+Minimum input and output delays are 0 on every port.
 
 
 Configuration ring
@@ -151,8 +194,7 @@ your floorplan places the instances too far apart for that, add a register stage
 the two words of a frame stay in consecutive cycles.
 
 After the ring is up, read ``ID`` (0x5156) from each node to check the chain, then write
-the configuration and write ``COMMIT``. Keep ring resets apart from commits, because a
-ring reset during a commit leaves the core's configuration undefined.
+the configuration and write ``COMMIT``.
 
 
 Sensor supply and alarm
@@ -160,12 +202,16 @@ Sensor supply and alarm
 
 Each instance's sensor has its own supply, ``VDD_SNS`` and ``VSS_SNS`` at 0.7 V, drawing
 3 mA, which must come from two dedicated bumps separate from the core grid. The block
-takes them at the two sites of its 30 um bump array nearest the sensor, at x = 105 um and
-y = 75 um (``VSS_SNS``) and y = 105 um (``VDD_SNS``) from the block's origin. The chip
-has sixteen such bumps for the eight instances. The drop on each rail is held to 2%
-inside the block, counted from the bump.
+takes them at the two sites of its bump array nearest the sensor, ``VDD_SNS`` at
+(110.66, 101.28) um and ``VSS_SNS`` at (140.66, 101.28) um from the instance's origin.
+The chip has sixteen such bumps for the eight instances. The drop on each rail is held
+to 2% inside the block, counted from the bump.
 
-``sensor_alarm`` is active high and comes straight from the sensor through a buffer,
+The whole sign-off run counts the sensor at 2.1 mW (3 mA) and finds the worst static
+drop at the sensor's pins, 0.68 mV (0.10%) on ``VDD_SNS`` and 4.29 mV (0.61%) on
+``VSS_SNS``. ``VSS_SNS`` drops more because its bump is 22.3 um from the sensor.
+
+``sensor_alarm`` is active high and comes straight from the sensor through one buffer,
 with no register and no reset. It works in every mode and while either domain is in
 reset. Route it to the chip's power manager, and synchronize it there. The block also
 shows the alarm, synchronized to ``ring_clk``, in ``STATUS`` bit 1, and the sensor's last
@@ -175,17 +221,40 @@ shows the alarm, synchronized to ``ring_clk``, in ``STATUS`` bit 1, and the sens
 Core supply
 ===========
 
-The core takes ``VDD`` and ``VSS`` from a bump array on M9 at a 30 um pitch with 16 um
-pads, alternating between the rails, 35 sites of each after the sensor's two. The block's
-static IR limit is 2% per rail, counted from its bumps, so the chip must hold the bump
-voltage. Each SRAM macro counts 2 mW in the block's IR analysis.
+The core takes ``VDD`` and ``VSS`` from a bump array on M9 of 13 columns and 7 rows at a
+30 um pitch, with 16 um pads centred at x = 20.66 + 30 *i* and y = 11.28 + 30 *j* um
+from the instance's origin. The rails alternate as on a checkerboard, ``VDD`` where *i* +
+*j* is even. After the sensor's two sites, 45 sites feed ``VDD`` and 44 feed ``VSS``. The
+block's static IR limit is 2% per rail, counted from its bumps, so the chip must hold the
+bump voltage.
+
+The whole sign-off run gives 142.1 mW at the testbench's workload (the sustained
+traffic run at 1.0 GHz, typical corner), and a worst static drop of 9.32 mV (1.33%) on
+``VDD`` and 9.27 mV (1.32%) on ``VSS``, both at the delay-line macros. The block's own
+share of the limit is 1.5%, and each partition's own drop (at most 0.32%) adds to it.
+
+==============================================================  ========
+Part                                                            Power
+==============================================================  ========
+Top's own cells (registers 5.5, logic 5.9, clock tree 2.5 mW)   13.9 mW
+Nine delay-line macros, Liberty 49.9 mW and 2 mW each           67.9 mW
+Four lanes, 3.93 mW each from the lane's own whole run          15.7 mW
+Budget partition, from its own whole run                        42.5 mW
+Sensor, 3 mA at 0.7 V                                           2.1 mW
+Total                                                           142.1 mW
+==============================================================  ========
+
+Each SRAM macro counts its Liberty power plus the specification's 2 mW, which is
+harsher than 2 mW alone. The fakeregfile Liberty views are typical-only models, so the
+macros' figures, and the total and the drop that include them, are estimates.
 
 
 Scan
 ====
 
-Each instance has 36 scan chains of at most 1,000 flops, which shift at 100 MHz. None of
-them mixes clocks. The pin order of the chains is handed off with the views.
+Each instance has 36 scan chains, which shift at 100 MHz. The longest holds 916 flops,
+and none mixes clocks. Chain 35 is the ring clock's and the others are the core clock's.
+The pin order of the chains is in the top's pin order table.
 
 
 Hand-off views
@@ -194,18 +263,19 @@ Hand-off views
 The Makefile builds every hand-off view from a clean checkout. For each level
 (``pepino_qpv``, ``qpv_lane`` and ``qpv_budget``) you get:
 
-=============  ====================================================
-View           Content
-=============  ====================================================
-GDS            Layout, with the partitions and the sensor abstract
-LEF            Abstract with pins, obstructions and power pins
-Liberty        Timing at SS, TT and FF for each mode
-Netlist        Verilog netlist after routing
-SPEF           Extracted parasitics
-SDC            Constraints for ``func`` and ``shift``
-=============  ====================================================
+=================  ====================================================
+View               Content
+=================  ====================================================
+GDS                Layout, with the partitions and the sensor abstract
+LEF                Abstract with pins, obstructions and power pins
+Liberty            Timing at SS, TT and FF
+Netlist            Verilog netlist after synthesis and after routing
+SPEF               Extracted parasitics at SS, TT and FF
+SDC                Constraints for ``func`` and ``shift``, with the budgets
+Pin order table    Every pin's edge, layer, offset and width
+=================  ====================================================
 
-The sensor's views (LEF, Liberty at SS, TT and FF, and a SPICE subcircuit for LVS as a
-black box) and the pin orders of each level are handed off with them. Chip integration
-uses the ``pepino_qpv`` views. The partitions' views are for flat timing and checks
-across the hierarchy.
+The sensor's views (LEF, Liberty at SS, TT and FF, a SPICE subcircuit for LVS as a
+black box, and its pin order table) are handed off with them. Chip integration uses the
+``pepino_qpv`` views. The partitions' views are for flat timing and checks across the
+hierarchy.
