@@ -36,10 +36,10 @@ Pins                                   Edge   Extent (um)          Layers    Cou
 
 The supply pins are the 275 pieces of M9 strap under the 91 bump pads (see `Core
 supply`_). The pin order tables, handed off with each level's views, give every pin's
-edge, layer, offset along the edge and width. On the west and east edges the M4 pins sit 0.144 um
-apart and the M6 pins 0.128 um apart, interleaved, and on the north edge M5 and M7 are
-interleaved alike. ``pkt_out_*`` starts at the south-east corner, next to the egress
-registers, and the north pins leave through the channel between the two northern
+edge, layer, offset along the edge and width. On the west and east edges the M4 pins
+sit 0.144 um apart and the M6 pins 0.128 um apart, interleaved, and on the north edge M5
+and M7 are interleaved alike. ``pkt_out_*`` starts at the south-east corner, next to the
+egress registers, and the north pins leave through the channel between the two northern
 lanes.
 
 Each instance contains its own sensor at the lanes' common corner, with its centre at

@@ -528,7 +528,20 @@ Static drop, worst rail         0.489%             0.141%
 ==============================  =================  ==================
 
 Of the 35.7 mW of the macros, 32 mW is the specification's 2 mW each, which does not
-depend on the clock.
+depend on the clock. At the top the partition's drop is no longer the worst, and both
+core nets now pass at the delay line:
+
+==============================  ===================  =======================
+Whole run of ``pepino_qpv``     b0355a3              rebuild at e63ef02
+==============================  ===================  =======================
+Power at the workload           226.9 mW             142.1 mW
+Static drop, ``VDD``            2.90% at u_budget    1.33% at the delay line
+Static drop, ``VSS``            2.83% at u_budget    1.32% at the delay line
+==============================  ===================  =======================
+
+The nine delay-line macros are now the largest load of the top, 67.9 mW of its 142.1 mW
+(49.9 mW from their Liberty and 18 mW from the 2 mW each), all in one 125 um row
+along the south edge. Their own M5 to M7 straps at twice the core's density hold them at 1.33%.
 
 The sensor has its own 0.7 V pair, ``VDD_SNS`` and ``VSS_SNS``, from two dedicated bumps.
 They take the ``VDD`` and the ``VSS`` site nearest the sensor, at (110.66, 101.28) and
@@ -550,6 +563,22 @@ pins hang on the register tree, each with a leaf buffer of its own. Each partiti
 its own tree, and the top balances its registers against the partitions' insertion delay.
 Flat timing across both levels decides. ``ring_clk`` has a small tree of its own in the
 north of the spine, with the ring node and the sensor.
+
+The whole sign-off runs of the rebuild give each level's insertion delay, from its own
+clock pin to the mean arrival at its own registers:
+
+====================  ========  ========  ========
+Level and clock       SS        TT        FF
+====================  ========  ========  ========
+``qpv_lane``          251.0 ps  175.3 ps  132.9 ps
+``qpv_budget``        197.8 ps  139.1 ps  107.0 ps
+Top, ``clk``          452.6 ps  326.2 ps  254.2 ps
+Top, ``ring_clk``     250.4 ps  181.1 ps  141.1 ps
+====================  ========  ========  ========
+
+Across both levels (the clock level check on flat timing, late arrivals at SS), the
+lanes' registers arrive 1.8 to 3.9 ps after the top's mean of 485.8 ps and the budget
+partition's 36.3 ps before it, within the 50 ps that each partition is allowed.
 
 
 Scan
