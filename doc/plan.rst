@@ -541,7 +541,8 @@ Static drop, ``VSS``            2.83% at u_budget    1.32% at the delay line
 
 The nine delay-line macros are now the largest load of the top, 67.9 mW of its 142.1 mW
 (49.9 mW from their Liberty and 18 mW from the 2 mW each), all in one 125 um row
-along the south edge. Their own M5 to M7 straps at twice the core's density hold them at 1.33%.
+along the south edge. Their own M5 to M7 straps, two to four times as dense as the
+core's, hold them at 1.33%.
 
 The sensor has its own 0.7 V pair, ``VDD_SNS`` and ``VSS_SNS``, from two dedicated bumps.
 They take the ``VDD`` and the ``VSS`` site nearest the sensor, at (110.66, 101.28) and
