@@ -7,8 +7,9 @@ port. The chip carries eight instances, one per port. Each instance sits between
 port's MAC, which abuts its west edge, and the forwarding block, which lies across a
 channel east of it. A packet leaves an instance 34 ``clk`` cycles after it entered, for
 every packet. The ports, registers and timing rules are specified in "pepino-qpv
-interface". Figures below come from the block as rebuilt at commit e63ef02, and each
-names the run that gave it.
+interface". Figures below come from the block as rebuilt at commit e63ef02, signed off
+in the whole runs lane-r6, budget-signoff5 and pepino_qpv_full4, and each names the run
+that gave it.
 
 
 Placing the instances
@@ -77,7 +78,7 @@ The block builds its own clock trees, and every crossing between the two clocks 
 inside the block. You must balance the insertion delay below against the MAC and the
 forwarding block on ``clk``, and against the neighbouring ring nodes on ``ring_clk``.
 
-The whole sign-off run of ``pepino_qpv`` on the rebuild gives these insertion delays,
+The top's whole sign-off run (pepino_qpv_full4) gives these insertion delays,
 from the clock port to the mean arrival at the top's own registers. The clock level
 check on the flat timing of all three levels gives the spread over every register on
 ``clk``, partitions included, as late arrivals with the 5% derate.
@@ -207,7 +208,7 @@ takes them at the two sites of its bump array nearest the sensor, ``VDD_SNS`` at
 The chip has sixteen such bumps for the eight instances. The drop on each rail is held
 to 2% inside the block, counted from the bump.
 
-The whole sign-off run counts the sensor at 2.1 mW (3 mA) and finds the worst static
+The top's whole sign-off run counts the sensor at 2.1 mW (3 mA) and finds the worst static
 drop at the sensor's pins, 0.68 mV (0.10%) on ``VDD_SNS`` and 4.29 mV (0.61%) on
 ``VSS_SNS``. ``VSS_SNS`` drops more because its bump is 22.3 um from the sensor.
 
@@ -228,7 +229,7 @@ from the instance's origin. The rails alternate as on a checkerboard, ``VDD`` wh
 block's static IR limit is 2% per rail, counted from its bumps, so the chip must hold the
 bump voltage.
 
-The whole sign-off run gives 142.1 mW at the testbench's workload (the sustained
+The top's whole sign-off run gives 142.1 mW at the testbench's workload (the sustained
 traffic run at 1.0 GHz, typical corner), and a worst static drop of 9.32 mV (1.33%) on
 ``VDD`` and 9.27 mV (1.32%) on ``VSS``, both at the delay-line macros. The block's own
 share of the limit is 1.5%, and each partition's own drop (at most 0.32%) adds to it.
@@ -238,8 +239,8 @@ Part                                                            Power
 ==============================================================  ========
 Top's own cells (registers 5.5, logic 5.9, clock tree 2.5 mW)   13.9 mW
 Nine delay-line macros, Liberty 49.9 mW and 2 mW each           67.9 mW
-Four lanes, 3.93 mW each from the lane's own whole run          15.7 mW
-Budget partition, from its own whole run                        42.5 mW
+Four lanes, 3.93 mW each from the lane's own run (lane-r6)      15.7 mW
+Budget partition, from its own run (budget-signoff5)            42.5 mW
 Sensor, 3 mA at 0.7 V                                           2.1 mW
 Total                                                           142.1 mW
 ==============================================================  ========

@@ -520,7 +520,7 @@ macro's read and write clocks pass a clock gate opened by the port's enable (and
 pair of gates on a buffer of its own at the root of the register tree.
 
 ==============================  =================  ==================
-Whole run of ``qpv_budget``     budget-signoff4    rebuild at e63ef02
+Whole run of ``qpv_budget``     budget-signoff4    budget-signoff5
 ==============================  =================  ==================
 Power at the workload           127.2 mW           42.5 mW
 Of it, the sixteen macros       118 mW             35.7 mW
@@ -532,7 +532,7 @@ depend on the clock. At the top the partition's drop is no longer the worst, and
 core nets now pass at the delay line:
 
 ==============================  ===================  =======================
-Whole run of ``pepino_qpv``     b0355a3              rebuild at e63ef02
+Whole run of ``pepino_qpv``     pepino_qpv_full3     pepino_qpv_full4
 ==============================  ===================  =======================
 Power at the workload           226.9 mW             142.1 mW
 Static drop, ``VDD``            2.90% at u_budget    1.33% at the delay line
@@ -565,8 +565,9 @@ its own tree, and the top balances its registers against the partitions' inserti
 Flat timing across both levels decides. ``ring_clk`` has a small tree of its own in the
 north of the spine, with the ring node and the sensor.
 
-The whole sign-off runs of the rebuild give each level's insertion delay, from its own
-clock pin to the mean arrival at its own registers:
+The whole sign-off runs of the rebuild (lane-r6, budget-signoff5 and pepino_qpv_full4)
+give each level's insertion delay, from its own clock pin to the mean arrival at its own
+registers:
 
 ====================  ========  ========  ========
 Level and clock       SS        TT        FF

@@ -12,11 +12,12 @@ names the run that gave each figure.
 
 The figures come from three runs on that layout:
 
-* the top's whole sign-off run (``signoff/pepino_qpv.toml``), which ended ``SIGNOFF PASS
-  pepino_qpv: 30 passed``,
+* the top's whole sign-off run pepino_qpv_full4 (``signoff/pepino_qpv.toml``), which
+  ended ``SIGNOFF PASS pepino_qpv: 30 passed``,
 * the project's layout check (``make check-top``), which passed at all three levels,
-* flat timing of all three levels from their whole sign-off runs (``make flat-timing``),
-  with the sensor's paths reported in the same session per mode and corner.
+* flat timing of all three levels from their whole sign-off runs (lane-r6,
+  budget-signoff5 and pepino_qpv_full4) by the script behind ``make flat-timing``, with
+  the sensor's paths reported in the same session per mode and corner.
 
 Results
 -------
@@ -87,7 +88,7 @@ Run                      VDD_SNS (mV)  VSS_SNS (mV)  Pair
 pepino_qpv at 5c6b3ae    4.51          10.1          two 1.6 um M8 straps
 pepino_qpv_ir4           4.43          10.8 (fail)   bump array shifted 0.5 um
 pepino_qpv_ir5           0.68          4.29          three 2 um M8 straps
-rebuild at e63ef02       0.68          4.29          as ir5
+pepino_qpv_full4         0.68          4.29          as ir5
 =======================  ============  ============  ==========================
 
 LVS
