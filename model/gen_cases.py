@@ -15,6 +15,7 @@ KIND_PACKET = 0x01
 KIND_RING = 0x02
 KIND_RESET = 0x03
 KIND_MARK = 0x04
+KIND_SENSOR = 0x05
 KIND_END = 0xFF
 
 RESET_CORE = 0
@@ -169,13 +170,15 @@ class Run:
         self.elapsed = 0
         self.last_core_read = -CORE_READ_SPACING
         self.stats = {"packets": 0, "exact": 0, "dropped": 0, "open": 0, "budget": 0}
+        self.block.sensor(None, SENSOR_CODE, 0)
 
     def add(self, cycle, word, kind):
         self.records.append(Record(self.segment, cycle, len(self.records), word, kind))
 
     # Packets
 
-    def send(self, header, length=None, t=None, meta=None, gap=0, header_bytes=None):
+    def send(self, header, length=None, t=None, meta=None, gap=0, header_bytes=None, copies=0):
+        """One packet, and copies of it back to back, which must all have one outcome."""
         length = len(header) if length is None else length
         t = self.free if t is None else t
         if t < self.free:
@@ -184,31 +187,37 @@ class Run:
         self.next_id += 1
         frame = frame_bytes(header, length, packet_id)
         window = 64 * min(gap, 3) if gap else model.WINDOW
-        result = self.block.packet(t, frame, window)
-
-        kept = min(len(header), length, model.WINDOW) if header_bytes is None else header_bytes
         beats = (length + 63) // 64
         cycles = beats + ((beats - 1) // gap if gap else 0)
-        self.free = t + cycles
+        result = self.block.packet(t, frame, window)
+        for copy in range(1, copies + 1):
+            again = self.block.packet(t + copy * cycles, frame, window)
+            if (again.outcome, again.klass, again.verdict) != (result.outcome, result.klass, result.verdict) or \
+                    result.outcome == 2:
+                raise ValueError("%s: copy %d of packet %d differs or is open" % (self.name, copy, packet_id))
+
+        kept = min(len(header), length, model.WINDOW) if header_bytes is None else header_bytes
+        self.free = t + (copies + 1) * cycles
         meta = self.random.randrange(256) if meta is None else meta
 
         word = field(KIND_PACKET, 2047, 2040) | field(t, 2039, 2008) | field(length, 2007, 1992)
         word |= field(meta, 1991, 1984) | field(kept, 1983, 1976) | field(result.outcome, 1975, 1968)
         word |= field(gap, 1967, 1960) | field(packet_id, 1959, 1944) | field(result.klass, 1943, 1936)
-        word |= field(result.verdict, 1935, 1928)
+        word |= field(result.verdict, 1935, 1928) | field(copies, 1927, 1912)
         for k in range(kept):
             word |= frame[k] << (1528 - 8 * k)
         self.add(t, word, KIND_PACKET)
 
-        self.stats["packets"] += 1
+        sent = copies + 1
+        self.stats["packets"] += sent
         if result.outcome == 2:
-            self.stats["open"] += 1
+            self.stats["open"] += sent
         else:
-            self.stats["exact"] += 1
+            self.stats["exact"] += sent
         if result.outcome == 1:
-            self.stats["dropped"] += 1
+            self.stats["dropped"] += sent
         if model.budget_request_flags(result.klass) is not None:
-            self.stats["budget"] += 1
+            self.stats["budget"] += sent
         return result
 
     def idle(self, cycles):
@@ -274,10 +283,17 @@ class Run:
             self.ring_next = FIRST_WRITE
             self.last_core_read = -CORE_READ_SPACING
         else:
-            self.block.ring_reset()
+            self.block.ring_reset(cycle + length)
 
     def mark(self, cycle, number):
         self.add(cycle, field(KIND_MARK, 2047, 2040) | field(number, 2039, 2008), KIND_MARK)
+
+    def sensor(self, cycle, code, alarm=0):
+        """Drive the sensor model's code and alarm from a cycle on."""
+        word = field(KIND_SENSOR, 2047, 2040) | field(cycle, 2039, 2008) | field(code, 2007, 1998)
+        word |= field(alarm, 1997, 1997)
+        self.add(cycle, word, KIND_SENSOR)
+        self.block.sensor(cycle, code, alarm)
 
     # Output
 
@@ -475,6 +491,17 @@ def run_minsize():
             traffic.later_fragment(rng.choice(reflectors), 64)
         else:
             traffic.other(64)
+
+    # Handshakes from an unknown source, one a cycle, until the packet and not-validated counters carry into
+    # their high halves
+    stranger = ipv4_address(203, 0, 113, 99)
+    header = udp_frame(stranger, rng.choice(CLIENT_PORTS), SERVER_PORT, long_header(HANDSHAKE), 64)
+    for _ in range(2):
+        run.send(header, 64, copies=32767)
+    run.idle(60)
+    for counter in (model.COUNT_PACKETS, model.COUNT_NOT_VALIDATED):
+        run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
+        run.read(model.REG_COUNTER + 2 * counter + 1)
     return run
 
 
@@ -1411,6 +1438,13 @@ def run_ring_config():
     for address in (0x04, 0x0F, 0x24, 0x3A, 0x52, 0x7F, 0xFF):
         run.read(address)
     run.ring(model.REG_SENSOR, 0, reply=model.RingReply(0x2000 | model.REG_SENSOR, SENSOR_CODE, 0x3FF))
+
+    # Every code bit and the alarm at both levels, in SENSOR, STATUS and at the alarm port
+    for code, alarm in ((0x2AA, 1), (SENSOR_CODE, 0)):
+        run.sensor(run.ring_next, code, alarm)
+        run.ring_next += model.SENSOR_SETTLE
+        run.read(model.REG_SENSOR)
+        run.read(model.REG_STATUS)
     run.write(model.REG_ID, 0x1234)
     run.read(model.REG_ID)
     run.read(model.REG_TABLE_ENTRIES, run.ring_next + 150)
@@ -1488,9 +1522,13 @@ def run_ring_config():
     run.read(model.REG_TABLE_ENTRIES, max(run.ring_next, run.free))
     run.read(model.REG_STASH_ENTRIES, max(run.ring_next, run.free))
 
-    # Core reads during a core reset fail; the ring's own registers answer
+    # Core reads during a core reset fail; the ring's own registers answer. The first read is served while the
+    # ring still sees ready, but its request reaches the core only after the reset has started, so no
+    # acknowledge comes back before the data word leaves.
     reset_cycle = max(run.ring_next, run.free) + 100
     served = model.RingReply
+    raced = model.REG_COUNTER + 2 * model.COUNT_PASSED
+    run.ring(raced, 0, reset_cycle - 20, served(raced | 0x3000, 0, model.MASK16))
     for _ in range(4):
         run.ring(model.REG_ID, 0, reset_cycle, served(model.REG_ID | 0x2000, model.ID_VALUE, model.MASK16))
     for address in (model.REG_COUNTER, model.REG_TABLE_ENTRIES, model.REG_COUNTER + 2):

@@ -726,6 +726,11 @@ READY_MARGIN = 20
 # Shortest time between two sweep visits of one bucket, in ticks
 PASS_TICKS_LEAST = 450
 
+# Core cycles from a change at the sensor's pins until SENSOR and STATUS[1] show it, and the latest that a
+# read's header is decoded after it enters the node
+SENSOR_SETTLE = 30
+HEADER_DECODE = 30
+
 
 class Outcome:
     def __init__(self, outcome, klass, verdict):
@@ -751,6 +756,9 @@ class Block:
         self.commit_sure_until = -1
         self.ring_free = 0
         self.holding = None
+        self.sensor_before = None
+        self.sensor_after = None
+        self.sensor_changed = None
         self.start_segment(Config(), ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
 
     def start_segment(self, config, ready_earliest, ready_latest):
@@ -983,7 +991,8 @@ class Block:
         if address == REG_COMMIT:
             return RingReply(served, 0, MASK16)
         if address == REG_SENSOR:
-            return RingReply(served, 0, 0)
+            code = self.sensor_seen(cycle, 0)
+            return RingReply(served, 0, 0) if code is None else RingReply(served, code, 0x3FF)
         if address == REG_STATUS:
             return self.status_read(cycle, served)
 
@@ -1038,7 +1047,29 @@ class Block:
         if cycle > self.commit_busy_until:
             mask |= 0xC
             value |= 0x4 if self.uncommitted else 0
+        alarm = self.sensor_seen(cycle, 1)
+        if alarm is not None:
+            mask |= 0x2
+            value |= alarm << 1
         return RingReply(served, value, mask)
+
+    # Sensor
+
+    def sensor(self, cycle, code, alarm):
+        """New code and alarm at the sensor's pins from a cycle on."""
+        self.sensor_before = self.sensor_after
+        self.sensor_after = (code, alarm)
+        self.sensor_changed = cycle
+
+    def sensor_seen(self, cycle, field):
+        """Code (field 0) or alarm (field 1) that a read entering at a cycle sees, or None where it is open."""
+        if self.sensor_after is None:
+            return None
+        if self.sensor_changed is None or cycle >= self.sensor_changed + SENSOR_SETTLE:
+            return self.sensor_after[field]
+        if self.last_header_in + HEADER_DECODE < self.sensor_changed and self.sensor_before is not None:
+            return self.sensor_before[field]
+        return None
 
     def ring_write(self, cycle, address, data, served, failed, data_in, data_out):
         if self.last_header_in <= self.commit_sure_until:
@@ -1096,14 +1127,19 @@ class Block:
         self.commit_busy_until = -1
         self.commit_sure_until = -1
         self.ring_free = 0
+        self.sensor_changed = None
         self.start_segment(config, ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
         if not self.uncommitted:
             self.age_history = [(0, Config().age_unval | config.age_unval, Config().age_val | config.age_val),
                                 (READY_LATEST, config.age_unval, config.age_val)]
 
-    def ring_reset(self):
+    def ring_reset(self, release=None):
+        """Ring reset, released at a cycle from which the sensor is sampled again."""
         if self.pending is not None:
             raise ValueError("ring reset while a commit may still land")
         self.shadows = default_shadows()
         self.uncommitted = False
         self.holding = None
+        if self.sensor_after is not None:
+            self.sensor(release, *self.sensor_after)
+            self.sensor_before = None

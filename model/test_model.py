@@ -186,6 +186,58 @@ class BudgetTest(unittest.TestCase):
         self.assertEqual(table.stash_count(), 0)
 
 
+class SensorTest(unittest.TestCase):
+
+    def read(self, block, cycle, address):
+        return block.ring(cycle, address, 0)
+
+    def test_code_and_alarm_after_settling(self):
+        block = model.Block()
+        block.sensor(None, 0x155, 0)
+        reply = self.read(block, 1000, model.REG_SENSOR)
+        self.assertEqual((reply.data, reply.mask), (0x155, 0x3FF))
+
+        # Open while the new code crosses, exact once it has
+        block.sensor(2000, 0x2AA, 1)
+        self.assertEqual(self.read(block, 1990, model.REG_SENSOR).mask, 0)
+        reply = self.read(block, 2000 + model.SENSOR_SETTLE, model.REG_SENSOR)
+        self.assertEqual((reply.data, reply.mask), (0x2AA, 0x3FF))
+        reply = self.read(block, 2000 + model.SENSOR_SETTLE, model.REG_STATUS)
+        self.assertEqual((reply.data & 0x2, reply.mask & 0x2), (0x2, 0x2))
+
+    def test_ring_reset_resamples(self):
+        block = model.Block()
+        block.sensor(None, 0x155, 1)
+        block.ring_reset(500)
+        self.assertEqual(self.read(block, 510, model.REG_STATUS).mask & 0x2, 0)
+        self.assertEqual(self.read(block, 500 + model.SENSOR_SETTLE, model.REG_STATUS).data & 0x2, 0x2)
+
+
+class CopiesTest(unittest.TestCase):
+
+    def test_copies_share_one_outcome(self):
+        run = cases.Run("copies", 1)
+        run.free = cases.FIRST_PACKET
+        stranger = cases.ipv4_address(203, 0, 113, 50)
+        header = cases.udp_frame(stranger, 40000, cases.SERVER_PORT, cases.long_header(2), 64)
+        start = run.free
+        run.send(header, 64, copies=9)
+        self.assertEqual(run.free, start + 10)
+        self.assertEqual(run.stats["dropped"], 10)
+        word = run.records[-1].word
+        self.assertEqual((word >> 1912) & 0xFFFF, 9)
+
+    def test_copies_that_differ_are_refused(self):
+        run = cases.Run("copies", 1)
+        run.free = cases.FIRST_PACKET
+        source = cases.ipv4_address(203, 0, 113, 51)
+
+        # The insert passes, and the copies run out of budget
+        header = cases.udp_frame(source, 53, 40000, b"", 64)
+        header = header[:16] + (30000).to_bytes(2, "big") + header[18:]
+        with self.assertRaises(ValueError):
+            run.send(header, 64, copies=3)
+
 
 class CaseBuilderTest(unittest.TestCase):
 

@@ -22,6 +22,7 @@ module pepino_qpv_tb;
   localparam logic [7:0] KIND_RING = 8'h02;
   localparam logic [7:0] KIND_RESET = 8'h03;
   localparam logic [7:0] KIND_MARK = 8'h04;
+  localparam logic [7:0] KIND_SENSOR = 8'h05;
   localparam logic [7:0] KIND_END = 8'hff;
 
   localparam int OUTCOME_FORWARD = 0;
@@ -113,12 +114,13 @@ module pepino_qpv_tb;
 
   beat_t history [HISTORY];
 
-  // Per-packet state, indexed by record
-  longint packet_start_cycle [MAX_RECORDS];
+  // Per-packet state, indexed by record. A record with copies sends them back to back, and each copy's start
+  // cycle waits in its own queue entry.
   int packet_seen_valid [MAX_RECORDS];
   bit packet_failed [MAX_RECORDS];
   bit packet_cut [MAX_RECORDS];
   int pending_starts [$];
+  longint pending_cycles [$];
 
   // Cycle counts
   longint sim_cycle;
@@ -142,6 +144,7 @@ module pepino_qpv_tb;
   int beat_total;
   int gap_every;
   bit gap_next;
+  int copies_left;
 
   // Scores
   int mismatches;
@@ -187,6 +190,10 @@ module pepino_qpv_tb;
 
   function automatic int packet_outcome(int index);
     return int'(record[index][1975:1968]);
+  endfunction
+
+  function automatic int packet_copies(int index);
+    return int'(record[index][1927:1912]);
   endfunction
 
   function automatic int packet_beats(int index);
@@ -332,22 +339,25 @@ module pepino_qpv_tb;
     string what;
 
     // Match start beats in order, whatever their valid
-    while (pending_starts.size() > 0 && packet_start_cycle[pending_starts[0]] + SEARCH_CYCLES < cycle) begin
+    while (pending_starts.size() > 0 && pending_cycles[0] + SEARCH_CYCLES < cycle) begin
       report_mismatch(pending_starts[0], cycle, "start beat never left");
       void'(pending_starts.pop_front());
+      void'(pending_cycles.pop_front());
     end
     if (pkt_out_sop === 1'b1) begin
       for (int n = 0; n < pending_starts.size(); n++) begin
         packet = pending_starts[n];
-        if (packet_start_cycle[packet] < cycle
+        if (pending_cycles[n] < cycle
             && pkt_out_eop === (packet_beats(packet) == 1)
             && pkt_out_meta === record[packet][1991:1984]
             && pkt_out_data === packet_data(packet, 0)) begin
           for (int m = 0; m < n; m++)
             report_mismatch(pending_starts[m], cycle, "start beat overtaken by a later packet");
-          for (int m = 0; m <= n; m++)
+          measure_latency(packet, cycle - pending_cycles[n]);
+          for (int m = 0; m <= n; m++) begin
             void'(pending_starts.pop_front());
-          measure_latency(packet, cycle - packet_start_cycle[packet]);
+            void'(pending_cycles.pop_front());
+          end
           break;
         end
       end
@@ -470,6 +480,10 @@ module pepino_qpv_tb;
             epoch++;
             packets_cut += pending_starts.size();
             pending_starts.delete();
+            pending_cycles.delete();
+            copies_left = 0;
+            if (active_packet >= 0 && beat_index == beat_total)
+              active_packet = -1;
             if (active_packet >= 0)
               packet_cut[active_packet] = 1;
           end else begin
@@ -481,6 +495,12 @@ module pepino_qpv_tb;
         end
         KIND_MARK: begin
           note($sformatf("cycle %0d mark %h", run_cycle, record[index][2039:2008]));
+        end
+        KIND_SENSOR: begin
+          qpv_sensor_pkg::code_value = record[index][2007:1998];
+          qpv_sensor_pkg::alarm_value = record[index][1997];
+          note($sformatf("cycle %0d sensor code %h, alarm %b", run_cycle, record[index][2007:1998],
+                         record[index][1997]));
         end
         KIND_END: begin
           note($sformatf("cycle %0d end of records, draining", run_cycle));
@@ -517,9 +537,13 @@ module pepino_qpv_tb;
       void'(packet_list.pop_front());
     end
 
-    // Start the next packet on its cycle
-    if (packet_list.size() > 0 && record_segment[packet_list[0]] == segment
-        && cycle_of(packet_list[0]) <= run_cycle + 1) begin
+    // Start the next packet on its cycle, or the next copy of the last one
+    index = -1;
+    if (active_packet >= 0 && copies_left > 0 && beat_index == beat_total) begin
+      index = active_packet;
+      copies_left--;
+    end else if (packet_list.size() > 0 && record_segment[packet_list[0]] == segment
+                 && cycle_of(packet_list[0]) <= run_cycle + 1) begin
       index = packet_list.pop_front();
       if (cycle_of(index) < run_cycle + 1)
         finish_fail($sformatf("packet %0d due at cycle %0d, already past", packet_id(index), cycle_of(index)));
@@ -527,23 +551,30 @@ module pepino_qpv_tb;
         note($sformatf("tail of packet %0d given up for packet %0d", packet_id(active_packet), packet_id(index)));
         active_packet = -1;
       end
-      if (active_packet >= 0)
+      if (active_packet >= 0 && beat_index < beat_total)
         finish_fail($sformatf("packet %0d starts at cycle %0d while packet %0d is still being sent",
                               packet_id(index), cycle_of(index), packet_id(active_packet)));
+      if (active_packet >= 0 && copies_left > 0)
+        finish_fail($sformatf("packet %0d starts at cycle %0d while packet %0d has %0d copies left",
+                              packet_id(index), cycle_of(index), packet_id(active_packet), copies_left));
+      copies_left = packet_copies(index);
+      packet_seen_valid[index] = -1;
+      packet_failed[index] = 0;
+      packet_cut[index] = 0;
+    end
+    if (index >= 0) begin
       active_packet = index;
       beat_index = 0;
       beat_total = packet_beats(index);
       gap_every = int'(record[index][1967:1960]);
       gap_next = 0;
-      packet_start_cycle[index] = next_cycle;
-      packet_seen_valid[index] = -1;
-      packet_failed[index] = 0;
-      packet_cut[index] = 0;
       packets_sent++;
-      if (beat.live)
+      if (beat.live) begin
         pending_starts.push_back(index);
-      else
+        pending_cycles.push_back(next_cycle);
+      end else begin
         packets_cut++;
+      end
     end
 
     // Send a beat or a gap of the active packet
@@ -566,9 +597,9 @@ module pepino_qpv_tb;
           beats_presented++;
         end
         beat_index++;
-        if (beat_index == beat_total)
+        if (beat_index == beat_total && copies_left == 0)
           active_packet = -1;
-        else if (gap_every > 0 && beat_index % gap_every == 0)
+        else if (beat_index < beat_total && gap_every > 0 && beat_index % gap_every == 0)
           gap_next = 1;
       end
     end
@@ -652,6 +683,11 @@ module pepino_qpv_tb;
     if (!in_core_reset)
       check_egress(sim_cycle);
 
+    // The alarm reaches its port through a buffer only
+    if (core_checks_on && sensor_alarm !== qpv_sensor_pkg::alarm_value)
+      report_mismatch(-1, sim_cycle, $sformatf("sensor_alarm %b, the sensor drives %b", sensor_alarm,
+                                               qpv_sensor_pkg::alarm_value));
+
     // Release resets on their cycle
     if (in_core_reset && sim_cycle == core_release_cycle) begin
       rst_n = 1'b1;
@@ -716,6 +752,7 @@ module pepino_qpv_tb;
     beat_total = 0;
     gap_every = 0;
     gap_next = 0;
+    copies_left = 0;
     mismatches = 0;
     packets_sent = 0;
     packets_checked = 0;
