@@ -776,9 +776,11 @@ def run_reset_ring():
     return run
 
 
-def plan_fill(rng, seed, early_victims, total):
+def plan_fill(rng, seed, early_victims, total, placed=()):
     """Addresses that fill the table slot by slot, with a few early victims, then the stash."""
     table = model.BudgetTable(seed)
+    for address in placed:
+        table.allocate(table.source(address), 0, 0, 1)
     plan = []
     while len(plan) < total:
         index = len(plan)
@@ -808,7 +810,17 @@ def run_table_fill():
     while run.free < ready:
         traffic.other(64)
 
-    plan = plan_fill(rng, model.DEFAULT_SEED, {1300, 1500, 1700}, model.TABLE_SLOTS + model.STASH_ENTRIES)
+    # Idle counts after hits that do not charge, then inserts that meet refresh steps on their buckets
+    placed = idle_after_hits(run, traffic, 0)
+    placed += sweep_collisions(run, traffic, 2 * SWEEP_STEPS + 1, 2 * SWEEP_STEPS)
+
+    # Requests of the sources of stash entry 0 around a stash step, which drop that entry's step
+    run.free = max(run.free, tick_cycle(run, 4 * SWEEP_STEPS) - 24)
+    for address in placed[:model.SLOTS * 2 + 1] * 5:
+        traffic.reflection(address, 53, 64)
+
+    plan = plan_fill(rng, model.DEFAULT_SEED, {1300, 1500, 1700},
+                     model.TABLE_SLOTS + model.STASH_ENTRIES - len(placed), placed)
     stored = []
     for index, address in enumerate(plan):
         traffic.reflection(address, rng.choice(REFLECT_PORTS), 64)
@@ -829,6 +841,10 @@ def run_table_fill():
     run.read(model.REG_COUNTER + 2 * model.COUNT_NO_ROOM + 1)
     run.read(model.REG_COUNTER + 2 * model.COUNT_PASSED, run.ring_next + 150)
     run.read(model.REG_COUNTER + 2 * model.COUNT_PASSED + 1)
+
+    # Every stored source is still found after the kick-out moves of the full table
+    for address in placed + stored:
+        traffic.reflection(address, 53, 64)
 
     # With AGE_SHIFT = 4 only passes 0, 16, 32 and so on age entries. Pass 0 is over after 2,048 ticks and
     # pass 16 starts no earlier than 16 shortest passes, so an entry charged in between is kept that long even
@@ -1543,6 +1559,157 @@ def run_ring_config():
 
 # Sweep ageing and floods
 
+# With ticks longer than a refresh step, the sweep takes one step a tick, in the order way A buckets 0 to 255,
+# way B buckets 0 to 255, then the stash, so the step of the tick that brings now to n visits position
+# (n - 1) mod 513. A packet whose ingress cycle is STEP_LEAD cycles before that tick sends its table write
+# between the step's bank read and its write-back.
+SWEEP_STEPS = 513
+STEP_LEAD = 23
+
+
+def tick_cycle(run, tick):
+    """First cycle at which now reaches a tick, for a tick in the time base's last segment."""
+    start, base, tick_cycles = run.block.time.segments[-1]
+    if tick < base:
+        raise ValueError("tick %d before the last TICK_CYCLES change" % tick)
+    return start + (tick - base) * tick_cycles
+
+
+def commit_at(run, traffic, tick, writes):
+    """Commit a configuration whose frames enter at the first cycle of a tick, with no packet in the 40 cycles
+    before them."""
+    cycle = tick_cycle(run, tick)
+    while run.free < cycle - 40:
+        traffic.other(64)
+    run.free = max(run.free, cycle)
+    run.ring_next = max(run.ring_next, run.block.commit_busy_until + 1, cycle)
+    return run.configure(writes, run.ring_next)
+
+
+def idle_after_hits(run, traffic, start):
+    """Idle counts of unvalidated entries after a request that finds them not validated.
+
+    start is the tick of a stash step. Nine sources of each of four bucket pairs insert right after it with
+    AGE = 0, which leaves one of each pair in stash entries 0 to 3 and ages every one in the next pass. Each is
+    charged after the next stash step and found not validated two cycles later. AGE_UNVAL = 2 is then committed,
+    and an entry in slot 2 of a way-A bucket is charged and found not validated just before the sweep visits it.
+    The charges after the following stash step find all of them kept, since none has met more than one aging
+    visit since its charge. A stash entry moves only just after a stash step, because its moves stop at 16.
+    Returns the new sources in the order of their inserts.
+    """
+    rng = run.random
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    cap = run.block.configs_at(run.free)[-1].cap
+    stash_step = start + SWEEP_STEPS
+    placed = []
+
+    # Find bucket pairs whose way-A bucket the sweep reaches only after the age limit is lifted again
+    groups = {}
+    pairs = []
+    while len(pairs) < model.STASH_ENTRIES // 2:
+        address = ipv4_address(100, rng.randrange(128, 192), rng.randrange(256), rng.randrange(1, 255))
+        a, f, _, b = model.budget_hash(address, table.seed)
+        if not 60 <= a < model.BUCKETS or any(a == other[0] or b == other[1] for other, _ in pairs):
+            continue
+        members = groups.setdefault((a, b), {})
+        members[f] = address
+        if len(members) == model.SLOTS * 2 + 1:
+            pairs.append(((a, b), list(members.values())))
+    paired = [address for _, members in pairs for address in members]
+    holder_bucket = rng.randrange(220, model.BUCKETS)
+
+    # Fill the pairs
+    commit_at(run, traffic, start + 2, [(model.REG_AGE, 0)])
+    run.free = max(run.free, tick_cycle(run, start + 10))
+    for address in paired:
+        budgets.reflection(address, rng.randrange(40, 500))
+    placed += paired
+
+    # Charge each member, then send a Handshake two cycles later
+    run.free = max(run.free, tick_cycle(run, stash_step + 200))
+    for first, second in zip(paired[0::2], paired[1::2] + [None]):
+        for address in (first, second):
+            if address is not None:
+                budgets.reflection(address, cap)
+        for address in (first, second):
+            if address is not None:
+                budgets.send(address, 40000, SERVER_PORT, long_header(HANDSHAKE), 100)
+            else:
+                traffic.other(64)
+    limits = commit_at(run, traffic, stash_step + 203, [(model.REG_AGE, 0x02)])
+
+    # Insert an unvalidated holder into slot 2 and send it a short header
+    while table.ways[0][holder_bucket].index(None) < 2:
+        while True:
+            address = ipv4_address(100, rng.randrange(192, 256), rng.randrange(256), rng.randrange(1, 255))
+            a, f, _, _ = model.budget_hash(address, table.seed)
+            if a == holder_bucket and (a, f) not in table.sources:
+                break
+        budgets.token(address, rng.choice(CLIENT_PORTS))
+        placed.append(address)
+    while True:
+        holder = ipv4_address(100, rng.randrange(192, 256), rng.randrange(256), rng.randrange(1, 255))
+        a, f, _, _ = model.budget_hash(holder, table.seed)
+        if a == holder_bucket and (a, f) not in table.sources:
+            break
+    visit = tick_cycle(run, stash_step + holder_bucket + 1)
+    if visit <= limits or visit < run.free + 80:
+        raise ValueError("holder of slot 2 inserted after its sweep visit or before the age limit holds")
+    run.free = visit - 80
+    budgets.reflection(holder, rng.randrange(40, 500))
+    budgets.short(holder, 40001, 100)
+    placed.append(holder)
+
+    # Find them all after the next stash step, before a moved entry can meet a second aging visit
+    run.free = max(run.free, tick_cycle(run, stash_step + SWEEP_STEPS + 8))
+    for address in paired + [holder]:
+        budgets.reflection(address, cap)
+    lifted = commit_at(run, traffic, traffic.now(run.free) + 3, [(model.REG_AGE, 0x40)])
+
+    # Charge them once more where no age limit holds
+    run.free = max(run.free, lifted)
+    for address in paired + [holder]:
+        budgets.reflection(address, cap)
+    return placed
+
+
+def sweep_collisions(run, traffic, first, steps):
+    """Insert a new validated source into the way-A bucket of every other sweep step, then check that it is found.
+
+    The ticks from first to first + steps - 1 are used, even buckets in even passes and odd ones in odd passes,
+    since a step that a request drops is repeated and delays the next one. No insert is made into a full bucket.
+    Returns the new sources in the order of their inserts.
+    """
+    rng = run.random
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    sources = []
+    checks = []
+    for tick in range(max(first, traffic.now(run.free + STEP_LEAD) + 1), first + steps):
+        position = (tick - 1) % SWEEP_STEPS
+        t = tick_cycle(run, tick) - STEP_LEAD
+        if position >= model.BUCKETS or position % 2 != (tick - 1) // SWEEP_STEPS % 2 or t < run.free or \
+                None not in table.ways[0][position]:
+            continue
+        while True:
+            address = ipv4_address(100, rng.randrange(64, 128), rng.randrange(256), rng.randrange(1, 255))
+            a, f, _, _ = model.budget_hash(address, table.seed)
+            if a == position and (a, f) not in table.sources:
+                break
+        port = rng.choice(CLIENT_PORTS)
+        run.free = t
+        budgets.token(address, port)
+        sources.append(address)
+        checks.append((address, port))
+
+        # Check the source of two inserts back
+        if len(checks) > 2:
+            budgets.short(*checks.pop(0), 100)
+    for address, port in checks:
+        budgets.short(address, port, 100)
+    return sources
+
 # A sweep pass completes within 2,048 ticks, so an entry idle for its age limit plus one passes is freed for sure
 SWEEP_PASS_MOST = 2048
 
@@ -1668,14 +1835,15 @@ def sweep_aging(run, traffic):
 
     wanted = [(9, k >> 1 & 1, k & 1) for k in range(8)] + [(9, None, None), (10, 0, 1)] + \
         [(9, k & 1, k >> 1 & 1) for k in range(8)] + [(9, k >> 2 & 1, k & 1) for k in range(8)] + \
-        [(8, None, None)] * 8 + [(9, None, None)] * len(CARRY_TIMESTAMPS)
+        [(8, None, None)] * 8 + [(9, None, None)] * len(CARRY_TIMESTAMPS) + [(9, None, None)]
     found, groups = bucket_groups(model.DEFAULT_SEED, wanted)
     replace = found[0:8]
     unvalidated, spare = found[8:10]
     closed = found[10:18]
     boundary = found[18:26]
     probed = found[26:34]
-    carried = found[34:]
+    carried = found[34:34 + len(CARRY_TIMESTAMPS)]
+    replace_next_tick = found[-1]
     ports = {address: rng.choice(CLIENT_PORTS) for group in found for address in group}
     homes = {model.budget_hash(group[0], model.DEFAULT_SEED)[0::3] for group in closed}
     strangers = [members[0] for (a, b), members in sorted(groups.items())
@@ -1742,8 +1910,12 @@ def sweep_aging(run, traffic):
         budgets.token(*unit(group[8]))
         return holder
 
-    for holder_index, group in enumerate(replace):
-        bucket_pair(group, holder_index, 10, holder_index & 1)
+    # Slot 2 once more with a tick between the insert's cycles 26 and 27. RATE is odd, so the at-cap sum for the
+    # next tick is exactly 0 while the shared carry-save sum is odd, where an error of one in that sum flips the
+    # flag and moves a victim to the stash instead.
+    for holder_index, group, aligned in [(index, group, index & 1) for index, group in enumerate(replace)] + \
+            [(2, replace_next_tick, 1)]:
+        bucket_pair(group, holder_index, 10, aligned)
         for address in group[:8]:
             if address != group[holder_index]:
                 budgets.short(*unit(address), 100)
