@@ -776,11 +776,9 @@ def run_reset_ring():
     return run
 
 
-def plan_fill(rng, seed, early_victims, total, placed=()):
+def plan_fill(rng, seed, early_victims, total):
     """Addresses that fill the table slot by slot, with a few early victims, then the stash."""
     table = model.BudgetTable(seed)
-    for address in placed:
-        table.allocate(table.source(address), 0, 0, 1)
     plan = []
     while len(plan) < total:
         index = len(plan)
@@ -805,22 +803,13 @@ def run_table_fill():
     run = Run("table_fill", 707)
     traffic = Traffic(run)
     rng = run.random
-    ready = run.configure([(model.REG_TICK_CYCLES, 16), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
-                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x40)])
+    settings = [(model.REG_TICK_CYCLES, 16), (model.REG_RATE, 0), (model.REG_CAP_LO, 600), (model.REG_CAP_HI, 0),
+                (model.REG_AGE, 0x40)]
+    ready = run.configure(settings)
     while run.free < ready:
         traffic.other(64)
 
-    # Idle counts after hits that do not charge, then inserts that meet refresh steps on their buckets
-    placed = idle_after_hits(run, traffic, 0)
-    placed += sweep_collisions(run, traffic, 2 * SWEEP_STEPS + 1, 2 * SWEEP_STEPS)
-
-    # Requests of the sources of stash entry 0 around a stash step, which drop that entry's step
-    run.free = max(run.free, tick_cycle(run, 4 * SWEEP_STEPS) - 24)
-    for address in placed[:model.SLOTS * 2 + 1] * 5:
-        traffic.reflection(address, 53, 64)
-
-    plan = plan_fill(rng, model.DEFAULT_SEED, {1300, 1500, 1700},
-                     model.TABLE_SLOTS + model.STASH_ENTRIES - len(placed), placed)
+    plan = plan_fill(rng, model.DEFAULT_SEED, {1300, 1500, 1700}, model.TABLE_SLOTS + model.STASH_ENTRIES)
     stored = []
     for index, address in enumerate(plan):
         traffic.reflection(address, rng.choice(REFLECT_PORTS), 64)
@@ -843,7 +832,7 @@ def run_table_fill():
     run.read(model.REG_COUNTER + 2 * model.COUNT_PASSED + 1)
 
     # Every stored source is still found after the kick-out moves of the full table
-    for address in placed + stored:
+    for address in stored:
         traffic.reflection(address, 53, 64)
 
     # With AGE_SHIFT = 4 only passes 0, 16, 32 and so on age entries. Pass 0 is over after 2,048 ticks and
@@ -874,6 +863,26 @@ def run_table_fill():
     traffic.reflection(idler, 53, 64)
     run.free = kept_until - 4 * 16
     traffic.reflection(idler, 53, 600)
+    run.block.possible_states = original
+
+    # Start again from an empty table, with the sweep at bucket 0 of way A. The TICK_CYCLES write is left
+    # uncommitted, so the core keeps its reset values, and the same settings are committed once more.
+    run.idle(40)
+    run.write(model.REG_TICK_CYCLES, 1000, max(run.ring_next, run.free))
+    run.reset(RESET_CORE, run.ring_next + 100, 60)
+    run.free = FIRST_PACKET
+    ready = run.configure(settings)
+    while run.free < ready:
+        traffic.other(64)
+
+    # Idle counts after hits that do not charge, then inserts that meet refresh steps on their buckets
+    placed = idle_after_hits(run, traffic, 0)
+    sweep_collisions(run, traffic, 2 * SWEEP_STEPS + 1, 2 * SWEEP_STEPS)
+
+    # Requests of the sources of stash entry 0 around a stash step, which drop that entry's step
+    run.free = max(run.free, tick_cycle(run, 4 * SWEEP_STEPS) - 24)
+    for address in placed[:model.SLOTS * 2 + 1] * 5:
+        traffic.reflection(address, 53, 64)
     return run
 
 
@@ -1679,12 +1688,10 @@ def sweep_collisions(run, traffic, first, steps):
 
     The ticks from first to first + steps - 1 are used, even buckets in even passes and odd ones in odd passes,
     since a step that a request drops is repeated and delays the next one. No insert is made into a full bucket.
-    Returns the new sources in the order of their inserts.
     """
     rng = run.random
     budgets = Budgets(run, traffic)
     table = run.block.table
-    sources = []
     checks = []
     for tick in range(max(first, traffic.now(run.free + STEP_LEAD) + 1), first + steps):
         position = (tick - 1) % SWEEP_STEPS
@@ -1700,7 +1707,6 @@ def sweep_collisions(run, traffic, first, steps):
         port = rng.choice(CLIENT_PORTS)
         run.free = t
         budgets.token(address, port)
-        sources.append(address)
         checks.append((address, port))
 
         # Check the source of two inserts back
@@ -1708,7 +1714,6 @@ def sweep_collisions(run, traffic, first, steps):
             budgets.short(*checks.pop(0), 100)
     for address, port in checks:
         budgets.short(address, port, 100)
-    return sources
 
 # A sweep pass completes within 2,048 ticks, so an entry idle for its age limit plus one passes is freed for sure
 SWEEP_PASS_MOST = 2048
