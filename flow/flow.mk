@@ -103,6 +103,7 @@ check-top:
 check-top-bad:
 	$(PNR) -exit tests/cases/check_layout_bad_top.tcl
 	! LEVEL=pepino_qpv CHECK_DEF=build/pepino_qpv/check_layout_bad.def $(PNR) -exit scripts/check_layout.tcl
+	! LEVEL=pepino_qpv SENSOR_SPICE=tests/cases/sensor_lvs_bad.sp $(PNR) -exit scripts/check_layout.tcl
 
 flat-timing:
 	@mkdir -p build/pepino_qpv/flat

@@ -99,9 +99,10 @@ database is in the GDS, no short, none of 31,580 nets open, and every one of the
 ports labelled on its pin. ASAP7 has no LVS deck, so the command traces the GDS's metal
 and vias to each cell's and macro's pins, and takes the sensor, which has no layout, as
 a black box with its LEF pins. ``VDD_SNS`` and ``VSS_SNS`` were traced like every other
-net. The sensor's SPICE subcircuit is not read by that check. Its fourteen pins were
-compared by name with the LEF and with the ``u_sensor`` instance of the final netlist,
-and all three agree.
+net. The sensor's SPICE subcircuit is not read by that check. The project's layout check
+(``make check-top``) reads it instead: its fourteen pins equal the abstract's, and all
+fourteen are wired on ``u_sensor`` in the final DEF. The same check fails on
+``tests/cases/sensor_lvs_bad.sp``, whose alarm pin is misnamed (``make check-top-bad``).
 
 Interface timing
 ----------------
@@ -155,8 +156,9 @@ Path                                      SS        FF        Limit
 Not checked
 -----------
 
-* LVS against the sensor's SPICE subcircuit itself. The sign-off command reads no black
-  box's netlist on ASAP7, and no device is extracted.
+* LVS inside the sensor. The sign-off command reads no black box's netlist on ASAP7 and
+  extracts no device, and the team's subcircuit holds only its pins, so only the pins are
+  compared (by the project's layout check).
 * The drop is static. Dynamic drop and the sensor's supply noise from the core grid were
   not analysed.
 * The views come from the data sheet and were not characterized. The sensor's timing

@@ -353,6 +353,38 @@ foreach bpin [$alarm getBPins] {
 }
 result $north "sensor_alarm on the north edge"
 
+# Match the sensor's LVS netlist at its pins
+# The analog team's subcircuit is a black box, so every one of its pins must be a pin of the abstract
+# and be wired on the placed instance.
+set spice_file [expr {[info exists ::env(SENSOR_SPICE)] ? $::env(SENSOR_SPICE) : "views/droop_temp_sensor.sp"}]
+set spice_pins {}
+set in_subckt 0
+set spice [open $spice_file]
+foreach line [split [read $spice] "\n"] {
+  if {[regexp -nocase {^\.subckt\s+droop_temp_sensor\s+(.*)$} $line -> pins]} {
+    set spice_pins $pins
+    set in_subckt 1
+  } elseif {$in_subckt && [regexp {^\+\s*(.*)$} $line -> pins]} {
+    append spice_pins " $pins"
+  } else {
+    set in_subckt 0
+  }
+}
+close $spice
+set spice_pins [lsort $spice_pins]
+set lef_pins [lsort [lmap mterm [[$sensor getMaster] getMTerms] {$mterm getName}]]
+result [expr {[llength $spice_pins] > 0 && $spice_pins eq $lef_pins}] \
+  "[llength $spice_pins] pins in $spice_file against [llength $lef_pins] in the abstract"
+set unwired {}
+foreach pin $spice_pins {
+  set iterm [$sensor findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    lappend unwired $pin
+  }
+}
+result [expr {[llength $spice_pins] > 0 && [llength $unwired] == 0}] \
+  "[expr {[llength $spice_pins] - [llength $unwired]}] of [llength $spice_pins] subcircuit pins wired on [$sensor getName][expr {[llength $unwired] ? ": unwired $unwired" : ""}]"
+
 if {$failures} {
   puts "check_layout: $level FAILED, $failures checks"
   exit 1
