@@ -37,9 +37,9 @@ step_fails() {
 step model-selftest python3 model/test_model.py -v
 step cases-current bash -c 'python3 model/gen_cases.py --check'
 
-# Specification checks of each level: sources, bench, mutants
+# Specification checks of each level: sources, bench, coverage, mutants
 for level in qpv_lane qpv_budget pepino_qpv; do
-  step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 4 \
+  step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 \
     --out "build/signoff/ci_function_$level"
 done
 
