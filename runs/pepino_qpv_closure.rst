@@ -130,9 +130,29 @@ Own checks
 The floorplan and chain check of the lane, the layout checks of all three levels (``make check-top``),
 the four-state reset check and the scan shift simulation of every chain passed on these layouts.
 
+Clean rebuild and release
+-------------------------
+
+``make signoff`` then ran on a clean clone of de55f4c, which adds the new bench cases, the
+sensor's pin check and coverage in CI, with an empty build folder. The first call built all
+three levels to GDS in about eight minutes and stopped at each sign-off run::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+since ``--release`` and ``--record`` had been passed together. The second call, with
+``--record``, found every stage current by its checksums and ended with ``17 passed, 0
+failed`` (lane-clean 1,129 s, budget-clean 547 s, top-clean 1,699 s). Every figure equals this
+pass's, so ``runs/signoff.csv`` did not change, and the top's layout at four router threads
+equals the one built at six. ``signoff run --release`` then gave SIGNOFF PASS at each level on
+those layouts (lane-release, budget-release, top-release), and ``make handoff`` wrote its 54
+files from the same checkout.
+
+With the new cases the mutant checks catch budget 29 of 30 and 17 of 20, and top 29 of 30 and
+17 of 20 (the lane is unchanged at 26 of 30 and 20 of 20).
+
 Not checked
 -----------
 
 The drop is static and an estimate, since the macros' power rests on their Liberty and the 2 mW that
-the configuration adds. The top's bench in this pass read testbench changes that had not yet been
-committed. The clean rebuild recorded in the README is the run of record.
+the configuration adds. The top's bench in the first whole runs above read testbench changes that
+were committed later, in de55f4c, and the clean rebuild ran them as committed.

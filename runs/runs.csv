@@ -31,3 +31,9 @@ lane-r6,e63ef02,qpv_lane,signoff,0.03774,0,0.009718,0,0,4922.6,32760,runs/pepino
 budget-signoff5,e63ef02,qpv_budget,signoff,0.028204,0,0.01156,0,0,4478.4,33610,runs/pepino_qpv_closure.rst
 top_ir1,e63ef02,pepino_qpv,signoff power ir,,,,,,,,runs/pepino_qpv_closure.rst
 pepino_qpv_full4,5a42639,pepino_qpv,signoff,0.115851,0,0.012109,0,0,3912.7,29767,runs/pepino_qpv_closure.rst
+lane-clean,de55f4c,qpv_lane,signoff,0.03774,0,0.009718,0,0,4922.6,32760,runs/pepino_qpv_closure.rst
+budget-clean,de55f4c,qpv_budget,signoff,0.028204,0,0.01156,0,0,4478.4,33610,runs/pepino_qpv_closure.rst
+top-clean,de55f4c,pepino_qpv,signoff,0.115851,0,0.012109,0,0,3912.7,29767,runs/pepino_qpv_closure.rst
+lane-release,de55f4c,qpv_lane,signoff release,0.03774,0,0.009718,0,0,4922.6,32760,runs/pepino_qpv_closure.rst
+budget-release,de55f4c,qpv_budget,signoff release,0.028204,0,0.01156,0,0,4478.4,33610,runs/pepino_qpv_closure.rst
+top-release,de55f4c,pepino_qpv,signoff release,0.115851,0,0.012109,0,0,3912.7,29767,runs/pepino_qpv_closure.rst
