@@ -132,3 +132,25 @@ bump-sources: build/pepino_qpv/eco.odb
 .PHONY: FORCE $(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LAYOUT_LEVELS),gds-$(level)) \
   $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) check-floorplan-$(level) picture-$(level))
 FORCE:
+
+# Count each level's cells by class
+# The counts come from the final DEF, and the synthesized netlist tells resized cells from those that synthesis placed.
+CLASS_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+  views/droop_temp_sensor.lef $(foreach part,$(PARTITIONS),build/$(part)/abstract/$(part).lef)
+CLASS_STAGE ?= final
+
+cell-classes:
+	@mkdir -p build/classes
+	@rm -f build/classes/$(CLASS_STAGE).csv
+	@for level in $(LAYOUT_LEVELS); do \
+	  python3 scripts/cell_classes.py --level $$level --def build/$$level/$(CLASS_STAGE).def \
+	    --synth build/$$level/synth/$$level.v $(addprefix --lef ,$(CLASS_LEFS)) \
+	    --csv build/classes/$(CLASS_STAGE).csv | tee build/classes/$${level}_$(CLASS_STAGE).txt || exit 1; \
+	done
+
+cell-classes-bad:
+	! python3 scripts/cell_classes.py --level bad --def tests/cases/cell_classes_bad.def \
+	  --synth build/qpv_lane/synth/qpv_lane.v $(addprefix --lef ,$(CLASS_LEFS))
+
+.PHONY: cell-classes cell-classes-bad
