@@ -5,6 +5,10 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+# Options of the router's own, read by every layout stage
+PNR_SETTINGS := tools/pnr_settings.tcl
+export PNR_SETTINGS
+
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
