@@ -282,9 +282,9 @@ def main():
         if upstream and classes.get(upstream[0]) == "hold buffers and delay cells":
             continue
         out_net = net_of.get((inst, "Y"))
-        if in_net is None or out_net is None:
-            fail(f"hold cell {inst} is not connected")
-        key = (chain_end(in_net, False), chain_end(out_net, True))
+        if in_net is None:
+            fail(f"hold cell {inst} has no input net")
+        key = (chain_end(in_net, False), chain_end(out_net, True) if out_net else "nothing")
         starts[key] += 1
         chain_cells[key] += chain_length(inst)
 

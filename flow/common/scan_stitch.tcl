@@ -49,7 +49,8 @@ proc port_net {name} {
 }
 
 # Group the scan flops by clock
-array set flops {}
+array unset scan_flops
+array set scan_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -58,20 +59,22 @@ foreach inst [$block getInsts] {
   if {![dict exists $scan_chains $root]} {
     error "scan stitch: [$inst getName] is clocked by '$root', which has no chains"
   }
-  lappend flops($root) $inst
+  lappend scan_flops($root) $inst
 }
 
-# Order each clock's flops along serpentine stripes and cut them into chains
-# Stripes of ten rows keep neighbours close in both directions.
+# Order each clock's flops along serpentine stripes, or along the clock tree once it is built
+# Stripes of ten rows keep neighbours close in both directions. After the tree, the chain walks the tree depth
+# first and takes each leaf's flops in turn, so that neighbours in a chain share all of their clock path but the
+# last buffer. Their hold then loses almost nothing to the derates and skew of branches they do not share.
 set stripe [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set scan_en_net [port_net scan_en]
-dict for {root allocation} $scan_chains {
-  lassign $allocation first_port chain_count
-  if {![info exists flops($root)]} {
-    error "scan stitch: no scan flops on $root"
-  }
+if {![info exists scan_order]} {
+  set scan_order location
+}
+
+proc serpentine {insts stripe} {
   set keyed {}
-  foreach inst $flops($root) {
+  foreach inst $insts {
     lassign [$inst getLocation] x y
     set row [expr {$y / $stripe}]
     set key [expr {$row % 2 ? -$x : $x}]
@@ -80,6 +83,87 @@ dict for {root allocation} $scan_chains {
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Take instances nearest first from a point
+proc nearest_first {insts x y} {
+  set ordered {}
+  while {[llength $insts]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach inst $insts {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $insts $best]
+    lappend ordered $inst
+    set insts [lreplace $insts $best $best]
+    lassign [$inst getLocation] x y
+  }
+  return $ordered
+}
+
+# Walk a clock net depth first and list its scan flops
+# Each leaf's flops and each net's branches are taken nearest first from where the chain stands, so that the
+# chain's wires stay short.
+proc tree_order {net x y depth} {
+  if {$depth > 32} {
+    error "scan stitch: clock tree deeper than 32 levels at [$net getName]"
+  }
+  set flops {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $inst
+    } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master_name]} {
+      lappend children $inst
+    }
+  }
+  set ordered [nearest_first $flops $x $y]
+  if {[llength $ordered]} {
+    lassign [[lindex $ordered end] getLocation] x y
+  }
+  while {[llength $children]} {
+    set child [lindex [nearest_first $children $x $y] 0]
+    set children [lsearch -all -inline -not -exact $children $child]
+    foreach iterm [$child getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set branch [tree_order [$iterm getNet] $x $y [expr {$depth + 1}]]
+        lappend ordered {*}$branch
+        if {[llength $branch]} {
+          lassign [[lindex $branch end] getLocation] x y
+        }
+      }
+    }
+  }
+  return $ordered
+}
+
+dict for {root allocation} $scan_chains {
+  lassign $allocation first_port chain_count
+  if {![info exists scan_flops($root)]} {
+    error "scan stitch: no scan flops on $root"
+  }
+  if {$scan_order eq "clock"} {
+    set ordered [tree_order [[$block findBTerm $root] getNet] 0 0 0]
+    if {[llength $ordered] != [llength $scan_flops($root)]} {
+      error "scan stitch: the tree of $root reaches [llength $ordered] of [llength $scan_flops($root)] scan flops"
+    }
+  } else {
+    set ordered [serpentine $scan_flops($root) $stripe]
   }
   set total [llength $ordered]
   set per_chain [expr {($total + $chain_count - 1) / $chain_count}]
@@ -94,15 +178,23 @@ dict for {root allocation} $scan_chains {
       error "scan stitch: chain $index on $root is empty"
     }
 
+    # Keep a synchronizer's first stage off the end of a chain
+    if {[llength $members] > 1 && [string match *.meta* [[lindex $members end] getName]]} {
+      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    }
+
     # Thread scan_in through the chain
+    # A second stitch along the tree keeps the enables on the buffer tree that repair gave them.
     set previous [port_net "scan_in\[$index\]"]
     foreach inst $members {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
-      set se [$inst findITerm SE]
-      $se disconnect
-      $se connect $scan_en_net
+      if {$scan_order ne "clock"} {
+        set se [$inst findITerm SE]
+        $se disconnect
+        $se connect $scan_en_net
+      }
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]

@@ -48,3 +48,20 @@ foreach corner $corners {
 # Keep repair to the flow's cell set
 # Scan and clock-gate cells are placed by script only, and SLVT stays where synthesis put it to hold the Vt share.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# Read the router's own settings
+# The tool settings may name a file of options that only this router takes, and the stages pass them on.
+set hold_repair_options {}
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
+
+# Repair hold with the delay cells
+# One delay cell does the work of two or three buffers on a short path. The other repairs would take them as
+# slow buffers, so they are freed only while hold is repaired. SLVT stays barred.
+proc repair_hold {margin} {
+  set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  set_dont_use $delay_cells
+}

@@ -128,6 +128,11 @@ foreach {macro gate_pins} $macro_gate_pins {
 detailed_placement
 set_propagated_clock [all_clocks]
 
+# Stitch the chains again along the tree
+set scan_chains {clk {0 4}}
+set scan_order clock
+source flow/common/scan_stitch.tcl
+
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -137,7 +142,7 @@ flow_constraints
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 5
 detailed_placement
 check_placement
 

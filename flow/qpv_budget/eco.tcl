@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 12
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

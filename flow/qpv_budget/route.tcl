@@ -12,7 +12,7 @@ global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -12,6 +12,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R 
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
+# Stitch the chains again along the tree
+set scan_chains {clk {0 6}}
+set scan_order clock
+source flow/common/scan_stitch.tcl
+
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_flow_constraints $sdc
@@ -20,7 +25,7 @@ read_flow_constraints $sdc
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement
 

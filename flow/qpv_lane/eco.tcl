@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # Repair setup and hold, then legalize what changed
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 2
+repair_hold 12
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -31,10 +31,6 @@ proc read_flow_constraints {sdc} {
 }
 read_flow_constraints $sdc
 
-# Free the delay cells for hold repair
-# One delay cell takes the place of two or three buffers on each input and chain head. SLVT stays barred.
-unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-
 # Set wire values and layer limits
 # Partitions route to M6 and leave M7 to the top.
 source $platform_dir/setRC.tcl
