@@ -1442,6 +1442,21 @@ def run_malformed():
     run.send(ethernet(0x0800) + bytes([0x44]) + bytes(19), 64)
     for _ in range(40):
         traffic.short(client, port, 64, tag_ok=rng.random() < 0.5)
+
+    # Length bytes with a high bit set in slots 1 to 7
+    # Each header runs past the window, but an extension header sits where the low bits alone would end it and
+    # leads to a short header with a failed tag. A walk that lost the high bit would reach it and drop the packet.
+    for vlan in (None, 11):
+        for slot in range(1, 8):
+            for target in range(slot + 1, 9):
+                for high in (0x40, 0x80):
+                    middle = bytearray(extension(60, 8 * (target - slot)))
+                    middle[1] |= high
+                    chain = extension(43, 8 * slot) + bytes(middle) + extension(17)
+                    quic = short_header(key0, bytes(8), tag_ok=False)
+                    run.send(udp_frame(client6, port6, SERVER_PORT, quic, 200, vlan=vlan, ipv6_extensions=chain,
+                                       ipv6_first_next=0), 200)
+
     run.idle(60)
     run.read(model.REG_COUNTER + 2 * model.COUNT_MALFORMED, run.free + 100)
     run.read(model.REG_COUNTER + 2 * model.COUNT_MALFORMED + 1)
