@@ -110,6 +110,11 @@ foreach item $macro_clocks {
 }
 set_propagated_clock [all_clocks]
 
+# Stitch the top's own chains again along the tree
+set scan_chains {clk {28 7} ring_clk {35 1}}
+set scan_order clock
+source flow/common/scan_stitch.tcl
+
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -119,7 +124,7 @@ free_scan_enable
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 5
 detailed_placement
 check_placement
 

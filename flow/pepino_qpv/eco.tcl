@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # Repair setup and hold, then legalize what changed
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+repair_hold 14
 buffer_bare_inputs
 detailed_placement
 foreach inst $locked {

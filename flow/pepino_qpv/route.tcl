@@ -10,7 +10,7 @@ set_routing_layers {*}$routing_layers
 global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
