@@ -116,6 +116,8 @@ flat-timing-bad:
 	@mkdir -p build/pepino_qpv/flat_bad
 	! FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_bad.sdc FLAT_REPORTS=build/pepino_qpv/flat_bad \
 	  $(PNR) -threads $(PNR_THREADS) -exit -log build/pepino_qpv/flat_bad/func_SS.log scripts/flat_timing.tcl
+	! FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_alarm_bad.sdc FLAT_REPORTS=build/pepino_qpv/flat_bad \
+	  $(PNR) -threads $(PNR_THREADS) -exit -log build/pepino_qpv/flat_bad/alarm_SS.log scripts/flat_timing.tcl
 
 clock-levels:
 	@status=0; for corner in $(FLAT_CORNERS); do \

@@ -56,8 +56,48 @@ foreach kind {max min} {
     $start [level_of $start] $end [level_of $end] [get_property $path slack]]
 }
 
+# Report the worst hold path across each partition's edge
+# These paths test the partitions' port budgets against what the top really gives.
+foreach instance {u_lane0 u_lane1 u_lane2 u_lane3 u_budget} {
+  foreach direction {input output} {
+    set edge [get_pins -quiet $instance/* -filter "direction == $direction"]
+    set path [lindex [find_timing_paths -path_delay min -through $edge -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "flat: no hold path through the ${direction}s of $instance"
+    }
+    puts [format "flat: worst hold path across the %ss of %s, %s to %s, slack %.1f ps" $direction $instance \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+}
+
+# Time the sensor alarm to its port and its synchronizer
+# The sensor's views give ALARM no arc, as its data sheet gives none, so no path starts there in the top's own
+# timing. A virtual clock starts one here, and the SDC's 1 ns bound then applies to every path from the pin.
+create_clock -name alarm_source -period 10000
+set_input_delay 0 -clock alarm_source [get_pins u_sensor/ALARM]
+set alarm_ends {}
+set alarm_failed 0
+foreach path [find_timing_paths -from [get_pins u_sensor/ALARM] -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+  set end [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  lappend alarm_ends $end
+  puts [format "flat: alarm path to %s, arrival %.1f ps, slack %.1f ps" $end [get_property $path arrival] $slack]
+  if {$slack < 0 || [get_property $path arrival] > 1000} {
+    set alarm_failed 1
+  }
+}
+
 # Judge the corner
 set failed 0
+if {[lsearch -exact $alarm_ends sensor_alarm] < 0} {
+  puts "flat: FAIL, no timed path from u_sensor/ALARM to sensor_alarm"
+  set failed 1
+}
+if {$alarm_failed} {
+  puts "flat: FAIL, an alarm path misses its 1 ns bound"
+  set failed 1
+}
 if {$unannotated > 0} {
   puts "flat: FAIL, $unannotated drivers have no parasitics"
   set failed 1
