@@ -5,9 +5,8 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-# Options of the router's own, read by every layout stage
-PNR_SETTINGS := tools/pnr_settings.tcl
-export PNR_SETTINGS
+# Router settings of each level, read by its layout setup
+export PNR_SETTINGS := $(CURDIR)/tools/pnr
 
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4

@@ -1,4 +1,4 @@
-# Router settings
+# Router settings of every level
 
 # Pad only the ends that miss the hold margin
 # Without this the router also pads ends that meet the margin narrowly, which took 400 to 500 buffers a stage
