@@ -49,11 +49,11 @@ foreach corner $corners {
 # Scan and clock-gate cells are placed by script only, and SLVT stays where synthesis put it to hold the Vt share.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
-# Read the router's own settings
-# The tool settings may name a file of options that only this router takes, and the stages pass them on.
+# Read the router's own settings of every level
+# The tool settings may name a folder of options that only this router takes, and the stages pass them on.
 set hold_repair_options {}
-if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
-  source $::env(PNR_SETTINGS)
+if {[info exists ::env(PNR_SETTINGS)] && [file exists $::env(PNR_SETTINGS)/common.tcl]} {
+  source $::env(PNR_SETTINGS)/common.tcl
 }
 
 # Repair hold with the delay cells
