@@ -152,7 +152,10 @@ cell-classes:
 	done
 
 cell-classes-bad:
+	@mkdir -p build/classes
 	! python3 scripts/cell_classes.py --level bad --def tests/cases/cell_classes_bad.def \
-	  --synth build/qpv_lane/synth/qpv_lane.v $(addprefix --lef ,$(CLASS_LEFS))
+	  --synth build/qpv_lane/synth/qpv_lane.v $(addprefix --lef ,$(filter $(FLOW_HOME)/%,$(CLASS_LEFS))) \
+	  2> build/classes/bad.log
+	grep -q "no LEF for NOTACELL" build/classes/bad.log
 
 .PHONY: cell-classes cell-classes-bad
