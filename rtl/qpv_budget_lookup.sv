@@ -176,6 +176,7 @@ module qpv_budget_lookup
   logic [29:0] check_base;
   logic [29:0] rate_wide;
   logic [29:0] now_wide;
+  logic [17:0] rate_triple;
 
   // Bucket b follows from bucket a and the fingerprint. The background engine relies on a skipping lookup
   // being the same source as the one ahead, because it writes the bank in that cycle.
@@ -197,7 +198,7 @@ module qpv_budget_lookup
 
   assign rate_wide = {14'd0, cfg_rate};
   assign now_wide = {18'd0, cfg_now};
-  assign check_base = rate_wide * now_wide - {6'd0, cfg_cap} + 30'd12;
+  assign check_base = rate_wide * now_wide - {6'd0, cfg_cap} + 30'd6;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -248,15 +249,19 @@ module qpv_budget_lookup
     end
   end
 
+  // Form three times the rate once for the eight slots
+  assign rate_triple = {2'd0, cfg_rate} + {1'b0, cfg_rate, 1'b0};
+
   for (genvar j = 0; j < 8; j++) begin : g_check
     qpv_budget_capcheck u_capcheck (
-      .budget    (image25[j][47:24]),
-      .timestamp (image25[j][59:48]),
-      .rate      (cfg_rate),
-      .now       (s25_now),
-      .base      (s25_check_base),
-      .sum       (check_sum25[j]),
-      .carry     (check_carry25[j])
+      .budget      (image25[j][47:24]),
+      .timestamp   (image25[j][59:48]),
+      .rate        (cfg_rate),
+      .rate_triple (rate_triple),
+      .now         (s25_now),
+      .base        (s25_check_base),
+      .sum         (check_sum25[j]),
+      .carry       (check_carry25[j])
     );
   end
 
