@@ -311,20 +311,38 @@ module qpv_budget (
   end
 
   // Stash entries, each changed by at most one writer in a cycle
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stash <= '0;
-    end else begin
-      for (int e = 0; e < 8; e++) begin
-        if (stash_insert_valid && stash_insert_entry == 3'(e)) begin
-          stash[e] <= stash_insert_value;
-        end else if (stash_update_valid && stash_update_entry == 3'(e)) begin
-          stash[e][77:14] <= stash_update_word;
-        end else if (engine_stash_valid && engine_stash_entry == 3'(e)) begin
-          stash[e] <= engine_stash_value;
-        end
+  // Each entry has its own clock gate, so an entry that no writer takes needs no hold path.
+  for (genvar e = 0; e < 8; e++) begin : g_stash
+    logic        insert_here;
+    logic        update_here;
+    logic        engine_here;
+    logic        entry_clk;
+    logic [77:0] entry;
+
+    assign insert_here = stash_insert_valid & (stash_insert_entry == 3'(e));
+    assign update_here = stash_update_valid & (stash_update_entry == 3'(e));
+    assign engine_here = engine_stash_valid & (engine_stash_entry == 3'(e));
+
+    qpv_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst | insert_here | update_here | engine_here),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        entry <= '0;
+      end else if (insert_here) begin
+        entry <= stash_insert_value;
+      end else if (update_here) begin
+        entry[77:14] <= stash_update_word;
+      end else begin
+        entry <= engine_stash_value;
       end
     end
+
+    assign stash[e] = entry;
   end
 
   // Occupancy counts
