@@ -51,6 +51,11 @@ set core_width [expr {max(sqrt($core_area * 140.0 / 90.0), 2 * $group_width + $p
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {max($core_area / $core_width, 2 * ($macro_height + $row_gap) + 10.0)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Hold the released core of 2,782 sites by 358 rows
+# The top places the partition at its released outline of 152.388 x 98.82 um, so fewer cells must not shrink it.
+set core_width [expr {max($core_width, 2782 * $site_width)}]
+set core_height [expr {max($core_height, 358 * $row_height)}]
 set start_utilization [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]
 puts [format "budget core %.2f x %.2f um for %.0f um2 of cells, starting at %.1f%%" \
   $core_width $core_height $cell_area [expr {100 * $start_utilization}]]
