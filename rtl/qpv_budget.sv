@@ -216,6 +216,7 @@ module qpv_budget (
     .clk               (clk),
     .rst               (rst),
     .enable            (~clearing),
+    .test_mode         (test_mode),
     .cfg_rate          (cfg_rate),
     .cfg_cap           (cfg_cap),
     .cfg_now           (cfg_now),

@@ -4,6 +4,7 @@ module qpv_budget_engine (
   input  logic              clk,
   input  logic              rst,
   input  logic              enable,
+  input  logic              test_mode,
 
   input  logic [15:0]       cfg_rate,
   input  logic [23:0]       cfg_cap,
@@ -71,9 +72,9 @@ module qpv_budget_engine (
   logic             adds_entry;
   logic             uses_victim;
   // The buffer is zero from reset until the first step, and the table clear writes it
-  logic [3:0][63:0] buffer;
+  logic [63:0]      buffer [4];
   logic [3:0]       mask;
-  logic [3:0][11:0] age;
+  logic [11:0]      age [4];
   logic [2:0]       step;
   logic [1:0]       slot;
   logic             single;
@@ -90,7 +91,7 @@ module qpv_budget_engine (
   logic [1:0]       victim_counter;
   logic [11:0]      last_now;
   logic             retried;
-  logic [3:0][23:0] held_fingerprint;
+  logic [23:0]      held_fingerprint [4];
   logic [3:0]       held_occupied;
   logic [3:0]       claimed;
 
@@ -179,6 +180,7 @@ module qpv_budget_engine (
   logic [3:0][63:0] bank_data;
   logic [3:0]       bank_free;
   logic [1:0]       free_slot;
+  logic [1:0]       kick_slot;
 
   // Take the slot that a request wrote on the edge of the bank read from that request. The macro returns
   // undefined data for it, or old data where the write was dropped for a newer one of the same source.
@@ -198,6 +200,9 @@ module qpv_budget_engine (
       end
     end
   end
+
+  // A kick-out move takes the first free slot, else the victim slot
+  assign kick_slot = (bank_free != 4'd0) ? free_slot : victim_counter;
 
   // Refresh one word: refill, restamp, age and free. The product of the next word is
   // formed while the previous one is written back.
@@ -289,7 +294,7 @@ module qpv_budget_engine (
   assign write_bank = target_bucket[7];
   assign write_row = target_bucket[6:0];
   assign write_mask = slot_commit;
-  assign write_word = buffer;
+  assign write_word = {buffer[3], buffer[2], buffer[1], buffer[0]};
 
   always_comb begin
     if (kick) begin
@@ -343,7 +348,6 @@ module qpv_budget_engine (
       wait_count <= 4'd0;
       claimed <= 4'd0;
       held_occupied <= 4'd0;
-      buffer <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -378,23 +382,13 @@ module qpv_budget_engine (
 
         STATE_DATA: begin
           spoiled <= spoiled | (kick & conflict);
-          step_now <= cfg_now;
-          buffer <= bank_data;
           for (int k = 0; k < 4; k++) begin
-            age[k] <= cfg_now - bank_data[k][59:48];
-            held_fingerprint[k] <= bank_data[k][23:0];
             held_occupied[k] <= bank_data[k][63];
           end
           if (kick) begin
-            buffer[bank_free != 4'd0 ? free_slot : victim_counter] <= stash_read[77:14];
-            mask <= 4'd1 << (bank_free != 4'd0 ? free_slot : victim_counter);
+            mask <= 4'd1 << kick_slot;
             adds_entry <= bank_free != 4'd0;
             uses_victim <= bank_free == 4'd0;
-            if (bank_free != 4'd0) begin
-              kick_value <= 78'd0;
-            end else begin
-              kick_value <= {bank_data[victim_counter], target_way, target_bucket, stash_read[4:0] + 5'd1};
-            end
             state <= STATE_WRITE;
           end else begin
             mask <= 4'hf;
@@ -409,9 +403,7 @@ module qpv_budget_engine (
           spoiled <= spoiled | hazard;
           claimed <= slot_hold;
           step <= step + 3'd1;
-          product <= product_next;
           if (step != 3'd0) begin
-            buffer[slot] <= refreshed;
             freed[slot] <= freed_now;
           end
           if (single && step == 3'd1) begin
@@ -462,13 +454,9 @@ module qpv_budget_engine (
               stash_position <= stash_position + 3'd1;
             end
           end else begin
-            buffer[0] <= stash_read[77:14];
-            held_fingerprint[0] <= stash_read[37:14];
             held_occupied <= 4'b0001;
-            age[0] <= cfg_now - stash_read[73:62];
             target_way <= stash_read[13];
             target_bucket <= stash_read[12:5];
-            step_now <= cfg_now;
             spoiled <= 1'b0;
             step <= 3'd0;
             single <= 1'b1;
@@ -498,6 +486,106 @@ module qpv_budget_engine (
         end
       endcase
     end
+  end
+
+  // Word registers of a step
+  // Each group has its own clock gate that opens only in the states that write it, so its bits need no hold path.
+  logic       data_load;
+  logic       stash_load;
+  logic [3:0] buffer_clk;
+  logic       first_clk;
+  logic       rest_clk;
+  logic       kick_clk;
+  logic       product_clk;
+
+  assign data_load = ~rst & (state == STATE_DATA);
+  assign stash_load = ~rst & (state == STATE_STASH_LOAD) & stash_read[77];
+
+  // Load the bucket row, or refresh one word of it
+  for (genvar k = 0; k < 4; k++) begin : g_buffer
+    logic refill_here;
+
+    assign refill_here = ~rst & (state == STATE_REFILL) & (step != 3'd0) & (slot == 2'(k));
+
+    qpv_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst | data_load | refill_here | ((k == 0) & stash_load)),
+      .test_mode (test_mode),
+      .gated_clk (buffer_clk[k])
+    );
+
+    always_ff @(posedge buffer_clk[k]) begin
+      if (rst) begin
+        buffer[k] <= '0;
+      end else if (data_load) begin
+        buffer[k] <= (kick && kick_slot == 2'(k)) ? stash_read[77:14] : bank_data[k];
+      end else if (refill_here) begin
+        buffer[k] <= refreshed;
+      end else begin
+        buffer[k] <= stash_read[77:14];
+      end
+    end
+  end
+
+  // Hold the fingerprints, ages and time of the step
+  qpv_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (data_load | stash_load),
+    .test_mode (test_mode),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    step_now <= cfg_now;
+    if (data_load) begin
+      held_fingerprint[0] <= bank_data[0][23:0];
+      age[0] <= cfg_now - bank_data[0][59:48];
+    end else begin
+      held_fingerprint[0] <= stash_read[37:14];
+      age[0] <= cfg_now - stash_read[73:62];
+    end
+  end
+
+  qpv_clock_gate u_rest_gate (
+    .clk       (clk),
+    .enable    (data_load),
+    .test_mode (test_mode),
+    .gated_clk (rest_clk)
+  );
+
+  for (genvar k = 1; k < 4; k++) begin : g_held
+    always_ff @(posedge rest_clk) begin
+      held_fingerprint[k] <= bank_data[k][23:0];
+      age[k] <= cfg_now - bank_data[k][59:48];
+    end
+  end
+
+  // Take the stash value of a kick-out move
+  qpv_clock_gate u_kick_gate (
+    .clk       (clk),
+    .enable    (data_load & kick),
+    .test_mode (test_mode),
+    .gated_clk (kick_clk)
+  );
+
+  always_ff @(posedge kick_clk) begin
+    if (bank_free != 4'd0) begin
+      kick_value <= 78'd0;
+    end else begin
+      kick_value <= {bank_data[victim_counter], target_way, target_bucket, stash_read[4:0] + 5'd1};
+    end
+  end
+
+  // Form the product of the next word
+  qpv_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (~rst & (state == STATE_REFILL)),
+    .test_mode (test_mode),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= product_next;
   end
 
 endmodule
