@@ -446,10 +446,9 @@ module qpv_budget_lookup
 
   logic [7:0]       occupied26;
   logic [7:0]       validated26;
-  logic [7:0][1:0]  idle26;
-  logic [7:0][11:0] timestamp26;
-  logic [7:0][23:0] budget26;
   logic [7:0]       match26;
+  logic [7:0]       slot_by27;
+  logic [7:0]       slot_by28;
   logic [7:0]       claimed26;
   logic [7:0]       cap_low26;
   logic [7:0]       cap_high26;
@@ -458,11 +457,11 @@ module qpv_budget_lookup
   logic             w1_full_next;
 
   logic [7:0]       stash_occupied26;
-  logic [7:0]       stash_validated26;
-  logic [7:0][1:0]  stash_idle26;
-  logic [7:0][11:0] stash_timestamp26;
-  logic [7:0][23:0] stash_budget26;
   logic [7:0]       stash_match26;
+  logic [7:0]       stash_by27;
+  logic [7:0]       stash_by28;
+  logic [7:0]       victim_here26;
+  logic             victim_match26;
 
   logic [15:0]      hit26;
   logic             hit_validated26;
@@ -486,16 +485,14 @@ module qpv_budget_lookup
     for (int j = 0; j < 8; j++) begin
       logic [7:0]  bucket;
       logic [11:0] location;
-      logic        by27;
-      logic        by28;
       logic        by_w1;
       logic [29:0] total_low;
       logic [59:0] partial_high;
       logic [29:0] total_high;
       bucket = (j >= 4) ? s26_bucket_b : s26_bucket_a;
       location = {1'b0, 3'(j), bucket};
-      by27 = write27 & (location27 == location);
-      by28 = s28_valid & s28_write & (s28_location == location);
+      slot_by27[j] = write27 & (location27 == location);
+      slot_by28[j] = s28_valid & s28_write & (s28_location == location);
       by_w1 = w1_valid & (w1_location == location);
       word26[j] = by_w1 ? w1_word : s26_word[j];
       total_low = s26_check_sum[j] + s26_check_carry[j];
@@ -503,23 +500,16 @@ module qpv_budget_lookup
                       ((s26_check_sum[j] & s26_check_carry[j]) | (s26_check_sum[j] & {14'd0, cfg_rate})
                        | (s26_check_carry[j] & {14'd0, cfg_rate})) << 1};
       total_high = partial_high[59:30] + partial_high[29:0];
-      occupied26[j] = by27 | by28 | word26[j][63];
-      claimed26[j] = by27 | by28;
-      budget26[j] = word26[j][47:24];
-      if (by27) begin
+      occupied26[j] = slot_by27[j] | slot_by28[j] | word26[j][63];
+      claimed26[j] = slot_by27[j] | slot_by28[j];
+      if (slot_by27[j]) begin
         validated26[j] = validated27;
-        idle26[j] = idle27;
-        timestamp26[j] = cfg_now;
         match26[j] = s27_fingerprint == s26_fingerprint;
-      end else if (by28) begin
+      end else if (slot_by28[j]) begin
         validated26[j] = s28_validated;
-        idle26[j] = s28_idle;
-        timestamp26[j] = s28_timestamp;
         match26[j] = s28_fingerprint == s26_fingerprint;
       end else begin
         validated26[j] = word26[j][62];
-        idle26[j] = word26[j][61:60];
-        timestamp26[j] = word26[j][59:48];
         match26[j] = by_w1 ? (w1_word[23:0] == s26_fingerprint) : s26_match[j];
       end
       cap_low26[j] = by_w1 ? w1_full_now : ~total_low[29];
@@ -528,54 +518,59 @@ module qpv_budget_lookup
   end
 
   // Stash, patched with the victim moved in this cycle and the updates in flight
+  // At most one entry takes the victim, so its compare is made once.
+  assign victim_match26 = s27_victim_word[63] & (s27_victim_word[23:0] == s26_fingerprint)
+                          & (s27_bucket_a == s26_bucket_a);
+
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      logic [77:0] value;
-      logic        by27;
-      logic        by28;
-      by27 = write27 & (location27 == {1'b1, 3'(e), 8'd0});
-      by28 = s28_valid & s28_write & (s28_location == {1'b1, 3'(e), 8'd0});
-      value = (victim27 && s27_stash_free_entry == 3'(e)) ? victim_value27 : stash[e];
-      stash_occupied26[e] = value[77];
-      stash_budget26[e] = value[61:38];
-      if (by27) begin
-        stash_validated26[e] = validated27;
-        stash_idle26[e] = idle27;
-        stash_timestamp26[e] = cfg_now;
-      end else if (by28) begin
-        stash_validated26[e] = s28_validated;
-        stash_idle26[e] = s28_idle;
-        stash_timestamp26[e] = s28_timestamp;
-      end else begin
-        stash_validated26[e] = value[76];
-        stash_idle26[e] = value[75:74];
-        stash_timestamp26[e] = value[73:62];
-      end
-      stash_match26[e] = value[77] & (value[37:14] == s26_fingerprint)
-                         & (value[13] ? (value[12:5] == s26_bucket_b) : (value[12:5] == s26_bucket_a));
+      stash_by27[e] = write27 & (location27 == {1'b1, 3'(e), 8'd0});
+      stash_by28[e] = s28_valid & s28_write & (s28_location == {1'b1, 3'(e), 8'd0});
+      victim_here26[e] = victim27 & (s27_stash_free_entry == 3'(e));
+      stash_occupied26[e] = victim_here26[e] ? s27_victim_word[63] : stash[e][77];
+      stash_match26[e] = victim_here26[e] ? victim_match26
+                         : stash[e][77] & (stash[e][37:14] == s26_fingerprint)
+                           & (stash[e][13] ? (stash[e][12:5] == s26_bucket_b) : (stash[e][12:5] == s26_bucket_a));
     end
   end
 
   // Select the fields of the hit entry
+  // Flags and time written at cycle 27 or 28, and the victim's fields, are the same for every entry, so each is
+  // selected once behind the hits that take it.
   assign hit26 = {stash_match26, match26};
 
   always_comb begin
-    hit_validated26 = 1'b0;
-    hit_idle26 = 2'd0;
-    hit_timestamp26 = 12'd0;
-    hit_budget26 = 24'd0;
+    logic hit_by27;
+    logic hit_by28;
+    logic hit_victim;
+    logic hit_victim_budget;
+    hit_by27 = |(match26 & slot_by27) | |(stash_match26 & stash_by27);
+    hit_by28 = |(match26 & ~slot_by27 & slot_by28) | |(stash_match26 & ~stash_by27 & stash_by28);
+    hit_victim = |(stash_match26 & ~stash_by27 & ~stash_by28 & victim_here26);
+    hit_victim_budget = |(stash_match26 & victim_here26);
+    hit_validated26 = (hit_by27 & validated27) | (hit_by28 & s28_validated) | (hit_victim & s27_victim_word[62]);
+    hit_idle26 = ({2{hit_by27}} & idle27) | ({2{hit_by28}} & s28_idle) | ({2{hit_victim}} & s27_victim_word[61:60]);
+    hit_timestamp26 = ({12{hit_by27}} & cfg_now) | ({12{hit_by28}} & s28_timestamp)
+                      | ({12{hit_victim}} & s27_victim_word[59:48]);
+    hit_budget26 = {24{hit_victim_budget}} & s27_victim_word[47:24];
     for (int j = 0; j < 8; j++) begin
       if (match26[j]) begin
-        hit_validated26 = hit_validated26 | validated26[j];
-        hit_idle26 = hit_idle26 | idle26[j];
-        hit_timestamp26 = hit_timestamp26 | timestamp26[j];
-        hit_budget26 = hit_budget26 | budget26[j];
+        hit_budget26 = hit_budget26 | word26[j][47:24];
       end
-      if (stash_match26[j]) begin
-        hit_validated26 = hit_validated26 | stash_validated26[j];
-        hit_idle26 = hit_idle26 | stash_idle26[j];
-        hit_timestamp26 = hit_timestamp26 | stash_timestamp26[j];
-        hit_budget26 = hit_budget26 | stash_budget26[j];
+      if (match26[j] && !slot_by27[j] && !slot_by28[j]) begin
+        hit_validated26 = hit_validated26 | word26[j][62];
+        hit_idle26 = hit_idle26 | word26[j][61:60];
+        hit_timestamp26 = hit_timestamp26 | word26[j][59:48];
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      if (stash_match26[e] && !victim_here26[e]) begin
+        hit_budget26 = hit_budget26 | stash[e][61:38];
+      end
+      if (stash_match26[e] && !stash_by27[e] && !stash_by28[e] && !victim_here26[e]) begin
+        hit_validated26 = hit_validated26 | stash[e][76];
+        hit_idle26 = hit_idle26 | stash[e][75:74];
+        hit_timestamp26 = hit_timestamp26 | stash[e][73:62];
       end
     end
   end
