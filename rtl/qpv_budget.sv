@@ -83,12 +83,8 @@ module qpv_budget (
   always_ff @(posedge clk) begin
     if (rst) begin
       clearing <= 1'b1;
-      clear_row <= 7'd0;
       bud_stat_ready <= 1'b0;
     end else begin
-      if (clearing) begin
-        clear_row <= clear_row + 7'd1;
-      end
       if (clear_last) begin
         clearing <= 1'b0;
       end
@@ -96,11 +92,36 @@ module qpv_budget (
     end
   end
 
-  // The seed is taken only while the table is empty, so stored entries stay reachable
-  always_ff @(posedge clk) begin
-    if (clearing) begin
-      seed <= cfg_seed;
+  // Step the clear row behind its own clock gate
+  logic clear_clk;
+
+  qpv_clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    (rst | clearing),
+    .test_mode (test_mode),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    if (rst) begin
+      clear_row <= 7'd0;
+    end else begin
+      clear_row <= clear_row + 7'd1;
     end
+  end
+
+  // The seed is taken only while the table is empty, so stored entries stay reachable
+  logic seed_clk;
+
+  qpv_clock_gate u_seed_gate (
+    .clk       (clk),
+    .enable    (clearing),
+    .test_mode (test_mode),
+    .gated_clk (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed <= cfg_seed;
   end
 
   // Hash of the request in its input register
@@ -312,38 +333,58 @@ module qpv_budget (
   end
 
   // Stash entries, each changed by at most one writer in a cycle
-  // Each entry has its own clock gate, so an entry that no writer takes needs no hold path.
+  // Each entry has its own clock gates, so an entry that no writer takes needs no hold path. The home bucket and
+  // move count have a gate of their own, because the update leaves them.
   for (genvar e = 0; e < 8; e++) begin : g_stash
     logic        insert_here;
     logic        update_here;
     logic        engine_here;
-    logic        entry_clk;
-    logic [77:0] entry;
+    logic        word_clk;
+    logic        home_clk;
+    logic [63:0] word;
+    logic [13:0] home;
 
     assign insert_here = stash_insert_valid & (stash_insert_entry == 3'(e));
     assign update_here = stash_update_valid & (stash_update_entry == 3'(e));
     assign engine_here = engine_stash_valid & (engine_stash_entry == 3'(e));
 
-    qpv_clock_gate u_gate (
+    qpv_clock_gate u_word_gate (
       .clk       (clk),
       .enable    (rst | insert_here | update_here | engine_here),
       .test_mode (test_mode),
-      .gated_clk (entry_clk)
+      .gated_clk (word_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    qpv_clock_gate u_home_gate (
+      .clk       (clk),
+      .enable    (rst | insert_here | (engine_here & ~update_here)),
+      .test_mode (test_mode),
+      .gated_clk (home_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       if (rst) begin
-        entry <= '0;
+        word <= '0;
       end else if (insert_here) begin
-        entry <= stash_insert_value;
+        word <= stash_insert_value[77:14];
       end else if (update_here) begin
-        entry[77:14] <= stash_update_word;
+        word <= stash_update_word;
       end else begin
-        entry <= engine_stash_value;
+        word <= engine_stash_value[77:14];
       end
     end
 
-    assign stash[e] = entry;
+    always_ff @(posedge home_clk) begin
+      if (rst) begin
+        home <= '0;
+      end else if (insert_here) begin
+        home <= stash_insert_value[13:0];
+      end else begin
+        home <= engine_stash_value[13:0];
+      end
+    end
+
+    assign stash[e] = {word, home};
   end
 
   // Occupancy counts

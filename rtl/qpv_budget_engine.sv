@@ -341,7 +341,6 @@ module qpv_budget_engine (
       spoiled <= 1'b0;
       sweep_position <= 10'd0;
       stash_position <= 3'd0;
-      pass_count <= 16'd0;
       kick_pointer <= 3'd0;
       victim_counter <= 2'd0;
       retried <= 1'b0;
@@ -448,7 +447,6 @@ module qpv_budget_engine (
             if (stash_last) begin
               stash_position <= 3'd0;
               sweep_position <= 10'd0;
-              pass_count <= pass_count + 16'd1;
               state <= STATE_IDLE;
             end else begin
               stash_position <= stash_position + 3'd1;
@@ -472,7 +470,6 @@ module qpv_budget_engine (
             retried <= 1'b0;
             stash_position <= 3'd0;
             sweep_position <= 10'd0;
-            pass_count <= pass_count + 16'd1;
             state <= STATE_IDLE;
           end else begin
             retried <= 1'b0;
@@ -485,6 +482,30 @@ module qpv_budget_engine (
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Count the passes
+  // A pass ends once every 513 steps, so the count has a clock gate of its own.
+  logic pass_end;
+  logic pass_clk;
+
+  assign pass_end = ~rst & stash_last
+                    & (((state == STATE_STASH_LOAD) & ~stash_read[77])
+                       | ((state == STATE_STASH_WRITE) & ~(abort & ~retried)));
+
+  qpv_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (rst | pass_end),
+    .test_mode (test_mode),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      pass_count <= 16'd0;
+    end else begin
+      pass_count <= pass_count + 16'd1;
     end
   end
 
