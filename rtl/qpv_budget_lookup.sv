@@ -108,7 +108,7 @@ module qpv_budget_lookup
   logic [7:0][63:0]  s26_word;
   logic [7:0]        s26_match;
   logic [7:0][29:0]  s26_check_sum;
-  logic [7:0][29:0]  s26_check_carry;
+  logic [7:0][29:2]  s26_check_carry;
 
   logic              s27_valid;
   logic [7:0]        s27_bucket_a;
@@ -141,7 +141,6 @@ module qpv_budget_lookup
   logic [23:0]       s28_fingerprint;
   logic              s28_validated;
   logic [1:0]        s28_idle;
-  logic [11:0]       s28_timestamp;
   logic              s28_charge;
   logic              s28_forward;
   logic [23:0]       s28_base;
@@ -154,7 +153,6 @@ module qpv_budget_lookup
   logic [1:0]        s28_fixed_reason;
   logic              s28_added;
 
-  logic              w1_request;
   logic              w1_valid;
   logic [11:0]       w1_location;
   logic [7:0]        w1_bucket_a;
@@ -286,7 +284,10 @@ module qpv_budget_lookup
     s26_word <= image25;
     s26_match <= match25;
     s26_check_sum <= check_sum25;
-    s26_check_carry <= check_carry25;
+    // Store no low carry bits, since the last carry-save level leaves both at zero
+    for (int j = 0; j < 8; j++) begin
+      s26_check_carry[j] <= check_carry25[j][29:2];
+    end
   end
 
   // Cycle 27 decisions, needed by cycle 26 below
@@ -424,7 +425,6 @@ module qpv_budget_lookup
     s28_fingerprint <= s27_fingerprint;
     s28_validated <= validated27;
     s28_idle <= idle27;
-    s28_timestamp <= cfg_now;
     s28_charge <= charge27;
     s28_forward <= hit27 & forward_s28_27;
     s28_base <= base27;
@@ -449,6 +449,7 @@ module qpv_budget_lookup
   logic [7:0]       match26;
   logic [7:0]       slot_by27;
   logic [7:0]       slot_by28;
+  logic [7:0]       slot_by_w1;
   logic [7:0]       claimed26;
   logic [7:0]       cap_low26;
   logic [7:0]       cap_high26;
@@ -485,7 +486,7 @@ module qpv_budget_lookup
     for (int j = 0; j < 8; j++) begin
       logic [7:0]  bucket;
       logic [11:0] location;
-      logic        by_w1;
+      logic [29:0] carry;
       logic [29:0] total_low;
       logic [59:0] partial_high;
       logic [29:0] total_high;
@@ -493,12 +494,13 @@ module qpv_budget_lookup
       location = {1'b0, 3'(j), bucket};
       slot_by27[j] = write27 & (location27 == location);
       slot_by28[j] = s28_valid & s28_write & (s28_location == location);
-      by_w1 = w1_valid & (w1_location == location);
-      word26[j] = by_w1 ? w1_word : s26_word[j];
-      total_low = s26_check_sum[j] + s26_check_carry[j];
-      partial_high = {s26_check_sum[j] ^ s26_check_carry[j] ^ {14'd0, cfg_rate},
-                      ((s26_check_sum[j] & s26_check_carry[j]) | (s26_check_sum[j] & {14'd0, cfg_rate})
-                       | (s26_check_carry[j] & {14'd0, cfg_rate})) << 1};
+      slot_by_w1[j] = w1_valid & (w1_location == location);
+      word26[j] = slot_by_w1[j] ? w1_word : s26_word[j];
+      carry = {s26_check_carry[j], 2'b00};
+      total_low = s26_check_sum[j] + carry;
+      partial_high = {s26_check_sum[j] ^ carry ^ {14'd0, cfg_rate},
+                      ((s26_check_sum[j] & carry) | (s26_check_sum[j] & {14'd0, cfg_rate})
+                       | (carry & {14'd0, cfg_rate})) << 1};
       total_high = partial_high[59:30] + partial_high[29:0];
       occupied26[j] = slot_by27[j] | slot_by28[j] | word26[j][63];
       claimed26[j] = slot_by27[j] | slot_by28[j];
@@ -510,10 +512,10 @@ module qpv_budget_lookup
         match26[j] = s28_fingerprint == s26_fingerprint;
       end else begin
         validated26[j] = word26[j][62];
-        match26[j] = by_w1 ? (w1_word[23:0] == s26_fingerprint) : s26_match[j];
+        match26[j] = slot_by_w1[j] ? (w1_word[23:0] == s26_fingerprint) : s26_match[j];
       end
-      cap_low26[j] = by_w1 ? w1_full_now : ~total_low[29];
-      cap_high26[j] = by_w1 ? w1_full_next : ~total_high[29];
+      cap_low26[j] = slot_by_w1[j] ? w1_full_now : ~total_low[29];
+      cap_high26[j] = slot_by_w1[j] ? w1_full_next : ~total_high[29];
     end
   end
 
@@ -542,6 +544,8 @@ module qpv_budget_lookup
   always_comb begin
     logic hit_by27;
     logic hit_by28;
+    logic hit_w1;
+    logic hit_w1_budget;
     logic hit_victim;
     logic hit_victim_budget;
     hit_by27 = |(match26 & slot_by27) | |(stash_match26 & stash_by27);
@@ -550,7 +554,7 @@ module qpv_budget_lookup
     hit_victim_budget = |(stash_match26 & victim_here26);
     hit_validated26 = (hit_by27 & validated27) | (hit_by28 & s28_validated) | (hit_victim & s27_victim_word[62]);
     hit_idle26 = ({2{hit_by27}} & idle27) | ({2{hit_by28}} & s28_idle) | ({2{hit_victim}} & s27_victim_word[61:60]);
-    hit_timestamp26 = ({12{hit_by27}} & cfg_now) | ({12{hit_by28}} & s28_timestamp)
+    hit_timestamp26 = ({12{hit_by27}} & cfg_now) | ({12{hit_by28}} & s25_now)
                       | ({12{hit_victim}} & s27_victim_word[59:48]);
     hit_budget26 = {24{hit_victim_budget}} & s27_victim_word[47:24];
     for (int j = 0; j < 8; j++) begin
@@ -673,7 +677,6 @@ module qpv_budget_lookup
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      w1_request <= 1'b0;
       w1_valid <= 1'b0;
       w2_request <= 1'b0;
       w2_valid <= 1'b0;
@@ -681,9 +684,8 @@ module qpv_budget_lookup
       rsp_pass <= 1'b0;
       rsp_reason <= REASON_NONE;
     end else begin
-      w1_request <= s28_valid;
       w1_valid <= s28_valid & s28_write;
-      w2_request <= w1_request;
+      w2_request <= rsp_valid;
       w2_valid <= w1_valid;
       rsp_valid <= s28_valid;
       rsp_pass <= s28_valid & pass28;
@@ -691,11 +693,12 @@ module qpv_budget_lookup
     end
   end
 
+  // A charged word takes the time of cycle 27, which s25_now holds in every cycle
   always_ff @(posedge clk) begin
     w1_location <= s28_location;
     w1_bucket_a <= s28_bucket_a;
     w1_bucket_b <= s28_bucket_b;
-    w1_word <= {1'b1, s28_validated, s28_idle, s28_timestamp, budget28, s28_fingerprint};
+    w1_word <= {1'b1, s28_validated, s28_idle, s25_now, budget28, s28_fingerprint};
     w2_location <= w1_location;
     w2_bucket_a <= w1_bucket_a;
     w2_bucket_b <= w1_bucket_b;
@@ -705,7 +708,7 @@ module qpv_budget_lookup
   // Stash entries take the charged word at the end of cycle 28
   assign stash_update_valid = s28_valid & s28_write & s28_location[11];
   assign stash_update_entry = s28_location[10:8];
-  assign stash_update_word = {1'b1, s28_validated, s28_idle, s28_timestamp, budget28, s28_fingerprint};
+  assign stash_update_word = {1'b1, s28_validated, s28_idle, s25_now, budget28, s28_fingerprint};
   assign entry_added = s28_valid & s28_write & s28_added;
 
   // Table writes leave from the first write stage. A write is dropped when the request one behind writes the
@@ -720,7 +723,8 @@ module qpv_budget_lookup
   assign table_write_word = w1_word;
 
   // Buckets in flight, for the background engine
-  assign stage_valid = {w2_request, w1_request, s28_valid, s27_valid, s26_valid, s25_valid};
+  // The reply valid marks the request in the first write stage, so it serves as that stage's valid.
+  assign stage_valid = {w2_request, rsp_valid, s28_valid, s27_valid, s26_valid, s25_valid};
   assign stage_bucket_a = {w2_bucket_a, w1_bucket_a, s28_bucket_a, s27_bucket_a, s26_bucket_a, s25_bucket_a};
   assign stage_bucket_b = {w2_bucket_b, w1_bucket_b, s28_bucket_b, s27_bucket_b, s26_bucket_b, s25_bucket_b};
   assign stage_fingerprint = {w2_word[23:0], w1_word[23:0], s28_fingerprint, s27_fingerprint, s26_fingerprint,
