@@ -537,8 +537,8 @@ module qpv_budget_lookup
   end
 
   // Select the fields of the hit entry
-  // Flags and time written at cycle 27 or 28, and the victim's fields, are the same for every entry, so each is
-  // selected once behind the hits that take it.
+  // Flags and time written at cycle 27 or 28, the word in the first write stage and the victim's fields are the
+  // same for every entry, so each is selected once behind the hits that take it.
   assign hit26 = {stash_match26, match26};
 
   always_comb begin
@@ -550,21 +550,25 @@ module qpv_budget_lookup
     logic hit_victim_budget;
     hit_by27 = |(match26 & slot_by27) | |(stash_match26 & stash_by27);
     hit_by28 = |(match26 & ~slot_by27 & slot_by28) | |(stash_match26 & ~stash_by27 & stash_by28);
+    hit_w1 = |(match26 & ~slot_by27 & ~slot_by28 & slot_by_w1);
+    hit_w1_budget = |(match26 & slot_by_w1);
     hit_victim = |(stash_match26 & ~stash_by27 & ~stash_by28 & victim_here26);
     hit_victim_budget = |(stash_match26 & victim_here26);
-    hit_validated26 = (hit_by27 & validated27) | (hit_by28 & s28_validated) | (hit_victim & s27_victim_word[62]);
-    hit_idle26 = ({2{hit_by27}} & idle27) | ({2{hit_by28}} & s28_idle) | ({2{hit_victim}} & s27_victim_word[61:60]);
-    hit_timestamp26 = ({12{hit_by27}} & cfg_now) | ({12{hit_by28}} & s25_now)
+    hit_validated26 = (hit_by27 & validated27) | (hit_by28 & s28_validated) | (hit_w1 & w1_word[62])
+                      | (hit_victim & s27_victim_word[62]);
+    hit_idle26 = ({2{hit_by27}} & idle27) | ({2{hit_by28}} & s28_idle) | ({2{hit_w1}} & w1_word[61:60])
+                 | ({2{hit_victim}} & s27_victim_word[61:60]);
+    hit_timestamp26 = ({12{hit_by27}} & cfg_now) | ({12{hit_by28}} & s25_now) | ({12{hit_w1}} & w1_word[59:48])
                       | ({12{hit_victim}} & s27_victim_word[59:48]);
-    hit_budget26 = {24{hit_victim_budget}} & s27_victim_word[47:24];
+    hit_budget26 = ({24{hit_w1_budget}} & w1_word[47:24]) | ({24{hit_victim_budget}} & s27_victim_word[47:24]);
     for (int j = 0; j < 8; j++) begin
-      if (match26[j]) begin
-        hit_budget26 = hit_budget26 | word26[j][47:24];
+      if (match26[j] && !slot_by_w1[j]) begin
+        hit_budget26 = hit_budget26 | s26_word[j][47:24];
       end
-      if (match26[j] && !slot_by27[j] && !slot_by28[j]) begin
-        hit_validated26 = hit_validated26 | word26[j][62];
-        hit_idle26 = hit_idle26 | word26[j][61:60];
-        hit_timestamp26 = hit_timestamp26 | word26[j][59:48];
+      if (match26[j] && !slot_by27[j] && !slot_by28[j] && !slot_by_w1[j]) begin
+        hit_validated26 = hit_validated26 | s26_word[j][62];
+        hit_idle26 = hit_idle26 | s26_word[j][61:60];
+        hit_timestamp26 = hit_timestamp26 | s26_word[j][59:48];
       end
     end
     for (int e = 0; e < 8; e++) begin
@@ -624,7 +628,7 @@ module qpv_budget_lookup
     s27_victim_slot <= victim_slot26;
     s27_stash_free_any <= |stash_free26;
     s27_stash_free_entry <= first_set(stash_free26);
-    s27_victim_word <= word26[{1'b0, victim_slot26}];
+    s27_victim_word <= slot_by_w1[{1'b0, victim_slot26}] ? w1_word : s26_word[{1'b0, victim_slot26}];
   end
 
   // Judge assertions only after the first reset, since a random start is not meaningful before it
