@@ -72,9 +72,9 @@ module qpv_budget_engine (
   logic             adds_entry;
   logic             uses_victim;
   // The buffer is zero from reset until the first step, and the table clear writes it
-  logic [63:0]      buffer [4];
+  logic [3:0][63:0] buffer;
   logic [3:0]       mask;
-  logic [11:0]      age [4];
+  logic [3:0][11:0] age;
   logic [2:0]       step;
   logic [1:0]       slot;
   logic             single;
@@ -91,7 +91,7 @@ module qpv_budget_engine (
   logic [1:0]       victim_counter;
   logic [11:0]      last_now;
   logic             retried;
-  logic [23:0]      held_fingerprint [4];
+  logic [3:0][23:0] held_fingerprint;
   logic [3:0]       held_occupied;
   logic [3:0]       claimed;
 
@@ -294,7 +294,7 @@ module qpv_budget_engine (
   assign write_bank = target_bucket[7];
   assign write_row = target_bucket[6:0];
   assign write_mask = slot_commit;
-  assign write_word = {buffer[3], buffer[2], buffer[1], buffer[0]};
+  assign write_word = buffer;
 
   always_comb begin
     if (kick) begin
@@ -524,7 +524,8 @@ module qpv_budget_engine (
 
   // Load the bucket row, or refresh one word of it
   for (genvar k = 0; k < 4; k++) begin : g_buffer
-    logic refill_here;
+    logic        refill_here;
+    logic [63:0] word;
 
     assign refill_here = ~rst & (state == STATE_REFILL) & (step != 3'd0) & (slot == 2'(k));
 
@@ -537,15 +538,17 @@ module qpv_budget_engine (
 
     always_ff @(posedge buffer_clk[k]) begin
       if (rst) begin
-        buffer[k] <= '0;
+        word <= '0;
       end else if (data_load) begin
-        buffer[k] <= (kick && kick_slot == 2'(k)) ? stash_read[77:14] : bank_data[k];
+        word <= (kick && kick_slot == 2'(k)) ? stash_read[77:14] : bank_data[k];
       end else if (refill_here) begin
-        buffer[k] <= refreshed;
+        word <= refreshed;
       end else begin
-        buffer[k] <= stash_read[77:14];
+        word <= stash_read[77:14];
       end
     end
+
+    assign buffer[k] = word;
   end
 
   // Hold the fingerprints, ages and time of the step
@@ -556,17 +559,6 @@ module qpv_budget_engine (
     .gated_clk (first_clk)
   );
 
-  always_ff @(posedge first_clk) begin
-    step_now <= cfg_now;
-    if (data_load) begin
-      held_fingerprint[0] <= bank_data[0][23:0];
-      age[0] <= cfg_now - bank_data[0][59:48];
-    end else begin
-      held_fingerprint[0] <= stash_read[37:14];
-      age[0] <= cfg_now - stash_read[73:62];
-    end
-  end
-
   qpv_clock_gate u_rest_gate (
     .clk       (clk),
     .enable    (data_load),
@@ -574,11 +566,33 @@ module qpv_budget_engine (
     .gated_clk (rest_clk)
   );
 
-  for (genvar k = 1; k < 4; k++) begin : g_held
-    always_ff @(posedge rest_clk) begin
-      held_fingerprint[k] <= bank_data[k][23:0];
-      age[k] <= cfg_now - bank_data[k][59:48];
+  always_ff @(posedge first_clk) begin
+    step_now <= cfg_now;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_held
+    logic [23:0] fingerprint;
+    logic [11:0] elapsed;
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge first_clk) begin
+        if (data_load) begin
+          fingerprint <= bank_data[0][23:0];
+          elapsed <= cfg_now - bank_data[0][59:48];
+        end else begin
+          fingerprint <= stash_read[37:14];
+          elapsed <= cfg_now - stash_read[73:62];
+        end
+      end
+    end else begin : g_rest
+      always_ff @(posedge rest_clk) begin
+        fingerprint <= bank_data[k][23:0];
+        elapsed <= cfg_now - bank_data[k][59:48];
+      end
     end
+
+    assign held_fingerprint[k] = fingerprint;
+    assign age[k] = elapsed;
   end
 
   // Take the stash value of a kick-out move
