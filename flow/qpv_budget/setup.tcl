@@ -20,10 +20,12 @@ if {[info exists start_db]} {
 # Add the flow's own changes to the functional constraints
 # Freed from its case analysis, scan_en gets a buffer tree and repair holds the shift paths, which a
 # constant enable hides. The enable only moves in shift mode, whose clock is ten times slower, so its
-# paths get ten cycles. The shift mode gives scan_in no hold budget, against 15 ps in the functional
-# mode, so scan_in is held to 0 here. The SDC is read again once the tree stands, hence the proc.
+# paths get ten cycles. test_mode is freed too, so that its net to the 59 clock gates is buffered for
+# slew, and it holds still in every mode, so none of its paths is timed. The shift mode gives scan_in no
+# hold budget, so scan_in is held to 0 here. The SDC is read again once the tree stands, hence the proc.
 proc flow_constraints {} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports test_mode]
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
