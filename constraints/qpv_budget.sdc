@@ -35,11 +35,11 @@ set core_clock [at_mean_arrival clk]
 #   220 ps  input delay, which leaves 750 ps for the input registers
 # The earliest input at FF is the top register's clock to QN (36 ps with its wire load and the early derate)
 # and the inverter that restores the polarity behind QN (12 ps). The top clocks these registers up to 7 ps
-# before the partition's mean arrival, which leaves 41 ps. The budget keeps 6 ps of that in hand, 35 ps.
+# before the partition's mean arrival, which leaves 41 ps. The budget keeps 3 ps of that in hand, 38 ps.
 # Flat timing at FF measures what the top gives.
 set functional_inputs [get_ports {rst bud_req_* bud_cfg_*}]
 set_input_delay {*}$core_clock -max 220 $functional_inputs
-set_input_delay {*}$core_clock -min 35 $functional_inputs
+set_input_delay {*}$core_clock -min 38 $functional_inputs
 
 # Reply and status outputs
 # An output needs the top wire (90 ps), the setup of the top capture flop at SS (35 ps) and the skew (20 ps),

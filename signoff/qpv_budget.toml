@@ -23,7 +23,7 @@ output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.035, 0.22]
+input_ns = [0.038, 0.22]
 output_ns = [-0.025, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
