@@ -564,7 +564,75 @@ def run_charges():
             traffic.short(client, port, 64, t=start + distance * k)
         run.free = start + distance * 24
         run.idle(30)
+
+    # Closed bucket pairs whose unvalidated entry sits at, above or below the cap when a new source arrives
+    cap_probes(run, traffic)
     return run
+
+
+# Probes of the at-cap test: holder slot, refilled budget minus CAP at the insert, and a tick between the
+# insert's cycles 26 and 27. The slot-3 holder stays 170 bytes short with its timestamp behind now, so only a
+# wrap term added in error would take it for full. The replacing probes come first, because the placement
+# model stays exact only until the first victim enters the stash.
+CAP_PROBES = ((7, 0, False), (7, 0, True), (7, 1, False), (3, -170, False), (7, -1, False))
+CAP_PROBE_TICKS = 4
+CAP_PROBE_FRAGMENT = 400
+
+
+def cap_probes(run, traffic):
+    """Inserts into closed bucket pairs against one unvalidated holder, with RATE even.
+
+    The holder is stamped at a time whose low two bits are 3, so its at-cap sum takes three times the rate
+    for that digit. Every other member is validated. A later fragment of the holder's address afterwards is
+    longer than CAP, so it passes only where the insert replaced the holder.
+    """
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    rate, cap = run.block.config.rate, run.block.config.cap
+    if rate % 2 or cap >= CAP_PROBE_FRAGMENT - 14:
+        raise ValueError("at-cap probes need an even RATE and a CAP below the fragment's IPv4 length")
+
+    # Pick pairs clear of the buckets already in use
+    taken_a = {source.place[1] for source in table.sources.values() if source.place and source.place[0] == 0}
+    taken_b = {source.place[1] for source in table.sources.values() if source.place and source.place[0] == 1}
+    found, _ = bucket_groups(model.DEFAULT_SEED, [(9, None, None)] * (len(CAP_PROBES) + 3))
+    pairs = []
+    for group in found:
+        a, _, _, b = model.budget_hash(group[0], model.DEFAULT_SEED)
+        if a not in taken_a and b not in taken_b:
+            pairs.append(group)
+    ports = {address: run.random.choice(CLIENT_PORTS) for group in pairs for address in group}
+
+    for (holder_index, excess, aligned), group in zip(CAP_PROBES, pairs):
+        holder = group[holder_index]
+
+        # Fill the pair, stamping the holder at a time that ends in digit 3
+        for index, address in enumerate(group[:8]):
+            if index == holder_index:
+                while traffic.now(run.free + model.CYCLE_BUDGET_NOW) % 4 != 3:
+                    run.idle(1)
+                budgets.reflection(address, rate * CAP_PROBE_TICKS - excess)
+            else:
+                budgets.token(address, ports[address])
+
+        # Insert the ninth source when the holder is exactly CAP_PROBE_TICKS old
+        target = table.source(holder).states[0].ts + CAP_PROBE_TICKS
+        while True:
+            late = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+            early = traffic.now(run.free + model.CYCLE_BUDGET_NOW - 3)
+            if late == target and (early != late) == aligned:
+                break
+            if late > target:
+                raise ValueError("ninth source of the pair with holder slot %d too late" % holder_index)
+            run.idle(1)
+        budgets.token(group[8], ports[group[8]])
+        if not table.open_insert:
+            read_stash(run)
+        else:
+            run.idle(40)
+
+        # Check whether the holder is still stored
+        traffic.later_fragment(holder, CAP_PROBE_FRAGMENT)
 
 
 def key_words(key, base):
