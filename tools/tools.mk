@@ -5,6 +5,9 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+# Router settings of each level, read by its layout setup
+export PNR_SETTINGS := $(CURDIR)/tools/pnr
+
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
