@@ -26,6 +26,11 @@ if {[info exists start_db]} {
 }
 read_sdc $sdc
 
+# Apply the router's own settings of the level
+if {[info exists ::env(PNR_SETTINGS)] && [file exists $::env(PNR_SETTINGS)/$level.tcl]} {
+  source $::env(PNR_SETTINGS)/$level.tcl
+}
+
 # Free scan_en and test_mode from their case analysis
 # Repair then gives their nets a buffer tree, which a constant hides, and holds the shift paths of scan_en.
 # The enable only moves in shift mode, whose clock is ten times slower, so its paths get ten cycles. Its paths
