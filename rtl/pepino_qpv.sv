@@ -48,12 +48,12 @@ module pepino_qpv
   logic [3:0] dispatch_take;
   logic dispatch_checked;
   logic dispatch_discard;
-  logic trunk_valid;
-  logic trunk_sop;
-  logic trunk_eop;
-  logic [5:0] trunk_empty;
-  logic [511:0] trunk_data;
-  logic [3:0] trunk_take;
+  logic [1:0] trunk_valid;
+  logic [1:0] trunk_sop;
+  logic [1:0] trunk_eop;
+  logic [1:0][5:0] trunk_empty;
+  logic [1:0][511:0] trunk_data;
+  logic [1:0][1:0] trunk_take;
   beat_t read_beat;
   logic read_checked;
   logic read_discard;
@@ -152,17 +152,33 @@ module pepino_qpv
     .dispatch_discard (dispatch_discard)
   );
 
-  qpv_trunk u_trunk (
+  // Trunk registers, one for each column of lanes
+  // Lanes 0 and 2 share the west column and lanes 1 and 3 the middle one. Each copy sits at its
+  // column's input pins, so that no stream bit is carried across the die from one register.
+  qpv_trunk u_trunk_west (
     .clk           (clk),
     .rst           (rst),
     .dispatch_beat (dispatch_beat),
-    .dispatch_take (dispatch_take),
-    .trunk_valid   (trunk_valid),
-    .trunk_sop     (trunk_sop),
-    .trunk_eop     (trunk_eop),
-    .trunk_empty   (trunk_empty),
-    .trunk_data    (trunk_data),
-    .trunk_take    (trunk_take)
+    .dispatch_take ({dispatch_take[2], dispatch_take[0]}),
+    .trunk_valid   (trunk_valid[0]),
+    .trunk_sop     (trunk_sop[0]),
+    .trunk_eop     (trunk_eop[0]),
+    .trunk_empty   (trunk_empty[0]),
+    .trunk_data    (trunk_data[0]),
+    .trunk_take    (trunk_take[0])
+  );
+
+  qpv_trunk u_trunk_middle (
+    .clk           (clk),
+    .rst           (rst),
+    .dispatch_beat (dispatch_beat),
+    .dispatch_take ({dispatch_take[3], dispatch_take[1]}),
+    .trunk_valid   (trunk_valid[1]),
+    .trunk_sop     (trunk_sop[1]),
+    .trunk_eop     (trunk_eop[1]),
+    .trunk_empty   (trunk_empty[1]),
+    .trunk_data    (trunk_data[1]),
+    .trunk_take    (trunk_take[1])
   );
 
   // Lanes
@@ -173,12 +189,12 @@ module pepino_qpv
     .test_mode              (test_mode),
     .scan_in                (scan_in[5:0]),
     .scan_out               (scan_out[5:0]),
-    .lane_in_valid          (trunk_valid),
-    .lane_in_sop            (trunk_sop),
-    .lane_in_eop            (trunk_eop),
-    .lane_in_empty          (trunk_empty),
-    .lane_in_data           (trunk_data),
-    .lane_in_take           (trunk_take[0]),
+    .lane_in_valid          (trunk_valid[0]),
+    .lane_in_sop            (trunk_sop[0]),
+    .lane_in_eop            (trunk_eop[0]),
+    .lane_in_empty          (trunk_empty[0]),
+    .lane_in_data           (trunk_data[0]),
+    .lane_in_take           (trunk_take[0][0]),
     .lane_cfg_key0          (core_config.key0),
     .lane_cfg_key1          (core_config.key1),
     .lane_cfg_server_ports  (core_config.server_ports),
@@ -200,12 +216,12 @@ module pepino_qpv
     .test_mode              (test_mode),
     .scan_in                (scan_in[11:6]),
     .scan_out               (scan_out[11:6]),
-    .lane_in_valid          (trunk_valid),
-    .lane_in_sop            (trunk_sop),
-    .lane_in_eop            (trunk_eop),
-    .lane_in_empty          (trunk_empty),
-    .lane_in_data           (trunk_data),
-    .lane_in_take           (trunk_take[1]),
+    .lane_in_valid          (trunk_valid[1]),
+    .lane_in_sop            (trunk_sop[1]),
+    .lane_in_eop            (trunk_eop[1]),
+    .lane_in_empty          (trunk_empty[1]),
+    .lane_in_data           (trunk_data[1]),
+    .lane_in_take           (trunk_take[1][0]),
     .lane_cfg_key0          (core_config.key0),
     .lane_cfg_key1          (core_config.key1),
     .lane_cfg_server_ports  (core_config.server_ports),
@@ -227,12 +243,12 @@ module pepino_qpv
     .test_mode              (test_mode),
     .scan_in                (scan_in[17:12]),
     .scan_out               (scan_out[17:12]),
-    .lane_in_valid          (trunk_valid),
-    .lane_in_sop            (trunk_sop),
-    .lane_in_eop            (trunk_eop),
-    .lane_in_empty          (trunk_empty),
-    .lane_in_data           (trunk_data),
-    .lane_in_take           (trunk_take[2]),
+    .lane_in_valid          (trunk_valid[0]),
+    .lane_in_sop            (trunk_sop[0]),
+    .lane_in_eop            (trunk_eop[0]),
+    .lane_in_empty          (trunk_empty[0]),
+    .lane_in_data           (trunk_data[0]),
+    .lane_in_take           (trunk_take[0][1]),
     .lane_cfg_key0          (core_config.key0),
     .lane_cfg_key1          (core_config.key1),
     .lane_cfg_server_ports  (core_config.server_ports),
@@ -254,12 +270,12 @@ module pepino_qpv
     .test_mode              (test_mode),
     .scan_in                (scan_in[23:18]),
     .scan_out               (scan_out[23:18]),
-    .lane_in_valid          (trunk_valid),
-    .lane_in_sop            (trunk_sop),
-    .lane_in_eop            (trunk_eop),
-    .lane_in_empty          (trunk_empty),
-    .lane_in_data           (trunk_data),
-    .lane_in_take           (trunk_take[3]),
+    .lane_in_valid          (trunk_valid[1]),
+    .lane_in_sop            (trunk_sop[1]),
+    .lane_in_eop            (trunk_eop[1]),
+    .lane_in_empty          (trunk_empty[1]),
+    .lane_in_data           (trunk_data[1]),
+    .lane_in_take           (trunk_take[1][1]),
     .lane_cfg_key0          (core_config.key0),
     .lane_cfg_key1          (core_config.key1),
     .lane_cfg_server_ports  (core_config.server_ports),
