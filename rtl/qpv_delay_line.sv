@@ -18,29 +18,35 @@ module qpv_delay_line
   localparam int WORD_BITS = 64 * DELAY_MACROS;
   localparam int USED_BITS = BEAT_BITS + 2;
 
-  // Rows are read back 30 edges after their write. The read data then lands in cycle 33,
+  // Rows are read back 29 edges after their write. The read data then lands in cycle 33,
   // one cycle before the egress port register.
-  localparam int READ_LAG = CYCLE_EGRESS - 4;
+  localparam int READ_LAG = CYCLE_EGRESS - 5;
   localparam logic [5:0] READ_START = 6'(DELAY_ROWS - READ_LAG);
 
-  beat_t write_beat;
-  logic write_checked;
-  logic write_discard;
+  logic [USED_BITS-1:0] haul_row;
+  logic [USED_BITS-1:0] write_row;
   logic [5:0] write_address;
   logic [5:0] read_address;
   logic [4:0] arm_count;
   logic [WORD_BITS-1:0] write_word;
   logic [WORD_BITS-1:0] read_word;
 
+  // Haul register between the spine and the macros
+  // The stream takes two cycles from the dispatch register to the macros, since one register
+  // could not reach them across the die without a repeater on every bit. The row packs discard,
+  // checked and the beat, so its three top bits are discard, checked and valid.
+  always_ff @(posedge clk) begin
+    haul_row <= {dispatch_discard, dispatch_checked, dispatch_beat};
+    if (rst) begin
+      haul_row[USED_BITS-1 -: 3] <= 3'b000;
+    end
+  end
+
   // Write register beside the macros
   always_ff @(posedge clk) begin
-    write_beat <= dispatch_beat;
-    write_checked <= dispatch_checked;
-    write_discard <= dispatch_discard;
+    write_row <= haul_row;
     if (rst) begin
-      write_beat.valid <= 1'b0;
-      write_checked <= 1'b0;
-      write_discard <= 1'b0;
+      write_row[USED_BITS-1 -: 3] <= 3'b000;
     end
   end
 
@@ -66,8 +72,8 @@ module qpv_delay_line
 
   assign armed = arm_count == 5'(READ_LAG + 1);
 
-  // Pack the word
-  assign write_word = {{(WORD_BITS - USED_BITS){1'b0}}, write_discard, write_checked, write_beat};
+  // Fill the word
+  assign write_word = {{(WORD_BITS - USED_BITS){1'b0}}, write_row};
 
   // Macros
   for (genvar m = 0; m < DELAY_MACROS; m++) begin : g_macro
