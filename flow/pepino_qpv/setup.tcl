@@ -62,7 +62,7 @@ proc buffer_bare_inputs {} {
     if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} {
       continue
     }
-    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net]
+    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_buffer -net_name input_buffer_net]
     set_dont_touch $buffer
     puts "buffered input [get_name $port]"
   }
