@@ -210,7 +210,8 @@ Cycle  Level      Stage
 =====  =========  ==========================================================
 0      top        Ingress port register
 1      top        Dispatch register (lane number, take strobe, ready gate)
-2      top        Trunk register, drives ``lane_in_*`` of all four lanes
+2      top        Trunk registers, one for lanes 0 and 2 and one for lanes 1
+                  and 3, drive ``lane_in_*``
 3-5    lane       Lane input register holds beats 0, 1 and 2
 6-7    lane       Field extraction
 8-19   lane       SipHash, one SipRound a cycle
@@ -1002,7 +1003,7 @@ receives at most one packet every four cycles.
    * - ``lane_in_valid``, ``lane_in_sop``, ``lane_in_eop``
      - in
      - 1 each
-     - The trunk stream, driven from the trunk register (cycle 2)
+     - The trunk stream, driven from the trunk register of the lane's column (cycle 2)
    * - ``lane_in_empty``
      - in
      - 6

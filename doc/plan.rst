@@ -79,15 +79,30 @@ Level            Synthesized  After placement  Final   Registers
 ===============  ===========  ===============  ======  =========
 ``qpv_lane``     26,370       29,719           32,760  5,494
 ``qpv_budget``   26,105       30,977           33,594  3,321
-``pepino_qpv``   13,186       31,092           29,752  5,277
+``pepino_qpv``   15,300       19,129           23,740  6,329
 ===============  ===========  ===============  ======  =========
+
+The top's row is that of its flow after the stream's distribution by column (commit
+ddc97a2), whose whole sign-off has not been run. Release 1.0 had 13,186, 31,092 and
+29,752 cells and 5,277 registers there, and the top's unit table below is still the
+release's.
 
 Layout adds input buffers, repair buffers and rebuilt logic on long or late paths, the
 clock trees and hold buffers. The final lane holds 1,046 input buffers, 265 clock
 buffers and 2,620 hold buffers. The budget partition holds 246, 146 and 1,417. The top
-holds 296 clock buffers, 2,362 hold buffers and about 12,000 repair buffers, three
-quarters of them in the spine, where the trunk fans the 529-bit stream out to all four
-lanes.
+holds 273 clock buffers, 557 port buffers, 4,338 hold buffers and 4,784 repair buffers and
+resized cells, of which 2,645 are buffers, 1,497 resized cells and 642 tie cells at the
+delay-line macros (``make cell-classes``).
+
+Release 1.0 held 15,459 repair cells in the top. About 7,000 of them were buffers against
+crosstalk on nets into and over the partitions and macros, which no limit asks for and
+which the router no longer adds. Most of the rest carried the stream from one trunk
+register to both columns of lanes and from a write register in the spine to the
+delay-line macros. The stream now has a trunk register for each column and two register
+stages to the macros, each placed by its loads (see `Stream registers`_). This moved hold
+buffers to the ingress registers, which now stand nearer their ports (58 um from the west
+edge on the median), and to the macros' write pins, which are fed from beside them. The
+top's hold buffers rose from 2,362 to 4,338.
 
 The tables below give each level's synthesized cells by unit, counted in its
 synthesized netlist by following every cell's fanout to the registers and macro pins
@@ -200,7 +215,7 @@ verdict is computed.
 ==========  ==========================================================  ======
 Cycles      Stages                                                      Level
 ==========  ==========================================================  ======
-0-2         Ingress port register, dispatch, trunk register             top
+0-2         Ingress port register, dispatch, trunk registers            top
 3-21        Input register (beats 0 to 2), field extraction, 12
             SipRounds, finalization, result register                    lane
 22-23       Result capture, merge and budget request                    top
@@ -236,9 +251,15 @@ count, so the latency stays one number. Any change of a level's own latency must
 in this plan and in "pepino-qpv interface" first.
 
 The delay line holds 529 bits (``valid``, ``sop``, ``eop``, ``empty``, ``meta`` and
-``data``) in nine 64 x 64 macros, 576 bits wide. The write address is a counter and the
-read address trails it by a fixed offset, so 64 rows cover the delay with room to
-spare.
+``data``) in nine 64 x 64 macros, 576 bits wide. A haul register (cycle 2) and a write
+register (cycle 3) carry each beat from the dispatch register to the macros, and a row is
+read back 29 edges after its write, so the read data lands in cycle 33. The write address
+is a counter and the read address trails it by a fixed offset, so 64 rows cover the delay
+with room to spare.
+
+Each column of lanes has its own trunk register, ``u_trunk_west`` for lanes 0 and 2 and
+``u_trunk_middle`` for lanes 1 and 3. Both are loaded from the dispatch register in the
+same cycle, so every lane sees its beats in cycle 3 as before.
 
 The one-cycle charge loop at cycle 28 is the budget partition's tight spot. The refill
 increment from the predecessor's timestamp is computed at cycle 27, so the loop holds
@@ -443,6 +464,30 @@ partition's 273 signal pins sit in the 47 um of its south edge between the two m
 groups (52.53 to 99.80 um), where the request arrives from the opening. Each level's
 pin order table, handed off with its views, gives every pin's edge, layer, offset and
 width.
+
+Stream registers
+----------------
+
+The placement puts the stream's registers where their bits go, after the first global
+placement and before the scan chains are stitched:
+
+==========================  ===================================================
+Registers                   Place
+==========================  ===================================================
+``u_trunk_west``,           Mean of the ``lane_in_*`` pins that they drive, in
+``u_trunk_middle``          the spine between the two lanes of their column
+Delay-line write register   Mean of the macro pins that it drives, north of the
+                            macros
+Dispatch register           Mean of its loads, the two trunk copies and the haul
+                            register
+Haul, ingress and egress    Halfway between the pin that drives them and the
+registers                   mean of their loads
+==========================  ===================================================
+
+Each register goes to the nearest free site and keeps its place through the timed
+placement, and legalization moves it last. In the final layout the trunk copies' nets
+carry no repair cell and the write register's 6. The dispatch register's nets carry
+1,101 and the haul register's 656, because their bits run 100 to 200 um.
 
 Layers
 ------
