@@ -149,7 +149,7 @@ proc place_stream {patterns rule} {
 place_stream {u_delay_line.write_row*} loads
 place_stream {u_trunk_west.* u_trunk_middle.*} loads
 place_stream {u_delay_line.haul_*} between
-place_stream {u_ingress.dispatch_*} loads
+place_stream {u_ingress.dispatch_*} between
 place_stream {u_delay_line.haul_*} between
 place_stream {u_ingress.ingress_beat*} between
 place_stream {u_egress.pkt_out_*} between
@@ -170,10 +170,13 @@ foreach inst $stream_registers {
   $inst setPlacementStatus PLACED
 }
 
-# Repair slew and load, then legalize
-# Setup is left to the repair after the clock tree, since the placement meets it on ideal clocks.
+# Repair slew, load and setup, then legalize
+# Slew keeps a third in hand, because the stream's long nets came out of extraction up to 30% slower
+# than their estimate here.
+buffer_block_outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 35
+repair_timing -setup
 buffer_bare_inputs
 detailed_placement
 check_placement

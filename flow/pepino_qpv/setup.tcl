@@ -67,3 +67,19 @@ proc buffer_bare_inputs {} {
     puts "buffered input [get_name $port]"
   }
 }
+
+# Buffer every output that a partition or the sensor drives directly
+# Such a port has no cell of the top to drive it unless repair happens to put one there, while
+# sign-off wants a buffer at each switching port. The buffers are kept from later repair.
+proc buffer_block_outputs {} {
+  foreach port [all_outputs] {
+    set net [get_nets -of_objects $port]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      continue
+    }
+    set buffer [insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name output_buffer -net_name output_buffer_net]
+    set_dont_touch $buffer
+    puts "buffered output [get_name $port]"
+  }
+}
