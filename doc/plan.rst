@@ -79,19 +79,19 @@ Level            Synthesized  After placement  Final   Registers
 ===============  ===========  ===============  ======  =========
 ``qpv_lane``     26,370       29,719           32,760  5,494
 ``qpv_budget``   26,105       30,977           33,594  3,321
-``pepino_qpv``   15,300       19,129           23,740  6,329
+``pepino_qpv``   15,300       19,241           24,930  6,329
 ===============  ===========  ===============  ======  =========
 
 The top's row is that of its flow after the stream's distribution by column (commit
-ddc97a2), whose whole sign-off has not been run. Release 1.0 had 13,186, 31,092 and
+a1c6e21), whose whole sign-off has not been run. Release 1.0 had 13,186, 31,092 and
 29,752 cells and 5,277 registers there, and the top's unit table below is still the
 release's.
 
 Layout adds input buffers, repair buffers and rebuilt logic on long or late paths, the
 clock trees and hold buffers. The final lane holds 1,046 input buffers, 265 clock
 buffers and 2,620 hold buffers. The budget partition holds 246, 146 and 1,417. The top
-holds 273 clock buffers, 557 port buffers, 4,338 hold buffers and 4,784 repair buffers and
-resized cells, of which 2,645 are buffers, 1,497 resized cells and 642 tie cells at the
+holds 323 clock buffers, 593 port buffers, 5,366 hold buffers and 5,085 repair buffers and
+resized cells, of which 2,721 are buffers, 1,722 resized cells and 642 tie cells at the
 delay-line macros (``make cell-classes``).
 
 Release 1.0 held 15,459 repair cells in the top. About 7,000 of them were buffers against
@@ -100,9 +100,9 @@ which the router no longer adds. Most of the rest carried the stream from one tr
 register to both columns of lanes and from a write register in the spine to the
 delay-line macros. The stream now has a trunk register for each column and two register
 stages to the macros, each placed by its loads (see `Stream registers`_). This moved hold
-buffers to the ingress registers, which now stand nearer their ports (58 um from the west
+buffers to the ingress registers, which now stand nearer their ports (32 um from the west
 edge on the median), and to the macros' write pins, which are fed from beside them. The
-top's hold buffers rose from 2,362 to 4,338.
+top's hold buffers rose from 2,362 to 5,366.
 
 The tables below give each level's synthesized cells by unit, counted in its
 synthesized netlist by following every cell's fanout to the registers and macro pins
@@ -478,16 +478,16 @@ Registers                   Place
 ``u_trunk_middle``          the spine between the two lanes of their column
 Delay-line write register   Mean of the macro pins that it drives, north of the
                             macros
-Dispatch register           Mean of its loads, the two trunk copies and the haul
-                            register
-Haul, ingress and egress    Halfway between the pin that drives them and the
-registers                   mean of their loads
+Dispatch, haul, ingress     Halfway between the pin that drives them and the
+and egress registers        mean of their loads
 ==========================  ===================================================
 
 Each register goes to the nearest free site and keeps its place through the timed
 placement, and legalization moves it last. In the final layout the trunk copies' nets
-carry no repair cell and the write register's 6. The dispatch register's nets carry
-1,101 and the haul register's 656, because their bits run 100 to 200 um.
+carry no repair cell and the write register's 5. The dispatch register's nets carry
+1,042 and the haul register's 663, because their bits run 100 to 200 um. Repair keeps 35%
+of the slew limit in hand, because extraction of the routed top gave these nets slews up
+to 30% above the placement's estimate.
 
 Layers
 ------
