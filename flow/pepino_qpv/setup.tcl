@@ -62,7 +62,7 @@ proc buffer_bare_inputs {} {
     if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} {
       continue
     }
-    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_buffer -net_name input_buffer_net]
+    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_buffer -net_name port_buffer_net]
     set_dont_touch $buffer
     puts "buffered input [get_name $port]"
   }
@@ -78,7 +78,7 @@ proc buffer_block_outputs {} {
     if {[llength $drivers] != 1 || [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $drivers] ref_name]]} {
       continue
     }
-    set buffer [insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name output_buffer -net_name output_buffer_net]
+    set buffer [insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name output_buffer -net_name port_buffer_net]
     set_dont_touch $buffer
     puts "buffered output [get_name $port]"
   }
