@@ -642,10 +642,13 @@ Level or domain       Scan flops  Chains  Flops a chain       ``scan_in`` bits
 ``qpv_lane``, each    5,494       6       916 (five), 914     5:0, 11:6, 17:12,
                                                               23:18
 ``qpv_budget``        3,321       4       831 (three), 828    27:24
-Top, ``clk``          4,460       7       638 (six), 632      34:28
+Top, ``clk``          5,512       7       788 (six), 784      34:28
 Top, ``ring_clk``     804         1       804                 35
-Total                 30,561      36
+Total                 31,613      36
 ====================  ==========  ======  ==================  ===================
+
+The top's ``clk`` row is that of the second trunk copy and the haul register (commit
+a1c6e21). Release 1.0 had 4,460 scan flops there, in chains of 638 (six) and 632.
 
 The top's ``clk`` domain is mostly the stream's register stages and the core
 configuration copies. Its ring domain is mostly the 580 shadow bits, with the ring node
