@@ -26,6 +26,11 @@ if {[info exists start_db]} {
 }
 read_sdc $sdc
 
+# Apply the router's own settings of the level
+if {[info exists ::env(PNR_SETTINGS)] && [file exists $::env(PNR_SETTINGS)/$level.tcl]} {
+  source $::env(PNR_SETTINGS)/$level.tcl
+}
+
 # Free scan_en and test_mode from their case analysis
 # Repair then gives their nets a buffer tree, which a constant hides, and holds the shift paths of scan_en.
 # The enable only moves in shift mode, whose clock is ten times slower, so its paths get ten cycles. Its paths
@@ -57,8 +62,24 @@ proc buffer_bare_inputs {} {
     if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} {
       continue
     }
-    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net]
+    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_buffer -net_name port_buffer_net]
     set_dont_touch $buffer
     puts "buffered input [get_name $port]"
+  }
+}
+
+# Buffer every output that a partition or the sensor drives directly
+# Such a port has no cell of the top to drive it unless repair happens to put one there, while
+# sign-off wants a buffer at each switching port. The buffers are kept from later repair.
+proc buffer_block_outputs {} {
+  foreach port [all_outputs] {
+    set net [get_nets -of_objects $port]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      continue
+    }
+    set buffer [insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name output_buffer -net_name port_buffer_net]
+    set_dont_touch $buffer
+    puts "buffered output [get_name $port]"
   }
 }
