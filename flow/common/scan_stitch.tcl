@@ -178,6 +178,19 @@ dict for {root allocation} $scan_chains {
       error "scan stitch: chain $index on $root is empty"
     }
 
+    # Start each chain at the end nearer its scan_in pin
+    # A chain cut from the tree's order may start anywhere on the die, and its input is timed in every mode.
+    if {$scan_order eq "clock"} {
+      set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      lassign [[lindex $members 0] getLocation] first_x first_y
+      lassign [[lindex $members end] getLocation] last_x last_y
+      if {abs($last_x - $pin_x) + abs($last_y - $pin_y) < abs($first_x - $pin_x) + abs($first_y - $pin_y)} {
+        set members [lreverse $members]
+      }
+    }
+
     # Keep a synchronizer's first stage off the end of a chain
     if {[llength $members] > 1 && [string match *.meta* [[lindex $members end] getName]]} {
       set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
