@@ -54,9 +54,11 @@ proc free_leaf {flop root} {
   return ""
 }
 
-# Give each macro a leaf buffer of its own beside the nearest free-running register's leaf
-# The new buffer copies that leaf's buffer and hangs on the same net, so the macro is clocked with the registers
-# around it. Loading the register leaf itself with both macro clock pins slowed its edge past the slew limit.
+# Give each macro a buffer of its own, two stages above the nearest free-running register's leaf
+# The new buffer copies the tree's buffer at that stage and hangs on the same net, so the macro is clocked two
+# buffer delays before the registers around it. The write registers stand beside the macros, and their data
+# would otherwise need a delay cell at every bit for the macro's 50 ps of hold, while the write and read paths
+# have the time to spare. Loading a register leaf itself with both clock pins slowed its edge past the slew limit.
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
@@ -95,9 +97,25 @@ foreach item $macro_clocks {
   if {$leaf_buffer eq ""} {
     error "cts: [$leaf getName] has no buffer to copy"
   }
+
+  # Climb two buffers up the tree
+  set tap_buffer $leaf_buffer
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set parent ""
+    foreach iterm [[[$tap_buffer findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+      break
+    }
+    set tap_buffer $parent
+  }
+
   set name "macro_clock_buffer_[dict size $macro_leaves]"
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$tap_buffer getMaster] $name]
+  [$buffer findITerm A] connect [[$tap_buffer findITerm A] getNet]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -105,8 +123,8 @@ foreach item $macro_clocks {
   $buffer setPlacementStatus PLACED
   $pin connect $net
   dict set macro_leaves [$macro getName] $net
-  puts [format "cts: %s on %s (%s), beside %s %.1f um away" [$macro getName] $name \
-    [[$leaf_buffer getMaster] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "cts: %s on %s (%s, %d stages above the leaf), beside %s %.1f um away" [$macro getName] $name \
+    [[$tap_buffer getMaster] getName] $stage [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 set_propagated_clock [all_clocks]
 
