@@ -68,6 +68,8 @@ foreach inst [$block getInsts] {
 # last buffer. Their hold then loses almost nothing to the derates and skew of branches they do not share.
 set stripe [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set scan_en_net [port_net scan_en]
+set hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set hops 0
 if {![info exists scan_order]} {
   set scan_order location
 }
@@ -179,8 +181,9 @@ dict for {root allocation} $scan_chains {
     }
 
     # Start each chain at the end nearer its scan_in pin
-    # A chain cut from the tree's order may start anywhere on the die, and its input is timed in every mode.
-    if {$scan_order eq "clock"} {
+    # On a level whose tree spans the die, a chain cut from the tree's order may start far from its pin, and
+    # its input is timed in every mode. Such a level sets scan_hop_limit_um.
+    if {$scan_order eq "clock" && [info exists scan_hop_limit_um]} {
       set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
       set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
       set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -199,15 +202,34 @@ dict for {root allocation} $scan_chains {
     # Thread scan_in through the chain
     # A second stitch along the tree keeps the enables on the buffer tree that repair gave them.
     set previous [port_net "scan_in\[$index\]"]
+    set previous_inst ""
     foreach inst $members {
       set si [$inst findITerm SI]
       $si disconnect
+
+      # Buffer a long hop between neighbours
+      # Along a die-wide tree a chain can jump between distant leaves, and the wire would load the functional
+      # QN net. A buffer beside the driving flop takes the hop.
+      if {$scan_order eq "clock" && [info exists scan_hop_limit_um] && $previous_inst ne ""} {
+        lassign [$previous_inst getLocation] from_x from_y
+        lassign [$inst getLocation] to_x to_y
+        if {abs($to_x - $from_x) + abs($to_y - $from_y) > [ord::microns_to_dbu $scan_hop_limit_um]} {
+          set hop [odb::dbInst_create $block $hop_master "scan_hop_buffer_[$inst getId]"]
+          $hop setLocation $from_x $from_y
+          $hop setPlacementStatus PLACED
+          [$hop findITerm A] connect $previous
+          set previous [odb::dbNet_create $block "scan_hop_[$inst getId]"]
+          [$hop findITerm Y] connect $previous
+          incr hops
+        }
+      }
       $si connect $previous
       if {$scan_order ne "clock"} {
         set se [$inst findITerm SE]
         $se disconnect
         $se connect $scan_en_net
       }
+      set previous_inst $inst
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
@@ -239,6 +261,9 @@ dict for {root allocation} $scan_chains {
     }
     puts [format "scan chain %2d on %-8s %4d flops" $index $root [llength $members]]
   }
+}
+if {[info exists scan_hop_limit_um]} {
+  puts "scan stitch: $hops hops over $scan_hop_limit_um um buffered"
 }
 
 # Remove tie cells left without loads

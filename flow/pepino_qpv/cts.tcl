@@ -131,6 +131,7 @@ set_propagated_clock [all_clocks]
 # Stitch the top's own chains again along the tree
 set scan_chains {clk {28 7} ring_clk {35 1}}
 set scan_order clock
+set scan_hop_limit_um 20.0
 source flow/common/scan_stitch.tcl
 
 # Count the port budgets from the tree's mean arrival
