@@ -158,4 +158,15 @@ cell-classes-bad:
 	  2> build/classes/bad.log
 	grep -q "no LEF for NOTACELL" build/classes/bad.log
 
-.PHONY: cell-classes cell-classes-bad
+# Count each level's synthesized cells by unit
+unit-cells:
+	@mkdir -p build/classes
+	@for level in $(LAYOUT_LEVELS); do \
+	  python3 scripts/unit_cells.py scripts/units/$$level.txt build/$$level/synth/$$level.v \
+	    | tee build/classes/$${level}_units.txt || exit 1; \
+	done
+
+unit-cells-bad:
+	! python3 scripts/unit_cells.py scripts/units/qpv_lane.txt tests/cases/unit_cells_bad.v
+
+.PHONY: cell-classes cell-classes-bad unit-cells unit-cells-bad

@@ -51,6 +51,7 @@ step_fails check-floorplan-bad-input make check-floorplan-bad
 
 # The cell class count must reject its bad input
 step cell-classes-bad-input make cell-classes-bad
+step unit-cells-bad-input make unit-cells-bad
 
 # Placed lane against its RTL
 step equiv make equiv
