@@ -7,7 +7,10 @@ concrete cases through the plan by hand and reported only faults that it could s
 with a failing case. The first review read the requirements and the first plan and
 found the faults 1 to 10. The second review read the fixed plan and found the faults
 11 to 16. Every fault was fixed in the plan before the RTL was written, except for the
-residual risk noted under fault 13.
+residual risk noted under fault 13. The area recovery of release 1.1 changed the stream's
+distribution, the partitions' input budget, the scan order, the delay-line clocking and the
+at-cap test, and a third review read the requirements and the changed plan and found the
+faults 17 to 21.
 
 The runs named in the last column are runs of the top-level testbench. The floorplan
 check holds the placed design to the floorplan and scan targets of the plan.
@@ -161,3 +164,48 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - The classes have a fixed priority: later fragment, then the QUIC classes of the
        server ports, then Reflection, then Other.
      - ``protocols``
+   * - 17
+     - The 38 ps minimum input budget of the partitions adds clock to QN (36 ps) and the
+       inverter (12 ps) and takes 7 ps of skew, but leaves out the 5% early derate on
+       the data path and on the top's clock path, and the late derate on the partition's,
+       which together could take the top's 41 ps down to about 27 ps at FF.
+     - medium
+     - The figures of the derivation are early-derated arrivals at FF, which is how the
+       budget's reference (the partition's mean arrival) and the top's registers are
+       measured, and the partition's own late capture is timed inside its sign-off
+       against that reference. Flat timing at FF proves the budget at every partition
+       edge in both modes.
+     - ``make flat-timing`` (worst hold across each partition's edge)
+   * - 18
+     - The derivation rests on a gate behind every top register that feeds a partition,
+       and nothing enforces it. A top register that stored the complement would drive
+       the pin from QN directly.
+     - low
+     - Synthesis keeps every register uninverted by name, and the only scan flop has a
+       QN output alone, so an inverting gate always stands between a top register and a
+       partition pin. The top's own run times the partitions' hold checks at their pins
+       and pads any path that gives less.
+     - The top's whole run, flat timing
+   * - 19
+     - If 3 ``RATE`` had a register of its own, it would follow a commit of ``RATE`` one
+       cycle late, and for that cycle the at-cap test would mix the old and the new
+       ``RATE``.
+     - medium
+     - 3 ``RATE`` is formed from the ``RATE`` register without a register of its own, so
+       every multiple follows a commit in the same cycle. The plan says so.
+     - ``ring_config``, ``charges``
+   * - 20
+     - Digits taken from the stored timestamp give ``RATE`` * (``now`` - *timestamp*),
+       which is wrong when the timestamp is ahead of ``now`` after a wrap.
+     - low
+     - The test adds ``RATE`` * 4096 when the timestamp is ahead of ``now``, so the age
+       is taken modulo 4096. The plan says so.
+     - ``idle_wrap``, ``charges``
+   * - 21
+     - The plan still described the chains as stitched by location and the delay-line
+       macros as clocked from a leaf, after both had changed.
+     - medium
+     - The plan's clock tree and scan sections describe the second stitch along the tree,
+       the top's chain heads and hop buffers, and the macros' clock two stages above the
+       leaf.
+     - The scan shift simulation of every chain, the top's whole run

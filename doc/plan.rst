@@ -13,9 +13,9 @@ port.
 
 The block is built in ASAP7 at 1.0 GHz and hardened in two levels. The exact behaviour
 at the ports and registers is given in "pepino-qpv interface". Sizes, counts and areas
-below are those of the design as built: the RTL at commit 6f304c9 and the layout
-scripts at commit e63ef02, rebuilt from a clean checkout. Each figure names the report
-that gave it.
+below are those of release 1.1 as built, commit 5399f15 rebuilt from a clean checkout,
+with release 1.0 (commit de55f4c) beside them where they differ. Each figure names the
+report that gave it.
 
 
 Levels and units
@@ -32,10 +32,10 @@ Levels and units
      - Macros
    * - ``pepino_qpv``
      - 1
-     - Ingress, dispatch, trunk, delay line, egress, result merge, budget request,
-       verdict, ring node, shadow and core configuration registers, counters, time
-       base, sensor interface, reset synchronizers
-     - 13,186
+     - Ingress, dispatch, trunk registers, delay line, egress, result merge, budget
+       request, verdict, ring node, shadow and core configuration registers, counters,
+       time base, sensor interface, reset synchronizers
+     - 15,309
      - 9 ``fakeregfile_64x64``, 1 ``droop_temp_sensor``
    * - ``qpv_lane``
      - 4 (``u_lane0`` to ``u_lane3``)
@@ -47,12 +47,13 @@ Levels and units
      - 1 (``u_budget``)
      - Address hash, lookup, row patch, stash, refill, charge, insert, kick-out,
        refresh sweep, table clear
-     - 26,105
+     - 21,674
      - 16 ``fakeregfile_128x64``
 
 The cell counts are standard cells from each level's synthesis report, without macros
-and partition instances. The block holds 65,661 unique cells and 144,771 in all after
-synthesis, 194,386 logic cells after layout, and 25 SRAM macros. SRAMs, clock gates and
+and partition instances. The block holds 63,353 unique cells and 142,463 in all after
+synthesis, 169,273 logic cells after layout, and 25 SRAM macros (release 1.0: 65,661,
+144,771 and 194,386). SRAMs, clock gates and
 synchronizers are instantiated only through the wrappers ``qpv_sram_64x64``,
 ``qpv_sram_128x64``, ``qpv_clock_gate``, ``qpv_sync`` and ``qpv_reset_sync``. The kit's
 fakeregfile simulation models do not match the LEF pins, so the project writes its own
@@ -70,111 +71,114 @@ Sizes as built
 ==============
 
 The synthesized counts below come from each level's synthesis report (``cells.rpt``
-and the log in ``build/LEVEL/synth``). The placed counts come from the DEF written after
-placement and from the final DEF, and count logic cells alone, without taps, fill and
-decaps.
+and the log in ``build/LEVEL/synth``), without macros and partition instances. The placed
+counts come from the DEF written after placement and from the final DEF, and count logic
+cells alone, without taps, end caps, fill and decaps (``make cell-classes``). Release 1.0 is
+commit de55f4c and release 1.1 commit 5399f15, each rebuilt from a clean checkout.
 
-===============  ===========  ===============  ======  =========
-Level            Synthesized  After placement  Final   Registers
-===============  ===========  ===============  ======  =========
-``qpv_lane``     26,370       29,719           32,760  5,494
-``qpv_budget``   26,105       30,977           33,594  3,321
-``pepino_qpv``   15,300       19,241           24,930  6,329
-===============  ===========  ===============  ======  =========
+===============  ===========  ===========  ===============  ========  ========  =========  =========
+Level            Synthesized  Synthesized  After placement  Final     Final     Registers  Registers
+                 1.0          1.1          1.1              1.0       1.1       1.0        1.1
+===============  ===========  ===========  ===============  ========  ========  =========  =========
+``qpv_lane``     26,370       26,370       30,020           32,760    30,484    5,494      5,494
+``qpv_budget``   26,105       21,674       26,209           33,594    26,956    3,321      3,292
+``pepino_qpv``   13,186       15,309       19,244           29,752    20,381    5,277      6,329
+Block            144,771      142,463                       194,386   169,273
+===============  ===========  ===========  ===============  ========  ========  =========  =========
 
-The top's row is that of its flow after the stream's distribution by column (commit
-a1c6e21), whose whole sign-off has not been run. Release 1.0 had 13,186, 31,092 and
-29,752 cells and 5,277 registers there, and the top's unit table below is still the
-release's.
+The block row counts four lanes. Layout adds port buffers, clock trees, hold cells, and
+repair buffers and resized logic on long or late paths. In release 1.1 the final lane holds
+1,045 port buffers, 260 clock buffers and 229 hold and delay cells, the budget partition
+247, 205 and 12, and the top 592, 226 and 874, of which 843 delay the packet inputs, whose
+minimum delay the specification fixes at 0 ps. The top holds 5,120 repair buffers and
+resized cells, against 15,459 in release 1.0. The run record "Area recovery for release
+1.1" counts every class at every level in both releases and gives the causes and fixes.
 
-Layout adds input buffers, repair buffers and rebuilt logic on long or late paths, the
-clock trees and hold buffers. The final lane holds 1,046 input buffers, 265 clock
-buffers and 2,620 hold buffers. The budget partition holds 246, 146 and 1,417. The top
-holds 323 clock buffers, 593 port buffers, 5,366 hold buffers and 5,085 repair buffers and
-resized cells, of which 2,721 are buffers, 1,722 resized cells and 642 tie cells at the
-delay-line macros (``make cell-classes``).
-
-Release 1.0 held 15,459 repair cells in the top. About 7,000 of them were buffers against
-crosstalk on nets into and over the partitions and macros, which no limit asks for and
-which the router no longer adds. Most of the rest carried the stream from one trunk
-register to both columns of lanes and from a write register in the spine to the
-delay-line macros. The stream now has a trunk register for each column and two register
-stages to the macros, each placed by its loads (see `Stream registers`_). This moved hold
-buffers to the ingress registers, which now stand nearer their ports (32 um from the west
-edge on the median), and to the macros' write pins, which are fed from beside them. The
-top's hold buffers rose from 2,362 to 5,366.
-
-The tables below give each level's synthesized cells by unit, counted in its
-synthesized netlist by following every cell's fanout to the registers and macro pins
+The tables below give each level's synthesized cells by unit (``make unit-cells``), counted
+in its synthesized netlist by following every cell's fanout to the registers and macro pins
 that it feeds. A unit owns its registers and the logic that feeds only them. Logic that
-feeds registers of several units is shared out evenly between them.
+feeds registers of several units is shared out evenly between them. Totals include the
+macros and partition instances.
 
 ``qpv_lane``
 ------------
 
-==============================================================  ======  =========
-Unit                                                            Cells   Registers
-==============================================================  ======  =========
-Round units, three, with the message builder that loads them    12,695  2,123
-Field extractor                                                 6,378   420
-Finalization, tag compare, token age, result register           4,204   494
-Header window                                                   1,896   1,419
-Input and configuration registers                               1,040   1,038
-Drivers of the result ports                                     157     0
-Total                                                           26,370  5,494
-==============================================================  ======  =========
+============================================================  =========  =========  =============  =============
+Unit                                                          Cells 1.0  Cells 1.1  Registers 1.0  Registers 1.1
+============================================================  =========  =========  =============  =============
+Round units, three, with the message builder that loads them  12,695     12,695     2,123          2,123
+Field extractor                                               6,378      6,378      420            420
+Finalization, tag compare, token age, result register         4,204      4,204      494            494
+Header window                                                 1,896      1,896      1,419          1,419
+Input and configuration registers                             1,040      1,040      1,038          1,038
+Drivers of the result ports                                   157        157        0              0
+Total                                                         26,370     26,370     5,494          5,494
+============================================================  =========  =========  =============  =============
+
+The lane is unchanged since release 1.0. Its three round units, the smallest count
+allowed, take half of its cells.
 
 ``qpv_budget``
 --------------
 
-==============================================================  ======  =========
-Unit                                                            Cells   Registers
-==============================================================  ======  =========
-Lookup, at-cap test of the eight slots (cycles 25 to 27)        7,800   518
-Lookup, row image, compare, row patch and slot choice           4,730   667
-Lookup, hash, refill, charge, write stages and reply            1,980   603
-Background engine (kick-out and refresh sweep)                  5,270   612
-Stash, eight entries of 78 bits with three writers              3,360   624
-Write data, addresses, enables and clock gates of the macros    1,960   0
-Request, configuration, seed, clear and status registers        1,000   297
-Total                                                           26,105  3,321
-==============================================================  ======  =========
+============================================================  =========  =========  =============  =============
+Unit                                                          Cells 1.0  Cells 1.1  Registers 1.0  Registers 1.1
+============================================================  =========  =========  =============  =============
+Lookup, at-cap test of the eight slots (cycles 25 to 27)      7,932      6,173      518            502
+Lookup, row image, compare, row patch and slot choice         4,697      3,962      667            667
+Lookup, hash, refill, charge, write stages and reply          2,066      2,015      603            590
+Background engine (kick-out and refresh sweep)                5,221      4,289      612            612
+Stash, eight entries of 78 bits with three writers            3,316      2,259      624            624
+Write data, addresses, enables and clock gates of the macros  1,929      2,050      0              0
+Request, configuration, seed, clear and status registers      960        942        297            297
+Total                                                         26,121     21,690     3,321          3,292
+============================================================  =========  =========  =============  =============
 
-The counts of the budget partition's units are rounded to tens. The partition holds
-about 26,100 cells against the first estimate of 18,000.
-The breakdown shows where the difference lies. The replacement rule needs the refilled
-budget of every slot of both buckets in the cycle that chooses a place for an insert, so
-the lookup computes *B* + ``RATE`` * ``age`` - ``CAP`` for eight slots at once, as eight
-12 by 16 bit products in carry-save form. That test alone takes about 7,800 cells. The
-stash keeps eight full entries in flops, each written by the lookup's insert, by its
-update and by the engine. Each of the sixteen macros has its own write data, address
-and enable, because the lookup and the engine write different macros in one cycle. The
-engine holds a whole bucket row while it moves an entry or sweeps a bucket. None of this
-logic was padded to reach a size or cut to meet the estimate. The 291 cells more than
-the 25,814 of run budget-signoff4 came with commit 6f304c9, which put a clock gate in
-front of each of the 32 clock pins of the table macros (see `Power`_).
+The partition holds 21,674 cells in release 1.1 against the first estimate of 18,000. The
+replacement rule needs the refilled budget of every slot of both buckets in the cycle that
+chooses a place for an insert, so the lookup computes *B* + ``RATE`` * ``age`` - ``CAP``
+for eight slots at once in carry-save form. In release 1.1 each slot takes one multiple of
+``RATE`` (0, ``RATE``, 2 ``RATE`` or 3 ``RATE``) for every two bits of its timestamp, which
+halves the rows of each slot's adder tree. The product counts ``RATE`` * ``now`` less
+``RATE`` * *timestamp*, and adds ``RATE`` * 4096 when the timestamp is ahead of ``now``, so
+the age is taken modulo 4096. 3 ``RATE`` is formed from the ``RATE`` register without a
+register of its own, so every multiple follows a commit in the same cycle. The stash keeps
+eight full entries in flops, each written by the lookup's insert, by its update and by the
+engine, and each entry, the engine's held words and the seed, clear row and pass count now
+sit behind clock gates instead of muxes that hold their value. Each of the sixteen macros has
+its own write data, address and enable, because the lookup and the engine write different
+macros in one cycle. None of this logic was padded to reach a size or cut to meet the
+estimate.
 
 ``pepino_qpv``
 --------------
 
-==============================================================  ======  =========
-Unit                                                            Cells   Registers
-==============================================================  ======  =========
-Ingress port register and dispatch                              1,616   1,068
-Trunk register                                                  790     525
-Result capture, merge and budget request                        1,300   790
-Verdict                                                         50      20
-Delay line, with its nine macros                                1,408   548
-Egress                                                          551     530
-Drop counters                                                   1,211   272
-Ring node, configuration registers, commit, core reads, ready   4,149   1,447
-Time base                                                       256     61
-Sensor interface and sensor                                     26      12
-Reset synchronizers                                             7       4
-Partition instances and the drivers of their inputs             1,283   0
-Drivers of the output ports                                     554     0
-Total, with 15 macros and partitions                            13,201  5,277
-==============================================================  ======  =========
+=============================================================  =========  =========  =============  =============
+Unit                                                           Cells 1.0  Cells 1.1  Registers 1.0  Registers 1.1
+=============================================================  =========  =========  =============  =============
+Ingress port register and dispatch                             1,616      1,620      1,068          1,068
+Trunk registers                                                790        1,311      525            1,046
+Result capture, merge and budget request                       1,300      1,300      790            790
+Verdict                                                        50         50         20             20
+Delay line, with its nine macros                               1,408      2,476      548            1,079
+Egress                                                         551        551        530            530
+Drop counters                                                  1,212      1,235      272            272
+Ring node, configuration registers, commit, core reads, ready  4,148      4,139      1,447          1,447
+Time base                                                      264        260        61             61
+Sensor interface and sensor                                    26         26         12             12
+Reset synchronizers                                            7          6          4              4
+Partition instances and the drivers of their inputs            1,275      1,796      0              0
+Drivers of the output ports                                    554        554        0              0
+Total                                                          13,201     15,324     5,277          6,329
+=============================================================  =========  =========  =============  =============
+
+The top grew by 2,108 cells in release 1.1. Its stream is carried by a trunk register for
+each column of lanes, and by a haul register and a write register to the delay-line macros,
+each placed by its loads (see `Stream registers`_). The second trunk copy adds 521
+registers and the same number of inverters in front of the lanes' inputs, and the haul and
+write rows 531 registers each in place of the write register of 529. With the router's
+buffering against crosstalk turned off, which took the top's repair cells from 15,459 to
+8,511, these registers took them on to 5,120.
 
 
 Clocks, resets and modes
@@ -605,7 +609,10 @@ Clock tree
 ``clk`` enters on the west edge and runs along the spine to a point near the lanes'
 common corner. From there the top's tree feeds the four lanes' clock pins, the budget
 partition, the top's registers and the delay-line macros. The delay-line macros' clock
-pins hang on the register tree, each with a leaf buffer of its own. Each partition builds
+pins hang on the register tree, each with a buffer of its own two stages above the leaf of
+the nearest register, so they are clocked two buffer delays before the write register
+beside them. The write data then meets the macros' 50 ps of hold without a delay cell on
+each bit, and the write and read paths have the time to spare. Each partition builds
 its own tree, and the top balances its registers against the partitions' insertion delay.
 Flat timing across both levels decides. ``ring_clk`` has a small tree of its own in the
 north of the spine, with the ring node and the sensor.
@@ -633,8 +640,14 @@ Scan
 
 Scan flops replace all flops except the first stages of the synchronizers and the reset
 synchronizers. A chain holds at most 1,000 flops and never mixes clocks. Chains are
-stitched by location after the first global placement, and a scan shift simulation
-flushes every chain. The placement logs of the rebuild give these chains:
+stitched by location after the first global placement, so that the placement sees them,
+and stitched again along the clock tree once it is built. The second stitch walks the tree
+depth first and takes each leaf's flops nearest first, so that neighbours in a chain share
+their clock path up to the last buffer and their shift hold loses almost nothing to the
+derates and skew of branches they do not share. The top's tree spans the die, so each of
+its chains starts at the end nearer its ``scan_in`` pin, and a hop of over 20 um between
+neighbours gets a buffer beside the driving flop. A scan shift simulation flushes every
+chain. The placement logs of the rebuild give these chains:
 
 ====================  ==========  ======  ==================  ===================
 Level or domain       Scan flops  Chains  Flops a chain       ``scan_in`` bits

@@ -37,3 +37,5 @@ top-clean,de55f4c,pepino_qpv,signoff,0.115851,0,0.012109,0,0,3912.7,29767,runs/p
 lane-release,de55f4c,qpv_lane,signoff release,0.03774,0,0.009718,0,0,4922.6,32760,runs/pepino_qpv_closure.rst
 budget-release,de55f4c,qpv_budget,signoff release,0.028204,0,0.01156,0,0,4478.4,33610,runs/pepino_qpv_closure.rst
 top-release,de55f4c,pepino_qpv,signoff release,0.115851,0,0.012109,0,0,3912.7,29767,runs/pepino_qpv_closure.rst
+lane_r11,f1b4941,qpv_lane,signoff,0.035355,0,0.007711,0,0,4825.2,30485,runs/area_recovery.rst
+budget_r11,7b55455,qpv_budget,signoff,0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
