@@ -70,6 +70,31 @@ set stripe [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set scan_en_net [port_net scan_en]
 set hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set hops 0
+
+# Buffer a long hop of a chain
+# Along a die-wide tree a chain can jump between distant leaves, and the wire would load the functional QN
+# net and slow its edge past the slew limit. A buffer beside the driving flop takes the hop, and another
+# follows every 60 um on the way.
+proc scan_hop {net from_x from_y to_x to_y name} {
+  global block hop_master scan_hop_limit_um hops
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  if {![info exists scan_hop_limit_um] || $distance <= [ord::microns_to_dbu $scan_hop_limit_um]} {
+    return $net
+  }
+  set count [expr {int(ceil($distance / double([ord::microns_to_dbu 60.0])))}]
+  for {set step 0} {$step < $count} {incr step} {
+    set x [expr {int($from_x + ($to_x - $from_x) * $step / double($count))}]
+    set y [expr {int($from_y + ($to_y - $from_y) * $step / double($count))}]
+    set hop [odb::dbInst_create $block $hop_master "${name}_$step"]
+    $hop setLocation $x $y
+    $hop setPlacementStatus PLACED
+    [$hop findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net_$step"]
+    [$hop findITerm Y] connect $net
+    incr hops
+  }
+  return $net
+}
 if {![info exists scan_order]} {
   set scan_order location
 }
@@ -207,21 +232,10 @@ dict for {root allocation} $scan_chains {
       set si [$inst findITerm SI]
       $si disconnect
 
-      # Buffer a long hop between neighbours
-      # Along a die-wide tree a chain can jump between distant leaves, and the wire would load the functional
-      # QN net. A buffer beside the driving flop takes the hop.
-      if {$scan_order eq "clock" && [info exists scan_hop_limit_um] && $previous_inst ne ""} {
+      if {$scan_order eq "clock" && $previous_inst ne ""} {
         lassign [$previous_inst getLocation] from_x from_y
         lassign [$inst getLocation] to_x to_y
-        if {abs($to_x - $from_x) + abs($to_y - $from_y) > [ord::microns_to_dbu $scan_hop_limit_um]} {
-          set hop [odb::dbInst_create $block $hop_master "scan_hop_buffer_[$inst getId]"]
-          $hop setLocation $from_x $from_y
-          $hop setPlacementStatus PLACED
-          [$hop findITerm A] connect $previous
-          set previous [odb::dbNet_create $block "scan_hop_[$inst getId]"]
-          [$hop findITerm Y] connect $previous
-          incr hops
-        }
+        set previous [scan_hop $previous $from_x $from_y $to_x $to_y "scan_hop_buffer_[$inst getId]"]
       }
       $si connect $previous
       if {$scan_order ne "clock"} {
@@ -248,6 +262,11 @@ dict for {root allocation} $scan_chains {
     if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set input [[$driver getInst] findITerm A]
       $input disconnect
+      if {$scan_order eq "clock"} {
+        lassign [[lindex $members end] getLocation] from_x from_y
+        lassign [[$driver getInst] getLocation] to_x to_y
+        set previous [scan_hop $previous $from_x $from_y $to_x $to_y "scan_out_hop_$index"]
+      }
       $input connect $previous
     } else {
       if {$driver ne ""} {
