@@ -11,9 +11,16 @@ set_signoff_parts -noise_cures 0
 if {[info commands ::pnr_repair_timing] eq ""} {
   rename ::repair_timing ::pnr_repair_timing
   proc ::repair_timing {args} {
-    if {"-hold" ni $args && "-few_cells" ni $args} {
-      lappend args -few_cells -setup_margin 40
+    if {"-hold" in $args || "-few_cells" in $args} {
+      uplevel 1 [list ::pnr_repair_timing {*}$args]
+      return
     }
-    uplevel 1 [list ::pnr_repair_timing {*}$args]
+    uplevel 1 [list ::pnr_repair_timing {*}$args -few_cells -setup_margin 40]
+
+    # Fall back to the whole repair where the few-cell repair leaves a miss
+    # A long port path across the die stayed 51 ps short under the few-cell repair alone.
+    if {[sta::worst_slack -max] < 0} {
+      uplevel 1 [list ::pnr_repair_timing {*}$args]
+    }
   }
 }
