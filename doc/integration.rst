@@ -7,9 +7,9 @@ port. The chip carries eight instances, one per port. Each instance sits between
 port's MAC, which abuts its west edge, and the forwarding block, which lies across a
 channel east of it. A packet leaves an instance 34 ``clk`` cycles after it entered, for
 every packet. The ports, registers and timing rules are specified in "pepino-qpv
-interface". Figures below come from the block as rebuilt at commit e63ef02, signed off
-in the whole runs lane-r6, budget-signoff5 and pepino_qpv_full4, and each names the run
-that gave it.
+interface". Figures below come from release 1.1 as rebuilt from a clean checkout of
+commit be3521f by ``make signoff``, in the whole sign-off runs of each level and the
+project's own checks on the same layouts, unless a figure names another run.
 
 
 Placing the instances
@@ -78,7 +78,7 @@ The block builds its own clock trees, and every crossing between the two clocks 
 inside the block. You must balance the insertion delay below against the MAC and the
 forwarding block on ``clk``, and against the neighbouring ring nodes on ``ring_clk``.
 
-The top's whole sign-off run (pepino_qpv_full4) gives these insertion delays,
+The top's whole sign-off run gives these insertion delays,
 from the clock port to the mean arrival at the top's own registers. The clock level
 check on the flat timing of all three levels gives the spread over every register on
 ``clk``, partitions included, as late arrivals with the 5% derate.
@@ -86,17 +86,17 @@ check on the flat timing of all three levels gives the spread over every registe
 ============  ======  ==========================  =====================================
 Clock         Corner  Mean insertion (whole run)  All registers, both levels (flat)
 ============  ======  ==========================  =====================================
-``clk``       SS      452.6 ps                    442.6 to 600.4 ps
-``clk``       TT      326.2 ps                    not run
-``clk``       FF      254.2 ps                    253.7 to 333.6 ps
+``clk``       SS      449.6 ps                    414.7 to 526.6 ps
+``clk``       TT      318.1 ps                    not run
+``clk``       FF      244.4 ps                    228.9 to 298.2 ps
 ``ring_clk``  SS      250.4 ps
 ``ring_clk``  TT      181.1 ps
 ``ring_clk``  FF      141.1 ps
 ============  ======  ==========================  =====================================
 
-The registers at the packet ports sit within 26.7 ps of the mean at SS, against the 50 ps
-that sign-off allows, and the ring port registers within 2.8 ps. Each partition's mean
-lies within 37 ps of the top's (the budget partition's, 36.3 ps early at SS).
+The registers at the packet ports sit within 38.9 ps of the mean at SS, against the 50 ps
+that sign-off allows. Each partition's mean lies within 50 ps of the top's (the clock level
+check).
 
 
 Resets
@@ -123,8 +123,8 @@ Ports and timing budgets
 ========================
 
 Every budget below is met at SS, TT and FF in both modes by the top's whole sign-off
-run, whose worst slacks are +115.9 ps for setup (SS) and +12.1 ps for hold (FF), and by
-the flat timing of all three levels, +30.7 ps and +10.6 ps. The packet bus has no
+run, whose worst slacks are +81.6 ps for setup (SS) and +10.9 ps for hold, and by the
+flat timing of all three levels, +32.0 ps and +10.9 ps. The packet bus has no
 backpressure, and the MAC must present at most one start beat per cycle. Hold
 ``scan_en`` and ``test_mode`` at 0 in function mode.
 
@@ -209,8 +209,7 @@ The chip has sixteen such bumps for the eight instances. The drop on each rail i
 to 2% inside the block, counted from the bump.
 
 The top's whole sign-off run counts the sensor at 2.1 mW (3 mA) and finds the worst static
-drop at the sensor's pins, 0.68 mV (0.10%) on ``VDD_SNS`` and 4.29 mV (0.61%) on
-``VSS_SNS``. ``VSS_SNS`` drops more because its bump is 22.3 um from the sensor.
+drop at the sensor's pins, 0.10% (0.676 mV) VDD_SNS, 0.61% (4.29 mV) VSS_SNS. ``VSS_SNS`` drops more because its bump is 22.3 um from the sensor.
 
 ``sensor_alarm`` is active high and comes straight from the sensor through one buffer,
 with no register and no reset. It works in every mode and while either domain is in
@@ -229,21 +228,11 @@ from the instance's origin. The rails alternate as on a checkerboard, ``VDD`` wh
 block's static IR limit is 2% per rail, counted from its bumps, so the chip must hold the
 bump voltage.
 
-The top's whole sign-off run gives 142.1 mW at the testbench's workload (the sustained
-traffic run at 1.0 GHz, typical corner), and a worst static drop of 9.32 mV (1.33%) on
-``VDD`` and 9.27 mV (1.32%) on ``VSS``, both at the delay-line macros. The block's own
-share of the limit is 1.5%, and each partition's own drop (at most 0.32%) adds to it.
-
-==============================================================  ========
-Part                                                            Power
-==============================================================  ========
-Top's own cells (registers 5.5, logic 5.9, clock tree 2.5 mW)   13.9 mW
-Nine delay-line macros, Liberty 49.9 mW and 2 mW each           67.9 mW
-Four lanes, 3.93 mW each from the lane's own run (lane-r6)      15.7 mW
-Budget partition, from its own run (budget-signoff5)            42.5 mW
-Sensor, 3 mA at 0.7 V                                           2.1 mW
-Total                                                           142.1 mW
-==============================================================  ========
+The top's whole sign-off run gives 140.9 mW at the testbench's workload (the sustained
+traffic run at 1.0 GHz, typical corner), and a worst static drop of 1.338% VDD, 1.331% VSS at the delay line. The block's own
+share of the limit is 1.5%, and each partition's own drop (at most 0.31%) adds to it. Of the
+total, each lane takes 3.89 mW and the budget partition 40.40 mW in their own runs, and the
+sensor 2.1 mW (3 mA at 0.7 V). Release 1.0 drew 142.1 mW.
 
 Each SRAM macro counts its Liberty power plus the specification's 2 mW, which is
 harsher than 2 mW alone. The fakeregfile Liberty views are typical-only models, so the
@@ -257,6 +246,51 @@ Each instance has 36 scan chains, which shift at 100 MHz. The longest holds 916 
 and none mixes clocks. Chain 35 is the ring clock's and the others are the core clock's.
 The pin order of the chains is in the top's pin order table.
 
+
+Partition port budgets
+======================
+
+Each partition is signed off alone against the port budgets below, and the top meets them.
+Every partition port is registered at the partition's edge, and its other end is a top
+register. Delays count from the partition's mean clock arrival (the sign-off helper's
+``at_mean_arrival``), and the scan ports' budgets apply in shift mode.
+
+==========================  ==========  ==========  ==========  ==========
+Partition ports             Input max   Input min   Output max  Output min
+==========================  ==========  ==========  ==========  ==========
+Functional ports            220 ps      38 ps       150 ps      -25 ps
+``scan_*``, shift mode      3.5 ns      0 ps        3.5 ns      0 ps
+==========================  ==========  ==========  ==========  ==========
+
+The maximum input delay is one top clock-to-output at SS (110 ps), up to 120 um of buffered
+top wire (90 ps) and the skew between the levels (20 ps). The maximum output delay leaves the
+top its wire, the setup time of its capture register and the skew.
+
+The minimum input delay sets how much hold delay a partition must add behind its inputs, so
+it is taken from what the top really gives at FF:
+
+==============================================================  ======
+Part of the earliest input at FF                                Delay
+==============================================================  ======
+Clock to QN of the top's ``SDFHx1`` with its wire load, early    36 ps
+Inverter behind QN that restores the polarity                   12 ps
+Top register clocked before the partition's mean arrival        -7 ps
+What the top gives                                              41 ps
+Kept in hand                                                    -3 ps
+Budget                                                          38 ps
+==============================================================  ======
+
+Every top register that feeds a partition is a scan flop with only a QN output, so an
+inverter or other gate always stands between it and the partition's pin. The top's clock tree
+puts these registers within 7 ps before the partition's mean arrival at FF (the clock-level
+check and flat timing). The top's own run times the partitions' timing views, whose hold
+checks at the input pins follow from this budget, so the top's hold repair pads any path that
+gives less. Release 1.0 set the budget at 15 ps, the clock to QN less the skew with no wire and
+no gate, and each lane then padded almost every input with a hold cell (1,013 cells a lane).
+
+Flat timing of all three levels at FF proves the budget. It reports the worst hold path
+across each partition's edge in both modes (``make flat-timing``), and the worst of them across
+a partition's inputs meets hold by 21.4 ps at FF in function mode.
 
 Hand-off views
 ==============

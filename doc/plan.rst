@@ -13,7 +13,7 @@ port.
 
 The block is built in ASAP7 at 1.0 GHz and hardened in two levels. The exact behaviour
 at the ports and registers is given in "pepino-qpv interface". Sizes, counts and areas
-below are those of release 1.1 as built, commit 5399f15 rebuilt from a clean checkout,
+below are those of release 1.1 as built, commit be3521f rebuilt from a clean checkout,
 with release 1.0 (commit de55f4c) beside them where they differ. Each figure names the
 report that gave it.
 
@@ -52,7 +52,7 @@ Levels and units
 
 The cell counts are standard cells from each level's synthesis report, without macros
 and partition instances. The block holds 63,353 unique cells and 142,463 in all after
-synthesis, 169,273 logic cells after layout, and 25 SRAM macros (release 1.0: 65,661,
+synthesis, 170,840 logic cells after layout, and 25 SRAM macros (release 1.0: 65,661,
 144,771 and 194,386). SRAMs, clock gates and
 synchronizers are instantiated only through the wrappers ``qpv_sram_64x64``,
 ``qpv_sram_128x64``, ``qpv_clock_gate``, ``qpv_sync`` and ``qpv_reset_sync``. The kit's
@@ -74,7 +74,7 @@ The synthesized counts below come from each level's synthesis report (``cells.rp
 and the log in ``build/LEVEL/synth``), without macros and partition instances. The placed
 counts come from the DEF written after placement and from the final DEF, and count logic
 cells alone, without taps, end caps, fill and decaps (``make cell-classes``). Release 1.0 is
-commit de55f4c and release 1.1 commit 5399f15, each rebuilt from a clean checkout.
+commit de55f4c and release 1.1 commit be3521f, each rebuilt from a clean checkout.
 
 ===============  ===========  ===========  ===============  ========  ========  =========  =========
 Level            Synthesized  Synthesized  After placement  Final     Final     Registers  Registers
@@ -82,15 +82,15 @@ Level            Synthesized  Synthesized  After placement  Final     Final     
 ===============  ===========  ===========  ===============  ========  ========  =========  =========
 ``qpv_lane``     26,370       26,370       30,020           32,760    30,484    5,494      5,494
 ``qpv_budget``   26,105       21,674       26,209           33,594    26,956    3,321      3,292
-``pepino_qpv``   13,186       15,309       19,244           29,752    20,381    5,277      6,329
-Block            144,771      142,463                       194,386   169,273
+``pepino_qpv``   13,186       15,309       19,244           29,752    21,948    5,277      6,329
+Block            144,771      142,463                       194,386   170,840
 ===============  ===========  ===========  ===============  ========  ========  =========  =========
 
 The block row counts four lanes. Layout adds port buffers, clock trees, hold cells, and
 repair buffers and resized logic on long or late paths. In release 1.1 the final lane holds
 1,045 port buffers, 260 clock buffers and 229 hold and delay cells, the budget partition
-247, 205 and 12, and the top 592, 226 and 874, of which 843 delay the packet inputs, whose
-minimum delay the specification fixes at 0 ps. The top holds 5,120 repair buffers and
+247, 205 and 12, and the top 587, 226 and 1,069, of which 1,025 delay the packet inputs, whose
+minimum delay the specification fixes at 0 ps. The top holds 6,897 repair buffers and
 resized cells, against 15,459 in release 1.0. The run record "Area recovery for release
 1.1" counts every class at every level in both releases and gives the causes and fixes.
 
@@ -178,7 +178,9 @@ each placed by its loads (see `Stream registers`_). The second trunk copy adds 5
 registers and the same number of inverters in front of the lanes' inputs, and the haul and
 write rows 531 registers each in place of the write register of 529. With the router's
 buffering against crosstalk turned off, which took the top's repair cells from 15,459 to
-8,511, these registers took them on to 5,120.
+8,511, these registers took them on to about 5,100. Where the few-cell setup repair still
+left a miss, on a scan input that crosses the die to the budget partition, the router's whole
+repair now runs after it, and the final top holds 6,897.
 
 
 Clocks, resets and modes
@@ -654,14 +656,16 @@ Level or domain       Scan flops  Chains  Flops a chain       ``scan_in`` bits
 ====================  ==========  ======  ==================  ===================
 ``qpv_lane``, each    5,494       6       916 (five), 914     5:0, 11:6, 17:12,
                                                               23:18
-``qpv_budget``        3,321       4       831 (three), 828    27:24
+``qpv_budget``        3,292       4       823 (four)          27:24
 Top, ``clk``          5,512       7       788 (six), 784      34:28
 Top, ``ring_clk``     804         1       804                 35
-Total                 31,613      36
+Total                 31,584      36
 ====================  ==========  ======  ==================  ===================
 
-The top's ``clk`` row is that of the second trunk copy and the haul register (commit
-a1c6e21). Release 1.0 had 4,460 scan flops there, in chains of 638 (six) and 632.
+Release 1.0 had 3,321 scan flops in the budget partition, in chains of 831 (three) and 828,
+and 4,460 in the top's ``clk`` domain, in chains of 638 (six) and 632. Release 1.1 adds the
+second trunk copy and the haul register to the top, and drops 29 constant or copied
+registers from the budget partition.
 
 The top's ``clk`` domain is mostly the stream's register stages and the core
 configuration copies. Its ring domain is mostly the 580 shadow bits, with the ring node

@@ -39,3 +39,9 @@ budget-release,de55f4c,qpv_budget,signoff release,0.028204,0,0.01156,0,0,4478.4,
 top-release,de55f4c,pepino_qpv,signoff release,0.115851,0,0.012109,0,0,3912.7,29767,runs/pepino_qpv_closure.rst
 lane_r11,f1b4941,qpv_lane,signoff,0.035355,0,0.007711,0,0,4825.2,30485,runs/area_recovery.rst
 budget_r11,7b55455,qpv_budget,signoff,0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
+lane-rec11a,5399f15,qpv_lane,signoff,0.032328,0,0.008625,0,0,4824.4,30484,runs/area_recovery.rst
+budget-rec11a,5399f15,qpv_budget,signoff (failed rebuilt),0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
+top-rec11a,5399f15,pepino_qpv,signoff (failed slack electrical rebuilt levels),-0.28902,,0.010012,0,0,3374.9,20381,runs/area_recovery.rst
+lane-rec11,be3521f,qpv_lane,signoff,0.032328,0,0.008625,0,0,4824.4,30484,runs/area_recovery.rst
+budget-rec11,be3521f,qpv_budget,signoff,0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
+top-rec11,be3521f,pepino_qpv,signoff,0.08156,0,0.010856,0,0,3509.5,21948,runs/area_recovery.rst

@@ -8,9 +8,11 @@ blocked over the whole cell, Liberty views at SS, TT and FF in which ``CODE`` ch
 2 ns after the rising edge of ``CLK`` (the fast view takes 20 ps as the earliest change,
 for hold), and a SPICE subcircuit for LVS with the same fourteen pins. This record holds
 each sensor requirement against those views on the top as rebuilt at commit e63ef02, and
-names the run that gave each figure.
+names the run that gave each figure. The sensor's placement, supply and pins are the same in
+release 1.1 (commit be3521f), whose rebuild passes the same layout check, and the alarm's
+timing below comes from that rebuild.
 
-The figures come from three runs on that layout:
+The figures come from three runs on the release 1.0 layout:
 
 * the top's whole sign-off run pepino_qpv_full4 (``signoff/pepino_qpv.toml``), which
   ended ``SIGNOFF PASS pepino_qpv: 30 passed``,
@@ -36,7 +38,7 @@ LVS of the top                    clean             0 opens, 0 shorts      sign-
 ``CODE`` setup, SS, both modes    valid after 2 ns  +7,662.2 ps            sign-off, flat
 ``CODE`` hold, FF, both modes     0                 +24.2 ps               sign-off, flat
 Alarm path to the north edge      buffers only      one ``BUFx3``          layout check
-Alarm delay to ``sensor_alarm``   1 ns              65.5 ps at SS          sign-off, flat
+Alarm delay to ``sensor_alarm``   1 ns              84.0 ps at SS          flat (1.1)
 ================================  ================  =====================  =============
 
 Placement and keep-out
@@ -141,16 +143,24 @@ the capture leaf is later than the sensor's.
 Alarm
 -----
 
-``ALARM`` reaches ``sensor_alarm`` through one ``BUFx3`` and the pin at x = 121.94 um on
-M7 at the north edge. A second branch feeds the first stage of
-``u_sensor_if.u_alarm_sync``. Both are bounded by a maximum delay of 1 ns from
-``u_sensor/ALARM``:
+``ALARM`` reaches ``sensor_alarm`` through one buffer and the pin on M7 at the north edge.
+A second branch feeds the first stage of ``u_sensor_if.u_alarm_sync``. The SDC bounds every
+path from ``u_sensor/ALARM`` by a maximum delay of 1 ns and takes it out of hold.
+
+The sensor's views give ``ALARM`` no timing arc, as its data sheet gives none, so no path
+starts at the pin in the top's own sign-off run: the bound and the hold exception match no
+path there, and flat timing warns that the hold exception starts nowhere. The alarm is
+therefore timed by the project's flat timing check, which starts a path at the pin from a
+virtual clock at 0 ps, holds every path from it to the 1 ns bound, and fails if no path
+reaches ``sensor_alarm`` (``make flat-timing``, which also fails on
+``tests/cases/flat_timing_alarm_bad.sdc``, an SDC that cuts the alarm). On the clean rebuild
+of be3521f:
 
 ========================================  ========  ========  ========
-Path                                      SS        FF        Limit
+Path (function mode)                      SS        FF        Limit
 ========================================  ========  ========  ========
-``u_sensor/ALARM`` to ``sensor_alarm``    65.5 ps   37.9 ps   1 ns
-``u_sensor/ALARM`` to the synchronizer    26.4 ps   14.5 ps   1 ns
+``u_sensor/ALARM`` to ``sensor_alarm``    84.0 ps   49.6 ps   1 ns
+``u_sensor/ALARM`` to the synchronizer    87.4 ps   38.9 ps   1 ns
 ========================================  ========  ========  ========
 
 Not checked
@@ -165,3 +175,5 @@ Not checked
   and its 3 mA are taken from them as given, and sign-off marks the paths through it as
   estimates.
 * The alarm's path to the chip's power manager lies outside the block.
+* The top's own sign-off run does not time the alarm, since no path starts at a pin
+  without an arc. Flat timing's own check stands in for it.
