@@ -75,17 +75,20 @@ set hops 0
 # Along a die-wide tree a chain can jump between distant leaves, and the wire would load the functional QN
 # net and slow its edge past the slew limit. A buffer beside the driving flop takes the hop, and another
 # follows every 60 um on the way.
-proc scan_hop {net from_x from_y to_x to_y name} {
+proc scan_hop {net from_x from_y to_x to_y name {master ""} {step_um 60.0}} {
   global block hop_master scan_hop_limit_um hops
+  if {$master eq ""} {
+    set master $hop_master
+  }
   set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   if {![info exists scan_hop_limit_um] || $distance <= [ord::microns_to_dbu $scan_hop_limit_um]} {
     return $net
   }
-  set count [expr {int(ceil($distance / double([ord::microns_to_dbu 60.0])))}]
+  set count [expr {int(ceil($distance / double([ord::microns_to_dbu $step_um])))}]
   for {set step 0} {$step < $count} {incr step} {
     set x [expr {int($from_x + ($to_x - $from_x) * $step / double($count))}]
     set y [expr {int($from_y + ($to_y - $from_y) * $step / double($count))}]
-    set hop [odb::dbInst_create $block $hop_master "${name}_$step"]
+    set hop [odb::dbInst_create $block $master "${name}_$step"]
     $hop setLocation $x $y
     $hop setPlacementStatus PLACED
     [$hop findITerm A] connect $net
@@ -228,6 +231,31 @@ dict for {root allocation} $scan_chains {
     # A second stitch along the tree keeps the enables on the buffer tree that repair gave them.
     set previous [port_net "scan_in\[$index\]"]
     set previous_inst ""
+
+    # Carry the scan input from its pin to the chain's head
+    # A head cut from the tree's order can stand far from the west edge, as a delay-line register 400 um
+    # away did, and its input is timed in every mode. The chain starts from the port's input buffer where
+    # the port has one, so that the buffer keeps a load, and hop buffers take the wire to the head, of the
+    # cell that the level names in scan_input_hop_cell.
+    if {$scan_order eq "clock" && [info exists scan_hop_limit_um]} {
+      set start_x $pin_x
+      set start_y $pin_y
+      set port_loads [$previous getITerms]
+      if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+        set input_buffer [[lindex $port_loads 0] getInst]
+        set buffer_net [[$input_buffer findITerm Y] getNet]
+        if {$buffer_net ne "NULL"} {
+          set previous $buffer_net
+          lassign [$input_buffer getLocation] start_x start_y
+        }
+      }
+      set input_master ""
+      if {[info exists scan_input_hop_cell]} {
+        set input_master [[ord::get_db] findMaster $scan_input_hop_cell]
+      }
+      lassign [[lindex $members 0] getLocation] head_x head_y
+      set previous [scan_hop $previous $start_x $start_y $head_x $head_y "scan_in_hop_$index" $input_master]
+    }
     foreach inst $members {
       set si [$inst findITerm SI]
       $si disconnect
@@ -281,6 +309,46 @@ dict for {root allocation} $scan_chains {
     puts [format "scan chain %2d on %-8s %4d flops" $index $root [llength $members]]
   }
 }
+
+# Carry each partition's scan inputs from their pins
+# The scan ports stand on the west edge, and the budget partition's chains start 350 um east of it. A repair
+# buffer every 110 um or so left those inputs 80 ps short at 1 GHz, where they are timed in mission mode
+# through the partition's view. Hop buffers every 60 um on the straight way keep the wire's delay near linear
+# in its length. A level calls this once its cells are placed, since global placement pulled such buffers
+# together and left gaps of 180 um between them; legalization then moves those that fall on a partition.
+proc buffer_partition_scan_inputs {master_name step_um} {
+  global block hops
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "scan stitch: no cell $master_name"
+  }
+  set before $hops
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in\[*\]} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set load [lindex [$net getITerms] 0]
+    if {![[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$load getAvgXY] found load_x load_y
+    if {!$found} {
+      error "scan stitch: [[$load getInst] getName]/[[$load getMTerm] getName] has no place"
+    }
+    $load disconnect
+    regsub -all {[][]} [$bterm getName] {_} tag
+    $load connect [scan_hop $net $pin_x $pin_y $load_x $load_y "${tag}hop" $master $step_um]
+  }
+  puts "scan stitch: [expr {$hops - $before}] hop buffers on partition scan inputs"
+}
+
 if {[info exists scan_hop_limit_um]} {
   puts "scan stitch: $hops hops over $scan_hop_limit_um um buffered"
 }

@@ -132,6 +132,7 @@ set_propagated_clock [all_clocks]
 set scan_chains {clk {28 7} ring_clk {35 1}}
 set scan_order clock
 set scan_hop_limit_um 20.0
+set scan_input_hop_cell BUFx12f_ASAP7_75t_R
 source flow/common/scan_stitch.tcl
 
 # Count the port budgets from the tree's mean arrival

@@ -170,6 +170,12 @@ foreach inst $stream_registers {
   $inst setPlacementStatus PLACED
 }
 
+# Carry the partitions' scan inputs from the west edge
+# A BUFx4 every 60 um took 79 ps a hop at placement and left the budget partition's inputs 109 ps short;
+# a BUFx12f every 60 um left them 76 ps to spare before the tree.
+set scan_hop_limit_um 20.0
+buffer_partition_scan_inputs BUFx12f_ASAP7_75t_R 60.0
+
 # Repair slew, load and setup, then legalize
 # Slew keeps a third in hand, because the stream's long nets came out of extraction up to 30% slower
 # than their estimate here.
