@@ -8,7 +8,7 @@ port's MAC, which abuts its west edge, and the forwarding block, which lies acro
 channel east of it. A packet leaves an instance 34 ``clk`` cycles after it entered, for
 every packet. The ports, registers and timing rules are specified in "pepino-qpv
 interface". Figures below come from release 1.1 as rebuilt from a clean checkout of
-commit be3521f by ``make signoff``, in the whole sign-off runs of each level and the
+commit 36a4b2f by ``make signoff``, in the whole sign-off runs of each level and the
 project's own checks on the same layouts, unless a figure names another run.
 
 
@@ -123,7 +123,7 @@ Ports and timing budgets
 ========================
 
 Every budget below is met at SS, TT and FF in both modes by the top's whole sign-off
-run, whose worst slacks are +81.6 ps for setup (SS) and +10.9 ps for hold, and by the
+run, whose worst slacks are +80.9 ps for setup (SS) and +12.6 ps for hold, and by the
 flat timing of all three levels, +32.0 ps and +10.9 ps. The packet bus has no
 backpressure, and the MAC must present at most one start beat per cycle. Hold
 ``scan_en`` and ``test_mode`` at 0 in function mode.
@@ -228,8 +228,8 @@ from the instance's origin. The rails alternate as on a checkerboard, ``VDD`` wh
 block's static IR limit is 2% per rail, counted from its bumps, so the chip must hold the
 bump voltage.
 
-The top's whole sign-off run gives 140.9 mW at the testbench's workload (the sustained
-traffic run at 1.0 GHz, typical corner), and a worst static drop of 1.338% VDD, 1.331% VSS at the delay line. The block's own
+The top's whole sign-off run gives 140.8 mW at the testbench's workload (the sustained
+traffic run at 1.0 GHz, typical corner), and a worst static drop of 1.339% VDD, 1.331% VSS at the delay line. The block's own
 share of the limit is 1.5%, and each partition's own drop (at most 0.31%) adds to it. Of the
 total, each lane takes 3.89 mW and the budget partition 40.40 mW in their own runs, and the
 sensor 2.1 mW (3 mA at 0.7 V). Release 1.0 drew 142.1 mW.
@@ -290,7 +290,9 @@ no gate, and each lane then padded almost every input with a hold cell (1,013 ce
 
 Flat timing of all three levels at FF proves the budget. It reports the worst hold path
 across each partition's edge in both modes (``make flat-timing``), and the worst of them across
-a partition's inputs meets hold by 21.4 ps at FF in function mode.
+a partition's inputs meets hold by 40.4 ps at FF in both modes (``u_time_base`` to
+``u_lane3/now[1]``). In the rebuild of be3521f it was 21.4 ps, on a path from the core
+configuration to a lane's ``nonce_len``.
 
 Hand-off views
 ==============

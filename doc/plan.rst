@@ -13,7 +13,7 @@ port.
 
 The block is built in ASAP7 at 1.0 GHz and hardened in two levels. The exact behaviour
 at the ports and registers is given in "pepino-qpv interface". Sizes, counts and areas
-below are those of release 1.1 as built, commit be3521f rebuilt from a clean checkout,
+below are those of release 1.1 as built, commit 36a4b2f rebuilt from a clean checkout,
 with release 1.0 (commit de55f4c) beside them where they differ. Each figure names the
 report that gave it.
 
@@ -52,7 +52,7 @@ Levels and units
 
 The cell counts are standard cells from each level's synthesis report, without macros
 and partition instances. The block holds 63,353 unique cells and 142,463 in all after
-synthesis, 170,840 logic cells after layout, and 25 SRAM macros (release 1.0: 65,661,
+synthesis, 169,174 logic cells after layout, and 25 SRAM macros (release 1.0: 65,661,
 144,771 and 194,386). SRAMs, clock gates and
 synchronizers are instantiated only through the wrappers ``qpv_sram_64x64``,
 ``qpv_sram_128x64``, ``qpv_clock_gate``, ``qpv_sync`` and ``qpv_reset_sync``. The kit's
@@ -74,7 +74,7 @@ The synthesized counts below come from each level's synthesis report (``cells.rp
 and the log in ``build/LEVEL/synth``), without macros and partition instances. The placed
 counts come from the DEF written after placement and from the final DEF, and count logic
 cells alone, without taps, end caps, fill and decaps (``make cell-classes``). Release 1.0 is
-commit de55f4c and release 1.1 commit be3521f, each rebuilt from a clean checkout.
+commit de55f4c and release 1.1 commit 36a4b2f, each rebuilt from a clean checkout.
 
 ===============  ===========  ===========  ===============  ========  ========  =========  =========
 Level            Synthesized  Synthesized  After placement  Final     Final     Registers  Registers
@@ -82,15 +82,15 @@ Level            Synthesized  Synthesized  After placement  Final     Final     
 ===============  ===========  ===========  ===============  ========  ========  =========  =========
 ``qpv_lane``     26,370       26,370       30,020           32,760    30,484    5,494      5,494
 ``qpv_budget``   26,105       21,674       26,209           33,594    26,956    3,321      3,292
-``pepino_qpv``   13,186       15,309       19,244           29,752    21,948    5,277      6,329
-Block            144,771      142,463                       194,386   170,840
+``pepino_qpv``   13,186       15,309       19,297           29,752    20,282    5,277      6,329
+Block            144,771      142,463                       194,386   169,174
 ===============  ===========  ===========  ===============  ========  ========  =========  =========
 
 The block row counts four lanes. Layout adds port buffers, clock trees, hold cells, and
 repair buffers and resized logic on long or late paths. In release 1.1 the final lane holds
 1,045 port buffers, 260 clock buffers and 229 hold and delay cells, the budget partition
-247, 205 and 12, and the top 587, 226 and 1,069, of which 1,025 delay the packet inputs, whose
-minimum delay the specification fixes at 0 ps. The top holds 6,897 repair buffers and
+247, 205 and 12, and the top 580, 235 and 664, of which 655 delay the packet inputs, whose
+minimum delay the specification fixes at 0 ps. The top holds 5,240 repair buffers and
 resized cells, against 15,459 in release 1.0. The run record "Area recovery for release
 1.1" counts every class at every level in both releases and gives the causes and fixes.
 
@@ -180,7 +180,8 @@ write rows 531 registers each in place of the write register of 529. With the ro
 buffering against crosstalk turned off, which took the top's repair cells from 15,459 to
 8,511, these registers took them on to about 5,100. Where the few-cell setup repair still
 left a miss, on a scan input that crosses the die to the budget partition, the router's whole
-repair now runs after it, and the final top holds 6,897.
+repair ran after it and the top held 6,897. The scan inputs now reach their chains through a
+BUFx12f every 60 um, the few-cell repair meets, and the final top holds 5,240.
 
 
 Clocks, resets and modes
@@ -561,6 +562,24 @@ Liberty states. That is harsher than the specification's 2 mW alone. The sensor 
 2.1 mW (3 mA at 0.7 V), and each partition enters the top with the power of its own whole
 run. The fakeregfile Liberty views are typical-only models, so every power and drop
 figure that includes the macros is an estimate.
+
+Power at the workload (TT) and the worst static drop of each level's whole sign-off run,
+for release 1.0 (commit de55f4c, as its README gives them) and release 1.1 (clean rebuild
+of 36a4b2f, runs lane-rec11b, budget-rec11b and top-rec11b):
+
+===============  =========  =========  ==========================  ==========================
+Level            Power 1.0  Power 1.1  Drop 1.0                    Drop 1.1
+===============  =========  =========  ==========================  ==========================
+``qpv_lane``     3.93 mW    3.89 mW    0.316%                      0.310% VDD, 0.308% VSS
+``qpv_budget``   42.48 mW   40.40 mW   0.141%                      0.119% VDD, 0.207% VSS
+``pepino_qpv``   142.1 mW   140.8 mW   1.331% VDD, 1.325% VSS      1.339% VDD, 1.331% VSS
+Sensor pair      (in top)   (in top)   0.10% VDD_SNS, 0.61% VSS    0.10% VDD_SNS, 0.61% VSS
+===============  =========  =========  ==========================  ==========================
+
+The top's power includes the partitions' own (four lanes and the budget partition) and the
+macros' 2 mW each. The budget partition's worst ``VSS`` point in release 1.1 is a clock leaf
+buffer at (53.8, 15.1) um; why it drops more than in release 1.0 while the partition draws
+less was not traced. Every drop stays within its share.
 
 The top's whole run at b0355a3 failed the drop at ``u_budget`` (2.90% on ``VDD`` and
 2.83% on ``VSS`` against 1.5%). Its power report put the partition at 127.2 mW, 118 mW

@@ -102,28 +102,33 @@ Stash entries, engine words and other held fields      cafb1c5, d8b9f22, c2be631
 behind clock gates
 Shared selections in the lookup, registers that are    8b73d02, a29ed50, c68f502
 constant or copies removed
+The top's scan inputs carried to their chains by a     36a4b2f
+BUFx12f every 60 um
 =====================================================  =======================================
 
 Release 1.1
 -----------
 
-Counted on the layouts of the clean rebuild of be3521f by ``make cell-classes``:
+Counted on the layouts of the clean rebuild of 36a4b2f by ``make cell-classes`` (runs
+lane-rec11b, budget-rec11b and top-rec11b). The partitions came out cell for cell as in the
+clean rebuild of be3521f (runs lane-rec11, budget-rec11), whose top column follows in
+brackets where it differs:
 
 ==================================  ==========  ==========  ==========
 Class (cells)                       qpv_lane    qpv_budget  pepino_qpv
 ==================================  ==========  ==========  ==========
 Registers                           5,494       3,292       6,329
 Clock gates                         11          59          2
-Clock tree buffers                  260         205         226
-Hold buffers and delay cells        229         12          1,069
-Port buffers                        1,045       247         587
-Repair buffers and resized logic    10,883      11,039      6,897
-Other logic                         12,562      12,102      6,838
-Placed cells                        30,484      26,956      21,948
-Cell area (um2)                     4,824.4     3,852.8     3,509.5
+Clock tree buffers                  260         205         235 (226)
+Hold buffers and delay cells        229         12          664 (1,069)
+Port buffers                        1,045       247         580 (587)
+Repair buffers and resized logic    10,883      11,039      5,240 (6,897)
+Other logic                         12,562      12,102      7,232 (6,838)
+Placed cells                        30,484      26,956      20,282 (21,948)
+Cell area (um2)                     4,824.4     3,852.8     3,399.0 (3,509.5)
 ==================================  ==========  ==========  ==========
 
-The block places 4 x 30,484 + 26,956 + 21,948 = 170,840 cells, against 194,386 in release
+The block places 4 x 30,484 + 26,956 + 20,282 = 169,174 cells, against 194,386 in release
 1.0. The budget partition's synthesized cells fell from 26,105 to 21,674. The top gained
 1,052 registers for the second trunk copy and the delay line's haul and write rows, and its
 input buffers now carry a name of their own, so they count as port buffers.
@@ -131,13 +136,13 @@ input buffers now carry a name of their own, so they count as port buffers.
 =====================================  ===============  ===============  ===============
 Hold chains                            qpv_lane         qpv_budget       pepino_qpv
 =====================================  ===============  ===============  ===============
-Register to the next scan input        9 / 11           4 / 6            4 / 9
-Input port to a register               22 / 22          0 / 0            536 / 1,026
+Register to the next scan input        9 / 11           4 / 6            0 / 0
+Input port to a register               22 / 22          0 / 0            536 / 655
 Partition or macro output onward       0 / 0            0 / 0            3 / 3
-Onward to a partition or macro input   0 / 0            2 / 2            18 / 18
+Onward to a partition or macro input   0 / 0            2 / 2            4 / 4
 Onward to an output port               88 / 88          3 / 3            0 / 0
 Register to logic                      4 / 4            0 / 0            0 / 0
-Logic to logic or a register           104 / 104        1 / 1            11 / 13
+Logic to logic or a register           104 / 104        1 / 1            2 / 2
 =====================================  ===============  ===============  ===============
 
 Against the aims
@@ -146,15 +151,16 @@ Against the aims
 ===================================  ===============  ===============  ====================
 Aim                                  Release 1.0      Release 1.1      Met
 ===================================  ===============  ===============  ====================
-Placed cells, whole block            194,386          170,840          no, at most 170,000
+Placed cells, whole block            194,386          169,174          yes, at most 170,000
 Hold and delay cells, each lane      3,012            229              yes, at most 650
 Hold and delay cells, budget         1,417            12               yes, at most 350
-Hold and delay cells, top            2,362            1,069            no, at most 600
-Repair cells of the top              15,459           6,897            no, at most 5,000
+Hold and delay cells, top            2,362            664              no, at most 600
+Repair cells of the top              15,459           5,240            no, at most 5,000
 Synthesized cells, budget            26,105           21,674           yes, at most 22,000
 ===================================  ===============  ===============  ====================
 
-The top's hold cells are almost all on the packet inputs (1,025 cells on 535 bits). The
+The top's hold cells are almost all on the packet inputs (655 cells on 536 bits, and 1,025 on
+535 bits in the rebuild of be3521f). The
 specification fixes the packet inputs' minimum delay at 0 ps from the mean clock arrival,
 and the ingress registers, now placed near their pins, are clocked up to 33 ps after that
 arrival at FF (33 ps on the worst path of one build), so nearly every input bit needs a delay
@@ -178,27 +184,56 @@ runs the whole setup repair where the few-cell repair leaves a miss, which took 
 5,120 to 6,897 repair cells and the block from 169,273 to 170,840 cells, 840 over the aim.
 Timing comes first here, since the few-cell repair alone left a sign-off miss.
 
+The whole repair ran for the scan inputs alone. Before it, at the tree, the worst paths ran
+from ``scan_in[24]`` to ``scan_in[27]`` into the budget partition (-80 to -57 ps) and from
+``scan_in[34]`` to the head of chain 34, a delay-line write register 400 um from its pin on one
+unbuffered wire of 70 fF (-81 ps). The budget partition's inputs crossed 350 um behind three
+repair buffers 110 um apart. Hop buffers on the straight way every 60 um now carry both kinds
+(36a4b2f). Placed before global placement, they were pulled together and left a gap of 180 um;
+placed once the cells are, they hold their places. A BUFx4 took 79 ps a hop at placement and
+left the budget partition's inputs 109 ps short, and a BUFx8 12 ps short, while a BUFx12f left
+76 ps to spare. With them the few-cell repair meets at every stage and the whole repair no
+longer runs: the top holds 5,240 repair cells, the block 169,174 cells, and setup at SS stays
++80.9 ps at the top (top-rec11b). The top also needs 664 hold cells where it needed 1,069,
+with a clock tree of nearly the same size (144 leaf buffers against 143); where that change
+comes from was not traced.
+Of the 5,240, 638 are tie cells on the delay-line macros' constant pins, one for each
+``wmask_in`` bit and enable, whose 5 fF inputs would load one tie with 320 fF a macro.
+
 Sign-off figures
 ----------------
 
 =====================  =============  =============  ======================
 Figure                 Release 1.0    Release 1.1    Runs (release 1.1)
 =====================  =============  =============  ======================
-Lane setup, SS         +37.7 ps       +32.3 ps       lane-rec11, budget-rec11,
-                                                     top-rec11
+Lane setup, SS         +37.7 ps       +32.3 ps       lane-rec11b,
+                                                     budget-rec11b,
+                                                     top-rec11b
 Lane hold, FF          +9.7 ps        +8.6 ps
 Lane power             3.93 mW        3.89 mW
 Budget setup, SS       +28.2 ps       +40.0 ps
 Budget hold, FF        +11.6 ps       +13.4 ps
 Budget power           42.48 mW       40.40 mW
-Top setup, SS          +115.9 ps      +81.6 ps
-Top hold, FF           +12.1 ps       +10.9 ps
-Top power              142.1 mW       140.9 mW
+Top setup, SS          +115.9 ps      +80.9 ps
+Top hold, FF           +12.1 ps       +12.6 ps
+Top power              142.1 mW       140.8 mW
 =====================  =============  =============  ======================
+
+Release bars and hand-off
+-------------------------
+
+On the clean rebuild of 36a4b2f, with ``runs/signoff.csv`` renewed from it, the release bars
+(``signoff run --release``) gave SIGNOFF PASS at all three levels (runs lane-rel11b,
+budget-rel11b and top-rel11b), and ``make handoff`` then wrote its 54 files from the same
+build, with pin order tables equal to those in ``doc/pins``. The project's own checks in that
+``make signoff`` call (flat timing, clock levels, the reset check and scan shift at every
+level) passed. On the clean rebuild of be3521f the release bars had passed at the lane and
+the budget partition (lane-rel11, budget-rel11).
 
 Not checked
 -----------
 
-* The release bars (``signoff run --release``) were not run on release 1.1 in this pass, nor
-  ``make handoff``.
+* The top's release bars on the clean rebuild of be3521f: that run was stopped unfinished once
+  the scan inputs' hop buffers were seen to remove the whole repair, and release 1.1 moved to
+  36a4b2f.
 * The per-unit counts rest on the synthesized netlists, not on the layouts.

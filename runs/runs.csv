@@ -45,3 +45,12 @@ top-rec11a,5399f15,pepino_qpv,signoff (failed slack electrical rebuilt levels),-
 lane-rec11,be3521f,qpv_lane,signoff,0.032328,0,0.008625,0,0,4824.4,30484,runs/area_recovery.rst
 budget-rec11,be3521f,qpv_budget,signoff,0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
 top-rec11,be3521f,pepino_qpv,signoff,0.08156,0,0.010856,0,0,3509.5,21948,runs/area_recovery.rst
+lane-rel11,be3521f,qpv_lane,signoff release,0.032328,0,0.008625,0,0,4824.4,30484,runs/area_recovery.rst
+budget-rel11,be3521f,qpv_budget,signoff release,0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
+top-x11,36a4b2f,pepino_qpv,signoff (trial build; failed levels record),0.080876,0,0.012611,0,0,3399.0,20282,runs/area_recovery.rst
+lane-rec11b,36a4b2f,qpv_lane,signoff,0.032328,0,0.008625,0,0,4824.4,30484,runs/area_recovery.rst
+budget-rec11b,36a4b2f,qpv_budget,signoff,0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
+top-rec11b,36a4b2f,pepino_qpv,signoff,0.080876,0,0.012611,0,0,3399.0,20282,runs/area_recovery.rst
+lane-rel11b,36a4b2f,qpv_lane,signoff release,0.032328,0,0.008625,0,0,4824.4,30484,runs/area_recovery.rst
+budget-rel11b,36a4b2f,qpv_budget,signoff release,0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
+top-rel11b,36a4b2f,pepino_qpv,signoff release,0.080876,0,0.012611,0,0,3399.0,20282,runs/area_recovery.rst

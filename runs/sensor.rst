@@ -9,8 +9,8 @@ blocked over the whole cell, Liberty views at SS, TT and FF in which ``CODE`` ch
 for hold), and a SPICE subcircuit for LVS with the same fourteen pins. This record holds
 each sensor requirement against those views on the top as rebuilt at commit e63ef02, and
 names the run that gave each figure. The sensor's placement, supply and pins are the same in
-release 1.1 (commit be3521f), whose rebuild passes the same layout check, and the alarm's
-timing below comes from that rebuild.
+release 1.1 (commit 36a4b2f), whose clean rebuild passes the same layout check, and the
+alarm's timing below comes from that rebuild.
 
 The figures come from three runs on the release 1.0 layout:
 
@@ -38,7 +38,7 @@ LVS of the top                    clean             0 opens, 0 shorts      sign-
 ``CODE`` setup, SS, both modes    valid after 2 ns  +7,662.2 ps            sign-off, flat
 ``CODE`` hold, FF, both modes     0                 +24.2 ps               sign-off, flat
 Alarm path to the north edge      buffers only      one ``BUFx3``          layout check
-Alarm delay to ``sensor_alarm``   1 ns              84.0 ps at SS          flat (1.1)
+Alarm delay to ``sensor_alarm``   1 ns              92.0 ps at SS          flat (1.1)
 ================================  ================  =====================  =============
 
 Placement and keep-out
@@ -154,13 +154,13 @@ therefore timed by the project's flat timing check, which starts a path at the p
 virtual clock at 0 ps, holds every path from it to the 1 ns bound, and fails if no path
 reaches ``sensor_alarm`` (``make flat-timing``, which also fails on
 ``tests/cases/flat_timing_alarm_bad.sdc``, an SDC that cuts the alarm). On the clean rebuild
-of be3521f:
+of 36a4b2f (84.0 and 87.4 ps at SS on the rebuild of be3521f):
 
 ========================================  ========  ========  ========
 Path (function mode)                      SS        FF        Limit
 ========================================  ========  ========  ========
-``u_sensor/ALARM`` to ``sensor_alarm``    84.0 ps   49.6 ps   1 ns
-``u_sensor/ALARM`` to the synchronizer    87.4 ps   38.9 ps   1 ns
+``u_sensor/ALARM`` to ``sensor_alarm``    92.0 ps   54.4 ps   1 ns
+``u_sensor/ALARM`` to the synchronizer    112.4 ps  46.4 ps   1 ns
 ========================================  ========  ========  ========
 
 Not checked

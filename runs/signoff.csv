@@ -4,20 +4,20 @@ pepino_qpv,bench_latency_cycles,34
 pepino_qpv,bench_latency_spread_cycles,0
 pepino_qpv,bench_line_rate_pct,100
 pepino_qpv,bench_ring_delay_cycles,8
-pepino_qpv,cell_area_um2,3509.46
+pepino_qpv,cell_area_um2,3399.05
 pepino_qpv,core_area_um2,78614.8
 pepino_qpv,die_area_um2,81211.4
 pepino_qpv,excepted_endpoints,2668
 pepino_qpv,exceptions,13
-pepino_qpv,hold_slack_ns,0.010856
+pepino_qpv,hold_slack_ns,0.012611
 pepino_qpv,latency_runs_differ,0
 pepino_qpv,max_delays_ns,1
 pepino_qpv,period_ns,1
-pepino_qpv,power_mw,140.854
-pepino_qpv,setup_slack_ns,0.08156
+pepino_qpv,power_mw,140.777
+pepino_qpv,setup_slack_ns,0.080876
 pepino_qpv,synth_cells,15309
 pepino_qpv,timed_endpoints,36554
-pepino_qpv,wire_length_um,694162
+pepino_qpv,wire_length_um,695400
 qpv_budget,bench_cycles,16264
 qpv_budget,bench_latency_cycles,34
 qpv_budget,bench_latency_spread_cycles,0
