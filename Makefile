@@ -83,6 +83,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # Tools, layout and testbench runs
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/spares.mk
 -include flow/handoff.mk
 -include flow/docs.mk
 -include tools/sim.mk
