@@ -13,7 +13,7 @@ handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$1/$1_$(corne
 handoff_sdcs = $(foreach file,$1_func.sdc $1_shift.sdc $1.sdc sdc.tcl,$(HANDOFF_DIR)/$1/$(file))
 handoff_files = $(HANDOFF_DIR)/$1/$1.gds $(call handoff_views,$1) $(call handoff_spefs,$1) \
   $(HANDOFF_DIR)/$1/$1_synth.v $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1_pg.v \
-  $(call handoff_sdcs,$1) $(HANDOFF_DIR)/$1/$1_pins.csv
+  $(call handoff_sdcs,$1) $(HANDOFF_DIR)/$1/$1_pins.csv $(HANDOFF_DIR)/$1/$1_spares.csv
 sensor_files = $(addprefix $(HANDOFF_DIR)/$(SENSOR)/,$(notdir $(SENSOR_VIEWS)) $(SENSOR)_pins.csv)
 pin_tables = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_pins.csv) $(HANDOFF_DIR)/$(SENSOR)/$(SENSOR)_pins.csv
 
@@ -72,6 +72,15 @@ $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1_pg.v &: build/$1/eco.odb scripts/han
 $(HANDOFF_DIR)/$1/$1_pins.csv: build/$1/eco.odb scripts/pin_order.py
 	@mkdir -p $$(@D)
 	python3 scripts/pin_order.py build/$1/final.def -o $$@
+
+# List the spare cells from the final DEF
+# The list is written beside the hand-off first and moved in only when the spares pass their checks.
+$(HANDOFF_DIR)/$1/$1_spares.csv: build/$1/eco.odb scripts/spare_cells.py $$(filter build/%,$$(call spare_lefs,$1))
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$1
+	@echo "handoff: $$@"
+	python3 scripts/spare_cells.py --level $1 --def build/$1/final.def $$(addprefix --lef ,$$(call spare_lefs,$1)) \
+	  --list $(HANDOFF_WORK)/$1/$1_spares.csv
+	@mv $(HANDOFF_WORK)/$1/$1_spares.csv $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 

@@ -16,6 +16,7 @@ CLASSES = [
     "port buffers",
     "repair buffers and resized logic",
     "logic",
+    "spare cells",
     "taps and end caps",
     "fill",
     "decaps",
@@ -23,7 +24,7 @@ CLASSES = [
 ]
 LAYOUT_ADDED = {"clock tree buffers", "hold buffers and delay cells", "port buffers",
                 "repair buffers and resized logic"}
-NOT_COUNTED = {"taps and end caps", "fill", "decaps", "macros and partitions"}
+NOT_COUNTED = {"taps and end caps", "fill", "decaps", "macros and partitions", "spare cells"}
 REPAIR_PREFIXES = ("rebuffer", "split", "wire", "max_cap", "max_length", "remap", "place", "gate_clone",
                    "clone", "resize", "fanout", "load_slew", "sizeup")
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -207,6 +208,8 @@ def main():
             kind = "decaps"
         elif not master.endswith(("_R", "_L", "_SL")):
             kind = "macros and partitions"
+        elif inst.startswith("spare_"):
+            kind = "spare cells"
         elif REGISTER_MASTER.match(master):
             kind = "registers"
         elif master.startswith("ICG"):
@@ -291,7 +294,8 @@ def main():
     # Report
     placed = sum(counts[kind] for kind in CLASSES if kind not in NOT_COUNTED)
     placed_area = sum(areas[kind] for kind in CLASSES if kind not in NOT_COUNTED)
-    print(f"{args.level}: {placed} placed cells, {placed_area:.1f} um2, without taps, fill, decaps and macros")
+    print(f"{args.level}: {placed} placed cells, {placed_area:.1f} um2, without taps, fill, decaps, macros and spares, "
+          f"beside {counts['spare cells']} spare cells, {areas['spare cells']:.1f} um2")
     print(f"{'class':40s} {'cells':>8s} {'area um2':>10s}")
     for kind in CLASSES:
         print(f"{kind:40s} {counts[kind]:8d} {areas[kind]:10.1f}")

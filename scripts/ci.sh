@@ -53,6 +53,9 @@ step_fails check-floorplan-bad-input make check-floorplan-bad
 step cell-classes-bad-input make cell-classes-bad
 step unit-cells-bad-input make unit-cells-bad
 
+# The spare cell check must pass its good level and reject the one that lacks a module
+step spare-cells-bad-input make spare-cells-bad
+
 # Placed lane against its RTL
 step equiv make equiv
 

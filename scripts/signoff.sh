@@ -38,6 +38,9 @@ step layout-pepino_qpv make gds-pepino_qpv bump-sources picture-pepino_qpv
 # Write the pin order tables, which each sign-off holds equal to the committed ones in doc/pins
 step pin-order make pin-order
 
+# Check every level's spare modules, their mix and their reach
+step spare-cells make spare-cells
+
 # Whole sign-off runs, one at a time, partitions before the top
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs, after a change that moves the figures.
 for level in qpv_lane qpv_budget pepino_qpv; do
