@@ -951,6 +951,27 @@ def run_table_fill():
     run.free = max(run.free, tick_cycle(run, 4 * SWEEP_STEPS) - 24)
     for address in placed[:model.SLOTS * 2 + 1] * 5:
         traffic.reflection(address, 53, 64)
+
+    # Start again from an empty table for kick-out moves that meet requests. TICK_CYCLES is set back to 1,000
+    # before the reset and committed after it with AGE = 0.
+    run.idle(40)
+    run.write(model.REG_TICK_CYCLES, 1000, max(run.ring_next, run.free))
+    run.reset(RESET_CORE, run.ring_next + 100, 60)
+    run.free = FIRST_PACKET
+    ready = run.configure([(model.REG_AGE, 0)])
+    while run.free < ready:
+        traffic.other(64)
+    stash_moves(run, traffic)
+
+    # Start again for the sweep schedule, with ticks of 32 cycles and every pass aging
+    run.idle(40)
+    run.reset(RESET_CORE, max(run.ring_next, run.free) + 100, 60)
+    run.free = FIRST_PACKET
+    ready = run.configure([(model.REG_TICK_CYCLES, SCHEDULE_TICK), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x01)])
+    while run.free < ready:
+        traffic.other(64)
+    sweep_schedule(run, traffic)
     return run
 
 
@@ -1797,6 +1818,135 @@ def sweep_collisions(run, traffic, first, steps):
             budgets.short(*checks.pop(0), 100)
     for address, port in checks:
         budgets.short(address, port, 100)
+
+
+# With ticks of 32 cycles the sweep keeps to one step a tick, also after a dropped step is repeated and after a stash
+# step of eight entries. A packet that enters 36 cycles before a tick is past its cycle 30 when the step of that tick
+# reads its bucket, and it reaches its cycle 24 only after the step of the tick before has written.
+SCHEDULE_TICK = 32
+SCHEDULE_LEAD = 36
+
+
+def sweep_schedule(run, traffic):
+    """Aging visits on the sweep's schedule.
+
+    Every pass ages and AGE_UNVAL = 1, so each visit frees the unvalidated entries of its bucket. New validated
+    sources meet the steps of two way-A buckets in pass 0, and each step is dropped once and repeated. The repeated
+    step of the second bucket frees an unvalidated entry stored there just before, so the next request of that source
+    inserts it again. Eight closed bucket pairs then fill the stash for the stash step that ends pass 0. An
+    unvalidated entry stored just after its bucket's visit in pass 0 is charged again one tick before the visit in
+    pass 1, and it is still found.
+    """
+    rng = run.random
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    first, second, late = 8, 12, 60
+
+    def new_source(bucket):
+        while True:
+            address = ipv4_address(100, rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+            a, f, _, _ = model.budget_hash(address, table.seed)
+            if a == bucket and (a, f) not in table.sources:
+                return address
+
+    # Store an unvalidated entry ahead of the second bucket's first visit, then meet both steps
+    freed = new_source(second)
+    budgets.reflection(freed, 590)
+    for position in (first, second):
+        t = tick_cycle(run, position + 1) - STEP_LEAD
+        if t < run.free:
+            raise ValueError("request for the step of bucket %d too late" % position)
+        run.free = t
+        budgets.token(new_source(position), rng.choice(CLIENT_PORTS))
+
+    # Drop the entry that the repeated step has freed, and insert it again
+    table.forget(table.source(freed))
+    table.source(freed).states = [None]
+    run.free = max(run.free, tick_cycle(run, second + 4))
+    budgets.reflection(freed, 300)
+
+    # Store an unvalidated entry just after its bucket's first visit
+    run.free = max(run.free, tick_cycle(run, late + 3))
+    kept = new_source(late)
+    budgets.reflection(kept, 590)
+    kept_source = table.source(kept)
+
+    # Fill the stash from pairs clear of the three buckets
+    found, _ = bucket_groups(table.seed, [(9, None, None)] * 11)
+    pairs = [group for group in found if model.budget_hash(group[0], table.seed)[0] not in (first, second, late)]
+    for group in pairs[:model.STASH_ENTRIES]:
+        for address in group:
+            budgets.token(address, rng.choice(CLIENT_PORTS))
+    if table.stash_count() != model.STASH_ENTRIES or tick_cycle(run, SWEEP_STEPS) < run.free + 1000:
+        raise ValueError("stash not full well ahead of the stash step")
+
+    # Charge the entry one tick before its visit in pass 1, which no visit can have freed yet
+    run.free = tick_cycle(run, SWEEP_STEPS + late + 1) - SCHEDULE_LEAD
+    original = run.block.possible_states
+
+    def possible_states(source, t, now):
+        states = original(source, t, now)
+        if source is kept_source and states != model.UNKNOWN:
+            states = [state for state in states if state is not None]
+        return states
+
+    run.block.possible_states = possible_states
+    result = budgets.reflection(kept, 300)
+    run.block.possible_states = original
+    if result.outcome != 1:
+        raise ValueError("entry kept to pass 1 not found over budget")
+
+
+def stash_moves(run, traffic):
+    """Requests of a source whose stash entry moves back to the table.
+
+    Seven validated sources of one bucket pair and one unvalidated source of the same bucket a, whose bucket b is
+    empty, fill both buckets, the unvalidated one in the victim slot of bucket a. An eighth validated source of the
+    pair moves it to the stash, and with the engine idle the kick-out move to its bucket b follows at once. Its own
+    request enters 6 cycles after that insert for the first pair and 7 for the second, which brings it to cycle 25 in
+    the cycle in which the move writes, and it must find the entry over budget.
+    """
+    rng = run.random
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    cap = run.block.configs_at(run.free)[-1].cap
+    found, _ = bucket_groups(table.seed, [(model.SLOTS * 2, None, None)] * 2)
+    used_b = {model.budget_hash(group[0], table.seed)[3] for group in found}
+    index = 0
+    for lead, group in zip((6, 7), found):
+        a = model.budget_hash(group[0], table.seed)[0]
+        fingerprints = {model.budget_hash(address, table.seed)[1] for address in group}
+        while True:
+            mover = ipv4_address(172, 16, (index >> 8) & 0xFF, index & 0xFF)
+            index += 1
+            a_mover, f, _, b_mover = model.budget_hash(mover, table.seed)
+            if a_mover == a and f not in fingerprints and b_mover not in used_b and \
+                    table.ways[1][b_mover] == [None] * model.SLOTS:
+                break
+        used_b.add(b_mover)
+        ports = {address: rng.choice(CLIENT_PORTS) for address in group}
+
+        # Fill the pair with the mover in the victim slot of bucket a
+        victim = table.victim_counter
+        for address in group[:victim] + [mover] + group[victim:-1]:
+            if address == mover:
+                budgets.reflection(mover, cap - 10)
+            else:
+                budgets.token(address, ports[address])
+
+        # Insert the last source away from any tick, while the engine is idle
+        run.idle(20)
+        while traffic.now(run.free - 20) != traffic.now(run.free + 80):
+            run.idle(10)
+        start = run.free
+        budgets.token(group[-1], ports[group[-1]])
+        if table.source(mover).place[0] != "stash":
+            raise ValueError("mover of pair %02x not moved to the stash" % a)
+        run.free = start + lead
+        result = budgets.reflection(mover, cap // 2)
+        if result.outcome != 1:
+            raise ValueError("mover of pair %02x not found over budget" % a)
+        run.idle(60)
 
 # A sweep pass completes within 2,048 ticks, so an entry idle for its age limit plus one passes is freed for sure
 SWEEP_PASS_MOST = 2048
