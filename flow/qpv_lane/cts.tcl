@@ -17,6 +17,10 @@ set scan_chains {clk {0 6}}
 set scan_order clock
 source flow/common/scan_stitch.tcl
 
+# Hold the spare flops at their size from here on
+source flow/common/spare_cells.tcl
+hold_spare_flops
+
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_flow_constraints $sdc

@@ -43,6 +43,21 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Swap in scan flops
 source flow/common/scan_swap.tcl
 
+# Set spare modules on a grid of 7 by 4 over the core
+# At a pitch of about 15 by 17 um every cell has a module of each type within 14 um.
+source flow/common/spare_cells.tcl
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set spare_columns 7
+set spare_rows 4
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {$margin + ($column + 0.5) * $core_width / $spare_columns}]
+    set y [expr {$margin + ($row + 0.5) * $core_height / $spare_rows}]
+    insert_spare_module m$row$column $x $y $clock_net
+  }
+}
+report_spare_cells
+
 # Build the grid
 source flow/qpv_lane/pdn.tcl
 
