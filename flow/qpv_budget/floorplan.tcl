@@ -52,10 +52,6 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {max($core_area / $core_width, 2 * ($macro_height + $row_gap) + 10.0)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
-# Hold the released core of 2,782 sites by 358 rows
-# The top places the partition at its released outline of 152.388 x 98.82 um, so fewer cells must not shrink it.
-set core_width [expr {max($core_width, 2782 * $site_width)}]
-set core_height [expr {max($core_height, 358 * $row_height)}]
 set start_utilization [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]
 puts [format "budget core %.2f x %.2f um for %.0f um2 of cells, starting at %.1f%%" \
   $core_width $core_height $cell_area [expr {100 * $start_utilization}]]
@@ -120,6 +116,28 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Swap in scan flops
 source flow/common/scan_swap.tcl
+
+# Set spare modules on a grid between the macro rows and in the pin openings of both rows
+# The band between the rows holds three rows of eight, each opening two modules, one above the other.
+source flow/common/spare_cells.tcl
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set band_y0 [expr {$core_y0 + $macro_height + $row_gap}]
+set band_y1 [expr {$core_y1 - $macro_height - $row_gap}]
+set spare_columns 8
+for {set row 0} {$row < 3} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {$core_x0 + ($column + 0.5) * $core_width / $spare_columns}]
+    set y [expr {$band_y0 + ($row + 0.5) * ($band_y1 - $band_y0) / 3}]
+    insert_spare_module b$row$column $x $y $clock_net
+  }
+}
+set opening_x [expr {($core_x0 + $core_x1) / 2}]
+foreach {name y} [list \
+    n0 [expr {$core_y1 - $macro_height / 3}] n1 [expr {$core_y1 - 2 * $macro_height / 3}] \
+    s0 [expr {$core_y0 + $macro_height / 3}] s1 [expr {$core_y0 + 2 * $macro_height / 3}]] {
+  insert_spare_module $name $opening_x $y $clock_net
+}
+report_spare_cells
 
 # Build the grid
 source flow/qpv_budget/pdn.tcl
