@@ -22,6 +22,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] delay-line clock pins held off the tree"
 
+# Take the spare flops off their clocks while the tree is built
+# The modules in the plain channels and east of the delay line stand far from the top's registers, and as
+# sinks they made the builder clock the top's registers 26 ps later on average against the partitions' pins,
+# which took that much from every path into a partition. They join the built tree at the nearest leaf instead.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm CLK]
+    lappend spare_clocks [list $inst [[lindex [[$pin getNet] getBTerms] 0] getName]]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $spare_clocks] spare flops held off the tree"
+
 # Build the tree on M5 wire values
 # The platform's clock wire estimate is for M1 to M3, while the tree is routed on M4 to M6. The partitions' views
 # carry their own insertion delay, so the builder clocks their pins early by that much.
@@ -126,6 +140,27 @@ foreach item $macro_clocks {
   puts [format "cts: %s on %s (%s, %d stages above the leaf), beside %s %.1f um away" [$macro getName] $name \
     [[$tap_buffer getMaster] getName] $stage [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# Hang each spare flop on the leaf of the nearest free-running register of its clock
+foreach item $spare_clocks {
+  lassign $item spare root
+  lassign [$spare getLocation] spare_x spare_y
+  set best ""
+  set best_distance 1e12
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$distance < $best_distance && [free_leaf $flop $root] ne ""} {
+      set best_distance $distance
+      set best $flop
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no free-running register on $root for [$spare getName]"
+  }
+  [$spare findITerm CLK] connect [free_leaf $best $root]
+}
+puts "cts: [llength $spare_clocks] spare flops hung on the tree"
 set_propagated_clock [all_clocks]
 
 # Stitch the top's own chains again along the tree
@@ -134,6 +169,10 @@ set scan_order clock
 set scan_hop_limit_um 20.0
 set scan_input_hop_cell BUFx12f_ASAP7_75t_R
 source flow/common/scan_stitch.tcl
+
+# Hold the spare flops at their size from here on
+source flow/common/spare_cells.tcl
+hold_spare_flops
 
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
@@ -144,7 +183,15 @@ free_scan_enable
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
+
+# Repair hold, leaving the packet inputs to routing
+# Their hold is counted from the register nearest the tree's mean arrival. Where that register sits on
+# another branch than the ingress registers, the placement estimate here put them 26 ps after it and
+# the routed estimate 39 ps, so the cells chosen here were too small and routing added a second and
+# third cell on most bits, 1,201 in one build. The exception lasts for this repair alone.
+set_false_path -hold -from [get_ports pkt_in_*]
 repair_hold 5
+unset_path_exceptions -hold -from [get_ports pkt_in_*]
 detailed_placement
 check_placement
 

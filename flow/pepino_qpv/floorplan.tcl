@@ -30,19 +30,20 @@ lassign [size_um $budget] budget_width budget_height
 lassign [size_um [lindex $delay_macros 0]] delay_width delay_height
 lassign [size_um $sensor] sensor_width sensor_height
 
-# Derive the die from the partitions' outlines
+# Derive the die from the partitions' outlines and the bump array
 # Lanes stand in two pairs around the spine, with plain channels between them and beside the budget partition.
 # Channels are drawn 0.1 um inside their 12 um limit, because placement moves partitions onto the site grid.
-set spine 54.0
+# The spine is the least that keeps seven rows of bumps, 6 x 30 + 16 = 196 um of die, rounded up to a whole
+# micron. Global routing of that floorplan overflowed only beside the sensor, as the earlier 54 um spine
+# did, and the trunk opening below the budget partition follows from it.
 set channel 11.9
 set margin 2.16
+set bump_rows 7
+set spine [expr {ceil(($bump_rows - 1) * 30.0 + 16.0 - 2 * $margin - 2 * $lane_height)}]
 set core_width [expr {2 * $lane_width + 2 * $channel + $budget_width}]
 set core_height [expr {2 * $lane_height + $spine}]
 set trunk_opening [expr {$core_height - $budget_height - $lane_height}]
-puts [format "top core %.2f x %.2f um, trunk opening %.2f um" $core_width $core_height $trunk_opening]
-if {$trunk_opening < 26.0} {
-  puts "WARNING: the trunk opening below the budget partition is under 26 um"
-}
+puts [format "top core %.2f x %.2f um, spine %.1f um, trunk opening %.2f um" $core_width $core_height $spine $trunk_opening]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
@@ -154,6 +155,42 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Swap in scan flops
 source flow/common/scan_swap.tcl
+
+# Set spare modules where the top's logic is
+# The spine takes two rows of six, the egress region two rows of four above the delay line and one beside
+# its east end, and the plain channels modules at the height of the port buffers and repeaters in them.
+# All start on clk, and placement hands the module nearest the ring node to ring_clk.
+source flow/common/spare_cells.tcl
+set clock_net [[$block findBTerm clk] getNet]
+set spine_x1 [expr {$x0 + 2 * $lane_width + $channel}]
+for {set row 0} {$row < 2} {incr row} {
+  for {set column 0} {$column < 6} {incr column} {
+    set x [expr {$x0 + ($column + 0.5) * ($spine_x1 - $x0) / 6}]
+    set y [expr {$spine_y0 + (2 * $row + 1) * $spine / 4}]
+    insert_spare_module spine$row$column $x $y $clock_net
+  }
+}
+set delay_top 0.0
+set delay_east 0.0
+foreach macro $delay_macros {
+  set box [$macro getBBox]
+  set delay_top [expr {max($delay_top, [ord::dbu_to_microns [$box yMax]])}]
+  set delay_east [expr {max($delay_east, [ord::dbu_to_microns [$box xMax]])}]
+}
+set egress_y0 [expr {$delay_top + $pin_gap}]
+for {set row 0} {$row < 2} {incr row} {
+  for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$egress_x + ($column + 0.5) * ($x1 - $egress_x) / 4}]
+    set y [expr {$egress_y0 + (2 * $row + 1) * ($egress_y1 - $egress_y0) / 4}]
+    insert_spare_module egress$row$column $x $y $clock_net
+  }
+}
+insert_spare_module egresseast [expr {$delay_east + $pin_gap + 4.0}] [expr {$y0 + 8.0}] $clock_net
+insert_spare_module channelnorth [expr {$channel_x0 + $channel / 2}] [expr {$y1 - 0.4 * $lane_height}] $clock_net
+insert_spare_module channelsouth [expr {$channel_x0 + $channel / 2}] [expr {$y0 + 0.4 * $lane_height}] $clock_net
+insert_spare_module channeleast0 [expr {$egress_x - $channel / 2}] [expr {$y0 + 0.25 * $lane_height}] $clock_net
+insert_spare_module channeleast1 [expr {$egress_x - $channel / 2}] [expr {$y0 + 0.7 * $lane_height}] $clock_net
+report_spare_cells
 
 # Build the grid, then reopen M6 to M9 over the sensor to signals
 source flow/pepino_qpv/pdn.tcl

@@ -154,6 +154,32 @@ place_stream {u_delay_line.haul_*} between
 place_stream {u_ingress.ingress_beat*} between
 place_stream {u_egress.pkt_out_*} between
 
+# Hand the spare module nearest the ring node to ring_clk
+source flow/common/spare_cells.tcl
+set ring_x 0.0
+set ring_y 0.0
+set ring_registers [all_registers -clock ring_clk]
+foreach register $ring_registers {
+  lassign [[$block findInst [get_full_name $register]] getLocation] x y
+  set ring_x [expr {$ring_x + $x / double([llength $ring_registers])}]
+  set ring_y [expr {$ring_y + $y / double([llength $ring_registers])}]
+}
+set ring_module ""
+set ring_distance 1e12
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([^_]+)_flop0$} [$inst getName] -> module]} {
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $ring_x, $y - $ring_y)}]
+    if {$distance < $ring_distance} {
+      set ring_distance $distance
+      set ring_module $module
+    }
+  }
+}
+clock_spare_module $ring_module [[$block findBTerm ring_clk] getNet]
+puts [format "place: spare module %s on ring_clk, %.1f um from the ring node's mean" $ring_module \
+  [ord::dbu_to_microns [expr {int($ring_distance)}]]]
+
 # Stitch the top's own chains along the first placement
 # Slices 0 to 27 pass through the partitions, as the netlist already connects them.
 set scan_chains {clk {28 7} ring_clk {35 1}}
@@ -175,6 +201,76 @@ foreach inst $stream_registers {
 # a BUFx12f every 60 um left them 76 ps to spare before the tree.
 set scan_hop_limit_um 20.0
 buffer_partition_scan_inputs BUFx12f_ASAP7_75t_R 60.0
+
+# Share the delay line's tie cells
+# Synthesis ties every constant macro pin to one cell, which repair splits into a cell for each pin, 645 in
+# all. Each macro instead gets one tie cell for every 16 neighbouring pins of one value, next to them.
+proc share_macro_ties {macro_master group_size} {
+  global block
+  set groups [dict create]
+  set old_ties [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set tie_master [[$driver getInst] getMaster]
+        if {[$driver isOutputSignal] && [string match TIE* [$tie_master getName]]} {
+          lassign [$iterm getAvgXY] found x y
+          dict lappend groups [list [$inst getName] [$tie_master getName]] [list $x $y $iterm]
+          dict set old_ties [$driver getInst] 1
+        }
+      }
+    }
+  }
+  set created 0
+  dict for {key pins} $groups {
+    lassign $key macro_name tie_name
+    set tie_master [[ord::get_db] findMaster $tie_name]
+    set output_pin [expr {[string match TIEHI* $tie_name] ? "H" : "L"}]
+    set pins [lsort -integer -index 1 [lsort -integer -index 0 $pins]]
+    for {set first 0} {$first < [llength $pins]} {incr first $group_size} {
+      set group [lrange $pins $first [expr {$first + $group_size - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach pin $group {
+        set x [expr {$x + [lindex $pin 0] / double([llength $group])}]
+        set y [expr {$y + [lindex $pin 1] / double([llength $group])}]
+      }
+      set name "[string map {. _ [ _ ] _} $macro_name]_tie[string tolower $output_pin]_$first"
+      set tie [odb::dbInst_create $block $tie_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$tie findITerm $output_pin] connect $net
+      foreach pin $group {
+        set iterm [lindex $pin 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [nearest_site [expr {int($x)}] [expr {int($y)}] [$tie_master getWidth]] site_x site_y orient
+      $tie setOrient $orient
+      $tie setLocation $site_x $site_y
+      $tie setPlacementStatus PLACED
+      $net setDoNotTouch 1
+      incr created
+    }
+  }
+
+  # Remove the tie cells left without loads
+  foreach tie [dict keys $old_ties] {
+    set net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "place: $created tie cells for the constant pins of $macro_master"
+}
+share_macro_ties fakeregfile_64x64 16
 
 # Repair slew, load and setup, then legalize
 # Slew keeps a third in hand, because the stream's long nets came out of extraction up to 30% slower

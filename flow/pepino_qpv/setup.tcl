@@ -55,17 +55,34 @@ set routing_layers {-signal M2-M7 -clock M4-M7}
 # Buffer every input that still meets logic directly
 # Repair drops the buffer of an input with slack to spare, such as ring_rst_n, while sign-off wants one at each
 # switching port, so the buffers put in here are kept from later repair.
+#
+# A packet input that feeds one register alone takes the delay cell HB4xp67 as its buffer. Its minimum
+# delay is 0 ps from the register nearest the tree's mean arrival, which the ingress registers at the far west
+# end of the tree follow by 20 to 40 ps, and a plain buffer left one or two delay cells behind it on every bit.
 proc buffer_bare_inputs {} {
+  set delay_cell HB4xp67_ASAP7_75t_R
+  unset_dont_use $delay_cell
   foreach port [all_inputs -no_clocks] {
     set net [get_nets -of_objects $port]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} {
       continue
     }
-    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_buffer -net_name port_buffer_net]
+    set cell BUFx2_ASAP7_75t_R
+    if {[string match pkt_in_* [get_name $port]] && [llength $loads] == 1 && [get_property $loads name] eq "D"} {
+      set cell $delay_cell
+    }
+    set buffer [insert_buffer -net $net -buffer_cell $cell -buffer_name input_buffer -net_name port_buffer_net]
     set_dont_touch $buffer
+
+    # Stand the delay cell beside its register, since its weak output slowed a long wire to 650 ps of slew
+    if {$cell eq $delay_cell} {
+      set register [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+      [sta::sta_to_db_inst $buffer] setLocation {*}[$register getLocation]
+    }
     puts "buffered input [get_name $port]"
   }
+  set_dont_use $delay_cell
 }
 
 # Buffer every output that a partition or the sensor drives directly
