@@ -170,3 +170,11 @@ unit-cells-bad:
 	! python3 scripts/unit_cells.py scripts/units/qpv_lane.txt tests/cases/unit_cells_bad.v
 
 .PHONY: cell-classes cell-classes-bad unit-cells unit-cells-bad
+
+# Map the top's first global route beside the sensor and in the trunk opening
+congestion-map: build/pepino_qpv/cts.odb
+	$(PNR) -threads $(PNR_THREADS) -exit -log build/pepino_qpv/congestion.log flow/pepino_qpv/congestion.tcl
+	python3 scripts/congestion_map.py build/pepino_qpv/congestion_first.rpt $$(cat build/pepino_qpv/congestion_boxes.txt) \
+	  --map 0,60,260,140 | tee build/pepino_qpv/congestion_map.txt
+
+.PHONY: congestion-map
