@@ -10,7 +10,9 @@ found the faults 1 to 10. The second review read the fixed plan and found the fa
 residual risk noted under fault 13. The area recovery of release 1.1 changed the stream's
 distribution, the partitions' input budget, the scan order, the delay-line clocking and the
 at-cap test, and a third review read the requirements and the changed plan and found the
-faults 17 to 21.
+faults 17 to 21. Release 1.2 derived the outline again and added spare cells to every
+level, and a fourth review read the requirements and that plan and found the faults 22 to
+27.
 
 The runs named in the last column are runs of the top-level testbench. The floorplan
 check holds the placed design to the floorplan and scan targets of the plan.
@@ -209,3 +211,62 @@ check holds the placed design to the floorplan and scan targets of the plan.
        the top's chain heads and hop buffers, and the macros' clock two stages above the
        leaf.
      - The scan shift simulation of every chain, the top's whole run
+   * - 22
+     - Seven rows of bumps in a die of 196.5 um leave the pads 0.24 um from the south
+       edge and 0.26 um from the north edge. Two instances abutted north to south would
+       put rows of pads 0.5 um apart in a 30 um array.
+     - high
+     - Keeping 7 um of clearance at each edge would take 210 um of height, over the
+       outline's goal. The array continues the chip's 30 um grid when the instances stand
+       on a pitch of 210 um north to south and 420 um west to east, which the plan and
+       the integration notes give as a placement rule of the chip.
+     - No test of the block: a chip-level rule, stated in "pepino-qpv integration"
+   * - 23
+     - A fix that adds a condition to an existing enable must move that enable pin to a
+       spare gate's output. The procedure only freed spare inputs, so the spare output
+       would join the old net as a second driver, and the ``[frozen]`` table as written
+       forbade the change at the existing cell.
+     - high
+     - The procedure disconnects the existing pins that the fix drives anew. The frozen
+       table keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``, not the
+       netlist, and the spares need no exception because they are in place before the
+       fix.
+     - None until the first ECO, whose sign-off configuration carries the table
+   * - 24
+     - The layers that a fix may change started at M2, although the router also uses
+       M1 outside the cells, the via lists reached one level too high, and the frozen
+       table held none of the lower power grid.
+     - medium
+     - A fix changes wires on M1 to M6 and vias V1 to V5 in a partition, M1 to M7 and V1
+       to V6 in the top. The frozen table holds M8, M9, V7 and V8 in the top, and
+       sign-off's grid check holds the supply network below them.
+     - None until the first ECO
+   * - 25
+     - The plan stitched the top's spare flops into a ``clk`` chain before one module
+       moved to ``ring_clk``, which would mix clocks in that chain, and the scan table
+       left the 330 spare flops out.
+     - medium
+     - The module moves to ``ring_clk`` before the first stitch, as placement does it,
+       and the scan table counts the spare flops (31,914 scan flops in all, chains of at
+       most 925).
+     - The stitch's clock grouping, the floorplan check of the chains, the scan shift
+       simulation
+   * - 26
+     - Along routing, the egress region's corners lie up to 35.5 um from the nearest
+       module of its 2 by 4 grid, while the check measured a straight line without
+       saying so.
+     - medium
+     - The plan states that ``make spare-cells`` measures the straight-line distance
+       between cell centres, and that corners lie up to about 36 um away along routing.
+       The grid is kept, since a third row would take the top over 2%.
+     - ``make spare-cells``
+   * - 27
+     - Figures that disagree between sections: the die's width change, the trunk opening
+       before and after snapping, the top's margin of eight rows, the trunk over the
+       sensor on M6 alone, the opening's wire count without the partition's scan and
+       clock pins, each pad's strap cover, the spare names and outputs, the scan flop's
+       single ``QN`` output for a register fix, and the tie cells' fanout.
+     - low
+     - Each figure is corrected in the plan, and figures of earlier releases are named
+       as such.
+     - Review of the plan against the final DEFs

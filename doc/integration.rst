@@ -2,13 +2,13 @@
 pepino-qpv integration
 =========================
 
-pepino-qpv is a hard block of 401.044 x 202.5 um that checks the traffic of one 400G
+pepino-qpv is a hard block of 396.67 x 196.5 um that checks the traffic of one 400G
 port. The chip carries eight instances, one per port. Each instance sits between its
 port's MAC, which abuts its west edge, and the forwarding block, which lies across a
 channel east of it. A packet leaves an instance 34 ``clk`` cycles after it entered, for
 every packet. The ports, registers and timing rules are specified in "pepino-qpv
-interface". Figures below come from release 1.1 as rebuilt from a clean checkout of
-commit 36a4b2f by ``make signoff``, in the whole sign-off runs of each level and the
+interface". Figures below come from release 1.2 as rebuilt from a clean checkout of the
+commit that the README names by ``make signoff``, in the whole sign-off runs of each level and the
 project's own checks on the same layouts, unless a figure names another run.
 
 
@@ -20,13 +20,20 @@ edge. You can place an instance in orientation N or FS. FS mirrors it about the 
 and moves its ring ports and ``sensor_alarm`` to the south edge. Rotated placements are
 not characterized.
 
+Place the instances on a pitch of 210 um from south to north and 420 um from west to east,
+or another multiple of 30 um that is at least the die. The bump pads of an instance lie
+wholly inside its die, 0.24 um from its south edge and 0.26 um from its north edge, so on
+that pitch the chip's 30 um bump grid runs on across instances with 14 um between pads,
+and 13.5 um and 23.33 um between the dies remain for the chip's own wiring. Abutted
+instances would put two rows of pads 0.5 um apart.
+
 The pins of an instance in orientation N are these. Offsets are from the die's
 south-west corner.
 
 =====================================  =====  ===================  ========  =====
 Pins                                   Edge   Extent (um)          Layers    Count
 =====================================  =====  ===================  ========  =====
-``pkt_in_*``, ``clk``, ``rst_n``,      west   y 74.32 to 128.21    M4, M6    605
+``pkt_in_*``, ``clk``, ``rst_n``,      west   y 74.32 to 122.19    M4, M6    605
 ``scan_en``, ``test_mode``,
 ``scan_in``, ``scan_out``
 ``pkt_out_*``                          east   y 2.17 to 37.97      M4, M6    529
@@ -44,9 +51,9 @@ egress registers, and the north pins leave through the channel between the two n
 lanes.
 
 Each instance contains its own sensor at the lanes' common corner, with its centre at
-(118.38, 101.33) um from the instance's origin, where the package thermal model puts the
-block's hotspot. The sensor's halo keeps cells out of x 109.38 to 127.38 um, y 92.33 to
-110.33 um, and no wire of M1 to M5 may cross the sensor. The block uses M1 to M7 for
+(118.38, 98.32) um from the instance's origin, where the package thermal model puts the
+block's hotspot. The sensor's halo keeps cells out of x 109.38 to 127.38 um, y 89.32 to
+107.32 um, and no wire of M1 to M5 may cross the sensor. The block uses M1 to M7 for
 signals and M8 and M9 for its power mesh, so chip signals must route around it.
 
 
@@ -204,7 +211,7 @@ Sensor supply and alarm
 Each instance's sensor has its own supply, ``VDD_SNS`` and ``VSS_SNS`` at 0.7 V, drawing
 3 mA, which must come from two dedicated bumps separate from the core grid. The block
 takes them at the two sites of its bump array nearest the sensor, ``VDD_SNS`` at
-(110.66, 101.28) um and ``VSS_SNS`` at (140.66, 101.28) um from the instance's origin.
+(110.66, 98.24) um and ``VSS_SNS`` at (140.66, 98.24) um from the instance's origin.
 The chip has sixteen such bumps for the eight instances. The drop on each rail is held
 to 2% inside the block, counted from the bump.
 
@@ -222,7 +229,7 @@ Core supply
 ===========
 
 The core takes ``VDD`` and ``VSS`` from a bump array on M9 of 13 columns and 7 rows at a
-30 um pitch, with 16 um pads centred at x = 20.66 + 30 *i* and y = 11.28 + 30 *j* um
+30 um pitch, with 16 um pads centred at x = 20.66 + 30 *i* and y = 8.24 + 30 *j* um
 from the instance's origin. The rails alternate as on a checkerboard, ``VDD`` where *i* +
 *j* is even. After the sensor's two sites, 45 sites feed ``VDD`` and 44 feed ``VSS``. The
 block's static IR limit is 2% per rail, counted from its bumps, so the chip must hold the
@@ -239,11 +246,22 @@ harsher than 2 mW alone. The fakeregfile Liberty views are typical-only models, 
 macros' figures, and the total and the drop that include them, are estimates.
 
 
+Spare cells
+===========
+
+Every level carries modules of spare cells for a fix in metal alone: 28 in each lane, 28 in
+the budget partition and 25 in the top, 2,310 cells in an instance. Each module holds two
+scan flops on its region's clock, already in the scan chains, and NAND2, NOR2, inverters, a
+buffer, an AO22 for a multiplexer, XOR2, AOI21 and OAI21 with their inputs tied low. The
+spare cell list of each level gives every cell's place. A fix changes wires and vias from
+M1 up to M6 in a partition and to M7 in the top, as the plan describes.
+
+
 Scan
 ====
 
-Each instance has 36 scan chains, which shift at 100 MHz. The longest holds 916 flops,
-and none mixes clocks. Chain 35 is the ring clock's and the others are the core clock's.
+Each instance has 36 scan chains, which shift at 100 MHz. The longest holds 925 flops,
+spare flops included, and none mixes clocks. Chain 35 is the ring clock's and the others are the core clock's.
 The pin order of the chains is in the top's pin order table.
 
 
@@ -310,6 +328,8 @@ Netlist            Verilog netlist after synthesis and after routing
 SPEF               Extracted parasitics at SS, TT and FF
 SDC                Constraints for ``func`` and ``shift``, with the budgets
 Pin order table    Every pin's edge, layer, offset and width
+Spare cell list    Every spare cell's instance, master, place and
+                   orientation
 =================  ====================================================
 
 The sensor's views (LEF, Liberty at SS, TT and FF, a SPICE subcircuit for LVS as a

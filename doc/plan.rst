@@ -13,9 +13,9 @@ port.
 
 The block is built in ASAP7 at 1.0 GHz and hardened in two levels. The exact behaviour
 at the ports and registers is given in "pepino-qpv interface". Sizes, counts and areas
-below are those of release 1.1 as built, commit 36a4b2f rebuilt from a clean checkout,
-with release 1.0 (commit de55f4c) beside them where they differ. Each figure names the
-report that gave it.
+below are those of release 1.2 as built, rebuilt from a clean checkout of the commit that
+the README names, with releases 1.0 (commit de55f4c) and 1.1 (commit 36a4b2f) beside them
+where they differ. Each figure names the report that gave it.
 
 
 Levels and units
@@ -73,26 +73,30 @@ Sizes as built
 The synthesized counts below come from each level's synthesis report (``cells.rpt``
 and the log in ``build/LEVEL/synth``), without macros and partition instances. The placed
 counts come from the DEF written after placement and from the final DEF, and count logic
-cells alone, without taps, end caps, fill and decaps (``make cell-classes``). Release 1.0 is
-commit de55f4c and release 1.1 commit 36a4b2f, each rebuilt from a clean checkout.
+cells alone, without taps, end caps, fill, decaps and spare cells (``make cell-classes``).
+Release 1.0 is commit de55f4c, release 1.1 commit 36a4b2f and release 1.2 the commit
+named in the README, each rebuilt from a clean checkout. Release 1.2 synthesizes the same
+netlists as release 1.1.
 
-===============  ===========  ===========  ===============  ========  ========  =========  =========
-Level            Synthesized  Synthesized  After placement  Final     Final     Registers  Registers
-                 1.0          1.1          1.1              1.0       1.1       1.0        1.1
-===============  ===========  ===========  ===============  ========  ========  =========  =========
-``qpv_lane``     26,370       26,370       30,020           32,760    30,484    5,494      5,494
-``qpv_budget``   26,105       21,674       26,209           33,594    26,956    3,321      3,292
-``pepino_qpv``   13,186       15,309       19,297           29,752    20,282    5,277      6,329
-Block            144,771      142,463                       194,386   169,174
-===============  ===========  ===========  ===============  ========  ========  =========  =========
+===============  ===========  ===========  ===============  ========  ========  ========  ======  =========
+Level            Synthesized  Synthesized  After placement  Final     Final     Final     Spares  Registers
+                 1.0          1.1, 1.2     1.2              1.0       1.1       1.2       1.2     1.1, 1.2
+===============  ===========  ===========  ===============  ========  ========  ========  ======  =========
+``qpv_lane``     26,370       26,370       29,260           32,760    30,484    30,332    392     5,494
+``qpv_budget``   26,105       21,674       26,661           33,594    26,956    27,316    392     3,292
+``pepino_qpv``   13,186       15,309       18,617           29,752    20,282    19,993    350     6,329
+Block            144,771      142,463                       194,386   169,174   168,637   2,310
+===============  ===========  ===========  ===============  ========  ========  ========  ======  =========
 
 The block row counts four lanes. Layout adds port buffers, clock trees, hold cells, and
-repair buffers and resized logic on long or late paths. In release 1.1 the final lane holds
-1,045 port buffers, 260 clock buffers and 229 hold and delay cells, the budget partition
-247, 205 and 12, and the top 580, 235 and 664, of which 655 delay the packet inputs, whose
-minimum delay the specification fixes at 0 ps. The top holds 5,240 repair buffers and
-resized cells, against 15,459 in release 1.0. The run record "Area recovery for release
-1.1" counts every class at every level in both releases and gives the causes and fixes.
+repair buffers and resized logic on long or late paths. In release 1.2 the final lane holds
+1,044 port buffers, 295 clock buffers and 198 hold and delay cells, the budget partition
+247, 225 and 31, and the top 579, 347 and 945. Of the top's, 476 delay the packet inputs,
+whose minimum delay the specification fixes at 0 ps, and 421 the lanes' results into the
+top's capture registers. The top holds 4,545 repair buffers and resized cells, against
+5,240 in release 1.1, since its delay-line macros share 48 tie cells in place of 645. The
+run records "Area recovery for release 1.1" and "Outline and spare cells for release 1.2"
+count every class and give the causes and fixes.
 
 The tables below give each level's synthesized cells by unit (``make unit-cells``), counted
 in its synthesized netlist by following every cell's fanout to the registers and macro pins
@@ -323,25 +327,40 @@ most once.
 Floorplan
 =========
 
-The die is 401.044 x 202.5 um (1.98:1), with the long side west to east. The partitions
-sit around a central spine that carries the stream from the west pins to the lanes and
-on to the egress region. All coordinates below are in um from the die's south-west
-corner, as placed in the top's final DEF.
+The die is 396.67 x 196.5 um (77,945.7 um\ :sup:`2`, 2.02:1), with the long side west to
+east. The partitions sit around a central spine that carries the stream from the west
+pins to the lanes and on to the egress region. All coordinates below are in um from the
+die's south-west corner, as placed in the top's final DEF.
 
 ::
 
-   y=202.5 +-----------+--+-----------+--+-------------------------+
+   y=196.5 +-----------+--+-----------+--+-------------------------+
            |  u_lane0  |ch|  u_lane1  |ch|       u_budget          |
-           | 110 x 72  |  | 110 x 72  |  |       152 x 99          |
-   y=128.2 +-----------+  +-----------+  |                         |
-      west |  spine: ingress, trunk,     |                         |
-      pins |            S  keys, merge,  +-------------------------+ y=101.5
-           |  ring, counters               egress region: delay    | east
+           | 110 x 72  |  | 110 x 72  |  |       148 x 96          |
+   y=122.0 +-----------+  +-----------+  |                         |
+      west |  spine: ingress, trunk,  S  +-------------------------+ y=98.0
+      pins |  keys, merge, ring,         egress region: delay     | east
     y=74.3 +-----------+  +-----------+    line, verdict, egress   | pins
            |  u_lane2  |ch|  u_lane3  |                            |
            | 110 x 72  |  | 110 x 72  |                            |
        y=0 +-----------+--+-----------+--+-------------------------+
-           x=0       112.4 124.3    234.5 246.4                   401.0
+           x=0       112.4 124.3    234.5 246.4                   396.7
+
+Release 1.1 kept the budget partition at its release 1.0 outline of 152.388 x 98.82 um,
+which started at 46.0% once its cells shrank, and a spine of 54 um. Release 1.2 sizes the
+budget partition again at 52% and derives the spine from the bump array, which takes 4.37 um
+off the die's width and 6 um off its height:
+
+==================  =====================  =====================
+Outline             Release 1.1            Release 1.2
+==================  =====================  =====================
+``qpv_lane``        110.268 x 72.09 um     110.268 x 72.09 um
+``qpv_budget``      152.388 x 98.82 um     148.014 x 96.12 um
+Spine               54 um                  48 um
+Trunk opening       27.27 um               23.97 um
+Die                 401.044 x 202.5 um     396.67 x 196.5 um
+Die area            81,211.4 um\ :sup:`2`  77,945.7 um\ :sup:`2`
+==================  =====================  =====================
 
 Areas
 -----
@@ -351,10 +370,12 @@ starting utilization, so the outlines follow the RTL and are not set by hand.
 Utilization is standard-cell area over the core less its macros and the gaps kept
 around them. The cell area counts every flop as the scan flop that replaces it after
 the floorplan (``SDFH`` in place of ``DFFHQN``), which is 0.27 um wider, so each flop
-adds 0.27 x 0.27 = 0.0729 um\ :sup:`2` to the synthesized area. Every level keeps four
-rows (1.08 um) around its core for the pins and the edge of the grid.
+adds 0.27 x 0.27 = 0.0729 um\ :sup:`2` to the synthesized area. The spare cells (see
+`Spare cells`_) are placed into the outline so sized, and are not counted in it. Each
+partition keeps four rows (1.08 um) around its core for the pins and the edge of the grid,
+and the top eight (2.16 um).
 
-The lane keeps the aspect 62 / 96 of its first plan:
+The lane keeps the aspect 62 / 96 of its first plan and is unchanged since release 1.0:
 
 #. Cells: 3,976.96 um\ :sup:`2` synthesized, plus 5,494 x 0.0729 = 400.51 for the scan
    flops, gives 4,377.47 um\ :sup:`2`.
@@ -362,51 +383,56 @@ The lane keeps the aspect 62 / 96 of its first plan:
 #. Width: sqrt(7,547.4 x 96 / 62) = 108.10 um, rounded up to 2,002 sites of 0.054 um,
    108.108 um. Height: 7,547.4 / 108.108 = 69.81 um, rounded up to 259 rows of 0.27 um,
    69.93 um.
-#. Core 108.108 x 69.93 = 7,559.99 um\ :sup:`2`, which starts at 57.9%. Die 110.268 x
-   72.09 = 7,949.2 um\ :sup:`2`.
+#. Core 108.108 x 69.93 = 7,559.99 um\ :sup:`2`, which starts at 57.9%, and at 58.6% with
+   its 28 spare modules (52.66 um\ :sup:`2`). Die 110.268 x 72.09 = 7,949.2
+   um\ :sup:`2`.
 
-The budget partition keeps the aspect 140 / 90 and adds the area that its macros block:
+The budget partition keeps the aspect 140 / 90 and adds the area that its macros block.
+Release 1.2 sizes it from release 1.1's synthesized netlist:
 
-#. Cells: 7,998.41 um\ :sup:`2` synthesized, less 16 x 275.19 = 4,403.01 for the
-   macros, plus 3,321 x 0.0729 = 242.10 for the scan flops, gives 3,837.50
+#. Cells: 7,568.62 um\ :sup:`2` synthesized, less 16 x 275.19 = 4,403.01 for the
+   macros (275.188 each), plus 3,292 x 0.0729 = 239.99 for the scan flops, gives 3,405.60
    um\ :sup:`2`.
 #. Blocked area: a group is two back-to-back pairs of 8.36 x 33.6 um macros with a
    4.5 um pin gap in front of each pin edge, 4 x 8.36 + 4 x 4.5 = 51.44 um wide and
    33.6 + 1.0 = 34.6 um tall with its row gap. Each row holds two groups, so the four
    groups block 4 x 51.44 x 34.6 = 7,119.30 um\ :sup:`2`.
-#. Core area at 52%: 3,837.50 / 0.52 + 7,119.30 = 14,499.1 um\ :sup:`2`.
-#. Width: sqrt(14,499.1 x 140 / 90) = 150.18 um, rounded up to 2,782 sites, 150.228 um.
+#. Core area at 52%: 3,405.60 / 0.52 + 7,119.30 = 13,668.5 um\ :sup:`2`.
+#. Width: sqrt(13,668.5 x 140 / 90) = 145.82 um, rounded up to 2,701 sites, 145.854 um.
    It must be at least 2 x 51.44 + 30 = 132.88 um for two groups and the 30 um pin
-   opening between them. Height: 14,499.1 / 150.228 = 96.51 um, rounded up to 358
-   rows, 96.66 um, and at least 2 x 34.6 + 10 = 79.2 um for two rows and 10 um of
-   logic between them.
-#. Core 150.228 x 96.66 = 14,521.04 um\ :sup:`2`, which starts at 3,837.50 /
-   (14,521.04 - 7,119.30) = 51.8%. Die 152.388 x 98.82 = 15,059.0 um\ :sup:`2`.
+   opening between them, which leaves an opening of 42.97 um. Height: 13,668.5 /
+   145.854 = 93.71 um, rounded up to 348 rows, 93.96 um, and at least 2 x 34.6 + 10 =
+   79.2 um for two rows and 10 um of logic between them, which leaves 24.76 um.
+#. Core 145.854 x 93.96 = 13,704.4 um\ :sup:`2`, which starts at 3,405.60 / (13,704.4 -
+   7,119.30) = 51.7%, and at 52.5% with its 28 spare modules (52.66 um\ :sup:`2`). Die
+   148.014 x 96.12 = 14,227.1 um\ :sup:`2`.
 
 The top adds the spine and the plain channels to the partitions:
 
 #. Width: two lanes, two channels and the budget partition, 2 x 110.268 + 2 x 11.9 +
-   152.388 = 396.724 um of core. The channels are drawn at 11.9 um, 0.1 um inside their
+   148.014 = 392.35 um of core. The channels are drawn at 11.9 um, 0.1 um inside their
    12 um limit, since the partitions are snapped to the M6 pitch when placed. The die
-   adds 2 x 2.16 um, 401.044 um.
-#. Height: two lanes and the 54 um spine, 2 x 72.09 + 54 = 198.18 um of core and 202.5
-   um of die.
-#. Die 401.044 x 202.5 = 81,211.4 um\ :sup:`2`, core 78,614.8 um\ :sup:`2`.
-#. Trunk opening below the budget partition: 198.18 - 98.82 - 72.09 = 27.27 um, against
-   the 26 um that the trunk needs.
+   adds 2 x 2.16 um, 396.67 um.
+#. Height: the bump array (see `Power`_) has rows at a 30 um pitch of 16 um pads, so seven
+   rows need 6 x 30 + 16 = 196 um of die. Less the two lanes and the margins, 196 -
+   2 x 72.09 - 2 x 2.16 = 47.5 um, rounded up to a whole micron, gives a spine of 48 um,
+   192.18 um of core and 196.5 um of die. Six rows would take 30 um off the height but a
+   seventh of the bumps.
+#. Die 396.67 x 196.5 = 77,945.7 um\ :sup:`2`, core 75,401.8 um\ :sup:`2`.
+#. Trunk opening below the budget partition: 192.18 - 96.12 - 72.09 = 23.97 um, and
+   23.71 um once the partitions are snapped to the M6 pitch.
 
-The outline joined the specification's limits at RTL freeze as 400.666 x 202.5 um
+The spine is set by the bumps and not by the wiring, because global routing of the top
+at 48 um, measured as described in `Partitions and channels`_, overflowed no more than at
+54 um. The outline joined the specification's limits at RTL freeze as 400.666 x 202.5 um
 (81,134.9 um\ :sup:`2`), with the lane at 7,949.2 and the budget partition at 14,980.6
-um\ :sup:`2`, and the goals allow 1% over each. Commit 6f304c9 then added the clock gates
-of the table macros, which grew the budget partition's cells by 291 and its outline by
-0.5%, and the die by 0.09%. Both stay within their goals (15,130 and 81,950
-um\ :sup:`2`).
+um\ :sup:`2`, and the goals allow 1% over each (81,950, 8,030 and 15,130 um\ :sup:`2`).
+Release 1.2 is under all three.
 
-The top's own 29,752 cells take 3,913 um\ :sup:`2` after layout, 18% of the 21,698
-um\ :sup:`2` of rows that the top keeps outside the partitions, the macros' pin gaps and
-the sensor's halo (the project's layout check). The top is sized by its partitions and
-the trunk's wiring, not by its cells, so it runs at low utilization and has room for the
-trunk's repeaters.
+The top's own cells take 3,420 um\ :sup:`2` after layout, about 17% of the rows that the
+top keeps outside the partitions, the macros' pin gaps and the sensor's halo. The top is
+sized by its partitions and the bump array, not by its cells, so it runs at low
+utilization and has room for the trunk's repeaters.
 
 Partitions and channels
 -----------------------
@@ -419,36 +445,56 @@ Partitions and channels
      - Extent (um)
      - Content
    * - ``u_lane0``, ``u_lane1``
-     - x 2.16-112.43 and 124.27-234.54, y 128.19-200.28
+     - x 2.16-112.43 and 124.27-234.54, y 121.98-194.07
      - Lanes, placed N, pins on their south edge
    * - ``u_lane2``, ``u_lane3``
      - x 2.16-112.43 and 124.27-234.54, y 2.18-74.27
      - Lanes, placed FS, pins on their north edge
    * - Spine
-     - x 2.16-234.54, y 74.27-128.19
+     - x 2.16-234.54, y 74.27-121.98
      - Ingress, dispatch and trunk registers, configuration, merge and request, ring
        node, counters, time base, sensor
    * - ``u_budget``
-     - x 246.38-398.77, y 101.50-200.32
+     - x 246.38-394.40, y 97.98-194.10
      - Budget partition, placed N, pins on its south edge
    * - Egress region
-     - x 246.38-398.84, y 2.16-101.50
+     - x 246.38-394.51, y 2.16-97.98
      - Delay line, verdict, egress registers
    * - Channels
      - x 112.43-124.27 and 234.54-246.38
      - Plain channels of 11.84 um
 
-The spine is 53.9 um tall and is a placement region of the top, not a plain channel. The
-project's layout check measures all three facing pairs of partitions at 11.84 um,
-within the 12 um limit.
+The spine is 47.72 um tall between the lanes' snapped edges and is a placement region of
+the top, not a plain channel. The project's layout check measures all three facing pairs
+of partitions at 11.84 um, within the 12 um limit.
 
 The trunk leaves the spine eastward through the opening between ``u_lane3`` and
-``u_budget`` (x 234.54-246.38, y 74.27-101.50), 27.2 um tall. On M4 (0.048 um pitch) and
-M6 (0.064 um pitch) it offers 567 + 425 = 992 horizontal tracks for the stream (529),
-the budget request (148) and the budget configuration (92), about 770 wires or 78%.
-Global routing of the top first left an overflow of 133, which its rerouting passes
-cleared. Its most crowded spot, at (124.3, 102.6), lies just east of the sensor, where
-the trunk passes the lanes' common corner. Detailed routing ended with no violation.
+``u_budget`` (x 234.54-246.38, y 74.27-97.98), 23.71 um tall. On M4 (0.048 um pitch) and
+M6 (0.064 um pitch) it offers 494 + 370 = 864 horizontal tracks, less the top's M6
+straps, for the stream (529), the budget request (148), the budget configuration (92) and
+the partition's clock, reset, test and scan pins (12), at least 781 wires or over 90%.
+
+The wiring was measured at global routing of the placed and clocked top, with the
+router's congestion passes turned off so that the first demand shows (``make
+congestion-map``, which reads the congestion report in bins of 10 um). The sensor's halo
+closes M1 to M5 over 18 um of the spine's height. M7 runs north and south, so the trunk
+passes over the sensor on M6 alone and crowds into the rows above and below it:
+
+========================================  ===================  ===================
+First global route, top                   Spine 54 um (1.1)    Spine 48 um (1.2)
+========================================  ===================  ===================
+Overflow, whole die                       4,459                3,406
+Spine beside the sensor (x 100-140)       3,981, 189% at most  2,877, 178% at most
+Trunk opening (x 225-255, y 60-105)       5, 114% at most      4, 114% at most
+========================================  ===================  ===================
+
+In both floorplans almost all of the overflow lies in the 20 um columns on either side of
+the sensor's centre, and the opening is nearly free. The overflow fell with the lower
+spine although the rows beside the sensor lost tracks, because the placement differs
+between the two and no cause was traced. The router's congestion passes clear it in both,
+and detailed routing ends without a violation, so the spine's height does not relieve the
+crowding at the sensor, which only a second trunk layer over the sensor would. The bump
+array sets the spine instead.
 
 Pins
 ----
@@ -456,7 +502,7 @@ Pins
 ====================================  =====  ================  =========  ======
 Pins                                  Edge   Extent (um)       Layers     Count
 ====================================  =====  ================  =========  ======
-``pkt_in_*``, ``clk``, ``rst_n``,     west   y 74.32-128.21    M4, M6     605
+``pkt_in_*``, ``clk``, ``rst_n``,     west   y 74.32-122.19    M4, M6     605
 ``scan_en``, ``test_mode``, scan
 ``pkt_out_*``                         east   y 2.17-37.97      M4, M6     529
 Ring, ``ring_clk``, ``ring_rst_n``,   north  x 118.96-124.28   M5, M7     37
@@ -467,8 +513,8 @@ The west pins sit along the spine and the north pins at the north end of the cha
 between ``u_lane0`` and ``u_lane1``. The east pins start at the south-east corner, next
 to the egress registers. A lane's 1,204 signal pins fill its whole spine-facing edge
 (0.55 to 109.70 um along it) on M3 and M5, at a 0.144 um pitch on each layer. The budget
-partition's 273 signal pins sit in the 47 um of its south edge between the two macro
-groups (52.53 to 99.80 um), where the request arrives from the opening. Each level's
+partition's 273 signal pins sit in the 43 um of its south edge between the two macro
+groups (52.53 to 95.48 um), where the request arrives from the opening. Each level's
 pin order table, handed off with its views, gives every pin's edge, layer, offset and
 width.
 
@@ -520,12 +566,12 @@ Macros are mirrored but never rotated.
 Sensor
 ------
 
-The sensor (12 x 12 um with a 3 um halo) sits at x 112.38-124.38, y 95.33-107.33. Its
-center (118.38, 101.33) lies 0.1 um from the lanes' common corner (118.35, 101.23), the
+The sensor (12 x 12 um with a 3 um halo) sits at x 112.38-124.38, y 92.32-104.32. Its
+center (118.38, 98.32) lies 0.2 um from the lanes' common corner (118.35, 98.13), the
 mean of the four lanes' outline corners, where the package thermal model puts the
 hotspot. The requirement allows 30 um. With its halo it takes x 109.38-127.38,
-y 92.33-110.33, in the spine between the two columns of lanes. No cell sits in the halo
-and no wire of M1 to M5 crosses the sensor, and the trunk may pass over it on M6 and M7.
+y 89.32-107.32, in the spine between the two columns of lanes. No cell sits in the halo
+and no wire of M1 to M5 crosses the sensor, and the trunk may pass over it on M6.
 The sensor's signal pins are on M6 at its north edge and its supply pins on M7. Its code
 and clock stay in the spine, and its alarm runs north through the channel between
 ``u_lane0`` and ``u_lane1``. The run record "Sensor requirements against the built top"
@@ -537,19 +583,28 @@ Power
 
 Partitions have M1 and M2 rails and M5 and M6 straps, with their M6 straps as block pins.
 The lane's straps run at a 5.4 um pitch (13 pins on each net). The budget partition's run
-at 2.7 um (36 pins on each net), since its sixteen macros draw most of its current, and
+at 2.7 um (35 pins on each net), since its sixteen macros draw most of its current, and
 the macros' M4 supply bars are strapped up on M5 over the macros. The top has the same
 rails and straps in its own regions, M7 straps at a 10.8 um pitch (2.7 um over the
 partitions and the delay line), and an M8 and M9 mesh of 2 um straps at a 6 um pitch over
 the whole die, joined to the partitions' M6 pins.
 
 The core is fed from a bump array of 13 columns and 7 rows at a 30 um pitch, 91 sites,
-with pad centres at x = 20.66 + 30 *i* and y = 11.28 + 30 *j* um. Each bump is a 16 um
+with pad centres at x = 20.66 + 30 *i* and y = 8.24 + 30 *j* um. Each bump is a 16 um
 pad on the M9 straps of its net, and the rails alternate as on a checkerboard
 (``VDD`` where *i* + *j* is even). The mesh repeats every 6 um, a fifth of the bump
 pitch, and each pad's west edge falls 0.5 um into a ``VDD`` strap, so every pad covers
-5.5 um of its own net's straps. After the sensor's two sites, 45 sites feed ``VDD`` and
+at least 4.5 um of its own net's straps. After the sensor's two sites, 45 sites feed ``VDD`` and
 44 feed ``VSS``.
+
+The pads lie wholly inside the die, 0.24 um from its south edge and 0.26 um from its north
+edge. The array continues the chip's 30 um bump grid where the instances stand on a pitch
+that is a multiple of 30 um, 210 um from south to north and 420 um from west to east,
+which leaves 13.5 um and 23.33 um between instances for the chip's own wiring. Abutted
+instances would put two rows of pads 0.5 um apart. Seven rows with the 7 um of clearance
+at each edge that abutment would need take 210 um of height, which the outline's goal of
+81,950 um\ :sup:`2` does not allow, so the pitch is a placement rule of the chip, given
+in "pepino-qpv integration".
 
 Static IR drop is limited to 2% per rail. A partition's drop adds to the top's, so the
 limit is shared as 0.5% to each partition and 1.5% to the top, 3.5 mV and 10.5 mV at the
@@ -615,8 +670,8 @@ along the south edge. Their own M5 to M7 straps, two to four times as dense as t
 core's, hold them at 1.33%.
 
 The sensor has its own 0.7 V pair, ``VDD_SNS`` and ``VSS_SNS``, from two dedicated bumps.
-They take the ``VDD`` and the ``VSS`` site nearest the sensor, at (110.66, 101.28) and
-(140.66, 101.28), 7.7 um and 22.3 um from its centre, so the checkerboard of the core
+They take the ``VDD`` and the ``VSS`` site nearest the sensor, at (110.66, 98.24) and
+(140.66, 98.24), 7.7 um and 22.3 um from its centre, so the checkerboard of the core
 array holds around them. Core M8 and M9 are cut under those two pads and along the pair's
 path, and the core grid leaves a window over the sensor and its halo on every layer. Each
 net of the pair comes down on four M9 straps under its pad and three 2 um M8 straps to
@@ -637,6 +692,21 @@ each bit, and the write and read paths have the time to spare. Each partition bu
 its own tree, and the top balances its registers against the partitions' insertion delay.
 Flat timing across both levels decides. ``ring_clk`` has a small tree of its own in the
 north of the spine, with the ring node and the sensor.
+
+The top's spare flops are held off the clock nets while its tree is built, and then hang
+on the leaf of the nearest free-running register of their own clock. As sinks of the
+builder, the modules in the plain channels and east of the delay line drew the top's
+registers 26 ps later on average against the partitions' clock pins, and the paths into the
+partitions lost that much. The partitions' modules lie among their registers and are ordinary sinks.
+
+The packet inputs' minimum delay is 0 ps, counted like every port budget from the
+register nearest the tree's mean arrival. The ingress registers stand at the west end of
+the tree and follow that register by 20 to 40 ps, by the tree that each run builds, so
+each packet input that feeds one register alone takes a delay cell (``HB4xp67``) as its
+port buffer. A plain buffer there left one to three delay cells to add behind it on every
+bit. The hold repair of the clock tree stage leaves the packet inputs alone and routing
+repairs them, because the placement estimate put the ingress clocks 13 to 40 ps earlier
+than the routed estimate did and the cells chosen first were too small.
 
 The whole sign-off runs of the rebuild (lane-r6, budget-signoff5 and pepino_qpv_full4)
 give each level's insertion delay, from its own clock pin to the mean arrival at its own
@@ -668,28 +738,137 @@ their clock path up to the last buffer and their shift hold loses almost nothing
 derates and skew of branches they do not share. The top's tree spans the die, so each of
 its chains starts at the end nearer its ``scan_in`` pin, and a hop of over 20 um between
 neighbours gets a buffer beside the driving flop. A scan shift simulation flushes every
-chain. The placement logs of the rebuild give these chains:
+chain. The clock tree stage's logs of release 1.2 give these chains, spare flops included:
 
-====================  ==========  ======  ==================  ===================
-Level or domain       Scan flops  Chains  Flops a chain       ``scan_in`` bits
-====================  ==========  ======  ==================  ===================
-``qpv_lane``, each    5,494       6       916 (five), 914     5:0, 11:6, 17:12,
-                                                              23:18
-``qpv_budget``        3,292       4       823 (four)          27:24
-Top, ``clk``          5,512       7       788 (six), 784      34:28
-Top, ``ring_clk``     804         1       804                 35
-Total                 31,584      36
-====================  ==========  ======  ==================  ===================
+====================  ==========  =====  ======  ==================  ===================
+Level or domain       Scan flops  Spare  Chains  Flops a chain       ``scan_in`` bits
+====================  ==========  =====  ======  ==================  ===================
+``qpv_lane``, each    5,550       56     6       925 (six)           5:0, 11:6, 17:12,
+                                                                     23:18
+``qpv_budget``        3,348       56     4       837 (four)          27:24
+Top, ``clk``          5,560       48     7       795 (six), 790      34:28
+Top, ``ring_clk``     806         2      1       806                 35
+Total                 31,914      330    36
+====================  ==========  =====  ======  ==================  ===================
 
 Release 1.0 had 3,321 scan flops in the budget partition, in chains of 831 (three) and 828,
-and 4,460 in the top's ``clk`` domain, in chains of 638 (six) and 632. Release 1.1 adds the
-second trunk copy and the haul register to the top, and drops 29 constant or copied
-registers from the budget partition.
+and 4,460 in the top's ``clk`` domain, in chains of 638 (six) and 632. Release 1.1 added the
+second trunk copy and the haul register to the top, and dropped 29 constant or copied
+registers from the budget partition. Release 1.2 adds only the spare flops.
 
 The top's ``clk`` domain is mostly the stream's register stages and the core
 configuration copies. Its ring domain is mostly the 580 shadow bits, with the ring node
 and the sensor and status registers. The top keeps nine synchronizer first stages and
 the four flops of its two reset synchronizers out of the chains.
+
+
+Spare cells
+===========
+
+Every level carries modules of spare cells, so that a functional fix found after the base
+layers are made can be wired from them with new metal masks alone. A module holds
+fourteen cells side by side in one row:
+
+=================  =====  ======================================================
+Cell               Count  Kind of fix it serves
+=================  =====  ======================================================
+``SDFHx1``         2      A missing or extra register stage, a held or retimed bit
+``NAND2x1``        2      A condition or enable that is wrong or missing
+``NOR2x1``         2      The same, in the other polarity
+``INVx2``          2      A polarity, or the select of a multiplexer
+``BUFx4``          1      A slow or long net, a slew limit, a hold delay
+``AO22x1``         1      A two-input multiplexer, with one of the inverters on its
+                          select, because the library has no multiplexer cell
+``XOR2x1``         1      A bit compare, a parity, an inversion under control
+``AOI21x1``        1      A three-input gate, or an enable added to a term
+``OAI21x1``        1      The same, in the other polarity
+``TIELOx1``        1      Ties every input of the module low
+=================  =====  ======================================================
+
+The mix follows the faults that a design of this kind is likely to show late: a wrong
+compare or enable in the control logic, a register stage too few in a pipeline, and a
+slow or hold-short net. The datapaths (the SipHash rounds, the table's refill and charge,
+the delay line) are too wide for a fix of a few gates.
+
+Each module's flops are scan flops on the clock of its region and join that domain's
+chains, so that a fix which uses one keeps full scan and a clock from the tree. Their
+data input is tied low and their output drives the next scan input. Every other input is
+tied to the module's own tie cell, and the other outputs are left open. Every spare
+instance is named ``spare_MODULE_CELL``, where the cell's name is unique in its module
+(``nand2a``, ``nand2b``).
+
+=================  =======  ===========================================  =====  ==========
+Level              Modules  Grid                                         Cells  Share
+=================  =======  ===========================================  =====  ==========
+``qpv_lane``       28       7 by 4 over the core, 15.4 x 17.5 um pitch   392    1.29%
+``qpv_budget``     28       3 rows of 8 between the macro rows, 2 in     392    1.44%
+                            each pin opening
+``pepino_qpv``     26       2 rows of 7 in the spine, 2 rows of 4 in     364    1.80%
+                            the egress region, 1 east of the delay line,
+                            1 in each plain channel
+=================  =======  ===========================================  =====  ==========
+
+The share is of the level's placed logic cells. In the partitions all flops are on
+``clk``. In the top the module nearest the mean place of the ``ring_clk`` registers
+after the first global placement, which stands beside the ring node, takes ``ring_clk``,
+and all others ``clk``. The top's modules in the plain channels stand at the height of the
+port buffers and repeaters there. ``make spare-cells`` reads each level's final DEF and
+reports the count and area by type and the worst straight-line distance between the
+centres of any logic cell and the nearest spare of each type, and fails above 30 um.
+Along routing the egress region's corners lie up to about 36 um from a module. The check
+counts flops by type and not by clock, so a fix in the ring domain away from the ring
+node takes a ``ring_clk`` flop from the module beside it. A tie cell drives the 25 inputs of
+its module, and neither its Liberty view nor the constraints set a fanout limit.
+
+How each stage keeps them
+-------------------------
+
+#. The floorplan creates the modules after the scan swap, before any other cell is
+   placed, and fixes them on their grid. Their gates, tie cells and tie nets are set
+   ``dont_touch``, so repair neither sizes, removes nor splits them.
+#. In the top, placement moves one module's flops to ``ring_clk`` after the first global
+   placement. The chain stitch that follows gives every spare flop its scan enable and
+   scan input like any other scan flop, in a chain of its own clock.
+#. The clock tree takes the spare flops as sinks. The tree builder refuses a sink under
+   ``dont_touch``, so the flops are set ``dont_touch`` only after the tree is built and
+   the chains are stitched again along it.
+#. Routing and the ECO stage place fill around the fixed modules. The modules stay in the
+   final DEF and in the netlists that sign-off, LVS and the hand-off read, and pass
+   sign-off like any other cell.
+
+Metal-only fixes
+----------------
+
+A fix after the base layers are made changes only the signal wiring outside the cells:
+wires on M1 to M6 and the vias V1 to V5 in a partition, and M1 to M7 and V1 to V6 in the
+top. Cells and their places, the taps and fill, everything below M1 and the cells' own
+shapes stay, and so do the power grids. The fix script starts from the released routed
+database. It disconnects the spare inputs it uses from their tie net, and the existing
+pins that the fix drives anew from their old nets, connects both to the nets of the fix,
+routes the touched nets incrementally and then in detail. A spare flop keeps its clock
+and its place in its chain, so only its data input and its output change. The scan flop
+has only an inverted output (``QN``), so a register stage takes one of the module's
+inverters as well.
+
+The fix has its own sign-off configuration with the same limits and a ``[frozen]`` table
+whose start is the released final DEF. It keeps ``base_layers`` (the same cells in the
+same places, fill too), ``pins``, ``pin_order`` and ``outline``. In the top it also holds
+the layers M8 and M9 and the vias V7 and V8, which carry power alone. The netlist and the
+logic are not held, since a fix changes connections, and the spare cells need no
+exception because they are in place before the fix. Sign-off's grid check then holds the
+supply network on the lower layers. The fix scripts come with the first change that is
+asked for as an ECO.
+
+=============================  ===========================================
+Kind of fix                    Spares used
+=============================  ===========================================
+Wrong or missing condition     ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+                               ``OAI21x1``, ``INVx2``
+Wrong selection of two values  ``AO22x1`` with an ``INVx2`` on the select
+Bit compare or parity          ``XOR2x1``
+Missing register stage         ``SDFHx1``
+Slow or hold-short net         ``BUFx4``
+=============================  ===========================================
 
 
 Verification
