@@ -242,7 +242,7 @@ proc share_macro_ties {macro_master group_size} {
         set x [expr {$x + [lindex $pin 0] / double([llength $group])}]
         set y [expr {$y + [lindex $pin 1] / double([llength $group])}]
       }
-      set name "[string map {. _ [ _ ] _} $macro_name]_tie[string tolower $output_pin]_$first"
+      set name "[regsub -all {[^A-Za-z0-9_]} $macro_name _]_tie[string tolower $output_pin]_$first"
       set tie [odb::dbInst_create $block $tie_master $name]
       set net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $output_pin] connect $net
