@@ -31,7 +31,16 @@ foreach inst [$block getInsts] {
 # Repair setup and hold, then legalize what changed
 global_route -start_incremental
 repair_timing -setup
+
+# Repair hold with the core inputs' minimum delay counted 10 ps early
+# Flat timing counts the port budgets from the mean arrival over both levels, and the routed partitions'
+# registers are clocked 11 ps (FF) to 20 ps (SS) before the top's own (make clock-levels), so the packet and
+# scan inputs that met here missed hold by up to 8.6 ps in flat timing. The constraint returns to 0 ps after.
+set core_inputs [concat [get_ports pkt_in_*] [delete_from_list [get_ports scan_in*] [get_ports {scan_in[35]}]]]
+set core_reference [at_mean_arrival clk]
+set_input_delay {*}$core_reference -min -10 $core_inputs
 repair_hold 14
+set_input_delay {*}$core_reference -min 0 $core_inputs
 buffer_bare_inputs
 detailed_placement
 foreach inst $locked {
