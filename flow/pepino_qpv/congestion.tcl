@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 set sensor_x [ord::dbu_to_microns [expr {([$sensor xMin] + [$sensor xMax]) / 2}]]
 set boxes [list \
   [format "sensor:%.1f,%.1f,%.1f,%.1f" [expr {$sensor_x - 20}] [ord::dbu_to_microns [$lane3 yMax]] \
-    [expr {$sensor_x + 20}] [ord::dbu_to_microns [[[$block findInst u_lane1] getBBox] yMin]]]] \
+    [expr {$sensor_x + 20}] [ord::dbu_to_microns [[[$block findInst u_lane1] getBBox] yMin]]] \
   [format "opening:%.1f,%.1f,%.1f,%.1f" [expr {[ord::dbu_to_microns [$lane3 xMax]] - 15}] \
     [ord::dbu_to_microns [$lane3 yMax]] [expr {[ord::dbu_to_microns [$budget xMin]] + 15}] \
     [ord::dbu_to_microns [$budget yMin]]]]
