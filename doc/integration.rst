@@ -93,17 +93,16 @@ check on the flat timing of all three levels gives the spread over every registe
 ============  ======  ==========================  =====================================
 Clock         Corner  Mean insertion (whole run)  All registers, both levels (flat)
 ============  ======  ==========================  =====================================
-``clk``       SS      449.6 ps                    414.7 to 526.6 ps
-``clk``       TT      318.1 ps                    not run
-``clk``       FF      244.4 ps                    228.9 to 298.2 ps
-``ring_clk``  SS      250.4 ps
-``ring_clk``  TT      181.1 ps
-``ring_clk``  FF      141.1 ps
+``clk``       SS      491.4 ps                    453.1 to 546.3 ps
+``clk``       TT      351.1 ps                    not run
+``clk``       FF      272.4 ps                    250.5 to 302.9 ps
+``ring_clk``  SS      240.0 ps
+``ring_clk``  TT      168.4 ps
+``ring_clk``  FF      128.5 ps
 ============  ======  ==========================  =====================================
 
-The registers at the packet ports sit within 38.9 ps of the mean at SS, against the 50 ps
-that sign-off allows. Each partition's mean lies within 50 ps of the top's (the clock level
-check).
+Each partition's mean lies within 50 ps of the top's (the clock level check): the lanes'
+registers 20 ps and the budget partition's 36 ps before the top's at SS.
 
 
 Resets
@@ -216,7 +215,7 @@ The chip has sixteen such bumps for the eight instances. The drop on each rail i
 to 2% inside the block, counted from the bump.
 
 The top's whole sign-off run counts the sensor at 2.1 mW (3 mA) and finds the worst static
-drop at the sensor's pins, 0.10% (0.676 mV) VDD_SNS, 0.61% (4.29 mV) VSS_SNS. ``VSS_SNS`` drops more because its bump is 22.3 um from the sensor.
+drop at the sensor's pins, 0.19% (1.35 mV) VDD_SNS, 0.66% (4.62 mV) VSS_SNS. ``VSS_SNS`` drops more because its bump is 22.3 um from the sensor.
 
 ``sensor_alarm`` is active high and comes straight from the sensor through one buffer,
 with no register and no reset. It works in every mode and while either domain is in
@@ -235,11 +234,12 @@ from the instance's origin. The rails alternate as on a checkerboard, ``VDD`` wh
 block's static IR limit is 2% per rail, counted from its bumps, so the chip must hold the
 bump voltage.
 
-The top's whole sign-off run gives 140.8 mW at the testbench's workload (the sustained
-traffic run at 1.0 GHz, typical corner), and a worst static drop of 1.339% VDD, 1.331% VSS at the delay line. The block's own
-share of the limit is 1.5%, and each partition's own drop (at most 0.31%) adds to it. Of the
-total, each lane takes 3.89 mW and the budget partition 40.40 mW in their own runs, and the
-sensor 2.1 mW (3 mA at 0.7 V). Release 1.0 drew 142.1 mW.
+The top's whole sign-off run gives 141.6 mW at the testbench's workload (the sustained
+traffic run at 1.0 GHz, typical corner), and a worst static drop of 1.348% VDD, 1.337% VSS at
+the delay line. The block's own share of the limit is 1.5%, and each partition's own drop (at
+most 0.29%) adds to it. Of the total, each lane takes 4.09 mW and the budget partition 40.37
+mW in their own runs, and the sensor 2.1 mW (3 mA at 0.7 V). Releases 1.0 and 1.1 drew 142.1
+and 140.8 mW.
 
 Each SRAM macro counts its Liberty power plus the specification's 2 mW, which is
 harsher than 2 mW alone. The fakeregfile Liberty views are typical-only models, so the

@@ -84,16 +84,16 @@ Level            Synthesized  Synthesized  After placement  Final     Final     
 ===============  ===========  ===========  ===============  ========  ========  ========  ======  =========
 ``qpv_lane``     26,370       26,370       29,260           32,760    30,484    30,332    392     5,494
 ``qpv_budget``   26,105       21,674       26,661           33,594    26,956    27,316    392     3,292
-``pepino_qpv``   13,186       15,309       18,617           29,752    20,282    19,993    350     6,329
-Block            144,771      142,463                       194,386   169,174   168,637   2,310
+``pepino_qpv``   13,186       15,309       18,617           29,752    20,282    20,340    350     6,329
+Block            144,771      142,463                       194,386   169,174   168,984   2,310
 ===============  ===========  ===========  ===============  ========  ========  ========  ======  =========
 
 The block row counts four lanes. Layout adds port buffers, clock trees, hold cells, and
 repair buffers and resized logic on long or late paths. In release 1.2 the final lane holds
 1,044 port buffers, 295 clock buffers and 198 hold and delay cells, the budget partition
-247, 225 and 31, and the top 579, 347 and 945. Of the top's, 476 delay the packet inputs,
-whose minimum delay the specification fixes at 0 ps, and 421 the lanes' results into the
-top's capture registers. The top holds 4,545 repair buffers and resized cells, against
+247, 225 and 31, and the top 579, 347 and 1,292. Of the top's, 670 delay the packet
+inputs, whose minimum delay the specification fixes at 0 ps, 421 the lanes' results into
+the top's capture registers, and most of the rest the scan inputs. The top holds 4,545 repair buffers and resized cells, against
 5,240 in release 1.1, since its delay-line macros share 48 tie cells in place of 645. The
 run records "Area recovery for release 1.1" and "Outline and spare cells for release 1.2"
 count every class and give the causes and fixes.
@@ -423,16 +423,16 @@ The top adds the spine and the plain channels to the partitions:
    23.71 um once the partitions are snapped to the M6 pitch.
 
 The spine is set by the bumps and not by the wiring, because global routing of the top
-at 48 um, measured as described in `Partitions and channels`_, overflowed no more than at
-54 um. The outline joined the specification's limits at RTL freeze as 400.666 x 202.5 um
+at 48 um, measured as described in `Partitions and channels`_, overflowed in the same
+place as at 54 um and its detailed routing ended clean. The outline joined the specification's limits at RTL freeze as 400.666 x 202.5 um
 (81,134.9 um\ :sup:`2`), with the lane at 7,949.2 and the budget partition at 14,980.6
 um\ :sup:`2`, and the goals allow 1% over each (81,950, 8,030 and 15,130 um\ :sup:`2`).
 Release 1.2 is under all three.
 
-The top's own cells take 3,420 um\ :sup:`2` after layout, about 17% of the rows that the
-top keeps outside the partitions, the macros' pin gaps and the sensor's halo. The top is
-sized by its partitions and the bump array, not by its cells, so it runs at low
-utilization and has room for the trunk's repeaters.
+The top's own cells take 3,423 um\ :sup:`2` after layout, 17.8% of the 19,259 um\ :sup:`2`
+of rows that the top keeps outside the partitions, the macros' pin gaps and the sensor's
+halo (the rows of its final DEF). The top is sized by its partitions and the bump array,
+not by its cells, so it runs at low utilization and has room for the trunk's repeaters.
 
 Partitions and channels
 -----------------------
@@ -483,18 +483,17 @@ passes over the sensor on M6 alone and crowds into the rows above and below it:
 ========================================  ===================  ===================
 First global route, top                   Spine 54 um (1.1)    Spine 48 um (1.2)
 ========================================  ===================  ===================
-Overflow, whole die                       4,459                3,406
-Spine beside the sensor (x 100-140)       3,981, 189% at most  2,877, 178% at most
-Trunk opening (x 225-255, y 60-105)       5, 114% at most      4, 114% at most
+Overflow, whole die                       4,459                4,976
+Spine beside the sensor (20 um each way)  3,972, 189% at most  4,407, 200% at most
+Trunk opening (15 um wider each way)      3, 114% at most      4, 114% at most
 ========================================  ===================  ===================
 
 In both floorplans almost all of the overflow lies in the 20 um columns on either side of
-the sensor's centre, and the opening is nearly free. The overflow fell with the lower
-spine although the rows beside the sensor lost tracks, because the placement differs
-between the two and no cause was traced. The router's congestion passes clear it in both,
-and detailed routing ends without a violation, so the spine's height does not relieve the
-crowding at the sensor, which only a second trunk layer over the sensor would. The bump
-array sets the spine instead.
+the sensor's centre, and the opening is nearly free. The lower spine adds a tenth to the
+overflow beside the sensor, where the rows above and below the halo lost 3 um each. The
+router's congestion passes clear it in both, and detailed routing ends without a violation.
+The crowding comes from the trunk having M6 alone over the sensor, which no spine height
+up to 54 um removed, so the bump array sets the spine.
 
 Pins
 ----
@@ -619,22 +618,32 @@ run. The fakeregfile Liberty views are typical-only models, so every power and d
 figure that includes the macros is an estimate.
 
 Power at the workload (TT) and the worst static drop of each level's whole sign-off run,
-for release 1.0 (commit de55f4c, as its README gives them) and release 1.1 (clean rebuild
-of 36a4b2f, runs lane-rec11b, budget-rec11b and top-rec11b):
+for release 1.0 (commit de55f4c, as its README gives them), release 1.1 (clean rebuild of
+36a4b2f, runs lane-rec11b, budget-rec11b and top-rec11b) and release 1.2 (clean rebuild
+named in the README, runs lane-rec12, budget-rec12 and top-rec12):
 
-===============  =========  =========  ==========================  ==========================
-Level            Power 1.0  Power 1.1  Drop 1.0                    Drop 1.1
-===============  =========  =========  ==========================  ==========================
-``qpv_lane``     3.93 mW    3.89 mW    0.316%                      0.310% VDD, 0.308% VSS
-``qpv_budget``   42.48 mW   40.40 mW   0.141%                      0.119% VDD, 0.207% VSS
-``pepino_qpv``   142.1 mW   140.8 mW   1.331% VDD, 1.325% VSS      1.339% VDD, 1.331% VSS
-Sensor pair      (in top)   (in top)   0.10% VDD_SNS, 0.61% VSS    0.10% VDD_SNS, 0.61% VSS
-===============  =========  =========  ==========================  ==========================
+===============  =========  =========  =========  ======================  ======================  ======================
+Level            Power 1.0  Power 1.1  Power 1.2  Drop 1.0                Drop 1.1                Drop 1.2
+===============  =========  =========  =========  ======================  ======================  ======================
+``qpv_lane``     3.93 mW    3.89 mW    4.09 mW    0.316%                  0.310% VDD, 0.308% VSS  0.283% VDD, 0.286% VSS
+``qpv_budget``   42.48 mW   40.40 mW   40.37 mW   0.141% VSS              0.119% VDD, 0.207% VSS  0.112% VDD, 0.128% VSS
+``pepino_qpv``   142.1 mW   140.8 mW   141.6 mW   1.331% VDD, 1.325% VSS  1.339% VDD, 1.331% VSS  1.348% VDD, 1.337% VSS
+Sensor pair      (in top)   (in top)   (in top)   0.10% VDD_SNS,          0.10% VDD_SNS,          0.19% VDD_SNS,
+                                                  0.61% VSS_SNS           0.61% VSS_SNS           0.66% VSS_SNS
+===============  =========  =========  =========  ======================  ======================  ======================
 
 The top's power includes the partitions' own (four lanes and the budget partition) and the
-macros' 2 mW each. The budget partition's worst ``VSS`` point in release 1.1 is a clock leaf
-buffer at (53.8, 15.1) um; why it drops more than in release 1.0 while the partition draws
-less was not traced. Every drop stays within its share.
+macros' 2 mW each. The lane draws 0.2 mW more in release 1.2, for its 56 clocked spare flops.
+The top's worst points are the delay-line macros in both rails, in the one row along the south
+edge that the narrower die leaves where it was. Every drop stays within its share.
+
+The budget partition's ``VSS`` rose to 0.207% in release 1.1 while its power fell, because
+130 of its ``VSS`` rails start 2.622 um west of their first via: the ``VSS`` M5 strap at
+52.680 um ends 18 nm short of the rails' ends at 52.758 um, so each such rail is fed from one
+side. A clock leaf buffer stood on one of these stubs in both releases, 0.894 um out in 1.0
+and 1.542 um out and driving 43 registers in 1.1, which doubled the product of current and
+distance. In release 1.2 no leaf buffer stands on a stub. The stubs remain, and the drop is
+within its share.
 
 The top's whole run at b0355a3 failed the drop at ``u_budget`` (2.90% on ``VDD`` and
 2.83% on ``VSS`` against 1.5%). Its power report put the partition at 127.2 mW, 118 mW
@@ -704,26 +713,30 @@ register nearest the tree's mean arrival. The ingress registers stand at the wes
 the tree and follow that register by 20 to 40 ps, by the tree that each run builds, so
 each packet input that feeds one register alone takes a delay cell (``HB4xp67``) as its
 port buffer. A plain buffer there left one to three delay cells to add behind it on every
-bit. The hold repair of the clock tree stage leaves the packet inputs alone and routing
+bit. The ECO stage repairs the hold of the packet and core scan inputs as
+if their minimum delay were 10 ps early, because flat timing counts the port budgets from
+the mean arrival over both levels, and the routed partitions' registers are clocked 11 ps
+(FF) to 20 ps (SS) before the top's own (``make clock-levels``). The hold repair of the clock tree stage leaves the packet inputs alone and routing
 repairs them, because the placement estimate put the ingress clocks 13 to 40 ps earlier
 than the routed estimate did and the cells chosen first were too small.
 
-The whole sign-off runs of the rebuild (lane-r6, budget-signoff5 and pepino_qpv_full4)
-give each level's insertion delay, from its own clock pin to the mean arrival at its own
-registers:
+The whole sign-off runs of release 1.2 (lane-rec12, budget-rec12 and top-rec12) give each
+level's insertion delay, from its own clock pin to the mean arrival at its own registers:
 
 ====================  ========  ========  ========
 Level and clock       SS        TT        FF
 ====================  ========  ========  ========
-``qpv_lane``          251.0 ps  175.3 ps  132.9 ps
-``qpv_budget``        197.8 ps  139.1 ps  107.0 ps
-Top, ``clk``          452.6 ps  326.2 ps  254.2 ps
-Top, ``ring_clk``     250.4 ps  181.1 ps  141.1 ps
+``qpv_lane``          245.9 ps  173.8 ps  133.7 ps
+``qpv_budget``        227.9 ps  159.8 ps  122.4 ps
+Top, ``clk``          491.4 ps  351.1 ps  272.4 ps
+Top, ``ring_clk``     240.0 ps  168.4 ps  128.5 ps
 ====================  ========  ========  ========
 
 Across both levels (the clock level check on flat timing, late arrivals at SS), the
-lanes' registers arrive 1.8 to 3.9 ps after the top's mean of 485.8 ps and the budget
-partition's 36.3 ps before it, within the 50 ps that each partition is allowed.
+lanes' registers arrive 18.8 to 20.2 ps before the top's mean of 527.2 ps and the budget
+partition's 36.0 ps before it, within the 50 ps that each partition is allowed. In release
+1.1 the lanes arrived 1.8 to 3.9 ps after the top's mean. The ECO stage's hold margin on the
+core inputs covers the difference that this makes to flat timing's port budgets.
 
 
 Scan
@@ -803,9 +816,10 @@ Level              Modules  Grid                                         Cells  
 ``qpv_lane``       28       7 by 4 over the core, 15.4 x 17.5 um pitch   392    1.29%
 ``qpv_budget``     28       3 rows of 8 between the macro rows, 2 in     392    1.44%
                             each pin opening
-``pepino_qpv``     26       2 rows of 7 in the spine, 2 rows of 4 in     364    1.80%
-                            the egress region, 1 east of the delay line,
-                            1 in each plain channel
+``pepino_qpv``     25       2 rows of 6 in the spine, 2 rows of 4 in     350    1.72%
+                            the egress region, 1 east of the delay line
+                            1 in each channel between lanes, 2 in the
+                            channel beside the egress region
 =================  =======  ===========================================  =====  ==========
 
 The share is of the level's placed logic cells. In the partitions all flops are on

@@ -23,21 +23,22 @@ is 396.67 x 196.5 um (2.02:1), 77,945.7 um2 against 81,211.4 um2 in release 1.1,
 of 79,500 um2.
 
 The wiring need was measured at global routing of each clocked top with the congestion passes
-off (``make congestion-map``; for release 1.1 the same script on the clean rebuild of 36a4b2f):
+off (``make congestion-map`` on the clean rebuild of release 1.2, and the same script on that
+of 36a4b2f for release 1.1):
 
 ========================================  ===================  ===================
-First global route, top                   Spine 54 um (1.1)    Spine 48 um (trial)
+First global route, top                   Spine 54 um (1.1)    Spine 48 um (1.2)
 ========================================  ===================  ===================
-Overflow, whole die                       4,459                3,406
-Spine beside the sensor                   3,981, 189% at most  2,877, 178% at most
-Trunk opening                             5, 114% at most      4, 114% at most
+Overflow, whole die                       4,459                4,976
+Spine beside the sensor                   3,972, 189% at most  4,407, 200% at most
+Trunk opening                             3, 114% at most      4, 114% at most
 ========================================  ===================  ===================
 
 Almost all of the overflow sits in the columns on either side of the sensor's halo, where the
-trunk has M6 alone over 18 um of the spine's height. The full router cleared it in both, and
-detailed routing ended with no violation. A lower spine did not add to it, so the bump array
-sets the spine, not the wiring. Six rows of bumps would allow a 31.5 um spine but lose 13 of the
-91 sites.
+trunk has M6 alone over 18 um of the spine's height. The lower spine adds a tenth to it. The
+full router cleared it in both, and detailed routing ended with no violation, so the bump array
+sets the spine. Six rows of bumps would allow a 31.5 um spine but lose 13 of the 91 sites. The
+first trial at 48 um, with another placement, had shown 3,406.
 
 Spare cells
 -----------
@@ -52,7 +53,7 @@ Level           Modules  Cells  Share      Worst distance, logic to spare
 ==============  =======  =====  =========  ===============================
 ``qpv_lane``    28       392    1.29%      13.8 um
 ``qpv_budget``  28       392    1.44%      26.7 um
-``pepino_qpv``  25       350    1.75%      29.3 um
+``pepino_qpv``  25       350    1.72%      29.3 um
 ==============  =======  =====  =========  ===============================
 
 The top's first grid (spine 2 by 7, one module in each channel, half way along it) failed the
@@ -96,24 +97,33 @@ and the ingress registers stand at the west end of the tree. Each new tree put t
 behind that register under the routed estimate, and the top's hold cells rose from 664 in
 release 1.1 to 1,830 in the first trial. The attempts, each a trial build:
 
-===============================================================  ==========  ==========
-Change                                                           Hold cells  Repair
-===============================================================  ==========  ==========
-First trial (spares as sinks, hold repaired at the tree stage)   1,830       4,571
-Packet inputs left to routing's hold repair                      1,302       4,583
-Tree without BUFx4 (slower at routing than estimated)            1,817 added at routing
-Ingress branches hung one stage higher                           831 added at routing
-HB4 delay cell as the port buffer, at the port                   243         5,868
-HB4 beside the register, spares held off the tree                903         4,636
-Final spare grid                                                 945         4,545
-===============================================================  ==========  ==========
+===============================================================  ================  ========
+Change                                                           Hold cells        Repair
+===============================================================  ================  ========
+First trial (spares as sinks, hold repaired at the tree stage)   1,830             4,571
+Packet inputs left to routing's hold repair                      1,302             4,583
+Tree without BUFx4 (slower at routing than estimated)            1,817 at routing
+Ingress branches hung one stage higher                           831 at routing
+HB4 delay cell as the port buffer, at the port                   243               5,868
+HB4 beside the register, spares held off the tree                903               4,636
+Final spare grid (trial)                                         945               4,545
+Inputs repaired 10 ps early at the ECO stage, for flat timing    1,292             4,545
+===============================================================  ================  ========
 
 Hanging the ingress branches higher moved the mean arrival and its reference register with them,
 and gained about 5 ps. An HB4 at the port drove the wire to its register with 650 ps of slew and
 failed setup on a far bit by 17.5 ps, and the whole repair that followed added 1,300 cells. The
-HB4 beside its register keeps one cell a bit for most of the need. The remaining hold cells sit
-on the packet inputs (476) and on lane results captured by top registers (421). The aim of 600
-stays missed, and the pending list gives the figure.
+HB4 beside its register keeps one cell a bit for most of the need.
+
+The first clean rebuild (commit 8661d4d) then failed flat timing by 1.8 ps of hold at FF and
+8.6 ps at SS on packet and scan inputs, while the top's own run met hold by 9.9 ps. Flat timing
+counts the port budgets from the mean arrival over both levels, and ``make clock-levels`` put
+the routed lanes' registers 20 ps (SS) and 11 ps (FF) before the top's own, the budget
+partition's 36 and 15 ps. The ECO stage now repairs the hold of the packet and core scan
+inputs with their minimum delay counted 10 ps early, which added 347 cells and gave flat hold
++10.8 ps at FF and +24.5 ps at SS (trial on the same layout). The hold cells now sit on the
+packet inputs (670), on lane results captured by top registers (421) and on the scan inputs and
+their port buffers. The aim of 600 stays missed, and the pending list gives the figure.
 
 Figures of release 1.1 traced
 -----------------------------
@@ -150,3 +160,48 @@ the order of the moves, which the specification leaves open. Top 23 takes a coun
 ring cycles later, inside the specification's window for a read in traffic, and top 107 lets
 ``ready`` rise 60 cycles earlier, inside the 128 to 600 cycles that it allows. None of these five
 can be caught by a case that follows the specification.
+
+Clean rebuild
+-------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of a8ba48e, in one call with
+``build/`` empty, renewed ``runs/signoff.csv`` (runs lane-rec12, budget-rec12 and top-rec12).
+An earlier call on 8661d4d ended 17 passed and 1 failed, at flat timing's hold (runs
+lane-rec12a, budget-rec12a and top-rec12a), which led to the ECO stage's input margin above.
+The release bars passed at the lane and the budget partition on that earlier build (lane-rel12,
+budget-rel12), whose partition figures the later call reproduced exactly, since their flow
+files did not change.
+
+==================================  ====================  ====================  ====================
+Release 1.1 -> 1.2                  ``qpv_lane``          ``qpv_budget``        ``pepino_qpv``
+==================================  ====================  ====================  ====================
+Setup at SS (ps)                    +32.3 -> +35.4        +40.0 -> +39.2        +80.9 -> +45.0
+Hold at FF (ps)                     +8.6 -> +11.2         +13.4 -> +10.8        +12.6 -> +13.9
+Power (mW)                          3.89 -> 4.09          40.40 -> 40.37        140.8 -> 141.6
+Worst static drop (%)               0.310 -> 0.286        0.207 -> 0.128        1.339 -> 1.348
+Placed cells, spares left out       30,484 -> 30,332      26,956 -> 27,316      20,282 -> 20,340
+Spare cells                         0 -> 392              0 -> 392              0 -> 350
+Die area (um2)                      7,949.2               15,059.0 -> 14,227.1  81,211.4 -> 77,945.7
+==================================  ====================  ====================  ====================
+
+Flat timing on the same call: setup +35.3 ps at SS, hold +10.8 ps at FF and +24.5 ps at SS in
+both modes. The block places 168,984 cells, spares left out, against 169,174.
+
+Class counts, 1.1 -> 1.2 (``make cell-classes`` on the two clean rebuilds):
+
+==================================  ================  ================  ================
+Class                               ``qpv_lane``      ``qpv_budget``    ``pepino_qpv``
+==================================  ================  ================  ================
+Registers                           5,494 -> 5,494    3,292 -> 3,292    6,329 -> 6,329
+Clock gates                         11 -> 11          59 -> 59          2 -> 2
+Clock tree buffers                  260 -> 295        205 -> 225        235 -> 347
+Hold and delay cells                229 -> 198        12 -> 31          664 -> 1,292
+Port buffers                        1,045 -> 1,044    247 -> 247        580 -> 579
+Repair and resized                  10,883 -> 11,166  11,039 -> 12,202  5,240 -> 4,545
+Other logic                         12,562 -> 12,124  12,102 -> 11,260  7,232 -> 7,246
+Spare cells                         0 -> 392          0 -> 392          0 -> 350
+==================================  ================  ================  ================
+
+Not checked: the metal-only fix procedure itself, which no fix has used yet, and gate-level
+simulation of the new ``table_fill`` segments beyond sign-off's own gate-level runs.
+

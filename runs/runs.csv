@@ -54,3 +54,16 @@ top-rec11b,36a4b2f,pepino_qpv,signoff,0.080876,0,0.012611,0,0,3399.0,20282,runs/
 lane-rel11b,36a4b2f,qpv_lane,signoff release,0.032328,0,0.008625,0,0,4824.4,30484,runs/area_recovery.rst
 budget-rel11b,36a4b2f,qpv_budget,signoff release,0.040018,0,0.013359,0,0,3852.8,26956,runs/area_recovery.rst
 top-rel11b,36a4b2f,pepino_qpv,signoff release,0.080876,0,0.012611,0,0,3399.0,20282,runs/area_recovery.rst
+lane-x12,fb10962,qpv_lane,signoff (trial build; failed record),0.035447,0,0.011153,0,0,4851.1,30724,runs/release12.rst
+budget-x12,e71da85,qpv_budget,signoff (trial build; failed rebuilt record),0.039226,0,0.010797,0,0,3924.0,27708,runs/release12.rst
+top-x12a,c303389,pepino_qpv,signoff (trial build; failed at the SPEF of the tie names),,,,0,0,3444.5,20343,runs/release12.rst
+top-x12b,8661d4d,pepino_qpv,signoff timing power ir (trial build),0.044967,0,0.009851,0,0,3444.5,20343,runs/release12.rst
+lane-rec12a,8661d4d,qpv_lane,signoff,0.035447,0,0.011153,0,0,4851.1,30724,runs/release12.rst
+budget-rec12a,8661d4d,qpv_budget,signoff,0.039226,0,0.010797,0,0,3924.0,27708,runs/release12.rst
+top-rec12a,8661d4d,pepino_qpv,signoff (flat hold -1.8 ps failed in make signoff),0.044967,0,0.009851,0,0,3444.5,20343,runs/release12.rst
+lane-rel12,8661d4d,qpv_lane,signoff release,0.035447,0,0.011153,0,0,4851.1,30724,runs/release12.rst
+budget-rel12,8661d4d,qpv_budget,signoff release,0.039226,0,0.010797,0,0,3924.0,27708,runs/release12.rst
+lane-rec12,a8ba48e,qpv_lane,signoff,0.035447,0,0.011153,0,0,4851.1,30724,runs/release12.rst
+budget-rec12,a8ba48e,qpv_budget,signoff,0.039226,0,0.010797,0,0,3924.0,27708,runs/release12.rst
+top-rec12,a8ba48e,pepino_qpv,signoff,0.044967,0,0.013861,0,0,3470.4,20690,runs/release12.rst
+top-rel12,a8ba48e,pepino_qpv,signoff release,0.044967,0,0.013861,0,0,3470.4,20690,runs/release12.rst

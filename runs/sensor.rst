@@ -9,8 +9,11 @@ blocked over the whole cell, Liberty views at SS, TT and FF in which ``CODE`` ch
 for hold), and a SPICE subcircuit for LVS with the same fourteen pins. This record holds
 each sensor requirement against those views on the top as rebuilt at commit e63ef02, and
 names the run that gave each figure. The sensor's placement, supply and pins are the same in
-release 1.1 (commit 36a4b2f), whose clean rebuild passes the same layout check, and the
-alarm's timing below comes from that rebuild.
+release 1.1 (commit 36a4b2f), whose clean rebuild passes the same layout check. Release 1.2
+moves the sensor 3 um south with the lower spine, to x 112.38-124.38, y 92.32-104.32, and its
+two bumps with the array to (110.66, 98.24) and (140.66, 98.24). The results table and the
+alarm's timing give the figures of release 1.2's clean rebuild (top-rec12, ``make
+check-top`` and ``make flat-timing`` in the same ``make signoff`` call).
 
 The figures come from three runs on the release 1.0 layout:
 
@@ -29,16 +32,16 @@ Requirement                       Limit             Result                 Run
 ================================  ================  =====================  =============
 Halo free of cells                3 um              0 cells                layout check
 No wire over the sensor           M1 to M5          0 wires                layout check
-Centre to the lanes' corner       30 um             0.1 um                 layout check
+Centre to the lanes' corner       30 um             0.2 um                 layout check
 Own pair, apart from the core     two bumps         0 shapes touching      layout check
 Bumps nearest the sensor          one of each       7.7 and 22.3 um        layout check
-Drop on ``VDD_SNS`` at 3 mA       2% (14 mV)        0.10% (0.68 mV)        sign-off
-Drop on ``VSS_SNS`` at 3 mA       2% (14 mV)        0.61% (4.29 mV)        sign-off
+Drop on ``VDD_SNS`` at 3 mA       2% (14 mV)        0.19% (1.35 mV)        sign-off
+Drop on ``VSS_SNS`` at 3 mA       2% (14 mV)        0.66% (4.62 mV)        sign-off
 LVS of the top                    clean             0 opens, 0 shorts      sign-off
 ``CODE`` setup, SS, both modes    valid after 2 ns  +7,662.2 ps            sign-off, flat
 ``CODE`` hold, FF, both modes     0                 +24.2 ps               sign-off, flat
 Alarm path to the north edge      buffers only      one ``BUFx3``          layout check
-Alarm delay to ``sensor_alarm``   1 ns              92.0 ps at SS          flat (1.1)
+Alarm delay to ``sensor_alarm``   1 ns              89.1 ps at SS          flat (1.2)
 ================================  ================  =====================  =============
 
 Placement and keep-out
@@ -154,14 +157,14 @@ therefore timed by the project's flat timing check, which starts a path at the p
 virtual clock at 0 ps, holds every path from it to the 1 ns bound, and fails if no path
 reaches ``sensor_alarm`` (``make flat-timing``, which also fails on
 ``tests/cases/flat_timing_alarm_bad.sdc``, an SDC that cuts the alarm). On the clean rebuild
-of 36a4b2f (84.0 and 87.4 ps at SS on the rebuild of be3521f):
+of release 1.2:
 
-========================================  ========  ========  ========
-Path (function mode)                      SS        FF        Limit
-========================================  ========  ========  ========
-``u_sensor/ALARM`` to ``sensor_alarm``    92.0 ps   54.4 ps   1 ns
-``u_sensor/ALARM`` to the synchronizer    112.4 ps  46.4 ps   1 ns
-========================================  ========  ========  ========
+========================================  ========  ========  ========  ========
+Path (function mode)                      SS 1.1    SS 1.2    FF 1.2    Limit
+========================================  ========  ========  ========  ========
+``u_sensor/ALARM`` to ``sensor_alarm``    92.0 ps   89.1 ps   54.8 ps   1 ns
+``u_sensor/ALARM`` to the synchronizer    112.4 ps  103.1 ps  45.3 ps   1 ns
+========================================  ========  ========  ========  ========
 
 Not checked
 -----------
