@@ -2,7 +2,8 @@
 
 set level $::env(HANDOFF_LEVEL)
 set view_dir $::env(HANDOFF_DIR)
-read_db build/$level/eco.odb
+set final_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/$level/eco.odb"}]
+read_db $final_db
 
 # Write the netlist for timing and simulation
 write_verilog $view_dir/$level.v
