@@ -418,10 +418,19 @@ that fails its lane check makes no budget request and leaves the table untouched
      - none
      - no flags (charge if present)
      - over budget
-   * - Other, Malformed
+   * - Other
      - none
      - no request
      - never
+   * - Malformed
+     - none
+     - no request
+     - never, or always while ``DROP_MALFORMED`` is set (from release 1.3)
+
+From release 1.3, a packet of class Malformed is dropped while the core copy of
+``DROP_MALFORMED`` (``CONTROL[0]``, see `Register map`_) is set. It leaves with valid low
+on every beat, from its start beat to its end beat, and it still makes no budget request.
+With the bit clear, which is its reset value, every verdict is that of release 1.2.
 
 Only an Initial with token whose check passed sets an entry's validated flag. The flag
 is set whether or not that packet is over budget.
@@ -430,8 +439,13 @@ Counters
 --------
 
 The top keeps eight 32-bit counters. They saturate at all ones and only a core reset
-clears them. Every accepted packet adds one to exactly one of counters 1 to 6, and a
-Malformed packet also adds one to counter 7.
+clears them. Every accepted packet adds one to exactly one of counters 1 to 6, unless it
+is a Malformed packet dropped because ``DROP_MALFORMED`` is set, and a Malformed packet
+also adds one to counter 7.
+
+That exception is present from release 1.3. Such a packet adds one to counters 0 and 7
+and to none of counters 1 to 6, since counter 1 counts only packets that leave with valid
+kept. With the bit clear, the counters count as in release 1.2.
 
 ===  ===============  ==========================================================
 No.  Name             Counts
@@ -443,7 +457,7 @@ No.  Name             Counts
 4    over budget      Packets dropped with budget reason 1
 5    no room          Packets dropped with budget reason 2
 6    not validated    Packets dropped with budget reason 3
-7    malformed        Packets of class Malformed
+7    malformed        Packets of class Malformed, whether forwarded or dropped
 ===  ===============  ==========================================================
 
 
@@ -690,6 +704,10 @@ Configuration and resets
    * - Core reset between two writes of one key
      - The uncommitted flag is set, so the core keeps its default key after the reset.
        The next commit copies every shadow register, including the key as written.
+   * - Write to ``CONTROL``, then core reset
+     - From release 1.3. The write sets the uncommitted flag, so the reload after the
+       reset is skipped, as after a write to any other shadow register. The core copy of
+       ``DROP_MALFORMED`` stays clear, whatever the shadow holds, until the next commit.
    * - Core reset while a commit is in flight
      - The commit completes after the core leaves reset. Once ``STATUS`` shows ready
        and no commit busy, the core copies equal the shadow registers.
@@ -846,6 +864,12 @@ returns the shadow. The core uses its own copies, which change only at a commit.
      - RW
      - 0x9e3779b9
      - Hash seed, taken at table clear
+   * - 0x3a
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``DROP_MALFORMED``, drop every packet of class Malformed. From release 1.3.
+       In release 1.2 the address is undefined.
    * - 0x40 + 2\ *n*
      - ``COUNTERn`` low
      - RO
@@ -866,6 +890,11 @@ returns the shadow. The core uses its own copies, which change only at a commit.
      - RO
      - 0
      - [3:0] occupied stash entries, 0 to 8
+
+``CONTROL`` is a shadow register like the others. A ring reset clears it, a write to it
+sets ``STATUS[2]`` and is refused while a commit is in flight, and its core copy changes
+only at a commit, in the same ``clk`` cycle as every other field. A core reset clears the
+core copy, and the reload after it copies the shadow again.
 
 Key byte *i* of the ``KEY0`` reset value is *i*, so the default key is the one of the
 SipHash paper's test vector. ``NONCE_LEN`` values outside 1 to 11 give undefined

@@ -853,25 +853,36 @@ How each stage keeps them
 Metal-only fixes
 ----------------
 
-A fix after the base layers are made changes only the signal wiring outside the cells:
-wires on M1 to M6 and the vias V1 to V5 in a partition, and M1 to M7 and V1 to V6 in the
-top. Cells and their places, the taps and fill, everything below M1 and the cells' own
-shapes stay, and so do the power grids. The fix script starts from the released routed
-database. It disconnects the spare inputs it uses from their tie net, and the existing
-pins that the fix drives anew from their old nets, connects both to the nets of the fix,
-routes the touched nets incrementally and then in detail. A spare flop keeps its clock
-and its place in its chain, so only its data input and its output change. The scan flop
-has only an inverted output (``QN``), so a register stage takes one of the module's
-inverters as well.
+A fix after the base layers are made changes only the signal wiring outside the cells.
+Cells and their places, the taps and fill, everything below M1, the cells' own shapes and
+the power grids stay. The fix is a script on the released routed database, with the RTL
+change as a patch in ``eco/`` that make applies to a copy under ``build/eco/src``. The
+committed RTL, testbench, model and layout scripts stay as released, so make still rebuilds
+the base.
 
-The fix has its own sign-off configuration with the same limits and a ``[frozen]`` table
-whose start is the released final DEF. It keeps ``base_layers`` (the same cells in the
-same places, fill too), ``pins``, ``pin_order`` and ``outline``. In the top it also holds
-the layers M8 and M9 and the vias V7 and V8, which carry power alone. The netlist and the
-logic are not held, since a fix changes connections, and the spare cells need no
-exception because they are in place before the fix. Sign-off's grid check then holds the
-supply network on the lower layers. The fix scripts come with the first change that is
-asked for as an ECO.
+A fix runs in one router session on the base's ``eco.odb``, as follows:
+
+#. Check that every net the fix taps is driven by the cell it was drawn on, and stop if
+   not, because a rebuild with other net names would wire the wrong signal.
+#. Lift ``dont_touch`` from the spares and their tie nets for the edit and set it again
+   after it, because the database refuses to disconnect a pin under ``dont_touch``.
+#. Disconnect each used spare input from its tie net and each register input that the fix
+   drives anew from its old net, and connect both to the nets of the fix. A spare flop keeps
+   its clock, scan enable and scan input, so only its data input and its ``QN`` change.
+#. Destroy the wiring of each net that lost a pin. A net that only gained pins keeps its
+   wiring.
+#. Make every other routed net special for the routing, with its shapes copied as special
+   boxes, because the router moves sound wires of other nets to make way. After routing,
+   the copies are removed, the nets are plain again, and the script compares each one's
+   shapes with those it had.
+#. Route globally and in detail on M2 to M5, with antennas cured by metal bridges alone so
+   that no diode is added, and check the wiring.
+
+Only nets that lie on M5 and below are tapped, because the router lays a tapped net anew
+where its new branch joins, and a tapped net on M6 or M7 would change those masks. The
+fix has its own sign-off configuration with the same limits, a ``[frozen]`` table whose
+start is the released final DEF, and goals of no cell added, removed, resized or moved and
+a bound on the nets rerouted.
 
 =============================  ===========================================
 Kind of fix                    Spares used
@@ -884,6 +895,34 @@ Missing register stage         ``SDFHx1``
 Slow or hold-short net         ``BUFx4``
 =============================  ===========================================
 
+Malformed drop (release 1.3)
+----------------------------
+
+Release 1.3 adds the register ``CONTROL`` (0x3A) and the drop of Malformed packets under
+its bit 0, as a metal-only fix of the top on release 1.2. The partitions do not change.
+The change uses 20 spare gates and 2 spare flops in four spine modules:
+
+=============  ============  ======================================================
+Module         Clock         Use
+=============  ============  ======================================================
+``spine14``    ``ring_clk``  The shadow of ``CONTROL`` (``flop0``), the decode of 0x3A
+                             from the address decodes of the ring node, its write,
+                             and the new set of the uncommitted flag
+``spine13``    ``clk``       The read of ``CONTROL`` into the ring node's data word,
+                             gates only
+``spine04``    ``clk``       The core copy (``flop0``), loaded with every other core
+                             copy at a commit and cleared by the core reset
+``spine05``    ``clk``       The drop beside the verdict registers: the input of the
+                             first alignment register and the passed counter's strobe
+=============  ============  ======================================================
+
+The shadow crosses to the core copy as the other shadows do: it is held while the commit
+request is high, and the copy takes it only under the load of all core copies. The drop
+reads the core copy in the cycle in which the verdict register holds the packet, a few
+cycles before its start beat leaves, which lies inside the commit window. The decode, the
+write and the read use nets of the ring node and the commit logic, and the drop uses the
+verdict's reason and the Malformed flag. Each register takes its new input through one or
+two gates and the change adds no pipeline stage, so latency stays 34 cycles.
 
 Verification
 ============
