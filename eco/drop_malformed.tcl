@@ -16,6 +16,9 @@ file mkdir $eco_dir
 # it the read path, the module beside the core configuration the core copy on clk, and the module beside the
 # verdict registers the drop.
 #
+# The shadow flop's weak output reaches the two far modules through the ring module's buffer, since its
+# slew there broke the 320 ps limit at SS.
+#
 # Every net tapped here lies on M5 and below, so that M6 and M7 stay as released even where the router lays
 # a tapped net anew. The load of the core copy is therefore rebuilt from the inputs of the copy's clock-gate
 # enable, with a reset net of its own, since the enable and its reset buffer run on M6 and M7.
@@ -34,11 +37,12 @@ set gates [list \
   ${ring}_mux2        [list A1 eco_control_write A2 _12901_ B1 eco_control_write_n B2 eco_control_kept] eco_control_next \
   ${ring}_inva        [list A _15850_] eco_uncommitted_next_n \
   ${ring}_oai         [list A1 eco_control_write_n A2 _09919_ B eco_uncommitted_next_n] eco_uncommitted_next \
-  ${ring_read}_nor2b  [list A _11555_ B [$control_n getName]] eco_control_read \
+  ${ring}_buf         [list A [$control_n getName]] eco_control_far_n \
+  ${ring_read}_nor2b  [list A _11555_ B eco_control_far_n] eco_control_read \
   ${ring_read}_mux2   [list A1 _12901_ A2 _12901_ B1 eco_control_address B2 eco_control_read] eco_read_data0 \
   ${copy}_aoi         [list A1 _06303_ A2 _09921_ B _06238_] eco_copy_load_n \
   ${copy}_inva        [list A eco_copy_load_n] eco_copy_load \
-  ${copy}_nor2a       [list A _06238_ B [$control_n getName]] eco_copy_shadow \
+  ${copy}_nor2a       [list A _06238_ B eco_control_far_n] eco_copy_shadow \
   ${copy}_invb        [list A [$copy_n getName]] eco_drop_malformed \
   ${copy}_mux2        [list A1 eco_copy_load A2 eco_copy_shadow B1 eco_copy_load_n B2 eco_drop_malformed] eco_copy_next \
   ${drop}_inva        [list A _15572_] eco_align_drop_n \

@@ -49,13 +49,13 @@ eco-layout: $(ECO_DIR)/final.gds
 # Own checks of the ECO'd top
 # Flat timing and the clock levels read each level's netlist and parasitics from a folder of sign-off runs, so
 # the ECO'd top's run stands in for the base top's beside the partitions' runs.
-ECO_RUNS := $(ECO_DIR)/runs
+ECO_SIGNOFF_RUNS := $(ECO_DIR)/runs
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 eco-runs:
-	@mkdir -p $(ECO_RUNS)
-	@for level in qpv_lane qpv_budget; do ln -sfn ../../signoff/$$level $(ECO_RUNS)/$$level; done
-	@ln -sfn ../../signoff/pepino_qpv_eco $(ECO_RUNS)/pepino_qpv
+	@mkdir -p $(ECO_SIGNOFF_RUNS)
+	@for level in qpv_lane qpv_budget; do ln -sfn ../../signoff/$$level $(ECO_SIGNOFF_RUNS)/$$level; done
+	@ln -sfn ../../signoff/pepino_qpv_eco $(ECO_SIGNOFF_RUNS)/pepino_qpv
 
 check-layout-eco: $(ECO_DIR)/final.odb
 	LEVEL=pepino_qpv CHECK_DEF=$(ECO_DIR)/final.def $(PNR) -exit scripts/check_layout.tcl
@@ -63,13 +63,13 @@ check-layout-eco: $(ECO_DIR)/final.odb
 flat-timing-eco: eco-runs
 	@mkdir -p $(ECO_DIR)/flat
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_RUNS=$(ECO_RUNS) FLAT_REPORTS=$(ECO_DIR)/flat FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_RUNS=$(ECO_SIGNOFF_RUNS) FLAT_REPORTS=$(ECO_DIR)/flat FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    $(PNR) -threads $(PNR_THREADS) -exit -log $(ECO_DIR)/flat/$${mode}_$$corner.log scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
 clock-levels-eco: eco-runs
 	@status=0; for corner in $(FLAT_CORNERS); do \
-	  FLAT_RUNS=$(ECO_RUNS) FLAT_CORNER=$$corner $(PNR) -threads $(PNR_THREADS) -exit scripts/clock_levels.tcl || status=1; \
+	  FLAT_RUNS=$(ECO_SIGNOFF_RUNS) FLAT_CORNER=$$corner $(PNR) -threads $(PNR_THREADS) -exit scripts/clock_levels.tcl || status=1; \
 	done; exit $$status
 
 # Reset check of the patched RTL from all-X

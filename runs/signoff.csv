@@ -18,6 +18,25 @@ pepino_qpv,setup_slack_ns,0.044967
 pepino_qpv,synth_cells,15271
 pepino_qpv,timed_endpoints,36654
 pepino_qpv,wire_length_um,672812
+pepino_qpv_eco,bench_cycles,16264
+pepino_qpv_eco,bench_latency_cycles,34
+pepino_qpv_eco,bench_latency_spread_cycles,0
+pepino_qpv_eco,bench_line_rate_pct,100
+pepino_qpv_eco,bench_ring_delay_cycles,8
+pepino_qpv_eco,cell_area_um2,3470.43
+pepino_qpv_eco,core_area_um2,75311.8
+pepino_qpv_eco,die_area_um2,77945.7
+pepino_qpv_eco,excepted_endpoints,2672
+pepino_qpv_eco,exceptions,13
+pepino_qpv_eco,hold_slack_ns,0.013861
+pepino_qpv_eco,latency_runs_differ,0
+pepino_qpv_eco,max_delays_ns,1
+pepino_qpv_eco,period_ns,1
+pepino_qpv_eco,power_mw,141.562
+pepino_qpv_eco,setup_slack_ns,0.044414
+pepino_qpv_eco,synth_cells,15285
+pepino_qpv_eco,timed_endpoints,36658
+pepino_qpv_eco,wire_length_um,673385
 qpv_budget,bench_cycles,16264
 qpv_budget,bench_latency_cycles,34
 qpv_budget,bench_latency_spread_cycles,0

@@ -172,9 +172,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Nets of the change: 20 new nets on the outputs of the spare gates, the 2 spare flops' outputs, the 10
+# Nets of the change: 21 new nets on the outputs of the spare gates, the 2 spare flops' outputs, the 10
 # release 1.2 nets that the gates tap, the 4 whose register input moved to a gate, and the tie nets of the 4
 # spare modules used
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 41
