@@ -12,7 +12,9 @@ distribution, the partitions' input budget, the scan order, the delay-line clock
 at-cap test, and a third review read the requirements and the changed plan and found the
 faults 17 to 21. Release 1.2 derived the outline again and added spare cells to every
 level, and a fourth review read the requirements and that plan and found the faults 22 to
-27.
+27. Release 1.3 adds the register ``CONTROL`` and the Malformed drop as a metal-only ECO, and
+a fifth review read the requirements, the change request and the plan with the ECO script
+and the RTL patch, and found the faults 28 to 32.
 
 The runs named in the last column are runs of the top-level testbench. The floorplan
 check holds the placed design to the floorplan and scan targets of the plan.
@@ -270,3 +272,45 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - Each figure is corrected in the plan, and figures of earlier releases are named
        as such.
      - Review of the plan against the final DEFs
+   * - 28
+     - The RTL patch adds 0x3A to the writable range, which opens the shadow bank's clock
+       gate on a write to ``CONTROL``, while the spare gates leave that enable alone, so
+       the two were said to differ at the gate.
+     - high
+     - None needed. Sign-off proves a clock gate as an enable, and a write to 0x3A
+       changes no shadow field, so every register's next state agrees. The run record
+       names the RTL signal behind each tapped net.
+     - Sign-off's equivalence and RTL checks of the ECO'd top
+   * - 29
+     - The claim that M6 and M7 stay was not enforced. A tapped net on M6 or M7 would be
+       laid anew by the router, and a change there was only printed.
+     - medium
+     - The ECO script stops before routing when a changed net has wiring above M5, and
+       fails when the old wiring of a tapped net changes there. The ECO's ``[frozen]``
+       table holds M6 to M9 and V5 to V8.
+     - Sign-off's frozen check of the ECO'd top, the change list's mask table
+   * - 30
+     - The plan put the drop module beside the verdict registers, while the first
+       alignment register stands in the egress region across the channel, on a 1 GHz path
+       with no slack given.
+     - medium
+     - The plan gives the register's place. The drop gates stand beside the verdict and
+       counter strobe registers at the spine's east end, and the long net runs on M4 and
+       M5 to the alignment register.
+     - Setup and hold through the changed nets in the ECO's timing report and sign-off's
+       slack check
+   * - 31
+     - No test wrote ``CONTROL``, so the new logic could be left out or inverted and every
+       run would still pass.
+     - medium
+     - The patched model writes new cases into the ``malformed``, ``ring_config``,
+       ``reset_core`` and ``reset_ring`` runs, which fail on the release 1.2 RTL.
+     - The four runs on the patched RTL, and six hand-made mutants of the new logic
+   * - 32
+     - The script checked the driver of each tapped net but not that a rewired register
+       input was still on the net it was drawn on, so a cell put in between would be
+       bypassed.
+     - low
+     - The script checks each register input's net before it rewires it and stops when
+       it differs.
+     - The ECO script's own check

@@ -900,20 +900,23 @@ Malformed drop (release 1.3)
 
 Release 1.3 adds the register ``CONTROL`` (0x3A) and the drop of Malformed packets under
 its bit 0, as a metal-only fix of the top on release 1.2. The partitions do not change.
-The change uses 20 spare gates and 2 spare flops in four spine modules:
+The change uses 21 spare gates and 2 spare flops in four spine modules:
 
 =============  ============  ======================================================
 Module         Clock         Use
 =============  ============  ======================================================
 ``spine14``    ``ring_clk``  The shadow of ``CONTROL`` (``flop0``), the decode of 0x3A
                              from the address decodes of the ring node, its write,
-                             and the new set of the uncommitted flag
+                             the new set of the uncommitted flag, and the buffer
+                             that carries the shadow to the two far modules
 ``spine13``    ``clk``       The read of ``CONTROL`` into the ring node's data word,
                              gates only
 ``spine04``    ``clk``       The core copy (``flop0``), loaded with every other core
                              copy at a commit and cleared by the core reset
-``spine05``    ``clk``       The drop beside the verdict registers: the input of the
-                             first alignment register and the passed counter's strobe
+``spine05``    ``clk``       The drop: the input of the first alignment register, which
+                             stands 45 um east in the egress region, and the passed
+                             counter's strobe, beside the verdict registers at the
+                             spine's east end
 =============  ============  ======================================================
 
 The shadow crosses to the core copy as the other shadows do: it is held while the commit

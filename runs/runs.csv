@@ -67,3 +67,9 @@ lane-rec12,a8ba48e,qpv_lane,signoff,0.035447,0,0.011153,0,0,4851.1,30724,runs/re
 budget-rec12,a8ba48e,qpv_budget,signoff,0.039226,0,0.010797,0,0,3924.0,27708,runs/release12.rst
 top-rec12,a8ba48e,pepino_qpv,signoff,0.044967,0,0.013861,0,0,3470.4,20690,runs/release12.rst
 top-rel12,a8ba48e,pepino_qpv,signoff release,0.044967,0,0.013861,0,0,3470.4,20690,runs/release12.rst
+lane-rec13,6da3f92,qpv_lane,signoff,0.035447,0,0.011153,0,0,4851.1,30724,runs/release13.rst
+budget-rec13,6da3f92,qpv_budget,signoff,0.039226,0,0.010797,0,0,3924.0,27708,runs/release13.rst
+top-eco-rec13a,6da3f92,pepino_qpv_eco,signoff (slew 325 ps on the shadow's far loads failed),0.044414,0,0.013861,0,0,3470.4,20690,runs/release13.rst
+lane-rel13,5eeba51,qpv_lane,signoff release,0.035447,0,0.011153,0,0,4851.1,30724,runs/release13.rst
+budget-rel13,5eeba51,qpv_budget,signoff release,0.039226,0,0.010797,0,0,3924.0,27708,runs/release13.rst
+top-eco-rel13,5eeba51,pepino_qpv_eco,signoff release,0.044731,0,0.013861,0,0,3470.4,20690,runs/release13.rst
