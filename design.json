@@ -42,8 +42,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "ring_clk",

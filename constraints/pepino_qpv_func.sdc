@@ -1,6 +1,6 @@
 # pepino_qpv functional mode
 
-set clk_period 1000
+set clk_period 800
 
 # Mission mode
 # test_mode 0 lets every clock gate follow its enable, and scan_en 0 makes every scan flop take its

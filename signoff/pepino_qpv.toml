@@ -139,3 +139,8 @@ built = "build/handoff/pepino_qpv/pepino_qpv_pins.csv"
 [[rebuilt]]
 committed = "doc/pins/droop_temp_sensor.csv"
 built = "build/handoff/droop_temp_sensor/droop_temp_sensor_pins.csv"
+
+# Speed grade of release 1.4: the functional clock at 1.25 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.8

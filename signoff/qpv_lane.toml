@@ -53,3 +53,8 @@ model = ["tb/qpv_sensor_pkg.sv", "tb/droop_temp_sensor_model.sv"]
 [[rebuilt]]
 committed = "doc/pins/qpv_lane.csv"
 built = "build/handoff/qpv_lane/qpv_lane_pins.csv"
+
+# Speed grade of release 1.4: the functional clock at 1.25 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.8
