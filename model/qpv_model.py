@@ -35,6 +35,7 @@ VERDICT_TOO_OLD = 2
 VERDICT_OVER_BUDGET = 3
 VERDICT_NO_ROOM = 4
 VERDICT_NOT_VALIDATED = 5
+VERDICT_MALFORMED = 6
 
 # Counters
 COUNT_PACKETS = 0
@@ -54,6 +55,7 @@ VERDICT_COUNTER = {
     VERDICT_OVER_BUDGET: COUNT_OVER_BUDGET,
     VERDICT_NO_ROOM: COUNT_NO_ROOM,
     VERDICT_NOT_VALIDATED: COUNT_NOT_VALIDATED,
+    VERDICT_MALFORMED: COUNT_MALFORMED,
 }
 
 # Sizes
@@ -208,6 +210,7 @@ REG_CAP_HI = 0x36
 REG_AGE = 0x37
 REG_SEED_LO = 0x38
 REG_SEED_HI = 0x39
+REG_CONTROL = 0x3A
 REG_COUNTER = 0x40
 REG_TABLE_ENTRIES = 0x50
 REG_STASH_ENTRIES = 0x51
@@ -235,10 +238,11 @@ def default_shadows():
     shadows[REG_AGE] = 0x000D
     shadows[REG_SEED_LO] = DEFAULT_SEED & MASK16
     shadows[REG_SEED_HI] = DEFAULT_SEED >> 16
+    shadows[REG_CONTROL] = 0
     return shadows
 
 
-SHADOW_WIDTH_MASK = {REG_NONCE_LEN: 0xF, REG_CAP_HI: 0xFF, REG_AGE: 0xFF}
+SHADOW_WIDTH_MASK = {REG_NONCE_LEN: 0xF, REG_CAP_HI: 0xFF, REG_AGE: 0xFF, REG_CONTROL: 0x1}
 
 
 class Config:
@@ -260,6 +264,7 @@ class Config:
         self.age_val = (regs[REG_AGE] >> 2) & 3
         self.age_shift = (regs[REG_AGE] >> 4) & 0xF
         self.seed = regs[REG_SEED_LO] | (regs[REG_SEED_HI] << 16)
+        self.drop_malformed = bool(regs[REG_CONTROL] & 1)
 
     def key(self, phase):
         return self.key1 if phase else self.key0
@@ -850,7 +855,10 @@ class Block:
                 new_states.extend(states if source is not None else [])
                 continue
             if request is None:
-                results.append((False, VERDICT_PASS))
+                if parsed.klass == MALFORMED and config.drop_malformed:
+                    results.append((True, VERDICT_MALFORMED))
+                else:
+                    results.append((False, VERDICT_PASS))
                 new_states.extend(states if source is not None else [])
                 continue
             if states == UNKNOWN:

@@ -239,6 +239,57 @@ class CopiesTest(unittest.TestCase):
             run.send(header, 64, copies=3)
 
 
+class ControlTest(unittest.TestCase):
+
+    def setUp(self):
+        self.run = cases.Run("control", 1)
+        self.run.free = cases.FIRST_PACKET
+        self.frames = cases.malformed_frames(cases.ipv4_address(192, 0, 2, 60), 53000, model.DEFAULT_KEY0)
+
+    def send_malformed(self):
+        header, length = self.frames[-1]
+        return self.run.send(header, length)
+
+    def counted(self):
+        return {counter for _, counter, least, _ in self.run.block.counter_events if least}
+
+    def test_reset_value_and_read_back(self):
+        block = self.run.block
+        self.assertEqual(block.ring(1000, model.REG_CONTROL, 0).data, 0)
+        block.ring(1100, 0x4000 | model.REG_CONTROL, 0xFFFE)
+        self.assertEqual(block.ring(1200, model.REG_CONTROL, 0).data, 0)
+        block.ring(1300, 0x4000 | model.REG_CONTROL, 0xFFFF)
+        self.assertEqual(block.ring(1400, model.REG_CONTROL, 0).data, 1)
+        self.assertEqual(block.ring(1500, model.REG_STATUS, 0).data & 0x4, 0x4)
+
+    def test_clear_forwards_and_counts_passed(self):
+        result = self.send_malformed()
+        self.assertEqual((result.outcome, result.klass, result.verdict), (0, model.MALFORMED, model.VERDICT_PASS))
+        self.assertEqual(self.counted(), {model.COUNT_PACKETS, model.COUNT_PASSED, model.COUNT_MALFORMED})
+
+    def test_set_drops_and_skips_passed(self):
+        self.run.free = self.run.configure([(model.REG_CONTROL, 1)])
+        result = self.send_malformed()
+        self.assertEqual((result.outcome, result.verdict), (1, model.VERDICT_MALFORMED))
+        self.assertEqual(self.counted(), {model.COUNT_PACKETS, model.COUNT_MALFORMED})
+
+    def test_commit_window_leaves_either(self):
+        self.run.write(model.REG_CONTROL, 1)
+        self.run.write(model.REG_COMMIT, 1, self.run.ring_next)
+        self.run.free = self.run.block.pending[1]
+        self.assertEqual(self.send_malformed().outcome, 2)
+
+    def test_core_reset_after_write_skips_reload(self):
+        block = self.run.block
+        self.run.configure([(model.REG_CONTROL, 1)])
+        block.configs_at(block.pending[2] + 1)
+        block.core_reset()
+        self.assertTrue(block.config.drop_malformed)
+        block.ring(cases.FIRST_WRITE, 0x4000 | model.REG_CONTROL, 1)
+        block.core_reset()
+        self.assertFalse(block.config.drop_malformed)
+
+
 class CaseBuilderTest(unittest.TestCase):
 
     def test_layout_places_udp_header(self):

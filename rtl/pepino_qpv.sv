@@ -348,6 +348,7 @@ module pepino_qpv
     .side_requested (side_requested),
     .side_reason    (side_reason),
     .side_malformed (side_malformed),
+    .drop_malformed (core_config.drop_malformed),
     .bud_rsp_valid  (bud_rsp_valid),
     .bud_rsp_pass   (bud_rsp_pass),
     .bud_rsp_reason (bud_rsp_reason),

@@ -79,6 +79,7 @@ package qpv_pkg;
     logic [23:0] cap;
     logic [7:0] age;
     logic [31:0] seed;
+    logic drop_malformed;
   } config_t;
 
   localparam config_t CONFIG_RESET = '{
@@ -92,7 +93,8 @@ package qpv_pkg;
     rate: 16'd125,
     cap: 24'd65536,
     age: 8'h0d,
-    seed: 32'h9e3779b9
+    seed: 32'h9e3779b9,
+    drop_malformed: 1'b0
   };
 
   // Time base
@@ -118,6 +120,7 @@ package qpv_pkg;
   localparam logic [7:0] ADDR_CAP = 8'h35;
   localparam logic [7:0] ADDR_AGE = 8'h37;
   localparam logic [7:0] ADDR_SEED = 8'h38;
+  localparam logic [7:0] ADDR_CONTROL = 8'h3a;
   localparam logic [7:0] ADDR_COUNTER = 8'h40;
   localparam logic [7:0] ADDR_TABLE_ENTRIES = 8'h50;
   localparam logic [7:0] ADDR_STASH_ENTRIES = 8'h51;

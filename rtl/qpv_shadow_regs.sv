@@ -19,7 +19,8 @@ module qpv_shadow_regs
 
   // Decode the writable range
   assign writable = (address >= ADDR_KEY0 && address <= ADDR_SERVER_PORT + 8'd3)
-                 || (address >= ADDR_REFLECT_PORT && address <= ADDR_SEED + 8'd1);
+                 || (address >= ADDR_REFLECT_PORT && address <= ADDR_SEED + 8'd1)
+                 || address == ADDR_CONTROL;
 
   // Write one word through a gated clock
   assign load = rst || write_enable;
@@ -62,6 +63,7 @@ module qpv_shadow_regs
         ADDR_AGE: shadow.age <= write_data[7:0];
         ADDR_SEED: shadow.seed[15:0] <= write_data;
         ADDR_SEED + 8'd1: shadow.seed[31:16] <= write_data;
+        ADDR_CONTROL: shadow.drop_malformed <= write_data[0];
         default: begin
         end
       endcase
@@ -98,6 +100,7 @@ module qpv_shadow_regs
       ADDR_AGE: read_data = {8'd0, shadow.age};
       ADDR_SEED: read_data = shadow.seed[15:0];
       ADDR_SEED + 8'd1: read_data = shadow.seed[31:16];
+      ADDR_CONTROL: read_data = {15'd0, shadow.drop_malformed};
       default: begin
       end
     endcase

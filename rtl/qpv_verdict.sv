@@ -11,6 +11,8 @@ module qpv_verdict
   input  logic [2:0] side_reason,
   input  logic       side_malformed,
 
+  input  logic       drop_malformed,
+
   input  logic       bud_rsp_valid,
   input  logic       bud_rsp_pass,
   input  logic [1:0] bud_rsp_reason,
@@ -28,6 +30,7 @@ module qpv_verdict
   logic [1:0] verdict_reply_reason;
 
   logic [2:0] reason;
+  logic malformed_drop;
   logic [2:0] align_drop;
 
   // Verdict register, capturing the reply
@@ -60,11 +63,14 @@ module qpv_verdict
     end
   end
 
+  // Drop a Malformed packet when CONTROL asks for it
+  assign malformed_drop = drop_malformed && verdict_malformed;
+
   // Alignment registers up to the egress
   always_ff @(posedge clk) begin
-    align_drop <= {align_drop[1:0], reason != VERDICT_PASS};
+    align_drop <= {align_drop[1:0], reason != VERDICT_PASS || malformed_drop};
     count_strobe[COUNT_PACKETS] <= verdict_valid;
-    count_strobe[COUNT_PASSED] <= verdict_valid && reason == VERDICT_PASS;
+    count_strobe[COUNT_PASSED] <= verdict_valid && reason == VERDICT_PASS && !malformed_drop;
     count_strobe[COUNT_TAG_FAIL] <= verdict_valid && reason == VERDICT_TAG_FAIL;
     count_strobe[COUNT_TOO_OLD] <= verdict_valid && reason == VERDICT_TOO_OLD;
     count_strobe[COUNT_OVER_BUDGET] <= verdict_valid && reason == VERDICT_OVER_BUDGET;
