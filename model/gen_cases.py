@@ -1,5 +1,6 @@
 """Testbench case generator"""
 
+import copy
 import os
 import tempfile
 import random
@@ -23,11 +24,11 @@ RESET_RING = 1
 
 # Traffic may start once ready is certain, ring writes once the reload commit has finished
 FIRST_PACKET = model.READY_LATEST + model.READY_MARGIN + 1
-FIRST_WRITE = model.READY_LATEST + 41
-RING_SPACING = 20
+FIRST_WRITE = model.READY_LATEST + model.READY_SURE + 1
+RING_SPACING = model.ring_cycles(2)
 
 # Two core reads must enter the node at least 8 ring cycles apart
-CORE_READ_SPACING = 100
+CORE_READ_SPACING = model.ring_cycles(10)
 DRAIN = 100
 
 
@@ -240,7 +241,23 @@ class Run:
         if address == model.REG_COMMIT:
             cycle = max(self.ring_next if cycle is None else cycle, self.block.last_cycle +
                         model.COMMIT_BEFORE_DATA + 1)
+            cycle = self.clear_of_wraps(cycle)
         return self.ring(0x4000 | address, value, cycle)
+
+    def clear_of_wraps(self, cycle):
+        """First cycle from the given one at which a commit lands clear of every tick divider wrap."""
+        # A commit that changes TICK_CYCLES lands in a window of about 14 ring cycles, which the old divider may
+        # wrap in. Try the commit on a copy of the model and step one ring cycle at a time until it fits.
+        for delay in range(0, 4 * model.COMMIT_BUSY, model.ring_cycles(1)):
+            trial = copy.deepcopy(self.block)
+            try:
+                trial.ring(cycle + delay, 0x4000 | model.REG_COMMIT, 1)
+            except ValueError as error:
+                if "divider wrap" not in str(error):
+                    raise
+                continue
+            return cycle + delay
+        raise ValueError("%s: no commit cycle after %d misses the tick divider's wraps" % (self.name, cycle))
 
     def read(self, address, cycle=None):
         core = (model.REG_COUNTER <= address < model.REG_COUNTER + 2 * model.COUNTERS and address % 2 == 0) or \
@@ -526,8 +543,8 @@ def run_charges():
     rng = run.random
     writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 20), (model.REG_CAP_LO, 300), (model.REG_CAP_HI, 0),
               (model.REG_AGE, 0)]
-    run.configure(writes)
-    while run.free < 1000:
+    landed = run.configure(writes)
+    while run.free < max(1000, landed):
         traffic.other(64)
 
     # One source at distances 1 to 4 across tick edges
@@ -1059,8 +1076,8 @@ def run_idle_wrap():
     rng = run.random
     writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 20000), (model.REG_CAP_HI, 0),
               (model.REG_AGE, 0)]
-    run.configure(writes)
-    while run.free < 1000:
+    landed = run.configure(writes)
+    while run.free < max(1000, landed):
         traffic.other(64)
 
     # Drain one source, then leave it idle for more than 4,096 ticks

@@ -1,5 +1,7 @@
 """pepino-qpv reference model"""
 
+import math
+
 MASK16 = 0xFFFF
 MASK32 = 0xFFFFFFFF
 MASK64 = 0xFFFFFFFFFFFFFFFF
@@ -718,23 +720,38 @@ class TimeBase:
 
 # Whole block
 
+# Clocks of the generated cases
+# The ring runs at 100 MHz whatever the core clock, so every ring delay is counted in ring cycles and
+# converted to core cycles at this ratio (12.5 at the 0.8 ns grade).
+CLK_PERIOD_NS = 0.8
+RING_PERIOD_NS = 10.0
+RING_CYCLE = RING_PERIOD_NS / CLK_PERIOD_NS
+
+
+def ring_cycles(count):
+    """Whole core cycles that cover a number of ring cycles."""
+    return math.ceil(count * RING_CYCLE)
+
+
 # Margins around ring frames, in core cycles
-RING_CYCLE = 10
-NODE_DELAY_CYCLES = 8 * RING_CYCLE
+# A commit lands through the core's request synchronizer after the node has served it, so its margin past the
+# data word counts core cycles and does not scale with the ratio.
+NODE_DELAY_CYCLES = ring_cycles(8)
 COMMIT_LANDS = 100
 COMMIT_BEFORE_DATA = 34
-COMMIT_BUSY = 320
-COUNTER_READ_BEFORE = 50
-COUNTER_READ_AFTER = 170
-READY_MARGIN = 20
+COMMIT_BUSY = ring_cycles(32)
+COUNTER_READ_BEFORE = ring_cycles(5)
+COUNTER_READ_AFTER = ring_cycles(17)
+READY_MARGIN = ring_cycles(2)
+READY_SURE = ring_cycles(4)
 
 # Shortest time between two sweep visits of one bucket, in ticks
 PASS_TICKS_LEAST = 450
 
 # Core cycles from a change at the sensor's pins until SENSOR and STATUS[1] show it, and the latest that a
 # read's header is decoded after it enters the node
-SENSOR_SETTLE = 30
-HEADER_DECODE = 30
+SENSOR_SETTLE = ring_cycles(3)
+HEADER_DECODE = ring_cycles(3)
 
 
 class Outcome:
@@ -959,16 +976,16 @@ class Block:
 
     def ring_timing(self, cycle):
         """Cycles at which a frame's header enters ring_in (latest) and its data word leaves ring_out."""
-        header_in = max(cycle + RING_CYCLE, self.ring_free)
-        self.ring_free = header_in + 2 * RING_CYCLE
-        data_in = header_in + RING_CYCLE
+        header_in = max(cycle + ring_cycles(1), self.ring_free)
+        self.ring_free = header_in + ring_cycles(2)
+        data_in = header_in + ring_cycles(1)
         return header_in, data_in, data_in + NODE_DELAY_CYCLES
 
     def ready_state(self, cycle):
         """True, False or None for core ready as the ring sees it."""
         if cycle < self.ready_earliest:
             return False
-        if cycle > self.ready_latest + 40:
+        if cycle > self.ready_latest + READY_SURE:
             return True
         return None
 
@@ -1093,7 +1110,7 @@ class Block:
                 return RingReply(failed, data, MASK16)
             self.commit(Config(self.shadows), cycle - COMMIT_BEFORE_DATA, data_out + COMMIT_LANDS)
             self.commit_busy_until = data_out + COMMIT_BUSY
-            self.commit_sure_until = data_in + 3 * RING_CYCLE
+            self.commit_sure_until = data_in + ring_cycles(3)
             self.uncommitted = False
             return RingReply(served, data, MASK16)
 
