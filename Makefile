@@ -87,8 +87,6 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/docs.mk
 -include tools/sim.mk
--include flow/eco.mk
--include flow/eco_cases.mk
 
 sim: sim-rtl
 

@@ -17,17 +17,6 @@ handoff_files = $(HANDOFF_DIR)/$1/$1.gds $(call handoff_views,$1) $(call handoff
 sensor_files = $(addprefix $(HANDOFF_DIR)/$(SENSOR)/,$(notdir $(SENSOR_VIEWS)) $(SENSOR)_pins.csv)
 pin_tables = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_pins.csv) $(HANDOFF_DIR)/$(SENSOR)/$(SENSOR)_pins.csv
 
-# Layout each level is handed off from
-# The top goes out as changed by the release 1.3 ECO, whose database, DEF, GDS and synthesized netlist lie in
-# build/eco. The partitions go out as released.
-HANDOFF_ECO_LEVEL := pepino_qpv
-HANDOFF_ECO_DIR := build/eco
-handoff_build = $(if $(filter $(HANDOFF_ECO_LEVEL),$1),$(HANDOFF_ECO_DIR),build/$1)
-handoff_db = $(if $(filter $(HANDOFF_ECO_LEVEL),$1),$(HANDOFF_ECO_DIR)/final.odb,build/$1/eco.odb)
-handoff_spare_reference = $(if $(filter $(HANDOFF_ECO_LEVEL),$1),--used-against build/$1/final.def)
-ECO_CHANGE_FILES := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_ECO_LEVEL)/$(HANDOFF_ECO_LEVEL)_eco_,changes.csv masks.csv)
-TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
-
 # Every level and the sensor, with a checksum list
 # The partitions are built by a make of their own before the top, because the top's synthesis takes their
 # timing views only when they exist as the Makefile is read.
@@ -44,14 +33,14 @@ pin-order:
 
 # Files of every level
 define handoff_level
-handoff-$1: $$(call handoff_files,$1) $$(if $$(filter $(HANDOFF_ECO_LEVEL),$1),$$(ECO_CHANGE_FILES))
+handoff-$1: $$(call handoff_files,$1)
 
-$(HANDOFF_DIR)/$1/$1.gds: $(call handoff_build,$1)/final.gds
+$(HANDOFF_DIR)/$1/$1.gds: build/$1/final.gds
 	@mkdir -p $$(@D)
 	@echo "handoff: $$@"
 	@cp $$< $$@
 
-$(HANDOFF_DIR)/$1/$1_synth.v: $(call handoff_build,$1)/synth/$1.v
+$(HANDOFF_DIR)/$1/$1_synth.v: build/$1/synth/$1.v
 	@mkdir -p $$(@D)
 	@echo "handoff: $$@"
 	@cp $$< $$@
@@ -74,26 +63,22 @@ $(HANDOFF_DIR)/$1/sdc.tcl: $(SIGNOFF_HOME)/sdc.tcl
 	@cp $$< $$@
 
 # Write the final netlists from the final database
-$(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1_pg.v &: $(call handoff_db,$1) scripts/handoff_netlist.tcl
+$(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1_pg.v &: build/$1/eco.odb scripts/handoff_netlist.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$1
 	@echo "handoff: $1 netlists"
-	HANDOFF_LEVEL=$1 HANDOFF_DB=$(call handoff_db,$1) HANDOFF_DIR=$$(@D) \
-	  $$(PNR) -exit -log $(HANDOFF_WORK)/$1/netlist.log scripts/handoff_netlist.tcl
+	HANDOFF_LEVEL=$1 HANDOFF_DIR=$$(@D) $$(PNR) -exit -log $(HANDOFF_WORK)/$1/netlist.log scripts/handoff_netlist.tcl
 
-# Write the pin order from the final DEF, which is written beside the final database
-$(HANDOFF_DIR)/$1/$1_pins.csv: $(call handoff_db,$1) scripts/pin_order.py
+# Write the pin order from the final DEF, which the ECO stage writes beside its database
+$(HANDOFF_DIR)/$1/$1_pins.csv: build/$1/eco.odb scripts/pin_order.py
 	@mkdir -p $$(@D)
-	python3 scripts/pin_order.py $(call handoff_build,$1)/final.def -o $$@
+	python3 scripts/pin_order.py build/$1/final.def -o $$@
 
 # List the spare cells from the final DEF
-# The list is written beside the hand-off first and moved in only when the spares pass their checks. The top's
-# list also marks the spares that the ECO used, against the released top.
-$(HANDOFF_DIR)/$1/$1_spares.csv: $(call handoff_db,$1) $(if $(call handoff_spare_reference,$1),build/$1/eco.odb) \
-    scripts/spare_cells.py $$(filter build/%,$$(call spare_lefs,$1))
+# The list is written beside the hand-off first and moved in only when the spares pass their checks.
+$(HANDOFF_DIR)/$1/$1_spares.csv: build/$1/eco.odb scripts/spare_cells.py $$(filter build/%,$$(call spare_lefs,$1))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$1
 	@echo "handoff: $$@"
-	python3 scripts/spare_cells.py --level $1 --def $(call handoff_build,$1)/final.def \
-	  $$(addprefix --lef ,$$(call spare_lefs,$1)) $(call handoff_spare_reference,$1) \
+	python3 scripts/spare_cells.py --level $1 --def build/$1/final.def $$(addprefix --lef ,$$(call spare_lefs,$1)) \
 	  --list $(HANDOFF_WORK)/$1/$1_spares.csv
 	@mv $(HANDOFF_WORK)/$1/$1_spares.csv $$@
 endef
@@ -130,42 +115,16 @@ $(HANDOFF_WORK)/pepino_qpv/sdc/pepino_qpv_func.sdc: constraints/pepino_qpv_func.
 	@grep -v '^ *set_driving_cell' constraints/pepino_qpv.sdc > $(@D)/pepino_qpv.sdc
 	@! grep -q 'set_driving_cell' $(@D)/*.sdc
 
-$(call handoff_views,pepino_qpv) $(call handoff_spefs,pepino_qpv) &: $(call handoff_db,pepino_qpv) \
+$(call handoff_views,pepino_qpv) $(call handoff_spefs,pepino_qpv) &: build/pepino_qpv/eco.odb \
     scripts/handoff_top_views.tcl $(TOP_VIEW_SDC) $(filter-out $(call level_sdc,pepino_qpv),$(call level_setup,pepino_qpv)) \
     $(foreach part,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),build/$(part)/abstract/$(part)_$(corner).lib))
 	@mkdir -p $(HANDOFF_DIR)/pepino_qpv $(HANDOFF_WORK)/pepino_qpv
 	for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: pepino_qpv $$corner views"; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(call handoff_db,pepino_qpv) HANDOFF_DIR=$(HANDOFF_DIR)/pepino_qpv \
-	    LEVEL_SDC=$(TOP_VIEW_SDC) \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/pepino_qpv LEVEL_SDC=$(TOP_VIEW_SDC) \
 	    $(PNR) -threads $(PNR_THREADS) -exit -log $(HANDOFF_WORK)/pepino_qpv/views_$$corner.log \
 	    scripts/handoff_top_views.tcl || exit 1; \
 	done
-
-# List the ECO's changes against the released top
-# Every cell must keep its master and place, and the special nets and pins must stay as released. The nets
-# whose pins or wiring changed must be exactly those the ECO lists.
-$(ECO_CHANGE_FILES) &: $(HANDOFF_ECO_DIR)/final.odb build/$(HANDOFF_ECO_LEVEL)/eco.odb scripts/eco_changes.py
-	@mkdir -p $(HANDOFF_DIR)/$(HANDOFF_ECO_LEVEL) $(HANDOFF_WORK)/$(HANDOFF_ECO_LEVEL)
-	@echo "handoff: $(ECO_CHANGE_FILES)"
-	python3 scripts/eco_changes.py build/$(HANDOFF_ECO_LEVEL)/final.def $(HANDOFF_ECO_DIR)/final.def \
-	  --tech-lef $(TECH_LEF) --changed-nets $(HANDOFF_ECO_DIR)/changed_nets.txt \
-	  --changes $(HANDOFF_WORK)/$(HANDOFF_ECO_LEVEL)/$(notdir $(word 1,$(ECO_CHANGE_FILES))) \
-	  --masks $(HANDOFF_WORK)/$(HANDOFF_ECO_LEVEL)/$(notdir $(word 2,$(ECO_CHANGE_FILES))) \
-	  2>&1 | tee $(HANDOFF_WORK)/$(HANDOFF_ECO_LEVEL)/eco_changes.log
-	@mv $(addprefix $(HANDOFF_WORK)/$(HANDOFF_ECO_LEVEL)/,$(notdir $(ECO_CHANGE_FILES))) $(HANDOFF_DIR)/$(HANDOFF_ECO_LEVEL)/
-
-eco-changes: $(ECO_CHANGE_FILES)
-
-# The change list must pass its good case and reject the one in which a logic cell moved
-ECO_CHANGE_CASES := tests/cases/spare_cells_eco_base.def
-eco-changes-bad:
-	@mkdir -p $(HANDOFF_WORK)/eco_changes_cases
-	python3 scripts/eco_changes.py $(ECO_CHANGE_CASES) tests/cases/spare_cells_eco_good.def --tech-lef $(TECH_LEF) \
-	  --changed-nets tests/cases/spare_cells_eco_nets.txt 2>&1 | tee $(HANDOFF_WORK)/eco_changes_cases/good.log
-	! python3 scripts/eco_changes.py $(ECO_CHANGE_CASES) tests/cases/eco_changes_bad.def --tech-lef $(TECH_LEF) \
-	  --changed-nets tests/cases/spare_cells_eco_nets.txt 2>&1 | tee $(HANDOFF_WORK)/eco_changes_cases/bad.log
-	grep -q "1 cells differ in master or place" $(HANDOFF_WORK)/eco_changes_cases/bad.log
 
 # Sensor views as the analog team delivers them
 handoff-$(SENSOR): $(sensor_files)
@@ -179,5 +138,4 @@ $(HANDOFF_DIR)/$(SENSOR)/$(SENSOR)_pins.csv: views/$(SENSOR).lef scripts/pin_ord
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py $< --macro $(SENSOR) -o $@
 
-.PHONY: handoff pin-order handoff-$(SENSOR) $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) eco-changes \
-  eco-changes-bad
+.PHONY: handoff pin-order handoff-$(SENSOR) $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))

@@ -33,19 +33,14 @@ step_fails() {
   step "$name" bash -c '! "$@"' _ "$@"
 }
 
-# Reference model, as released and as patched for release 1.3
+# Reference model
 step model-selftest python3 model/test_model.py -v
 step cases-current bash -c 'python3 model/gen_cases.py --check'
-step eco-model-selftest make eco-model-test
 
 # Specification checks of each level: sources, bench, coverage, mutants
-# The top is checked as the release 1.3 change: its patched RTL, with the case files that the patched model
-# writes. The release 1.2 top's RTL is frozen and its bench locked, so its own step left CI to keep the run short.
-# The README names the run that last passed it.
-step eco-sources make eco-src eco-cases
-for config in qpv_lane qpv_budget pepino_qpv_eco; do
-  step "signoff-function-$config" signoff run "signoff/$config.toml" --only lock,design,bench,coverage,mutants -j 4 \
-    --out "build/signoff/ci_function_$config"
+for level in qpv_lane qpv_budget pepino_qpv; do
+  step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 \
+    --out "build/signoff/ci_function_$level"
 done
 
 # Synthesis of every level, placement of the lane, floorplan and scan checks
@@ -60,10 +55,6 @@ step unit-cells-bad-input make unit-cells-bad
 
 # The spare cell check must pass its good level and reject the one that lacks a module
 step spare-cells-bad-input make spare-cells-bad
-
-# The ECO's spare report and change list must reject a moved cell
-step spare-cells-eco-bad-input make spare-cells-eco-bad
-step eco-changes-bad-input make eco-changes-bad
 
 # Placed lane against its RTL
 step equiv make equiv

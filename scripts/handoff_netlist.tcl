@@ -2,8 +2,7 @@
 
 set level $::env(HANDOFF_LEVEL)
 set view_dir $::env(HANDOFF_DIR)
-set final_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/$level/eco.odb"}]
-read_db $final_db
+read_db build/$level/eco.odb
 
 # Write the netlist for timing and simulation
 write_verilog $view_dir/$level.v

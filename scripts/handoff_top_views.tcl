@@ -3,7 +3,7 @@
 set level pepino_qpv
 set corner $::env(HANDOFF_CORNER)
 set view_dir $::env(HANDOFF_DIR)
-set start_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/$level/eco.odb"}]
+set start_db build/$level/eco.odb
 set corners [list $corner]
 set ::clock_tree_built 1
 

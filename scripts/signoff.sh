@@ -35,10 +35,6 @@ done
 step synth-top-views make synth-pepino_qpv
 step layout-pepino_qpv make gds-pepino_qpv bump-sources picture-pepino_qpv
 
-# Apply the release 1.3 change to copies of the RTL and model, and run it on the routed top as a metal-only ECO
-step eco-sources make eco-src eco-cases eco-synth
-step eco-layout make eco-layout eco-picture
-
 # Write the pin order tables, which each sign-off holds equal to the committed ones in doc/pins
 step pin-order make pin-order
 
@@ -46,22 +42,20 @@ step pin-order make pin-order
 step spare-cells make spare-cells
 
 # Whole sign-off runs, one at a time, partitions before the top
-# The top is signed off as the ECO'd release 1.3 top. SIGNOFF_ARGS=--record renews runs/signoff.csv from these
-# runs, after a change that moves the figures.
-for config in qpv_lane qpv_budget pepino_qpv_eco; do
-  step "signoff-$config" flock "$lock" signoff run "signoff/$config.toml" -j 8 --out "build/signoff/$config" ${SIGNOFF_ARGS:-}
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs, after a change that moves the figures.
+for level in qpv_lane qpv_budget pepino_qpv; do
+  step "signoff-$level" flock "$lock" signoff run "signoff/$level.toml" -j 8 --out "build/signoff/$level" ${SIGNOFF_ARGS:-}
 done
 
 # Own checks of what the sign-off command does not measure
 step check-floorplan-qpv_lane make check-floorplan-qpv_lane
-step check-layout make check-top check-layout-eco
-step flat-timing make flat-timing-eco
-step clock-levels make clock-levels-eco
-step reset-xcheck make reset-xcheck reset-xcheck-eco
-for level in qpv_lane qpv_budget; do
+step check-layout make check-top
+step flat-timing make flat-timing
+step clock-levels make clock-levels
+step reset-xcheck make reset-xcheck
+for level in qpv_lane qpv_budget pepino_qpv; do
   step "scan-shift-$level" make "scan-shift-$level"
 done
-step scan-shift-eco make scan-shift-eco
 
 echo
 if ((failed)); then

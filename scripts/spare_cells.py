@@ -57,10 +57,9 @@ def spare_type(master):
 
 
 def read_lefs(paths):
-    """Macro sizes, classes and signal pin directions"""
+    """Macro sizes and classes"""
     sizes = {}
     classes = {}
-    directions = collections.defaultdict(dict)
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         macro = None
@@ -84,10 +83,7 @@ def read_lefs(paths):
                         elif words[1] == macro:
                             macro = None
                     elif pin:
-                        if words[0] == "DIRECTION" and len(words) > 1:
-                            directions[macro][pin] = words[1]
-                        elif words[0] == "USE" and len(words) > 1 and words[1] in ("POWER", "GROUND"):
-                            directions[macro][pin] = words[1]
+                        continue
                     elif words[0] == "CLASS" and len(words) > 1:
                         classes[macro] = words[1]
                     elif words[0] == "SIZE" and len(words) > 3 and words[2] == "BY":
@@ -96,16 +92,15 @@ def read_lefs(paths):
             fail(f"cannot read LEF {path}: {error.strerror}")
     if not sizes:
         fail("no macro sizes in the LEF files")
-    return sizes, classes, directions
+    return sizes, classes
 
 
-def read_def(path, connections=False):
-    """Database units, placed components and, if asked, the pins of every net that reaches a spare"""
+def read_def(path):
+    """Database units and placed components"""
     units = None
     declared = None
     components = []
-    nets = {}
-    section = None
+    section = False
     statement = []
     try:
         with open(path) as handle:
@@ -113,23 +108,15 @@ def read_def(path, connections=False):
                 words = line.split()
                 if not words or words[0].startswith("#"):
                     continue
-                if section is None:
+                if not section:
                     if words[0] == "UNITS" and len(words) > 3:
                         units = int(words[3])
                     elif words[0] == "COMPONENTS" and len(words) > 1:
                         declared = int(words[1])
-                        section = "COMPONENTS"
-                    elif words[0] == "NETS" and len(words) > 1 and connections:
-                        section = "NETS"
+                        section = True
                     continue
-                if words[:2] == ["END", section]:
-                    if section == "NETS" or not connections:
-                        break
-                    section = None
-                    continue
-                if section == "NETS":
-                    read_net_line(path, words, line, statement, nets)
-                    continue
+                if words[:2] == ["END", "COMPONENTS"]:
+                    break
                 statement.extend(words)
                 if not line.rstrip().endswith(";"):
                     continue
@@ -152,43 +139,10 @@ def read_def(path, connections=False):
     if declared is None:
         fail(f"{path} has no COMPONENTS section")
     if statement:
-        fail(f"unparsed statement in {path}: {' '.join(statement)[:100]}")
+        fail(f"unparsed component in {path}: {' '.join(statement)[:100]}")
     if len(components) != declared:
         fail(f"{path} declares {declared} components but {len(components)} were read")
-    if connections and section != "NETS":
-        fail(f"{path} has no complete NETS section")
-    if not connections:
-        return units, components
-    return units, components, nets
-
-
-def read_net_line(path, words, line, statement, nets):
-    """Collect the pins of one net, which end at its first property, and skip its wiring"""
-    if statement and statement[0] == "+":
-        if line.rstrip().endswith(";"):
-            statement.clear()
-        return
-    statement.extend(words)
-    ended = line.rstrip().endswith(";")
-    if "+" not in statement and not ended:
-        return
-    head = statement[:statement.index("+")] if "+" in statement else statement[:]
-    if head[-1:] == [";"]:
-        head.pop()
-    statement.clear()
-    if not ended:
-        statement.append("+")
-    if len(head) < 2 or head[0] != "-":
-        fail(f"unparsed net in {path}: {' '.join(head)[:100]}")
-    pins = []
-    rest = head[2:]
-    while rest:
-        if len(rest) < 4 or rest[0] != "(" or rest[3] != ")":
-            fail(f"unparsed connection of net {head[1]} in {path}: {' '.join(rest)[:100]}")
-        pins.append((plain(rest[1]), rest[2]))
-        rest = rest[4:]
-    if any(inst.startswith("spare_") for inst, _ in pins):
-        nets[plain(head[1])] = pins
+    return units, components
 
 
 def nearest(points, xs, x, y):
@@ -208,8 +162,28 @@ def nearest(points, xs, x, y):
     return best
 
 
-def sort_components(path, components, sizes, classes, units):
-    """Spares, logic cells and the count of the rest"""
+def main():
+    global level
+    parser = argparse.ArgumentParser(description="report and check a level's spare cells")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--limit-um", type=float, default=30.0,
+                        help="farthest a logic cell may lie from a spare of each type (default 30)")
+    parser.add_argument("--min-pct", type=float, default=1.0, help="fewest spares, in %% of the logic cells")
+    parser.add_argument("--max-pct", type=float, default=2.0, help="most spares, in %% of the logic cells")
+    parser.add_argument("--csv", help="append the figures of each type to this file")
+    parser.add_argument("--list", help="write the spare instances to this file")
+    args = parser.parse_args()
+    level = args.level
+
+    # Read the cells
+    say(f"reading {len(args.lef)} LEF files")
+    sizes, classes = read_lefs(args.lef)
+    say(f"reading {args.def_file}")
+    units, components = read_def(args.def_file)
+
+    # Sort the components into spares, logic and the rest
     spares = []
     logic = []
     others = 0
@@ -236,223 +210,9 @@ def sort_components(path, components, sizes, classes, units):
     say(f"{len(components)} components: {len(logic)} logic cells, {len(spares)} spares, "
         f"{others} taps, fill, decaps and macros")
     if not spares:
-        fail(f"no spares in {path}")
+        fail(f"no spares in {args.def_file}")
     if not logic:
-        fail(f"no logic cells in {path}")
-    return spares, logic
-
-
-def farthest_cell(spares, logic):
-    """Distance, name and centre of the logic cell farthest from its nearest spare"""
-    points = sorted(spare[7] for spare in spares)
-    if not points:
-        return (math.inf, "", (0.0, 0.0))
-    xs = [point[0] for point in points]
-    farthest = (-1.0, "", (0.0, 0.0))
-    for name, centre, _ in logic:
-        distance = nearest(points, xs, *centre)
-        if distance > farthest[0]:
-            farthest = (distance, name, centre)
-    return farthest
-
-
-def spare_pins(nets):
-    """Net on each pin of every spare"""
-    pins = collections.defaultdict(dict)
-    for net, members in nets.items():
-        for inst, pin in members:
-            if inst.startswith("spare_"):
-                pins[inst][pin] = net
-    return pins
-
-
-def report_use(args, spares, logic, nets, sizes, classes, directions):
-    """Spares used since the reference DEF, those left and the reach of what is left"""
-    say(f"reading {args.used_against} as the reference")
-    ref_units, ref_components, ref_nets = read_def(args.used_against, connections=True)
-    ref_spares, _ = sort_components(args.used_against, ref_components, sizes, classes, ref_units)
-    problems = []
-
-    # Compare every spare with the reference
-    now = {spare[0]: spare for spare in spares}
-    before = {spare[0]: spare for spare in ref_spares}
-    for name in sorted(before):
-        if name not in now:
-            problems.append(f"spare {name} is missing")
-            continue
-        old, new = before[name], now[name]
-        if new[1] != old[1]:
-            problems.append(f"spare {name} is a {new[1]}, not the {old[1]} of the reference")
-        if abs(new[4] - old[4]) > 1e-6 or abs(new[5] - old[5]) > 1e-6 or new[6] != old[6]:
-            problems.append(f"spare {name} moved from ({old[4]:.3f}, {old[5]:.3f}) {old[6]} "
-                            f"to ({new[4]:.3f}, {new[5]:.3f}) {new[6]}")
-    for name in sorted(set(now) - set(before)):
-        problems.append(f"spare {name} is not in the reference")
-    if problems:
-        say(f"{len(problems)} spares missing, moved, of another master or added against the reference")
-    else:
-        say(f"all {len(before)} spares of the reference in place with their masters")
-
-    # Find each module's tie net in the reference
-    ref_pins = spare_pins(ref_nets)
-    new_pins = spare_pins(nets)
-    for name, master, *_ in ref_spares:
-        if not directions.get(master):
-            fail(f"no signal pins for {master} in the LEF files")
-    ties = collections.defaultdict(set)
-    for name, master, kind, module, *_ in ref_spares:
-        if kind != "tie":
-            continue
-        driven = [ref_pins[name].get(pin) for pin, direction in directions[master].items() if direction == "OUTPUT"]
-        driven = [net for net in driven if net]
-        if not driven:
-            fail(f"tie cell {name} drives no net in {args.used_against}")
-        ties[module].update(driven)
-    for module in sorted({spare[3] for spare in ref_spares} - set(ties)):
-        fail(f"module {module} has no tie cell in {args.used_against}")
-
-    # Mark a spare used when an input left the tie net or an output changed its net
-    # A tie cell also counts as used once its net reaches a pin that the reference did not.
-    used = {}
-    for name, master, kind, module, *_ in spares:
-        if name not in before:
-            continue
-        was = ref_pins.get(name, {})
-        is_now = new_pins.get(name, {})
-        changed = []
-        for pin, direction in sorted(directions[master].items()):
-            if direction == "INPUT" and was.get(pin) in ties[module] and is_now.get(pin) not in ties[module]:
-                changed.append(pin)
-            elif direction == "OUTPUT" and is_now.get(pin) != was.get(pin):
-                changed.append(pin)
-            elif direction == "OUTPUT" and kind == "tie" and is_now.get(pin):
-                net = is_now[pin]
-                if set(nets.get(net, [])) - set(ref_nets.get(net, [])):
-                    changed.append(pin)
-        if changed:
-            used[name] = changed
-    left = [spare for spare in spares if spare[0] not in used]
-    say(f"{len(used)} spares used, {len(left)} left")
-
-    # Print the spares used
-    for name in sorted(used):
-        spare = now[name]
-        pins = ", ".join(f"{pin} {new_pins[name].get(pin, 'open')}" for pin in used[name])
-        print(f"{level}: used {name} ({spare[2]}, {spare[1]}): {pins}")
-
-    # Measure the reach of the spares left against that of all of them
-    say(f"measuring the distance from {len(logic)} logic cells to the nearest spare of each type, "
-        f"all and those left")
-    worst_all = {kind: farthest_cell([spare for spare in spares if spare[2] == kind], logic) for kind in TYPES}
-    worst_left = {kind: farthest_cell([spare for spare in left if spare[2] == kind], logic) for kind in TYPES}
-
-    # Print the table by type
-    modules = sorted({spare[3] for spare in spares})
-    print(f"{level}: {len(spares)} spare cells in {len(modules)} modules, {len(used)} used, {len(left)} left, "
-          f"against {len(logic)} logic cells")
-    print(f"{'type':6s} {'cells':>6s} {'used':>5s} {'left':>5s} {'all um':>7s} {'left um':>8s}  "
-          f"farthest logic cell from those left, centre in um")
-    counts = collections.Counter(spare[2] for spare in spares)
-    used_counts = collections.Counter(now[name][2] for name in used)
-    for kind in TYPES:
-        distance, name, (x, y) = worst_left[kind]
-        where = f"{name} ({x:.2f}, {y:.2f})" if name else "none left"
-        print(f"{kind:6s} {counts[kind]:6d} {used_counts[kind]:5d} {counts[kind] - used_counts[kind]:5d} "
-              f"{worst_all[kind][0]:7.1f} {distance:8.1f}  {where}")
-    print(f"{'all':6s} {len(spares):6d} {len(used):5d} {len(left):5d} "
-          f"{max(worst_all[kind][0] for kind in TYPES):7.1f} {max(worst_left[kind][0] for kind in TYPES):8.1f}")
-
-    # Print the spares left in every module
-    by_module = collections.defaultdict(collections.Counter)
-    used_by_module = collections.defaultdict(collections.Counter)
-    for spare in spares:
-        by_module[spare[3]][spare[2]] += 1
-        if spare[0] in used:
-            used_by_module[spare[3]][spare[2]] += 1
-    print(f"{level}: spares left in each module")
-    print(f"{'module':12s} {'used':>4s} " + " ".join(f"{kind:>5s}" for kind in TYPES))
-    for module in modules:
-        row = " ".join(f"{by_module[module][kind] - used_by_module[module][kind]:5d}" for kind in TYPES)
-        print(f"{module:12s} {sum(used_by_module[module].values()):4d} {row}")
-
-    # Note what is used up and how far the rest reaches
-    used_up = []
-    for module in modules:
-        gone = [kind for kind in TYPES if by_module[module][kind] and
-                by_module[module][kind] == used_by_module[module][kind]]
-        if gone:
-            used_up.append(f"{module} ({', '.join(gone)})")
-    if used_up:
-        say(f"types used up in a module, reported only: {'; '.join(used_up)}")
-    beyond = [f"{kind} {worst_left[kind][0]:.1f} um" for kind in TYPES if worst_left[kind][0] > args.limit_um]
-    if beyond:
-        say(f"spares left beyond {args.limit_um:g} um of a logic cell, reported only: {', '.join(beyond)}")
-    else:
-        say(f"every logic cell within {args.limit_um:g} um of a spare of each type left")
-
-    # Write the figures and the list
-    if args.csv:
-        new = not os.path.exists(args.csv) or os.path.getsize(args.csv) == 0
-        with open(args.csv, "a", newline="") as handle:
-            writer = csv.writer(handle)
-            if new:
-                writer.writerow(["level", "module", "type", "cells", "used", "left", "worst_all_um", "worst_left_um"])
-            for kind in TYPES:
-                writer.writerow([level, "all", kind, counts[kind], used_counts[kind],
-                                 counts[kind] - used_counts[kind], f"{worst_all[kind][0]:.1f}",
-                                 f"{worst_left[kind][0]:.1f}"])
-            for module in modules:
-                for kind in TYPES:
-                    writer.writerow([level, module, kind, by_module[module][kind], used_by_module[module][kind],
-                                     by_module[module][kind] - used_by_module[module][kind], "", ""])
-        say(f"figures by type and module appended to {args.csv}")
-    if args.list:
-        with open(args.list, "w", newline="") as handle:
-            writer = csv.writer(handle)
-            writer.writerow(["instance", "master", "x_um", "y_um", "orientation", "used", "pins_changed"])
-            for name, master, _, _, x, y, orient, _, _ in sorted(spares):
-                writer.writerow([name, master, f"{x:.3f}", f"{y:.3f}", orient, "yes" if name in used else "no",
-                                 " ".join(used.get(name, []))])
-        say(f"{len(spares)} spares listed in {args.list}")
-
-    for problem in problems:
-        print(f"spare_cells: {level}: {problem}", file=sys.stderr)
-    if problems:
-        sys.exit(1)
-    say("PASS")
-
-
-def main():
-    global level
-    parser = argparse.ArgumentParser(description="report and check a level's spare cells")
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--limit-um", type=float, default=30.0,
-                        help="farthest a logic cell may lie from a spare of each type (default 30)")
-    parser.add_argument("--min-pct", type=float, default=1.0, help="fewest spares, in %% of the logic cells")
-    parser.add_argument("--max-pct", type=float, default=2.0, help="most spares, in %% of the logic cells")
-    parser.add_argument("--used-against", metavar="DEF",
-                        help="report the spares used since this earlier DEF of the level, and those left")
-    parser.add_argument("--csv", help="append the figures of each type to this file, and with --used-against "
-                        "those of each module")
-    parser.add_argument("--list", help="write the spare instances to this file")
-    args = parser.parse_args()
-    level = args.level
-
-    # Read the cells
-    say(f"reading {len(args.lef)} LEF files")
-    sizes, classes, directions = read_lefs(args.lef)
-    say(f"reading {args.def_file}")
-    if args.used_against:
-        units, components, nets = read_def(args.def_file, connections=True)
-    else:
-        units, components = read_def(args.def_file)
-    spares, logic = sort_components(args.def_file, components, sizes, classes, units)
-    if args.used_against:
-        report_use(args, spares, logic, nets, sizes, classes, directions)
-        return
-
+        fail(f"no logic cells in {args.def_file}")
     problems = []
 
     # Sum the spares by type
@@ -480,7 +240,19 @@ def main():
 
     # Find the logic cell farthest from the spares of each type
     say(f"measuring the distance from {len(logic)} logic cells to the nearest spare of each type")
-    worst = {kind: farthest_cell([spare for spare in spares if spare[2] == kind], logic) for kind in TYPES}
+    worst = {}
+    for kind in TYPES:
+        points = sorted(spare[7] for spare in spares if spare[2] == kind)
+        if not points:
+            worst[kind] = (math.inf, "", (0.0, 0.0))
+            continue
+        xs = [point[0] for point in points]
+        farthest = (-1.0, "", (0.0, 0.0))
+        for name, centre, _ in logic:
+            distance = nearest(points, xs, *centre)
+            if distance > farthest[0]:
+                farthest = (distance, name, centre)
+        worst[kind] = farthest
 
     # Print the table
     share = 100.0 * len(spares) / len(logic)
