@@ -70,27 +70,3 @@ equiv: $(EQUIV_DIR)/job.yaml
 	@echo "equiv: $(EQUIV_LEVEL) equivalent"
 
 .PHONY: equiv
-
-# Synthesize the top again from the ECO's patched RTL
-# The netlist is the reference that sign-off proves the ECO'd layout equal to. It reads the same partition
-# views and constraints as the base top.
-ECO_SYNTH_RTL = $(patsubst rtl/%,build/eco/src/rtl/%,$(SYNTH_RTL_pepino_qpv))
-
-build/eco/synth/pepino_qpv.v: build/eco/src/applied build/pepino_qpv/synth/inputs.sum
-	@echo "synth: pepino_qpv from the patched RTL"
-	@mkdir -p $(@D)
-	@rm -rf build/eco/synth/stages
-	SYNTH_LIBS="$(call synth_libs,pepino_qpv)" \
-	SYNTH_LEFS="$(SYNTH_LEFS)" \
-	SYNTH_WIRE_RC="$(PLATFORM_DIR)/setRC.tcl" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_pepino_qpv)" \
-	SYNTH_RTL="$(ECO_SYNTH_RTL)" \
-	SYNTH_SDC=constraints/pepino_qpv_func.sdc \
-	SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
-	  $(SYNTH) tools/synth.tcl pepino_qpv build/eco/synth 2>&1 | tee build/eco/synth/synth.log
-
-eco-synth: build/eco/synth/pepino_qpv.v
-
-.PHONY: eco-synth
