@@ -105,6 +105,13 @@ check-top-bad:
 	! LEVEL=pepino_qpv CHECK_DEF=build/pepino_qpv/check_layout_bad.def $(PNR) -exit scripts/check_layout.tcl
 	! LEVEL=pepino_qpv SENSOR_SPICE=tests/cases/sensor_lvs_bad.sp $(PNR) -exit scripts/check_layout.tcl
 
+# The Vt mix must fail on a placed lane with four cells in ten swapped to SLVT
+vt-mix-bad: build/qpv_lane/place.odb
+	$(PNR) -exit tests/cases/vt_mix_bad_lane.tcl
+	! LEVEL=qpv_lane CHECK_DEF=build/qpv_lane/vt_mix_bad.def $(PNR) -exit scripts/check_layout.tcl \
+	  | tee build/qpv_lane/vt_mix_bad.log
+	grep -q "FAIL  SLVT" build/qpv_lane/vt_mix_bad.log
+
 flat-timing:
 	@mkdir -p build/pepino_qpv/flat
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -130,7 +137,7 @@ clock-levels-bad:
 bump-sources: build/pepino_qpv/eco.odb
 	$(PNR) -exit scripts/bump_sources.tcl
 
-.PHONY: check-top check-top-bad flat-timing flat-timing-bad clock-levels clock-levels-bad bump-sources
+.PHONY: check-top check-top-bad vt-mix-bad flat-timing flat-timing-bad clock-levels clock-levels-bad bump-sources
 .PHONY: FORCE $(foreach level,$(PARTITIONS),abstract-$(level)) $(foreach level,$(LAYOUT_LEVELS),gds-$(level)) \
   $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) check-floorplan-$(level) picture-$(level))
 FORCE:

@@ -70,7 +70,7 @@ proc touches {first second} {
 # Count logic cells and their area, leaving out fill, decap and taps
 set cell_area 0.0
 set cells 0
-set slvt 0
+set vt_counts [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -78,8 +78,8 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
-  if {[string match *_ASAP7_75t_SL $name]} {
-    incr slvt
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
+    dict incr vt_counts $vt
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
@@ -102,7 +102,12 @@ if {$wanted eq ""} {
     [format "routed utilization %.1f%% from a start of %.0f%%" [expr {100 * $utilization}] [expr {100 * $wanted}]]
 }
 
-# Hold the SLVT share of the level's own cells
+# Report the Vt mix and hold the SLVT share of the level's own cells
+foreach vt {R L} {
+  puts [format "  note  %sVT %d of %d cells, %.1f%%" $vt [dict get $vt_counts $vt] $cells \
+    [expr {100.0 * [dict get $vt_counts $vt] / $cells}]]
+}
+set slvt [dict get $vt_counts SL]
 set share [expr {double($slvt) / $cells}]
 result [expr {$share <= $slvt_limit}] [format "SLVT %d of %d cells, %.1f%% against %.0f%%" $slvt $cells \
   [expr {100 * $share}] [expr {100 * $slvt_limit}]]

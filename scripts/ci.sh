@@ -49,6 +49,9 @@ step place-qpv_lane make place-qpv_lane
 step check-floorplan-qpv_lane make check-floorplan-qpv_lane
 step_fails check-floorplan-bad-input make check-floorplan-bad
 
+# The Vt mix must reject a lane with too many SLVT cells
+step vt-mix-bad-input make vt-mix-bad
+
 # The cell class count must reject its bad input
 step cell-classes-bad-input make cell-classes-bad
 step unit-cells-bad-input make unit-cells-bad
