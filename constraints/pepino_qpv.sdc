@@ -62,19 +62,19 @@ set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 # Every signal between clk and ring_clk passes a qpv_sync or is held still by a handshake that one
 # qualifies, so only the wire delay must be bounded. The bound keeps each crossing within one core cycle
 # of its synchronizer, and hold does not apply between asynchronous clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and ring_rst_n are asserted at any time and released through qpv_reset_sync, so they only need
 # a bounded wire delay to the synchronizers and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Sensor alarm
 # ALARM is asynchronous and reaches sensor_alarm through a buffer and the STATUS bit through a qpv_sync.
 # The bound keeps the port path short for the power manager and the synchronizer path within one cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_sensor/ALARM]
+set_max_delay 800 -ignore_clock_latency -from [get_pins u_sensor/ALARM]
 set_false_path -hold -from [get_pins u_sensor/ALARM]

@@ -28,7 +28,7 @@ set core_clock [at_mean_arrival clk]
 #   110 ps  scan flop clock to QN at SS, about 6 fF
 #    90 ps  up to 120 um of buffered top wire from the spine at SS
 #    20 ps  clock skew between the top and the partition
-#   220 ps  input delay, which leaves 750 ps for the input registers
+#   220 ps  input delay, which leaves 550 ps for the input registers at 0.8 ns
 # The earliest input at FF is the top register's clock to QN (36 ps with its wire load and the early derate)
 # and the inverter that restores the polarity behind QN (12 ps). The top clocks these registers up to 7 ps
 # before the lane's mean arrival, which leaves 41 ps. The budget keeps 3 ps of that in hand, 38 ps. Flat

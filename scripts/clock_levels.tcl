@@ -4,7 +4,7 @@ source scripts/flat_design.tcl
 
 # Allow each partition's registers 5% of the core period from the top's own, as sign-off allows port registers
 # on ASAP7, because every partition port faces a top register.
-set period 1000.0
+set period 800.0
 set level_limit [expr {0.05 * $period}]
 
 # Collect the clock arrival at every register of the core clock, by level

@@ -73,7 +73,7 @@ foreach instance {u_lane0 u_lane1 u_lane2 u_lane3 u_budget} {
 
 # Time the sensor alarm to its port and its synchronizer
 # The sensor's views give ALARM no arc, as its data sheet gives none, so no path starts there in the top's own
-# timing. A virtual clock starts one here, and the SDC's 1 ns bound then applies to every path from the pin.
+# timing. A virtual clock starts one here, and the SDC's 0.8 ns bound then applies to every path from the pin.
 create_clock -name alarm_source -period 10000
 set_input_delay 0 -clock alarm_source [get_pins u_sensor/ALARM]
 set alarm_ends {}
@@ -83,7 +83,7 @@ foreach path [find_timing_paths -from [get_pins u_sensor/ALARM] -path_delay max 
   set slack [get_property $path slack]
   lappend alarm_ends $end
   puts [format "flat: alarm path to %s, arrival %.1f ps, slack %.1f ps" $end [get_property $path arrival] $slack]
-  if {$slack < 0 || [get_property $path arrival] > 1000} {
+  if {$slack < 0 || [get_property $path arrival] > 800} {
     set alarm_failed 1
   }
 }
