@@ -170,6 +170,7 @@ unit-cells:
 	@mkdir -p build/classes
 	@for level in $(LAYOUT_LEVELS); do \
 	  python3 scripts/unit_cells.py scripts/units/$$level.txt build/$$level/synth/$$level.v \
+	    $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    | tee build/classes/$${level}_units.txt || exit 1; \
 	done
 

@@ -21,6 +21,21 @@ class NetlistError(Exception):
     pass
 
 
+def macro_areas(paths):
+    """Area in um2 of every macro that the LEF files define."""
+    areas = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2].upper() == "BY":
+                    areas[name] = float(words[1]) * float(words[3].rstrip(";"))
+    return areas
+
+
 def note(text):
     print("unit_cells: %s" % text, file=sys.stderr, flush=True)
 
@@ -196,7 +211,7 @@ class Units:
         return None
 
 
-def count(netlist, units):
+def count(netlist, units, areas=None):
     cells = netlist.cells
     drivers = {net: "port" for net in netlist.inputs}
     loads = {}
@@ -295,13 +310,21 @@ def count(netlist, units):
                         stack.append((load, False))
     note("traced the fanout of %d logic cells" % len(reach))
 
-    # Share every cell among the units it feeds
+    # Share every cell and its area among the units it feeds
+    # Macros and partitions count as cells but carry no area here, so the area is that of the standard cells.
     shares = [Fraction(0)] * len(units.names)
     counts = [0] * len(units.names)
+    area = [0.0] * (len(units.names) + 1)
     unloaded = 0
-    for name in cells:
+    for name, (kind, _) in cells.items():
+        cell_area = 0.0
+        if areas is not None and standard[name]:
+            if kind not in areas:
+                raise NetlistError("no LEF gives the size of %s" % kind)
+            cell_area = areas[kind]
         if name in owner:
             shares[owner[name]] += 1
+            area[owner[name]] += cell_area
             if name in registers:
                 counts[owner[name]] += 1
             continue
@@ -309,10 +332,12 @@ def count(netlist, units):
         members = [index for index in range(len(units.names)) if mask >> index & 1]
         if not members:
             unloaded += 1
+            area[-1] += cell_area
             continue
         for index in members:
             shares[index] += Fraction(1, len(members))
-    return shares, counts, unloaded, len(cells), len(registers)
+            area[index] += cell_area / len(members)
+    return shares, counts, unloaded, len(cells), len(registers), area
 
 
 # Round so that the rows add up to the total
@@ -329,20 +354,22 @@ def main():
     parser.add_argument("units", help="unit file, each line 'unit name: pattern ...'")
     parser.add_argument("netlists", nargs="+", help="flat gate-level Verilog netlists")
     parser.add_argument("--label", action="append", default=[], help="column label of each netlist")
+    parser.add_argument("--lef", action="append", default=[], help="cell LEF, for an area column of each netlist")
     arguments = parser.parse_args()
     labels = arguments.label + arguments.netlists[len(arguments.label):]
 
     try:
         units = Units(arguments.units)
         note("%d units in %s" % (len(units.names), arguments.units))
+        areas = macro_areas(arguments.lef) if arguments.lef else None
         columns = []
         for path in arguments.netlists:
             note("reading %s" % path)
             netlist = Netlist(path)
-            shares, counts, unloaded, total, registers = count(netlist, units)
+            shares, counts, unloaded, total, registers, area = count(netlist, units, areas)
             names = units.names + ["Logic without loads"]
             cells = rounded(shares + [Fraction(unloaded)], total)
-            columns.append((cells, counts + [0], total, registers))
+            columns.append((cells, counts + [0], total, registers, area))
             if unloaded:
                 note("%d cells feed no register, macro or output port" % unloaded)
     except (NetlistError, OSError) as error:
@@ -350,14 +377,18 @@ def main():
         return 1
 
     # Print the table
-    rows = [["Unit"] + ["Cells %s" % label for label in labels] + ["Registers %s" % label for label in labels]]
+    area_labels = ["Area um2 %s" % label for label in labels] if areas is not None else []
+    rows = [["Unit"] + ["Cells %s" % label for label in labels] + ["Registers %s" % label for label in labels]
+            + area_labels]
     for index, name in enumerate(names):
         if index == len(units.names) and not any(column[0][index] for column in columns):
             continue
+        area_cells = ["{:,.1f}".format(column[4][index]) for column in columns] if areas is not None else []
         rows.append([name] + ["{:,}".format(column[0][index]) for column in columns]
-                    + ["{:,}".format(column[1][index]) for column in columns])
+                    + ["{:,}".format(column[1][index]) for column in columns] + area_cells)
+    area_total = ["{:,.1f}".format(sum(column[4])) for column in columns] if areas is not None else []
     rows.append(["Total"] + ["{:,}".format(column[2]) for column in columns]
-                + ["{:,}".format(column[3]) for column in columns])
+                + ["{:,}".format(column[3]) for column in columns] + area_total)
     widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, rows[0], rule] + rows[1:] + [rule]
