@@ -179,6 +179,87 @@ set ::clock_tree_built 1
 read_sdc $sdc
 free_scan_enable
 
+# Pull late port registers toward the tree's mean arrival
+# Sign-off holds the registers on port paths within 5% of the period of the mean arrival, 40 ps at 0.8 ns. The
+# ingress registers stand at the west end of the tree and the egress registers at the east end, and the builder
+# clocked some of them up to 38 ps after the mean. The leaf buffer of such a register moves one stage up the
+# tree, beside its parent, which clocks it one buffer delay earlier.
+estimate_parasitics -placement
+set port_pull_limit 15.0
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk"} {
+    lappend clock_pins $pin
+  }
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / max($count, 1)}]
+}
+set mean [mean_arrival $clock_pins]
+set port_cells {}
+foreach pin [concat [get_fanout -from [get_ports pkt_in_*] -endpoints_only] \
+    [get_fanin -to [get_ports pkt_out_*] -startpoints_only]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[get_pins -quiet -of_objects $cell -filter "name == CLK"] ne ""} {
+    lappend port_cells $cell
+  }
+}
+set late_leaves [dict create]
+foreach cell $port_cells {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {$pin eq "" || [get_property $pin arrival_max_rise] - $mean <= $port_pull_limit} {
+    continue
+  }
+  set leaf_net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set late_leaves [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+foreach {name leaf} $late_leaves {
+  set parent ""
+  foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+    continue
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect [[$parent findITerm A] getNet]
+  puts "cts: $name moved beside [$parent getName]"
+}
+estimate_parasitics -placement
+set mean [mean_arrival $clock_pins]
+set low 1e9
+set high -1e9
+foreach cell $port_cells {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {$pin ne ""} {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+}
+puts [format "cts: %d leaf buffers moved up, port registers %.1f to %.1f ps from the mean of %.1f ps at SS" \
+  [dict size $late_leaves] $low $high $mean]
+
 # Repair setup at SS and hold at FF, then legalize
 estimate_parasitics -placement
 repair_clock_nets
