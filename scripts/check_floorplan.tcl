@@ -326,7 +326,7 @@ proc next_element {net} {
         set master [$inst getMaster]
         if {$pin eq "SI" || ([$master isBlock] && [string match scan_in* $pin])} {
           lappend found [list pin $iterm]
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend buffers [$output getNet]
