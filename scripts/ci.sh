@@ -26,6 +26,42 @@ step() {
   fi
 }
 
+# Run named steps side by side and count each as step does
+# The sign-off checks of the three levels read only their own files and write their own folders, so they run
+# at once, each on four threads.
+steps_together() {
+  local names=() pids=()
+  while (($#)); do
+    local name=$1 command=$2
+    shift 2
+    names+=("$name")
+    rm -f "build/ci/$name.status"
+    echo "ci: $name (started)"
+    (
+      start=$SECONDS
+      if bash -c "$command" > "build/ci/$name.log" 2>&1; then
+        echo "passed $((SECONDS - start))" > "build/ci/$name.status"
+      else
+        echo "failed $((SECONDS - start))" > "build/ci/$name.status"
+      fi
+    ) &
+    pids+=($!)
+  done
+  wait "${pids[@]}"
+  for name in "${names[@]}"; do
+    read -r verdict seconds < "build/ci/$name.status" || verdict=missing
+    if [[ $verdict == passed ]]; then
+      passed=$((passed + 1))
+      echo "ci: $name passed in $seconds s"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "ci: $name FAILED in ${seconds:-?} s, last lines of build/ci/$name.log:"
+      tail -n 25 "build/ci/$name.log"
+    fi
+  done
+}
+
 # Expect a check to fail on its bad input
 step_fails() {
   local name=$1
@@ -38,10 +74,12 @@ step model-selftest python3 model/test_model.py -v
 step cases-current bash -c 'python3 model/gen_cases.py --check'
 
 # Specification checks of each level: sources, bench, coverage, mutants
+function_steps=()
 for level in qpv_lane qpv_budget pepino_qpv; do
-  step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 \
-    --out "build/signoff/ci_function_$level"
+  function_steps+=("signoff-function-$level" "signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci_function_$level")
 done
+steps_together "${function_steps[@]}"
 
 # Synthesis of every level, placement of the lane, floorplan and scan checks
 step synth make synth
@@ -63,11 +101,12 @@ step spare-cells-bad-input make spare-cells-bad
 step equiv make equiv
 
 # Constraints and taps of every level
-step early-qpv_lane signoff run signoff/qpv_lane.toml --early build/qpv_lane/place.def --out build/signoff/ci_early_qpv_lane
-step early-qpv_budget signoff run signoff/qpv_budget.toml --early build/qpv_budget/synth/qpv_budget.v \
-  --out build/signoff/ci_early_qpv_budget
-step early-pepino_qpv signoff run signoff/pepino_qpv.toml --early build/pepino_qpv/synth/pepino_qpv.v \
-  --out build/signoff/ci_early_pepino_qpv
+steps_together \
+  early-qpv_lane "signoff run signoff/qpv_lane.toml --early build/qpv_lane/place.def --out build/signoff/ci_early_qpv_lane" \
+  early-qpv_budget "signoff run signoff/qpv_budget.toml --early build/qpv_budget/synth/qpv_budget.v \
+    --out build/signoff/ci_early_qpv_budget" \
+  early-pepino_qpv "signoff run signoff/pepino_qpv.toml --early build/pepino_qpv/synth/pepino_qpv.v \
+    --out build/signoff/ci_early_pepino_qpv"
 
 echo
 if ((failed)); then
