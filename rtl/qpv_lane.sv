@@ -155,6 +155,7 @@ module qpv_lane
   // Message builder
   logic [SIPHASH_UNITS-1:0] load;
   logic                     load_run;
+  logic                     load_may_run;
   logic [255:0]             load_state;
   logic [63:0]              load_message0;
   logic [63:0]              load_message1;
@@ -193,6 +194,7 @@ module qpv_lane
     .key1             (key1),
     .load             (load),
     .load_run         (load_run),
+    .load_may_run     (load_may_run),
     .load_state       (load_state),
     .load_message0    (load_message0),
     .load_message1    (load_message1),
@@ -224,6 +226,7 @@ module qpv_lane
       .test_mode          (test_mode),
       .load               (load[k]),
       .load_run           (load_run),
+      .load_may_run       (load_may_run),
       .load_state         (load_state),
       .load_message0      (load_message0),
       .load_message1      (load_message1),

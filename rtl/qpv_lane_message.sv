@@ -29,6 +29,7 @@ module qpv_lane_message
 
   output logic [UNITS-1:0]  load,
   output logic              load_run,
+  output logic              load_may_run,
   output logic [255:0]      load_state,
   output logic [63:0]       load_message0,
   output logic [63:0]       load_message1,
@@ -251,6 +252,7 @@ module qpv_lane_message
 
   // Packet for the round unit
   assign load_run = (kind == KIND_TOKEN && token_full) || kind == KIND_SHORT;
+  assign load_may_run = initial_pending || fields_class == CLASS_SHORT;
   assign load_state = phase ? state1 : state0;
   assign load_class = packet_class;
   assign load_kind = kind;

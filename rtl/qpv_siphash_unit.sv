@@ -8,6 +8,7 @@ module qpv_siphash_unit (
   // Packet from the message builder
   input  logic         load,
   input  logic         load_run,
+  input  logic         load_may_run,
   input  logic [255:0] load_state,
   input  logic [63:0]  load_message0,
   input  logic [63:0]  load_message1,
@@ -120,12 +121,14 @@ module qpv_siphash_unit (
 
   // State, clocked only while a tag is computed
   // A new packet can load in the cycle of the last round of the one before, whose fold leaves through
-  // the fold output in that cycle, so the load wins.
+  // the fold output in that cycle, so the load wins. The load opens the gate for every packet that may
+  // need a tag, an Initial or a short header, because the exact run bit settles too late for the gate's
+  // enable. A state loaded without a run is never read, since such a packet's check ignores the tag.
   logic state_clk;
 
   qpv_clock_gate u_state_gate (
     .clk       (clk),
-    .enable    ((load & load_run) | (busy & run)),
+    .enable    ((load & load_may_run) | (busy & run)),
     .test_mode (test_mode),
     .gated_clk (state_clk)
   );
