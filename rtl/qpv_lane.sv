@@ -210,7 +210,9 @@ module qpv_lane
 
   // Round units
   logic [SIPHASH_UNITS-1:0]        last_round;
-  logic [SIPHASH_UNITS-1:0][63:0]  fold;
+  logic [SIPHASH_UNITS-1:0][5:0]   last_pick;
+  logic [SIPHASH_UNITS-1:0][63:0]  fold_mix;
+  logic [SIPHASH_UNITS-1:0][63:0]  fold_sum;
   logic [SIPHASH_UNITS-1:0][2:0]   packet_class;
   logic [SIPHASH_UNITS-1:0][1:0]   packet_kind;
   logic [SIPHASH_UNITS-1:0]        packet_forced_fail;
@@ -239,7 +241,9 @@ module qpv_lane
       .load_addr          (load_addr),
       .load_length        (load_length),
       .last_round         (last_round[k]),
-      .fold               (fold[k]),
+      .last_pick          (last_pick[k]),
+      .fold_mix           (fold_mix[k]),
+      .fold_sum           (fold_sum[k]),
       .packet_class       (packet_class[k]),
       .packet_kind        (packet_kind[k]),
       .packet_forced_fail (packet_forced_fail[k]),
@@ -260,7 +264,9 @@ module qpv_lane
     .now                (now),
     .lifetime           (lifetime),
     .last_round         (last_round),
-    .fold               (fold),
+    .last_pick          (last_pick),
+    .fold_mix           (fold_mix),
+    .fold_sum           (fold_sum),
     .packet_class       (packet_class),
     .packet_kind        (packet_kind),
     .packet_forced_fail (packet_forced_fail),

@@ -11,7 +11,9 @@ module qpv_lane_result
   input  logic [31:0]             now,
   input  logic [31:0]             lifetime,
   input  logic [UNITS-1:0]        last_round,
-  input  logic [UNITS-1:0][63:0]  fold,
+  input  logic [UNITS-1:0][5:0]   last_pick,
+  input  logic [UNITS-1:0][63:0]  fold_mix,
+  input  logic [UNITS-1:0][63:0]  fold_sum,
   input  logic [UNITS-1:0][2:0]   packet_class,
   input  logic [UNITS-1:0][1:0]   packet_kind,
   input  logic [UNITS-1:0]        packet_forced_fail,
@@ -30,7 +32,8 @@ module qpv_lane_result
   localparam logic [1:0] KIND_SHORT = 2'd2;
 
   // Take the unit in its last round
-  logic [63:0]  fold_any;
+  logic [63:0]  mix_any;
+  logic [63:0]  sum_any;
   logic [2:0]   class_any;
   logic [1:0]   kind_any;
   logic         forced_fail_any;
@@ -40,7 +43,8 @@ module qpv_lane_result
   logic [15:0]  length_any;
 
   always_comb begin
-    fold_any = '0;
+    mix_any = '0;
+    sum_any = '0;
     class_any = '0;
     kind_any = '0;
     forced_fail_any = 1'b0;
@@ -49,20 +53,23 @@ module qpv_lane_result
     addr_any = '0;
     length_any = '0;
     for (int k = 0; k < UNITS; k++) begin
-      fold_any = fold_any | ({64{last_round[k]}} & fold[k]);
-      class_any = class_any | ({3{last_round[k]}} & packet_class[k]);
-      kind_any = kind_any | ({2{last_round[k]}} & packet_kind[k]);
-      forced_fail_any = forced_fail_any | (last_round[k] & packet_forced_fail[k]);
-      tag_any = tag_any | ({64{last_round[k]}} & packet_tag[k]);
-      issue_any = issue_any | ({32{last_round[k]}} & packet_issue[k]);
-      addr_any = addr_any | ({128{last_round[k]}} & packet_addr[k]);
-      length_any = length_any | ({16{last_round[k]}} & packet_length[k]);
+      mix_any = mix_any | ({64{last_pick[k][0]}} & fold_mix[k]);
+      sum_any = sum_any | ({64{last_pick[k][1]}} & fold_sum[k]);
+      tag_any = tag_any | ({64{last_pick[k][2]}} & packet_tag[k]);
+      addr_any[127:64] = addr_any[127:64] | ({64{last_pick[k][3]}} & packet_addr[k][127:64]);
+      addr_any[63:0] = addr_any[63:0] | ({64{last_pick[k][4]}} & packet_addr[k][63:0]);
+      class_any = class_any | ({3{last_pick[k][5]}} & packet_class[k]);
+      kind_any = kind_any | ({2{last_pick[k][5]}} & packet_kind[k]);
+      forced_fail_any = forced_fail_any | (last_pick[k][5] & packet_forced_fail[k]);
+      issue_any = issue_any | ({32{last_pick[k][5]}} & packet_issue[k]);
+      length_any = length_any | ({16{last_pick[k][5]}} & packet_length[k]);
     end
   end
 
   // Finalization register
   logic         final_valid;
-  logic [63:0]  hash;
+  logic [63:0]  hash_mix;
+  logic [63:0]  hash_sum;
   logic [2:0]   final_class;
   logic [1:0]   final_kind;
   logic         final_forced_fail;
@@ -89,7 +96,8 @@ module qpv_lane_result
   );
 
   always_ff @(posedge final_clk) begin
-    hash <= fold_any;
+    hash_mix <= mix_any;
+    hash_sum <= sum_any;
     final_class <= class_any;
     final_kind <= kind_any;
     final_forced_fail <= forced_fail_any;
@@ -102,14 +110,21 @@ module qpv_lane_result
 
   // Check the tag first, then the token age
   // The age (now - issue) mod 2^32 is within the lifetime when now, lifted by 2^32 once it has wrapped
-  // past the issue time, is at most issue + lifetime, which is summed a cycle ahead.
-  logic       tag_ok;
-  logic       age_ok;
-  logic [1:0] check;
+  // past the issue time, is at most issue + lifetime, which is summed a cycle ahead. Both compares of
+  // now run side by side and their outcomes are joined after.
+  logic [63:0] hash;
+  logic        tag_ok;
+  logic        wrapped;
+  logic        below_expiry;
+  logic        age_ok;
+  logic [1:0]  check;
 
   always_comb begin
+    hash = hash_mix ^ {hash_sum[31:0], hash_sum[63:32]};
     tag_ok = hash == final_tag && !final_forced_fail;
-    age_ok = {now < final_issue, now} <= final_expiry;
+    wrapped = now < final_issue;
+    below_expiry = now <= final_expiry[31:0];
+    age_ok = final_expiry[32] ? (!wrapped || below_expiry) : (!wrapped && below_expiry);
     check = CHECK_PASS;
     if ((final_kind == KIND_TOKEN || final_kind == KIND_SHORT) && !tag_ok) begin
       check = CHECK_TAG_FAIL;

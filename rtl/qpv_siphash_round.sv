@@ -12,7 +12,8 @@ module qpv_siphash_round (
   output logic [63:0] v1_out,
   output logic [63:0] v2_out,
   output logic [63:0] v3_out,
-  output logic [63:0] fold
+  output logic [63:0] fold_mix,
+  output logic [63:0] fold_sum
 );
 
   logic [63:0] sum0;
@@ -39,7 +40,10 @@ module qpv_siphash_round (
   assign v3_out = ({mixed3[42:0], mixed3[63:43]} ^ mask3) ^ sum0_late;
 
   // Fold the four words for the last round, where no word is applied
-  // The second v0 sum appears in both v0 and v3 and cancels, so the fold waits only on the v2 sum.
-  assign fold = {mixed3[42:0], mixed3[63:43]} ^ {mixed1[46:0], mixed1[63:47]} ^ sum2_late ^ {sum2_late[31:0], sum2_late[63:32]};
+  // The second v0 sum appears in both v0 and v3 and cancels, so the fold waits only on the v2 sum. The
+  // fold leaves in two parts, the v2 sum alone and the rest, and the result stage XORs them a cycle later,
+  // so the last round ends in one XOR like the state.
+  assign fold_mix = {mixed3[42:0], mixed3[63:43]} ^ {mixed1[46:0], mixed1[63:47]} ^ sum2_late;
+  assign fold_sum = sum2_late;
 
 endmodule

@@ -23,7 +23,9 @@ module qpv_siphash_unit (
 
   // Packet in its last round
   output logic         last_round,
-  output logic [63:0]  fold,
+  output logic [5:0]   last_pick,
+  output logic [63:0]  fold_mix,
+  output logic [63:0]  fold_sum,
   output logic [2:0]   packet_class,
   output logic [1:0]   packet_kind,
   output logic         packet_forced_fail,
@@ -57,6 +59,16 @@ module qpv_siphash_unit (
 
   assign busy = |round;
   assign last_round = round[11];
+
+  // Copies of the last round bit for the result multiplexers
+  // Each copy picks one group of the packet's fields, so no copy drives more than 64 multiplexers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_pick <= '0;
+    end else begin
+      last_pick <= {6{round[10]}};
+    end
+  end
 
   // Packet fields and message words
   logic packet_clk;
@@ -105,23 +117,24 @@ module qpv_siphash_unit (
   logic [63:0] next_v3;
 
   qpv_siphash_round u_round (
-    .v0_in  (v0),
-    .v1_in  (v1),
-    .v2_in  (v2),
-    .v3_in  (v3),
-    .mask0  (mask0),
-    .mask2  (mask2),
-    .mask3  (mask3),
-    .v0_out (next_v0),
-    .v1_out (next_v1),
-    .v2_out (next_v2),
-    .v3_out (next_v3),
-    .fold   (fold)
+    .v0_in    (v0),
+    .v1_in    (v1),
+    .v2_in    (v2),
+    .v3_in    (v3),
+    .mask0    (mask0),
+    .mask2    (mask2),
+    .mask3    (mask3),
+    .v0_out   (next_v0),
+    .v1_out   (next_v1),
+    .v2_out   (next_v2),
+    .v3_out   (next_v3),
+    .fold_mix (fold_mix),
+    .fold_sum (fold_sum)
   );
 
   // State, clocked only while a tag is computed
   // A new packet can load in the cycle of the last round of the one before, whose fold leaves through
-  // the fold output in that cycle, so the load wins. The load opens the gate for every packet that may
+  // the fold outputs in that cycle, so the load wins. The load opens the gate for every packet that may
   // need a tag, an Initial or a short header, because the exact run bit settles too late for the gate's
   // enable. A state loaded without a run is never read, since such a packet's check ignores the tag.
   logic state_clk;
