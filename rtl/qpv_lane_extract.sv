@@ -368,16 +368,16 @@ module qpv_lane_extract
   logic [1:0]      outcome;
   logic [8:0]      outcome_end;
   logic [7:0]      udp_start;
-  logic [3:0][4:0] udp_high;
-  logic [1:0][7:0] udp_low;
+  logic [7:0][4:0] udp_high;
+  logic [3:0][7:0] udp_low;
 
   always_ff @(posedge clk) begin
     if (beat2_cycle) begin
       outcome <= net_outcome;
       outcome_end <= net_end;
       udp_start <= net_end[7:0];
-      udp_high <= {4{high_now}};
-      udp_low <= {2{low_now}};
+      udp_high <= {8{high_now}};
+      udp_low <= {4{low_now}};
     end
   end
 
@@ -393,14 +393,14 @@ module qpv_lane_extract
       coarse[m] = 8'd0;
       for (int h = 0; h < 5; h++) begin
         if (34 + 32 * h + m < 192) begin
-          coarse[m] = coarse[m] | ({8{udp_high[m / 16][h]}} & window[1535 - 8 * (34 + 32 * h + m) -: 8]);
+          coarse[m] = coarse[m] | ({8{udp_high[m / 8][h]}} & window[1535 - 8 * (34 + 32 * h + m) -: 8]);
         end
       end
     end
     for (int k = 0; k < REGION; k++) begin
       region[k] = 8'd0;
       for (int l = 0; l < 8; l++) begin
-        region[k] = region[k] | ({8{udp_low[k / 18][l]}} & coarse[4 * l + k]);
+        region[k] = region[k] | ({8{udp_low[k / 9][l]}} & coarse[4 * l + k]);
       end
     end
   end
@@ -427,20 +427,45 @@ module qpv_lane_extract
     end
   end
 
-  // Token length field after both connection IDs
-  logic [7:0] dcid_length;
-  logic [7:0] scid_length;
-  logic [9:0] varint_start;
+  // Connection ID lengths
+  // Only lengths up to 20 lead to a token, since a longer ID makes the packet Malformed, so the token
+  // position is formed from the low five bits of each and is left undefined otherwise.
+  logic [7:0]  dcid_length;
+  logic [20:0] dcid_is;
+  logic [7:0]  scid_length;
+  logic [5:0]  cid_sum;
 
   always_comb begin
     dcid_length = region[13];
     scid_length = 8'd0;
     for (int k = 0; k <= 20; k++) begin
-      if (dcid_length == 8'(k)) begin
-        scid_length = region[14 + k];
+      dcid_is[k] = dcid_length == 8'(k);
+      scid_length = scid_length | ({8{dcid_is[k]}} & region[14 + k]);
+    end
+    cid_sum = {1'b0, dcid_length[4:0]} + {1'b0, scid_length[4:0]};
+  end
+
+  // Token length field at byte 49 + 32 * high + 4 * low + cid_sum
+  // Its 8-byte row is the row of the UDP header's own 8-byte step, moved on by the carry out of the
+  // low bits, so the one-hot row comes from a short add and a shift of up to five rows.
+  logic        udp_odd;
+  logic [19:0] udp_row;
+  logic [5:0]  field_offset;
+  logic [5:0]  row_step;
+  logic [9:0]  varint_start;
+
+  always_comb begin
+    udp_odd = udp_low[0][1] | udp_low[0][3] | udp_low[0][5] | udp_low[0][7];
+    for (int h = 0; h < 5; h++) begin
+      for (int q = 0; q < 4; q++) begin
+        udp_row[4 * h + q] = udp_high[0][h] & (udp_low[0][2 * q] | udp_low[0][2 * q + 1]);
       end
     end
-    varint_start = {2'd0, udp_start} + 10'd15 + {2'd0, dcid_length} + {2'd0, scid_length};
+    field_offset = cid_sum + {3'd0, udp_odd, 2'd1};
+    for (int j = 0; j < 6; j++) begin
+      row_step[j] = field_offset[5:3] == 3'(j);
+    end
+    varint_start = {2'd0, udp_start} + 10'd15 + {4'd0, cid_sum};
   end
 
   // Short header nonce and tag at the configured nonce length
@@ -462,10 +487,23 @@ module qpv_lane_extract
     end
   end
 
+  // Compare every end the class may need with the captured length, ahead of the port match
+  logic end_over;
+  logic short_over;
+  logic long_over;
+  logic udp_over;
+
+  always_comb begin
+    end_over = outcome_end > {1'b0, length};
+    short_over = {2'd0, udp_start} + 10'd18 + {6'd0, nonce_len} > {2'd0, length};
+    long_over = {2'd0, udp_start} + 10'd9 > {2'd0, length};
+    udp_over = {2'd0, udp_start} + 10'd8 > {2'd0, length};
+  end
+
   // Classify up to the token length
   logic       long_header;
   logic       quic_initial;
-  logic [9:0] needed_end;
+  logic       needed_over;
   logic [2:0] class_now;
   logic       pending_now;
 
@@ -473,17 +511,17 @@ module qpv_lane_extract
     long_header = region[8][7];
     quic_initial = long_header && region[8][5:4] == 2'd0;
     if (outcome != NET_UDP) begin
-      needed_end = {1'b0, outcome_end};
+      needed_over = end_over;
     end else if (server_hit && !long_header) begin
-      needed_end = {2'd0, udp_start} + 10'd18 + {6'd0, nonce_len};
+      needed_over = short_over;
     end else if (server_hit) begin
-      needed_end = {2'd0, udp_start} + 10'd9;
+      needed_over = long_over;
     end else begin
-      needed_end = {2'd0, udp_start} + 10'd8;
+      needed_over = udp_over;
     end
 
     pending_now = 1'b0;
-    if (outcome == NET_MALFORMED || outcome_end > {1'b0, length} || needed_end > {2'd0, length}) begin
+    if (outcome == NET_MALFORMED || end_over || needed_over) begin
       class_now = CLASS_MALFORMED;
     end else if (outcome == NET_LATER) begin
       class_now = CLASS_LATER_FRAG;
@@ -512,19 +550,34 @@ module qpv_lane_extract
     .gated_clk (fields_clk)
   );
 
+  // The class registers load on an enable, outside the gate
+  // Their compares with the captured length start from registers of the cycle before, so synthesis
+  // must time them against the plain clock rather than the later gated one.
+  always_ff @(posedge clk) begin
+    if (at6) begin
+      fields_class <= class_now;
+      initial_pending <= pending_now;
+    end
+  end
+
   always_ff @(posedge fields_clk) begin
-    fields_class <= class_now;
-    initial_pending <= pending_now;
     cid_bad <= dcid_length > 8'd20 || scid_length > 8'd20;
     token_field <= varint_start;
     for (int c = 0; c < 4; c++) begin
       for (int h = 6; h < 24; h++) begin
-        token_high[c][h] <= varint_start[9:3] == 7'(h);
+        logic row_hit;
+        row_hit = 1'b0;
+        for (int j = 0; j < 6; j++) begin
+          if (h - 6 - j >= 0 && h - 6 - j < 20) begin
+            row_hit = row_hit | (row_step[j] & udp_row[h - 6 - j]);
+          end
+        end
+        token_high[c][h] <= row_hit;
       end
     end
     for (int c = 0; c < 2; c++) begin
       for (int l = 0; l < 8; l++) begin
-        token_low[c][l] <= varint_start[2:0] == 3'(l);
+        token_low[c][l] <= field_offset[2:0] == 3'(l);
       end
     end
     source_port <= {region[0], region[1]};
