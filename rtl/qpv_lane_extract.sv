@@ -95,20 +95,16 @@ module qpv_lane_extract
   assign fields_valid = at7;
 
   // Ethernet and IP headers from the start beat
+  // Both header offsets are read, so the tag compare picks finished results instead of bytes. Index 0
+  // holds the results for an IP header at byte 14, index 1 those for byte 18 behind a tag.
   logic [7:0]  beat [64];
-  logic [7:0]  net [44];
   logic        vlan_tag;
-  logic [15:0] ether_type;
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
       beat[k] = in_data[511 - 8 * k -: 8];
     end
     vlan_tag = {beat[12], beat[13]} == 16'h8100;
-    ether_type = vlan_tag ? {beat[16], beat[17]} : {beat[12], beat[13]};
-    for (int k = 0; k < 44; k++) begin
-      net[k] = vlan_tag ? beat[18 + k] : beat[14 + k];
-    end
   end
 
   logic       v4_ok;
@@ -124,26 +120,47 @@ module qpv_lane_extract
 
   // Take the first extension header, which lies in the start beat
   // Headers taken are counted as a thermometer code, one more bit a header.
-  logic [1:0] fixed_kind;
-  logic [SLOT_PAST:0] step_slot;
-  logic [1:0] step_kind;
-  logic       step_later;
-  logic [3:0] step_count;
+  logic [1:0]         is_ipv4;
+  logic [1:0]         is_ipv6;
+  logic [1:0]         ip_v4_ok;
+  logic [1:0][3:0]    ip_words;
+  logic [1:0]         ip_v4_later;
+  logic [1:0]         ip_v4_udp;
+  logic [1:0]         ip_v6_ok;
+  logic [1:0][SLOT_PAST:0] step_slot;
+  logic [1:0][1:0]    step_kind;
+  logic [1:0]         step_later;
+  logic [1:0][3:0]    step_count;
 
   always_comb begin
-    fixed_kind = next_kind(net[6]);
-    step_slot = 19'd1;
-    step_kind = fixed_kind;
-    step_later = 1'b0;
-    step_count = 4'b0000;
-    if (is_ext(fixed_kind)) begin
-      step_kind = next_kind(net[40]);
-      step_count = 4'b0001;
-      if (fixed_kind == NEXT_FRAG) begin
-        step_slot = 19'd2;
-        step_later = {net[42], net[43][7:3]} != 13'd0;
-      end else begin
-        step_slot = slot_after(0, net[41]);
+    for (int a = 0; a < 2; a++) begin
+      logic [7:0] net [44];
+      logic [1:0] fixed_kind;
+      for (int k = 0; k < 44; k++) begin
+        net[k] = beat[14 + 4 * a + k];
+      end
+      is_ipv4[a] = {beat[12 + 4 * a], beat[13 + 4 * a]} == 16'h0800;
+      is_ipv6[a] = {beat[12 + 4 * a], beat[13 + 4 * a]} == 16'h86dd;
+      ip_v4_ok[a] = (net[0][7:4] == 4'd4) && (net[0][3:0] >= 4'd5);
+      ip_words[a] = net[0][3:0];
+      ip_v4_later[a] = {net[6][4:0], net[7]} != 13'd0;
+      ip_v4_udp[a] = net[9] == 8'd17;
+      ip_v6_ok[a] = net[0][7:4] == 4'd6;
+
+      fixed_kind = next_kind(net[6]);
+      step_slot[a] = 19'd1;
+      step_kind[a] = fixed_kind;
+      step_later[a] = 1'b0;
+      step_count[a] = 4'b0000;
+      if (is_ext(fixed_kind)) begin
+        step_kind[a] = next_kind(net[40]);
+        step_count[a] = 4'b0001;
+        if (fixed_kind == NEXT_FRAG) begin
+          step_slot[a] = 19'd2;
+          step_later[a] = {net[42], net[43][7:3]} != 13'd0;
+        end else begin
+          step_slot[a] = slot_after(0, net[41]);
+        end
       end
     end
   end
@@ -153,75 +170,77 @@ module qpv_lane_extract
     if (start) begin
       vlan <= vlan_tag;
       vlan_copy <= {4{vlan_tag}};
-      ipv4 <= ether_type == 16'h0800;
-      ipv6 <= ether_type == 16'h86dd;
-      v4_ok <= (net[0][7:4] == 4'd4) && (net[0][3:0] >= 4'd5);
-      v4_words <= net[0][3:0];
-      v4_later <= {net[6][4:0], net[7]} != 13'd0;
-      v4_udp <= net[9] == 8'd17;
-      v6_ok <= net[0][7:4] == 4'd6;
-      first_slot <= step_slot;
-      first_kind <= step_kind;
-      first_later <= step_later;
-      first_steps <= step_count;
+      ipv4 <= is_ipv4[vlan_tag];
+      ipv6 <= is_ipv6[vlan_tag];
+      v4_ok <= ip_v4_ok[vlan_tag];
+      v4_words <= ip_words[vlan_tag];
+      v4_later <= ip_v4_later[vlan_tag];
+      v4_udp <= ip_v4_udp[vlan_tag];
+      v6_ok <= ip_v6_ok[vlan_tag];
+      first_slot <= step_slot[vlan_tag];
+      first_kind <= step_kind[vlan_tag];
+      first_later <= step_later[vlan_tag];
+      first_steps <= step_count[vlan_tag];
     end
   end
 
-  // Read slots 1 to 8 from beats 0 and 1
-  // Both Ethernet header lengths are read, so the tag bit only picks finished slot records.
-  logic [7:0]         early [128];
-  logic [1:0]         early_kind [1:FIRST_LATE_SLOT-1];
-  logic [SLOT_PAST:0] early_next [1:FIRST_LATE_SLOT-1];
-  logic               early_later [1:FIRST_LATE_SLOT-1];
+  // Walk on while the chain stays in beats 0 and 1
+  // Slots 1 to 8 lie in these beats for either Ethernet header. The walk runs once for each header
+  // offset from the same first slot.
+  logic [7:0]              early [128];
+  logic [1:0][SLOT_PAST:0] walk_slot;
+  logic [1:0][1:0]         walk_kind;
+  logic [1:0]              walk_later;
+  logic [1:0][3:0]         walk_steps;
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
       early[k] = window[1535 - 8 * k -: 8];
       early[64 + k] = in_data[511 - 8 * k -: 8];
     end
-    for (int j = 1; j < FIRST_LATE_SLOT; j++) begin
-      logic [7:0] header [4];
-      for (int b = 0; b < 4; b++) begin
-        header[b] = vlan_copy[j / 5] ? early[58 + 8 * j + b] : early[54 + 8 * j + b];
-      end
-      early_kind[j] = next_kind(header[0]);
-      early_next[j] = slot_after(j, header[1]);
-      early_later[j] = {header[2], header[3][7:3]} != 13'd0;
-    end
-  end
+    for (int a = 0; a < 2; a++) begin
+      logic [1:0]         slot_kind [1:FIRST_LATE_SLOT-1];
+      logic [SLOT_PAST:0] slot_next [1:FIRST_LATE_SLOT-1];
+      logic               slot_later [1:FIRST_LATE_SLOT-1];
 
-  // Walk on while the chain stays in beats 0 and 1
-  logic [SLOT_PAST:0] walk_slot;
-  logic [1:0]         walk_kind;
-  logic               walk_later;
-  logic [3:0]         walk_steps;
-
-  always_comb begin
-    walk_slot = first_slot;
-    walk_kind = first_kind;
-    walk_later = first_later;
-    walk_steps = first_steps;
-    for (int step = 0; step < 3; step++) begin
-      logic [1:0]         kind_here;
-      logic [SLOT_PAST:0] next_here;
-      logic               later_here;
-      kind_here = '0;
-      next_here = '0;
-      later_here = 1'b0;
+      // Read each slot's record
       for (int j = 1; j < FIRST_LATE_SLOT; j++) begin
-        kind_here = kind_here | ({2{walk_slot[j]}} & early_kind[j]);
-        next_here = next_here | ({(SLOT_PAST + 1){walk_slot[j]}} & early_next[j]);
-        later_here = later_here | (walk_slot[j] & early_later[j]);
-      end
-      if (!walk_later && is_ext(walk_kind) && |walk_slot[FIRST_LATE_SLOT-1:1]) begin
-        if (walk_kind == NEXT_FRAG) begin
-          walk_later = later_here;
-          walk_slot = walk_slot << 1;
-        end else begin
-          walk_slot = next_here;
+        logic [7:0] header [4];
+        for (int b = 0; b < 4; b++) begin
+          header[b] = early[54 + 4 * a + 8 * j + b];
         end
-        walk_kind = kind_here;
-        walk_steps = {walk_steps[2:0], 1'b1};
+        slot_kind[j] = next_kind(header[0]);
+        slot_next[j] = slot_after(j, header[1]);
+        slot_later[j] = {header[2], header[3][7:3]} != 13'd0;
+      end
+
+      // Follow up to three headers
+      walk_slot[a] = first_slot;
+      walk_kind[a] = first_kind;
+      walk_later[a] = first_later;
+      walk_steps[a] = first_steps;
+      for (int step = 0; step < 3; step++) begin
+        logic [1:0]         kind_here;
+        logic [SLOT_PAST:0] next_here;
+        logic               later_here;
+        kind_here = '0;
+        next_here = '0;
+        later_here = 1'b0;
+        for (int j = 1; j < FIRST_LATE_SLOT; j++) begin
+          kind_here = kind_here | ({2{walk_slot[a][j]}} & slot_kind[j]);
+          next_here = next_here | ({(SLOT_PAST + 1){walk_slot[a][j]}} & slot_next[j]);
+          later_here = later_here | (walk_slot[a][j] & slot_later[j]);
+        end
+        if (!walk_later[a] && is_ext(walk_kind[a]) && |walk_slot[a][FIRST_LATE_SLOT-1:1]) begin
+          if (walk_kind[a] == NEXT_FRAG) begin
+            walk_later[a] = later_here;
+            walk_slot[a] = walk_slot[a] << 1;
+          end else begin
+            walk_slot[a] = next_here;
+          end
+          walk_kind[a] = kind_here;
+          walk_steps[a] = {walk_steps[a][2:0], 1'b1};
+        end
       end
     end
   end
@@ -233,82 +252,108 @@ module qpv_lane_extract
 
   always_ff @(posedge clk) begin
     if (beat1_cycle) begin
-      early_slot <= walk_slot;
-      early_chain_kind <= walk_kind;
-      early_chain_later <= walk_later;
-      early_steps <= walk_steps;
+      early_slot <= walk_slot[vlan_copy[0]];
+      early_chain_kind <= walk_kind[vlan_copy[0]];
+      early_chain_later <= walk_later[vlan_copy[0]];
+      early_steps <= walk_steps[vlan_copy[1]];
     end
   end
 
-  // Read slots 9 to 16 while beat 2 is still in the input register
-  // Slots 17 and 18 hold no header that ends inside the window.
-  logic [7:0]         late [128];
-  logic [1:0]         late_kind [FIRST_LATE_SLOT:SLOT_PAST];
-  logic [SLOT_PAST:0] late_next [FIRST_LATE_SLOT:SLOT_PAST];
-  logic               late_later [FIRST_LATE_SLOT:SLOT_PAST];
+  // Finish the walk while beat 2 is still in the input register, at most four extension headers in all
+  // Slots 9 to 16 lie in beats 1 and 2, and slots 17 and 18 hold no header that ends inside the window.
+  // Each offset also places its UDP header, at byte 54 + 8j, or 58 + 8j behind a tag, which is 2j + 5
+  // or 2j + 6 in 4-byte units from byte 34.
+  logic [7:0]      late [128];
+  logic [1:0][1:0] v6_outcome;
+  logic [1:0][8:0] v6_end;
+  logic [1:0][4:0] v6_high;
+  logic [1:0][7:0] v6_low;
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
       late[k] = window[1535 - 8 * (64 + k) -: 8];
       late[64 + k] = in_data[511 - 8 * k -: 8];
     end
-    for (int j = SLOTS; j <= SLOT_PAST; j++) begin
-      late_kind[j] = NEXT_OTHER;
-      late_next[j] = 19'(1) << SLOT_PAST;
-      late_later[j] = 1'b0;
-    end
-    for (int j = FIRST_LATE_SLOT; j < SLOTS; j++) begin
-      logic [7:0] header [4];
-      for (int b = 0; b < 4; b++) begin
-        header[b] = vlan_copy[2 + j / 13] ? late[58 + 8 * j + b - 64] : late[54 + 8 * j + b - 64];
-      end
-      late_kind[j] = next_kind(header[0]);
-      late_next[j] = slot_after(j, header[1]);
-      late_later[j] = {header[2], header[3][7:3]} != 13'd0;
-    end
-  end
+    for (int a = 0; a < 2; a++) begin
+      logic [1:0]         slot_kind [FIRST_LATE_SLOT:SLOT_PAST];
+      logic [SLOT_PAST:0] slot_next [FIRST_LATE_SLOT:SLOT_PAST];
+      logic               slot_later [FIRST_LATE_SLOT:SLOT_PAST];
+      logic [SLOT_PAST:0] chain_slot;
+      logic [1:0]         chain_kind;
+      logic               chain_later;
+      logic               chain_long;
+      logic [3:0]         steps;
 
-  // Finish the walk, at most four extension headers in all
-  logic [SLOT_PAST:0] chain_slot;
-  logic [1:0]         chain_kind;
-  logic               chain_later;
-  logic               chain_long;
-
-  always_comb begin
-    logic [3:0] steps;
-    chain_slot = early_slot;
-    chain_kind = early_chain_kind;
-    chain_later = early_chain_later;
-    steps = early_steps;
-    for (int step = 0; step < 3; step++) begin
-      logic [1:0]         kind_here;
-      logic [SLOT_PAST:0] next_here;
-      logic               later_here;
-      kind_here = '0;
-      next_here = '0;
-      later_here = 1'b0;
-      for (int j = FIRST_LATE_SLOT; j <= SLOT_PAST; j++) begin
-        kind_here = kind_here | ({2{chain_slot[j]}} & late_kind[j]);
-        next_here = next_here | ({(SLOT_PAST + 1){chain_slot[j]}} & late_next[j]);
-        later_here = later_here | (chain_slot[j] & late_later[j]);
+      // Read each slot's record
+      for (int j = SLOTS; j <= SLOT_PAST; j++) begin
+        slot_kind[j] = NEXT_OTHER;
+        slot_next[j] = 19'(1) << SLOT_PAST;
+        slot_later[j] = 1'b0;
       end
-      if (!chain_later && is_ext(chain_kind) && !steps[3]) begin
-        if (chain_kind == NEXT_FRAG) begin
-          chain_later = later_here;
-          chain_slot = chain_slot[SLOT_PAST] ? chain_slot : chain_slot << 1;
-        end else begin
-          chain_slot = next_here;
+      for (int j = FIRST_LATE_SLOT; j < SLOTS; j++) begin
+        logic [7:0] header [4];
+        for (int b = 0; b < 4; b++) begin
+          header[b] = late[54 + 4 * a + 8 * j + b - 64];
         end
-        chain_kind = kind_here;
-        steps = {steps[2:0], 1'b1};
+        slot_kind[j] = next_kind(header[0]);
+        slot_next[j] = slot_after(j, header[1]);
+        slot_later[j] = {header[2], header[3][7:3]} != 13'd0;
+      end
+
+      // Follow up to three headers
+      chain_slot = early_slot;
+      chain_kind = early_chain_kind;
+      chain_later = early_chain_later;
+      steps = early_steps;
+      for (int step = 0; step < 3; step++) begin
+        logic [1:0]         kind_here;
+        logic [SLOT_PAST:0] next_here;
+        logic               later_here;
+        kind_here = '0;
+        next_here = '0;
+        later_here = 1'b0;
+        for (int j = FIRST_LATE_SLOT; j <= SLOT_PAST; j++) begin
+          kind_here = kind_here | ({2{chain_slot[j]}} & slot_kind[j]);
+          next_here = next_here | ({(SLOT_PAST + 1){chain_slot[j]}} & slot_next[j]);
+          later_here = later_here | (chain_slot[j] & slot_later[j]);
+        end
+        if (!chain_later && is_ext(chain_kind) && !steps[3]) begin
+          if (chain_kind == NEXT_FRAG) begin
+            chain_later = later_here;
+            chain_slot = chain_slot[SLOT_PAST] ? chain_slot : chain_slot << 1;
+          end else begin
+            chain_slot = next_here;
+          end
+          chain_kind = kind_here;
+          steps = {steps[2:0], 1'b1};
+        end
+      end
+      chain_long = !chain_later && is_ext(chain_kind);
+
+      // Place the header that ends the chain
+      v6_end[a] = '0;
+      v6_high[a] = '0;
+      v6_low[a] = '0;
+      for (int j = 0; j <= SLOT_PAST; j++) begin
+        v6_end[a] = v6_end[a] | ({9{chain_slot[j]}} & 9'(54 + 4 * a + 8 * j));
+        if (2 * j + 6 < 40) begin
+          v6_high[a][(2 * j + 5 + a) / 8] = v6_high[a][(2 * j + 5 + a) / 8] | chain_slot[j];
+          v6_low[a][(2 * j + 5 + a) % 8] = v6_low[a][(2 * j + 5 + a) % 8] | chain_slot[j];
+        end
+      end
+      if (chain_long) begin
+        v6_outcome[a] = NET_MALFORMED;
+      end else if (chain_later) begin
+        v6_outcome[a] = NET_LATER;
+      end else if (chain_kind == NEXT_UDP) begin
+        v6_outcome[a] = NET_UDP;
+      end else begin
+        v6_outcome[a] = NET_OTHER;
       end
     end
-    chain_long = !chain_later && is_ext(chain_kind);
   end
 
   // Outcome of the network layer and the UDP header position
-  // An IPv6 header at slot j starts at byte 54 + 8j, or 58 + 8j behind a tag, which is 2j + 5 or 2j + 6
-  // in 4-byte units from byte 34.
   logic [1:0] net_outcome;
   logic [8:0] net_end;
   logic [4:0] high_now;
@@ -342,23 +387,10 @@ module qpv_lane_extract
       if (!v6_ok) begin
         net_end = vlan ? 9'd58 : 9'd54;
       end else begin
-        net_end = '0;
-        for (int j = 0; j <= SLOT_PAST; j++) begin
-          net_end = net_end | ({9{chain_slot[j]}} & (vlan ? 9'(58 + 8 * j) : 9'(54 + 8 * j)));
-          if (2 * j + 6 < 40) begin
-            high_now[(2 * j + 5) / 8] = high_now[(2 * j + 5) / 8] | (chain_slot[j] & !vlan);
-            high_now[(2 * j + 6) / 8] = high_now[(2 * j + 6) / 8] | (chain_slot[j] & vlan);
-            low_now[(2 * j + 5) % 8] = low_now[(2 * j + 5) % 8] | (chain_slot[j] & !vlan);
-            low_now[(2 * j + 6) % 8] = low_now[(2 * j + 6) % 8] | (chain_slot[j] & vlan);
-          end
-        end
-        if (chain_long) begin
-          net_outcome = NET_MALFORMED;
-        end else if (chain_later) begin
-          net_outcome = NET_LATER;
-        end else if (chain_kind == NEXT_UDP) begin
-          net_outcome = NET_UDP;
-        end
+        net_end = v6_end[vlan_copy[2]];
+        high_now = v6_high[vlan_copy[2]];
+        low_now = v6_low[vlan_copy[3]];
+        net_outcome = v6_outcome[vlan_copy[3]];
       end
     end
   end
