@@ -112,7 +112,7 @@ module qpv_lane
   logic         cid_bad;
   logic [9:0]   token_field;
   logic [3:0][23:6] token_high;
-  logic [1:0][7:0]  token_low;
+  logic [3:0][7:0]  token_low;
   logic         quic_long;
   logic [15:0]  source_port;
   logic         short_phase;

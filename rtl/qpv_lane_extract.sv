@@ -22,7 +22,7 @@ module qpv_lane_extract
   output logic          cid_bad,
   output logic [9:0]    token_field,
   output logic [3:0][23:6] token_high,
-  output logic [1:0][7:0]  token_low,
+  output logic [3:0][7:0]  token_low,
   output logic [15:0]   source_port,
   output logic          quic_long,
   output logic          short_phase,
@@ -607,7 +607,7 @@ module qpv_lane_extract
         token_high[c][h] <= row_hit;
       end
     end
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 4; c++) begin
       for (int l = 0; l < 8; l++) begin
         token_low[c][l] <= field_offset[2:0] == 3'(l);
       end

@@ -15,7 +15,7 @@ module qpv_lane_message
   input  logic              cid_bad,
   input  logic [9:0]        token_field,
   input  logic [3:0][23:6] token_high,
-  input  logic [1:0][7:0]  token_low,
+  input  logic [3:0][7:0]  token_low,
   input  logic [15:0]       source_port,
   input  logic              quic_long,
   input  logic              short_phase,
@@ -71,45 +71,41 @@ module qpv_lane_message
     for (int k = 0; k < FIELD; k++) begin
       field[k] = 8'd0;
       for (int l = 0; l < 8; l++) begin
-        field[k] = field[k] | ({8{token_low[k / 11][l]}} & coarse[l + k]);
+        field[k] = field[k] | ({8{token_low[k / 6][l]}} & coarse[l + k]);
       end
     end
   end
 
   logic [1:0] varint_code;
-  logic [3:0] varint_bytes;
-  logic       upper_zero;
-  logic [7:0] last_byte;
+  logic [3:0] empty_by_code;
+  logic [3:0] full_by_code;
   logic       token_empty;
   logic       token_full;
   logic [7:0] token [14];
 
   // Decode the token length, which is either zero, fourteen or refused
+  // Each varint size is judged apart and the size field picks one, so the picked bytes meet one choice.
   always_comb begin
+    logic [3:0] upper_zero;
+    logic [7:0] last_byte [4];
     varint_code = field[0][7:6];
-    varint_bytes = 4'd1 << varint_code;
-    upper_zero = field[0][5:0] == 6'd0;
-    case (varint_code)
-      2'd0: begin
-        upper_zero = 1'b1;
-        last_byte = {2'd0, field[0][5:0]};
-      end
-      2'd1: begin
-        last_byte = field[1];
-      end
-      2'd2: begin
-        upper_zero = upper_zero && field[1] == 8'd0 && field[2] == 8'd0;
-        last_byte = field[3];
-      end
-      default: begin
-        for (int k = 1; k < 7; k++) begin
-          upper_zero = upper_zero && field[k] == 8'd0;
-        end
-        last_byte = field[7];
-      end
-    endcase
-    token_empty = upper_zero && last_byte == 8'd0;
-    token_full = upper_zero && last_byte == 8'd14;
+    upper_zero[0] = 1'b1;
+    last_byte[0] = {2'd0, field[0][5:0]};
+    upper_zero[1] = field[0][5:0] == 6'd0;
+    last_byte[1] = field[1];
+    upper_zero[2] = upper_zero[1] && field[1] == 8'd0 && field[2] == 8'd0;
+    last_byte[2] = field[3];
+    upper_zero[3] = upper_zero[1];
+    for (int k = 1; k < 7; k++) begin
+      upper_zero[3] = upper_zero[3] && field[k] == 8'd0;
+    end
+    last_byte[3] = field[7];
+    for (int c = 0; c < 4; c++) begin
+      empty_by_code[c] = upper_zero[c] && last_byte[c] == 8'd0;
+      full_by_code[c] = upper_zero[c] && last_byte[c] == 8'd14;
+    end
+    token_empty = empty_by_code[varint_code];
+    token_full = full_by_code[varint_code];
     for (int k = 0; k < 14; k++) begin
       case (varint_code)
         2'd0: token[k] = field[1 + k];
@@ -120,16 +116,33 @@ module qpv_lane_message
     end
   end
 
+  // Compare every end the token may have with the captured length
+  // The token ends after the length field alone, or 14 bytes later for a full token. Both are summed
+  // from the registered field start while the field bytes are picked.
+  logic [3:0] field_over;
+  logic [3:0] token_over;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      field_over[c] = token_field + 10'(1 << c) > {2'd0, length};
+      token_over[c] = token_field + 10'((1 << c) + 14) > {2'd0, length};
+    end
+  end
+
   // Finish the Initial class
-  logic [9:0] token_end;
+  logic       token_ends_over;
+  logic       token_kept;
+  logic       short_kept;
   logic [2:0] packet_class;
   logic [1:0] kind;
 
   always_comb begin
-    token_end = token_field + {6'd0, varint_bytes} + (token_full ? 10'd14 : 10'd0);
+    token_ends_over = token_full ? token_over[varint_code] : field_over[varint_code];
+    token_kept = initial_pending && !cid_bad && !token_ends_over && !token_empty;
+    short_kept = !initial_pending && fields_class == CLASS_SHORT;
     packet_class = fields_class;
     if (initial_pending) begin
-      if (cid_bad || token_end > {2'd0, length}) begin
+      if (cid_bad || token_ends_over) begin
         packet_class = CLASS_MALFORMED;
       end else if (token_empty) begin
         packet_class = CLASS_INITIAL_NO_TOKEN;
@@ -137,9 +150,9 @@ module qpv_lane_message
         packet_class = CLASS_INITIAL_TOKEN;
       end
     end
-    if (packet_class == CLASS_INITIAL_TOKEN) begin
+    if (token_kept) begin
       kind = KIND_TOKEN;
-    end else if (packet_class == CLASS_SHORT) begin
+    end else if (short_kept) begin
       kind = KIND_SHORT;
     end else begin
       kind = KIND_NONE;
@@ -147,18 +160,21 @@ module qpv_lane_message
   end
 
   // Source address and charged length from the start beat
+  // The IPv6 length is summed for both Ethernet header lengths, and the tag bit picks one sum.
   logic [7:0]   net [24];
   logic [127:0] addr;
   logic [15:0]  charged;
-  logic [16:0]  charged_sum;
+  logic [1:0][16:0] charged_sum;
 
   always_comb begin
     for (int k = 0; k < 24; k++) begin
       net[k] = vlan ? window[1535 - 8 * (18 + k) -: 8] : window[1535 - 8 * (14 + k) -: 8];
     end
+    for (int a = 0; a < 2; a++) begin
+      charged_sum[a] = {1'b0, window[1535 - 8 * (18 + 4 * a) -: 8], window[1535 - 8 * (19 + 4 * a) -: 8]} + 17'd40;
+    end
     addr = '0;
     charged = '0;
-    charged_sum = '0;
     if (ipv4) begin
       addr = {80'd0, 16'hffff, net[12], net[13], net[14], net[15]};
       charged = {net[2], net[3]};
@@ -166,8 +182,7 @@ module qpv_lane_message
       for (int k = 0; k < 16; k++) begin
         addr[127 - 8 * k -: 8] = net[8 + k];
       end
-      charged_sum = {1'b0, net[4], net[5]} + 17'd40;
-      charged = charged_sum[16] ? 16'hffff : charged_sum[15:0];
+      charged = charged_sum[vlan][16] ? 16'hffff : charged_sum[vlan][15:0];
     end
   end
 
@@ -212,10 +227,11 @@ module qpv_lane_message
 
   // Key phase bit for every place the token length field could start
   // The bit is picked with the same one-hot selects as the field, but alone, so the key choice is not
-  // held up by the varint decode.
+  // held up by the varint decode. The last pick is made four times, once for each state word, so no
+  // copy drives more than 64 key multiplexers.
   logic [191:0] phase_at;
   logic [7:0]   phase_coarse;
-  logic         token_phase;
+  logic [3:0]   token_phase;
 
   always_comb begin
     phase_at = '0;
@@ -234,26 +250,33 @@ module qpv_lane_message
         phase_coarse[m] = phase_coarse[m] | (token_high[0][h] & phase_at[8 * h + m]);
       end
     end
-    token_phase = 1'b0;
-    for (int l = 0; l < 8; l++) begin
-      token_phase = token_phase | (token_low[0][l] & phase_coarse[l]);
+    for (int w = 0; w < 4; w++) begin
+      token_phase[w] = 1'b0;
+      for (int l = 0; l < 8; l++) begin
+        token_phase[w] = token_phase[w] | (token_low[w][l] & phase_coarse[l]);
+      end
     end
   end
 
   // Key slot from the key phase bit
   // Both initial states are formed ahead, so the late phase bit only picks one.
-  logic         phase;
+  logic [3:0]   phase;
   logic [255:0] state0;
   logic [255:0] state1;
 
-  assign phase = quic_long ? token_phase : short_phase;
   assign state0 = {key0[63:0] ^ INIT0, key0[127:64] ^ INIT1, key0[63:0] ^ INIT2, key0[127:64] ^ INIT3 ^ word[0]};
   assign state1 = {key1[63:0] ^ INIT0, key1[127:64] ^ INIT1, key1[63:0] ^ INIT2, key1[127:64] ^ INIT3 ^ word[0]};
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      phase[w] = quic_long ? token_phase[w] : short_phase;
+      load_state[64 * w +: 64] = phase[w] ? state1[64 * w +: 64] : state0[64 * w +: 64];
+    end
+  end
 
   // Packet for the round unit
   assign load_run = (kind == KIND_TOKEN && token_full) || kind == KIND_SHORT;
   assign load_may_run = initial_pending || fields_class == CLASS_SHORT;
-  assign load_state = phase ? state1 : state0;
   assign load_class = packet_class;
   assign load_kind = kind;
   assign load_forced_fail = kind == KIND_TOKEN && !token_full;
