@@ -112,7 +112,7 @@ module qpv_lane
   logic         cid_bad;
   logic [9:0]   token_field;
   logic [3:0][23:6] token_high;
-  logic [1:0][7:0]  token_low;
+  logic [3:0][7:0]  token_low;
   logic         quic_long;
   logic [15:0]  source_port;
   logic         short_phase;
@@ -155,6 +155,7 @@ module qpv_lane
   // Message builder
   logic [SIPHASH_UNITS-1:0] load;
   logic                     load_run;
+  logic                     load_may_run;
   logic [255:0]             load_state;
   logic [63:0]              load_message0;
   logic [63:0]              load_message1;
@@ -193,6 +194,7 @@ module qpv_lane
     .key1             (key1),
     .load             (load),
     .load_run         (load_run),
+    .load_may_run     (load_may_run),
     .load_state       (load_state),
     .load_message0    (load_message0),
     .load_message1    (load_message1),
@@ -208,7 +210,9 @@ module qpv_lane
 
   // Round units
   logic [SIPHASH_UNITS-1:0]        last_round;
-  logic [SIPHASH_UNITS-1:0][63:0]  fold;
+  logic [SIPHASH_UNITS-1:0][5:0]   last_pick;
+  logic [SIPHASH_UNITS-1:0][63:0]  fold_mix;
+  logic [SIPHASH_UNITS-1:0][63:0]  fold_sum;
   logic [SIPHASH_UNITS-1:0][2:0]   packet_class;
   logic [SIPHASH_UNITS-1:0][1:0]   packet_kind;
   logic [SIPHASH_UNITS-1:0]        packet_forced_fail;
@@ -224,6 +228,7 @@ module qpv_lane
       .test_mode          (test_mode),
       .load               (load[k]),
       .load_run           (load_run),
+      .load_may_run       (load_may_run),
       .load_state         (load_state),
       .load_message0      (load_message0),
       .load_message1      (load_message1),
@@ -236,7 +241,9 @@ module qpv_lane
       .load_addr          (load_addr),
       .load_length        (load_length),
       .last_round         (last_round[k]),
-      .fold               (fold[k]),
+      .last_pick          (last_pick[k]),
+      .fold_mix           (fold_mix[k]),
+      .fold_sum           (fold_sum[k]),
       .packet_class       (packet_class[k]),
       .packet_kind        (packet_kind[k]),
       .packet_forced_fail (packet_forced_fail[k]),
@@ -257,7 +264,9 @@ module qpv_lane
     .now                (now),
     .lifetime           (lifetime),
     .last_round         (last_round),
-    .fold               (fold),
+    .last_pick          (last_pick),
+    .fold_mix           (fold_mix),
+    .fold_sum           (fold_sum),
     .packet_class       (packet_class),
     .packet_kind        (packet_kind),
     .packet_forced_fail (packet_forced_fail),
