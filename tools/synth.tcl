@@ -33,6 +33,15 @@ read_rtl -top $top {*}$boxes {*}$::env(SYNTH_RTL)
 # Read the functional constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Aim past the clock
+# gatesyn meets its own layout estimate to the picosecond and spends whatever is left on area, while the scan
+# swap, the clock tree and routing each cost a few picoseconds more. At 0.8 ns a lane synthesized to +3 ps came
+# out of routing at -2.9 ps, so synthesis alone sees the core clock with more setup uncertainty than the SDC's
+# 30 ps.
+set setup_margin $::env(SYNTH_SETUP_MARGIN)
+set_clock_uncertainty -setup [expr {30 + $setup_margin}] [get_clocks clk]
+puts "synth: clk setup uncertainty [expr {30 + $setup_margin}] ps for synthesis"
+
 # Synthesize
 puts "synth: building $top"
 synthesize -stages $out_dir/stages

@@ -9,6 +9,7 @@ EQUIV := eqcheck
 export PNR_SETTINGS := $(CURDIR)/tools/pnr
 
 SYNTH_THREADS ?= 4
+SYNTH_SETUP_MARGIN ?= 40
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 
@@ -27,6 +28,7 @@ build/$1/synth/$1.v: build/$1/synth/inputs.sum
 	SYNTH_WIRE_RC="$$(PLATFORM_DIR)/setRC.tcl" \
 	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
 	SYNTH_THREADS=$$(SYNTH_THREADS) \
+	SYNTH_SETUP_MARGIN=$$(SYNTH_SETUP_MARGIN) \
 	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$1)" \
 	SYNTH_RTL="$$(SYNTH_RTL_$1)" \
 	SYNTH_SDC=constraints/$1_func.sdc \
