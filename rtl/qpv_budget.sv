@@ -36,7 +36,6 @@ module qpv_budget (
 
   // Port registers
   logic         req_valid;
-  logic [127:0] req_addr;
   logic [15:0]  req_length;
   logic         req_insert;
   logic         req_need_valid;
@@ -58,7 +57,6 @@ module qpv_budget (
   end
 
   always_ff @(posedge clk) begin
-    req_addr <= bud_req_addr;
     req_length <= bud_req_length;
     req_insert <= bud_req_insert;
     req_need_valid <= bud_req_need_valid;
@@ -124,13 +122,14 @@ module qpv_budget (
     seed <= cfg_seed;
   end
 
-  // Hash of the request in its input register
+  // Hash of the request, whose first round comes before its input register
   logic [7:0]  bucket_a;
   logic [7:0]  bucket_b;
   logic [23:0] fingerprint;
 
   qpv_budget_hash u_hash (
-    .address     (req_addr),
+    .clk         (clk),
+    .address     (bud_req_addr),
     .seed        (seed),
     .bucket_a    (bucket_a),
     .fingerprint (fingerprint),

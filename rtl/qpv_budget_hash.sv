@@ -1,6 +1,7 @@
 // Address hash
 
 module qpv_budget_hash (
+  input  logic         clk,
   input  logic [127:0] address,
   input  logic [31:0]  seed,
   output logic [7:0]   bucket_a,
@@ -11,6 +12,7 @@ module qpv_budget_hash (
   logic [127:0] key;
   logic [127:0] mixed;
   logic [127:0] round1;
+  logic [63:0]  folded_next;
   logic [63:0]  folded;
   logic [63:0]  round2;
   logic [38:0]  digest;
@@ -21,7 +23,14 @@ module qpv_budget_hash (
 
   // Mix and fold to 64 bits
   assign round1 = mixed ^ ({mixed[126:0], mixed[127]} & {mixed[119:0], mixed[127:120]}) ^ {mixed[125:0], mixed[127:126]};
-  assign folded = round1[127:64] ^ {round1[40:0], round1[63:41]};
+  assign folded_next = round1[127:64] ^ {round1[40:0], round1[63:41]};
+
+  // The first round runs between the port and the input register, which takes the folded word in place of
+  // the address. The seed changes only while the table is cleared, when no request arrives, so the register
+  // holds what the first round of the registered address would give.
+  always_ff @(posedge clk) begin
+    folded <= folded_next;
+  end
 
   // Mix and fold to 39 bits
   assign round2 = folded ^ ({folded[62:0], folded[63]} & {folded[55:0], folded[63:56]}) ^ {folded[61:0], folded[63:62]};
