@@ -333,7 +333,8 @@ module qpv_budget (
 
   // Stash entries, each changed by at most one writer in a cycle
   // Each entry has its own clock gates, so an entry that no writer takes needs no hold path. The home bucket and
-  // move count have a gate of their own, because the update leaves them.
+  // move count have a gate of their own, because the update leaves them. Reset clears only the occupied flag,
+  // because no reader looks at the other fields of a free entry.
   for (genvar e = 0; e < 8; e++) begin : g_stash
     logic        insert_here;
     logic        update_here;
@@ -356,27 +357,26 @@ module qpv_budget (
 
     qpv_clock_gate u_home_gate (
       .clk       (clk),
-      .enable    (rst | insert_here | (engine_here & ~update_here)),
+      .enable    (insert_here | (engine_here & ~update_here)),
       .test_mode (test_mode),
       .gated_clk (home_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      if (rst) begin
-        word <= '0;
-      end else if (insert_here) begin
+      if (insert_here) begin
         word <= stash_insert_value[77:14];
       end else if (update_here) begin
         word <= stash_update_word;
       end else begin
         word <= engine_stash_value[77:14];
       end
+      if (rst) begin
+        word[63] <= 1'b0;
+      end
     end
 
     always_ff @(posedge home_clk) begin
-      if (rst) begin
-        home <= '0;
-      end else if (insert_here) begin
+      if (insert_here) begin
         home <= stash_insert_value[13:0];
       end else begin
         home <= engine_stash_value[13:0];

@@ -71,7 +71,6 @@ module qpv_budget_engine (
   logic [77:0]      kick_value;
   logic             adds_entry;
   logic             uses_victim;
-  // The buffer is zero from reset until the first step, and the table clear writes it
   logic [3:0][63:0] buffer;
   logic [3:0]       mask;
   logic [3:0][11:0] age;
@@ -294,7 +293,9 @@ module qpv_budget_engine (
   assign write_bank = target_bucket[7];
   assign write_row = target_bucket[6:0];
   assign write_mask = slot_commit;
-  assign write_word = buffer;
+
+  // The table clear writes zeros from here, since the buffer has no reset
+  assign write_word = enable ? buffer : '0;
 
   always_comb begin
     if (kick) begin
@@ -519,27 +520,25 @@ module qpv_budget_engine (
   logic       kick_clk;
   logic       product_clk;
 
-  assign data_load = ~rst & (state == STATE_DATA);
-  assign stash_load = ~rst & (state == STATE_STASH_LOAD) & stash_read[77];
+  assign data_load = state == STATE_DATA;
+  assign stash_load = (state == STATE_STASH_LOAD) & stash_read[77];
 
   // Load the bucket row, or refresh one word of it
   for (genvar k = 0; k < 4; k++) begin : g_buffer
     logic        refill_here;
     logic [63:0] word;
 
-    assign refill_here = ~rst & (state == STATE_REFILL) & (step != 3'd0) & (slot == 2'(k));
+    assign refill_here = (state == STATE_REFILL) & (step != 3'd0) & (slot == 2'(k));
 
     qpv_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rst | data_load | refill_here | ((k == 0) & stash_load)),
+      .enable    (data_load | refill_here | ((k == 0) & stash_load)),
       .test_mode (test_mode),
       .gated_clk (buffer_clk[k])
     );
 
     always_ff @(posedge buffer_clk[k]) begin
-      if (rst) begin
-        word <= '0;
-      end else if (data_load) begin
+      if (data_load) begin
         word <= (kick && kick_slot == 2'(k)) ? stash_read[77:14] : bank_data[k];
       end else if (refill_here) begin
         word <= refreshed;
@@ -614,7 +613,7 @@ module qpv_budget_engine (
   // Form the product of the next word
   qpv_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (~rst & (state == STATE_REFILL)),
+    .enable    (state == STATE_REFILL),
     .test_mode (test_mode),
     .gated_clk (product_clk)
   );
