@@ -92,8 +92,7 @@ module qpv_budget_lookup
   logic              s25_skip;
   logic [11:0]       s25_now;
   logic [29:0]       s25_check_base;
-  logic [7:0]        s25_from_w1;
-  logic [7:0]        s25_from_w2;
+  logic [7:0][4:0]   s25_source;
 
   logic              s26_valid;
   logic [7:0]        s26_bucket_a;
@@ -181,16 +180,24 @@ module qpv_budget_lookup
   assign skip = req_valid & s25_valid & (req_bucket_a == s25_bucket_a) & (req_fingerprint == s25_fingerprint);
   assign req_read = req_valid & ~skip;
 
-  // Find the slots that the two write stages will hold in the next cycle
-  logic [7:0] from_w1;
-  logic [7:0] from_w2;
+  // Choose the source of each slot of the next row image: the word that the first or second write stage will
+  // hold, the row image of the lookup ahead, or the macro of either bank. The choice is one-hot, so that the
+  // macro data passes a single level of gates in the read cycle.
+  logic [7:0][4:0] source;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [11:0] location;
+      logic        from_w1;
+      logic        from_w2;
+      logic        from_macro;
+      logic        bank;
       location = {1'b0, 3'(j), (j >= 4) ? req_bucket_b : req_bucket_a};
-      from_w1[j] = s28_valid & s28_write & (s28_location == location);
-      from_w2[j] = w1_valid & (w1_location == location);
+      bank = (j >= 4) ? req_bucket_b[7] : req_bucket_a[7];
+      from_w1 = s28_valid & s28_write & (s28_location == location);
+      from_w2 = w1_valid & (w1_location == location);
+      from_macro = ~from_w1 & ~from_w2 & ~skip;
+      source[j] = {from_macro & bank, from_macro & ~bank, ~from_w1 & ~from_w2 & skip, ~from_w1 & from_w2, from_w1};
     end
   end
 
@@ -217,8 +224,7 @@ module qpv_budget_lookup
     s25_skip <= skip;
     s25_now <= cfg_now;
     s25_check_base <= check_base;
-    s25_from_w1 <= from_w1;
-    s25_from_w2 <= from_w2;
+    s25_source <= source;
   end
 
   // Cycle 25: row image from the macros, patched with both write stages
@@ -231,18 +237,11 @@ module qpv_budget_lookup
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic way;
-      logic bank;
       way = (j >= 4);
-      bank = way ? s25_bucket_b[7] : s25_bucket_a[7];
-      if (s25_from_w1[j]) begin
-        image25[j] = w1_word;
-      end else if (s25_from_w2[j]) begin
-        image25[j] = w2_word;
-      end else if (s25_skip) begin
-        image25[j] = s26_word[j];
-      end else begin
-        image25[j] = sram_read_data[{way, bank, 2'(j)}];
-      end
+      image25[j] = ({64{s25_source[j][0]}} & w1_word) | ({64{s25_source[j][1]}} & w2_word)
+                   | ({64{s25_source[j][2]}} & s26_word[j])
+                   | ({64{s25_source[j][3]}} & sram_read_data[{way, 1'b0, 2'(j)}])
+                   | ({64{s25_source[j][4]}} & sram_read_data[{way, 1'b1, 2'(j)}]);
       match25[j] = image25[j][63] & (image25[j][23:0] == s25_fingerprint);
     end
   end
