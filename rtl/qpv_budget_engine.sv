@@ -141,7 +141,6 @@ module qpv_budget_engine (
   // Pick the next stash entry to kick out, round robin
   logic        kick_found;
   logic [2:0]  kick_choice;
-  logic [2:0]  stash_index;
   logic [77:0] stash_read;
   logic [7:0]  kick_partner;
 
@@ -158,22 +157,23 @@ module qpv_budget_engine (
     end
   end
 
-  // One read port on the stash serves every state
-  always_comb begin
-    case (state)
-      STATE_IDLE: stash_index = kick_choice;
-      STATE_STASH_LOAD: stash_index = stash_position;
-      default: stash_index = kick_entry;
-    endcase
+  // Read the stash entry of a refresh or kick-out step from registers alone
+  // The idle state reads only the home and fingerprint of the pick, so the pick's round-robin search does not
+  // reach the word and time registers that the later states load from this port.
+  assign stash_read = stash[(state == STATE_STASH_LOAD) ? stash_position : kick_entry];
+
+  // Find the other bucket of every entry, and take the pick's
+  logic [7:0][7:0] entry_partner;
+
+  for (genvar e = 0; e < 8; e++) begin : g_partner
+    qpv_budget_partner u_partner (
+      .bucket      (stash[e][12:5]),
+      .fingerprint (stash[e][37:14]),
+      .partner     (entry_partner[e])
+    );
   end
 
-  assign stash_read = stash[stash_index];
-
-  qpv_budget_partner u_partner (
-    .bucket      (stash_read[12:5]),
-    .fingerprint (stash_read[37:14]),
-    .partner     (kick_partner)
-  );
+  assign kick_partner = entry_partner[kick_choice];
 
   // Bank data of the target bucket
   logic [3:0][63:0] bank_data;
@@ -364,7 +364,7 @@ module qpv_budget_engine (
           end else if (enable && kick_found) begin
             kick <= 1'b1;
             kick_entry <= kick_choice;
-            target_way <= ~stash_read[13];
+            target_way <= ~stash[kick_choice][13];
             target_bucket <= kick_partner;
             state <= STATE_READ;
           end
