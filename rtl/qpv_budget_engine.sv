@@ -357,15 +357,10 @@ module qpv_budget_engine (
             if (sweep_position == STASH_STEP) begin
               state <= STATE_STASH_LOAD;
             end else begin
-              target_way <= sweep_position[8];
-              target_bucket <= sweep_position[7:0];
               state <= STATE_READ;
             end
           end else if (enable && kick_found) begin
             kick <= 1'b1;
-            kick_entry <= kick_choice;
-            target_way <= ~stash[kick_choice][13];
-            target_bucket <= kick_partner;
             state <= STATE_READ;
           end
         end
@@ -386,15 +381,8 @@ module qpv_budget_engine (
             held_occupied[k] <= bank_data[k][63];
           end
           if (kick) begin
-            mask <= 4'd1 << kick_slot;
-            adds_entry <= bank_free != 4'd0;
-            uses_victim <= bank_free == 4'd0;
             state <= STATE_WRITE;
           end else begin
-            mask <= 4'hf;
-            step <= 3'd0;
-            single <= 1'b0;
-            freed <= 4'd0;
             state <= STATE_REFILL;
           end
         end
@@ -402,10 +390,6 @@ module qpv_budget_engine (
         STATE_REFILL: begin
           spoiled <= spoiled | hazard;
           claimed <= slot_hold;
-          step <= step + 3'd1;
-          if (step != 3'd0) begin
-            freed[slot] <= freed_now;
-          end
           if (single && step == 3'd1) begin
             state <= STATE_STASH_WRITE;
           end else if (step == 3'd4) begin
@@ -427,7 +411,6 @@ module qpv_budget_engine (
               retried <= 1'b1;
             end
           end else begin
-            mask <= mask & ~slot_commit;
             wait_count <= wait_count + 4'd1;
             if (!write_blocked || wait_over) begin
               state <= STATE_IDLE;
@@ -454,11 +437,7 @@ module qpv_budget_engine (
             end
           end else begin
             held_occupied <= 4'b0001;
-            target_way <= stash_read[13];
-            target_bucket <= stash_read[12:5];
             spoiled <= 1'b0;
-            step <= 3'd0;
-            single <= 1'b1;
             state <= STATE_REFILL;
           end
         end
@@ -484,6 +463,64 @@ module qpv_budget_engine (
         end
       endcase
     end
+  end
+
+  // Registers of the step, which hold no reset
+  // They load in the same states as the sequencer above, but away from its reset, because the reset input
+  // arrives late and every value here is loaded again before it is used.
+  always_ff @(posedge clk) begin
+    case (state)
+      STATE_IDLE: begin
+        if (enable && backlog != 5'd0) begin
+          if (sweep_position != STASH_STEP) begin
+            target_way <= sweep_position[8];
+            target_bucket <= sweep_position[7:0];
+          end
+        end else if (enable && kick_found) begin
+          kick_entry <= kick_choice;
+          target_way <= ~stash[kick_choice][13];
+          target_bucket <= kick_partner;
+        end
+      end
+
+      STATE_DATA: begin
+        if (kick) begin
+          mask <= 4'd1 << kick_slot;
+          adds_entry <= bank_free != 4'd0;
+          uses_victim <= bank_free == 4'd0;
+        end else begin
+          mask <= 4'hf;
+          step <= 3'd0;
+          single <= 1'b0;
+          freed <= 4'd0;
+        end
+      end
+
+      STATE_REFILL: begin
+        step <= step + 3'd1;
+        if (step != 3'd0) begin
+          freed[slot] <= freed_now;
+        end
+      end
+
+      STATE_WRITE: begin
+        if (!abort) begin
+          mask <= mask & ~slot_commit;
+        end
+      end
+
+      STATE_STASH_LOAD: begin
+        if (stash_read[77]) begin
+          target_way <= stash_read[13];
+          target_bucket <= stash_read[12:5];
+          step <= 3'd0;
+          single <= 1'b1;
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
   // Count the passes
