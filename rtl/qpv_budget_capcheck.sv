@@ -8,11 +8,12 @@ module qpv_budget_capcheck (
   input  logic [11:0] now,
   input  logic [29:0] base,
   output logic [29:0] sum,
-  output logic [29:0] carry
+  output logic [29:0] carry,
+  output logic [29:0] third
 );
 
-  // The result is budget + rate * ((now - timestamp) mod 4096) - cap, without the carry
-  // propagated. The caller passes base = rate * now - cap + 6, which also absorbs the
+  // The result is budget + rate * ((now - timestamp) mod 4096) - cap, left as three rows
+  // whose sum it is. The caller passes base = rate * now - cap + 6, which also absorbs the
   // +1 of the six inverted partial products.
 
   logic [5:0][29:0] rows;
@@ -43,11 +44,12 @@ module qpv_budget_capcheck (
   // Add 4096 ticks when the timestamp is ahead of now
   assign wrap = (timestamp > now) ? {2'd0, rate, 12'd0} : '0;
 
-  // Reduce nine rows to two
+  // Reduce nine rows to three
+  // The fourth carry-save level, which takes three rows to two, is left to the next cycle, so that the read
+  // cycle holds three levels after the macro data.
   logic [59:0] level1 [3];
   logic [59:0] level2 [2];
   logic [59:0] level3;
-  logic [59:0] level4;
 
   assign level1[0] = compress(rows[0], rows[1], rows[2]);
   assign level1[1] = compress(rows[3], rows[4], rows[5]);
@@ -57,9 +59,9 @@ module qpv_budget_capcheck (
   assign level2[1] = compress(level1[1][29:0], level1[2][59:30], level1[2][29:0]);
 
   assign level3 = compress(level2[0][59:30], level2[0][29:0], level2[1][59:30]);
-  assign level4 = compress(level3[59:30], level3[29:0], level2[1][29:0]);
 
-  assign sum = level4[59:30];
-  assign carry = level4[29:0];
+  assign sum = level3[59:30];
+  assign carry = level3[29:0];
+  assign third = level2[1][29:0];
 
 endmodule

@@ -80,6 +80,14 @@ module qpv_budget_lookup
     return {|(one_hot & 8'hf0), |(one_hot & 8'hcc), |(one_hot & 8'haa)};
   endfunction
 
+  function automatic logic [59:0] compress(input logic [29:0] x, input logic [29:0] y, input logic [29:0] z);
+    logic [29:0] bits;
+    logic [29:0] carries;
+    bits = x ^ y ^ z;
+    carries = (x & y) | (x & z) | (y & z);
+    return {bits, carries[28:0], 1'b0};
+  endfunction
+
   // Stage registers
   logic              s25_valid;
   logic [7:0]        s25_bucket_a;
@@ -107,7 +115,8 @@ module qpv_budget_lookup
   logic [7:0][63:0]  s26_word;
   logic [7:0]        s26_match;
   logic [7:0][29:0]  s26_check_sum;
-  logic [7:0][29:2]  s26_check_carry;
+  logic [7:0][28:1]  s26_check_carry;
+  logic [7:0][29:2]  s26_check_third;
 
   logic              s27_valid;
   logic [7:0]        s27_bucket_a;
@@ -233,6 +242,7 @@ module qpv_budget_lookup
   logic [7:0]       match25;
   logic [7:0][29:0] check_sum25;
   logic [7:0][29:0] check_carry25;
+  logic [7:0][29:0] check_third25;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -258,7 +268,8 @@ module qpv_budget_lookup
       .now         (s25_now),
       .base        (s25_check_base),
       .sum         (check_sum25[j]),
-      .carry       (check_carry25[j])
+      .carry       (check_carry25[j]),
+      .third       (check_third25[j])
     );
   end
 
@@ -283,9 +294,11 @@ module qpv_budget_lookup
     s26_word <= image25;
     s26_match <= match25;
     s26_check_sum <= check_sum25;
-    // Store no low carry bits, since the last carry-save level leaves both at zero
+    // Store no bit that the tree holds constant: the carries' bit 0 and the third row's bits 1:0 are zero, and
+    // the carries' bit 29 is one, set by the ones above the inverted partial products.
     for (int j = 0; j < 8; j++) begin
-      s26_check_carry[j] <= check_carry25[j][29:2];
+      s26_check_carry[j] <= check_carry25[j][28:1];
+      s26_check_third[j] <= check_third25[j][29:2];
     end
   end
 
@@ -485,9 +498,9 @@ module qpv_budget_lookup
     for (int j = 0; j < 8; j++) begin
       logic [7:0]  bucket;
       logic [11:0] location;
-      logic [29:0] carry;
+      logic [59:0] rows;
+      logic [59:0] rows_high;
       logic [29:0] total_low;
-      logic [59:0] partial_high;
       logic [29:0] total_high;
       bucket = (j >= 4) ? s26_bucket_b : s26_bucket_a;
       location = {1'b0, 3'(j), bucket};
@@ -495,12 +508,10 @@ module qpv_budget_lookup
       slot_by28[j] = s28_valid & s28_write & (s28_location == location);
       slot_by_w1[j] = w1_valid & (w1_location == location);
       word26[j] = slot_by_w1[j] ? w1_word : s26_word[j];
-      carry = {s26_check_carry[j], 2'b00};
-      total_low = s26_check_sum[j] + carry;
-      partial_high = {s26_check_sum[j] ^ carry ^ {14'd0, cfg_rate},
-                      ((s26_check_sum[j] & carry) | (s26_check_sum[j] & {14'd0, cfg_rate})
-                       | (carry & {14'd0, cfg_rate})) << 1};
-      total_high = partial_high[59:30] + partial_high[29:0];
+      rows = compress(s26_check_sum[j], {1'b1, s26_check_carry[j], 1'b0}, {s26_check_third[j], 2'b00});
+      total_low = rows[59:30] + rows[29:0];
+      rows_high = compress(rows[59:30], rows[29:0], {14'd0, cfg_rate});
+      total_high = rows_high[59:30] + rows_high[29:0];
       occupied26[j] = slot_by27[j] | slot_by28[j] | word26[j][63];
       claimed26[j] = slot_by27[j] | slot_by28[j];
       if (slot_by27[j]) begin
