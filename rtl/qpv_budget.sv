@@ -36,7 +36,6 @@ module qpv_budget (
 
   // Port registers
   logic         req_valid;
-  logic [127:0] req_addr;
   logic [15:0]  req_length;
   logic         req_insert;
   logic         req_need_valid;
@@ -58,7 +57,6 @@ module qpv_budget (
   end
 
   always_ff @(posedge clk) begin
-    req_addr <= bud_req_addr;
     req_length <= bud_req_length;
     req_insert <= bud_req_insert;
     req_need_valid <= bud_req_need_valid;
@@ -124,13 +122,14 @@ module qpv_budget (
     seed <= cfg_seed;
   end
 
-  // Hash of the request in its input register
+  // Hash of the request, whose first round comes before its input register
   logic [7:0]  bucket_a;
   logic [7:0]  bucket_b;
   logic [23:0] fingerprint;
 
   qpv_budget_hash u_hash (
-    .address     (req_addr),
+    .clk         (clk),
+    .address     (bud_req_addr),
     .seed        (seed),
     .bucket_a    (bucket_a),
     .fingerprint (fingerprint),
@@ -334,7 +333,8 @@ module qpv_budget (
 
   // Stash entries, each changed by at most one writer in a cycle
   // Each entry has its own clock gates, so an entry that no writer takes needs no hold path. The home bucket and
-  // move count have a gate of their own, because the update leaves them.
+  // move count have a gate of their own, because the update leaves them. Reset clears only the occupied flag,
+  // because no reader looks at the other fields of a free entry.
   for (genvar e = 0; e < 8; e++) begin : g_stash
     logic        insert_here;
     logic        update_here;
@@ -357,27 +357,26 @@ module qpv_budget (
 
     qpv_clock_gate u_home_gate (
       .clk       (clk),
-      .enable    (rst | insert_here | (engine_here & ~update_here)),
+      .enable    (insert_here | (engine_here & ~update_here)),
       .test_mode (test_mode),
       .gated_clk (home_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      if (rst) begin
-        word <= '0;
-      end else if (insert_here) begin
+      if (insert_here) begin
         word <= stash_insert_value[77:14];
       end else if (update_here) begin
         word <= stash_update_word;
       end else begin
         word <= engine_stash_value[77:14];
       end
+      if (rst) begin
+        word[63] <= 1'b0;
+      end
     end
 
     always_ff @(posedge home_clk) begin
-      if (rst) begin
-        home <= '0;
-      end else if (insert_here) begin
+      if (insert_here) begin
         home <= stash_insert_value[13:0];
       end else begin
         home <= engine_stash_value[13:0];

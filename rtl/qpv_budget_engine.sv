@@ -71,7 +71,6 @@ module qpv_budget_engine (
   logic [77:0]      kick_value;
   logic             adds_entry;
   logic             uses_victim;
-  // The buffer is zero from reset until the first step, and the table clear writes it
   logic [3:0][63:0] buffer;
   logic [3:0]       mask;
   logic [3:0][11:0] age;
@@ -142,7 +141,6 @@ module qpv_budget_engine (
   // Pick the next stash entry to kick out, round robin
   logic        kick_found;
   logic [2:0]  kick_choice;
-  logic [2:0]  stash_index;
   logic [77:0] stash_read;
   logic [7:0]  kick_partner;
 
@@ -159,22 +157,23 @@ module qpv_budget_engine (
     end
   end
 
-  // One read port on the stash serves every state
-  always_comb begin
-    case (state)
-      STATE_IDLE: stash_index = kick_choice;
-      STATE_STASH_LOAD: stash_index = stash_position;
-      default: stash_index = kick_entry;
-    endcase
+  // Read the stash entry of a refresh or kick-out step from registers alone
+  // The idle state reads only the home and fingerprint of the pick, so the pick's round-robin search does not
+  // reach the word and time registers that the later states load from this port.
+  assign stash_read = stash[(state == STATE_STASH_LOAD) ? stash_position : kick_entry];
+
+  // Find the other bucket of every entry, and take the pick's
+  logic [7:0][7:0] entry_partner;
+
+  for (genvar e = 0; e < 8; e++) begin : g_partner
+    qpv_budget_partner u_partner (
+      .bucket      (stash[e][12:5]),
+      .fingerprint (stash[e][37:14]),
+      .partner     (entry_partner[e])
+    );
   end
 
-  assign stash_read = stash[stash_index];
-
-  qpv_budget_partner u_partner (
-    .bucket      (stash_read[12:5]),
-    .fingerprint (stash_read[37:14]),
-    .partner     (kick_partner)
-  );
+  assign kick_partner = entry_partner[kick_choice];
 
   // Bank data of the target bucket
   logic [3:0][63:0] bank_data;
@@ -294,7 +293,9 @@ module qpv_budget_engine (
   assign write_bank = target_bucket[7];
   assign write_row = target_bucket[6:0];
   assign write_mask = slot_commit;
-  assign write_word = buffer;
+
+  // The table clear writes zeros from here, since the buffer has no reset
+  assign write_word = enable ? buffer : '0;
 
   always_comb begin
     if (kick) begin
@@ -356,15 +357,10 @@ module qpv_budget_engine (
             if (sweep_position == STASH_STEP) begin
               state <= STATE_STASH_LOAD;
             end else begin
-              target_way <= sweep_position[8];
-              target_bucket <= sweep_position[7:0];
               state <= STATE_READ;
             end
           end else if (enable && kick_found) begin
             kick <= 1'b1;
-            kick_entry <= kick_choice;
-            target_way <= ~stash_read[13];
-            target_bucket <= kick_partner;
             state <= STATE_READ;
           end
         end
@@ -385,15 +381,8 @@ module qpv_budget_engine (
             held_occupied[k] <= bank_data[k][63];
           end
           if (kick) begin
-            mask <= 4'd1 << kick_slot;
-            adds_entry <= bank_free != 4'd0;
-            uses_victim <= bank_free == 4'd0;
             state <= STATE_WRITE;
           end else begin
-            mask <= 4'hf;
-            step <= 3'd0;
-            single <= 1'b0;
-            freed <= 4'd0;
             state <= STATE_REFILL;
           end
         end
@@ -401,10 +390,6 @@ module qpv_budget_engine (
         STATE_REFILL: begin
           spoiled <= spoiled | hazard;
           claimed <= slot_hold;
-          step <= step + 3'd1;
-          if (step != 3'd0) begin
-            freed[slot] <= freed_now;
-          end
           if (single && step == 3'd1) begin
             state <= STATE_STASH_WRITE;
           end else if (step == 3'd4) begin
@@ -426,7 +411,6 @@ module qpv_budget_engine (
               retried <= 1'b1;
             end
           end else begin
-            mask <= mask & ~slot_commit;
             wait_count <= wait_count + 4'd1;
             if (!write_blocked || wait_over) begin
               state <= STATE_IDLE;
@@ -453,11 +437,7 @@ module qpv_budget_engine (
             end
           end else begin
             held_occupied <= 4'b0001;
-            target_way <= stash_read[13];
-            target_bucket <= stash_read[12:5];
             spoiled <= 1'b0;
-            step <= 3'd0;
-            single <= 1'b1;
             state <= STATE_REFILL;
           end
         end
@@ -483,6 +463,64 @@ module qpv_budget_engine (
         end
       endcase
     end
+  end
+
+  // Registers of the step, which hold no reset
+  // They load in the same states as the sequencer above, but away from its reset, because the reset input
+  // arrives late and every value here is loaded again before it is used.
+  always_ff @(posedge clk) begin
+    case (state)
+      STATE_IDLE: begin
+        if (enable && backlog != 5'd0) begin
+          if (sweep_position != STASH_STEP) begin
+            target_way <= sweep_position[8];
+            target_bucket <= sweep_position[7:0];
+          end
+        end else if (enable && kick_found) begin
+          kick_entry <= kick_choice;
+          target_way <= ~stash[kick_choice][13];
+          target_bucket <= kick_partner;
+        end
+      end
+
+      STATE_DATA: begin
+        if (kick) begin
+          mask <= 4'd1 << kick_slot;
+          adds_entry <= bank_free != 4'd0;
+          uses_victim <= bank_free == 4'd0;
+        end else begin
+          mask <= 4'hf;
+          step <= 3'd0;
+          single <= 1'b0;
+          freed <= 4'd0;
+        end
+      end
+
+      STATE_REFILL: begin
+        step <= step + 3'd1;
+        if (step != 3'd0) begin
+          freed[slot] <= freed_now;
+        end
+      end
+
+      STATE_WRITE: begin
+        if (!abort) begin
+          mask <= mask & ~slot_commit;
+        end
+      end
+
+      STATE_STASH_LOAD: begin
+        if (stash_read[77]) begin
+          target_way <= stash_read[13];
+          target_bucket <= stash_read[12:5];
+          step <= 3'd0;
+          single <= 1'b1;
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
   // Count the passes
@@ -519,27 +557,25 @@ module qpv_budget_engine (
   logic       kick_clk;
   logic       product_clk;
 
-  assign data_load = ~rst & (state == STATE_DATA);
-  assign stash_load = ~rst & (state == STATE_STASH_LOAD) & stash_read[77];
+  assign data_load = state == STATE_DATA;
+  assign stash_load = (state == STATE_STASH_LOAD) & stash_read[77];
 
   // Load the bucket row, or refresh one word of it
   for (genvar k = 0; k < 4; k++) begin : g_buffer
     logic        refill_here;
     logic [63:0] word;
 
-    assign refill_here = ~rst & (state == STATE_REFILL) & (step != 3'd0) & (slot == 2'(k));
+    assign refill_here = (state == STATE_REFILL) & (step != 3'd0) & (slot == 2'(k));
 
     qpv_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rst | data_load | refill_here | ((k == 0) & stash_load)),
+      .enable    (data_load | refill_here | ((k == 0) & stash_load)),
       .test_mode (test_mode),
       .gated_clk (buffer_clk[k])
     );
 
     always_ff @(posedge buffer_clk[k]) begin
-      if (rst) begin
-        word <= '0;
-      end else if (data_load) begin
+      if (data_load) begin
         word <= (kick && kick_slot == 2'(k)) ? stash_read[77:14] : bank_data[k];
       end else if (refill_here) begin
         word <= refreshed;
@@ -614,7 +650,7 @@ module qpv_budget_engine (
   // Form the product of the next word
   qpv_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (~rst & (state == STATE_REFILL)),
+    .enable    (state == STATE_REFILL),
     .test_mode (test_mode),
     .gated_clk (product_clk)
   );

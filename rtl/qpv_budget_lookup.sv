@@ -80,6 +80,14 @@ module qpv_budget_lookup
     return {|(one_hot & 8'hf0), |(one_hot & 8'hcc), |(one_hot & 8'haa)};
   endfunction
 
+  function automatic logic [59:0] compress(input logic [29:0] x, input logic [29:0] y, input logic [29:0] z);
+    logic [29:0] bits;
+    logic [29:0] carries;
+    bits = x ^ y ^ z;
+    carries = (x & y) | (x & z) | (y & z);
+    return {bits, carries[28:0], 1'b0};
+  endfunction
+
   // Stage registers
   logic              s25_valid;
   logic [7:0]        s25_bucket_a;
@@ -92,8 +100,7 @@ module qpv_budget_lookup
   logic              s25_skip;
   logic [11:0]       s25_now;
   logic [29:0]       s25_check_base;
-  logic [7:0]        s25_from_w1;
-  logic [7:0]        s25_from_w2;
+  logic [7:0][4:0]   s25_source;
 
   logic              s26_valid;
   logic [7:0]        s26_bucket_a;
@@ -108,7 +115,8 @@ module qpv_budget_lookup
   logic [7:0][63:0]  s26_word;
   logic [7:0]        s26_match;
   logic [7:0][29:0]  s26_check_sum;
-  logic [7:0][29:2]  s26_check_carry;
+  logic [7:0][28:1]  s26_check_carry;
+  logic [7:0][29:2]  s26_check_third;
 
   logic              s27_valid;
   logic [7:0]        s27_bucket_a;
@@ -181,16 +189,24 @@ module qpv_budget_lookup
   assign skip = req_valid & s25_valid & (req_bucket_a == s25_bucket_a) & (req_fingerprint == s25_fingerprint);
   assign req_read = req_valid & ~skip;
 
-  // Find the slots that the two write stages will hold in the next cycle
-  logic [7:0] from_w1;
-  logic [7:0] from_w2;
+  // Choose the source of each slot of the next row image: the word that the first or second write stage will
+  // hold, the row image of the lookup ahead, or the macro of either bank. The choice is one-hot, so that the
+  // macro data passes a single level of gates in the read cycle.
+  logic [7:0][4:0] source;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [11:0] location;
+      logic        from_w1;
+      logic        from_w2;
+      logic        from_macro;
+      logic        bank;
       location = {1'b0, 3'(j), (j >= 4) ? req_bucket_b : req_bucket_a};
-      from_w1[j] = s28_valid & s28_write & (s28_location == location);
-      from_w2[j] = w1_valid & (w1_location == location);
+      bank = (j >= 4) ? req_bucket_b[7] : req_bucket_a[7];
+      from_w1 = s28_valid & s28_write & (s28_location == location);
+      from_w2 = w1_valid & (w1_location == location);
+      from_macro = ~from_w1 & ~from_w2 & ~skip;
+      source[j] = {from_macro & bank, from_macro & ~bank, ~from_w1 & ~from_w2 & skip, ~from_w1 & from_w2, from_w1};
     end
   end
 
@@ -217,8 +233,7 @@ module qpv_budget_lookup
     s25_skip <= skip;
     s25_now <= cfg_now;
     s25_check_base <= check_base;
-    s25_from_w1 <= from_w1;
-    s25_from_w2 <= from_w2;
+    s25_source <= source;
   end
 
   // Cycle 25: row image from the macros, patched with both write stages
@@ -227,22 +242,16 @@ module qpv_budget_lookup
   logic [7:0]       match25;
   logic [7:0][29:0] check_sum25;
   logic [7:0][29:0] check_carry25;
+  logic [7:0][29:0] check_third25;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic way;
-      logic bank;
       way = (j >= 4);
-      bank = way ? s25_bucket_b[7] : s25_bucket_a[7];
-      if (s25_from_w1[j]) begin
-        image25[j] = w1_word;
-      end else if (s25_from_w2[j]) begin
-        image25[j] = w2_word;
-      end else if (s25_skip) begin
-        image25[j] = s26_word[j];
-      end else begin
-        image25[j] = sram_read_data[{way, bank, 2'(j)}];
-      end
+      image25[j] = ({64{s25_source[j][0]}} & w1_word) | ({64{s25_source[j][1]}} & w2_word)
+                   | ({64{s25_source[j][2]}} & s26_word[j])
+                   | ({64{s25_source[j][3]}} & sram_read_data[{way, 1'b0, 2'(j)}])
+                   | ({64{s25_source[j][4]}} & sram_read_data[{way, 1'b1, 2'(j)}]);
       match25[j] = image25[j][63] & (image25[j][23:0] == s25_fingerprint);
     end
   end
@@ -259,7 +268,8 @@ module qpv_budget_lookup
       .now         (s25_now),
       .base        (s25_check_base),
       .sum         (check_sum25[j]),
-      .carry       (check_carry25[j])
+      .carry       (check_carry25[j]),
+      .third       (check_third25[j])
     );
   end
 
@@ -284,9 +294,11 @@ module qpv_budget_lookup
     s26_word <= image25;
     s26_match <= match25;
     s26_check_sum <= check_sum25;
-    // Store no low carry bits, since the last carry-save level leaves both at zero
+    // Store no bit that the tree holds constant: the carries' bit 0 and the third row's bits 1:0 are zero, and
+    // the carries' bit 29 is one, set by the ones above the inverted partial products.
     for (int j = 0; j < 8; j++) begin
-      s26_check_carry[j] <= check_carry25[j][29:2];
+      s26_check_carry[j] <= check_carry25[j][28:1];
+      s26_check_third[j] <= check_third25[j][29:2];
     end
   end
 
@@ -486,9 +498,9 @@ module qpv_budget_lookup
     for (int j = 0; j < 8; j++) begin
       logic [7:0]  bucket;
       logic [11:0] location;
-      logic [29:0] carry;
+      logic [59:0] rows;
+      logic [59:0] rows_high;
       logic [29:0] total_low;
-      logic [59:0] partial_high;
       logic [29:0] total_high;
       bucket = (j >= 4) ? s26_bucket_b : s26_bucket_a;
       location = {1'b0, 3'(j), bucket};
@@ -496,12 +508,10 @@ module qpv_budget_lookup
       slot_by28[j] = s28_valid & s28_write & (s28_location == location);
       slot_by_w1[j] = w1_valid & (w1_location == location);
       word26[j] = slot_by_w1[j] ? w1_word : s26_word[j];
-      carry = {s26_check_carry[j], 2'b00};
-      total_low = s26_check_sum[j] + carry;
-      partial_high = {s26_check_sum[j] ^ carry ^ {14'd0, cfg_rate},
-                      ((s26_check_sum[j] & carry) | (s26_check_sum[j] & {14'd0, cfg_rate})
-                       | (carry & {14'd0, cfg_rate})) << 1};
-      total_high = partial_high[59:30] + partial_high[29:0];
+      rows = compress(s26_check_sum[j], {1'b1, s26_check_carry[j], 1'b0}, {s26_check_third[j], 2'b00});
+      total_low = rows[59:30] + rows[29:0];
+      rows_high = compress(rows[59:30], rows[29:0], {14'd0, cfg_rate});
+      total_high = rows_high[59:30] + rows_high[29:0];
       occupied26[j] = slot_by27[j] | slot_by28[j] | word26[j][63];
       claimed26[j] = slot_by27[j] | slot_by28[j];
       if (slot_by27[j]) begin
