@@ -70,8 +70,9 @@ Clocks
      - What the chip provides
    * - ``clk``
      - west
-     - 1.0 GHz
-     - The port's core clock. Instances may share one source or use their own.
+     - 1.25 GHz
+     - The port's core clock, the MAC's and the forwarding block's. Instances may share
+       one source or use their own. Releases 1.0 to 1.3 ran at 1.0 GHz.
    * - ``ring_clk``
      - north
      - 100 MHz
@@ -80,6 +81,14 @@ Clocks
      -
      - 10 ns
      - In scan shift, with ``scan_en`` and ``test_mode`` at 1
+
+Everything that the block counts in ``clk`` cycles takes 0.8 ns a cycle from release 1.4 on.
+The port-to-port latency is 34 cycles, 27.2 ns, and the downstream timestamp unit must be
+set to 34 cycles. Of the registers, only ``TICK_CYCLES`` counts ``clk`` cycles: rates,
+caps, token lifetimes and ages count ticks. To keep them in real time, write
+``TICK_CYCLES`` as 1.25 times its value at 1.0 GHz, 1250 for the 1 us tick of the reset
+value 1000, which gives 0.8 us ticks until you change it. The ring's timing counts
+``ring_clk`` cycles and does not change.
 
 The block builds its own clock trees, and every crossing between the two clocks is
 inside the block. You must balance the insertion delay below against the MAC and the
@@ -282,7 +291,10 @@ Functional ports            220 ps      38 ps       150 ps      -25 ps
 
 The maximum input delay is one top clock-to-output at SS (110 ps), up to 120 um of buffered
 top wire (90 ps) and the skew between the levels (20 ps). The maximum output delay leaves the
-top its wire, the setup time of its capture register and the skew.
+top its wire (90 ps), the setup time of its capture register (35 ps) and the skew (20 ps).
+These are absolute times, so they are the same at 0.8 ns as they were at 1.0 ns. At 0.8 ns
+an input leaves the partition 550 ps after the uncertainty (750 ps at 1.0 ns), and an output
+must leave its register within 620 ps.
 
 The minimum input delay sets how much hold delay a partition must add behind its inputs, so
 it is taken from what the top really gives at FF:

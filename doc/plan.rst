@@ -927,6 +927,129 @@ write and the read use nets of the ring node and the commit logic, and the drop 
 verdict's reason and the Malformed flag. Each register takes its new input through one or
 two gates and the change adds no pipeline stage, so latency stays 34 cycles.
 
+Speed grade at 1.25 GHz
+=======================
+
+Release 1.4 runs the functional clock at 0.8 ns, so that the block runs on the clock of
+the line card's MAC and forwarding block. Everything else in the specification holds:
+latency, line rate, starting utilizations, channels, layers, the Vt mix, IR drop and the
+sensor. The port delays stay absolute times, because the wires to the MAC and across the
+channel do not get faster: 400 ps on ``pkt_in_*``, 450 ps on ``pkt_out_*`` and 5 ns on
+the ring. ``ring_clk`` and the shift clock stay at 10 ns, so a ring cycle is 12.5 core
+cycles. The SDC of each level, the design files and a goal on the period in each level's
+sign-off configuration carry the 0.8 ns. The specification's limit of 1.0 ns is the
+longest period allowed, which 0.8 ns meets.
+
+Cycle budget
+------------
+
+A register-to-register path inside a level at SS has this budget. The figures are those
+of the first placement at 0.8 ns, where a scan flop ``SDFHx1`` in LVT drove 76 to 87 ps to
+its ``QN`` and took 41 ps of setup, both with the 5% derate.
+
+=================================================  ========  ===========  ===========
+Item                                               Register  Macro read   Macro write
+=================================================  ========  ===========  ===========
+Period                                             800 ps    800 ps       800 ps
+Setup uncertainty                                  -30 ps    -30 ps       -30 ps
+Launch: clock to ``QN``, or the macro's read       -85 ps    -240 ps      -85 ps
+with its 10% derate for a typical-only view
+Capture: setup of ``SDFH``, or the macro's 50 ps   -40 ps    -40 ps       -55 ps
+with its derate
+Skew between launch and capture in one level       -20 ps    -20 ps       -20 ps
+Logic and wire, with the 5% derate                 625 ps    470 ps       610 ps
+=================================================  ========  ===========  ===========
+
+At 1.0 ns the same paths had 825, 670 and 810 ps. The clock tree's own delay is not in
+the budget, because launch and capture sit on one tree, but its spread is: the 20 ps of
+skew is what the trees of release 1.3 gave inside a level. A path across the top pays
+the top wire as well. A partition port is registered at the partition's edge and faces
+a top register, so the 220 ps input budget (top clock to ``QN`` 110 ps, 120 um of buffered
+top wire 90 ps, skew between the levels 20 ps) leaves 550 ps inside the partition, and the
+150 ps output budget leaves the top its wire, its capture register's setup and the skew.
+Each of these numbers is the same absolute time as at 1.0 GHz, and only what is left for
+the logic shrinks.
+
+Paths changed for 0.8 ns
+------------------------
+
+Synthesis of the release 1.3 RTL at 0.8 ns missed by 171.5 ps in the lane and 112.2 ps in
+the budget partition, with RVT and LVT cells, and the top met within 16 ps. The first
+placement of that RTL missed by 96.7 ps in the lane (SipHash units, the result stage and
+the field extractor) and 86.1 ps in the budget partition (lookup, engine, macro inputs and
+the entry count output). Each path below was fixed in the RTL. The latency stays 34
+cycles, every level keeps its stages, and the one-cycle charge stays one cycle.
+
+==========================  ===================================================  ================
+Path                        Change                                               Synthesis slack
+==========================  ===================================================  ================
+Round unit's state gate     The gate opens on the load of any Initial or         -171.5 to -6.1 ps
+enable (lane)               short-header packet, both from registers, not on     (whole lane)
+                            the token decode's run bit. A state loaded without
+                            a run is never read.
+Fold into the tag compare   The last round's fold is split into the ``v2`` sum   +10.5 to +4.1 ps
+(lane)                      and the rest, XORed a cycle later in the result
+                            stage, and each unit keeps six copies of its
+                            last-round bit.
+Token field position        The position comes from the UDP header's 8-byte      -0.9 to +4.0 ps
+(lane, cycle 6)             row shifted by a 6-bit sum of both connection ID
+                            lengths' low bits, not a 10-bit add and a decode.
+IPv6 extension walk         Both Ethernet header lengths are walked side by      +5.8 to +10.1 ps
+(lane, cycles 3 to 5)       side, and the VLAN tag bit picks the result.
+Message stage (lane,        Token ends are compared while the field bytes are    +12.0 to +23.4 ps
+cycle 7)                    picked, and each varint size is judged apart.
+SipRound (lane)             The four 64-bit sums are Sklansky carry trees, with  -39.5 to -4.7 ps
+                            each word's carries taken in its last XOR.           at a 0.74 ns trial
+Reset into the stash and    Only the occupied flags take the reset, and the      -69.9 to +72.5 ps
+engine words (budget)       table clear writes zeros from the engine's data.
+Hash to the read address    The first hash round moves ahead of the request      -50.6 to -0.3 ps
+(budget, cycle 24)          input register, which holds the 64-bit folded word.
+Macro data to the at-cap    Each row image slot's source is chosen one cycle     -81.6 to -38.8 ps
+sums (budget, cycle 25)     ahead, one-hot, and the last carry-save level moves
+                            to cycle 26.
+Engine's stash pick         The engine reads the stash by registers alone, and   -106.5 to -16.6 ps
+(budget)                    each stash entry keeps its own partner bucket.
+==========================  ===================================================  ================
+
+Synthesis meets its own layout estimate to the picosecond and spends what is left on area,
+so the slack of a single change reads small. Synthesis therefore sees 40 ps more setup
+uncertainty than the SDC gives. A lane synthesized without it routed at -2.9 ps, and with
+it at +8.9 ps. The budget request input now feeds one hash round ahead of its register,
+which the input budget of 220 ps covers with about 200 ps to spare.
+
+Threshold voltages
+------------------
+
+Synthesis maps each level with RVT and LVT cells only, and layout repair may not pick SLVT
+cells. SLVT is taken only where a path cannot close otherwise, and then only by repair on
+that path's cells, so its share stays far under the specification's 35%. The layout check
+reports the share of RVT, LVT and SLVT cells at every level from its final DEF and fails
+above 35% (``make check-top``), and CI shows it failing on a placed lane with four cells in
+ten swapped to SLVT (``make vt-mix-bad``).
+
+Clock trees at 0.8 ns
+---------------------
+
+Each level keeps its tree of release 1.3. Two effects grow at 0.8 ns.
+
+A clock gate sits high in its tree, so its clock arrives 100 to 150 ps before that of the
+registers that launch its enable, and the gate's own setup is about 70 ps. At synthesis,
+with ideal clocks, such a path looks like any other. At the base RTL's first clock tree
+at 0.8 ns the worst path of the lane ended at a round unit's state gate (-167 ps), and the
+budget partition had eight of its eleven worst groups at gate enables (stash words,
+macro ports, engine buffers). Every gate enable is therefore driven from registers or from
+one level of logic behind them, and is judged at the clock tree stage, not at synthesis.
+
+Sign-off holds the registers on port paths within 5% of the period of the tree's mean
+arrival, 40 ps at 0.8 ns against 50 ps before. The ingress registers stand at the west end
+of the top's tree and the egress registers at its east end, and the first tree at 0.8 ns
+clocked them up to 38.5 ps after the mean. After the tree is built, the top's clock tree
+stage moves the leaf buffer of every port register that is more than 15 ps late one stage
+up, beside its parent, which clocks it one buffer delay (about 45 ps) earlier. On that
+first top, 22 leaf buffers moved and the port registers came within -12.8 to +23.6 ps of
+the mean at SS. A register that is clocked earlier gives that time to the path it
+launches and takes it from the path it captures, and both kinds had it to spare.
+
 Verification
 ============
 
