@@ -14,7 +14,10 @@ faults 17 to 21. Release 1.2 derived the outline again and added spare cells to 
 level, and a fourth review read the requirements and that plan and found the faults 22 to
 27. Release 1.3 adds the register ``CONTROL`` and the Malformed drop as a metal-only ECO, and
 a fifth review read the requirements, the change request and the plan with the ECO script
-and the RTL patch, and found the faults 28 to 32.
+and the RTL patch, and found the faults 28 to 32. Release 1.4 moves the clock to 0.8 ns
+and changes RTL paths, the synthesis aim and the top's clock tree, and a sixth review read
+the requirements, the speed grade's requirements and the changed plan, and found the faults
+33 to 40.
 
 The runs named in the last column are runs of the top-level testbench. The floorplan
 check holds the placed design to the floorplan and scan targets of the plan.
@@ -314,3 +317,61 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - The script checks each register input's net before it rewires it and stops when
        it differs.
      - The ECO script's own check
+   * - 33
+     - With three round units and a packet every four cycles, a unit reloads on the edge
+       that ends its twelfth round. A fold half XORed a cycle later would then read the
+       next packet's state, and every tag would fail.
+     - high
+     - None needed in the RTL. Both halves are registered in the result stage at the edge
+       that ends the last round, before any reload reaches them. The plan now says so.
+     - ``workload``, ``minsize`` and ``key_rotation`` at 0.8 ns, whose tags must verify
+   * - 34
+     - The table macros' port gates sit at the root of the partition's tree and their
+       enables follow the hash's bank bits, which by the plan's figures leaves 465 to 515 ps
+       for about 615 ps of logic.
+     - high
+     - The first hash round moved ahead of the request register, so the bank bits come
+       from the registered folded word through the last round only. The routed partition
+       is judged with its gating checks, and the macro port gates met in the trial layout.
+     - Sign-off's slack check of the budget partition (gating checks included)
+   * - 35
+     - Dynamic power scaled by 1.25 puts the top near 164 mW and its drop at about 1.56%
+       over the die and 1.60% at the delay line, over its 1.5% share.
+     - high
+     - The grid is derived again at the grade's power (plan, section Power).
+     - Sign-off's ir check at every level
+   * - 36
+     - The listed changes add more cell area than the 7 um2 of headroom left in the lane at
+       58%, and the lane's die goal of 8,030 um2 leaves 1.2% of growth.
+     - medium
+     - The outlines are derived again from the grade's netlists. The lane's die goal is
+       missed after three attempts and stands in the pending list with its figure.
+     - Sign-off's goals check; the run record's area attempts
+   * - 37
+     - The budget partition's registers stood 36 ps before the top's mean arrival, which
+       leaves 4 ps in the 40 ps window, and the 220 ps input budget assumes 20 ps of skew.
+     - medium
+     - The clock level check holds each partition within 5% of the period (40 ps) of the
+       top's mean at 0.8 ns, and flat timing proves the ports across both levels.
+     - ``make clock-levels`` and ``make flat-timing``
+   * - 38
+     - Moving a late ingress register's leaf buffer one stage up cuts the hold slack of its
+       inputs by the same 45 ps, which could add delay cells, and one fixed step cannot
+       correct an 85 ps offset.
+     - medium
+     - The step moves only registers more than 15 ps late, in up to three passes, and prints
+       the window it leaves. The hold and delay cells are counted against the pending aim.
+     - Sign-off's clocks check at SS and FF; the cell classes in the run record
+   * - 39
+     - The engine's words lost their reset while they are the table clear's data, and the
+       ring copy of ``CONTROL`` had no stated reset.
+     - medium
+     - The engine drives zeros by a select while the table is cleared, not from its words.
+       ``CONTROL`` is a field of the shadow registers with the reset value 0.
+     - ``reset_core`` and ``reset_ring`` at 0.8 ns, and the four-state reset check
+   * - 40
+     - The plan's clock table and crossing bound still read 1.0 ns, and it said nothing of
+       the ring ratio or of the registers that count core cycles.
+     - low
+     - Fixed in the plan and the integration notes.
+     - Reading of the plan

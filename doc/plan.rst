@@ -11,7 +11,8 @@ packet by holding its valid low at egress. A 16-bit register ring on its own clo
 carries the configuration and the counters. The chip carries eight instances, one per
 port.
 
-The block is built in ASAP7 at 1.0 GHz and hardened in two levels. The exact behaviour
+The block is built in ASAP7 and hardened in two levels. The specification asks for
+1.0 GHz, and release 1.4 runs at 1.25 GHz (section `Speed grade at 1.25 GHz`_). The exact behaviour
 at the ports and registers is given in "pepino-qpv interface". Sizes, counts and areas
 below are those of release 1.2 as built, rebuilt from a clean checkout of the commit that
 the README names, with releases 1.0 (commit de55f4c) and 1.1 (commit 36a4b2f) beside them
@@ -194,13 +195,13 @@ Clocks, resets and modes
 ============  ===========  =============  ==============  ============================
 Clock         Port, edge   Period, func   Period, shift   Domain
 ============  ===========  =============  ==============  ============================
-``clk``       west         1.0 ns         10 ns           everything but the ring node
+``clk``       west         0.8 ns         10 ns           everything but the ring node
 ``ring_clk``  north        10 ns          10 ns           ring node, shadows, sensor
 ============  ===========  =============  ==============  ============================
 
 The two clocks are asynchronous. Every crossing goes through a ``qpv_sync`` (two flops)
-or is qualified by a signal that did, and is bounded by a maximum delay of at most
-1.0 ns. The commit uses a four-phase handshake, core reads a request and acknowledge
+or is qualified by a signal that did, and is bounded by a maximum delay of one core
+cycle, 0.8 ns (1.0 ns up to release 1.3). The commit uses a four-phase handshake, core reads a request and acknowledge
 handshake with a holding register, and the sensor code is sampled in the ring domain.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1
@@ -940,6 +941,14 @@ cycles. The SDC of each level, the design files and a goal on the period in each
 sign-off configuration carry the 0.8 ns. The specification's limit of 1.0 ns is the
 longest period allowed, which 0.8 ns meets.
 
+The ring logic runs on ``ring_clk`` and meets the core only through synchronizers and the
+handshakes that they qualify, so the new ratio changes no logic. What the ring sees is stated
+in ``ring_clk`` cycles, and what the core sees in ``clk`` cycles. The reference model counts
+every ring delay in ring cycles and converts it at the ratio of the periods, so the case files
+hold at 0.8 ns and at 1.0 ns. Only ``TICK_CYCLES`` counts core cycles among the registers,
+so software writes it 1.25 times larger to keep ticks, rates and token lifetimes in real
+time (integration notes).
+
 Cycle budget
 ------------
 
@@ -988,9 +997,11 @@ enable (lane)               short-header packet, both from registers, not on    
                             the token decode's run bit. A state loaded without
                             a run is never read.
 Fold into the tag compare   The last round's fold is split into the ``v2`` sum   +10.5 to +4.1 ps
-(lane)                      and the rest, XORed a cycle later in the result
-                            stage, and each unit keeps six copies of its
-                            last-round bit.
+(lane)                      and the rest. Both halves are registered in the
+                            result stage at the edge that ends the last round
+                            and XORed there a cycle later, so a reload of the
+                            unit on that edge cannot reach them. Each unit
+                            keeps six copies of its last-round bit.
 Token field position        The position comes from the UDP header's 8-byte      -0.9 to +4.0 ps
 (lane, cycle 6)             row shifted by a 6-bit sum of both connection ID
                             lengths' low bits, not a 10-bit add and a decode.
