@@ -503,10 +503,9 @@ module qpv_budget_engine (
         end
       end
 
+      // An aborted write commits no slot, so the mask then keeps its value
       STATE_WRITE: begin
-        if (!abort) begin
-          mask <= mask & ~slot_commit;
-        end
+        mask <= mask & ~slot_commit;
       end
 
       STATE_STASH_LOAD: begin
