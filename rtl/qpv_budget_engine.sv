@@ -503,9 +503,10 @@ module qpv_budget_engine (
         end
       end
 
-      // An aborted write commits no slot, so the mask then keeps its value
       STATE_WRITE: begin
-        mask <= mask & ~slot_commit;
+        if (!abort) begin
+          mask <= mask & ~slot_commit;
+        end
       end
 
       STATE_STASH_LOAD: begin
