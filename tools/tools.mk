@@ -9,7 +9,12 @@ EQUIV := eqcheck
 export PNR_SETTINGS := $(CURDIR)/tools/pnr
 
 SYNTH_THREADS ?= 4
+# Setup margin that synthesis aims past the SDC, by level
+# At 40 ps the budget partition's whole-cycle multiplies sat at the tool's floor and it routed at -10.9 ps;
+# 30 ps left it +3.1 ps after routing, and 20 ps -16.5 ps.
 SYNTH_SETUP_MARGIN ?= 40
+SYNTH_SETUP_MARGIN_qpv_budget ?= 30
+synth_margin = $(or $(SYNTH_SETUP_MARGIN_$1),$(SYNTH_SETUP_MARGIN))
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 
@@ -28,7 +33,7 @@ build/$1/synth/$1.v: build/$1/synth/inputs.sum
 	SYNTH_WIRE_RC="$$(PLATFORM_DIR)/setRC.tcl" \
 	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
 	SYNTH_THREADS=$$(SYNTH_THREADS) \
-	SYNTH_SETUP_MARGIN=$$(SYNTH_SETUP_MARGIN) \
+	SYNTH_SETUP_MARGIN=$$(call synth_margin,$1) \
 	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$1)" \
 	SYNTH_RTL="$$(SYNTH_RTL_$1)" \
 	SYNTH_SDC=constraints/$1_func.sdc \
