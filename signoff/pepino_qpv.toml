@@ -140,6 +140,16 @@ built = "build/handoff/pepino_qpv/pepino_qpv_pins.csv"
 committed = "doc/pins/droop_temp_sensor.csv"
 built = "build/handoff/droop_temp_sensor/droop_temp_sensor_pins.csv"
 
+# Egress registers clocked after the mean
+# They stand at the east end of the top's tree, beyond the delay line from its root, and the first routed top
+# at 0.8 ns clocked them up to 42 ps (SS) and 47 ps (FF) after the mean, over the 40 ps window. The clock tree
+# stage pulls the latest of them one stage up, which moving more leaves made worse, not better (run record).
+# The output budget counts from the mean arrival, so the late clock is charged to the path to pkt_out, which
+# the slack check times with it.
+[[timing.offset]]
+name = ["u_egress.pkt_out_*"]
+reason = "the egress registers at the east end of the tree are clocked up to 47 ps after the mean; the slack check times their output paths with that clock"
+
 # Speed grade of release 1.4: the functional clock at 1.25 GHz
 [[goal]]
 figure = "period_ns"

@@ -190,8 +190,14 @@ foreach kind {VDD VSS} {
   set right [expr {max([lindex $pad 2], [lindex $pin 2])}]
   if {$kind eq "VDD"} {
     set right [expr {max([lindex [lindex $verticals end] 2], [lindex $pin 2])}]
+    set vdd_right $right
   } else {
     set left [expr {min([lindex [lindex $verticals 0] 0], [lindex $pin 0])}]
+
+    # Keep VSS_SNS 1 um clear of the end of VDD_SNS on M8
+    # The two pins lie 0.35 um apart on the sensor's M7, and with the wider lanes of the 0.8 ns grade both M8
+    # straps ended over them, which broke the spacing of 2 um wide M8 three times.
+    set left [expr {max($left, $vdd_right + 1.0)}]
   }
   set pin_height [expr {[lindex $pin 3] - [lindex $pin 1]}]
   set vias 0
