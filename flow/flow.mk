@@ -178,3 +178,23 @@ congestion-map: build/pepino_qpv/cts.odb
 	  --map 0,60,260,140 | tee build/pepino_qpv/congestion_map.txt
 
 .PHONY: congestion-map
+
+# Measure the M1 and M2 rails past their last via on every level
+# RAIL_STAGE=floorplan reads the floorplan's DEF, which has the whole grid but no clock tree yet.
+RAIL_STAGE ?= final
+RAIL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+rail-ends:
+	@mkdir -p build/rails
+	@status=0; for level in $(LAYOUT_LEVELS); do \
+	  python3 scripts/rail_ends.py --level $$level --def build/$$level/$(RAIL_STAGE).def $(addprefix --lef ,$(RAIL_LEFS)) \
+	    | tee build/rails/$${level}_$(RAIL_STAGE).txt || status=1; \
+	done; exit $$status
+
+rail-ends-bad:
+	@mkdir -p build/rails
+	@status=0; python3 scripts/rail_ends.py --level bad --def tests/cases/rail_ends_bad.def $(addprefix --lef ,$(RAIL_LEFS)) \
+	  > build/rails/bad.txt || status=$$?; cat build/rails/bad.txt; test $$status -eq 1
+	grep -q "clock buffer clkbuf_leaf_0_clk" build/rails/bad.txt
+
+.PHONY: rail-ends rail-ends-bad
