@@ -106,6 +106,42 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+
+# Add an M5 pair just inside every row end that the pitch leaves long
+# Rows stop 4.5 um from each macro and at the sensor's halo, off the phase of the core straps, which left up to
+# 4.6 um of rail past the last via. The delay line's clock buffers stand on those ends east of it. An end longer
+# than half a pitch drops more at its tip than the middle of any span between two vias. Rows shorter than a
+# pitch lie in channels, which the grid straps by itself. The pair sits on the half-track positions of M5 like
+# the core straps, VSS first.
+set strap_width 0.12
+set pair_step [expr {$strap_width + 0.072}]
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  if {$x1 - $x0 >= 5.4} {
+    lappend row_spans [list $x0 $x1]
+  }
+}
+set end_offsets {}
+foreach span [lsort -unique $row_spans] {
+  lassign $span x0 x1
+  set first [expr {$core_x + 0.3 + ceil(($x0 + $strap_width / 2 - $core_x - 0.3) / 5.4) * 5.4}]
+  if {$first + $pair_step - $x0 > 2.7} {
+    lappend end_offsets [format %.3f [expr {0.036 + ceil(($x0 + $strap_width / 2 - 0.036) / 0.048) * 0.048 - $core_x}]]
+  }
+  set last [expr {$core_x + 0.3 + floor(($x1 - $strap_width / 2 - $pair_step - $core_x - 0.3) / 5.4) * 5.4}]
+  if {$x1 - $last > 2.7} {
+    lappend end_offsets [format %.3f [expr {0.036 + floor(($x1 - $strap_width / 2 - $pair_step - 0.036) / 0.048) * 0.048 - $core_x}]]
+  }
+}
+set end_offsets [lsort -unique -real $end_offsets]
+puts "pdn: M5 pairs added at row ends, offsets $end_offsets um"
+foreach offset $end_offsets {
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
