@@ -159,12 +159,14 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Strap the delay-line macros' M4 supply bars up to the mesh
 # Each macro draws 2 mW besides its Liberty power, and the nine stand together on the south edge, so they get
-# their own M5 to M7 straps at twice the core's density. With the core's M6 and M7 alone the macros dropped 7 mV
-# more than the cells beside them.
+# their own M5 to M7 straps. At 0.8 ns a macro draws 8.9 mW, and with 0.12 um M5 and M6 and M7 at a 2.7 um
+# pitch the row dropped 11.3 mV, over the top's 10.5 mV. M5 at 0.408 um puts more cuts on every crossing of
+# a supply bar, and M6 and M7 at their widest 0.544 um run at 1.35 um, which spread the current along the
+# row and down from M8. The widest M5 (0.504 um) gained 0.2 mV more but comes within 0.17 um of the pins.
 define_pdn_grid -name delay_line -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid delay_line -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
-add_pdn_stripe -grid delay_line -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_stripe -grid delay_line -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid delay_line -layer M5 -width 0.408 -spacing 0.267 -pitch 1.35 -offset 1.0
+add_pdn_stripe -grid delay_line -layer M6 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 0.5
+add_pdn_stripe -grid delay_line -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid delay_line -layers {M4 M5}
 add_pdn_connect -grid delay_line -layers {M5 M6}
 add_pdn_connect -grid delay_line -layers {M6 M7} -cut_pitch {0.078 0.078}
