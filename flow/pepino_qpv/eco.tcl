@@ -28,8 +28,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair setup and hold, then legalize what changed
+# Repair slew, setup and hold, then legalize what changed
+# At 0.8 ns routing left three trunk pins at up to 364 ps of slew against the 320 ps limit at SS.
 global_route -start_incremental
+repair_design -slew_margin 10
 repair_timing -setup
 
 # Repair hold with the core inputs' minimum delay counted 10 ps early
