@@ -90,6 +90,9 @@ step_fails check-floorplan-bad-input make check-floorplan-bad
 # The Vt mix must reject a lane with too many SLVT cells
 step vt-mix-bad-input make vt-mix-bad
 
+# The rail-end report must reject a rail that misses its straps under a clock buffer
+step rail-ends-bad-input make rail-ends-bad
+
 # The cell class count must reject its bad input
 step cell-classes-bad-input make cell-classes-bad
 step unit-cells-bad-input make unit-cells-bad

@@ -53,6 +53,7 @@ step check-layout make check-top
 step flat-timing make flat-timing
 step clock-levels make clock-levels
 step reset-xcheck make reset-xcheck
+step rail-ends make rail-ends
 for level in qpv_lane qpv_budget pepino_qpv; do
   step "scan-shift-$level" make "scan-shift-$level"
 done
