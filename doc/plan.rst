@@ -1061,6 +1061,40 @@ first top, 22 leaf buffers moved and the port registers came within -12.8 to +23
 the mean at SS. A register that is clocked earlier gives that time to the path it
 launches and takes it from the path it captures, and both kinds had it to spare.
 
+Power grid at 0.8 ns
+--------------------
+
+Dynamic power rises with the clock, and the delay line stood at 1.348% of drop at 1.0 GHz
+against the top's share of 1.5%. At 0.8 ns each delay-line macro draws 8.9 mW (6.9 mW of
+Liberty power and the specification's 2 mW), 18% more than at 1.0 ns, and on the release 1.3
+grid the top dropped 1.611% on ``VDD`` and 1.590% on ``VSS`` at the delay line (trial run
+grid-ir-before, ``signoff run --only power,ir``). To come back near 1.2% the resistance from
+the mesh to the macros' M4 supply bars had to fall by about 1.35 times. Denser M6 or M7 alone
+each gained about 1 mV of the 11.3 mV. Wider M5 gained most, because every crossing of a
+supply bar then carries more cuts. The delay line's own grid therefore has M5 straps of
+0.408 um (0.12 um before), and M6 and M7 straps at their widest 0.544 um on a 1.35 um pitch
+(2.7 um before). The widest M5, 0.504 um, gained 0.2 mV more and would come within 0.17 um of
+the pins. The bump array, the mesh, the cut pitches and the sensor window stay as they were.
+The trial run grid-ir-after then gave 1.123% on ``VDD`` and 1.218% on ``VSS``.
+
+Every M1 and M2 rail must reach a via to the straps within half the strap pitch of each of
+its ends, plus half a strap (0.06 um), because an end fed from one side drops more at its
+tip than the middle of any span between two vias. ``make rail-ends`` measures every rail of
+every level's final DEF and fails a longer end or a clock buffer standing on one. The budget
+partition's 130 ``VSS`` rails that began 2.622 um west of their first via came from the M5
+offset: the ``VSS`` strap at 52.680 um stood 18 nm short of the rails' ends at 52.758 um.
+The grid script now takes the offset from the rows, the one on the M5 half-track grid that
+leaves the shortest end over every row segment (0.972 um), and the top adds an M5 pair just
+inside every row end that its 5.4 um pitch misses by more than half a pitch.
+
+==============  =============================  =============================
+Level           Longest rail end, release 1.3  Longest rail end, release 1.4
+==============  =============================  =============================
+``qpv_lane``    0.780 um, no clock buffer      0.780 um, no clock buffer
+``qpv_budget``  2.622 um, 7 clock buffers      1.164 um, none
+``pepino_qpv``  4.596 um, 15 clock buffers     2.328 um, none
+==============  =============================  =============================
+
 Verification
 ============
 
