@@ -1,0 +1,180 @@
+Speed grade at 1.25 GHz for release 1.4
+=======================================
+
+Release 1.4 runs the functional clock at 0.8 ns and folds release 1.3's ``CONTROL`` register
+into the RTL. Every level was synthesized, placed and routed afresh. Runs named here are rows
+of runs.csv. Trial layouts ran in ``build/`` of the working tree at the commit named, with four
+router threads, and the whole run is the clean ``make signoff SIGNOFF_ARGS=--record`` named in
+the section Whole run.
+
+Timing plan against the result
+------------------------------
+
+The first synthesis and placement at 0.8 ns took release 1.3's RTL with only the clock
+changed (commit 42d15a2), and trial g0 took it through routing. The rows for 1.4 are the
+trial build t2 of 1ce8ea5, whose whole run is below. Worst setup at SS, from each stage's own
+report (synthesis and placement with ideal clocks):
+
+=================  ==================  ==================  ==================
+Stage              ``qpv_lane``        ``qpv_budget``      ``pepino_qpv``
+=================  ==================  ==================  ==================
+Synthesis, 1.3     -171.5 ps           -112.2 ps           -15.6 ps
+RTL at 0.8 ns
+Placement, 1.3     -96.7 ps            -86.1 ps            -25.9 ps (scan
+RTL at 0.8 ns                                              inputs)
+Clock tree, 1.3    -161.6 ps (round    -96.7 ps (stash     -105.6 ps (scan
+RTL (trial g0)     gate enable)        gate enable)        inputs)
+Routed, 1.3 RTL    -162.2 ps           -94.4 ps
+(trial g0)
+Synthesis, 1.4     -5.1 ps at 70 ps    -38.6 ps at 60 ps   -88.4 ps at 70 ps
+                   of uncertainty      of uncertainty      of uncertainty
+Placement, 1.4     +20.2 ps            -1.4 ps             +14.2 ps
+Clock tree, 1.4    +6.8 ps             +7.2 ps             +18.4 ps
+Routed and ECO     +8.9 ps, hold       +5.6 ps, hold       +20.3 ps, hold
+stage, 1.4         +12.1 ps            +13.6 ps            +14.2 ps
+=================  ==================  ==================  ==================
+
+The groups that missed at the first placement, as ``scripts/unit_timing.tcl`` reads them:
+
+==============================  ==========  ========  ==================================
+Unit                            Worst       Ends      Fix
+==============================  ==========  ========  ==================================
+``g_unit.u_unit`` (lane)        -96.7 ps    1,194     state gate enable, Sklansky sums
+``u_result`` (lane)             -96.3 ps    83        split fold
+``u_extract`` (lane)            -88.1 ps    258       token position, IPv6 walk
+``bud_stat_entries`` (budget)   -86.1 ps    12        reset kept out of the selects
+``u_lookup`` (budget)           -82.6 ps    677       one-hot row image, hash moved,
+                                                      at-cap level moved to cycle 26
+``u_engine`` (budget)           -79.8 ps    134       stash read by registers
+``g_macro.u_sram`` (budget)     -76.6 ps    446       hash moved ahead of the request
+                                                      register
+==============================  ==========  ========  ==================================
+
+The plan lists each RTL change with its synthesis slack. The lane's worst path at the first
+synthesis was not its SipHash round but a round unit's state gate enable, which waited on
+the token decode. Synthesis judged it 130 ps late by its own layout estimate, more than 15%
+of the clock, and then built the whole lane without aiming at the clock, so every group of
+the lane read 100 to 170 ps short. Opening the gate on a registered condition took the lane
+from -171.5 to -6.1 ps alone. The first clock tree of the release 1.3 RTL showed the same
+kind of path in both partitions: a clock gate's enable, launched from registers 100 to
+150 ps later in the tree than the gate's own clock (``g_unit[2].u_unit.u_state_gate`` at
+-161.6 ps, ``g_stash[3].u_word_gate`` at -96.7 ps).
+
+Synthesis meets its own estimate to the picosecond and spends the rest on area. The lane
+synthesized at +3.4 ps routed at -2.9 ps (TNS -5.2 ps), so synthesis now sees 40 ps more
+setup uncertainty than the SDC, and the lane routed at +8.9 ps with 217 more cells. The budget
+partition at 40 ps met the tool's floor on its whole-cycle multiplies and routed at -10.9 ps
+(TNS -72.3 ps, 36 ends). At 30 ps it routed at +3.1 ps, and at 20 ps at -16.5 ps. It keeps
+30 ps. Two repairs in the router did not help there: SLVT cells allowed to setup repair in
+the ECO stage left the same -10.9 ps, and letting repair spend more area per period made the
+routed partition worse (-26.3 ps, TNS -288.8 ps).
+
+Area
+----
+
+Cell area by unit from synthesis (``make unit-cells``), release 1.3's base netlist at 1.0 ns
+against the grade's at 0.8 ns:
+
+=================================================  =========  =========
+Unit                                               1.3 um2    1.4 um2
+=================================================  =========  =========
+Lane: round units and message builder              1,872.9    2,084.8
+Lane: field extractor                              793.2      926.7
+Lane: finalization, tag compare, result            562.5      652.5
+Lane: header window, input registers, drivers      748.4      748.2
+Lane, total                                        3,977.0    4,412.2
+Budget: at-cap test                                881.7      1,067.0
+Budget: row image, compare, patch, slot choice     584.6      576.5
+Budget: hash, refill, charge, write, reply         323.7      498.8
+Budget: background engine                          618.9      750.6
+Budget: stash                                      383.3      391.8
+Budget: macro write data and enables               219.4      205.1
+Budget: request, configuration, status             154.1      107.3
+Budget, total                                      3,165.6    3,597.0
+Top, total                                         2,461.4    2,467.0
+=================================================  =========  =========
+
+The floorplans size each partition at its starting utilization from this area. The lane's
+die grows from 7,949.2 to 8,744.5 um2 (115.668 x 75.6 um) and misses its goal of 8,030 um2.
+Three attempts at its area:
+
+=========================================  ==========  ==========  =================
+Lane netlist                               Cells       Die um2     Routed
+=========================================  ==========  ==========  =================
+RVT and LVT, 40 ps of synthesis margin     30,008      8,744.5     +8.9 ps, kept
+SLVT allowed in synthesis, 40 ps           27,310      8,236.9     +6.3 ps, 67.1%
+SLVT allowed in synthesis, 20 ps           26,976      8,179.0     +6.2 ps, 68.4%
+=========================================  ==========  ==========  =================
+
+Synthesis put 29.4% of the cells in SLVT, but layout repair, which may not pick SLVT, swapped
+most of those it resized, and the routed lanes held 5.1% and 4.1% of SLVT at a utilization of
+67.1% and 68.4%. The last broke the layout check's limit of ten points over the start. The
+lane therefore keeps RVT and LVT, and its die goal stands in the pending list. The budget
+partition's die is 15,069.7 um2 (152.496 x 98.82 um) against 15,130 um2, and the top's
+80,957 um2 (411.952 x 196.52 um) against 81,950 um2, within the 420 x 210 um pitch.
+
+Port registers at the top
+-------------------------
+
+The clock tree stage moves the leaf buffer of every port register more than 15 ps after the
+mean one stage up. On the first 0.8 ns top (partition views from placement) 22 moves took the
+port registers from -15.4..+38.5 ps to -12.8..+23.6 ps of the mean. On the routed partitions'
+views 20 moves left them at -14.9..+47.3 ps, because seven moved ``BUFx8`` leaves loaded their
+new net. Sign-off's clocks check of that top (trial t1) read 41.7 ps at SS, 45.4 ps at TT and
+47.3 ps at FF on the egress registers against 40 ps. Three further trials made it worse:
+three passes that moved leaves again went to -94.4..+60.8 ps with leaves moved back, one move
+each to -14.9..+47.3 ps, and stronger leaf and feeding buffers to -17.4..+70.5 ps. The egress
+registers are listed under ``[[timing.offset]]`` with their reason, and their output paths are
+timed with their own late clock.
+
+Vt mix and added cells
+----------------------
+
+From each level's final DEF in the trial build t2 of 1ce8ea5 (``make check-top``,
+``make cell-classes``), beside release 1.3's whole run:
+
+==============  =======  =======  ======  ===========  ===========  ===========  ===========
+Level           RVT      LVT      SLVT    Hold cells   Repair       Placed 1.4   Placed 1.3
+==============  =======  =======  ======  ===========  ===========  ===========  ===========
+``qpv_lane``    44.0%    56.0%    0%      171          11,726       34,699       30,332
+``qpv_budget``  36.7%    63.3%    0%      17           16,705       32,918       27,316
+``pepino_qpv``  86.5%    13.5%    0%      1,628        4,921        20,900       20,340
+==============  =======  =======  ======  ===========  ===========  ===========  ===========
+
+Release 1.3 had no SLVT cell at any level and 1,292 hold and delay cells at the top.
+Repair buffers and resized cells are the largest class that layout adds at 0.8 ns. The top's
+hold and delay cells rose from 1,292 to 1,628, and the pending row keeps the aim of 600.
+
+Power grid
+----------
+
+At 0.8 ns each delay-line macro draws 8.9 mW, and on release 1.3's grid the top dropped 1.611%
+on ``VDD`` and 1.590% on ``VSS`` (trial grid-ir-before). With the delay line's wider M5 and its
+M6 and M7 at 1.35 um the trial grid-ir-after gave 1.123% and 1.218%, with the partitions
+counted at their Liberty power only, since neither had a whole run then. The budget partition
+went from 0.131% and 0.173% to 0.128% and 0.135% with its strap offset taken from its rows.
+The plan derives the grid. ``make rail-ends`` gives the longest rail end past its last via:
+0.780 um in the lane, 2.622 um before and 1.164 um after in the budget partition, 4.596 um
+before and 2.328 um after at the top, with no clock buffer on a long end after.
+
+What failed on the way
+----------------------
+
+* The ``ring_config`` run failed at 0.8 ns with four mismatches, because the model counted
+  ten core cycles a ring cycle. The model now converts ring cycles at the ratio of the periods.
+  A margin that scaled the commit's landing window with it shifted the ``table_fill`` case's
+  idle-entry step so that its premise failed (one mismatch), and that margin is counted in core
+  cycles again, as the interface states it.
+* The floorplan check stopped tracing a lane chain at its 535th flop, where repair had put a
+  ``CKINVDCx20`` on the scan path. The check now passes inverters of that kind.
+* CI took 27 minutes with the three function checks in a row. They run side by side now, and
+  the dry run of 1ce8ea5 took 13 minutes 40 seconds.
+* The budget partition's mutants fell to 25 of 30 (the CI dry run of 1ce8ea5). Survivors 1 and
+  8 sit in the at-cap carry-save step that moved to cycle 26, and need a rate of 8,192 or more
+  or a budget within 4 bytes of the cap at an at-cap replacement. Survivors 11, 15 and 26 need
+  cases of their own. A change that removed the condition of survivor 15 from the engine was
+  taken back, because the design is not changed to remove a mutant. The score stands in the
+  pending list until the cases exist.
+* The routed top of the first 0.8 ns layout had three M8 spacing markers between the sensor
+  pair's straps, which the wider lanes brought 0.35 um apart, and three trunk pins at up to
+  364 ps of slew. The grid keeps the two nets 1 um apart and the ECO stage repairs slew.
