@@ -73,3 +73,15 @@ top-eco-rec13a,6da3f92,pepino_qpv_eco,signoff (slew 325 ps on the shadow's far l
 lane-rel13,5eeba51,qpv_lane,signoff release,0.035447,0,0.011153,0,0,4851.1,30724,runs/release13.rst
 budget-rel13,5eeba51,qpv_budget,signoff release,0.039226,0,0.010797,0,0,3924.0,27708,runs/release13.rst
 top-eco-rel13,5eeba51,pepino_qpv_eco,signoff release,0.044731,0,0.013861,0,0,3470.4,20690,runs/release13.rst
+lane-g0,42d15a2,qpv_lane,eco (1.3 RTL at 0.8 ns),-0.1622,,0.012,,,,,runs/release14.rst
+budget-g0,42d15a2,qpv_budget,eco (1.3 RTL at 0.8 ns),-0.0944,,0.0123,,,,,runs/release14.rst
+lane-t1,dc63375,qpv_lane,eco (no synthesis margin),-0.0029,-0.0052,0.0121,,,,29791,runs/release14.rst
+lane-slvt40,dc63375,qpv_lane,eco (SLVT in synthesis),0.0063,0,0.012,,,,27310,runs/release14.rst
+lane-slvt20,dc63375,qpv_lane,eco (SLVT in synthesis, 20 ps margin),0.0062,0,0.0121,,,,26976,runs/release14.rst
+budget-m40,a69b0f6,qpv_budget,eco (40 ps synthesis margin),-0.0109,-0.0723,0.0123,,,,25866,runs/release14.rst
+budget-m30,d0d80bc,qpv_budget,eco (30 ps synthesis margin),0.0031,0,0.0122,,,,25893,runs/release14.rst
+budget-m20,d0d80bc,qpv_budget,eco (20 ps synthesis margin),-0.0165,-0.2071,,,,,25820,runs/release14.rst
+top-t1,a69b0f6,pepino_qpv,signoff --only clocks slack electrical (port skew 47.3 ps FF),0.0338,,0.0131,,3,,,runs/release14.rst
+lane-t2,1ce8ea5,qpv_lane,eco,0.0089,0,0.0121,,,5248.3,34699,runs/release14.rst
+budget-t2,1ce8ea5,qpv_budget,eco,0.0056,0,0.0136,,,4454.3,32918,runs/release14.rst
+top-t2,1ce8ea5,pepino_qpv,eco,0.0203,0,0.0142,,0,3473.5,20900,runs/release14.rst
