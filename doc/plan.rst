@@ -1028,6 +1028,29 @@ uncertainty than the SDC gives. A lane synthesized without it routed at -2.9 ps,
 it at +8.9 ps. The budget request input now feeds one hash round ahead of its register,
 which the input budget of 220 ps covers with about 200 ps to spare.
 
+Outlines at 0.8 ns
+------------------
+
+Each partition is sized again at its starting utilization from the grade's netlist, by the
+floorplan scripts' method, and the top's outline follows from them. The sections above give
+release 1.2's outlines, which releases 1.2 and 1.3 share.
+
+==============  ======================  ======================  ==============
+Level           Release 1.3             Release 1.4             Die area goal
+==============  ======================  ======================  ==============
+``qpv_lane``    110.268 x 72.090 um     115.668 x 75.600 um     8,030 um2
+                (7,949.2 um2)           (8,744.5 um2)
+``qpv_budget``  148.014 x 96.120 um     152.496 x 98.820 um     15,130 um2
+                (14,227.1 um2)          (15,069.7 um2)
+``pepino_qpv``  396.670 x 196.500 um    411.952 x 196.520 um    81,950 um2
+                (77,945.7 um2)          (80,956.8 um2)
+==============  ======================  ======================  ==============
+
+The lane misses its goal, since its cell area grew 10.9% at synthesis (3,977.0 to
+4,412.2 um2). The top keeps seven rows of bumps at 196.52 um, within the 420 x 210 um
+pitch, and its spine narrows from 47 um to 41 um and the trunk opening from 22.43 um to
+17.78 um, since the lanes stand taller.
+
 Threshold voltages
 ------------------
 
