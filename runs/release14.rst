@@ -178,3 +178,29 @@ What failed on the way
 * The routed top of the first 0.8 ns layout had three M8 spacing markers between the sensor
   pair's straps, which the wider lanes brought 0.35 um apart, and three trunk pins at up to
   364 ps of slew. The grid keeps the two nets 1 um apart and the ECO stage repairs slew.
+
+Whole run
+---------
+
+The clean ``make signoff SIGNOFF_ARGS=--record`` of 1ce8ea5 started with ``build/`` empty in
+a fresh clone. It built every level in 20 minutes (lane 159 s, budget partition 228 s, top
+755 s), and its layouts are those of trial t2. ``make spare-cells`` failed on the top (a cell
+in the channel between the north lanes and the budget partition 71 um from a spare), which
+da1a6d2 mends. The lane's whole sign-off run (lane-rec14) ended SIGNOFF FAIL with 22 checks
+passed, among them slack, electrical, equivalence, RTL, gate-level bench, DRC, LVS, power,
+IR, coverage and mutants. Its die area failed the goal, which that commit's pending list
+keyed wrongly (mended in f460f4e), and its timing audit of the functional mode at SS, which
+sign-off's sdc, exceptions, clocks and constrained checks share, had not finished after
+60 minutes and counted as an error. The call was stopped in the budget partition's sign-off
+run at the end of the working session, so the budget partition and the top have no whole run
+of this release, ``runs/signoff.csv`` was not renewed, and the own checks (flat timing, clock
+levels, scan shift, reset, layout, rail ends) did not run in it.
+
+The top of trial t2 passed sign-off's slack (42 items, setup +19.5 ps, hold +13.1 ps), clocks
+(16 items, the egress registers listed as an offset), electrical and power (100.55 mW) checks
+in ``signoff run --only`` (run top-t2-only). Its ir check stopped on feed points that lay on
+no wire, since the bump array moved with the wider die, and 030565c writes them again from
+the routed top.
+
+The CI dry run of f460f4e in a fresh clone with an empty HOME passed 18 steps and failed none
+in 14 minutes 56 seconds, with the budget partition's mutant score open on its pending row.

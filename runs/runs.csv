@@ -85,3 +85,5 @@ top-t1,a69b0f6,pepino_qpv,signoff --only clocks slack electrical (port skew 47.3
 lane-t2,1ce8ea5,qpv_lane,eco,0.0089,0,0.0121,,,5248.3,34699,runs/release14.rst
 budget-t2,1ce8ea5,qpv_budget,eco,0.0056,0,0.0136,,,4454.3,32918,runs/release14.rst
 top-t2,1ce8ea5,pepino_qpv,eco,0.0203,0,0.0142,,0,3473.5,20900,runs/release14.rst
+lane-rec14,1ce8ea5,qpv_lane,signoff (timing audit timed out; die area goal),0.016049,0,0.011733,0,0,5301,,runs/release14.rst
+top-t2-only,1ce8ea5,pepino_qpv,signoff --only slack clocks electrical power,0.019453,0,0.013149,,,,,runs/release14.rst
