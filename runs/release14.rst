@@ -200,7 +200,8 @@ The top of trial t2 passed sign-off's slack (42 items, setup +19.5 ps, hold +13.
 (16 items, the egress registers listed as an offset), electrical and power (100.55 mW) checks
 in ``signoff run --only`` (run top-t2-only). Its ir check stopped on feed points that lay on
 no wire, since the bump array moved with the wider die, and 030565c writes them again from
-the routed top.
+the routed top. With them the ir check passed (run top-t2-ir): 1.0809% on ``VDD`` and 1.2266%
+on ``VSS`` at the delay-line macros, 0.686% on ``VDD_SNS`` and 0.088% on ``VSS_SNS``.
 
 The CI dry run of f460f4e in a fresh clone with an empty HOME passed 18 steps and failed none
 in 14 minutes 56 seconds, with the budget partition's mutant score open on its pending row.

@@ -87,3 +87,4 @@ budget-t2,1ce8ea5,qpv_budget,eco,0.0056,0,0.0136,,,4454.3,32918,runs/release14.r
 top-t2,1ce8ea5,pepino_qpv,eco,0.0203,0,0.0142,,0,3473.5,20900,runs/release14.rst
 lane-rec14,1ce8ea5,qpv_lane,signoff (timing audit timed out; die area goal),0.016049,0,0.011733,0,0,5301,,runs/release14.rst
 top-t2-only,1ce8ea5,pepino_qpv,signoff --only slack clocks electrical power,0.019453,0,0.013149,,,,,runs/release14.rst
+top-t2-ir,030565c,pepino_qpv,signoff --only ir (1.0809% VDD 1.2266% VSS),,,,,,,,runs/release14.rst
