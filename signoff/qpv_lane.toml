@@ -1,6 +1,11 @@
 include = "signoff/qpv_lane.limits.toml"
 design = "designs/qpv_lane.json"
 
+# The timing audit traces each of the lane's 1,201 inputs on its own, about 1.3 s apiece once the
+# parasitics are read, because the SipRound and extractor cones keep some 11.9 million arrivals. Both
+# passes take about an hour, past the default time-out, so every time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/qpv_lane/synth/qpv_lane.v"
 def = "build/qpv_lane/final.def"
