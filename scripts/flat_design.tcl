@@ -3,7 +3,19 @@
 set flat_corner $::env(FLAT_CORNER)
 set flat_mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set run_dir [expr {[info exists ::env(FLAT_RUNS)] ? $::env(FLAT_RUNS) : "build/signoff"}]
-set flat_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/pepino_qpv_$flat_mode.sdc"}]
+
+# Take the constraints that the top was signed off with
+# The top's port budgets count from the mean clock arrival of its own registers, with the partitions read as
+# abstracts. Sourced on the flat design, the SDC would take the mean over the lanes' registers too, whose trees
+# end 10 to 15 ps earlier, and time the ports against a budget that the top was never given. The top's sign-off
+# run writes the SDC as it applied it, reference register included, for each mode and corner (in ns and fF).
+if {[info exists ::env(FLAT_SDC)]} {
+  set flat_sdc $::env(FLAT_SDC)
+  set flat_sdc_units {-time ps -capacitance fF}
+} else {
+  set flat_sdc $run_dir/pepino_qpv/timing/$flat_mode/$flat_corner/effective.sdc
+  set flat_sdc_units {-time ns -capacitance fF}
+}
 set partitions {
   u_lane0 qpv_lane
   u_lane1 qpv_lane
@@ -62,5 +74,7 @@ foreach {instance spef} $spefs {
 
 # Time from the routed trees
 set ::clock_tree_built 1
+set_cmd_units {*}$flat_sdc_units
 read_sdc $flat_sdc
+set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]

@@ -104,6 +104,13 @@ from = ["u_core_read.read_value"]
 to = ["u_ring_node.counter_high", "u_ring_node.read_low"]
 reason = "the core holds the value until the request falls, and the ring node takes it only after the synchronized read_ack"
 
+# The functional SDC cuts setup from the scan inputs, so this check takes them as asynchronous there
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_budget.scan_in", "u_lane*.scan_in"]
+reason = "in mission mode scan_en holds every scan flop of the partitions on its functional input, so nothing is captured from the scan inputs; the tester drives them only in shift mode, which the shift SDC times at 10 ns"
+
 # Macros and hardened partitions
 [[macro]]
 name = "fakeregfile_64x64"
