@@ -584,6 +584,19 @@ def run_charges():
 
     # Closed bucket pairs whose unvalidated entry sits at, above or below the cap when a new source arrives
     cap_probes(run, traffic)
+
+    # Start again from an empty table with an odd RATE. TICK_CYCLES is set back to 1,000 before the reset and
+    # committed after it.
+    run.idle(40)
+    run.write(model.REG_TICK_CYCLES, 1000, max(run.ring_next, run.free))
+    run.reset(RESET_CORE, run.ring_next + 100, 60)
+    run.free = FIRST_PACKET
+    landed = run.configure([(model.REG_TICK_CYCLES, 4), (model.REG_RATE, CARRY_PROBE_RATE), (model.REG_CAP_LO, 300),
+                            (model.REG_CAP_HI, 0), (model.REG_AGE, 0)])
+    while run.free < landed:
+        traffic.other(64)
+    unwritten_forward(run, traffic)
+    carry_probe(run, traffic)
     return run
 
 
@@ -650,6 +663,80 @@ def cap_probes(run, traffic):
 
         # Check whether the holder is still stored
         traffic.later_fragment(holder, CAP_PROBE_FRAGMENT)
+
+
+def unwritten_forward(run, traffic):
+    """A request that hits the entry which the same source's failed packet, two ahead, found in cycle 27.
+
+    The failed packet carries the address and length of its source but no request, so the budget pipeline
+    carries it through as an empty slot that hits and charges the entry without writing it. The request two
+    behind must take the budget of the write one stage further on, and spends exactly that.
+    """
+    budgets = Budgets(run, traffic)
+    client, port = ipv4_address(192, 0, 2, 78), 50002
+    budgets.token(client, port)
+    while budgets.budget(client) < run.block.config.cap:
+        run.idle(4)
+
+    # Charge, send a failed tag, leave one cycle empty, then charge the whole budget
+    budgets.short(client, port, 100)
+    budgets.short(client, port, 150, tag_ok=False)
+    run.idle(1)
+    budgets.short(client, port, budgets.budget(client))
+    budgets.short(client, port, 1)
+    run.idle(40)
+
+
+# Carry-save probe of the at-cap test for the next tick. With RATE 77 and CAP 300, an unvalidated holder stamped at
+# tick 59 and charged 2 * RATE + 1 bytes is one byte short of the cap two ticks later. With a tick between the
+# insert's cycles 26 and 27, cycle 26 then sums rows whose bit 1 holds a zero sum and a one carry, and whose next
+# level meets a one in bit 13 of the sum with a zero carry and a zero in RATE; one more carry in either place takes
+# the holder for full.
+CARRY_PROBE_RATE = 77
+CARRY_PROBE_STAMP = 59
+CARRY_PROBE_HOLDER = 5
+
+
+def carry_probe(run, traffic):
+    """Insert into a closed bucket pair whose holder misses the cap by one byte, on an empty table.
+
+    The sweep takes at most one step a tick from position 0 after the reset, so a pair whose way-A bucket lies
+    beyond the insert's tick is not refreshed between the holder's charge and the insert.
+    """
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    rate, cap = run.block.config.rate, run.block.config.cap
+    if (rate, cap) != (CARRY_PROBE_RATE, 300):
+        raise ValueError("carry probe needs RATE %d and CAP 300" % CARRY_PROBE_RATE)
+    found, _ = bucket_groups(model.DEFAULT_SEED, [(9, None, None)] * 4)
+    group = next(group for group in found if model.budget_hash(group[0], model.DEFAULT_SEED)[0] >
+                 CARRY_PROBE_STAMP + 8)
+    ports = {address: run.random.choice(CLIENT_PORTS) for address in group}
+    holder = group[CARRY_PROBE_HOLDER]
+
+    # Fill the pair, stamping the holder at the probe's tick
+    for index, address in enumerate(group[:8]):
+        if index == CARRY_PROBE_HOLDER:
+            if traffic.now(run.free + model.CYCLE_BUDGET_NOW) > CARRY_PROBE_STAMP:
+                raise ValueError("carry probe holder later than tick %d" % CARRY_PROBE_STAMP)
+            while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < CARRY_PROBE_STAMP:
+                run.idle(1)
+            budgets.reflection(address, 2 * rate + 1)
+        else:
+            budgets.token(address, ports[address])
+
+    # Insert the ninth source two ticks later, with the tick between its cycles 26 and 27
+    target = table.source(holder).states[0].ts + 2
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) != target or \
+            traffic.now(run.free + model.CYCLE_BUDGET_NOW - 3) == target:
+        if traffic.now(run.free + model.CYCLE_BUDGET_NOW) > target:
+            raise ValueError("carry probe insert later than tick %d" % target)
+        run.idle(1)
+    budgets.token(group[8], ports[group[8]])
+    read_stash(run)
+
+    # The holder keeps its place, so a fragment longer than CAP finds it over budget
+    traffic.later_fragment(holder, CAP_PROBE_FRAGMENT)
 
 
 def key_words(key, base):
