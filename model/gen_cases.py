@@ -591,12 +591,24 @@ def run_charges():
     run.write(model.REG_TICK_CYCLES, 1000, max(run.ring_next, run.free))
     run.reset(RESET_CORE, run.ring_next + 100, 60)
     run.free = FIRST_PACKET
-    landed = run.configure([(model.REG_TICK_CYCLES, 4), (model.REG_RATE, CARRY_PROBE_RATE), (model.REG_CAP_LO, 300),
-                            (model.REG_CAP_HI, 0), (model.REG_AGE, 0)])
+    landed = run.configure([(model.REG_TICK_CYCLES, CARRY_PROBE_TICK), (model.REG_RATE, CARRY_PROBE_RATE),
+                            (model.REG_CAP_LO, 300), (model.REG_CAP_HI, 0), (model.REG_AGE, 0)])
     while run.free < landed:
         traffic.other(64)
     unwritten_forward(run, traffic)
     carry_probe(run, traffic)
+
+    # Start again for a refresh step that writes part of its bucket and then meets a request
+    run.idle(40)
+    run.write(model.REG_TICK_CYCLES, 1000, max(run.ring_next, run.free))
+    run.reset(RESET_CORE, max(run.ring_next, run.free) + 100, 60)
+    run.free = FIRST_PACKET
+    landed = run.configure([(model.REG_TICK_CYCLES, SCHEDULE_TICK), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
+                            (model.REG_CAP_HI, 0), (model.REG_AGE, 0x02)])
+    while run.free < landed:
+        traffic.other(64)
+    partial_refresh(run, traffic)
+    blocked_kick(run, traffic)
     return run
 
 
@@ -691,42 +703,42 @@ def unwritten_forward(run, traffic):
 # tick 59 and charged 2 * RATE + 1 bytes is one byte short of the cap two ticks later. With a tick between the
 # insert's cycles 26 and 27, cycle 26 then sums rows whose bit 1 holds a zero sum and a one carry, and whose next
 # level meets a one in bit 13 of the sum with a zero carry and a zero in RATE; one more carry in either place takes
-# the holder for full.
+# the holder for full. Each slot has its own adder, so every slot of the pair holds such a holder.
 CARRY_PROBE_RATE = 77
 CARRY_PROBE_STAMP = 59
-CARRY_PROBE_HOLDER = 5
+CARRY_PROBE_TICK = 16
 
 
 def carry_probe(run, traffic):
-    """Insert into a closed bucket pair whose holder misses the cap by one byte, on an empty table.
+    """Insert into a closed bucket pair of eight holders that miss the cap by one byte, on an empty table.
 
     The sweep takes at most one step a tick from position 0 after the reset, so a pair whose way-A bucket lies
-    beyond the insert's tick is not refreshed between the holder's charge and the insert.
+    beyond the insert's tick is not refreshed between the holders' charges and the insert.
     """
     budgets = Budgets(run, traffic)
     table = run.block.table
     rate, cap = run.block.config.rate, run.block.config.cap
-    if (rate, cap) != (CARRY_PROBE_RATE, 300):
-        raise ValueError("carry probe needs RATE %d and CAP 300" % CARRY_PROBE_RATE)
+    if (rate, cap, run.block.config.tick_cycles) != (CARRY_PROBE_RATE, 300, CARRY_PROBE_TICK):
+        raise ValueError("carry probe needs RATE %d, CAP 300 and TICK_CYCLES %d" % (CARRY_PROBE_RATE,
+                                                                                   CARRY_PROBE_TICK))
     found, _ = bucket_groups(model.DEFAULT_SEED, [(9, None, None)] * 4)
     group = next(group for group in found if model.budget_hash(group[0], model.DEFAULT_SEED)[0] >
                  CARRY_PROBE_STAMP + 8)
     ports = {address: run.random.choice(CLIENT_PORTS) for address in group}
-    holder = group[CARRY_PROBE_HOLDER]
+    holders = group[:8]
 
-    # Fill the pair, stamping the holder at the probe's tick
-    for index, address in enumerate(group[:8]):
-        if index == CARRY_PROBE_HOLDER:
-            if traffic.now(run.free + model.CYCLE_BUDGET_NOW) > CARRY_PROBE_STAMP:
-                raise ValueError("carry probe holder later than tick %d" % CARRY_PROBE_STAMP)
-            while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < CARRY_PROBE_STAMP:
-                run.idle(1)
-            budgets.reflection(address, 2 * rate + 1)
-        else:
-            budgets.token(address, ports[address])
+    # Fill the pair in the first cycles of the probe's tick
+    if traffic.now(run.free + model.CYCLE_BUDGET_NOW) >= CARRY_PROBE_STAMP:
+        raise ValueError("carry probe holders later than tick %d" % CARRY_PROBE_STAMP)
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < CARRY_PROBE_STAMP:
+        run.idle(1)
+    for address in holders:
+        budgets.reflection(address, 2 * rate + 1)
+    if any(table.source(address).states[0].ts != CARRY_PROBE_STAMP for address in holders):
+        raise ValueError("carry probe holders stamped across a tick")
 
     # Insert the ninth source two ticks later, with the tick between its cycles 26 and 27
-    target = table.source(holder).states[0].ts + 2
+    target = CARRY_PROBE_STAMP + 2
     while traffic.now(run.free + model.CYCLE_BUDGET_NOW) != target or \
             traffic.now(run.free + model.CYCLE_BUDGET_NOW - 3) == target:
         if traffic.now(run.free + model.CYCLE_BUDGET_NOW) > target:
@@ -735,8 +747,120 @@ def carry_probe(run, traffic):
     budgets.token(group[8], ports[group[8]])
     read_stash(run)
 
-    # The holder keeps its place, so a fragment longer than CAP finds it over budget
-    traffic.later_fragment(holder, CAP_PROBE_FRAGMENT)
+    # Every holder keeps its place, so a fragment longer than CAP finds it over budget
+    for address in holders:
+        traffic.later_fragment(address, CAP_PROBE_FRAGMENT)
+
+
+# Cycles from a packet's entry to its bank read and to its table write, from the first cycle of a tick to the first
+# write of that tick's refresh step, and from an insert that moves a victim to the stash to the write of the
+# kick-out move that follows with the engine idle
+PACKET_READ = 24
+PACKET_WRITE = 29
+STEP_WRITE = 10
+KICK_WRITE = 31
+PARTIAL_BUCKET = 40
+
+
+def partial_refresh(run, traffic):
+    """A refresh step that writes three slots of its bucket, then meets a new source of that bucket.
+
+    Four unvalidated sources fill a way-A bucket under AGE_UNVAL = 2. In the step's first write cycle a new
+    source of another bucket of the same bank writes slot 0 of its own row, which holds slot 0 of the step back,
+    and in the next a fifth source of the bucket reads the bank. It reaches cycle 25 one cycle later, and the step
+    is passed over with three slots written; those are aged once in this pass and stay stored.
+    """
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    rng = run.random
+    bucket = PARTIAL_BUCKET
+    members = same_bucket_addresses(rng, model.DEFAULT_SEED, model.SLOTS + 1, bucket)
+    while True:
+        writer = random_address(rng, 0)
+        a = model.budget_hash(writer, model.DEFAULT_SEED)[0]
+        if a != bucket and a >> 7 == bucket >> 7 and table.ways[0][a] == [None] * model.SLOTS:
+            break
+
+    # Fill the bucket shortly before its visit in pass 0
+    visit = tick_cycle(run, bucket + 1)
+    run.free = max(run.free, visit - 400)
+    for address in members[:model.SLOTS]:
+        budgets.reflection(address, 100)
+
+    # Block one slot of the step's first write, then meet it
+    write = visit + STEP_WRITE
+    run.free = write - PACKET_WRITE
+    budgets.reflection(writer, 100)
+    run.free = write + 1 - PACKET_READ
+    budgets.reflection(members[-1], 100)
+
+    # The written slots are still found over budget
+    run.idle(200)
+    for address in members[1:model.SLOTS]:
+        traffic.later_fragment(address, 700)
+
+
+def blocked_kick(run, traffic):
+    """A kick-out move to an empty bucket while another row of the same macro takes a write in slot 2.
+
+    A closed bucket pair holds an unvalidated mover in the victim slot of bucket a, and the ninth source moves it
+    to the stash. Its kick-out move writes slot 0 of its empty bucket b in the cycle in which a source stored in
+    slot 2 of another way-B bucket of that bank writes its row. The mover's own request reads the bank in the next
+    cycle and spends the whole budget, so a later request over half the cap finds it over budget.
+    """
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    cap = run.block.config.cap
+
+    def empty(way, bucket):
+        return table.ways[way][bucket] == [None] * model.SLOTS
+
+    # Pick two bucket pairs and a mover whose bucket b shares the second pair's bank
+    found, _ = bucket_groups(model.DEFAULT_SEED, [(model.SLOTS * 2 + 1, None, None)] * 6)
+    pairs = [group for group in found if empty(0, model.budget_hash(group[0], model.DEFAULT_SEED)[0]) and
+             empty(1, model.budget_hash(group[0], model.DEFAULT_SEED)[3])]
+    pair, neighbour = pairs[0], pairs[1][:7]
+    a, _, _, b = model.budget_hash(pair[0], model.DEFAULT_SEED)
+    neighbour_b = model.budget_hash(neighbour[0], model.DEFAULT_SEED)[3]
+    fingerprints = {model.budget_hash(address, model.DEFAULT_SEED)[1] for address in pair}
+    index = 0
+    while True:
+        mover = ipv4_address(172, 17, (index >> 8) & 0xFF, index & 0xFF)
+        index += 1
+        a_mover, f, _, b_mover = model.budget_hash(mover, model.DEFAULT_SEED)
+        if a_mover == a and f not in fingerprints and b_mover >> 7 == neighbour_b >> 7 and \
+                b_mover not in (b, neighbour_b) and empty(1, b_mover):
+            break
+    ports = {address: run.random.choice(CLIENT_PORTS) for address in pair + neighbour}
+
+    # Seven sources of the second pair, the last in slot 2 of its bucket b
+    for address in neighbour:
+        budgets.token(address, ports[address])
+
+    # Fill the first pair with the mover in the victim slot of bucket a
+    victim = table.victim_counter
+    group = pair[:model.SLOTS * 2]
+    for address in group[:victim] + [mover] + group[victim:-1]:
+        if address == mover:
+            budgets.reflection(mover, 10)
+        else:
+            budgets.token(address, ports[address])
+
+    # Move the mover out between two refresh steps, with the write and the read around its move
+    start = tick_cycle(run, traffic.now(run.free) + 2) - 12
+    run.free = start
+    budgets.token(group[-1], ports[group[-1]])
+    if table.source(mover).place[0] != "stash":
+        raise ValueError("mover not moved to the stash")
+    write = start + KICK_WRITE
+    run.free = write - PACKET_WRITE
+    budgets.token(neighbour[6], ports[neighbour[6]])
+    run.free = write + 1 - PACKET_READ
+    budgets.reflection(mover, cap - 10)
+    run.idle(100)
+    result = budgets.reflection(mover, cap // 2)
+    if result.outcome != 1:
+        raise ValueError("mover not found over budget")
 
 
 def key_words(key, base):
