@@ -747,7 +747,7 @@ def carry_probe(run, traffic):
     budgets.token(group[8], ports[group[8]])
     read_stash(run)
 
-    # Every holder keeps its place, so a fragment longer than CAP finds it over budget
+    # Find every holder still stored, over budget for a fragment longer than CAP
     for address in holders:
         traffic.later_fragment(address, CAP_PROBE_FRAGMENT)
 
@@ -794,7 +794,7 @@ def partial_refresh(run, traffic):
     run.free = write + 1 - PACKET_READ
     budgets.reflection(members[-1], 100)
 
-    # The written slots are still found over budget
+    # Find the written slots still stored, over budget for a fragment longer than CAP
     run.idle(200)
     for address in members[1:model.SLOTS]:
         traffic.later_fragment(address, 700)
@@ -833,7 +833,7 @@ def blocked_kick(run, traffic):
             break
     ports = {address: run.random.choice(CLIENT_PORTS) for address in pair + neighbour}
 
-    # Seven sources of the second pair, the last in slot 2 of its bucket b
+    # Store seven sources of the second pair, the last in slot 2 of its bucket b
     for address in neighbour:
         budgets.token(address, ports[address])
 
