@@ -159,8 +159,8 @@ source flow/common/scan_swap.tcl
 # Set spare modules where the top's logic is
 # The spine takes two rows of six, the egress region two rows of four above the delay line and one beside
 # its east end, and the plain channels modules at the height of the port buffers and repeaters in them. The
-# channel between the north lanes and the budget partition gets one of its own, since the wider lanes of the
-# 0.8 ns grade left its cells up to 71 um from a spare.
+# channel between the north lanes and the budget partition gets two of its own, since the wider lanes of the
+# 0.8 ns grade left its cells up to 71 um from a spare, and one the scan hop buffer at its south end 33 um.
 # All start on clk, and placement hands the module nearest the ring node to ring_clk.
 source flow/common/spare_cells.tcl
 set clock_net [[$block findBTerm clk] getNet]
@@ -193,6 +193,7 @@ insert_spare_module channelsouth [expr {$channel_x0 + $channel / 2}] [expr {$y0 
 insert_spare_module channeleast0 [expr {$egress_x - $channel / 2}] [expr {$y0 + 0.25 * $lane_height}] $clock_net
 insert_spare_module channeleast1 [expr {$egress_x - $channel / 2}] [expr {$y0 + 0.7 * $lane_height}] $clock_net
 insert_spare_module channeleast2 [expr {$egress_x - $channel / 2}] [expr {$y1 - 0.4 * $lane_height}] $clock_net
+insert_spare_module channeleast3 [expr {$egress_x - $channel / 2}] [expr {$y1 - 0.85 * $lane_height}] $clock_net
 report_spare_cells
 
 # Build the grid, then reopen M6 to M9 over the sensor to signals
