@@ -173,8 +173,29 @@ What failed on the way
   8 sit in the at-cap carry-save step that moved to cycle 26, and need a rate of 8,192 or more
   or a budget within 4 bytes of the cap at an at-cap replacement. Survivors 11, 15 and 26 need
   cases of their own. A change that removed the condition of survivor 15 from the engine was
-  taken back, because the design is not changed to remove a mutant. The score stands in the
-  pending list until the cases exist.
+  taken back, because the design is not changed to remove a mutant. The ``charges`` case now
+  drives each of them (run mut_budget, 30 of 30): eight holders one byte short of the cap at an
+  odd rate with a tick between cycles 26 and 27 (1 and 8, of which 1 needs bit 13 of the rate
+  clear, not a rate of 8,192), a hit on an entry that a failed packet two ahead charged without
+  a write (11), a refresh step passed over after a partial write (15), and a kick-out move held
+  back by a write in slot 2 of its macro (26).
+* The lane's timing audit, which sign-off's sdc, exceptions, clocks and constrained checks
+  share, traces every input of a level on its own once the parasitics are read. In the lane
+  each trace took about 1.3 s (1,201 inputs, two passes), since the SipRound and extractor
+  cones hold some 11.9 million arrivals against 0.39 million in the top, and the audit ran past
+  sign-off's 60-minute time-out. The lane's configuration now doubles its time-outs
+  (``patience = 2``). The budget partition's traces took 0.47 s and the top's 0.15 s.
+* Flat timing read -2.3 ps at SS on the egress outputs of trial t2 while the top's own
+  sign-off passed them. Sourced on the flat design, the SDC's helper took the mean clock arrival
+  over every register of the block, and the lanes' trees end 10 to 15 ps before the top's, so
+  the ports were timed against a reference that the top was never given. Flat timing now reads
+  the SDC that the top's sign-off run wrote for each mode and corner, reference register
+  included, and the same trial read +11.2 ps.
+* The cut setup from the scan inputs in mission mode made them asynchronous inputs for the
+  crossings check, which found 28 crossings into the partitions' scan inputs on trial t2. They
+  are listed as static, with the reason that no scan flop selects its scan input in that mode.
+* The two earlier clean runs of this release were stopped during their top layout, once the
+  checks above had been found on trial t2, so that the recorded run starts from the fixed commit.
 * The routed top of the first 0.8 ns layout had three M8 spacing markers between the sensor
   pair's straps, which the wider lanes brought 0.35 um apart, and three trunk pins at up to
   364 ps of slew. The grid keeps the two nets 1 um apart and the ECO stage repairs slew.
