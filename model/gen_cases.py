@@ -2048,7 +2048,27 @@ def run_ring_config():
     for _ in range(20):
         traffic.other(64)
     run.read(model.REG_COUNTER, run.free + 100)
+    late_count(run, traffic)
     return run
+
+
+# A packet that starts this many cycles after a core read's frame is queued is counted after the core has taken
+# the read and before the node samples the value. Any start from 15 to 23 cycles after the frame does so with a
+# core clock of 0.8 ns as with 1 ns, whatever the phase of the ring clock, and 19 sits in the middle.
+LATE_COUNT_LEAD = 19
+
+
+def late_count(run, traffic):
+    """Read PACKETS with a count landing while the request is still high, which must not reach the value."""
+    free = run.free
+    reply = run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
+    if reply.mask != model.MASK16:
+        raise ValueError("%s: PACKETS is not settled for the late count read" % run.name)
+
+    # Send the packet inside the window that the read keeps clear, since its count is known to land late
+    read_cycle = run.records[-1].cycle
+    run.free = free
+    traffic.other(64, t=read_cycle + LATE_COUNT_LEAD)
 
 
 # Sweep ageing and floods
