@@ -1666,6 +1666,26 @@ def sweep_layouts(run, traffic):
                 nonce = bytes(rng.randrange(256) for _ in range(nonce_len))
                 send(layout.header(address, port, server, short_quic(nonce, rng.randrange(2), tag_ok)))
 
+    # Next header 145, UDP with its top bit set, in the fixed header and in a header at every slot
+    for vlan in (False, True):
+        layout = Layout(True, vlan)
+        address, port, quic = sensor(ipv6=True)
+        send(layout.header(address, port, server, quic, 145))
+        for slot in range(17):
+            before = random_chain(rng, 8 * slot, 3) if slot else []
+            layout = Layout(True, vlan, chain=before + [(rng.choice((0, 43, 60)), 8)])
+            if layout.udp_start() + 9 > model.WINDOW:
+                continue
+            address, port, quic = sensor(ipv6=True)
+            send(layout.header(address, port, server, quic, 145))
+
+    # Server port neighbours with the UDP header in the last coarse rows, which the sweep above stops short of
+    for udp in range(130, 178, 4):
+        for bit in range(16):
+            layout = layout_at(rng, udp, True)
+            address, port, quic = sensor(ipv6=True)
+            send(layout.header(address, port, server ^ (1 << bit), quic)[:model.WINDOW])
+
     # Every counter, low and high half
     run.idle(60)
     for counter in range(model.COUNTERS):
