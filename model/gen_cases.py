@@ -1666,6 +1666,26 @@ def sweep_layouts(run, traffic):
                 nonce = bytes(rng.randrange(256) for _ in range(nonce_len))
                 send(layout.header(address, port, server, short_quic(nonce, rng.randrange(2), tag_ok)))
 
+    # Next header 145, UDP with its top bit set, in the fixed header and in a header at every slot
+    for vlan in (False, True):
+        layout = Layout(True, vlan)
+        address, port, quic = sensor(ipv6=True)
+        send(layout.header(address, port, server, quic, 145))
+        for slot in range(17):
+            before = random_chain(rng, 8 * slot, 3) if slot else []
+            layout = Layout(True, vlan, chain=before + [(rng.choice((0, 43, 60)), 8)])
+            if layout.udp_start() + 9 > model.WINDOW:
+                continue
+            address, port, quic = sensor(ipv6=True)
+            send(layout.header(address, port, server, quic, 145))
+
+    # Server port neighbours with the UDP header in the last coarse rows, which the sweep above stops short of
+    for udp in range(130, 178, 4):
+        for bit in range(16):
+            layout = layout_at(rng, udp, True)
+            address, port, quic = sensor(ipv6=True)
+            send(layout.header(address, port, server ^ (1 << bit), quic)[:model.WINDOW])
+
     # Every counter, low and high half
     run.idle(60)
     for counter in range(model.COUNTERS):
@@ -2048,7 +2068,27 @@ def run_ring_config():
     for _ in range(20):
         traffic.other(64)
     run.read(model.REG_COUNTER, run.free + 100)
+    late_count(run, traffic)
     return run
+
+
+# A packet that starts this many cycles after a core read's frame is queued is counted after the core has taken
+# the read and before the node samples the value. Any start from 15 to 23 cycles after the frame does so with a
+# core clock of 0.8 ns as with 1 ns, whatever the phase of the ring clock, and 19 sits in the middle.
+LATE_COUNT_LEAD = 19
+
+
+def late_count(run, traffic):
+    """Read PACKETS with a count landing while the request is still high, which must not reach the value."""
+    free = run.free
+    reply = run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
+    if reply.mask != model.MASK16:
+        raise ValueError("%s: PACKETS is not settled for the late count read" % run.name)
+
+    # Send the packet inside the window that the read keeps clear, since its count is known to land late
+    read_cycle = run.records[-1].cycle
+    run.free = free
+    traffic.other(64, t=read_cycle + LATE_COUNT_LEAD)
 
 
 # Sweep ageing and floods
