@@ -160,7 +160,9 @@ source flow/common/scan_swap.tcl
 # The spine takes two rows of six, the egress region two rows of four above the delay line and one beside
 # its east end, and the plain channels modules at the height of the port buffers and repeaters in them. The
 # channel between the north lanes and the budget partition gets two of its own, since the wider lanes of the
-# 0.8 ns grade left its cells up to 71 um from a spare, and one the scan hop buffer at its south end 33 um.
+# 0.8 ns grade left its cells up to 71 um from a spare, and the scan hop buffer at its south end 33 um. The
+# channel between the lane columns has one south of the spine and two north of it, where the ring's input
+# buffers sit at the die's edge.
 # All start on clk, and placement hands the module nearest the ring node to ring_clk.
 source flow/common/spare_cells.tcl
 set clock_net [[$block findBTerm clk] getNet]
@@ -188,8 +190,9 @@ for {set row 0} {$row < 2} {incr row} {
   }
 }
 insert_spare_module egresseast [expr {$delay_east + $pin_gap + 4.0}] [expr {$y0 + 8.0}] $clock_net
-insert_spare_module channelnorth [expr {$channel_x0 + $channel / 2}] [expr {$y1 - 0.4 * $lane_height}] $clock_net
-insert_spare_module channelsouth [expr {$channel_x0 + $channel / 2}] [expr {$y0 + 0.4 * $lane_height}] $clock_net
+insert_spare_module channelnorth [expr {$channel_x0 + $channel / 2}] [expr {$y1 - 0.3 * $lane_height}] $clock_net
+insert_spare_module channelnorth1 [expr {$channel_x0 + $channel / 2}] [expr {$y1 - 0.75 * $lane_height}] $clock_net
+insert_spare_module channelsouth [expr {$channel_x0 + $channel / 2}] [expr {$y0 + 0.6 * $lane_height}] $clock_net
 insert_spare_module channeleast0 [expr {$egress_x - $channel / 2}] [expr {$y0 + 0.25 * $lane_height}] $clock_net
 insert_spare_module channeleast1 [expr {$egress_x - $channel / 2}] [expr {$y0 + 0.7 * $lane_height}] $clock_net
 insert_spare_module channeleast2 [expr {$egress_x - $channel / 2}] [expr {$y1 - 0.4 * $lane_height}] $clock_net
