@@ -157,6 +157,44 @@ The plan derives the grid. ``make rail-ends`` gives the longest rail end past it
 0.780 um in the lane, 2.622 um before and 1.164 um after in the budget partition, 4.596 um
 before and 2.328 um after at the top, with no clock buffer on a long end after.
 
+Mutants and their survivors
+---------------------------
+
+Each level's mutants are drawn from its own RTL, so the grade's draws differ from release
+1.3's. With the case files of this release, sign-off's function checks caught:
+
+==============  ===========  ===========  ===========  ==============================
+Level           All, 1.3     All, 1.4     Control,     Run
+                                          1.3 / 1.4
+==============  ===========  ===========  ===========  ==============================
+``qpv_lane``    26 of 30     28 of 30     20 / 19      mut_lane_final
+``qpv_budget``  30 of 30     30 of 30     18 / 19      mut_budget
+``pepino_qpv``  29 of 30     29 of 30     18 / 19      mut_top
+==============  ===========  ===========  ===========  ==============================
+
+Cases were added for survivors that a packet or a register access can reach. The
+``protocols`` case sends IPv6 frames whose fixed or extension header names next header 145
+at every slot, with and without a VLAN tag, and server-port neighbours with the UDP header
+at bytes 130 to 174 (lane 16 and 18). The ``ring_config`` case reads ``PACKETS`` while a
+packet is counted during the core read request (top 22). The ``charges`` case catches the
+budget partition's five (section What failed on the way).
+
+These survivors stand, and none can be caught through the locked testbench:
+
+* Lane 5 inverts a round unit's packet clock at the result's clock gate. The RTL bench
+  captures settled data on either edge, so only a timed gate-level run could show it.
+* Lane 7 holds ``in_valid`` at 1 in the header window's start test. The lane raises
+  ``in_take`` only with an accepted start beat, and the trunk registers set and clear take and
+  valid together, so the lane never sees one without the other.
+* Lane 94 (control) holds ``u_extract.initial_pending`` in its hold path at 0 when ``at6`` is
+  low. The register is read only while ``fields_valid`` is high, one cycle after ``at6``, so in
+  mission mode every read is the same. With ``test_mode`` high the round units' clock gates
+  open every cycle and ``lane_res_class`` would differ, but the bench holds ``test_mode`` at 0.
+* Top 29 holds bit 23 of the time base's next value at 0 at a wrap. The time base clears only
+  at reset, so this needs ``now`` past 2\ :sup:`23` ticks, at least 33.5 million core cycles at
+  the shortest tick, about a thousand times the longest case.
+* Top 95 and budget 100 (control) were not analysed. Both control scores are 19 of 20.
+
 What failed on the way
 ----------------------
 
