@@ -130,20 +130,27 @@ timed with their own late clock.
 Vt mix and added cells
 ----------------------
 
-From each level's final DEF in the trial build t2 of 1ce8ea5 (``make check-top``,
-``make cell-classes``), beside release 1.3's whole run:
+From each level's final DEF in the clean run of 2dd5648 (``make check-top``, ``make
+cell-classes``), beside release 1.3's base layouts rebuilt from ed26b9e. The Vt shares count
+every standard cell but taps, fill and decaps, spares included:
 
-==============  =======  =======  ======  ===========  ===========  ===========  ===========
-Level           RVT      LVT      SLVT    Hold cells   Repair       Placed 1.4   Placed 1.3
-==============  =======  =======  ======  ===========  ===========  ===========  ===========
-``qpv_lane``    44.0%    56.0%    0%      171          11,726       34,699       30,332
-``qpv_budget``  36.7%    63.3%    0%      17           16,705       32,918       27,316
-``pepino_qpv``  86.5%    13.5%    0%      1,628        4,921        20,900       20,340
-==============  =======  =======  ======  ===========  ===========  ===========  ===========
+==============  ===============  ===============  ============  ==============  ===============
+Level           RVT / LVT 1.3    RVT / LVT 1.4    Hold cells    Repair cells    Placed cells
+                                                  1.3 / 1.4     1.3 / 1.4       1.3 / 1.4
+==============  ===============  ===============  ============  ==============  ===============
+``qpv_lane``    59.3% / 40.7%    44.0% / 56.0%    198 / 171     11,166 / 11,726 30,332 / 34,699
+``qpv_budget``  55.7% / 44.3%    36.7% / 63.3%    31 / 17       12,202 / 16,705 27,316 / 32,918
+``pepino_qpv``  90.9% / 9.1%     90.9% / 9.1%     1,292 / 1,580 4,545 / 6,055   20,340 / 21,292
+==============  ===============  ===============  ============  ==============  ===============
 
-Release 1.3 had no SLVT cell at any level and 1,292 hold and delay cells at the top.
-Repair buffers and resized cells are the largest class that layout adds at 0.8 ns. The top's
-hold and delay cells rose from 1,292 to 1,628, and the pending row keeps the aim of 600.
+No level has an SLVT cell in either release. Placed cells leave out taps, fill, decaps,
+macros and spares. The partitions moved a sixth to a fifth of their cells from RVT to LVT, as
+synthesis and repair met the shorter clock, and repair buffers and resized cells are the
+largest class that layout adds at 0.8 ns. The top's hold and delay cells rose from 1,292 to
+1,580, and the pending row keeps the aim of 600. The top's repair cells rose from 4,545 to
+6,055. That count moves with placement: the tops of 532e41b, 19422bd and 2dd5648, which differ
+only in their spare modules, held 20,900, 20,595 and 21,292 placed cells, and trial t2 held
+4,921 repair cells.
 
 Power grid
 ----------
@@ -156,6 +163,56 @@ went from 0.131% and 0.173% to 0.128% and 0.135% with its strap offset taken fro
 The plan derives the grid. ``make rail-ends`` gives the longest rail end past its last via:
 0.780 um in the lane, 2.622 um before and 1.164 um after in the budget partition, 4.596 um
 before and 2.328 um after at the top, with no clock buffer on a long end after.
+
+Power by class
+--------------
+
+Power is that of the testbench's workload at TT in each level's sign-off run, 16,264 cycles
+carrying 1,567 packets, so 16,264 ns at 1.0 ns and 13,011 ns at 0.8 ns. Release 1.3's
+figures come from ``signoff run --only power`` on a rebuild of ed26b9e's base layouts (runs
+lane-pow13, budget-pow13 and top-pow13), which give the same totals as its record. The top's
+own power leaves out the partitions, which its whole run adds. In mW:
+
+==================  ========  ========  ========  ========  ========  ========
+Class               Lane      Lane      Budget    Budget    Top       Top
+                    1.3       1.4       1.3       1.4       1.3       1.4
+==================  ========  ========  ========  ========  ========  ========
+Clock network       1.006     1.232     1.503     2.070     3.171     3.967
+Registers           2.309     2.933     2.664     3.622     7.526     9.488
+Logic               0.775     1.086     0.477     0.666     4.066     5.307
+Macros              0         0         35.721    36.134    70.074    82.400
+Total               4.090     5.251     40.365    42.492    84.837    101.162
+Internal            2.758     3.502     5.003     6.661     56.605    70.943
+Switching           1.315     1.724     1.282     1.739     6.967     8.952
+Leakage             0.017     0.025     2.080     2.091     1.165     1.168
+==================  ========  ========  ========  ========  ========  ========
+
+The internal, switching and leakage rows count the cells' and macros' Liberty power. The
+totals add the specification's fixed 2 mW a macro (32 mW in the budget partition, 18 mW in
+the delay line) and the sensor's 2.1 mW, which do not scale with the clock. The block, with
+four lanes, draws 141.56 mW at 1.0 ns and 164.66 mW at 0.8 ns.
+
+The workload takes the same cycles at both clocks, so the energy that switches per packet
+stays close and the power of each class rises by up to the clock ratio of 1.25. The clock
+network rises 22% in the lane, 38% in the budget partition and 25% at the top, and the
+registers 27%, 36% and 26%. Logic rises more, 40% in both partitions and 31% at the top,
+since repair added 11,726, 16,705 and 6,055 cells. The delay-line macros rise from 7.55 to
+8.93 mW each, of which the fixed 2 mW does not change. Leakage follows the Vt mix and the cell
+count: the lane's rises from 0.017 to 0.025 mW with its added cells and the LVT that repair
+chose, and the macros' leakage, the largest part at the other levels, does not change.
+
+Energy per packet over the workload, for the whole block:
+
+==========  ========  ===========  ===========  ===============
+Clock       Power     Workload     Energy       Per packet
+==========  ========  ===========  ===========  ===============
+1.0 GHz     141.56    16,264 ns    2,302.3 nJ   1.469 nJ
+1.25 GHz    164.66    13,011 ns    2,142.4 nJ   1.367 nJ
+==========  ========  ===========  ===========  ===============
+
+The energy per packet falls 7% at the faster clock, because the fixed macro allowances are
+spent over a shorter run. Without them the cells and macros use 0.929 nJ a packet at 1.0 GHz
+and 0.935 nJ at 1.25 GHz.
 
 Mutants and their survivors
 ---------------------------

@@ -88,3 +88,10 @@ top-t2,1ce8ea5,pepino_qpv,eco,0.0203,0,0.0142,,0,3473.5,20900,runs/release14.rst
 lane-rec14,1ce8ea5,qpv_lane,signoff (timing audit timed out; die area goal),0.016049,0,0.011733,0,0,5301,,runs/release14.rst
 top-t2-only,1ce8ea5,pepino_qpv,signoff --only slack clocks electrical power,0.019453,0,0.013149,,,,,runs/release14.rst
 top-t2-ir,030565c,pepino_qpv,signoff --only ir (1.0809% VDD 1.2266% VSS),,,,,,,,runs/release14.rst
+budget-pre14,f5e12dd,qpv_budget,signoff --only (trial t2 of 1ce8ea5; all but function checks and record),0.011801,0,0.012711,0,0,4506.9,33310,runs/release14.rst
+top-pre14,2dd5648,pepino_qpv,signoff --only (trial top of 2dd5648; layout and timing checks),0.027034,0,0.013602,0,0,3677.2,,runs/release14.rst
+lane-rec14b,2dd5648,qpv_lane,signoff (SIGNOFF OPEN: die area goal pending),0.016049,0,0.011733,0,0,5301,35091,runs/release14.rst
+budget-rec14,2dd5648,qpv_budget,signoff (SIGNOFF PASS),0.011801,0,0.012711,0,0,4506.9,33310,runs/release14.rst
+lane-pow13,ed26b9e,qpv_lane,signoff --only power (release 1.3 base rebuilt),,,,,,,,runs/release14.rst
+budget-pow13,ed26b9e,qpv_budget,signoff --only power (release 1.3 base rebuilt),,,,,,,,runs/release14.rst
+top-pow13,ed26b9e,pepino_qpv,signoff --only power (release 1.3 base rebuilt; own power 84.84 mW),,,,,,,,runs/release14.rst
