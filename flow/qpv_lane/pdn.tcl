@@ -12,6 +12,23 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Add an M5 pair just inside the east end of the rows
+# The 0.8 ns outline's core is 113.508 um wide, and the 5.4 um pitch left 5.0 um of rail past the last via at
+# its east edge, where the tree's root and eight leaf buffers stand and the lane's worst drop was read. The pair
+# sits on the half-track positions of M5 like the core straps.
+set core [[ord::get_db_block] getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set strap_width 0.12
+set pair_step [expr {$strap_width + 0.072}]
+set last [expr {$core_x0 + 0.3 + floor(($core_x1 - $strap_width / 2 - $pair_step - $core_x0 - 0.3) / 5.4) * 5.4}]
+if {$core_x1 - $last > 2.7} {
+  set end_offset [expr {0.036 + floor(($core_x1 - 2 * $strap_width - $pair_step - 0.036) / 0.048) * 0.048 - $core_x0}]
+  puts [format "pdn: M5 pair added at the rows' east end, offset %.3f um" $end_offset]
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch 5.4 -offset $end_offset -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
