@@ -94,25 +94,24 @@ The block builds its own clock trees, and every crossing between the two clocks 
 inside the block. You must balance the insertion delay below against the MAC and the
 forwarding block on ``clk``, and against the neighbouring ring nodes on ``ring_clk``.
 
-The top's whole sign-off run gives these insertion delays,
-from the clock port to the mean arrival at the top's own registers. The clock level
-check on the flat timing of all three levels gives the spread over every register on
-``clk``, partitions included, as late arrivals with the 5% derate.
+The top's whole sign-off run gives these insertion delays, from the clock port to the mean
+arrival at the top's own registers. The clock level check on the flat timing of all three
+levels gives the spread over every register on ``clk``, partitions included, as late arrivals
+with the 5% derate. Both come from the clean run of release 1.4.
 
 ============  ======  ==========================  =====================================
 Clock         Corner  Mean insertion (whole run)  All registers, both levels (flat)
 ============  ======  ==========================  =====================================
-``clk``       SS      491.4 ps                    453.1 to 546.3 ps
-``clk``       TT      351.1 ps                    not run
-``clk``       FF      272.4 ps                    250.5 to 302.9 ps
-``ring_clk``  SS      240.0 ps
-``ring_clk``  TT      168.4 ps
-``ring_clk``  FF      128.5 ps
+``clk``       SS      495.9 ps                    463.4 to 593.7 ps
+``clk``       TT      357.3 ps                    not run
+``clk``       FF      278.5 ps                    258.8 to 325.1 ps
+``ring_clk``  SS      276.5 ps
+``ring_clk``  TT      196.8 ps
+``ring_clk``  FF      152.4 ps
 ============  ======  ==========================  =====================================
 
 Each partition's mean lies within 50 ps of the top's (the clock level check): the lanes'
-registers 20 ps and the budget partition's 36 ps before the top's at SS.
-
+registers 10.6 to 18.4 ps and the budget partition's 22.3 ps before the top's at SS.
 
 Resets
 ======

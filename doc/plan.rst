@@ -1108,15 +1108,21 @@ partition's 130 ``VSS`` rails that began 2.622 um west of their first via came f
 offset: the ``VSS`` strap at 52.680 um stood 18 nm short of the rails' ends at 52.758 um.
 The grid script now takes the offset from the rows, the one on the M5 half-track grid that
 leaves the shortest end over every row segment (0.972 um), and the top adds an M5 pair just
-inside every row end that its 5.4 um pitch misses by more than half a pitch.
+inside every row end that its 5.4 um pitch misses by more than half a pitch. The lane's core
+grew to 113.508 um at 0.8 ns, which left 5.016 um of rail past the last via at its east edge,
+and the lane adds the same pair there.
 
 ==============  =============================  =============================
 Level           Longest rail end, release 1.3  Longest rail end, release 1.4
 ==============  =============================  =============================
-``qpv_lane``    0.780 um, no clock buffer      0.780 um, no clock buffer
-``qpv_budget``  2.622 um, 7 clock buffers      1.164 um, none
-``pepino_qpv``  4.596 um, 15 clock buffers     2.328 um, none
+``qpv_lane``    0.780 um, no clock buffer      5.016 um, 9 clock buffers;
+                                               0.492 um, none, with the pair
+``qpv_budget``  2.622 um, 7 clock buffers      1.020 um, none
+``pepino_qpv``  4.596 um, 15 clock buffers     2.292 um, none
 ==============  =============================  =============================
+
+The release 1.4 figures come from the clean run of 2dd5648, and the lane's last one from the
+trial lane-grid14 of its grid with the east pair.
 
 Verification
 ============

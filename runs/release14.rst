@@ -134,14 +134,14 @@ From each level's final DEF in the clean run of 2dd5648 (``make check-top``, ``m
 cell-classes``), beside release 1.3's base layouts rebuilt from ed26b9e. The Vt shares count
 every standard cell but taps, fill and decaps, spares included:
 
-==============  ===============  ===============  ============  ==============  ===============
-Level           RVT / LVT 1.3    RVT / LVT 1.4    Hold cells    Repair cells    Placed cells
-                                                  1.3 / 1.4     1.3 / 1.4       1.3 / 1.4
-==============  ===============  ===============  ============  ==============  ===============
-``qpv_lane``    59.3% / 40.7%    44.0% / 56.0%    198 / 171     11,166 / 11,726 30,332 / 34,699
-``qpv_budget``  55.7% / 44.3%    36.7% / 63.3%    31 / 17       12,202 / 16,705 27,316 / 32,918
-``pepino_qpv``  90.9% / 9.1%     90.9% / 9.1%     1,292 / 1,580 4,545 / 6,055   20,340 / 21,292
-==============  ===============  ===============  ============  ==============  ===============
+==============  ===============  ===============  =============  ================  ================
+Level           RVT / LVT 1.3    RVT / LVT 1.4    Hold cells     Repair cells      Placed cells
+                                                  1.3 / 1.4      1.3 / 1.4         1.3 / 1.4
+==============  ===============  ===============  =============  ================  ================
+``qpv_lane``    59.3% / 40.7%    44.0% / 56.0%    198 / 171      11,166 / 11,726   30,332 / 34,699
+``qpv_budget``  55.7% / 44.3%    36.7% / 63.3%    31 / 17        12,202 / 16,705   27,316 / 32,918
+``pepino_qpv``  90.9% / 9.1%     90.9% / 9.1%     1,292 / 1,580  4,545 / 6,055     20,340 / 21,292
+==============  ===============  ===============  =============  ================  ================
 
 No level has an SLVT cell in either release. Placed cells leave out taps, fill, decaps,
 macros and spares. The partitions moved a sixth to a fifth of their cells from RVT to LVT, as
@@ -161,8 +161,11 @@ M6 and M7 at 1.35 um the trial grid-ir-after gave 1.123% and 1.218%, with the pa
 counted at their Liberty power only, since neither had a whole run then. The budget partition
 went from 0.131% and 0.173% to 0.128% and 0.135% with its strap offset taken from its rows.
 The plan derives the grid. ``make rail-ends`` gives the longest rail end past its last via:
-0.780 um in the lane, 2.622 um before and 1.164 um after in the budget partition, 4.596 um
-before and 2.328 um after at the top, with no clock buffer on a long end after.
+in the lane 0.780 um in release 1.3, 5.016 um in the whole run and 0.492 um with the east pair
+(trial lane-grid14); in the budget partition 2.622 um before and 1.020 um after; at the top
+4.596 um before and 2.292 um after, with no clock buffer on a long end after. The whole run's
+drop: lane 0.350% on ``VDD`` and 0.438% on ``VSS``, budget partition 0.129% and 0.147%, top
+1.079% and 1.229% at the delay line, sensor pair 0.686% and 0.088%.
 
 Power by class
 --------------
@@ -298,26 +301,57 @@ What failed on the way
 Whole run
 ---------
 
-The clean ``make signoff SIGNOFF_ARGS=--record`` of 1ce8ea5 started with ``build/`` empty in
-a fresh clone. It built every level in 20 minutes (lane 159 s, budget partition 228 s, top
-755 s), and its layouts are those of trial t2. ``make spare-cells`` failed on the top (a cell
-in the channel between the north lanes and the budget partition 71 um from a spare), which
-da1a6d2 mends. The lane's whole sign-off run (lane-rec14) ended SIGNOFF FAIL with 22 checks
-passed, among them slack, electrical, equivalence, RTL, gate-level bench, DRC, LVS, power,
-IR, coverage and mutants. Its die area failed the goal, which that commit's pending list
-keyed wrongly (mended in f460f4e), and its timing audit of the functional mode at SS, which
-sign-off's sdc, exceptions, clocks and constrained checks share, had not finished after
-60 minutes and counted as an error. The call was stopped in the budget partition's sign-off
-run at the end of the working session, so the budget partition and the top have no whole run
-of this release, ``runs/signoff.csv`` was not renewed, and the own checks (flat timing, clock
-levels, scan shift, reset, layout, rail ends) did not run in it.
+The clean ``make signoff SIGNOFF_ARGS=--record`` of 2dd5648 started at 04:52 with ``build/``
+empty in a fresh clone and ended at 07:48, after 176 minutes, with 18 passed steps and one failed. It built every level in 11 minutes (lane 135 s, budget
+partition 173 s, top 357 s), passed the pin order and spare cell checks, and signed off each
+level:
 
-The top of trial t2 passed sign-off's slack (42 items, setup +19.5 ps, hold +13.1 ps), clocks
-(16 items, the egress registers listed as an offset), electrical and power (100.55 mW) checks
-in ``signoff run --only`` (run top-t2-only). Its ir check stopped on feed points that lay on
-no wire, since the bump array moved with the wider die, and 030565c writes them again from
-the routed top. With them the ir check passed (run top-t2-ir): 1.0809% on ``VDD`` and 1.2266%
-on ``VSS`` at the delay-line macros, 0.686% on ``VDD_SNS`` and 0.088% on ``VSS_SNS``.
+==============  ==============  ===========================================================
+Run             Verdict         Checks
+==============  ==============  ===========================================================
+lane-rec14b     SIGNOFF OPEN    26 passed in 71 minutes, the die area goal open on its
+                                pending row; setup +16.0 ps, hold +11.7 ps
+budget-rec14    SIGNOFF PASS    28 passed in 16 minutes; setup +11.8 ps, hold +12.7 ps
+top-rec14       SIGNOFF OPEN    28 passed in 57 minutes, the level check open because the
+                                lane's run is; setup +27.0 ps, hold +13.6 ps
+==============  ==============  ===========================================================
 
-The CI dry run of f460f4e in a fresh clone with an empty HOME passed 18 steps and failed none
-in 14 minutes 56 seconds, with the budget partition's mutant score open on its pending row.
+Sign-off's lines from the three runs:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qpv_lane (not signed off): 26 passed; open: goals; not applicable: lock, frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS qpv_budget: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail qpv_lane: .../signoff/qpv_lane/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN pepino_qpv (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, faults, record
+
+The lock check is not applicable in a clone outside the working tree, where the
+specification's copy is not beside it. The own checks that followed passed, but for the rail
+ends: the floorplan and layout checks (SLVT 0% at every level, channels 11.77 and 11.92 um,
+the sensor 0.2 um from the lanes' corner), flat timing (setup +11.1 ps at SS and hold +11.7 ps
+at FF in the functional mode, both modes at both corners met), the clock levels (every
+register on ``clk`` from 463.4 to 593.7 ps at SS, the partitions 10.6 to 22.3 ps before the
+top's mean), the four-state reset and the scan shift through every chain of the three levels.
+
+The rail-end report failed on the lane. Its outline at 0.8 ns left 5.0 um of M2 rail past the
+last via to the M5 straps at the east edge of the core (272 ``VDD`` and 274 ``VSS`` ends over
+the 2.76 um limit), with the tree's root and eight leaf buffers standing on them, and that is
+where the lane's worst drop was read (0.438% on ``VSS`` at ``server_ports[0]``). The earlier
+figure of 0.780 um was read on the lane of release 1.3's outline. The lane's grid script now
+adds an M5 pair just inside the rows' east end. On a trial lane of that script (run
+lane-grid14, ``signoff run --only`` on the layout checks) the longest end is 0.492 um with no
+clock buffer on a long end, the ECO stage met setup by 12.1 ps and hold by 12.2 ps, and
+@GRID14@ The layouts of the whole run above are those before the change, so the lane has no
+whole run with it.
+
+``make handoff`` on the same build wrote the views of every level, the SDC of each mode with
+the partitions' port budgets at 0.8 ns, and the pin order and spare lists (57 files). The
+partitions' timing views were written in one session a corner, and the lane's ``lane_res_valid``
+arc reads 406, 278 and 207 ps at SS, TT and FF.
+
+``signoff run --release`` ran on the budget partition of that build (run budget-rel14) and gave
+SIGNOFF PASS with 29 checks passed, its record check matching the 19 figures of the run above.
+It was not
+run at the lane, whose open die area goal the release bars do not allow, nor at the top,
+whose level check stays open while the lane's is.

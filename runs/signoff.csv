@@ -4,20 +4,20 @@ pepino_qpv,bench_latency_cycles,34
 pepino_qpv,bench_latency_spread_cycles,0
 pepino_qpv,bench_line_rate_pct,100
 pepino_qpv,bench_ring_delay_cycles,8
-pepino_qpv,cell_area_um2,3470.43
-pepino_qpv,core_area_um2,75311.8
-pepino_qpv,die_area_um2,77945.7
-pepino_qpv,excepted_endpoints,2668
-pepino_qpv,exceptions,13
-pepino_qpv,hold_slack_ns,0.013861
+pepino_qpv,cell_area_um2,3677.21
+pepino_qpv,core_area_um2,78245.4
+pepino_qpv,die_area_um2,80956.8
+pepino_qpv,excepted_endpoints,2708
+pepino_qpv,exceptions,14
+pepino_qpv,hold_slack_ns,0.013602
 pepino_qpv,latency_runs_differ,0
-pepino_qpv,max_delays_ns,1
-pepino_qpv,period_ns,1
-pepino_qpv,power_mw,141.561
-pepino_qpv,setup_slack_ns,0.044967
-pepino_qpv,synth_cells,15271
-pepino_qpv,timed_endpoints,36654
-pepino_qpv,wire_length_um,672812
+pepino_qpv,max_delays_ns,0.8
+pepino_qpv,period_ns,0.8
+pepino_qpv,power_mw,164.658
+pepino_qpv,setup_slack_ns,0.027034
+pepino_qpv,synth_cells,15347
+pepino_qpv,timed_endpoints,36638
+pepino_qpv,wire_length_um,727262
 pepino_qpv_eco,bench_cycles,16264
 pepino_qpv_eco,bench_latency_cycles,34
 pepino_qpv_eco,bench_latency_spread_cycles,0
@@ -42,32 +42,32 @@ qpv_budget,bench_latency_cycles,34
 qpv_budget,bench_latency_spread_cycles,0
 qpv_budget,bench_line_rate_pct,100
 qpv_budget,bench_ring_delay_cycles,8
-qpv_budget,cell_area_um2,3923.97
-qpv_budget,core_area_um2,13704.4
-qpv_budget,die_area_um2,14227.1
+qpv_budget,cell_area_um2,4506.94
+qpv_budget,core_area_um2,14531.5
+qpv_budget,die_area_um2,15069.7
 qpv_budget,excepted_endpoints,0
 qpv_budget,exceptions,4
-qpv_budget,hold_slack_ns,0.010797
-qpv_budget,period_ns,1
-qpv_budget,power_mw,40.365
-qpv_budget,setup_slack_ns,0.039226
-qpv_budget,synth_cells,21674
-qpv_budget,timed_endpoints,16004
-qpv_budget,wire_length_um,355220
+qpv_budget,hold_slack_ns,0.012711
+qpv_budget,period_ns,0.8
+qpv_budget,power_mw,42.4917
+qpv_budget,setup_slack_ns,0.011801
+qpv_budget,synth_cells,25877
+qpv_budget,timed_endpoints,16740
+qpv_budget,wire_length_um,381183
 qpv_lane,bench_cycles,16264
 qpv_lane,bench_latency_cycles,34
 qpv_lane,bench_latency_spread_cycles,0
 qpv_lane,bench_line_rate_pct,100
 qpv_lane,bench_ring_delay_cycles,8
-qpv_lane,cell_area_um2,4851.09
-qpv_lane,core_area_um2,7559.99
-qpv_lane,die_area_um2,7949.22
+qpv_lane,cell_area_um2,5301
+qpv_lane,core_area_um2,8336.03
+qpv_lane,die_area_um2,8744.5
 qpv_lane,excepted_endpoints,0
 qpv_lane,exceptions,4
-qpv_lane,hold_slack_ns,0.011153
-qpv_lane,period_ns,1
-qpv_lane,power_mw,4.08981
-qpv_lane,setup_slack_ns,0.035447
-qpv_lane,synth_cells,26370
-qpv_lane,timed_endpoints,22422
-qpv_lane,wire_length_um,244715
+qpv_lane,hold_slack_ns,0.011733
+qpv_lane,period_ns,0.8
+qpv_lane,power_mw,5.25096
+qpv_lane,setup_slack_ns,0.016049
+qpv_lane,synth_cells,30008
+qpv_lane,timed_endpoints,22948
+qpv_lane,wire_length_um,278506
