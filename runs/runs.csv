@@ -96,5 +96,5 @@ lane-pow13,ed26b9e,qpv_lane,signoff --only power (release 1.3 base rebuilt),,,,,
 budget-pow13,ed26b9e,qpv_budget,signoff --only power (release 1.3 base rebuilt),,,,,,,,runs/release14.rst
 top-pow13,ed26b9e,pepino_qpv,signoff --only power (release 1.3 base rebuilt; own power 84.84 mW),,,,,,,,runs/release14.rst
 top-rec14,2dd5648,pepino_qpv,signoff (SIGNOFF OPEN: level check reads the lane's OPEN),0.027034,0,0.013602,0,0,3677.2,21684,runs/release14.rst
-lane-grid14,3dc7eb9,qpv_lane,signoff --only layout checks (trial lane with the east M5 pair),,,,,,,,runs/release14.rst
+lane-grid14,3dc7eb9,qpv_lane,signoff --only layout checks (trial lane with the east M5 pair; IR 0.283% VDD 0.299% VSS),0.01692,0,0.011417,0,0,,35877,runs/release14.rst
 budget-rel14,2dd5648,qpv_budget,signoff --release (SIGNOFF PASS),0.011801,0,0.012711,0,0,4506.9,33310,runs/release14.rst
