@@ -357,3 +357,6 @@ SIGNOFF PASS with 29 checks passed, its record check matching the 19 figures of 
 It was not
 run at the lane, whose open die area goal the release bars do not allow, nor at the top,
 whose level check stays open while the lane's is.
+
+The CI dry run of 3dc7eb9 in a fresh clone with an empty HOME, with the new cases in the three
+function checks, passed 18 steps and failed none in 13 minutes 14 seconds.
