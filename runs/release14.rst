@@ -253,7 +253,20 @@ These survivors stand, and none can be caught through the locked testbench:
 * Top 29 holds bit 23 of the time base's next value at 0 at a wrap. The time base clears only
   at reset, so this needs ``now`` past 2\ :sup:`23` ticks, at least 33.5 million core cycles at
   the shortest tick, about a thousand times the longest case.
-* Top 95 and budget 100 (control) were not analysed. Both control scores are 19 of 20.
+* Budget 100 (control) holds the engine's read request to the macros high outside its read
+  state. The extra reads go only to a bank that the lookup does not read in that cycle, the
+  lookup takes a bank's data only in the cycle after its own read, and the engine loads its
+  row image only in its data state, from its own read. As read from the RTL, the mutant
+  changes the macros' read activity and nothing seen at the ports.
+
+This survivor can be caught, but no case in this release does it:
+
+* Top 95 (control) stops the engine's victim flag from loading on a kick-out move, so the
+  flag keeps the previous move's value and the victim counter advances on the wrong moves. It
+  acts only after two kick-out moves, the first into a partner bucket with a free slot and a
+  later one into a full bucket, where another slot is moved to the stash. That is seen at the
+  ports only if the different placement changes a later charge or reply. The top's cases were
+  not checked for such a sequence.
 
 What failed on the way
 ----------------------
