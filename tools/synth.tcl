@@ -43,8 +43,13 @@ set_clock_uncertainty -setup [expr {30 + $setup_margin}] [get_clocks clk]
 puts "synth: clk setup uncertainty [expr {30 + $setup_margin}] ps for synthesis"
 
 # Synthesize
-puts "synth: building $top"
-synthesize -stages $out_dir/stages
+# A level without an effort of its own builds at the tool's default.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+puts "synth: building $top $effort"
+synthesize -stages $out_dir/stages {*}$effort
 report_results
 
 # Write the netlist and reports

@@ -15,6 +15,10 @@ SYNTH_THREADS ?= 4
 SYNTH_SETUP_MARGIN ?= 40
 SYNTH_SETUP_MARGIN_qpv_budget ?= 30
 synth_margin = $(or $(SYNTH_SETUP_MARGIN_$1),$(SYNTH_SETUP_MARGIN))
+# Effort of synthesis, by level
+# With SLVT and 40 ps the lane took 3,986.8 um2 of cells at max effort (die 7,998.5 um2), 4,013.4 at high (8,022.0,
+# within 8 um2 of its goal) and 8,236.9 um2 of die at the default. Max takes three minutes, the default half of one.
+SYNTH_EFFORT_qpv_lane ?= max
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 
@@ -34,6 +38,7 @@ build/$1/synth/$1.v: build/$1/synth/inputs.sum
 	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
 	SYNTH_THREADS=$$(SYNTH_THREADS) \
 	SYNTH_SETUP_MARGIN=$$(call synth_margin,$1) \
+	SYNTH_EFFORT=$$(SYNTH_EFFORT_$1) \
 	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$1)" \
 	SYNTH_RTL="$$(SYNTH_RTL_$1)" \
 	SYNTH_SDC=constraints/$1_func.sdc \
