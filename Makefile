@@ -47,8 +47,9 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Threshold voltages of each level
-# Every level starts with RVT and LVT. SLVT is added only where a level misses the clock without it.
-SYNTH_VT_qpv_lane ?= RVT LVT
+# Every level starts with RVT and LVT. SLVT is added only where a level misses the clock or its die goal
+# without it. The lane takes SLVT for its die area, and its repair may keep SLVT cells in SLVT.
+SYNTH_VT_qpv_lane ?= RVT LVT SLVT
 SYNTH_VT_qpv_budget ?= RVT LVT
 SYNTH_VT_pepino_qpv ?= RVT LVT
 

@@ -47,7 +47,13 @@ foreach corner $corners {
 
 # Keep repair to the flow's cell set
 # Scan and clock-gate cells are placed by script only, and SLVT stays where synthesis put it to hold the Vt share.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+# A level that sets repair_slvt lets repair resize within SLVT, since repair otherwise swaps each SLVT cell it
+# resizes for a larger RVT or LVT one.
+set repair_cells_barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+if {![info exists repair_slvt] || !$repair_slvt} {
+  lappend repair_cells_barred *_ASAP7_75t_SL
+}
+set_dont_use $repair_cells_barred
 
 # Read the router's own settings of every level
 # The tool settings may name a folder of options that only this router takes, and the stages pass them on.

@@ -14,8 +14,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Add an M5 pair just inside the east end of the rows
-# The 0.8 ns outline's core is 113.508 um wide, and the 5.4 um pitch left 5.0 um of rail past the last via at
-# its east edge, where the tree's root and eight leaf buffers stand and the lane's worst drop was read. The pair
+# The 5.4 um pitch can leave up to 5.4 um of rail past the last via at the core's east edge, where the tree's
+# root and leaf buffers stand (5.0 um on a core 113.508 um wide, with the lane's worst drop there). The pair
 # sits on the half-track positions of M5 like the core straps.
 set core [[ord::get_db_block] getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]

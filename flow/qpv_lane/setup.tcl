@@ -7,6 +7,11 @@ set sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "constraints
 set macro_views {}
 set block_lefs {}
 set block_libs {}
+
+# Let repair resize within SLVT
+# Barred from SLVT, repair swapped the SLVT cells it resized for larger RVT and LVT ones, and the lane of 8,022 um2
+# routed at -1.2 ps and 67.3%. With SLVT open it routed at +17.7 ps and 64.6%, with 23.9% of its cells in SLVT.
+set repair_slvt 1
 source flow/common/views.tcl
 
 # Read the saved stage or the synthesized netlist
