@@ -9,7 +9,8 @@ synth_netlist = $(or $(SYNTH_NETLIST_$1),build/$1/synth/$1.v)
 level_sdc = $(or $(LEVEL_SDC_$1),constraints/$1_func.sdc)
 level_setup = flow/common/views.tcl flow/$1/setup.tcl $(call level_sdc,$1) constraints/$1.sdc $(wildcard $(PNR_SETTINGS)/common.tcl $(PNR_SETTINGS)/$1.tcl) \
   $(if $(filter pepino_qpv,$1),$(foreach part,$(PARTITIONS),build/$(part)/abstract/$(part).lef build/$(part)/abstract/$(part)_SS.lib))
-stage_inputs.floorplan = $(call synth_netlist,$1) $(call level_setup,$1) flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/scan_swap.tcl flow/common/spare_cells.tcl
+stage_inputs.floorplan = $(call synth_netlist,$1) $(call level_setup,$1) flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/strap_pair.tcl \
+  flow/common/scan_swap.tcl flow/common/spare_cells.tcl
 stage_inputs.place = build/$1/floorplan.odb $(call level_setup,$1) flow/$1/place.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl
 stage_inputs.cts = build/$1/place.odb $(call level_setup,$1) flow/$1/cts.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl
 stage_inputs.route = build/$1/cts.odb $(call level_setup,$1) flow/$1/route.tcl

@@ -112,7 +112,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 # 4.6 um of rail past the last via. The delay line's clock buffers stand on those ends east of it. An end longer
 # than half a pitch drops more at its tip than the middle of any span between two vias. Rows shorter than a
 # pitch lie in channels, which the grid straps by itself. The pair sits on the half-track positions of M5 like
-# the core straps, VSS first.
+# the core straps, VSS first. An east pair ends a strap width inside the row, since at the core's east edge the
+# grid refuses a pair that reaches past the core. Each pair then moves into its row until clear of the core
+# straps.
+source flow/common/strap_pair.tcl
 set strap_width 0.12
 set pair_step [expr {$strap_width + 0.072}]
 set row_spans {}
@@ -129,11 +132,13 @@ foreach span [lsort -unique $row_spans] {
   lassign $span x0 x1
   set first [expr {$core_x + 0.3 + ceil(($x0 + $strap_width / 2 - $core_x - 0.3) / 5.4) * 5.4}]
   if {$first + $pair_step - $x0 > 2.7} {
-    lappend end_offsets [format %.3f [expr {0.036 + ceil(($x0 + $strap_width / 2 - 0.036) / 0.048) * 0.048 - $core_x}]]
+    set centre [expr {0.036 + ceil(($x0 + $strap_width / 2 - 0.036) / 0.048) * 0.048}]
+    lappend end_offsets [format %.3f [expr {[clear_strap_pair $centre 0.048 $core_x] - $core_x}]]
   }
   set last [expr {$core_x + 0.3 + floor(($x1 - $strap_width / 2 - $pair_step - $core_x - 0.3) / 5.4) * 5.4}]
   if {$x1 - $last > 2.7} {
-    lappend end_offsets [format %.3f [expr {0.036 + floor(($x1 - $strap_width / 2 - $pair_step - 0.036) / 0.048) * 0.048 - $core_x}]]
+    set centre [expr {0.036 + floor(($x1 - 2 * $strap_width - $pair_step - 0.036) / 0.048) * 0.048}]
+    lappend end_offsets [format %.3f [expr {[clear_strap_pair $centre -0.048 $core_x] - $core_x}]]
   }
 }
 set end_offsets [lsort -unique -real $end_offsets]
