@@ -77,6 +77,22 @@ foreach lane $lanes index {0 1 2 3} {
   }
 }
 
+# Pull the east lanes west until their channel is inside its limit
+# Placement aligns a partition's pins with the tracks, which moved the east lanes of a 110.538 um lane 0.1 um
+# east and opened the channel to 12.01 um.
+set lane_rows [list [list [lindex $lanes 0] [lindex $lanes 1] $north_y R0] [list [lindex $lanes 2] [lindex $lanes 3] [snap_up $y0] MX]]
+foreach lane_row $lane_rows {
+  lassign $lane_row west_lane east_lane lane_y orientation
+  set request [lindex $lane_x 1]
+  while {[ord::dbu_to_microns [[$east_lane getBBox] xMin]] - [ord::dbu_to_microns [[$west_lane getBBox] xMax]] > $channel + 0.05} {
+    set request [expr {$request - 0.064}]
+    $east_lane setPlacementStatus PLACED
+    place_macro -macro_name [$east_lane getName] -location [list $request $lane_y] -orientation $orientation
+  }
+  puts [format "top: channel %s to %s %.3f um" [$west_lane getName] [$east_lane getName] \
+    [expr {[ord::dbu_to_microns [[$east_lane getBBox] xMin]] - [ord::dbu_to_microns [[$west_lane getBBox] xMax]]}]]
+}
+
 # Place the budget partition in the north-east corner, request and reply pins facing the egress region
 set egress_x [snap_down [expr {$x1 - $budget_width}]]
 place_macro -macro_name [$budget getName] -location [list $egress_x [snap_down [expr {$y1 - $budget_height}]]] -orientation R0
@@ -161,8 +177,8 @@ source flow/common/scan_swap.tcl
 # its east end, and the plain channels modules at the height of the port buffers and repeaters in them. The
 # channel between the north lanes and the budget partition gets two of its own, since the wider lanes of the
 # 0.8 ns grade left its cells up to 71 um from a spare, and the scan hop buffer at its south end 33 um. The
-# channel between the lane columns has one south of the spine and two north of it, where the ring's input
-# buffers sit at the die's edge.
+# channel between the lane columns has two south of the spine, one of them near the die's edge, where the
+# smaller lanes left slew buffers 43 um from a spare, and two north of it, where the ring's input buffers sit.
 # All start on clk, and placement hands the module nearest the ring node to ring_clk.
 source flow/common/spare_cells.tcl
 set clock_net [[$block findBTerm clk] getNet]
@@ -193,6 +209,7 @@ insert_spare_module egresseast [expr {$delay_east + $pin_gap + 4.0}] [expr {$y0 
 insert_spare_module channelnorth [expr {$channel_x0 + $channel / 2}] [expr {$y1 - 0.3 * $lane_height}] $clock_net
 insert_spare_module channelnorth1 [expr {$channel_x0 + $channel / 2}] [expr {$y1 - 0.75 * $lane_height}] $clock_net
 insert_spare_module channelsouth [expr {$channel_x0 + $channel / 2}] [expr {$y0 + 0.6 * $lane_height}] $clock_net
+insert_spare_module channelsouth0 [expr {$channel_x0 + $channel / 2}] [expr {$y0 + 0.15 * $lane_height}] $clock_net
 insert_spare_module channeleast0 [expr {$egress_x - $channel / 2}] [expr {$y0 + 0.25 * $lane_height}] $clock_net
 insert_spare_module channeleast1 [expr {$egress_x - $channel / 2}] [expr {$y0 + 0.7 * $lane_height}] $clock_net
 insert_spare_module channeleast2 [expr {$egress_x - $channel / 2}] [expr {$y1 - 0.4 * $lane_height}] $clock_net
