@@ -58,10 +58,10 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 # The core is fed at its bumps, and the sensor pair at its own two, on the M9 straps under each 16 um pad. The
 # source lines are written by scripts/bump_sources.tcl from the routed top.
 [power]
-sources.VDD = [["M9", 13.160, 11.200], ["M9", 7.160, 11.200], ["M9", 13.160, 68.240], ["M9", 7.160, 68.240], ["M9", 13.160, 128.240], ["M9", 7.160, 128.240], ["M9", 13.160, 187.189], ["M9", 7.160, 187.189], ["M9", 43.160, 38.240], ["M9", 37.160, 38.240], ["M9", 31.410, 38.240], ["M9", 43.160, 98.240], ["M9", 37.160, 98.240], ["M9", 31.410, 98.240], ["M9", 43.160, 158.240], ["M9", 37.160, 158.240], ["M9", 31.410, 158.240], ["M9", 73.160, 11.200], ["M9", 67.160, 11.200], ["M9", 61.410, 11.200], ["M9", 73.160, 68.240], ["M9", 67.160, 68.240], ["M9", 61.410, 68.240], ["M9", 73.160, 128.240], ["M9", 67.160, 128.240], ["M9", 61.410, 128.240], ["M9", 73.160, 187.189], ["M9", 67.160, 187.189], ["M9", 61.410, 187.189], ["M9", 103.160, 38.240], ["M9", 97.160, 38.240], ["M9", 91.410, 38.240], ["M9", 103.160, 158.240], ["M9", 97.160, 158.240], ["M9", 91.410, 158.240], ["M9", 133.160, 11.200], ["M9", 127.160, 11.200], ["M9", 121.410, 11.200], ["M9", 133.160, 68.240], ["M9", 127.160, 68.240], ["M9", 121.410, 68.240], ["M9", 133.160, 128.240], ["M9", 127.160, 128.240], ["M9", 121.410, 128.240], ["M9", 133.160, 187.189], ["M9", 127.160, 187.189], ["M9", 121.410, 187.189], ["M9", 163.160, 38.240], ["M9", 157.160, 38.240], ["M9", 151.410, 38.240], ["M9", 163.160, 98.240], ["M9", 157.160, 98.240], ["M9", 151.410, 98.240], ["M9", 163.160, 158.240], ["M9", 157.160, 158.240], ["M9", 151.410, 158.240], ["M9", 193.160, 11.200], ["M9", 187.160, 11.200], ["M9", 181.410, 11.200], ["M9", 193.160, 68.240], ["M9", 187.160, 68.240], ["M9", 181.410, 68.240], ["M9", 193.160, 128.240], ["M9", 187.160, 128.240], ["M9", 181.410, 128.240], ["M9", 193.160, 187.189], ["M9", 187.160, 187.189], ["M9", 181.410, 187.189], ["M9", 223.160, 38.240], ["M9", 217.160, 38.240], ["M9", 211.410, 38.240], ["M9", 223.160, 98.240], ["M9", 217.160, 98.240], ["M9", 211.410, 98.240], ["M9", 223.160, 158.240], ["M9", 217.160, 158.240], ["M9", 211.410, 158.240], ["M9", 253.160, 11.200], ["M9", 247.160, 11.200], ["M9", 241.410, 11.200], ["M9", 253.160, 68.240], ["M9", 247.160, 68.240], ["M9", 241.410, 68.240], ["M9", 253.160, 128.240], ["M9", 247.160, 128.240], ["M9", 241.410, 128.240], ["M9", 253.160, 187.189], ["M9", 247.160, 187.189], ["M9", 241.410, 187.189], ["M9", 283.160, 38.240], ["M9", 277.160, 38.240], ["M9", 271.410, 38.240], ["M9", 283.160, 98.240], ["M9", 277.160, 98.240], ["M9", 271.410, 98.240], ["M9", 283.160, 158.240], ["M9", 277.160, 158.240], ["M9", 271.410, 158.240], ["M9", 313.160, 11.200], ["M9", 307.160, 11.200], ["M9", 301.410, 11.200], ["M9", 313.160, 68.240], ["M9", 307.160, 68.240], ["M9", 301.410, 68.240], ["M9", 313.160, 128.240], ["M9", 307.160, 128.240], ["M9", 301.410, 128.240], ["M9", 313.160, 187.189], ["M9", 307.160, 187.189], ["M9", 301.410, 187.189], ["M9", 343.160, 38.240], ["M9", 337.160, 38.240], ["M9", 331.410, 38.240], ["M9", 343.160, 98.240], ["M9", 337.160, 98.240], ["M9", 331.410, 98.240], ["M9", 343.160, 158.240], ["M9", 337.160, 158.240], ["M9", 331.410, 158.240], ["M9", 373.160, 11.200], ["M9", 367.160, 11.200], ["M9", 361.410, 11.200], ["M9", 373.160, 68.240], ["M9", 367.160, 68.240], ["M9", 361.410, 68.240], ["M9", 373.160, 128.240], ["M9", 367.160, 128.240], ["M9", 361.410, 128.240], ["M9", 373.160, 187.189], ["M9", 367.160, 187.189], ["M9", 361.410, 187.189], ["M9", 403.160, 38.240], ["M9", 397.160, 38.240], ["M9", 391.410, 38.240], ["M9", 403.160, 98.240], ["M9", 397.160, 98.240], ["M9", 391.410, 98.240], ["M9", 403.160, 158.240], ["M9", 397.160, 158.240], ["M9", 391.410, 158.240]]
-sources.VSS = [["M9", 15.910, 38.240], ["M9", 10.160, 38.240], ["M9", 4.160, 38.240], ["M9", 15.910, 98.240], ["M9", 10.160, 98.240], ["M9", 4.160, 98.240], ["M9", 15.910, 158.240], ["M9", 10.160, 158.240], ["M9", 4.160, 158.240], ["M9", 45.910, 9.700], ["M9", 40.160, 9.700], ["M9", 34.160, 9.700], ["M9", 45.910, 68.240], ["M9", 40.160, 68.240], ["M9", 34.160, 68.240], ["M9", 45.910, 128.240], ["M9", 40.160, 128.240], ["M9", 34.160, 128.240], ["M9", 45.910, 185.700], ["M9", 40.160, 185.700], ["M9", 34.160, 185.700], ["M9", 75.910, 38.240], ["M9", 70.160, 38.240], ["M9", 64.160, 38.240], ["M9", 75.910, 98.240], ["M9", 70.160, 98.240], ["M9", 64.160, 98.240], ["M9", 75.910, 158.240], ["M9", 70.160, 158.240], ["M9", 64.160, 158.240], ["M9", 105.910, 9.700], ["M9", 100.160, 9.700], ["M9", 94.160, 9.700], ["M9", 105.910, 68.240], ["M9", 100.160, 68.240], ["M9", 94.160, 68.240], ["M9", 105.910, 128.240], ["M9", 100.160, 128.240], ["M9", 94.160, 128.240], ["M9", 105.910, 185.700], ["M9", 100.160, 185.700], ["M9", 94.160, 185.700], ["M9", 135.910, 38.240], ["M9", 130.160, 38.240], ["M9", 124.160, 38.240], ["M9", 135.910, 158.240], ["M9", 130.160, 158.240], ["M9", 124.160, 158.240], ["M9", 165.910, 9.700], ["M9", 160.160, 9.700], ["M9", 154.160, 9.700], ["M9", 165.910, 68.240], ["M9", 160.160, 68.240], ["M9", 154.160, 68.240], ["M9", 165.910, 128.240], ["M9", 160.160, 128.240], ["M9", 154.160, 128.240], ["M9", 165.910, 185.700], ["M9", 160.160, 185.700], ["M9", 154.160, 185.700], ["M9", 195.910, 38.240], ["M9", 190.160, 38.240], ["M9", 184.160, 38.240], ["M9", 195.910, 98.240], ["M9", 190.160, 98.240], ["M9", 184.160, 98.240], ["M9", 195.910, 158.240], ["M9", 190.160, 158.240], ["M9", 184.160, 158.240], ["M9", 225.910, 9.700], ["M9", 220.160, 9.700], ["M9", 214.160, 9.700], ["M9", 225.910, 68.240], ["M9", 220.160, 68.240], ["M9", 214.160, 68.240], ["M9", 225.910, 128.240], ["M9", 220.160, 128.240], ["M9", 214.160, 128.240], ["M9", 225.910, 185.700], ["M9", 220.160, 185.700], ["M9", 214.160, 185.700], ["M9", 255.910, 38.240], ["M9", 250.160, 38.240], ["M9", 244.160, 38.240], ["M9", 255.910, 98.240], ["M9", 250.160, 98.240], ["M9", 244.160, 98.240], ["M9", 255.910, 158.240], ["M9", 250.160, 158.240], ["M9", 244.160, 158.240], ["M9", 285.910, 9.700], ["M9", 280.160, 9.700], ["M9", 274.160, 9.700], ["M9", 285.910, 68.240], ["M9", 280.160, 68.240], ["M9", 274.160, 68.240], ["M9", 285.910, 128.240], ["M9", 280.160, 128.240], ["M9", 274.160, 128.240], ["M9", 285.910, 185.700], ["M9", 280.160, 185.700], ["M9", 274.160, 185.700], ["M9", 315.910, 38.240], ["M9", 310.160, 38.240], ["M9", 304.160, 38.240], ["M9", 315.910, 98.240], ["M9", 310.160, 98.240], ["M9", 304.160, 98.240], ["M9", 315.910, 158.240], ["M9", 310.160, 158.240], ["M9", 304.160, 158.240], ["M9", 345.910, 9.700], ["M9", 340.160, 9.700], ["M9", 334.160, 9.700], ["M9", 345.910, 68.240], ["M9", 340.160, 68.240], ["M9", 334.160, 68.240], ["M9", 345.910, 128.240], ["M9", 340.160, 128.240], ["M9", 334.160, 128.240], ["M9", 345.910, 185.700], ["M9", 340.160, 185.700], ["M9", 334.160, 185.700], ["M9", 375.910, 38.240], ["M9", 370.160, 38.240], ["M9", 364.160, 38.240], ["M9", 375.910, 98.240], ["M9", 370.160, 98.240], ["M9", 364.160, 98.240], ["M9", 375.910, 158.240], ["M9", 370.160, 158.240], ["M9", 364.160, 158.240], ["M9", 405.910, 9.700], ["M9", 400.160, 9.700], ["M9", 394.160, 9.700], ["M9", 405.910, 68.240], ["M9", 400.160, 68.240], ["M9", 394.160, 68.240], ["M9", 405.910, 128.240], ["M9", 400.160, 128.240], ["M9", 394.160, 128.240], ["M9", 405.910, 185.700], ["M9", 400.160, 185.700], ["M9", 394.160, 185.700]]
-sources.VDD_SNS = [["M9", 92.660, 98.240], ["M9", 96.660, 98.240], ["M9", 100.660, 98.240], ["M9", 104.660, 98.240]]
-sources.VSS_SNS = [["M9", 122.660, 98.240], ["M9", 126.660, 98.240], ["M9", 130.660, 98.240], ["M9", 134.660, 98.240]]
+sources.VDD = [["M9", 25.160, 11.080], ["M9", 19.160, 11.080], ["M9", 13.410, 11.080], ["M9", 25.160, 68.000], ["M9", 19.160, 68.000], ["M9", 13.410, 68.000], ["M9", 25.160, 128.000], ["M9", 19.160, 128.000], ["M9", 13.410, 128.000], ["M9", 25.160, 186.934], ["M9", 19.160, 186.934], ["M9", 13.410, 186.934], ["M9", 55.160, 38.000], ["M9", 49.160, 38.000], ["M9", 43.410, 38.000], ["M9", 55.160, 98.000], ["M9", 49.160, 98.000], ["M9", 43.410, 98.000], ["M9", 55.160, 158.000], ["M9", 49.160, 158.000], ["M9", 43.410, 158.000], ["M9", 85.160, 11.080], ["M9", 79.160, 11.080], ["M9", 73.410, 11.080], ["M9", 85.160, 68.000], ["M9", 79.160, 68.000], ["M9", 73.410, 68.000], ["M9", 85.160, 128.000], ["M9", 79.160, 128.000], ["M9", 73.410, 128.000], ["M9", 85.160, 186.934], ["M9", 79.160, 186.934], ["M9", 73.410, 186.934], ["M9", 115.160, 38.000], ["M9", 109.160, 38.000], ["M9", 103.410, 38.000], ["M9", 115.160, 158.000], ["M9", 109.160, 158.000], ["M9", 103.410, 158.000], ["M9", 145.160, 11.080], ["M9", 139.160, 11.080], ["M9", 133.410, 11.080], ["M9", 145.160, 68.000], ["M9", 139.160, 68.000], ["M9", 133.410, 68.000], ["M9", 145.160, 128.000], ["M9", 139.160, 128.000], ["M9", 133.410, 128.000], ["M9", 145.160, 186.934], ["M9", 139.160, 186.934], ["M9", 133.410, 186.934], ["M9", 175.160, 38.000], ["M9", 169.160, 38.000], ["M9", 163.410, 38.000], ["M9", 175.160, 98.000], ["M9", 169.160, 98.000], ["M9", 163.410, 98.000], ["M9", 175.160, 158.000], ["M9", 169.160, 158.000], ["M9", 163.410, 158.000], ["M9", 205.160, 11.080], ["M9", 199.160, 11.080], ["M9", 193.410, 11.080], ["M9", 205.160, 68.000], ["M9", 199.160, 68.000], ["M9", 193.410, 68.000], ["M9", 205.160, 128.000], ["M9", 199.160, 128.000], ["M9", 193.410, 128.000], ["M9", 205.160, 186.934], ["M9", 199.160, 186.934], ["M9", 193.410, 186.934], ["M9", 235.160, 38.000], ["M9", 229.160, 38.000], ["M9", 223.410, 38.000], ["M9", 235.160, 98.000], ["M9", 229.160, 98.000], ["M9", 223.410, 98.000], ["M9", 235.160, 158.000], ["M9", 229.160, 158.000], ["M9", 223.410, 158.000], ["M9", 265.160, 11.080], ["M9", 259.160, 11.080], ["M9", 253.410, 11.080], ["M9", 265.160, 68.000], ["M9", 259.160, 68.000], ["M9", 253.410, 68.000], ["M9", 265.160, 128.000], ["M9", 259.160, 128.000], ["M9", 253.410, 128.000], ["M9", 265.160, 186.934], ["M9", 259.160, 186.934], ["M9", 253.410, 186.934], ["M9", 295.160, 38.000], ["M9", 289.160, 38.000], ["M9", 283.410, 38.000], ["M9", 295.160, 98.000], ["M9", 289.160, 98.000], ["M9", 283.410, 98.000], ["M9", 295.160, 158.000], ["M9", 289.160, 158.000], ["M9", 283.410, 158.000], ["M9", 325.160, 11.080], ["M9", 319.160, 11.080], ["M9", 313.410, 11.080], ["M9", 325.160, 68.000], ["M9", 319.160, 68.000], ["M9", 313.410, 68.000], ["M9", 325.160, 128.000], ["M9", 319.160, 128.000], ["M9", 313.410, 128.000], ["M9", 325.160, 186.934], ["M9", 319.160, 186.934], ["M9", 313.410, 186.934], ["M9", 355.160, 38.000], ["M9", 349.160, 38.000], ["M9", 343.410, 38.000], ["M9", 355.160, 98.000], ["M9", 349.160, 98.000], ["M9", 343.410, 98.000], ["M9", 355.160, 158.000], ["M9", 349.160, 158.000], ["M9", 343.410, 158.000], ["M9", 385.160, 11.080], ["M9", 379.160, 11.080], ["M9", 373.410, 11.080], ["M9", 385.160, 68.000], ["M9", 379.160, 68.000], ["M9", 373.410, 68.000], ["M9", 385.160, 128.000], ["M9", 379.160, 128.000], ["M9", 373.410, 128.000], ["M9", 385.160, 186.934], ["M9", 379.160, 186.934], ["M9", 373.410, 186.934]]
+sources.VSS = [["M9", 27.910, 38.000], ["M9", 22.160, 38.000], ["M9", 16.160, 38.000], ["M9", 27.910, 98.000], ["M9", 22.160, 98.000], ["M9", 16.160, 98.000], ["M9", 27.910, 158.000], ["M9", 22.160, 158.000], ["M9", 16.160, 158.000], ["M9", 57.910, 9.580], ["M9", 52.160, 9.580], ["M9", 46.160, 9.580], ["M9", 57.910, 68.000], ["M9", 52.160, 68.000], ["M9", 46.160, 68.000], ["M9", 57.910, 128.000], ["M9", 52.160, 128.000], ["M9", 46.160, 128.000], ["M9", 57.910, 185.580], ["M9", 52.160, 185.580], ["M9", 46.160, 185.580], ["M9", 87.910, 38.000], ["M9", 82.160, 38.000], ["M9", 76.160, 38.000], ["M9", 87.910, 98.000], ["M9", 82.160, 98.000], ["M9", 76.160, 98.000], ["M9", 87.910, 158.000], ["M9", 82.160, 158.000], ["M9", 76.160, 158.000], ["M9", 117.910, 9.580], ["M9", 112.160, 9.580], ["M9", 106.160, 9.580], ["M9", 117.910, 68.000], ["M9", 112.160, 68.000], ["M9", 106.160, 68.000], ["M9", 117.910, 128.000], ["M9", 112.160, 128.000], ["M9", 106.160, 128.000], ["M9", 117.910, 185.580], ["M9", 112.160, 185.580], ["M9", 106.160, 185.580], ["M9", 147.910, 38.000], ["M9", 142.160, 38.000], ["M9", 136.160, 38.000], ["M9", 147.910, 158.000], ["M9", 142.160, 158.000], ["M9", 136.160, 158.000], ["M9", 177.910, 9.580], ["M9", 172.160, 9.580], ["M9", 166.160, 9.580], ["M9", 177.910, 68.000], ["M9", 172.160, 68.000], ["M9", 166.160, 68.000], ["M9", 177.910, 128.000], ["M9", 172.160, 128.000], ["M9", 166.160, 128.000], ["M9", 177.910, 185.580], ["M9", 172.160, 185.580], ["M9", 166.160, 185.580], ["M9", 207.910, 38.000], ["M9", 202.160, 38.000], ["M9", 196.160, 38.000], ["M9", 207.910, 98.000], ["M9", 202.160, 98.000], ["M9", 196.160, 98.000], ["M9", 207.910, 158.000], ["M9", 202.160, 158.000], ["M9", 196.160, 158.000], ["M9", 237.910, 9.580], ["M9", 232.160, 9.580], ["M9", 226.160, 9.580], ["M9", 237.910, 68.000], ["M9", 232.160, 68.000], ["M9", 226.160, 68.000], ["M9", 237.910, 128.000], ["M9", 232.160, 128.000], ["M9", 226.160, 128.000], ["M9", 237.910, 185.580], ["M9", 232.160, 185.580], ["M9", 226.160, 185.580], ["M9", 267.910, 38.000], ["M9", 262.160, 38.000], ["M9", 256.160, 38.000], ["M9", 267.910, 98.000], ["M9", 262.160, 98.000], ["M9", 256.160, 98.000], ["M9", 267.910, 158.000], ["M9", 262.160, 158.000], ["M9", 256.160, 158.000], ["M9", 297.910, 9.580], ["M9", 292.160, 9.580], ["M9", 286.160, 9.580], ["M9", 297.910, 68.000], ["M9", 292.160, 68.000], ["M9", 286.160, 68.000], ["M9", 297.910, 128.000], ["M9", 292.160, 128.000], ["M9", 286.160, 128.000], ["M9", 297.910, 185.580], ["M9", 292.160, 185.580], ["M9", 286.160, 185.580], ["M9", 327.910, 38.000], ["M9", 322.160, 38.000], ["M9", 316.160, 38.000], ["M9", 327.910, 98.000], ["M9", 322.160, 98.000], ["M9", 316.160, 98.000], ["M9", 327.910, 158.000], ["M9", 322.160, 158.000], ["M9", 316.160, 158.000], ["M9", 357.910, 9.580], ["M9", 352.160, 9.580], ["M9", 346.160, 9.580], ["M9", 357.910, 68.000], ["M9", 352.160, 68.000], ["M9", 346.160, 68.000], ["M9", 357.910, 128.000], ["M9", 352.160, 128.000], ["M9", 346.160, 128.000], ["M9", 357.910, 185.580], ["M9", 352.160, 185.580], ["M9", 346.160, 185.580], ["M9", 387.910, 38.000], ["M9", 382.160, 38.000], ["M9", 376.160, 38.000], ["M9", 387.910, 98.000], ["M9", 382.160, 98.000], ["M9", 376.160, 98.000], ["M9", 387.910, 158.000], ["M9", 382.160, 158.000], ["M9", 376.160, 158.000]]
+sources.VDD_SNS = [["M9", 104.660, 98.000], ["M9", 108.660, 98.000], ["M9", 112.660, 98.000], ["M9", 116.660, 98.000]]
+sources.VSS_SNS = [["M9", 134.660, 98.000], ["M9", 138.660, 98.000], ["M9", 142.660, 98.000], ["M9", 146.660, 98.000]]
 
 # Clock domain crossings and asynchronous inputs
 [[crossing]]
