@@ -1038,28 +1038,35 @@ release 1.2's outlines, which releases 1.2 and 1.3 share.
 ==============  ======================  ======================  ==============
 Level           Release 1.3             Release 1.4             Die area goal
 ==============  ======================  ======================  ==============
-``qpv_lane``    110.268 x 72.090 um     115.668 x 75.600 um     8,030 um2
-                (7,949.2 um2)           (8,744.5 um2)
+``qpv_lane``    110.268 x 72.090 um     110.538 x 72.360 um     8,030 um2
+                (7,949.2 um2)           (7,998.5 um2)
 ``qpv_budget``  148.014 x 96.120 um     152.496 x 98.820 um     15,130 um2
                 (14,227.1 um2)          (15,069.7 um2)
-``pepino_qpv``  396.670 x 196.500 um    411.952 x 196.520 um    81,950 um2
-                (77,945.7 um2)          (80,956.8 um2)
+``pepino_qpv``  396.670 x 196.500 um    401.692 x 196.040 um    81,950 um2
+                (77,945.7 um2)          (78,747.7 um2)
 ==============  ======================  ======================  ==============
 
-The lane misses its goal, since its cell area grew 10.9% at synthesis (3,977.0 to
-4,412.2 um2). The top keeps seven rows of bumps at 196.52 um, within the 420 x 210 um
-pitch, and its spine narrows from 47 um to 41 um and the trunk opening from 22.43 um to
-17.78 um, since the lanes stand taller.
+With RVT and LVT only, the lane's cell area grew 10.9% at synthesis (3,977.0 to 4,412.2
+um2) and its die of 8,744.5 um2 missed the goal. With SLVT (see `Threshold voltages`_) its
+cells take 3,986.8 um2 and the die 7,998.5 um2. The top keeps seven rows of bumps at 196.04
+um, within the 420 x 210 um pitch, with a spine of 47 um and a trunk opening of 20.54 um.
+The placer aligns each partition's pins with the tracks, so the floorplan script moves the
+east lanes west until each channel between lane columns is at most 11.95 um (11.862 um).
 
 Threshold voltages
 ------------------
 
-Synthesis maps each level with RVT and LVT cells only, and layout repair may not pick SLVT
-cells. SLVT is taken only where a path cannot close otherwise, and then only by repair on
-that path's cells, so its share stays far under the specification's 35%. The layout check
-reports the share of RVT, LVT and SLVT cells at every level from its final DEF and fails
-above 35% (``make check-top``), and CI shows it failing on a placed lane with four cells in
-ten swapped to SLVT (``make vt-mix-bad``).
+The budget partition and the top are synthesized with RVT and LVT cells only, and their layout
+repair may not pick SLVT cells. The lane at 0.8 ns needs SLVT for its footprint rather than
+its timing. Synthesized with RVT and LVT, its cells grew 10.9% and its die missed its goal of
+8,030 um2 at 8,744.5 um2. SLVT cells are faster at the same size, so the lane is synthesized
+with all three flavors at the tool's highest effort, and its repair may resize a cell within
+SLVT. Barred from SLVT, repair swapped every SLVT cell that it resized for a larger RVT or LVT
+one, and the same netlist routed 18.9 ps slower at 2.7 points more utilization. The lane's
+SLVT share is 18.4% after synthesis and 27.9% after routing, under the specification's 35%,
+at the cost of leakage. The layout check reports the share of RVT, LVT and SLVT cells at every
+level from its final DEF and fails above 35% (``make check-top``), and CI shows it failing on
+a placed lane with four cells in ten swapped to SLVT (``make vt-mix-bad``).
 
 Clock trees at 0.8 ns
 ---------------------

@@ -94,24 +94,32 @@ Budget, total                                      3,165.6    3,597.0
 Top, total                                         2,461.4    2,467.0
 =================================================  =========  =========
 
-The floorplans size each partition at its starting utilization from this area. The lane's
-die grows from 7,949.2 to 8,744.5 um2 (115.668 x 75.6 um) and misses its goal of 8,030 um2.
-Three attempts at its area:
+The floorplans size each partition at its starting utilization from this area. With RVT and
+LVT the lane's die grows from 7,949.2 to 8,744.5 um2 (115.668 x 75.6 um) and misses its goal
+of 8,030 um2. Four attempts at its area, each routed through the ECO stage:
 
-=========================================  ==========  ==========  =================
-Lane netlist                               Cells       Die um2     Routed
-=========================================  ==========  ==========  =================
-RVT and LVT, 40 ps of synthesis margin     30,008      8,744.5     +8.9 ps, kept
-SLVT allowed in synthesis, 40 ps           27,310      8,236.9     +6.3 ps, 67.1%
-SLVT allowed in synthesis, 20 ps           26,976      8,179.0     +6.2 ps, 68.4%
-=========================================  ==========  ==========  =================
+=================================================  ======  =======  ================  ======  =====
+Lane netlist                                       Cells   Die um2  Routed setup      Util.   SLVT
+=================================================  ======  =======  ================  ======  =====
+RVT and LVT, 40 ps of synthesis margin             30,008  8,744.5  +8.9 ps           63.6%   0%
+SLVT allowed in synthesis, 40 ps                   27,310  8,236.9  +6.3 ps           67.1%   5.1%
+SLVT allowed in synthesis, 20 ps                   26,976  8,179.0  +6.2 ps           68.4%   4.1%
+SLVT, highest effort, 40 ps, repair within SLVT    25,367  7,998.5  +29.5 ps          65.4%   27.9%
+=================================================  ======  =======  ================  ======  =====
 
-Synthesis put 29.4% of the cells in SLVT, but layout repair, which may not pick SLVT, swapped
-most of those it resized, and the routed lanes held 5.1% and 4.1% of SLVT at a utilization of
-67.1% and 68.4%. The last broke the layout check's limit of ten points over the start. The
-lane therefore keeps RVT and LVT, and its die goal stands in the pending list. The budget
-partition's die is 15,069.7 um2 (152.496 x 98.82 um) against 15,130 um2, and the top's
-80,957 um2 (411.952 x 196.52 um) against 81,950 um2, within the 420 x 210 um pitch.
+Synthesis put 29.4% of the cells in SLVT in the second and third attempts, but layout repair,
+which could not pick SLVT, swapped most of those it resized for larger RVT and LVT cells. The
+third broke the layout check's limit of ten points of utilization over the start. The fourth
+attempt changes both causes. Synthesis runs at the tool's highest effort, which took the die
+from 8,236.9 um2 at the default effort to 8,022.0 um2 at high and 7,998.5 um2 at the highest
+(3,986.8 um2 of cells), and repair may resize within SLVT. Without SLVT the highest effort
+gave 8,385.3 um2. On the same netlist at high effort (die 8,022.0 um2), repair barred from
+SLVT routed at -1.2 ps and 67.3%, and repair within SLVT at +17.7 ps and 64.6%. The fourth
+attempt is the lane of release 1.4, at 110.538 x 72.36 um, and its die goal has left the
+pending list. It routed with 12.1 ps of hold slack, and its SLVT share is 18.4% after
+synthesis and 27.9% after routing. The utilization of the first attempt is that of the clean
+run of 2dd5648, and the fourth attempt's figures are from its trial build. The budget
+partition's die is 15,069.7 um2 (152.496 x 98.82 um) against 15,130 um2.
 
 Port registers at the top
 -------------------------
