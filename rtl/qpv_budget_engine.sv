@@ -59,8 +59,7 @@ module qpv_budget_engine (
   localparam logic [2:0] STATE_STASH_LOAD = 3'd5;
   localparam logic [2:0] STATE_STASH_WRITE = 3'd6;
 
-  localparam logic [9:0] STASH_STEP = 10'd512;
-  localparam logic [4:0] BACKLOG_LIMIT = 5'd16;
+  localparam logic [9:0] BACKLOG_LIMIT = 10'd513;
   localparam logic [4:0] MOVE_LIMIT = 5'd16;
 
   logic [2:0]       state;
@@ -75,6 +74,7 @@ module qpv_budget_engine (
   logic [3:0]       mask;
   logic [3:0][11:0] age;
   logic [2:0]       step;
+  logic [6:0]       next_row;
   logic [1:0]       slot;
   logic             single;
   logic [27:0]      product;
@@ -82,10 +82,15 @@ module qpv_budget_engine (
   logic             spoiled;
   logic [3:0]       freed;
   logic [3:0]       wait_count;
-  logic [9:0]       sweep_position;
+  logic [2:0]       busy_count;
+  logic [3:0][6:0] row_position;
+  logic [3:0]       bank_done;
+  logic             stash_done;
+  logic [1:0]       bank_pointer;
   logic [2:0]       stash_position;
   logic [15:0]      pass_count;
-  logic [4:0]       backlog;
+  logic [9:0]       backlog;
+  logic             kick_turn;
   logic [2:0]       kick_pointer;
   logic [1:0]       victim_counter;
   logic [11:0]      last_now;
@@ -156,6 +161,37 @@ module qpv_budget_engine (
       end
     end
   end
+
+  // Pick the sweep's bank, the first one that this pass has not finished from the pointer on, or from the bank
+  // after the target when the sweep moves on
+  function automatic logic [1:0] first_open(input logic [1:0] start, input logic [3:0] done);
+    first_open = start;
+    for (int k = 3; k >= 0; k--) begin
+      if (!done[start + 2'(k)]) begin
+        first_open = start + 2'(k);
+      end
+    end
+  endfunction
+
+  logic [1:0] target_index;
+  logic [1:0] sweep_bank;
+  logic [1:0] rotate_bank;
+
+  assign target_index = {target_way, target_bucket[7]};
+  assign sweep_bank = first_open(bank_pointer, bank_done);
+  assign rotate_bank = first_open(target_index + 2'd1, bank_done);
+
+  // Share the engine between sweep and kick-out
+  // A kick-out move passed over for a sweep step goes next, so neither starves the other at any tick length.
+  logic sweep_ready;
+  logic kick_ready;
+  logic take_kick;
+  logic other_free;
+
+  assign sweep_ready = enable & (backlog != 10'd0);
+  assign kick_ready = enable & kick_found;
+  assign take_kick = kick_ready & (~sweep_ready | kick_turn);
+  assign other_free = sweep_ready & ((~bank_done & ~bank_busy) != 4'd0);
 
   // Read the stash entry of a refresh or kick-out step from registers alone
   // The idle state reads only the home and fingerprint of the pick, so the pick's round-robin search does not
@@ -250,7 +286,13 @@ module qpv_budget_engine (
   logic commit;
   logic stash_commit;
   logic stash_last;
+  logic stash_end;
+  logic bank_step_done;
   logic step_done;
+  logic pass_end;
+  logic bank_taken;
+  logic untouched;
+  logic give_way;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -265,7 +307,8 @@ module qpv_budget_engine (
   assign mask_left = mask & ~slot_hold & ~slot_commit;
   assign write_blocked = mask_left != 4'd0;
 
-  // A slot blocked for sixteen cycles (one source writing its macro every cycle) is left for the next pass
+  // A slot that the lookup's writes alone block for sixteen cycles (one source writing its macro every cycle) is
+  // left for the next pass. Cycles in which a request reads the bank do not count.
   assign wait_over = wait_count == 4'd15;
 
   assign abort = spoiled | hazard;
@@ -280,13 +323,43 @@ module qpv_budget_engine (
 
   assign sweep_skip = (state == STATE_WRITE) & ~kick & abort & (retried | (mask != 4'hf));
   assign stash_skip = (state == STATE_STASH_WRITE) & abort & retried;
-  assign step_done = ((commit | sweep_skip) & ~kick)
-                     | (stash_last & (stash_commit | stash_skip | ((state == STATE_STASH_LOAD) & ~stash_read[77])));
+  assign bank_step_done = (commit | sweep_skip) & ~kick;
+  assign stash_end = stash_last & (stash_commit | stash_skip | ((state == STATE_STASH_LOAD) & ~stash_read[77]));
+  assign step_done = bank_step_done | stash_end;
 
-  assign read_valid = (state == STATE_READ) & ~bank_busy[{target_way, target_bucket[7]}];
+  // A pass ends when every bank and the stash are done. The stash normally comes last.
+  assign pass_end = (bank_step_done & stash_done & (target_bucket[6:0] == 7'd127)
+                     & ((bank_done | (4'd1 << target_index)) == 4'hf))
+                    | (stash_end & (bank_done == 4'hf));
+
+  // Move on to the next bank after four cycles of waiting for a busy one, and take the stash early after eight
+  logic sweep_rotate;
+  logic early_stash;
+
+  assign early_stash = (state == STATE_READ) & ~kick & ~read_valid & (busy_count == 3'd7) & ~stash_done;
+  assign sweep_rotate = (state == STATE_READ) & ~kick & ~read_valid & (busy_count[1:0] == 2'd3) & ~early_stash;
+
+  // Give up a write that has not started once requests have read the bank for eight cycles and other sweep work
+  // can go. Nothing is written, so the step is simply repeated later. The eight cycles keep a step that has
+  // done its refill from being thrown away on every short burst.
+  assign bank_taken = bank_busy[target_index];
+  assign untouched = kick | (mask == 4'hf);
+  assign give_way = (state == STATE_WRITE) & ~abort & ~commit & bank_taken & untouched & other_free
+                    & (busy_count == 3'd7);
+
+  // Chain the next row of the bank onto a finished write
+  // The read of the next row shares the write's cycle, which is safe because the two rows differ. On a bank
+  // that requests read in most cycles, one free cycle then serves two steps. A waiting kick-out move breaks
+  // the chain to take its turn.
+  logic chain;
+
+  assign chain = (state == STATE_WRITE) & ~kick & commit & ~write_blocked & ~bank_taken
+                 & (target_bucket[6:0] != 7'd127) & (backlog > 10'd1) & ~kick_ready;
+
+  assign read_valid = ((state == STATE_READ) & ~bank_busy[target_index]) | chain;
   assign read_way = target_way;
   assign read_bank = target_bucket[7];
-  assign read_row = target_bucket[6:0];
+  assign read_row = (state == STATE_WRITE) ? next_row : target_bucket[6:0];
 
   assign write_valid = slot_commit != 4'd0;
   assign write_way = target_way;
@@ -318,18 +391,19 @@ module qpv_budget_engine (
   end
 
   // Sweep schedule: a step is due every tick
+  // Due steps wait up to one whole pass. More would only let the sweep run passes back to back later.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_now <= 12'd0;
-      backlog <= 5'd0;
+      backlog <= 10'd0;
     end else begin
       last_now <= cfg_now;
       if (enable && cfg_now != last_now && !step_done) begin
         if (backlog != BACKLOG_LIMIT) begin
-          backlog <= backlog + 5'd1;
+          backlog <= backlog + 10'd1;
         end
       end else if (step_done && !(enable && cfg_now != last_now)) begin
-        backlog <= backlog - 5'd1;
+        backlog <= backlog - 10'd1;
       end
     end
   end
@@ -340,38 +414,64 @@ module qpv_budget_engine (
       state <= STATE_IDLE;
       kick <= 1'b0;
       spoiled <= 1'b0;
-      sweep_position <= 10'd0;
+      row_position <= '0;
+      bank_done <= 4'd0;
+      stash_done <= 1'b0;
+      bank_pointer <= 2'd0;
       stash_position <= 3'd0;
+      kick_turn <= 1'b0;
       kick_pointer <= 3'd0;
       victim_counter <= 2'd0;
       retried <= 1'b0;
       wait_count <= 4'd0;
+      busy_count <= 3'd0;
       claimed <= 4'd0;
       held_occupied <= 4'd0;
     end else begin
       case (state)
         STATE_IDLE: begin
           wait_count <= 4'd0;
-          if (enable && backlog != 5'd0) begin
-            kick <= 1'b0;
-            if (sweep_position == STASH_STEP) begin
-              state <= STATE_STASH_LOAD;
-            end else begin
-              state <= STATE_READ;
-            end
-          end else if (enable && kick_found) begin
+          busy_count <= 3'd0;
+          if (take_kick) begin
             kick <= 1'b1;
+            kick_turn <= 1'b0;
             state <= STATE_READ;
+          end else if (sweep_ready) begin
+            kick <= 1'b0;
+            kick_turn <= kick_ready;
+            state <= (bank_done == 4'hf) ? STATE_STASH_LOAD : STATE_READ;
           end
         end
 
         // A sweep step checks requests from its first refill cycle on. Each request that writes the bucket
         // after the read is still in flight then.
+        // A step does not wait here for long on a bank that requests read. The sweep moves on to its next bank,
+        // or lets a waiting kick-out move try its own bucket, and a kick-out move hands back to the sweep.
         STATE_READ: begin
           if (read_valid) begin
             spoiled <= kick & conflict;
             claimed <= 4'd0;
+            busy_count <= 3'd0;
             state <= STATE_DATA;
+          end else if (kick) begin
+            if (sweep_ready) begin
+              kick <= 1'b0;
+              kick_pointer <= kick_entry + 3'd1;
+              if (bank_done == 4'hf) begin
+                state <= STATE_IDLE;
+              end
+            end
+          end else begin
+            if (busy_count != 3'd7) begin
+              busy_count <= busy_count + 3'd1;
+            end
+            if (early_stash) begin
+              state <= STATE_STASH_LOAD;
+            end else if (sweep_rotate) begin
+              bank_pointer <= rotate_bank;
+              retried <= 1'b0;
+              kick <= kick_ready;
+            end
           end
         end
 
@@ -404,23 +504,50 @@ module qpv_budget_engine (
             state <= STATE_IDLE;
             if (kick) begin
               kick_pointer <= kick_entry + 3'd1;
-            end else if (retried || mask != 4'hf) begin
-              sweep_position <= sweep_position + 10'd1;
-              retried <= 1'b0;
             end else begin
-              retried <= 1'b1;
+              retried <= ~retried & (mask == 4'hf);
+            end
+          end else if (give_way) begin
+            state <= STATE_IDLE;
+            if (kick) begin
+              kick_pointer <= kick_entry + 3'd1;
+            end else begin
+              bank_pointer <= target_index + 2'd1;
+              retried <= 1'b0;
             end
           end else begin
-            wait_count <= wait_count + 4'd1;
-            if (!write_blocked || wait_over) begin
+            if (!bank_taken) begin
+              wait_count <= wait_count + 4'd1;
+            end else if (busy_count != 3'd7) begin
+              busy_count <= busy_count + 3'd1;
+            end
+            if (chain) begin
+              state <= STATE_DATA;
+              spoiled <= 1'b0;
+              claimed <= 4'd0;
+              wait_count <= 4'd0;
+              busy_count <= 3'd0;
+              retried <= 1'b0;
+            end else if (!write_blocked || wait_over) begin
               state <= STATE_IDLE;
               if (kick) begin
                 kick_pointer <= kick_entry + 3'd1;
                 victim_counter <= victim_counter + {1'b0, uses_victim & ~write_blocked};
               end else begin
-                sweep_position <= sweep_position + 10'd1;
                 retried <= 1'b0;
               end
+            end
+          end
+
+          // Advance the bank of a finished step
+          if (bank_step_done) begin
+            row_position[target_index] <= target_bucket[6:0] + 7'd1;
+            if (pass_end) begin
+              bank_pointer <= 2'd0;
+              bank_done <= 4'd0;
+              stash_done <= 1'b0;
+            end else if (target_bucket[6:0] == 7'd127) begin
+              bank_done[target_index] <= 1'b1;
             end
           end
         end
@@ -430,7 +557,9 @@ module qpv_budget_engine (
           if (!stash_read[77]) begin
             if (stash_last) begin
               stash_position <= 3'd0;
-              sweep_position <= 10'd0;
+              stash_done <= ~pass_end;
+              bank_done <= pass_end ? 4'd0 : bank_done;
+              bank_pointer <= pass_end ? 2'd0 : bank_pointer;
               state <= STATE_IDLE;
             end else begin
               stash_position <= stash_position + 3'd1;
@@ -449,7 +578,9 @@ module qpv_budget_engine (
           end else if (stash_last) begin
             retried <= 1'b0;
             stash_position <= 3'd0;
-            sweep_position <= 10'd0;
+            stash_done <= ~pass_end;
+            bank_done <= pass_end ? 4'd0 : bank_done;
+            bank_pointer <= pass_end ? 2'd0 : bank_pointer;
             state <= STATE_IDLE;
           end else begin
             retried <= 1'b0;
@@ -471,19 +602,33 @@ module qpv_budget_engine (
   always_ff @(posedge clk) begin
     case (state)
       STATE_IDLE: begin
-        if (enable && backlog != 5'd0) begin
-          if (sweep_position != STASH_STEP) begin
-            target_way <= sweep_position[8];
-            target_bucket <= sweep_position[7:0];
-          end
-        end else if (enable && kick_found) begin
+        if (take_kick) begin
           kick_entry <= kick_choice;
           target_way <= ~stash[kick_choice][13];
           target_bucket <= kick_partner;
+        end else if (sweep_ready) begin
+          target_way <= sweep_bank[1];
+          target_bucket <= {sweep_bank[0], row_position[sweep_bank]};
+        end
+      end
+
+      // Load the bucket that the next cycle tries
+      STATE_READ: begin
+        if (sweep_rotate && kick_ready) begin
+          kick_entry <= kick_choice;
+          target_way <= ~stash[kick_choice][13];
+          target_bucket <= kick_partner;
+        end else if (sweep_rotate) begin
+          target_way <= rotate_bank[1];
+          target_bucket <= {rotate_bank[0], row_position[rotate_bank]};
+        end else if (kick && !read_valid && sweep_ready) begin
+          target_way <= sweep_bank[1];
+          target_bucket <= {sweep_bank[0], row_position[sweep_bank]};
         end
       end
 
       STATE_DATA: begin
+        next_row <= target_bucket[6:0] + 7'd1;
         if (kick) begin
           mask <= 4'd1 << kick_slot;
           adds_entry <= bank_free != 4'd0;
@@ -507,6 +652,9 @@ module qpv_budget_engine (
         if (!abort) begin
           mask <= mask & ~slot_commit;
         end
+        if (chain) begin
+          target_bucket[6:0] <= next_row;
+        end
       end
 
       STATE_STASH_LOAD: begin
@@ -525,12 +673,7 @@ module qpv_budget_engine (
 
   // Count the passes
   // A pass ends once every 513 steps, so the count has a clock gate of its own.
-  logic pass_end;
   logic pass_clk;
-
-  assign pass_end = ~rst & stash_last
-                    & (((state == STATE_STASH_LOAD) & ~stash_read[77])
-                       | ((state == STATE_STASH_WRITE) & ~(abort & ~retried)));
 
   qpv_clock_gate u_pass_gate (
     .clk       (clk),
