@@ -115,3 +115,51 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level))))
 
 .PHONY: reset-xcheck reset-xcheck-bad $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-cut-$(level))
+
+# Lane bench, built once for each SipHash unit count, in Poppy and in Verilator
+# The three-cycle rate case needs four units, so the three-unit lane runs only the others.
+LANE_BENCH_DIR ?= build/lane_bench
+LANE_BENCH_FILES = $(SYNTH_RTL_qpv_lane) tests/qpv_lane_tb.sv
+LANE_CASES_3 ?= lane_spaced lane_gaps
+LANE_CASES_4 ?= lane_rate lane_spaced lane_gaps
+LANE_UNITS ?= 3 4
+
+$(LANE_BENCH_DIR)/files.f: $(LANE_BENCH_FILES) FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(LANE_BENCH_FILES); echo "-v $(SIM_CELL_LIBRARY)"; } > $@
+
+# Judge one run by its exit code and its verdict line
+define lane_run
+echo "lane-bench: $(1) $(2) units, $(3)"; \
+if $(4) +case=tests/cases/$(3).mem > $(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+  && grep -q '^LANE BENCH PASS' $(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log; then \
+  echo "lane-bench: $(1) $(2) units, $(3) passed"; \
+else status=1; grep -E 'MISMATCH|lane_bench: [0-9]+ cycles|LANE BENCH|rror' $(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log | sed -n 1,30p || true; \
+  echo "lane-bench: $(1) $(2) units, $(3) FAILED ($(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log)"; fi
+endef
+
+lane_poppy = poppy sim -f $(LANE_BENCH_DIR)/files.f --top qpv_lane_tb -G SIPHASH_UNITS=$(1) --timescale 1ns/1ps \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(LANE_BENCH_DIR)/poppy_cache_$(1)
+
+$(LANE_BENCH_DIR)/verilator_%/Vqpv_lane_tb: $(LANE_BENCH_FILES) FORCE
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) -GSIPHASH_UNITS=$* \
+	  --top-module qpv_lane_tb --Mdir $(@D) $(LANE_BENCH_FILES) -v $(SIM_CELL_LIBRARY) > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+lane-bench: $(LANE_BENCH_DIR)/files.f $(foreach units,$(LANE_UNITS),$(LANE_BENCH_DIR)/verilator_$(units)/Vqpv_lane_tb)
+	@status=0; \
+	$(foreach units,$(LANE_UNITS),$(foreach case,$(LANE_CASES_$(units)), \
+	  $(call lane_run,poppy,$(units),$(case),$(call lane_poppy,$(units))); \
+	  $(call lane_run,verilator,$(units),$(case),$(LANE_BENCH_DIR)/verilator_$(units)/Vqpv_lane_tb);)) \
+	exit $$status
+
+# The bench must reject a case with one wrong expected class
+lane-bench-bad: $(LANE_BENCH_DIR)/files.f $(LANE_BENCH_DIR)/verilator_3/Vqpv_lane_tb
+	@status=0; \
+	$(call lane_run,poppy,3,lane_bad,$(call lane_poppy,3)); \
+	$(call lane_run,verilator,3,lane_bad,$(LANE_BENCH_DIR)/verilator_3/Vqpv_lane_tb); \
+	if [ $$status = 0 ]; then echo "lane-bench-bad: the bench passed a wrong expected value"; exit 1; fi; \
+	echo "lane-bench-bad: failed as it must"
+
+.PHONY: lane-bench lane-bench-bad
