@@ -72,6 +72,11 @@ step_fails() {
 # Reference model
 step model-selftest python3 model/test_model.py -v
 step cases-current bash -c 'python3 model/gen_cases.py --check'
+step lane-cases-current python3 model/gen_lane_cases.py --check
+
+# Lane testbench at the lane's ports, and its bad input
+step lane-bench make lane-bench
+step lane-bench-bad-input make lane-bench-bad
 
 # Specification checks of each level: sources, bench, coverage, mutants
 function_steps=()
