@@ -177,14 +177,17 @@ Packet stream
 The bus carries one beat per cycle with no backpressure. Byte 0 of a beat is
 ``data[511:504]`` and is the first byte on the wire. Byte 63 is ``data[7:0]``. On the end
 beat, ``empty`` gives the number of unused bytes at the end, so bytes ``64 - empty`` to 63
-are unused. A packet runs from a valid beat with ``sop`` set to the next valid beat with
-``eop`` set. A one-beat packet has both set on the same beat.
+are unused. ``empty`` counts only on a beat with ``eop`` set. A packet runs from a valid
+beat with ``sop`` set to the next valid beat with ``eop`` set. A one-beat packet has both
+set on the same beat.
 
 You must present at most one start beat per cycle, which the bus width already
 guarantees. Cycles with ``valid`` low may fall between the beats of a packet, and they
-leave as they came. A valid beat with ``sop`` low outside any packet passes through
-unchanged and has no verdict. A start beat inside a packet starts a new packet, and the
-earlier packet is taken to end on the beat before it.
+leave as they came. How many of them the lane waits for among a packet's first three
+beats is given in `Classification`_. A valid beat with ``sop`` low outside any packet
+passes through unchanged and has no verdict. A start beat inside a packet starts a new
+packet, and the earlier packet is taken to end on the valid beat before it, which then
+counts all 64 bytes.
 
 Egress
 ------
@@ -203,35 +206,38 @@ Packet timing
 -------------
 
 Cycle 0 is the cycle in which a packet's start beat sits in the ingress port register.
-Every packet takes the same path, so the table below holds for every packet.
+The lane's stages run *g* cycles later for a packet whose window waited *g* cycles for
+its beats (0 to 3, see `Classification`_). The top holds each lane's result until
+cycle 25, so every packet meets the budget partition, the verdict and the egress in the
+same cycles.
 
-=====  =========  ==========================================================
-Cycle  Level      Stage
-=====  =========  ==========================================================
-0      top        Ingress port register
-1      top        Dispatch register (lane number, take strobe, ready gate)
-2      top        Trunk registers, one for lanes 0 and 2 and one for lanes 1
-                  and 3, drive ``lane_in_*``
-3-5    lane       Lane input register holds beats 0, 1 and 2
-6-7    lane       Field extraction
-8-19   lane       SipHash, one SipRound a cycle
-20     lane       Finalization, tag compare and token age
-21     lane       Lane result register, drives ``lane_res_*``
-22     top        Result capture register of each lane
-23     top        Budget request register, drives ``bud_req_*``
-24     budget     Request input register, address hash
-25     budget     Table read
-26     budget     Fingerprint compare and row patch
-27     budget     Refill
-28     budget     Charge and write-back decision
-29     budget     Reply register, drives ``bud_rsp_*``
-30     top        Verdict register
-31     top        Alignment register
-34     top        Egress port register
-=====  =========  ==========================================================
+=============  =========  ==========================================================
+Cycle          Level      Stage
+=============  =========  ==========================================================
+0              top        Ingress port register
+1              top        Dispatch register (lane number, take strobe, ready gate)
+2              top        Trunk registers, one for lanes 0 and 2 and one for lanes 1
+                          and 3, drive ``lane_in_*``
+3-8            lane       Lane input register holds beats 0, 1 and 2 (cycles 3 to 5
+                          when ``valid`` stays high)
+6+g to 7+g     lane       Field extraction
+8+g to 19+g    lane       SipHash, one SipRound a cycle
+20+g           lane       Finalization, tag compare and token age
+21+g           lane       Lane result register, drives ``lane_res_*``
+22+g to 25     top        Result capture register of each lane
+26             top        Budget request register, drives ``bud_req_*``
+27             budget     Request input register, address hash
+28             budget     Table read
+29             budget     Fingerprint compare and row patch
+30             budget     Refill
+31             budget     Charge and write-back decision
+32             budget     Reply register, drives ``bud_rsp_*``
+33             top        Verdict register
+34             top        Egress port register
+=============  =========  ==========================================================
 
-The lane's own latency, from its input register to its result register, is 18 cycles.
-The budget partition's own latency, from its request input register to its reply
+The lane's own latency, from its input register to its result register, is 18 + *g*
+cycles. The budget partition's own latency, from its request input register to its reply
 register, is 5 cycles.
 
 Time base
@@ -247,17 +253,26 @@ wraps modulo 2\ :sup:`32`.
 
 For a packet whose start beat is in the ingress port register in cycle *t*:
 
-* The token age is computed with ``now`` as held in cycle *t* + 20.
-* The budget refill and the stored timestamp use ``now`` as held in cycle *t* + 26.
+* The token age is computed with ``now`` as held in cycle *t* + 20 + *g*.
+* The budget refill and the stored timestamp use ``now`` as held in cycle *t* + 29.
 
 
 Classification
 ==============
 
-A lane reads only the first three beats of a packet (bytes 0 to 191), called the
-window. A packet shorter than three beats fills the window with the bytes it has. Each
-header that the classification reads must end inside the window and inside the packet.
+A lane reads at most the first three beats of a packet (bytes 0 to 191), called the
+window. The window takes the packet's valid beats as they arrive in the cycle of the start
+beat and the five cycles after it (cycles 3 to 8 at the lane input register), so up to
+three cycles with ``valid`` low may fall among the first three beats. The window closes
+at its third beat, at the packet's end beat, at the next start beat or at the end of
+cycle 8, whichever comes first. Beats after that are outside the window. The window
+waited *g* cycles when it closes in cycle 5 + *g*, and *g* is 0 when it closes in cycle 5
+or earlier.
+
+Each header that the classification reads must end inside the bytes that the window took.
 When one does not, the packet is class Malformed and the classification stops there.
+This comes before every rule below, also where the header's own fields (an IPv4 version,
+IHL or protocol, or an IPv6 next header) would give class Other.
 
 Headers
 -------
@@ -268,21 +283,23 @@ Ethernet
    is IPv6. Any other EtherType, including a second tag, gives class Other.
 
 IPv4
-   The version must be 4, IHL at least 5 and the protocol 17 (UDP). A packet that
-   fails any of these is class Other. Options are skipped using IHL. A nonzero fragment
-   offset makes the packet a later fragment, and its UDP header is not read. A first
-   fragment (offset 0 with MF set) is classified by its UDP header. The charged
+   The version must be 4 and IHL at least 5, otherwise the packet is class Other and its
+   IPv4 header is taken as 20 bytes long. Options are skipped using IHL. A nonzero
+   fragment offset makes the packet a later fragment, and its UDP header is not read.
+   Otherwise the protocol must be 17 (UDP), and any other value gives class Other. A
+   first fragment (offset 0 with MF set) is classified by its UDP header. The charged
    length is the total length, and the source address is mapped to IPv6 as
    ``::ffff:a.b.c.d``.
 
 IPv6
-   The version must be 6, otherwise the packet is class Other. The next-header chain
-   skips hop-by-hop (0), routing (43) and destination options (60) headers, each
-   (``hdr_ext_len`` + 1) * 8 bytes long, and fragment headers (44, 8 bytes). A fragment
-   header with a nonzero offset makes the packet a later fragment. At most four
-   extension headers are skipped, and a fifth makes the packet Malformed. A final
-   next header of 17 is UDP, and any other value gives class Other. The charged length
-   is the payload length plus 40, saturated at 65,535.
+   The version must be 6, otherwise the packet is class Other and its IPv6 header is
+   taken as 40 bytes long. The next-header chain skips hop-by-hop (0), routing (43) and
+   destination options (60) headers, each (``hdr_ext_len`` + 1) * 8 bytes long, and
+   fragment headers (44, 8 bytes). A fragment header with a nonzero offset ends the chain
+   and makes the packet a later fragment. At most four extension headers are skipped,
+   and a fifth makes the packet Malformed. A final next header of 17 is UDP, and any
+   other value gives class Other. The charged length is the payload length plus 40,
+   saturated at 65,535.
 
 UDP
    Source port, destination port, length and checksum (8 bytes). Only the ports are
@@ -304,7 +321,8 @@ Classes
 
 The first rule that matches gives the class, so the order below is the priority.
 
-#. A later fragment (IPv4 or IPv6 with a nonzero offset) is class Later fragment.
+#. A later fragment (IPv4 or IPv6 with a nonzero offset) is class Later fragment,
+   whatever its protocol or the next header of its fragment header.
 #. A UDP destination port equal to a nonzero entry of the server port list selects
    QUIC. Byte 0 bit 7 set with type bits 5:4 equal to 00 is an Initial packet, which is
    class Initial without token when its token length is 0 and class Initial with token
@@ -646,15 +664,15 @@ Budget table
 A request never waits for background work, and background work never writes a slot or
 stash entry that a request in flight can still write. A refresh step reads its bucket,
 and from the next cycle until its last write it checks every request for that bucket
-from cycle 25 to cycle 30, one cycle past the request's write to the macros. Each
+from cycle 28 to cycle 33, one cycle past the request's write to the macros. Each
 request is treated as follows:
 
 * A request whose fingerprint is held by an occupied slot of the row can write only that
   slot, because an address is stored at most once. The step leaves that slot to the
   request and writes the others.
-* A request that is known to write elsewhere does not affect the step. From cycle 28 on
-  this follows from its location, at cycle 27 from a hit in the other way or in the
-  stash, and at cycles 25 and 26 from the lookup one ahead when both are for the same
+* A request that is known to write elsewhere does not affect the step. From cycle 31 on
+  this follows from its location, at cycle 30 from a hit in the other way or in the
+  stash, and at cycles 28 and 29 from the lookup one ahead when both are for the same
   source (equal bucket *a* and fingerprint).
 * Any other request may insert into any slot of the bucket, and it drops the step.
 
@@ -665,9 +683,9 @@ row, or after it wrote part of its bucket, is passed over until the next pass. T
 holds for a slot whose macro the lookup writes in 16 cycles in a row. Only requests of
 the last kind above can make the sweep pass over a bucket.
 
-The lookup does not send a table write of cycle 29 to the macros when the request one
+The lookup does not send a table write of cycle 32 to the macros when the request one
 behind writes the same slot in the next cycle. The newer write supersedes it, and the
-row patches at cycles 25 and 26 forward it to every later request until it lands. A
+row patches at cycles 28 and 29 forward it to every later request until it lands. A
 source that sends every cycle thus leaves its macro's write port to the sweep until its
 last request. A lookup takes the row of the lookup one cycle ahead in place of reading
 the bank only when both are for the same source. The sweep can write that bank in the
@@ -1017,9 +1035,12 @@ active high), ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (6 bits f
 qpv_lane
 --------
 
-The lane has one parameter, ``SIPHASH_UNITS`` (3, or 4 if timing needs it). The top deals
-packets to the four lanes in turn, starting with lane 0 after a core reset, so a lane
-receives at most one packet every four cycles.
+The lane has one parameter, ``SIPHASH_UNITS`` (*N*, 3, or 4 if timing needs it). A lane
+takes at most one start beat with ``lane_in_take`` every 12 / *N* cycles (4 cycles with
+three units, 3 with four), and each result carries the fields of its own packet. The top
+deals packets to the four lanes in turn, starting with lane 0 after a core reset, so at
+least three start beats for the other lanes come between two start beats of one lane, and
+a lane receives at most one packet every four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1064,7 +1085,8 @@ receives at most one packet every four cycles.
    * - ``lane_cfg_now``
      - in
      - 32
-     - Time base
+     - Time base. The token age uses the value present in cycle 19 + *g*, 16 + *g*
+       cycles after the start beat is in the lane input register.
    * - ``lane_cfg_lifetime``
      - in
      - 32
@@ -1072,8 +1094,8 @@ receives at most one packet every four cycles.
    * - ``lane_res_valid``
      - out
      - 1
-     - One cycle per taken packet, in cycle 21, 18 cycles after its start beat was in
-       the lane input register
+     - One cycle per taken packet, in cycle 21 + *g*, 18 + *g* cycles after its start
+       beat was in the lane input register
    * - ``lane_res_class``
      - out
      - 3
@@ -1108,7 +1130,7 @@ never high while ``bud_stat_ready`` is low.
    * - ``bud_req_valid``
      - in
      - 1
-     - Request, in the top register in cycle 23
+     - Request, in the top register in cycle 26
    * - ``bud_req_addr``
      - in
      - 128
@@ -1156,7 +1178,7 @@ never high while ``bud_stat_ready`` is low.
    * - ``bud_rsp_valid``
      - out
      - 1
-     - Reply to the request 5 cycles earlier, in cycle 29
+     - Reply to the request 5 cycles earlier, in cycle 32
    * - ``bud_rsp_pass``
      - out
      - 1

@@ -129,7 +129,7 @@ allowed, take half of its cells.
 ============================================================  =========  =========  =============  =============
 Unit                                                          Cells 1.0  Cells 1.1  Registers 1.0  Registers 1.1
 ============================================================  =========  =========  =============  =============
-Lookup, at-cap test of the eight slots (cycles 25 to 27)      7,932      6,173      518            502
+Lookup, at-cap test of the eight slots (cycles 28 to 30)      7,932      6,173      518            502
 Lookup, row image, compare, row patch and slot choice         4,697      3,962      667            667
 Lookup, hash, refill, charge, write stages and reply          2,066      2,015      603            590
 Background engine (kick-out and refresh sweep)                5,221      4,289      612            612
@@ -220,41 +220,46 @@ section Resets.
 Pipeline and latency
 ====================
 
-Every packet takes the same path with the same timing, whatever its class, so the
-latency is the same for all. The stream itself waits in the delay line while its
-verdict is computed.
+Every packet takes the same path, whatever its class, and reaches the budget request,
+the verdict and the egress in the same cycles, so the latency is the same for all. The
+stream itself waits in the delay line while its verdict is computed.
 
 ==========  ==========================================================  ======
 Cycles      Stages                                                      Level
 ==========  ==========================================================  ======
 0-2         Ingress port register, dispatch, trunk registers            top
-3-21        Input register (beats 0 to 2), field extraction, 12
-            SipRounds, finalization, result register                    lane
-22-23       Result capture, merge and budget request                    top
-24-29       Request register and hash, table read, compare and patch,
+3-21+g      Input register (beats 0 to 2 by cycle 8), field
+            extraction, 12 SipRounds, finalization, result register     lane
+22+g-26     Result capture held to cycle 25, merge, budget request      top
+27-32       Request register and hash, table read, compare and patch,
             refill, charge, reply register                              budget
-30-34       Verdict, alignment, delay-line read, egress port register   top
+33-34       Verdict, delay-line read, egress port register              top
 ==========  ==========================================================  ======
+
+Here *g* (0 to 3) is the number of cycles that the lane's window waited for beats behind
+cycles with ``valid`` low ("pepino-qpv interface", Classification). The lane's result
+moves with *g*, and the top's capture register absorbs it, so the budget partition sees
+every request in cycle 26.
 
 The requirement is one latency for every packet of at most 38 cycles, because the
 downstream timestamp unit assumes it. The budget of register-to-register steps is:
 
-===============================  =========  ======
-Step                             Registers  Cycles
-===============================  =========  ======
-Ingress to trunk                 0 to 2     2
-Trunk to lane input              2 to 3     1
-Lane                             3 to 21    18
-Lane result to top capture       21 to 22   1
-Merge and request                22 to 23   1
-Request to budget input          23 to 24   1
-Budget                           24 to 29   5
-Reply to verdict                 29 to 30   1
-Verdict to egress                30 to 34   4
-Total                                       34
-Limit                                       38
-Spare                                       4
-===============================  =========  ======
+===============================  ===============  ======
+Step                             Registers        Cycles
+===============================  ===============  ======
+Ingress to trunk                 0 to 2           2
+Trunk to lane input              2 to 3           1
+Lane                             3 to 21+g        18+g
+Lane result to top capture       21+g to 22+g     1
+Capture, merge and request       22+g to 26       4-g
+Request to budget input          26 to 27         1
+Budget                           27 to 32         5
+Reply to verdict                 32 to 33         1
+Verdict to egress                33 to 34         1
+Total                                             34
+Limit                                             38
+Spare                                             4
+===============================  ===============  ======
 
 The 4 spare cycles are kept for layout. If a crossing cannot close in one cycle (the
 trunk to the far lanes, or the request and reply through the opening east of the
@@ -271,10 +276,10 @@ with room to spare.
 
 Each column of lanes has its own trunk register, ``u_trunk_west`` for lanes 0 and 2 and
 ``u_trunk_middle`` for lanes 1 and 3. Both are loaded from the dispatch register in the
-same cycle, so every lane sees its beats in cycle 3 as before.
+same cycle, so every lane sees its beats in cycle 3.
 
-The one-cycle charge loop at cycle 28 is the budget partition's tight spot. The refill
-increment from the predecessor's timestamp is computed at cycle 27, so the loop holds
+The one-cycle charge loop at cycle 31 is the budget partition's tight spot. The refill
+increment from the predecessor's timestamp is computed at cycle 30, so the loop holds
 one add of the forwarded budget and the increment less the length, one clamp to the cap
 less the length and the compare with zero.
 
@@ -305,11 +310,11 @@ background engine. A lookup whose two buckets equal those of the lookup one cycl
 reads no macro and takes that lookup's patched row, so a flood from one source leaves
 the read ports to the background engine.
 
-Every request must see the table as left by all requests ahead of it. At cycle 26 the
+Every request must see the table as left by all requests ahead of it. At cycle 29 the
 row image and the stash are patched with the slot writes and stash changes decided at
-cycles 27 and 28 and in the two write stages W1 and W2 that follow cycle 28. W2 covers
+cycles 30 and 31 and in the two write stages W1 and W2 that follow cycle 31. W2 covers
 the macro's read-during-write window. Allocation skips the slots that these requests
-claimed, and budgets, timestamps and flags are forwarded. The charge at cycle 28
+claimed, and budgets, timestamps and flags are forwarded. The charge at cycle 31
 forwards only from the request one cycle ahead.
 
 The stash holds eight entries in flops, each with the word's fields, a home bucket (way
@@ -1014,10 +1019,10 @@ SipRound (lane)             The four 64-bit sums are Sklansky carry trees, with 
 Reset into the stash and    Only the occupied flags take the reset, and the      -69.9 to +72.5 ps
 engine words (budget)       table clear writes zeros from the engine's data.
 Hash to the read address    The first hash round moves ahead of the request      -50.6 to -0.3 ps
-(budget, cycle 24)          input register, which holds the 64-bit folded word.
+(budget, cycle 27)          input register, which holds the 64-bit folded word.
 Macro data to the at-cap    Each row image slot's source is chosen one cycle     -81.6 to -38.8 ps
-sums (budget, cycle 25)     ahead, one-hot, and the last carry-save level moves
-                            to cycle 26.
+sums (budget, cycle 28)     ahead, one-hot, and the last carry-save level moves
+                            to cycle 29.
 Engine's stash pick         The engine reads the stash by registers alone, and   -106.5 to -16.6 ps
 (budget)                    each stash entry keeps its own partner bucket.
 ==========================  ===================================================  ================
