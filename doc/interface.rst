@@ -616,8 +616,9 @@ still write it, and that request's charge restamps the entry instead.
 Table clear
 -----------
 
-After a core reset the budget partition clears the table in 128 cycles, clears the
-stash and latches the seed. It accepts no request until the clear has finished.
+After the reload that follows a core reset, the budget partition clears the table in 128
+cycles, clears the stash and latches the seed (see `Core reset`_). It accepts no request
+until the clear has finished.
 
 
 Requests that meet
@@ -733,8 +734,8 @@ Configuration and resets
      - Performed, and it sets the uncommitted flag. Whether the reload after the core
        reset still runs depends on whether the write came before the reload, so the
        order is free.
-   * - Ring read of a core register (counters, ``TABLE_ENTRIES``, ``STASH_ENTRIES``)
-       while core ready is low
+   * - Ring read of a counter low, ``TABLE_ENTRIES`` or ``STASH_ENTRIES`` while core
+       ready is low
      - Data 0 with error set.
    * - Ring read of a shadow register during a core reset
      - Served normally.
@@ -780,11 +781,12 @@ Bits   Field  Meaning
 
 The node handles a frame as follows:
 
-* With done clear and hop not 0, it decrements hop and forwards the frame.
-* With done clear and hop equal to 0, it serves the frame. It sets done, sets error when
-  the access fails, and for a read replaces the data word with the register value.
-  For a write the data word is forwarded unchanged.
-* With done set, or with a reserved op, it forwards the frame unchanged.
+* With done set, or with a reserved op, it forwards the frame unchanged, whatever its
+  hop.
+* Otherwise, with hop not 0, it decrements hop and forwards the frame.
+* Otherwise, with hop equal to 0, it serves the frame. It sets done, sets error when the
+  access fails, and for a read replaces the data word with the register value. For a
+  write the data word is forwarded unchanged. An error bit that arrives set stays set.
 
 A read of an undefined address returns 0 without error. A write to a read-only or
 undefined address is ignored, with done set and error clear, unless a commit is in
@@ -926,8 +928,10 @@ crosses to the core through a request and acknowledge handshake. A counter low r
 takes all 32 bits into one holding register, which is shared by the eight counters, and
 returns bits 15:0. A counter high read returns bits 31:16 of the holding register,
 whichever counter the last low read fetched, so read low and then high of one counter to
-get one consistent value. Reads of ``TABLE_ENTRIES`` and ``STASH_ENTRIES`` do not change
-the holding register. A ring reset clears it.
+get one consistent value. A counter high read is served in the ring domain from the
+holding register in every case, also while core ready is low and while a core read is in
+progress. Reads of ``TABLE_ENTRIES`` and ``STASH_ENTRIES`` do not change the holding
+register. A ring reset clears it.
 
 A core read fails with error set and data 0 in two cases:
 
@@ -937,6 +941,9 @@ A core read fails with error set and data 0 in two cases:
 After a failed counter low read, the holding register is undefined until the next
 counter low read that succeeds.
 
+A core read that a core reset overlaps returns one whole value, as it stood when the core
+took the request, or fails with error set. The core never takes a pending request twice.
+
 Commit
 ------
 
@@ -945,7 +952,10 @@ cycle, so a key or a pair of low and high words changes at once. The ring side r
 request, the core copies on the rising edge of its synchronized request and raises an
 acknowledge, and the ring side then lowers the request and waits for the acknowledge to
 fall. The commit is in flight, and ``STATUS[3]`` is set, from the ``COMMIT`` write until
-the acknowledge has fallen. A write to any shadow register sets ``STATUS[2]``, and the
+the acknowledge has fallen. Outside a reset of either domain this takes at most 7 ring
+cycles, from the ring cycle after the node serves the ``COMMIT`` frame, so a frame whose
+header enters ``ring_in`` 8 or more ring cycles after the header of the ``COMMIT`` frame
+finds no commit in flight. A write to any shadow register sets ``STATUS[2]``, and the
 end of a commit clears it. The core acts only on a rising request, so a reset of either
 domain alone never starts a copy.
 
@@ -961,17 +971,24 @@ Core reset
 * Every pipeline is flushed. Packets in flight leave with valid low.
 * The counters, the time base and the round-robin lane number are cleared.
 * The core configuration copies return to their reset values.
-* The budget partition clears the table and the stash and latches the seed.
 
-After the clear, the core reloads its configuration. If the ring domain is out of reset
-and ``STATUS[2]`` is clear, the ring side runs a commit that copies the shadow registers.
-Otherwise the core keeps its reset values until the next commit. Ready then rises.
+When ``rst_n`` is released, the core restarts in three steps:
 
-While ready is low the packet input accepts nothing. A packet whose start beat sits in
-the ingress register while ready is low is discarded with all its beats, including those
-after ready rises. The egress holds valid low until every delay-line entry that it reads
-was written after the reset. Until then it also holds ``sop``, ``eop`` and ``empty`` low,
-and ``data`` and ``meta`` are not specified.
+#. The core reloads its configuration. If the ring domain is out of reset and
+   ``STATUS[2]`` is clear, the ring side runs a commit that copies the shadow registers,
+   which hold the values committed before the reset. Otherwise the core keeps its reset
+   values until the next commit.
+#. The budget partition clears the table and the stash and latches the seed of the core
+   copy. The table therefore hashes with the ``SEED`` committed before the reset, or with
+   the reset value of ``SEED`` when the reload was skipped.
+#. Ready rises.
+
+While ready is low no packet is accepted. A packet whose start beat sits in the ingress
+register while ready is low is discarded with all its beats, including those after ready
+rises. Valid beats after the reset that come before the first valid start or end beat
+are taken as the rest of a packet that the reset cut. They leave with valid low, and so
+does that end beat. Any other valid beat outside a packet passes through unchanged, also while
+ready is low. The egress during and after a core reset is given in `Reset timing`_.
 
 A core reset alone leaves the ring node, the shadow registers and ``STATUS[2]``
 untouched. Ring frames keep flowing, with the outcomes given in `Requests that meet`_.
@@ -1000,9 +1017,16 @@ starts at edge *E* + 2.
 
    * - Event
      - Cycle
-   * - ``pkt_out_valid`` held low
-     - From the first rising ``clk`` edge after ``rst_n`` falls until the egress rule
-       above allows it
+   * - ``pkt_out_valid`` low, while ``pkt_out_sop``, ``pkt_out_eop`` and
+       ``pkt_out_empty`` may still carry the delayed beat
+     - The first rising ``clk`` edge after ``rst_n`` falls
+   * - ``pkt_out_sop``, ``pkt_out_eop`` and ``pkt_out_empty`` held low too, ``data`` and
+       ``meta`` not specified
+     - From the second rising ``clk`` edge after ``rst_n`` falls up to cycle *z* + 29
+   * - Egress carries the delayed ``sop``, ``eop`` and ``empty`` of every beat that
+       entered from cycle *z* - 4 on, with valid low for every beat that entered before
+       cycle *z*
+     - From cycle *z* + 30
    * - ``now`` = 0
      - Cycle *z*
    * - Ready rises
@@ -1011,8 +1035,11 @@ starts at edge *E* + 2.
    * - First ring word accepted after a ring reset
      - The word sampled at ring edge *E* + 2
 
-You can send a ring frame in the first ring cycle after a ring reset, and a packet in
-the first core cycle after a core reset, which is discarded because ready is still low.
+A beat enters in the cycle in which it sits in the ingress port register. After a core
+reset shorter than two cycles, some of the beats that entered from cycle *z* - 4 on
+entered before ``rst_n`` fell. You can send a ring frame in the first ring cycle after a
+ring reset, and a packet in the first core cycle after a core reset, which is discarded
+because ready is still low.
 
 
 Sensor
