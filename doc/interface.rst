@@ -585,9 +585,11 @@ so a seed that you commit later takes effect at the next core reset.
 Background work
 ---------------
 
-The budget partition runs two background jobs on the table banks that no request reads
-in a cycle. Neither changes the outcome of a request except as stated in `Requests that
-meet`_.
+The budget partition runs two background jobs, kick-out moves and the refresh sweep, on
+the table banks that no request reads in a cycle. Both share one engine and both proceed
+at every value of ``TICK_CYCLES``, so a due sweep step never stops kick-out moves and a
+kick-out move never costs a due step. Neither job changes the outcome of a request except
+as stated in `Requests that meet`_.
 
 Kick-out
    An occupied stash entry with a move count below 16 is moved to its other bucket (the
@@ -598,19 +600,33 @@ Kick-out
 
 Refresh sweep
    A step visits one bucket of way A or way B, or the stash. A pass visits all 512
-   buckets and the stash. A step falls due every tick, at most 16 due steps wait for
-   free banks, and a pass completes within 2,048 ticks. Each visited entry is refilled
-   (*B* = *B'*, *ts* = ``now``), and each stash entry's move count restarts at 0. On an
-   aging pass the idle count advances, saturating at 3. Passes are numbered from 0 after
-   a core reset, and a pass is an aging pass when its number is a multiple of
-   2\ :sup:`AGE_SHIFT`. An entry whose idle count
-   reaches the age limit of its kind (``AGE_UNVAL`` or ``AGE_VAL``) is freed. An age
-   limit of 0 never frees.
+   buckets and the stash. A step falls due every tick, and due steps wait until the
+   engine can run them. Each visited entry is refilled (*B* = *B'*, *ts* = ``now``), and
+   each stash entry's move count restarts at 0. On an aging pass the idle count
+   advances, saturating at 3. Passes are numbered from 0 after a core reset, and a pass
+   is an aging pass when its number is a multiple of 2\ :sup:`AGE_SHIFT`. An entry
+   whose idle count reaches the age limit of its kind (``AGE_UNVAL`` or ``AGE_VAL``) is
+   freed. An age limit of 0 never frees.
 
-Because the sweep refills with the same formula as a request, the budget that a
-later request finds is the same whether or not the sweep visited the entry in between.
-The sweep keeps every timestamp within 2,048 ticks of ``now``, so the 12-bit age never
-wraps for a stored entry. A step leaves an entry alone while a request in flight can
+A bucket step takes 9 cycles when its bank is free (idle, read, data, five refill cycles
+and write). The stash step takes 4 cycles for each occupied entry and 1 for each free
+entry. While ``TICK_CYCLES`` is 9 or more a step fits in a tick and a pass takes about
+513 ticks. At a shorter tick the due steps run back to back, and a pass takes about
+4,650 / ``TICK_CYCLES`` ticks (about 1,160 ticks at ``TICK_CYCLES`` 4). Kick-out moves
+and waits for busy banks add to both.
+
+A step that waits for a busy bank does not hold the steps on other banks or the stash,
+and it takes the free cycles of its own bank as they come. A pass completes within 2,048
+ticks at every ``TICK_CYCLES`` as long as requests leave every bank unread in at least one
+cycle of every eight. Under that condition every timestamp stays within 2,048 ticks of
+``now``, so the 12-bit age never wraps for a stored entry.
+
+Each visit refills an entry with the same formula as a request, with ``RATE``, ``CAP``
+and ``now`` of its own cycle. The budget that a later request finds is therefore the same
+whether or not the sweep visited the entry in between, as long as ``RATE`` and ``CAP``
+have not changed since the entry was last written. After a change, the ticks up to each
+visit are refilled at the ``RATE`` and capped at the ``CAP`` of that visit's cycle, and
+the ticks after the last visit at those of the request. A step leaves an entry alone while a request in flight can
 still write it, and that request's charge restamps the entry instead.
 
 Table clear
@@ -650,7 +666,9 @@ Budget table
        ahead (an insert, a charge or a victim move into that slot)
      - The slot is claimed. Free-slot choice, replacement of an entry at its cap and victim
        choice all pass over it, even where serving the two one after the other would
-       replace or evict the entry just written. So the second request can get no room
+       replace or evict the entry just written. Victim choice takes the first unclaimed
+       slot from the counter's slot on, in slot order and wrapping from 3 to 0, and the
+       counter still advances by one. So the second request can get no room
        where serial service would replace the first one's entry, and it can move another
        victim to the stash. From 3 cycles ahead on, the slot is judged by its new word.
    * - A packet and a refresh step on the same bucket or stash entry

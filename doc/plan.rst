@@ -320,9 +320,10 @@ forwards only from the request one cycle ahead.
 The stash holds eight entries in flops, each with the word's fields, a home bucket (way
 bit and 8-bit index) and a 5-bit move count. The background engine runs kick-out moves
 of stash entries and the refresh sweep, only on banks that no request reads in that
-cycle. The sweep visits one bucket per step and the stash once per pass. At one step
-per tick a pass of 512 bucket steps and one stash step takes about 513 ticks, well
-inside the 2,048 ticks that a 12-bit timestamp allows.
+cycle. The sweep visits one bucket per step and the stash once per pass, and a step
+falls due every tick. How long a pass of 512 bucket steps and one stash step takes at
+each ``TICK_CYCLES`` is given in "pepino-qpv interface", Background work. At every
+``TICK_CYCLES`` from 4 up it lies inside the 2,048 ticks that a 12-bit timestamp allows.
 
 The hash is keyed by a 32-bit seed that is latched only at the table clear, because a
 new seed would strand every stored entry. The clear writes one row of all sixteen macros
