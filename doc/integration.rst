@@ -2,14 +2,14 @@
 pepino-qpv integration
 =========================
 
-pepino-qpv is a hard block of 396.67 x 196.5 um that checks the traffic of one 400G
-port. The chip carries eight instances, one per port. Each instance sits between its
-port's MAC, which abuts its west edge, and the forwarding block, which lies across a
-channel east of it. A packet leaves an instance 34 ``clk`` cycles after it entered, for
-every packet. The ports, registers and timing rules are specified in "pepino-qpv
-interface". Figures below come from release 1.2 as rebuilt from a clean checkout of the
-commit that the README names by ``make signoff``, in the whole sign-off runs of each level and the
-project's own checks on the same layouts, unless a figure names another run.
+pepino-qpv is a hard block that checks the traffic of one 400G port. The chip carries
+eight instances, one per port. Each instance sits between its port's MAC, which abuts its
+west edge, and the forwarding block, which lies across a channel east of it. A packet
+leaves an instance 34 ``clk`` cycles after it entered, for every packet. The ports,
+registers and timing rules are specified in "pepino-qpv interface". The die size, the
+supply drops, the power and the worst slacks of the layout are given in the README's
+table of targets against results, which names the run that gave each. The pin order
+tables handed off with each level's views give the place of every pin and bump pad.
 
 
 Placing the instances
@@ -21,40 +21,37 @@ and moves its ring ports and ``sensor_alarm`` to the south edge. Rotated placeme
 not characterized.
 
 Place the instances on a pitch of 210 um from south to north and 420 um from west to east,
-or another multiple of 30 um that is at least the die. The bump pads of an instance lie
-wholly inside its die, 0.24 um from its south edge and 0.26 um from its north edge, so on
-that pitch the chip's 30 um bump grid runs on across instances with 14 um between pads,
-and 13.5 um and 23.33 um between the dies remain for the chip's own wiring. Abutted
-instances would put two rows of pads 0.5 um apart.
+or another multiple of 30 um that is at least the die. The bump array of an instance is
+centred on its die with every pad wholly inside it, so on such a pitch the chip's 30 um
+bump grid runs on across instances with 14 um between pads, and the space between the
+dies remains for the chip's own wiring. Abutted instances would put two rows of pads
+less than 1 um apart.
 
-The pins of an instance in orientation N are these. Offsets are from the die's
-south-west corner.
+The pins of an instance in orientation N are these.
 
-=====================================  =====  ===================  ========  =====
-Pins                                   Edge   Extent (um)          Layers    Count
-=====================================  =====  ===================  ========  =====
-``pkt_in_*``, ``clk``, ``rst_n``,      west   y 74.32 to 122.19    M4, M6    605
+=====================================  =====  ========  =====
+Pins                                   Edge   Layers    Count
+=====================================  =====  ========  =====
+``pkt_in_*``, ``clk``, ``rst_n``,      west   M4, M6    605
 ``scan_en``, ``test_mode``,
 ``scan_in``, ``scan_out``
-``pkt_out_*``                          east   y 2.17 to 37.97      M4, M6    529
-``ring_*``, ``sensor_alarm``           north  x 118.96 to 124.28   M5, M7    37
-``VDD``, ``VSS``, ``VDD_SNS``,         area   91 bump sites        M9        4
+``pkt_out_*``                          east   M4, M6    529
+``ring_*``, ``sensor_alarm``           north  M5, M7    37
+``VDD``, ``VSS``, ``VDD_SNS``,         area   M9        4
 ``VSS_SNS``
-=====================================  =====  ===================  ========  =====
+=====================================  =====  ========  =====
 
-The supply pins are the 275 pieces of M9 strap under the 91 bump pads (see `Core
-supply`_). The pin order tables, handed off with each level's views, give every pin's
-edge, layer, offset along the edge and width. On the west and east edges the M4 pins
-sit 0.144 um apart and the M6 pins 0.128 um apart, interleaved, and on the north edge M5
-and M7 are interleaved alike. ``pkt_out_*`` starts at the south-east corner, next to the
+The supply pins are the pieces of M9 strap under the 91 bump pads (see `Core supply`_).
+The pin order tables give every pin's edge, layer, offset along the edge and width. On
+the west and east edges the M4 pins sit 0.144 um apart and the M6 pins 0.128 um apart,
+interleaved, and on the north edge M5 and M7 are interleaved alike. ``pkt_out_*`` starts at the south-east corner, next to the
 egress registers, and the north pins leave through the channel between the two northern
 lanes.
 
-Each instance contains its own sensor at the lanes' common corner, with its centre at
-(118.38, 98.32) um from the instance's origin, where the package thermal model puts the
-block's hotspot. The sensor's halo keeps cells out of x 109.38 to 127.38 um, y 89.32 to
-107.32 um, and no wire of M1 to M5 may cross the sensor. The block uses M1 to M7 for
-signals and M8 and M9 for its power mesh, so chip signals must route around it.
+Each instance contains its own sensor, centred on the lanes' common corner, where the
+package thermal model puts the block's hotspot. The sensor's halo keeps cells out of a
+3 um ring around it, and no wire of M1 to M5 may cross the sensor. The block uses M1 to
+M7 for signals and M8 and M9 for its power mesh, so chip signals must route around it.
 
 
 Clocks
@@ -137,10 +134,9 @@ Ports and timing budgets
 ========================
 
 Every budget below is met at SS, TT and FF in both modes by the top's whole sign-off
-run, whose worst slacks are +80.9 ps for setup (SS) and +12.6 ps for hold, and by the
-flat timing of all three levels, +32.0 ps and +10.9 ps. The packet bus has no
-backpressure, and the MAC must present at most one start beat per cycle. Hold
-``scan_en`` and ``test_mode`` at 0 in function mode.
+run and by the flat timing of all three levels, whose worst slacks the README gives. The
+packet bus has no backpressure, and the MAC must present at most one start beat per
+cycle. Hold ``scan_en`` and ``test_mode`` at 0 in function mode.
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +213,10 @@ Sensor supply and alarm
 
 Each instance's sensor has its own supply, ``VDD_SNS`` and ``VSS_SNS`` at 0.7 V, drawing
 3 mA, which must come from two dedicated bumps separate from the core grid. The block
-takes them at the two sites of its bump array nearest the sensor, ``VDD_SNS`` at
-(110.66, 98.24) um and ``VSS_SNS`` at (140.66, 98.24) um from the instance's origin.
+takes them at the two sites of its bump array nearest the sensor, one for each rail.
 The chip has sixteen such bumps for the eight instances. The drop on each rail is held
-to 2% inside the block, counted from the bump.
-
-The top's whole sign-off run counts the sensor at 2.1 mW (3 mA) and finds the worst static
-drop at the sensor's pins, 0.19% (1.35 mV) VDD_SNS, 0.66% (4.62 mV) VSS_SNS. ``VSS_SNS`` drops more because its bump is 22.3 um from the sensor.
+to 2% inside the block, counted from the bump. The top's whole sign-off run counts the
+sensor at 2.1 mW (3 mA), and the README gives the worst static drop at the sensor's pins.
 
 ``sensor_alarm`` is active high and comes straight from the sensor through one buffer,
 with no register and no reset. It works in every mode and while either domain is in
@@ -236,18 +229,15 @@ Core supply
 ===========
 
 The core takes ``VDD`` and ``VSS`` from a bump array on M9 of 13 columns and 7 rows at a
-30 um pitch, with 16 um pads centred at x = 20.66 + 30 *i* and y = 8.24 + 30 *j* um
-from the instance's origin. The rails alternate as on a checkerboard, ``VDD`` where *i* +
-*j* is even. After the sensor's two sites, 45 sites feed ``VDD`` and 44 feed ``VSS``. The
-block's static IR limit is 2% per rail, counted from its bumps, so the chip must hold the
-bump voltage.
+30 um pitch with 16 um pads, column *i* from the west and row *j* from the south. The
+rails alternate as on a checkerboard, ``VDD`` where *i* + *j* is even. After the sensor's
+two sites, 45 sites feed ``VDD`` and 44 feed ``VSS``. The block's static IR limit is 2%
+per rail, counted from its bumps, so the chip must hold the bump voltage.
 
-The top's whole sign-off run gives 141.6 mW at the testbench's workload (the sustained
-traffic run at 1.0 GHz, typical corner), and a worst static drop of 1.348% VDD, 1.337% VSS at
-the delay line. The block's own share of the limit is 1.5%, and each partition's own drop (at
-most 0.29%) adds to it. Of the total, each lane takes 4.09 mW and the budget partition 40.37
-mW in their own runs, and the sensor 2.1 mW (3 mA at 0.7 V). Releases 1.0 and 1.1 drew 142.1
-and 140.8 mW.
+The README gives the power of each level at the testbench's workload (the sustained
+traffic run, typical corner) and the worst static drop of each level, from their whole
+sign-off runs. The top's own share of the limit is 1.5% and each partition's 0.5%, and a
+partition's drop adds to the top's where the partition sits.
 
 Each SRAM macro counts its Liberty power plus the specification's 2 mW, which is
 harsher than 2 mW alone. The fakeregfile Liberty views are typical-only models, so the
