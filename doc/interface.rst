@@ -626,8 +626,10 @@ and ``now`` of its own cycle. The budget that a later request finds is therefore
 whether or not the sweep visited the entry in between, as long as ``RATE`` and ``CAP``
 have not changed since the entry was last written. After a change, the ticks up to each
 visit are refilled at the ``RATE`` and capped at the ``CAP`` of that visit's cycle, and
-the ticks after the last visit at those of the request. A step leaves an entry alone while a request in flight can
-still write it, and that request's charge restamps the entry instead.
+the ticks after the last visit at those of the request.
+
+A step leaves an entry alone while a request in flight can still write it, and that
+request's charge restamps the entry instead.
 
 Table clear
 -----------
@@ -1005,8 +1007,8 @@ While ready is low no packet is accepted. A packet whose start beat sits in the 
 register while ready is low is discarded with all its beats, including those after ready
 rises. Valid beats after the reset that come before the first valid start or end beat
 are taken as the rest of a packet that the reset cut. They leave with valid low, and so
-does that end beat. Any other valid beat outside a packet passes through unchanged, also while
-ready is low. The egress during and after a core reset is given in `Reset timing`_.
+does that end beat. Any other valid beat outside a packet passes through unchanged, also
+while ready is low. The egress during and after a core reset is given in `Reset timing`_.
 
 A core reset alone leaves the ring node, the shadow registers and ``STATUS[2]``
 untouched. Ring frames keep flowing, with the outcomes given in `Requests that meet`_.

@@ -326,8 +326,9 @@ each ``TICK_CYCLES`` is given in "pepino-qpv interface", Background work. At eve
 ``TICK_CYCLES`` from 4 up it lies inside the 2,048 ticks that a 12-bit timestamp allows.
 
 The hash is keyed by a 32-bit seed that is latched only at the table clear, because a
-new seed would strand every stored entry. The clear writes one row of all sixteen macros
-a cycle, 128 cycles in all. An assertion in the RTL checks that an address is stored at
+new seed would strand every stored entry. After a core reset the clear runs once the core
+has reloaded its committed configuration, so it latches the committed ``SEED``. The clear
+writes one row of all sixteen macros a cycle, 128 cycles in all. An assertion in the RTL checks that an address is stored at
 most once.
 
 
