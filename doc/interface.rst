@@ -177,14 +177,17 @@ Packet stream
 The bus carries one beat per cycle with no backpressure. Byte 0 of a beat is
 ``data[511:504]`` and is the first byte on the wire. Byte 63 is ``data[7:0]``. On the end
 beat, ``empty`` gives the number of unused bytes at the end, so bytes ``64 - empty`` to 63
-are unused. A packet runs from a valid beat with ``sop`` set to the next valid beat with
-``eop`` set. A one-beat packet has both set on the same beat.
+are unused. ``empty`` counts only on a beat with ``eop`` set. A packet runs from a valid
+beat with ``sop`` set to the next valid beat with ``eop`` set. A one-beat packet has both
+set on the same beat.
 
 You must present at most one start beat per cycle, which the bus width already
 guarantees. Cycles with ``valid`` low may fall between the beats of a packet, and they
-leave as they came. A valid beat with ``sop`` low outside any packet passes through
-unchanged and has no verdict. A start beat inside a packet starts a new packet, and the
-earlier packet is taken to end on the beat before it.
+leave as they came. How many of them the lane waits for among a packet's first three
+beats is given in `Classification`_. A valid beat with ``sop`` low outside any packet
+passes through unchanged and has no verdict. A start beat inside a packet starts a new
+packet, and the earlier packet is taken to end on the valid beat before it, which then
+counts all 64 bytes.
 
 Egress
 ------
@@ -203,35 +206,38 @@ Packet timing
 -------------
 
 Cycle 0 is the cycle in which a packet's start beat sits in the ingress port register.
-Every packet takes the same path, so the table below holds for every packet.
+The lane's stages run *g* cycles later for a packet whose window waited *g* cycles for
+its beats (0 to 3, see `Classification`_). The top holds each lane's result until
+cycle 25, so every packet meets the budget partition, the verdict and the egress in the
+same cycles.
 
-=====  =========  ==========================================================
-Cycle  Level      Stage
-=====  =========  ==========================================================
-0      top        Ingress port register
-1      top        Dispatch register (lane number, take strobe, ready gate)
-2      top        Trunk registers, one for lanes 0 and 2 and one for lanes 1
-                  and 3, drive ``lane_in_*``
-3-5    lane       Lane input register holds beats 0, 1 and 2
-6-7    lane       Field extraction
-8-19   lane       SipHash, one SipRound a cycle
-20     lane       Finalization, tag compare and token age
-21     lane       Lane result register, drives ``lane_res_*``
-22     top        Result capture register of each lane
-23     top        Budget request register, drives ``bud_req_*``
-24     budget     Request input register, address hash
-25     budget     Table read
-26     budget     Fingerprint compare and row patch
-27     budget     Refill
-28     budget     Charge and write-back decision
-29     budget     Reply register, drives ``bud_rsp_*``
-30     top        Verdict register
-31     top        Alignment register
-34     top        Egress port register
-=====  =========  ==========================================================
+=============  =========  ==========================================================
+Cycle          Level      Stage
+=============  =========  ==========================================================
+0              top        Ingress port register
+1              top        Dispatch register (lane number, take strobe, ready gate)
+2              top        Trunk registers, one for lanes 0 and 2 and one for lanes 1
+                          and 3, drive ``lane_in_*``
+3-8            lane       Lane input register holds beats 0, 1 and 2 (cycles 3 to 5
+                          when ``valid`` stays high)
+6+g to 7+g     lane       Field extraction
+8+g to 19+g    lane       SipHash, one SipRound a cycle
+20+g           lane       Finalization, tag compare and token age
+21+g           lane       Lane result register, drives ``lane_res_*``
+22+g to 25     top        Result capture register of each lane
+26             top        Budget request register, drives ``bud_req_*``
+27             budget     Request input register, address hash
+28             budget     Table read
+29             budget     Fingerprint compare and row patch
+30             budget     Refill
+31             budget     Charge and write-back decision
+32             budget     Reply register, drives ``bud_rsp_*``
+33             top        Verdict register
+34             top        Egress port register
+=============  =========  ==========================================================
 
-The lane's own latency, from its input register to its result register, is 18 cycles.
-The budget partition's own latency, from its request input register to its reply
+The lane's own latency, from its input register to its result register, is 18 + *g*
+cycles. The budget partition's own latency, from its request input register to its reply
 register, is 5 cycles.
 
 Time base
@@ -247,17 +253,26 @@ wraps modulo 2\ :sup:`32`.
 
 For a packet whose start beat is in the ingress port register in cycle *t*:
 
-* The token age is computed with ``now`` as held in cycle *t* + 20.
-* The budget refill and the stored timestamp use ``now`` as held in cycle *t* + 26.
+* The token age is computed with ``now`` as held in cycle *t* + 20 + *g*.
+* The budget refill and the stored timestamp use ``now`` as held in cycle *t* + 29.
 
 
 Classification
 ==============
 
-A lane reads only the first three beats of a packet (bytes 0 to 191), called the
-window. A packet shorter than three beats fills the window with the bytes it has. Each
-header that the classification reads must end inside the window and inside the packet.
+A lane reads at most the first three beats of a packet (bytes 0 to 191), called the
+window. The window takes the packet's valid beats as they arrive in the cycle of the start
+beat and the five cycles after it (cycles 3 to 8 at the lane input register), so up to
+three cycles with ``valid`` low may fall among the first three beats. The window closes
+at its third beat, at the packet's end beat, at the next start beat or at the end of
+cycle 8, whichever comes first. Beats after that are outside the window. The window
+waited *g* cycles when it closes in cycle 5 + *g*, and *g* is 0 when it closes in cycle 5
+or earlier.
+
+Each header that the classification reads must end inside the bytes that the window took.
 When one does not, the packet is class Malformed and the classification stops there.
+This comes before every rule below, also where the header's own fields (an IPv4 version,
+IHL or protocol, or an IPv6 next header) would give class Other.
 
 Headers
 -------
@@ -268,21 +283,23 @@ Ethernet
    is IPv6. Any other EtherType, including a second tag, gives class Other.
 
 IPv4
-   The version must be 4, IHL at least 5 and the protocol 17 (UDP). A packet that
-   fails any of these is class Other. Options are skipped using IHL. A nonzero fragment
-   offset makes the packet a later fragment, and its UDP header is not read. A first
-   fragment (offset 0 with MF set) is classified by its UDP header. The charged
+   The version must be 4 and IHL at least 5, otherwise the packet is class Other and its
+   IPv4 header is taken as 20 bytes long. Options are skipped using IHL. A nonzero
+   fragment offset makes the packet a later fragment, and its UDP header is not read.
+   Otherwise the protocol must be 17 (UDP), and any other value gives class Other. A
+   first fragment (offset 0 with MF set) is classified by its UDP header. The charged
    length is the total length, and the source address is mapped to IPv6 as
    ``::ffff:a.b.c.d``.
 
 IPv6
-   The version must be 6, otherwise the packet is class Other. The next-header chain
-   skips hop-by-hop (0), routing (43) and destination options (60) headers, each
-   (``hdr_ext_len`` + 1) * 8 bytes long, and fragment headers (44, 8 bytes). A fragment
-   header with a nonzero offset makes the packet a later fragment. At most four
-   extension headers are skipped, and a fifth makes the packet Malformed. A final
-   next header of 17 is UDP, and any other value gives class Other. The charged length
-   is the payload length plus 40, saturated at 65,535.
+   The version must be 6, otherwise the packet is class Other and its IPv6 header is
+   taken as 40 bytes long. The next-header chain skips hop-by-hop (0), routing (43) and
+   destination options (60) headers, each (``hdr_ext_len`` + 1) * 8 bytes long, and
+   fragment headers (44, 8 bytes). A fragment header with a nonzero offset ends the chain
+   and makes the packet a later fragment. At most four extension headers are skipped,
+   and a fifth makes the packet Malformed. A final next header of 17 is UDP, and any
+   other value gives class Other. The charged length is the payload length plus 40,
+   saturated at 65,535.
 
 UDP
    Source port, destination port, length and checksum (8 bytes). Only the ports are
@@ -304,7 +321,8 @@ Classes
 
 The first rule that matches gives the class, so the order below is the priority.
 
-#. A later fragment (IPv4 or IPv6 with a nonzero offset) is class Later fragment.
+#. A later fragment (IPv4 or IPv6 with a nonzero offset) is class Later fragment,
+   whatever its protocol or the next header of its fragment header.
 #. A UDP destination port equal to a nonzero entry of the server port list selects
    QUIC. Byte 0 bit 7 set with type bits 5:4 equal to 00 is an Initial packet, which is
    class Initial without token when its token length is 0 and class Initial with token
@@ -567,9 +585,11 @@ so a seed that you commit later takes effect at the next core reset.
 Background work
 ---------------
 
-The budget partition runs two background jobs on the table banks that no request reads
-in a cycle. Neither changes the outcome of a request except as stated in `Requests that
-meet`_.
+The budget partition runs two background jobs, kick-out moves and the refresh sweep, on
+the table banks that no request reads in a cycle. Both share one engine and both proceed
+at every value of ``TICK_CYCLES``, so a due sweep step never stops kick-out moves and a
+kick-out move never costs a due step. Neither job changes the outcome of a request except
+as stated in `Requests that meet`_.
 
 Kick-out
    An occupied stash entry with a move count below 16 is moved to its other bucket (the
@@ -580,26 +600,43 @@ Kick-out
 
 Refresh sweep
    A step visits one bucket of way A or way B, or the stash. A pass visits all 512
-   buckets and the stash. A step falls due every tick, at most 16 due steps wait for
-   free banks, and a pass completes within 2,048 ticks. Each visited entry is refilled
-   (*B* = *B'*, *ts* = ``now``), and each stash entry's move count restarts at 0. On an
-   aging pass the idle count advances, saturating at 3. Passes are numbered from 0 after
-   a core reset, and a pass is an aging pass when its number is a multiple of
-   2\ :sup:`AGE_SHIFT`. An entry whose idle count
-   reaches the age limit of its kind (``AGE_UNVAL`` or ``AGE_VAL``) is freed. An age
-   limit of 0 never frees.
+   buckets and the stash. A step falls due every tick, and due steps wait until the
+   engine can run them. Each visited entry is refilled (*B* = *B'*, *ts* = ``now``), and
+   each stash entry's move count restarts at 0. On an aging pass the idle count
+   advances, saturating at 3. Passes are numbered from 0 after a core reset, and a pass
+   is an aging pass when its number is a multiple of 2\ :sup:`AGE_SHIFT`. An entry
+   whose idle count reaches the age limit of its kind (``AGE_UNVAL`` or ``AGE_VAL``) is
+   freed. An age limit of 0 never frees.
 
-Because the sweep refills with the same formula as a request, the budget that a
-later request finds is the same whether or not the sweep visited the entry in between.
-The sweep keeps every timestamp within 2,048 ticks of ``now``, so the 12-bit age never
-wraps for a stored entry. A step leaves an entry alone while a request in flight can
-still write it, and that request's charge restamps the entry instead.
+A bucket step takes 9 cycles when its bank is free (idle, read, data, five refill cycles
+and write). The stash step takes 4 cycles for each occupied entry and 1 for each free
+entry. While ``TICK_CYCLES`` is 9 or more a step fits in a tick and a pass takes about
+513 ticks. At a shorter tick the due steps run back to back, and a pass takes about
+4,650 / ``TICK_CYCLES`` ticks (about 1,160 ticks at ``TICK_CYCLES`` 4). Kick-out moves
+and waits for busy banks add to both.
+
+A step that waits for a busy bank does not hold the steps on other banks or the stash,
+and it takes the free cycles of its own bank as they come. A pass completes within 2,048
+ticks at every ``TICK_CYCLES`` as long as requests leave every bank unread in at least one
+cycle of every eight. Under that condition every timestamp stays within 2,048 ticks of
+``now``, so the 12-bit age never wraps for a stored entry.
+
+Each visit refills an entry with the same formula as a request, with ``RATE``, ``CAP``
+and ``now`` of its own cycle. The budget that a later request finds is therefore the same
+whether or not the sweep visited the entry in between, as long as ``RATE`` and ``CAP``
+have not changed since the entry was last written. After a change, the ticks up to each
+visit are refilled at the ``RATE`` and capped at the ``CAP`` of that visit's cycle, and
+the ticks after the last visit at those of the request.
+
+A step leaves an entry alone while a request in flight can still write it, and that
+request's charge restamps the entry instead.
 
 Table clear
 -----------
 
-After a core reset the budget partition clears the table in 128 cycles, clears the
-stash and latches the seed. It accepts no request until the clear has finished.
+After the reload that follows a core reset, the budget partition clears the table in 128
+cycles, clears the stash and latches the seed (see `Core reset`_). It accepts no request
+until the clear has finished.
 
 
 Requests that meet
@@ -631,7 +668,9 @@ Budget table
        ahead (an insert, a charge or a victim move into that slot)
      - The slot is claimed. Free-slot choice, replacement of an entry at its cap and victim
        choice all pass over it, even where serving the two one after the other would
-       replace or evict the entry just written. So the second request can get no room
+       replace or evict the entry just written. Victim choice takes the first unclaimed
+       slot from the counter's slot on, in slot order and wrapping from 3 to 0, and the
+       counter still advances by one. So the second request can get no room
        where serial service would replace the first one's entry, and it can move another
        victim to the stash. From 3 cycles ahead on, the slot is judged by its new word.
    * - A packet and a refresh step on the same bucket or stash entry
@@ -646,15 +685,15 @@ Budget table
 A request never waits for background work, and background work never writes a slot or
 stash entry that a request in flight can still write. A refresh step reads its bucket,
 and from the next cycle until its last write it checks every request for that bucket
-from cycle 25 to cycle 30, one cycle past the request's write to the macros. Each
+from cycle 28 to cycle 33, one cycle past the request's write to the macros. Each
 request is treated as follows:
 
 * A request whose fingerprint is held by an occupied slot of the row can write only that
   slot, because an address is stored at most once. The step leaves that slot to the
   request and writes the others.
-* A request that is known to write elsewhere does not affect the step. From cycle 28 on
-  this follows from its location, at cycle 27 from a hit in the other way or in the
-  stash, and at cycles 25 and 26 from the lookup one ahead when both are for the same
+* A request that is known to write elsewhere does not affect the step. From cycle 31 on
+  this follows from its location, at cycle 30 from a hit in the other way or in the
+  stash, and at cycles 28 and 29 from the lookup one ahead when both are for the same
   source (equal bucket *a* and fingerprint).
 * Any other request may insert into any slot of the bucket, and it drops the step.
 
@@ -665,9 +704,9 @@ row, or after it wrote part of its bucket, is passed over until the next pass. T
 holds for a slot whose macro the lookup writes in 16 cycles in a row. Only requests of
 the last kind above can make the sweep pass over a bucket.
 
-The lookup does not send a table write of cycle 29 to the macros when the request one
+The lookup does not send a table write of cycle 32 to the macros when the request one
 behind writes the same slot in the next cycle. The newer write supersedes it, and the
-row patches at cycles 25 and 26 forward it to every later request until it lands. A
+row patches at cycles 28 and 29 forward it to every later request until it lands. A
 source that sends every cycle thus leaves its macro's write port to the sweep until its
 last request. A lookup takes the row of the lookup one cycle ahead in place of reading
 the bank only when both are for the same source. The sweep can write that bank in the
@@ -715,8 +754,8 @@ Configuration and resets
      - Performed, and it sets the uncommitted flag. Whether the reload after the core
        reset still runs depends on whether the write came before the reload, so the
        order is free.
-   * - Ring read of a core register (counters, ``TABLE_ENTRIES``, ``STASH_ENTRIES``)
-       while core ready is low
+   * - Ring read of a counter low, ``TABLE_ENTRIES`` or ``STASH_ENTRIES`` while core
+       ready is low
      - Data 0 with error set.
    * - Ring read of a shadow register during a core reset
      - Served normally.
@@ -762,11 +801,12 @@ Bits   Field  Meaning
 
 The node handles a frame as follows:
 
-* With done clear and hop not 0, it decrements hop and forwards the frame.
-* With done clear and hop equal to 0, it serves the frame. It sets done, sets error when
-  the access fails, and for a read replaces the data word with the register value.
-  For a write the data word is forwarded unchanged.
-* With done set, or with a reserved op, it forwards the frame unchanged.
+* With done set, or with a reserved op, it forwards the frame unchanged, whatever its
+  hop.
+* Otherwise, with hop not 0, it decrements hop and forwards the frame.
+* Otherwise, with hop equal to 0, it serves the frame. It sets done, sets error when the
+  access fails, and for a read replaces the data word with the register value. For a
+  write the data word is forwarded unchanged. An error bit that arrives set stays set.
 
 A read of an undefined address returns 0 without error. A write to a read-only or
 undefined address is ignored, with done set and error clear, unless a commit is in
@@ -908,8 +948,10 @@ crosses to the core through a request and acknowledge handshake. A counter low r
 takes all 32 bits into one holding register, which is shared by the eight counters, and
 returns bits 15:0. A counter high read returns bits 31:16 of the holding register,
 whichever counter the last low read fetched, so read low and then high of one counter to
-get one consistent value. Reads of ``TABLE_ENTRIES`` and ``STASH_ENTRIES`` do not change
-the holding register. A ring reset clears it.
+get one consistent value. A counter high read is served in the ring domain from the
+holding register in every case, also while core ready is low and while a core read is in
+progress. Reads of ``TABLE_ENTRIES`` and ``STASH_ENTRIES`` do not change the holding
+register. A ring reset clears it.
 
 A core read fails with error set and data 0 in two cases:
 
@@ -919,6 +961,9 @@ A core read fails with error set and data 0 in two cases:
 After a failed counter low read, the holding register is undefined until the next
 counter low read that succeeds.
 
+A core read that a core reset overlaps returns one whole value, as it stood when the core
+took the request, or fails with error set. The core never takes a pending request twice.
+
 Commit
 ------
 
@@ -927,7 +972,10 @@ cycle, so a key or a pair of low and high words changes at once. The ring side r
 request, the core copies on the rising edge of its synchronized request and raises an
 acknowledge, and the ring side then lowers the request and waits for the acknowledge to
 fall. The commit is in flight, and ``STATUS[3]`` is set, from the ``COMMIT`` write until
-the acknowledge has fallen. A write to any shadow register sets ``STATUS[2]``, and the
+the acknowledge has fallen. Outside a reset of either domain this takes at most 7 ring
+cycles, from the ring cycle after the node serves the ``COMMIT`` frame, so a frame whose
+header enters ``ring_in`` 8 or more ring cycles after the header of the ``COMMIT`` frame
+finds no commit in flight. A write to any shadow register sets ``STATUS[2]``, and the
 end of a commit clears it. The core acts only on a rising request, so a reset of either
 domain alone never starts a copy.
 
@@ -943,17 +991,24 @@ Core reset
 * Every pipeline is flushed. Packets in flight leave with valid low.
 * The counters, the time base and the round-robin lane number are cleared.
 * The core configuration copies return to their reset values.
-* The budget partition clears the table and the stash and latches the seed.
 
-After the clear, the core reloads its configuration. If the ring domain is out of reset
-and ``STATUS[2]`` is clear, the ring side runs a commit that copies the shadow registers.
-Otherwise the core keeps its reset values until the next commit. Ready then rises.
+When ``rst_n`` is released, the core restarts in three steps:
 
-While ready is low the packet input accepts nothing. A packet whose start beat sits in
-the ingress register while ready is low is discarded with all its beats, including those
-after ready rises. The egress holds valid low until every delay-line entry that it reads
-was written after the reset. Until then it also holds ``sop``, ``eop`` and ``empty`` low,
-and ``data`` and ``meta`` are not specified.
+#. The core reloads its configuration. If the ring domain is out of reset and
+   ``STATUS[2]`` is clear, the ring side runs a commit that copies the shadow registers,
+   which hold the values committed before the reset. Otherwise the core keeps its reset
+   values until the next commit.
+#. The budget partition clears the table and the stash and latches the seed of the core
+   copy. The table therefore hashes with the ``SEED`` committed before the reset, or with
+   the reset value of ``SEED`` when the reload was skipped.
+#. Ready rises.
+
+While ready is low no packet is accepted. A packet whose start beat sits in the ingress
+register while ready is low is discarded with all its beats, including those after ready
+rises. Valid beats after the reset that come before the first valid start or end beat
+are taken as the rest of a packet that the reset cut. They leave with valid low, and so
+does that end beat. Any other valid beat outside a packet passes through unchanged, also
+while ready is low. The egress during and after a core reset is given in `Reset timing`_.
 
 A core reset alone leaves the ring node, the shadow registers and ``STATUS[2]``
 untouched. Ring frames keep flowing, with the outcomes given in `Requests that meet`_.
@@ -982,9 +1037,16 @@ starts at edge *E* + 2.
 
    * - Event
      - Cycle
-   * - ``pkt_out_valid`` held low
-     - From the first rising ``clk`` edge after ``rst_n`` falls until the egress rule
-       above allows it
+   * - ``pkt_out_valid`` low, while ``pkt_out_sop``, ``pkt_out_eop`` and
+       ``pkt_out_empty`` may still carry the delayed beat
+     - The first rising ``clk`` edge after ``rst_n`` falls
+   * - ``pkt_out_sop``, ``pkt_out_eop`` and ``pkt_out_empty`` held low too, ``data`` and
+       ``meta`` not specified
+     - From the second rising ``clk`` edge after ``rst_n`` falls up to cycle *z* + 29
+   * - Egress carries the delayed ``sop``, ``eop`` and ``empty`` of every beat that
+       entered from cycle *z* - 4 on, with valid low for every beat that entered before
+       cycle *z*
+     - From cycle *z* + 30
    * - ``now`` = 0
      - Cycle *z*
    * - Ready rises
@@ -993,8 +1055,11 @@ starts at edge *E* + 2.
    * - First ring word accepted after a ring reset
      - The word sampled at ring edge *E* + 2
 
-You can send a ring frame in the first ring cycle after a ring reset, and a packet in
-the first core cycle after a core reset, which is discarded because ready is still low.
+A beat enters in the cycle in which it sits in the ingress port register. After a core
+reset shorter than two cycles, some of the beats that entered from cycle *z* - 4 on
+entered before ``rst_n`` fell. You can send a ring frame in the first ring cycle after a
+ring reset, and a packet in the first core cycle after a core reset, which is discarded
+because ready is still low.
 
 
 Sensor
@@ -1017,9 +1082,12 @@ active high), ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (6 bits f
 qpv_lane
 --------
 
-The lane has one parameter, ``SIPHASH_UNITS`` (3, or 4 if timing needs it). The top deals
-packets to the four lanes in turn, starting with lane 0 after a core reset, so a lane
-receives at most one packet every four cycles.
+The lane has one parameter, ``SIPHASH_UNITS`` (*N*, 3, or 4 if timing needs it). A lane
+takes at most one start beat with ``lane_in_take`` every 12 / *N* cycles (4 cycles with
+three units, 3 with four), and each result carries the fields of its own packet. The top
+deals packets to the four lanes in turn, starting with lane 0 after a core reset, so at
+least three start beats for the other lanes come between two start beats of one lane, and
+a lane receives at most one packet every four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1064,7 +1132,8 @@ receives at most one packet every four cycles.
    * - ``lane_cfg_now``
      - in
      - 32
-     - Time base
+     - Time base. The token age uses the value present in cycle 19 + *g*, 16 + *g*
+       cycles after the start beat is in the lane input register.
    * - ``lane_cfg_lifetime``
      - in
      - 32
@@ -1072,8 +1141,8 @@ receives at most one packet every four cycles.
    * - ``lane_res_valid``
      - out
      - 1
-     - One cycle per taken packet, in cycle 21, 18 cycles after its start beat was in
-       the lane input register
+     - One cycle per taken packet, in cycle 21 + *g*, 18 + *g* cycles after its start
+       beat was in the lane input register
    * - ``lane_res_class``
      - out
      - 3
@@ -1108,7 +1177,7 @@ never high while ``bud_stat_ready`` is low.
    * - ``bud_req_valid``
      - in
      - 1
-     - Request, in the top register in cycle 23
+     - Request, in the top register in cycle 26
    * - ``bud_req_addr``
      - in
      - 128
@@ -1156,7 +1225,7 @@ never high while ``bud_stat_ready`` is low.
    * - ``bud_rsp_valid``
      - out
      - 1
-     - Reply to the request 5 cycles earlier, in cycle 29
+     - Reply to the request 5 cycles earlier, in cycle 32
    * - ``bud_rsp_pass``
      - out
      - 1
