@@ -294,6 +294,8 @@ module pepino_qpv
   qpv_result_merge u_result_merge (
     .clk                (clk),
     .rst                (rst),
+    .test_mode          (test_mode),
+    .dispatch_take      (dispatch_take),
     .lane_res_valid     (lane_res_valid),
     .lane_res_class     (lane_res_class),
     .lane_res_check     (lane_res_check),
@@ -393,8 +395,9 @@ module pepino_qpv
   );
 
   // Budget time one cycle behind the lanes' copy
-  // The budget partition reads its registered copy of the port in cycle 27 of a packet, which must hold
-  // the time of cycle 26, while the lanes read theirs in cycle 20 for the time of cycle 20.
+  // The budget partition reads its registered copy of the port in cycle 30 of a packet, which must hold
+  // the time of cycle 29, while a lane reads its own in cycle 20 + g for the time of that cycle, g being
+  // the cycles its window waited.
   logic [11:0] budget_now;
 
   always_ff @(posedge clk) begin

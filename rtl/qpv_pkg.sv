@@ -35,10 +35,16 @@ package qpv_pkg;
   localparam int COUNTERS = 8;
 
   // Pipeline cycles, counted from the start beat in the ingress register
+  // A lane's result comes up to LANE_WAIT_MAX cycles after CYCLE_LANE_RES when its window waits for late
+  // beats, and the top merges every result in CYCLE_MERGE, so the cycles from there on are fixed.
+  localparam int CYCLE_DISPATCH = 1;
   localparam int CYCLE_LANE_IN = 3;
   localparam int CYCLE_LANE_RES = 21;
-  localparam int CYCLE_BUD_REQ = 23;
-  localparam int CYCLE_BUD_RSP = 29;
+  localparam int LANE_WAIT_MAX = 3;
+  localparam int CYCLE_MERGE = 25;
+  localparam int CYCLE_BUD_REQ = 26;
+  localparam int CYCLE_BUD_RSP = 32;
+  localparam int CYCLE_VERDICT = 33;
   localparam int CYCLE_EGRESS = 34;
 
   // Scan chains per level

@@ -5,6 +5,9 @@ module qpv_result_merge
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
+
+  input  logic [3:0]        dispatch_take,
 
   input  logic [3:0]        lane_res_valid,
   input  logic [3:0][2:0]   lane_res_class,
@@ -25,8 +28,16 @@ module qpv_result_merge
   output logic              side_malformed
 );
 
-  // Request register to reply register, cycles 23 to 29
+  // Request register to reply register
   localparam int SIDE_STAGES = CYCLE_BUD_RSP - CYCLE_BUD_REQ + 1;
+
+  // Dispatch register to the merge cycle
+  localparam int MERGE_STAGES = CYCLE_MERGE - CYCLE_DISPATCH;
+
+  // The latest lane result must be in its capture register by the merge cycle
+  if (CYCLE_LANE_RES + LANE_WAIT_MAX + 1 > CYCLE_MERGE) begin : g_merge_too_early
+    $error("result merge in cycle %0d comes before the latest lane result is captured", CYCLE_MERGE);
+  end
 
   typedef struct packed {
     logic valid;
@@ -35,11 +46,13 @@ module qpv_result_merge
     logic malformed;
   } side_t;
 
-  logic [3:0] capture_valid;
   logic [3:0][2:0] capture_class;
   logic [3:0][1:0] capture_check;
   logic [3:0][127:0] capture_addr;
   logic [3:0][15:0] capture_length;
+
+  logic [MERGE_STAGES-1:0] taken;
+  logic [1:0] merge_lane;
 
   logic merged_valid;
   logic [2:0] merged_class;
@@ -55,31 +68,54 @@ module qpv_result_merge
 
   side_t side [SIDE_STAGES];
 
-  // Capture each lane's result
-  always_ff @(posedge clk) begin
-    capture_valid <= lane_res_valid;
-    capture_class <= lane_res_class;
-    capture_check <= lane_res_check;
-    capture_addr <= lane_res_addr;
-    capture_length <= lane_res_length;
-    if (rst) begin
-      capture_valid <= 4'b0000;
+  // Hold each lane's result until its merge
+  // A lane answers 0 to LANE_WAIT_MAX cycles late, after its window waited for late beats, so results of
+  // different lanes may arrive together or out of order. Each waits in its own register.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_capture
+    logic capture_clk;
+
+    qpv_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (lane_res_valid[lane]),
+      .test_mode (test_mode),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_class[lane] <= lane_res_class[lane];
+      capture_check[lane] <= lane_res_check[lane];
+      capture_addr[lane] <= lane_res_addr[lane];
+      capture_length[lane] <= lane_res_length[lane];
     end
   end
 
-  // Merge the lanes, at most one of which is valid
-  always_comb begin
-    merged_valid = |capture_valid;
-    merged_class = '0;
-    merged_check = '0;
-    merged_addr = '0;
-    merged_length = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      merged_class |= capture_valid[lane] ? capture_class[lane] : 3'd0;
-      merged_check |= capture_valid[lane] ? capture_check[lane] : 2'd0;
-      merged_addr |= capture_valid[lane] ? capture_addr[lane] : 128'd0;
-      merged_length |= capture_valid[lane] ? capture_length[lane] : 16'd0;
+  // Delay each taken start beat to its merge cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= '0;
+    end else begin
+      taken <= {taken[MERGE_STAGES-2:0], |dispatch_take};
     end
+  end
+
+  // Follow the dispatch order of the lanes
+  // The dispatch deals taken packets to the lanes in turn from lane 0 after a core reset, so the merge
+  // takes them back in the same turn.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_lane <= 2'd0;
+    end else if (taken[MERGE_STAGES-1]) begin
+      merge_lane <= merge_lane + 2'd1;
+    end
+  end
+
+  // Merge the lane whose packet is due
+  always_comb begin
+    merged_valid = taken[MERGE_STAGES-1];
+    merged_class = capture_class[merge_lane];
+    merged_check = capture_check[merge_lane];
+    merged_addr = capture_addr[merge_lane];
+    merged_length = capture_length[merge_lane];
   end
 
   // Build the request from the class and the lane check
@@ -172,7 +208,38 @@ module qpv_result_merge
     end
   end
 
-  // Check that the lanes never answer together
-  assert property (@(posedge clk) disable iff (rst || !checking) $onehot0(capture_valid));
+  // Track the results held for the checks below
+  logic [3:0] held;
+  logic [3:0] merge_now;
+
+  assign merge_now = {3'd0, merged_valid} << merge_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 4'b0000;
+    end else begin
+      held <= (held & ~merge_now) | lane_res_valid;
+    end
+  end
+
+  // Check that every merge finds its lane's result held
+  assert property (@(posedge clk) disable iff (rst || !checking) merged_valid |-> held[merge_lane]);
+
+  // Check that a held result is merged before its lane answers again
+  assert property (@(posedge clk) disable iff (rst || !checking) (lane_res_valid & held & ~merge_now) == 4'b0000);
+
+  // Check that the dispatch takes its lanes in turn, as the merge assumes
+  logic [1:0] dispatch_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dispatch_lane <= 2'd0;
+    end else if (|dispatch_take) begin
+      dispatch_lane <= dispatch_lane + 2'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checking)
+    dispatch_take == 4'b0000 || dispatch_take == 4'b0001 << dispatch_lane);
 
 endmodule

@@ -1,4 +1,4 @@
-// Verdict and alignment
+// Verdict
 
 module qpv_verdict
   import qpv_pkg::*;
@@ -31,7 +31,11 @@ module qpv_verdict
 
   logic [2:0] reason;
   logic malformed_drop;
-  logic [2:0] align_drop;
+
+  // The verdict register takes the reply and drives the egress port register
+  if (CYCLE_VERDICT != CYCLE_BUD_RSP + 1 || CYCLE_VERDICT != CYCLE_EGRESS - 1) begin : g_verdict_cycle
+    $error("verdict register in cycle %0d does not sit between the reply and the egress", CYCLE_VERDICT);
+  end
 
   // Verdict register, capturing the reply
   always_ff @(posedge clk) begin
@@ -66,9 +70,13 @@ module qpv_verdict
   // Drop a Malformed packet when CONTROL asks for it
   assign malformed_drop = drop_malformed && verdict_malformed;
 
-  // Alignment registers up to the egress
+  // Drive the egress decision from the verdict register
+  // The verdict register sits in the cycle before the egress port register, the same cycle in which the
+  // delay line returns the start beat.
+  assign verdict_drop = reason != VERDICT_PASS || malformed_drop;
+
+  // Count strobes
   always_ff @(posedge clk) begin
-    align_drop <= {align_drop[1:0], reason != VERDICT_PASS || malformed_drop};
     count_strobe[COUNT_PACKETS] <= verdict_valid;
     count_strobe[COUNT_PASSED] <= verdict_valid && reason == VERDICT_PASS && !malformed_drop;
     count_strobe[COUNT_TAG_FAIL] <= verdict_valid && reason == VERDICT_TAG_FAIL;
@@ -81,8 +89,6 @@ module qpv_verdict
       count_strobe <= '0;
     end
   end
-
-  assign verdict_drop = align_drop[2];
 
   // Judge assertions only after the first reset, since a random start is not meaningful before it
   logic checking = 1'b0;
