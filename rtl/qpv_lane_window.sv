@@ -1,6 +1,8 @@
 // Header window
 
-module qpv_lane_window (
+module qpv_lane_window
+  import qpv_pkg::*;
+(
   input  logic          clk,
   input  logic          rst,
   input  logic          test_mode,
@@ -18,8 +20,13 @@ module qpv_lane_window (
 );
 
   logic [6:0]   beat_bytes;
-  logic         more;
-  logic         accept;
+  logic         open;
+  logic         want2;
+  logic [1:0]   waited;
+  logic         beat1_due;
+  logic         beat2_due;
+  logic         arrive;
+  logic         give_up;
   logic [511:0] slot0;
   logic [511:0] slot1;
   logic [511:0] slot2;
@@ -27,21 +34,39 @@ module qpv_lane_window (
   assign start = in_valid & in_sop & in_take;
   assign beat_bytes = in_eop ? 7'd64 - {1'b0, in_empty} : 7'd64;
 
-  // Take the next two cycles only while the packet runs on without a gap
-  assign accept = (beat1_cycle | beat2_cycle) & more & in_valid & !in_sop;
+  // Take beats as they come, closing on a start beat or the last allowed gap
+  // A beat stage runs in the cycle its beat is taken, or in the cycle the window closes without it, but
+  // never together with the stage before it, so a stage still owed at the close runs a cycle later from
+  // beat1_due or beat2_due.
+  assign arrive = open & in_valid & !in_sop;
+  assign give_up = open & !in_valid & waited == 2'(LANE_WAIT_MAX);
+  assign beat1_cycle = beat1_due | (open & !want2 & (in_valid | give_up));
+  assign beat2_cycle = beat2_due | (open & want2 & (in_valid | give_up));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat1_cycle <= 1'b0;
-      beat2_cycle <= 1'b0;
-      more <= 1'b0;
+      open <= 1'b0;
+      want2 <= 1'b0;
+      waited <= 2'd0;
+      beat1_due <= 1'b0;
+      beat2_due <= 1'b0;
     end else begin
-      beat1_cycle <= start;
-      beat2_cycle <= beat1_cycle;
+      beat1_due <= start & in_eop;
+      beat2_due <= beat1_cycle & !(arrive & !in_eop);
       if (start) begin
-        more <= !in_eop;
-      end else if (beat1_cycle | beat2_cycle) begin
-        more <= accept & !in_eop;
+        open <= !in_eop;
+        want2 <= 1'b0;
+        waited <= 2'd0;
+      end else begin
+        if (beat2_cycle || (beat1_cycle && !(arrive && !in_eop))) begin
+          open <= 1'b0;
+        end
+        if (beat1_cycle) begin
+          want2 <= 1'b1;
+        end
+        if (open && !in_valid) begin
+          waited <= waited + 2'd1;
+        end
       end
     end
   end
@@ -50,7 +75,7 @@ module qpv_lane_window (
   always_ff @(posedge clk) begin
     if (start) begin
       length <= {1'b0, beat_bytes};
-    end else if (accept) begin
+    end else if (arrive) begin
       length <= length + {1'b0, beat_bytes};
     end
   end
@@ -94,5 +119,17 @@ module qpv_lane_window (
   end
 
   assign window = {slot0, slot1, slot2};
+
+  // Judge assertions only after the first reset, since a random start is not meaningful before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Check that a taken start beat finds the window of the packet before it closed and its stages run
+  assert property (@(posedge clk) disable iff (rst || !checking) start |-> !(open || beat1_due || beat2_due));
 
 endmodule
