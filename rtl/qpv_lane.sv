@@ -106,6 +106,7 @@ module qpv_lane
   );
 
   // Field extractor
+  logic         fields_next;
   logic         fields_valid;
   logic [2:0]   fields_class;
   logic         initial_pending;
@@ -135,6 +136,7 @@ module qpv_lane
     .server_ports    (server_ports),
     .reflect_ports   (reflect_ports),
     .nonce_len       (nonce_len),
+    .fields_next     (fields_next),
     .fields_valid    (fields_valid),
     .fields_class    (fields_class),
     .initial_pending (initial_pending),
@@ -173,8 +175,10 @@ module qpv_lane
   ) u_message (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .window           (window),
     .length           (length),
+    .fields_next      (fields_next),
     .fields_valid     (fields_valid),
     .fields_class     (fields_class),
     .initial_pending  (initial_pending),
@@ -280,5 +284,21 @@ module qpv_lane
     .res_addr           (lane_res_addr),
     .res_length         (lane_res_length)
   );
+
+  // Judge assertions only after the first reset, since a random start is not meaningful before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Check that with three units a taken start beat waits for the fields of the packet before it
+  // The message builder reads slot 0 in the fields_valid cycle, so a start beat in the cycle before would
+  // hand it the next packet's bytes.
+  if (SIPHASH_UNITS == 3) begin : g_start_check
+    assert property (@(posedge clk) disable iff (rst || !checking) start |-> !fields_next);
+  end
 
 endmodule

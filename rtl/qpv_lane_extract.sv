@@ -16,6 +16,7 @@ module qpv_lane_extract
   input  logic [127:0]  reflect_ports,
   input  logic [3:0]    nonce_len,
 
+  output logic          fields_next,
   output logic          fields_valid,
   output logic [2:0]    fields_class,
   output logic          initial_pending,
@@ -92,6 +93,7 @@ module qpv_lane_extract
     end
   end
 
+  assign fields_next = at6;
   assign fields_valid = at7;
 
   // Ethernet and IP headers from the start beat

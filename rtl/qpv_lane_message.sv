@@ -7,8 +7,10 @@ module qpv_lane_message
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
   input  logic [1535:0]     window,
   input  logic [7:0]        length,
+  input  logic              fields_next,
   input  logic              fields_valid,
   input  logic [2:0]        fields_class,
   input  logic              initial_pending,
@@ -55,6 +57,56 @@ module qpv_lane_message
   localparam int FIELD = 22;
   localparam int COARSE = FIELD + 7;
 
+  // Bytes of the start beat that the builder reads, as bytes 14 to 41 and 48 to 63
+  localparam int NET_FIRST = 14;
+  localparam int NET_BYTES = 28;
+  localparam int TAIL_FIRST = 48;
+  localparam int TAIL_BYTES = 16;
+
+  logic [1535:0] fields_window;
+  logic [7:0]    fields_length;
+  logic          fields_vlan;
+  logic          fields_ipv4;
+  logic          fields_ipv6;
+
+  // Hold the start beat's fields for a start every three cycles
+  // With four units the next start beat may reload slot 0, the start fields and the length in the cycle
+  // before fields_valid, so the bytes read here are copied in that cycle. With three units the next start
+  // beat comes no earlier than fields_valid and the builder reads the window directly.
+  if (UNITS > 3) begin : g_hold
+    logic                    hold_clk;
+    logic [8*NET_BYTES-1:0]  held_net;
+    logic [8*TAIL_BYTES-1:0] held_tail;
+
+    qpv_clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (fields_next),
+      .test_mode (test_mode),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      held_net <= window[1535 - 8 * NET_FIRST -: 8 * NET_BYTES];
+      held_tail <= window[1535 - 8 * TAIL_FIRST -: 8 * TAIL_BYTES];
+      fields_length <= length;
+      fields_vlan <= vlan;
+      fields_ipv4 <= ipv4;
+      fields_ipv6 <= ipv6;
+    end
+
+    always_comb begin
+      fields_window = window;
+      fields_window[1535 - 8 * NET_FIRST -: 8 * NET_BYTES] = held_net;
+      fields_window[1535 - 8 * TAIL_FIRST -: 8 * TAIL_BYTES] = held_tail;
+    end
+  end else begin : g_direct
+    assign fields_window = window;
+    assign fields_length = length;
+    assign fields_vlan = vlan;
+    assign fields_ipv4 = ipv4;
+    assign fields_ipv6 = ipv6;
+  end
+
   // Varint and token bytes, picked in steps of 8 bytes and 1 byte
   logic [7:0] coarse [COARSE];
   logic [7:0] field [FIELD];
@@ -64,7 +116,7 @@ module qpv_lane_message
       coarse[m] = 8'd0;
       for (int h = 6; h < 24; h++) begin
         if (8 * h + m < 192) begin
-          coarse[m] = coarse[m] | ({8{token_high[m / 8][h]}} & window[1535 - 8 * (8 * h + m) -: 8]);
+          coarse[m] = coarse[m] | ({8{token_high[m / 8][h]}} & fields_window[1535 - 8 * (8 * h + m) -: 8]);
         end
       end
     end
@@ -124,8 +176,8 @@ module qpv_lane_message
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      field_over[c] = token_field + 10'(1 << c) > {2'd0, length};
-      token_over[c] = token_field + 10'((1 << c) + 14) > {2'd0, length};
+      field_over[c] = token_field + 10'(1 << c) > {2'd0, fields_length};
+      token_over[c] = token_field + 10'((1 << c) + 14) > {2'd0, fields_length};
     end
   end
 
@@ -168,21 +220,21 @@ module qpv_lane_message
 
   always_comb begin
     for (int k = 0; k < 24; k++) begin
-      net[k] = vlan ? window[1535 - 8 * (18 + k) -: 8] : window[1535 - 8 * (14 + k) -: 8];
+      net[k] = fields_vlan ? fields_window[1535 - 8 * (18 + k) -: 8] : fields_window[1535 - 8 * (14 + k) -: 8];
     end
     for (int a = 0; a < 2; a++) begin
-      charged_sum[a] = {1'b0, window[1535 - 8 * (18 + 4 * a) -: 8], window[1535 - 8 * (19 + 4 * a) -: 8]} + 17'd40;
+      charged_sum[a] = {1'b0, fields_window[1535 - 8 * (18 + 4 * a) -: 8], fields_window[1535 - 8 * (19 + 4 * a) -: 8]} + 17'd40;
     end
     addr = '0;
     charged = '0;
-    if (ipv4) begin
+    if (fields_ipv4) begin
       addr = {80'd0, 16'hffff, net[12], net[13], net[14], net[15]};
       charged = {net[2], net[3]};
-    end else if (ipv6) begin
+    end else if (fields_ipv6) begin
       for (int k = 0; k < 16; k++) begin
         addr[127 - 8 * k -: 8] = net[8 + k];
       end
-      charged = charged_sum[vlan][16] ? 16'hffff : charged_sum[vlan][15:0];
+      charged = charged_sum[fields_vlan][16] ? 16'hffff : charged_sum[fields_vlan][15:0];
     end
   end
 
@@ -238,9 +290,9 @@ module qpv_lane_message
     for (int a = 48; a < 192; a++) begin
       logic [1:0] code;
       logic [3:0] candidates;
-      code = window[1535 - 8 * a -: 2];
+      code = fields_window[1535 - 8 * a -: 2];
       for (int c = 0; c < 4; c++) begin
-        candidates[c] = (a + (1 << c) < 192) ? window[1535 - 8 * (a + (1 << c))] : 1'b0;
+        candidates[c] = (a + (1 << c) < 192) ? fields_window[1535 - 8 * (a + (1 << c))] : 1'b0;
       end
       phase_at[a] = candidates[code];
     end
