@@ -13,21 +13,24 @@ module qpv_ready_control (
 );
 
   typedef enum logic [1:0] {
-    WAIT_CLEAR_START,
-    WAIT_CLEAR_DONE,
+    HOLD,
     RELOAD,
+    CLEAR,
     READY
   } state_t;
 
   state_t state;
+  logic [6:0] hold_count;
   logic budget_ready;
   logic alive;
   logic reloaded;
 
   // Register each partition's reset
+  // The budget partition stays in reset until the reload has finished, so that its table clear
+  // latches the seed that the reload copied rather than the reset value.
   always_ff @(posedge clk) begin
     lane_rst <= {4{rst}};
-    budget_rst <= rst;
+    budget_rst <= rst || state == HOLD || state == RELOAD;
   end
 
   // Capture the table clear status
@@ -50,23 +53,33 @@ module qpv_ready_control (
     .q   (reloaded)
   );
 
-  // Sequence the clear, the reload and ready
-  // The clear must be seen to start, because the status captured just after a short
-  // reset can still be the one from before it.
+  // Count the hold
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_count <= 7'd0;
+    end else if (state == HOLD && hold_count != 7'd127) begin
+      hold_count <= hold_count + 7'd1;
+    end
+  end
+
+  // Sequence the reload, the clear and ready
+  // The request stays low for 128 cycles after the reset before a reload may start. A short reset
+  // can leave the ring side's acknowledge of an earlier reload high, and that wait lets the ring see
+  // the low request and drop it, with ring_clk at 100 MHz.
   always_ff @(posedge clk) begin
     case (state)
-      WAIT_CLEAR_START: begin
-        if (!budget_ready) begin
-          state <= WAIT_CLEAR_DONE;
-        end
-      end
-      WAIT_CLEAR_DONE: begin
-        if (budget_ready && !reloaded) begin
-          state <= alive ? RELOAD : READY;
+      HOLD: begin
+        if (hold_count == 7'd127 && !reloaded) begin
+          state <= alive ? RELOAD : CLEAR;
         end
       end
       RELOAD: begin
         if (reloaded || !alive) begin
+          state <= CLEAR;
+        end
+      end
+      CLEAR: begin
+        if (budget_ready) begin
           state <= READY;
         end
       end
@@ -74,7 +87,7 @@ module qpv_ready_control (
       end
     endcase
     if (rst) begin
-      state <= WAIT_CLEAR_START;
+      state <= HOLD;
     end
   end
 
