@@ -40,6 +40,8 @@ module pepino_qpv
   logic rst;
   logic ring_sync_rst_n;
   logic ring_rst;
+  logic read_rst_n;
+  logic read_rst;
   logic [3:0] lane_rst;
   logic budget_rst;
 
@@ -134,6 +136,15 @@ module pepino_qpv
   );
 
   assign ring_rst = !ring_sync_rst_n;
+
+  // Bring the ring reset into the core domain for the core side of the read handshake
+  qpv_reset_sync u_read_reset_sync (
+    .clk       (clk),
+    .arst_n    (ring_rst_n),
+    .rst_n     (read_rst_n)
+  );
+
+  assign read_rst = !read_rst_n;
 
   // Ingress, dispatch and trunk
   qpv_ingress u_ingress (
@@ -422,6 +433,7 @@ module pepino_qpv
   qpv_core_read u_core_read (
     .clk              (clk),
     .rst              (rst),
+    .ring_rst         (read_rst),
     .read_req         (read_req),
     .read_select      (read_select),
     .count            (count),

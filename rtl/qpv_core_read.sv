@@ -5,6 +5,7 @@ module qpv_core_read
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      ring_rst,
   input  logic                      read_req,
   input  logic [3:0]                read_select,
   input  logic [COUNTERS-1:0][31:0] count,
@@ -15,27 +16,36 @@ module qpv_core_read
 );
 
   logic request;
-  logic request_seen;
   logic take;
   logic [11:0] table_entries;
   logic [3:0] stash_entries;
   logic [31:0] selected;
 
   // Capture the budget partition's figures
+  // The copies are cleared with the core so that a read taken just after a short core reset
+  // returns 0, not the figures from before it.
   always_ff @(posedge clk) begin
     table_entries <= bud_stat_entries;
     stash_entries <= bud_stat_stash;
+    if (rst) begin
+      table_entries <= 12'd0;
+      stash_entries <= 4'd0;
+    end
   end
 
   // Synchronize the ring's read request
+  // The handshake is reset by the ring reset alone, brought into this domain. A core reset leaves the
+  // acknowledge and the value alone, so that a request taken before it is never taken again and
+  // read_value never changes while the ring node may sample it.
   qpv_sync u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (ring_rst),
     .d   (read_req),
     .q   (request)
   );
 
-  assign take = request && !request_seen;
+  // Take a request once, and wait while the core is in reset
+  assign take = request && !read_ack && !rst;
 
   // Select the register asked for
   // The select is held by the ring side while its request is high.
@@ -49,15 +59,13 @@ module qpv_core_read
 
   // Hold the value and acknowledge
   always_ff @(posedge clk) begin
-    request_seen <= request;
     if (take) begin
       read_value <= selected;
       read_ack <= 1'b1;
     end else if (!request) begin
       read_ack <= 1'b0;
     end
-    if (rst) begin
-      request_seen <= 1'b0;
+    if (ring_rst) begin
       read_ack <= 1'b0;
     end
   end

@@ -78,8 +78,8 @@ reason = "core reset, asserted at any time and released through qpv_reset_sync"
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.rst_n"]
-reason = "ring reset, asserted at any time and released through qpv_reset_sync"
+to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.rst_n", "u_read_reset_sync.meta", "u_read_reset_sync.rst_n"]
+reason = "ring reset, asserted at any time and released through qpv_reset_sync in the ring domain, and through a second one in the core domain that resets the core side of the read handshake"
 
 [[crossing]]
 scheme = "reset"
@@ -96,13 +96,13 @@ reason = "the shadows are held while commit_req is high, since the ring refuses 
 scheme = "qualified"
 from = ["u_ring_node.read_select"]
 to = ["u_core_read.read_value"]
-reason = "the ring holds the select while read_req is high, and the core samples it only on the synchronized rising request"
+reason = "the ring holds the select while read_req is high, and the core samples it only when it takes the synchronized request, once while the request is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_read.read_value"]
 to = ["u_ring_node.counter_high", "u_ring_node.read_low"]
-reason = "the core holds the value until the request falls, and the ring node takes it only after the synchronized read_ack"
+reason = "the core loads the value once for each request and holds it until the request falls, and the ring node takes it only after the synchronized read_ack. A core reset leaves the value and the acknowledge alone, because only the ring reset, brought into the core domain by u_read_reset_sync, resets that handshake"
 
 # The functional SDC cuts setup from the scan inputs, so this check takes them as asynchronous there
 [[crossing]]
