@@ -59,7 +59,7 @@ module reset_xcheck_tb;
     forever #5 ring_clk = ~ring_clk;
   end
 
-  // Control outputs of the top and of the partitions
+  // Control outputs of the top and of the partitions, and the core's reset state
   function automatic string unknown_outputs();
     string names;
     names = "";
@@ -73,6 +73,16 @@ module reset_xcheck_tb;
     if ($isunknown(dut.u_lane3.lane_res_valid)) names = {names, " u_lane3.lane_res_valid"};
     if ($isunknown(dut.u_budget.bud_rsp_valid)) names = {names, " u_budget.bud_rsp_valid"};
     if ($isunknown(dut.u_budget.bud_stat_ready)) names = {names, " u_budget.bud_stat_ready"};
+    if ($isunknown(dut.ready)) names = {names, " ready"};
+    if ($isunknown(dut.budget_rst)) names = {names, " budget_rst"};
+
+    // Handshake levels that cross between the clocks
+    if ($isunknown(dut.commit_req)) names = {names, " commit_req"};
+    if ($isunknown(dut.commit_ack)) names = {names, " commit_ack"};
+    if ($isunknown(dut.reload_req)) names = {names, " reload_req"};
+    if ($isunknown(dut.reload_ack)) names = {names, " reload_ack"};
+    if ($isunknown(dut.read_req)) names = {names, " read_req"};
+    if ($isunknown(dut.read_ack)) names = {names, " read_ack"};
     return names;
   endfunction
 
