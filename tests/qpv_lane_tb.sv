@@ -253,12 +253,14 @@ module qpv_lane_tb #(
       mismatches++;
     end
     $display("lane_bench: %0d cycles, %0d results checked, %0d mismatches", cycle, checked, mismatches);
+    // Give the verdict in one branch, since Verilator runs on past $finish to the end of the time step
     if (mismatches == 0 && checked > 0) begin
       $display("LANE BENCH PASS");
       $finish;
+    end else begin
+      $display("LANE BENCH FAIL");
+      $fatal(1, "lane_bench: %0d mismatches", mismatches);
     end
-    $display("LANE BENCH FAIL");
-    $fatal(1, "lane_bench: %0d mismatches", mismatches);
   end
 
 endmodule
