@@ -128,11 +128,12 @@ $(LANE_BENCH_DIR)/files.f: $(LANE_BENCH_FILES) FORCE
 	@mkdir -p $(@D)
 	@{ printf '%s\n' $(LANE_BENCH_FILES); echo "-v $(SIM_CELL_LIBRARY)"; } > $@
 
-# Judge one run by its exit code and its verdict line
+# Judge one run by its exit code and its verdict lines
 define lane_run
 echo "lane-bench: $(1) $(2) units, $(3)"; \
 if $(4) +case=tests/cases/$(3).mem > $(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log 2>&1 \
-  && grep -q '^LANE BENCH PASS' $(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log; then \
+  && grep -q '^LANE BENCH PASS' $(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log \
+  && ! grep -q '^LANE BENCH FAIL' $(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log; then \
   echo "lane-bench: $(1) $(2) units, $(3) passed"; \
 else status=1; grep -E 'MISMATCH|lane_bench: [0-9]+ cycles|LANE BENCH|rror' $(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log | sed -n 1,30p || true; \
   echo "lane-bench: $(1) $(2) units, $(3) FAILED ($(LANE_BENCH_DIR)/$(1)_$(2)_$(3).log)"; fi
