@@ -261,13 +261,12 @@ Classification
 ==============
 
 A lane reads at most the first three beats of a packet (bytes 0 to 191), called the
-window. The window takes the packet's valid beats as they arrive in the cycle of the start
-beat and the five cycles after it (cycles 3 to 8 at the lane input register), so up to
-three cycles with ``valid`` low may fall among the first three beats. The window closes
-at its third beat, at the packet's end beat, at the next start beat or at the end of
-cycle 8, whichever comes first. Beats after that are outside the window. The window
-waited *g* cycles when it closes in cycle 5 + *g*, and *g* is 0 when it closes in cycle 5
-or earlier.
+window. The window takes the packet's valid beats as they arrive, so up to three cycles
+with ``valid`` low may fall among the first three beats. It closes at its third beat, at
+the packet's end beat, at the next valid start beat or at the fourth cycle with ``valid``
+low, whichever comes first. Beats after that are outside the window. The number of
+cycles with ``valid`` low that the lane input register sees while the window is open, at
+most 3, is called *g*. The window has taken its last beat by cycle 5 + *g*.
 
 Each header that the classification reads must end inside the bytes that the window took.
 When one does not, the packet is class Malformed and the classification stops there.
@@ -609,17 +608,26 @@ Refresh sweep
    freed. An age limit of 0 never frees.
 
 A bucket step takes 9 cycles when its bank is free (idle, read, data, five refill cycles
-and write). The stash step takes 4 cycles for each occupied entry and 1 for each free
-entry. While ``TICK_CYCLES`` is 9 or more a step fits in a tick and a pass takes about
-513 ticks. At a shorter tick the due steps run back to back, and a pass takes about
-4,650 / ``TICK_CYCLES`` ticks (about 1,160 ticks at ``TICK_CYCLES`` 4). Kick-out moves
-and waits for busy banks add to both.
+and write), and 7 when it follows a step on the same bank, whose write shares a cycle with
+its read. The stash step takes 1 cycle, plus 4 for each occupied entry and 1 for each free
+one. A kick-out move takes 4 cycles. When a kick-out move and a due step both wait, the
+one passed over last time goes first. While ``TICK_CYCLES`` is 8 or more a step fits in a
+tick and a pass takes 513 ticks. At a shorter tick the due steps run back to back, and a
+pass takes about 3,600 / ``TICK_CYCLES`` ticks (901 ticks at ``TICK_CYCLES`` 4). A
+kick-out move after every step stretches a pass to at most about 6,700 cycles (1,674 ticks
+at ``TICK_CYCLES`` 4). Waits for busy banks add to these times.
 
-A step that waits for a busy bank does not hold the steps on other banks or the stash,
-and it takes the free cycles of its own bank as they come. A pass completes within 2,048
-ticks at every ``TICK_CYCLES`` as long as requests leave every bank unread in at least one
-cycle of every eight. Under that condition every timestamp stays within 2,048 ticks of
-``now``, so the 12-bit age never wraps for a stored entry.
+A step that waits for a busy bank does not hold kick-out moves, the stash or the steps on
+other banks. It gives way after 4 cycles of waiting and takes its bank's free cycles as
+they come. Without busy banks the sweep visits the buckets in order, way A from 0 to 255,
+then way B, then the stash, so every timestamp stays within one pass of ``now`` and the
+12-bit age never wraps for a stored entry. Requests can read one bank in every cycle, for
+example with one-beat packets from new sources, and the sweep cannot visit that bank's
+buckets until they leave it free cycles. A bucket whose step gave way is visited later,
+so two visits of one bucket can be up to two passes apart. The age therefore stays exact
+while passes take at most 1,024 ticks. A flood that stretches passes beyond that can let
+a stored entry's age wrap, and its next request then refills it for the age modulo 4,096
+ticks.
 
 Each visit refills an entry with the same formula as a request, with ``RATE``, ``CAP``
 and ``now`` of its own cycle. The budget that a later request finds is therefore the same
@@ -1082,12 +1090,14 @@ active high), ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (6 bits f
 qpv_lane
 --------
 
-The lane has one parameter, ``SIPHASH_UNITS`` (*N*, 3, or 4 if timing needs it). A lane
-takes at most one start beat with ``lane_in_take`` every 12 / *N* cycles (4 cycles with
-three units, 3 with four), and each result carries the fields of its own packet. The top
-deals packets to the four lanes in turn, starting with lane 0 after a core reset, so at
-least three start beats for the other lanes come between two start beats of one lane, and
-a lane receives at most one packet every four cycles.
+The lane has one parameter, ``SIPHASH_UNITS`` (*N*, 3, or 4 if timing needs it), and each
+result carries the fields of its own packet. After a start beat with ``lane_in_take`` in
+cycle *s* whose window saw *g* cycles with ``valid`` low, the next start beat with
+``lane_in_take`` must come no earlier than cycle *s* + 4 + *g* with three units, or *s* + 3
++ *g* with four. The top deals packets to the four lanes in turn, starting with lane 0
+after a core reset, so at least three start beats for the other lanes come between two
+start beats of one lane. The first of them closes the window, so the top meets this rule
+with either number of units.
 
 .. list-table::
    :header-rows: 1
