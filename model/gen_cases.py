@@ -187,12 +187,12 @@ class Run:
         packet_id = self.next_id & model.MASK16
         self.next_id += 1
         frame = frame_bytes(header, length, packet_id)
-        window = 64 * min(gap, 3) if gap else model.WINDOW
-        beats = (length + 63) // 64
-        cycles = beats + ((beats - 1) // gap if gap else 0)
-        result = self.block.packet(t, frame, window)
+        arrivals = model.beat_arrivals(length, gap)
+        window, wait = model.lane_window(length, arrivals)
+        cycles = arrivals[-1] + 1
+        result = self.block.packet(t, frame, window, wait)
         for copy in range(1, copies + 1):
-            again = self.block.packet(t + copy * cycles, frame, window)
+            again = self.block.packet(t + copy * cycles, frame, window, wait)
             if (again.outcome, again.klass, again.verdict) != (result.outcome, result.klass, result.verdict) or \
                     result.outcome == 2:
                 raise ValueError("%s: copy %d of packet %d differs or is open" % (self.name, copy, packet_id))
@@ -613,7 +613,7 @@ def run_charges():
 
 
 # Probes of the at-cap test: holder slot, refilled budget minus CAP at the insert, and a tick between the
-# insert's cycles 26 and 27. The slot-3 holder stays 170 bytes short with its timestamp behind now, so only a
+# insert's cycles 29 and 30. The slot-3 holder stays 170 bytes short with its timestamp behind now, so only a
 # wrap term added in error would take it for full. The replacing probes come first, because the placement
 # model stays exact only until the first victim enters the stash.
 CAP_PROBES = ((7, 0, False), (7, 0, True), (7, 1, False), (3, -170, False), (7, -1, False))
@@ -678,7 +678,7 @@ def cap_probes(run, traffic):
 
 
 def unwritten_forward(run, traffic):
-    """A request that hits the entry which the same source's failed packet, two ahead, found in cycle 27.
+    """A request that hits the entry which the same source's failed packet, two ahead, found in cycle 30.
 
     The failed packet carries the address and length of its source but no request, so the budget pipeline
     carries it through as an empty slot that hits and charges the entry without writing it. The request two
@@ -701,7 +701,7 @@ def unwritten_forward(run, traffic):
 
 # Carry-save probe of the at-cap test for the next tick. With RATE 77 and CAP 300, an unvalidated holder stamped at
 # tick 59 and charged 2 * RATE + 1 bytes is one byte short of the cap two ticks later. With a tick between the
-# insert's cycles 26 and 27, cycle 26 then sums rows whose bit 1 holds a zero sum and a one carry, and whose next
+# insert's cycles 29 and 30, cycle 29 then sums rows whose bit 1 holds a zero sum and a one carry, and whose next
 # level meets a one in bit 13 of the sum with a zero carry and a zero in RATE; one more carry in either place takes
 # the holder for full. Each slot has its own adder, so every slot of the pair holds such a holder.
 CARRY_PROBE_RATE = 77
@@ -737,7 +737,7 @@ def carry_probe(run, traffic):
     if any(table.source(address).states[0].ts != CARRY_PROBE_STAMP for address in holders):
         raise ValueError("carry probe holders stamped across a tick")
 
-    # Insert the ninth source two ticks later, with the tick between its cycles 26 and 27
+    # Insert the ninth source two ticks later, with the tick between its cycles 29 and 30
     target = CARRY_PROBE_STAMP + 2
     while traffic.now(run.free + model.CYCLE_BUDGET_NOW) != target or \
             traffic.now(run.free + model.CYCLE_BUDGET_NOW - 3) == target:
@@ -755,10 +755,10 @@ def carry_probe(run, traffic):
 # Cycles from a packet's entry to its bank read and to its table write, from the first cycle of a tick to the first
 # write of that tick's refresh step, and from an insert that moves a victim to the stash to the write of the
 # kick-out move that follows with the engine idle
-PACKET_READ = 24
-PACKET_WRITE = 29
+PACKET_READ = 27
+PACKET_WRITE = 32
 STEP_WRITE = 10
-KICK_WRITE = 31
+KICK_WRITE = 34
 PARTIAL_BUCKET = 40
 
 
@@ -767,7 +767,7 @@ def partial_refresh(run, traffic):
 
     Four unvalidated sources fill a way-A bucket under AGE_UNVAL = 2. In the step's first write cycle a new
     source of another bucket of the same bank writes slot 0 of its own row, which holds slot 0 of the step back,
-    and in the next a fifth source of the bucket reads the bank. It reaches cycle 25 one cycle later, and the step
+    and in the next a fifth source of the bucket reads the bank. It reaches cycle 28 one cycle later, and the step
     is passed over with three slots written; those are aged once in this pass and stay stored.
     """
     budgets = Budgets(run, traffic)
@@ -2073,9 +2073,9 @@ def run_ring_config():
 
 
 # A packet that starts this many cycles after a core read's frame is queued is counted after the core has taken
-# the read and before the node samples the value. Any start from 15 to 23 cycles after the frame does so with a
-# core clock of 0.8 ns as with 1 ns, whatever the phase of the ring clock, and 19 sits in the middle.
-LATE_COUNT_LEAD = 19
+# the read and before the node samples the value. Any start from 12 to 20 cycles after the frame does so with a
+# core clock of 0.8 ns as with 1 ns, whatever the phase of the ring clock, and 16 sits in the middle.
+LATE_COUNT_LEAD = 16
 
 
 def late_count(run, traffic):
@@ -2098,7 +2098,7 @@ def late_count(run, traffic):
 # (n - 1) mod 513. A packet whose ingress cycle is STEP_LEAD cycles before that tick sends its table write
 # between the step's bank read and its write-back.
 SWEEP_STEPS = 513
-STEP_LEAD = 23
+STEP_LEAD = 26
 
 
 def tick_cycle(run, tick):
@@ -2242,10 +2242,10 @@ def sweep_collisions(run, traffic, first, steps):
 
 
 # With ticks of 32 cycles the sweep keeps to one step a tick, also after a dropped step is repeated and after a stash
-# step of eight entries. A packet that enters 36 cycles before a tick is past its cycle 30 when the step of that tick
-# reads its bucket, and it reaches its cycle 24 only after the step of the tick before has written.
+# step of eight entries. A packet that enters 39 cycles before a tick is past its cycle 33 when the step of that tick
+# reads its bucket, and it reaches its cycle 27 only after the step of the tick before has written.
 SCHEDULE_TICK = 32
-SCHEDULE_LEAD = 36
+SCHEDULE_LEAD = 39
 
 
 def sweep_schedule(run, traffic):
@@ -2324,7 +2324,7 @@ def stash_moves(run, traffic):
     Seven validated sources of one bucket pair and one unvalidated source of the same bucket a, whose bucket b is
     empty, fill both buckets, the unvalidated one in the victim slot of bucket a. An eighth validated source of the
     pair moves it to the stash, and with the engine idle the kick-out move to its bucket b follows at once. Its own
-    request enters 6 cycles after that insert for the first pair and 7 for the second, which brings it to cycle 25 in
+    request enters 6 cycles after that insert for the first pair and 7 for the second, which brings it to cycle 28 in
     the cycle in which the move writes, and it must find the entry over budget.
     """
     rng = run.random
@@ -2543,7 +2543,7 @@ def sweep_aging(run, traffic):
         budgets.short(address, port, budgets.budget(address) - 20)
 
     # An unvalidated entry whose refill has just reached the cap gives its slot to a new source, in each of the
-    # eight slots. Every other insert has a tick between its cycles 26 and 27, where the budget partition takes
+    # eight slots. Every other insert has a tick between its cycles 29 and 30, where the budget partition takes
     # its at-cap flags from the variant built for the next tick.
     def bucket_pair(group, holder_index, ticks, aligned, charge=10, before_insert=None):
         for index, address in enumerate(group[:8]):
@@ -2569,7 +2569,7 @@ def sweep_aging(run, traffic):
         budgets.token(*unit(group[8]))
         return holder
 
-    # Slot 2 once more with a tick between the insert's cycles 26 and 27. RATE is odd, so the at-cap sum for the
+    # Slot 2 once more with a tick between the insert's cycles 29 and 30. RATE is odd, so the at-cap sum for the
     # next tick is exactly 0 while the shared carry-save sum is odd, where an error of one in that sum flips the
     # flag and moves a victim to the stash instead.
     for holder_index, group, aligned in [(index, group, index & 1) for index, group in enumerate(replace)] + \
@@ -2750,6 +2750,83 @@ def run_flood():
         budgets.short(address, port, budgets.budget(address) + 1)
     return run
 
+
+# Window with gaps
+
+def charged_frame(header, charged, vlan):
+    """Set the charged length of an IPv4 or IPv6 frame's header."""
+    header = bytearray(header)
+    network = 18 if vlan is not None else 14
+    if header[network] >> 4 == 4:
+        header[network + 2:network + 4] = charged.to_bytes(2, "big")
+    else:
+        header[network + 4:network + 6] = (charged - 40).to_bytes(2, "big")
+    return bytes(header)
+
+
+def deep_frame(address, source_port, destination_port, quic, length, charged, depth):
+    """A frame with a VLAN tag whose UDP header is pushed back by IPv4 options or IPv6 extension headers.
+
+    depth 1 puts the UDP header at byte 74 (IPv6 hop-by-hop of 16 bytes) or 78 (IPv4, 40 bytes of options),
+    depth 2 at byte 138 (IPv6 hop-by-hop of 16 and destination options of 64 bytes).
+    """
+    if (address >> 32) == 0xFFFF:
+        header = udp_frame(address, source_port, destination_port, quic, length, vlan=VLAN_ID, options=b"\x01" * 40)
+    elif depth == 1:
+        header = udp_frame(address, source_port, destination_port, quic, length, vlan=VLAN_ID,
+                           ipv6_extensions=extension(17, 16), ipv6_first_next=0)
+    else:
+        header = udp_frame(address, source_port, destination_port, quic, length, vlan=VLAN_ID,
+                           ipv6_extensions=extension(60, 16) + extension(17, 64), ipv6_first_next=0)
+    return charged_frame(header, charged, VLAN_ID)
+
+
+def run_gap_window():
+    run = Run("gap_window", 2601)
+    traffic = Traffic(run)
+    rng = run.random
+    key = traffic.keys[0]
+    run.free = max(FIRST_PACKET, run.configure(AGE_NEVER))
+
+    # Initials with token whose headers end in beat 2, and short headers behind them over budget
+    clients = [(random_address(rng, 0.5 if k else 1.0), rng.choice(CLIENT_PORTS)) for k in range(8)]
+    for index, (address, port) in enumerate(clients):
+        gap = 1 + index % 2
+        token = make_token(key, address, port, traffic.now(run.free + model.CYCLE_TOKEN_NOW))
+        quic = initial(token, dcid=bytes(range(20)), scid=bytes(range(40, 60)))
+        length = 174 if index == 0 else rng.randrange(150, 400)
+        run.send(deep_frame(address, port, SERVER_PORT, quic, length, 840, 1), length, gap=gap)
+        run.idle(rng.randrange(4, 12))
+    for index, (address, port) in enumerate(clients):
+        nonce = bytes(rng.randrange(256) for _ in range(traffic.nonce_len))
+        quic = short_header(key, nonce)
+        length = rng.randrange(200, 600)
+        run.send(deep_frame(address, port, SERVER_PORT, quic, length, 65535, 2), length, gap=2 - index % 2)
+        run.idle(rng.randrange(4, 12))
+
+    # Reflections whose UDP header is in beat 1 or 2, inserted, then over budget
+    reflectors = [random_address(rng, 0.5) for _ in range(8)]
+    for charged in (1000, 65535):
+        for index, address in enumerate(reflectors):
+            length = rng.randrange(180, 700)
+            frame = deep_frame(address, REFLECT_PORTS[index], 40000 + index, b"", length, charged, 1 + index % 2)
+            run.send(frame, length, gap=1 + (index >> 1) % 2)
+            run.idle(rng.randrange(4, 12))
+
+    # Malformed by their bytes: the headers run past the end of the packet
+    for index in range(2):
+        address = random_address(rng, 1.0)
+        frame = deep_frame(address, 53, 40000, b"", 200, 1000, 2)
+        run.send(frame[:100], 100, gap=1)
+        run.idle(8)
+
+    # Counters and table
+    for counter in (model.COUNT_PACKETS, model.COUNT_PASSED, model.COUNT_OVER_BUDGET, model.COUNT_NOT_VALIDATED,
+                    model.COUNT_MALFORMED):
+        run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
+    run.read(model.REG_TABLE_ENTRIES)
+    return run
+
 RUNS = {
     "workload": run_workload,
     "minsize": run_minsize,
@@ -2763,6 +2840,7 @@ RUNS = {
     "malformed": run_malformed,
     "ring_config": run_ring_config,
     "flood": run_flood,
+    "gap_window": run_gap_window,
 }
 
 

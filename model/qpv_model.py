@@ -62,6 +62,8 @@ VERDICT_COUNTER = {
 
 # Sizes
 WINDOW = 192
+WINDOW_BEATS = 3
+WINDOW_CYCLES = 6
 BUCKETS = 256
 SLOTS = 4
 STASH_ENTRIES = 8
@@ -70,8 +72,8 @@ TIMESTAMP_MODULO = 4096
 
 # Pipeline cycles after the start beat's ingress cycle
 CYCLE_TOKEN_NOW = 20
-CYCLE_BUDGET_NOW = 26
-CYCLE_VERDICT = 30
+CYCLE_BUDGET_NOW = 29
+CYCLE_VERDICT = 33
 LATENCY = 34
 
 # Reset and ready timing
@@ -292,12 +294,34 @@ class Malformed(Exception):
     pass
 
 
-def classify(frame, config, window=WINDOW):
-    """Classify a whole frame (bytes on the wire) as a lane does from its window.
+def beat_arrivals(length, gap_every=0):
+    """Cycles after the start beat at which each beat arrives, with one valid-low cycle after every
+    gap_every beats."""
+    beats = max(1, (length + 63) // 64)
+    if not gap_every:
+        return list(range(beats))
+    return [index + index // gap_every for index in range(beats)]
 
-    The window holds the start beat and the beats of the next two cycles, and a cycle with valid
-    low ends it, so a packet sent with gaps may leave the lane fewer than three beats.
+
+def lane_window(length, arrivals):
+    """Bytes that the window takes and the least and most cycles that it waited for them.
+
+    The window takes up to three beats in the start beat's cycle and the five after it. A window that
+    closes short of its beats has waited for all of those cycles, which makes the wait inexact.
     """
+    wanted = min(WINDOW_BEATS, len(arrivals))
+    taken = 0
+    while taken < wanted and arrivals[taken] < WINDOW_CYCLES:
+        taken += 1
+    window = min(length, 64 * taken)
+    if taken == wanted:
+        wait = arrivals[taken - 1] - (taken - 1)
+        return window, (wait, wait)
+    return window, (min(3, WINDOW_CYCLES - wanted), WINDOW_CYCLES - taken)
+
+
+def classify(frame, config, window=WINDOW):
+    """Classify a whole frame (bytes on the wire) as a lane does from the bytes its window took."""
     parsed = Parsed()
     limit = min(len(frame), WINDOW, window)
 
@@ -823,7 +847,7 @@ class Block:
 
     # Packets
 
-    def packet(self, t, frame, window=WINDOW):
+    def packet(self, t, frame, window=WINDOW, wait=(0, 0)):
         if t < self.last_cycle:
             raise ValueError("packets out of order")
         self.last_cycle = t
@@ -835,15 +859,17 @@ class Block:
         configs = self.configs_at(t)
         ready_open = t <= self.ready_latest + READY_MARGIN
 
-        # Lane and request in each possible configuration
-        now_token = self.time.now(t + CYCLE_TOKEN_NOW)
+        # Lane and request in each possible configuration and token time
+        # The lane samples now as late as its window waited, so an inexact wait gives several token ages.
+        tokens = sorted({self.time.now(t + CYCLE_TOKEN_NOW + late) for late in range(wait[0], wait[1] + 1)})
         now_budget = self.time.now(t + CYCLE_BUDGET_NOW)
         worlds = []
         for config in configs:
             parsed = classify(frame, config, window)
-            check = lane_check(parsed, config, now_token)
-            request = budget_request_flags(parsed.klass) if check == CHECK_PASS else None
-            worlds.append((config, parsed, check, request))
+            for now_token in tokens:
+                check = lane_check(parsed, config, now_token)
+                request = budget_request_flags(parsed.klass) if check == CHECK_PASS else None
+                worlds.append((config, parsed, check, request))
 
         requests = [world for world in worlds if world[3] is not None]
         source = self.table.source(requests[0][1].address) if requests else None

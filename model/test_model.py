@@ -318,5 +318,58 @@ class CaseBuilderTest(unittest.TestCase):
         self.assertEqual((a >> 7, b >> 7), (0, 1))
 
 
+class WindowTest(unittest.TestCase):
+
+    def setUp(self):
+        self.address = (0x20010DB8 << 96) | 0x174
+        token = cases.make_token(model.DEFAULT_KEY0, self.address, 40000, 0)
+        quic = cases.initial(token, dcid=bytes(20), scid=bytes(20))
+        header = cases.deep_frame(self.address, 40000, cases.SERVER_PORT, quic, 174, 840, 1)
+        self.headers = len(header)
+        self.frame = cases.frame_bytes(header, 174, 1)
+
+    def test_initial_ends_in_beat_two(self):
+        parsed = model.classify(self.frame, model.Config())
+        self.assertEqual((parsed.klass, parsed.length), (model.INITIAL_TOKEN, 840))
+        self.assertEqual((self.headers, len(self.frame)), (144, 174))
+
+    def test_gaps_among_first_beats(self):
+        # Beats at cycles 0, 2 and 4 with a gap after each, and up to three cycles of gaps in all
+        self.assertEqual(model.beat_arrivals(174, 1), [0, 2, 4])
+        for arrivals, wait in (([0, 1, 2], 0), ([0, 2, 3], 1), ([0, 2, 4], 2), ([0, 4, 5], 3), ([0, 1, 5], 3)):
+            window, waited = model.lane_window(174, arrivals)
+            self.assertEqual((window, waited), (174, (wait, wait)))
+            self.assertEqual(model.classify(self.frame[:window], model.Config()).klass, model.INITIAL_TOKEN)
+
+    def test_window_closes_after_five_cycles(self):
+        window, waited = model.lane_window(174, [0, 2, 6])
+        self.assertEqual(window, 128)
+        self.assertEqual(waited[0], 3)
+        self.assertEqual(model.classify(self.frame, model.Config(), window).klass, model.MALFORMED)
+        self.assertEqual(model.lane_window(64, [0]), (64, (0, 0)))
+        self.assertEqual(model.lane_window(100, [0, 7])[0], 64)
+
+    def test_gapped_packet_is_judged_at_fixed_latency(self):
+        block = model.Block()
+        result = block.packet(cases.FIRST_PACKET, self.frame, *model.lane_window(174, [0, 2, 4]))
+        self.assertEqual((result.outcome, result.klass), (0, model.INITIAL_TOKEN))
+        self.assertEqual(block.table_events[-1], cases.FIRST_PACKET + 29)
+        self.assertIn((cases.FIRST_PACKET + 33, model.COUNT_PASSED, 1, 1), block.counter_events)
+
+    def test_token_age_follows_the_wait(self):
+        # With ticks of 4 cycles a wait of 3 cycles moves the token's now past a tick
+        block = model.Block()
+        block.time = model.TimeBase(4)
+        t = 4000 - model.CYCLE_TOKEN_NOW - 2
+        lifetime = block.time.now(t + model.CYCLE_TOKEN_NOW)
+        block.config.lifetime = lifetime
+        token = cases.make_token(model.DEFAULT_KEY0, self.address, 40000, 0)
+        quic = cases.initial(token, dcid=bytes(20), scid=bytes(20))
+        frame = cases.frame_bytes(cases.deep_frame(self.address, 40000, cases.SERVER_PORT, quic, 174, 840, 1), 174, 1)
+        self.assertEqual(block.packet(t, frame, 174, (0, 0)).verdict, model.VERDICT_PASS)
+        self.assertEqual(block.packet(t, frame, 174, (3, 3)).verdict, model.VERDICT_TOO_OLD)
+
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
