@@ -2827,6 +2827,69 @@ def run_gap_window():
     run.read(model.REG_TABLE_ENTRIES)
     return run
 
+
+# Seed after a core reset
+
+def hash_collision(rng):
+    """Two 128-bit hash inputs (address xor seed key) that give one bucket a and fingerprint."""
+    seen = {}
+    while True:
+        value = rng.getrandbits(128)
+        a, f, _, _ = model.budget_hash(value, 0)
+        other = seen.setdefault((a, f), value)
+        if other != value:
+            return other, value
+
+
+def seed_key(seed):
+    """The 128-bit word that the hash xors onto the address, so that budget_hash(x ^ seed_key(s), s) is the
+    hash of x under seed 0."""
+    return seed_key_of(seed) ^ seed_key_of(0)
+
+
+def seed_key_of(seed):
+    return (seed << 96) | ((seed ^ 0x85EBCA6B) << 64) | ((seed & 0xFFFF) << 48) | ((seed >> 16) << 32) | \
+        (~seed & model.MASK32)
+
+
+def run_seed_reset():
+    run = Run("seed_reset", 2603)
+    traffic = Traffic(run)
+    rng = run.random
+    seed = rng.getrandbits(32)
+    run.free = FIRST_WRITE
+    landed = run.configure([(model.REG_SEED_LO, seed & model.MASK16), (model.REG_SEED_HI, seed >> 16)])
+    run.free = max(run.free, landed, run.block.commit_busy_until + 1)
+    run.read(model.REG_STATUS, run.free)
+    run.free = max(run.free, run.ring_next)
+    run.reset(RESET_CORE, run.free, 5)
+
+    # Pairs that collide under the committed seed and under the default one
+    first, second = hash_collision(rng)
+    pairs = []
+    for which in (seed, model.DEFAULT_SEED):
+        x, y = first ^ seed_key(which), second ^ seed_key(which)
+        if model.budget_hash(x, which)[:2] != model.budget_hash(y, which)[:2]:
+            raise ValueError("%s: no collision under seed %08x" % (run.name, which))
+        other = seed if which == model.DEFAULT_SEED else model.DEFAULT_SEED
+        if model.budget_hash(x, other)[:2] == model.budget_hash(y, other)[:2]:
+            raise ValueError("%s: pair collides under both seeds" % run.name)
+        pairs.append((x, y))
+
+    # An Initial with token from X, and a short header from Y 10 cycles later
+    run.free = FIRST_PACKET
+    for x, y in pairs:
+        for _ in range(2):
+            port = rng.choice(CLIENT_PORTS)
+            start = run.free
+            traffic.initial_token(x, port, 200)
+            traffic.short(y, rng.choice(CLIENT_PORTS), 200, t=start + 10)
+            run.idle(40)
+    for counter in (model.COUNT_PASSED, model.COUNT_NOT_VALIDATED):
+        run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
+    run.read(model.REG_TABLE_ENTRIES)
+    return run
+
 RUNS = {
     "workload": run_workload,
     "minsize": run_minsize,
@@ -2841,6 +2904,7 @@ RUNS = {
     "ring_config": run_ring_config,
     "flood": run_flood,
     "gap_window": run_gap_window,
+    "seed_reset": run_seed_reset,
 }
 
 

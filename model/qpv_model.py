@@ -807,12 +807,12 @@ class Block:
         self.sensor_changed = None
         self.start_segment(Config(), ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
 
-    def start_segment(self, config, ready_earliest, ready_latest):
+    def start_segment(self, config, ready_earliest, ready_latest, seed=DEFAULT_SEED):
         self.config = config
         self.pending = None
         self.age_history = [(0, config.age_unval, config.age_val)]
         self.time = TimeBase(config.tick_cycles)
-        self.table = BudgetTable(DEFAULT_SEED)
+        self.table = BudgetTable(seed)
         self.ready_earliest = ready_earliest
         self.ready_latest = ready_latest
         self.counter_events = []
@@ -1175,11 +1175,17 @@ class Block:
         config = Config() if self.uncommitted else Config(self.shadows)
         if config.tick_cycles != 1000:
             raise ValueError("a reload with another TICK_CYCLES leaves the time base open")
+
+        # Hash with the seed committed before the reset, which the reload carries
+        seed = config.seed
+        committed = {self.config.seed} | ({self.pending[0].seed} if self.pending is not None else set())
+        if self.uncommitted and committed != {seed}:
+            raise ValueError("a core reset with uncommitted writes leaves the table seed open")
         self.commit_busy_until = -1
         self.commit_sure_until = -1
         self.ring_free = 0
         self.sensor_changed = None
-        self.start_segment(config, ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
+        self.start_segment(config, ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST, seed=seed)
         if not self.uncommitted:
             self.age_history = [(0, Config().age_unval | config.age_unval, Config().age_val | config.age_val),
                                 (READY_LATEST, config.age_unval, config.age_val)]

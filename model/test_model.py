@@ -370,6 +370,33 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(block.packet(t, frame, 174, (3, 3)).verdict, model.VERDICT_TOO_OLD)
 
 
+class SeedTest(unittest.TestCase):
+
+    def test_reset_hashes_with_committed_seed(self):
+        run = cases.Run("seed", 3)
+        run.free = cases.FIRST_WRITE
+        landed = run.configure([(model.REG_SEED_LO, 0x4321), (model.REG_SEED_HI, 0x8765)])
+        run.block.configs_at(landed)
+        self.assertEqual(run.block.table.seed, model.DEFAULT_SEED)
+        run.block.core_reset()
+        self.assertEqual(run.block.table.seed, 0x87654321)
+
+    def test_seed_open_after_uncommitted_write(self):
+        run = cases.Run("seed", 3)
+        run.free = cases.FIRST_WRITE
+        landed = run.configure([(model.REG_SEED_LO, 0x4321)])
+        run.block.configs_at(landed)
+        run.write(model.REG_NONCE_LEN, 8, run.block.commit_busy_until + 1)
+        with self.assertRaises(ValueError):
+            run.block.core_reset()
+
+    def test_collision_follows_seed(self):
+        first, second = cases.hash_collision(cases.random.Random(4))
+        for seed in (0x12345678, model.DEFAULT_SEED):
+            x, y = first ^ cases.seed_key(seed), second ^ cases.seed_key(seed)
+            self.assertEqual(model.budget_hash(x, seed)[:2], model.budget_hash(y, seed)[:2])
+
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
