@@ -2828,6 +2828,52 @@ def run_gap_window():
     return run
 
 
+# Kick-out moves at short ticks
+
+def run_tick_kick():
+    run = Run("tick_kick", 2602)
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 0), (model.REG_CAP_LO, 100000 & model.MASK16),
+              (model.REG_CAP_HI, 100000 >> 16), (model.REG_AGE, 0x0001)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+
+    # Start well into the sweep, after the moves that follow the configuration
+    run.idle(4400)
+
+    # Nine sources of one bucket pair, the unvalidated one first in bucket b
+    (group,), _ = bucket_groups(model.DEFAULT_SEED, [(9, None, None)])
+    table = run.block.table
+    for index, address in enumerate(group):
+        if index == 4:
+            budgets.send(address, rng.choice(CLIENT_PORTS), SERVER_PORT, initial(b"", dcid=b""), 10)
+        else:
+            budgets.token(address, rng.choice(CLIENT_PORTS))
+        run.idle(12)
+    if table.stash_count() != 1 or table.occupied_slots() != 8:
+        raise ValueError("%s: the ninth insert did not move a victim to the stash" % run.name)
+
+    # The unvalidated entry ages out, and the stash entry must move into its slot
+    while not settled_yet(run):
+        run.idle(1000)
+    if not run.block.settle_background(run.free):
+        raise ValueError("%s: table counts still open" % run.name)
+    read_table(run, quiet=0)
+    return run
+
+
+def settled_yet(run):
+    """True once the model can settle the background work of its table."""
+    trial = copy.deepcopy(run.block)
+    try:
+        trial.settle_background(run.free)
+    except ValueError:
+        return False
+    return True
+
+
 # Seed after a core reset
 
 def hash_collision(rng):
@@ -2904,6 +2950,7 @@ RUNS = {
     "ring_config": run_ring_config,
     "flood": run_flood,
     "gap_window": run_gap_window,
+    "tick_kick": run_tick_kick,
     "seed_reset": run_seed_reset,
 }
 

@@ -611,6 +611,7 @@ class BudgetTable:
         self.victim_counter = 0
         self.stash_used = False
         self.open_insert = False
+        self.settled = False
         self.freeing = (False, False)
 
     def source(self, address):
@@ -645,8 +646,42 @@ class BudgetTable:
         return any(self.replaceable(source, now, rate, cap) is not False
                    for source in self.sources.values() if source.place is not None)
 
+    def counts_known(self):
+        """True where the occupied slots and stash entries of the design equal this placement's."""
+        return (self.settled or not self.stash_used) and not self.open_insert
+
+    def closed_pair(self, source):
+        """True when both buckets of a source's pair hold only sources of that pair."""
+        for way, bucket in ((0, source.a), (1, source.b)):
+            for holder in self.ways[way][bucket]:
+                if holder is not None and (holder.a, holder.b) != (source.a, source.b):
+                    return False
+        return True
+
+    def settle_stash(self):
+        """Move stash entries into free slots of their pairs, as the kick-out does once it has had time.
+
+        Only closed pairs are followed, since a move that evicts a member of another pair can go on
+        through that pair's buckets. The placement is then true in counts only.
+        """
+        known = True
+        for index, holder in enumerate(self.stash):
+            if holder is None:
+                continue
+            if not self.closed_pair(holder):
+                known = False
+                continue
+            for way, bucket in ((1, holder.b), (0, holder.a)):
+                if None in self.ways[way][bucket]:
+                    self.stash[index] = None
+                    self.put(holder, (way, bucket, self.ways[way][bucket].index(None)))
+                    break
+        self.settled = known
+        return known
+
     def allocate(self, source, now, rate, cap):
         """Find a place for an absent source. Returns True (placed), False (no room) or None (open)."""
+        self.settled = False
         exact = not self.stash_used and not self.open_insert
 
         # Free slot in a, then b
@@ -769,8 +804,9 @@ COUNTER_READ_AFTER = ring_cycles(17)
 READY_MARGIN = ring_cycles(2)
 READY_SURE = ring_cycles(4)
 
-# Shortest time between two sweep visits of one bucket, in ticks
+# Shortest time between two sweep visits of one bucket, and the longest pass, in ticks
 PASS_TICKS_LEAST = 450
+PASS_TICKS_MOST = 2048
 
 # Core cycles from a change at the sensor's pins until SENSOR and STATUS[1] show it, and the latest that a
 # read's header is decoded after it enters the node
@@ -940,6 +976,42 @@ class Block:
                    any(result[0] is None for result in results))
         return Outcome(outcome, worlds[0][1].klass, verdict)
 
+    def settle_background(self, cycle):
+        """Apply the background work that is sure after a quiet time: entries aged out and kick-out moves.
+
+        An entry at its age limit L with aging passes every 2^AGE_SHIFT passes is freed within
+        L * 2^AGE_SHIFT + 1 passes of its last charge. A stash entry's move count restarts within the
+        next pass, and its moves then run without waiting for the sweep. Each pass takes at most
+        PASS_TICKS_MOST ticks. Returns True when the table's counts are known afterwards.
+        """
+        if self.pending is not None:
+            raise ValueError("background settled while a commit may land")
+        config = self.config
+        now = self.time.now(cycle)
+        last_event = max(self.table_events, default=0)
+        if any(start > last_event for start, _, _ in self.age_history):
+            raise ValueError("age limits changed after the last request")
+        table = self.table
+        changed = self.time.now(last_event)
+        for source in list(table.sources.values()):
+            if source.place is None:
+                continue
+            if not source.certain() or source.states[0] is None:
+                return False
+            entry = source.states[0]
+            limit = config.age_val if entry.validated else config.age_unval
+            if limit == 0:
+                continue
+            freed_by = entry.charged + (limit * (1 << config.age_shift) + 1) * PASS_TICKS_MOST
+            if now < freed_by:
+                raise ValueError("entry of bucket %02x may or may not be aged out at cycle %d" % (source.a, cycle))
+            table.forget(source)
+            source.states = [None]
+            changed = max(changed, freed_by)
+        if any(holder is not None for holder in table.stash) and now < changed + 2 * PASS_TICKS_MOST:
+            raise ValueError("kick-out moves may still be due at cycle %d" % cycle)
+        return table.settle_stash()
+
     def possible_states(self, source, t, now):
         """States of a source, with the absent state added where the sweep may have freed it."""
         if source.states == UNKNOWN:
@@ -1079,7 +1151,7 @@ class Block:
                     for at in self.table_events)
         certain = table.certain_entries()
         full = certain >= TABLE_SLOTS + STASH_ENTRIES
-        exact = quiet and (full or (not table.stash_used and not table.open_insert and
+        exact = quiet and (full or (table.counts_known() and
                                     all(source.present_for_sure() or source.place is None
                                         for source in table.sources.values())))
         if address == REG_TABLE_ENTRIES:

@@ -397,6 +397,45 @@ class SeedTest(unittest.TestCase):
             self.assertEqual(model.budget_hash(x, seed)[:2], model.budget_hash(y, seed)[:2])
 
 
+class KickOutTest(unittest.TestCase):
+
+    def fill(self, run, unvalidated):
+        budgets = cases.Budgets(run, cases.Traffic(run))
+        (group,), _ = cases.bucket_groups(model.DEFAULT_SEED, [(9, None, None)])
+        for index, address in enumerate(group):
+            if index == unvalidated:
+                budgets.send(address, 40000, cases.SERVER_PORT, cases.initial(b"", dcid=b""), 10)
+            else:
+                budgets.token(address, 40000)
+            run.idle(12)
+
+    def start(self, age):
+        self.run = cases.Run("kick", 5)
+        self.run.free = self.run.configure([(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 0), (model.REG_AGE, age)])
+        self.fill(self.run, 4)
+
+    def test_stash_entry_moves_into_freed_slot(self):
+        self.start(1)
+        table = self.run.block.table
+        self.assertEqual((table.occupied_slots(), table.stash_count()), (8, 1))
+        self.assertEqual(self.run.block.table_read(self.run.free + 100, model.REG_STASH_ENTRIES, 0x2051).mask, 0)
+
+        # Not before the unvalidated entry's two passes and the move's two more
+        with self.assertRaises(ValueError):
+            self.run.block.settle_background(self.run.free + 4 * 3 * model.PASS_TICKS_MOST)
+        self.assertTrue(self.run.block.settle_background(self.run.free + 4 * 5 * model.PASS_TICKS_MOST))
+        cycle = self.run.free + 4 * 5 * model.PASS_TICKS_MOST
+        self.assertEqual(self.run.block.table_read(cycle, model.REG_TABLE_ENTRIES, 0x2050).data, 8)
+        self.assertEqual(self.run.block.table_read(cycle, model.REG_STASH_ENTRIES, 0x2051).data, 0)
+
+    def test_full_pair_keeps_its_stash_entry(self):
+        self.start(0)
+        cycle = self.run.free + 4 * 3 * model.PASS_TICKS_MOST
+        self.assertTrue(self.run.block.settle_background(cycle))
+        reply = self.run.block.table_read(cycle, model.REG_STASH_ENTRIES, 0x2051)
+        self.assertEqual((reply.data, reply.mask), (1, model.MASK16))
+
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
