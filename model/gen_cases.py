@@ -2936,6 +2936,68 @@ def run_seed_reset():
     run.read(model.REG_TABLE_ENTRIES)
     return run
 
+
+# Refresh sweep under a flood of one bank in each way
+
+FLOOD_SOURCES = 512
+FLOOD_TICKS = 5000
+FLOOD_BURST = 24
+
+
+def flood_sources(rng, banks, buckets):
+    """Absent IPv4 sources whose way-A and way-B buckets lie in the given banks, clear of the given buckets."""
+    found = []
+    while len(found) < FLOOD_SOURCES:
+        address = ipv4_address(10, 66, rng.randrange(256), rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if (a >> 7, b >> 7) == banks and a != buckets[0] and b != buckets[1] and address not in found:
+            found.append(address)
+    return found
+
+
+def run_bank_flood():
+    run = Run("bank_flood", 2604)
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, 0)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+
+    # Charge X, whose banks are flooded, and Z, whose banks are not, down to 0
+    flooded = ipv4_address(198, 51, 100, 77)
+    a, _, _, b = model.budget_hash(flooded, model.DEFAULT_SEED)
+    while True:
+        spared = ipv4_address(198, 51, 101, run.random.randrange(1, 255))
+        a_spared, _, _, b_spared = model.budget_hash(spared, model.DEFAULT_SEED)
+        if (a_spared >> 7, b_spared >> 7) == (1 - (a >> 7), 1 - (b >> 7)):
+            break
+    for target in (flooded, spared):
+        if budgets.reflection(target, 60000).outcome != 0:
+            raise ValueError("%s: source not inserted" % run.name)
+    charged_at = traffic.now(run.free)
+
+    # Send 42-byte later fragments from a different absent source in each cycle, since back-to-back requests of
+    # one source read the bank only once. Every FLOOD_BURST cycles one is left free.
+    flooders = flood_sources(run.random, (a >> 7, b >> 7), (a, b))
+    index = 0
+    while traffic.now(run.free) < charged_at + FLOOD_TICKS:
+        header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 42, fragment=185)
+        run.send(header, 64)
+        index += 1
+        if index % (FLOOD_BURST - 1) == 0:
+            run.idle(1)
+
+    # Both later fragments find 5,000 ticks of refill
+    run.idle(8)
+    for target in (spared, flooded):
+        header = ethernet(0x0800) + ipv4_header(target, 4900, fragment=370)
+        if run.send(header, 64).outcome != 0:
+            raise ValueError("%s: later fragment not forwarded" % run.name)
+        run.idle(4)
+    run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
+    return run
+
 RUNS = {
     "workload": run_workload,
     "minsize": run_minsize,
@@ -2952,6 +3014,7 @@ RUNS = {
     "gap_window": run_gap_window,
     "tick_kick": run_tick_kick,
     "seed_reset": run_seed_reset,
+    "bank_flood": run_bank_flood,
 }
 
 
