@@ -2998,6 +2998,92 @@ def run_bank_flood():
     run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
     return run
 
+
+# Core read overlapped by a core reset
+
+# The bench releases its first core reset at core cycle 64 and starts each segment 3 cycles after a release. Its
+# ring clock first rises at 8.7 ns, and it drives ring words at the falling edge.
+BENCH_FIRST_CYCLE = 67
+BENCH_RING_RISE_NS = 8.7
+BENCH_PERIODS_NS = (0.8, 1.0)
+
+
+def read_reset_timing(run, cycle, delay, length, period):
+    """Nanoseconds from the ring edge that captures the core's acknowledge (R1) to the reset's fall, and from
+    the core's retake of the request after the release to the edge that takes the value (R3)."""
+    offset = BENCH_FIRST_CYCLE + run.elapsed
+    queued = (cycle + offset) * period
+    falling = BENCH_RING_RISE_NS + model.RING_PERIOD_NS / 2
+    header = falling + model.RING_PERIOD_NS * max(0, -(-(queued - falling) // model.RING_PERIOD_NS))
+    request = header + 2.5 * model.RING_PERIOD_NS
+    captured = request + model.RING_PERIOD_NS
+    fall = (cycle + delay + offset) * period
+    release = fall + length * period
+
+    # The core's request synchronizer and take need three rising edges, and after a release the reset
+    # synchronizer two more
+    edges = [(k - 0.5) * period for k in range(int(request / period), int(request / period) + 8)]
+    taken = [edge for edge in edges if edge > request][2]
+    retake = [(k - 0.5) * period for k in range(int(release / period), int(release / period) + 8)
+              if (k - 0.5) * period > release][4]
+    return taken, captured, fall, retake, captured + 2 * model.RING_PERIOD_NS
+
+
+def read_reset_slot(run, earliest, length):
+    """Ring read cycle and reset delay for which, at every bench period, the core has taken the read before the
+    reset, the ring has captured the acknowledge, and an old core would take it again before R3."""
+    for cycle in range(earliest, earliest + 2000):
+        for delay in range(20, 90):
+            fits = True
+            for period in BENCH_PERIODS_NS:
+                taken, captured, fall, retake, value_taken = read_reset_timing(run, cycle, delay, length, period)
+                if not (taken < captured - 1 and captured + 0.8 < fall < captured + 4 and retake < value_taken - 0.5):
+                    fits = False
+                    break
+            if fits:
+                return cycle, delay
+    raise ValueError("%s: no read and reset timing fits every bench period" % run.name)
+
+
+def overlapped_read(run, address, length=10):
+    """A core read whose request is pending when a short core reset hits."""
+    cycle, delay = read_reset_slot(run, max(run.ring_next, run.free + 200), length)
+    replies = run.block.overlapped_read(cycle, address, True)
+    run.ring(address, 0, cycle, replies[0])
+    run.free = max(run.free, cycle + delay)
+    run.reset(RESET_CORE, cycle + delay, length)
+
+
+def run_read_reset():
+    run = Run("read_reset", 2606)
+    traffic = Traffic(run)
+    rng = run.random
+    run.free = FIRST_PACKET
+
+    # A counter with a count to lose
+    for _ in range(37):
+        traffic.other(64)
+        run.idle(rng.randrange(1, 6))
+    run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
+    overlapped_read(run, model.REG_COUNTER + 2 * model.COUNT_PACKETS)
+
+    # The table's count, read across a second reset
+    run.free = FIRST_PACKET
+    for _ in range(5):
+        traffic.reflection(random_address(rng), 53, 64)
+        run.idle(4)
+    run.read(model.REG_TABLE_ENTRIES, max(run.ring_next, run.free + 100))
+    overlapped_read(run, model.REG_TABLE_ENTRIES)
+
+    # The core serves reads again after the reset
+    run.free = FIRST_PACKET
+    traffic.other(64)
+    run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
+    run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS + 1)
+    run.read(model.REG_TABLE_ENTRIES)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "minsize": run_minsize,
@@ -3015,6 +3101,7 @@ RUNS = {
     "tick_kick": run_tick_kick,
     "seed_reset": run_seed_reset,
     "bank_flood": run_bank_flood,
+    "read_reset": run_read_reset,
 }
 
 

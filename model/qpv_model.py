@@ -777,6 +777,11 @@ class TimeBase:
         return next_wrap
 
 
+def reply_accepted(replies, header, data):
+    """True when a returned frame matches one of the replies that the model allows."""
+    return any(header == reply.header and (data & reply.mask) == (reply.data & reply.mask) for reply in replies)
+
+
 # Whole block
 
 # Clocks of the generated cases
@@ -1144,6 +1149,28 @@ class Block:
         low, high = self.holding
         exact = (low >> 16) == (high >> 16)
         return RingReply(served, (low >> 16) if exact else 0, MASK16 if exact else 0)
+
+    def overlapped_read(self, cycle, address, taken):
+        """Replies that a core read may give when a core reset overlaps its handshake.
+
+        taken is True when the core took the request before the reset, False when it could only take it
+        after, and None where that is open. Call this before core_reset. The read returns one whole value,
+        as the core took it, or fails with error set and data 0. The holding register is left open.
+        """
+        header = address & 0xFF
+        served = header | 0x2000
+        failed = served | 0x1000
+        replies = []
+        if taken is not False:
+            before = self.ring(cycle, header, 0)
+            if before.header != served:
+                raise ValueError("core read at cycle %d fails before the reset" % cycle)
+            replies.append(before)
+        if taken is not True:
+            replies.append(RingReply(served, 0, MASK16))
+        replies.append(RingReply(failed, 0, MASK16))
+        self.holding = None
+        return replies
 
     def table_read(self, cycle, address, served):
         table = self.table

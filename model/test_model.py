@@ -436,6 +436,42 @@ class KickOutTest(unittest.TestCase):
         self.assertEqual((reply.data, reply.mask), (1, model.MASK16))
 
 
+class OverlappedReadTest(unittest.TestCase):
+
+    def setUp(self):
+        self.run = cases.Run("overlap", 6)
+        traffic = cases.Traffic(self.run)
+        self.run.free = cases.FIRST_PACKET
+        for _ in range(5):
+            traffic.other(64)
+        self.cycle = self.run.free + 500
+
+    def test_taken_read_returns_old_count_or_error(self):
+        replies = self.run.block.overlapped_read(self.cycle, model.REG_COUNTER, True)
+        self.assertTrue(model.reply_accepted(replies, 0x2040, 5))
+        self.assertTrue(model.reply_accepted(replies, 0x3040, 0))
+
+        # Neither the cleared count nor a value mixed from the two
+        self.assertFalse(model.reply_accepted(replies, 0x2040, 0))
+        self.assertFalse(model.reply_accepted(replies, 0x2040, 4))
+        self.assertFalse(model.reply_accepted(replies, 0x3040, 5))
+        self.assertIsNone(self.run.block.holding)
+
+    def test_open_take_also_allows_cleared_count(self):
+        replies = self.run.block.overlapped_read(self.cycle, model.REG_COUNTER, None)
+        self.assertTrue(model.reply_accepted(replies, 0x2040, 0))
+        self.assertTrue(model.reply_accepted(replies, 0x2040, 5))
+        self.assertFalse(model.reply_accepted(replies, 0x2040, 1))
+
+    def test_case_timing_fits_both_periods(self):
+        run = self.run
+        cycle, delay = cases.read_reset_slot(run, self.cycle, 10)
+        for period in cases.BENCH_PERIODS_NS:
+            taken, captured, fall, retake, value_taken = cases.read_reset_timing(run, cycle, delay, 10, period)
+            self.assertLess(taken, captured)
+            self.assertLess(captured, fall)
+            self.assertLess(retake, value_taken)
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
