@@ -420,6 +420,24 @@ def frame_size(rng):
     return rng.randrange(1024, 1519)
 
 
+# Scenarios folded into a host run
+
+def start_over(run, seed):
+    """Bring the core back to its reset state in a new segment, with the scenario's own random stream."""
+    # Let the last packets and ring frames leave first, since a core reset cuts whatever is still in the pipe
+    run.free = max(run.free + model.LATENCY + DRAIN, run.ring_next, run.block.commit_busy_until + 1)
+
+    # Commit the reset value of every changed register, so that the reload after the reset takes them
+    defaults = model.default_shadows()
+    writes = sorted((address, value) for address, value in defaults.items() if run.block.shadows[address] != value)
+    if writes or run.block.uncommitted:
+        landed = run.configure(writes, cycle=run.free)
+        run.free = max(run.free, landed, run.ring_next, run.block.commit_busy_until + 1)
+
+    run.reset(RESET_CORE, run.free, 60)
+    run.random = random.Random(seed)
+
+
 # Runs
 
 def run_workload():
@@ -1794,6 +1812,9 @@ def run_protocols():
     run.read(model.REG_COUNTER + 2 * model.COUNT_MALFORMED, run.ring_next + 150)
     run.free = max(run.free, run.ring_next)
     sweep_layouts(run, traffic)
+
+    start_over(run, 2601)
+    gap_window(run)
     return run
 
 
@@ -2781,8 +2802,7 @@ def deep_frame(address, source_port, destination_port, quic, length, charged, de
     return charged_frame(header, charged, VLAN_ID)
 
 
-def run_gap_window():
-    run = Run("gap_window", 2601)
+def gap_window(run):
     traffic = Traffic(run)
     rng = run.random
     key = traffic.keys[0]
@@ -2825,7 +2845,6 @@ def run_gap_window():
                     model.COUNT_MALFORMED):
         run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
     run.read(model.REG_TABLE_ENTRIES)
-    return run
 
 
 # Kick-out moves at short ticks
@@ -3097,7 +3116,6 @@ RUNS = {
     "malformed": run_malformed,
     "ring_config": run_ring_config,
     "flood": run_flood,
-    "gap_window": run_gap_window,
     "tick_kick": run_tick_kick,
     "seed_reset": run_seed_reset,
     "bank_flood": run_bank_flood,
