@@ -1087,6 +1087,11 @@ def run_reset_core():
         traffic.other(64)
     traffic.keys[0] = new0
     line_rate_mix(run, traffic, 150, frames, clients[:4])
+
+    start_over(run, 2603)
+    seed_reset(run)
+    start_over(run, 2606)
+    read_reset(run)
     return run
 
 
@@ -2917,8 +2922,7 @@ def seed_key_of(seed):
         (~seed & model.MASK32)
 
 
-def run_seed_reset():
-    run = Run("seed_reset", 2603)
+def seed_reset(run):
     traffic = Traffic(run)
     rng = run.random
     seed = rng.getrandbits(32)
@@ -2953,7 +2957,6 @@ def run_seed_reset():
     for counter in (model.COUNT_PASSED, model.COUNT_NOT_VALIDATED):
         run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
     run.read(model.REG_TABLE_ENTRIES)
-    return run
 
 
 # Refresh sweep under a flood of one bank in each way
@@ -3073,8 +3076,7 @@ def overlapped_read(run, address, length=10):
     run.reset(RESET_CORE, cycle + delay, length)
 
 
-def run_read_reset():
-    run = Run("read_reset", 2606)
+def read_reset(run):
     traffic = Traffic(run)
     rng = run.random
     run.free = FIRST_PACKET
@@ -3100,7 +3102,6 @@ def run_read_reset():
     run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
     run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS + 1)
     run.read(model.REG_TABLE_ENTRIES)
-    return run
 
 
 RUNS = {
@@ -3117,9 +3118,7 @@ RUNS = {
     "ring_config": run_ring_config,
     "flood": run_flood,
     "tick_kick": run_tick_kick,
-    "seed_reset": run_seed_reset,
     "bank_flood": run_bank_flood,
-    "read_reset": run_read_reset,
 }
 
 
