@@ -427,12 +427,19 @@ def start_over(run, seed):
     # Let the last packets and ring frames leave first, since a core reset cuts whatever is still in the pipe
     run.free = max(run.free + model.LATENCY + DRAIN, run.ring_next, run.block.commit_busy_until + 1)
 
-    # Commit the reset value of every changed register, so that the reload after the reset takes them
+    # Commit the reset value of every other register that the run changed, so that the reload takes them
     defaults = model.default_shadows()
-    writes = sorted((address, value) for address, value in defaults.items() if run.block.shadows[address] != value)
-    if writes or run.block.uncommitted:
+    writes = sorted((address, value) for address, value in defaults.items()
+                    if address != model.REG_TICK_CYCLES and run.block.shadows[address] != value)
+    if writes:
         landed = run.configure(writes, cycle=run.free)
         run.free = max(run.free, landed, run.ring_next, run.block.commit_busy_until + 1)
+
+    # Write TICK_CYCLES back but leave it uncommitted, since a commit from a short tick always meets a divider
+    # wrap. The reset then skips the reload and the core takes its reset values.
+    if run.block.shadows[model.REG_TICK_CYCLES] != defaults[model.REG_TICK_CYCLES]:
+        run.write(model.REG_TICK_CYCLES, defaults[model.REG_TICK_CYCLES], max(run.ring_next, run.free))
+        run.free = max(run.free, run.ring_next + 100)
 
     run.reset(RESET_CORE, run.free, 60)
     run.random = random.Random(seed)
@@ -1301,6 +1308,9 @@ def run_table_fill():
     while run.free < ready:
         traffic.other(64)
     sweep_schedule(run, traffic)
+
+    start_over(run, 2602)
+    tick_kick(run)
     return run
 
 
@@ -2854,8 +2864,7 @@ def gap_window(run):
 
 # Kick-out moves at short ticks
 
-def run_tick_kick():
-    run = Run("tick_kick", 2602)
+def tick_kick(run):
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
     rng = run.random
@@ -2885,7 +2894,6 @@ def run_tick_kick():
     if not run.block.settle_background(run.free):
         raise ValueError("%s: table counts still open" % run.name)
     read_table(run, quiet=0)
-    return run
 
 
 def settled_yet(run):
@@ -3117,7 +3125,6 @@ RUNS = {
     "malformed": run_malformed,
     "ring_config": run_ring_config,
     "flood": run_flood,
-    "tick_kick": run_tick_kick,
     "bank_flood": run_bank_flood,
 }
 
