@@ -435,6 +435,10 @@ def start_over(run, seed):
         landed = run.configure(writes, cycle=run.free)
         run.free = max(run.free, landed, run.ring_next, run.block.commit_busy_until + 1)
 
+        # Apply the landed commit in the model now, which would otherwise wait for the next packet and let the
+        # reset drop it
+        run.block.configs_at(run.free)
+
     # Write TICK_CYCLES back but leave it uncommitted, since a commit from a short tick always meets a divider
     # wrap. The reset then skips the reload and the core takes its reset values.
     if run.block.shadows[model.REG_TICK_CYCLES] != defaults[model.REG_TICK_CYCLES]:
@@ -1352,6 +1356,10 @@ def run_idle_wrap():
     run.read(model.REG_SEED_LO)
     run.free = max(run.free, run.ring_next)
     sweep_aging(run, traffic)
+
+    # The flood of one bank in each way would take the flood run past the testbench's 32,768 records
+    start_over(run, 2604)
+    bank_flood(run)
     return run
 
 
@@ -2985,8 +2993,7 @@ def flood_sources(rng, banks, buckets):
     return found
 
 
-def run_bank_flood():
-    run = Run("bank_flood", 2604)
+def bank_flood(run):
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
     writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
@@ -3026,7 +3033,6 @@ def run_bank_flood():
             raise ValueError("%s: later fragment not forwarded" % run.name)
         run.idle(4)
     run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
-    return run
 
 
 # Core read overlapped by a core reset
@@ -3125,7 +3131,6 @@ RUNS = {
     "malformed": run_malformed,
     "ring_config": run_ring_config,
     "flood": run_flood,
-    "bank_flood": run_bank_flood,
 }
 
 
