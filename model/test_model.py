@@ -473,5 +473,44 @@ class OverlappedReadTest(unittest.TestCase):
             self.assertLess(retake, value_taken)
 
 
+class StartOverTest(unittest.TestCase):
+
+    def started_over(self, writes):
+        run = cases.Run("start_over", 1)
+        traffic = cases.Traffic(run)
+        ready = run.configure(writes)
+        while run.free < ready:
+            traffic.other(64)
+        cases.start_over(run, 5)
+        return run
+
+    def assert_reset_state(self, run):
+        self.assertEqual(run.segment, 1)
+        self.assertEqual(run.block.config.shadows, model.default_shadows())
+        self.assertEqual(run.block.table.seed, model.DEFAULT_SEED)
+        self.assertEqual(run.block.time.now(1000), 1)
+
+    def test_committed_values_return(self):
+        run = self.started_over([(model.REG_CAP_LO, 4000), (model.REG_CAP_HI, 0), (model.REG_AGE, 0),
+                                 (model.REG_SERVER_PORT + 1, 4433)])
+        self.assert_reset_state(run)
+        self.assertFalse(run.block.uncommitted)
+
+    def test_short_tick_and_seed_return(self):
+        run = self.started_over([(model.REG_TICK_CYCLES, 4), (model.REG_SEED_LO, 0x1357),
+                                 (model.REG_SEED_HI, 0x2468)])
+        self.assert_reset_state(run)
+        self.assertTrue(run.block.uncommitted)
+
+    def test_packets_leave_before_the_reset(self):
+        run = cases.Run("start_over", 1)
+        run.free = cases.FIRST_PACKET
+        cases.Traffic(run).other(1500)
+        last = run.free
+        cases.start_over(run, 5)
+        reset = [record for record in run.records if record.kind == cases.KIND_RESET][-1]
+        self.assertGreaterEqual(reset.cycle, last + model.LATENCY)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
