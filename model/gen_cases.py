@@ -3149,8 +3149,14 @@ def check(names):
                     stale.append(name)
     for name in stale:
         print("gen_cases: %s differs from what the model generates" % os.path.join(committed, name + ".hex"))
+
+    # Flag case files that no run writes, since make sim runs every one of them
+    strays = [] if names else sorted(name for name in os.listdir(committed)
+                                     if name.endswith(".hex") and name[:-4] not in RUNS)
+    for name in strays:
+        print("gen_cases: %s is written by no run" % os.path.join(committed, name))
     print("gen_cases: %d of %d case files current" % (len(names or RUNS) - len(stale), len(names or RUNS)))
-    return not stale
+    return not stale and not strays
 
 
 def main(names):
