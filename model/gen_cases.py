@@ -187,12 +187,12 @@ class Run:
         packet_id = self.next_id & model.MASK16
         self.next_id += 1
         frame = frame_bytes(header, length, packet_id)
-        window = 64 * min(gap, 3) if gap else model.WINDOW
-        beats = (length + 63) // 64
-        cycles = beats + ((beats - 1) // gap if gap else 0)
-        result = self.block.packet(t, frame, window)
+        arrivals = model.beat_arrivals(length, gap)
+        window, wait = model.lane_window(length, arrivals)
+        cycles = arrivals[-1] + 1
+        result = self.block.packet(t, frame, window, wait)
         for copy in range(1, copies + 1):
-            again = self.block.packet(t + copy * cycles, frame, window)
+            again = self.block.packet(t + copy * cycles, frame, window, wait)
             if (again.outcome, again.klass, again.verdict) != (result.outcome, result.klass, result.verdict) or \
                     result.outcome == 2:
                 raise ValueError("%s: copy %d of packet %d differs or is open" % (self.name, copy, packet_id))
@@ -420,6 +420,35 @@ def frame_size(rng):
     return rng.randrange(1024, 1519)
 
 
+# Scenarios folded into a host run
+
+def start_over(run, seed):
+    """Bring the core back to its reset state in a new segment, with the scenario's own random stream."""
+    # Let the last packets and ring frames leave first, since a core reset cuts whatever is still in the pipe
+    run.free = max(run.free + model.LATENCY + DRAIN, run.ring_next, run.block.commit_busy_until + 1)
+
+    # Commit the reset value of every other register that the run changed, so that the reload takes them
+    defaults = model.default_shadows()
+    writes = sorted((address, value) for address, value in defaults.items()
+                    if address != model.REG_TICK_CYCLES and run.block.shadows[address] != value)
+    if writes:
+        landed = run.configure(writes, cycle=run.free)
+        run.free = max(run.free, landed, run.ring_next, run.block.commit_busy_until + 1)
+
+        # Apply the landed commit in the model now, which would otherwise wait for the next packet and let the
+        # reset drop it
+        run.block.configs_at(run.free)
+
+    # Write TICK_CYCLES back but leave it uncommitted, since a commit from a short tick always meets a divider
+    # wrap. The reset then skips the reload and the core takes its reset values.
+    if run.block.shadows[model.REG_TICK_CYCLES] != defaults[model.REG_TICK_CYCLES]:
+        run.write(model.REG_TICK_CYCLES, defaults[model.REG_TICK_CYCLES], max(run.ring_next, run.free))
+        run.free = max(run.free, run.ring_next + 100)
+
+    run.reset(RESET_CORE, run.free, 60)
+    run.random = random.Random(seed)
+
+
 # Runs
 
 def run_workload():
@@ -613,7 +642,7 @@ def run_charges():
 
 
 # Probes of the at-cap test: holder slot, refilled budget minus CAP at the insert, and a tick between the
-# insert's cycles 26 and 27. The slot-3 holder stays 170 bytes short with its timestamp behind now, so only a
+# insert's cycles 29 and 30. The slot-3 holder stays 170 bytes short with its timestamp behind now, so only a
 # wrap term added in error would take it for full. The replacing probes come first, because the placement
 # model stays exact only until the first victim enters the stash.
 CAP_PROBES = ((7, 0, False), (7, 0, True), (7, 1, False), (3, -170, False), (7, -1, False))
@@ -678,7 +707,7 @@ def cap_probes(run, traffic):
 
 
 def unwritten_forward(run, traffic):
-    """A request that hits the entry which the same source's failed packet, two ahead, found in cycle 27.
+    """A request that hits the entry which the same source's failed packet, two ahead, found in cycle 30.
 
     The failed packet carries the address and length of its source but no request, so the budget pipeline
     carries it through as an empty slot that hits and charges the entry without writing it. The request two
@@ -701,7 +730,7 @@ def unwritten_forward(run, traffic):
 
 # Carry-save probe of the at-cap test for the next tick. With RATE 77 and CAP 300, an unvalidated holder stamped at
 # tick 59 and charged 2 * RATE + 1 bytes is one byte short of the cap two ticks later. With a tick between the
-# insert's cycles 26 and 27, cycle 26 then sums rows whose bit 1 holds a zero sum and a one carry, and whose next
+# insert's cycles 29 and 30, cycle 29 then sums rows whose bit 1 holds a zero sum and a one carry, and whose next
 # level meets a one in bit 13 of the sum with a zero carry and a zero in RATE; one more carry in either place takes
 # the holder for full. Each slot has its own adder, so every slot of the pair holds such a holder.
 CARRY_PROBE_RATE = 77
@@ -737,7 +766,7 @@ def carry_probe(run, traffic):
     if any(table.source(address).states[0].ts != CARRY_PROBE_STAMP for address in holders):
         raise ValueError("carry probe holders stamped across a tick")
 
-    # Insert the ninth source two ticks later, with the tick between its cycles 26 and 27
+    # Insert the ninth source two ticks later, with the tick between its cycles 29 and 30
     target = CARRY_PROBE_STAMP + 2
     while traffic.now(run.free + model.CYCLE_BUDGET_NOW) != target or \
             traffic.now(run.free + model.CYCLE_BUDGET_NOW - 3) == target:
@@ -755,10 +784,10 @@ def carry_probe(run, traffic):
 # Cycles from a packet's entry to its bank read and to its table write, from the first cycle of a tick to the first
 # write of that tick's refresh step, and from an insert that moves a victim to the stash to the write of the
 # kick-out move that follows with the engine idle
-PACKET_READ = 24
-PACKET_WRITE = 29
+PACKET_READ = 27
+PACKET_WRITE = 32
 STEP_WRITE = 10
-KICK_WRITE = 31
+KICK_WRITE = 34
 PARTIAL_BUCKET = 40
 
 
@@ -767,7 +796,7 @@ def partial_refresh(run, traffic):
 
     Four unvalidated sources fill a way-A bucket under AGE_UNVAL = 2. In the step's first write cycle a new
     source of another bucket of the same bank writes slot 0 of its own row, which holds slot 0 of the step back,
-    and in the next a fifth source of the bucket reads the bank. It reaches cycle 25 one cycle later, and the step
+    and in the next a fifth source of the bucket reads the bank. It reaches cycle 28 one cycle later, and the step
     is passed over with three slots written; those are aged once in this pass and stay stored.
     """
     budgets = Budgets(run, traffic)
@@ -1069,6 +1098,11 @@ def run_reset_core():
         traffic.other(64)
     traffic.keys[0] = new0
     line_rate_mix(run, traffic, 150, frames, clients[:4])
+
+    start_over(run, 2603)
+    seed_reset(run)
+    start_over(run, 2606)
+    read_reset(run)
     return run
 
 
@@ -1278,6 +1312,9 @@ def run_table_fill():
     while run.free < ready:
         traffic.other(64)
     sweep_schedule(run, traffic)
+
+    start_over(run, 2602)
+    tick_kick(run)
     return run
 
 
@@ -1319,6 +1356,10 @@ def run_idle_wrap():
     run.read(model.REG_SEED_LO)
     run.free = max(run.free, run.ring_next)
     sweep_aging(run, traffic)
+
+    # The flood of one bank in each way would take the flood run past the testbench's 32,768 records
+    start_over(run, 2604)
+    bank_flood(run)
     return run
 
 
@@ -1794,6 +1835,9 @@ def run_protocols():
     run.read(model.REG_COUNTER + 2 * model.COUNT_MALFORMED, run.ring_next + 150)
     run.free = max(run.free, run.ring_next)
     sweep_layouts(run, traffic)
+
+    start_over(run, 2601)
+    gap_window(run)
     return run
 
 
@@ -2073,9 +2117,9 @@ def run_ring_config():
 
 
 # A packet that starts this many cycles after a core read's frame is queued is counted after the core has taken
-# the read and before the node samples the value. Any start from 15 to 23 cycles after the frame does so with a
-# core clock of 0.8 ns as with 1 ns, whatever the phase of the ring clock, and 19 sits in the middle.
-LATE_COUNT_LEAD = 19
+# the read and before the node samples the value. Any start from 12 to 20 cycles after the frame does so with a
+# core clock of 0.8 ns as with 1 ns, whatever the phase of the ring clock, and 16 sits in the middle.
+LATE_COUNT_LEAD = 16
 
 
 def late_count(run, traffic):
@@ -2098,7 +2142,7 @@ def late_count(run, traffic):
 # (n - 1) mod 513. A packet whose ingress cycle is STEP_LEAD cycles before that tick sends its table write
 # between the step's bank read and its write-back.
 SWEEP_STEPS = 513
-STEP_LEAD = 23
+STEP_LEAD = 26
 
 
 def tick_cycle(run, tick):
@@ -2242,10 +2286,10 @@ def sweep_collisions(run, traffic, first, steps):
 
 
 # With ticks of 32 cycles the sweep keeps to one step a tick, also after a dropped step is repeated and after a stash
-# step of eight entries. A packet that enters 36 cycles before a tick is past its cycle 30 when the step of that tick
-# reads its bucket, and it reaches its cycle 24 only after the step of the tick before has written.
+# step of eight entries. A packet that enters 39 cycles before a tick is past its cycle 33 when the step of that tick
+# reads its bucket, and it reaches its cycle 27 only after the step of the tick before has written.
 SCHEDULE_TICK = 32
-SCHEDULE_LEAD = 36
+SCHEDULE_LEAD = 39
 
 
 def sweep_schedule(run, traffic):
@@ -2324,7 +2368,7 @@ def stash_moves(run, traffic):
     Seven validated sources of one bucket pair and one unvalidated source of the same bucket a, whose bucket b is
     empty, fill both buckets, the unvalidated one in the victim slot of bucket a. An eighth validated source of the
     pair moves it to the stash, and with the engine idle the kick-out move to its bucket b follows at once. Its own
-    request enters 6 cycles after that insert for the first pair and 7 for the second, which brings it to cycle 25 in
+    request enters 6 cycles after that insert for the first pair and 7 for the second, which brings it to cycle 28 in
     the cycle in which the move writes, and it must find the entry over budget.
     """
     rng = run.random
@@ -2543,7 +2587,7 @@ def sweep_aging(run, traffic):
         budgets.short(address, port, budgets.budget(address) - 20)
 
     # An unvalidated entry whose refill has just reached the cap gives its slot to a new source, in each of the
-    # eight slots. Every other insert has a tick between its cycles 26 and 27, where the budget partition takes
+    # eight slots. Every other insert has a tick between its cycles 29 and 30, where the budget partition takes
     # its at-cap flags from the variant built for the next tick.
     def bucket_pair(group, holder_index, ticks, aligned, charge=10, before_insert=None):
         for index, address in enumerate(group[:8]):
@@ -2569,7 +2613,7 @@ def sweep_aging(run, traffic):
         budgets.token(*unit(group[8]))
         return holder
 
-    # Slot 2 once more with a tick between the insert's cycles 26 and 27. RATE is odd, so the at-cap sum for the
+    # Slot 2 once more with a tick between the insert's cycles 29 and 30. RATE is odd, so the at-cap sum for the
     # next tick is exactly 0 while the shared carry-save sum is odd, where an error of one in that sum flips the
     # flag and moves a victim to the stash instead.
     for holder_index, group, aligned in [(index, group, index & 1) for index, group in enumerate(replace)] + \
@@ -2750,6 +2794,330 @@ def run_flood():
         budgets.short(address, port, budgets.budget(address) + 1)
     return run
 
+
+# Window with gaps
+
+def charged_frame(header, charged, vlan):
+    """Set the charged length of an IPv4 or IPv6 frame's header."""
+    header = bytearray(header)
+    network = 18 if vlan is not None else 14
+    if header[network] >> 4 == 4:
+        header[network + 2:network + 4] = charged.to_bytes(2, "big")
+    else:
+        header[network + 4:network + 6] = (charged - 40).to_bytes(2, "big")
+    return bytes(header)
+
+
+def deep_frame(address, source_port, destination_port, quic, length, charged, depth):
+    """A frame with a VLAN tag whose UDP header is pushed back by IPv4 options or IPv6 extension headers.
+
+    depth 1 puts the UDP header at byte 74 (IPv6 hop-by-hop of 16 bytes) or 78 (IPv4, 40 bytes of options),
+    depth 2 at byte 138 (IPv6 hop-by-hop of 16 and destination options of 64 bytes).
+    """
+    if (address >> 32) == 0xFFFF:
+        header = udp_frame(address, source_port, destination_port, quic, length, vlan=VLAN_ID, options=b"\x01" * 40)
+    elif depth == 1:
+        header = udp_frame(address, source_port, destination_port, quic, length, vlan=VLAN_ID,
+                           ipv6_extensions=extension(17, 16), ipv6_first_next=0)
+    else:
+        header = udp_frame(address, source_port, destination_port, quic, length, vlan=VLAN_ID,
+                           ipv6_extensions=extension(60, 16) + extension(17, 64), ipv6_first_next=0)
+    return charged_frame(header, charged, VLAN_ID)
+
+
+def gap_window(run):
+    traffic = Traffic(run)
+    rng = run.random
+    key = traffic.keys[0]
+    run.free = max(FIRST_PACKET, run.configure(AGE_NEVER))
+
+    # Initials with token whose headers end in beat 2, and short headers behind them over budget
+    clients = [(random_address(rng, 0.5 if k else 1.0), rng.choice(CLIENT_PORTS)) for k in range(8)]
+    for index, (address, port) in enumerate(clients):
+        gap = 1 + index % 2
+        token = make_token(key, address, port, traffic.now(run.free + model.CYCLE_TOKEN_NOW))
+        quic = initial(token, dcid=bytes(range(20)), scid=bytes(range(40, 60)))
+        length = 174 if index == 0 else rng.randrange(150, 400)
+        run.send(deep_frame(address, port, SERVER_PORT, quic, length, 840, 1), length, gap=gap)
+        run.idle(rng.randrange(4, 12))
+    for index, (address, port) in enumerate(clients):
+        nonce = bytes(rng.randrange(256) for _ in range(traffic.nonce_len))
+        quic = short_header(key, nonce)
+        length = rng.randrange(200, 600)
+        run.send(deep_frame(address, port, SERVER_PORT, quic, length, 65535, 2), length, gap=2 - index % 2)
+        run.idle(rng.randrange(4, 12))
+
+    # Reflections whose UDP header is in beat 1 or 2, inserted, then over budget
+    reflectors = [random_address(rng, 0.5) for _ in range(8)]
+    for charged in (1000, 65535):
+        for index, address in enumerate(reflectors):
+            length = rng.randrange(180, 700)
+            frame = deep_frame(address, REFLECT_PORTS[index], 40000 + index, b"", length, charged, 1 + index % 2)
+            run.send(frame, length, gap=1 + (index >> 1) % 2)
+            run.idle(rng.randrange(4, 12))
+
+    # Malformed by their bytes: the headers run past the end of the packet
+    for index in range(2):
+        address = random_address(rng, 1.0)
+        frame = deep_frame(address, 53, 40000, b"", 200, 1000, 2)
+        run.send(frame[:100], 100, gap=1)
+        run.idle(8)
+
+    # Counters and table
+    for counter in (model.COUNT_PACKETS, model.COUNT_PASSED, model.COUNT_OVER_BUDGET, model.COUNT_NOT_VALIDATED,
+                    model.COUNT_MALFORMED):
+        run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
+    run.read(model.REG_TABLE_ENTRIES)
+
+
+# Kick-out moves at short ticks
+
+def tick_kick(run):
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 0), (model.REG_CAP_LO, 100000 & model.MASK16),
+              (model.REG_CAP_HI, 100000 >> 16), (model.REG_AGE, 0x0001)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+
+    # Start well into the sweep, after the moves that follow the configuration
+    run.idle(4400)
+
+    # Nine sources of one bucket pair, the unvalidated one first in bucket b
+    (group,), _ = bucket_groups(model.DEFAULT_SEED, [(9, None, None)])
+    table = run.block.table
+    for index, address in enumerate(group):
+        if index == 4:
+            budgets.send(address, rng.choice(CLIENT_PORTS), SERVER_PORT, initial(b"", dcid=b""), 10)
+        else:
+            budgets.token(address, rng.choice(CLIENT_PORTS))
+        run.idle(12)
+    if table.stash_count() != 1 or table.occupied_slots() != 8:
+        raise ValueError("%s: the ninth insert did not move a victim to the stash" % run.name)
+
+    # The unvalidated entry ages out, and the stash entry must move into its slot
+    while not settled_yet(run):
+        run.idle(1000)
+    if not run.block.settle_background(run.free):
+        raise ValueError("%s: table counts still open" % run.name)
+    read_table(run, quiet=0)
+
+
+def settled_yet(run):
+    """True once the model can settle the background work of its table."""
+    trial = copy.deepcopy(run.block)
+    try:
+        trial.settle_background(run.free)
+    except ValueError:
+        return False
+    return True
+
+
+# Seed after a core reset
+
+def hash_collision(rng):
+    """Two 128-bit hash inputs (address xor seed key) that give one bucket a and fingerprint."""
+    seen = {}
+    while True:
+        value = rng.getrandbits(128)
+        a, f, _, _ = model.budget_hash(value, 0)
+        other = seen.setdefault((a, f), value)
+        if other != value:
+            return other, value
+
+
+def seed_key(seed):
+    """The 128-bit word that the hash xors onto the address, so that budget_hash(x ^ seed_key(s), s) is the
+    hash of x under seed 0."""
+    return seed_key_of(seed) ^ seed_key_of(0)
+
+
+def seed_key_of(seed):
+    return (seed << 96) | ((seed ^ 0x85EBCA6B) << 64) | ((seed & 0xFFFF) << 48) | ((seed >> 16) << 32) | \
+        (~seed & model.MASK32)
+
+
+def seed_reset(run):
+    traffic = Traffic(run)
+    rng = run.random
+    seed = rng.getrandbits(32)
+    run.free = FIRST_WRITE
+    landed = run.configure([(model.REG_SEED_LO, seed & model.MASK16), (model.REG_SEED_HI, seed >> 16)])
+    run.free = max(run.free, landed, run.block.commit_busy_until + 1)
+    run.read(model.REG_STATUS, run.free)
+    run.free = max(run.free, run.ring_next)
+    run.reset(RESET_CORE, run.free, 5)
+
+    # Pairs that collide under the committed seed and under the default one
+    first, second = hash_collision(rng)
+    pairs = []
+    for which in (seed, model.DEFAULT_SEED):
+        x, y = first ^ seed_key(which), second ^ seed_key(which)
+        if model.budget_hash(x, which)[:2] != model.budget_hash(y, which)[:2]:
+            raise ValueError("%s: no collision under seed %08x" % (run.name, which))
+        other = seed if which == model.DEFAULT_SEED else model.DEFAULT_SEED
+        if model.budget_hash(x, other)[:2] == model.budget_hash(y, other)[:2]:
+            raise ValueError("%s: pair collides under both seeds" % run.name)
+        pairs.append((x, y))
+
+    # An Initial with token from X, and a short header from Y 10 cycles later
+    run.free = FIRST_PACKET
+    for x, y in pairs:
+        for _ in range(2):
+            port = rng.choice(CLIENT_PORTS)
+            start = run.free
+            traffic.initial_token(x, port, 200)
+            traffic.short(y, rng.choice(CLIENT_PORTS), 200, t=start + 10)
+            run.idle(40)
+    for counter in (model.COUNT_PASSED, model.COUNT_NOT_VALIDATED):
+        run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
+    run.read(model.REG_TABLE_ENTRIES)
+
+
+# Refresh sweep under a flood of one bank in each way
+
+FLOOD_SOURCES = 512
+FLOOD_TICKS = 5000
+FLOOD_BURST = 24
+
+
+def flood_sources(rng, banks, buckets):
+    """Absent IPv4 sources whose way-A and way-B buckets lie in the given banks, clear of the given buckets."""
+    found = []
+    while len(found) < FLOOD_SOURCES:
+        address = ipv4_address(10, 66, rng.randrange(256), rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if (a >> 7, b >> 7) == banks and a != buckets[0] and b != buckets[1] and address not in found:
+            found.append(address)
+    return found
+
+
+def bank_flood(run):
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, 0)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+
+    # Charge X, whose banks are flooded, and Z, whose banks are not, down to 0
+    flooded = ipv4_address(198, 51, 100, 77)
+    a, _, _, b = model.budget_hash(flooded, model.DEFAULT_SEED)
+    while True:
+        spared = ipv4_address(198, 51, 101, run.random.randrange(1, 255))
+        a_spared, _, _, b_spared = model.budget_hash(spared, model.DEFAULT_SEED)
+        if (a_spared >> 7, b_spared >> 7) == (1 - (a >> 7), 1 - (b >> 7)):
+            break
+    for target in (flooded, spared):
+        if budgets.reflection(target, 60000).outcome != 0:
+            raise ValueError("%s: source not inserted" % run.name)
+    charged_at = traffic.now(run.free)
+
+    # Send 42-byte later fragments from a different absent source in each cycle, since back-to-back requests of
+    # one source read the bank only once. Every FLOOD_BURST cycles one is left free.
+    flooders = flood_sources(run.random, (a >> 7, b >> 7), (a, b))
+    index = 0
+    while traffic.now(run.free) < charged_at + FLOOD_TICKS:
+        header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 42, fragment=185)
+        run.send(header, 64)
+        index += 1
+        if index % (FLOOD_BURST - 1) == 0:
+            run.idle(1)
+
+    # Both later fragments find 5,000 ticks of refill
+    run.idle(8)
+    for target in (spared, flooded):
+        header = ethernet(0x0800) + ipv4_header(target, 4900, fragment=370)
+        if run.send(header, 64).outcome != 0:
+            raise ValueError("%s: later fragment not forwarded" % run.name)
+        run.idle(4)
+    run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
+
+
+# Core read overlapped by a core reset
+
+# The bench releases its first core reset at core cycle 64 and starts each segment 3 cycles after a release. Its
+# ring clock first rises at 8.7 ns, and it drives ring words at the falling edge.
+BENCH_FIRST_CYCLE = 67
+BENCH_RING_RISE_NS = 8.7
+BENCH_PERIODS_NS = (0.8, 1.0)
+
+
+def read_reset_timing(run, cycle, delay, length, period):
+    """Nanoseconds from the ring edge that captures the core's acknowledge (R1) to the reset's fall, and from
+    the core's retake of the request after the release to the edge that takes the value (R3)."""
+    offset = BENCH_FIRST_CYCLE + run.elapsed
+    queued = (cycle + offset) * period
+    falling = BENCH_RING_RISE_NS + model.RING_PERIOD_NS / 2
+    header = falling + model.RING_PERIOD_NS * max(0, -(-(queued - falling) // model.RING_PERIOD_NS))
+    request = header + 2.5 * model.RING_PERIOD_NS
+    captured = request + model.RING_PERIOD_NS
+    fall = (cycle + delay + offset) * period
+    release = fall + length * period
+
+    # The core's request synchronizer and take need three rising edges, and after a release the reset
+    # synchronizer two more
+    edges = [(k - 0.5) * period for k in range(int(request / period), int(request / period) + 8)]
+    taken = [edge for edge in edges if edge > request][2]
+    retake = [(k - 0.5) * period for k in range(int(release / period), int(release / period) + 8)
+              if (k - 0.5) * period > release][4]
+    return taken, captured, fall, retake, captured + 2 * model.RING_PERIOD_NS
+
+
+def read_reset_slot(run, earliest, length):
+    """Ring read cycle and reset delay for which, at every bench period, the core has taken the read before the
+    reset, the ring has captured the acknowledge, and an old core would take it again before R3."""
+    for cycle in range(earliest, earliest + 2000):
+        for delay in range(20, 90):
+            fits = True
+            for period in BENCH_PERIODS_NS:
+                taken, captured, fall, retake, value_taken = read_reset_timing(run, cycle, delay, length, period)
+                if not (taken < captured - 1 and captured + 0.8 < fall < captured + 4 and retake < value_taken - 0.5):
+                    fits = False
+                    break
+            if fits:
+                return cycle, delay
+    raise ValueError("%s: no read and reset timing fits every bench period" % run.name)
+
+
+def overlapped_read(run, address, length=10):
+    """A core read whose request is pending when a short core reset hits."""
+    cycle, delay = read_reset_slot(run, max(run.ring_next, run.free + 200), length)
+    replies = run.block.overlapped_read(cycle, address, True)
+    run.ring(address, 0, cycle, replies[0])
+    run.free = max(run.free, cycle + delay)
+    run.reset(RESET_CORE, cycle + delay, length)
+
+
+def read_reset(run):
+    traffic = Traffic(run)
+    rng = run.random
+    run.free = FIRST_PACKET
+
+    # A counter with a count to lose
+    for _ in range(37):
+        traffic.other(64)
+        run.idle(rng.randrange(1, 6))
+    run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
+    overlapped_read(run, model.REG_COUNTER + 2 * model.COUNT_PACKETS)
+
+    # The table's count, read across a second reset
+    run.free = FIRST_PACKET
+    for _ in range(5):
+        traffic.reflection(random_address(rng), 53, 64)
+        run.idle(4)
+    run.read(model.REG_TABLE_ENTRIES, max(run.ring_next, run.free + 100))
+    overlapped_read(run, model.REG_TABLE_ENTRIES)
+
+    # The core serves reads again after the reset
+    run.free = FIRST_PACKET
+    traffic.other(64)
+    run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
+    run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS + 1)
+    run.read(model.REG_TABLE_ENTRIES)
+
+
 RUNS = {
     "workload": run_workload,
     "minsize": run_minsize,
@@ -2781,8 +3149,14 @@ def check(names):
                     stale.append(name)
     for name in stale:
         print("gen_cases: %s differs from what the model generates" % os.path.join(committed, name + ".hex"))
+
+    # Flag case files that no run writes, since make sim runs every one of them
+    strays = [] if names else sorted(name for name in os.listdir(committed)
+                                     if name.endswith(".hex") and name[:-4] not in RUNS)
+    for name in strays:
+        print("gen_cases: %s is written by no run" % os.path.join(committed, name))
     print("gen_cases: %d of %d case files current" % (len(names or RUNS) - len(stale), len(names or RUNS)))
-    return not stale
+    return not stale and not strays
 
 
 def main(names):

@@ -62,6 +62,8 @@ VERDICT_COUNTER = {
 
 # Sizes
 WINDOW = 192
+WINDOW_BEATS = 3
+WINDOW_CYCLES = 6
 BUCKETS = 256
 SLOTS = 4
 STASH_ENTRIES = 8
@@ -70,8 +72,8 @@ TIMESTAMP_MODULO = 4096
 
 # Pipeline cycles after the start beat's ingress cycle
 CYCLE_TOKEN_NOW = 20
-CYCLE_BUDGET_NOW = 26
-CYCLE_VERDICT = 30
+CYCLE_BUDGET_NOW = 29
+CYCLE_VERDICT = 33
 LATENCY = 34
 
 # Reset and ready timing
@@ -292,12 +294,34 @@ class Malformed(Exception):
     pass
 
 
-def classify(frame, config, window=WINDOW):
-    """Classify a whole frame (bytes on the wire) as a lane does from its window.
+def beat_arrivals(length, gap_every=0):
+    """Cycles after the start beat at which each beat arrives, with one valid-low cycle after every
+    gap_every beats."""
+    beats = max(1, (length + 63) // 64)
+    if not gap_every:
+        return list(range(beats))
+    return [index + index // gap_every for index in range(beats)]
 
-    The window holds the start beat and the beats of the next two cycles, and a cycle with valid
-    low ends it, so a packet sent with gaps may leave the lane fewer than three beats.
+
+def lane_window(length, arrivals):
+    """Bytes that the window takes and the least and most cycles that it waited for them.
+
+    The window takes up to three beats in the start beat's cycle and the five after it. A window that
+    closes short of its beats has waited for all of those cycles, which makes the wait inexact.
     """
+    wanted = min(WINDOW_BEATS, len(arrivals))
+    taken = 0
+    while taken < wanted and arrivals[taken] < WINDOW_CYCLES:
+        taken += 1
+    window = min(length, 64 * taken)
+    if taken == wanted:
+        wait = arrivals[taken - 1] - (taken - 1)
+        return window, (wait, wait)
+    return window, (min(3, WINDOW_CYCLES - wanted), WINDOW_CYCLES - taken)
+
+
+def classify(frame, config, window=WINDOW):
+    """Classify a whole frame (bytes on the wire) as a lane does from the bytes its window took."""
     parsed = Parsed()
     limit = min(len(frame), WINDOW, window)
 
@@ -587,6 +611,7 @@ class BudgetTable:
         self.victim_counter = 0
         self.stash_used = False
         self.open_insert = False
+        self.settled = False
         self.freeing = (False, False)
 
     def source(self, address):
@@ -621,8 +646,42 @@ class BudgetTable:
         return any(self.replaceable(source, now, rate, cap) is not False
                    for source in self.sources.values() if source.place is not None)
 
+    def counts_known(self):
+        """True where the occupied slots and stash entries of the design equal this placement's."""
+        return (self.settled or not self.stash_used) and not self.open_insert
+
+    def closed_pair(self, source):
+        """True when both buckets of a source's pair hold only sources of that pair."""
+        for way, bucket in ((0, source.a), (1, source.b)):
+            for holder in self.ways[way][bucket]:
+                if holder is not None and (holder.a, holder.b) != (source.a, source.b):
+                    return False
+        return True
+
+    def settle_stash(self):
+        """Move stash entries into free slots of their pairs, as the kick-out does once it has had time.
+
+        Only closed pairs are followed, since a move that evicts a member of another pair can go on
+        through that pair's buckets. The placement is then true in counts only.
+        """
+        known = True
+        for index, holder in enumerate(self.stash):
+            if holder is None:
+                continue
+            if not self.closed_pair(holder):
+                known = False
+                continue
+            for way, bucket in ((1, holder.b), (0, holder.a)):
+                if None in self.ways[way][bucket]:
+                    self.stash[index] = None
+                    self.put(holder, (way, bucket, self.ways[way][bucket].index(None)))
+                    break
+        self.settled = known
+        return known
+
     def allocate(self, source, now, rate, cap):
         """Find a place for an absent source. Returns True (placed), False (no room) or None (open)."""
+        self.settled = False
         exact = not self.stash_used and not self.open_insert
 
         # Free slot in a, then b
@@ -718,6 +777,11 @@ class TimeBase:
         return next_wrap
 
 
+def reply_accepted(replies, header, data):
+    """True when a returned frame matches one of the replies that the model allows."""
+    return any(header == reply.header and (data & reply.mask) == (reply.data & reply.mask) for reply in replies)
+
+
 # Whole block
 
 # Clocks of the generated cases
@@ -745,8 +809,9 @@ COUNTER_READ_AFTER = ring_cycles(17)
 READY_MARGIN = ring_cycles(2)
 READY_SURE = ring_cycles(4)
 
-# Shortest time between two sweep visits of one bucket, in ticks
+# Shortest time between two sweep visits of one bucket, and the longest pass, in ticks
 PASS_TICKS_LEAST = 450
+PASS_TICKS_MOST = 2048
 
 # Core cycles from a change at the sensor's pins until SENSOR and STATUS[1] show it, and the latest that a
 # read's header is decoded after it enters the node
@@ -783,12 +848,12 @@ class Block:
         self.sensor_changed = None
         self.start_segment(Config(), ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
 
-    def start_segment(self, config, ready_earliest, ready_latest):
+    def start_segment(self, config, ready_earliest, ready_latest, seed=DEFAULT_SEED):
         self.config = config
         self.pending = None
         self.age_history = [(0, config.age_unval, config.age_val)]
         self.time = TimeBase(config.tick_cycles)
-        self.table = BudgetTable(DEFAULT_SEED)
+        self.table = BudgetTable(seed)
         self.ready_earliest = ready_earliest
         self.ready_latest = ready_latest
         self.counter_events = []
@@ -823,7 +888,7 @@ class Block:
 
     # Packets
 
-    def packet(self, t, frame, window=WINDOW):
+    def packet(self, t, frame, window=WINDOW, wait=(0, 0)):
         if t < self.last_cycle:
             raise ValueError("packets out of order")
         self.last_cycle = t
@@ -835,15 +900,17 @@ class Block:
         configs = self.configs_at(t)
         ready_open = t <= self.ready_latest + READY_MARGIN
 
-        # Lane and request in each possible configuration
-        now_token = self.time.now(t + CYCLE_TOKEN_NOW)
+        # Lane and request in each possible configuration and token time
+        # The lane samples now as late as its window waited, so an inexact wait gives several token ages.
+        tokens = sorted({self.time.now(t + CYCLE_TOKEN_NOW + late) for late in range(wait[0], wait[1] + 1)})
         now_budget = self.time.now(t + CYCLE_BUDGET_NOW)
         worlds = []
         for config in configs:
             parsed = classify(frame, config, window)
-            check = lane_check(parsed, config, now_token)
-            request = budget_request_flags(parsed.klass) if check == CHECK_PASS else None
-            worlds.append((config, parsed, check, request))
+            for now_token in tokens:
+                check = lane_check(parsed, config, now_token)
+                request = budget_request_flags(parsed.klass) if check == CHECK_PASS else None
+                worlds.append((config, parsed, check, request))
 
         requests = [world for world in worlds if world[3] is not None]
         source = self.table.source(requests[0][1].address) if requests else None
@@ -913,6 +980,42 @@ class Block:
         self.count(t, [result[1] for result in results], [world[1].klass for world in worlds],
                    any(result[0] is None for result in results))
         return Outcome(outcome, worlds[0][1].klass, verdict)
+
+    def settle_background(self, cycle):
+        """Apply the background work that is sure after a quiet time: entries aged out and kick-out moves.
+
+        An entry at its age limit L with aging passes every 2^AGE_SHIFT passes is freed within
+        L * 2^AGE_SHIFT + 1 passes of its last charge. A stash entry's move count restarts within the
+        next pass, and its moves then run without waiting for the sweep. Each pass takes at most
+        PASS_TICKS_MOST ticks. Returns True when the table's counts are known afterwards.
+        """
+        if self.pending is not None:
+            raise ValueError("background settled while a commit may land")
+        config = self.config
+        now = self.time.now(cycle)
+        last_event = max(self.table_events, default=0)
+        if any(start > last_event for start, _, _ in self.age_history):
+            raise ValueError("age limits changed after the last request")
+        table = self.table
+        changed = self.time.now(last_event)
+        for source in list(table.sources.values()):
+            if source.place is None:
+                continue
+            if not source.certain() or source.states[0] is None:
+                return False
+            entry = source.states[0]
+            limit = config.age_val if entry.validated else config.age_unval
+            if limit == 0:
+                continue
+            freed_by = entry.charged + (limit * (1 << config.age_shift) + 1) * PASS_TICKS_MOST
+            if now < freed_by:
+                raise ValueError("entry of bucket %02x may or may not be aged out at cycle %d" % (source.a, cycle))
+            table.forget(source)
+            source.states = [None]
+            changed = max(changed, freed_by)
+        if any(holder is not None for holder in table.stash) and now < changed + 2 * PASS_TICKS_MOST:
+            raise ValueError("kick-out moves may still be due at cycle %d" % cycle)
+        return table.settle_stash()
 
     def possible_states(self, source, t, now):
         """States of a source, with the absent state added where the sweep may have freed it."""
@@ -1047,13 +1150,35 @@ class Block:
         exact = (low >> 16) == (high >> 16)
         return RingReply(served, (low >> 16) if exact else 0, MASK16 if exact else 0)
 
+    def overlapped_read(self, cycle, address, taken):
+        """Replies that a core read may give when a core reset overlaps its handshake.
+
+        taken is True when the core took the request before the reset, False when it could only take it
+        after, and None where that is open. Call this before core_reset. The read returns one whole value,
+        as the core took it, or fails with error set and data 0. The holding register is left open.
+        """
+        header = address & 0xFF
+        served = header | 0x2000
+        failed = served | 0x1000
+        replies = []
+        if taken is not False:
+            before = self.ring(cycle, header, 0)
+            if before.header != served:
+                raise ValueError("core read at cycle %d fails before the reset" % cycle)
+            replies.append(before)
+        if taken is not True:
+            replies.append(RingReply(served, 0, MASK16))
+        replies.append(RingReply(failed, 0, MASK16))
+        self.holding = None
+        return replies
+
     def table_read(self, cycle, address, served):
         table = self.table
         quiet = all(not (cycle - COUNTER_READ_BEFORE <= at <= cycle + COUNTER_READ_AFTER)
                     for at in self.table_events)
         certain = table.certain_entries()
         full = certain >= TABLE_SLOTS + STASH_ENTRIES
-        exact = quiet and (full or (not table.stash_used and not table.open_insert and
+        exact = quiet and (full or (table.counts_known() and
                                     all(source.present_for_sure() or source.place is None
                                         for source in table.sources.values())))
         if address == REG_TABLE_ENTRIES:
@@ -1149,11 +1274,17 @@ class Block:
         config = Config() if self.uncommitted else Config(self.shadows)
         if config.tick_cycles != 1000:
             raise ValueError("a reload with another TICK_CYCLES leaves the time base open")
+
+        # Hash with the seed committed before the reset, which the reload carries
+        seed = config.seed
+        committed = {self.config.seed} | ({self.pending[0].seed} if self.pending is not None else set())
+        if self.uncommitted and committed != {seed}:
+            raise ValueError("a core reset with uncommitted writes leaves the table seed open")
         self.commit_busy_until = -1
         self.commit_sure_until = -1
         self.ring_free = 0
         self.sensor_changed = None
-        self.start_segment(config, ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
+        self.start_segment(config, ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST, seed=seed)
         if not self.uncommitted:
             self.age_history = [(0, Config().age_unval | config.age_unval, Config().age_val | config.age_val),
                                 (READY_LATEST, config.age_unval, config.age_val)]

@@ -318,5 +318,199 @@ class CaseBuilderTest(unittest.TestCase):
         self.assertEqual((a >> 7, b >> 7), (0, 1))
 
 
+class WindowTest(unittest.TestCase):
+
+    def setUp(self):
+        self.address = (0x20010DB8 << 96) | 0x174
+        token = cases.make_token(model.DEFAULT_KEY0, self.address, 40000, 0)
+        quic = cases.initial(token, dcid=bytes(20), scid=bytes(20))
+        header = cases.deep_frame(self.address, 40000, cases.SERVER_PORT, quic, 174, 840, 1)
+        self.headers = len(header)
+        self.frame = cases.frame_bytes(header, 174, 1)
+
+    def test_initial_ends_in_beat_two(self):
+        parsed = model.classify(self.frame, model.Config())
+        self.assertEqual((parsed.klass, parsed.length), (model.INITIAL_TOKEN, 840))
+        self.assertEqual((self.headers, len(self.frame)), (144, 174))
+
+    def test_gaps_among_first_beats(self):
+        # Beats at cycles 0, 2 and 4 with a gap after each, and up to three cycles of gaps in all
+        self.assertEqual(model.beat_arrivals(174, 1), [0, 2, 4])
+        for arrivals, wait in (([0, 1, 2], 0), ([0, 2, 3], 1), ([0, 2, 4], 2), ([0, 4, 5], 3), ([0, 1, 5], 3)):
+            window, waited = model.lane_window(174, arrivals)
+            self.assertEqual((window, waited), (174, (wait, wait)))
+            self.assertEqual(model.classify(self.frame[:window], model.Config()).klass, model.INITIAL_TOKEN)
+
+    def test_window_closes_after_five_cycles(self):
+        window, waited = model.lane_window(174, [0, 2, 6])
+        self.assertEqual(window, 128)
+        self.assertEqual(waited[0], 3)
+        self.assertEqual(model.classify(self.frame, model.Config(), window).klass, model.MALFORMED)
+        self.assertEqual(model.lane_window(64, [0]), (64, (0, 0)))
+        self.assertEqual(model.lane_window(100, [0, 7])[0], 64)
+
+    def test_gapped_packet_is_judged_at_fixed_latency(self):
+        block = model.Block()
+        result = block.packet(cases.FIRST_PACKET, self.frame, *model.lane_window(174, [0, 2, 4]))
+        self.assertEqual((result.outcome, result.klass), (0, model.INITIAL_TOKEN))
+        self.assertEqual(block.table_events[-1], cases.FIRST_PACKET + 29)
+        self.assertIn((cases.FIRST_PACKET + 33, model.COUNT_PASSED, 1, 1), block.counter_events)
+
+    def test_token_age_follows_the_wait(self):
+        # With ticks of 4 cycles a wait of 3 cycles moves the token's now past a tick
+        block = model.Block()
+        block.time = model.TimeBase(4)
+        t = 4000 - model.CYCLE_TOKEN_NOW - 2
+        lifetime = block.time.now(t + model.CYCLE_TOKEN_NOW)
+        block.config.lifetime = lifetime
+        token = cases.make_token(model.DEFAULT_KEY0, self.address, 40000, 0)
+        quic = cases.initial(token, dcid=bytes(20), scid=bytes(20))
+        frame = cases.frame_bytes(cases.deep_frame(self.address, 40000, cases.SERVER_PORT, quic, 174, 840, 1), 174, 1)
+        self.assertEqual(block.packet(t, frame, 174, (0, 0)).verdict, model.VERDICT_PASS)
+        self.assertEqual(block.packet(t, frame, 174, (3, 3)).verdict, model.VERDICT_TOO_OLD)
+
+
+class SeedTest(unittest.TestCase):
+
+    def test_reset_hashes_with_committed_seed(self):
+        run = cases.Run("seed", 3)
+        run.free = cases.FIRST_WRITE
+        landed = run.configure([(model.REG_SEED_LO, 0x4321), (model.REG_SEED_HI, 0x8765)])
+        run.block.configs_at(landed)
+        self.assertEqual(run.block.table.seed, model.DEFAULT_SEED)
+        run.block.core_reset()
+        self.assertEqual(run.block.table.seed, 0x87654321)
+
+    def test_seed_open_after_uncommitted_write(self):
+        run = cases.Run("seed", 3)
+        run.free = cases.FIRST_WRITE
+        landed = run.configure([(model.REG_SEED_LO, 0x4321)])
+        run.block.configs_at(landed)
+        run.write(model.REG_NONCE_LEN, 8, run.block.commit_busy_until + 1)
+        with self.assertRaises(ValueError):
+            run.block.core_reset()
+
+    def test_collision_follows_seed(self):
+        first, second = cases.hash_collision(cases.random.Random(4))
+        for seed in (0x12345678, model.DEFAULT_SEED):
+            x, y = first ^ cases.seed_key(seed), second ^ cases.seed_key(seed)
+            self.assertEqual(model.budget_hash(x, seed)[:2], model.budget_hash(y, seed)[:2])
+
+
+class KickOutTest(unittest.TestCase):
+
+    def fill(self, run, unvalidated):
+        budgets = cases.Budgets(run, cases.Traffic(run))
+        (group,), _ = cases.bucket_groups(model.DEFAULT_SEED, [(9, None, None)])
+        for index, address in enumerate(group):
+            if index == unvalidated:
+                budgets.send(address, 40000, cases.SERVER_PORT, cases.initial(b"", dcid=b""), 10)
+            else:
+                budgets.token(address, 40000)
+            run.idle(12)
+
+    def start(self, age):
+        self.run = cases.Run("kick", 5)
+        self.run.free = self.run.configure([(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 0), (model.REG_AGE, age)])
+        self.fill(self.run, 4)
+
+    def test_stash_entry_moves_into_freed_slot(self):
+        self.start(1)
+        table = self.run.block.table
+        self.assertEqual((table.occupied_slots(), table.stash_count()), (8, 1))
+        self.assertEqual(self.run.block.table_read(self.run.free + 100, model.REG_STASH_ENTRIES, 0x2051).mask, 0)
+
+        # Not before the unvalidated entry's two passes and the move's two more
+        with self.assertRaises(ValueError):
+            self.run.block.settle_background(self.run.free + 4 * 3 * model.PASS_TICKS_MOST)
+        self.assertTrue(self.run.block.settle_background(self.run.free + 4 * 5 * model.PASS_TICKS_MOST))
+        cycle = self.run.free + 4 * 5 * model.PASS_TICKS_MOST
+        self.assertEqual(self.run.block.table_read(cycle, model.REG_TABLE_ENTRIES, 0x2050).data, 8)
+        self.assertEqual(self.run.block.table_read(cycle, model.REG_STASH_ENTRIES, 0x2051).data, 0)
+
+    def test_full_pair_keeps_its_stash_entry(self):
+        self.start(0)
+        cycle = self.run.free + 4 * 3 * model.PASS_TICKS_MOST
+        self.assertTrue(self.run.block.settle_background(cycle))
+        reply = self.run.block.table_read(cycle, model.REG_STASH_ENTRIES, 0x2051)
+        self.assertEqual((reply.data, reply.mask), (1, model.MASK16))
+
+
+class OverlappedReadTest(unittest.TestCase):
+
+    def setUp(self):
+        self.run = cases.Run("overlap", 6)
+        traffic = cases.Traffic(self.run)
+        self.run.free = cases.FIRST_PACKET
+        for _ in range(5):
+            traffic.other(64)
+        self.cycle = self.run.free + 500
+
+    def test_taken_read_returns_old_count_or_error(self):
+        replies = self.run.block.overlapped_read(self.cycle, model.REG_COUNTER, True)
+        self.assertTrue(model.reply_accepted(replies, 0x2040, 5))
+        self.assertTrue(model.reply_accepted(replies, 0x3040, 0))
+
+        # Neither the cleared count nor a value mixed from the two
+        self.assertFalse(model.reply_accepted(replies, 0x2040, 0))
+        self.assertFalse(model.reply_accepted(replies, 0x2040, 4))
+        self.assertFalse(model.reply_accepted(replies, 0x3040, 5))
+        self.assertIsNone(self.run.block.holding)
+
+    def test_open_take_also_allows_cleared_count(self):
+        replies = self.run.block.overlapped_read(self.cycle, model.REG_COUNTER, None)
+        self.assertTrue(model.reply_accepted(replies, 0x2040, 0))
+        self.assertTrue(model.reply_accepted(replies, 0x2040, 5))
+        self.assertFalse(model.reply_accepted(replies, 0x2040, 1))
+
+    def test_case_timing_fits_both_periods(self):
+        run = self.run
+        cycle, delay = cases.read_reset_slot(run, self.cycle, 10)
+        for period in cases.BENCH_PERIODS_NS:
+            taken, captured, fall, retake, value_taken = cases.read_reset_timing(run, cycle, delay, 10, period)
+            self.assertLess(taken, captured)
+            self.assertLess(captured, fall)
+            self.assertLess(retake, value_taken)
+
+
+class StartOverTest(unittest.TestCase):
+
+    def started_over(self, writes):
+        run = cases.Run("start_over", 1)
+        traffic = cases.Traffic(run)
+        ready = run.configure(writes)
+        while run.free < ready:
+            traffic.other(64)
+        cases.start_over(run, 5)
+        return run
+
+    def assert_reset_state(self, run):
+        self.assertEqual(run.segment, 1)
+        self.assertEqual(run.block.config.shadows, model.default_shadows())
+        self.assertEqual(run.block.table.seed, model.DEFAULT_SEED)
+        self.assertEqual(run.block.time.now(1000), 1)
+
+    def test_committed_values_return(self):
+        run = self.started_over([(model.REG_CAP_LO, 4000), (model.REG_CAP_HI, 0), (model.REG_AGE, 0),
+                                 (model.REG_SERVER_PORT + 1, 4433)])
+        self.assert_reset_state(run)
+        self.assertFalse(run.block.uncommitted)
+
+    def test_short_tick_and_seed_return(self):
+        run = self.started_over([(model.REG_TICK_CYCLES, 4), (model.REG_SEED_LO, 0x1357),
+                                 (model.REG_SEED_HI, 0x2468)])
+        self.assert_reset_state(run)
+        self.assertTrue(run.block.uncommitted)
+
+    def test_packets_leave_before_the_reset(self):
+        run = cases.Run("start_over", 1)
+        run.free = cases.FIRST_PACKET
+        cases.Traffic(run).other(1500)
+        last = run.free
+        cases.start_over(run, 5)
+        reset = [record for record in run.records if record.kind == cases.KIND_RESET][-1]
+        self.assertGreaterEqual(reset.cycle, last + model.LATENCY)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
