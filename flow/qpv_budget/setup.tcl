@@ -7,6 +7,9 @@ set sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "constraints
 set macro_views {fakeregfile_128x64}
 set block_lefs {}
 set block_libs {}
+# Let repair use SLVT where a path needs it
+# The refill behind the table read missed the clock by 10.4 ps after routing with repair held to RVT and LVT.
+set repair_slvt 1
 source flow/common/views.tcl
 
 # Read the saved stage or the synthesized netlist
