@@ -148,6 +148,22 @@ module qpv_budget_engine (
   logic [2:0]  kick_choice;
   logic [77:0] stash_read;
   logic [7:0]  kick_partner;
+  logic [7:0][7:0] entry_partner;
+  logic [7:0]  kick_held;
+  logic        aging;
+
+  // Hold back moves that would age an entry twice in one pass
+  // Once the stash step of an aging pass has run early, a stash entry that moves into a bucket that this pass
+  // has not yet visited would be aged there again. Such a move waits until the sweep has visited that bucket.
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      logic [1:0] index;
+      logic       visited;
+      index = {~stash[e][13], entry_partner[e][7]};
+      visited = bank_done[index] | (entry_partner[e][6:0] < row_position[index]);
+      kick_held[e] = stash_done & aging & ~visited;
+    end
+  end
 
   always_comb begin
     kick_found = 1'b0;
@@ -155,7 +171,7 @@ module qpv_budget_engine (
     for (int k = 7; k >= 0; k--) begin
       logic [2:0] entry;
       entry = kick_pointer + 3'(k);
-      if (stash[entry][77] && stash[entry][4:0] < MOVE_LIMIT) begin
+      if (stash[entry][77] && stash[entry][4:0] < MOVE_LIMIT && !kick_held[entry]) begin
         kick_found = 1'b1;
         kick_choice = entry;
       end
@@ -199,8 +215,6 @@ module qpv_budget_engine (
   assign stash_read = stash[(state == STATE_STASH_LOAD) ? stash_position : kick_entry];
 
   // Find the other bucket of every entry, and take the pick's
-  logic [7:0][7:0] entry_partner;
-
   for (genvar e = 0; e < 8; e++) begin : g_partner
     qpv_budget_partner u_partner (
       .bucket      (stash[e][12:5]),
@@ -245,7 +259,6 @@ module qpv_budget_engine (
   logic [27:0] product_next;
   logic [28:0] total;
   logic [23:0] filled;
-  logic        aging;
   logic [1:0]  idle_next;
   logic [1:0]  limit;
   logic        expire;
