@@ -78,6 +78,7 @@ LATENCY = 34
 
 # Reset and ready timing
 CLEAR_CYCLES = 128
+READY_EARLIEST = 259
 READY_LATEST = 600
 
 
@@ -846,7 +847,7 @@ class Block:
         self.sensor_before = None
         self.sensor_after = None
         self.sensor_changed = None
-        self.start_segment(Config(), ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST)
+        self.start_segment(Config(), ready_earliest=READY_EARLIEST, ready_latest=READY_LATEST)
 
     def start_segment(self, config, ready_earliest, ready_latest, seed=DEFAULT_SEED):
         self.config = config
@@ -1284,7 +1285,7 @@ class Block:
         self.commit_sure_until = -1
         self.ring_free = 0
         self.sensor_changed = None
-        self.start_segment(config, ready_earliest=CLEAR_CYCLES, ready_latest=READY_LATEST, seed=seed)
+        self.start_segment(config, ready_earliest=READY_EARLIEST, ready_latest=READY_LATEST, seed=seed)
         if not self.uncommitted:
             self.age_history = [(0, Config().age_unval | config.age_unval, Config().age_val | config.age_val),
                                 (READY_LATEST, config.age_unval, config.age_val)]
