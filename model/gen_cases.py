@@ -1250,7 +1250,7 @@ def run_table_fill():
     while traffic.now(run.free) < SWEEP_PASS_MOST + 8:
         run.idle(64)
     run.free = max(run.free, run.ring_next)
-    run.ring_next = max(run.ring_next, run.block.commit_busy_until + 1)
+    run.ring_next = max(run.ring_next, run.block.commit_busy_until + 1, run.free)
     landed = run.configure([(model.REG_AGE, 0x41)])
     while run.free < landed:
         traffic.other(64)
