@@ -969,8 +969,11 @@ A core read fails with error set and data 0 in two cases:
 After a failed counter low read, the holding register is undefined until the next
 counter low read that succeeds.
 
-A core read that a core reset overlaps returns one whole value, as it stood when the core
-took the request, or fails with error set. The core never takes a pending request twice.
+A core read that a core reset overlaps returns one whole value or fails with error set.
+The core never takes a pending request twice. A request that the core took before the
+reset returns the value as it stood then. A request that reaches the core during the reset
+is taken in the first cycle after it and returns the cleared value 0, or fails if its
+acknowledge arrives after the data word has left the node.
 
 Commit
 ------
@@ -1002,13 +1005,14 @@ Core reset
 
 When ``rst_n`` is released, the core restarts in three steps:
 
-#. The core reloads its configuration. If the ring domain is out of reset and
-   ``STATUS[2]`` is clear, the ring side runs a commit that copies the shadow registers,
-   which hold the values committed before the reset. Otherwise the core keeps its reset
-   values until the next commit.
-#. The budget partition clears the table and the stash and latches the seed of the core
-   copy. The table therefore hashes with the ``SEED`` committed before the reset, or with
-   the reset value of ``SEED`` when the reload was skipped.
+#. The budget partition is held in reset for 128 cycles. Then the core reloads its
+   configuration: if the ring domain is out of reset and ``STATUS[2]`` is clear, the ring
+   side runs a commit that copies the shadow registers, which hold the values committed
+   before the reset. Otherwise the core keeps its reset values until the next commit.
+#. Once the reload has finished or was skipped, the budget partition leaves reset, clears
+   the table and the stash and latches the seed of the core copy. The table therefore
+   hashes with the ``SEED`` committed before the reset, or with the reset value of
+   ``SEED`` when the reload was skipped.
 #. Ready rises.
 
 While ready is low no packet is accepted. A packet whose start beat sits in the ingress
@@ -1058,7 +1062,7 @@ starts at edge *E* + 2.
    * - ``now`` = 0
      - Cycle *z*
    * - Ready rises
-     - At least 128 and at most 600 ``clk`` cycles after *z*, with ``ring_clk`` at
+     - At least 259 and at most 600 ``clk`` cycles after *z*, with ``ring_clk`` at
        100 MHz
    * - First ring word accepted after a ring reset
      - The word sampled at ring edge *E* + 2
