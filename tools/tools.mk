@@ -19,6 +19,9 @@ synth_margin = $(or $(SYNTH_SETUP_MARGIN_$1),$(SYNTH_SETUP_MARGIN))
 # With SLVT and 40 ps the lane took 3,986.8 um2 of cells at max effort (die 7,998.5 um2), 4,013.4 at high (8,022.0,
 # within 8 um2 of its goal) and 8,236.9 um2 of die at the default. Max takes three minutes, the default half of one.
 SYNTH_EFFORT_qpv_lane ?= max
+# The mended budget partition took 3,910 um2 of cells at the default effort (die 15,211 um2 against its goal of
+# 15,130) and 3,780 at max (die 14,959 um2), routed at +25.1 ps with 23.6% SLVT.
+SYNTH_EFFORT_qpv_budget ?= max
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 
