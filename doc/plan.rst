@@ -1063,8 +1063,11 @@ east lanes west until each channel between lane columns is at most 11.95 um (11.
 Threshold voltages
 ------------------
 
-The budget partition and the top are synthesized with RVT and LVT cells only, and their layout
-repair may not pick SLVT cells. The lane at 0.8 ns needs SLVT for its footprint rather than
+The budget partition and the top are synthesized with RVT and LVT cells only, and the top's
+layout repair may not pick SLVT cells. The budget partition is synthesized at the tool's
+highest effort, which keeps it inside its die goal, and its repair may use SLVT: with repair
+held to RVT and LVT the refill path behind the table read routed 10.4 ps short of the clock.
+Repair then puts about a quarter of its cells in SLVT, under the specification's 35%. The lane at 0.8 ns needs SLVT for its footprint rather than
 its timing. Synthesized with RVT and LVT, its cells grew 10.9% and its die missed its goal of
 8,030 um2 at 8,744.5 um2. SLVT cells are faster at the same size, so the lane is synthesized
 with all three flavors at the tool's highest effort, and its repair may resize a cell within
