@@ -142,6 +142,12 @@ foreach item $macro_clocks {
 }
 
 # Hang each spare flop on the leaf of the nearest free-running register of its clock
+# A module in a plain channel can stand far from every register: the north channel's flops hung 85 um from a
+# BUFx4 leaf and reached 67.5 ps of clock slew at TT against the 60 ps limit. A module more than 40 um from its
+# leaf buffer gets a copy of that buffer of its own, beside it on the same parent net, so its flops keep the
+# leaf's depth in the tree.
+set spare_leaf_limit [ord::microns_to_dbu 40.0]
+set spare_leaves [dict create]
 foreach item $spare_clocks {
   lassign $item spare root
   lassign [$spare getLocation] spare_x spare_y
@@ -158,7 +164,37 @@ foreach item $spare_clocks {
   if {$best eq ""} {
     error "cts: no free-running register on $root for [$spare getName]"
   }
-  [$spare findITerm CLK] connect [free_leaf $best $root]
+  set leaf [free_leaf $best $root]
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set reach $spare_leaf_limit
+  if {$leaf_buffer ne ""} {
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    set reach [expr {abs($leaf_x - $spare_x) + abs($leaf_y - $spare_y)}]
+  }
+  if {$leaf_buffer eq "" || $reach <= $spare_leaf_limit} {
+    [$spare findITerm CLK] connect $leaf
+    continue
+  }
+  set module [regsub {_flop[0-9]+$} [$spare getName] ""]
+  if {![dict exists $spare_leaves $module]} {
+    set name "${module}_clock_buffer"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $spare_x $spare_y
+    $buffer setPlacementStatus PLACED
+    dict set spare_leaves $module $net
+    puts [format "cts: %s on %s (%s), %.1f um from the nearest leaf buffer %s" $module $name \
+      [[$leaf_buffer getMaster] getName] [ord::dbu_to_microns $reach] [$leaf_buffer getName]]
+  }
+  [$spare findITerm CLK] connect [dict get $spare_leaves $module]
 }
 puts "cts: [llength $spare_clocks] spare flops hung on the tree"
 set_propagated_clock [all_clocks]
