@@ -1315,6 +1315,10 @@ def run_table_fill():
 
     start_over(run, 2602)
     tick_kick(run)
+
+    # Start again for steps that give way on the last bank
+    start_over(run, 2607)
+    sweep_revisit(run)
     return run
 
 
@@ -3033,6 +3037,75 @@ def bank_flood(run):
             raise ValueError("%s: later fragment not forwarded" % run.name)
         run.idle(4)
     run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
+
+
+# Ticks of the floods and of the checks that follow them: two floods on way B's upper bank in pass 1, then one on
+# way A's upper bank in pass 2
+REVISIT_STORE = SWEEP_STEPS - 10
+REVISIT_ROUNDS = (
+    (((SWEEP_STEPS + 387, (1, 1)), (SWEEP_STEPS + 397, (0, 1))), SWEEP_STEPS + 412),
+    (((2 * SWEEP_STEPS + 131, (1, 1)),), 2 * SWEEP_STEPS + 146),
+)
+REVISIT_FLOOD_CYCLES = 64
+
+
+def sweep_revisit(run):
+    """Steps that give way to a flood, and the banks that the sweep has finished in the pass.
+
+    Every pass ages and AGE_UNVAL = 2. Unvalidated entries in way-A buckets 0 and 128 are stored late in pass 0,
+    after their visits, so pass 1 ages each of them once. Two floods then meet steps of way B's upper bank in
+    pass 1, the first with way A's upper bank busy as well and the second with its lower one. A step that gives
+    way there has no other bank left in this pass. Both entries are charged less than 450 ticks after they were
+    stored, and both are found over budget. Pass 2 ages them once more before a flood meets a step of way A's
+    upper bank, with way B's upper bank busy too, and they are found again.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    table = run.block.table
+    ready = run.configure([(model.REG_TICK_CYCLES, SCHEDULE_TICK), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x02)])
+    run.free = max(run.free, ready)
+
+    def new_source(bucket):
+        while True:
+            address = ipv4_address(100, 64 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+            a, f, _, _ = model.budget_hash(address, table.seed)
+            if a == bucket and (a, f) not in table.sources:
+                return address
+
+    # Store both entries late in pass 0
+    kept = [new_source(0x00), new_source(0x80)]
+    run.free = max(run.free, tick_cycle(run, REVISIT_STORE))
+    for address in kept:
+        if budgets.reflection(address, 590).outcome != 0:
+            raise ValueError("%s: revisit entry not stored" % run.name)
+    charged = traffic.now(run.free)
+
+    for floods, check in REVISIT_ROUNDS:
+
+        # One absent source a cycle over the step's read
+        for tick, banks in floods:
+            flooders = [address for address in flood_sources(rng, banks, (0x00, 0x00))
+                        if model.budget_hash(address, table.seed)[0] not in (0x00, 0x80)]
+            t = tick_cycle(run, tick) - STEP_LEAD
+            if t < run.free:
+                raise ValueError("%s: flood of tick %d too late" % (run.name, tick))
+            run.free = t
+            for index in range(REVISIT_FLOOD_CYCLES):
+                header = ethernet(0x0800) + ipv4_header(flooders[index], 42, fragment=185)
+                run.send(header, 64)
+
+        # One aging visit each since the last charge, so both are still over budget
+        run.free = max(run.free, tick_cycle(run, check))
+        if traffic.now(run.free) + 1 >= charged + model.PASS_TICKS_LEAST:
+            raise ValueError("%s: revisit check too late" % run.name)
+        charged = traffic.now(run.free)
+        for address in kept:
+            if budgets.reflection(address, 300).outcome != 1:
+                raise ValueError("%s: revisit entry not found over budget" % run.name)
+            run.idle(4)
+    read_table(run)
 
 
 # Core read overlapped by a core reset
