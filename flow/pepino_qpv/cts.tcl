@@ -182,7 +182,7 @@ foreach item $spare_clocks {
   }
   set module [regsub {_flop[0-9]+$} [$spare getName] ""]
   if {![dict exists $spare_leaves $module]} {
-    set name "${module}_clock_buffer"
+    set name "clock_buffer_[regsub {^spare_} $module {}]"
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     set net [odb::dbNet_create $block "${name}_net"]
