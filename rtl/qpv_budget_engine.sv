@@ -99,13 +99,13 @@ module qpv_budget_engine (
   logic [3:0]       held_occupied;
   logic [3:0]       claimed;
 
-  // Requests between cycle 25 and the second write stage on the target bucket
+  // Requests between cycle 28 and the second write stage on the target bucket
   logic [5:0] on_target;
   logic       conflict;
   logic [3:0] slot_claim;
   logic       unmatched;
 
-  // Requests that write elsewhere: from cycle 28 on by their location, at cycle 27 by a hit in the other way
+  // Requests that write elsewhere: from cycle 31 on by their location, at cycle 30 by a hit in the other way
   // or the stash, and before that when the lookup ahead is for the same source and writes elsewhere
   logic [5:0] away;
 

@@ -176,7 +176,7 @@ module qpv_budget_lookup
 
   logic [1:0]        victim_counter;
 
-  // Cycle 24: skip the read when the lookup ahead is for the same source
+  // Cycle 27: skip the read when the lookup ahead is for the same source
 
   logic        skip;
   logic [29:0] check_base;
@@ -236,7 +236,7 @@ module qpv_budget_lookup
     s25_source <= source;
   end
 
-  // Cycle 25: row image from the macros, patched with both write stages
+  // Cycle 28: row image from the macros, patched with both write stages
 
   logic [7:0][63:0] image25;
   logic [7:0]       match25;
@@ -302,7 +302,7 @@ module qpv_budget_lookup
     end
   end
 
-  // Cycle 27 decisions, needed by cycle 26 below
+  // Cycle 30 decisions, needed by cycle 29 below
 
   logic        tick27;
   logic        hit27;
@@ -454,7 +454,7 @@ module qpv_budget_lookup
   assign stash_insert_entry = s27_stash_free_entry;
   assign stash_insert_value = victim_value27;
 
-  // Cycle 26: patch the image with the writes in flight, compare and allocate
+  // Cycle 29: patch the image with the writes in flight, compare and allocate
 
   logic [7:0]       occupied26;
   logic [7:0]       validated26;
@@ -547,7 +547,7 @@ module qpv_budget_lookup
   end
 
   // Select the fields of the hit entry
-  // Flags and time written at cycle 27 or 28, the word in the first write stage and the victim's fields are the
+  // Flags and time written at cycle 30 or 31, the word in the first write stage and the victim's fields are the
   // same for every entry, so each is selected once behind the hits that take it.
   assign hit26 = {stash_match26, match26};
 
@@ -654,7 +654,7 @@ module qpv_budget_lookup
   assert property (@(posedge clk) disable iff (rst || !checking) s26_valid |-> $onehot0(hit26))
     else $error("budget: address stored more than once, hits %b", hit26);
 
-  // Cycle 28: charge, forwarding only from the request one cycle ahead
+  // Cycle 31: charge, forwarding only from the request one cycle ahead
 
   logic [23:0] base28;
   logic [28:0] total28;
@@ -707,7 +707,7 @@ module qpv_budget_lookup
     end
   end
 
-  // A charged word takes the time of cycle 27, which s25_now holds in every cycle
+  // A charged word takes the time of cycle 30, which s25_now holds in every cycle
   always_ff @(posedge clk) begin
     w1_location <= s28_location;
     w1_bucket_a <= s28_bucket_a;
@@ -719,7 +719,7 @@ module qpv_budget_lookup
     w2_word <= w1_word;
   end
 
-  // Stash entries take the charged word at the end of cycle 28
+  // Stash entries take the charged word at the end of cycle 31
   assign stash_update_valid = s28_valid & s28_write & s28_location[11];
   assign stash_update_entry = s28_location[10:8];
   assign stash_update_word = {1'b1, s28_validated, s28_idle, s25_now, budget28, s28_fingerprint};
@@ -745,7 +745,7 @@ module qpv_budget_lookup
                               s25_fingerprint};
 
   // Where the later stages write, so that the engine can tell a request that leaves its bucket alone. A lookup
-  // at cycle 25 or 26 is marked when it is for the same source as the one ahead, which then hits the same place.
+  // at cycle 28 or 29 is marked when it is for the same source as the one ahead, which then hits the same place.
   assign stage_same_source = {s26_same, s25_skip};
   assign stage_hit_place = {|s27_hit[15:8], |s27_hit[7:4], |s27_hit[3:0]};
 
