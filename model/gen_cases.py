@@ -1319,6 +1319,10 @@ def run_table_fill():
     # Start again for steps that give way on the last bank
     start_over(run, 2607)
     sweep_revisit(run)
+
+    # Start again for stash moves held back after an early stash step
+    start_over(run, 2608)
+    held_moves(run)
     return run
 
 
@@ -3106,6 +3110,102 @@ def sweep_revisit(run):
                 raise ValueError("%s: revisit entry not found over budget" % run.name)
             run.idle(4)
     read_table(run)
+
+
+# Ticks and banks of the floods that run pass 0's stash step early: the sweep has then visited way A's lower bank
+# up to row 15, all of its upper bank, way B's lower bank up to row 7 and its upper bank up to row 39. The pairs'
+# buckets b lie in way B's lower bank between rows 7 and 39.
+HELD_FLOODS = ((16, (0, 1)), (153, (1, 0)), (193, (0, 1)))
+HELD_ROWS_A = (24, 128)
+HELD_ROWS_B = (12, 36)
+HELD_PAIRS = 5
+HELD_CHECK = 240
+
+
+def held_pairs(seed):
+    """Bucket pairs of nine sources each, with bucket a in way A's lower bank and bucket b in way B's lower bank."""
+    groups = {}
+    found = []
+    index = 0
+    while len(found) < HELD_PAIRS:
+        address = ipv4_address(10, (index >> 16) & 0xFF, (index >> 8) & 0xFF, index & 0xFF)
+        index += 1
+        a, f, _, b = model.budget_hash(address, seed)
+        if a >> 7 or b >> 7 or not HELD_ROWS_A[0] <= a < HELD_ROWS_A[1] or not HELD_ROWS_B[0] <= b < HELD_ROWS_B[1]:
+            continue
+        members = groups.setdefault((a, b), [])
+        if any(model.budget_hash(other, seed)[1] == f for other in members):
+            continue
+        members.append(address)
+        taken = [pair for pair in found if pair[0] == a or pair[1] == b]
+        if len(members) == 9 and not taken:
+            found.append((a, b))
+    return [groups[pair][:9] for pair in found]
+
+
+def held_moves(run):
+    """Stash entries stuck at 16 moves whose bucket b is in a row that the pass has not visited, once the stash
+    step has run early.
+
+    Every pass ages and AGE_UNVAL = 2. Five bucket pairs of nine sources, all charged early in pass 0, each keep
+    one entry in the stash, and these stop moving after 16 moves. Floods then make the stash step of pass 0 run
+    early with way B's upper bank further on than its lower one. That step ages the five entries and restarts
+    their move counts. A move into a bucket b that the pass has not yet visited waits for that visit, so each
+    source is aged once by the check and all nine of the last pair are found over budget.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    ready = run.configure([(model.REG_TICK_CYCLES, SCHEDULE_TICK), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x02)])
+    run.free = max(run.free, ready)
+    pairs = held_pairs(table.seed)
+
+    def buckets(address):
+        a, _, _, b = model.budget_hash(address, table.seed)
+        return {a, 0x100 | b}
+
+    held = set().union(*(buckets(group[0]) for group in pairs))
+
+    # One absent source a cycle over the step's read, clear of the pairs' buckets
+    def flood(tick, banks, cycles):
+        flooders = [address for address in flood_sources(run.random, banks, (-1, -1))
+                    if not held & buckets(address)]
+        t = tick_cycle(run, tick) - STEP_LEAD
+        if t < run.free:
+            raise ValueError("%s: flood of tick %d too late" % (run.name, tick))
+        run.free = t
+        for index in range(cycles):
+            header = ethernet(0x0800) + ipv4_header(flooders[index], 42, fragment=185)
+            run.send(header, 64)
+
+    # Way A's lower bank gives way to its upper one
+    first, second, third = HELD_FLOODS
+    flood(*first, REVISIT_FLOOD_CYCLES)
+
+    # Fill each pair, with one entry over in the stash
+    for group in pairs:
+        charged = traffic.now(run.free)
+        for address in group:
+            if budgets.reflection(address, 590).outcome != 0:
+                raise ValueError("%s: held entry not stored" % run.name)
+            run.idle(12)
+    if table.stash_count() != HELD_PAIRS:
+        raise ValueError("%s: stash holds %d entries" % (run.name, table.stash_count()))
+
+    # Way B's lower bank gives way to its upper one, then both the upper one and way A's lower one stay busy
+    # until the stash step runs early. The longer flood keeps way A's lower bank busy past that step.
+    flood(*second, REVISIT_FLOOD_CYCLES)
+    flood(*third, 3 * REVISIT_FLOOD_CYCLES // 2)
+
+    # One aging visit each since the charge
+    run.free = max(run.free, tick_cycle(run, HELD_CHECK))
+    if traffic.now(run.free) + 1 >= charged + model.PASS_TICKS_LEAST:
+        raise ValueError("%s: held check too late" % run.name)
+    for address in pairs[-1]:
+        if budgets.reflection(address, 300).outcome != 1:
+            raise ValueError("%s: held entry not found over budget" % run.name)
+        run.idle(4)
 
 
 # Core read overlapped by a core reset
