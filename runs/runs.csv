@@ -98,3 +98,12 @@ top-pow13,ed26b9e,pepino_qpv,signoff --only power (release 1.3 base rebuilt; own
 top-rec14,2dd5648,pepino_qpv,signoff (SIGNOFF OPEN: level check reads the lane's OPEN),0.027034,0,0.013602,0,0,3677.2,21684,runs/release14.rst
 lane-grid14,3dc7eb9,qpv_lane,signoff --only layout checks (trial lane with the east M5 pair; IR 0.283% VDD 0.299% VSS),0.01692,0,0.011417,0,0,,35877,runs/release14.rst
 budget-rel14,2dd5648,qpv_budget,signoff --release (SIGNOFF PASS),0.011801,0,0.012711,0,0,4506.9,33310,runs/release14.rst
+top-pre15,106d22c,pepino_qpv,signoff --only slack clocks (clocks FAIL: 67.5 ps of clock slew at TT on the north channel's spare flops),0.012103,0,0.012473,,,,,runs/interface_mends.rst
+top-fix15,a129612,pepino_qpv,signoff --only slack clocks electrical (trial top with leaf buffers of their own for far spare modules),0.010894,0,0.012406,,,,,runs/interface_mends.rst
+lane-rec15,106d22c,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/interface_mends.rst
+budget-rec15,106d22c,qpv_budget,signoff (SIGNOFF PASS),0.028336,0,0.01029,0,0,4260.2,30378,runs/interface_mends.rst
+top-rec15,106d22c,pepino_qpv,signoff (SIGNOFF PASS; top layout from a129612 put in place during the run),0.010894,0,0.012406,0,0,3547.6,21323,runs/interface_mends.rst
+top-rec15b,69458cf,pepino_qpv,signoff (SIGNOFF PASS; top rebuilt from the clock tree on in the build of 106d22c),0.010894,0,0.012406,0,0,3547.6,21323,runs/interface_mends.rst
+lane-fn15,f920c3d,qpv_lane,signoff --only lock design bench coverage mutants (28/30 and 17/20),,,,,,,,runs/interface_mends.rst
+budget-fn15,f920c3d,qpv_budget,signoff --only lock design bench coverage mutants (30/30 and 18/20),,,,,,,,runs/interface_mends.rst
+top-fn15,f920c3d,pepino_qpv,signoff --only lock design bench coverage mutants (29/30 and 19/20),,,,,,,,runs/interface_mends.rst

@@ -4,20 +4,20 @@ pepino_qpv,bench_latency_cycles,34
 pepino_qpv,bench_latency_spread_cycles,0
 pepino_qpv,bench_line_rate_pct,100
 pepino_qpv,bench_ring_delay_cycles,8
-pepino_qpv,cell_area_um2,3677.21
-pepino_qpv,core_area_um2,78245.4
-pepino_qpv,die_area_um2,80956.8
-pepino_qpv,excepted_endpoints,2708
+pepino_qpv,cell_area_um2,3547.56
+pepino_qpv,core_area_um2,76075.4
+pepino_qpv,die_area_um2,78652.4
+pepino_qpv,excepted_endpoints,2716
 pepino_qpv,exceptions,14
-pepino_qpv,hold_slack_ns,0.013602
+pepino_qpv,hold_slack_ns,0.012406
 pepino_qpv,latency_runs_differ,0
 pepino_qpv,max_delays_ns,0.8
 pepino_qpv,period_ns,0.8
-pepino_qpv,power_mw,164.658
-pepino_qpv,setup_slack_ns,0.027034
-pepino_qpv,synth_cells,15347
-pepino_qpv,timed_endpoints,36638
-pepino_qpv,wire_length_um,727262
+pepino_qpv,power_mw,164.56
+pepino_qpv,setup_slack_ns,0.010894
+pepino_qpv,synth_cells,15372
+pepino_qpv,timed_endpoints,36756
+pepino_qpv,wire_length_um,697498
 pepino_qpv_eco,bench_cycles,16264
 pepino_qpv_eco,bench_latency_cycles,34
 pepino_qpv_eco,bench_latency_spread_cycles,0
@@ -42,32 +42,32 @@ qpv_budget,bench_latency_cycles,34
 qpv_budget,bench_latency_spread_cycles,0
 qpv_budget,bench_line_rate_pct,100
 qpv_budget,bench_ring_delay_cycles,8
-qpv_budget,cell_area_um2,4506.94
-qpv_budget,core_area_um2,14531.5
-qpv_budget,die_area_um2,15069.7
+qpv_budget,cell_area_um2,4260.25
+qpv_budget,core_area_um2,14423.2
+qpv_budget,die_area_um2,14959.3
 qpv_budget,excepted_endpoints,0
 qpv_budget,exceptions,4
-qpv_budget,hold_slack_ns,0.012711
+qpv_budget,hold_slack_ns,0.01029
 qpv_budget,period_ns,0.8
-qpv_budget,power_mw,42.4917
-qpv_budget,setup_slack_ns,0.011801
-qpv_budget,synth_cells,25877
-qpv_budget,timed_endpoints,16740
-qpv_budget,wire_length_um,381183
+qpv_budget,power_mw,43.4274
+qpv_budget,setup_slack_ns,0.028336
+qpv_budget,synth_cells,24711
+qpv_budget,timed_endpoints,16904
+qpv_budget,wire_length_um,376942
 qpv_lane,bench_cycles,16264
 qpv_lane,bench_latency_cycles,34
 qpv_lane,bench_latency_spread_cycles,0
 qpv_lane,bench_line_rate_pct,100
 qpv_lane,bench_ring_delay_cycles,8
-qpv_lane,cell_area_um2,5301
-qpv_lane,core_area_um2,8336.03
-qpv_lane,die_area_um2,8744.5
+qpv_lane,cell_area_um2,4981.77
+qpv_lane,core_area_um2,7615.72
+qpv_lane,die_area_um2,8006.34
 qpv_lane,excepted_endpoints,0
 qpv_lane,exceptions,4
-qpv_lane,hold_slack_ns,0.011733
+qpv_lane,hold_slack_ns,0.008967
 qpv_lane,period_ns,0.8
-qpv_lane,power_mw,5.25096
-qpv_lane,setup_slack_ns,0.016049
-qpv_lane,synth_cells,30008
-qpv_lane,timed_endpoints,22948
-qpv_lane,wire_length_um,278506
+qpv_lane,power_mw,5.34504
+qpv_lane,setup_slack_ns,0.029846
+qpv_lane,synth_cells,25475
+qpv_lane,timed_endpoints,22960
+qpv_lane,wire_length_um,266407
