@@ -61,6 +61,7 @@ module qpv_budget_engine (
 
   localparam logic [9:0] BACKLOG_LIMIT = 10'd513;
   localparam logic [4:0] MOVE_LIMIT = 5'd16;
+  localparam logic [7:0] STALL_LIMIT = 8'd255;
 
   logic [2:0]       state;
   logic             kick;
@@ -83,6 +84,7 @@ module qpv_budget_engine (
   logic [3:0]       freed;
   logic [3:0]       wait_count;
   logic [2:0]       busy_count;
+  logic [7:0]       stall_count;
   logic [3:0][6:0] row_position;
   logic [3:0]       bank_done;
   logic             stash_done;
@@ -340,10 +342,22 @@ module qpv_budget_engine (
   assign stash_end = stash_last & (stash_commit | stash_skip | ((state == STATE_STASH_LOAD) & ~stash_read[77]));
   assign step_done = bank_step_done | stash_end;
 
+  // Pass over a bank that requests hold for 256 cycles
+  // A step that can neither read nor write its bank because requests read it in every cycle leaves that bank for
+  // the rest of the pass, and the bank's next pass resumes at the same bucket. The pass can then end without it,
+  // so such a flood never stops the visits of the other banks and the stash.
+  logic stalled;
+  logic stall_skip;
+
+  assign stalled = ~kick & (((state == STATE_READ) & ~read_valid)
+                            | ((state == STATE_WRITE) & ~abort & ~commit & bank_taken));
+  assign stall_skip = stalled & (stall_count == STALL_LIMIT);
+
   // A pass ends when every bank and the stash are done. The stash normally comes last.
   assign pass_end = (bank_step_done & stash_done & (target_bucket[6:0] == 7'd127)
                      & ((bank_done | (4'd1 << target_index)) == 4'hf))
-                    | (stash_end & (bank_done == 4'hf));
+                    | (stash_end & (bank_done == 4'hf))
+                    | (stall_skip & stash_done & ((bank_done | (4'd1 << target_index)) == 4'hf));
 
   // Move on to the next bank after four cycles of waiting for a busy one, and take the stash early after eight
   logic sweep_rotate;
@@ -438,9 +452,16 @@ module qpv_budget_engine (
       retried <= 1'b0;
       wait_count <= 4'd0;
       busy_count <= 3'd0;
+      stall_count <= 8'd0;
       claimed <= 4'd0;
       held_occupied <= 4'd0;
     end else begin
+      if (stall_skip || (~kick && read_valid) || (~kick && commit)) begin
+        stall_count <= 8'd0;
+      end else if (stalled) begin
+        stall_count <= stall_count + 8'd1;
+      end
+
       case (state)
         STATE_IDLE: begin
           wait_count <= 4'd0;
@@ -473,6 +494,16 @@ module qpv_budget_engine (
               if (bank_done == 4'hf) begin
                 state <= STATE_IDLE;
               end
+            end
+          end else if (stall_skip) begin
+            state <= STATE_IDLE;
+            retried <= 1'b0;
+            if (pass_end) begin
+              bank_pointer <= 2'd0;
+              bank_done <= 4'd0;
+              stash_done <= 1'b0;
+            end else begin
+              bank_done[target_index] <= 1'b1;
             end
           end else begin
             if (busy_count != 3'd7) begin
@@ -527,6 +558,19 @@ module qpv_budget_engine (
             end else begin
               bank_pointer <= target_index + 2'd1;
               retried <= 1'b0;
+            end
+          end else if (stall_skip) begin
+            state <= STATE_IDLE;
+            retried <= 1'b0;
+            if (!untouched) begin
+              row_position[target_index] <= target_bucket[6:0] + 7'd1;
+            end
+            if (pass_end) begin
+              bank_pointer <= 2'd0;
+              bank_done <= 4'd0;
+              stash_done <= 1'b0;
+            end else begin
+              bank_done[target_index] <= 1'b1;
             end
           end else begin
             if (!bank_taken) begin
