@@ -31,6 +31,9 @@ RING_SPACING = model.ring_cycles(2)
 CORE_READ_SPACING = model.ring_cycles(10)
 DRAIN = 100
 
+# Records that the testbench loads at most
+BENCH_RECORDS = 32768
+
 
 # Packet headers
 
@@ -3043,6 +3046,132 @@ def bank_flood(run):
     run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
 
 
+# Refresh sweep under a flood of one bank in each way in every cycle
+
+FULL_FLOOD_BANKS = (1, 0)
+FULL_FLOOD_PROBE = 4900
+STASH_GROUP = 9
+
+
+def full_flood_sources(rng, stored):
+    """Absent IPv4 sources in the flooded banks, clear of every bucket that a stored source holds."""
+    taken_a = {a for a, _ in stored}
+    taken_b = {b for _, b in stored}
+    found = []
+    while len(found) < FLOOD_SOURCES:
+        address = ipv4_address(10, 67, rng.randrange(256), rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if (a >> 7, b >> 7) == FULL_FLOOD_BANKS and a not in taken_a and b not in taken_b and \
+                address not in found:
+            found.append(address)
+    return found
+
+
+def source_in(rng, third, banks, taken):
+    """An IPv4 source of 198.51.third.0/24 with its buckets in the given banks, clear of the taken buckets."""
+    while True:
+        address = ipv4_address(198, 51, third, rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if (a >> 7, b >> 7) == banks and all(a != other_a and b != other_b for other_a, other_b in taken):
+            return address
+
+
+def stash_group(taken):
+    """Nine sources of one bucket pair, with bucket a in way A's spared bank and bucket b in way B's flooded one."""
+    groups = {}
+    index = 0
+    while True:
+        address = ipv4_address(10, 68, index >> 8, index & 0xFF)
+        index += 1
+        a, f, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if (a >> 7, b >> 7) != (1 - FULL_FLOOD_BANKS[0], FULL_FLOOD_BANKS[1]):
+            continue
+        if any(a == other_a or b == other_b for other_a, other_b in taken):
+            continue
+        members = groups.setdefault((a, b), {})
+        members.setdefault(f, address)
+        if len(members) == STASH_GROUP:
+            return list(members.values())
+
+
+def full_flood(run, probes):
+    """Charge the probes to 0, flood in every cycle for FLOOD_TICKS, and check that every probe is forwarded.
+
+    probes maps a name to the banks of the probe's buckets a and b, or to "stash" for an entry that the last
+    insert moves to the stash.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, 0)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+    if run.block.config.drop_malformed:
+        raise ValueError("%s: DROP_MALFORMED set" % run.name)
+
+    # Pick the probes and their buckets
+    chosen = {}
+    taken = []
+    for name, banks in probes.items():
+        if banks == "stash":
+            continue
+        chosen[name] = source_in(run.random, 102 + len(chosen), banks, taken)
+        taken.append(model.budget_hash(chosen[name], model.DEFAULT_SEED)[0::3])
+    group = stash_group(taken) if "stash" in probes.values() else []
+    if group:
+        taken.append(model.budget_hash(group[0], model.DEFAULT_SEED)[0::3])
+
+    # Insert every probe at B = CAP and charge it to 0
+    for address in list(chosen.values()) + group:
+        if budgets.reflection(address, 60000).outcome != 0:
+            raise ValueError("%s: source %08x not inserted" % (run.name, address & model.MASK32))
+        if budgets.budget(address) != 0:
+            raise ValueError("%s: source %08x not charged to 0" % (run.name, address & model.MASK32))
+    for name, address in chosen.items():
+        if run.block.table.source(address).place[:2] != (0, model.budget_hash(address, model.DEFAULT_SEED)[0]):
+            raise ValueError("%s: probe %s not stored in its bucket a" % (run.name, name))
+    charged_at = traffic.now(run.free)
+
+    # The last member of the group finds both its buckets full, so the first member moves to the stash
+    if group:
+        table = run.block.table
+        stashed = table.source(group[0])
+        if stashed.place is None or stashed.place[0] != "stash":
+            raise ValueError("%s: the group's first source is not in the stash" % run.name)
+        if stashed.b >> 7 != FULL_FLOOD_BANKS[1]:
+            raise ValueError("%s: the stashed entry can leave the stash during the flood" % run.name)
+        chosen.update({name: group[0] for name, banks in probes.items() if banks == "stash"})
+
+    # Start the flood in the next cycle, before the kick-out can take the stashed entry out. Every cycle has a
+    # 100-byte later fragment from another absent source, since back-to-back requests of one source read the
+    # bank only once.
+    flooders = full_flood_sources(run.random, taken)
+    index = 0
+    while traffic.now(run.free) < charged_at + FLOOD_TICKS:
+        header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 100, fragment=185)
+        run.send(header, 64)
+        index += 1
+
+    # Every probe finds 5,000 ticks of refill
+    run.idle(8)
+    for name, address in chosen.items():
+        refill = budgets.budget(address)
+        if refill is None or refill < FULL_FLOOD_PROBE:
+            raise ValueError("%s: probe %s holds %s bytes after the flood" % (run.name, name, refill))
+        header = ethernet(0x0800) + ipv4_header(address, FULL_FLOOD_PROBE, fragment=370)
+        if run.send(header, 64).outcome != 0:
+            raise ValueError("%s: later fragment of probe %s not forwarded" % (run.name, name))
+        run.idle(4)
+    run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
+
+
+def run_full_flood():
+    run = Run("full_flood", 812)
+    spared = (1 - FULL_FLOOD_BANKS[0], 1 - FULL_FLOOD_BANKS[1])
+    full_flood(run, {"Z": spared, "W": (spared[0], FULL_FLOOD_BANKS[1]), "S": "stash"})
+    return run
+
+
 # Ticks of the floods and of the checks that follow them: two floods on way B's upper bank in pass 1, then one on
 # way A's upper bank in pass 2
 REVISIT_STORE = SWEEP_STEPS - 10
@@ -3304,31 +3433,53 @@ RUNS = {
     "malformed": run_malformed,
     "ring_config": run_ring_config,
     "flood": run_flood,
+    "full_flood": run_full_flood,
 }
+FOLDERS = {"": RUNS}
+
+
+def selected(names):
+    """The (folder, name) of every run asked for, or of all runs."""
+    if not names:
+        return [(folder, name) for folder, runs in FOLDERS.items() for name in runs]
+    unknown = [name for name in names if name not in RUNS]
+    if unknown:
+        raise SystemExit("gen_cases: no run named %s" % ", ".join(unknown))
+    return [("", name) for name in names]
 
 
 def check(names):
     """Generate the cases into a scratch folder and compare them with the committed ones."""
     global CASE_DIR
     committed = CASE_DIR
+    runs = selected(names)
     with tempfile.TemporaryDirectory() as scratch:
         CASE_DIR = scratch
         main(names)
         stale = []
-        for name in names or list(RUNS):
-            with open(os.path.join(scratch, name + ".hex"), "rb") as fresh, \
-                 open(os.path.join(committed, name + ".hex"), "rb") as kept:
+        for folder, name in runs:
+            relative = os.path.join(folder, name + ".hex")
+            if not os.path.exists(os.path.join(committed, relative)):
+                stale.append(relative)
+                continue
+            with open(os.path.join(scratch, relative), "rb") as fresh, \
+                 open(os.path.join(committed, relative), "rb") as kept:
                 if fresh.read() != kept.read():
-                    stale.append(name)
-    for name in stale:
-        print("gen_cases: %s differs from what the model generates" % os.path.join(committed, name + ".hex"))
+                    stale.append(relative)
+    for relative in stale:
+        print("gen_cases: %s differs from what the model generates" % os.path.join(committed, relative))
 
     # Flag case files that no run writes, since make sim runs every one of them
-    strays = [] if names else sorted(name for name in os.listdir(committed)
-                                     if name.endswith(".hex") and name[:-4] not in RUNS)
-    for name in strays:
-        print("gen_cases: %s is written by no run" % os.path.join(committed, name))
-    print("gen_cases: %d of %d case files current" % (len(names or RUNS) - len(stale), len(names or RUNS)))
+    strays = []
+    if not names:
+        for folder, owners in FOLDERS.items():
+            directory = os.path.join(committed, folder)
+            files = os.listdir(directory) if os.path.isdir(directory) else []
+            strays += sorted(os.path.join(folder, name) for name in files
+                             if name.endswith(".hex") and name[:-4] not in owners)
+    for relative in strays:
+        print("gen_cases: %s is written by no run" % os.path.join(committed, relative))
+    print("gen_cases: %d of %d case files current" % (len(runs) - len(stale), len(runs)))
     return not stale and not strays
 
 
@@ -3336,9 +3487,9 @@ def main(names):
     os.makedirs(CASE_DIR, exist_ok=True)
     total_cycles = 0
     total_bytes = 0
-    for name in names or list(RUNS):
-        print("gen_cases: building %s" % name, flush=True)
-        run = RUNS[name]()
+    for folder, name in selected(names):
+        print("gen_cases: building %s" % os.path.join(folder, name), flush=True)
+        run = FOLDERS[folder][name]()
         path, end = run.finish()
         size = os.path.getsize(path)
         total_cycles += end
@@ -3347,6 +3498,9 @@ def main(names):
         print("gen_cases: %s: %d cycles, %d packets (%d exact, %d dropped, %d open, %d with a budget request), "
               "%d records, %d bytes" % (name, end, stats["packets"], stats["exact"], stats["dropped"], stats["open"],
                                         stats["budget"], len(run.records), size), flush=True)
+        if len(run.records) > BENCH_RECORDS:
+            raise ValueError("%s: %d records, more than the testbench's %d" % (name, len(run.records),
+                                                                                 BENCH_RECORDS))
     print("gen_cases: %d cycles and %d bytes in all" % (total_cycles, total_bytes))
 
 
