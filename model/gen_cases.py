@@ -3053,6 +3053,7 @@ def bank_flood(run):
 FULL_FLOOD_BANKS = (1, 0)
 FULL_FLOOD_PROBE = 4900
 STASH_GROUP = 9
+STASH_READS = (200, 8000, 16000)
 
 
 def full_flood_sources(rng, stored):
@@ -3153,6 +3154,14 @@ def full_flood(run, probes):
         header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 100, fragment=185)
         run.send(header, 64)
         index += 1
+
+        # Check that the stash still holds S. The model leaves STASH_ENTRIES open while packets flow, so the
+        # reply is given here: no flood request inserts, and the kick-out cannot read S's other bank.
+        if group and index in STASH_READS:
+            cycle = max(run.ring_next, run.free)
+            run.last_core_read = cycle
+            run.ring(model.REG_STASH_ENTRIES, 0, cycle,
+                     model.RingReply(0x2000 | model.REG_STASH_ENTRIES, 1, model.MASK16))
 
     # Every probe finds 5,000 ticks of refill
     run.idle(8)
