@@ -164,3 +164,16 @@ lane-bench-bad: $(LANE_BENCH_DIR)/files.f $(LANE_BENCH_DIR)/verilator_3/Vqpv_lan
 	echo "lane-bench-bad: failed as it must"
 
 .PHONY: lane-bench lane-bench-bad
+
+# Listed misses: cases that the design is known to fail, each named in the README's open items
+# The target reports every case and fails while any of them fails, so it stays out of CI and sign-off.
+BENCH_MISSES ?= $(basename $(notdir $(wildcard tests/cases/misses/*.hex)))
+
+.PHONY: bench-misses
+bench-misses: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@test -n "$(strip $(BENCH_MISSES))" || { echo "no case files in tests/cases/misses"; exit 1; }
+	@status=0; for test in $(BENCH_MISSES); do \
+	  echo "verilator: run listed miss $$test"; \
+	  $< +test=$$test +cases=tests/cases/misses +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$$test.log 2>&1 || status=1; \
+	  $(call bench_verdict,$(BENCH_DIR)/verilator/$$test.log); \
+	done; exit $$status
