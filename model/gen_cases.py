@@ -1328,6 +1328,12 @@ def run_table_fill():
     # Start again for stash moves held back after an early stash step
     start_over(run, 2608)
     held_moves(run)
+
+    # Start again for a flood of one bank in each way in every cycle, which would take idle_wrap past the
+    # testbench's 32,768 records
+    start_over(run, 2609)
+    spared = (1 - FULL_FLOOD_BANKS[0], 1 - FULL_FLOOD_BANKS[1])
+    full_flood(run, {"Z": spared, "W": (spared[0], FULL_FLOOD_BANKS[1]), "S": "stash"})
     return run
 
 
@@ -3176,13 +3182,6 @@ def full_flood(run, probes):
     run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
 
 
-def run_full_flood():
-    run = Run("full_flood", 812)
-    spared = (1 - FULL_FLOOD_BANKS[0], 1 - FULL_FLOOD_BANKS[1])
-    full_flood(run, {"Z": spared, "W": (spared[0], FULL_FLOOD_BANKS[1]), "S": "stash"})
-    return run
-
-
 # Entries in the two flooded banks cannot be refreshed while every cycle reads them, so their age wraps
 def run_flood_held():
     run = Run("flood_held", 813, "misses")
@@ -3451,7 +3450,6 @@ RUNS = {
     "malformed": run_malformed,
     "ring_config": run_ring_config,
     "flood": run_flood,
-    "full_flood": run_full_flood,
 }
 
 # Listed misses, which the design is known to fail and the bench runs only when asked
