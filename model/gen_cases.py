@@ -643,6 +643,10 @@ def run_charges():
         traffic.other(64)
     partial_refresh(run, traffic)
     blocked_kick(run, traffic)
+
+    # Start again for a bank that the sweep passes over and resumes at the same row
+    start_over(run, 3031)
+    sweep_resume(run)
     return run
 
 
@@ -3352,6 +3356,101 @@ def held_moves(run):
         if budgets.reflection(address, 300).outcome != 1:
             raise ValueError("%s: held entry not found over budget" % run.name)
         run.idle(4)
+
+
+# Row of way B's upper bank, the last bank of a pass, at which a flood stops the sweep in pass 0, and the tick of
+# its step. The flood's first request reads the bank RESUME_LEAD - 1 cycles before that tick, after the write of
+# the row before. It covers the step's 256 cycles of waiting, the early stash step and the tick between them with
+# about 100 cycles to spare.
+RESUME_ROW = 24
+RESUME_TICK = model.BUCKETS + model.BUCKETS // 2 + RESUME_ROW + 1
+RESUME_LEAD = 12
+RESUME_FLOOD_CYCLES = 420
+RESUME_BUCKETS_A = (64, 112)
+
+
+def sweep_resume(run):
+    """A bank that the sweep passes over after 256 cycles of requests, resumed at the same row in the next pass.
+
+    Every pass ages, AGE_UNVAL = 1 and AGE_VAL = 0. Four validated sources fill a way-A bucket, so an unvalidated
+    source E of that bucket is stored in row RESUME_ROW of way B's upper bank. A flood of both upper banks meets
+    the step of that row in pass 0, when no other bank is open, until the pass ends without the bank. E is found
+    over budget after the flood. Pass 1 starts that bank at E's row and frees E, so a fragment sent half a pass
+    before the row's visit in pass 2 finds no entry and is forwarded.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    table = run.block.table
+    ready = run.configure([(model.REG_TICK_CYCLES, SCHEDULE_TICK), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x01)])
+    run.free = max(run.free, ready)
+
+    # Pick E and four sources of its bucket a
+    row = model.BUCKETS // 2 + RESUME_ROW
+    while True:
+        held = ipv4_address(100, 128 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+        a, f, _, b = model.budget_hash(held, table.seed)
+        if b == row and RESUME_BUCKETS_A[0] <= a < RESUME_BUCKETS_A[1] and (a, f) not in table.sources:
+            break
+    fingerprints = {f}
+    fillers = []
+    while len(fillers) < model.SLOTS:
+        address = ipv4_address(100, 192 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+        a_filler, f_filler, _, _ = model.budget_hash(address, table.seed)
+        if a_filler == a and f_filler not in fingerprints:
+            fingerprints.add(f_filler)
+            fillers.append(address)
+
+    # Fill bucket a, then store E in its bucket b
+    for address in fillers:
+        if budgets.token(address, rng.choice(CLIENT_PORTS)).outcome != 0:
+            raise ValueError("%s: filler of bucket %02x not stored" % (run.name, a))
+    if budgets.reflection(held, 590).outcome != 0 or table.source(held).place[:2] != (1, row):
+        raise ValueError("%s: resumed entry not stored in way B" % run.name)
+    if traffic.now(run.free + PACKET_WRITE) + 2 >= a + 1:
+        raise ValueError("%s: inserts meet the step of bucket %02x" % (run.name, a))
+
+    # Hold way B's upper bank from just before the step of E's row
+    start = tick_cycle(run, RESUME_TICK) - STEP_LEAD - RESUME_LEAD
+    if start < run.free:
+        raise ValueError("%s: flood of tick %d too late" % (run.name, RESUME_TICK))
+    run.free = start
+    flooders = flood_sources(rng, (1, 1), (a, row))
+    for index in range(RESUME_FLOOD_CYCLES):
+        header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 42, fragment=185)
+        run.send(header, 64)
+
+    # Find E still stored, since no step has read its row
+    run.free = max(run.free, tick_cycle(run, RESUME_TICK + SCHEDULE_TICK))
+    source = table.source(held)
+    original = run.block.possible_states
+
+    def possible_states(entry_source, t, now):
+        states = original(entry_source, t, now)
+        if entry_source is source and states != model.UNKNOWN:
+            states = [state for state in states if state is not None]
+        return states
+
+    run.block.possible_states = possible_states
+    header = ethernet(0x0800) + ipv4_header(held, 300, fragment=370)
+    result = run.send(header, 64)
+    run.block.possible_states = original
+    if result.outcome != 1:
+        raise ValueError("%s: resumed entry not found over budget after the flood" % run.name)
+
+    # Check that E is gone between the row's visits in pass 1 and pass 2. A sweep that moved the bank on past the
+    # row would free E only at the second.
+    first_visit = RESUME_TICK + SWEEP_STEPS - model.BUCKETS // 2
+    second_visit = RESUME_TICK + SWEEP_STEPS + 3 * model.BUCKETS // 2
+    run.free = max(run.free, tick_cycle(run, (first_visit + second_visit) // 2))
+    if not first_visit + 64 < traffic.now(run.free + model.CYCLE_BUDGET_NOW) < second_visit - 64:
+        raise ValueError("%s: resume check outside its window" % run.name)
+    table.forget(source)
+    source.states = [None]
+    if run.send(header, 64).outcome != 0:
+        raise ValueError("%s: fragment of the freed entry not forwarded" % run.name)
+    read_table(run)
 
 
 # Core read overlapped by a core reset
