@@ -146,10 +146,14 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - medium
      - A lookup whose buckets equal those of the lookup one cycle ahead takes that
        lookup's patched row instead of reading the macros. A flood from many sources
-       whose buckets all fall in one bank can still starve that bank. This risk is
-       accepted because the bucket hash is keyed by a secret seed, so a sender cannot
-       aim at one bank.
-     - ``charges``, ``minsize``. The many-source case is not tested.
+       whose buckets all fall in one bank can still starve that bank. The sweep passes
+       over a bank that requests hold for 256 cycles, so such a flood never holds the
+       other banks or the stash. The starved bank's own entries are not refreshed while
+       the flood lasts. This risk is accepted because the bucket hash is keyed by a
+       secret seed, so a sender cannot aim at one bank.
+     - ``charges``, ``minsize``, ``idle_wrap`` (a flood with one free cycle in 24),
+       ``table_fill`` (a flood with none). The starved bank's own entries fail the
+       case ``flood_held``, which is listed in the README.
    * - 14
      - The plan left open what a packet whose tag check failed does to the table. A
        forged token could insert an entry or set the validated flag.

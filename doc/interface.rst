@@ -599,7 +599,8 @@ Kick-out
 
 Refresh sweep
    A step visits one bucket of way A or way B, or the stash. A pass visits all 512
-   buckets and the stash. A step falls due every tick, and due steps wait until the
+   buckets and the stash, except where it passes over the rest of a bank that requests
+   hold (see below). A step falls due every tick, and due steps wait until the
    engine can run them. Each visited entry is refilled (*B* = *B'*, *ts* = ``now``), and
    each stash entry's move count restarts at 0. On an aging pass the idle count
    advances, saturating at 3. Passes are numbered from 0 after a core reset, and a pass
@@ -619,15 +620,22 @@ at ``TICK_CYCLES`` 4). Waits for busy banks add to these times.
 
 A step that waits for a busy bank does not hold kick-out moves, the stash or the steps on
 other banks. It gives way after 4 cycles of waiting and takes its bank's free cycles as
-they come. Without busy banks the sweep visits the buckets in order, way A from 0 to 255,
-then way B, then the stash, so every timestamp stays within one pass of ``now`` and the
-12-bit age never wraps for a stored entry. Requests can read one bank in every cycle, for
-example with one-beat packets from new sources, and the sweep cannot visit that bank's
-buckets until they leave it free cycles. A bucket whose step gave way is visited later,
-so two visits of one bucket can be up to two passes apart. The age therefore stays exact
-while passes take at most 1,024 ticks. A flood that stretches passes beyond that can let
-a stored entry's age wrap, and its next request then refills it for the age modulo 4,096
-ticks.
+they come. Once requests have kept the sweep from its bank for 256 cycles, at a step's read
+or at its write, with no read or write of the sweep in between, the sweep passes over the
+rest of that bank in this pass. The bank's next pass starts at the bucket where it stopped,
+and the current pass ends without it. Without busy banks the sweep visits the buckets in
+order, way A from 0 to 255, then way B, then the stash.
+
+An entry's age is exact whenever its bucket or stash entry has been visited, or the entry
+written, within the last 4,096 ticks. A bucket whose step gave way is visited in a later
+pass, so two visits of a bucket are at most two passes apart while its bank is not passed
+over, and the stash is visited in every pass. A bank is passed over only while requests
+read it in nearly every cycle, and it cannot be visited at all while they read it in every
+cycle, because its macros have one read port and requests never wait. Such a flood needs
+one-beat packets from sources whose buckets all lie in one bank of each way, which only a
+sender that knows the hash seed can choose. An entry in a passed-over bank that is neither
+visited nor written for 4,096 ticks or more is refilled at its next request for the age
+modulo 4,096 ticks. Meanwhile the other banks and the stash are visited in every pass.
 
 Each visit refills an entry with the same formula as a request, with ``RATE``, ``CAP``
 and ``now`` of its own cycle. The budget that a later request finds is therefore the same

@@ -324,6 +324,10 @@ cycle. The sweep visits one bucket per step and the stash once per pass, and a s
 falls due every tick. How long a pass of 512 bucket steps and one stash step takes at
 each ``TICK_CYCLES`` is given in "pepino-qpv interface", Background work. At every
 ``TICK_CYCLES`` from 4 up it lies inside the 2,048 ticks that a 12-bit timestamp allows.
+A bank that requests keep from the sweep for 256 cycles is passed over for the rest of the
+pass and resumed at the same bucket in the next one, so a flood on one bank of each way
+never holds the visits of the other two banks and the stash. The flooded bank itself
+cannot be read while requests take its read port in every cycle.
 
 The hash is keyed by a 32-bit seed that is latched only at the table clear, because a
 new seed would strand every stored entry. After a core reset the clear runs once the core
@@ -1156,14 +1160,21 @@ Run                 Content
 ``key_rotation``    Key changes by commit, both key phases
 ``reset_core``      Core reset alone in traffic, access right after it
 ``reset_ring``      Ring reset alone in traffic, access right after it
-``charges``         Charges to one address at distances 1 to 4 across ticks
-``table_fill``      More than 2,048 sources, kick-out and stash overflow
+``charges``         Charges to one address at distances 1 to 4 across ticks, and a
+                    bank that the sweep resumes after a flood
+``table_fill``      More than 2,048 sources, kick-out and stash overflow, sweep
+                    steps that give way, and a flood of one bank in each way in
+                    every cycle
 ``idle_wrap``       A source idle past the timestamp wrap, a seed commit
 ``protocols``       Fragments, extension headers, VLAN, QUIC classes
 ``malformed``       Truncated headers and headers past the window
 ``ring_config``     Every register, counters, commit in traffic
 ``flood``           One source sending every cycle past a timestamp wrap
 ==================  ============================================================
+
+The case ``flood_held`` in tests/cases/misses is a listed miss that the design fails,
+run by ``make bench-misses``: a source whose buckets both lie in the banks that a flood
+reads in every cycle is refilled for its age modulo 4,096 ticks after 5,000 ticks.
 
 Each run prints the port-to-port latency and its spread, and the workload run the line
 rate. The targets are 100% line rate, at most 38 cycles and a spread of 0. The
