@@ -647,6 +647,10 @@ def run_charges():
     # Start again for a bank that the sweep passes over and resumes at the same row
     start_over(run, 3031)
     sweep_resume(run)
+
+    # Start again for steps that a flood stops in their write, with no slot or with three slots written
+    start_over(run, 3032)
+    sweep_write_stall(run)
     return run
 
 
@@ -3450,6 +3454,145 @@ def sweep_resume(run):
     source.states = [None]
     if run.send(header, 64).outcome != 0:
         raise ValueError("%s: fragment of the freed entry not forwarded" % run.name)
+    read_table(run)
+
+
+# Rows of way B's upper bank whose steps a flood stops in their write: the first in pass 0 before any slot is
+# written, the second in pass 1 after three slots are written. The first flood reads the bank from
+# WRITE_STALL_AHEAD cycles before the step's first write, after the step's read. The second reads it from the
+# cycle after that write, in which a new source of another row of the bank writes slot 0. Each flood outlasts
+# the step's 256 cycles of waiting by about 60.
+WRITE_STALL_ROWS = (40, 72)
+WRITE_STALL_TICK = model.BUCKETS + model.BUCKETS // 2 + WRITE_STALL_ROWS[0] + 1
+WRITE_STALL_AHEAD = 3
+WRITE_STALL_FLOOD_CYCLES = 320
+
+
+def sweep_write_stall(run):
+    """Steps that read their bucket and then wait 256 cycles for a write, with no other bank open in the pass.
+
+    Every pass ages, AGE_UNVAL = 1 and AGE_VAL = 0. Validated sources fill two way-A buckets, so the unvalidated
+    sources E and F of those buckets are stored in the two rows of way B's upper bank. A flood stops the step of
+    E's row in pass 0 after its read. Nothing is written, so E is found over budget after the flood, and pass 1
+    resumes the bank at E's row and frees E. In pass 1 a flood stops the step of F's row after it wrote every slot
+    but F's. That bank's pass 2 then starts at the row after F's, so F is still found over budget after the row's
+    visit in a resumed pass 2, and it is gone after the visit in pass 3.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    table = run.block.table
+    ready = run.configure([(model.REG_TICK_CYCLES, SCHEDULE_TICK), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x01)])
+    run.free = max(run.free, ready)
+    rows = [model.BUCKETS // 2 + row for row in WRITE_STALL_ROWS]
+
+    # Pick E and F, each with four sources of its bucket a
+    held = []
+    fingerprints = set()
+    for row in rows:
+        while True:
+            address = ipv4_address(100, 128 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+            a, f, _, b = model.budget_hash(address, table.seed)
+            if b == row and RESUME_BUCKETS_A[0] <= a < RESUME_BUCKETS_A[1] and (a, f) not in table.sources and \
+                    all(a != other[1] for other in held):
+                break
+        fingerprints.add(f)
+        fillers = []
+        while len(fillers) < model.SLOTS:
+            filler = ipv4_address(100, 192 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+            a_filler, f_filler, _, _ = model.budget_hash(filler, table.seed)
+            if a_filler == a and f_filler not in fingerprints:
+                fingerprints.add(f_filler)
+                fillers.append(filler)
+        held.append((address, a, fillers))
+
+    # Fill each bucket a, then store its held source in its bucket b
+    for (address, a, fillers), row in zip(held, rows):
+        for filler in fillers:
+            if budgets.token(filler, rng.choice(CLIENT_PORTS)).outcome != 0:
+                raise ValueError("%s: filler of bucket %02x not stored" % (run.name, a))
+        if budgets.reflection(address, 590).outcome != 0 or table.source(address).place[:2] != (1, row):
+            raise ValueError("%s: held entry of row %02x not stored in way B" % (run.name, row))
+    if traffic.now(run.free + PACKET_WRITE) + 2 >= min(a for _, a, _ in held) + 1:
+        raise ValueError("%s: inserts meet the steps of their buckets a" % run.name)
+    sources = [table.source(address) for address, _, _ in held]
+
+    # Pick a new validated source of a full bucket a whose bucket b is an empty row of the same bank
+    while True:
+        writer = ipv4_address(100, 128 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+        a, f, _, b = model.budget_hash(writer, table.seed)
+        if a in [bucket for _, bucket, _ in held] and b >> 7 == 1 and b not in rows and \
+                (a, f) not in table.sources and table.ways[1][b] == [None] * model.SLOTS:
+            break
+    flooders = [address for address in flood_sources(rng, (1, 1), (-1, rows[0]))
+                if model.budget_hash(address, table.seed)[3] != rows[1]]
+
+    def flood(start):
+        if start < run.free:
+            raise ValueError("%s: flood at cycle %d too late" % (run.name, start))
+        run.free = start
+        for index in range(WRITE_STALL_FLOOD_CYCLES):
+            header = ethernet(0x0800) + ipv4_header(flooders[index % len(flooders)], 42, fragment=185)
+            run.send(header, 64)
+
+    def found(source, address):
+        original = run.block.possible_states
+
+        def possible_states(entry_source, t, now):
+            states = original(entry_source, t, now)
+            if entry_source is source and states != model.UNKNOWN:
+                states = [state for state in states if state is not None]
+            return states
+
+        run.block.possible_states = possible_states
+        header = ethernet(0x0800) + ipv4_header(address, 300, fragment=370)
+        result = run.send(header, 64)
+        run.block.possible_states = original
+        if result.outcome != 1:
+            raise ValueError("%s: held entry %s not found over budget" % (run.name, address))
+        run.idle(4)
+
+    def gone(source, address):
+        table.forget(source)
+        source.states = [None]
+        header = ethernet(0x0800) + ipv4_header(address, 300, fragment=370)
+        if run.send(header, 64).outcome != 0:
+            raise ValueError("%s: fragment of the freed entry %s not forwarded" % (run.name, address))
+        run.idle(4)
+
+    # Hold the bank from just after the read of E's row in pass 0
+    first = WRITE_STALL_TICK
+    flood(tick_cycle(run, first) + STEP_WRITE - WRITE_STALL_AHEAD - PACKET_READ)
+
+    # Find E still stored, since nothing of its row was written
+    run.free = max(run.free, tick_cycle(run, first + SCHEDULE_TICK))
+    found(sources[0], held[0][0])
+
+    # Block slot 0 of the step of F's row in pass 1 for one cycle, then hold the bank
+    second = first + SWEEP_STEPS - model.BUCKETS // 2 + WRITE_STALL_ROWS[1] - WRITE_STALL_ROWS[0]
+    write = tick_cycle(run, second) + STEP_WRITE
+    if write - PACKET_WRITE < run.free:
+        raise ValueError("%s: writer of tick %d too late" % (run.name, second))
+    run.free = write - PACKET_WRITE
+    if budgets.token(writer, rng.choice(CLIENT_PORTS)).outcome != 0 or table.source(writer).place != (1, b, 0):
+        raise ValueError("%s: writer not stored in slot 0 of way B" % run.name)
+    flood(write + 1 - PACKET_READ)
+
+    # Check F between the visit of its row in a pass 2 that resumed there and the visit in pass 3, and E, which
+    # pass 1 has freed. A sweep that resumed the bank at F's row would have freed F by now, and one that moved the
+    # bank on past E's row in pass 0 would not yet have freed E.
+    resumed = second + SWEEP_STEPS - model.BUCKETS // 2
+    revisit = second + SWEEP_STEPS + 3 * model.BUCKETS // 2
+    run.free = max(run.free, tick_cycle(run, (resumed + revisit) // 2))
+    if not resumed + 64 < traffic.now(run.free + model.CYCLE_BUDGET_NOW) < revisit - 64:
+        raise ValueError("%s: check of the partly written row outside its window" % run.name)
+    found(sources[1], held[1][0])
+    gone(sources[0], held[0][0])
+
+    # Find F gone after its row's visit in pass 3
+    run.free = max(run.free, tick_cycle(run, revisit + 40))
+    gone(sources[1], held[1][0])
     read_table(run)
 
 
