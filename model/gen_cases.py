@@ -3458,23 +3458,25 @@ def sweep_resume(run):
 
 
 # Rows of way B's upper bank whose steps a flood stops in their write: the first in pass 0 before any slot is
-# written, the second in pass 1 after three slots are written. The first flood reads the bank from
-# WRITE_STALL_AHEAD cycles before the step's first write, after the step's read. The second reads it from the
-# cycle after that write, in which a new source of another row of the bank writes slot 0. Each flood outlasts
-# the step's 256 cycles of waiting by about 60.
+# written, the second in pass 1 after three slots are written. In pass 0 a short flood first holds the step's
+# read for the 8 cycles after which the stash step runs early, and the step reads its row at the next tick. The
+# first long flood reads the bank from WRITE_STALL_AHEAD cycles before that step's first write. The second reads
+# it from the cycle after that write, in which a new source of another row of the bank writes slot 0. Each long
+# flood outlasts the step's 256 cycles of waiting by about 60.
 WRITE_STALL_ROWS = (40, 72)
 WRITE_STALL_TICK = model.BUCKETS + model.BUCKETS // 2 + WRITE_STALL_ROWS[0] + 1
 WRITE_STALL_AHEAD = 3
 WRITE_STALL_FLOOD_CYCLES = 320
+STASH_FLOOD_CYCLES = 12
 
 
 def sweep_write_stall(run):
     """Steps that read their bucket and then wait 256 cycles for a write, with no other bank open in the pass.
 
     Every pass ages, AGE_UNVAL = 1 and AGE_VAL = 0. Validated sources fill two way-A buckets, so the unvalidated
-    sources E and F of those buckets are stored in the two rows of way B's upper bank. A flood stops the step of
-    E's row in pass 0 after its read. Nothing is written, so E is found over budget after the flood, and pass 1
-    resumes the bank at E's row and frees E. In pass 1 a flood stops the step of F's row after it wrote every slot
+    sources E and F of those buckets are stored in the two rows of way B's upper bank. In pass 0 the stash step
+    runs early, and a flood then stops the step of E's row after its read, which ends the pass. Nothing is
+    written, so E is found over budget after the flood, and pass 1 resumes the bank at E's row and frees E. In pass 1 a flood stops the step of F's row after it wrote every slot
     but F's. That bank's pass 2 then starts at the row after F's, so F is still found over budget after the row's
     visit in a resumed pass 2, and it is gone after the visit in pass 3.
     """
@@ -3528,11 +3530,11 @@ def sweep_write_stall(run):
     flooders = [address for address in flood_sources(rng, (1, 1), (-1, rows[0]))
                 if model.budget_hash(address, table.seed)[3] != rows[1]]
 
-    def flood(start):
+    def flood(start, cycles=WRITE_STALL_FLOOD_CYCLES):
         if start < run.free:
             raise ValueError("%s: flood at cycle %d too late" % (run.name, start))
         run.free = start
-        for index in range(WRITE_STALL_FLOOD_CYCLES):
+        for index in range(cycles):
             header = ethernet(0x0800) + ipv4_header(flooders[index % len(flooders)], 42, fragment=185)
             run.send(header, 64)
 
@@ -3561,9 +3563,10 @@ def sweep_write_stall(run):
             raise ValueError("%s: fragment of the freed entry %s not forwarded" % (run.name, address))
         run.idle(4)
 
-    # Hold the bank from just after the read of E's row in pass 0
+    # Run the stash step of pass 0 early, then hold the bank from just after the read of E's row
     first = WRITE_STALL_TICK
-    flood(tick_cycle(run, first) + STEP_WRITE - WRITE_STALL_AHEAD - PACKET_READ)
+    flood(tick_cycle(run, first) + 1 - PACKET_READ, STASH_FLOOD_CYCLES)
+    flood(tick_cycle(run, first + 1) + STEP_WRITE - WRITE_STALL_AHEAD - PACKET_READ)
 
     # Find E still stored, since nothing of its row was written
     run.free = max(run.free, tick_cycle(run, first + SCHEDULE_TICK))
