@@ -623,7 +623,8 @@ other banks. It gives way after 4 cycles of waiting and takes its bank's free cy
 they come. Once requests have kept the sweep from its bank for 256 cycles, at a step's read
 or at its write, with no read or write of the sweep in between, the sweep passes over the
 rest of that bank in this pass. The bank's next pass starts at the bucket where it stopped,
-and the current pass ends without it. Without busy banks the sweep visits the buckets in
+or at the bucket after it if the step had written part of its bucket, so the slots left
+unwritten wait one pass more. The current pass ends without the bank. Without busy banks the sweep visits the buckets in
 order, way A from 0 to 255, then way B, then the stash.
 
 An entry's age is exact whenever its bucket or stash entry has been visited, or the entry

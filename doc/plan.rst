@@ -1160,8 +1160,9 @@ Run                 Content
 ``key_rotation``    Key changes by commit, both key phases
 ``reset_core``      Core reset alone in traffic, access right after it
 ``reset_ring``      Ring reset alone in traffic, access right after it
-``charges``         Charges to one address at distances 1 to 4 across ticks, and a
-                    bank that the sweep resumes after a flood
+``charges``         Charges to one address at distances 1 to 4 across ticks, a bank
+                    that the sweep resumes after a flood, and steps that a flood stops
+                    in their write
 ``table_fill``      More than 2,048 sources, kick-out and stash overflow, sweep
                     steps that give way, and a flood of one bank in each way in
                     every cycle
