@@ -94,21 +94,22 @@ forwarding block on ``clk``, and against the neighbouring ring nodes on ``ring_c
 The top's whole sign-off run gives these insertion delays, from the clock port to the mean
 arrival at the top's own registers. The clock level check on the flat timing of all three
 levels gives the spread over every register on ``clk``, partitions included, as late arrivals
-with the 5% derate. Both come from the clean run of release 1.4.
+with the 5% derate. Both come from the whole run of commit 4784284 that the README names
+(run top-rec16).
 
 ============  ======  ==========================  =====================================
 Clock         Corner  Mean insertion (whole run)  All registers, both levels (flat)
 ============  ======  ==========================  =====================================
-``clk``       SS      495.9 ps                    463.4 to 593.7 ps
-``clk``       TT      357.3 ps                    not run
-``clk``       FF      278.5 ps                    258.8 to 325.1 ps
-``ring_clk``  SS      276.5 ps
-``ring_clk``  TT      196.8 ps
-``ring_clk``  FF      152.4 ps
+``clk``       SS      467.2 ps                    416.6 to 554.4 ps
+``clk``       TT      333.6 ps                    not run
+``clk``       FF      258.4 ps                    232.0 to 307.3 ps
+``ring_clk``  SS      239.1 ps
+``ring_clk``  TT      172.3 ps
+``ring_clk``  FF      134.1 ps
 ============  ======  ==========================  =====================================
 
-Each partition's mean lies within 50 ps of the top's (the clock level check): the lanes'
-registers 10.6 to 18.4 ps and the budget partition's 22.3 ps before the top's at SS.
+Each partition's mean lies within 40 ps of the top's (the clock level check): the lanes'
+registers 15.8 to 22.4 ps and the budget partition's 24.6 ps before the top's at SS.
 
 Resets
 ======
@@ -309,9 +310,9 @@ no gate, and each lane then padded almost every input with a hold cell (1,013 ce
 
 Flat timing of all three levels at FF proves the budget. It reports the worst hold path
 across each partition's edge in both modes (``make flat-timing``), and the worst of them across
-a partition's inputs meets hold by 40.4 ps at FF in both modes (``u_time_base`` to
-``u_lane3/now[1]``). In the rebuild of be3521f it was 21.4 ps, on a path from the core
-configuration to a lane's ``nonce_len``.
+a partition's inputs meets hold by 28.3 ps at FF in both modes (``scan_in[0]`` to a scan
+input of ``u_lane0``) in the whole run that the README names. In the rebuild of be3521f it
+was 21.4 ps, on a path from the core configuration to a lane's ``nonce_len``.
 
 Hand-off views
 ==============
