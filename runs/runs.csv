@@ -77,7 +77,7 @@ lane-g0,42d15a2,qpv_lane,eco (1.3 RTL at 0.8 ns),-0.1622,,0.012,,,,,runs/release
 budget-g0,42d15a2,qpv_budget,eco (1.3 RTL at 0.8 ns),-0.0944,,0.0123,,,,,runs/release14.rst
 lane-t1,dc63375,qpv_lane,eco (no synthesis margin),-0.0029,-0.0052,0.0121,,,,29791,runs/release14.rst
 lane-slvt40,dc63375,qpv_lane,eco (SLVT in synthesis),0.0063,0,0.012,,,,27310,runs/release14.rst
-lane-slvt20,dc63375,qpv_lane,eco (SLVT in synthesis, 20 ps margin),0.0062,0,0.0121,,,,26976,runs/release14.rst
+lane-slvt20,dc63375,qpv_lane,"eco (SLVT in synthesis, 20 ps margin)",0.0062,0,0.0121,,,,26976,runs/release14.rst
 budget-m40,a69b0f6,qpv_budget,eco (40 ps synthesis margin),-0.0109,-0.0723,0.0123,,,,25866,runs/release14.rst
 budget-m30,d0d80bc,qpv_budget,eco (30 ps synthesis margin),0.0031,0,0.0122,,,,25893,runs/release14.rst
 budget-m20,d0d80bc,qpv_budget,eco (20 ps synthesis margin),-0.0165,-0.2071,,,,,25820,runs/release14.rst
@@ -107,3 +107,14 @@ top-rec15b,69458cf,pepino_qpv,signoff (SIGNOFF PASS; top rebuilt from the clock 
 lane-fn15,f920c3d,qpv_lane,signoff --only lock design bench coverage mutants (28/30 and 17/20),,,,,,,,runs/interface_mends.rst
 budget-fn15,f920c3d,qpv_budget,signoff --only lock design bench coverage mutants (30/30 and 18/20),,,,,,,,runs/interface_mends.rst
 top-fn15,f920c3d,pepino_qpv,signoff --only lock design bench coverage mutants (29/30 and 19/20),,,,,,,,runs/interface_mends.rst
+budget-pre16,964e3ca,qpv_budget,signoff (SIGNOFF FAIL: rebuilt; pin order table of the previous outline),0.023482,0,0.012264,0,0,4206.7,30207,runs/sweep_flood.rst
+budget-re16,d471a42,qpv_budget,signoff (SIGNOFF PASS; layout of 964e3ca with the renewed pin table),0.023482,0,0.012264,0,0,4206.7,30207,runs/sweep_flood.rst
+top-re16,d471a42,pepino_qpv,signoff (SIGNOFF FAIL: rebuilt; the top's pin order table of the previous outline),0.011063,0,0.01239,0,0,3605.9,22006,runs/sweep_flood.rst
+budget-fn16a,8375611,qpv_budget,signoff --only lock design bench coverage mutants (30/30 and 17/20; new survivor 109),,,,,,,,runs/sweep_flood.rst
+budget-fn16b,0cd7469,qpv_budget,signoff --only lock design bench coverage mutants (30/30 and 18/20; lines 97.7%: write-state pass-over not reached),,,,,,,,runs/sweep_flood.rst
+lane-rec16,4784284,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/sweep_flood.rst
+budget-rec16,4784284,qpv_budget,signoff (SIGNOFF PASS),0.023482,0,0.012264,0,0,4206.7,30207,runs/sweep_flood.rst
+top-rec16,4784284,pepino_qpv,signoff (SIGNOFF PASS),0.011063,0,0.01239,0,0,3605.9,22006,runs/sweep_flood.rst
+lane-fn16,917404d,qpv_lane,signoff --only lock design bench coverage mutants (28/30 and 17/20),,,,,,,,runs/sweep_flood.rst
+budget-fn16,917404d,qpv_budget,signoff --only lock design bench coverage mutants (30/30 and 18/20),,,,,,,,runs/sweep_flood.rst
+top-fn16,917404d,pepino_qpv,signoff --only lock design bench coverage mutants (29/30 and 19/20),,,,,,,,runs/sweep_flood.rst
