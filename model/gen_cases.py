@@ -32,7 +32,7 @@ CORE_READ_SPACING = model.ring_cycles(10)
 DRAIN = 100
 
 # Records that the testbench loads at most
-BENCH_RECORDS = 32768
+BENCH_RECORDS = 131072
 
 
 # Packet headers
@@ -1337,8 +1337,7 @@ def run_table_fill():
     start_over(run, 2608)
     held_moves(run)
 
-    # Start again for a flood of one bank in each way in every cycle, which would take idle_wrap past the
-    # testbench's 32,768 records
+    # Start again for a flood of one bank in each way in every cycle
     start_over(run, 2609)
     spared = (1 - FULL_FLOOD_BANKS[0], 1 - FULL_FLOOD_BANKS[1])
     full_flood(run, {"Z": spared, "W": (spared[0], FULL_FLOOD_BANKS[1]), "S": "stash"})
@@ -1384,7 +1383,7 @@ def run_idle_wrap():
     run.free = max(run.free, run.ring_next)
     sweep_aging(run, traffic)
 
-    # The flood of one bank in each way would take the flood run past the testbench's 32,768 records
+    # Start again for a flood of one bank in each way
     start_over(run, 2604)
     bank_flood(run)
     return run
