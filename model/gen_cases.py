@@ -2818,6 +2818,12 @@ def run_flood():
         budgets.short(address, port, 3000)
     for address, port, _ in mates + bystanders:
         budgets.short(address, port, budgets.budget(address) + 1)
+
+    # Start again for floods that leave a bank one free cycle now and then
+    start_over(run, 1415)
+    spaced_flood(run, 200, (1 - FULL_FLOOD_BANKS[0], 1 - FULL_FLOOD_BANKS[1]))
+    start_over(run, 1416)
+    spaced_flood(run, 48, FULL_FLOOD_BANKS)
     return run
 
 
@@ -3186,6 +3192,75 @@ def full_flood(run, probes):
         if run.send(header, 64).outcome != 0:
             raise ValueError("%s: later fragment of probe %s not forwarded" % (run.name, name))
         run.idle(4)
+    run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
+
+
+# Refresh sweep under a flood with one free cycle in every period
+
+SPACED_PROBE_TICKS = (5000, 7000, 9000, 11000)
+SPACED_PROBE_SHORT = 200
+
+
+def spaced_flood(run, period, banks):
+    """Charge four probes whose buckets lie in the given banks to 0, then flood the banks of FULL_FLOOD_BANKS
+    in all but one cycle of every period. Each probe's later fragment asks for 200 bytes less than the ticks
+    since its own charge and must be forwarded.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, 0)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+    if run.block.config.drop_malformed:
+        raise ValueError("%s: DROP_MALFORMED set" % run.name)
+    if run.block.table.seed != model.DEFAULT_SEED:
+        raise ValueError("%s: the table holds seed %08x" % (run.name, run.block.table.seed))
+
+    # Pick the probes, clear of one another's buckets
+    probes = []
+    taken = []
+    for index in range(len(SPACED_PROBE_TICKS)):
+        address = source_in(run.random, 110 + index, banks, taken)
+        probes.append(address)
+        taken.append(model.budget_hash(address, model.DEFAULT_SEED)[0::3])
+
+    # Insert every probe at B = CAP and charge it to 0
+    charged = []
+    for address in probes:
+        charged.append(traffic.now(run.free + model.CYCLE_BUDGET_NOW))
+        if budgets.reflection(address, 60000).outcome != 0:
+            raise ValueError("%s: probe %08x not inserted" % (run.name, address & model.MASK32))
+        if budgets.budget(address) != 0:
+            raise ValueError("%s: probe %08x not charged to 0" % (run.name, address & model.MASK32))
+    due = [charged[0] + ticks for ticks in SPACED_PROBE_TICKS]
+
+    # Flood with a new absent source in each cycle, leave the last cycle of every period free, and send each
+    # probe at its tick in place of a flood packet
+    flooders = full_flood_sources(run.random, taken)
+    cycle = 0
+    index = 0
+    probe = 0
+    while probe < len(probes):
+        now = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+        if cycle % period == period - 1:
+            run.idle(1)
+        elif now >= due[probe]:
+            address = probes[probe]
+            ticks = now - charged[probe]
+            if budgets.budget(address) != ticks:
+                raise ValueError("%s: probe %d holds %s bytes after %d ticks" % (run.name, probe + 1,
+                                                                              budgets.budget(address), ticks))
+            header = ethernet(0x0800) + ipv4_header(address, ticks - SPACED_PROBE_SHORT, fragment=370)
+            if run.send(header, 64).outcome != 0:
+                raise ValueError("%s: later fragment of probe %d not forwarded" % (run.name, probe + 1))
+            probe += 1
+        else:
+            header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 100, fragment=185)
+            if run.send(header, 64).outcome != 0:
+                raise ValueError("%s: flood packet not forwarded" % run.name)
+            index += 1
+        cycle += 1
     run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
 
 
