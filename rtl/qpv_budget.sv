@@ -157,6 +157,7 @@ module qpv_budget (
   logic [1:0]        stage_same_source;
   logic [2:0]        stage_hit_place;
   logic [2:0][1:0]   stage_write_way;
+  logic [2:0]        stage_insert;
   logic              w2_write_valid;
   logic [2:0]        w2_write_index;
   logic [7:0]        w2_write_bucket;
@@ -197,6 +198,7 @@ module qpv_budget (
     .stage_same_source  (stage_same_source),
     .stage_hit_place    (stage_hit_place),
     .stage_write_way    (stage_write_way),
+    .stage_insert       (stage_insert),
     .w2_write_valid     (w2_write_valid),
     .w2_write_index     (w2_write_index),
     .w2_write_bucket    (w2_write_bucket),
@@ -251,6 +253,7 @@ module qpv_budget (
     .stage_same_source (stage_same_source),
     .stage_hit_place   (stage_hit_place),
     .stage_write_way   (stage_write_way),
+    .stage_insert      (stage_insert),
     .w2_write_valid    (w2_write_valid),
     .w2_write_index    (w2_write_index),
     .w2_write_bucket   (w2_write_bucket),

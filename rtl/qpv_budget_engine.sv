@@ -21,6 +21,7 @@ module qpv_budget_engine (
   input  logic [1:0]        stage_same_source,
   input  logic [2:0]        stage_hit_place,
   input  logic [2:0][1:0]   stage_write_way,
+  input  logic [2:0]        stage_insert,
   input  logic              w2_write_valid,
   input  logic [2:0]        w2_write_index,
   input  logic [7:0]        w2_write_bucket,
@@ -62,6 +63,7 @@ module qpv_budget_engine (
   localparam logic [9:0] BACKLOG_LIMIT = 10'd513;
   localparam logic [4:0] MOVE_LIMIT = 5'd16;
   localparam logic [7:0] STALL_LIMIT = 8'd255;
+  localparam logic [11:0] PASS_LATE = 12'd3072;
 
   logic [2:0]       state;
   logic             kick;
@@ -91,6 +93,11 @@ module qpv_budget_engine (
   logic [1:0]       bank_pointer;
   logic [2:0]       stash_position;
   logic [15:0]      pass_count;
+  logic [11:0]      pass_ticks;
+  logic             skipped_valid;
+  logic [1:0]       skipped_bank;
+  logic             resume_valid;
+  logic [1:0]       resume_bank;
   logic [9:0]       backlog;
   logic             kick_turn;
   logic [2:0]       kick_pointer;
@@ -120,6 +127,13 @@ module qpv_budget_engine (
     away[0] = stage_same_source[0] & away[1];
   end
 
+  // Requests that may take a slot they do not match
+  // Before cycle 31 a lookup that never inserts can write only the slot that holds its own source. So a flood
+  // of later fragments from absent sources leaves the step alone, however long the step waits for its write.
+  logic [5:0] may_insert;
+
+  assign may_insert = {3'b111, stage_insert};
+
   // Match each request against the fingerprints of the row. A request that matches a slot can write only that
   // slot, because an address is stored at most once. Any other request that may write the bucket may insert
   // into every slot.
@@ -134,7 +148,7 @@ module qpv_budget_engine (
       end
       if (on_target[s]) begin
         slot_claim = slot_claim | match;
-        unmatched = unmatched | ((match == 4'd0) & ~away[s]);
+        unmatched = unmatched | ((match == 4'd0) & ~away[s] & may_insert[s]);
       end
     end
     conflict = on_target != 6'd0;
@@ -180,8 +194,11 @@ module qpv_budget_engine (
     end
   end
 
-  // Pick the sweep's bank, the first one that this pass has not finished from the pointer on, or from the bank
-  // after the target when the sweep moves on
+  // Pick the sweep's bank, the first one that this pass has not finished from the pointer on
+  // A step that moves on takes the next unfinished bank that no request reads in this cycle. Where requests read
+  // every unfinished bank, the bank passed over first in the last pass goes ahead of the others until it is
+  // finished, and a step otherwise stays where it is. Banks that a flood holds are then visited in one fixed
+  // order across passes, and a bank that was cut short is finished before another one starts again.
   function automatic logic [1:0] first_open(input logic [1:0] start, input logic [3:0] done);
     first_open = start;
     for (int k = 3; k >= 0; k--) begin
@@ -192,12 +209,25 @@ module qpv_budget_engine (
   endfunction
 
   logic [1:0] target_index;
+  logic [1:0] next_open;
+  logic       resume_open;
   logic [1:0] sweep_bank;
   logic [1:0] rotate_bank;
 
   assign target_index = {target_way, target_bucket[7]};
-  assign sweep_bank = first_open(bank_pointer, bank_done);
-  assign rotate_bank = first_open(target_index + 2'd1, bank_done);
+  assign next_open = first_open(bank_pointer, bank_done);
+  assign resume_open = resume_valid & ~bank_done[resume_bank];
+  assign sweep_bank = (resume_open & bank_busy[next_open]) ? resume_bank : next_open;
+
+  always_comb begin
+    if ((~bank_done & ~bank_busy) != 4'd0) begin
+      rotate_bank = first_open(target_index + 2'd1, bank_done | bank_busy);
+    end else if (resume_open) begin
+      rotate_bank = resume_bank;
+    end else begin
+      rotate_bank = target_index;
+    end
+  end
 
   // Share the engine between sweep and kick-out
   // A kick-out move passed over for a sweep step goes next, so neither starves the other at any tick length.
@@ -342,16 +372,18 @@ module qpv_budget_engine (
   assign stash_end = stash_last & (stash_commit | stash_skip | ((state == STATE_STASH_LOAD) & ~stash_read[77]));
   assign step_done = bank_step_done | stash_end;
 
-  // Pass over a bank that requests hold for 256 cycles
-  // A step that can neither read nor write its bank because requests read it in every cycle leaves that bank for
-  // the rest of the pass, and the bank's next pass resumes at the same bucket. The pass can then end without it,
-  // so such a flood never stops the visits of the other banks and the stash.
+  // Pass over a bank that requests hold for 256 cycles, or at any wait once the pass has run for 3,072 ticks
+  // A step that can neither read nor write its bank because requests read it leaves that bank for the rest of
+  // the pass, and the bank's next pass resumes at the same bucket. The pass can then end without it, so a flood
+  // never keeps the other banks and the stash from their next visit for more than 3,072 ticks.
   logic stalled;
+  logic pass_late;
   logic stall_skip;
 
   assign stalled = ~kick & (((state == STATE_READ) & ~read_valid)
                             | ((state == STATE_WRITE) & ~abort & ~commit & bank_taken));
-  assign stall_skip = stalled & (stall_count == STALL_LIMIT);
+  assign pass_late = pass_ticks == PASS_LATE;
+  assign stall_skip = stalled & ((stall_count == STALL_LIMIT) | pass_late);
 
   // A pass ends when every bank and the stash are done. The stash normally comes last.
   assign pass_end = (bank_step_done & stash_done & (target_bucket[6:0] == 7'd127)
@@ -419,18 +451,48 @@ module qpv_budget_engine (
 
   // Sweep schedule: a step is due every tick
   // Due steps wait up to one whole pass. More would only let the sweep run passes back to back later.
+  logic tick;
+
+  assign tick = enable & (cfg_now != last_now);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_now <= 12'd0;
       backlog <= 10'd0;
     end else begin
       last_now <= cfg_now;
-      if (enable && cfg_now != last_now && !step_done) begin
+      if (tick && !step_done) begin
         if (backlog != BACKLOG_LIMIT) begin
           backlog <= backlog + 10'd1;
         end
-      end else if (step_done && !(enable && cfg_now != last_now)) begin
+      end else if (step_done && !tick) begin
         backlog <= backlog - 10'd1;
+      end
+    end
+  end
+
+  // Time the pass, and keep the bank passed over first for the start of the next pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_ticks <= 12'd0;
+      skipped_valid <= 1'b0;
+      skipped_bank <= 2'd0;
+      resume_valid <= 1'b0;
+      resume_bank <= 2'd0;
+    end else begin
+      if (pass_end) begin
+        pass_ticks <= 12'd0;
+      end else if (tick && !pass_late) begin
+        pass_ticks <= pass_ticks + 12'd1;
+      end
+
+      if (pass_end) begin
+        resume_valid <= skipped_valid | stall_skip;
+        resume_bank <= skipped_valid ? skipped_bank : target_index;
+        skipped_valid <= 1'b0;
+      end else if (stall_skip && !skipped_valid) begin
+        skipped_valid <= 1'b1;
+        skipped_bank <= target_index;
       end
     end
   end
@@ -513,7 +575,7 @@ module qpv_budget_engine (
               state <= STATE_STASH_LOAD;
             end else if (sweep_rotate) begin
               bank_pointer <= rotate_bank;
-              retried <= 1'b0;
+              retried <= retried & (rotate_bank == target_index);
               kick <= kick_ready;
             end
           end

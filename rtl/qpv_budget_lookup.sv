@@ -43,6 +43,7 @@ module qpv_budget_lookup
   output logic [1:0]        stage_same_source,
   output logic [2:0]        stage_hit_place,
   output logic [2:0][1:0]   stage_write_way,
+  output logic [2:0]        stage_insert,
 
   output logic              w2_write_valid,
   output logic [2:0]        w2_write_index,
@@ -748,6 +749,7 @@ module qpv_budget_lookup
   // at cycle 28 or 29 is marked when it is for the same source as the one ahead, which then hits the same place.
   assign stage_same_source = {s26_same, s25_skip};
   assign stage_hit_place = {|s27_hit[15:8], |s27_hit[7:4], |s27_hit[3:0]};
+  assign stage_insert = {s27_insert, s26_insert, s25_insert};
 
   always_comb begin
     logic [2:0][11:0] location;
