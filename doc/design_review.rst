@@ -149,8 +149,10 @@ check holds the placed design to the floorplan and scan targets of the plan.
        whose buckets all fall in one bank can still starve that bank. The sweep passes
        over a bank that requests hold for 256 cycles, so such a flood never holds the
        other banks or the stash. The starved bank's own entries are not refreshed while
-       the flood lasts. This risk is accepted because the bucket hash is keyed by a
-       secret seed, so a sender cannot aim at one bank.
+       the flood lasts. The seed does not keep a sender from aiming at that bank: bit 7
+       of each bucket does not depend on 36 of the address bits whatever the seed, so the
+       IPv4 addresses that differ from a known one only in those bits read both of its
+       banks. The risk stays open, and the design fails this case.
      - ``charges``, ``minsize``, ``idle_wrap`` (a flood with one free cycle in 24),
        ``table_fill`` (a flood with none). The starved bank's own entries fail the
        case ``flood_held``, which is listed in the README.

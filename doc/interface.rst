@@ -633,8 +633,11 @@ pass, so two visits of a bucket are at most two passes apart while its bank is n
 over, and the stash is visited in every pass. A bank is passed over only while requests
 read it in nearly every cycle, and it cannot be visited at all while they read it in every
 cycle, because its macros have one read port and requests never wait. Such a flood needs
-one-beat packets from sources whose buckets all lie in one bank of each way, which only a
-sender that knows the hash seed can choose. An entry in a passed-over bank that is neither
+one-beat packets from sources whose buckets all lie in one bank of each way, and the seed
+does not keep a sender from choosing them. Bit 7 of *a* and bit 7 of *b* do not depend on
+36 of the 128 address bits, whatever the seed, among them bits 2, 3, 4, 10, 11, 17, 19 and 27
+of an IPv4 source. So the 255 IPv4 addresses that differ from a known address only in those
+bits read both of its banks. An entry in a passed-over bank that is neither
 visited nor written for 4,096 ticks or more is refilled at its next request for the age
 modulo 4,096 ticks. Meanwhile the other banks and the stash are visited in every pass.
 

@@ -108,7 +108,8 @@ These belong to the function and were not changed:
 
 - A flood from many sources whose buckets fall in one bank can still starve the kick-out
   and sweep steps on that bank. The bucket hash is keyed by a secret seed, so a sender cannot
-  aim at one bank.
+  aim at one bank. (Corrected later: the seed does not prevent it, see "pepino-qpv
+  interface", Background work.)
 - A source that sends every cycle can make idle validated sources in its home bucket and
   macro miss their refresh, as the flood run shows.
 - The seed is taken only while the table is cleared after a core reset, so a new seed

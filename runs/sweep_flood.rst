@@ -113,6 +113,12 @@ with ``BENCH FAIL 2 mismatches``: X's fragment dropped over budget, as for a ref
 whose buckets all lie in one bank of each way, which only a sender that knows the hash
 seed can choose.
 
+Correction, made after this record: the last sentence is false. Bit 7 of *a* and of *b*
+do not depend on 36 of the 128 address bits whatever the seed, so a sender that knows one
+address reaches both of its banks with the 255 IPv4 addresses that differ from it only in
+bits 2, 3, 4, 10, 11, 17, 19 and 27. The cone of the two bank bits was traced through the
+hash of "pepino-qpv interface", Address hash, one bit set at a time.
+
 What failed on the way
 ----------------------
 
