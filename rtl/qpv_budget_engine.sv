@@ -96,8 +96,10 @@ module qpv_budget_engine (
   logic [11:0]      pass_ticks;
   logic             skipped_valid;
   logic [1:0]       skipped_bank;
-  logic             resume_valid;
-  logic [1:0]       resume_bank;
+  logic [1:0]       finished_bank;
+  logic             stall_seen;
+  logic             order_kept;
+  logic [1:0]       order_start;
   logic [9:0]       backlog;
   logic             kick_turn;
   logic [2:0]       kick_pointer;
@@ -195,10 +197,11 @@ module qpv_budget_engine (
   end
 
   // Pick the sweep's bank, the first one that this pass has not finished from the pointer on
-  // A step that moves on takes the next unfinished bank that no request reads in this cycle. Where requests read
-  // every unfinished bank, the bank passed over first in the last pass goes ahead of the others until it is
-  // finished, and a step otherwise stays where it is. Banks that a flood holds are then visited in one fixed
-  // order across passes, and a bank that was cut short is finished before another one starts again.
+  // A step that moves on takes the next unfinished bank that no request reads in this cycle, and stays where it
+  // is when requests read every unfinished bank. After a pass that passed a bank over, and while requests keep
+  // holding banks, each pass takes the busy banks in turn from where the last one stopped: from the bank passed
+  // over first, else from the bank after the one that the pass finished last. A bank that a flood cut short is
+  // then finished before another busy bank starts again.
   function automatic logic [1:0] first_open(input logic [1:0] start, input logic [3:0] done);
     first_open = start;
     for (int k = 3; k >= 0; k--) begin
@@ -210,20 +213,20 @@ module qpv_budget_engine (
 
   logic [1:0] target_index;
   logic [1:0] next_open;
-  logic       resume_open;
+  logic [1:0] turn_bank;
   logic [1:0] sweep_bank;
   logic [1:0] rotate_bank;
 
   assign target_index = {target_way, target_bucket[7]};
   assign next_open = first_open(bank_pointer, bank_done);
-  assign resume_open = resume_valid & ~bank_done[resume_bank];
-  assign sweep_bank = (resume_open & bank_busy[next_open]) ? resume_bank : next_open;
+  assign turn_bank = first_open(order_start, bank_done);
+  assign sweep_bank = (order_kept & bank_busy[next_open]) ? turn_bank : next_open;
 
   always_comb begin
     if ((~bank_done & ~bank_busy) != 4'd0) begin
       rotate_bank = first_open(target_index + 2'd1, bank_done | bank_busy);
-    end else if (resume_open) begin
-      rotate_bank = resume_bank;
+    end else if (order_kept) begin
+      rotate_bank = turn_bank;
     end else begin
       rotate_bank = target_index;
     end
@@ -471,14 +474,20 @@ module qpv_budget_engine (
     end
   end
 
-  // Time the pass, and keep the bank passed over first for the start of the next pass
+  // Time the pass, and keep the place in the turn of busy banks for the next pass
+  logic bank_finished;
+
+  assign bank_finished = bank_step_done & (target_bucket[6:0] == 7'd127);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_ticks <= 12'd0;
       skipped_valid <= 1'b0;
       skipped_bank <= 2'd0;
-      resume_valid <= 1'b0;
-      resume_bank <= 2'd0;
+      finished_bank <= 2'd0;
+      stall_seen <= 1'b0;
+      order_kept <= 1'b0;
+      order_start <= 2'd0;
     end else begin
       if (pass_end) begin
         pass_ticks <= 12'd0;
@@ -486,10 +495,20 @@ module qpv_budget_engine (
         pass_ticks <= pass_ticks + 12'd1;
       end
 
+      if (bank_finished) begin
+        finished_bank <= target_index;
+      end
+      stall_seen <= ~pass_end & (stall_seen | stalled);
+
       if (pass_end) begin
-        resume_valid <= skipped_valid | stall_skip;
-        resume_bank <= skipped_valid ? skipped_bank : target_index;
         skipped_valid <= 1'b0;
+        if (skipped_valid || stall_skip) begin
+          order_kept <= 1'b1;
+          order_start <= skipped_valid ? skipped_bank : target_index;
+        end else begin
+          order_kept <= order_kept & (stall_seen | stalled);
+          order_start <= (bank_finished ? target_index : finished_bank) + 2'd1;
+        end
       end else if (stall_skip && !skipped_valid) begin
         skipped_valid <= 1'b1;
         skipped_bank <= target_index;
