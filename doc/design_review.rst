@@ -147,15 +147,18 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - A lookup whose buckets equal those of the lookup one cycle ahead takes that
        lookup's patched row instead of reading the macros. A flood from many sources
        whose buckets all fall in one bank can still starve that bank. The sweep passes
-       over a bank that requests hold for 256 cycles, so such a flood never holds the
-       other banks or the stash. The starved bank's own entries are not refreshed while
-       the flood lasts. The seed does not keep a sender from aiming at that bank: bit 7
+       over a bank that requests hold for 256 cycles, or at any wait after 3,072 ticks
+       of a pass, so such a flood never holds the other banks or the stash. Busy banks
+       take turns across passes, so a bank left one free cycle in 48 is still visited
+       in time. A bank read in every cycle is not refreshed while the flood lasts. The
+       seed does not keep a sender from aiming at that bank: bit 7
        of each bucket does not depend on 36 of the address bits whatever the seed, so the
        IPv4 addresses that differ from a known one only in those bits read both of its
        banks. The risk stays open, and the design fails this case.
      - ``charges``, ``minsize``, ``idle_wrap`` (a flood with one free cycle in 24),
-       ``table_fill`` (a flood with none). The starved bank's own entries fail the
-       case ``flood_held``, which is listed in the README.
+       ``flood`` (floods with one free cycle in 200 and in 48), ``table_fill`` (a flood
+       with none). The starved bank's own entries fail the case ``flood_held``, which is
+       listed in the README.
    * - 14
      - The plan left open what a packet whose tag check failed does to the table. A
        forged token could insert an entry or set the validated flag.

@@ -619,27 +619,50 @@ kick-out move after every step stretches a pass to at most about 6,700 cycles (1
 at ``TICK_CYCLES`` 4). Waits for busy banks add to these times.
 
 A step that waits for a busy bank does not hold kick-out moves, the stash or the steps on
-other banks. It gives way after 4 cycles of waiting and takes its bank's free cycles as
-they come. Once requests have kept the sweep from its bank for 256 cycles, at a step's read
-or at its write, with no read or write of the sweep in between, the sweep passes over the
-rest of that bank in this pass. The bank's next pass starts at the bucket where it stopped,
-or at the bucket after it if the step had written part of its bucket, so the slots left
-unwritten wait one pass more. The current pass ends without the bank. Without busy banks the sweep visits the buckets in
-order, way A from 0 to 255, then way B, then the stash.
+other banks. After 4 cycles of waiting it moves to the next bank that this pass has not
+finished and that no request reads in that cycle, and it stays where it is when requests
+read every unfinished bank. It takes its bank's free cycles as they come. Without busy
+banks the sweep visits the buckets in order, way A from 0 to 255, then way B, then the
+stash.
+
+The sweep passes over the rest of a bank in this pass in two cases:
+
+* requests have kept it from the bank for 256 cycles, at a step's read or at its write,
+  with no read or write of the sweep in between;
+* the pass has run for 3,072 ticks, and requests keep a step from its bank in any cycle.
+
+The bank's next pass starts at the bucket where it stopped, or at the bucket after it if
+the step had written part of its bucket, so the slots left unwritten wait one pass more.
+The current pass ends without the bank. After a pass that passed a bank over, the busy
+banks take turns: a step that would start on a bank that a request reads in that cycle,
+or that finds every unfinished bank busy, goes to the first unfinished bank from the one
+passed over first, or, after a pass without a pass-over, from the bank after the one that
+the last pass finished last. The turn lapses after a pass in which no request kept the
+sweep waiting.
 
 An entry's age is exact whenever its bucket or stash entry has been visited, or the entry
-written, within the last 4,096 ticks. A bucket whose step gave way is visited in a later
-pass, so two visits of a bucket are at most two passes apart while its bank is not passed
-over, and the stash is visited in every pass. A bank is passed over only while requests
-read it in nearly every cycle, and it cannot be visited at all while they read it in every
-cycle, because its macros have one read port and requests never wait. Such a flood needs
+written, within the last 4,096 ticks. This holds for every entry in these cases:
+
+* Every pass takes at most 2,048 ticks, as it does without busy banks. A bucket whose step
+  is dropped twice is visited in the next pass, so two visits of a bucket are at most two
+  passes apart.
+* The entry is in the stash, or in a bank that no request reads, whatever requests do to
+  the other banks. The pass-over after 3,072 ticks keeps a pass from running much longer,
+  and these entries are visited early in every pass.
+* The entry is in a bank that requests leave free in at least one cycle in every 48 at
+  ``TICK_CYCLES`` 4, and no request that may insert reads the entry's bucket. A longer
+  tick leaves more cycles in 4,096 ticks. A flood that leaves fewer free cycles can keep
+  these entries unvisited for more than 4,096 ticks.
+
+A bank that requests read in every cycle cannot be visited at all while that lasts,
+because its macros have one read port and requests never wait. Such a flood needs
 one-beat packets from sources whose buckets all lie in one bank of each way, and the seed
 does not keep a sender from choosing them. Bit 7 of *a* and bit 7 of *b* do not depend on
-36 of the 128 address bits, whatever the seed, among them bits 2, 3, 4, 10, 11, 17, 19 and 27
-of an IPv4 source. So the 255 IPv4 addresses that differ from a known address only in those
-bits read both of its banks. An entry in a passed-over bank that is neither
-visited nor written for 4,096 ticks or more is refilled at its next request for the age
-modulo 4,096 ticks. Meanwhile the other banks and the stash are visited in every pass.
+36 of the 128 address bits, whatever the seed, among them bits 2, 3, 4, 10, 11, 17, 19 and
+27 of an IPv4 source. So the 255 IPv4 addresses that differ from a known address only in
+those bits read both of its banks. The design fails this case: an entry in such a bank that
+is neither visited nor written for 4,096 ticks or more is refilled at its next request for
+its age modulo 4,096 ticks, so a packet that must pass can be dropped as over budget.
 
 Each visit refills an entry with the same formula as a request, with ``RATE``, ``CAP``
 and ``now`` of its own cycle. The budget that a later request finds is therefore the same
@@ -715,6 +738,9 @@ request is treated as follows:
   this follows from its location, at cycle 30 from a hit in the other way or in the
   stash, and at cycles 28 and 29 from the lookup one ahead when both are for the same
   source (equal bucket *a* and fingerprint).
+* A request of a class that never inserts (short header, other long header, later
+  fragment) does not affect the step either, because it writes only the slot that holds
+  its own source.
 * Any other request may insert into any slot of the bucket, and it drops the step.
 
 A stash step is dropped only by a request of the entry's own source, because no other

@@ -324,10 +324,15 @@ cycle. The sweep visits one bucket per step and the stash once per pass, and a s
 falls due every tick. How long a pass of 512 bucket steps and one stash step takes at
 each ``TICK_CYCLES`` is given in "pepino-qpv interface", Background work. At every
 ``TICK_CYCLES`` from 4 up it lies inside the 2,048 ticks that a 12-bit timestamp allows.
-A bank that requests keep from the sweep for 256 cycles is passed over for the rest of the
-pass and resumed at the same bucket in the next one, so a flood on one bank of each way
-never holds the visits of the other two banks and the stash. The flooded bank itself
-cannot be read while requests take its read port in every cycle.
+A bank that requests keep from the sweep for 256 cycles, or at any wait once the pass has
+run for 3,072 ticks, is passed over for the rest of the pass and resumed at the same bucket
+in the next one. A flood on one bank of each way therefore never keeps the other two banks
+and the stash unvisited for more than about 3,300 ticks. While requests hold banks, the
+passes take the busy banks in turn from where the last pass stopped, and floods of classes
+that never insert do not drop the steps that wait for their write, so a flooded bank that
+requests leave free in one cycle in 48 is still visited within 4,096 ticks at
+``TICK_CYCLES`` 4. A bank whose read port requests take in every cycle cannot be read at
+all, and its entries' refills wrap after 4,096 ticks.
 
 The hash is keyed by a 32-bit seed that is latched only at the table clear, because a
 new seed would strand every stored entry. After a core reset the clear runs once the core
@@ -1170,7 +1175,9 @@ Run                 Content
 ``protocols``       Fragments, extension headers, VLAN, QUIC classes
 ``malformed``       Truncated headers and headers past the window
 ``ring_config``     Every register, counters, commit in traffic
-``flood``           One source sending every cycle past a timestamp wrap
+``flood``           One source sending every cycle past a timestamp wrap, and floods
+                    of one bank in each way that leave one free cycle in 200 and in
+                    48, with sources in the other banks and in the flooded ones
 ==================  ============================================================
 
 The case ``flood_held`` in tests/cases/misses is a listed miss that the design fails,
