@@ -17,7 +17,11 @@ a fifth review read the requirements, the change request and the plan with the E
 and the RTL patch, and found the faults 28 to 32. Release 1.4 moves the clock to 0.8 ns
 and changes RTL paths, the synthesis aim and the top's clock tree, and a sixth review read
 the requirements, the speed grade's requirements and the changed plan, and found the faults
-33 to 40.
+33 to 40. The refresh sweep's rules for floods that leave free cycles change the budget
+engine's scheduling, and a seventh review read the requirements, the changed plan and the
+interface's Background work and found the faults 41 to 45. The design keeps the rules as
+they are for these five, and the interface now states where each one limits the exact-age
+cases.
 
 The runs named in the last column are runs of the top-level testbench. The floorplan
 check holds the placed design to the floorplan and scan targets of the plan.
@@ -384,3 +388,44 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - low
      - Fixed in the plan and the integration notes.
      - Reading of the plan
+   * - 41
+     - Validated sources whose entries sit in one slot of a bank send in 47 of every 48
+       cycles. Their writes keep that slot's macro busy in the bank's free cycle, so the
+       step leaves the slot for the next pass in every pass, and its entry's refill wraps.
+     - high
+     - No change to the write rule. The exact-age case for a flooded bank is stated for
+       requests that write nothing into it, and the interface gives this pattern as one
+       outside the cases.
+     - None; the interface, Background work
+   * - 42
+     - Stash entries whose buckets lie in the flooded banks keep a kick-out move waiting.
+       The move takes turns with the steps, so each step needs two free cycles, and one free
+       cycle in 48 no longer covers the flooded banks' 256 steps in 4,096 ticks.
+     - high
+     - The exact-age case for a flooded bank is stated without stash entries that wait for
+       a move.
+     - None; the interface, Background work
+   * - 43
+     - A source that is not stored and finds no room sends packets that may insert every 4
+       cycles. Its requests drop the step of its buckets twice in every pass, so the other
+       entries of those buckets are never visited.
+     - medium
+     - No change. The first exact-age case now requires that no such request reads the
+       bucket in two passes in a row, and the interface gives this pattern as one outside
+       the cases.
+     - None; the interface, Background work
+   * - 44
+     - The interface spoke of a stash step being dropped, which reads as the whole step, so
+       one source of a full stash could keep its other seven entries from their refresh.
+     - medium
+     - The interface says that the refresh of one stash entry is dropped and repeated once,
+       and that the stash step then goes on to the next entry, as the RTL does.
+     - None; the wording of the interface
+   * - 45
+     - Where the turn of busy banks settles at half of them a pass, a bucket can be visited
+       only on passes of one parity, so with ``AGE_SHIFT`` 1 its entries never age and are
+       never freed.
+     - medium
+     - No change. The interface says that an entry of a passed-over bank is aged only by the
+       aging passes that visit its bucket.
+     - None; the interface, Background work

@@ -618,18 +618,28 @@ pass takes about 3,600 / ``TICK_CYCLES`` ticks (901 ticks at ``TICK_CYCLES`` 4).
 kick-out move after every step stretches a pass to at most about 6,700 cycles (1,674 ticks
 at ``TICK_CYCLES`` 4). Waits for busy banks add to these times.
 
+The banks are numbered in the order way A bank 0, way A bank 1, way B bank 0, way B bank
+1, and "the next bank" counts on from a bank in that order and wraps. Without busy banks
+the sweep visits the buckets in order, way A from 0 to 255, then way B, then the stash.
+
 A step that waits for a busy bank does not hold kick-out moves, the stash or the steps on
-other banks. After 4 cycles of waiting it moves to the next bank that this pass has not
-finished and that no request reads in that cycle, and it stays where it is when requests
-read every unfinished bank. It takes its bank's free cycles as they come. Without busy
-banks the sweep visits the buckets in order, way A from 0 to 255, then way B, then the
-stash.
+other banks, and it takes its bank's free cycles as they come:
+
+* At its read, after 4 cycles of waiting and in every cycle from the 8th on, it moves to
+  the next bank that this pass has not finished and that no request reads in that cycle,
+  and it stays where it is when requests read every unfinished bank. A waiting kick-out
+  move takes its turn at each of these cycles. After 8 cycles the stash step runs first
+  if this pass has not yet visited the stash.
+* At its write, once requests have read its bank for 8 cycles and nothing of the bucket
+  is written yet, it gives way to another unfinished bank that no request reads in that
+  cycle. The step is repeated when the sweep comes back to the bank.
 
 The sweep passes over the rest of a bank in this pass in two cases:
 
 * requests have kept it from the bank for 256 cycles, at a step's read or at its write,
-  with no read or write of the sweep in between;
-* the pass has run for 3,072 ticks, and requests keep a step from its bank in any cycle.
+  with no read or write of the sweep on any bank in between;
+* the pass has run for 3,072 ticks since the last one ended, and requests keep a step
+  from its bank in any cycle.
 
 The bank's next pass starts at the bucket where it stopped, or at the bucket after it if
 the step had written part of its bucket, so the slots left unwritten wait one pass more.
@@ -638,21 +648,30 @@ banks take turns: a step that would start on a bank that a request reads in that
 or that finds every unfinished bank busy, goes to the first unfinished bank from the one
 passed over first, or, after a pass without a pass-over, from the bank after the one that
 the last pass finished last. The turn lapses after a pass in which no request kept the
-sweep waiting.
+sweep waiting. An entry of a bank that was passed over is aged only by the aging passes
+that visit its bucket, so its idle count can advance more slowly than the passes.
 
 An entry's age is exact whenever its bucket or stash entry has been visited, or the entry
 written, within the last 4,096 ticks. This holds for every entry in these cases:
 
-* Every pass takes at most 2,048 ticks, as it does without busy banks. A bucket whose step
-  is dropped twice is visited in the next pass, so two visits of a bucket are at most two
-  passes apart.
+* No bank is passed over, every pass takes at most 2,048 ticks, as it does without busy
+  banks, and no request that may insert reads the bucket in two passes in a row. A
+  bucket whose step is dropped twice in a row is visited in the next pass, so two visits
+  are at most two passes apart.
 * The entry is in the stash, or in a bank that no request reads, whatever requests do to
-  the other banks. The pass-over after 3,072 ticks keeps a pass from running much longer,
-  and these entries are visited early in every pass.
-* The entry is in a bank that requests leave free in at least one cycle in every 48 at
-  ``TICK_CYCLES`` 4, and no request that may insert reads the entry's bucket. A longer
-  tick leaves more cycles in 4,096 ticks. A flood that leaves fewer free cycles can keep
-  these entries unvisited for more than 4,096 ticks.
+  the other banks. These entries are visited once in every pass, and the pass-over after
+  3,072 ticks ends every pass soon after.
+* The entry is in a bank whose requests write nothing into it (lookups of sources that are
+  not stored, of classes that never insert), and that they leave free in at least one
+  cycle in every 48 at ``TICK_CYCLES`` 4, while no stash entry waits for a kick-out move.
+  A longer tick leaves more cycles in 4,096 ticks. A waiting move takes turns with the
+  steps, so each step then needs two free cycles, and a flood that leaves fewer free
+  cycles can keep these entries unvisited for more than 4,096 ticks.
+
+Outside these cases an entry can go unvisited for longer. For example, a source that is
+not stored and finds no room, sending packets that may insert every few cycles, drops the
+step of its buckets in every pass, and lookups that write one macro of a bank in nearly
+every cycle leave that slot unwritten in every pass.
 
 A bank that requests read in every cycle cannot be visited at all while that lasts,
 because its macros have one read port and requests never wait. Such a flood needs
@@ -743,10 +762,12 @@ request is treated as follows:
   its own source.
 * Any other request may insert into any slot of the bucket, and it drops the step.
 
-A stash step is dropped only by a request of the entry's own source, because no other
-request writes an occupied stash entry. A kick-out move is dropped by any request for
-its bucket. A dropped step is repeated once. A refresh step that is dropped twice in a
-row, or after it wrote part of its bucket, is passed over until the next pass. The same
+The stash step refreshes its entries one at a time, and the refresh of an entry is dropped
+only by a request of that entry's own source, because no other request writes an occupied
+stash entry. A kick-out move is dropped by any request for its bucket. A dropped step or
+stash entry is repeated once. A bucket step that is dropped twice in a row, or after it
+wrote part of its bucket, is passed over until the next pass, and a stash entry dropped
+twice in a row is passed over while the stash step goes on to the next entry. The same
 holds for a slot whose macro the lookup writes in 16 cycles in a row. Only requests of
 the last kind above can make the sweep pass over a bucket.
 

@@ -322,17 +322,19 @@ bit and 8-bit index) and a 5-bit move count. The background engine runs kick-out
 of stash entries and the refresh sweep, only on banks that no request reads in that
 cycle. The sweep visits one bucket per step and the stash once per pass, and a step
 falls due every tick. How long a pass of 512 bucket steps and one stash step takes at
-each ``TICK_CYCLES`` is given in "pepino-qpv interface", Background work. At every
-``TICK_CYCLES`` from 4 up it lies inside the 2,048 ticks that a 12-bit timestamp allows.
+each ``TICK_CYCLES`` is given in "pepino-qpv interface", Background work. Without busy
+banks it lies inside the 2,048 ticks that a 12-bit timestamp allows at every
+``TICK_CYCLES`` from 4 up.
 A bank that requests keep from the sweep for 256 cycles, or at any wait once the pass has
 run for 3,072 ticks, is passed over for the rest of the pass and resumed at the same bucket
 in the next one. A flood on one bank of each way therefore never keeps the other two banks
-and the stash unvisited for more than about 3,300 ticks. While requests hold banks, the
-passes take the busy banks in turn from where the last pass stopped, and floods of classes
-that never insert do not drop the steps that wait for their write, so a flooded bank that
-requests leave free in one cycle in 48 is still visited within 4,096 ticks at
-``TICK_CYCLES`` 4. A bank whose read port requests take in every cycle cannot be read at
-all, and its entries' refills wrap after 4,096 ticks.
+and the stash unvisited for much more than 3,072 ticks. While requests hold banks, the
+passes take the busy banks in turn from where the last pass stopped, and lookups of classes
+that never insert do not drop the steps that wait for their write. A flooded bank whose
+requests write nothing into it and leave it free in one cycle in 48 is then still visited
+within 4,096 ticks at ``TICK_CYCLES`` 4, as long as no stash entry waits for a kick-out
+move. A bank whose read port requests take in every cycle cannot be read at all, and its
+entries' refills wrap after 4,096 ticks.
 
 The hash is keyed by a 32-bit seed that is latched only at the table clear, because a
 new seed would strand every stored entry. After a core reset the clear runs once the core
