@@ -626,8 +626,8 @@ A step that waits for a busy bank does not hold kick-out moves, the stash or the
 other banks, and it takes its bank's free cycles as they come:
 
 * At its read, after 4 cycles of waiting and in every cycle from the 8th on, it moves to
-  the next bank that this pass has not finished and that no request reads in that cycle,
-  and it stays where it is when requests read every unfinished bank. A waiting kick-out
+  the next bank that this pass has not finished and that no request read in the cycle
+  before, and it stays where it is when requests read every unfinished bank. A waiting kick-out
   move takes its turn at each of these cycles. After 8 cycles the stash step runs first
   if this pass has not yet visited the stash.
 * At its write, once requests have read its bank for 8 cycles and nothing of the bucket
@@ -644,8 +644,8 @@ The sweep passes over the rest of a bank in this pass in two cases:
 The bank's next pass starts at the bucket where it stopped, or at the bucket after it if
 the step had written part of its bucket, so the slots left unwritten wait one pass more.
 The current pass ends without the bank. After a pass that passed a bank over, the busy
-banks take turns: a step that would start on a bank that a request reads in that cycle,
-or that finds every unfinished bank busy, goes to the first unfinished bank from the one
+banks take turns: a step that would start on a bank that a request read in the cycle
+before, or that finds every unfinished bank busy, goes to the first unfinished bank from the one
 passed over first, or, after a pass without a pass-over, from the bank after the one that
 the last pass finished last. The turn lapses after a pass in which no request kept the
 sweep waiting. An entry of a bank that was passed over is aged only by the aging passes

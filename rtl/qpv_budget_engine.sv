@@ -100,6 +100,7 @@ module qpv_budget_engine (
   logic             stall_seen;
   logic             order_kept;
   logic [1:0]       order_start;
+  logic [3:0]       busy_before;
   logic [9:0]       backlog;
   logic             kick_turn;
   logic [2:0]       kick_pointer;
@@ -197,11 +198,12 @@ module qpv_budget_engine (
   end
 
   // Pick the sweep's bank, the first one that this pass has not finished from the pointer on
-  // A step that moves on takes the next unfinished bank that no request reads in this cycle, and stays where it
-  // is when requests read every unfinished bank. After a pass that passed a bank over, and while requests keep
+  // A step that moves on takes the next unfinished bank that no request read in the cycle before, and stays where
+  // it is when requests read every unfinished bank. After a pass that passed a bank over, and while requests keep
   // holding banks, each pass takes the busy banks in turn from where the last one stopped: from the bank passed
   // over first, else from the bank after the one that the pass finished last. A bank that a flood cut short is
-  // then finished before another busy bank starts again.
+  // then finished before another busy bank starts again. The choice looks at the banks read one cycle earlier,
+  // because this cycle's banks come from the address hash late in the cycle.
   function automatic logic [1:0] first_open(input logic [1:0] start, input logic [3:0] done);
     first_open = start;
     for (int k = 3; k >= 0; k--) begin
@@ -220,11 +222,11 @@ module qpv_budget_engine (
   assign target_index = {target_way, target_bucket[7]};
   assign next_open = first_open(bank_pointer, bank_done);
   assign turn_bank = first_open(order_start, bank_done);
-  assign sweep_bank = (order_kept & bank_busy[next_open]) ? turn_bank : next_open;
+  assign sweep_bank = (order_kept & busy_before[next_open]) ? turn_bank : next_open;
 
   always_comb begin
-    if ((~bank_done & ~bank_busy) != 4'd0) begin
-      rotate_bank = first_open(target_index + 2'd1, bank_done | bank_busy);
+    if ((~bank_done & ~busy_before) != 4'd0) begin
+      rotate_bank = first_open(target_index + 2'd1, bank_done | busy_before);
     end else if (order_kept) begin
       rotate_bank = turn_bank;
     end else begin
@@ -488,6 +490,7 @@ module qpv_budget_engine (
       stall_seen <= 1'b0;
       order_kept <= 1'b0;
       order_start <= 2'd0;
+      busy_before <= 4'd0;
     end else begin
       if (pass_end) begin
         pass_ticks <= 12'd0;
@@ -495,6 +498,7 @@ module qpv_budget_engine (
         pass_ticks <= pass_ticks + 12'd1;
       end
 
+      busy_before <= bank_busy;
       if (bank_finished) begin
         finished_bank <= target_index;
       end
