@@ -2824,6 +2824,10 @@ def run_flood():
     spaced_flood(run, 200, (1 - FULL_FLOOD_BANKS[0], 1 - FULL_FLOOD_BANKS[1]))
     start_over(run, 1416)
     spaced_flood(run, 48, FULL_FLOOD_BANKS)
+
+    # Start again for a flood of the two lower banks, whose turn must reach way B's lower bank
+    start_over(run, 1417)
+    turn_flood(run)
     return run
 
 
@@ -3075,7 +3079,7 @@ STASH_GROUP = 9
 STASH_READS = (200, 8000, 16000)
 
 
-def full_flood_sources(rng, stored):
+def full_flood_sources(rng, stored, banks=FULL_FLOOD_BANKS):
     """Absent IPv4 sources in the flooded banks, clear of every bucket that a stored source holds."""
     taken_a = {a for a, _ in stored}
     taken_b = {b for _, b in stored}
@@ -3083,7 +3087,7 @@ def full_flood_sources(rng, stored):
     while len(found) < FLOOD_SOURCES:
         address = ipv4_address(10, 67, rng.randrange(256), rng.randrange(1, 255))
         a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
-        if (a >> 7, b >> 7) == FULL_FLOOD_BANKS and a not in taken_a and b not in taken_b and \
+        if (a >> 7, b >> 7) == banks and a not in taken_a and b not in taken_b and \
                 address not in found:
             found.append(address)
     return found
@@ -3246,6 +3250,91 @@ def spaced_flood(run, period, banks):
         if cycle % period == period - 1:
             run.idle(1)
         elif now >= due[probe]:
+            address = probes[probe]
+            ticks = now - charged[probe]
+            if budgets.budget(address) != ticks:
+                raise ValueError("%s: probe %d holds %s bytes after %d ticks" % (run.name, probe + 1,
+                                                                              budgets.budget(address), ticks))
+            header = ethernet(0x0800) + ipv4_header(address, ticks - SPACED_PROBE_SHORT, fragment=370)
+            if run.send(header, 64).outcome != 0:
+                raise ValueError("%s: later fragment of probe %d not forwarded" % (run.name, probe + 1))
+            probe += 1
+        else:
+            header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 100, fragment=185)
+            if run.send(header, 64).outcome != 0:
+                raise ValueError("%s: flood packet not forwarded" % run.name)
+            index += 1
+        cycle += 1
+    run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
+
+
+# Refresh sweep under a flood of way A's lower bank, with entries in way B's flooded bank
+
+TURN_FLOOD_BANKS = (0, 0)
+TURN_PROBE_BUCKETS = (100, 120, 127)
+TURN_PROBE_TICKS = 4500
+TURN_FLOOD_PERIOD = 48
+
+
+def turn_flood(run):
+    """Flood both lower banks in all but one cycle of every TURN_FLOOD_PERIOD, with probes in way B's flooded bank.
+
+    Pass 0 is cut after 3,072 ticks in way B's lower bank, so pass 1 starts there, in its turn, although the
+    bank before it in the order is busy as well. Each probe is stored in a late row of that bank and charged to 0
+    before the flood. Its later fragment after TURN_PROBE_TICKS asks for 200 bytes less than the ticks since its
+    charge and must be forwarded, which needs a visit within 4,096 ticks of the charge.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, 0)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+    if run.block.table.seed != model.DEFAULT_SEED:
+        raise ValueError("%s: the table holds seed %08x" % (run.name, run.block.table.seed))
+
+    # Pick each probe by its way-B bucket, with its bucket a in way A's upper bank, which stays free
+    probes = []
+    taken = []
+    while len(probes) < len(TURN_PROBE_BUCKETS):
+        address = ipv4_address(198, 52, rng.randrange(256), rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if b == TURN_PROBE_BUCKETS[len(probes)] and a >> 7 == 1 and all(a != other for other, _ in taken):
+            probes.append(address)
+            taken.append((a, b))
+
+    # Fill each probe's bucket a, so that the probe is stored in way B
+    for address, (a, _) in zip(probes, taken):
+        fingerprints = {model.budget_hash(address, model.DEFAULT_SEED)[1]}
+        while len(fingerprints) <= model.SLOTS:
+            filler = ipv4_address(100, 64 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+            a_filler, f_filler, _, _ = model.budget_hash(filler, model.DEFAULT_SEED)
+            if a_filler == a and f_filler not in fingerprints:
+                fingerprints.add(f_filler)
+                if budgets.reflection(filler, 100).outcome != 0:
+                    raise ValueError("%s: filler of bucket %02x not stored" % (run.name, a))
+
+    # Insert every probe at B = CAP and charge it to 0
+    charged = []
+    for address, (_, b) in zip(probes, taken):
+        charged.append(traffic.now(run.free + model.CYCLE_BUDGET_NOW))
+        if budgets.reflection(address, 60000).outcome != 0:
+            raise ValueError("%s: probe %08x not inserted" % (run.name, address & model.MASK32))
+        if run.block.table.source(address).place[:2] != (1, b) or budgets.budget(address) != 0:
+            raise ValueError("%s: probe %08x not charged to 0 in way B" % (run.name, address & model.MASK32))
+    due = charged[0] + TURN_PROBE_TICKS
+
+    # Flood with a new absent source in each cycle and leave the last cycle of every period free
+    flooders = full_flood_sources(rng, taken, TURN_FLOOD_BANKS)
+    cycle = 0
+    index = 0
+    probe = 0
+    while probe < len(probes):
+        now = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+        if cycle % TURN_FLOOD_PERIOD == TURN_FLOOD_PERIOD - 1:
+            run.idle(1)
+        elif now >= due:
             address = probes[probe]
             ticks = now - charged[probe]
             if budgets.budget(address) != ticks:
