@@ -651,7 +651,127 @@ def run_charges():
     # Start again for steps that a flood stops in their write, with no slot or with three slots written
     start_over(run, 3032)
     sweep_write_stall(run)
+
+    # Start again for a turn of busy banks that follows a pass ended by the stash step
+    start_over(run, 3033)
+    stash_turn(run)
     return run
+
+
+# Ticks of the turn after a pass ended by the stash step. The first flood holds both lower banks until pass 0 is
+# cut at 3,072 ticks in way B's lower bank, which pass 1 resumes at row 88 and finishes before the stash step. The
+# flood ends 50 ticks after the cut, so a pass-over any later would let pass 0 finish the bank and pass 1 free P.
+# P is stored in row 0 of that bank during pass 1, and the second flood holds way A's lower bank and way B's
+# upper bank from shortly before pass 2 starts at tick 3,820.
+STASH_TURN_CUT_END = 3122
+STASH_TURN_STORE = 3485
+STASH_TURN_FLOOD = 3760
+STASH_TURN_CHECK = 3985
+STASH_TURN_END = 4360
+STASH_TURN_PERIOD = 48
+
+
+def stash_turn(run):
+    """The turn of busy banks after a pass without a pass-over that ends with the stash step.
+
+    AGE_UNVAL = 1, AGE_VAL = 0 and every pass ages. Nine validated sources of one bucket pair in the two upper banks
+    keep one entry in the stash, so the stash step of pass 1 ends on an entry of way A's upper bank, while the bank
+    that pass 1 finished last is way B's lower one. Pass 2 must start its turn at way B's upper bank, which is busy,
+    and go on to way A's upper bank, so way B's lower bank waits for at least 128 steps. The unvalidated probe P in
+    row 0 of that bank is therefore still stored 660 cycles into pass 2 and its later fragment is found over budget.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    table = run.block.table
+    ready = run.configure([(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x01)])
+    run.free = max(run.free, ready)
+    if table.seed != model.DEFAULT_SEED:
+        raise ValueError("%s: the table holds seed %08x" % (run.name, table.seed))
+
+    # Fill one bucket pair of the upper banks with validated sources, so that the last one moves a victim to the stash
+    groups = {}
+    index = 0
+    while True:
+        address = ipv4_address(10, 70, index >> 8, index & 0xFF)
+        index += 1
+        a, f, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if (a >> 7, b >> 7) == (1, 1):
+            members = groups.setdefault((a, b), {})
+            members.setdefault(f, address)
+            if len(members) == 2 * model.SLOTS + 1:
+                break
+    for address in members.values():
+        if budgets.token(address, rng.choice(CLIENT_PORTS)).outcome != 0:
+            raise ValueError("%s: member of the stash group not stored" % run.name)
+    if table.stash_count() != 1:
+        raise ValueError("%s: the stash holds %d entries" % (run.name, table.stash_count()))
+    group_a = model.budget_hash(address, model.DEFAULT_SEED)[0]
+
+    # Pick P in row 0 of way B's lower bank and fill its bucket a in way A's upper bank with validated sources
+    while True:
+        probe = ipv4_address(198, 53, rng.randrange(256), rng.randrange(1, 255))
+        a, f, _, b = model.budget_hash(probe, model.DEFAULT_SEED)
+        if b == 0 and a >> 7 == 1 and a != group_a:
+            break
+    fingerprints = {f}
+    while len(fingerprints) <= model.SLOTS:
+        filler = ipv4_address(100, 64 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+        a_filler, f_filler, _, _ = model.budget_hash(filler, model.DEFAULT_SEED)
+        if a_filler == a and f_filler not in fingerprints:
+            fingerprints.add(f_filler)
+            if budgets.token(filler, rng.choice(CLIENT_PORTS)).outcome != 0:
+                raise ValueError("%s: filler of bucket %02x not stored" % (run.name, a))
+
+    # Flood absent sources of the given banks with one free cycle in every period, up to a tick
+    def flood(banks, third, last_tick):
+        flooders = []
+        while len(flooders) < FLOOD_SOURCES:
+            address = ipv4_address(10, third, rng.randrange(256), rng.randrange(1, 255))
+            a_flood, _, _, b_flood = model.budget_hash(address, model.DEFAULT_SEED)
+            if (a_flood >> 7, b_flood >> 7) == banks and a_flood != a and b_flood != b and address not in flooders:
+                flooders.append(address)
+        cycle = 0
+        while run.free < tick_cycle(run, last_tick):
+            if cycle % STASH_TURN_PERIOD == STASH_TURN_PERIOD - 1:
+                run.idle(1)
+            else:
+                header = ethernet(0x0800) + ipv4_header(flooders[cycle % FLOOD_SOURCES], 100, fragment=185)
+                if run.send(header, 64).outcome != 0:
+                    raise ValueError("%s: flood packet not forwarded" % run.name)
+            cycle += 1
+
+    # Cut pass 0 in way B's lower bank
+    flood((0, 0), 71, STASH_TURN_CUT_END)
+
+    # Store P at B = 0 after row 0's visit in pass 0
+    run.free = max(run.free, tick_cycle(run, STASH_TURN_STORE))
+    if budgets.reflection(probe, 60000).outcome != 0 or table.source(probe).place[:2] != (1, 0):
+        raise ValueError("%s: P not stored in row 0 of way B" % run.name)
+
+    # Hold way A's lower bank and way B's upper bank from before pass 2 until the check
+    run.free = max(run.free, tick_cycle(run, STASH_TURN_FLOOD))
+    flood((0, 1), 72, STASH_TURN_CHECK)
+
+    # Find P over budget, since the sweep has not yet reached its row in pass 2
+    source = table.source(probe)
+    original = run.block.possible_states
+
+    def possible_states(entry_source, t, now):
+        states = original(entry_source, t, now)
+        if entry_source is source and states != model.UNKNOWN:
+            states = [state for state in states if state is not None]
+        return states
+
+    run.block.possible_states = possible_states
+    header = ethernet(0x0800) + ipv4_header(probe, 1500, fragment=370)
+    result = run.send(header, 64)
+    run.block.possible_states = original
+    if result.outcome != 1:
+        raise ValueError("%s: P not found over budget in pass 2" % run.name)
+    flood((0, 1), 73, STASH_TURN_END)
+    read_table(run)
 
 
 # Probes of the at-cap test: holder slot, refilled budget minus CAP at the insert, and a tick between the
