@@ -627,8 +627,8 @@ other banks, and it takes its bank's free cycles as they come:
 
 * At its read, after 4 cycles of waiting and in every cycle from the 8th on, it moves to
   the next bank that this pass has not finished and that no request read in the cycle
-  before, and it stays where it is when requests read every unfinished bank. A waiting kick-out
-  move takes its turn at each of these cycles. After 8 cycles the stash step runs first
+  before. When requests read every unfinished bank, it moves to the pass's turn bank
+  (below). A waiting kick-out move takes its turn at each of these cycles. After 8 cycles the stash step runs first
   if this pass has not yet visited the stash.
 * At its write, once requests have read its bank for 8 cycles and nothing of the bucket
   is written yet, it gives way to another unfinished bank that no request reads in that
@@ -643,13 +643,15 @@ The sweep passes over the rest of a bank in this pass in two cases:
 
 The bank's next pass starts at the bucket where it stopped, or at the bucket after it if
 the step had written part of its bucket, so the slots left unwritten wait one pass more.
-The current pass ends without the bank. After a pass that passed a bank over, the busy
-banks take turns: a step that would start on a bank that a request read in the cycle
-before, or that finds every unfinished bank busy, goes to the first unfinished bank from the one
-passed over first, or, after a pass without a pass-over, from the bank after the one that
-the last pass finished last. The turn lapses after a pass in which no request kept the
-sweep waiting. An entry of a bank that was passed over is aged only by the aging passes
-that visit its bucket, so its idle count can advance more slowly than the passes.
+The current pass ends without the bank. The busy banks take turns across passes. Each pass
+has a start bank: the bank passed over first in the last pass, or else the bank after the
+one that the last pass finished last (bank 0 after a core reset and after a pass that ended
+on way B's bank 1). The turn bank is the first bank from the start bank that this pass has
+not finished. A step that would start on a bank that a request read in the cycle before
+starts on the turn bank instead. A bank that a flood cut short is thus finished before
+another busy bank starts again, and without busy banks the order above is unchanged. An
+entry of a bank that was passed over is aged only by the aging passes that visit its
+bucket, so its idle count can advance more slowly than the passes.
 
 An entry's age is exact whenever its bucket or stash entry has been visited, or the entry
 written, within the last 4,096 ticks. This holds for every entry in these cases:
@@ -663,10 +665,12 @@ written, within the last 4,096 ticks. This holds for every entry in these cases:
   3,072 ticks ends every pass soon after.
 * The entry is in a bank whose requests write nothing into it (lookups of sources that are
   not stored, of classes that never insert), and that they leave free in at least one
-  cycle in every 48 at ``TICK_CYCLES`` 4, while no stash entry waits for a kick-out move.
-  A longer tick leaves more cycles in 4,096 ticks. A waiting move takes turns with the
-  steps, so each step then needs two free cycles, and a flood that leaves fewer free
-  cycles can keep these entries unvisited for more than 4,096 ticks.
+  cycle in every 40 at ``TICK_CYCLES`` 4, while no stash entry waits for a kick-out move.
+  With one free cycle in 48 this holds for every entry written or visited after the flood
+  began, but a bucket visited in the pass in which the flood began can wait up to about
+  4,300 ticks. A longer tick leaves more cycles in 4,096 ticks. A waiting move takes turns
+  with the steps, so each step then needs two free cycles, and a flood that leaves fewer
+  free cycles can keep these entries unvisited for more than 4,096 ticks.
 
 Outside these cases an entry can go unvisited for longer. For example, a source that is
 not stored and finds no room, sending packets that may insert every few cycles, drops the

@@ -97,8 +97,6 @@ module qpv_budget_engine (
   logic             skipped_valid;
   logic [1:0]       skipped_bank;
   logic [1:0]       finished_bank;
-  logic             stall_seen;
-  logic             order_kept;
   logic [1:0]       order_start;
   logic [3:0]       busy_before;
   logic [9:0]       backlog;
@@ -198,11 +196,11 @@ module qpv_budget_engine (
   end
 
   // Pick the sweep's bank, the first one that this pass has not finished from the pointer on
-  // A step that moves on takes the next unfinished bank that no request read in the cycle before, and stays where
-  // it is when requests read every unfinished bank. After a pass that passed a bank over, and while requests keep
-  // holding banks, each pass takes the busy banks in turn from where the last one stopped: from the bank passed
-  // over first, else from the bank after the one that the pass finished last. A bank that a flood cut short is
-  // then finished before another busy bank starts again. The choice looks at the banks read one cycle earlier,
+  // A step that moves on takes the next unfinished bank that no request read in the cycle before. Where requests
+  // read every unfinished bank, or the pointer's bank, the step takes the first unfinished bank from the pass's
+  // own start: the bank passed over first in the last pass, else the bank after the one that the last pass
+  // finished last. Busy banks are then visited in one order across passes, and a bank that a flood cut short is
+  // finished before another busy bank starts again. The choice looks at the banks read one cycle earlier,
   // because this cycle's banks come from the address hash late in the cycle.
   function automatic logic [1:0] first_open(input logic [1:0] start, input logic [3:0] done);
     first_open = start;
@@ -222,17 +220,9 @@ module qpv_budget_engine (
   assign target_index = {target_way, target_bucket[7]};
   assign next_open = first_open(bank_pointer, bank_done);
   assign turn_bank = first_open(order_start, bank_done);
-  assign sweep_bank = (order_kept & busy_before[next_open]) ? turn_bank : next_open;
-
-  always_comb begin
-    if ((~bank_done & ~busy_before) != 4'd0) begin
-      rotate_bank = first_open(target_index + 2'd1, bank_done | busy_before);
-    end else if (order_kept) begin
-      rotate_bank = turn_bank;
-    end else begin
-      rotate_bank = target_index;
-    end
-  end
+  assign sweep_bank = busy_before[next_open] ? turn_bank : next_open;
+  assign rotate_bank = ((~bank_done & ~busy_before) != 4'd0) ? first_open(target_index + 2'd1, bank_done | busy_before)
+                                                                : turn_bank;
 
   // Share the engine between sweep and kick-out
   // A kick-out move passed over for a sweep step goes next, so neither starves the other at any tick length.
@@ -487,8 +477,6 @@ module qpv_budget_engine (
       skipped_valid <= 1'b0;
       skipped_bank <= 2'd0;
       finished_bank <= 2'd0;
-      stall_seen <= 1'b0;
-      order_kept <= 1'b0;
       order_start <= 2'd0;
       busy_before <= 4'd0;
     end else begin
@@ -502,15 +490,12 @@ module qpv_budget_engine (
       if (bank_finished) begin
         finished_bank <= target_index;
       end
-      stall_seen <= ~pass_end & (stall_seen | stalled);
 
       if (pass_end) begin
         skipped_valid <= 1'b0;
         if (skipped_valid || stall_skip) begin
-          order_kept <= 1'b1;
           order_start <= skipped_valid ? skipped_bank : target_index;
         end else begin
-          order_kept <= order_kept & (stall_seen | stalled);
           order_start <= (bank_finished ? target_index : finished_bank) + 2'd1;
         end
       end else if (stall_skip && !skipped_valid) begin
