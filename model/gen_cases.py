@@ -655,6 +655,10 @@ def run_charges():
     # Start again for a turn of busy banks that follows a pass ended by the stash step
     start_over(run, 3033)
     stash_turn(run)
+
+    # Start again for a flood that begins during pass 0
+    start_over(run, 3034)
+    onset_flood(run)
     return run
 
 
@@ -3464,6 +3468,85 @@ def turn_flood(run):
             if run.send(header, 64).outcome != 0:
                 raise ValueError("%s: later fragment of probe %d not forwarded" % (run.name, probe + 1))
             probe += 1
+        else:
+            header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 100, fragment=185)
+            if run.send(header, 64).outcome != 0:
+                raise ValueError("%s: flood packet not forwarded" % run.name)
+            index += 1
+        cycle += 1
+    run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
+
+
+# Refresh sweep under a flood that begins during a pass
+
+ONSET_FLOOD_BANKS = (0, 1)
+ONSET_PROBES = ((0, 4300), (1, 4300))
+ONSET_FLOOD_PERIOD = 48
+
+
+def onset_flood(run):
+    """A flood of way A's lower bank and way B's upper bank that begins during pass 0.
+
+    The flood leaves one free cycle in every ONSET_FLOOD_PERIOD. In its second period each probe is stored at its
+    way-A bucket in way A's lower bank and charged to 0, so it is written after the flood began. The steps must keep
+    the turn of busy banks in the pass in which the flood begins, or they alternate between the two flooded banks and
+    the probe in bucket 0 goes more than 4,096 ticks without a visit. Each probe's later fragment, at its ticks after
+    its charge, asks for 200 bytes less than the ticks since its charge and must be forwarded.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, 0)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+    if run.block.table.seed != model.DEFAULT_SEED:
+        raise ValueError("%s: the table holds seed %08x" % (run.name, run.block.table.seed))
+
+    # Pick each probe by its way-A bucket
+    probes = []
+    taken = []
+    while len(probes) < len(ONSET_PROBES):
+        address = ipv4_address(198, 54, rng.randrange(256), rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if a == ONSET_PROBES[len(probes)][0] and all(b != other for _, other in taken):
+            probes.append(address)
+            taken.append((a, b))
+
+    # Flood with a new absent source in each cycle and leave the last cycle of every period free. From the second
+    # period, insert every probe at B = CAP and charge it to 0 in place of a flood packet, then send each later
+    # fragment at its ticks.
+    flooders = full_flood_sources(rng, taken, ONSET_FLOOD_BANKS)
+    charged = []
+    due = []
+    cycle = 0
+    index = 0
+    sent = 0
+    while len(charged) < len(probes) or sent < len(due):
+        now = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+        if cycle % ONSET_FLOOD_PERIOD == ONSET_FLOOD_PERIOD - 1:
+            run.idle(1)
+        elif cycle >= ONSET_FLOOD_PERIOD and len(charged) < len(probes):
+            address = probes[len(charged)]
+            a = taken[len(charged)][0]
+            charged.append(now)
+            if budgets.reflection(address, 60000).outcome != 0:
+                raise ValueError("%s: probe %08x not inserted" % (run.name, address & model.MASK32))
+            if run.block.table.source(address).place[:2] != (0, a) or budgets.budget(address) != 0:
+                raise ValueError("%s: probe %08x not charged to 0 in way A" % (run.name, address & model.MASK32))
+            if len(charged) == len(probes):
+                due = sorted((charged[probe] + ticks, probe) for probe, (_, ticks) in enumerate(ONSET_PROBES))
+        elif sent < len(due) and now >= due[sent][0]:
+            probe = due[sent][1]
+            address = probes[probe]
+            ticks = now - charged[probe]
+            if budgets.budget(address) != ticks:
+                raise ValueError("%s: probe %d holds %s bytes after %d ticks" % (run.name, probe + 1,
+                                                                              budgets.budget(address), ticks))
+            header = ethernet(0x0800) + ipv4_header(address, ticks - SPACED_PROBE_SHORT, fragment=370)
+            if run.send(header, 64).outcome != 0:
+                raise ValueError("%s: later fragment of probe %d not forwarded" % (run.name, probe + 1))
+            sent += 1
         else:
             header = ethernet(0x0800) + ipv4_header(flooders[index % FLOOD_SOURCES], 100, fragment=185)
             if run.send(header, 64).outcome != 0:
