@@ -153,7 +153,7 @@ check holds the placed design to the floorplan and scan targets of the plan.
        whose buckets all fall in one bank can still starve that bank. The sweep passes
        over a bank that requests hold for 256 cycles, or at any wait after 3,072 ticks
        of a pass, so such a flood never holds the other banks or the stash. Busy banks
-       take turns across passes, so a bank left one free cycle in 48 is still visited
+       take turns across passes, so a bank left one free cycle in 40 is still visited
        in time. A bank read in every cycle is not refreshed while the flood lasts. The
        seed does not keep a sender from aiming at that bank: bit 7
        of each bucket does not depend on 36 of the address bits whatever the seed, so the

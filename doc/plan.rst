@@ -331,7 +331,7 @@ in the next one. A flood on one bank of each way therefore never keeps the other
 and the stash unvisited for much more than 3,072 ticks. While requests hold banks, the
 passes take the busy banks in turn from where the last pass stopped, and lookups of classes
 that never insert do not drop the steps that wait for their write. A flooded bank whose
-requests write nothing into it and leave it free in one cycle in 48 is then still visited
+requests write nothing into it and leave it free in one cycle in 40 is then still visited
 within 4,096 ticks at ``TICK_CYCLES`` 4, as long as no stash entry waits for a kick-out
 move. A bank whose read port requests take in every cycle cannot be read at all, and its
 entries' refills wrap after 4,096 ticks.
