@@ -659,6 +659,10 @@ def run_charges():
     # Start again for a flood that begins during pass 0
     start_over(run, 3034)
     onset_flood(run)
+
+    # Start again for a pass-over at the first wait after 3,072 ticks
+    start_over(run, 3035)
+    pass_cut(run)
     return run
 
 
@@ -775,6 +779,101 @@ def stash_turn(run):
     if result.outcome != 1:
         raise ValueError("%s: P not found over budget in pass 2" % run.name)
     flood((0, 1), 73, STASH_TURN_END)
+    read_table(run)
+
+
+# Ticks of the pass-over at 3,072 ticks. A flood of both lower banks holds way B's lower bank late in pass 0 but
+# pauses from CUT_GAP[0] to CUT_GAP[1], so its requests leave the bank free when pass 0 reaches 3,072 ticks near
+# tick 3,073. The pass must still be cut at the first wait after the pause, near tick 3,082, because the pass timer
+# stays at 3,072 until the pass ends. The odd TICK_CYCLES keeps a timer that only passes through 3,072 from being
+# caught by chance. Pass 1 then steps way B's upper bank and way A's upper bank at 7 cycles a step while the flood
+# goes on. Row CUT_ROW of way A's upper bank is visited near tick CUT_VISIT, and the two checks lie CUT_MARGIN ticks
+# on either side of it, so a cut 60 ticks early or late moves the visit past one of them.
+CUT_TICK_CYCLES = 5
+CUT_PERIOD = 80
+CUT_ROW = 32
+CUT_STORE = 3000
+CUT_GAP = (3062, 3076)
+CUT_VISIT = 3310
+CUT_MARGIN = 25
+
+
+def pass_cut(run):
+    """The pass-over of a flooded bank at the first wait after pass 0 has run 3,072 ticks.
+
+    AGE_UNVAL = 1, AGE_VAL = 0 and every pass ages. Both lower banks are flooded from the start of pass 0 with one
+    free cycle in every CUT_PERIOD, so pass 0 finishes the upper banks and way A's lower bank and is still in way B's
+    lower bank at 3,072 ticks. The flood pauses across that moment and the pass is cut at the first wait after it.
+    The unvalidated probe Q is stored in row CUT_ROW of way A's upper bank late in pass 0 and charged to 0, and its
+    visit in pass 1 frees it. A fragment sent CUT_MARGIN ticks before that visit finds Q over budget, and one sent
+    CUT_MARGIN ticks after it finds no entry and is forwarded.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    table = run.block.table
+    ready = run.configure([(model.REG_TICK_CYCLES, CUT_TICK_CYCLES), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x01)])
+    run.free = max(run.free, ready)
+    if table.seed != model.DEFAULT_SEED:
+        raise ValueError("%s: the table holds seed %08x" % (run.name, table.seed))
+
+    # Pick Q in row CUT_ROW of way A's upper bank, with its way-B bucket in the upper bank too
+    while True:
+        probe = ipv4_address(198, 55, rng.randrange(256), rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(probe, model.DEFAULT_SEED)
+        if a == model.BUCKETS // 2 + CUT_ROW and b >> 7 == 1:
+            break
+    flooders = flood_sources(rng, (0, 0), (a, b))
+    header = ethernet(0x0800) + ipv4_header(probe, 1500, fragment=370)
+    cycle = 0
+
+    # Flood both lower banks up to a tick, with one free cycle in every period
+    def flood(last_tick):
+        nonlocal cycle
+        while run.free < tick_cycle(run, last_tick):
+            if cycle % CUT_PERIOD == CUT_PERIOD - 1:
+                run.idle(1)
+            else:
+                flood_header = ethernet(0x0800) + ipv4_header(flooders[cycle % FLOOD_SOURCES], 100, fragment=185)
+                if run.send(flood_header, 64).outcome != 0:
+                    raise ValueError("%s: flood packet not forwarded" % run.name)
+            cycle += 1
+
+    # Store Q late in pass 0, after its row's visit
+    flood(CUT_STORE)
+    if budgets.reflection(probe, 60000).outcome != 0 or table.source(probe).place[:2] != (0, a):
+        raise ValueError("%s: Q not stored in way A" % run.name)
+    if budgets.budget(probe) not in (0, 1):
+        raise ValueError("%s: Q holds %s bytes after its charge" % (run.name, budgets.budget(probe)))
+
+    # Pause the flood across 3,072 ticks of pass 0
+    flood(CUT_GAP[0])
+    run.free = max(run.free, tick_cycle(run, CUT_GAP[1]))
+
+    # Find Q over budget before its visit in pass 1
+    flood(CUT_VISIT - CUT_MARGIN)
+    source = table.source(probe)
+    original = run.block.possible_states
+
+    def possible_states(entry_source, t, now):
+        states = original(entry_source, t, now)
+        if entry_source is source and states != model.UNKNOWN:
+            states = [state for state in states if state is not None]
+        return states
+
+    run.block.possible_states = possible_states
+    result = run.send(header, 64)
+    run.block.possible_states = original
+    if result.outcome != 1:
+        raise ValueError("%s: Q not found over budget before its visit" % run.name)
+
+    # Find no entry after the visit, and forward the fragment
+    flood(CUT_VISIT + CUT_MARGIN)
+    table.forget(source)
+    source.states = [None]
+    if run.send(header, 64).outcome != 0:
+        raise ValueError("%s: fragment of the freed Q not forwarded" % run.name)
     read_table(run)
 
 
