@@ -118,3 +118,10 @@ top-rec16,4784284,pepino_qpv,signoff (SIGNOFF PASS),0.011063,0,0.01239,0,0,3605.
 lane-fn16,917404d,qpv_lane,signoff --only lock design bench coverage mutants (28/30 and 17/20),,,,,,,,runs/sweep_flood.rst
 budget-fn16,917404d,qpv_budget,signoff --only lock design bench coverage mutants (30/30 and 18/20),,,,,,,,runs/sweep_flood.rst
 top-fn16,917404d,pepino_qpv,signoff --only lock design bench coverage mutants (29/30 and 19/20),,,,,,,,runs/sweep_flood.rst
+budget-lay17,2c65a35,qpv_budget,layout (stopped: outline 152.928 x 99.090 um past the die area goal of 15130 um2),,,,,,,,runs/sweep_spaced_flood.rst
+lane-pre17,42b2cf9,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/sweep_spaced_flood.rst
+budget-pre17,42b2cf9,qpv_budget,signoff (SIGNOFF PASS),0.031497,0,0.00949,0,0,4313.1,30699,runs/sweep_spaced_flood.rst
+top-pre17,42b2cf9,pepino_qpv,signoff (SIGNOFF FAIL: rebuilt; the top's pin order table from a stand-alone build),0.008041,0,0.012885,0,0,3576.6,21643,runs/sweep_spaced_flood.rst
+lane-rec17,3e357ca,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/sweep_spaced_flood.rst
+budget-rec17,3e357ca,qpv_budget,signoff (SIGNOFF PASS),0.032689,0,0.007986,0,0,4279.1,30304,runs/sweep_spaced_flood.rst
+top-rec17,3e357ca,pepino_qpv,signoff (SIGNOFF FAIL: slack and clocks; ingress registers 62 ps early),-0.007466,-0.02628,0.011142,0,0,3554.6,21504,runs/sweep_spaced_flood.rst
