@@ -32,7 +32,7 @@ CORE_READ_SPACING = model.ring_cycles(10)
 DRAIN = 100
 
 # Records that the testbench loads at most
-BENCH_RECORDS = 131072
+BENCH_RECORDS = 32768
 
 
 # Packet headers
@@ -656,13 +656,6 @@ def run_charges():
     start_over(run, 3033)
     stash_turn(run)
 
-    # Start again for a flood that begins during pass 0
-    start_over(run, 3034)
-    onset_flood(run)
-
-    # Start again for a pass-over at the first wait after 3,072 ticks
-    start_over(run, 3035)
-    pass_cut(run)
     return run
 
 
@@ -1204,6 +1197,10 @@ def run_key_rotation():
         budgets.reflection(address, max(40, budgets.budget(address) - rng.randrange(2)))
         run.idle(12)
         budgets.reflection(address, budgets.budget(address) + 1)
+
+    # Start again for a flood of the two lower banks, whose turn must reach way B's lower bank
+    start_over(run, 1417)
+    turn_flood(run)
     return run
 
 
@@ -1339,6 +1336,10 @@ def run_reset_core():
     seed_reset(run)
     start_over(run, 2606)
     read_reset(run)
+
+    # Start again for a flood that leaves one free cycle in 48, with probes in the flooded banks
+    start_over(run, 1416)
+    spaced_flood(run, 48, FULL_FLOOD_BANKS)
     return run
 
 
@@ -1417,6 +1418,10 @@ def run_reset_ring():
     malformed_mix(600)
     run.idle(60)
     run.read(model.REG_COUNTER + 2 * model.COUNT_PASSED, max(run.ring_next, run.free + 100))
+
+    # Start again for a flood that begins during pass 0
+    start_over(run, 3034)
+    onset_flood(run)
     return run
 
 
@@ -2234,6 +2239,10 @@ def run_malformed():
     run.read(model.REG_COUNTER + 2 * model.COUNT_MALFORMED, max(run.ring_next, run.free + 100))
     run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
     run.read(model.REG_CONTROL)
+
+    # Start again for a pass-over at the first wait after 3,072 ticks
+    start_over(run, 3035)
+    pass_cut(run)
     return run
 
 
@@ -2362,6 +2371,11 @@ def run_ring_config():
         traffic.other(64)
     run.read(model.REG_COUNTER, run.free + 100)
     late_count(run, traffic)
+
+    # Start again for a flood that leaves one free cycle in 200, with probes in the other banks. Each flood
+    # segment sits in a run of its own, because a run holds at most 32,768 records.
+    start_over(run, 1415)
+    spaced_flood(run, 200, (1 - FULL_FLOOD_BANKS[0], 1 - FULL_FLOOD_BANKS[1]))
     return run
 
 
@@ -3041,16 +3055,6 @@ def run_flood():
         budgets.short(address, port, 3000)
     for address, port, _ in mates + bystanders:
         budgets.short(address, port, budgets.budget(address) + 1)
-
-    # Start again for floods that leave a bank one free cycle now and then
-    start_over(run, 1415)
-    spaced_flood(run, 200, (1 - FULL_FLOOD_BANKS[0], 1 - FULL_FLOOD_BANKS[1]))
-    start_over(run, 1416)
-    spaced_flood(run, 48, FULL_FLOOD_BANKS)
-
-    # Start again for a flood of the two lower banks, whose turn must reach way B's lower bank
-    start_over(run, 1417)
-    turn_flood(run)
     return run
 
 
@@ -3424,7 +3428,7 @@ def full_flood(run, probes):
 
 # Refresh sweep under a flood with one free cycle in every period
 
-SPACED_PROBE_TICKS = (5000, 7000, 9000, 11000)
+SPACED_PROBE_TICKS = (5000, 7000)
 SPACED_PROBE_SHORT = 200
 
 

@@ -4,7 +4,7 @@
 
 module pepino_qpv_tb;
 
-  localparam int MAX_RECORDS = 131072;
+  localparam int MAX_RECORDS = 32768;
   localparam longint HISTORY = 128;
   localparam longint SEARCH_CYCLES = 64;
   localparam longint MAX_LATENCY = 38;
