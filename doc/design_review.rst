@@ -160,8 +160,8 @@ check holds the placed design to the floorplan and scan targets of the plan.
        IPv4 addresses that differ from a known one only in those bits read both of its
        banks. The risk stays open, and the design fails this case.
      - ``charges``, ``minsize``, ``idle_wrap`` (a flood with one free cycle in 24),
-       ``flood`` (floods with one free cycle in 200 and in 48), ``table_fill`` (a flood
-       with none). The starved bank's own entries fail the case ``flood_held``, which is
+       ``ring_config`` and ``reset_core`` (floods with one free cycle in 200 and in 48),
+       ``table_fill`` (a flood with none). The starved bank's own entries fail the case ``flood_held``, which is
        listed in the README.
    * - 14
      - The plan left open what a packet whose tag check failed does to the table. A

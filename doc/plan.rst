@@ -1164,22 +1164,25 @@ Run                 Content
 ==================  ============================================================
 ``workload``        Sustained traffic of mixed sizes, line rate and activity
 ``minsize``         64-byte frames, one start every cycle
-``key_rotation``    Key changes by commit, both key phases
-``reset_core``      Core reset alone in traffic, access right after it
-``reset_ring``      Ring reset alone in traffic, access right after it
+``key_rotation``    Key changes by commit, both key phases, and the turn of two
+                    flooded banks
+``reset_core``      Core reset alone in traffic, access right after it, and a flood
+                    that leaves one free cycle in 48 with sources in the flooded banks
+``reset_ring``      Ring reset alone in traffic, access right after it, and a flood
+                    that begins during a pass
 ``charges``         Charges to one address at distances 1 to 4 across ticks, a bank
-                    that the sweep resumes after a flood, and steps that a flood stops
-                    in their write
+                    that the sweep resumes after a flood, steps that a flood stops
+                    in their write, and the turn after a pass ended by the stash step
 ``table_fill``      More than 2,048 sources, kick-out and stash overflow, sweep
                     steps that give way, and a flood of one bank in each way in
                     every cycle
 ``idle_wrap``       A source idle past the timestamp wrap, a seed commit
 ``protocols``       Fragments, extension headers, VLAN, QUIC classes
-``malformed``       Truncated headers and headers past the window
-``ring_config``     Every register, counters, commit in traffic
-``flood``           One source sending every cycle past a timestamp wrap, and floods
-                    of one bank in each way that leave one free cycle in 200 and in
-                    48, with sources in the other banks and in the flooded ones
+``malformed``       Truncated headers and headers past the window, and the pass-over at
+                    the first wait after 3,072 ticks
+``ring_config``     Every register, counters, commit in traffic, and a flood that
+                    leaves one free cycle in 200 with sources in the other banks
+``flood``           One source sending every cycle past a timestamp wrap
 ==================  ============================================================
 
 The case ``flood_held`` in tests/cases/misses is a listed miss that the design fails,
