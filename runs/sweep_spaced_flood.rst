@@ -34,24 +34,23 @@ before, and nothing in the request pipeline changed.
 Tests
 -----
 
-Two segments at the end of the run ``flood``, each after a core reset, hold the cases at
-``TICK_CYCLES`` 4, ``RATE`` 1, ``CAP`` 60,000 and ``AGE`` 0. Four sources are charged from
-60,000 to 0 bytes, then a 100-byte later fragment from another absent source of way A's
-upper bank and way B's lower bank fills every cycle but the last of each period. At 5,000,
-7,000, 9,000 and 11,000 ticks after the first charge each source sends a later fragment of
-200 bytes less than its ticks since its charge, which must be forwarded. The first segment
-leaves one cycle in 200 free and puts the sources in the two other banks, the second leaves
-one in 48 and puts them in the flooded banks. The testbench's record limit rose from 32,768
-to 131,072 for them (the run holds 105,767 records).
+Two segments, each after a core reset, hold the cases at ``TICK_CYCLES`` 4, ``RATE`` 1,
+``CAP`` 60,000 and ``AGE`` 0. Two sources are charged from 60,000 to 0 bytes, then a
+100-byte later fragment from another absent source of way A's upper bank and way B's lower
+bank fills every cycle but the last of each period. At 5,000 and 7,000 ticks after the first
+charge each source sends a later fragment of 200 bytes less than its ticks since its charge,
+which must be forwarded. The segment at the end of ``ring_config`` leaves one free cycle in
+200 and puts the sources in the two other banks, the one at the end of ``reset_core`` leaves
+one in 48 and puts them in the flooded banks. A run holds at most 32,768 records, so each
+flood sits in a run that has room, and probes at 9,000 and 11,000 ticks did not fit.
 
 =====================  ==================================================================
-RTL                    ``flood`` (Verilator, ``make sim-verilator``)
+RTL                    ``ring_config`` and ``reset_core`` (Verilator)
 =====================  ==================================================================
-51746e0 (before)       ``BENCH FAIL``: all four fragments of each segment dropped over
-                       budget (refills of 5,000 modulo 4,096 = 904 bytes and so on), and
-                       the over-budget counter 4 where 0 was due, in both segments
-                       (10 mismatches with ``+max_mismatches=100``)
-62f68b8 (after)        ``BENCH PASS``; the other eleven runs pass as well
+51746e0 (before)       ``BENCH FAIL 3 mismatches`` in each: both fragments dropped over
+                       budget (refills of 5,000 modulo 4,096 = 904 bytes and of 2,904
+                       bytes), and the over-budget counter 2 where 0 was due
+3ec4c1a (after)        ``BENCH PASS``; the other ten runs pass as well
 =====================  ==================================================================
 
 The listed miss ``flood_held`` (a flood in every cycle, tests/cases/misses) still fails
@@ -106,14 +105,21 @@ Sign-off's mutant check of the budget partition in the whole run of 42b2cf9 left
 survivors in the new logic: bit 0 of the banks read in the cycle before stuck at 0 (28),
 bit 6 of the pass timer inverted (93), and the register of the bank finished last loaded
 in every cycle (97). Two segments were added for them, each after a core reset. The last
-segment of ``flood`` floods both lower banks with one free cycle in 48 and stores three
-probes in late rows of way B's lower bank, which must find their whole refill after 4,500
-ticks. The last segment of ``charges`` cuts pass 0 in way B's lower bank at 3,072 ticks,
-just before its flood ends, and checks 660 cycles into pass 2, with a second flood on, that
-an unvalidated entry of that bank has not yet been visited and freed. Each was run on a
-scratch copy of the RTL with the mutant applied by hand: 28 fails the first
-(``BENCH FAIL 4 mismatches``), 93 and 97 fail the second (``BENCH FAIL 1 mismatches``), and
-the unchanged RTL passes both. The other two survivors, 90 and 105 of the control set, are
+segment of ``key_rotation`` floods both lower banks with one free cycle in 48 and stores
+three probes in late rows of way B's lower bank, which must find their whole refill after
+4,500 ticks. The last segment of ``charges`` cuts pass 0 in way B's lower bank at 3,072
+ticks, just before its flood ends, and checks 660 cycles into pass 2, with a second flood
+on, that an unvalidated entry of that bank has not yet been visited and freed. Each was run
+on a scratch copy of the RTL with the mutant applied by hand: 28 fails the first, 93 and 97
+the second, and the unchanged RTL passes both. Mutant 93 still survived the whole run of
+3e357ca: the mutated register also feeds its own hold path, so bit 6 flips in every cycle
+without a tick and the cut moves by a cycle only. The last segment of ``malformed`` runs at
+``TICK_CYCLES`` 5, where that mutant moves the cut by about 60 ticks, pauses a flood while
+pass 0 reaches 3,072 ticks, and checks an unvalidated entry 25 ticks before and after its
+visit in pass 1; the mutant in sign-off's form fails it at 0.8 ns and at 1 ns. The last
+segment of ``reset_ring`` is the flood that begins during pass 0 (way A's bank 0 and way B's
+bank 1, one free cycle in 48), which fails on the engine of 5d9860d
+(``BENCH FAIL 2 mismatches``). The other two survivors, 90 and 105 of the control set, are
 the ones that the README already explains.
 
 A review of the changed plan and interface (design review, faults 41 to 45) found floods
@@ -175,6 +181,12 @@ against a mean of 456.1 ps at SS), so sign-off's port skew check fails too (62.4
 The top's RTL is the same as in 42b2cf9's run, and its outline is 0.216 um narrower. Flat
 timing gives the same -7.5 ps at SS and +11.2 ps hold at FF. No closure attempt was made on
 this layout.
+
+The testbench's record limit was first raised to 131,072 to hold the floods in one run. The
+testbench is one of the specification's locked files, so sign-off's lock check failed on it
+in the project's home, while the whole runs, made in fresh clones outside it, showed the
+lock as not applicable and ran their bench with the raised limit. The limit went back to
+32,768 and the floods were spread over runs that have room (3ec4c1a).
 
 Not checked: free cycles spaced unevenly, ticks longer than 4 cycles with these floods, and
 floods of packets that may insert.
