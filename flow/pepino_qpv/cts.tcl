@@ -266,6 +266,35 @@ foreach cell $port_cells {
     }
   }
 }
+
+# Find the widest offset from the mean among the port registers on a leaf
+proc leaf_port_offset {leaf mean} {
+  set widest 0.0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $::port_clock_pins $name]} {
+      continue
+    }
+    set pin [dict get $::port_clock_pins $name]
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($offset) > abs($widest)} {
+      set widest $offset
+    }
+  }
+  return $widest
+}
+
+# Index the port registers' clock pins by instance
+set port_clock_pins [dict create]
+foreach cell $port_cells {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {$pin ne ""} {
+    dict set port_clock_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+  }
+}
+
+# Move each late leaf beside its parent
+set moved_leaves [dict create]
 foreach {name leaf} $late_leaves {
   set parent ""
   foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
@@ -277,9 +306,43 @@ foreach {name leaf} $late_leaves {
     continue
   }
   set input [$leaf findITerm A]
+  set old_net [$input getNet]
+  dict set moved_leaves $name [list $leaf $old_net [leaf_port_offset $leaf $mean] [$parent getName]]
   $input disconnect
   $input connect [[$parent findITerm A] getNet]
-  puts "cts: $name moved beside [$parent getName]"
+}
+
+# Take back a move that leaves the leaf's port registers further from the mean
+# A parent that drives a long wire can take more time than the leaf was late, and one such move put seven
+# ingress registers 62 ps ahead of the mean after routing. A leaf that joins its parent's input net also slows
+# that net for the leaves that stay, so each move in doubt is tried both ways with the others in place.
+estimate_parasitics -placement
+set moved_mean [mean_arrival $clock_pins]
+set kept [dict size $moved_leaves]
+foreach {name item} $moved_leaves {
+  lassign $item leaf old_net before parent_name
+  set after [leaf_port_offset $leaf $moved_mean]
+  if {abs($after) <= abs($before)} {
+    puts [format "cts: %s moved beside %s, port registers %.1f ps from the mean, %.1f before" $name $parent_name $after $before]
+    continue
+  }
+  set input [$leaf findITerm A]
+  set moved_net [$input getNet]
+  $input disconnect
+  $input connect $old_net
+  estimate_parasitics -placement
+  set moved_mean [mean_arrival $clock_pins]
+  set in_place [leaf_port_offset $leaf $moved_mean]
+  if {abs($in_place) <= abs($after)} {
+    puts [format "cts: %s left in place, %.1f ps from the mean, beside %s %.1f" $name $in_place $parent_name $after]
+    incr kept -1
+    continue
+  }
+  $input disconnect
+  $input connect $moved_net
+  estimate_parasitics -placement
+  set moved_mean [mean_arrival $clock_pins]
+  puts [format "cts: %s moved beside %s, port registers %.1f ps from the mean, %.1f in place" $name $parent_name $after $in_place]
 }
 estimate_parasitics -placement
 set mean [mean_arrival $clock_pins]
@@ -294,7 +357,7 @@ foreach cell $port_cells {
   }
 }
 puts [format "cts: %d leaf buffers moved up, port registers %.1f to %.1f ps from the mean of %.1f ps at SS" \
-  [dict size $late_leaves] $low $high $mean]
+  $kept $low $high $mean]
 
 # Repair setup at SS and hold at FF, then legalize
 estimate_parasitics -placement
