@@ -1422,6 +1422,10 @@ def run_reset_ring():
     # Start again for a flood that begins during pass 0
     start_over(run, 3034)
     onset_flood(run)
+
+    # Start again for a stash entry whose own source drops its refresh in every pass
+    start_over(run, 4401)
+    stash_drop(run)
     return run
 
 
@@ -3664,6 +3668,89 @@ def run_flood_held():
     run = Run("flood_held", 813, "misses")
     full_flood(run, {"X": FULL_FLOOD_BANKS})
     return run
+
+
+# Bucket pairs filled up to the stash
+
+FULL_PAIR = 2 * model.SLOTS + model.STASH_ENTRIES
+PAIR_SPACING = 4
+PAIR_GROUPS = {}
+
+
+def pair_group(a_bank=None, b_bank=None):
+    """Seventeen sources of one bucket pair, enough to fill both buckets and the stash with one left over."""
+    if (a_bank, b_bank) not in PAIR_GROUPS:
+        (group,), _ = bucket_groups(model.DEFAULT_SEED, [(FULL_PAIR + 1, a_bank, b_bank)])
+        PAIR_GROUPS[(a_bank, b_bank)] = group
+    return PAIR_GROUPS[(a_bank, b_bank)]
+
+
+def fill_pair(run, budgets, members):
+    """Insert each member at B = CAP and charge it to 0, filling bucket a, then bucket b, then the stash.
+
+    The members that go to the stash start PAIR_SPACING cycles apart, so that a request for the pair is in flight in
+    every cycle and drops every kick-out move. The stash keeps the model's placement while the caller goes on with
+    requests for the pair at the same spacing.
+    """
+    table = run.block.table
+    for index, address in enumerate(members):
+        if budgets.reflection(address, 60000).outcome != 0 or budgets.budget(address) != 0:
+            raise ValueError("%s: member %d of the pair not charged to 0" % (run.name, index))
+        if index >= 2 * model.SLOTS - 1:
+            run.idle(PAIR_SPACING - 1)
+    if len(members) >= FULL_PAIR and table.stash_count() != model.STASH_ENTRIES:
+        raise ValueError("%s: the stash is not full" % run.name)
+
+
+def probe_refill(run, budgets, address):
+    """A later fragment that asks for SPACED_PROBE_SHORT bytes less than the model's refill, which must pass."""
+    refill = budgets.budget(address)
+    if refill is None or refill <= 4096:
+        raise ValueError("%s: probe %08x holds %s bytes" % (run.name, address & model.MASK32, refill))
+    header = ethernet(0x0800) + ipv4_header(address, refill - SPACED_PROBE_SHORT, fragment=370)
+    if run.send(header, 64).outcome != 0:
+        raise ValueError("%s: later fragment of probe %08x not forwarded" % (run.name, address & model.MASK32))
+
+
+def flood_settings(run):
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, 0)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+    if run.block.table.seed != model.DEFAULT_SEED:
+        raise ValueError("%s: the table holds seed %08x" % (run.name, run.block.table.seed))
+
+
+# Refresh of a stash entry whose own source keeps dropping it
+
+STASH_DROP_TICKS = 4096 + 200
+
+
+def stash_drop(run):
+    """Fill a bucket pair and the stash, then let the source in stash entry 0 send every PAIR_SPACING cycles.
+
+    Each of its requests drops the refresh of its own entry, twice in a row in every pass, and the stash step must go
+    on to the other seven entries. Their sources stay idle for STASH_DROP_TICKS, and each later fragment asks for 200
+    bytes less than the ticks since the source's charge.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    flood_settings(run)
+    members = pair_group()[:FULL_PAIR]
+    fill_pair(run, budgets, members)
+    charged = traffic.now(run.free)
+
+    # Send from stash entry 0, probe the others
+    table = run.block.table
+    sender = next(address for address in members if table.source(address).place == ("stash", 0))
+    stashed = [address for address in members if table.source(address).place[0] == "stash" and address != sender]
+    while stashed:
+        header = ethernet(0x0800) + ipv4_header(sender, 42, fragment=185)
+        run.send(header, 64)
+        run.idle(PAIR_SPACING - 1)
+        if traffic.now(run.free) >= charged + STASH_DROP_TICKS:
+            probe_refill(run, budgets, stashed.pop(0))
+            run.idle(PAIR_SPACING - 2)
 
 
 # Ticks of the floods and of the checks that follow them: two floods on way B's upper bank in pass 1, then one on
