@@ -3753,6 +3753,30 @@ def stash_drop(run):
             run.idle(PAIR_SPACING - 2)
 
 
+# Entries of a pair whose other member finds no room and keeps sending
+def run_no_room_repeats():
+    run = Run("no_room_repeats", 4301, "misses")
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    flood_settings(run)
+    group = pair_group()
+    members, newcomer = group[:FULL_PAIR], group[FULL_PAIR]
+    fill_pair(run, budgets, members)
+    charged = traffic.now(run.free)
+
+    # Reflections from the newcomer
+    while traffic.now(run.free) < charged + STASH_DROP_TICKS:
+        budgets.reflection(newcomer, 64)
+        run.idle(PAIR_SPACING - 1)
+
+    # Probe each bucket
+    table = run.block.table
+    for way in (0, 1):
+        probe_refill(run, budgets, next(address for address in members if table.source(address).place[0] == way))
+        run.idle(PAIR_SPACING - 1)
+    return run
+
+
 # Ticks of the floods and of the checks that follow them: two floods on way B's upper bank in pass 1, then one on
 # way A's upper bank in pass 2
 REVISIT_STORE = SWEEP_STEPS - 10
@@ -4256,6 +4280,7 @@ RUNS = {
 # Listed misses, which the design is known to fail and the bench runs only when asked
 MISSES = {
     "flood_held": run_flood_held,
+    "no_room_repeats": run_no_room_repeats,
 }
 FOLDERS = {"": RUNS, "misses": MISSES}
 
