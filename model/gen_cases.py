@@ -3777,6 +3777,57 @@ def run_no_room_repeats():
     return run
 
 
+# Entries in slot 0 of a bank whose validated sources write slot 0 in 47 of every 48 cycles
+
+SLOT_FLOOD_SOURCES = 16
+SLOT_FLOOD_PERIOD = 48
+
+
+def run_flood_slot_writes():
+    run = Run("flood_slot_writes", 4101, "misses")
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    flood_settings(run)
+
+    # Pick probe and senders
+    bank = FULL_FLOOD_BANKS[0]
+    sources = []
+    buckets = set()
+    while len(sources) < SLOT_FLOOD_SOURCES + 1:
+        address = ipv4_address(198, 55, rng.randrange(256), rng.randrange(1, 255))
+        a = model.budget_hash(address, model.DEFAULT_SEED)[0]
+        if a >> 7 == bank and a not in buckets:
+            sources.append(address)
+            buckets.add(a)
+    probe, senders = sources[0], sources[1:]
+    ports = {address: rng.choice(CLIENT_PORTS) for address in senders}
+
+    # Store each in slot 0
+    table = run.block.table
+    if budgets.reflection(probe, 60000).outcome != 0 or budgets.budget(probe) != 0:
+        raise ValueError("%s: probe not charged to 0" % run.name)
+    for address in senders:
+        if budgets.token(address, ports[address]).outcome != 0:
+            raise ValueError("%s: sender %08x not validated" % (run.name, address & model.MASK32))
+    for address in sources:
+        if table.source(address).place != (0, model.budget_hash(address, model.DEFAULT_SEED)[0], 0):
+            raise ValueError("%s: source %08x not in slot 0 of its bucket a" % (run.name, address & model.MASK32))
+    charged = traffic.now(run.free)
+
+    # Flood with short headers
+    cycle = 0
+    while traffic.now(run.free) < charged + STASH_DROP_TICKS:
+        if cycle % SLOT_FLOOD_PERIOD == SLOT_FLOOD_PERIOD - 1:
+            run.idle(1)
+        else:
+            address = senders[cycle % SLOT_FLOOD_SOURCES]
+            budgets.short(address, ports[address], 64)
+        cycle += 1
+    probe_refill(run, budgets, probe)
+    return run
+
+
 # Ticks of the floods and of the checks that follow them: two floods on way B's upper bank in pass 1, then one on
 # way A's upper bank in pass 2
 REVISIT_STORE = SWEEP_STEPS - 10
@@ -4280,6 +4331,7 @@ RUNS = {
 # Listed misses, which the design is known to fail and the bench runs only when asked
 MISSES = {
     "flood_held": run_flood_held,
+    "flood_slot_writes": run_flood_slot_writes,
     "no_room_repeats": run_no_room_repeats,
 }
 FOLDERS = {"": RUNS, "misses": MISSES}
