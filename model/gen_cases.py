@@ -3828,6 +3828,49 @@ def run_flood_slot_writes():
     return run
 
 
+# Entries of the flooded banks while stash entries wait for a move into them
+
+STASH_FLOOD_PROBE = 5500
+STASH_FLOOD_PERIOD = 48
+
+
+def run_flood_stash_moves():
+    run = Run("flood_stash_moves", 4201, "misses")
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    flood_settings(run)
+
+    # Charge the probes before the stash fills, since the model leaves an insert open once the stash is full
+    members = pair_group(*FULL_FLOOD_BANKS)[:FULL_PAIR]
+    taken = [model.budget_hash(members[0], model.DEFAULT_SEED)[0::3]]
+    probes = []
+    for index in range(2):
+        address = source_in(run.random, 120 + index, FULL_FLOOD_BANKS, taken)
+        probes.append(address)
+        taken.append(model.budget_hash(address, model.DEFAULT_SEED)[0::3])
+    charged = traffic.now(run.free)
+    for address in probes:
+        if budgets.reflection(address, 60000).outcome != 0 or budgets.budget(address) != 0:
+            raise ValueError("%s: probe %08x not charged to 0" % (run.name, address & model.MASK32))
+
+    # Fill pair and stash
+    fill_pair(run, budgets, members)
+
+    # Flood, one free cycle a period
+    flooders = full_flood_sources(run.random, taken)
+    cycle = 0
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < charged + STASH_FLOOD_PROBE:
+        if cycle % STASH_FLOOD_PERIOD == STASH_FLOOD_PERIOD - 1:
+            run.idle(1)
+        else:
+            header = ethernet(0x0800) + ipv4_header(flooders[cycle % FLOOD_SOURCES], 100, fragment=185)
+            run.send(header, 64)
+        cycle += 1
+    for address in probes:
+        probe_refill(run, budgets, address)
+    return run
+
+
 # Ticks of the floods and of the checks that follow them: two floods on way B's upper bank in pass 1, then one on
 # way A's upper bank in pass 2
 REVISIT_STORE = SWEEP_STEPS - 10
@@ -4332,6 +4375,7 @@ RUNS = {
 MISSES = {
     "flood_held": run_flood_held,
     "flood_slot_writes": run_flood_slot_writes,
+    "flood_stash_moves": run_flood_stash_moves,
     "no_room_repeats": run_no_room_repeats,
 }
 FOLDERS = {"": RUNS, "misses": MISSES}
