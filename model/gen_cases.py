@@ -3871,6 +3871,74 @@ def run_flood_stash_moves():
     return run
 
 
+# Entry of a bank that the turn of busy banks leaves to passes of one parity
+# Under this flood a pass runs into its 3,072-tick limit after one of the two flooded banks. Pass 0 finishes way A's
+# upper bank and stops at the start of way B's lower bank, and pass 1 finishes that one, so only pass 1 visits the
+# idle entry before the probe. With AGE_SHIFT 1 pass 1 does not age.
+
+PARITY_PERIOD = 80
+PARITY_ROW = 100
+PARITY_AGE = 0x11
+
+
+def run_aging_parity():
+    run = Run("aging_parity", 4501, "misses")
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    writes = [(model.REG_TICK_CYCLES, 4), (model.REG_RATE, 1), (model.REG_CAP_LO, 60000), (model.REG_CAP_HI, 0),
+              (model.REG_AGE, PARITY_AGE)]
+    ready = run.configure(writes)
+    run.free = max(run.free, ready)
+
+    # Pick the idle source by its way-B bucket
+    bucket = (FULL_FLOOD_BANKS[1] << 7) | PARITY_ROW
+    while True:
+        idle = ipv4_address(198, 56, rng.randrange(256), rng.randrange(1, 255))
+        a, fingerprint, _, b = model.budget_hash(idle, model.DEFAULT_SEED)
+        if b == bucket and a >> 7 != FULL_FLOOD_BANKS[0]:
+            break
+
+    # Fill its bucket a with validated sources
+    fingerprints = {fingerprint}
+    while len(fingerprints) <= model.SLOTS:
+        filler = ipv4_address(100, 64 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+        a_filler, f_filler, _, _ = model.budget_hash(filler, model.DEFAULT_SEED)
+        if a_filler == a and f_filler not in fingerprints:
+            fingerprints.add(f_filler)
+            if budgets.token(filler, rng.choice(CLIENT_PORTS)).outcome != 0:
+                raise ValueError("%s: filler of bucket %02x not stored" % (run.name, a))
+
+    # Store it in way B at 0 bytes
+    table = run.block.table
+    charged = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+    if budgets.reflection(idle, 60000).outcome != 0 or budgets.budget(idle) != 0:
+        raise ValueError("%s: idle source not charged to 0" % run.name)
+    if table.source(idle).place[:2] != (1, b):
+        raise ValueError("%s: idle source not stored in way B" % run.name)
+
+    # Flood, one free cycle a period
+    flooders = full_flood_sources(rng, [(a, b)])
+    cycle = 0
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < charged + 3 * SWEEP_PASS_MOST + 64:
+        if cycle % PARITY_PERIOD == PARITY_PERIOD - 1:
+            run.idle(1)
+        else:
+            header = ethernet(0x0800) + ipv4_header(flooders[cycle % FLOOD_SOURCES], 100, fragment=185)
+            run.send(header, 64)
+        cycle += 1
+
+    # Free the entry in the model, which expects an aging pass to visit every bucket within three passes of at most
+    # 2,048 ticks. A later fragment of an absent source passes, where the stored entry is over budget.
+    source = table.source(idle)
+    table.forget(source)
+    source.states = [None]
+    header = ethernet(0x0800) + ipv4_header(idle, 60000, fragment=370)
+    if run.send(header, 64).outcome != 0:
+        raise ValueError("%s: later fragment of the freed source not forwarded" % run.name)
+    return run
+
+
 # Ticks of the floods and of the checks that follow them: two floods on way B's upper bank in pass 1, then one on
 # way A's upper bank in pass 2
 REVISIT_STORE = SWEEP_STEPS - 10
@@ -4377,6 +4445,7 @@ MISSES = {
     "flood_slot_writes": run_flood_slot_writes,
     "flood_stash_moves": run_flood_stash_moves,
     "no_room_repeats": run_no_room_repeats,
+    "aging_parity": run_aging_parity,
 }
 FOLDERS = {"": RUNS, "misses": MISSES}
 
