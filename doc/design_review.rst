@@ -391,12 +391,13 @@ check holds the placed design to the floorplan and scan targets of the plan.
    * - 41
      - Validated sources whose entries sit in one slot of a bank send in 47 of every 48
        cycles. Their writes keep that slot's macro busy in the bank's free cycle, so the
-       step leaves the slot for the next pass in every pass, and its entry's refill wraps.
+       step waits for that macro, the pass passes the rest of the bank over, and the bank
+       moves on by one bucket a pass, so the refill of its entries wraps.
      - high
      - No change to the write rule. The exact-age case for a flooded bank is stated for
        requests that write nothing into it, and the interface gives this pattern as one
        outside the cases.
-     - None; the interface, Background work
+     - Listed miss ``flood_slot_writes``, which fails
    * - 42
      - Stash entries whose buckets lie in the flooded banks keep a kick-out move waiting.
        The move takes turns with the steps, so each step needs two free cycles, and one free
@@ -404,7 +405,7 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - high
      - The exact-age case for a flooded bank is stated without stash entries that wait for
        a move.
-     - None; the interface, Background work
+     - Listed miss ``flood_stash_moves``, which fails
    * - 43
      - A source that is not stored and finds no room sends packets that may insert every 4
        cycles. Its requests drop the step of its buckets twice in every pass, so the other
@@ -413,14 +414,14 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - No change. The first exact-age case now requires that no such request reads the
        bucket in two passes in a row, and the interface gives this pattern as one outside
        the cases.
-     - None; the interface, Background work
+     - Listed miss ``no_room_repeats``, which fails
    * - 44
      - The interface spoke of a stash step being dropped, which reads as the whole step, so
        one source of a full stash could keep its other seven entries from their refresh.
      - medium
      - The interface says that the refresh of one stash entry is dropped and repeated once,
        and that the stash step then goes on to the next entry, as the RTL does.
-     - None; the wording of the interface
+     - Bench run ``reset_ring``, its last segment
    * - 45
      - Where the turn of busy banks settles at half of them a pass, a bucket can be visited
        only on passes of one parity, so with ``AGE_SHIFT`` 1 its entries never age and are
@@ -428,4 +429,4 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - medium
      - No change. The interface says that an entry of a passed-over bank is aged only by the
        aging passes that visit its bucket.
-     - None; the interface, Background work
+     - Listed miss ``aging_parity``, which fails

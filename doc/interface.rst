@@ -674,8 +674,9 @@ written, within the last 4,096 ticks. This holds for every entry in these cases:
 
 Outside these cases an entry can go unvisited for longer. For example, a source that is
 not stored and finds no room, sending packets that may insert every few cycles, drops the
-step of its buckets in every pass, and lookups that write one macro of a bank in nearly
-every cycle leave that slot unwritten in every pass.
+step of its buckets in every pass. Lookups that write one macro of a bank in nearly every
+cycle keep the step that waits for that macro from its write, so the pass passes the bank
+over and the bank moves on by one bucket a pass.
 
 A bank that requests read in every cycle cannot be visited at all while that lasts,
 because its macros have one read port and requests never wait. Such a flood needs

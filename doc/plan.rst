@@ -1168,8 +1168,9 @@ Run                 Content
                     flooded banks
 ``reset_core``      Core reset alone in traffic, access right after it, and a flood
                     that leaves one free cycle in 48 with sources in the flooded banks
-``reset_ring``      Ring reset alone in traffic, access right after it, and a flood
-                    that begins during a pass
+``reset_ring``      Ring reset alone in traffic, access right after it, a flood
+                    that begins during a pass, and a full stash whose one busy
+                    source drops its own entry's refresh
 ``charges``         Charges to one address at distances 1 to 4 across ticks, a bank
                     that the sweep resumes after a flood, steps that a flood stops
                     in their write, and the turn after a pass ended by the stash step
@@ -1187,7 +1188,13 @@ Run                 Content
 
 The case ``flood_held`` in tests/cases/misses is a listed miss that the design fails,
 run by ``make bench-misses``: a source whose buckets both lie in the banks that a flood
-reads in every cycle is refilled for its age modulo 4,096 ticks after 5,000 ticks.
+reads in every cycle is refilled for its age modulo 4,096 ticks after 5,000 ticks. Four
+more listed misses show the floods that the interface's exact-age cases leave out, each
+with a probe that is dropped although the model forwards it: ``flood_slot_writes``
+(validated sources write one slot's macro of a flooded bank), ``flood_stash_moves`` (stash
+entries bound for the flooded banks), ``no_room_repeats`` (a source that finds no room
+sends every 4 cycles) and ``aging_parity`` (a bucket visited only by passes that do not
+age).
 
 Each run prints the port-to-port latency and its spread, and the workload run the line
 rate. The targets are 100% line rate, at most 38 cycles and a spread of 0. The
