@@ -553,6 +553,7 @@ def run_minsize():
     for counter in (model.COUNT_PACKETS, model.COUNT_NOT_VALIDATED):
         run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
         run.read(model.REG_COUNTER + 2 * counter + 1)
+    split_moves(run)
     return run
 
 
@@ -3828,6 +3829,103 @@ def held_moves(run):
     for address in pairs[-1]:
         if budgets.reflection(address, 300).outcome != 1:
             raise ValueError("%s: held entry not found over budget" % run.name)
+        run.idle(4)
+
+
+# Row of way B's lower bank whose step a flood holds in pass 0, the tick of that step, and the cycles of the flood on
+# each bank of way B. From STEP_LEAD cycles before the tick, the flood keeps the step from the lower bank for four
+# cycles and from the upper bank, which the step turns to, for four more, so the stash step runs early. The pairs'
+# buckets b lie in way B's upper bank below that row, and their buckets a in way A's upper bank.
+SPLIT_ROW = 40
+SPLIT_TICK = model.BUCKETS + SPLIT_ROW + 1
+SPLIT_LOWER = 6
+SPLIT_UPPER = 12
+SPLIT_ROWS_B = (8, 36)
+SPLIT_CHECK = SPLIT_TICK + 60
+
+
+def split_pairs(seed):
+    """Bucket pairs of nine sources each, with bucket a in way A's upper bank and bucket b in way B's upper bank
+    between rows 8 and 35."""
+    groups = {}
+    found = []
+    index = 0
+    while len(found) < HELD_PAIRS:
+        address = ipv4_address(10, 128 | (index >> 16) & 0x7F, (index >> 8) & 0xFF, index & 0xFF)
+        index += 1
+        a, f, _, b = model.budget_hash(address, seed)
+        if a >> 7 != 1 or b >> 7 != 1 or not SPLIT_ROWS_B[0] <= b & 0x7F < SPLIT_ROWS_B[1]:
+            continue
+        members = groups.setdefault((a, b), [])
+        if any(model.budget_hash(other, seed)[1] == f for other in members):
+            continue
+        members.append(address)
+        taken = [pair for pair in found if pair[0] == a or pair[1] == b]
+        if len(members) == 9 and not taken:
+            found.append((a, b))
+    return [groups[pair][:9] for pair in found]
+
+
+def split_moves(run):
+    """Stash entry 4 after an early stash step, with the other bank of its bucket's way further on.
+
+    Every pass ages and AGE_UNVAL = 2. Five bucket pairs of nine sources are charged early in pass 0, so each
+    keeps one entry in the stash, the last pair's in entry 4. A flood then runs the stash step early at row 40 of
+    way B's lower bank, before the sweep has reached way B's upper bank, which holds every bucket b. The stash
+    step ages the five entries and restarts their move counts. Their moves wait until the sweep has visited
+    their buckets b, so every source is aged once, and all nine of the last pair are found over budget.
+    """
+    start_over(run, 2612)
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    table = run.block.table
+    ready = run.configure([(model.REG_TICK_CYCLES, SCHEDULE_TICK), (model.REG_RATE, 0), (model.REG_CAP_LO, 600),
+                           (model.REG_CAP_HI, 0), (model.REG_AGE, 0x02)])
+    run.free = max(run.free, ready)
+    pairs = split_pairs(table.seed)
+
+    # Fill each pair, with one entry over in the stash
+    charged = traffic.now(run.free)
+    for group in pairs:
+        for address in group:
+            if budgets.reflection(address, 590).outcome != 0:
+                raise ValueError("%s: split entry not stored" % run.name)
+            run.idle(12)
+    if table.stash_count() != HELD_PAIRS:
+        raise ValueError("%s: stash holds %d entries" % (run.name, table.stash_count()))
+    if traffic.now(run.free) >= model.BUCKETS // 2:
+        raise ValueError("%s: pairs filled after the sweep reached way A's upper bank" % run.name)
+
+    # One absent source a cycle on way B's lower bank, then on its upper one
+    held = set()
+    for group in pairs:
+        a, _, _, b = model.budget_hash(group[0], table.seed)
+        held |= {a, 0x100 | b}
+
+    def flooders(banks):
+        found = []
+        for address in flood_sources(run.random, banks, (-1, -1)):
+            a, _, _, b = model.budget_hash(address, table.seed)
+            if not held & {a, 0x100 | b}:
+                found.append(address)
+        return found
+
+    t = tick_cycle(run, SPLIT_TICK) - STEP_LEAD
+    if t < run.free:
+        raise ValueError("%s: split flood too late" % run.name)
+    run.free = t
+    for sources, cycles in ((flooders((0, 0)), SPLIT_LOWER), (flooders((0, 1)), SPLIT_UPPER)):
+        for index in range(cycles):
+            header = ethernet(0x0800) + ipv4_header(sources[index], 42, fragment=185)
+            run.send(header, 64)
+
+    # One aging visit each since the charge
+    run.free = max(run.free, tick_cycle(run, SPLIT_CHECK))
+    if traffic.now(run.free) + 1 >= charged + model.PASS_TICKS_LEAST:
+        raise ValueError("%s: split check too late" % run.name)
+    for address in pairs[-1]:
+        if budgets.reflection(address, 300).outcome != 1:
+            raise ValueError("%s: split entry not found over budget" % run.name)
         run.idle(4)
 
 
