@@ -3832,21 +3832,29 @@ def held_moves(run):
         run.idle(4)
 
 
-# Row of way B's lower bank whose step a flood holds in pass 0, the tick of that step, and the cycles of the flood on
-# each bank of way B. From STEP_LEAD cycles before the tick, the flood keeps the step from the lower bank for four
-# cycles and from the upper bank, which the step turns to, for four more, so the stash step runs early. The pairs'
-# buckets b lie in way B's upper bank below that row, and their buckets a in way A's upper bank.
+# Row of way B's lower bank at which floods start to meet the sweep's steps in pass 0, the tick of that step, and
+# the cycles of each flood on the two banks of way B. A flood that keeps the step from the lower bank for four
+# cycles and from the upper bank, which the step turns to, for four more makes the stash step run early. That
+# needs its turn from one bank to the other in exactly the right cycle, so a flood meets each step from that row
+# on, each one cycle longer on the lower bank. The floods that are too short only delay a step of the lower bank,
+# and those after the stash step can turn the sweep back to the lower bank, so the check waits until the sweep has
+# finished that bank and reached row 36 of the upper one. The pairs are charged late enough for that check, but
+# before the sweep reaches their buckets a in the upper half of way A's upper bank. Their buckets b lie in way B's
+# upper bank between rows 8 and 35.
 SPLIT_ROW = 40
 SPLIT_TICK = model.BUCKETS + SPLIT_ROW + 1
-SPLIT_LOWER = 6
+SPLIT_LEAD = STEP_LEAD + 4
+SPLIT_LOWER = range(7, 14)
 SPLIT_UPPER = 12
+SPLIT_FILL = 150
+SPLIT_ROWS_A = (0xC0, 0x100)
 SPLIT_ROWS_B = (8, 36)
-SPLIT_CHECK = SPLIT_TICK + 60
+SPLIT_CHECK = SPLIT_TICK + 140
 
 
 def split_pairs(seed):
-    """Bucket pairs of nine sources each, with bucket a in way A's upper bank and bucket b in way B's upper bank
-    between rows 8 and 35."""
+    """Bucket pairs of nine sources each, with bucket a in rows 64 to 127 of way A's upper bank and bucket b in
+    rows 8 to 35 of way B's upper bank."""
     groups = {}
     found = []
     index = 0
@@ -3854,7 +3862,8 @@ def split_pairs(seed):
         address = ipv4_address(10, 128 | (index >> 16) & 0x7F, (index >> 8) & 0xFF, index & 0xFF)
         index += 1
         a, f, _, b = model.budget_hash(address, seed)
-        if a >> 7 != 1 or b >> 7 != 1 or not SPLIT_ROWS_B[0] <= b & 0x7F < SPLIT_ROWS_B[1]:
+        if not SPLIT_ROWS_A[0] <= a < SPLIT_ROWS_A[1] or b >> 7 != 1 or \
+                not SPLIT_ROWS_B[0] <= b & 0x7F < SPLIT_ROWS_B[1]:
             continue
         members = groups.setdefault((a, b), [])
         if any(model.budget_hash(other, seed)[1] == f for other in members):
@@ -3869,10 +3878,10 @@ def split_pairs(seed):
 def split_moves(run):
     """Stash entry 4 after an early stash step, with the other bank of its bucket's way further on.
 
-    Every pass ages and AGE_UNVAL = 2. Five bucket pairs of nine sources are charged early in pass 0, so each
-    keeps one entry in the stash, the last pair's in entry 4. A flood then runs the stash step early at row 40 of
-    way B's lower bank, before the sweep has reached way B's upper bank, which holds every bucket b. The stash
-    step ages the five entries and restarts their move counts. Their moves wait until the sweep has visited
+    Every pass ages and AGE_UNVAL = 2. Five bucket pairs of nine sources are charged in pass 0, so each keeps one
+    entry in the stash, the last pair's in entry 4. Floods then run the stash step early at row 40 or a little
+    after in way B's lower bank, before the sweep has reached way B's upper bank, which holds every bucket b. The
+    stash step ages the five entries and restarts their move counts. Their moves wait until the sweep has visited
     their buckets b, so every source is aged once, and all nine of the last pair are found over budget.
     """
     start_over(run, 2612)
@@ -3885,6 +3894,7 @@ def split_moves(run):
     pairs = split_pairs(table.seed)
 
     # Fill each pair, with one entry over in the stash
+    run.free = max(run.free, tick_cycle(run, SPLIT_FILL))
     charged = traffic.now(run.free)
     for group in pairs:
         for address in group:
@@ -3893,8 +3903,8 @@ def split_moves(run):
             run.idle(12)
     if table.stash_count() != HELD_PAIRS:
         raise ValueError("%s: stash holds %d entries" % (run.name, table.stash_count()))
-    if traffic.now(run.free) >= model.BUCKETS // 2:
-        raise ValueError("%s: pairs filled after the sweep reached way A's upper bank" % run.name)
+    if traffic.now(run.free) >= SPLIT_ROWS_A[0]:
+        raise ValueError("%s: pairs filled after the sweep reached their buckets a" % run.name)
 
     # One absent source a cycle on way B's lower bank, then on its upper one
     held = set()
@@ -3910,13 +3920,15 @@ def split_moves(run):
                 found.append(address)
         return found
 
-    t = tick_cycle(run, SPLIT_TICK) - STEP_LEAD
-    if t < run.free:
-        raise ValueError("%s: split flood too late" % run.name)
-    run.free = t
-    for sources, cycles in ((flooders((0, 0)), SPLIT_LOWER), (flooders((0, 1)), SPLIT_UPPER)):
-        for index in range(cycles):
-            header = ethernet(0x0800) + ipv4_header(sources[index], 42, fragment=185)
+    lower = flooders((0, 0))
+    upper = flooders((0, 1))
+    for step, cycles in enumerate(SPLIT_LOWER):
+        t = tick_cycle(run, SPLIT_TICK + step) - SPLIT_LEAD
+        if t < run.free:
+            raise ValueError("%s: split flood too late" % run.name)
+        run.free = t
+        for address in lower[:cycles] + upper[:SPLIT_UPPER]:
+            header = ethernet(0x0800) + ipv4_header(address, 42, fragment=185)
             run.send(header, 64)
 
     # One aging visit each since the charge
