@@ -1163,7 +1163,8 @@ design and serves every level. Its runs are:
 Run                 Content
 ==================  ============================================================
 ``workload``        Sustained traffic of mixed sizes, line rate and activity
-``minsize``         64-byte frames, one start every cycle
+``minsize``         64-byte frames, one start every cycle, and stash moves held back
+                    in an aging pass after the stash step ran early
 ``key_rotation``    Key changes by commit, both key phases, and the turn of two
                     flooded banks
 ``reset_core``      Core reset alone in traffic, access right after it, and a flood
