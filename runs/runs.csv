@@ -125,3 +125,7 @@ top-pre17,42b2cf9,pepino_qpv,signoff (SIGNOFF FAIL: rebuilt; the top's pin order
 lane-rec17,3e357ca,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/sweep_spaced_flood.rst
 budget-rec17,3e357ca,qpv_budget,signoff (SIGNOFF PASS),0.032689,0,0.007986,0,0,4279.1,30304,runs/sweep_spaced_flood.rst
 top-rec17,3e357ca,pepino_qpv,signoff (SIGNOFF FAIL: slack and clocks; ingress registers 62 ps early),-0.007466,-0.02628,0.011142,0,0,3554.6,21504,runs/sweep_spaced_flood.rst
+top-cts18,d5fd1f7,pepino_qpv,signoff --only slack clocks electrical (top from the clock tree on; 3e357ca's partitions and placement),0.033322,0,0.009043,0,,3565.0,21573,runs/sweep_spaced_flood.rst
+lane-rec18,d5fd1f7,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/sweep_spaced_flood.rst
+budget-rec18,d5fd1f7,qpv_budget,signoff (SIGNOFF PASS),0.032689,0,0.007986,0,0,4279.1,30304,runs/sweep_spaced_flood.rst
+top-rec18,d5fd1f7,pepino_qpv,signoff (SIGNOFF PASS),0.033322,0,0.009043,0,0,3565.0,21573,runs/sweep_spaced_flood.rst

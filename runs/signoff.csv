@@ -4,20 +4,20 @@ pepino_qpv,bench_latency_cycles,34
 pepino_qpv,bench_latency_spread_cycles,0
 pepino_qpv,bench_line_rate_pct,100
 pepino_qpv,bench_ring_delay_cycles,8
-pepino_qpv,cell_area_um2,3554.56
+pepino_qpv,cell_area_um2,3564.98
 pepino_qpv,core_area_um2,76178.9
 pepino_qpv,die_area_um2,78758.3
 pepino_qpv,excepted_endpoints,2716
 pepino_qpv,exceptions,14
-pepino_qpv,hold_slack_ns,0.011142
+pepino_qpv,hold_slack_ns,0.009043
 pepino_qpv,latency_runs_differ,0
 pepino_qpv,max_delays_ns,0.8
 pepino_qpv,period_ns,0.8
-pepino_qpv,power_mw,164.976
-pepino_qpv,setup_slack_ns,-0.007466
+pepino_qpv,power_mw,165.012
+pepino_qpv,setup_slack_ns,0.033322
 pepino_qpv,synth_cells,15394
 pepino_qpv,timed_endpoints,36756
-pepino_qpv,wire_length_um,696801
+pepino_qpv,wire_length_um,696300
 pepino_qpv_eco,bench_cycles,16264
 pepino_qpv_eco,bench_latency_cycles,34
 pepino_qpv_eco,bench_latency_spread_cycles,0

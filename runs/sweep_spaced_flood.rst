@@ -179,14 +179,59 @@ against a mean of 456.1 ps at SS), so sign-off's port skew check fails too (62.4
          at 0.3937, mean 0.4561; 7 of 529 port registers over
 
 The top's RTL is the same as in 42b2cf9's run, and its outline is 0.216 um narrower. Flat
-timing gives the same -7.5 ps at SS and +11.2 ps hold at FF. No closure attempt was made on
-this layout.
+timing gives the same -7.5 ps at SS and +11.2 ps hold at FF.
 
 The testbench's record limit was first raised to 131,072 to hold the floods in one run. The
 testbench is one of the specification's locked files, so sign-off's lock check failed on it
 in the project's home, while the whole runs, made in fresh clones outside it, showed the
 lock as not applicable and ran their bench with the raised limit. The limit went back to
 32,768 and the floods were spread over runs that have room (3ec4c1a).
+
+Top closure
+-----------
+
+The clock tree step pulls a leaf buffer whose port registers come more than 15 ps after the
+tree's mean arrival one stage up, beside its parent. In 3e357ca's layout it moved
+``clkbuf_leaf_132_clk``, 16.9 ps late by the placement estimate, beside
+``clkbuf_9_1__f_clk``, whose long wire took far more time than that, so the leaf's seven
+ingress registers came 71.3 ps early by the estimate and 62.4 ps early after routing. The
+narrower budget partition had moved the tree's leaves, and in 42b2cf9's layout no such move
+overshot. The step now measures each leaf's port registers after the moves and takes back a
+move that leaves them further from the mean, trying it both ways with the other moves in place,
+because a leaf that joins its parent's input net also slows that net for the leaves that
+stay (d5fd1f7). In 3e357ca's layout it keeps 18 of the 19 moves and leaves leaf 132 in place,
+17.2 ps late by the estimate::
+
+    cts: clkbuf_leaf_132_clk left in place, 17.2 ps from the mean, beside clkbuf_9_1__f_clk -71.3
+    cts: 18 leaf buffers moved up, port registers -17.2 to 46.5 ps from the mean of 494.5 ps at SS
+
+The top was first redone from its clock tree on 3e357ca's partitions and placement, and
+``signoff run --only slack,clocks,electrical`` passed on it (top-cts18). The whole run of
+d5fd1f7 (``make signoff SIGNOFF_ARGS=--record``, fresh clone, one call) then passed all 19
+steps in 114 minutes, with SIGNOFF PASS at every level. The partitions' figures equal
+those of lane-rec17 and budget-rec17.
+
+=============================  ==========================  ==========================
+Top figure                     top-rec17 (3e357ca)         top-rec18 (d5fd1f7)
+=============================  ==========================  ==========================
+Verdict                        SIGNOFF FAIL                SIGNOFF PASS
+Setup at SS                    -7.5 ps, 5 endpoints        +33.3 ps
+Hold at FF                     +11.1 ps                    +9.0 ps
+Port skew, SS and TT           62.4 ps, 44.1 ps            20.9 ps, 9.2 ps
+Flat timing, func at SS        -7.5 ps setup               +19.5 ps setup
+Flat timing, func at FF        +11.2 ps hold               +9.1 ps hold
+Hold and delay cells           1,187                       1,128
+Power at the workload          164.98 mW                   165.01 mW
+Static IR drop                 1.155%, 1.214%              1.155%, 1.214%
+=============================  ==========================  ==========================
+
+The worst setup path at SS is now inside the drop counters
+(``u_counters.count[228]`` to ``count[239]``), and the worst hold path at FF runs from a
+delay-line write register into its macro. The clock level check puts the lanes' registers
+11.2 to 15.3 ps and the budget partition's 0.6 ps before the top's mean at SS. That run's
+bench, mutant and coverage checks ran on the cases of d5fd1f7, before the segments for the
+seventh review's cases and for top mutant 1 were added, so its top mutant figure (28/30 and
+19/20) still counts mutant 1 as a survivor.
 
 Not checked: free cycles spaced unevenly, ticks longer than 4 cycles with these floods, and
 floods of packets that may insert.
