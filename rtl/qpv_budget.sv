@@ -154,10 +154,6 @@ module qpv_budget (
   logic [5:0][7:0]   stage_bucket_a;
   logic [5:0][7:0]   stage_bucket_b;
   logic [5:0][23:0]  stage_fingerprint;
-  logic [1:0]        stage_same_source;
-  logic [2:0]        stage_hit_place;
-  logic [2:0][1:0]   stage_write_way;
-  logic [2:0]        stage_insert;
   logic              w2_write_valid;
   logic [2:0]        w2_write_index;
   logic [7:0]        w2_write_bucket;
@@ -195,10 +191,6 @@ module qpv_budget (
     .stage_bucket_a     (stage_bucket_a),
     .stage_bucket_b     (stage_bucket_b),
     .stage_fingerprint  (stage_fingerprint),
-    .stage_same_source  (stage_same_source),
-    .stage_hit_place    (stage_hit_place),
-    .stage_write_way    (stage_write_way),
-    .stage_insert       (stage_insert),
     .w2_write_valid     (w2_write_valid),
     .w2_write_index     (w2_write_index),
     .w2_write_bucket    (w2_write_bucket),
@@ -250,18 +242,16 @@ module qpv_budget (
     .stage_bucket_a    (stage_bucket_a),
     .stage_bucket_b    (stage_bucket_b),
     .stage_fingerprint (stage_fingerprint),
-    .stage_same_source (stage_same_source),
-    .stage_hit_place   (stage_hit_place),
-    .stage_write_way   (stage_write_way),
-    .stage_insert      (stage_insert),
     .w2_write_valid    (w2_write_valid),
     .w2_write_index    (w2_write_index),
     .w2_write_bucket   (w2_write_bucket),
     .w2_write_word     (w2_write_word),
     .bank_busy         (bank_busy),
+    .request_row_a     (bucket_a[6:0]),
+    .request_row_b     (bucket_b[6:0]),
     .table_write_valid (table_write_valid),
     .table_write_index (table_write_index),
-    .table_write_bank  (table_write_bucket[7]),
+    .table_write_bucket (table_write_bucket),
     .sram_read_data    (sram_read_data),
     .read_valid        (engine_read_valid),
     .read_way          (engine_read_way),

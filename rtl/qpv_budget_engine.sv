@@ -18,18 +18,16 @@ module qpv_budget_engine (
   input  logic [5:0][7:0]   stage_bucket_a,
   input  logic [5:0][7:0]   stage_bucket_b,
   input  logic [5:0][23:0]  stage_fingerprint,
-  input  logic [1:0]        stage_same_source,
-  input  logic [2:0]        stage_hit_place,
-  input  logic [2:0][1:0]   stage_write_way,
-  input  logic [2:0]        stage_insert,
   input  logic              w2_write_valid,
   input  logic [2:0]        w2_write_index,
   input  logic [7:0]        w2_write_bucket,
   input  logic [63:0]       w2_write_word,
   input  logic [3:0]        bank_busy,
+  input  logic [6:0]        request_row_a,
+  input  logic [6:0]        request_row_b,
   input  logic              table_write_valid,
   input  logic [2:0]        table_write_index,
-  input  logic              table_write_bank,
+  input  logic [7:0]        table_write_bucket,
   input  logic [15:0][63:0] sram_read_data,
 
   output logic              read_valid,
@@ -63,7 +61,16 @@ module qpv_budget_engine (
   localparam logic [9:0] BACKLOG_LIMIT = 10'd513;
   localparam logic [4:0] MOVE_LIMIT = 5'd16;
   localparam logic [7:0] STALL_LIMIT = 8'd255;
-  localparam logic [11:0] PASS_LATE = 12'd3072;
+  localparam logic [11:0] PASS_LATE = 12'd3584;
+
+  function automatic logic [1:0] first_set(input logic [3:0] bits);
+    first_set = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (bits[k]) begin
+        first_set = 2'(k);
+      end
+    end
+  endfunction
 
   logic [2:0]       state;
   logic             kick;
@@ -75,6 +82,10 @@ module qpv_budget_engine (
   logic             uses_victim;
   logic [3:0][63:0] buffer;
   logic [3:0]       mask;
+  logic [3:0]       ready;
+  logic             wrote;
+  logic [1:0]       lead_slot;
+  logic [1:0]       waited_slot;
   logic [3:0][11:0] age;
   logic [2:0]       step;
   logic [6:0]       next_row;
@@ -93,6 +104,7 @@ module qpv_budget_engine (
   logic [1:0]       bank_pointer;
   logic [2:0]       stash_position;
   logic [15:0]      pass_count;
+  logic [3:0][15:0] round_count;
   logic [11:0]      pass_ticks;
   logic             skipped_valid;
   logic [1:0]       skipped_bank;
@@ -101,6 +113,7 @@ module qpv_budget_engine (
   logic [3:0]       busy_before;
   logic [9:0]       backlog;
   logic             kick_turn;
+  logic             kick_clear;
   logic [2:0]       kick_pointer;
   logic [1:0]       victim_counter;
   logic [11:0]      last_now;
@@ -113,34 +126,11 @@ module qpv_budget_engine (
   logic [5:0] on_target;
   logic       conflict;
   logic [3:0] slot_claim;
-  logic       unmatched;
-
-  // Requests that write elsewhere: from cycle 31 on by their location, at cycle 30 by a hit in the other way
-  // or the stash, and before that when the lookup ahead is for the same source and writes elsewhere
-  logic [5:0] away;
-
-  always_comb begin
-    for (int s = 3; s < 6; s++) begin
-      away[s] = ~stage_write_way[s - 3][target_way];
-    end
-    away[2] = stage_hit_place[2] | stage_hit_place[{1'b0, ~target_way}];
-    away[1] = stage_same_source[1] & away[2];
-    away[0] = stage_same_source[0] & away[1];
-  end
-
-  // Requests that may take a slot they do not match
-  // Before cycle 31 a lookup that never inserts can write only the slot that holds its own source. So a flood
-  // of later fragments from absent sources leaves the step alone, however long the step waits for its write.
-  logic [5:0] may_insert;
-
-  assign may_insert = {3'b111, stage_insert};
 
   // Match each request against the fingerprints of the row. A request that matches a slot can write only that
-  // slot, because an address is stored at most once. Any other request that may write the bucket may insert
-  // into every slot.
+  // slot, because an address is stored at most once.
   always_comb begin
     slot_claim = 4'd0;
-    unmatched = 1'b0;
     for (int s = 0; s < 6; s++) begin
       logic [3:0] match;
       on_target[s] = stage_valid[s] & ((target_way ? stage_bucket_b[s] : stage_bucket_a[s]) == target_bucket);
@@ -149,16 +139,16 @@ module qpv_budget_engine (
       end
       if (on_target[s]) begin
         slot_claim = slot_claim | match;
-        unmatched = unmatched | ((match == 4'd0) & ~away[s] & may_insert[s]);
       end
     end
     conflict = on_target != 6'd0;
   end
 
-  // Kick-out moves keep the whole bucket. A stash entry meets only requests of its own source.
+  // Kick-out moves keep the whole bucket. A stash entry meets only requests of its own source. Requests never
+  // drop a bucket step.
   logic hazard;
 
-  assign hazard = kick ? conflict : (single ? slot_claim[0] : unmatched);
+  assign hazard = kick ? conflict : (single & slot_claim[0]);
 
   // Pick the next stash entry to kick out, round robin
   logic        kick_found;
@@ -167,18 +157,34 @@ module qpv_budget_engine (
   logic [7:0]  kick_partner;
   logic [7:0][7:0] entry_partner;
   logic [7:0]  kick_held;
-  logic        aging;
 
-  // Hold back moves that would age an entry twice in one pass
-  // Once the stash step of an aging pass has run early, a stash entry that moves into a bucket that this pass
-  // has not yet visited would be aged there again. Such a move waits until the sweep has visited that bucket.
+  // Aging rounds
+  // The stash ages on passes, and each bank on its own rounds of 128 buckets. A bank that a pass passes over
+  // finishes its round in a later pass, so every bucket of it still ages once in each aging round.
+  logic [15:0] age_mask;
+  logic        stash_aging;
+  logic [3:0]  bank_aging;
+
+  assign age_mask = (16'd1 << cfg_age_shift) - 16'd1;
+  assign stash_aging = (pass_count & age_mask) == 16'd0;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_aging[b] = (round_count[b] & age_mask) == 16'd0;
+    end
+  end
+
+  // Hold back moves that would age an entry twice
+  // Once the stash step of an aging pass has run early, a stash entry that moves into a bucket that the aging
+  // round of its bank has not yet visited would be aged there again. Such a move waits until the sweep has
+  // visited that bucket.
   always_comb begin
     for (int e = 0; e < 8; e++) begin
       logic [1:0] index;
       logic       visited;
       index = {~stash[e][13], entry_partner[e][7]};
       visited = bank_done[index] | (entry_partner[e][6:0] < row_position[index]);
-      kick_held[e] = stash_done & aging & ~visited;
+      kick_held[e] = stash_done & stash_aging & bank_aging[index] & ~visited;
     end
   end
 
@@ -225,15 +231,19 @@ module qpv_budget_engine (
                                                                 : turn_bank;
 
   // Share the engine between sweep and kick-out
-  // A kick-out move passed over for a sweep step goes next, so neither starves the other at any tick length.
+  // A kick-out move passed over for a sweep step goes next. While steps are due, a move takes its turn only when
+  // its bank was free in the cycle before, so that moves into a bank that requests read in most cycles do not
+  // take the free cycles that the steps of that bank need.
   logic sweep_ready;
   logic kick_ready;
+  logic kick_go;
   logic take_kick;
   logic other_free;
 
   assign sweep_ready = enable & (backlog != 10'd0);
   assign kick_ready = enable & kick_found;
-  assign take_kick = kick_ready & (~sweep_ready | kick_turn);
+  assign kick_go = kick_ready & kick_clear;
+  assign take_kick = kick_ready & (~sweep_ready | (kick_turn & kick_clear));
   assign other_free = sweep_ready & ((~bank_done & ~bank_busy) != 4'd0);
 
   // Read the stash entry of a refresh or kick-out step from registers alone
@@ -251,6 +261,11 @@ module qpv_budget_engine (
   end
 
   assign kick_partner = entry_partner[kick_choice];
+
+  // Bank of the pick's move
+  logic [1:0] kick_bank;
+
+  assign kick_bank = {~stash[kick_choice][13], kick_partner[7]};
 
   // Bank data of the target bucket
   logic [3:0][63:0] bank_data;
@@ -291,37 +306,47 @@ module qpv_budget_engine (
   logic        expire;
   logic [63:0] refreshed;
   logic        freed_now;
+  logic        aging;
 
-  assign slot = 2'(step - 3'd1);
+  assign slot = lead_slot + 2'(step - 3'd1);
   assign current = buffer[slot];
-  assign product_next = {12'd0, cfg_rate} * {16'd0, age[step[1:0]]};
+  assign product_next = {12'd0, cfg_rate} * {16'd0, age[lead_slot + step[1:0]]};
   assign total = {5'd0, current[47:24]} + {1'b0, product};
   assign filled = (total > {5'd0, cfg_cap}) ? cfg_cap : total[23:0];
-  assign aging = (pass_count & ((16'd1 << cfg_age_shift) - 16'd1)) == 16'd0;
+  assign aging = single ? stash_aging : bank_aging[target_index];
   assign idle_next = (aging && current[61:60] != 2'd3) ? current[61:60] + 2'd1 : current[61:60];
   assign limit = current[62] ? cfg_age_val : cfg_age_unval;
   assign expire = (limit != 2'd0) && (idle_next >= limit);
   assign freed_now = current[63] & expire;
 
+  // An expiring word keeps its refreshed value in the buffer, because a request in flight can hold back the
+  // write of zeros, and the kept word is then written instead.
   always_comb begin
     if (!current[63]) begin
       refreshed = current;
-    end else if (expire) begin
-      refreshed = 64'd0;
     end else begin
       refreshed = {1'b1, current[62], idle_next, step_now, filled, current[23:0]};
     end
   end
 
-  // A slot's write waits while a request reads the bank, or while the lookup writes the same macro.
-  // The other slots of the step are written meanwhile, one macro each. A slot claimed by a request is left
-  // to that request's own charge.
+  // Write each word of a bucket step as soon as it is refreshed
+  // A word waits while the lookup writes its macro, or while a request reads the step's own row, whose read would
+  // return undefined data. Requests that read other rows of the bank leave the writes alone, so a flooded bank
+  // needs a free cycle only for the step's read. A slot that the lookup writes after the step's read, or that a
+  // request in flight matches, is left to that request. A request that read the row before the step's write and
+  // writes afterwards refills from the older word, which gives the same budget.
+  logic [3:0] macro_taken;
+  logic [3:0] lookup_claim;
+  logic       row_read;
   logic [3:0] slot_blocked;
   logic [3:0] slot_hold;
+  logic [3:0] sweep_commit;
+  logic [3:0] kick_commit;
   logic [3:0] slot_commit;
   logic [3:0] mask_left;
   logic       write_blocked;
   logic       wait_over;
+  logic       free_held;
   logic abort;
   logic commit;
   logic stash_commit;
@@ -336,49 +361,69 @@ module qpv_budget_engine (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_blocked[k] = bank_busy[{target_way, target_bucket[7]}]
-                        | (table_write_valid & (table_write_index == {target_way, 2'(k)})
-                           & (table_write_bank == target_bucket[7]));
+      macro_taken[k] = table_write_valid & (table_write_index == {target_way, 2'(k)})
+                       & (table_write_bucket[7] == target_bucket[7]);
+      lookup_claim[k] = macro_taken[k] & (table_write_bucket[6:0] == target_bucket[6:0]);
     end
   end
 
-  assign slot_hold = claimed | (kick ? 4'd0 : slot_claim);
-  assign slot_commit = ((state == STATE_WRITE) & ~abort) ? (mask & ~slot_hold & ~slot_blocked) : 4'd0;
+  assign bank_taken = bank_busy[target_index];
+  assign row_read = bank_taken & ((target_way ? request_row_b : request_row_a) == target_bucket[6:0]);
+  assign slot_blocked = macro_taken | {4{row_read}};
+  assign slot_hold = kick ? 4'd0 : (claimed | slot_claim | lookup_claim);
+  assign sweep_commit = (((state == STATE_REFILL) | (state == STATE_WRITE)) & ~kick & ~single)
+                        ? (mask & ready & ~slot_hold & ~slot_blocked) : 4'd0;
+
+  // A kick-out move writes its slot only while no request reads the bank
+  assign kick_commit = ((state == STATE_WRITE) & kick & ~abort) ? (mask & ~slot_blocked & ~{4{bank_taken}}) : 4'd0;
+
+  assign slot_commit = sweep_commit | kick_commit;
+
+  // Words that are ready but wait for the lookup's write of their macro
+  logic [3:0] waiting_word;
+
+  assign waiting_word = (((state == STATE_REFILL) | (state == STATE_WRITE)) & ~kick & ~single)
+                        ? (mask & ready & ~slot_hold & macro_taken) : 4'd0;
   assign mask_left = mask & ~slot_hold & ~slot_commit;
   assign write_blocked = mask_left != 4'd0;
 
-  // A slot that the lookup's writes alone block for sixteen cycles (one source writing its macro every cycle) is
-  // left for the next pass. Cycles in which a request reads the bank do not count.
+  // A word that expires is freed only while no request for the bucket is between its read and its write
+  // (cycles 28 to 31), because such a request could still move or replace the entry it read. Otherwise the
+  // refreshed word is written, and the next visit frees it.
+  assign free_held = on_target[3:0] != 4'd0;
+
+  // A kick-out move that the lookup's writes alone block for sixteen cycles (one source writing its macro every
+  // cycle) is dropped. Cycles in which a request reads the bank do not count.
   assign wait_over = wait_count == 4'd15;
 
   assign abort = spoiled | hazard;
-  assign commit = (state == STATE_WRITE) & ~abort & (~write_blocked | wait_over);
+  assign commit = (state == STATE_WRITE) & ~abort & (~write_blocked | (kick & wait_over));
   assign stash_commit = (state == STATE_STASH_WRITE) & ~abort;
   assign stash_last = stash_position == 3'd7;
-  // A sweep step that meets a request on its bucket twice in a row, or after it wrote part of the bucket, is
-  // passed over for this pass. Repeating it without end would stall the whole sweep while one source sends a
-  // request every cycle.
-  logic sweep_skip;
+
+  // A stash entry whose refresh meets a request of its own source twice in a row is passed over for this pass
   logic stash_skip;
 
-  assign sweep_skip = (state == STATE_WRITE) & ~kick & abort & (retried | (mask != 4'hf));
   assign stash_skip = (state == STATE_STASH_WRITE) & abort & retried;
-  assign bank_step_done = (commit | sweep_skip) & ~kick;
+  assign bank_step_done = commit & ~kick;
   assign stash_end = stash_last & (stash_commit | stash_skip | ((state == STATE_STASH_LOAD) & ~stash_read[77]));
   assign step_done = bank_step_done | stash_end;
 
-  // Pass over a bank that requests hold for 256 cycles, or at any wait once the pass has run for 3,072 ticks
-  // A step that can neither read nor write its bank because requests read it leaves that bank for the rest of
-  // the pass, and the bank's next pass resumes at the same bucket. The pass can then end without it, so a flood
-  // never keeps the other banks and the stash from their next visit for more than 3,072 ticks.
+  // Pass over a bank that requests hold for 256 cycles, or at a wait once the pass has run for 3,584 ticks
+  // A step that can neither read nor write its bank because of requests leaves that bank for the rest of the
+  // pass, and the bank's next pass resumes at the same bucket. The pass can then end without it, so a flood
+  // never keeps the other banks and the stash from their next visit for much more than 3,584 ticks. A step that
+  // has written part of its bucket is passed over only after the 256 cycles, since its next word usually needs
+  // just one cycle in which the lookup leaves its macro free.
   logic stalled;
   logic pass_late;
   logic stall_skip;
 
+  assign untouched = ~wrote;
   assign stalled = ~kick & (((state == STATE_READ) & ~read_valid)
-                            | ((state == STATE_WRITE) & ~abort & ~commit & bank_taken));
+                            | ((state == STATE_WRITE) & (slot_commit == 4'd0) & write_blocked));
   assign pass_late = pass_ticks == PASS_LATE;
-  assign stall_skip = stalled & ((stall_count == STALL_LIMIT) | pass_late);
+  assign stall_skip = stalled & ((stall_count == STALL_LIMIT) | (pass_late & untouched));
 
   // A pass ends when every bank and the stash are done. The stash normally comes last.
   assign pass_end = (bank_step_done & stash_done & (target_bucket[6:0] == 7'd127)
@@ -393,22 +438,20 @@ module qpv_budget_engine (
   assign early_stash = (state == STATE_READ) & ~kick & ~read_valid & (busy_count == 3'd7) & ~stash_done;
   assign sweep_rotate = (state == STATE_READ) & ~kick & ~read_valid & (busy_count[1:0] == 2'd3) & ~early_stash;
 
-  // Give up a write that has not started once requests have read the bank for eight cycles and other sweep work
-  // can go. Nothing is written, so the step is simply repeated later. The eight cycles keep a step that has
-  // done its refill from being thrown away on every short burst.
-  assign bank_taken = bank_busy[target_index];
-  assign untouched = kick | (mask == 4'hf);
-  assign give_way = (state == STATE_WRITE) & ~abort & ~commit & bank_taken & untouched & other_free
-                    & (busy_count == 3'd7);
+  // Give up a write that has not started once it has waited for eight cycles and other sweep work can go.
+  // Nothing is written, so the step is simply repeated later. The eight cycles keep a step that has done its
+  // refill from being thrown away on every short burst. A kick-out move gives way to requests on its bank.
+  assign give_way = (state == STATE_WRITE) & ~abort & ~commit & (kick ? bank_taken : (stalled & untouched))
+                    & other_free & (busy_count == 3'd7);
 
   // Chain the next row of the bank onto a finished write
   // The read of the next row shares the write's cycle, which is safe because the two rows differ. On a bank
-  // that requests read in most cycles, one free cycle then serves two steps. A waiting kick-out move breaks
-  // the chain to take its turn.
+  // that requests read in most cycles, one free cycle then serves two steps. A kick-out move whose bank was
+  // free in the cycle before breaks the chain to take its turn.
   logic chain;
 
-  assign chain = (state == STATE_WRITE) & ~kick & commit & ~write_blocked & ~bank_taken
-                 & (target_bucket[6:0] != 7'd127) & (backlog > 10'd1) & ~kick_ready;
+  assign chain = (state == STATE_WRITE) & ~kick & commit & ~bank_taken
+                 & (target_bucket[6:0] != 7'd127) & (backlog > 10'd1) & ~kick_go;
 
   assign read_valid = ((state == STATE_READ) & ~bank_busy[target_index]) | chain;
   assign read_way = target_way;
@@ -422,7 +465,15 @@ module qpv_budget_engine (
   assign write_mask = slot_commit;
 
   // The table clear writes zeros from here, since the buffer has no reset
-  assign write_word = enable ? buffer : '0;
+  logic [3:0] freeing;
+
+  assign freeing = (kick | free_held) ? 4'd0 : freed;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      write_word[k] = (enable & ~freeing[k]) ? buffer[k] : 64'd0;
+    end
+  end
 
   always_comb begin
     if (kick) begin
@@ -432,7 +483,7 @@ module qpv_budget_engine (
     end else begin
       stash_write_valid = stash_commit;
       stash_write_entry = stash_position;
-      stash_write_value = buffer[0][63] ? {buffer[0], target_way, target_bucket, 5'd0} : 78'd0;
+      stash_write_value = (buffer[0][63] & ~freed[0]) ? {buffer[0], target_way, target_bucket, 5'd0} : 78'd0;
     end
   end
 
@@ -440,7 +491,7 @@ module qpv_budget_engine (
   always_comb begin
     entries_freed = 3'd0;
     for (int k = 0; k < 4; k++) begin
-      entries_freed = entries_freed + {2'd0, ~kick & slot_commit[k] & freed[k]};
+      entries_freed = entries_freed + {2'd0, slot_commit[k] & freeing[k]};
     end
   end
 
@@ -525,17 +576,30 @@ module qpv_budget_engine (
       stall_count <= 8'd0;
       claimed <= 4'd0;
       held_occupied <= 4'd0;
+      wrote <= 1'b0;
+      waited_slot <= 2'd0;
+      kick_clear <= 1'b0;
     end else begin
-      if (stall_skip || (~kick && read_valid) || (~kick && commit)) begin
+      if (stall_skip || (~kick && read_valid) || (~kick && slot_commit != 4'd0) || (~kick && commit)) begin
         stall_count <= 8'd0;
       end else if (stalled) begin
         stall_count <= stall_count + 8'd1;
+      end
+
+      kick_clear <= kick_found & ~bank_busy[kick_bank];
+
+      // Keep the slot that last waited for the lookup's write of its macro, so that the next step refreshes it
+      // first and has it ready for the fifth cycle after its read, in which the lookup writes nothing into a
+      // bank that no request read
+      if (waiting_word != 4'd0) begin
+        waited_slot <= first_set(waiting_word);
       end
 
       case (state)
         STATE_IDLE: begin
           wait_count <= 4'd0;
           busy_count <= 3'd0;
+          wrote <= 1'b0;
           if (take_kick) begin
             kick <= 1'b1;
             kick_turn <= 1'b0;
@@ -567,7 +631,6 @@ module qpv_budget_engine (
             end
           end else if (stall_skip) begin
             state <= STATE_IDLE;
-            retried <= 1'b0;
             if (pass_end) begin
               bank_pointer <= 2'd0;
               bank_done <= 4'd0;
@@ -583,14 +646,15 @@ module qpv_budget_engine (
               state <= STATE_STASH_LOAD;
             end else if (sweep_rotate) begin
               bank_pointer <= rotate_bank;
-              retried <= retried & (rotate_bank == target_index);
-              kick <= kick_ready;
+              kick <= kick_go;
             end
           end
         end
 
         STATE_DATA: begin
           spoiled <= spoiled | (kick & conflict);
+          claimed <= kick ? 4'd0 : lookup_claim;
+          wrote <= 1'b0;
           for (int k = 0; k < 4; k++) begin
             held_occupied[k] <= bank_data[k][63];
           end
@@ -604,6 +668,7 @@ module qpv_budget_engine (
         STATE_REFILL: begin
           spoiled <= spoiled | hazard;
           claimed <= slot_hold;
+          wrote <= wrote | (slot_commit != 4'd0);
           if (single && step == 3'd1) begin
             state <= STATE_STASH_WRITE;
           end else if (step == 3'd4) begin
@@ -614,24 +679,19 @@ module qpv_budget_engine (
         STATE_WRITE: begin
           spoiled <= spoiled | hazard;
           claimed <= slot_hold;
+          wrote <= wrote | (slot_commit != 4'd0);
           if (abort) begin
             state <= STATE_IDLE;
-            if (kick) begin
-              kick_pointer <= kick_entry + 3'd1;
-            end else begin
-              retried <= ~retried & (mask == 4'hf);
-            end
+            kick_pointer <= kick_entry + 3'd1;
           end else if (give_way) begin
             state <= STATE_IDLE;
             if (kick) begin
               kick_pointer <= kick_entry + 3'd1;
             end else begin
               bank_pointer <= target_index + 2'd1;
-              retried <= 1'b0;
             end
           end else if (stall_skip) begin
             state <= STATE_IDLE;
-            retried <= 1'b0;
             if (!untouched) begin
               row_position[target_index] <= target_bucket[6:0] + 7'd1;
             end
@@ -643,9 +703,9 @@ module qpv_budget_engine (
               bank_done[target_index] <= 1'b1;
             end
           end else begin
-            if (!bank_taken) begin
+            if (kick && !bank_taken) begin
               wait_count <= wait_count + 4'd1;
-            end else if (busy_count != 3'd7) begin
+            end else if ((kick || stalled) && busy_count != 3'd7) begin
               busy_count <= busy_count + 3'd1;
             end
             if (chain) begin
@@ -654,14 +714,11 @@ module qpv_budget_engine (
               claimed <= 4'd0;
               wait_count <= 4'd0;
               busy_count <= 3'd0;
-              retried <= 1'b0;
-            end else if (!write_blocked || wait_over) begin
+            end else if (commit) begin
               state <= STATE_IDLE;
               if (kick) begin
                 kick_pointer <= kick_entry + 3'd1;
                 victim_counter <= victim_counter + {1'b0, uses_victim & ~write_blocked};
-              end else begin
-                retried <= 1'b0;
               end
             end
           end
@@ -741,7 +798,7 @@ module qpv_budget_engine (
 
       // Load the bucket that the next cycle tries
       STATE_READ: begin
-        if (sweep_rotate && kick_ready) begin
+        if (sweep_rotate && kick_go) begin
           kick_entry <= kick_choice;
           target_way <= ~stash[kick_choice][13];
           target_bucket <= kick_partner;
@@ -754,6 +811,7 @@ module qpv_budget_engine (
         end
       end
 
+      // A bucket step writes only the occupied words, and refreshes first the slot that last waited
       STATE_DATA: begin
         next_row <= target_bucket[6:0] + 7'd1;
         if (kick) begin
@@ -761,7 +819,9 @@ module qpv_budget_engine (
           adds_entry <= bank_free != 4'd0;
           uses_victim <= bank_free == 4'd0;
         end else begin
-          mask <= 4'hf;
+          mask <= ~bank_free;
+          ready <= 4'd0;
+          lead_slot <= waited_slot;
           step <= 3'd0;
           single <= 1'b0;
           freed <= 4'd0;
@@ -772,12 +832,16 @@ module qpv_budget_engine (
         step <= step + 3'd1;
         if (step != 3'd0) begin
           freed[slot] <= freed_now;
+          ready[slot] <= 1'b1;
+        end
+        if (!single) begin
+          mask <= mask & ~slot_commit & ~slot_hold;
         end
       end
 
       STATE_WRITE: begin
         if (!abort) begin
-          mask <= mask & ~slot_commit;
+          mask <= mask & ~slot_commit & ~slot_hold;
         end
         if (chain) begin
           target_bucket[6:0] <= next_row;
@@ -788,6 +852,7 @@ module qpv_budget_engine (
         if (stash_read[77]) begin
           target_way <= stash_read[13];
           target_bucket <= stash_read[12:5];
+          lead_slot <= 2'd0;
           step <= 3'd0;
           single <= 1'b1;
         end
@@ -814,6 +879,24 @@ module qpv_budget_engine (
       pass_count <= 16'd0;
     end else begin
       pass_count <= pass_count + 16'd1;
+    end
+  end
+
+  // Count the rounds of each bank, which end at its last bucket
+  logic round_clk;
+
+  qpv_clock_gate u_round_gate (
+    .clk       (clk),
+    .enable    (rst | bank_finished),
+    .test_mode (test_mode),
+    .gated_clk (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    if (rst) begin
+      round_count <= '0;
+    end else begin
+      round_count[target_index] <= round_count[target_index] + 16'd1;
     end
   end
 

@@ -40,10 +40,6 @@ module qpv_budget_lookup
   output logic [5:0][7:0]   stage_bucket_a,
   output logic [5:0][7:0]   stage_bucket_b,
   output logic [5:0][23:0]  stage_fingerprint,
-  output logic [1:0]        stage_same_source,
-  output logic [2:0]        stage_hit_place,
-  output logic [2:0][1:0]   stage_write_way,
-  output logic [2:0]        stage_insert,
 
   output logic              w2_write_valid,
   output logic [2:0]        w2_write_index,
@@ -98,7 +94,6 @@ module qpv_budget_lookup
   logic              s25_insert;
   logic              s25_need_valid;
   logic              s25_set_valid;
-  logic              s25_skip;
   logic [11:0]       s25_now;
   logic [29:0]       s25_check_base;
   logic [7:0][4:0]   s25_source;
@@ -112,7 +107,6 @@ module qpv_budget_lookup
   logic              s26_need_valid;
   logic              s26_set_valid;
   logic [11:0]       s26_now;
-  logic              s26_same;
   logic [7:0][63:0]  s26_word;
   logic [7:0]        s26_match;
   logic [7:0][29:0]  s26_check_sum;
@@ -231,7 +225,6 @@ module qpv_budget_lookup
     s25_insert <= req_insert;
     s25_need_valid <= req_need_valid;
     s25_set_valid <= req_set_valid;
-    s25_skip <= skip;
     s25_now <= cfg_now;
     s25_check_base <= check_base;
     s25_source <= source;
@@ -291,7 +284,6 @@ module qpv_budget_lookup
     s26_need_valid <= s25_need_valid;
     s26_set_valid <= s25_set_valid;
     s26_now <= s25_now;
-    s26_same <= s25_skip;
     s26_word <= image25;
     s26_match <= match25;
     s26_check_sum <= check_sum25;
@@ -744,23 +736,6 @@ module qpv_budget_lookup
   assign stage_bucket_b = {w2_bucket_b, w1_bucket_b, s28_bucket_b, s27_bucket_b, s26_bucket_b, s25_bucket_b};
   assign stage_fingerprint = {w2_word[23:0], w1_word[23:0], s28_fingerprint, s27_fingerprint, s26_fingerprint,
                               s25_fingerprint};
-
-  // Where the later stages write, so that the engine can tell a request that leaves its bucket alone. A lookup
-  // at cycle 28 or 29 is marked when it is for the same source as the one ahead, which then hits the same place.
-  assign stage_same_source = {s26_same, s25_skip};
-  assign stage_hit_place = {|s27_hit[15:8], |s27_hit[7:4], |s27_hit[3:0]};
-  assign stage_insert = {s27_insert, s26_insert, s25_insert};
-
-  always_comb begin
-    logic [2:0][11:0] location;
-    logic [2:0]       write;
-    location = {w2_location, w1_location, s28_location};
-    write = {w2_valid, w1_valid, s28_valid & s28_write};
-    for (int s = 0; s < 3; s++) begin
-      stage_write_way[s] = {write[s] & ~location[s][11] & location[s][10],
-                            write[s] & ~location[s][11] & ~location[s][10]};
-    end
-  end
 
   // Table write issued one cycle earlier, dropped or not, which the engine's bank read in that cycle misses
   assign w2_write_valid = w2_valid & ~w2_location[11];
