@@ -4534,6 +4534,291 @@ def read_reset(run):
     run.read(model.REG_TABLE_ENTRIES)
 
 
+# Floods that the refresh sweep must ride out
+
+FLOODS_PROBE_TICKS = (5000, 7000, 9000, 11000)
+FLOODS_CHARGE = 60000
+FLOODS_LENGTH = 100
+FLOODS_GAP = 12
+FLOODS_SENDER_PERIOD = 4
+FLOODS_PERIOD = 48
+FLOODS_WRITERS = 64
+
+# A flood in 47 of every 48 cycles from the first charge to the last probe takes about 43,000 records, over the
+# testbench's limit, so it starts this many ticks before the last probe instead. The probes keep their ticks.
+FLOODS_LATE_START = 8000
+
+
+def floods_charge(run, budgets, sources, name):
+    """Insert each source at B = CAP and charge it to 0, one after another. Returns the tick of each charge."""
+    charged = []
+    for index, address in enumerate(sources):
+        charged.append(budgets.traffic.now(run.free + model.CYCLE_BUDGET_NOW))
+        result = budgets.reflection(address, FLOODS_CHARGE)
+        source = run.block.table.source(address)
+        if result.outcome != 0 or not source.certain() or source.states[0] is None or source.states[0].budget != 0:
+            raise ValueError("%s: %s%d not charged to 0" % (run.name, name, index + 1))
+    return charged
+
+
+def floods_queue(run, budgets, queued):
+    """Sixteen sources of one bucket pair, FLOODS_GAP cycles apart, which fill both buckets and then the stash."""
+    table = run.block.table
+    for index, address in enumerate(queued):
+        if budgets.reflection(address, FLOODS_CHARGE).outcome != 0:
+            raise ValueError("%s: Q%d not inserted" % (run.name, index + 1))
+        run.idle(FLOODS_GAP)
+    first = table.source(queued[0])
+    members = {table.source(address) for address in queued}
+    for way, bucket in ((0, first.a), (1, first.b)):
+        if any(holder not in members for holder in table.ways[way][bucket]):
+            raise ValueError("%s: bucket %02x of way %d holds more than Q's" % (run.name, bucket, way))
+    if table.stash_count() != model.STASH_ENTRIES or any(holder not in members for holder in table.stash):
+        raise ValueError("%s: the stash does not hold eight Q's" % run.name)
+
+
+def floods_probe(run, budgets, address, charged, number):
+    """A later fragment that asks for 200 bytes less than the ticks since the source's charge, which must pass."""
+    now = budgets.traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+    ticks = now - charged
+    if budgets.budget(address) != min(ticks, FLOODS_CHARGE):
+        raise ValueError("%s: probe %d holds %s bytes after %d ticks" % (run.name, number, budgets.budget(address),
+                                                                       ticks))
+    header = ethernet(0x0800) + ipv4_header(address, ticks - SPACED_PROBE_SHORT, fragment=370)
+    if run.send(header, 64).outcome != 0:
+        raise ValueError("%s: later fragment of probe %d not forwarded" % (run.name, number))
+    print("gen_cases: %s: probe %d is packet %d, %d ticks after its charge" % (run.name, number,
+                                                                            (run.next_id - 1) & model.MASK16, ticks),
+          flush=True)
+
+
+def floods_run(run, budgets, probes, charged, flood, period, start=None):
+    """Send flood() in all but the last cycle of every period and each probe at its tick in place of a packet.
+
+    The flood begins at the tick start when one is given, else at once.
+    """
+    traffic = budgets.traffic
+    due = [charged[0] + ticks for ticks in FLOODS_PROBE_TICKS]
+    if start is not None:
+        if traffic.now(run.free) >= start:
+            raise ValueError("%s: the flood's start at tick %d has passed" % (run.name, start))
+        run.free = tick_cycle(run, start)
+    cycle = 0
+    probe = 0
+    while probe < len(probes):
+        if cycle % period == period - 1:
+            run.idle(1)
+        elif traffic.now(run.free + model.CYCLE_BUDGET_NOW) >= due[probe]:
+            floods_probe(run, budgets, probes[probe], charged[probe], probe + 1)
+            probe += 1
+        else:
+            flood()
+        cycle += 1
+
+
+def floods_counters(run):
+    for counter in (model.COUNT_PASSED, model.COUNT_OVER_BUDGET):
+        run.read(model.REG_COUNTER + 2 * counter, max(run.ring_next, run.free + 100))
+
+
+def spread_sources(rng, second, count, banks, taken):
+    """IPv4 sources of 198.second.0.0/16 in the given banks, each with buckets a and b that no other one holds."""
+    found = []
+    while len(found) < count:
+        address = ipv4_address(198, second, rng.randrange(256), rng.randrange(1, 255))
+        a, _, _, b = model.budget_hash(address, model.DEFAULT_SEED)
+        if (a >> 7, b >> 7) == banks and all(a != other_a and b != other_b for other_a, other_b in taken):
+            found.append(address)
+            taken.append((a, b))
+    return found
+
+
+def bucket_fillers(sources, count):
+    """count sources of ::ffff:10.69.0.0/16 for the bucket a of each given source, with fingerprints of their own."""
+    wanted = {}
+    for address in sources:
+        a, f, _, _ = model.budget_hash(address, model.DEFAULT_SEED)
+        wanted[a] = ({f}, [])
+    index = 0
+    while any(len(fillers) < count for _, fillers in wanted.values()):
+        address = ipv4_address(10, 69, index >> 8, index & 0xFF)
+        index += 1
+        a, f, _, _ = model.budget_hash(address, model.DEFAULT_SEED)
+        if a in wanted and f not in wanted[a][0] and len(wanted[a][1]) < count:
+            wanted[a][0].add(f)
+            wanted[a][1].append(address)
+    return [wanted[model.budget_hash(address, model.DEFAULT_SEED)[0]][1] for address in sources]
+
+
+# Entries of a pair whose other source finds no room, with the stash full, and sends every fourth cycle
+def run_floods_no_room():
+    run = Run("floods_no_room", 5101, "floods")
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    flood_settings(run)
+    table = run.block.table
+
+    # Pick the pairs
+    (pair, queued), _ = bucket_groups(model.DEFAULT_SEED, [(2 * model.SLOTS + 1, None, None),
+                                                           (2 * model.SLOTS + model.STASH_ENTRIES, None, None)])
+    idle_sources, sender = pair[:2 * model.SLOTS], pair[2 * model.SLOTS]
+    a, _, _, b = model.budget_hash(sender, model.DEFAULT_SEED)
+    places = [(0, a, slot) for slot in range(model.SLOTS)] + [(1, b, slot) for slot in range(model.SLOTS)]
+
+    # Charge Z1 to Z8
+    charged = floods_charge(run, budgets, idle_sources, "Z")
+    for index, (address, place) in enumerate(zip(idle_sources, places)):
+        if table.source(address).place != place:
+            raise ValueError("%s: Z%d not in slot %d of its bucket in way %d" % (run.name, index + 1, place[2],
+                                                                                place[0]))
+
+    # Fill the other pair and the stash
+    floods_queue(run, budgets, queued)
+
+    # S every fourth cycle, probes between
+    order = (0, 4, 1, 5)
+    probes = [idle_sources[index] for index in order]
+    probe_charged = [charged[index] for index in order]
+    due = [charged[0] + ticks for ticks in FLOODS_PROBE_TICKS]
+    cycle = 0
+    probe = 0
+    first = True
+    while probe < len(probes):
+        phase = cycle % FLOODS_SENDER_PERIOD
+        if phase == 0:
+            result = budgets.reflection(sender, FLOODS_LENGTH)
+
+            # The model leaves each insert open once the stash has been used, and its verdict is no room only until
+            # S's own states are unknown, so the verdict is checked on the first packet
+            if result.outcome == 0 or (first and result.verdict != model.VERDICT_NO_ROOM):
+                raise ValueError("%s: S not dropped with no room" % run.name)
+            first = False
+            if table.source(sender).place is not None or table.stash_count() != model.STASH_ENTRIES or \
+                    any(table.source(address).place != place for address, place in zip(idle_sources, places)):
+                raise ValueError("%s: S stored" % run.name)
+        elif phase == 1 and traffic.now(run.free + model.CYCLE_BUDGET_NOW) >= due[probe]:
+            floods_probe(run, budgets, probes[probe], probe_charged[probe], probe + 1)
+            probe += 1
+        else:
+            run.idle(1)
+        cycle += 1
+    floods_counters(run)
+    return run
+
+
+# Entries of the flooded banks while stash entries wait for a move into them, one free cycle in 48
+def run_floods_stash_moves():
+    run = Run("floods_stash_moves", 5201, "floods")
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    flood_settings(run)
+    table = run.block.table
+
+    # Pick the pair and the probes
+    queued = pair_group(*FULL_FLOOD_BANKS)[:2 * model.SLOTS + model.STASH_ENTRIES]
+    pair = model.budget_hash(queued[0], model.DEFAULT_SEED)[0::3]
+    taken = [pair]
+    idle_sources = []
+    for index in range(4):
+        idle_sources.append(source_in(run.random, 130 + index, FULL_FLOOD_BANKS, taken))
+        taken.append(model.budget_hash(idle_sources[-1], model.DEFAULT_SEED)[0::3])
+
+    # Charge Z1 to Z4
+    charged = floods_charge(run, budgets, idle_sources, "Z")
+    for index, address in enumerate(idle_sources):
+        if table.source(address).place != (0, model.budget_hash(address, model.DEFAULT_SEED)[0], 0):
+            raise ValueError("%s: Z%d not in slot 0 of its bucket a" % (run.name, index + 1))
+
+    # Fill the pair and the stash
+    floods_queue(run, budgets, queued)
+
+    # Flood, one free cycle a period
+    flooders = full_flood_sources(run.random, [pair])
+    sent = [0]
+
+    def flood():
+        address = flooders[sent[0] % FLOOD_SOURCES]
+        header = ethernet(0x0800) + ipv4_header(address, FLOODS_LENGTH, fragment=185)
+        if run.send(header, 64).outcome != 0 or table.source(address).place is not None:
+            raise ValueError("%s: flood packet not forwarded or stored" % run.name)
+        sent[0] += 1
+
+    start = charged[0] + FLOODS_PROBE_TICKS[-1] - FLOODS_LATE_START
+    floods_run(run, budgets, idle_sources, charged, flood, FLOODS_PERIOD, start)
+    floods_counters(run)
+    return run
+
+
+def slot_writes(run, slot, period, start_late):
+    """Charge Z1 to Z4 to 0 and store F1 to F64 in the given slot of their own buckets a in the flooded banks.
+
+    Later fragments from the F's then fill all but the last cycle of every period, each writing that slot's macro.
+    """
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    rng = run.random
+    flood_settings(run)
+    table = run.block.table
+
+    # Pick the sources
+    taken = []
+    idle_sources = spread_sources(rng, 57, 4, FULL_FLOOD_BANKS, taken)
+    writers = spread_sources(rng, 58, FLOODS_WRITERS, FULL_FLOOD_BANKS, taken)
+    sources = idle_sources + writers
+
+    # Fill the slots below
+    if slot:
+        for fillers in bucket_fillers(sources, slot):
+            for index, address in enumerate(fillers):
+                result = budgets.reflection(address, FLOODS_LENGTH)
+                a = model.budget_hash(address, model.DEFAULT_SEED)[0]
+                if result.outcome != 0 or table.source(address).place != (0, a, index):
+                    raise ValueError("%s: filler of bucket %02x not in slot %d" % (run.name, a, index))
+
+    # Charge Z1 to Z4, store F1 to F64
+    charged = floods_charge(run, budgets, idle_sources, "Z")
+    for index, address in enumerate(writers):
+        if budgets.reflection(address, FLOODS_LENGTH).outcome != 0:
+            raise ValueError("%s: F%d not inserted" % (run.name, index + 1))
+        run.idle(4)
+    for index, address in enumerate(sources):
+        name = "Z%d" % (index + 1) if index < len(idle_sources) else "F%d" % (index + 1 - len(idle_sources))
+        if table.source(address).place != (0, model.budget_hash(address, model.DEFAULT_SEED)[0], slot):
+            raise ValueError("%s: %s not in slot %d of its bucket a" % (run.name, name, slot))
+
+    # Flood with charges of the F's
+    def flood():
+        address = rng.choice(writers)
+        header = ethernet(0x0800) + ipv4_header(address, FLOODS_LENGTH, fragment=185)
+        if run.send(header, 64).outcome != 0:
+            raise ValueError("%s: charge of F%d not forwarded" % (run.name, writers.index(address) + 1))
+
+    start = charged[0] + FLOODS_PROBE_TICKS[-1] - FLOODS_LATE_START if start_late else None
+    floods_run(run, budgets, idle_sources, charged, flood, period, start)
+    floods_counters(run)
+
+
+# Entries in slot 0 of a bank whose stored sources write slot 0 in 47 of every 48 cycles
+def run_floods_slot_writes():
+    run = Run("floods_slot_writes", 5301, "floods")
+    slot_writes(run, 0, FLOODS_PERIOD, True)
+    return run
+
+
+# The same at half rate, which fits the testbench from the first charge on
+def run_floods_slot_writes_half():
+    run = Run("floods_slot_writes_half", 5401, "floods")
+    slot_writes(run, 0, 2, False)
+    return run
+
+
+# Entries in slot 3, written in 47 of every 48 cycles
+def run_floods_slot3_writes():
+    run = Run("floods_slot3_writes", 5501, "floods")
+    slot_writes(run, model.SLOTS - 1, FLOODS_PERIOD, True)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "minsize": run_minsize,
@@ -4557,17 +4842,27 @@ MISSES = {
     "no_room_repeats": run_no_room_repeats,
     "aging_parity": run_aging_parity,
 }
-FOLDERS = {"": RUNS, "misses": MISSES}
+
+# Flood cases, which make bench-floods runs
+FLOODS = {
+    "floods_no_room": run_floods_no_room,
+    "floods_stash_moves": run_floods_stash_moves,
+    "floods_slot_writes": run_floods_slot_writes,
+    "floods_slot_writes_half": run_floods_slot_writes_half,
+    "floods_slot3_writes": run_floods_slot3_writes,
+}
+FOLDERS = {"": RUNS, "misses": MISSES, "floods": FLOODS}
 
 
 def selected(names):
     """The (folder, name) of every run asked for, or of all runs."""
     if not names:
         return [(folder, name) for folder, runs in FOLDERS.items() for name in runs]
-    unknown = [name for name in names if name not in RUNS and name not in MISSES]
+    folders = {name: folder for folder, runs in FOLDERS.items() for name in runs}
+    unknown = [name for name in names if name not in folders]
     if unknown:
         raise SystemExit("gen_cases: no run named %s" % ", ".join(unknown))
-    return [("" if name in RUNS else "misses", name) for name in names]
+    return [(folders[name], name) for name in names]
 
 
 def check(names):

@@ -78,6 +78,9 @@ step lane-cases-current python3 model/gen_lane_cases.py --check
 step lane-bench make lane-bench
 step lane-bench-bad-input make lane-bench-bad
 
+# Flood cases at the top
+step bench-floods make bench-floods
+
 # Specification checks of each level: sources, bench, coverage, mutants
 function_steps=()
 for level in qpv_lane qpv_budget pepino_qpv; do

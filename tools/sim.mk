@@ -177,3 +177,17 @@ bench-misses: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	  $< +test=$$test +cases=tests/cases/misses +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$$test.log 2>&1 || status=1; \
 	  $(call bench_verdict,$(BENCH_DIR)/verilator/$$test.log); \
 	done; exit $$status
+
+# Flood cases, in which entries that floods or a source that finds no room keep from the sweep must still keep
+# exact ages. The target reports every case and fails while any of them fails.
+BENCH_FLOODS ?= $(basename $(notdir $(wildcard tests/cases/floods/*.hex)))
+
+.PHONY: bench-floods
+bench-floods: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@test -n "$(strip $(BENCH_FLOODS))" || { echo "no case files in tests/cases/floods"; exit 1; }
+	@status=0; for test in $(BENCH_FLOODS); do \
+	  echo "verilator: run flood case $$test"; \
+	  $< +test=$$test +cases=tests/cases/floods +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$$test.log 2>&1 || status=1; \
+	  $(call bench_verdict,$(BENCH_DIR)/verilator/$$test.log); \
+	  grep -E '^MISMATCH' $(BENCH_DIR)/verilator/$$test.log | head -n 4 || true; \
+	done; exit $$status
