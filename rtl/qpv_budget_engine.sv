@@ -84,12 +84,12 @@ module qpv_budget_engine (
   logic [3:0]       mask;
   logic [3:0]       ready;
   logic             wrote;
-  logic [1:0]       lead_slot;
+  logic [1:0]       product_slot;
+  logic [1:0]       slot;
   logic [1:0]       waited_slot;
   logic [3:0][11:0] age;
   logic [2:0]       step;
   logic [6:0]       next_row;
-  logic [1:0]       slot;
   logic             single;
   logic [27:0]      product;
   logic [11:0]      step_now;
@@ -104,7 +104,9 @@ module qpv_budget_engine (
   logic [1:0]       bank_pointer;
   logic [2:0]       stash_position;
   logic [15:0]      pass_count;
-  logic [3:0][15:0] round_count;
+  logic [3:0]       round_ages;
+  logic [3:0]       aging_owed;
+  logic             pass_began;
   logic [11:0]      pass_ticks;
   logic             skipped_valid;
   logic [1:0]       skipped_bank;
@@ -159,18 +161,18 @@ module qpv_budget_engine (
   logic [7:0]  kick_held;
 
   // Aging rounds
-  // The stash ages on passes, and each bank on its own rounds of 128 buckets. A bank that a pass passes over
-  // finishes its round in a later pass, so every bucket of it still ages once in each aging round.
-  logic [15:0] age_mask;
-  logic        stash_aging;
-  logic [3:0]  bank_aging;
+  // The stash ages on aging passes. Each bank ages in rounds of its 128 buckets from bucket 0, and a round
+  // spans two passes where a pass passes the bank over. An aging pass leaves every bank one aging round owed,
+  // which the bank's next round to start takes, so every bucket ages once for each aging pass that its bank
+  // keeps up with.
+  logic       stash_aging;
+  logic [3:0] bank_aging;
 
-  assign age_mask = (16'd1 << cfg_age_shift) - 16'd1;
-  assign stash_aging = (pass_count & age_mask) == 16'd0;
+  assign stash_aging = (pass_count & ((16'd1 << cfg_age_shift) - 16'd1)) == 16'd0;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_aging[b] = (round_count[b] & age_mask) == 16'd0;
+      bank_aging[b] = round_ages[b] | (aging_owed[b] & (row_position[b] == 7'd0) & ~bank_done[b]);
     end
   end
 
@@ -308,12 +310,11 @@ module qpv_budget_engine (
   logic        freed_now;
   logic        aging;
 
-  assign slot = lead_slot + 2'(step - 3'd1);
   assign current = buffer[slot];
-  assign product_next = {12'd0, cfg_rate} * {16'd0, age[lead_slot + step[1:0]]};
+  assign product_next = {12'd0, cfg_rate} * {16'd0, age[product_slot]};
   assign total = {5'd0, current[47:24]} + {1'b0, product};
   assign filled = (total > {5'd0, cfg_cap}) ? cfg_cap : total[23:0];
-  assign aging = single ? stash_aging : bank_aging[target_index];
+  assign aging = single ? stash_aging : round_ages[target_index];
   assign idle_next = (aging && current[61:60] != 2'd3) ? current[61:60] + 2'd1 : current[61:60];
   assign limit = current[62] ? cfg_age_val : cfg_age_unval;
   assign expire = (limit != 2'd0) && (idle_next >= limit);
@@ -821,7 +822,7 @@ module qpv_budget_engine (
         end else begin
           mask <= ~bank_free;
           ready <= 4'd0;
-          lead_slot <= waited_slot;
+          product_slot <= waited_slot;
           step <= 3'd0;
           single <= 1'b0;
           freed <= 4'd0;
@@ -830,6 +831,8 @@ module qpv_budget_engine (
 
       STATE_REFILL: begin
         step <= step + 3'd1;
+        product_slot <= product_slot + 2'd1;
+        slot <= product_slot;
         if (step != 3'd0) begin
           freed[slot] <= freed_now;
           ready[slot] <= 1'b1;
@@ -852,7 +855,7 @@ module qpv_budget_engine (
         if (stash_read[77]) begin
           target_way <= stash_read[13];
           target_bucket <= stash_read[12:5];
-          lead_slot <= 2'd0;
+          product_slot <= 2'd0;
           step <= 3'd0;
           single <= 1'b1;
         end
@@ -882,21 +885,27 @@ module qpv_budget_engine (
     end
   end
 
-  // Count the rounds of each bank, which end at its last bucket
-  logic round_clk;
-
-  qpv_clock_gate u_round_gate (
-    .clk       (clk),
-    .enable    (rst | bank_finished),
-    .test_mode (test_mode),
-    .gated_clk (round_clk)
-  );
-
-  always_ff @(posedge round_clk) begin
+  // Owe each bank an aging round once an aging pass begins, and start an owed round at bucket 0
+  // A step of bucket 0 can be repeated within its round, so the round keeps the flag that its first step took.
+  always_ff @(posedge clk) begin
     if (rst) begin
-      round_count <= '0;
+      pass_began <= 1'b0;
+      aging_owed <= 4'hf;
+      round_ages <= 4'd0;
     end else begin
-      round_count[target_index] <= round_count[target_index] + 16'd1;
+      pass_began <= pass_end;
+      for (int b = 0; b < 4; b++) begin
+        if (pass_began && stash_aging) begin
+          aging_owed[b] <= 1'b1;
+        end else if ((state == STATE_DATA) && !kick && target_index == 2'(b) && target_bucket[6:0] == 7'd0) begin
+          aging_owed[b] <= 1'b0;
+        end
+        if ((state == STATE_DATA) && !kick && target_index == 2'(b) && target_bucket[6:0] == 7'd0) begin
+          round_ages[b] <= round_ages[b] | aging_owed[b];
+        end else if (bank_finished && target_index == 2'(b)) begin
+          round_ages[b] <= 1'b0;
+        end
+      end
     end
   end
 
