@@ -3756,7 +3756,7 @@ def stash_drop(run):
 
 # Entries of a pair whose other member finds no room and keeps sending
 def run_no_room_repeats():
-    run = Run("no_room_repeats", 4301, "misses")
+    run = Run("no_room_repeats", 4301, "floods")
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
     flood_settings(run)
@@ -3785,7 +3785,7 @@ SLOT_FLOOD_PERIOD = 48
 
 
 def run_flood_slot_writes():
-    run = Run("flood_slot_writes", 4101, "misses")
+    run = Run("flood_slot_writes", 4101, "floods")
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
     rng = run.random
@@ -3836,7 +3836,7 @@ STASH_FLOOD_PERIOD = 48
 
 
 def run_flood_stash_moves():
-    run = Run("flood_stash_moves", 4201, "misses")
+    run = Run("flood_stash_moves", 4201, "floods")
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
     flood_settings(run)
@@ -3872,10 +3872,10 @@ def run_flood_stash_moves():
     return run
 
 
-# Entry of a bank that the turn of busy banks leaves to passes of one parity
-# Under this flood a pass runs into its 3,072-tick limit after one of the two flooded banks. Pass 0 finishes way A's
-# upper bank and stops at the start of way B's lower bank, and pass 1 finishes that one, so only pass 1 visits the
-# idle entry before the probe. With AGE_SHIFT 1 pass 1 does not age.
+# Entry of a bank whose round spans a pass of each parity
+# Under this flood pass 0 runs into its 3,584-tick limit in way B's lower bank, row 28, and pass 1 finishes that bank,
+# so only pass 1 visits the idle entry before the probe. With AGE_SHIFT 1 pass 1 is not an aging pass, but the bank's
+# round began in pass 0 and took the aging round that pass 0 owed it.
 
 PARITY_PERIOD = 80
 PARITY_ROW = 100
@@ -3883,7 +3883,7 @@ PARITY_AGE = 0x11
 
 
 def run_aging_parity():
-    run = Run("aging_parity", 4501, "misses")
+    run = Run("aging_parity", 4501, "floods")
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
     rng = run.random
@@ -4837,10 +4837,6 @@ RUNS = {
 # Listed misses, which the design is known to fail and the bench runs only when asked
 MISSES = {
     "flood_held": run_flood_held,
-    "flood_slot_writes": run_flood_slot_writes,
-    "flood_stash_moves": run_flood_stash_moves,
-    "no_room_repeats": run_no_room_repeats,
-    "aging_parity": run_aging_parity,
 }
 
 # Flood cases, which make bench-floods runs
@@ -4850,6 +4846,10 @@ FLOODS = {
     "floods_slot_writes": run_floods_slot_writes,
     "floods_slot_writes_half": run_floods_slot_writes_half,
     "floods_slot3_writes": run_floods_slot3_writes,
+    "flood_slot_writes": run_flood_slot_writes,
+    "flood_stash_moves": run_flood_stash_moves,
+    "no_room_repeats": run_no_room_repeats,
+    "aging_parity": run_aging_parity,
 }
 FOLDERS = {"": RUNS, "misses": MISSES, "floods": FLOODS}
 
