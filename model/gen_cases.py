@@ -1011,12 +1011,13 @@ def carry_probe(run, traffic):
         traffic.later_fragment(address, CAP_PROBE_FRAGMENT)
 
 
-# Cycles from a packet's entry to its bank read and to its table write, from the first cycle of a tick to the first
-# write of that tick's refresh step, and from an insert that moves a victim to the stash to the write of the
-# kick-out move that follows with the engine idle
+# Cycles from a packet's entry to its bank read and to its table write, from the first cycle of a tick to the bank
+# read of that tick's refresh step and to the step's first write, with the engine idle and the bank free, and from an
+# insert that moves a victim to the stash to the write of the kick-out move that follows with the engine idle
 PACKET_READ = 27
 PACKET_WRITE = 32
-STEP_WRITE = 10
+STEP_READ = 3
+STEP_WRITE = 7
 KICK_WRITE = 34
 PARTIAL_BUCKET = 40
 
@@ -1024,39 +1025,87 @@ PARTIAL_BUCKET = 40
 def partial_refresh(run, traffic):
     """A refresh step that writes three slots of its bucket, then meets a new source of that bucket.
 
-    Four unvalidated sources fill a way-A bucket under AGE_UNVAL = 2. In the step's first write cycle a new
-    source of another bucket of the same bank writes slot 0 of its own row, which holds slot 0 of the step back,
-    and in the next a fifth source of the bucket reads the bank. It reaches cycle 28 one cycle later, and the step
-    is passed over with three slots written; those are aged once in this pass and stay stored.
+    Four unvalidated sources fill a way-A bucket under AGE_UNVAL = 2, and four more sources of that bucket fill the
+    bucket b of a fifth one. In the step's first write cycle a new source of another bucket of the same bank writes
+    slot 0 of its own row, which holds slot 0 of the step back, and in the next the fifth source reads the bucket,
+    which holds every slot. New sources of other buckets of the bank then write slot 0 of their rows in each cycle
+    until the fifth source writes, so the step writes the other three slots while slot 0 waits. The fifth source
+    finds both its buckets full and takes slot 0 as its victim slot, which moves the entry there to the stash, and the
+    step leaves that slot to it. The three written slots are aged once in this pass and stay stored, and so do the
+    fifth source and the moved entry.
     """
     budgets = Budgets(run, traffic)
     table = run.block.table
     rng = run.random
     bucket = PARTIAL_BUCKET
-    members = same_bucket_addresses(rng, model.DEFAULT_SEED, model.SLOTS + 1, bucket)
+
+    # Pick five sources of the bucket that share their bucket b
+    groups = {}
+    index = 0
     while True:
-        writer = random_address(rng, 0)
-        a = model.budget_hash(writer, model.DEFAULT_SEED)[0]
-        if a != bucket and a >> 7 == bucket >> 7 and table.ways[0][a] == [None] * model.SLOTS:
-            break
+        address = ipv4_address(198, 18 + (index >> 16), (index >> 8) & 0xFF, index & 0xFF)
+        index += 1
+        a, f, _, b = model.budget_hash(address, table.seed)
+        if a == bucket:
+            group = groups.setdefault(b, {})
+            group.setdefault(f, address)
+            if len(group) == model.SLOTS + 1:
+                break
+    pair = list(group.values())
 
-    # Fill the bucket shortly before its visit in pass 0
-    visit = tick_cycle(run, bucket + 1)
-    run.free = max(run.free, visit - 400)
-    for address in members[:model.SLOTS]:
+    # Pick the other members and the writers
+    fingerprints = set(group)
+    members = []
+    while len(members) < model.SLOTS:
+        address = random_address(rng, 0)
+        a, f, _, b_member = model.budget_hash(address, table.seed)
+        if a == bucket and b_member != b and f not in fingerprints:
+            fingerprints.add(f)
+            members.append(address)
+    writers = []
+    rows = {bucket}
+    while len(writers) < PACKET_WRITE - PACKET_READ:
+        address = random_address(rng, 0)
+        a = model.budget_hash(address, table.seed)[0]
+        if a >> 7 == bucket >> 7 and a not in rows and table.ways[0][a] == [None] * model.SLOTS:
+            rows.add(a)
+            writers.append(address)
+
+    # Fill both buckets shortly before the visit
+    read = tick_cycle(run, bucket + 1) + STEP_READ
+    run.free = max(run.free, read - 400)
+    for address in members + pair[:-1]:
         budgets.reflection(address, 100)
+    if [table.source(address).place for address in members + pair[:-1]] != \
+            [(0, bucket, slot) for slot in range(model.SLOTS)] + [(1, b, slot) for slot in range(model.SLOTS)]:
+        raise ValueError("%s: bucket %02x and its partner not filled in order" % (run.name, bucket))
+    if table.victim_counter != 0:
+        raise ValueError("%s: victim slot %d, not slot 0" % (run.name, table.victim_counter))
+    moved = table.source(members[0])
 
-    # Block one slot of the step's first write, then meet it
-    write = visit + STEP_WRITE
-    run.free = write - PACKET_WRITE
-    budgets.reflection(writer, 100)
-    run.free = write + 1 - PACKET_READ
-    budgets.reflection(members[-1], 100)
+    # Hold slot 0 until the fifth source writes it
+    first_write = read + STEP_WRITE - STEP_READ
+    writes = [first_write] + list(range(first_write + 2, first_write + 1 + PACKET_WRITE - PACKET_READ))
+    for write, address in zip(writes, writers):
+        run.free = write - PACKET_WRITE
+        budgets.reflection(address, 100)
+    run.free = first_write + 1 - PACKET_READ
+    budgets.reflection(pair[-1], 100)
+    if table.source(pair[-1]).place != (0, bucket, 0) or moved.place[0] != "stash":
+        raise ValueError("%s: fifth source not stored in the victim slot" % run.name)
 
-    # Find the written slots still stored, over budget for a fragment longer than CAP
+    # The model follows no kick-out moves, so place the moved entry where its move takes it, in slot 0 of its empty
+    # bucket b
     run.idle(200)
-    for address in members[1:model.SLOTS]:
-        traffic.later_fragment(address, 700)
+    if table.ways[1][moved.b] != [None] * model.SLOTS:
+        raise ValueError("%s: bucket b of the moved entry not empty" % run.name)
+    table.forget(moved)
+    table.put(moved, (1, moved.b, 0))
+
+    # Find every source stored, over budget for a fragment longer than CAP
+    for address in members[1:] + [pair[-1], members[0]]:
+        if traffic.later_fragment(address, 700).outcome != 1:
+            raise ValueError("%s: source %08x not found over budget" % (run.name, address & model.MASK32))
 
 
 def blocked_kick(run, traffic):
