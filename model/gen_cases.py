@@ -4358,28 +4358,36 @@ def sweep_resume(run):
     read_table(run)
 
 
-# Rows of way B's upper bank whose steps a flood stops in their write: the first in pass 0 before any slot is
-# written, the second in pass 1 after three slots are written. In pass 0 a short flood first holds the step's
-# read for the 8 cycles after which the stash step runs early, and the step reads its row at the next tick. The
-# first long flood reads the bank from WRITE_STALL_AHEAD cycles before that step's first write. The second reads
-# it from the cycle after that write, in which a new source of another row of the bank writes slot 0. Each long
-# flood outlasts the step's 256 cycles of waiting by about 60.
+# Rows of way B's upper bank whose steps wait in their write, and the tick of the early stash step of pass 0. In
+# pass 0 a short flood holds the read of the first row's step for the 8 cycles after which the stash step runs early,
+# and the step reads its row at the next tick. Requests for that row then read it in every cycle from the second one
+# after the step's read. In pass 1 the writes of sources stored in slot 3 of other rows of the bank take that slot's
+# macro in every cycle from the sixth one after the read of the second row's step. Each flood outlasts the step's 256
+# cycles of waiting by about 60.
 WRITE_STALL_ROWS = (40, 72)
 WRITE_STALL_TICK = model.BUCKETS + model.BUCKETS // 2 + WRITE_STALL_ROWS[0] + 1
-WRITE_STALL_AHEAD = 3
 WRITE_STALL_FLOOD_CYCLES = 320
+WRITE_STALL_ROW_SOURCES = 32
+WRITE_STALL_WRITERS = 2
 STASH_FLOOD_CYCLES = 12
 
 
 def sweep_write_stall(run):
-    """Steps that read their bucket and then wait 256 cycles for a write, with no other bank open in the pass.
+    """Steps that read their bucket and then wait 256 cycles to write it, with no other bank open in the pass.
 
-    Every pass ages, AGE_UNVAL = 1 and AGE_VAL = 0. Validated sources fill two way-A buckets, so the unvalidated
-    sources E and F of those buckets are stored in the two rows of way B's upper bank. In pass 0 the stash step
-    runs early, and a flood then stops the step of E's row after its read, which ends the pass. Nothing is
-    written, so E is found over budget after the flood, and pass 1 resumes the bank at E's row and frees E. In pass 1 a flood stops the step of F's row after it wrote every slot
-    but F's. That bank's pass 2 then starts at the row after F's, so F is still found over budget after the row's
-    visit in a resumed pass 2, and it is gone after the visit in pass 3.
+    Every pass ages, AGE_UNVAL = 1 and AGE_VAL = 0. Validated sources fill a way-A bucket, so the unvalidated source E
+    of that bucket is stored in the first row of way B's upper bank. In pass 0 the stash step runs early, and
+    requests for E's row then read that row in every cycle after the step of the row has read it. They hold every
+    write of the step, which is passed over with nothing written and ends the pass. E is found over budget after the
+    flood, and pass 1 resumes the bank at E's row and frees E.
+
+    A closed bucket pair fills a way-A bucket and the second row, with the unvalidated source F last, in slot 3, and
+    validated sources in the other slots. No word has waited for the lookup since the reset, so the step of that row
+    refreshes slot 0 first and F last. In pass 1 validated sources stored in slot 3 of other rows of the bank are
+    charged in every cycle after the step has read the row. The step writes slots 0 to 2, while F's word waits for
+    the macro that their writes take, and it is passed over after 256 cycles. The bank's pass 2 then starts at the
+    row after F's, so F is still found over budget after the row's visit in a pass 2 that resumed there, and it is
+    gone after the visit in pass 3.
     """
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
@@ -4390,54 +4398,83 @@ def sweep_write_stall(run):
     run.free = max(run.free, ready)
     rows = [model.BUCKETS // 2 + row for row in WRITE_STALL_ROWS]
 
-    # Pick E and F, each with four sources of its bucket a
-    held = []
-    fingerprints = set()
-    for row in rows:
-        while True:
-            address = ipv4_address(100, 128 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
-            a, f, _, b = model.budget_hash(address, table.seed)
-            if b == row and RESUME_BUCKETS_A[0] <= a < RESUME_BUCKETS_A[1] and (a, f) not in table.sources and \
-                    all(a != other[1] for other in held):
-                break
-        fingerprints.add(f)
-        fillers = []
-        while len(fillers) < model.SLOTS:
-            filler = ipv4_address(100, 192 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
-            a_filler, f_filler, _, _ = model.budget_hash(filler, table.seed)
-            if a_filler == a and f_filler not in fingerprints:
-                fingerprints.add(f_filler)
-                fillers.append(filler)
-        held.append((address, a, fillers))
-
-    # Fill each bucket a, then store its held source in its bucket b
-    for (address, a, fillers), row in zip(held, rows):
-        for filler in fillers:
-            if budgets.token(filler, rng.choice(CLIENT_PORTS)).outcome != 0:
-                raise ValueError("%s: filler of bucket %02x not stored" % (run.name, a))
-        if budgets.reflection(address, 590).outcome != 0 or table.source(address).place[:2] != (1, row):
-            raise ValueError("%s: held entry of row %02x not stored in way B" % (run.name, row))
-    if traffic.now(run.free + PACKET_WRITE) + 2 >= min(a for _, a, _ in held) + 1:
-        raise ValueError("%s: inserts meet the steps of their buckets a" % run.name)
-    sources = [table.source(address) for address, _, _ in held]
-
-    # Pick a new validated source of a full bucket a whose bucket b is an empty row of the same bank
+    # Pick E and four sources of its bucket a
     while True:
-        writer = ipv4_address(100, 128 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
-        a, f, _, b = model.budget_hash(writer, table.seed)
-        if a in [bucket for _, bucket, _ in held] and b >> 7 == 1 and b not in rows and \
-                (a, f) not in table.sources and table.ways[1][b] == [None] * model.SLOTS:
+        held = ipv4_address(100, 128 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+        a, f, _, b = model.budget_hash(held, table.seed)
+        if b == rows[0] and RESUME_BUCKETS_A[0] <= a < RESUME_BUCKETS_A[1] and (a, f) not in table.sources:
             break
-    flooders = [address for address in flood_sources(rng, (1, 1), (-1, rows[0]))
-                if model.budget_hash(address, table.seed)[3] != rows[1]]
+    fingerprints = {f}
+    fillers = []
+    while len(fillers) < model.SLOTS:
+        address = ipv4_address(100, 192 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+        a_filler, f_filler, _, _ = model.budget_hash(address, table.seed)
+        if a_filler == a and f_filler not in fingerprints:
+            fingerprints.add(f_filler)
+            fillers.append(address)
 
-    def flood(start, cycles=WRITE_STALL_FLOOD_CYCLES):
+    # Pick the pair of F's row
+    groups = {}
+    index = 0
+    while True:
+        address = ipv4_address(100, 64 + (index >> 16), (index >> 8) & 0xFF, index & 0xFF)
+        index += 1
+        a_pair, f_pair, _, b_pair = model.budget_hash(address, table.seed)
+        if b_pair == rows[1] and model.BUCKETS // 4 <= a_pair < model.BUCKETS // 2 and a_pair != a and \
+                (a_pair, f_pair) not in table.sources:
+            members = groups.setdefault(a_pair, {})
+            members.setdefault(f_pair, address)
+            if len(members) == 2 * model.SLOTS:
+                break
+    pair = list(members.values())
+
+    # Pick the writers' pairs, clear of E's and F's rows
+    found, _ = bucket_groups(table.seed, [(2 * model.SLOTS, 1, 1)] * (WRITE_STALL_WRITERS + 1))
+    writer_pairs = [group for group in found if model.budget_hash(group[0], table.seed)[3] not in rows]
+    writer_pairs = writer_pairs[:WRITE_STALL_WRITERS]
+    if len(writer_pairs) < WRITE_STALL_WRITERS:
+        raise ValueError("%s: too few writer pairs clear of the held rows" % run.name)
+    writers = [group[-1] for group in writer_pairs]
+    ports = {}
+
+    # Store E, F and the writers behind their buckets' other sources
+    for filler in fillers:
+        if budgets.token(filler, rng.choice(CLIENT_PORTS)).outcome != 0:
+            raise ValueError("%s: filler of bucket %02x not stored" % (run.name, a))
+    if budgets.reflection(held, 590).outcome != 0 or table.source(held).place[:2] != (1, rows[0]):
+        raise ValueError("%s: E not stored in way B" % run.name)
+    for address in pair[:-1] + [address for group in writer_pairs for address in group]:
+        ports[address] = rng.choice(CLIENT_PORTS)
+        if budgets.token(address, ports[address]).outcome != 0:
+            raise ValueError("%s: member of a pair not stored" % run.name)
+    if budgets.reflection(pair[-1], 590).outcome != 0 or table.source(pair[-1]).place != (1, rows[1], 3):
+        raise ValueError("%s: F not stored in slot 3 of its row" % run.name)
+    for address in writers:
+        if table.source(address).place[::2] != (1, 3):
+            raise ValueError("%s: writer not stored in slot 3 of way B" % run.name)
+    stored_a = [a, a_pair] + [model.budget_hash(group[0], table.seed)[0] for group in writer_pairs]
+    if traffic.now(run.free + PACKET_WRITE) + 2 >= min(stored_a) + 1:
+        raise ValueError("%s: inserts meet the steps of their buckets a" % run.name)
+    sources = [table.source(held), table.source(pair[-1])]
+
+    # Pick absent sources of E's row. Their buckets a lie in way A's upper bank, so that pass 1 can start at way A's
+    # lower bank while they go on.
+    row_sources = []
+    while len(row_sources) < WRITE_STALL_ROW_SOURCES:
+        address = ipv4_address(10, 67, rng.randrange(256), rng.randrange(1, 255))
+        a_row, f_row, _, b_row = model.budget_hash(address, table.seed)
+        if b_row == rows[0] and a_row >> 7 == 1 and (a_row, f_row) not in table.sources and \
+                address not in row_sources:
+            row_sources.append(address)
+
+    def flood(start, cycles):
         if start < run.free:
             raise ValueError("%s: flood at cycle %d too late" % (run.name, start))
         run.free = start
         for index in range(cycles):
-            header = ethernet(0x0800) + ipv4_header(flooders[index % len(flooders)], 42, fragment=185)
-            run.send(header, 64)
+            header = ethernet(0x0800) + ipv4_header(row_sources[index % len(row_sources)], 42, fragment=185)
+            if run.send(header, 64).outcome != 0:
+                raise ValueError("%s: flood packet not forwarded" % run.name)
 
     def found(source, address):
         original = run.block.possible_states
@@ -4464,24 +4501,24 @@ def sweep_write_stall(run):
             raise ValueError("%s: fragment of the freed entry %s not forwarded" % (run.name, address))
         run.idle(4)
 
-    # Run the stash step of pass 0 early, then hold the bank from just after the read of E's row
+    # Run the stash step of pass 0 early, then flood E's row
     first = WRITE_STALL_TICK
     flood(tick_cycle(run, first) + 1 - PACKET_READ, STASH_FLOOD_CYCLES)
-    flood(tick_cycle(run, first + 1) + STEP_WRITE - WRITE_STALL_AHEAD - PACKET_READ)
+    flood(tick_cycle(run, first + 1) + STEP_READ + 2 - PACKET_READ, WRITE_STALL_FLOOD_CYCLES)
 
     # Find E still stored, since nothing of its row was written
     run.free = max(run.free, tick_cycle(run, first + SCHEDULE_TICK))
-    found(sources[0], held[0][0])
+    found(sources[0], held)
 
-    # Block slot 0 of the step of F's row in pass 1 for one cycle, then hold the bank
+    # Charge the writers in turn from the step of F's row
     second = first + SWEEP_STEPS - model.BUCKETS // 2 + WRITE_STALL_ROWS[1] - WRITE_STALL_ROWS[0]
-    write = tick_cycle(run, second) + STEP_WRITE
-    if write - PACKET_WRITE < run.free:
-        raise ValueError("%s: writer of tick %d too late" % (run.name, second))
-    run.free = write - PACKET_WRITE
-    if budgets.token(writer, rng.choice(CLIENT_PORTS)).outcome != 0 or table.source(writer).place != (1, b, 0):
-        raise ValueError("%s: writer not stored in slot 0 of way B" % run.name)
-    flood(write + 1 - PACKET_READ)
+    start = tick_cycle(run, second) + STEP_READ + 1 - PACKET_READ
+    if start < run.free:
+        raise ValueError("%s: writers of tick %d too late" % (run.name, second))
+    run.free = start
+    for index in range(WRITE_STALL_FLOOD_CYCLES):
+        writer = writers[index % len(writers)]
+        budgets.short(writer, ports[writer], 64)
 
     # Check F between the visit of its row in a pass 2 that resumed there and the visit in pass 3, and E, which
     # pass 1 has freed. A sweep that resumed the bank at F's row would have freed F by now, and one that moved the
@@ -4491,12 +4528,12 @@ def sweep_write_stall(run):
     run.free = max(run.free, tick_cycle(run, (resumed + revisit) // 2))
     if not resumed + 64 < traffic.now(run.free + model.CYCLE_BUDGET_NOW) < revisit - 64:
         raise ValueError("%s: check of the partly written row outside its window" % run.name)
-    found(sources[1], held[1][0])
-    gone(sources[0], held[0][0])
+    found(sources[1], pair[-1])
+    gone(sources[0], held)
 
     # Find F gone after its row's visit in pass 3
     run.free = max(run.free, tick_cycle(run, revisit + 40))
-    gone(sources[1], held[1][0])
+    gone(sources[1], pair[-1])
     read_table(run)
 
 
