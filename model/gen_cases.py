@@ -661,16 +661,17 @@ def run_charges():
 
 
 # Ticks of the turn after a pass ended by the stash step. The first flood holds both lower banks until pass 0 is
-# cut at 3,072 ticks in way B's lower bank, which pass 1 resumes at row 88 and finishes before the stash step. The
-# flood ends 50 ticks after the cut, so a pass-over any later would let pass 0 finish the bank and pass 1 free P.
-# P is stored in row 0 of that bank during pass 1, and the second flood holds way A's lower bank and way B's
-# upper bank from shortly before pass 2 starts at tick 3,820.
-STASH_TURN_CUT_END = 3122
-STASH_TURN_STORE = 3485
-STASH_TURN_FLOOD = 3760
-STASH_TURN_CHECK = 3985
-STASH_TURN_END = 4360
-STASH_TURN_PERIOD = 48
+# cut at 3,584 ticks in way B's lower bank, which pass 1 resumes at row 88 and finishes before the stash step. A
+# flooded bank takes one step in each period, at its free cycle, so pass 0 is still in that bank at 3,584 ticks. The
+# flood ends 50 ticks after the cut, so a pass-over any later would let pass 0 finish the bank and pass 1 free P. P
+# is stored in row 0 of that bank during pass 1, and the second flood holds way A's lower bank and way B's upper bank
+# from shortly before pass 2 starts at tick 4,332.
+STASH_TURN_CUT_END = 3634
+STASH_TURN_STORE = 3997
+STASH_TURN_FLOOD = 4272
+STASH_TURN_CHECK = 4497
+STASH_TURN_END = 4872
+STASH_TURN_PERIOD = 58
 
 
 def stash_turn(run):
@@ -776,28 +777,28 @@ def stash_turn(run):
     read_table(run)
 
 
-# Ticks of the pass-over at 3,072 ticks. A flood of both lower banks holds way B's lower bank late in pass 0 but
-# pauses from CUT_GAP[0] to CUT_GAP[1], so its requests leave the bank free when pass 0 reaches 3,072 ticks near
-# tick 3,073. The pass must still be cut at the first wait after the pause, near tick 3,082, because the pass timer
-# stays at 3,072 until the pass ends. The odd TICK_CYCLES keeps a timer that only passes through 3,072 from being
+# Ticks of the pass-over at 3,584 ticks. A flood of both lower banks holds way B's lower bank late in pass 0 but
+# pauses from CUT_GAP[0] to CUT_GAP[1], so its requests leave the bank free when pass 0 reaches 3,584 ticks at tick
+# 3,584. The pass must still be cut at the first wait after the pause, near tick 3,594, because the pass timer stays
+# at 3,584 until the pass ends. The odd TICK_CYCLES keeps a timer that only passes through 3,584 from being
 # caught by chance. Pass 1 then steps way B's upper bank and way A's upper bank at 7 cycles a step while the flood
 # goes on. Row CUT_ROW of way A's upper bank is visited near tick CUT_VISIT, and the two checks lie CUT_MARGIN ticks
 # on either side of it, so a cut 60 ticks early or late moves the visit past one of them.
 CUT_TICK_CYCLES = 5
 CUT_PERIOD = 80
 CUT_ROW = 32
-CUT_STORE = 3000
-CUT_GAP = (3062, 3076)
-CUT_VISIT = 3310
+CUT_STORE = 3512
+CUT_GAP = (3574, 3588)
+CUT_VISIT = 3822
 CUT_MARGIN = 25
 
 
 def pass_cut(run):
-    """The pass-over of a flooded bank at the first wait after pass 0 has run 3,072 ticks.
+    """The pass-over of a flooded bank at the first wait after pass 0 has run 3,584 ticks.
 
     AGE_UNVAL = 1, AGE_VAL = 0 and every pass ages. Both lower banks are flooded from the start of pass 0 with one
     free cycle in every CUT_PERIOD, so pass 0 finishes the upper banks and way A's lower bank and is still in way B's
-    lower bank at 3,072 ticks. The flood pauses across that moment and the pass is cut at the first wait after it.
+    lower bank at 3,584 ticks. The flood pauses across that moment and the pass is cut at the first wait after it.
     The unvalidated probe Q is stored in row CUT_ROW of way A's upper bank late in pass 0 and charged to 0, and its
     visit in pass 1 frees it. A fragment sent CUT_MARGIN ticks before that visit finds Q over budget, and one sent
     CUT_MARGIN ticks after it finds no entry and is forwarded.
@@ -841,7 +842,7 @@ def pass_cut(run):
     if budgets.budget(probe) not in (0, 1):
         raise ValueError("%s: Q holds %s bytes after its charge" % (run.name, budgets.budget(probe)))
 
-    # Pause the flood across 3,072 ticks of pass 0
+    # Pause the flood across 3,584 ticks of pass 0
     flood(CUT_GAP[0])
     run.free = max(run.free, tick_cycle(run, CUT_GAP[1]))
 
@@ -2294,7 +2295,7 @@ def run_malformed():
     run.read(model.REG_COUNTER + 2 * model.COUNT_PACKETS, max(run.ring_next, run.free + 100))
     run.read(model.REG_CONTROL)
 
-    # Start again for a pass-over at the first wait after 3,072 ticks
+    # Start again for a pass-over at the first wait after 3,584 ticks
     start_over(run, 3035)
     pass_cut(run)
     return run
