@@ -83,7 +83,6 @@ module qpv_budget_engine (
   logic [3:0][63:0] buffer;
   logic [3:0]       mask;
   logic [3:0]       ready;
-  logic             wrote;
   logic [1:0]       product_slot;
   logic [1:0]       slot;
   logic [1:0]       waited_slot;
@@ -357,7 +356,6 @@ module qpv_budget_engine (
   logic step_done;
   logic pass_end;
   logic bank_taken;
-  logic untouched;
   logic give_way;
 
   always_comb begin
@@ -410,21 +408,21 @@ module qpv_budget_engine (
   assign stash_end = stash_last & (stash_commit | stash_skip | ((state == STATE_STASH_LOAD) & ~stash_read[77]));
   assign step_done = bank_step_done | stash_end;
 
-  // Pass over a bank that requests hold for 256 cycles, or at a wait once the pass has run for 3,584 ticks
+  // Pass over a bank that requests hold for 256 cycles, or at a read once the pass has run for 3,584 ticks
   // A step that can neither read nor write its bank because of requests leaves that bank for the rest of the
-  // pass, and the bank's next pass resumes at the same bucket. The pass can then end without it, so a flood
-  // never keeps the other banks and the stash from their next visit for much more than 3,584 ticks. A step that
-  // has written part of its bucket is passed over only after the 256 cycles, since its next word usually needs
-  // just one cycle in which the lookup leaves its macro free.
+  // pass. The pass can then end without it, so a flood never keeps the other banks and the stash from their next
+  // visit for much more than 3,584 ticks. A step held at its read resumes at the same bucket in the bank's next
+  // pass. A step held at its write, where requests keep reading its row or writing one word's macro, resumes at
+  // the bucket after it, so such a flood costs that one bucket a pass and not the rest of the bank. A step
+  // that has read its bucket is not cut at 3,584 ticks, since its words usually need only a few cycles.
   logic stalled;
   logic pass_late;
   logic stall_skip;
 
-  assign untouched = ~wrote;
   assign stalled = ~kick & (((state == STATE_READ) & ~read_valid)
                             | ((state == STATE_WRITE) & (slot_commit == 4'd0) & write_blocked));
   assign pass_late = pass_ticks == PASS_LATE;
-  assign stall_skip = stalled & ((stall_count == STALL_LIMIT) | (pass_late & untouched));
+  assign stall_skip = stalled & ((stall_count == STALL_LIMIT) | (pass_late & (state == STATE_READ)));
 
   // A pass ends when every bank and the stash are done. The stash normally comes last.
   assign pass_end = (bank_step_done & stash_done & (target_bucket[6:0] == 7'd127)
@@ -439,11 +437,11 @@ module qpv_budget_engine (
   assign early_stash = (state == STATE_READ) & ~kick & ~read_valid & (busy_count == 3'd7) & ~stash_done;
   assign sweep_rotate = (state == STATE_READ) & ~kick & ~read_valid & (busy_count[1:0] == 2'd3) & ~early_stash;
 
-  // Give up a write that has not started once it has waited for eight cycles and other sweep work can go.
-  // Nothing is written, so the step is simply repeated later. The eight cycles keep a step that has done its
-  // refill from being thrown away on every short burst. A kick-out move gives way to requests on its bank.
-  assign give_way = (state == STATE_WRITE) & ~abort & ~commit & (kick ? bank_taken : (stalled & untouched))
-                    & other_free & (busy_count == 3'd7);
+  // Give up a kick-out move's write once requests have read its bank for eight cycles and sweep work can go.
+  // Nothing is written, so the move is simply repeated later. A bucket step holds its words until they are
+  // written, because giving way would only read the same row again.
+  assign give_way = (state == STATE_WRITE) & kick & ~abort & ~commit & bank_taken & other_free
+                    & (busy_count == 3'd7);
 
   // Chain the next row of the bank onto a finished write
   // The read of the next row shares the write's cycle, which is safe because the two rows differ. On a bank
@@ -577,7 +575,6 @@ module qpv_budget_engine (
       stall_count <= 8'd0;
       claimed <= 4'd0;
       held_occupied <= 4'd0;
-      wrote <= 1'b0;
       waited_slot <= 2'd0;
       kick_clear <= 1'b0;
     end else begin
@@ -600,7 +597,6 @@ module qpv_budget_engine (
         STATE_IDLE: begin
           wait_count <= 4'd0;
           busy_count <= 3'd0;
-          wrote <= 1'b0;
           if (take_kick) begin
             kick <= 1'b1;
             kick_turn <= 1'b0;
@@ -655,7 +651,6 @@ module qpv_budget_engine (
         STATE_DATA: begin
           spoiled <= spoiled | (kick & conflict);
           claimed <= kick ? 4'd0 : lookup_claim;
-          wrote <= 1'b0;
           for (int k = 0; k < 4; k++) begin
             held_occupied[k] <= bank_data[k][63];
           end
@@ -669,7 +664,6 @@ module qpv_budget_engine (
         STATE_REFILL: begin
           spoiled <= spoiled | hazard;
           claimed <= slot_hold;
-          wrote <= wrote | (slot_commit != 4'd0);
           if (single && step == 3'd1) begin
             state <= STATE_STASH_WRITE;
           end else if (step == 3'd4) begin
@@ -680,22 +674,15 @@ module qpv_budget_engine (
         STATE_WRITE: begin
           spoiled <= spoiled | hazard;
           claimed <= slot_hold;
-          wrote <= wrote | (slot_commit != 4'd0);
           if (abort) begin
             state <= STATE_IDLE;
             kick_pointer <= kick_entry + 3'd1;
           end else if (give_way) begin
             state <= STATE_IDLE;
-            if (kick) begin
-              kick_pointer <= kick_entry + 3'd1;
-            end else begin
-              bank_pointer <= target_index + 2'd1;
-            end
+            kick_pointer <= kick_entry + 3'd1;
           end else if (stall_skip) begin
             state <= STATE_IDLE;
-            if (!untouched) begin
-              row_position[target_index] <= target_bucket[6:0] + 7'd1;
-            end
+            row_position[target_index] <= target_bucket[6:0] + 7'd1;
             if (pass_end) begin
               bank_pointer <= 2'd0;
               bank_done <= 4'd0;
@@ -706,7 +693,7 @@ module qpv_budget_engine (
           end else begin
             if (kick && !bank_taken) begin
               wait_count <= wait_count + 4'd1;
-            end else if ((kick || stalled) && busy_count != 3'd7) begin
+            end else if (kick && busy_count != 3'd7) begin
               busy_count <= busy_count + 3'd1;
             end
             if (chain) begin
