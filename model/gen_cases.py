@@ -4359,36 +4359,40 @@ def sweep_resume(run):
     read_table(run)
 
 
-# Rows of way B's upper bank whose steps wait in their write, and the tick of the early stash step of pass 0. In
-# pass 0 a short flood holds the read of the first row's step for the 8 cycles after which the stash step runs early,
-# and the step reads its row at the next tick. Requests for that row then read it in every cycle from the second one
-# after the step's read. In pass 1 the writes of sources stored in slot 3 of other rows of the bank take that slot's
-# macro in every cycle from the sixth one after the read of the second row's step. Each flood outlasts the step's 256
-# cycles of waiting by about 60.
+# Rows of the steps that wait in their write, E's in way A's upper bank and F's in way B's upper bank, and the tick
+# of E's step in pass 0. Requests for E's row then read it in every cycle from the second one after the step's read,
+# and G, a source of that row stored in one of the first four rows of way B's lower bank, is looked up among them
+# 200 cycles in. In pass 1 the writes of sources stored in slot 3 of other rows of way B's upper bank take that
+# slot's macro in every cycle from the sixth one after the read of F's row. Each flood outlasts the step's 256 cycles
+# of waiting by about 60.
 WRITE_STALL_ROWS = (40, 72)
-WRITE_STALL_TICK = model.BUCKETS + model.BUCKETS // 2 + WRITE_STALL_ROWS[0] + 1
+WRITE_STALL_TICK = model.BUCKETS // 2 + WRITE_STALL_ROWS[0] + 1
 WRITE_STALL_FLOOD_CYCLES = 320
+WRITE_STALL_PROBE = 200
+WRITE_STALL_OTHER_ROWS = 4
 WRITE_STALL_ROW_SOURCES = 32
 WRITE_STALL_WRITERS = 2
-STASH_FLOOD_CYCLES = 12
 
 
 def sweep_write_stall(run):
-    """Steps that read their bucket and then wait 256 cycles to write it, with no other bank open in the pass.
+    """Steps that read their bucket and then wait 256 cycles to write it, with nothing or with three slots written.
 
-    Every pass ages, AGE_UNVAL = 1 and AGE_VAL = 0. Validated sources fill a way-A bucket, so the unvalidated source E
-    of that bucket is stored in the first row of way B's upper bank. In pass 0 the stash step runs early, and
-    requests for E's row then read that row in every cycle after the step of the row has read it. They hold every
-    write of the step, which is passed over with nothing written and ends the pass. E is found over budget after the
-    flood, and pass 1 resumes the bank at E's row and frees E.
+    Every pass ages, AGE_UNVAL = 1 and AGE_VAL = 0. Validated sources and the unvalidated source E fill a bucket of
+    way A's upper bank, so the unvalidated source G of that bucket is stored in one of the first rows of way B's
+    lower bank. In pass 0 requests for E's row read that row in every cycle from the second one after the step of
+    the row has read it. They hold every write of the step, which keeps the engine and is passed over after 256
+    cycles with nothing written. G is found over budget late in that wait, since no step of way B's lower bank has
+    run, though that bank is free and not yet finished. Pass 1 resumes way A's upper bank at the row after E's, so
+    E is still found over budget after the visit that a pass 1 resumed at E's row would have made, and it is gone
+    after the visit in pass 2.
 
-    A closed bucket pair fills a way-A bucket and the second row, with the unvalidated source F last, in slot 3, and
-    validated sources in the other slots. No word has waited for the lookup since the reset, so the step of that row
-    refreshes slot 0 first and F last. In pass 1 validated sources stored in slot 3 of other rows of the bank are
-    charged in every cycle after the step has read the row. The step writes slots 0 to 2, while F's word waits for
-    the macro that their writes take, and it is passed over after 256 cycles. The bank's pass 2 then starts at the
-    row after F's, so F is still found over budget after the row's visit in a pass 2 that resumed there, and it is
-    gone after the visit in pass 3.
+    A closed bucket pair fills a way-A bucket and F's row in way B's upper bank, with validated sources in slots 0
+    to 2 of the row and the unvalidated source F in slot 3, stored in pass 1 once pass 0 has visited the row. No word
+    has waited for the lookup since the reset, so the step of that row in pass 1 refreshes slot 0 first and F last.
+    Validated sources stored in slot 3 of other rows of the bank are charged in every cycle after the step has read
+    the row. The step writes slots 0 to 2, while F's word waits for the macro that their writes take, and it is
+    passed over after 256 cycles. The bank's pass 2 then starts at the row after F's, so F is still found over
+    budget after the row's visit in a pass 2 that resumed there, and it is gone after the visit in pass 3.
     """
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
@@ -4399,15 +4403,21 @@ def sweep_write_stall(run):
     run.free = max(run.free, ready)
     rows = [model.BUCKETS // 2 + row for row in WRITE_STALL_ROWS]
 
-    # Pick E and four sources of its bucket a
+    # Pick E, G and the fillers of E's row
     while True:
         held = ipv4_address(100, 128 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
-        a, f, _, b = model.budget_hash(held, table.seed)
-        if b == rows[0] and RESUME_BUCKETS_A[0] <= a < RESUME_BUCKETS_A[1] and (a, f) not in table.sources:
+        a, f, _, _ = model.budget_hash(held, table.seed)
+        if a == rows[0] and (a, f) not in table.sources:
             break
     fingerprints = {f}
+    while True:
+        other = ipv4_address(100, 192 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
+        a_other, f_other, _, b_other = model.budget_hash(other, table.seed)
+        if a_other == a and b_other < WRITE_STALL_OTHER_ROWS and f_other not in fingerprints:
+            fingerprints.add(f_other)
+            break
     fillers = []
-    while len(fillers) < model.SLOTS:
+    while len(fillers) < model.SLOTS - 1:
         address = ipv4_address(100, 192 + rng.randrange(64), rng.randrange(256), rng.randrange(1, 255))
         a_filler, f_filler, _, _ = model.budget_hash(address, table.seed)
         if a_filler == a and f_filler not in fingerprints:
@@ -4421,7 +4431,7 @@ def sweep_write_stall(run):
         address = ipv4_address(100, 64 + (index >> 16), (index >> 8) & 0xFF, index & 0xFF)
         index += 1
         a_pair, f_pair, _, b_pair = model.budget_hash(address, table.seed)
-        if b_pair == rows[1] and model.BUCKETS // 4 <= a_pair < model.BUCKETS // 2 and a_pair != a and \
+        if b_pair == rows[1] and model.BUCKETS // 4 <= a_pair < model.BUCKETS // 2 and \
                 (a_pair, f_pair) not in table.sources:
             members = groups.setdefault(a_pair, {})
             members.setdefault(f_pair, address)
@@ -4430,41 +4440,42 @@ def sweep_write_stall(run):
     pair = list(members.values())
 
     # Pick the writers' pairs, clear of E's and F's rows
-    found, _ = bucket_groups(table.seed, [(2 * model.SLOTS, 1, 1)] * (WRITE_STALL_WRITERS + 1))
-    writer_pairs = [group for group in found if model.budget_hash(group[0], table.seed)[3] not in rows]
+    found, _ = bucket_groups(table.seed, [(2 * model.SLOTS, 1, 1)] * (WRITE_STALL_WRITERS + 2))
+    writer_pairs = [group for group in found if model.budget_hash(group[0], table.seed)[0] != rows[0] and
+                    model.budget_hash(group[0], table.seed)[3] != rows[1]]
     writer_pairs = writer_pairs[:WRITE_STALL_WRITERS]
     if len(writer_pairs) < WRITE_STALL_WRITERS:
         raise ValueError("%s: too few writer pairs clear of the held rows" % run.name)
     writers = [group[-1] for group in writer_pairs]
     ports = {}
 
-    # Store E, F and the writers behind their buckets' other sources
+    # Store E, G, the writers and F's pair but F
     for filler in fillers:
         if budgets.token(filler, rng.choice(CLIENT_PORTS)).outcome != 0:
             raise ValueError("%s: filler of bucket %02x not stored" % (run.name, a))
-    if budgets.reflection(held, 590).outcome != 0 or table.source(held).place[:2] != (1, rows[0]):
-        raise ValueError("%s: E not stored in way B" % run.name)
+    if budgets.reflection(held, 590).outcome != 0 or table.source(held).place[:2] != (0, rows[0]):
+        raise ValueError("%s: E not stored in way A" % run.name)
+    if budgets.reflection(other, 590).outcome != 0 or table.source(other).place[:2] != (1, b_other):
+        raise ValueError("%s: G not stored in way B" % run.name)
     for address in pair[:-1] + [address for group in writer_pairs for address in group]:
         ports[address] = rng.choice(CLIENT_PORTS)
         if budgets.token(address, ports[address]).outcome != 0:
             raise ValueError("%s: member of a pair not stored" % run.name)
-    if budgets.reflection(pair[-1], 590).outcome != 0 or table.source(pair[-1]).place != (1, rows[1], 3):
-        raise ValueError("%s: F not stored in slot 3 of its row" % run.name)
     for address in writers:
         if table.source(address).place[::2] != (1, 3):
             raise ValueError("%s: writer not stored in slot 3 of way B" % run.name)
     stored_a = [a, a_pair] + [model.budget_hash(group[0], table.seed)[0] for group in writer_pairs]
     if traffic.now(run.free + PACKET_WRITE) + 2 >= min(stored_a) + 1:
         raise ValueError("%s: inserts meet the steps of their buckets a" % run.name)
-    sources = [table.source(held), table.source(pair[-1])]
+    sources = [table.source(held), table.source(other)]
 
-    # Pick absent sources of E's row. Their buckets a lie in way A's upper bank, so that pass 1 can start at way A's
-    # lower bank while they go on.
+    # Pick absent sources of E's row. Their buckets b lie in way B's upper bank, which leaves the lower bank free
+    # for a step that would give way.
     row_sources = []
     while len(row_sources) < WRITE_STALL_ROW_SOURCES:
         address = ipv4_address(10, 67, rng.randrange(256), rng.randrange(1, 255))
         a_row, f_row, _, b_row = model.budget_hash(address, table.seed)
-        if b_row == rows[0] and a_row >> 7 == 1 and (a_row, f_row) not in table.sources and \
+        if a_row == rows[0] and b_row >> 7 == 1 and (a_row, f_row) not in table.sources and \
                 address not in row_sources:
             row_sources.append(address)
 
@@ -4477,7 +4488,7 @@ def sweep_write_stall(run):
             if run.send(header, 64).outcome != 0:
                 raise ValueError("%s: flood packet not forwarded" % run.name)
 
-    def found(source, address):
+    def found(source, address, gap=4):
         original = run.block.possible_states
 
         def possible_states(entry_source, t, now):
@@ -4492,7 +4503,7 @@ def sweep_write_stall(run):
         run.block.possible_states = original
         if result.outcome != 1:
             raise ValueError("%s: held entry %s not found over budget" % (run.name, address))
-        run.idle(4)
+        run.idle(gap)
 
     def gone(source, address):
         table.forget(source)
@@ -4502,17 +4513,30 @@ def sweep_write_stall(run):
             raise ValueError("%s: fragment of the freed entry %s not forwarded" % (run.name, address))
         run.idle(4)
 
-    # Run the stash step of pass 0 early, then flood E's row
+    # Flood E's row from the second cycle after its step's read, with G's lookup among the flood. A step that gave
+    # way would have visited G's row by then.
     first = WRITE_STALL_TICK
-    flood(tick_cycle(run, first) + 1 - PACKET_READ, STASH_FLOOD_CYCLES)
-    flood(tick_cycle(run, first + 1) + STEP_READ + 2 - PACKET_READ, WRITE_STALL_FLOOD_CYCLES)
+    flood(tick_cycle(run, first) + STEP_READ + 2 - PACKET_READ, WRITE_STALL_PROBE)
+    found(sources[1], other, gap=0)
+    flood(run.free, WRITE_STALL_FLOOD_CYCLES - WRITE_STALL_PROBE - 1)
 
-    # Find E still stored, since nothing of its row was written
-    run.free = max(run.free, tick_cycle(run, first + SCHEDULE_TICK))
+    # Check E between the visit of its row in a pass 1 that resumed there and the step of F's row, and G, which
+    # the sweep has freed after the pass-over. The pass-over takes no step, so from E's tick on pass 0 has only way
+    # B's banks and the stash left, and pass 1 takes way A's upper bank from the row after E's.
+    resumed = first + model.BUCKETS + 1 + model.BUCKETS // 2
+    second = resumed + model.BUCKETS // 2 - WRITE_STALL_ROWS[0] - 1 + model.BUCKETS // 2 + WRITE_STALL_ROWS[1]
+    run.free = max(run.free, tick_cycle(run, (resumed + second) // 2))
+    if not resumed + 64 < traffic.now(run.free + model.CYCLE_BUDGET_NOW) < second - 64:
+        raise ValueError("%s: check of the unwritten row outside its window" % run.name)
     found(sources[0], held)
+    gone(sources[1], other)
+
+    # Store F now that pass 0 has visited its row
+    if budgets.reflection(pair[-1], 590).outcome != 0 or table.source(pair[-1]).place != (1, rows[1], 3):
+        raise ValueError("%s: F not stored in slot 3 of its row" % run.name)
+    sources.append(table.source(pair[-1]))
 
     # Charge the writers in turn from the step of F's row
-    second = first + SWEEP_STEPS - model.BUCKETS // 2 + WRITE_STALL_ROWS[1] - WRITE_STALL_ROWS[0]
     start = tick_cycle(run, second) + STEP_READ + 1 - PACKET_READ
     if start < run.free:
         raise ValueError("%s: writers of tick %d too late" % (run.name, second))
@@ -4522,19 +4546,18 @@ def sweep_write_stall(run):
         budgets.short(writer, ports[writer], 64)
 
     # Check F between the visit of its row in a pass 2 that resumed there and the visit in pass 3, and E, which
-    # pass 1 has freed. A sweep that resumed the bank at F's row would have freed F by now, and one that moved the
-    # bank on past E's row in pass 0 would not yet have freed E.
+    # pass 2 has freed before it reaches way B. A sweep that resumed the bank at F's row would have freed F by now.
     resumed = second + SWEEP_STEPS - model.BUCKETS // 2
     revisit = second + SWEEP_STEPS + 3 * model.BUCKETS // 2
     run.free = max(run.free, tick_cycle(run, (resumed + revisit) // 2))
     if not resumed + 64 < traffic.now(run.free + model.CYCLE_BUDGET_NOW) < revisit - 64:
         raise ValueError("%s: check of the partly written row outside its window" % run.name)
-    found(sources[1], pair[-1])
+    found(sources[2], pair[-1])
     gone(sources[0], held)
 
     # Find F gone after its row's visit in pass 3
     run.free = max(run.free, tick_cycle(run, revisit + 40))
-    gone(sources[1], pair[-1])
+    gone(sources[2], pair[-1])
     read_table(run)
 
 
