@@ -19,9 +19,11 @@ and changes RTL paths, the synthesis aim and the top's clock tree, and a sixth r
 the requirements, the speed grade's requirements and the changed plan, and found the faults
 33 to 40. The refresh sweep's rules for floods that leave free cycles change the budget
 engine's scheduling, and a seventh review read the requirements, the changed plan and the
-interface's Background work and found the faults 41 to 45. The design keeps the rules as
-they are for these five, and the interface now states where each one limits the exact-age
-cases.
+interface's Background work and found the faults 41 to 45. The engine was then changed so
+that requests never drop a bucket step, each word is written as soon as it is refreshed,
+kick-out moves leave a flooded bank's free cycles to the steps, and each bank ages in
+rounds, which mends the faults 41, 42, 43 and 45. An eighth review read the requirements,
+the changed plan and the interface's budget sections and found the faults 46 to 53.
 
 The runs named in the last column are runs of the top-level testbench. The floorplan
 check holds the placed design to the floorplan and scan targets of the plan.
@@ -394,27 +396,28 @@ check holds the placed design to the floorplan and scan targets of the plan.
        step waits for that macro, the pass passes the rest of the bank over, and the bank
        moves on by one bucket a pass, so the refill of its entries wraps.
      - high
-     - No change to the write rule. The exact-age case for a flooded bank is stated for
-       requests that write nothing into it, and the interface gives this pattern as one
-       outside the cases.
-     - Listed miss ``flood_slot_writes``, which fails
+     - A word now waits only while the lookup writes its own macro or a request reads the
+       step's own row, and the slot that waited last is refreshed first, for the fifth
+       cycle after the step's read, in which the lookup writes nothing into the bank.
+     - ``flood_slot_writes``, ``floods_slot_writes``, ``floods_slot_writes_half`` and
+       ``floods_slot3_writes`` (``make bench-floods``)
    * - 42
      - Stash entries whose buckets lie in the flooded banks keep a kick-out move waiting.
        The move takes turns with the steps, so each step needs two free cycles, and one free
        cycle in 48 no longer covers the flooded banks' 256 steps in 4,096 ticks.
      - high
-     - The exact-age case for a flooded bank is stated without stash entries that wait for
-       a move.
-     - Listed miss ``flood_stash_moves``, which fails
+     - While steps are due, a kick-out move takes its turn only when its bank was free in
+       the cycle before, so the steps of a flooded bank keep its free cycles.
+     - ``flood_stash_moves`` and ``floods_stash_moves`` (``make bench-floods``)
    * - 43
      - A source that is not stored and finds no room sends packets that may insert every 4
        cycles. Its requests drop the step of its buckets twice in every pass, so the other
        entries of those buckets are never visited.
      - medium
-     - No change. The first exact-age case now requires that no such request reads the
-       bucket in two passes in a row, and the interface gives this pattern as one outside
-       the cases.
-     - Listed miss ``no_room_repeats``, which fails
+     - Requests no longer drop a bucket step. A slot that the lookup writes after the
+       step's read is left to that request, and a request that writes after the step
+       refills from the older word, which gives the same budget.
+     - ``no_room_repeats`` and ``floods_no_room`` (``make bench-floods``)
    * - 44
      - The interface spoke of a stash step being dropped, which reads as the whole step, so
        one source of a full stash could keep its other seven entries from their refresh.
@@ -427,6 +430,81 @@ check holds the placed design to the floorplan and scan targets of the plan.
        only on passes of one parity, so with ``AGE_SHIFT`` 1 its entries never age and are
        never freed.
      - medium
-     - No change. The interface says that an entry of a passed-over bank is aged only by the
-       aging passes that visit its bucket.
-     - Listed miss ``aging_parity``, which fails
+     - Each bank ages in rounds of its 128 buckets, and every aging pass leaves each bank
+       one aging round owed, which its next round takes.
+     - ``aging_parity`` (``make bench-floods``)
+   * - 46
+     - Absent sources that read one row of each of two banks in every cycle kept both
+       steps from their words' writes. Each step gave way after 8 cycles and read its row
+       again at its bank's next free cycle, every read cleared the 256-cycle count, and the
+       later buckets of both banks were never visited.
+     - high
+     - A bucket step holds its words until they are written, the count runs through its
+       write, and a step held there for 256 cycles leaves its bucket, whose bank resumes at
+       the next bucket. No fix for the held bucket itself: writing a row while a request
+       reads it would need the step's words forwarded into the lookup's row image at cycle
+       28, by estimate 500 gates on its longest path, and the die goal leaves about 40 um2
+       of cells. The interface lists it among the exceptions, and a row follows from the
+       seed.
+     - ``charges``, segment of steps held at their write (``sweep_write_stall``)
+   * - 47
+     - The interface did not say whether a step reads a bank that is free in the current
+       cycle before it moves to another bank that was free in the cycle before. Where two
+       banks each have one free cycle a period, one cycle apart, a move first would miss
+       one bank's free cycle in every period.
+     - medium
+     - No change to the RTL, which reads the current bank first. The interface now says
+       that a move takes effect in the next cycle and that a step reads its bank in any
+       cycle in which the bank is free.
+     - Reading of the RTL, no case
+   * - 48
+     - An insert that read a bucket before the step wrote it moves an entry to the stash as
+       a victim with the timestamp from before the step. In a long pass whose stash step
+       has already run, that entry is next visited more than 4,096 ticks after the step
+       before, and its refill wraps.
+     - high
+     - No fix. The victim would need its refilled word, a second refill in the lookup, or
+       the step's words forwarded into the lookup's row image, and neither fits the die
+       goal. Holding the step's writes while such a request is in flight stops the step
+       for good under a source that finds no room. The interface lists the case.
+     - Reading of the RTL, no case
+   * - 49
+     - The interface did not say what a step reads when the lookup writes its row on the
+       edge of the step's read, which the macro returns as undefined.
+     - medium
+     - No change to the RTL, which takes such a word from the lookup's write stage. The
+       interface now says so.
+     - Reading of the RTL, no case
+   * - 50
+     - The stash step runs early in a pass with a wait for a busy bank and last in the next
+       pass without one, so two stash visits can be two long passes apart, more than 4,096
+       ticks.
+     - high
+     - No fix. A stash step at a fixed point of every pass would change the order of every
+       pass that the testbench and the interface rely on. The interface lists the case.
+     - Reading of the RTL, no case
+   * - 51
+     - A kick-out move could run while a step still holds refreshed words of the same row,
+       so both write one slot and an entry is stored twice.
+     - high
+     - Not a fault of the RTL: a step holds the engine until its words are written or it is
+       passed over, and then drops the words it holds. The interface now says so.
+     - Reading of the RTL, no case
+   * - 52
+     - An entry that moves between its buckets and the stash within one aging pass can be
+       aged by each visit that it meets, so it is freed before its idle count has seen
+       enough aging passes.
+     - medium
+     - No fix beyond the hold-back of moves after an early stash step. The README lists it
+       among the weaknesses.
+     - Reading of the RTL, no case
+   * - 53
+     - The plan said that a lookup with the same buckets as the one ahead skips its read,
+       where the interface says the same source. The plan gave 2,048 ticks as the
+       timestamp's reach. The fifth cycle after a step's read is not free of lookup writes
+       where the request of that cycle skipped its read, and a kick-out move was said never
+       to cost a due step.
+     - low
+     - The plan and the interface now say the same source, 2,048 ticks as half of the
+       4,096, the fourth or fifth cycle, and that due steps and moves take turns.
+     - Reading of the plan

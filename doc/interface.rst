@@ -586,9 +586,10 @@ Background work
 
 The budget partition runs two background jobs, kick-out moves and the refresh sweep, on
 the table banks that no request reads in a cycle. Both share one engine and both proceed
-at every value of ``TICK_CYCLES``, so a due sweep step never stops kick-out moves and a
-kick-out move never costs a due step. Neither job changes the outcome of a request except
-as stated in `Requests that meet`_.
+at every value of ``TICK_CYCLES``. Due steps and waiting kick-out moves take turns, and
+while steps are due a move takes its turn only when no request read its bank in the cycle
+before.
+Neither job changes the outcome of a request except as stated in `Requests that meet`_.
 
 Kick-out
    An occupied stash entry with a move count below 16 is moved to its other bucket (the
@@ -600,13 +601,21 @@ Kick-out
 Refresh sweep
    A step visits one bucket of way A or way B, or the stash. A pass visits all 512
    buckets and the stash, except where it passes over the rest of a bank that requests
-   hold (see below). A step falls due every tick, and due steps wait until the
-   engine can run them. Each visited entry is refilled (*B* = *B'*, *ts* = ``now``), and
-   each stash entry's move count restarts at 0. On an aging pass the idle count
-   advances, saturating at 3. Passes are numbered from 0 after a core reset, and a pass
-   is an aging pass when its number is a multiple of 2\ :sup:`AGE_SHIFT`. An entry
-   whose idle count reaches the age limit of its kind (``AGE_UNVAL`` or ``AGE_VAL``) is
-   freed. An age limit of 0 never frees.
+   hold (see below). A step falls due every tick, and due steps wait until the engine
+   can run them. Each visited entry is refilled (*B* = *B'*, *ts* = ``now``), and each
+   stash entry's move count restarts at 0. An entry whose idle count reaches the age
+   limit of its kind (``AGE_UNVAL`` or ``AGE_VAL``) is freed. An age limit of 0 never
+   frees.
+
+Passes are numbered from 0 after a core reset, and a pass is an aging pass when its
+number is a multiple of 2\ :sup:`AGE_SHIFT`. The stash step of an aging pass advances the
+idle count of every stash entry, saturating at 3. The buckets of a bank age in rounds. A
+round visits the bank's 128 buckets once from bucket 0, and it spans two passes where a
+pass passes the bank over. Each aging pass leaves every bank one aging round owed, and
+the next round of the bank to start takes it and advances the idle count of every entry
+that it visits. Without pass-overs every pass starts one round of every bank, so the
+buckets age on the aging passes, and a bank that a flood cut short still ages once for
+each aging pass that it keeps up with.
 
 A bucket step takes 9 cycles when its bank is free (idle, read, data, five refill cycles
 and write), and 7 when it follows a step on the same bank, whose write shares a cycle with
@@ -618,6 +627,19 @@ pass takes about 3,600 / ``TICK_CYCLES`` ticks (901 ticks at ``TICK_CYCLES`` 4).
 kick-out move after every step stretches a pass to at most about 6,700 cycles (1,674 ticks
 at ``TICK_CYCLES`` 4). Waits for busy banks add to these times.
 
+A bucket step reads its row in any cycle in which no request reads the bank. A lookup
+write into that row on the same edge reaches the step from the lookup's write stage. The
+step refreshes the occupied words one a cycle, starting with the slot that last waited for
+the lookup (slot 0 after a core reset), and writes each word as soon as it is refreshed,
+from the fourth cycle after the read on. Free words are not written. A word waits while
+the lookup writes its macro, or while a request reads the step's own row. Requests that
+read other rows of the bank do not hold the writes. The lookup writes a bank five cycles
+after a request reads it, and drops a write that the request one behind supersedes, so it
+leaves every macro of the bank free in the fourth or the fifth cycle after the step's read,
+and the slot that waited last is ready for both. A flooded bank therefore needs one free
+cycle a step, for the read. The step holds the engine until its words are written, so no
+kick-out move or other step runs meanwhile.
+
 The banks are numbered in the order way A bank 0, way A bank 1, way B bank 0, way B bank
 1, and "the next bank" counts on from a bank in that order and wraps. Without busy banks
 the sweep visits the buckets in order, way A from 0 to 255, then way B, then the stash.
@@ -627,56 +649,51 @@ other banks, and it takes its bank's free cycles as they come:
 
 * At its read, after 4 cycles of waiting and in every cycle from the 8th on, it moves to
   the next bank that this pass has not finished and that no request read in the cycle
-  before. When requests read every unfinished bank, it moves to the pass's turn bank
-  (below). A waiting kick-out move takes its turn at each of these cycles. After 8 cycles the stash step runs first
-  if this pass has not yet visited the stash.
-* At its write, once requests have read its bank for 8 cycles and nothing of the bucket
-  is written yet, it gives way to another unfinished bank that no request reads in that
-  cycle. The step is repeated when the sweep comes back to the bank.
+  before. A move takes effect in the next cycle, and a step reads its current bank in any
+  cycle in which that bank is free. When requests read every unfinished bank, it moves to the pass's turn bank
+  (below). A waiting kick-out move whose bank no request read in the cycle before takes
+  its turn at each of these cycles. After 8 cycles the stash step runs first if this pass
+  has not yet visited the stash.
+* At its write it waits for its words and does not give way.
 
 The sweep passes over the rest of a bank in this pass in two cases:
 
-* requests have kept it from the bank for 256 cycles, at a step's read or at its write,
-  with no read or write of the sweep on any bank in between;
-* the pass has run for 3,072 ticks since the last one ended, and requests keep a step
-  from its bank in any cycle.
+* requests have kept a step from its read, or its words from every write since its read,
+  for 256 cycles;
+* the pass has run for 3,584 ticks since the last one ended, and requests keep a step
+  from its read in any cycle.
 
-The bank's next pass starts at the bucket where it stopped, or at the bucket after it if
-the step had written part of its bucket, so the slots left unwritten wait one pass more.
-The current pass ends without the bank. The busy banks take turns across passes. Each pass
+The bank's next pass starts at the bucket where it stopped if the step had not read it,
+and at the bucket after it if the step was held at its write, so the words left unwritten
+wait one pass more. The current pass ends without the bank. The busy banks take turns across passes. Each pass
 has a start bank: the bank passed over first in the last pass, or else the bank after the
 one that the last pass finished last (bank 0 after a core reset and after a pass that ended
 on way B's bank 1). The turn bank is the first bank from the start bank that this pass has
 not finished. A step that would start on a bank that a request read in the cycle before
 starts on the turn bank instead. A bank that a flood cut short is thus finished before
-another busy bank starts again, and without busy banks the order above is unchanged. An
-entry of a bank that was passed over is aged only by the aging passes that visit its
-bucket, so its idle count can advance more slowly than the passes.
+another busy bank starts again, and without busy banks the order above is unchanged.
 
 An entry's age is exact whenever its bucket or stash entry has been visited, or the entry
-written, within the last 4,096 ticks. This holds for every entry in these cases:
+written, within the last 4,096 ticks. Every bucket is visited that often while requests
+leave each bank free in at least one cycle in every 48 at ``TICK_CYCLES`` 4, whatever they
+write. The two banks of a flood on one bank of each way then take 256 of those free cycles
+a pass, so a pass ends within the 3,584-tick pass-over, and a bucket waits at most about
+3,800 ticks between visits, the longest wait being across the pass in which the flood
+begins. A longer tick leaves more cycles in 4,096 ticks. A flood that leaves a bank free
+less often can keep its buckets unvisited for longer. Three cases fall outside this rule:
 
-* No bank is passed over, every pass takes at most 2,048 ticks, as it does without busy
-  banks, and no request that may insert reads the bucket in two passes in a row. A
-  bucket whose step is dropped twice in a row is visited in the next pass, so two visits
-  are at most two passes apart.
-* The entry is in the stash, or in a bank that no request reads, whatever requests do to
-  the other banks. These entries are visited once in every pass, and the pass-over after
-  3,072 ticks ends every pass soon after.
-* The entry is in a bank whose requests write nothing into it (lookups of sources that are
-  not stored, of classes that never insert), and that they leave free in at least one
-  cycle in every 40 at ``TICK_CYCLES`` 4, while no stash entry waits for a kick-out move.
-  With one free cycle in 48 this holds for every entry written or visited after the flood
-  began, but a bucket visited in the pass in which the flood began can wait up to about
-  4,300 ticks. A longer tick leaves more cycles in 4,096 ticks. A waiting move takes turns
-  with the steps, so each step then needs two free cycles, and a flood that leaves fewer
-  free cycles can keep these entries unvisited for more than 4,096 ticks.
-
-Outside these cases an entry can go unvisited for longer. For example, a source that is
-not stored and finds no room, sending packets that may insert every few cycles, drops the
-step of its buckets in every pass. Lookups that write one macro of a bank in nearly every
-cycle keep the step that waits for that macro from its write, so the pass passes the bank
-over and the bank moves on by one bucket a pass.
+* Requests that read one row, or write one slot's macro of its bank, in every cycle in
+  which a step's word could otherwise be written hold that step at its write, and the
+  bucket waits one pass more. Such a flood must be aimed at one row, and the row of a source
+  follows from the seed.
+* The stash step normally ends a pass, but it runs at once when a step of a pass that has
+  not yet visited the stash waits 8 cycles at its read. Two stash visits can then be up
+  to two passes apart, and the ages of stash entries stay exact only while two passes in
+  a row take at most 4,096 ticks.
+* An entry that a request moves to the stash as a victim, from the row that it read
+  before a step wrote that entry, keeps its timestamp from before the step (see
+  `Requests that meet`_), so its age stays exact only until 4,096 ticks after the step
+  before.
 
 A bank that requests read in every cycle cannot be visited at all while that lasts,
 because its macros have one read port and requests never wait. Such a flood needs
@@ -694,9 +711,6 @@ whether or not the sweep visited the entry in between, as long as ``RATE`` and `
 have not changed since the entry was last written. After a change, the ticks up to each
 visit are refilled at the ``RATE`` and capped at the ``CAP`` of that visit's cycle, and
 the ticks after the last visit at those of the request.
-
-A step leaves an entry alone while a request in flight can still write it, and that
-request's charge restamps the entry instead.
 
 Table clear
 -----------
@@ -749,32 +763,30 @@ Budget table
    * - An insert that finds the stash full while a kick-out move is in progress
      - The order is free, so the reply may be no room or pass.
 
-A request never waits for background work, and background work never writes a slot or
-stash entry that a request in flight can still write. A refresh step reads its bucket,
-and from the next cycle until its last write it checks every request for that bucket
-from cycle 28 to cycle 33, one cycle past the request's write to the macros. Each
-request is treated as follows:
+A request never waits for background work, and requests never drop a bucket step. A
+refresh step reads its bucket, and from the next cycle until its last write it watches the
+lookup's writes into its row and checks every request for that bucket from cycle 28 to
+cycle 33, one cycle past the request's write to the macros:
 
 * A request whose fingerprint is held by an occupied slot of the row can write only that
   slot, because an address is stored at most once. The step leaves that slot to the
-  request and writes the others.
-* A request that is known to write elsewhere does not affect the step. From cycle 31 on
-  this follows from its location, at cycle 30 from a hit in the other way or in the
-  stash, and at cycles 28 and 29 from the lookup one ahead when both are for the same
-  source (equal bucket *a* and fingerprint).
-* A request of a class that never inserts (short header, other long header, later
-  fragment) does not affect the step either, because it writes only the slot that holds
-  its own source.
-* Any other request may insert into any slot of the bucket, and it drops the step.
+  request, whose charge restamps the entry.
+* A slot that the lookup writes in the step's row after the step's read is left to that
+  request.
+* Any other request leaves the step alone. A request that read the row before the step's
+  write and writes a slot after it (an insert, a replacement at the cap or a victim move)
+  works from the older word, which refills to the same budget. An entry that it moves to
+  the stash or replaces keeps the timestamp and idle count that it had before the step.
+* A word that the step frees is written as zeros only while no request for the bucket is
+  at cycles 28 to 31, because such a request can still move or replace the entry that it
+  read. Otherwise the refreshed word is written, and the next visit frees it.
 
 The stash step refreshes its entries one at a time, and the refresh of an entry is dropped
 only by a request of that entry's own source, because no other request writes an occupied
-stash entry. A kick-out move is dropped by any request for its bucket. A dropped step or
-stash entry is repeated once. A bucket step that is dropped twice in a row, or after it
-wrote part of its bucket, is passed over until the next pass, and a stash entry dropped
-twice in a row is passed over while the stash step goes on to the next entry. The same
-holds for a slot whose macro the lookup writes in 16 cycles in a row. Only requests of
-the last kind above can make the sweep pass over a bucket.
+stash entry. A dropped stash entry is repeated once, and one dropped twice in a row is
+passed over while the stash step goes on to the next entry. A kick-out move is dropped by
+any request for its bucket, and by a lookup that writes its slot's macro in 16 cycles in a
+row.
 
 The lookup does not send a table write of cycle 32 to the macros when the request one
 behind writes the same slot in the next cycle. The newer write supersedes it, and the

@@ -298,7 +298,7 @@ Bits    Field         Use
 ======  ============  =================================
 63      occupied
 62      validated     Set by a passed Initial token
-61:60   idle count    Advanced by aging passes
+61:60   idle count    Advanced by aging rounds
 59:48   timestamp     Ticks modulo 4096
 47:24   budget        Bytes
 23:0    fingerprint   From the address hash, never 0
@@ -306,8 +306,8 @@ Bits    Field         Use
 
 A lookup reads bank *a*\ [7] row *a*\ [6:0] of way A and bank *b*\ [7] row *b*\ [6:0] of
 way B, eight macros. The other bank of each way is free in that cycle for the
-background engine. A lookup whose two buckets equal those of the lookup one cycle ahead
-reads no macro and takes that lookup's patched row, so a flood from one source leaves
+background engine. A lookup for the same source as the lookup one cycle ahead (equal
+bucket *a* and fingerprint) reads no macro and takes that lookup's patched row, so a flood from one source leaves
 the read ports to the background engine.
 
 Every request must see the table as left by all requests ahead of it. At cycle 29 the
@@ -323,18 +323,24 @@ of stash entries and the refresh sweep, only on banks that no request reads in t
 cycle. The sweep visits one bucket per step and the stash once per pass, and a step
 falls due every tick. How long a pass of 512 bucket steps and one stash step takes at
 each ``TICK_CYCLES`` is given in "pepino-qpv interface", Background work. Without busy
-banks it lies inside the 2,048 ticks that a 12-bit timestamp allows at every
-``TICK_CYCLES`` from 4 up.
-A bank that requests keep from the sweep for 256 cycles, or at any wait once the pass has
-run for 3,072 ticks, is passed over for the rest of the pass and resumed at the same bucket
-in the next one. A flood on one bank of each way therefore never keeps the other two banks
-and the stash unvisited for much more than 3,072 ticks. While requests hold banks, the
-passes take the busy banks in turn from where the last pass stopped, and lookups of classes
-that never insert do not drop the steps that wait for their write. A flooded bank whose
-requests write nothing into it and leave it free in one cycle in 40 is then still visited
-within 4,096 ticks at ``TICK_CYCLES`` 4, as long as no stash entry waits for a kick-out
-move. A bank whose read port requests take in every cycle cannot be read at all, and its
-entries' refills wrap after 4,096 ticks.
+banks it lies inside 2,048 ticks, half of the 4,096 that a 12-bit timestamp allows, at
+every ``TICK_CYCLES`` from 4 up.
+
+A bucket step needs a free cycle of its bank only for its read. It writes each refreshed
+word as soon as the lookup leaves that word's macro free and no request reads the step's
+row, starting with the slot that last waited, whose macro the lookup leaves free four or
+five cycles after the step's read. Requests never drop a step: a slot that a request in
+flight matches, or that the lookup writes after the step's read, is left to that request.
+While steps are due, a kick-out move waits until its bank was free in the cycle before. A
+bank that requests keep from the sweep for 256 cycles, or at a read once the pass has run
+for 3,584 ticks, is passed over for the rest of the pass and resumed in the next one, and
+the passes take the busy banks in turn. A step held at its write for 256 cycles leaves its
+bucket for the next pass. Each bank ages in rounds of its 128 buckets, with one aging
+round owed for each aging pass. A flooded bank that requests leave free in one cycle in 48
+is then visited within about 3,800 ticks at ``TICK_CYCLES`` 4, whatever the requests
+write, with the exceptions that the interface lists under Background work. A bank whose
+read port requests take in every cycle cannot be read at all, and its entries' refills
+wrap after 4,096 ticks.
 
 The hash is keyed by a 32-bit seed that is latched only at the table clear, because a
 new seed would strand every stored entry. After a core reset the clear runs once the core
@@ -1173,29 +1179,33 @@ Run                 Content
                     that begins during a pass, and a full stash whose one busy
                     source drops its own entry's refresh
 ``charges``         Charges to one address at distances 1 to 4 across ticks, a bank
-                    that the sweep resumes after a flood, steps that a flood stops
-                    in their write, and the turn after a pass ended by the stash step
+                    that the sweep resumes after a flood, steps held at their write
+                    by reads of their row or by writes of one word's macro, and the
+                    turn after a pass ended by the stash step
 ``table_fill``      More than 2,048 sources, kick-out and stash overflow, sweep
                     steps that give way, and a flood of one bank in each way in
                     every cycle
 ``idle_wrap``       A source idle past the timestamp wrap, a seed commit
 ``protocols``       Fragments, extension headers, VLAN, QUIC classes
 ``malformed``       Truncated headers and headers past the window, and the pass-over at
-                    the first wait after 3,072 ticks
+                    the first wait after 3,584 ticks
 ``ring_config``     Every register, counters, commit in traffic, and a flood that
                     leaves one free cycle in 200 with sources in the other banks
 ``flood``           One source sending every cycle past a timestamp wrap
 ==================  ============================================================
 
-The case ``flood_held`` in tests/cases/misses is a listed miss that the design fails,
-run by ``make bench-misses``: a source whose buckets both lie in the banks that a flood
-reads in every cycle is refilled for its age modulo 4,096 ticks after 5,000 ticks. Four
-more listed misses show the floods that the interface's exact-age cases leave out, each
-with a probe that is dropped although the model forwards it: ``flood_slot_writes``
-(validated sources write one slot's macro of a flooded bank), ``flood_stash_moves`` (stash
-entries bound for the flooded banks), ``no_room_repeats`` (a source that finds no room
-sends every 4 cycles) and ``aging_parity`` (a bucket visited only by passes that do not
-age).
+Nine flood cases in tests/cases/floods, run by ``make bench-floods``, hold the sweep to
+exact ages under the floods that the interface covers, each with probes 5,000 to 11,000
+ticks after their sources' charges: ``floods_no_room`` and ``no_room_repeats`` (a source
+that finds no room sends every 4 cycles), ``floods_stash_moves`` and ``flood_stash_moves``
+(stash entries bound for two flooded banks that are free in one cycle in 48),
+``floods_slot_writes``, ``floods_slot_writes_half``, ``floods_slot3_writes`` and
+``flood_slot_writes`` (charges write one slot's macro of a flooded bank) and
+``aging_parity`` (a bank whose round spans a pass of each parity). They stay outside the
+sign-off bench, which takes at most 12 runs. The case ``flood_held`` in tests/cases/misses
+is a listed miss that the design fails, run by ``make bench-misses``: a source whose
+buckets both lie in the banks that a flood reads in every cycle is refilled for its age
+modulo 4,096 ticks after 5,000 ticks.
 
 Each run prints the port-to-port latency and its spread, and the workload run the line
 rate. The targets are 100% line rate, at most 38 cycles and a spread of 0. The
