@@ -94,22 +94,23 @@ forwarding block on ``clk``, and against the neighbouring ring nodes on ``ring_c
 The top's whole sign-off run gives these insertion delays, from the clock port to the mean
 arrival at the top's own registers. The clock level check on the flat timing of all three
 levels gives the spread over every register on ``clk``, partitions included, as late arrivals
-with the 5% derate. Both come from the whole run of commit d5fd1f7 that the README names
-(run top-rec18).
+with the 5% derate. Both come from the whole run of commit b16cc02 that the README names
+(run top-rec19).
 
 ============  ======  ==========================  =====================================
 Clock         Corner  Mean insertion (whole run)  All registers, both levels (flat)
 ============  ======  ==========================  =====================================
-``clk``       SS      455.6 ps                    423.8 to 548.6 ps
-``clk``       TT      325.0 ps                    not run
-``clk``       FF      251.3 ps                    231.1 to 316.3 ps
-``ring_clk``  SS      259.7 ps
-``ring_clk``  TT      186.2 ps
-``ring_clk``  FF      144.1 ps
+``clk``       SS      448.0 ps                    433.0 to 547.5 ps
+``clk``       TT      317.7 ps                    not run
+``clk``       FF      244.3 ps                    237.2 to 308.5 ps
+``ring_clk``  SS      263.0 ps
+``ring_clk``  TT      186.7 ps
+``ring_clk``  FF      143.1 ps
 ============  ======  ==========================  =====================================
 
 Each partition's mean lies within 40 ps of the top's (the clock level check): the lanes'
-registers 11.2 to 15.3 ps and the budget partition's 0.6 ps before the top's at SS.
+registers from 10.9 ps before to 3.5 ps after the top's and the budget partition's 5.3 ps
+before the top's at SS.
 
 Resets
 ======

@@ -129,3 +129,9 @@ top-cts18,d5fd1f7,pepino_qpv,signoff --only slack clocks electrical (top from th
 lane-rec18,d5fd1f7,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/sweep_spaced_flood.rst
 budget-rec18,d5fd1f7,qpv_budget,signoff (SIGNOFF PASS),0.032689,0,0.007986,0,0,4279.1,30304,runs/sweep_spaced_flood.rst
 top-rec18,d5fd1f7,pepino_qpv,signoff (SIGNOFF PASS),0.033322,0,0.009043,0,0,3565.0,21573,runs/sweep_spaced_flood.rst
+budget-syn19a,cd6a091,qpv_budget,synth and floorplan (stopped: core 151.31 x 97.47 um past the die area goal of 15130 um2),-0.0444,,,,,3949,26160,runs/sweep_step_writes.rst
+budget-syn19b,b9e684c,qpv_budget,synth and floorplan,-0.0503,,,,,3828,25185,runs/sweep_step_writes.rst
+budget-fn19,b16cc02,qpv_budget,signoff --only lock design bench coverage mutants (28/30 and 15/20),,,,,,,,runs/sweep_step_writes.rst
+lane-rec19,b16cc02,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/sweep_step_writes.rst
+budget-rec19,b16cc02,qpv_budget,signoff (SIGNOFF PASS),0.025401,0,0.008598,0,0,4221.6,29925,runs/sweep_step_writes.rst
+top-rec19,b16cc02,pepino_qpv,signoff (SIGNOFF PASS),0.024493,0,0.013021,0,0,3537.3,21258,runs/sweep_step_writes.rst

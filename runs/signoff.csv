@@ -4,20 +4,20 @@ pepino_qpv,bench_latency_cycles,34
 pepino_qpv,bench_latency_spread_cycles,0
 pepino_qpv,bench_line_rate_pct,100
 pepino_qpv,bench_ring_delay_cycles,8
-pepino_qpv,cell_area_um2,3564.98
-pepino_qpv,core_area_um2,76178.9
-pepino_qpv,die_area_um2,78758.3
+pepino_qpv,cell_area_um2,3537.27
+pepino_qpv,core_area_um2,76106.4
+pepino_qpv,die_area_um2,78684.2
 pepino_qpv,excepted_endpoints,2716
 pepino_qpv,exceptions,14
-pepino_qpv,hold_slack_ns,0.009043
+pepino_qpv,hold_slack_ns,0.013021
 pepino_qpv,latency_runs_differ,0
 pepino_qpv,max_delays_ns,0.8
 pepino_qpv,period_ns,0.8
-pepino_qpv,power_mw,165.012
-pepino_qpv,setup_slack_ns,0.033322
-pepino_qpv,synth_cells,15394
+pepino_qpv,power_mw,164.542
+pepino_qpv,setup_slack_ns,0.024493
+pepino_qpv,synth_cells,15378
 pepino_qpv,timed_endpoints,36756
-pepino_qpv,wire_length_um,696300
+pepino_qpv,wire_length_um,696239
 pepino_qpv_eco,bench_cycles,16264
 pepino_qpv_eco,bench_latency_cycles,34
 pepino_qpv_eco,bench_latency_spread_cycles,0
@@ -42,18 +42,18 @@ qpv_budget,bench_latency_cycles,34
 qpv_budget,bench_latency_spread_cycles,0
 qpv_budget,bench_line_rate_pct,100
 qpv_budget,bench_ring_delay_cycles,8
-qpv_budget,cell_area_um2,4279.13
-qpv_budget,core_area_um2,14515.8
-qpv_budget,die_area_um2,15053.6
+qpv_budget,cell_area_um2,4221.55
+qpv_budget,core_area_um2,14438.8
+qpv_budget,die_area_um2,14975.3
 qpv_budget,excepted_endpoints,0
 qpv_budget,exceptions,4
-qpv_budget,hold_slack_ns,0.007986
+qpv_budget,hold_slack_ns,0.008598
 qpv_budget,period_ns,0.8
-qpv_budget,power_mw,43.4797
-qpv_budget,setup_slack_ns,0.032689
-qpv_budget,synth_cells,25228
-qpv_budget,timed_endpoints,17028
-qpv_budget,wire_length_um,385310
+qpv_budget,power_mw,43.4541
+qpv_budget,setup_slack_ns,0.025401
+qpv_budget,synth_cells,24666
+qpv_budget,timed_endpoints,17100
+qpv_budget,wire_length_um,376358
 qpv_lane,bench_cycles,16264
 qpv_lane,bench_latency_cycles,34
 qpv_lane,bench_latency_spread_cycles,0

@@ -126,6 +126,38 @@ The longest wait is across the pass in which the flood begins. The interface the
 gives one free cycle in 48 as the bound. In ``floods_no_room`` and the half-rate case the
 longest wait was 1,218 and 1,339 ticks.
 
+Whole run
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` of commit b16cc02 in a fresh clone passed all 19 steps
+in 80 minutes. The layout's pin order tables were renewed from a stand-alone build of the
+same commit beforehand (e7c3db2), and the whole run built the same tables.
+
+::
+
+   SIGNOFF PASS qpv_lane: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS qpv_budget: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS pepino_qpv: 29 passed; not applicable: lock, frozen, antenna, faults, record
+   flat: setup slack 24.6 ps in func at SS
+   flat: hold slack 11.5 ps in func at FF
+   19 passed, 0 failed
+
+==================  ==============  ==============  ==============  ==============
+Figure              budget-rec18    budget-rec19    top-rec18       top-rec19
+==================  ==============  ==============  ==============  ==============
+Setup at SS         +32.7 ps        +25.4 ps        +33.3 ps        +24.5 ps
+Hold                +8.0 ps         +8.6 ps         +9.0 ps         +13.0 ps
+Die                 15,053.6 um2    14,975.3 um2    78,758.3 um2    78,684.2 um2
+Placed cells        30,304          29,925          21,573          21,258
+Power               43.48 mW        43.45 mW        165.01 mW       164.54 mW
+IR drop, VDD        0.135%          0.120%          1.155%          1.156%
+SLVT share          30.9%           25.5%           0%              0%
+==================  ==============  ==============  ==============  ==============
+
+The lane's layout and figures are those of lane-rec18. The CI dry run of 23b5191 passed 22
+steps in 18 minutes 8 seconds, with mutants lane 28/30 and 17/20, budget 28/30 and 15/20 and
+top 29/30 and 18/20, and line coverage of 100%, 99.0% and 99.4%.
+
 Not checked
 -----------
 
