@@ -135,3 +135,4 @@ budget-fn19,b16cc02,qpv_budget,signoff --only lock design bench coverage mutants
 lane-rec19,b16cc02,qpv_lane,signoff (SIGNOFF PASS),0.029846,0,0.008967,0,0,4981.8,31396,runs/sweep_step_writes.rst
 budget-rec19,b16cc02,qpv_budget,signoff (SIGNOFF PASS),0.025401,0,0.008598,0,0,4221.6,29925,runs/sweep_step_writes.rst
 top-rec19,b16cc02,pepino_qpv,signoff (SIGNOFF PASS),0.024493,0,0.013021,0,0,3537.3,21258,runs/sweep_step_writes.rst
+budget-fn19b,e51e27b,qpv_budget,signoff --only lock design bench coverage mutants with the nine flood cases as an extra bench (28/30 and 15/20; the same survivors; the extra bench was not kept),,,,,,,,runs/sweep_step_writes.rst

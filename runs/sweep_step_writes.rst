@@ -158,6 +158,15 @@ The lane's layout and figures are those of lane-rec18. The CI dry run of 23b5191
 steps in 18 minutes 8 seconds, with mutants lane 28/30 and 17/20, budget 28/30 and 15/20 and
 top 29/30 and 18/20, and line coverage of 100%, 99.0% and 99.4%.
 
+Mutants
+-------
+
+Sign-off's mutant check of the budget partition catches 28 of 30 and 15 of 20 control
+mutants. A run with the nine flood cases as an extra bench of the budget partition
+(budget-fn19b) left the same seven survivors, so the extra bench was not kept. Survivor 10
+changes the reset value of the flag that marks a pass's first cycle, which changes nothing,
+and survivor 90 inverts the held step way while the engine idles, where nothing reads it.
+
 Not checked
 -----------
 
