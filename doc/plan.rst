@@ -1171,8 +1171,8 @@ Run                 Content
 ``workload``        Sustained traffic of mixed sizes, line rate and activity
 ``minsize``         64-byte frames, one start every cycle, and stash moves held back
                     in an aging pass after the stash step ran early
-``key_rotation``    Key changes by commit, both key phases, and the turn of two
-                    flooded banks
+``key_rotation``    Key changes by commit, both key phases, and a flood of both lower
+                    banks that leaves one free cycle in 48
 ``reset_core``      Core reset alone in traffic, access right after it, and a flood
                     that leaves one free cycle in 48 with sources in the flooded banks
 ``reset_ring``      Ring reset alone in traffic, access right after it, a flood

@@ -3561,9 +3561,8 @@ TURN_FLOOD_PERIOD = 48
 def turn_flood(run):
     """Flood both lower banks in all but one cycle of every TURN_FLOOD_PERIOD, with probes in way B's flooded bank.
 
-    Pass 0 is cut after 3,072 ticks in way B's lower bank, so pass 1 starts there, in its turn, although the
-    bank before it in the order is busy as well. Each probe is stored in a late row of that bank and charged to 0
-    before the flood. Its later fragment after TURN_PROBE_TICKS asks for 200 bytes less than the ticks since its
+    Each step of a flooded bank needs one free cycle, so pass 0 takes about 3,500 ticks and ends without a
+    pass-over. Each probe is stored in a late row of way B's lower bank and charged to 0 before the flood. Its later fragment after TURN_PROBE_TICKS asks for 200 bytes less than the ticks since its
     charge and must be forwarded, which needs a visit within 4,096 ticks of the charge.
     """
     traffic = Traffic(run)
