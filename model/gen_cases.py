@@ -3921,6 +3921,78 @@ def run_flood_stash_moves():
     return run
 
 
+# Idle stash entry between an early stash step and a late one, more than 4,096 ticks apart, so its age wraps
+# The flood leaves one free cycle in 48 up to STASH_GAP_FLOOD, so pass 0 takes its stash step early, at about tick
+# 460, once both free banks are done, and ends at about tick 3,540. Pass 1 then has a free cycle in every 6, which
+# never holds a step 8 cycles at its read, so its stash step comes last, at about tick 4,780. The probe's later
+# fragment lies between the two visits and more than 4,096 ticks after the first.
+
+STASH_GAP_FLOOD = 3560
+STASH_GAP_PROBE = 4670
+STASH_GAP_PERIODS = (48, 6)
+
+
+def run_stash_gap():
+    run = Run("stash_gap", 4601, "misses")
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    flood_settings(run)
+    table = run.block.table
+
+    # Fill pair and stash
+    members = pair_group(*FULL_FLOOD_BANKS)[:FULL_PAIR]
+    fill_pair(run, budgets, members)
+    a, _, _, b = model.budget_hash(members[0], model.DEFAULT_SEED)
+    placed = {table.source(address).place: address for address in members}
+    if (0, a, 0) not in placed or ("stash", 0) not in placed:
+        raise ValueError("%s: slot 0 of bucket a or stash entry 0 holds no member" % run.name)
+    sender, probe = placed[(0, a, 0)], placed[("stash", 0)]
+    stored = table.source(probe)
+    if not stored.certain() or stored.states[0].budget != 0:
+        raise ValueError("%s: the probe is not charged to 0" % run.name)
+    charged = stored.states[0].ts
+
+    # The sender's requests for the pair keep one in flight in every cycle, so every kick-out move of the stash is
+    # dropped and the probe stays in stash entry 0. Both buckets of the pair lie in the flooded banks.
+    flooders = full_flood_sources(run.random, [(a, b)])
+    start = traffic.now(run.free)
+    print("gen_cases: %s: flood from tick %d, one free cycle in %d" % (run.name, start, STASH_GAP_PERIODS[0]),
+          flush=True)
+    cycle = 0
+    index = 0
+    light = False
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < start + STASH_GAP_PROBE:
+        if not light and traffic.now(run.free) >= start + STASH_GAP_FLOOD:
+            light = True
+            print("gen_cases: %s: one free cycle in %d from tick %d" % (run.name, STASH_GAP_PERIODS[1],
+                                                                       traffic.now(run.free)), flush=True)
+        period = STASH_GAP_PERIODS[light]
+        if cycle % period == period - 1:
+            run.idle(1)
+        elif cycle % PAIR_SPACING == 0:
+            header = ethernet(0x0800) + ipv4_header(sender, 42, fragment=185)
+            run.send(header, 64)
+        else:
+            address = flooders[index % FLOOD_SOURCES]
+            header = ethernet(0x0800) + ipv4_header(address, 100, fragment=185)
+            if run.send(header, 64).outcome != 0 or table.source(address).place is not None:
+                raise ValueError("%s: flood packet not forwarded or stored" % run.name)
+            index += 1
+        cycle += 1
+
+    # Probe the stash entry
+    now = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+    if table.source(probe).place != ("stash", 0) or table.source(sender).place != (0, a, 0):
+        raise ValueError("%s: the probe or the sender left its place" % run.name)
+    if budgets.budget(probe) != now - charged:
+        raise ValueError("%s: the probe holds %s bytes after %d ticks" % (run.name, budgets.budget(probe),
+                                                                        now - charged))
+    probe_refill(run, budgets, probe)
+    print("gen_cases: %s: probe is packet %d, %d ticks after its charge at tick %d" %
+          (run.name, (run.next_id - 1) & model.MASK16, now - charged, charged), flush=True)
+    return run
+
+
 # Entry of a bank whose round spans a pass of each parity
 # Under this flood pass 0 runs into its 3,584-tick limit in way B's lower bank, row 28, and pass 1 finishes that bank,
 # so only pass 1 visits the idle entry before the probe. With AGE_SHIFT 1 pass 1 is not an aging pass, but the bank's
@@ -4946,6 +5018,7 @@ RUNS = {
 # Listed misses, which the design is known to fail and the bench runs only when asked
 MISSES = {
     "flood_held": run_flood_held,
+    "stash_gap": run_stash_gap,
 }
 
 # Flood cases, which make bench-floods runs
