@@ -5015,10 +5015,75 @@ RUNS = {
     "flood": run_flood,
 }
 
+# Victim that an insert moves to the stash from the row that it read just before a step wrote it
+# Under this flood each pass visits the two spared banks, runs its stash step early and then steps through the
+# flooded banks at one bucket a free cycle, about 3,500 ticks a pass. Pass 0 refreshes bucket a at tick 1,102. Pass 1
+# reads it in the free cycle of flood period 398, at tick 4,618, and writes slot 0 four cycles later. The insert reads
+# the row two cycles after the step, so the victim in slot 0 leaves with its stamp of tick 1,102. A kick-out move into
+# bucket b waits until pass 1's aging round has visited it, and under a longer flood pass 2's stash step comes at tick
+# 7,478, so the probe at about tick 5,500 finds the entry more than 4,096 ticks old.
+
+VICTIM_STAMP_PERIOD = 48
+VICTIM_STAMP_STEP = 398
+VICTIM_STAMP_AFTER = 2
+VICTIM_STAMP_PROBE = 5500
+
+
+def run_victim_stamp():
+    run = Run("victim_stamp", 4601, "misses")
+    traffic = Traffic(run)
+    budgets = Budgets(run, traffic)
+    flood_settings(run)
+    table = run.block.table
+
+    # Fill the pair, both buckets at 0 bytes
+    group = pair_group(*FULL_FLOOD_BANKS)
+    members, newcomer = group[:2 * model.SLOTS], group[2 * model.SLOTS]
+    stamped = members[0]
+    a, _, _, b = model.budget_hash(stamped, model.DEFAULT_SEED)
+    charged = traffic.now(run.free + model.CYCLE_BUDGET_NOW)
+    fill_pair(run, budgets, members)
+    if table.source(stamped).place != (0, a, table.victim_counter):
+        raise ValueError("%s: the stamped source is not in the victim slot of bucket a" % run.name)
+    if table.stash_count() != 0:
+        raise ValueError("%s: the stash is not empty before the insert" % run.name)
+    print("%s: pair %02x and %02x full, stamped source charged at tick %d" % (run.name, a, b, charged), flush=True)
+
+    # Flood, one free cycle a period, with the insert after the free cycle of the step's read
+    flooders = full_flood_sources(run.random, [(a, b)])
+    insert_cycle = VICTIM_STAMP_PERIOD * (VICTIM_STAMP_STEP + 1) - 1 + VICTIM_STAMP_AFTER
+    inserted = False
+    cycle = 0
+    while traffic.now(run.free + model.CYCLE_BUDGET_NOW) < charged + VICTIM_STAMP_PROBE:
+        if cycle % VICTIM_STAMP_PERIOD == VICTIM_STAMP_PERIOD - 1:
+            run.idle(1)
+        elif cycle == insert_cycle:
+            if budgets.reflection(newcomer, 64).outcome != 0:
+                raise ValueError("%s: the newcomer is not forwarded" % run.name)
+            if table.source(newcomer).place != (0, a, 0) or table.source(stamped).place != ("stash", 0):
+                raise ValueError("%s: the newcomer did not move the stamped source to the stash" % run.name)
+            inserted = True
+            print("%s: insert at cycle %d, tick %d" % (run.name, run.free - 1, traffic.now(run.free - 1)),
+                  flush=True)
+        else:
+            header = ethernet(0x0800) + ipv4_header(flooders[cycle % FLOOD_SOURCES], 100, fragment=185)
+            run.send(header, 64)
+        cycle += 1
+    if not inserted:
+        raise ValueError("%s: the flood ends without the insert" % run.name)
+
+    # Later fragment of the stamped source
+    print("%s: probe at cycle %d, tick %d" % (run.name, run.free, traffic.now(run.free)), flush=True)
+    probe_refill(run, budgets, stamped)
+    run.read(model.REG_COUNTER + 2 * model.COUNT_OVER_BUDGET, max(run.ring_next, run.free + 100))
+    return run
+
+
 # Listed misses, which the design is known to fail and the bench runs only when asked
 MISSES = {
     "flood_held": run_flood_held,
     "stash_gap": run_stash_gap,
+    "victim_stamp": run_victim_stamp,
 }
 
 # Flood cases, which make bench-floods runs
