@@ -467,7 +467,7 @@ check holds the placed design to the floorplan and scan targets of the plan.
        the step's words forwarded into the lookup's row image, and neither fits the die
        goal. Holding the step's writes while such a request is in flight stops the step
        for good under a source that finds no room. The interface lists the case.
-     - Reading of the RTL, no case
+     - Listed miss ``victim_stamp`` (``make bench-misses``), which fails
    * - 49
      - The interface did not say what a step reads when the lookup writes its row on the
        edge of the step's read, which the macro returns as undefined.
@@ -482,7 +482,7 @@ check holds the placed design to the floorplan and scan targets of the plan.
      - high
      - No fix. A stash step at a fixed point of every pass would change the order of every
        pass that the testbench and the interface rely on. The interface lists the case.
-     - Reading of the RTL, no case
+     - Listed miss ``stash_gap`` (``make bench-misses``), which fails
    * - 51
      - A kick-out move could run while a step still holds refreshed words of the same row,
        so both write one slot and an entry is stored twice.

@@ -1202,10 +1202,13 @@ that finds no room sends every 4 cycles), ``floods_stash_moves`` and ``flood_sta
 ``floods_slot_writes``, ``floods_slot_writes_half``, ``floods_slot3_writes`` and
 ``flood_slot_writes`` (charges write one slot's macro of a flooded bank) and
 ``aging_parity`` (a bank whose round spans a pass of each parity). They stay outside the
-sign-off bench, which takes at most 12 runs. The case ``flood_held`` in tests/cases/misses
-is a listed miss that the design fails, run by ``make bench-misses``: a source whose
+sign-off bench, which takes at most 12 runs. Three listed misses in tests/cases/misses show
+cases that the design fails, run by ``make bench-misses``: ``flood_held`` (a source whose
 buckets both lie in the banks that a flood reads in every cycle is refilled for its age
-modulo 4,096 ticks after 5,000 ticks.
+modulo 4,096 ticks after 5,000 ticks), ``stash_gap`` (two stash visits 4,326 ticks apart,
+the first early in a flooded pass and the second last in the next one) and
+``victim_stamp`` (a victim moved to the stash with its stamp from before the step that had
+just written it).
 
 Each run prints the port-to-port latency and its spread, and the workload run the line
 rate. The targets are 100% line rate, at most 38 cycles and a spread of 0. The
