@@ -170,7 +170,8 @@ and survivor 90 inverts the held step way while the engine idles, where nothing 
 Not checked
 -----------
 
-No case runs the three exceptions that the interface lists: a row read or a macro written
-in every free cycle for long enough to hold a step at its write past 4,096 ticks, two stash
-visits two long passes apart, and a victim moved from the row read before the step's write.
-Each was found by reading the RTL against the review's cases.
+Of the three exceptions that the interface lists, two have listed misses that fail on
+b16cc02: ``stash_gap`` (stash visits 4,326 ticks apart) and ``victim_stamp`` (a victim moved
+to the stash with its stamp of 4,398 ticks earlier, both ``make bench-misses``). No case holds
+a step at its write by a flooded row or macro for longer than 4,096 ticks. Each exception was
+found by reading the RTL against the review's cases.
