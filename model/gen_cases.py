@@ -1579,11 +1579,12 @@ def run_table_fill():
     while run.free < ready:
         traffic.other(64)
 
-    # Idle counts after hits that do not charge, then inserts that meet refresh steps on their buckets
+    # Idle counts after hits that do not charge, then inserts timed to the refresh steps of their buckets
     placed = idle_after_hits(run, traffic, 0)
     sweep_collisions(run, traffic, 2 * SWEEP_STEPS + 1, 2 * SWEEP_STEPS)
 
-    # Requests of the sources of stash entry 0 around a stash step, which drop that entry's step
+    # Requests of the first pair's sources across a stash step. Stash entry 0 is refreshed before its own
+    # source's first request arrives, so no refresh is dropped.
     run.free = max(run.free, tick_cycle(run, 4 * SWEEP_STEPS) - 24)
     for address in placed[:model.SLOTS * 2 + 1] * 5:
         traffic.reflection(address, 53, 64)
@@ -1612,11 +1613,11 @@ def run_table_fill():
     start_over(run, 2602)
     tick_kick(run)
 
-    # Start again for steps that give way on the last bank
+    # Start again for steps that floods hold at their read
     start_over(run, 2607)
     sweep_revisit(run)
 
-    # Start again for stash moves held back after an early stash step
+    # Start again for stash entries stopped at 16 moves while floods meet the steps of pass 0
     start_over(run, 2608)
     held_moves(run)
 
@@ -2571,10 +2572,13 @@ def idle_after_hits(run, traffic, start):
 
 
 def sweep_collisions(run, traffic, first, steps):
-    """Insert a new validated source into the way-A bucket of every other sweep step, then check that it is found.
+    """Insert a new validated source into a way-A bucket at every other tick of the one-step-a-tick schedule, then
+    check that it is found.
 
-    The ticks from first to first + steps - 1 are used, even buckets in even passes and odd ones in odd passes,
-    since a step that a request drops is repeated and delays the next one. No insert is made into a full bucket.
+    The ticks from first to first + steps - 1 are used, even buckets in even passes and odd ones in odd passes. No
+    insert is made into a full bucket. Each insert reads its bank in the cycle before the step of its tick would
+    start there, so that step mostly goes to another bank. Only about one insert in six meets the step of its own
+    bucket, which reads the slot free and leaves it to the insert.
     """
     rng = run.random
     budgets = Budgets(run, traffic)
@@ -2603,9 +2607,9 @@ def sweep_collisions(run, traffic, first, steps):
         budgets.short(address, port, 100)
 
 
-# With ticks of 32 cycles the sweep keeps to one step a tick, also after a dropped step is repeated and after a stash
-# step of eight entries. A packet that enters 39 cycles before a tick is past its cycle 33 when the step of that tick
-# reads its bucket, and it reaches its cycle 27 only after the step of the tick before has written.
+# With ticks of 32 cycles the sweep keeps to one step a tick, also after a stash step of eight entries. A packet
+# that enters 39 cycles before a tick is past its cycle 33 when the step of that tick reads its bucket, and it
+# reaches its cycle 27 only after the step of the tick before has written.
 SCHEDULE_TICK = 32
 SCHEDULE_LEAD = 39
 
@@ -2614,11 +2618,11 @@ def sweep_schedule(run, traffic):
     """Aging visits on the sweep's schedule.
 
     Every pass ages and AGE_UNVAL = 1, so each visit frees the unvalidated entries of its bucket. New validated
-    sources meet the steps of two way-A buckets in pass 0, and each step is dropped once and repeated. The repeated
-    step of the second bucket frees an unvalidated entry stored there just before, so the next request of that source
-    inserts it again. Eight closed bucket pairs then fill the stash for the stash step that ends pass 0. An
-    unvalidated entry stored just after its bucket's visit in pass 0 is charged again one tick before the visit in
-    pass 1, and it is still found.
+    sources of two way-A buckets write a free slot of their bucket just after its step in pass 0 has read it, and
+    each step leaves that slot to the insert. The step of the second bucket frees an unvalidated entry stored there
+    just before, so the next request of that source inserts it again. Eight closed bucket pairs then fill the stash
+    for the stash step that ends pass 0. An unvalidated entry stored just after its bucket's visit in pass 0 is
+    charged again one tick before the visit in pass 1, and it is still found.
     """
     rng = run.random
     budgets = Budgets(run, traffic)
@@ -2642,7 +2646,7 @@ def sweep_schedule(run, traffic):
         run.free = t
         budgets.token(new_source(position), rng.choice(CLIENT_PORTS))
 
-    # Drop the entry that the repeated step has freed, and insert it again
+    # Forget the entry that the step has freed, and insert it again
     table.forget(table.source(freed))
     table.source(freed).states = [None]
     run.free = max(run.free, tick_cycle(run, second + 4))
@@ -4000,14 +4004,15 @@ REVISIT_FLOOD_CYCLES = 64
 
 
 def sweep_revisit(run):
-    """Steps that give way to a flood, and the banks that the sweep has finished in the pass.
+    """Steps that floods hold at their read, and the banks that the sweep has finished in the pass.
 
     Every pass ages and AGE_UNVAL = 2. Unvalidated entries in way-A buckets 0 and 128 are stored late in pass 0,
     after their visits, so pass 1 ages each of them once. Two floods then meet steps of way B's upper bank in
-    pass 1, the first with way A's upper bank busy as well and the second with its lower one. A step that gives
-    way there has no other bank left in this pass. Both entries are charged less than 450 ticks after they were
-    stored, and both are found over budget. Pass 2 ages them once more before a flood meets a step of way A's
-    upper bank, with way B's upper bank busy too, and they are found again.
+    pass 1, the first with way A's upper bank busy as well and the second with its lower one. The waiting step
+    has no other bank left in this pass and stays on its own, and the first flood runs the stash step of pass 1
+    early. Both entries are charged less than 450 ticks after they were stored, and both are found over budget.
+    Pass 2 ages them once more before a flood meets a step of way A's upper bank, with way B's upper bank busy
+    too, which moves the step on to way B's lower bank, and they are found again.
     """
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
@@ -4058,9 +4063,11 @@ def sweep_revisit(run):
     read_table(run)
 
 
-# Ticks and banks of the floods that run pass 0's stash step early: the sweep has then visited way A's lower bank
-# up to row 15, all of its upper bank, way B's lower bank up to row 7 and its upper bank up to row 39. The pairs'
-# buckets b lie in way B's lower bank between rows 7 and 39.
+# Ticks and banks of the floods in pass 0. The first holds the step of way A's lower bank at row 15, and the sweep
+# moves on to way A's upper bank. The second meets way B's lower bank at row 9, whose step starts on the turn bank,
+# way A's lower one, instead. The third comes while the sweep is in way B's lower bank and meets no step. The
+# pairs' buckets a lie in way A's lower bank from row 24 on, and their buckets b in way B's lower bank between rows
+# 12 and 35.
 HELD_FLOODS = ((16, (0, 1)), (153, (1, 0)), (193, (0, 1)))
 HELD_ROWS_A = (24, 128)
 HELD_ROWS_B = (12, 36)
@@ -4090,14 +4097,13 @@ def held_pairs(seed):
 
 
 def held_moves(run):
-    """Stash entries stuck at 16 moves whose bucket b is in a row that the pass has not visited, once the stash
-    step has run early.
+    """Stash entries stopped at 16 moves while floods meet the steps of pass 0.
 
     Every pass ages and AGE_UNVAL = 2. Five bucket pairs of nine sources, all charged early in pass 0, each keep
-    one entry in the stash, and these stop moving after 16 moves. Floods then make the stash step of pass 0 run
-    early with way B's upper bank further on than its lower one. That step ages the five entries and restarts
-    their move counts. A move into a bucket b that the pass has not yet visited waits for that visit, so each
-    source is aged once by the check and all nine of the last pair are found over budget.
+    one entry in the stash, and these stop moving after 16 moves. The floods move the sweep between banks but
+    never keep a step waiting for 8 cycles, so no stash step runs before the check and the moves stay stopped.
+    Each source is aged at most once, by the visit of its bucket b, and all nine of the last pair are found over
+    budget. Moves held back after an early stash step are covered by split_moves.
     """
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
@@ -4125,7 +4131,7 @@ def held_moves(run):
             header = ethernet(0x0800) + ipv4_header(flooders[index], 42, fragment=185)
             run.send(header, 64)
 
-    # Way A's lower bank gives way to its upper one
+    # Move the sweep from way A's lower bank to its upper one
     first, second, third = HELD_FLOODS
     flood(*first, REVISIT_FLOOD_CYCLES)
 
@@ -4139,12 +4145,11 @@ def held_moves(run):
     if table.stash_count() != HELD_PAIRS:
         raise ValueError("%s: stash holds %d entries" % (run.name, table.stash_count()))
 
-    # Way B's lower bank gives way to its upper one, then both the upper one and way A's lower one stay busy
-    # until the stash step runs early. The longer flood keeps way A's lower bank busy past that step.
+    # Send a step of way B's lower bank to the turn bank, then flood way A's lower bank and way B's upper one
     flood(*second, REVISIT_FLOOD_CYCLES)
     flood(*third, 3 * REVISIT_FLOOD_CYCLES // 2)
 
-    # One aging visit each since the charge
+    # At most one aging visit each since the charge
     run.free = max(run.free, tick_cycle(run, HELD_CHECK))
     if traffic.now(run.free) + 1 >= charged + model.PASS_TICKS_LEAST:
         raise ValueError("%s: held check too late" % run.name)
