@@ -3566,8 +3566,9 @@ def turn_flood(run):
     """Flood both lower banks in all but one cycle of every TURN_FLOOD_PERIOD, with probes in way B's flooded bank.
 
     Each step of a flooded bank needs one free cycle, so pass 0 takes about 3,500 ticks and ends without a
-    pass-over. Each probe is stored in a late row of way B's lower bank and charged to 0 before the flood. Its later fragment after TURN_PROBE_TICKS asks for 200 bytes less than the ticks since its
-    charge and must be forwarded, which needs a visit within 4,096 ticks of the charge.
+    pass-over. Each probe is stored in a late row of way B's lower bank and charged to 0 before the flood. Its
+    later fragment after TURN_PROBE_TICKS asks for 200 bytes less than the ticks since its charge and must be
+    forwarded, which needs a visit within 4,096 ticks of the charge.
     """
     traffic = Traffic(run)
     budgets = Budgets(run, traffic)
